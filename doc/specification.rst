@@ -1,0 +1,297 @@
+==================================
+Crossfield-RDM specification
+==================================
+
+Crossfield-RDM is the PUSCH descrambler, channel deinterleaver and rate dematcher of a
+5 MHz LTE small-cell receiver. It takes the post-IDFT LLRs of one uplink subframe (25 PRBs,
+normal cyclic prefix, up to eight users) and hands the turbo decoder three stream memories
+per subframe: systematic, parity 1 and parity 2. On the way it descrambles
+(3GPP TS 36.211, 5.3.1 and 7.2), undoes the channel interleaver and pulls out the coded ACK
+and RI vectors (3GPP TS 36.212, 5.2.2.8 and 5.2.2.6), and undoes rate matching
+(3GPP TS 36.212, 5.1.4.1). The interface document gives every port, register and format.
+This document describes how the block does it.
+
+The block is one flat hard macro, ``rdm``, in IHP SG13G2 with nine 512x64 single-port SRAMs
+and about 31,000 standard cells as placed, closed at 115 MHz.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   llr_*  -> rdm_llr_in -> rdm_descrambler -> rdm_store (u_store0..2)
+                                                   |
+                               rdm_row_reader <----+
+                                |            |
+                    rdm_uci_out <            > rdm_bit_collect -> rdm_lane_xbar -> banks
+                        |                                                          |
+                     uci_*                                         rdm_dec_port <--+-> dec_*
+   h*, irq <-> rdm_ahb_regs <-> rdm_cfg_sync <-> rdm_ctrl (core sequencing, active set)
+
+A beat of four LLRs is descrambled and written into one slot of four consecutive store words.
+The store holds each user's channel-interleaver matrix, one word per matrix row and bit, with
+slot j for data symbol j. When symbol 10 is in, the row reader sends the ACK and RI vectors
+to the output FIFO. When symbol 11 is in, the row reader reads the matrix row by row and
+sends the data LLRs, ``LANES`` per cycle, to bit collection. Bit collection walks each code
+block's circular buffer from k_0, skips nulls and finds for every LLR its stream, word and slot.
+The lane crossbar assembles each stream's current word in registers and writes it into the
+banks with a bit mask, adding to what is there on a repetition pass.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - top
+     - ``rdm``
+     - parameter ``LANES`` (8, accepted 6 to 12), wiring, SRAM instances
+   * - LLR input
+     - ``rdm_llr_in``
+     - AXI4-Stream slave, tag and length checks, subframe start, per-user position counters
+   * - descrambler
+     - ``rdm_descrambler``
+     - one Gold generator state per user, four bits a cycle, ACK/RI placeholders
+   * - deinterleave store
+     - ``rdm_store``
+     - write and read addressing and arbitration of ``u_store0`` to ``u_store2``
+   * - row reader
+     - ``rdm_row_reader``
+     - ACK/RI pass, data pass, ACK erasure, RI removal, gearbox to ``LANES``
+   * - ACK/RI output
+     - ``rdm_uci_out``
+     - 16-beat FIFO, packing to four LLRs a beat, abort beat
+   * - bit collection
+     - ``rdm_bit_collect``
+     - code block parameters, circular-buffer walk, null skip, stream and offset of each lane
+   * - lane crossbar
+     - ``rdm_lane_xbar``
+     - word assembly per stream, masked writes, read-modify-write on repetition, bank clear, bank ownership
+   * - decoder port
+     - ``rdm_dec_port``
+     - fixed-latency read of the three streams
+   * - AHB-Lite slave
+     - ``rdm_ahb_regs``
+     - register file, commit and status handshake ends, interrupt (fabric domain)
+   * - configuration crossing
+     - ``rdm_cfg_sync``
+     - core ends of the commit and status handshakes
+   * - control
+     - ``rdm_ctrl``
+     - commit check, pending and active sets, subframe sequencing, status events
+   * - wrappers
+     - ``rdm_sram_512x64``, ``rdm_clock_gate``, ``rdm_sync``, ``rdm_reset_sync``
+     - SRAM with falling-edge input registers, clock gate cell, two-register synchronizer, reset synchronizer
+
+Memories
+========
+
+All nine SRAMs are RM_IHPSG13_1P_512x64_c2_bm_bist behind ``rdm_sram_512x64``. A word carries
+twelve 5-bit LLRs in bits 59:0, and the bit mask writes single slots. Bits 63:60 of data and
+mask, the BIST pins and A_DLY (to 1) are tied.
+
+The wrapper takes a request (``req``, ``we``, ``addr``, ``wdata``, ``wmask``) that logic on the
+rising edge sets up in cycle n, launches it from falling-edge registers at n + 1/2 into the SRAM,
+which acts at edge n + 1, and captures A_DOUT at edge n + 2 in a register beside the pins.
+``rdata`` is therefore valid after edge n + 2 and holds until the next read. We launch from the
+falling edge because the SRAM inputs need up to 1.38 ns of hold at the slow corner, and half a
+period of margin avoids thousands of delay cells. With ``test_mode`` high the wrapper never
+enables the SRAM.
+
+Store
+-----
+
+Word w of the store is in SRAM w mod 3 at address floor(w/3). User u's matrix takes words
+``store_base[u]`` to ``store_base[u]`` + 12 ``nprb`` Qm - 1, where the bases are the running sum
+over the enabled users in order. The LLR at position p (0 to M_sc Qm - 1) of a user's block in
+symbol j goes to word ``store_base`` + p, slot j, because row r, bit b is word r Qm + b. A beat
+therefore writes slot j of four consecutive words, which fall in three SRAMs, so one SRAM takes
+two words and the beat takes two cycles.
+
+Banks
+-----
+
+Stream word a (0 to 1,023) lies in bank ``a[9] ^ a[8] ^ ... ^ a[0]`` of its stream at SRAM
+address ``a[9:1]``. Banks 0 are ``u_bank_s0``, ``u_bank_p0`` and ``u_bank_q0``, banks 1 the others.
+Words a and a ^ 1 always lie in different banks at one address. The parity select spreads the
+column starts of short code blocks over both banks. With a plain even and odd split, K = 168
+(R = 6) puts the first eight permuted columns of a pass all in bank 0.
+
+Internal interfaces
+===================
+
+Signals between the units are named as below. All are in the core domain unless marked.
+``cfg_*`` arrays come from the active set in ``rdm_ctrl`` and are stable while a subframe is
+in progress: they change only at a subframe's first beat.
+
+Active set (``rdm_ctrl`` to every core unit)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cfg_valid``
+     - 1
+     - an active set exists
+   * - ``cfg_cell_id``, ``cfg_subframe``
+     - 9, 4
+     - as the registers
+   * - ``cfg_en[u]``
+     - 8 x 1
+     - user enabled
+   * - ``cfg_qm[u]``
+     - 8 x 3
+     - 2, 4 or 6
+   * - ``cfg_nprb[u]``
+     - 8 x 5
+     - 1 to 25
+   * - ``cfg_rv[u]``, ``cfg_rnti[u]``
+     - 8 x 2, 8 x 16
+     - as the registers
+   * - ``cfg_q_ack[u]``, ``cfg_ack_kind[u]``, ``cfg_q_ri[u]``, ``cfg_ri_kind[u]``
+     - 8 x (11, 2, 11, 2)
+     - as the registers
+   * - ``cfg_k_plus[u]``, ``cfg_k_minus[u]``, ``cfg_c[u]``, ``cfg_c_minus[u]``, ``cfg_f[u]``
+     - 8 x (13, 13, 3, 3, 6)
+     - as the registers
+   * - ``cfg_store_base[u]``
+     - 8 x 11
+     - first store word of user u (0 for a disabled user)
+
+Arrays are packed vectors, user u in bits ``[u*W +: W]``.
+
+Subframe control
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``sf_start``
+     - llr_in to ctrl, descrambler
+     - pulse with the accepted first beat of a subframe; ``rdm_ctrl`` makes the pending set active in the same cycle (the set is visible on ``cfg_*`` from the next cycle), and the descrambler loads its generators from the new set
+   * - ``sym10_done``
+     - llr_in to ctrl
+     - pulse: symbols 0 to 10 of every enabled user are in the store, with no format error
+   * - ``input_done``
+     - llr_in to ctrl
+     - pulse: the subframe is complete, with no format error
+   * - ``sf_failed``
+     - llr_in to ctrl
+     - pulse: the current subframe failed (``FORMAT``)
+   * - ``ev_drop``
+     - llr_in to ctrl
+     - pulse: a beat was dropped (``DROP``)
+   * - ``uci_start``, ``data_start``
+     - ctrl to row_reader
+     - pulses that start the ACK/RI pass and the data pass of the current subframe
+   * - ``uci_pass_done``, ``data_pass_done``
+     - row_reader to ctrl
+     - pulses: every ACK/RI beat has been queued; every data group has been handed to bit collection
+   * - ``abandon``
+     - ctrl to row_reader, uci_out, bit_collect, lane_xbar
+     - pulse: stop the current passes; uci_out closes an open vector; lane_xbar clears the banks if it owns them
+   * - ``bank_free``
+     - lane_xbar to ctrl
+     - level: the banks are clear and belong to the block
+   * - ``bank_wait_release``
+     - lane_xbar to ctrl
+     - level: the decoder holds the banks
+   * - ``collect_done``
+     - lane_xbar to ctrl
+     - pulse: every LLR handed to bit collection since ``data_start`` is written into the banks
+   * - ``publish``
+     - ctrl to lane_xbar
+     - pulse: hand the banks to the decoder (``dec_ready`` rises)
+
+Sequencing in ``rdm_ctrl``: ``uci_start`` follows ``sym10_done``. ``data_start`` follows
+``input_done`` once ``bank_free`` is high; if ``bank_wait_release`` is high at ``input_done``,
+``LATE_RELEASE`` is raised. ``publish`` follows both ``uci_pass_done`` and ``collect_done``, with
+``DONE``. An ``sf_start`` while the previous subframe's passes have not both ended raises
+``abandon`` in the same cycle, with ``OVERRUN``; if the previous subframe had not completed its
+input, ``sf_failed`` comes from llr_in instead.
+
+Store port (llr_in and row_reader to store)
+-------------------------------------------
+
+``rdm_store`` takes a write request ``wr_valid``, ``wr_ready``, ``wr_word[10:0]`` (first of four
+consecutive words), ``wr_slot[3:0]``, ``wr_llr[19:0]`` (four LLRs, already descrambled), and a
+read request ``rd_valid``, ``rd_ready``, ``rd_word[10:0]``, ``rd_count[2:0]`` (1 to 6 consecutive
+words of one row). Read data returns as ``rd_data_valid``, ``rd_data[6*60-1:0]`` (word i of the
+request in bits ``[i*60 +: 60]``), a fixed number of cycles later, with the row's words
+together. A read wins over a write in the same cycle.
+
+Data groups (row_reader to bit_collect)
+---------------------------------------
+
+``dp_valid``, ``dp_ready``, ``dp_llr[LANES*5-1:0]`` (lane 0 first in sequence), ``dp_count``
+(1 to ``LANES`` valid lanes, from lane 0), ``dp_user[2:0]``, ``dp_last`` (last group of the user's
+data sequence). A group never spans two users. Bit collection may hold ``dp_ready`` low for
+groups that cross a code block or column boundary.
+
+ACK/RI beats (row_reader to uci_out)
+------------------------------------
+
+``uq_valid``, ``uq_ready``, ``uq_llr[19:0]``, ``uq_user[2:0]``, ``uq_kind``, ``uq_last`` (the
+vector's last beat, already padded). ``rdm_uci_out`` adds the abort beat itself on ``abandon``
+when it has seen a vector's first beat and not its last.
+
+Bank writes (bit_collect to lane_xbar)
+--------------------------------------
+
+Left to the two units' author. Each LLR arrives with its stream (0 to 2), its word (10 bits),
+its slot, and whether its position was visited before in this code block (a repetition pass),
+so that the crossbar knows when it must read before it writes.
+
+Decoder port (lane_xbar and dec_port)
+-------------------------------------
+
+While the decoder holds the banks, ``rdm_dec_port`` drives the six bank SRAMs' requests; at
+other times ``rdm_lane_xbar`` does. The select is ``dec_ready`` itself, registered, so the two
+never drive one SRAM in the same cycle.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - uncertainty (setup, hold)
+     - logic
+   * - core
+     - ``core_clk``
+     - 8.695 ns
+     - 260 ps, 50 ps
+     - everything but the AHB slave
+   * - fabric
+     - ``fab_clk``
+     - 10.0 ns
+     - 300 ps, 50 ps
+     - AHB slave, register file, interrupt
+
+In scan shift both run at 40 ns. The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (both 1). Capture runs at functional speed and is timed by ``func``.
+
+Each domain's reset is asserted asynchronously and released through ``rdm_reset_sync``. Each
+reset is also synchronized into the other domain, and the handshake ends on both sides are
+reset by either reset. ``test_mode`` bypasses the reset synchronizers, so the reset port drives
+the registers directly in test.
+
+The commit handshake has four phases. The fabric holds the registers unchanged and raises
+``cfg_req``. The core synchronizes it, copies the registers into a holding set, checks them,
+and raises ``cfg_ack`` with the result. The fabric records the result and drops ``cfg_req``, and
+the core, seeing it low, moves the holding set into the pending set and drops ``cfg_ack``. The
+pending set is therefore written only when the handshake has ended, so a fabric reset at any
+point before that leaves it unchanged. The status handshake carries event bits the other way
+in the same manner.
