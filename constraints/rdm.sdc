@@ -41,15 +41,15 @@ set_timing_derate -late 1.05 -net_delay
 
 # Test controls
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports test_mode]  ;# scan session
-  set_case_analysis 1 [get_ports scan_en]    ;# shift
+  set_case_analysis 1 [get_ports test_mode]  ;# static through the scan session
+  set_case_analysis 1 [get_ports scan_en]    ;# enable held for shift
   # The tester holds both resets inactive while it shifts, so the reset
   # bypass that test_mode opens carries no transition in this mode.
   set_case_analysis 1 [get_ports core_rst_n] ;# held inactive in shift
   set_case_analysis 1 [get_ports fab_rst_n]  ;# held inactive in shift
 } else {
   # Capture runs at functional speed and is timed here too.
-  set_case_analysis 0 [get_ports test_mode]  ;# functional operation
+  set_case_analysis 0 [get_ports test_mode]  ;# low in functional operation
   set_case_analysis 0 [get_ports scan_en]    ;# functional operation and capture
 }
 
