@@ -1,0 +1,46 @@
+# Power grid of rdm
+
+source flow/lib/setup.tcl
+load_stage 1_floorplan
+
+# Supply nets; the SRAM array supply joins the core supply
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid. The rails reach TopMetal1 through via stacks, and Metal5 straps
+# in the core block those stacks (pdngen cannot repair the channels beside
+# them), so Metal5 carries supply only across the SRAMs.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width $grid_rail_width -followpins
+dict with grid_topmetal1 {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset
+}
+
+# TopMetal2 straps stay at or under 5 um wide, so the wide-line spacing of
+# the kit never applies between them.
+dict with grid_topmetal2 {
+  add_pdn_stripe -grid core -layer TopMetal2 -width $width -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAMs: Metal5 across their upright Metal4 supply pins
+define_pdn_grid -name sram -macro -cells $macro_cells -grid_over_pg_pins
+dict with grid_macro_metal5 {
+  add_pdn_stripe -grid sram -layer Metal5 -width $width -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+save_stage 2_pdn

@@ -1,0 +1,65 @@
+# Settings of rdm by stage
+
+# Libraries
+set macro_cells {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
+
+# Floorplan: 264 rows of 3.78 um by 8333 sites of 0.48 um
+set site CoreSite
+set core_rows 264
+set core_sites 8333
+set site_width 0.48
+set row_height 3.78
+set core_margin_x 10.08
+set core_margin_y 11.34
+set target_utilization 52.0
+set utilization_tolerance 4.0
+
+# SRAM array in core coordinates: x of the columns and y of the rows, lower left.
+# The rows leave an upper band of 156 um and a lower channel of 236 um.
+set macro_columns {783.36 1607.84 2432.32}
+set macro_rows {
+  store  790.02 R0 {u_store0 u_store1 u_store2}
+  bank1  442.26 R0 {u_bank_s0 u_bank_p0 u_bank_q0}
+  bank2   15.12 MX {u_bank_s1 u_bank_p1 u_bank_q1}
+}
+set macro_halo 10.0
+
+# Pin windows per interface in core coordinates: side, from, to, port patterns
+set pin_windows {
+  clock_core top    1572 1604 {core_clk core_rst_n}
+  llr        top    3230 3990 {llr_*}
+  uci        right   500  950 {uci_*}
+  dec        bottom   10  770 {dec_*}
+  ahb        left    300  960 {h* irq}
+  test       left     40  290 {fab_clk fab_rst_n test_mode scan_en scan_in* scan_out*}
+}
+set revision_b_window {bottom 3220 4000}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Routing
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal2 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set grid_rail_width 0.44
+set grid_topmetal1 {width 4.0 pitch 75.6 offset 15.0}
+set grid_topmetal2 {width 4.0 pitch 75.6 offset 15.0}
+set grid_macro_metal5 {width 2.0 pitch 15.12 offset 3.0}
+
+# Scan
+set scan_chains 8
+set scan_clocks {core_clk fab_clk}
+set scan_flops {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Placement
+set place_density 0.60
+set setup_margin 0.0
