@@ -394,6 +394,20 @@ def check_scan(check, settings, layout, directions):
                 found.extend(successors(net_of.get((inst, "Y")), seen, not inverted))
         return found
 
+    # A synchronizer's first stage takes D from a port, a tie cell or the
+    # other domain, and its Q feeds only the D of the second stage.
+    def sync_first(inst):
+        source = driver.get(net_of.get((inst, "D")))
+        own = clock_of(inst)[0]
+        if source is None or source[0] == "PIN" or "tie" in components[source[0]][0]:
+            from_outside = True
+        else:
+            from_outside = components[source[0]][0] in scan_cells and clock_of(source[0])[0] != own
+        loads = [(load, pin) for load, pin in layout["nets"].get(net_of.get((inst, "Q")), [])
+                 if load != inst and load != "PIN" and pin not in ("SCD", "A")]
+        return (from_outside and len(loads) == 1 and loads[0][1] == "D"
+                and components[loads[0][0]][0] in scan_cells and clock_of(loads[0][0])[0] == own)
+
     on_chain = set()
     for index in range(chains):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
@@ -427,6 +441,8 @@ def check_scan(check, settings, layout, directions):
             rising = rising or not falling
         check.expect(len(domains) == 1 and None not in domains, f"chain {index} spans clock domains {sorted(map(str, domains))}")
         check.expect(not falling_seen_after_rising, f"chain {index} has a falling-edge flop behind a rising-edge one")
+        if flops:
+            check.expect(not sync_first(flops[-1]), f"chain {index} ends on {flops[-1]}, a synchronizer's first stage")
         print(f"chain {index}: {len(flops)} flops on {', '.join(sorted(map(str, domains)))}")
     scan_flops = {name for name, (cell, place) in components.items() if cell in scan_cells}
     check.expect(scan_flops == on_chain, f"{len(scan_flops - on_chain)} scan flops on no chain")
