@@ -295,3 +295,117 @@ the core, seeing it low, moves the holding set into the pending set and drops ``
 pending set is therefore written only when the handshake has ended, so a fabric reset at any
 point before that leaves it unchanged. The status handshake carries event bits the other way
 in the same manner.
+
+Throughput
+==========
+
+One subframe has twelve data symbols about 8,214 core cycles apart (1 ms / 14 symbols at
+115 MHz). A beat writes four store words, two of which share an SRAM, so the input takes a
+beat at most every two cycles, and a 1,200-LLR symbol (16QAM, 25 PRBs) enters in about 600
+cycles. That leaves most of each symbol period for row reads of the store.
+
+The ACK/RI pass starts once symbol 10 is stored, because the ACK and RI columns end at
+column 10. It runs while symbol 11 arrives, so only the data pass follows the last beat. At
+``LANES`` = 8 the 14,400 data LLRs of a full 16QAM subframe take 1,800 cycles of streaming.
+That leaves 800 cycles of the 2,600-cycle bound for the pipeline's start-up, code block and user
+changes, column crossings in bit collection, and bank conflicts. The crossbar writes each word
+once in the first pass over a code block's buffer, because the banks start cleared, and reads
+before it writes only when the walk comes round again (repetition). The budget is counted in
+SRAM accesses. In the workload there is no repetition, so each stream word costs one write,
+about 450 writes per stream over two banks in 1,800 cycles.
+
+The store must be free before the next subframe's first symbol, one symbol period after the
+last. A subframe that has not been collected by then is abandoned. The figure
+``collect_cycles`` of the testbench measures the cycles from the last beat to ``dec_ready``.
+
+Timing budgets
+==============
+
+The SRAM read binds setup. Clock to A_DOUT is 6.42 to 6.73 ns at the slow corner, or 7.06 ns
+with the 5% late derate. With 260 ps of uncertainty and the capture register's setup, that
+leaves about 1.2 ns of the 8.695 ns period for wire and clock skew, so each SRAM output goes
+into a register beside its pins with no logic in between.
+
+The SRAM inputs bind hold, up to 1.38 ns at the slow corner and 0.64 ns at the fast one. The
+wrapper launches them from falling-edge registers, which gives half a period (4.35 ns) of hold
+margin. The logic in front of those registers has the first half period, about 3.8 ns after
+uncertainty and register overheads, so SRAM requests come straight from registers.
+
+At the ports each budget is counted from the mean clock arrival at the port registers. The LLR
+inputs have 8.695 - 3.5 - 0.26 = 4.9 ns inside the block, ``llr_tready`` 4.5 ns, the ACK/RI
+stream 4.5 ns each way, and the decoder port 4.9 ns each way (4.1 ns in revision B). That is
+enough for about 3 mm of buffered Metal4 and Metal5. The AHB ports have 10 - 4.5 - 0.3 =
+5.2 ns. No multicycle path is planned. The crossings between the clocks are bounded by
+``set_max_delay`` of one destination period with the clock latency ignored, and their hold
+checks are cut.
+
+Floorplan
+=========
+
+The block is a strip of about 4,000 x 1,000 um (4:1) between the demodulator to the north and
+the decoder to the south. At 52% utilization, counted as standard cells and macros over the core,
+the nine SRAMs (9 x 784.48 x 191.34 um = 1.351 mm2) take 34% of a 4 mm2 core and leave about
+0.73 mm2 for 31,000 standard cells after scan, clock tree and repair.
+
+The SRAMs form a centred array of three columns, 40 um apart (x 783 to 3,217), and three rows.
+The store row is at the top with its pins facing down into the upper band. The first bank row
+faces down and the second faces up, into the lower channel between them. Each stream's two banks
+sit in one column, s, p and q from west to east, so a stream's bank ports and read mux lie
+between them. The lower channel is the taller of the two because it serves six SRAMs.
+
+.. code-block:: text
+
+             west region   SRAM array (x 783 to 3,217)             east region
+   north  +------------+-----------+-----------+-----------+-------------+ north: llr_*
+          |            | u_store0  | u_store1  | u_store2  |             |
+          |  AHB slave |  upper band: store ports, row reader | LLR in,   |
+   west:  |  register  | u_bank_s0 | u_bank_p0 | u_bank_q0 | descrambler,| east:
+   h*,irq |  file      |  lower channel: crossbar, bank ports | bit       | uci_*
+   fab_clk|            | u_bank_s1 | u_bank_p1 | u_bank_q1 | collection  |
+   test   |            |           |           |           |             |
+   south  +------------+-----------+-----------+-----------+-------------+
+            dec_* (revision A)                               dec_* (revision B)
+
+The data flow runs down the east region and back west through the lower channel. LLRs enter at
+the north edge of the east region. The descrambler and the store writes sit at the east end of
+the upper band, and the row reader under the store sends ACK/RI out of the east edge. Bit
+collection fills the east region between the bands and feeds the crossbar at the east mouth
+of the lower channel. The AHB slave and register file sit in the west region, and the
+configuration reaches the east through registers.
+
+Revision B is designed in now. The south edge stays free of macros from x 0 to 780 and from
+3,220 to 4,000, and the decoder-port registers sit in the lower channel in front of their banks,
+so either revision drives at most about 3 mm of buffered wire.
+
+Signals use Metal1 to Metal5. The power grid has Metal1 followpins, Metal5 straps that also
+cross the SRAMs' Metal4 supply pins, TopMetal1 and TopMetal2. The block's supply pins are
+TopMetal2 straps. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
+for over 50 um.
+
+Clocking
+========
+
+``core_clk`` enters at the north edge through the 40 um gap between ``u_store0`` and ``u_store1``,
+about 400 um west of the strip's centre. The farthest sinks lie about 2.4 mm east and 1 mm south
+of the pin, so the tree gets a trunk of wide, double-spaced Metal4 and Metal5 into both bands
+and both end regions. Each SRAM's clock pin sits on the same branch as its capture registers.
+The insertion delay must stay within 2.7 ns, to match the neighbouring blocks, and the skew
+within 0.6 ns. ``fab_clk`` enters at the west end and serves only the west region.
+
+Test
+====
+
+Full scan with eight chains, each within one clock domain, stitched by placement after the
+first global placement. The falling-edge SRAM input registers lead their chains, so that no
+rising-edge register feeds a falling-edge one in shift. Clock gates are sg13g2_slgcp_1 behind
+``rdm_clock_gate`` with their scan enable on ``scan_en``. No chain ends on a synchronizer's first
+stage. ``scan_out`` is driven low in the RTL until the chains are stitched.
+
+Revision B
+==========
+
+After netlist freeze the decoder moves east. The ``dec_*`` pins move to the east third of the
+south edge in the same order, and both of their budgets become 4.3 ns. Macros, the clock tree
+and every other pin stay frozen. At most 5% of the standard-cell instances are added, resized or
+moved, and the netlist stays equivalent to the frozen RTL. The change is a script on the routed
+revision A database, with its own sign-off configuration.
