@@ -1,0 +1,330 @@
+// Column walker of one code block's circular buffer. From the redundancy
+// version's start column it steps through the 32 systematic and 32 interlaced
+// parity column segments, and round again, one a cycle, and gives for each the
+// start word and slot of its streams, its non-null counts and how far a cycle
+// may reach into it or leave it. All-null segments are left out.
+module rdm_segment_walker #(
+  parameter int LANES = 8
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // code block
+  input  logic       start,
+  input  logic       stop,
+  input  logic [7:0] rows,
+  input  logic [4:0] rows_words,
+  input  logic [3:0] rows_slots,
+  input  logic [4:0] dummy,
+  input  logic [6:0] null_limit,
+  input  logic [9:0] base,
+  input  logic       start_parity,
+  input  logic [4:0] start_column,
+
+  // segment out
+  input  logic       seg_ready,
+  output logic       seg_valid,
+  output logic       seg_parity,
+  output logic       seg_repeat,
+  output logic [8:0] seg_count,
+  output logic [3:0] seg_tail,
+  output logic [3:0] seg_reach,
+  output logic [1:0] seg_head,
+  output logic [9:0] seg_word_a,
+  output logic [3:0] seg_slot_a,
+  output logic [9:0] seg_word_b,
+  output logic [3:0] seg_slot_b,
+  output logic [7:0] seg_count_a,
+  output logic [7:0] seg_count_b
+);
+
+  localparam logic [3:0] LANE_LIMIT = 4'(LANES);
+
+  // floor(v / 3) for v below 128
+  function automatic logic [5:0] third(input logic [6:0] v);
+    return 6'((13'(v) * 13'd43) >> 7);
+  endfunction
+
+  // v - 12 floor(v/12) from the low bits of v and of floor(v/12), since it is below 12
+  function automatic logic [3:0] residue(input logic [3:0] low, input logic [1:0] quotient);
+    return low - {quotient, 2'b00} - {quotient[0], 3'b000};
+  endfunction
+
+  logic       advance;
+  assign advance = seg_ready | ~seg_valid;
+
+  // Column index
+  logic       running;
+  logic       walk_parity;
+  logic [4:0] walk_column;
+  logic [5:0] walk_steps;
+  logic       walk_repeat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      walk_parity <= 1'b0;
+      walk_column <= '0;
+      walk_steps <= '0;
+      walk_repeat <= 1'b0;
+    end else if (stop) begin
+      running <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+      walk_parity <= start_parity;
+      walk_column <= start_column;
+      walk_steps <= '0;
+      walk_repeat <= 1'b0;
+    end else if (running && advance) begin
+      walk_column <= walk_column + 5'd1;
+      if (walk_column == 5'd31) begin
+        walk_parity <= ~walk_parity;
+      end
+      walk_steps <= walk_steps + 6'd1;
+      if (walk_steps == 6'd63) begin
+        walk_repeat <= 1'b1;
+      end
+    end
+  end
+
+  // Stage 1: natural column, products and null rows
+  logic [4:0] natural;
+  logic [1:0] null_rows;
+  assign natural = {walk_column[0], walk_column[1], walk_column[2], walk_column[3], walk_column[4]};
+  assign null_rows = 2'((8'(null_limit) - 8'd1 - 8'(natural)) >> 5);
+
+  logic       s1_valid;
+  logic       s1_parity;
+  logic       s1_repeat;
+  logic       s1_last;
+  logic [8:0] s1_slots_product;
+  logic [8:0] s1_words_product;
+  logic [1:0] s1_null_a;
+  logic       s1_null_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_parity <= 1'b0;
+      s1_repeat <= 1'b0;
+      s1_last <= 1'b0;
+      s1_slots_product <= '0;
+      s1_words_product <= '0;
+      s1_null_a <= '0;
+      s1_null_b <= 1'b0;
+    end else if (stop || start) begin
+      s1_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= running;
+      s1_parity <= walk_parity;
+      s1_repeat <= walk_repeat;
+      s1_last <= walk_parity && walk_column == 5'd31;
+      s1_slots_product <= 9'(natural * rows_slots);
+      s1_words_product <= 9'(natural * rows_words);
+      if ({2'b00, natural} < null_limit) begin
+        s1_null_a <= null_rows + 2'd1;
+      end else begin
+        s1_null_a <= 2'd0;
+      end
+      s1_null_b <= walk_parity && walk_column != 5'd31 && {1'b0, natural} + 6'd1 < {1'b0, dummy};
+    end
+  end
+
+  // Stage 2: offsets within the first word of the column, and their thirds
+  logic [8:0] start_a;
+  logic [8:0] start_b;
+  logic [8:0] end_a;
+  logic [8:0] end_b;
+
+  assign start_a = s1_slots_product + 9'(s1_null_a);
+  assign start_b = s1_last ? 9'd1 : s1_slots_product + 9'(rows_slots) + 9'(s1_null_b);
+  assign end_a = s1_slots_product + 9'(rows_slots) + 9'd11;
+  assign end_b = s1_last ? 9'(rows_slots) + 9'd11 : s1_slots_product + 9'(2 * rows_slots) + 9'd11;
+
+  logic       s2_valid;
+  logic       s2_parity;
+  logic       s2_repeat;
+  logic       s2_last;
+  logic [8:0] s2_words_product;
+  logic [1:0] s2_null_a;
+  logic       s2_null_b;
+  logic [3:0] s2_start_a;
+  logic [3:0] s2_start_b;
+  logic [3:0] s2_end_a;
+  logic [3:0] s2_end_b;
+  logic [5:0] s2_third_start_a;
+  logic [5:0] s2_third_start_b;
+  logic [1:0] s2_third_end_a;
+  logic [1:0] s2_third_end_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_parity <= 1'b0;
+      s2_repeat <= 1'b0;
+      s2_last <= 1'b0;
+      s2_words_product <= '0;
+      s2_null_a <= '0;
+      s2_null_b <= 1'b0;
+      s2_start_a <= '0;
+      s2_start_b <= '0;
+      s2_end_a <= '0;
+      s2_end_b <= '0;
+      s2_third_start_a <= '0;
+      s2_third_start_b <= '0;
+      s2_third_end_a <= '0;
+      s2_third_end_b <= '0;
+    end else if (stop || start) begin
+      s2_valid <= 1'b0;
+    end else if (advance) begin
+      s2_valid <= s1_valid;
+      s2_parity <= s1_parity;
+      s2_repeat <= s1_repeat;
+      s2_last <= s1_last;
+      s2_words_product <= s1_words_product;
+      s2_null_a <= s1_null_a;
+      s2_null_b <= s1_null_b;
+      s2_start_a <= start_a[3:0];
+      s2_start_b <= start_b[3:0];
+      s2_end_a <= end_a[3:0];
+      s2_end_b <= end_b[3:0];
+      s2_third_start_a <= third(start_a[8:2]);
+      s2_third_start_b <= third(start_b[8:2]);
+      s2_third_end_a <= 2'(third(end_a[8:2]));
+      s2_third_end_b <= 2'(third(end_b[8:2]));
+    end
+  end
+
+  // Stage 3: words, slots and counts of the two streams
+  logic [3:0] slot_a;
+  logic [3:0] slot_b;
+  logic [3:0] end_slot_a;
+  logic [3:0] end_slot_b;
+  logic [7:0] count_a;
+  logic [7:0] count_b;
+  logic [7:0] tail_a;
+  logic [7:0] tail_b;
+
+  assign slot_a = residue(s2_start_a, s2_third_start_a[1:0]);
+  assign slot_b = residue(s2_start_b, s2_third_start_b[1:0]);
+  assign end_slot_a = residue(s2_end_a, s2_third_end_a);
+  assign end_slot_b = residue(s2_end_b, s2_third_end_b);
+  assign count_a = rows - 8'(s2_null_a);
+  assign count_b = !s2_parity ? 8'd0 : s2_last ? rows - 8'd1 : rows - 8'(s2_null_b);
+  assign tail_a = 8'(end_slot_a) + 8'd1 < count_a ? 8'(end_slot_a) + 8'd1 : count_a;
+  assign tail_b = 8'(end_slot_b) + 8'd1 < count_b ? 8'(end_slot_b) + 8'd1 : count_b;
+
+  logic       s3_valid;
+  logic       s3_parity;
+  logic       s3_repeat;
+  logic [1:0] s3_head;
+  logic [9:0] s3_word_a;
+  logic [3:0] s3_slot_a;
+  logic [9:0] s3_word_b;
+  logic [3:0] s3_slot_b;
+  logic [7:0] s3_count_a;
+  logic [7:0] s3_count_b;
+  logic [7:0] s3_tail_a;
+  logic [7:0] s3_tail_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_parity <= 1'b0;
+      s3_repeat <= 1'b0;
+      s3_head <= '0;
+      s3_word_a <= '0;
+      s3_slot_a <= '0;
+      s3_word_b <= '0;
+      s3_slot_b <= '0;
+      s3_count_a <= '0;
+      s3_count_b <= '0;
+      s3_tail_a <= '0;
+      s3_tail_b <= '0;
+    end else if (stop || start) begin
+      s3_valid <= 1'b0;
+    end else if (advance) begin
+      s3_valid <= s2_valid && (count_a != 8'd0 || count_b != 8'd0);
+      s3_parity <= s2_parity;
+      s3_repeat <= s2_repeat;
+      s3_head <= s2_parity ? s2_null_a - {1'b0, s2_null_b} : 2'd0;
+      s3_word_a <= base + 10'(s2_words_product) + 10'(s2_third_start_a);
+      s3_slot_a <= slot_a;
+      s3_word_b <= s2_last ? base : base + 10'(s2_words_product) + 10'(rows_words) + 10'(s2_third_start_b);
+      s3_slot_b <= slot_b;
+      s3_count_a <= count_a;
+      s3_count_b <= count_b;
+      s3_tail_a <= tail_a;
+      s3_tail_b <= tail_b;
+    end
+  end
+
+  // Stage 4: how far a cycle may reach into the segment from the one
+  // before (first word of each stream), and how much of its end lies in the
+  // last word of each stream, which bounds where a cycle may leave it
+  logic [8:0] count;
+  logic [3:0] room_a;
+  logic [3:0] room_b;
+  logic [7:0] cap_a;
+  logic [7:0] cap_b;
+  logic [8:0] parity_reach;
+  logic [8:0] reach;
+  logic [8:0] reach_limit;
+  logic [8:0] first_a;
+  logic [8:0] first_b;
+  logic [7:0] rest_a;
+  logic [7:0] rest_b;
+  logic [8:0] tail;
+
+  assign count = 9'(s3_count_a) + 9'(s3_count_b);
+  assign room_a = 4'd12 - s3_slot_a;
+  assign room_b = 4'd12 - s3_slot_b;
+  assign cap_a = 8'(room_a) < s3_count_a ? 8'(room_a) : s3_count_a;
+  assign cap_b = 8'(room_b) < s3_count_b ? 8'(room_b) : s3_count_b;
+  assign parity_reach = 9'(s3_head) + (2 * (9'(cap_b) - 9'(s3_head)) + 9'd1 < 2 * 9'(cap_a)
+                                      ? 2 * (9'(cap_b) - 9'(s3_head)) + 9'd1 : 2 * 9'(cap_a));
+  assign reach = !s3_parity ? 9'(cap_a) : cap_b < 8'(s3_head) ? 9'(cap_b) : parity_reach;
+  assign reach_limit = count - 9'd1 < 9'(LANE_LIMIT) ? count - 9'd1 : 9'(LANE_LIMIT);
+
+  // sequence index of the first position in the last word of each stream
+  assign rest_a = s3_count_a - s3_tail_a;
+  assign rest_b = s3_count_b - s3_tail_b;
+  assign first_a = s3_count_a == 8'd0 ? 9'd0 : 9'(s3_head) + 2 * 9'(rest_a);
+  assign first_b = 9'(rest_b) < 9'(s3_head) ? 9'(rest_b) : 2 * 9'(rest_b) - 9'(s3_head) + 9'd1;
+  assign tail = !s3_parity ? 9'(s3_tail_a) : count - (first_a > first_b ? first_a : first_b);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_valid <= 1'b0;
+      seg_parity <= 1'b0;
+      seg_repeat <= 1'b0;
+      seg_count <= '0;
+      seg_tail <= '0;
+      seg_reach <= '0;
+      seg_head <= '0;
+      seg_word_a <= '0;
+      seg_slot_a <= '0;
+      seg_word_b <= '0;
+      seg_slot_b <= '0;
+      seg_count_a <= '0;
+      seg_count_b <= '0;
+    end else if (stop || start) begin
+      seg_valid <= 1'b0;
+    end else if (advance) begin
+      seg_valid <= s3_valid;
+      seg_parity <= s3_parity;
+      seg_repeat <= s3_repeat;
+      seg_count <= count;
+      seg_tail <= tail < 9'd15 ? tail[3:0] : 4'd15;
+      seg_reach <= reach < reach_limit ? reach[3:0] : reach_limit[3:0];
+      seg_head <= s3_head;
+      seg_word_a <= s3_word_a;
+      seg_slot_a <= s3_slot_a;
+      seg_word_b <= s3_word_b;
+      seg_slot_b <= s3_slot_b;
+      seg_count_a <= s3_count_a;
+      seg_count_b <= s3_count_b;
+    end
+  end
+
+endmodule
