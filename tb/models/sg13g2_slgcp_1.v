@@ -7,10 +7,12 @@ module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
 
   reg enable_latch;
 
-  // Latch transparent while the clock is low
-  always @(CLK or GATE or SCE)
+  // The cell holds its enable in a latch that is open while the clock is low
+  /* verilator lint_off LATCH */
+  always @*
     if (!CLK)
-      enable_latch <= GATE | SCE;
+      enable_latch = GATE | SCE;
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latch;
 endmodule
