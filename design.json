@@ -1,0 +1,42 @@
+{
+  "top": "rdm",
+  "files": [
+    "rtl/rdm_sync.sv",
+    "rtl/rdm_reset_sync.sv",
+    "rtl/rdm_clock_gate.sv",
+    "rtl/rdm_sram_512x64.sv",
+    "rtl/rdm_ahb_regs.sv",
+    "rtl/rdm_cfg_sync.sv",
+    "rtl/rdm_ctrl.sv",
+    "rtl/rdm_llr_in.sv",
+    "rtl/rdm_gold_jump.sv",
+    "rtl/rdm_descrambler.sv",
+    "rtl/rdm_store.sv",
+    "rtl/rdm_row_reader.sv",
+    "rtl/rdm_uci_out.sv",
+    "rtl/rdm_block_setup.sv",
+    "rtl/rdm_segment_walker.sv",
+    "rtl/rdm_bit_collect.sv",
+    "rtl/rdm_stream_writer.sv",
+    "rtl/rdm_lane_xbar.sv",
+    "rtl/rdm_dec_port.sv",
+    "rtl/rdm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "fab_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fab_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
