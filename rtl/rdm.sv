@@ -54,12 +54,14 @@ module rdm #(
   assign scan_out = 8'd0;
 
   // ---------------------------------------------------------------------
-  // resets, each also synchronized into the other domain
+  // resets
 
   logic core_reset_n;
   logic fab_reset_n;
   logic core_reset_fab_n;
-  logic fab_reset_core_n;
+  logic link_rst_n;
+  logic link_reset_core_n;
+  logic link_reset_fab_n;
 
   rdm_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -75,6 +77,7 @@ module rdm #(
     .rst_n_out (fab_reset_n)
   );
 
+  // The fabric side needs the core reset on its own to report a discarded commit
   rdm_reset_sync u_core_reset_fab (
     .clk       (fab_clk),
     .rst_n_in  (core_rst_n),
@@ -82,11 +85,22 @@ module rdm #(
     .rst_n_out (core_reset_fab_n)
   );
 
-  rdm_reset_sync u_fab_reset_core (
+  // Both ends of the handshakes are reset by either reset, synchronized in
+  // each domain, so that no half-finished transfer outlives a reset.
+  assign link_rst_n = core_rst_n & fab_rst_n;
+
+  rdm_reset_sync u_link_reset_core (
     .clk       (core_clk),
-    .rst_n_in  (fab_rst_n),
+    .rst_n_in  (link_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (fab_reset_core_n)
+    .rst_n_out (link_reset_core_n)
+  );
+
+  rdm_reset_sync u_link_reset_fab (
+    .clk       (fab_clk),
+    .rst_n_in  (link_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (link_reset_fab_n)
   );
 
   // ---------------------------------------------------------------------
@@ -118,6 +132,7 @@ module rdm #(
   rdm_ahb_regs u_ahb_regs (
     .clk           (fab_clk),
     .rst_n         (fab_reset_n),
+    .link_rst_n    (link_reset_fab_n),
     .core_rst_n    (core_reset_fab_n),
     .scan_en       (scan_en),
     .hsel          (hsel),
@@ -180,7 +195,7 @@ module rdm #(
   rdm_cfg_sync u_cfg_sync (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
-    .fab_rst_n     (fab_reset_core_n),
+    .link_rst_n    (link_reset_core_n),
     .scan_en       (scan_en),
     .reg_cell_id   (reg_cell_id),
     .reg_subframe  (reg_subframe),

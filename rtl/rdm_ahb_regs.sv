@@ -3,11 +3,13 @@
 // phase, and a read in the following address phase sees the new value through
 // a bypass. Configuration writes stall with wait states while a commit is in
 // flight, so the core always copies a set that no write has touched since the
-// request rose. The handshake ends are reset by either domain's reset; a core
-// reset during a commit turns into RESULT = 3 once it has been synchronized.
+// request rose. The handshake ends run on link_rst_n, which either domain's
+// reset asserts; a core reset during a commit turns into RESULT = 3 once it
+// has been synchronized.
 module rdm_ahb_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         link_rst_n,
   input  logic         core_rst_n,
   input  logic         scan_en,
 
@@ -83,7 +85,6 @@ module rdm_ahb_regs (
   localparam logic [31:0] MASK_CELL = 32'h000F_01FF;
   localparam logic [31:0] MASK_BYTE = 32'h0000_00FF;
 
-  logic        link_rst_n;
   logic        core_in_reset;
 
   logic        transfer;
@@ -126,9 +127,6 @@ module rdm_ahb_regs (
   logic [31:0] write_mask;
   logic        bypass_hit;
   logic [31:0] read_value;
-
-  // handshake ends are reset by either domain
-  assign link_rst_n = rst_n & core_rst_n;
 
   // Reset assertion from the core is asynchronous here, so it passes two
   // registers before it may touch the commit result.

@@ -8,7 +8,7 @@
 module rdm_cfg_sync (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         fab_rst_n,
+  input  logic         link_rst_n,
   input  logic         scan_en,
 
   // fabric configuration registers, still while cfg_req is high
@@ -70,16 +70,12 @@ module rdm_cfg_sync (
     ANSWER
   } commit_state_t;
 
-  logic          link_rst_n;
   logic          req_seen;
   logic          status_ack_seen;
   commit_state_t state;
   logic          hold_clk;
   logic [4:0]    events_waiting;
   logic [4:0]    events_all;
-
-  // handshake ends are reset by either domain
-  assign link_rst_n = rst_n & fab_rst_n;
 
   rdm_sync u_req_sync (
     .clk   (clk),

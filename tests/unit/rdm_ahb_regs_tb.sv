@@ -50,6 +50,7 @@ module rdm_ahb_regs_tb;
   rdm_ahb_regs dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .link_rst_n    (rst_n & core_rst_n),
     .core_rst_n    (core_rst_n),
     .scan_en       (1'b0),
     .hsel          (hsel),

@@ -10,7 +10,8 @@ module rdm_cfg_sync_tb;
   logic         fab_rst_n_fab;
   logic         core_rst_n_fab;
   logic         core_rst_n_core;
-  logic         fab_rst_n_core;
+  logic         link_rst_n_core;
+  logic         link_rst_n_fab;
 
   logic         hsel = 1'b0;
   logic [11:0]  haddr = '0;
@@ -102,11 +103,13 @@ module rdm_cfg_sync_tb;
   rdm_reset_sync u_fab_reset (.clk(fab_clk), .rst_n_in(fab_rst_n), .test_mode(1'b0), .rst_n_out(fab_rst_n_fab));
   rdm_reset_sync u_core_in_fab (.clk(fab_clk), .rst_n_in(core_rst_n), .test_mode(1'b0), .rst_n_out(core_rst_n_fab));
   rdm_reset_sync u_core_reset (.clk(core_clk), .rst_n_in(core_rst_n), .test_mode(1'b0), .rst_n_out(core_rst_n_core));
-  rdm_reset_sync u_fab_in_core (.clk(core_clk), .rst_n_in(fab_rst_n), .test_mode(1'b0), .rst_n_out(fab_rst_n_core));
+  rdm_reset_sync u_link_core (.clk(core_clk), .rst_n_in(fab_rst_n & core_rst_n), .test_mode(1'b0), .rst_n_out(link_rst_n_core));
+  rdm_reset_sync u_link_fab (.clk(fab_clk), .rst_n_in(fab_rst_n & core_rst_n), .test_mode(1'b0), .rst_n_out(link_rst_n_fab));
 
   rdm_ahb_regs u_ahb (
     .clk        (fab_clk),
     .rst_n      (fab_rst_n_fab),
+    .link_rst_n (link_rst_n_fab),
     .core_rst_n (core_rst_n_fab),
     .scan_en    (1'b0),
     .hsize      (3'd2),
@@ -117,7 +120,7 @@ module rdm_cfg_sync_tb;
   rdm_cfg_sync u_cfg_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n_core),
-    .fab_rst_n (fab_rst_n_core),
+    .link_rst_n (link_rst_n_core),
     .scan_en   (1'b0),
     .*
   );
