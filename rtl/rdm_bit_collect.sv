@@ -5,44 +5,45 @@
 module rdm_bit_collect #(
   parameter int LANES = 8
 ) (
-  input  logic                       clk,
-  input  logic                       rst_n,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // active set
-  input  logic [7:0]                 cfg_en,
-  input  logic [23:0]                cfg_qm,
-  input  logic [39:0]                cfg_nprb,
-  input  logic [15:0]                cfg_rv,
-  input  logic [87:0]                cfg_q_ri,
-  input  logic [103:0]               cfg_k_plus,
-  input  logic [103:0]               cfg_k_minus,
-  input  logic [23:0]                cfg_c,
-  input  logic [23:0]                cfg_c_minus,
-  input  logic [47:0]                cfg_f,
-  input  logic                       abandon,
+  input  logic [7:0]           cfg_en,
+  input  logic [23:0]          cfg_qm,
+  input  logic [39:0]          cfg_nprb,
+  input  logic [15:0]          cfg_rv,
+  input  logic [87:0]          cfg_q_ri,
+  input  logic [103:0]         cfg_k_plus,
+  input  logic [103:0]         cfg_k_minus,
+  input  logic [23:0]          cfg_c,
+  input  logic [23:0]          cfg_c_minus,
+  input  logic [47:0]          cfg_f,
+  input  logic                 abandon,
 
   // data groups
-  input  logic                       dp_valid,
-  output logic                       dp_ready,
-  input  logic [LANES*5-1:0]         dp_llr,
-  input  logic [$clog2(LANES+1)-1:0] dp_count,
-  input  logic [2:0]                 dp_user,
-  input  logic                       dp_last,
+  input  logic                 dp_valid,
+  output logic                 dp_ready,
+  input  logic [LANES*5-1:0]   dp_llr,
+  input  logic [3:0]           dp_count,
+  input  logic [2:0]           dp_user,
+  input  logic                 dp_last,
 
   // bank writes to the crossbar
-  output logic                       wr_valid,
-  input  logic                       wr_ready,
-  output logic [LANES-1:0]           wr_lane_valid,
-  output logic [LANES-1:0]           wr_lane_chan,
-  output logic [LANES-1:0]           wr_lane_piece,
-  output logic [LANES*4-1:0]         wr_lane_slot,
-  output logic [LANES*5-1:0]         wr_lane_llr,
-  output logic                       wr_parity,
-  output logic [39:0]                wr_word,
-  output logic [3:0]                 wr_repeat,
-  output logic [3:0]                 wr_close,
-  output logic                       wr_flush,
-  output logic                       wr_last
+  output logic                 wr_valid,
+  input  logic                 wr_ready,
+  output logic [LANES-1:0]     wr_lane_valid,
+  output logic [LANES-1:0]     wr_lane_chan,
+  output logic [LANES-1:0]     wr_lane_piece,
+  output logic [LANES*4-1:0]   wr_lane_slot,
+  output logic [LANES*5-1:0]   wr_lane_llr,
+  output logic                 wr_parity,
+  output logic [39:0]          wr_word,
+  output logic [3:0]           wr_repeat,
+  output logic [1:0]           wr_close,
+  output logic                 wr_flush,
+  output logic                 wr_last
 );
 
   logic        advance;
@@ -52,69 +53,88 @@ module rdm_bit_collect #(
   logic [3:0]  group_left;
   logic        llr_low;
   logic [3:0]  avail;
+  logic        left_small;
+  logic        bound_a;
+  logic        bound_b;
+  logic [3:0]  cut_a;
+  logic [3:0]  cut_b;
   logic        cross_allowed;
-  logic [9:0]  limit;
+  logic [4:0]  limit;
   logic [3:0]  take;
   logic        pop;
   logic [3:0]  take_a;
   logic [3:0]  take_b;
   logic        block_done;
   logic        subframe_done;
+  logic        flush_due;
+  logic        last_due;
+  logic        emit;
 
   assign advance = wr_ready | ~wr_valid;
 
+  // Abandon arrives straight from control logic, so we take it a cycle late
+  logic abandoned;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abandoned <= 1'b0;
+    end else begin
+      abandoned <= abandon;
+    end
+  end
+
   // Group buffer
-  logic [LANES*5-1:0] group_llr [2];
-  logic [3:0]         group_count [2];
-  logic [2:0]         group_user [2];
-  logic               group_last [2];
-  logic [1:0]         group_fill;
-  logic [3:0]         group_offset;
-  logic               group_done;
-  logic               group_pop;
-  logic               group_push;
+  typedef struct packed {
+    logic [LANES*5-1:0] llr;
+    logic [3:0]         count;
+    logic [2:0]         user;
+    logic               last;
+  } group_t;
+
+  group_t     group [2];
+  group_t     group_in;
+  logic [1:0] group_fill;
+  logic [3:0] group_offset;
+  logic       group_done;
+  logic       group_pop;
+  logic       group_push;
+  logic       group_load [2];
 
   assign dp_ready = group_fill != 2'd2;
   assign group_push = dp_valid && dp_ready;
+  assign group_in = '{llr: dp_llr, count: dp_count, user: dp_user, last: dp_last};
+  assign group_load[0] = group_pop || (group_push && group_fill == 2'd0);
+  assign group_load[1] = group_push && group_fill != 2'd0 && !(group_fill == 2'd1 && group_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_fill <= '0;
       group_offset <= '0;
-      for (int e = 0; e < 2; e++) begin
-        group_llr[e] <= '0;
-        group_count[e] <= '0;
-        group_user[e] <= '0;
-        group_last[e] <= 1'b0;
-      end
-    end else if (abandon) begin
+    end else if (abandoned) begin
       group_fill <= '0;
       group_offset <= '0;
     end else begin
       group_fill <= group_fill + {1'b0, group_push} - {1'b0, group_pop};
       if (group_pop) begin
         group_offset <= '0;
-        group_llr[0] <= group_llr[1];
-        group_count[0] <= group_count[1];
-        group_user[0] <= group_user[1];
-        group_last[0] <= group_last[1];
       end else if (go) begin
         group_offset <= group_offset + take;
       end
-      if (group_push) begin
-        if (group_fill == 2'd0 || (group_fill == 2'd1 && group_pop)) begin
-          group_llr[0] <= dp_llr;
-          group_count[0] <= 4'(dp_count);
-          group_user[0] <= dp_user;
-          group_last[0] <= dp_last;
-        end else begin
-          group_llr[1] <= dp_llr;
-          group_count[1] <= 4'(dp_count);
-          group_user[1] <= dp_user;
-          group_last[1] <= dp_last;
-        end
-      end
     end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_group
+    logic   entry_clk;
+    group_t entry;
+    rdm_clock_gate u_gate (
+      .clk     (clk),
+      .en      (group_load[e]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+    always_ff @(posedge entry_clk) begin
+      entry <= e == 0 && group_pop && group_fill == 2'd2 ? group[1] : group_in;
+    end
+    assign group[e] = entry;
   end
 
   // Last enabled user of the subframe
@@ -148,6 +168,7 @@ module rdm_bit_collect #(
   rdm_block_setup u_setup (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cfg_qm       (cfg_qm),
     .cfg_nprb     (cfg_nprb),
     .cfg_rv       (cfg_rv),
@@ -157,9 +178,9 @@ module rdm_bit_collect #(
     .cfg_c        (cfg_c),
     .cfg_c_minus  (cfg_c_minus),
     .cfg_f        (cfg_f),
-    .restart      (abandon || (go && subframe_done)),
+    .restart      (abandoned || (go && subframe_done)),
     .user_start   (!user_active && group_fill != 2'd0),
-    .user         (group_user[0]),
+    .user         (group[0].user),
     .block_end    (go && block_done),
     .user_active  (user_active),
     .block_start  (block_start),
@@ -179,7 +200,10 @@ module rdm_bit_collect #(
   logic       walk_parity;
   logic       walk_repeat;
   logic [8:0] walk_count;
-  logic [3:0] walk_tail;
+  logic [3:0] walk_span_a;
+  logic [3:0] walk_span_b;
+  logic [1:0] walk_gap_a;
+  logic [1:0] walk_gap_b;
   logic [3:0] walk_reach;
   logic [1:0] walk_head;
   logic [9:0] walk_word_a;
@@ -194,8 +218,9 @@ module rdm_bit_collect #(
   ) u_walker (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (block_start),
-    .stop         (abandon || (go && block_done)),
+    .stop         (abandoned || (go && block_done)),
     .rows         (rows),
     .rows_words   (rows_words),
     .rows_slots   (rows_slots),
@@ -209,7 +234,10 @@ module rdm_bit_collect #(
     .seg_parity   (walk_parity),
     .seg_repeat   (walk_repeat),
     .seg_count    (walk_count),
-    .seg_tail     (walk_tail),
+    .seg_span_a   (walk_span_a),
+    .seg_span_b   (walk_span_b),
+    .seg_gap_a    (walk_gap_a),
+    .seg_gap_b    (walk_gap_b),
     .seg_reach    (walk_reach),
     .seg_head     (walk_head),
     .seg_word_a   (walk_word_a),
@@ -221,134 +249,178 @@ module rdm_bit_collect #(
   );
 
   // Segment queue: entry 0 is the current segment, entry 1 the next
-  logic       seg_parity [3];
-  logic       seg_repeat [3];
-  logic [8:0] seg_left [3];
-  logic [8:0] seg_position [3];
-  logic [3:0] seg_tail [3];
-  logic [3:0] seg_reach [3];
-  logic [1:0] seg_head [3];
-  logic [9:0] seg_word_a [3];
-  logic [3:0] seg_slot_a [3];
-  logic [9:0] seg_word_b [3];
-  logic [3:0] seg_slot_b [3];
-  logic [7:0] seg_count_a [3];
-  logic [7:0] seg_count_b [3];
-  logic [1:0] seg_fill;
+  typedef struct packed {
+    logic       parity;
+    logic       repeat_pass;
+    logic [8:0] left;
+    logic [8:0] position;
+    logic [3:0] span_a;
+    logic [3:0] span_b;
+    logic [1:0] gap_a;
+    logic [1:0] gap_b;
+    logic [3:0] reach;
+    logic [1:0] head;
+    logic [9:0] word_a;
+    logic [3:0] slot_a;
+    logic [9:0] word_b;
+    logic [3:0] slot_b;
+    logic [7:0] count_a;
+    logic [7:0] count_b;
+  } segment_t;
 
+  segment_t   seg [3];
+  segment_t   walk_segment;
+  logic [1:0] seg_fill;
+  logic [1:0] seg_kept;
+  logic       seg_push;
+  logic       seg_shift;
+
+  assign walk_segment = '{parity: walk_parity, repeat_pass: walk_repeat, left: walk_count, position: 9'd0,
+                          span_a: walk_span_a, span_b: walk_span_b, gap_a: walk_gap_a, gap_b: walk_gap_b,
+                          reach: walk_reach, head: walk_head, word_a: walk_word_a, slot_a: walk_slot_a,
+                          word_b: walk_word_b, slot_b: walk_slot_b, count_a: walk_count_a,
+                          count_b: walk_count_b};
   assign walk_ready = seg_fill != 2'd3;
+  assign seg_shift = go && pop;
+  assign seg_kept = seg_fill - {1'b0, seg_shift};
+  assign seg_push = walk_valid && walk_ready;
 
   // Decision
-  // The group may run on into the next segment only when the rest of this one
-  // lies in one word of each channel (tail) and the next one's share stays in
-  // its first word (reach), so no channel touches more than two words.
-
-  assign group_left = group_count[0] - group_offset;
+  // A cycle ends at the group, at the block, and at the current segment's
+  // end limits; it runs on into the next segment only when every stream of
+  // this one has just its last word left and the next is of the same kind.
+  assign group_left = group[0].count - group_offset;
   assign llr_low = llr_left[14:4] == 11'd0 && llr_left[3:0] < group_left;
   assign avail = llr_low ? llr_left[3:0] : group_left;
-  assign cross_allowed = seg_fill >= 2'd2 && seg_parity[1] == seg_parity[0]
-                         && seg_left[0][8:4] == 5'd0 && seg_left[0][3:0] <= seg_tail[0];
-  assign limit = cross_allowed ? {1'b0, seg_left[0]} + {6'd0, seg_reach[1]} : {1'b0, seg_left[0]};
-  assign take = 10'(avail) < limit ? avail : limit[3:0];
-  assign pop = seg_left[0][8:4] == 5'd0 && take >= seg_left[0][3:0];
-  assign take_a = pop ? seg_left[0][3:0] : take;
+  assign left_small = seg[0].left[8:4] == 5'd0;
+  assign bound_a = left_small && seg[0].left[3:0] >= seg[0].span_a;
+  assign bound_b = left_small && seg[0].left[3:0] >= seg[0].span_b;
+  assign cut_a = seg[0].left[3:0] - 4'(seg[0].gap_a);
+  assign cut_b = seg[0].left[3:0] - 4'(seg[0].gap_b);
+  assign cross_allowed = seg_fill >= 2'd2 && seg[1].parity == seg[0].parity && left_small
+                         && seg[0].left[3:0] < seg[0].span_a && seg[0].left[3:0] < seg[0].span_b;
+
+  // Only a remainder below 16 can limit a group of at most 12 lanes
+  always_comb begin
+    if (!left_small) begin
+      limit = 5'd31;
+    end else if (cross_allowed) begin
+      limit = {1'b0, seg[0].left[3:0]} + {1'b0, seg[1].reach};
+    end else if (bound_a && (!bound_b || cut_a < cut_b)) begin
+      limit = {1'b0, cut_a};
+    end else if (bound_b) begin
+      limit = {1'b0, cut_b};
+    end else begin
+      limit = {1'b0, seg[0].left[3:0]};
+    end
+  end
+
+  assign take = {1'b0, avail} < limit ? avail : limit[3:0];
+  assign pop = left_small && take >= seg[0].left[3:0];
+  assign take_a = pop ? seg[0].left[3:0] : take;
   assign take_b = take - take_a;
-  assign go = advance && block_run && seg_fill != 2'd0 && group_fill != 2'd0 && !abandon;
+  assign go = advance && block_run && !flush_due && seg_fill != 2'd0 && group_fill != 2'd0 && !abandoned;
   assign block_done = llr_left[14:4] == 11'd0 && llr_left[3:0] == take;
   assign group_done = take == group_left;
   assign group_pop = go && group_done;
-  assign subframe_done = block_done && group_done && group_last[0] && group_user[0] == last_user;
+  assign subframe_done = block_done && group_done && group[0].last && group[0].user == last_user;
+
+  // Counts less take, with the upper bits chosen by the borrow of the lower
+  // four, because take comes late in the cycle
+  function automatic logic [14:0] less_take(input logic [14:0] value);
+    logic [4:0] low;
+    logic [10:0] high_less;
+    low = {1'b0, value[3:0]} - {1'b0, take};
+    high_less = value[14:4] - 11'd1;
+    return {low[4] ? high_less : value[14:4], low[3:0]};
+  endfunction
+
+  logic [8:0] left_next;
+  logic [8:0] joined_left_next;
+  logic [8:0] position_next;
+  logic [9:0] joined_left;
+  logic [4:0] position_low;
+  assign left_next = 9'(less_take(15'(seg[0].left)));
+  assign joined_left = 10'(seg[1].left) + 10'(seg[0].left[3:0]);
+  assign joined_left_next = 9'(less_take(15'(joined_left)));
+  assign position_low = {1'b0, seg[0].position[3:0]} + {1'b0, take};
+  assign position_next = {position_low[4] ? seg[0].position[8:4] + 5'd1 : seg[0].position[8:4], position_low[3:0]};
+
+  // The words left open at a block's end close in a group of their own, so
+  // that no stream closes two words in one cycle
+  assign emit = go || (advance && flush_due);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_run <= 1'b0;
       llr_left <= '0;
-    end else if (abandon) begin
+      flush_due <= 1'b0;
+      last_due <= 1'b0;
+    end else if (abandoned) begin
       block_run <= 1'b0;
-    end else if (block_start) begin
-      block_run <= 1'b1;
-      llr_left <= llr_count;
-    end else if (go) begin
-      llr_left <= llr_left - 15'(take);
-      if (block_done) begin
-        block_run <= 1'b0;
+      flush_due <= 1'b0;
+    end else begin
+      if (block_start) begin
+        block_run <= 1'b1;
+        llr_left <= llr_count;
+      end else if (go) begin
+        llr_left <= less_take(llr_left);
+        if (block_done) begin
+          block_run <= 1'b0;
+        end
+      end
+      if (go && block_done) begin
+        flush_due <= 1'b1;
+        last_due <= subframe_done;
+      end else if (advance) begin
+        flush_due <= 1'b0;
       end
     end
   end
-
-  // Segment queue update
-  logic [1:0] seg_kept;
-  logic       seg_push;
-  assign seg_kept = seg_fill - {1'b0, go && pop};
-  assign seg_push = walk_valid && walk_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_fill <= '0;
-      for (int e = 0; e < 3; e++) begin
-        seg_parity[e] <= 1'b0;
-        seg_repeat[e] <= 1'b0;
-        seg_left[e] <= '0;
-        seg_position[e] <= '0;
-        seg_tail[e] <= '0;
-        seg_reach[e] <= '0;
-        seg_head[e] <= '0;
-        seg_word_a[e] <= '0;
-        seg_slot_a[e] <= '0;
-        seg_word_b[e] <= '0;
-        seg_slot_b[e] <= '0;
-        seg_count_a[e] <= '0;
-        seg_count_b[e] <= '0;
-      end
-    end else if (abandon || (go && block_done)) begin
+    end else if (abandoned || (go && block_done)) begin
       seg_fill <= '0;
     end else begin
       seg_fill <= seg_kept + {1'b0, seg_push};
-      if (go && pop) begin
-        for (int e = 0; e < 2; e++) begin
-          seg_parity[e] <= seg_parity[e+1];
-          seg_repeat[e] <= seg_repeat[e+1];
-          seg_left[e] <= seg_left[e+1];
-          seg_position[e] <= seg_position[e+1];
-          seg_tail[e] <= seg_tail[e+1];
-          seg_reach[e] <= seg_reach[e+1];
-          seg_head[e] <= seg_head[e+1];
-          seg_word_a[e] <= seg_word_a[e+1];
-          seg_slot_a[e] <= seg_slot_a[e+1];
-          seg_word_b[e] <= seg_word_b[e+1];
-          seg_slot_b[e] <= seg_slot_b[e+1];
-          seg_count_a[e] <= seg_count_a[e+1];
-          seg_count_b[e] <= seg_count_b[e+1];
+    end
+  end
+
+  for (genvar e = 0; e < 3; e++) begin : g_segment
+    logic     entry_clk;
+    logic     shift_in;
+    logic     push_in;
+    segment_t entry;
+    assign shift_in = seg_shift && e < 2;
+    assign push_in = seg_push && seg_kept == 2'(e);
+    rdm_clock_gate u_gate (
+      .clk     (clk),
+      .en      (shift_in || push_in || (e == 0 && go)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+    always_ff @(posedge entry_clk) begin
+      if (push_in) begin
+        entry <= walk_segment;
+      end else if (shift_in) begin
+        entry <= seg[(e+1)%3];
+        if (e == 0 && take_b != 4'd0) begin
+          entry.left <= joined_left_next;
+          entry.position <= 9'(take_b);
         end
-        if (take_b != 4'd0) begin
-          seg_left[0] <= seg_left[1] - 9'(take_b);
-          seg_position[0] <= 9'(take_b);
-        end
-      end else if (go) begin
-        seg_left[0] <= seg_left[0] - 9'(take);
-        seg_position[0] <= seg_position[0] + 9'(take);
-      end
-      if (seg_push) begin
-        seg_parity[seg_kept] <= walk_parity;
-        seg_repeat[seg_kept] <= walk_repeat;
-        seg_left[seg_kept] <= walk_count;
-        seg_position[seg_kept] <= '0;
-        seg_tail[seg_kept] <= walk_tail;
-        seg_reach[seg_kept] <= walk_reach;
-        seg_head[seg_kept] <= walk_head;
-        seg_word_a[seg_kept] <= walk_word_a;
-        seg_slot_a[seg_kept] <= walk_slot_a;
-        seg_word_b[seg_kept] <= walk_word_b;
-        seg_slot_b[seg_kept] <= walk_slot_b;
-        seg_count_a[seg_kept] <= walk_count_a;
-        seg_count_b[seg_kept] <= walk_count_b;
+      end else if (e == 0) begin
+        entry.left <= left_next;
+        entry.position <= position_next;
       end
     end
+    assign seg[e] = entry;
   end
 
   // Lanes of this cycle, shifted down by the part of the group already taken
   logic [LANES*5-1:0] shifted;
-  assign shifted = group_llr[0] >> (5 * group_offset);
+  assign shifted = group[0].llr >> (5 * group_offset);
 
   // Stage 1
   logic       l1_valid;
@@ -368,49 +440,40 @@ module rdm_bit_collect #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       l1_valid <= 1'b0;
-      l1_take_a <= '0;
-      l1_take_b <= '0;
-      l1_position <= '0;
-      l1_parity <= 1'b0;
-      l1_flush <= 1'b0;
-      l1_last <= 1'b0;
-      for (int i = 0; i < LANES; i++) begin
-        l1_llr[i] <= '0;
-      end
-      for (int s = 0; s < 2; s++) begin
-        l1_repeat[s] <= 1'b0;
-        l1_head[s] <= '0;
-        for (int c = 0; c < 2; c++) begin
-          l1_word[s][c] <= '0;
-          l1_slot[s][c] <= '0;
-          l1_count[s][c] <= '0;
-        end
-      end
-    end else if (abandon) begin
+    end else if (abandoned) begin
       l1_valid <= 1'b0;
     end else if (advance) begin
-      l1_valid <= go;
-      if (go) begin
-        l1_take_a <= take_a;
-        l1_take_b <= take_b;
-        l1_position <= seg_position[0];
-        l1_parity <= seg_parity[0];
-        l1_flush <= block_done;
-        l1_last <= subframe_done;
-        for (int i = 0; i < LANES; i++) begin
-          l1_llr[i] <= shifted[i*5 +: 5];
-        end
-        for (int s = 0; s < 2; s++) begin
-          l1_repeat[s] <= seg_repeat[s];
-          l1_head[s] <= seg_head[s];
-          l1_word[s][0] <= seg_word_a[s];
-          l1_slot[s][0] <= seg_slot_a[s];
-          l1_word[s][1] <= seg_word_b[s];
-          l1_slot[s][1] <= seg_slot_b[s];
-          l1_count[s][0] <= seg_count_a[s];
-          l1_count[s][1] <= seg_count_b[s];
-        end
-      end
+      l1_valid <= emit;
+    end
+  end
+
+  logic l1_clk;
+  rdm_clock_gate u_l1_gate (
+    .clk     (clk),
+    .en      (emit),
+    .test_en (scan_en),
+    .gclk    (l1_clk)
+  );
+
+  always_ff @(posedge l1_clk) begin
+    l1_take_a <= go ? take_a : 4'd0;
+    l1_take_b <= go ? take_b : 4'd0;
+    l1_position <= seg[0].position;
+    l1_parity <= seg[0].parity;
+    l1_flush <= !go;
+    l1_last <= !go && last_due;
+    for (int i = 0; i < LANES; i++) begin
+      l1_llr[i] <= shifted[i*5 +: 5];
+    end
+    for (int s = 0; s < 2; s++) begin
+      l1_repeat[s] <= seg[s].repeat_pass;
+      l1_head[s] <= seg[s].head;
+      l1_word[s][0] <= seg[s].word_a;
+      l1_slot[s][0] <= seg[s].slot_a;
+      l1_word[s][1] <= seg[s].word_b;
+      l1_slot[s][1] <= seg[s].slot_b;
+      l1_count[s][0] <= seg[s].count_a;
+      l1_count[s][1] <= seg[s].count_b;
     end
   end
 
@@ -472,19 +535,20 @@ module rdm_bit_collect #(
     return {word, sum[3:0]};
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 2; c++) begin
-        track_word[c] <= '0;
-        track_slot[c] <= '0;
-      end
-    end else if (advance && l1_valid) begin
-      for (int c = 0; c < 2; c++) begin
-        if (l1_take_b != 4'd0) begin
-          {track_word[c], track_slot[c]} <= step(l1_word[1][c], l1_slot[1][c], part_count[1][c]);
-        end else begin
-          {track_word[c], track_slot[c]} <= step(base_word[c], base_slot[c], part_count[0][c]);
-        end
+  logic l2_clk;
+  rdm_clock_gate u_l2_gate (
+    .clk     (clk),
+    .en      (advance && l1_valid),
+    .test_en (scan_en),
+    .gclk    (l2_clk)
+  );
+
+  always_ff @(posedge l2_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (l1_take_b != 4'd0) begin
+        {track_word[c], track_slot[c]} <= step(l1_word[1][c], l1_slot[1][c], part_count[1][c]);
+      end else begin
+        {track_word[c], track_slot[c]} <= step(base_word[c], base_slot[c], part_count[0][c]);
       end
     end
   end
@@ -513,65 +577,45 @@ module rdm_bit_collect #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       l2_valid <= 1'b0;
-      l2_parity <= 1'b0;
-      l2_cross <= 1'b0;
-      l2_flush <= 1'b0;
-      l2_last <= 1'b0;
-      for (int i = 0; i < LANES; i++) begin
-        l2_lane_valid[i] <= 1'b0;
-        l2_lane_next[i] <= 1'b0;
-        l2_lane_chan[i] <= 1'b0;
-        l2_lane_rank[i] <= '0;
-        l2_llr[i] <= '0;
-      end
-      for (int s = 0; s < 2; s++) begin
-        l2_repeat[s] <= 1'b0;
-        l2_has_current[s] <= 1'b0;
-        for (int c = 0; c < 2; c++) begin
-          l2_word[s][c] <= '0;
-          l2_slot[s][c] <= '0;
-          l2_final[s][c] <= '0;
-        end
-      end
-    end else if (abandon) begin
+    end else if (abandoned) begin
       l2_valid <= 1'b0;
     end else if (advance) begin
       l2_valid <= l1_valid;
-      if (l1_valid) begin
-        l2_parity <= l1_parity;
-        l2_cross <= l1_take_b != 4'd0;
-        l2_flush <= l1_flush;
-        l2_last <= l1_last;
-        for (int i = 0; i < LANES; i++) begin
-          l2_lane_valid[i] <= lane_valid[i];
-          l2_lane_next[i] <= lane_next[i];
-          l2_lane_chan[i] <= lane_chan[i];
-          l2_lane_rank[i] <= lane_rank[i];
-          l2_llr[i] <= l1_llr[i];
-        end
-        for (int s = 0; s < 2; s++) begin
-          l2_repeat[s] <= l1_repeat[s];
-        end
-        for (int c = 0; c < 2; c++) begin
-          l2_word[0][c] <= base_word[c];
-          l2_slot[0][c] <= base_slot[c];
-          l2_word[1][c] <= l1_word[1][c];
-          l2_slot[1][c] <= l1_slot[1][c];
-          l2_final[0][c] <= final_rank(left_a[c]);
-          l2_final[1][c] <= final_rank(l1_count[1][c]);
-          l2_has_current[c] <= part_count[0][c] != 4'd0;
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge l2_clk) begin
+    l2_parity <= l1_parity;
+    l2_cross <= l1_take_b != 4'd0;
+    l2_flush <= l1_flush;
+    l2_last <= l1_last;
+    for (int i = 0; i < LANES; i++) begin
+      l2_lane_valid[i] <= lane_valid[i];
+      l2_lane_next[i] <= lane_next[i];
+      l2_lane_chan[i] <= lane_chan[i];
+      l2_lane_rank[i] <= lane_rank[i];
+      l2_llr[i] <= l1_llr[i];
+    end
+    for (int s = 0; s < 2; s++) begin
+      l2_repeat[s] <= l1_repeat[s];
+    end
+    for (int c = 0; c < 2; c++) begin
+      l2_word[0][c] <= base_word[c];
+      l2_slot[0][c] <= base_slot[c];
+      l2_word[1][c] <= l1_word[1][c];
+      l2_slot[1][c] <= l1_slot[1][c];
+      l2_final[0][c] <= final_rank(left_a[c]);
+      l2_final[1][c] <= final_rank(l1_count[1][c]);
+      l2_has_current[c] <= part_count[0][c] != 4'd0;
     end
   end
 
   // Stage 2 logic: slot, piece and closing lane of each lane
   logic [3:0] lane_slot [LANES];
   logic       lane_piece [LANES];
-  logic       lane_close [LANES];
   logic [9:0] piece_word [2][2];
   logic       piece_repeat [2][2];
-  logic [1:0] piece_close [2];
+  logic [1:0] chan_close;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -579,8 +623,8 @@ module rdm_bit_collect #(
       piece_word[c][1] = l2_cross ? l2_word[1][c] : l2_word[0][c] + 10'd1;
       piece_repeat[c][0] = l2_has_current[c] ? l2_repeat[0] : l2_repeat[1];
       piece_repeat[c][1] = l2_cross ? l2_repeat[1] : l2_repeat[0];
-      piece_close[c] = '0;
     end
+    chan_close = '0;
     for (int i = 0; i < LANES; i++) begin
       logic [4:0] raw;
       logic       wrap;
@@ -588,9 +632,9 @@ module rdm_bit_collect #(
       wrap = raw >= 5'd12;
       lane_slot[i] = wrap ? 4'(raw - 5'd12) : raw[3:0];
       lane_piece[i] = l2_lane_next[i] ? l2_has_current[l2_lane_chan[i]] : wrap;
-      lane_close[i] = lane_slot[i] == 4'd11 || l2_lane_rank[i] == l2_final[l2_lane_next[i]][l2_lane_chan[i]];
-      if (l2_lane_valid[i] && lane_close[i]) begin
-        piece_close[l2_lane_chan[i]][lane_piece[i]] = 1'b1;
+      if (l2_lane_valid[i] && !lane_piece[i]
+          && (lane_slot[i] == 4'd11 || l2_lane_rank[i] == l2_final[l2_lane_next[i]][l2_lane_chan[i]])) begin
+        chan_close[l2_lane_chan[i]] = 1'b1;
       end
     end
   end
@@ -599,41 +643,39 @@ module rdm_bit_collect #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
-      wr_lane_valid <= '0;
-      wr_lane_chan <= '0;
-      wr_lane_piece <= '0;
-      wr_lane_slot <= '0;
-      wr_lane_llr <= '0;
-      wr_parity <= 1'b0;
-      wr_word <= '0;
-      wr_repeat <= '0;
-      wr_close <= '0;
-      wr_flush <= 1'b0;
-      wr_last <= 1'b0;
-    end else if (abandon) begin
+    end else if (abandoned) begin
       wr_valid <= 1'b0;
     end else if (advance) begin
       wr_valid <= l2_valid;
-      if (l2_valid) begin
-        for (int i = 0; i < LANES; i++) begin
-          wr_lane_valid[i] <= l2_lane_valid[i];
-          wr_lane_chan[i] <= l2_lane_chan[i];
-          wr_lane_piece[i] <= lane_piece[i];
-          wr_lane_slot[i*4 +: 4] <= lane_slot[i];
-          wr_lane_llr[i*5 +: 5] <= l2_llr[i];
-        end
-        wr_parity <= l2_parity;
-        for (int c = 0; c < 2; c++) begin
-          for (int p = 0; p < 2; p++) begin
-            wr_word[(c*2+p)*10 +: 10] <= piece_word[c][p];
-            wr_repeat[c*2+p] <= piece_repeat[c][p];
-            wr_close[c*2+p] <= piece_close[c][p];
-          end
-        end
-        wr_flush <= l2_flush;
-        wr_last <= l2_last;
+    end
+  end
+
+  logic out_clk;
+  rdm_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (advance && l2_valid),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      wr_lane_valid[i] <= l2_lane_valid[i];
+      wr_lane_chan[i] <= l2_lane_chan[i];
+      wr_lane_piece[i] <= lane_piece[i];
+      wr_lane_slot[i*4 +: 4] <= lane_slot[i];
+      wr_lane_llr[i*5 +: 5] <= l2_llr[i];
+    end
+    wr_parity <= l2_parity;
+    for (int c = 0; c < 2; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        wr_word[(c*2+p)*10 +: 10] <= piece_word[c][p];
+        wr_repeat[c*2+p] <= piece_repeat[c][p];
       end
     end
+    wr_close <= chan_close;
+    wr_flush <= l2_flush;
+    wr_last <= l2_last;
   end
 
 endmodule

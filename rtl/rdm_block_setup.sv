@@ -5,6 +5,7 @@
 module rdm_block_setup (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // active set
   input  logic [23:0]  cfg_qm,
@@ -112,32 +113,22 @@ module rdm_block_setup (
   assign share = {1'b0, block} + {1'b0, remainder} < {1'b0, blocks} ? quotient : quotient + 12'd1;
   assign share_llrs = (qm[1] ? {2'b00, share, 1'b0} : 15'd0) + (qm[2] ? {1'b0, share, 2'b00} : 15'd0);
 
+  // Sequence
+  logic user_load;
+  logic divide_step;
+  logic block_load;
+
+  assign user_load = state == IDLE && user_start && !restart;
+  assign divide_step = state == DIVIDE;
+  assign block_load = state == SIZE || state == PLACE;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      qm <= '0;
-      rv <= '0;
-      k_plus <= '0;
-      k_minus <= '0;
-      blocks <= '0;
-      blocks_minus <= '0;
-      filler <= '0;
-      dividend <= '0;
-      quotient <= '0;
-      remainder <= '0;
       step <= '0;
       block <= '0;
       next_base <= '0;
       block_start <= 1'b0;
-      rows <= '0;
-      rows_words <= '0;
-      rows_slots <= '0;
-      dummy <= '0;
-      null_limit <= '0;
-      base <= '0;
-      start_parity <= 1'b0;
-      start_column <= '0;
-      llr_count <= '0;
     end else begin
       block_start <= 1'b0;
       if (restart) begin
@@ -147,48 +138,22 @@ module rdm_block_setup (
         case (state)
           IDLE: begin
             if (user_start) begin
-              qm <= cfg_qm[user*3+1 +: 2];
-              rv <= cfg_rv[user*2 +: 2];
-              k_plus <= cfg_k_plus[user*13 +: 13];
-              k_minus <= cfg_k_minus[user*13 +: 13];
-              blocks <= cfg_c[user*3 +: 3];
-              blocks_minus <= cfg_c_minus[user*3 +: 3];
-              filler <= cfg_f[user*6 +: 6];
-              dividend <= data_symbols;
-              remainder <= '0;
               step <= '0;
               block <= '0;
               state <= DIVIDE;
             end
           end
           DIVIDE: begin
-            dividend <= {dividend[10:0], 1'b0};
-            quotient <= {quotient[10:0], fits};
-            remainder <= fits ? 2'(partial - blocks) : partial[1:0];
             step <= step + 4'd1;
             if (step == 4'd11) begin
               state <= SIZE;
             end
           end
           SIZE: begin
-            rows <= size_rows;
-            dummy <= size_dummy;
             state <= PLACE;
           end
           PLACE: begin
-            rows_words <= rows_third;
-            rows_slots <= slots;
-            null_limit <= {2'b00, dummy} + (block == 3'd0 ? {1'b0, filler} : 7'd0);
-            base <= next_base;
             next_base <= next_base + {rows_third, 5'd0} + 10'(slot_words);
-            start_parity <= rv[1];
-            case (rv)
-              2'd0: start_column <= 5'd2;
-              2'd1: start_column <= 5'd26;
-              2'd2: start_column <= 5'd9;
-              default: start_column <= 5'd21;
-            endcase
-            llr_count <= share_llrs;
             block_start <= 1'b1;
             state <= RUN;
           end
@@ -200,6 +165,74 @@ module rdm_block_setup (
           end
         endcase
       end
+    end
+  end
+
+  // User fields, taken at the user's first group
+  logic user_clk;
+  rdm_clock_gate u_user_gate (
+    .clk     (clk),
+    .en      (user_load),
+    .test_en (scan_en),
+    .gclk    (user_clk)
+  );
+
+  always_ff @(posedge user_clk) begin
+    qm <= cfg_qm[user*3+1 +: 2];
+    rv <= cfg_rv[user*2 +: 2];
+    k_plus <= cfg_k_plus[user*13 +: 13];
+    k_minus <= cfg_k_minus[user*13 +: 13];
+    blocks <= cfg_c[user*3 +: 3];
+    blocks_minus <= cfg_c_minus[user*3 +: 3];
+    filler <= cfg_f[user*6 +: 6];
+  end
+
+  // G' / C, one quotient bit a cycle
+  logic divide_clk;
+  rdm_clock_gate u_divide_gate (
+    .clk     (clk),
+    .en      (user_load || divide_step),
+    .test_en (scan_en),
+    .gclk    (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
+    if (divide_step) begin
+      dividend <= {dividend[10:0], 1'b0};
+      quotient <= {quotient[10:0], fits};
+      remainder <= fits ? 2'(partial - blocks) : partial[1:0];
+    end else begin
+      dividend <= data_symbols;
+      remainder <= '0;
+    end
+  end
+
+  // Block parameters
+  logic block_clk;
+  rdm_clock_gate u_block_gate (
+    .clk     (clk),
+    .en      (block_load),
+    .test_en (scan_en),
+    .gclk    (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (state == SIZE) begin
+      rows <= size_rows;
+      dummy <= size_dummy;
+    end else begin
+      rows_words <= rows_third;
+      rows_slots <= slots;
+      null_limit <= {2'b00, dummy} + (block == 3'd0 ? {1'b0, filler} : 7'd0);
+      base <= next_base;
+      start_parity <= rv[1];
+      case (rv)
+        2'd0: start_column <= 5'd2;
+        2'd1: start_column <= 5'd26;
+        2'd2: start_column <= 5'd9;
+        default: start_column <= 5'd21;
+      endcase
+      llr_count <= share_llrs;
     end
   end
 

@@ -5,6 +5,7 @@
 module rdm_dec_port (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // decoder
   input  logic            dec_rd_en,
@@ -18,16 +19,12 @@ module rdm_dec_port (
   input  logic [5:0]      xbar_req,
   input  logic [5:0]      xbar_we,
   input  logic [6*9-1:0]  xbar_addr,
-  input  logic [6*60-1:0] xbar_wdata,
-  input  logic [6*60-1:0] xbar_wmask,
 
   // stream banks s0, s1, p0, p1, q0, q1
   input  logic [6*60-1:0] bank_rdata,
   output logic [5:0]      bank_req,
   output logic [5:0]      bank_we,
-  output logic [6*9-1:0]  bank_addr,
-  output logic [6*60-1:0] bank_wdata,
-  output logic [6*60-1:0] bank_wmask
+  output logic [6*9-1:0]  bank_addr
 );
 
   logic       owned;
@@ -61,16 +58,22 @@ module rdm_dec_port (
     assign bank_we[k] = !owned && xbar_we[k];
     assign bank_addr[k*9 +: 9] = owned ? address[9:1] : xbar_addr[k*9 +: 9];
   end
-  assign bank_wdata = xbar_wdata;
-  assign bank_wmask = xbar_wmask;
 
-  // Output words
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Output words, held between reads
+  logic out_clk;
+  rdm_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (read_delay[1]),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_rd_sys <= '0;
       dec_rd_par1 <= '0;
       dec_rd_par2 <= '0;
-    end else if (read_delay[1]) begin
+    end else begin
       dec_rd_sys <= bank_delay[1] ? bank_rdata[1*60 +: 60] : bank_rdata[0*60 +: 60];
       dec_rd_par1 <= bank_delay[1] ? bank_rdata[3*60 +: 60] : bank_rdata[2*60 +: 60];
       dec_rd_par2 <= bank_delay[1] ? bank_rdata[5*60 +: 60] : bank_rdata[4*60 +: 60];

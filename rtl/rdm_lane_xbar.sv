@@ -1,7 +1,8 @@
 // Lane crossbar and bank ownership. We place the lanes of each group into four
-// piece words (two channels, two pieces) and hand them to the stream writers:
-// channel 0 to stream 0 on systematic rows and stream 1 on parity rows, channel
-// 1 to stream 2. The banks are cleared after reset and after each release.
+// piece words (two channels, two pieces), assemble each channel's words and
+// hand them to the stream writers: channel 0 to stream 0 on systematic rows
+// and stream 1 on parity rows, channel 1 to stream 2. The banks are cleared
+// after reset and after each release.
 module rdm_lane_xbar #(
   parameter int LANES = 8
 ) (
@@ -20,7 +21,7 @@ module rdm_lane_xbar #(
   input  logic                 wr_parity,
   input  logic [39:0]          wr_word,
   input  logic [3:0]           wr_repeat,
-  input  logic [3:0]           wr_close,
+  input  logic [1:0]           wr_close,
   input  logic                 wr_flush,
   input  logic                 wr_last,
 
@@ -33,13 +34,13 @@ module rdm_lane_xbar #(
   output logic                 collect_done,
   output logic                 dec_ready,
 
-  // stream banks s0, s1, p0, p1, q0, q1
+  // stream banks s0, s1, p0, p1, q0, q1; write data and mask per stream
   input  logic [6*60-1:0]      bank_rdata,
   output logic [5:0]           bank_req,
   output logic [5:0]           bank_we,
   output logic [6*9-1:0]       bank_addr,
-  output logic [6*60-1:0]      bank_wdata,
-  output logic [6*60-1:0]      bank_wmask
+  output logic [3*60-1:0]      bank_wdata,
+  output logic [3*60-1:0]      bank_wmask
 );
 
   typedef enum logic [1:0] {
@@ -56,8 +57,21 @@ module rdm_lane_xbar #(
   logic [2:0] room;
   logic [2:0] idle;
 
-  assign wr_ready = (owner == FREE || owner == BUSY) && room == 3'b111;
-  assign accept = wr_valid && wr_ready && !abandon;
+  // Abandon arrives straight from control logic, so we take it a cycle late
+  logic abandoned;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abandoned <= 1'b0;
+    end else begin
+      abandoned <= abandon;
+    end
+  end
+
+  // A group closes words only of the streams on its rows, because every
+  // stream's open word closes at its column's end; a flush group may close all
+  assign wr_ready = (owner == FREE || owner == BUSY)
+                    && (wr_flush ? room == 3'b111 : wr_parity ? room[1] && room[2] : room[0]);
+  assign accept = wr_valid && wr_ready && !abandoned;
 
   // Piece words
   logic [11:0] piece_mask [2][2];
@@ -82,47 +96,70 @@ module rdm_lane_xbar #(
     end
   end
 
-  // Stream writers
+  // Word assembly per channel
+  logic        word_valid [2];
+  logic        word_stream [2];
+  logic [9:0]  word_address [2];
+  logic        word_repeat [2];
+  logic [59:0] word_data [2];
+  logic [11:0] word_mask [2];
+  logic [1:0]  assembling;
+
+  for (genvar c = 0; c < 2; c++) begin : g_chan
+    logic [9:0] word [2];
+    logic       repeat_pass [2];
+    for (genvar p = 0; p < 2; p++) begin : g_piece
+      assign word[p] = wr_word[(c*2+p)*10 +: 10];
+      assign repeat_pass[p] = wr_repeat[c*2+p];
+    end
+
+    rdm_word_assembler u_assembler (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .flush        (abandoned),
+      .in_valid     (accept),
+      .in_stream    (c == 1 || wr_parity),
+      .in_close     (wr_close[c]),
+      .in_flush     (wr_flush),
+      .piece_mask   (piece_mask[c]),
+      .piece_data   (piece_data[c]),
+      .piece_word   (word),
+      .piece_repeat (repeat_pass),
+      .word_valid   (word_valid[c]),
+      .word_stream  (word_stream[c]),
+      .word_address (word_address[c]),
+      .word_repeat  (word_repeat[c]),
+      .word_data    (word_data[c]),
+      .word_mask    (word_mask[c]),
+      .busy         (assembling[c])
+    );
+  end
+
+  // Stream writers: channel 0 feeds streams 0 and 1, channel 1 stream 2
   for (genvar st = 0; st < 3; st++) begin : g_stream
     localparam int CHAN = st == 2 ? 1 : 0;
-    logic        active;
-    logic [11:0] mask [2];
-    logic [59:0] data [2];
-    logic [9:0]  word [2];
-    logic        repeat_pass [2];
-    logic        close [2];
     logic [59:0] rdata [2];
     logic        req [2];
     logic        we [2];
     logic [8:0]  addr [2];
-    logic [59:0] wdata [2];
-    logic [11:0] wmask [2];
-
-    assign active = st == 0 ? !wr_parity : st == 1 ? wr_parity : 1'b1;
-    for (genvar p = 0; p < 2; p++) begin : g_piece
-      assign mask[p] = active ? piece_mask[CHAN][p] : 12'd0;
-      assign data[p] = piece_data[CHAN][p];
-      assign word[p] = wr_word[(CHAN*2+p)*10 +: 10];
-      assign repeat_pass[p] = wr_repeat[CHAN*2+p];
-      assign close[p] = active && wr_close[CHAN*2+p];
-    end
+    logic [59:0] wdata;
+    logic [11:0] wmask;
 
     rdm_stream_writer u_writer (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
-      .flush         (abandon),
+      .flush         (abandoned),
       .clear         (owner == CLEAR),
       .clear_address (clear_address),
       .room          (room[st]),
       .idle          (idle[st]),
-      .in_valid      (accept),
-      .in_flush      (wr_flush),
-      .piece_mask    (mask),
-      .piece_data    (data),
-      .piece_word    (word),
-      .piece_repeat  (repeat_pass),
-      .piece_close   (close),
+      .in_valid      (word_valid[CHAN] && (st == 2 || word_stream[CHAN] == 1'(st))),
+      .in_address    (word_address[CHAN]),
+      .in_repeat     (word_repeat[CHAN]),
+      .in_data       (word_data[CHAN]),
+      .in_mask       (word_mask[CHAN]),
       .rdata         (rdata),
       .req           (req),
       .we            (we),
@@ -137,10 +174,10 @@ module rdm_lane_xbar #(
       assign bank_req[K] = req[b];
       assign bank_we[K] = we[b];
       assign bank_addr[K*9 +: 9] = addr[b];
-      assign bank_wdata[K*60 +: 60] = wdata[b];
-      for (genvar s = 0; s < 12; s++) begin : g_slot
-        assign bank_wmask[K*60+s*5 +: 5] = {5{wmask[b][s]}};
-      end
+    end
+    assign bank_wdata[st*60 +: 60] = wdata;
+    for (genvar s = 0; s < 12; s++) begin : g_slot
+      assign bank_wmask[st*60+s*5 +: 5] = {5{wmask[s]}};
     end
   end
 
@@ -166,7 +203,7 @@ module rdm_lane_xbar #(
             owner <= DECODER;
             dec_ready <= 1'b1;
             finishing <= 1'b0;
-          end else if (abandon) begin
+          end else if (abandoned) begin
             if (owner == BUSY) begin
               owner <= CLEAR;
             end
@@ -177,7 +214,7 @@ module rdm_lane_xbar #(
             end
             if (accept && wr_last) begin
               finishing <= 1'b1;
-            end else if (finishing && idle == 3'b111) begin
+            end else if (finishing && idle == 3'b111 && assembling == 2'b00) begin
               finishing <= 1'b0;
               collect_done <= 1'b1;
             end

@@ -84,20 +84,18 @@ module rdm_bit_collect_tb;
   logic               wr_parity;
   logic [39:0]        wr_word;
   logic [3:0]         wr_repeat;
-  logic [3:0]         wr_close;
+  logic [1:0]         wr_close;
   logic               wr_flush;
   logic               wr_last;
 
   logic [5:0]         xbar_req;
   logic [5:0]         xbar_we;
   logic [6*9-1:0]     xbar_addr;
-  logic [6*60-1:0]    xbar_wdata;
-  logic [6*60-1:0]    xbar_wmask;
+  logic [3*60-1:0]    bank_wdata;
+  logic [3*60-1:0]    bank_wmask;
   logic [5:0]         bank_req;
   logic [5:0]         bank_we;
   logic [6*9-1:0]     bank_addr;
-  logic [6*60-1:0]    bank_wdata;
-  logic [6*60-1:0]    bank_wmask;
   logic [6*60-1:0]    bank_rdata;
 
   rdm_bit_collect #(
@@ -105,6 +103,7 @@ module rdm_bit_collect_tb;
   ) u_collect (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .cfg_en        (cfg_en),
     .cfg_qm        (cfg_qm),
     .cfg_nprb      (cfg_nprb),
@@ -167,13 +166,14 @@ module rdm_bit_collect_tb;
     .bank_req          (xbar_req),
     .bank_we           (xbar_we),
     .bank_addr         (xbar_addr),
-    .bank_wdata        (xbar_wdata),
-    .bank_wmask        (xbar_wmask)
+    .bank_wdata        (bank_wdata),
+    .bank_wmask        (bank_wmask)
   );
 
   rdm_dec_port u_port (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .dec_rd_en   (dec_rd_en),
     .dec_rd_addr (dec_rd_addr),
     .dec_rd_sys  (dec_rd_sys),
@@ -183,14 +183,10 @@ module rdm_bit_collect_tb;
     .xbar_req    (xbar_req),
     .xbar_we     (xbar_we),
     .xbar_addr   (xbar_addr),
-    .xbar_wdata  (xbar_wdata),
-    .xbar_wmask  (xbar_wmask),
     .bank_rdata  (bank_rdata),
     .bank_req    (bank_req),
     .bank_we     (bank_we),
-    .bank_addr   (bank_addr),
-    .bank_wdata  (bank_wdata),
-    .bank_wmask  (bank_wmask)
+    .bank_addr   (bank_addr)
   );
 
   for (genvar k = 0; k < 6; k++) begin : g_bank
@@ -200,8 +196,8 @@ module rdm_bit_collect_tb;
       .req       (bank_req[k]),
       .we        (bank_we[k]),
       .addr      (bank_addr[k*9 +: 9]),
-      .wdata     (bank_wdata[k*60 +: 60]),
-      .wmask     (bank_wmask[k*60 +: 60]),
+      .wdata     (bank_wdata[(k/2)*60 +: 60]),
+      .wmask     (bank_wmask[(k/2)*60 +: 60]),
       .rdata     (bank_rdata[k*60 +: 60])
     );
   end
