@@ -94,6 +94,7 @@ module rdm_cfg_sync_tb;
   int           errors = 0;
   int           moved_early = 0;
   int           moved_in_window = 0;
+  int           commit_cycles;
   bit           request_up;
   bit           commit_ended;
 
@@ -256,8 +257,26 @@ module rdm_cfg_sync_tb;
     expect_read("status", 12'h010, 32'h60);
     expect_active("refused set left out", 1'b1, 11);
 
+    // the longest check, eight users of four blocks, ends within 60 fabric cycles
+    bus_write(12'h018, 32'h0000_00FF);
+    for (int u = 0; u < 8; u++) begin
+      bus_write(12'h100 + 12'(u * 32), 32'h0000_0101);
+      bus_write(12'h110 + 12'(u * 32), 32'h0024_0028);
+      bus_write(12'h114 + 12'(u * 32), 32'h0000_0030);
+    end
+    bus_write(12'h008, 32'h1);
+    commit_cycles = 1;
+    while (u_ahb.commit_open) begin
+      step();
+      commit_cycles++;
+    end
+    $display("longest commit: %0d fabric cycles", commit_cycles);
+    if (commit_cycles > 60) fail("longest commit over 60 fabric cycles");
+    expect_read("RESULT of the longest check", 12'h00C, 32'd1);
+    expect_active("longest check", 1'b1, 12);
+
     // fabric reset at every cycle of a commit
-    pending_tag = 11;
+    pending_tag = 12;
     tag = 100;
     for (int delay = 0; delay < 40; delay++) begin
       write_set(tag, 1'b1);
