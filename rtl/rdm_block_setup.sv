@@ -48,7 +48,8 @@ module rdm_block_setup (
 
   state_t      state;
 
-  // user fields
+  // user fields, read from the active set, which holds still during a subframe
+  logic [2:0]  current;
   logic [2:1]  qm;
   logic [1:0]  rv;
   logic [12:0] k_plus;
@@ -56,6 +57,14 @@ module rdm_block_setup (
   logic [2:0]  blocks;
   logic [2:0]  blocks_minus;
   logic [5:0]  filler;
+
+  assign qm = cfg_qm[current*3+1 +: 2];
+  assign rv = cfg_rv[current*2 +: 2];
+  assign k_plus = cfg_k_plus[current*13 +: 13];
+  assign k_minus = cfg_k_minus[current*13 +: 13];
+  assign blocks = cfg_c[current*3 +: 3];
+  assign blocks_minus = cfg_c_minus[current*3 +: 3];
+  assign filler = cfg_f[current*6 +: 6];
 
   logic [11:0] dividend;
   logic [11:0] quotient;
@@ -125,6 +134,7 @@ module rdm_block_setup (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      current <= '0;
       step <= '0;
       block <= '0;
       next_base <= '0;
@@ -138,6 +148,7 @@ module rdm_block_setup (
         case (state)
           IDLE: begin
             if (user_start) begin
+              current <= user;
               step <= '0;
               block <= '0;
               state <= DIVIDE;
@@ -166,25 +177,6 @@ module rdm_block_setup (
         endcase
       end
     end
-  end
-
-  // User fields, taken at the user's first group
-  logic user_clk;
-  rdm_clock_gate u_user_gate (
-    .clk     (clk),
-    .en      (user_load),
-    .test_en (scan_en),
-    .gclk    (user_clk)
-  );
-
-  always_ff @(posedge user_clk) begin
-    qm <= cfg_qm[user*3+1 +: 2];
-    rv <= cfg_rv[user*2 +: 2];
-    k_plus <= cfg_k_plus[user*13 +: 13];
-    k_minus <= cfg_k_minus[user*13 +: 13];
-    blocks <= cfg_c[user*3 +: 3];
-    blocks_minus <= cfg_c_minus[user*3 +: 3];
-    filler <= cfg_f[user*6 +: 6];
   end
 
   // G' / C, one quotient bit a cycle

@@ -52,6 +52,7 @@ module rdm_lane_xbar #(
 
   owner_t     owner;
   logic [8:0] clear_address;
+  logic       clear_last;
   logic       accept;
   logic       finishing;
   logic [2:0] room;
@@ -151,7 +152,7 @@ module rdm_lane_xbar #(
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .flush         (abandoned),
-      .clear         (owner == CLEAR),
+      .clear         (owner == CLEAR && !clear_last),
       .clear_address (clear_address),
       .room          (room[st]),
       .idle          (idle[st]),
@@ -182,10 +183,13 @@ module rdm_lane_xbar #(
   end
 
   // Ownership
+  // The clear writes address 511 from the register loaded in its last
+  // cycle, so the banks become free one cycle after the count wraps.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owner <= CLEAR;
       clear_address <= '0;
+      clear_last <= 1'b0;
       finishing <= 1'b0;
       collect_done <= 1'b0;
       dec_ready <= 1'b0;
@@ -193,9 +197,12 @@ module rdm_lane_xbar #(
       collect_done <= 1'b0;
       case (owner)
         CLEAR: begin
-          clear_address <= clear_address + 9'd1;
-          if (clear_address == 9'd511) begin
+          if (clear_last) begin
+            clear_last <= 1'b0;
             owner <= FREE;
+          end else begin
+            clear_address <= clear_address + 9'd1;
+            clear_last <= clear_address == 9'd511;
           end
         end
         FREE, BUSY: begin

@@ -2,7 +2,8 @@
 // version's start column it steps through the 32 systematic and 32 interlaced
 // parity column segments, and round again, one a cycle, and gives for each the
 // start word and slot of its streams, its non-null counts and how far a cycle
-// may reach into it or leave it. All-null segments are left out.
+// may reach into it or leave it. All-null segments are left out, and the
+// last stage feeds the segment queue of bit collection directly.
 module rdm_segment_walker #(
   parameter int LANES = 8
 ) (
@@ -100,7 +101,7 @@ module rdm_segment_walker #(
   end
 
   // Stage valid bits; a new block or a stop empties the pipeline
-  logic [3:0] stage_valid;
+  logic [2:0] stage_valid;
   logic       s3_keep;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,10 +110,10 @@ module rdm_segment_walker #(
     end else if (stop || start) begin
       stage_valid <= '0;
     end else if (advance) begin
-      stage_valid <= {stage_valid[2], stage_valid[1] && s3_keep, stage_valid[0], running};
+      stage_valid <= {stage_valid[1] && s3_keep, stage_valid[0], running};
     end
   end
-  assign seg_valid = stage_valid[3];
+  assign seg_valid = stage_valid[2];
 
   // Stage 1: natural column, products and null rows
   logic [4:0] natural;
@@ -226,7 +227,8 @@ module rdm_segment_walker #(
     s3_tail_b <= 8'(end_slot_b) + 8'd1 < count_b ? 8'(end_slot_b) + 8'd1 : count_b;
   end
 
-  // Stage 4: limits for a cycle that meets the segment's ends
+  // Limits for a cycle that meets the segment's ends, straight into the
+  // segment queue
   // A cycle that takes a stream's last position must not also take the
   // position that ends the word before it (span and gap count back from the
   // segment's end), so each stream closes at most one word a cycle. A cycle
@@ -279,22 +281,20 @@ module rdm_segment_walker #(
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    seg_parity <= s3_parity;
-    seg_repeat <= s3_repeat;
-    seg_count <= count;
-    seg_span_a <= span_a < 9'd15 ? span_a[3:0] : 4'd15;
-    seg_span_b <= span_b < 9'd15 ? span_b[3:0] : 4'd15;
-    seg_gap_a <= gap_a;
-    seg_gap_b <= gap_b;
-    seg_reach <= reach < reach_limit ? reach[3:0] : reach_limit[3:0];
-    seg_head <= s3_head;
-    seg_word_a <= s3_word_a;
-    seg_slot_a <= s3_slot_a;
-    seg_word_b <= s3_word_b;
-    seg_slot_b <= s3_slot_b;
-    seg_count_a <= s3_count_a;
-    seg_count_b <= s3_count_b;
-  end
+  assign seg_parity = s3_parity;
+  assign seg_repeat = s3_repeat;
+  assign seg_count = count;
+  assign seg_span_a = span_a < 9'd15 ? span_a[3:0] : 4'd15;
+  assign seg_span_b = span_b < 9'd15 ? span_b[3:0] : 4'd15;
+  assign seg_gap_a = gap_a;
+  assign seg_gap_b = gap_b;
+  assign seg_reach = reach < reach_limit ? reach[3:0] : reach_limit[3:0];
+  assign seg_head = s3_head;
+  assign seg_word_a = s3_word_a;
+  assign seg_slot_a = s3_slot_a;
+  assign seg_word_b = s3_word_b;
+  assign seg_slot_b = s3_slot_b;
+  assign seg_count_a = s3_count_a;
+  assign seg_count_b = s3_count_b;
 
 endmodule

@@ -176,8 +176,8 @@ module rdm_stream_writer (
         req[b] <= 1'b0;
         we[b] <= 1'b0;
       end else begin
-        req[b] <= !flush && (clear || sum_due[b] || write_due[b] || read_due[b]);
-        we[b] <= !flush && (clear || sum_due[b] || write_due[b]);
+        req[b] <= clear || (!flush && (sum_due[b] || write_due[b] || read_due[b]));
+        we[b] <= clear || (!flush && (sum_due[b] || write_due[b]));
       end
     end
 

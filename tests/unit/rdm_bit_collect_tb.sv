@@ -2,7 +2,7 @@
 // wrappers, against a reference walk of the circular buffer
 module rdm_bit_collect_tb;
 
-  localparam int LANES = 8;
+  parameter int LANES = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -386,6 +386,45 @@ module rdm_bit_collect_tb;
     end
   endtask
 
+  // Clear: every address of all six banks written with zeros, once, with
+  // the banks free right after the last
+  task automatic check_clear(input string name);
+    int writes [6][512];
+    int span;
+    for (int k = 0; k < 6; k++)
+      for (int a = 0; a < 512; a++)
+        writes[k][a] = 0;
+    span = 0;
+    while (!bank_free) begin
+      for (int k = 0; k < 6; k++) begin
+        if (bank_req[k]) begin
+          if (!bank_we[k] || bank_wmask[(k/2)*60 +: 60] != '1 || bank_wdata[(k/2)*60 +: 60] != '0) begin
+            $display("FAIL %s clear: bank %0d request is not a zero write", name, k);
+            errors++;
+          end
+          writes[k][bank_addr[k*9 +: 9]]++;
+        end
+      end
+      if (dec_ready) begin
+        $display("FAIL %s clear: dec_ready high", name);
+        errors++;
+      end
+      span++;
+      @(negedge clk);
+    end
+    for (int k = 0; k < 6; k++)
+      for (int a = 0; a < 512; a++)
+        if (writes[k][a] != 1) begin
+          $display("FAIL %s clear: bank %0d address %0d written %0d times", name, k, a, writes[k][a]);
+          errors++;
+          return;
+        end
+    if (span < 512 || span > 514) begin
+      $display("FAIL %s clear took %0d cycles", name, span);
+      errors++;
+    end
+  endtask
+
   task automatic release_banks();
     dec_release = 1'b1;
     @(negedge clk);
@@ -394,6 +433,7 @@ module rdm_bit_collect_tb;
       $display("FAIL dec_ready still high after the release");
       errors++;
     end
+    check_clear("release");
   endtask
 
   // One subframe: wait for clear banks, stream, publish, read back
@@ -424,21 +464,15 @@ module rdm_bit_collect_tb;
   int cycles;
   int workload_cycles;
   int repetition_cycles;
+  int smallest_cycles;
 
   initial begin
     no_users();
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    // Clear after reset: dec_ready low and banks busy for 512 cycles
-    repeat (500) begin
-      @(negedge clk);
-      if (bank_free || dec_ready) begin
-        $display("FAIL banks free before the clear ended");
-        errors++;
-        break;
-      end
-    end
+    // Clear after reset: 512 cycles of writes before the banks are free
+    check_clear("reset");
 
     // K = 40 with filler, 16QAM
     no_users();
@@ -483,6 +517,12 @@ module rdm_bit_collect_tb;
     run_case("users_and_blocks", 0, 1, cycles);
     release_banks();
 
+    // Smallest blocks with the most LLRs the store holds: 34 passes each
+    no_users();
+    users[0] = '{en: 1, qm: 6, nprb: 21, rv: 2, q_ri: 0, k_plus: 40, k_minus: 40, c: 4, c_minus: 0, f: 0};
+    run_case("k40_most_llrs", 1, 0, smallest_cycles);
+    release_banks();
+
     // Largest block and the smallest with the most filler
     no_users();
     users[0] = '{en: 1, qm: 6, nprb: 10, rv: 1, q_ri: 0, k_plus: 6144, k_minus: 6144, c: 1, c_minus: 0, f: 0};
@@ -499,6 +539,28 @@ module rdm_bit_collect_tb;
       errors++;
     end
     read_back("after_abandon");
+
+    // Abandon during a clear and while the banks are free: no effect
+    dec_release = 1'b1;
+    @(negedge clk);
+    dec_release = 1'b0;
+    repeat (100) @(negedge clk);
+    abandon = 1'b1;
+    @(negedge clk);
+    abandon = 1'b0;
+    while (!bank_free) @(negedge clk);
+    repeat (5) @(negedge clk);
+    abandon = 1'b1;
+    @(negedge clk);
+    abandon = 1'b0;
+    repeat (5) @(negedge clk);
+    if (!bank_free) begin
+      $display("FAIL abandon took free banks");
+      errors++;
+    end
+    no_users();
+    users[4] = '{en: 1, qm: 4, nprb: 3, rv: 3, q_ri: 2, k_plus: 200, k_minus: 200, c: 1, c_minus: 0, f: 0};
+    run_case("after_idle_abandons", 0, 1, cycles);
     release_banks();
 
     // Abandon in the middle of a collection: banks cleared, next one clean
@@ -522,6 +584,7 @@ module rdm_bit_collect_tb;
 
     $display("FIGURE workload_cycles %0d", workload_cycles);
     $display("FIGURE k168_cycles %0d", repetition_cycles);
+    $display("FIGURE k40_most_llrs_cycles %0d", smallest_cycles);
     if (errors == 0) begin
       $display("PASS rdm_bit_collect_tb");
     end else begin
