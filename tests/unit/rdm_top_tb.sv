@@ -4,8 +4,8 @@ module rdm_top_tb;
 
   logic        core_clk = 1'b0;
   logic        fab_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        fab_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        fab_rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_out;
@@ -53,9 +53,11 @@ module rdm_top_tb;
   always #4.3475 core_clk = ~core_clk;
   always #5 fab_clk = ~fab_clk;
 
+  bit          reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (uci_tvalid) uci_beats++;
-    if (core_rst_n && !dec_ready) cycles_not_ready++;
+    if (reset_seen && uci_tvalid) uci_beats++;
+    if (reset_seen && core_rst_n && !dec_ready) cycles_not_ready++;
   end
 
   task automatic fail(input string what);
@@ -113,6 +115,13 @@ module rdm_top_tb;
   initial begin
     logic [31:0] value;
     int wait_cycles;
+
+    // Assert the resets only once the synchronizers have released, so that
+    // registers on gated clocks see a reset edge from a random start
+    #30;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    reset_seen = 1'b1;
 
     // outputs while both domains are in reset
     #40;
