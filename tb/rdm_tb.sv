@@ -246,19 +246,20 @@ module rdm_tb;
   );
 
   // Reset bookkeeping: nothing is judged before a reset has acted
+  bit reset_armed = 1'b0;
   bit core_checks_on = 1'b0;
   bit fab_checks_on = 1'b0;
   int core_release_edges = 0;
   int fab_release_edges = 0;
 
   always @(posedge core_clk) begin
-    if (core_rst_n !== 1'b1)
+    if (core_rst_n !== 1'b1 && reset_armed)
       core_checks_on <= 1'b1;
     core_release_edges <= (core_rst_n === 1'b1) ? core_release_edges + 1 : 0;
   end
 
   always @(posedge fab_clk) begin
-    if (fab_rst_n !== 1'b1)
+    if (fab_rst_n !== 1'b1 && reset_armed)
       fab_checks_on <= 1'b1;
     fab_release_edges <= (fab_rst_n === 1'b1) ? fab_release_edges + 1 : 0;
   end
@@ -408,8 +409,9 @@ module rdm_tb;
   bit [3:0] uci_open_tag = 4'h0;
 
   function automatic string uci_describe(uci_expect_t entry);
-    return $sformatf("subframe %0d %s of user %0d, vector %0d beat %0d", entry.subframe,
-                     entry.beat[23] ? "RI" : "ACK", entry.beat[22:20], entry.vector, entry.index);
+    string kind = entry.beat[23] ? "RI" : "ACK";
+    return $sformatf("subframe %0d %s of user %0d, vector %0d beat %0d", entry.subframe, kind, entry.beat[22:20],
+                     entry.vector, entry.index);
   endfunction
 
   function automatic void uci_drop_subframe(int id);
@@ -512,8 +514,10 @@ module rdm_tb;
     string names[3] = '{"sys", "par1", "par2"};
     string text;
     word_reports++;
-    if (word_reports > 12)
+    if (word_reports > 12) begin
+      errors++;
       return;
+    end
     text = $sformatf("bank mismatch: subframe %0d stream %s word %0d: expected %015h got %015h", sf.id,
                      names[stream], address, expected, got);
     for (int s = 0; s < WORD_LLRS; s++) begin
@@ -901,9 +905,9 @@ module rdm_tb;
       fail($sformatf("%0d LLR beats never sent", llr_queue.size()));
     if (reads_issued != reads_checked + reads_lost)
       fail($sformatf("decoder reads issued %0d, returned %0d", reads_issued, reads_checked + reads_lost));
-    note($sformatf("LLR beats %0d sent %0d taken, longest input stall %0d; ACK/RI beats %0d expected %0d received %0d discarded %0d aborts; decoder reads %0d",
+    note($sformatf("LLR beats %0d sent %0d taken, longest input stall %0d; ACK/RI beats %0d expected %0d received %0d discarded %0d aborts; decoder reads %0d, %0d bank words wrong",
                    llr_beats_sent, llr_beats_taken, llr_max_stall, uci_pushed, uci_received, uci_discarded,
-                   uci_aborts, reads_checked));
+                   uci_aborts, reads_checked, word_reports));
     $display("FIGURE collect_cycles %0d", max_collect_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2329,6 +2333,17 @@ module rdm_tb;
     if (self_test() != 0)
       fail("reference model failed its hand-worked cases");
 
+    // From a random start a synchronized reset may already be low, so its registers see no
+    // edge. A second reset pulse gives every synchronizer output a falling edge.
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    #(120.0);
+    steps.avoid_edges();
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    #(100.0);
+    steps.avoid_edges();
+    reset_armed = 1'b1;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     #(120.0);
