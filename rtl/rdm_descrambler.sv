@@ -6,6 +6,7 @@
 module rdm_descrambler (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // active set
   input  logic [8:0]   cfg_cell_id,
@@ -109,17 +110,27 @@ module rdm_descrambler (
     end
   end
 
-  // generator windows
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int u = 0; u < 8; u++) begin
-        x1_state[u] <= '0;
-        x2_state[u] <= '0;
-      end
-    end else if (advance) begin
-      x1_state[ds_user] <= x1_next;
-      x2_state[ds_user] <= x2_next;
+  // Generator windows, one clock gate a user. They need no reset: a user's first
+  // beat of a subframe loads its generator before anything reads it.
+  for (genvar u = 0; u < 8; u++) begin : g_user
+    logic        user_clk;
+    logic [30:0] x1_user;
+    logic [30:0] x2_user;
+
+    rdm_clock_gate u_gate (
+      .clk     (clk),
+      .en      (advance && ds_user == 3'(u)),
+      .test_en (scan_en),
+      .gclk    (user_clk)
+    );
+
+    always_ff @(posedge user_clk) begin
+      x1_user <= x1_next;
+      x2_user <= x2_next;
     end
+
+    assign x1_state[u] = x1_user;
+    assign x2_state[u] = x2_user;
   end
 
   // write request

@@ -7,6 +7,7 @@
 module rdm_llr_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // LLR stream
   input  logic        llr_tvalid,
@@ -105,24 +106,51 @@ module rdm_llr_in (
   assign a_move   = a_valid && (a_first ? pipe_empty : (!b_valid || b_leave));
   assign sf_start = a_valid && a_first && pipe_empty;
 
+  // Beat registers sit behind clock gates and need no reset: each is read only while
+  // its valid bit, which has one, is set.
+  logic a_clk;
+  logic b_clk;
+  logic ds_clk;
+  logic ds_load_beat;
+
+  rdm_clock_gate u_a_gate (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (a_clk)
+  );
+
+  rdm_clock_gate u_b_gate (
+    .clk     (clk),
+    .en      (a_move),
+    .test_en (scan_en),
+    .gclk    (b_clk)
+  );
+
+  rdm_clock_gate u_ds_gate (
+    .clk     (clk),
+    .en      (ds_load_beat),
+    .test_en (scan_en),
+    .gclk    (ds_clk)
+  );
+
   // port sample and ready
+  always_ff @(posedge a_clk) begin
+    a_llr  <= llr_tdata;
+    a_user <= llr_tuser[2:0];
+    a_sym  <= llr_tuser[6:3];
+    a_last <= llr_tlast;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid    <= 1'b0;
-      a_llr      <= '0;
-      a_user     <= '0;
-      a_sym      <= '0;
-      a_last     <= 1'b0;
       llr_tready <= 1'b0;
       seen       <= 1'b0;
       last_sym   <= '0;
     end else begin
       if (accept) begin
         a_valid <= 1'b1;
-        a_llr   <= llr_tdata;
-        a_user  <= llr_tuser[2:0];
-        a_sym   <= llr_tuser[6:3];
-        a_last  <= llr_tlast;
       end else if (a_move) begin
         a_valid <= 1'b0;
       end
@@ -134,25 +162,22 @@ module rdm_llr_in (
     end
   end
 
+  // check stage
+  always_ff @(posedge b_clk) begin
+    b_llr   <= a_llr;
+    b_user  <= a_user;
+    b_sym   <= a_sym;
+    b_last  <= a_last;
+    b_first <= a_first;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
-      b_llr   <= '0;
-      b_user  <= '0;
-      b_sym   <= '0;
-      b_last  <= 1'b0;
-      b_first <= 1'b0;
-    end else begin
-      if (a_move) begin
-        b_valid <= 1'b1;
-        b_llr   <= a_llr;
-        b_user  <= a_user;
-        b_sym   <= a_sym;
-        b_last  <= a_last;
-        b_first <= a_first;
-      end else if (b_leave) begin
-        b_valid <= 1'b0;
-      end
+    end else if (a_move) begin
+      b_valid <= 1'b1;
+    end else if (b_leave) begin
+      b_valid <= 1'b0;
     end
   end
 
@@ -348,36 +373,29 @@ module rdm_llr_in (
   end
 
   // descrambler request
+  assign ds_load_beat = ds_free && b_valid && write;
+
+  always_ff @(posedge ds_clk) begin
+    ds_user     <= b_user;
+    ds_load     <= !now_open && (b_sym == 4'd0);
+    ds_llr      <= b_llr;
+    ds_word     <= word_now;
+    ds_slot     <= b_sym;
+    for (int k = 0; k < 4; k++) begin
+      ds_uci[k] <= on_row_below[k] ? uci_row_below : uci_row;
+    end
+    ds_bit1     <= is_bit1;
+    ds_bit_high <= is_bit_high;
+    ds_kind     <= uci_kind;
+    ds_event[0] <= b_last && all_done && (b_sym == 4'd10);
+    ds_event[1] <= b_last && all_done && (b_sym == 4'd11);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ds_valid    <= 1'b0;
-      ds_user     <= '0;
-      ds_load     <= 1'b0;
-      ds_llr      <= '0;
-      ds_word     <= '0;
-      ds_slot     <= '0;
-      ds_uci      <= '0;
-      ds_bit1     <= '0;
-      ds_bit_high <= '0;
-      ds_kind     <= '0;
-      ds_event    <= '0;
+      ds_valid <= 1'b0;
     end else if (ds_free) begin
       ds_valid <= b_valid && write;
-      if (b_valid && write) begin
-        ds_user     <= b_user;
-        ds_load     <= !now_open && (b_sym == 4'd0);
-        ds_llr      <= b_llr;
-        ds_word     <= word_now;
-        ds_slot     <= b_sym;
-        for (int k = 0; k < 4; k++) begin
-          ds_uci[k] <= on_row_below[k] ? uci_row_below : uci_row;
-        end
-        ds_bit1     <= is_bit1;
-        ds_bit_high <= is_bit_high;
-        ds_kind     <= uci_kind;
-        ds_event[0] <= b_last && all_done && (b_sym == 4'd10);
-        ds_event[1] <= b_last && all_done && (b_sym == 4'd11);
-      end
     end
   end
 

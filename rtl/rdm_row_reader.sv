@@ -11,6 +11,7 @@ module rdm_row_reader #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // active set
   input  logic [7:0]         cfg_en,
@@ -110,10 +111,28 @@ module rdm_row_reader #(
   assign launch_data  = data_want && (slot_idle || data_capture);
   assign launch_uci   = uci_want && !data_want && slot_idle && !symbols_valid;
 
+  // ==== one lookup of a user's set, shared by both passes; a read setup goes first ====
+
+  logic        read_setup;
+  logic [2:0]  read_user;
+  logic        vector_setup;
+  logic [2:0]  vector_user;
+  logic [2:0]  look_user;
+  logic [1:0]  look_qm;
+  logic [4:0]  look_nprb;
+  logic [10:0] look_base;
+  logic [10:0] look_q_ack;
+  logic [10:0] look_q_ri;
+
+  assign look_user  = read_setup ? read_user : vector_user;
+  assign look_qm    = qm_code(cfg_qm[look_user*3 +: 3]);
+  assign look_nprb  = cfg_nprb[look_user*5 +: 5];
+  assign look_base  = cfg_store_base[look_user*11 +: 11];
+  assign look_q_ack = cfg_q_ack[look_user*11 +: 11];
+  assign look_q_ri  = cfg_q_ri[look_user*11 +: 11];
+
   // ==== data pass: reads ====
 
-  logic [2:0]  read_user;
-  logic        read_setup;
   logic        read_active;
   logic [1:0]  read_qm;
   logic [10:0] read_word;
@@ -122,13 +141,14 @@ module rdm_row_reader #(
   logic        read_final_user;
   logic [3:0]  next_read_user;
 
-  logic [2:0]  setup_qm;
-  logic [4:0]  setup_nprb;
+  // room for ACK and RI at a user's first row: q - 4 (12 nprb - 1)
+  logic signed [12:0] rows_by_four;
+  logic signed [12:0] first_ack_room;
+  logic signed [12:0] first_ri_room;
 
   assign data_want      = read_active && !read_setup;
   assign next_read_user = first_user(cfg_en, read_user, 1'b0);
-  assign setup_qm       = cfg_qm[read_user*3 +: 3];
-  assign setup_nprb     = cfg_nprb[read_user*5 +: 5];
+  assign rows_by_four   = 13'(({8'd0, look_nprb} << 5) + ({8'd0, look_nprb} << 4)) - 13'sd4;
 
   // metadata of the outstanding data read
   logic [2:0] meta_user;
@@ -148,6 +168,8 @@ module rdm_row_reader #(
       reads_left      <= '0;
       read_first      <= 1'b0;
       read_final_user <= 1'b0;
+      first_ack_room  <= '0;
+      first_ri_room   <= '0;
       meta_user       <= '0;
       meta_qm         <= QPSK;
       meta_first      <= 1'b0;
@@ -166,12 +188,14 @@ module rdm_row_reader #(
       read_active <= !start_user[3];
     end else if (read_setup) begin
       read_setup      <= 1'b0;
-      read_qm         <= qm_code(setup_qm);
-      read_word       <= cfg_store_base[read_user*11 +: 11];
-      reads_left      <= (qm_code(setup_qm) == QPSK) ? {2'b0, setup_nprb, 2'b0}
-                                                      : {setup_nprb, 3'b0} + {1'b0, setup_nprb, 2'b0};
+      read_qm         <= look_qm;
+      read_word       <= look_base;
+      reads_left      <= (look_qm == QPSK) ? {2'b0, look_nprb, 2'b0}
+                                           : {look_nprb, 3'b0} + {1'b0, look_nprb, 2'b0};
       read_first      <= 1'b1;
       read_final_user <= next_read_user[3];
+      first_ack_room  <= $signed({2'b0, look_q_ack}) - rows_by_four;
+      first_ri_room   <= $signed({2'b0, look_q_ri}) - rows_by_four;
     end else if (launch_data) begin
       meta_user   <= read_user;
       meta_qm     <= read_qm;
@@ -193,9 +217,7 @@ module rdm_row_reader #(
 
   logic [7:0]  has_ack;
   logic [7:0]  has_ri;
-  logic [2:0]  vector_user;
   logic        vector_kind;
-  logic        vector_setup;
   logic        vector_active;
   logic        vector_final;
   logic [1:0]  vector_qm;
@@ -227,22 +249,18 @@ module rdm_row_reader #(
   assign uci_want = vector_active && !vector_setup;
 
   // bottom row of the vector's user: base + Qm (12 nprb - 1)
-  logic [2:0]  vector_qm_value;
-  logic [4:0]  vector_nprb;
   logic [8:0]  vector_rows;
   logic [10:0] vector_bottom;
 
-  assign vector_qm_value = cfg_qm[vector_user*3 +: 3];
-  assign vector_nprb     = cfg_nprb[vector_user*5 +: 5];
-  assign vector_rows     = {vector_nprb, 3'b0} + {1'b0, vector_nprb, 2'b0} - 9'd1;
+  assign vector_rows = {look_nprb, 3'b0} + {1'b0, look_nprb, 2'b0} - 9'd1;
 
   always_comb begin
-    case (qm_code(vector_qm_value))
+    case (look_qm)
       QAM16:   vector_bottom = {vector_rows, 2'b0};
       QAM64:   vector_bottom = {vector_rows, 2'b0} + {1'b0, vector_rows, 1'b0};
       default: vector_bottom = {1'b0, vector_rows, 1'b0};
     endcase
-    vector_bottom = vector_bottom + cfg_store_base[vector_user*11 +: 11];
+    vector_bottom = vector_bottom + look_base;
   end
 
   // metadata of the outstanding ACK/RI read
@@ -282,12 +300,12 @@ module rdm_row_reader #(
       vector_kind   <= !has_ack[start_user[2:0]];
       vector_setup  <= !start_user[3];
       vector_active <= !start_user[3];
-    end else if (vector_setup) begin
+    end else if (vector_setup && !read_setup) begin
       vector_setup <= 1'b0;
       vector_final <= next_vector_none;
-      vector_qm    <= qm_code(vector_qm_value);
+      vector_qm    <= look_qm;
       vector_word  <= vector_bottom;
-      vector_left  <= vector_kind ? cfg_q_ri[vector_user*11 +: 11] : cfg_q_ack[vector_user*11 +: 11];
+      vector_left  <= vector_kind ? look_q_ri : look_q_ack;
     end else if (launch_uci) begin
       meta_vector_user  <= vector_user;
       meta_vector_kind  <= vector_kind;
@@ -376,38 +394,23 @@ module rdm_row_reader #(
   assign row_done    = last_window || (row_qm == QPSK && window[0]);
   assign row_free    = !row_valid || (push && last_window);
 
-  // room for ACK and RI at the first row of a user: q - 4 (12 nprb - 1)
-  logic [4:0]         first_nprb;
-  logic signed [12:0] first_rows_by_four;
-  logic signed [12:0] first_ack_room;
-  logic signed [12:0] first_ri_room;
+  // The row buffer takes a read as the store returns it, behind its own clock gate;
+  // nothing reads it before it is filled.
+  logic row_clk;
 
-  assign first_nprb         = cfg_nprb[meta_user*5 +: 5];
-  assign first_rows_by_four = 13'(({8'd0, first_nprb} << 5) + ({8'd0, first_nprb} << 4)) - 13'sd4;
-  assign first_ack_room     = $signed({2'b0, cfg_q_ack[meta_user*11 +: 11]}) - first_rows_by_four;
-  assign first_ri_room      = $signed({2'b0, cfg_q_ri[meta_user*11 +: 11]}) - first_rows_by_four;
+  rdm_clock_gate u_row_gate (
+    .clk     (clk),
+    .en      (data_capture),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
 
-  // The row buffer holds a read in sequence order (entry by entry, Qm bits each; three
-  // rows for QPSK) and moves on by one window of twelve LLRs at each push.
-  logic [359:0] row_order;
-
-  always_comb begin
-    for (int i = 0; i < 72; i++) begin
-      int w;
-      int c;
-      w = i / 12;
-      c = i % 12;
-      case (meta_qm)
-        QAM16:   row_order[5*i +: 5] = (w < 4) ? rd_data[(12 * (c % 4) + 3 * w + c / 4) * 5 +: 5] : 5'd0;
-        QAM64:   row_order[5*i +: 5] = rd_data[(12 * (c % 6) + 2 * w + c / 6) * 5 +: 5];
-        default: row_order[5*i +: 5] = rd_data[(12 * (2 * (w / 2) + c % 2) + 6 * (w % 2) + c / 2) * 5 +: 5];
-      endcase
-    end
+  always_ff @(posedge row_clk) begin
+    row_llr <= rd_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_llr   <= '0;
       row_valid <= 1'b0;
       row_user  <= '0;
       row_qm    <= QPSK;
@@ -420,15 +423,13 @@ module rdm_row_reader #(
       row_valid <= 1'b0;
     end else begin
       if (push) begin
-        row_llr <= {60'd0, row_llr[359:60]};
-        window  <= window + 3'd1;
+        window <= window + 3'd1;
         if (row_done) begin
           ack_room <= ack_room + 13'sd4;
           ri_room  <= ri_room + 13'sd4;
         end
       end
       if (data_capture) begin
-        row_llr   <= row_order;
         row_valid <= 1'b1;
         row_user  <= meta_user;
         row_qm    <= meta_qm;
@@ -462,12 +463,35 @@ module rdm_row_reader #(
     ri_column[4]   = (ri_room > 13'sd3);
   end
 
-  // window: the first twelve LLRs, as six pairs of one entry each
+  // window: twelve LLRs in sequence order, as six pairs of one entry each
   logic [59:0] window_llr;
   logic [5:0]  pair_zero;
   logic [5:0]  pair_keep;
 
-  assign window_llr = row_llr[59:0];
+  always_comb begin
+    window_llr = '0;
+    for (int c = 0; c < 12; c++) begin
+      case ({row_qm, window})
+        {QAM16, 3'd0}: window_llr[5*c +: 5] = row_llr[(12 * (c % 4) + 0 + c / 4) * 5 +: 5];
+        {QAM16, 3'd1}: window_llr[5*c +: 5] = row_llr[(12 * (c % 4) + 3 + c / 4) * 5 +: 5];
+        {QAM16, 3'd2}: window_llr[5*c +: 5] = row_llr[(12 * (c % 4) + 6 + c / 4) * 5 +: 5];
+        {QAM16, 3'd3}: window_llr[5*c +: 5] = row_llr[(12 * (c % 4) + 9 + c / 4) * 5 +: 5];
+        {QAM64, 3'd0}: window_llr[5*c +: 5] = row_llr[(12 * (c % 6) + 0 + c / 6) * 5 +: 5];
+        {QAM64, 3'd1}: window_llr[5*c +: 5] = row_llr[(12 * (c % 6) + 2 + c / 6) * 5 +: 5];
+        {QAM64, 3'd2}: window_llr[5*c +: 5] = row_llr[(12 * (c % 6) + 4 + c / 6) * 5 +: 5];
+        {QAM64, 3'd3}: window_llr[5*c +: 5] = row_llr[(12 * (c % 6) + 6 + c / 6) * 5 +: 5];
+        {QAM64, 3'd4}: window_llr[5*c +: 5] = row_llr[(12 * (c % 6) + 8 + c / 6) * 5 +: 5];
+        {QAM64, 3'd5}: window_llr[5*c +: 5] = row_llr[(12 * (c % 6) + 10 + c / 6) * 5 +: 5];
+        {QPSK, 3'd0}:  window_llr[5*c +: 5] = row_llr[(12 * (0 + c % 2) + 0 + c / 2) * 5 +: 5];
+        {QPSK, 3'd1}:  window_llr[5*c +: 5] = row_llr[(12 * (0 + c % 2) + 6 + c / 2) * 5 +: 5];
+        {QPSK, 3'd2}:  window_llr[5*c +: 5] = row_llr[(12 * (2 + c % 2) + 0 + c / 2) * 5 +: 5];
+        {QPSK, 3'd3}:  window_llr[5*c +: 5] = row_llr[(12 * (2 + c % 2) + 6 + c / 2) * 5 +: 5];
+        {QPSK, 3'd4}:  window_llr[5*c +: 5] = row_llr[(12 * (4 + c % 2) + 0 + c / 2) * 5 +: 5];
+        {QPSK, 3'd5}:  window_llr[5*c +: 5] = row_llr[(12 * (4 + c % 2) + 6 + c / 2) * 5 +: 5];
+        default: ;
+      endcase
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 6; p++) begin
@@ -599,9 +623,26 @@ module rdm_row_reader #(
   assign step             = symbols_valid && ((!half_valid && !last_pair) || beat_free);
   assign pair_llr         = symbol_llr[(6 * int'(symbol) + 2 * int'(pair)) * 5 +: 10];
 
+  logic symbol_clk;
+
+  rdm_clock_gate u_symbol_gate (
+    .clk     (clk),
+    .en      (uci_capture),
+    .test_en (scan_en),
+    .gclk    (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    for (int t = 0; t < 4; t++) begin
+      for (int b = 0; b < 6; b++) begin
+        symbol_llr[(6 * t + b) * 5 +: 5] <= meta_vector_kind ? rd_data[(12 * b + RI_COLUMN[t]) * 5 +: 5]
+                                                             : rd_data[(12 * b + ACK_COLUMN[t]) * 5 +: 5];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_llr    <= '0;
       symbols_valid <= 1'b0;
       symbols_user  <= '0;
       symbols_kind  <= 1'b0;
@@ -614,12 +655,6 @@ module rdm_row_reader #(
     end else if (abandon) begin
       symbols_valid <= 1'b0;
     end else if (uci_capture) begin
-      for (int t = 0; t < 4; t++) begin
-        for (int b = 0; b < 6; b++) begin
-          symbol_llr[(6 * t + b) * 5 +: 5] <= meta_vector_kind ? rd_data[(12 * b + RI_COLUMN[t]) * 5 +: 5]
-                                                               : rd_data[(12 * b + ACK_COLUMN[t]) * 5 +: 5];
-        end
-      end
       symbols_valid <= 1'b1;
       symbols_user  <= meta_vector_user;
       symbols_kind  <= meta_vector_kind;

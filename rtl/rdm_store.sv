@@ -8,6 +8,7 @@
 module rdm_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // write of one slot in four consecutive words
   input  logic         wr_valid,
@@ -139,13 +140,19 @@ module rdm_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held <= '0;
-    end else if (return_valid[2]) begin
-      for (int i = 0; i < 3; i++) begin
-        held[i*60 +: 60] <= sram_rdata[((int'(return_rotation[2]) + i) % 3)*60 +: 60];
-      end
+  // Nothing reads the held words before a read has filled them, so they need no reset.
+  logic held_clk;
+
+  rdm_clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (return_valid[2]),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    for (int i = 0; i < 3; i++) begin
+      held[i*60 +: 60] <= sram_rdata[((int'(return_rotation[2]) + i) % 3)*60 +: 60];
     end
   end
 

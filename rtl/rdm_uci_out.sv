@@ -1,10 +1,12 @@
 // ACK/RI output: a FIFO of fifteen beats in front of the registered AXI4-Stream output
 // register, sixteen beats in all. When abandon comes while a vector is open (its first
-// beat queued, its last not), one aborted beat with the vector's user and kind, zero data
-// and tlast is queued behind the beats already there.
+// beat queued, its last not), the output sends the beats already queued and then one
+// aborted beat with the vector's user and kind, zero data and tlast; no new beat is
+// taken until it has gone out.
 module rdm_uci_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // beats from rdm_row_reader
   input  logic        uq_valid,
@@ -26,8 +28,8 @@ module rdm_uci_out (
 
   localparam int DEPTH = 15;
 
-  // entry: aborted, last, kind, user, four LLRs
-  logic [25:0] entry [DEPTH];
+  // entry: last, kind, user, four LLRs
+  logic [24:0] entry [DEPTH];
   logic [3:0]  write_at;
   logic [3:0]  read_at;
   logic [3:0]  count;
@@ -35,28 +37,34 @@ module rdm_uci_out (
   logic [2:0]  open_user;
   logic        open_kind;
   logic        abort_due;
-  logic        put_beat;
-  logic        put_abort;
   logic        put;
   logic        get;
-  logic [25:0] put_entry;
+  logic        out_free;
+  logic        send_abort;
 
-  assign uq_ready  = (count != 4'(DEPTH)) && !abort_due && !abandon;
-  assign put_beat  = uq_valid && uq_ready;
-  assign put_abort = abort_due && (count != 4'(DEPTH));
-  assign put       = put_beat || put_abort;
-  assign get       = (count != 4'd0) && (!uci_tvalid || uci_tready);
-  assign put_entry = put_abort ? {1'b1, 1'b1, open_kind, open_user, 20'd0}
-                               : {1'b0, uq_last, uq_kind, uq_user, uq_llr};
+  assign uq_ready   = (count != 4'(DEPTH)) && !abort_due && !abandon;
+  assign put        = uq_valid && uq_ready;
+  assign out_free   = !uci_tvalid || uci_tready;
+  assign get        = (count != 4'd0) && out_free;
+  assign send_abort = abort_due && (count == 4'd0) && out_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry[i] <= '0;
-      end
-    end else if (put) begin
-      entry[write_at] <= put_entry;
+  // entries, each behind its own clock gate; an entry is read only after it is written
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [24:0] entry_value;
+
+    rdm_clock_gate u_gate (
+      .clk     (clk),
+      .en      (put && write_at == 4'(i)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= {uq_last, uq_kind, uq_user, uq_llr};
     end
+
+    assign entry[i] = entry_value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,15 +85,15 @@ module rdm_uci_out (
       end
       count <= count + 4'(put) - 4'(get);
 
-      if (put_beat) begin
+      if (put) begin
         open      <= !uq_last;
         open_user <= uq_user;
         open_kind <= uq_kind;
-      end else if (put_abort) begin
+      end else if (send_abort) begin
         open <= 1'b0;
       end
 
-      if (put_abort) begin
+      if (send_abort) begin
         abort_due <= 1'b0;
       end else if (abandon && open) begin
         abort_due <= 1'b1;
@@ -103,8 +111,13 @@ module rdm_uci_out (
     end else if (get) begin
       uci_tvalid <= 1'b1;
       uci_tdata  <= entry[read_at][19:0];
-      uci_tuser  <= {entry[read_at][25], entry[read_at][23:20]};
+      uci_tuser  <= {1'b0, entry[read_at][23:20]};
       uci_tlast  <= entry[read_at][24];
+    end else if (send_abort) begin
+      uci_tvalid <= 1'b1;
+      uci_tdata  <= '0;
+      uci_tuser  <= {1'b1, open_kind, open_user};
+      uci_tlast  <= 1'b1;
     end else if (uci_tready) begin
       uci_tvalid <= 1'b0;
     end

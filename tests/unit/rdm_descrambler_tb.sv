@@ -4,6 +4,7 @@ module rdm_descrambler_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
   logic [8:0]   cfg_cell_id = 9'd301;
   logic [3:0]   cfg_subframe = 4'd7;
   logic [127:0] cfg_rnti;
@@ -100,22 +101,22 @@ module rdm_descrambler_tb;
     end
     expected.push_back(b);
 
-    ds_valid    <= 1'b1;
-    ds_user     <= 3'(user);
-    ds_load     <= load;
-    ds_llr      <= llr;
-    ds_word     <= b.word;
-    ds_slot     <= b.slot;
-    ds_uci      <= uci;
-    ds_bit1     <= bit1;
-    ds_bit_high <= high;
-    ds_kind     <= kind;
-    ds_event    <= b.event_bits;
-    @(posedge clk);
-    while (!ds_ready) begin
+    ds_valid    = 1'b1;
+    ds_user     = 3'(user);
+    ds_load     = load;
+    ds_llr      = llr;
+    ds_word     = b.word;
+    ds_slot     = b.slot;
+    ds_uci      = uci;
+    ds_bit1     = bit1;
+    ds_bit_high = high;
+    ds_kind     = kind;
+    ds_event    = b.event_bits;
+    do begin
       @(posedge clk);
-    end
-    ds_valid <= 1'b0;
+      #1;
+    end while (!ds_taken);
+    ds_valid = 1'b0;
     beat_index[user]++;
   endtask
 
@@ -136,6 +137,13 @@ module rdm_descrambler_tb;
     end
   end
 
+  // handshake as seen at the clock edge; inputs change one step after it
+  logic ds_taken = 1'b0;
+
+  always @(posedge clk) begin
+    ds_taken <= ds_valid && ds_ready;
+  end
+
   // store back-pressure
   always @(posedge clk) begin
     wr_ready <= ($urandom_range(0, 3) != 0);
@@ -148,8 +156,10 @@ module rdm_descrambler_tb;
     end
     cfg_rnti[7*16 +: 16] = 16'hffff;
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    #1;
+    rst_n = 1'b1;
     @(posedge clk);
+    #1;
 
     // interleaved users, plain data with the extreme values
     for (int i = 0; i < 30; i++) begin

@@ -47,7 +47,7 @@ module rdm_llr_in_tb;
   logic [1:0]   wr_event;
 
   rdm_llr_in dut (
-    .clk, .rst_n, .llr_tvalid, .llr_tready, .llr_tdata, .llr_tuser, .llr_tlast,
+    .clk, .rst_n, .scan_en(1'b0), .llr_tvalid, .llr_tready, .llr_tdata, .llr_tuser, .llr_tlast,
     .cfg_valid, .cfg_en, .cfg_qm, .cfg_nprb, .cfg_q_ack, .cfg_ack_kind, .cfg_q_ri, .cfg_ri_kind,
     .cfg_store_base, .sf_start, .sym10_done, .input_done, .sf_failed, .ev_drop,
     .ds_valid, .ds_ready, .ds_user, .ds_load, .ds_llr, .ds_word, .ds_slot, .ds_uci, .ds_bit1,
@@ -55,7 +55,7 @@ module rdm_llr_in_tb;
   );
 
   rdm_descrambler u_descrambler (
-    .clk, .rst_n, .cfg_cell_id, .cfg_subframe, .cfg_rnti, .ds_valid, .ds_ready, .ds_user, .ds_load,
+    .clk, .rst_n, .scan_en(1'b0), .cfg_cell_id, .cfg_subframe, .cfg_rnti, .ds_valid, .ds_ready, .ds_user, .ds_load,
     .ds_llr, .ds_word, .ds_slot, .ds_uci, .ds_bit1, .ds_bit_high, .ds_kind, .ds_event,
     .wr_valid, .wr_ready, .wr_word, .wr_slot, .wr_llr, .wr_event
   );

@@ -7,6 +7,7 @@ module rdm_row_reader_tb #(
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
+  logic               scan_en = 1'b0;
   logic [7:0]         cfg_en = '0;
   logic [23:0]        cfg_qm = '0;
   logic [39:0]        cfg_nprb = '0;
@@ -49,7 +50,7 @@ module rdm_row_reader_tb #(
   rdm_row_reader #(.LANES(LANES)) dut (.*);
 
   rdm_store u_store (
-    .clk, .rst_n,
+    .clk, .rst_n, .scan_en,
     .wr_valid, .wr_ready, .wr_word(11'd0), .wr_slot(4'd0), .wr_llr(20'd0),
     .rd_valid, .rd_ready, .rd_word, .rd_count, .rd_data_valid, .rd_data,
     .sram_req, .sram_we, .sram_addr, .sram_wdata, .sram_wmask, .sram_rdata

@@ -5,6 +5,7 @@ module rdm_store_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
   logic         wr_valid = 1'b0;
   logic         wr_ready;
   logic [10:0]  wr_word = '0;

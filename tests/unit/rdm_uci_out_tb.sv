@@ -5,6 +5,7 @@ module rdm_uci_out_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        uq_valid = 1'b0;
   logic        uq_ready;
   logic [19:0] uq_llr = '0;
