@@ -60,10 +60,12 @@ module rdm_dec_port (
   end
 
   // Output words, held between reads
+  // The gate also opens while the reset is held, so the reset value loads on
+  // a clock edge as well and never waits for a read.
   logic out_clk;
   rdm_clock_gate u_out_gate (
     .clk     (clk),
-    .en      (read_delay[1]),
+    .en      (read_delay[1] || !rst_n),
     .test_en (scan_en),
     .gclk    (out_clk)
   );

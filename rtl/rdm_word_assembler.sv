@@ -53,17 +53,19 @@ module rdm_word_assembler (
   logic open_clk;
   rdm_clock_gate u_open_gate (
     .clk     (clk),
-    .en      (in_valid || flush),
+    .en      (in_valid),
     .test_en (scan_en),
     .gclk    (open_clk)
   );
 
-  always_ff @(posedge open_clk or negedge rst_n) begin
+  // The mask says whether a word is open, so it takes its reset on the free
+  // clock: a gated clock may not tick while the reset is held.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_mask <= '0;
     end else if (flush) begin
       open_mask <= '0;
-    end else begin
+    end else if (in_valid) begin
       open_mask <= word_valid ? piece_mask[1] : word_mask;
     end
   end
