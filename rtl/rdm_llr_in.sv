@@ -106,19 +106,12 @@ module rdm_llr_in (
   assign a_move   = a_valid && (a_first ? pipe_empty : (!b_valid || b_leave));
   assign sf_start = a_valid && a_first && pipe_empty;
 
-  // Beat registers sit behind clock gates and need no reset: each is read only while
-  // its valid bit, which has one, is set.
-  logic a_clk;
+  // The check and request registers sit behind clock gates and need no reset: each is
+  // read only while its valid bit, which has one, is set. The port sample stays on the
+  // plain clock like every port register.
   logic b_clk;
   logic ds_clk;
   logic ds_load_beat;
-
-  rdm_clock_gate u_a_gate (
-    .clk     (clk),
-    .en      (accept),
-    .test_en (scan_en),
-    .gclk    (a_clk)
-  );
 
   rdm_clock_gate u_b_gate (
     .clk     (clk),
@@ -135,22 +128,23 @@ module rdm_llr_in (
   );
 
   // port sample and ready
-  always_ff @(posedge a_clk) begin
-    a_llr  <= llr_tdata;
-    a_user <= llr_tuser[2:0];
-    a_sym  <= llr_tuser[6:3];
-    a_last <= llr_tlast;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid    <= 1'b0;
+      a_llr      <= '0;
+      a_user     <= '0;
+      a_sym      <= '0;
+      a_last     <= 1'b0;
       llr_tready <= 1'b0;
       seen       <= 1'b0;
       last_sym   <= '0;
     end else begin
       if (accept) begin
         a_valid <= 1'b1;
+        a_llr   <= llr_tdata;
+        a_user  <= llr_tuser[2:0];
+        a_sym   <= llr_tuser[6:3];
+        a_last  <= llr_tlast;
       end else if (a_move) begin
         a_valid <= 1'b0;
       end

@@ -111,7 +111,7 @@ module rdm_row_reader #(
   assign launch_data  = data_want && (slot_idle || data_capture);
   assign launch_uci   = uci_want && !data_want && slot_idle && !symbols_valid;
 
-  // ==== one lookup of a user's set, shared by both passes; a read setup goes first ====
+  // ==== set lookup for both passes; a read setup goes first ====
 
   logic        read_setup;
   logic [2:0]  read_user;
