@@ -424,8 +424,9 @@ module rdm_bit_collect #(
 
   // Stage 1
   logic       l1_valid;
+  logic [3:0] l1_take;
   logic [3:0] l1_take_a;
-  logic [3:0] l1_take_b;
+  logic       l1_cross;
   logic [8:0] l1_position;
   logic       l1_parity;
   logic       l1_flush;
@@ -456,8 +457,9 @@ module rdm_bit_collect #(
   );
 
   always_ff @(posedge l1_clk) begin
+    l1_take <= go ? take : 4'd0;
     l1_take_a <= go ? take_a : 4'd0;
-    l1_take_b <= go ? take_b : 4'd0;
+    l1_cross <= go && take_b != 4'd0;
     l1_position <= seg[0].position;
     l1_parity <= seg[0].parity;
     l1_flush <= !go;
@@ -509,14 +511,18 @@ module rdm_bit_collect #(
         part_count[s][c] = '0;
       end
     end
+    // A lane's place in its segment decides its channel only through its
+    // parity and whether it falls in the head, which is at most three long
     for (int i = 0; i < LANES; i++) begin
-      logic [8:0] index;
+      logic [3:0] index;
+      logic       early;
       logic [1:0] head;
       lane_next[i] = 4'(i) >= l1_take_a;
-      lane_valid[i] = 4'(i) < l1_take_a + l1_take_b;
-      index = lane_next[i] ? 9'(4'(i) - l1_take_a) : l1_position + 9'(i);
+      lane_valid[i] = 4'(i) < l1_take;
+      index = lane_next[i] ? 4'(i) - l1_take_a : 4'(l1_position[1:0]) + 4'(i);
+      early = lane_next[i] || l1_position[8:2] == 7'd0;
       head = lane_next[i] ? l1_head[1] : l1_head[0];
-      lane_chan[i] = l1_parity && (index < 9'(head) || (index[0] ^ head[0]));
+      lane_chan[i] = l1_parity && ((early && index < 4'(head)) || (index[0] ^ head[0]));
       lane_rank[i] = part_count[lane_next[i]][lane_chan[i]];
       if (lane_valid[i]) begin
         part_count[lane_next[i]][lane_chan[i]] = part_count[lane_next[i]][lane_chan[i]] + 4'd1;
@@ -545,7 +551,7 @@ module rdm_bit_collect #(
 
   always_ff @(posedge l2_clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (l1_take_b != 4'd0) begin
+      if (l1_cross) begin
         {track_word[c], track_slot[c]} <= step(l1_word[1][c], l1_slot[1][c], part_count[1][c]);
       end else begin
         {track_word[c], track_slot[c]} <= step(base_word[c], base_slot[c], part_count[0][c]);
@@ -586,7 +592,7 @@ module rdm_bit_collect #(
 
   always_ff @(posedge l2_clk) begin
     l2_parity <= l1_parity;
-    l2_cross <= l1_take_b != 4'd0;
+    l2_cross <= l1_cross;
     l2_flush <= l1_flush;
     l2_last <= l1_last;
     for (int i = 0; i < LANES; i++) begin

@@ -449,6 +449,7 @@ module rdm_bit_collect_tb;
     cycles = done_cycle - start;
     $display("CASE %s: %0d LLRs, %0d cycles, %0d after the last group", name, total_llrs, cycles,
              done_cycle - last_accept);
+    bound(name, cycles, 8200);
     @(negedge clk);
     publish = 1'b1;
     @(negedge clk);
@@ -459,6 +460,16 @@ module rdm_bit_collect_tb;
       errors++;
     end
     read_back(name);
+  endtask
+
+  // Collection bounds, counted here from the first group handed over
+  int misses = 0;
+
+  task automatic bound(input string name, input int cycles, input int limit);
+    if (cycles > limit) begin
+      $display("MISS %s: %0d cycles, over %0d", name, cycles, limit);
+      misses++;
+    end
   endtask
 
   int cycles;
@@ -585,10 +596,12 @@ module rdm_bit_collect_tb;
     $display("FIGURE workload_cycles %0d", workload_cycles);
     $display("FIGURE k168_cycles %0d", repetition_cycles);
     $display("FIGURE k40_most_llrs_cycles %0d", smallest_cycles);
-    if (errors == 0) begin
+    bound("workload", workload_cycles, 2600);
+    bound("k168_repetition", repetition_cycles, 2600);
+    if (errors == 0 && misses == 0) begin
       $display("PASS rdm_bit_collect_tb");
     end else begin
-      $display("FAIL rdm_bit_collect_tb: %0d errors", errors);
+      $display("FAIL rdm_bit_collect_tb: %0d errors, %0d bounds missed", errors, misses);
     end
     $finish;
   end
