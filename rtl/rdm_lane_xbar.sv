@@ -69,7 +69,7 @@ module rdm_lane_xbar #(
   end
 
   // A group closes words only of the streams on its rows, because every
-  // stream's open word closes at its column's end; a flush group may close all
+  // stream's open word closes at its column's end. A flush group may close all.
   assign wr_ready = (owner == FREE || owner == BUSY)
                     && (wr_flush ? room == 3'b111 : wr_parity ? room[1] && room[2] : room[0]);
   assign accept = wr_valid && wr_ready && !abandoned;

@@ -1,9 +1,8 @@
 // Column walker of one code block's circular buffer. From the redundancy
 // version's start column it steps through the 32 systematic and 32 interlaced
-// parity column segments, and round again, one a cycle, and gives for each the
-// start word and slot of its streams, its non-null counts and how far a cycle
-// may reach into it or leave it. All-null segments are left out, and the
-// last stage feeds the segment queue of bit collection directly.
+// parity column segments, one a cycle, and describes each for bit collection:
+// the start word and slot of its streams, their non-null counts and how far a
+// cycle may reach into it or leave it. All-null segments are left out.
 module rdm_segment_walker #(
   parameter int LANES = 8
 ) (
@@ -227,8 +226,7 @@ module rdm_segment_walker #(
     s3_tail_b <= 8'(end_slot_b) + 8'd1 < count_b ? 8'(end_slot_b) + 8'd1 : count_b;
   end
 
-  // Limits for a cycle that meets the segment's ends, straight into the
-  // segment queue
+  // End limits
   // A cycle that takes a stream's last position must not also take the
   // position that ends the word before it (span and gap count back from the
   // segment's end), so each stream closes at most one word a cycle. A cycle

@@ -1,9 +1,7 @@
-// Word assembly for one channel: piece 0 of each lane group continues the
-// open word, and the word closes at its last slot, at its column's last
-// position or at a block's end. A group closes at most that one word, and
-// piece 1 then opens the next. The open word remembers the stream it was
-// opened for, since channel 0 serves stream 0 on systematic rows and stream 1
-// on parity rows.
+// Word assembly for one channel. Piece 0 of each lane group continues the
+// open word, which closes at its last slot, its column's last position or a
+// block's end, and piece 1 then opens the next. The open word keeps the stream
+// it was opened for, since channel 0 serves streams 0 and 1.
 module rdm_word_assembler (
   input  logic        clk,
   input  logic        rst_n,
