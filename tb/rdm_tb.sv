@@ -392,9 +392,6 @@ module rdm_tb;
       llr_tuser <= rng_source.next();
       llr_tlast <= rng_source.next();
     end
-
-    if (llr_beats_taken > llr_beats_sent)
-      fail("more LLR beats taken than sent");
   end
 
   // ACK/RI sink
@@ -480,6 +477,19 @@ module rdm_tb;
       uci_receive({uci_tlast, uci_tuser, uci_tdata});
     uci_tready <= !uci_hold && rng_sink.chance(uci_ready_percent);
   end
+
+  // Transfer counts: beats taken never exceed beats sent, ACK/RI beats received never exceed those
+  // expected, and every decoder read returns its data four edges after it is taken
+  llr_count: assert property (@(posedge core_clk) llr_beats_taken <= llr_beats_sent)
+    else fail($sformatf("LLR beats taken %0d, sent %0d", llr_beats_taken, llr_beats_sent));
+
+  uci_count: assert property (@(posedge core_clk) uci_received <= uci_pushed + uci_aborts)
+    else fail($sformatf("ACK/RI beats received %0d, expected %0d", uci_received, uci_pushed));
+
+  decoder_count: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !core_checks_on)
+                                  reads_issued >= reads_checked + reads_lost &&
+                                  reads_issued <= reads_checked + reads_lost + 4)
+    else fail($sformatf("decoder reads issued %0d, returned %0d", reads_issued, reads_checked + reads_lost));
 
   uci_stable: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !core_checks_on)
                                uci_tvalid && !uci_tready |=> uci_tvalid && $stable(uci_tdata) &&
@@ -626,8 +636,6 @@ module rdm_tb;
       read_pipe[tick % 8].subframe = (decoder_subframe != null) ? decoder_subframe.id : -1;
       if (read_pipe[tick % 8].valid)
         reads_issued++;
-      if (reads_issued - reads_checked - reads_lost > 4 || reads_issued < reads_checked + reads_lost)
-        fail($sformatf("decoder reads issued %0d, returned %0d", reads_issued, reads_checked + reads_lost));
       dec_ready_prev = dec_ready === 1'b1;
       dec_release_prev = dec_release;
     end
@@ -2039,6 +2047,8 @@ module rdm_tb;
         ahb_read(REG_IRQ_STATUS, value);
         allowed = (k <= low - 11) ? 2'b01 : (k >= high + 3) ? 2'b10 : 2'b11;
         small_subframe(k, first, second, allowed, $sformatf("fabric reset %0d cycles into a commit", k));
+        note($sformatf("fabric reset %0d fabric cycles after the commit write: the %s set is pending", k,
+                       subframes[next_subframe - 1].outcome == 1 ? "new" : "old"));
         status_allowed = 8'h1 << ST_DONE;
         clear_status();
         write_config(first, 1'b1);
@@ -2067,6 +2077,7 @@ module rdm_tb;
         fail($sformatf("core reset %0d cycles into a commit: RESULT %0d", k, value[1:0]));
       result_expected = value[1:0];
       result_known = 1'b1;
+      note($sformatf("core reset %0d fabric cycles after the commit write: RESULT %0d", k, value[1:0]));
       status_allowed = (8'h1 << ST_COMMIT_OK) | (8'h1 << ST_COMMIT_DISCARDED) | (8'h1 << ST_DROP);
       wait_fab(SETTLE_FAB);
       ahb_read(REG_IRQ_STATUS, value);
@@ -2129,6 +2140,8 @@ module rdm_tb;
             fab_reset_pulse();
           wait_fab(SETTLE_FAB);
           ahb_read(REG_IRQ_STATUS, value);
+          note($sformatf("%s reset %0d core cycles after a dropped beat: IRQ_STATUS %h", domain == 0 ? "core" : "fabric",
+                         k, value[7:0]));
           if (domain == 0 && k >= latency + 2 && !value[ST_DROP])
             fail($sformatf("core reset %0d cycles after a delivered DROP cleared it", k));
           if (domain == 1 && k >= latency + 2 && value[ST_DROP])
