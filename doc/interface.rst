@@ -408,7 +408,8 @@ after them hold the filler bits of streams 0 and 1 in block 0, and all of them r
 For example, a block of K = 40 has R = 2, N_D = 20, and d_0^(0) at n = 20, offset 40, word
 B_r + 3, LLR 4.
 
-Each position holds the sum of the LLRs that rate matching sent to it, saturated, or zero if
+Each position holds the LLRs that rate matching sent to it, added in the order in which they
+come in the data sequence and saturated to the range -15 to +15 after each addition, or zero if
 none. Rate matching follows TS 36.212, 5.1.4.1.2, for the uplink: N_cb = K_w = 3 K_pi,
 k_0 = R (24 rv + 2), null positions are skipped, and G' = 12 M_sc - ``q_ri`` and
 E_r = Qm floor(G'/C) for r up to C - (G' mod C) - 1 and Qm ceil(G'/C) after it. The user's data

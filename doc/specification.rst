@@ -247,9 +247,17 @@ when it has seen a vector's first beat and not its last.
 Bank writes (bit_collect to lane_xbar)
 --------------------------------------
 
-Left to the two units' author. Each LLR arrives with its stream (0 to 2), its word (10 bits),
-its slot, and whether its position was visited before in this code block (a repetition pass),
-so that the crossbar knows when it must read before it writes.
+Bit collection describes one column segment of the circular buffer per cycle. Each lane
+carries ``wr_lane_valid``, its channel ``wr_lane_chan`` (systematic, or the interlaced parity
+pair), ``wr_lane_piece`` (which of the words that the group touches), ``wr_lane_slot`` and
+``wr_lane_llr``. Each of the up to four words of a group comes with ``wr_word`` and
+``wr_repeat`` (visited before in this code block, so the crossbar reads before it writes), and
+each channel with ``wr_close`` (its current word is complete). ``wr_parity``, ``wr_flush`` and
+``wr_last`` mark the group, and ``wr_valid`` and ``wr_ready`` hand it over. A group that would
+make one stream close more than one word in a cycle is split over two cycles, so each stream's
+write queue has one write port. A word is read before it is written only on a repetition pass,
+and its sum is written back three cycles later. Writes are slot-masked and the same slot comes
+back only a whole pass later, so no queued write has to be forwarded to a later read.
 
 Decoder port (lane_xbar and dec_port)
 -------------------------------------
