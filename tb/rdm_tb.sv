@@ -449,11 +449,16 @@ module rdm_tb;
       return;
     end
 
-    // An abandoned subframe may also stop between two vectors
-    while (!uci_open && uci_expected.size() != 0 && uci_expected[0].beat != beat &&
-           subframes[uci_expected[0].subframe].uci_abortable && uci_expected[0].index == 0) begin
-      subframes[uci_expected[0].subframe].uci_aborted = 1'b1;
-      uci_drop_subframe(uci_expected[0].subframe);
+    // An abandoned subframe may also stop between two vectors, when the beat opens the next subframe
+    if (!uci_open && uci_expected.size() != 0 && uci_expected[0].beat != beat &&
+        subframes[uci_expected[0].subframe].uci_abortable && uci_expected[0].index == 0) begin
+      int next = 0;
+      while (next < uci_expected.size() && uci_expected[next].subframe == uci_expected[0].subframe)
+        next++;
+      if (next < uci_expected.size() && uci_expected[next].beat == beat) begin
+        subframes[uci_expected[0].subframe].uci_aborted = 1'b1;
+        uci_drop_subframe(uci_expected[0].subframe);
+      end
     end
 
     if (uci_expected.size() == 0) begin
