@@ -49,14 +49,12 @@ module rdm_tb;
     subframe_model alternative;
     bit [1:0] allowed;
     int outcome;
-    bit expect_collect;
     bit uci_abortable;
     bit uci_aborted;
     int collect_limit;
     int beats_total;
     int beats_taken;
     int symbol10_beats;
-    longint first_cycle;
     longint symbol10_cycle;
     longint last_cycle;
     longint ready_cycle;
@@ -69,7 +67,6 @@ module rdm_tb;
       allowed = 2'b01;
       outcome = -1;
       collect_limit = 8200;
-      first_cycle = -1;
       symbol10_cycle = -1;
       last_cycle = -1;
       ready_cycle = -1;
@@ -111,7 +108,6 @@ module rdm_tb;
   real fab_period = 10.0;
   int errors = 0;
   longint max_collect_cycles = -1;
-  int collected_count = 0;
 
   random_source rng_test = new(64'd1);
   random_source rng_source = new(64'd2);
@@ -146,15 +142,11 @@ module rdm_tb;
   end
 
   longint core_cycle = 0;
-  longint fab_cycle = 0;
   realtime core_edge_time = 0.0;
   realtime fab_edge_time = 0.0;
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
-
-  always @(posedge fab_clk)
-    fab_cycle <= fab_cycle + 1;
 
   always @(posedge core_clk)
     core_edge_time = $realtime;
@@ -324,18 +316,14 @@ module rdm_tb;
   int llr_stall = 0;
   int llr_max_stall = 0;
   realtime last_beat_time = 0.0;
-  longint last_beat_cycle = 0;
   bit stray_decoder = 1'b0;
 
   function automatic void beat_taken(llr_beat_t beat);
     sf_record sf;
     last_beat_time = $realtime;
-    last_beat_cycle = core_cycle;
     if (!subframes.exists(beat.subframe))
       return;
     sf = subframes[beat.subframe];
-    if (sf.beats_taken == 0)
-      sf.first_cycle = core_cycle;
     sf.beats_taken++;
     if (sf.beats_taken == sf.symbol10_beats)
       sf.symbol10_cycle = core_cycle;
@@ -580,7 +568,6 @@ module rdm_tb;
       fail($sformatf("dec_ready rose for subframe %0d before its last beat", sf.id));
     sf.ready_cycle = tick - 1;
     cycles = tick - 1 - sf.last_cycle;
-    collected_count++;
     note($sformatf("subframe %0d collected, %0d cycles after its last beat", sf.id, cycles));
     if (cycles > max_collect_cycles)
       max_collect_cycles = cycles;
@@ -874,8 +861,6 @@ module rdm_tb;
   end
 
   // Resets
-  bit core_reset_active = 1'b0;
-
   always @(negedge core_rst_n) begin
     if (core_checks_on) begin
       // Everything the core held is gone
@@ -931,9 +916,7 @@ module rdm_tb;
     $finish;
   endtask
 
-  // Tests
-
-  // Test steps; kept in a class so that each step is compiled once, not at every call
+  // Test steps live in a class, so that each step is compiled once and not inlined at every call
   class bench_steps;
 
     // Reset changes keep clear of both clocks' edges, so every simulator orders them alike
@@ -985,7 +968,7 @@ module rdm_tb;
     endtask
 
     function int ahb_push(bit write, int address, bit [31:0] data, bit [2:0] size = 3'b010,
-                                    bit select = 1'b1);
+                          bit select = 1'b1);
       ahb_request_t request;
       request.write = write;
       request.select = select;
@@ -1167,7 +1150,6 @@ module rdm_tb;
     function void expect_subframe(sf_record sf, bit collect, int uci_mode);
       int vector = 0;
       int index = 0;
-      sf.expect_collect = collect;
       sf.uci_abortable = uci_mode == UCI_ABORTABLE;
       if (collect) begin
         collect_queue.push_back(sf);
@@ -1209,7 +1191,7 @@ module rdm_tb;
 
     // Sends a well-formed subframe of the pending set, expected to be collected
     function sf_record send_subframe(int style = LLR_UNIFORM, bit shuffle = 1'b0, int gap_percent = 0,
-                                               int gap_max = 1, bit rate_check = 1'b0);
+                                     int gap_max = 1, bit rate_check = 1'b0);
       sf_record sf = new_subframe(bench_pending, style);
       expect_subframe(sf, 1'b1, UCI_FULL);
       push_beats(sf, build_beats(sf, shuffle), gap_percent, gap_max, rate_check);
@@ -1969,7 +1951,7 @@ module rdm_tb;
     endtask
 
     task small_subframe(int index, cell_config_t first, cell_config_t second, bit [1:0] allowed,
-                                  string what);
+                        string what);
       sf_record sf;
       sf = new_subframe(first);
       if (allowed != 2'b01) begin
