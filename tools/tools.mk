@@ -2,26 +2,66 @@
 
 PNR ?= laypnr
 
-# $(call pnr,STAGE SCRIPT,LOG NAME)
+# $(call pnr,STAGE SCRIPT,STAGE NAME)
 define pnr
 	@mkdir -p $(FLOW_OUT)
 	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(NETLIST) \
-	FLOW_SDC="$(SDC)" FLOW_THREADS=$(THREADS) \
+	FLOW_SDC="$(SDC)" FLOW_THREADS=$(THREADS) FLOW_STAGE=$(2) \
 	  $(PNR) -exit $(1) > $(FLOW_OUT)/$(2).log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(2).log; exit 1; }
 endef
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stage keeps a checksum of its inputs (and of the tool and thread
+# count) in STAGE.sum, which is rewritten only when it differs.
+.PHONY: FORCE
+FORCE:
 
-$(FLOW_OUT)/1_floorplan.odb: $(NETLIST) $(SDC) $(FLOW_LIB) flow/$(DESIGN)/floorplan.tcl
+define inputs_sum
+	@mkdir -p $(dir $@)
+	@{ echo "$(PNR) $(THREADS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl $(SDC)
+
+$(FLOW_OUT)/1_floorplan.sum: $(NETLIST) $(FLOW_LIB) flow/$(DESIGN)/floorplan.tcl FORCE
+	$(inputs_sum)
+$(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/1_floorplan.sum
 	$(call pnr,flow/$(DESIGN)/floorplan.tcl,1_floorplan)
 
-$(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/1_floorplan.odb flow/$(DESIGN)/pdn.tcl
+$(FLOW_OUT)/2_pdn.sum: $(FLOW_OUT)/1_floorplan.odb $(FLOW_LIB) flow/$(DESIGN)/pdn.tcl FORCE
+	$(inputs_sum)
+$(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/2_pdn.sum
 	$(call pnr,flow/$(DESIGN)/pdn.tcl,2_pdn)
 
-$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/2_pdn.odb flow/$(DESIGN)/place.tcl
+$(FLOW_OUT)/3_place.sum: $(FLOW_OUT)/2_pdn.odb $(FLOW_LIB) flow/$(DESIGN)/place.tcl FORCE
+	$(inputs_sum)
+$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.sum
 	$(call pnr,flow/$(DESIGN)/place.tcl,3_place)
 
-.PHONY: flow-log-check
+$(FLOW_OUT)/4_cts.sum: $(FLOW_OUT)/3_place.odb $(FLOW_LIB) flow/$(DESIGN)/clock.tcl scripts/check_clock_tree.tcl FORCE
+	$(inputs_sum)
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.sum
+	$(call pnr,flow/$(DESIGN)/clock.tcl,4_cts)
+
+$(FLOW_OUT)/5_groute.sum: $(FLOW_OUT)/4_cts.odb $(FLOW_LIB) flow/$(DESIGN)/route.tcl FORCE
+	$(inputs_sum)
+$(FLOW_OUT)/5_groute.odb: $(FLOW_OUT)/5_groute.sum
+	$(call pnr,flow/$(DESIGN)/route.tcl,5_groute)
+
+$(FLOW_OUT)/6_route.sum: $(FLOW_OUT)/5_groute.odb $(FLOW_LIB) flow/$(DESIGN)/route.tcl scripts/check_clock_tree.tcl FORCE
+	$(inputs_sum)
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.sum
+	$(call pnr,flow/$(DESIGN)/route.tcl,6_route)
+
+# The routing stage writes the final database, DEF and netlist too
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/6_route.odb
+	@test -f $@
+
+.PHONY: flow-log-check layout-log-check
 flow-log-check: $(FLOW_OUT)/3_place.odb
 	tools/check_flow_log.sh $(FLOW_OUT)/1_floorplan.log $(FLOW_OUT)/2_pdn.log $(FLOW_OUT)/3_place.log
+
+layout-log-check: $(FLOW_OUT)/6_route.odb
+	tools/check_flow_log.sh $(FLOW_OUT)/4_cts.log $(FLOW_OUT)/5_groute.log $(FLOW_OUT)/6_route.log
