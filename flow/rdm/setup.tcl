@@ -63,3 +63,17 @@ set scan_flops {
 # Placement
 set place_density 0.60
 set setup_margin 0.0
+
+# Clock tree: core_clk enters at the north gap and runs on a designed trunk
+# of wide, double-spaced wire; the tree builder makes the leaves below it.
+set clock_trunk_cell sg13g2_buf_16
+set clock_branch_cell sg13g2_buf_8
+set clock_inverter_cell sg13g2_inv_8
+set clock_trunk_layers {Metal4 Metal5}
+set clock_trunk_scale 2
+set clock_leaf_fanout 8
+set clock_max_skew 0.3
+set clock_latency_limit 2.7
+set clock_skew_limit 0.6
+set hold_margin 0.1
+
