@@ -77,3 +77,14 @@ set clock_latency_limit 2.7
 set clock_skew_limit 0.6
 set hold_margin 0.1
 
+# Global route: Metal2 and Metal3 keep room for pin access, which also
+# halves the detailed route's time on this kit
+set route_layer_adjustments {Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 200
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed route and fill. Decap cells break the kit's rule M1.b, so the
+# rows are filled with plain filler cells.
+set route_time_limit 5400
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,90 @@
+# Routing of rdm: global route with repair and antenna diodes (5_groute),
+# then detailed route and fill (6_route)
+
+source flow/lib/setup.tcl
+
+set ::clock_tree_built 1
+set stage $::env(FLOW_STAGE)
+
+proc report_corners {file} {
+  set report [open $file a]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  close $report
+}
+
+switch $stage {
+  5_groute {
+    load_stage 4_cts
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} $route_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+
+    global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $flow_out/5_groute_congestion.rpt
+
+    # Repair on the global routes
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_iterations $route_congestion_iterations -congestion_report_file $flow_out/5_groute_congestion.rpt
+
+    # Antennas
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    check_antennas -report_file $flow_out/5_groute_antenna.rpt
+    check_placement -verbose
+
+    estimate_parasitics -global_routing
+    report_stage 5_groute
+    report_corners $flow_out/5_groute.rpt
+    report_wire_length -summary -global_route >> $flow_out/5_groute.rpt
+    save_stage 5_groute
+    write_guides $flow_out/5_groute.guide
+  }
+  6_route {
+    load_stage 5_groute
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+    detailed_route -output_drc $flow_out/6_route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    set violations [detailed_route_num_drvs]
+
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
+
+    save_stage 6_route
+    file copy -force $flow_out/6_route.odb $flow_out/final.odb
+    file copy -force $flow_out/6_route.def $flow_out/final.def
+    write_verilog $flow_out/final.v
+
+    # Timing on extracted wires, after the DEF is written
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    report_stage 6_route
+    report_corners $flow_out/6_route.rpt
+    report_wire_length -summary -detailed_route >> $flow_out/6_route.rpt
+    set antennas [check_antennas -report_file $flow_out/6_route_antenna.rpt]
+    set report [open $flow_out/6_route.rpt a]
+    puts $report "router violations $violations"
+    puts $report "antenna violations $antennas"
+    close $report
+    source scripts/check_clock_tree.tcl
+    report_clock_sinks $flow_out/6_route_clock.rpt
+
+    if {$violations > 0 || $antennas > 0} {
+      error "routing left $violations violations and $antennas antenna violations"
+    }
+  }
+  default {
+    error "no routing stage $stage"
+  }
+}
