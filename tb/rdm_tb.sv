@@ -2202,6 +2202,12 @@ module rdm_tb;
         ahb_wait(read_id);
       end
 
+      // Writing 0 to COMMIT starts nothing
+      void'(ahb_push(1'b1, REG_COMMIT, 32'h0));
+      for (int i = 0; i < 10; i++)
+        read_id = ahb_push(1'b0, REG_COMMIT, 32'h0);
+      ahb_wait(read_id);
+
       // Byte lanes and size are ignored: every access is a word access
       void'(ahb_push(1'b1, REG_CELL + 2, 32'h000A_01F0, 3'b000));
       read_id = ahb_push(1'b0, REG_CELL + 1, 32'h0, 3'b001);
