@@ -3,10 +3,14 @@ BUILD ?= build/$(DESIGN)
 FLOW_OUT ?= $(BUILD)/flow
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SDC ?= $(wildcard constraints/$(DESIGN).sdc)
-THREADS ?= 8
+# Fixed, so that every run repeats exactly
+THREADS := 8
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan test-floorplan-check early clean-flow
+.PHONY: all synth floorplan pdn place cts route gds signoff ci-flow check-floorplan test-floorplan-check early clean-flow
 all: place
+
+# A stage that fails leaves no output behind for the next make to take as done
+.DELETE_ON_ERROR:
 
 -include tools/synth.mk
 -include tools/equiv.mk
@@ -15,6 +19,9 @@ include tools/tools.mk
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb
 place: $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.png
+cts: $(FLOW_OUT)/4_cts.odb
+route: $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/5_groute.png $(FLOW_OUT)/final.png
+gds: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
 
 # Floorplan and scan plan on the placed design
 LEF_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -42,3 +49,48 @@ clean-flow:
 $(FLOW_OUT)/3_place.png: $(FLOW_OUT)/3_place.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_OUT)/3_place.def IMAGE_PNG=$@ \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(FLOW_OUT)/3_place_image.log 2>&1
+
+# Pictures of the global route, with its congestion map, and of the routed design
+ROUTE_IMAGE = QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$(DESIGN) openroad -no_init -threads $(THREADS) -exit scripts/route_image.tcl
+
+$(FLOW_OUT)/5_groute.png: $(FLOW_OUT)/5_groute.odb scripts/route_image.tcl
+	IMAGE_DEF=$(FLOW_OUT)/5_groute.def IMAGE_CONGESTION=1 IMAGE_SIGNALS=0 IMAGE_PNG=$@ \
+	  $(ROUTE_IMAGE) > $(FLOW_OUT)/5_groute_image.log 2>&1
+
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def scripts/route_image.tcl
+	IMAGE_DEF=$(FLOW_OUT)/final.def IMAGE_PNG=$@ $(ROUTE_IMAGE) > $(FLOW_OUT)/final_image.log 2>&1
+
+# GDS: the routed DEF streamed with the kit's cell and SRAM layouts, read where they lie
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+$(FLOW_OUT)/final.gds.sum: $(FLOW_OUT)/final.def scripts/merge_gds.py FORCE
+	$(inputs_sum)
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.gds.sum
+	klayout -zz -r scripts/merge_gds.py -rd def_path=$(FLOW_OUT)/final.def -rd gds_path=$@ \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(LEF_FILES)" -rd cell_gds="$(CELL_GDS)" \
+	  > $(FLOW_OUT)/final_gds.log 2>&1 || { tail -5 $(FLOW_OUT)/final_gds.log; exit 1; }
+
+# Checks on the routed layout
+.PHONY: check-clock-tree test-clock-tree-check check-tm2-spacing test-tm2-spacing-check
+check-clock-tree: $(FLOW_OUT)/final.def
+	for corner in slow fast; do \
+	  CLOCK_CHECK_DEF=$(FLOW_OUT)/final.def CLOCK_CHECK_CORNER=$$corner FLOW_DESIGN=$(DESIGN) \
+	    openroad -no_init -threads $(THREADS) -exit scripts/check_clock_tree.tcl > $(FLOW_OUT)/final_clock_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL) ' $(FLOW_OUT)/final_clock_$$corner.log; \
+	  test $$status -eq 0 || { tail -5 $(FLOW_OUT)/final_clock_$$corner.log; exit 1; }; \
+	done
+
+test-clock-tree-check: $(FLOW_OUT)/final.def
+	tests/layout/clock_early_sram.sh $(FLOW_OUT)/final.def
+
+check-tm2-spacing: $(FLOW_OUT)/final.def
+	python3 scripts/check_tm2_spacing.py $(FLOW_OUT)/final.def
+
+test-tm2-spacing-check: $(FLOW_OUT)/final.def
+	tests/layout/tm2_close_straps.sh $(FLOW_OUT)/final.def
+
+# Sign-off of the whole chain
+signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
