@@ -32,8 +32,10 @@ foreach {row y orient wrappers} $macro_rows {
   }
 }
 
-# Halos: rows are cut around every SRAM
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Halos: rows are cut around every SRAM. The slivers of row left in the gaps
+# between columns are dropped: the keep-outs below leave them empty, and
+# the power grid can reach them only through straps of its own.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 proc block_box {x0 y0 x1 y1} {
   set dbu [$::block getDbUnitsPerMicron]

@@ -12,11 +12,13 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid. The rails reach TopMetal1 through via stacks, and Metal5 straps
-# in the core block those stacks (pdngen cannot repair the channels beside
-# them), so Metal5 carries supply only across the SRAMs.
+# Core grid. Metal5 straps run in the middle of a row, clear of the via
+# stacks that join the rails to TopMetal1, and cross the SRAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $grid_rail_width -followpins
+dict with grid_metal5 {
+  add_pdn_stripe -grid core -layer Metal5 -width $width -pitch $pitch -offset $offset
+}
 dict with grid_topmetal1 {
   add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset
 }
@@ -27,15 +29,12 @@ dict with grid_topmetal2 {
   add_pdn_stripe -grid core -layer TopMetal2 -width $width -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# SRAMs: Metal5 across their upright Metal4 supply pins
+# SRAMs: the core's Metal5 straps cross their upright Metal4 supply pins
 define_pdn_grid -name sram -macro -cells $macro_cells -grid_over_pg_pins
-dict with grid_macro_metal5 {
-  add_pdn_stripe -grid sram -layer Metal5 -width $width -pitch $pitch -offset $offset
-}
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 

@@ -24,6 +24,7 @@ set macro_rows {
   bank2   15.12 MX {u_bank_s1 u_bank_p1 u_bank_q1}
 }
 set macro_halo 10.0
+set row_min_width 30.0
 
 # Pin windows per interface in core coordinates: side, from, to, port patterns
 set pin_windows {
@@ -48,7 +49,8 @@ set track_pitch_y 0.42
 set grid_rail_width 0.44
 set grid_topmetal1 {width 4.0 pitch 75.6 offset 15.0}
 set grid_topmetal2 {width 4.0 pitch 75.6 offset 15.0}
-set grid_macro_metal5 {width 2.0 pitch 15.12 offset 3.0}
+# Metal5 straps lie in the middle of a row (5.5 rows up), VDD and VSS six rows apart
+set grid_metal5 {width 2.0 pitch 45.36 offset 20.79}
 
 # Scan
 set scan_chains 8
