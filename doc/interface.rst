@@ -223,7 +223,7 @@ that are not listed read as zero.
 
 Every register resets to zero. ``mod`` gives Qm = 2, 4 or 6. The kinds of ``ack_kind`` and
 ``ri_kind`` are 0 for a one-bit vector, 1 for a two-bit vector and 2 for a longer, block-coded
-vector; they select the placeholders below. The code blocks of a user follow TS 36.212,
+vector; they select the placeholders below. A kind of 3 acts as 2. The code blocks of a user follow TS 36.212,
 5.1.2: blocks 0 to ``c_minus`` - 1 have K = ``k_minus`` and the rest K = ``k_plus``, and block
 0 begins with ``f`` filler bits.
 
@@ -492,9 +492,16 @@ discarded, and the fabric side sets ``RESULT`` = 3 and ``COMMIT_DISCARDED``. Bea
 after the reset and before the next commit are dropped with ``DROP``.
 
 A fabric reset clears every register of the AHB slave, ``IRQ_STATUS`` included, so ``irq`` is
-low. The core keeps its active set. A commit that has not ended at the fabric reset is
-discarded: its set never becomes active, and the pending set stays as it was before that
-commit. During a fabric reset ``hreadyout`` is high, as AHB-Lite requires, ``hrdata`` is zero
+low. The core keeps its active and pending sets. A commit that the core has not yet taken at the
+fabric reset is discarded: its set never becomes active, and the pending set stays as it was
+before that commit.
+
+The core takes a commit's set into its pending set when it sees the fabric drop the request,
+and the fabric ends the commit (``COMMIT`` reads 0, ``RESULT`` is written) a few cycles later,
+when it sees the acknowledge drop. A reset in those few cycles (up to 10 fabric cycles before
+``COMMIT`` reads 0) finds the commit taken: a fabric reset leaves the new set pending, and a core
+reset leaves ``RESULT`` = 1 although the core, being reset, has dropped every set. After any
+reset of either domain software commits again. During a fabric reset ``hreadyout`` is high, as AHB-Lite requires, ``hrdata`` is zero
 and transfers have no effect.
 
 A reset of either domain also resets both ends of the configuration and status handshakes, so
