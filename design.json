@@ -48,9 +48,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "rdm_tb",
+    "files": [
+      "tb/rdm_model_pkg.sv",
+      "tb/rdm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=users",
+      "+test=users +seed=2",
+      "+test=ratematch",
+      "+test=eight_users",
+      "+test=commit",
+      "+test=decoder_hold",
+      "+test=errors",
+      "+test=reset_traffic",
+      "+test=reset_commit",
+      "+test=reset_status",
+      "+test=ahb"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/rdm_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
