@@ -95,3 +95,8 @@ test-tm2-spacing-check: $(FLOW_OUT)/final.def
 # Sign-off of the whole chain
 signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh

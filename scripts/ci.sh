@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Landing checks: function, flow through global placement, equivalence, early sign-off
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p $out
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > $out/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 25 $out/$name.log | sed 's/^/   | /'
+  fi
+}
+
+# A sign-off run passes on exit 0 with a PARTIAL verdict and nothing failed
+signoff_step() {
+  local log=$1
+  shift
+  signoff run signoff/rdm.toml "$@" > $log 2>&1
+  local status=$?
+  cat $log
+  [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $log && ! grep -q '^FAIL ' $log
+}
+
+step function signoff_step $out/function.verdict --only lock,design,bench,mutants --out $out/signoff-function
+step flow make ci-flow
+step equivalence make equiv-layout
+step early signoff_step $out/early.verdict --early build/rdm/flow/3_place.def --out $out/signoff-early
+
+echo
+[ $failed -gt 0 ] && echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
