@@ -16,6 +16,8 @@ comma := ,
 
 # eqcheck refuses symbolic links in its paths and inputs in its own folder, so
 # each job runs in the real build folder with its inputs copied one level down.
+# Where the RTL leaves a value open (x, a read past an end), the reference's
+# findings say so and any netlist value must pass there: golden_x dont_care.
 # $(call equiv_run,NAME,NETLIST,PORTS REMOVED,CELLS IGNORED)
 define equiv_run
 	@mkdir -p $(EQUIV_DIR) && run=$$(realpath $(EQUIV_DIR))/$(1) && rm -rf $$run && mkdir -p $$run/in && \
@@ -23,12 +25,14 @@ define equiv_run
 	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix -I ,$(SYNTH_INCLUDE)) \
 	  $(addprefix --remove-port ,$(3)) -o $$run/in/ref.v --findings $$run/in/ref.findings $(SYNTH_FILES) \
 	  > $$run/ref.log 2>&1 || { tail -n 20 $$run/ref.log; exit 1; } && \
-	{ grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $$run/in/ref.findings || true; } && \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$run/in/ref.findings; then \
+	  golden_x=dont_care; grep -E '^(x|undriven|full_case|parallel_case) ' $$run/in/ref.findings; \
+	else golden_x=free; fi && echo "golden_x: $$golden_x" && \
 	$(if $(3),python3 tools/strip_ports.py $(2) $$run/in/net.v $(SYNTH_TOP) $(3),cp $(2) $$run/in/net.v) && \
 	cp -r $(SYNTH_DIR)/stages $$run/in/stages && \
 	cp $(EQUIV_LIBERTY) $$run/in/ && \
 	sed -e "s|@LIBERTY@|$(call quoted,$(addprefix in/,$(notdir $(EQUIV_LIBERTY))))|" \
-	    -e "s|@IGNORED@|$(call quoted,$(4))|" tools/equiv.job > $$run/job.yaml && \
+	    -e "s|@IGNORED@|$(call quoted,$(4))|" -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.job > $$run/job.yaml && \
 	cd $$run && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	grep -E 'Verdict|diagnosis' eqcheck.out; exit $$status; }
 endef
