@@ -99,6 +99,18 @@ proc report_stage {name} {
   report_design_area >> $report
 }
 
+# Setup and hold slack at each corner
+proc report_corners {file} {
+  set report [open $file a]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  close $report
+}
+
 # Macros fixed, inside the core, on the manufacturing grid, apart
 proc check_macros {} {
   set block [ord::get_db_block]

@@ -340,5 +340,6 @@ check_macros
 
 estimate_parasitics -placement
 report_stage 4_cts
+report_corners $flow_out/4_cts.rpt
 report_clock_sinks $flow_out/4_cts_clock.rpt
 save_stage 4_cts

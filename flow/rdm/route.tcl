@@ -6,17 +6,6 @@ source flow/lib/setup.tcl
 set ::clock_tree_built 1
 set stage $::env(FLOW_STAGE)
 
-proc report_corners {file} {
-  set report [open $file a]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $report [format "%s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
-      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-  }
-  close $report
-}
-
 switch $stage {
   5_groute {
     load_stage 4_cts
