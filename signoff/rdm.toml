@@ -61,3 +61,14 @@ reason = "status and commit result held stable by the core while its request or 
 scheme = "static"
 from = ["test_mode"]
 reason = "set once for a test session and held through it"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every AHB access is a word access at haddr[11:2], whatever hsize says, SEQ and NONSEQ are alike, and no register has a field above bit 22"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "the AHB slave never answers with an error: unlisted addresses read as zero and ignore writes"
