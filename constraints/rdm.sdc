@@ -1,7 +1,8 @@
 # Crossfield-RDM block constraints, functional and scan-shift modes
 
 # Mode and revision
-# Sign-off names the mode; the layout flow reads the functional one.
+# Sign-off names the mode; the layout flow reads the functional one. The
+# decoder port budget is 3.5 ns in revision A and 4.3 ns in revision B.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -63,9 +64,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fab_clk]
 
+set core_half [expr {$core_period / 2.0}]
+set fab_half [expr {$fab_period / 2.0}]
 if {$mode eq "shift"} {
-  set core_half [expr {$core_period / 2.0}]
-  set fab_half [expr {$fab_period / 2.0}]
   set llr_in $core_half
   set llr_out $core_half
   set uci_in $core_half
@@ -75,8 +76,6 @@ if {$mode eq "shift"} {
   set ahb_in $fab_half
   set ahb_out $fab_half
 } else {
-  set core_half [expr {$core_period / 2.0}]
-  set fab_half [expr {$fab_period / 2.0}]
   set llr_in 3.5
   set llr_out 3.9
   set uci_in 3.9
