@@ -363,6 +363,7 @@ module rdm #(
   rdm_llr_in u_llr_in (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .llr_tvalid     (llr_tvalid),
     .llr_tready     (llr_tready),
     .llr_tdata      (llr_tdata),
@@ -402,6 +403,7 @@ module rdm #(
   rdm_descrambler u_descrambler (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .cfg_cell_id  (cfg_cell_id),
     .cfg_subframe (cfg_subframe),
     .cfg_rnti     (cfg_rnti),
@@ -441,6 +443,7 @@ module rdm #(
   rdm_store u_store (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .wr_valid      (store_wr_valid),
     .wr_ready      (store_wr_ready),
     .wr_word       (store_wr_word),
@@ -514,6 +517,7 @@ module rdm #(
   ) u_row_reader (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .cfg_en         (cfg_en),
     .cfg_qm         (cfg_qm),
     .cfg_nprb       (cfg_nprb),
@@ -548,6 +552,7 @@ module rdm #(
   rdm_uci_out u_uci_out (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .abandon    (abandon),
     .uq_valid   (uq_valid),
     .uq_ready   (uq_ready),

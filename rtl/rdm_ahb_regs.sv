@@ -103,8 +103,8 @@ module rdm_ahb_regs (
   logic        commit_open;
   logic        commit_open_next;
   logic        commit_write;
+  logic        commit_started;
   logic        commit_start;
-  logic        commit_lost_now;
   logic        commit_end;
   logic        commit_accepted;
   logic        commit_discard;
@@ -177,12 +177,13 @@ module rdm_ahb_regs (
 
   assign hresp = 1'b0;
 
-  // commit, fabric end
+  // Commit, fabric end. A commit written while the core is in reset waits
+  // for the reset to end; one already sent to the core when a core reset
+  // comes is discarded.
   assign commit_write = write_common & (write_index[2:0] == INDEX_COMMIT) & hwdata[0] & ~commit_open;
-  assign commit_start = commit_write & ~core_in_reset;
-  assign commit_lost_now = commit_write & core_in_reset;
-  assign commit_discard = commit_open & core_in_reset & ~commit_end;
-  assign commit_open_next = commit_start | (commit_open & ~commit_end & ~core_in_reset);
+  assign commit_start = commit_open & ~commit_started & ~core_in_reset;
+  assign commit_discard = commit_started & core_in_reset & ~commit_end;
+  assign commit_open_next = commit_write | (commit_open & ~commit_end & ~commit_discard);
 
   rdm_sync u_ack_sync (
     .clk   (clk),
@@ -214,12 +215,18 @@ module rdm_ahb_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_open <= 1'b0;
+      commit_started <= 1'b0;
       result <= 2'd0;
     end else begin
       commit_open <= commit_open_next;
+      if (commit_start) begin
+        commit_started <= 1'b1;
+      end else if (commit_end || commit_discard) begin
+        commit_started <= 1'b0;
+      end
       if (commit_end) begin
         result <= commit_accepted ? RESULT_ACCEPTED : RESULT_REFUSED;
-      end else if (commit_discard || commit_lost_now) begin
+      end else if (commit_discard) begin
         result <= RESULT_DISCARDED;
       end
     end
@@ -247,7 +254,7 @@ module rdm_ahb_regs (
   assign irq_status_set[4:0] = status_take ? status_events : 5'd0;
   assign irq_status_set[5] = commit_end & commit_accepted;
   assign irq_status_set[6] = commit_end & ~commit_accepted;
-  assign irq_status_set[7] = commit_discard | commit_lost_now;
+  assign irq_status_set[7] = commit_discard;
   assign irq_status_clear = (write_common && write_index[2:0] == INDEX_IRQ_STATUS) ? hwdata[7:0] : 8'd0;
   assign irq_status_next = (irq_status & ~irq_status_clear) | irq_status_set;
 

@@ -31,8 +31,8 @@ module rdm_ahb_regs_tb;
   logic [103:0] reg_k_minus;
   logic [47:0]  reg_f;
   logic         cfg_req;
-  logic         cfg_ack = 1'b0;
-  logic         cfg_accept = 1'b0;
+  logic         cfg_ack;
+  logic         cfg_accept;
   logic         status_req = 1'b0;
   logic [4:0]   status_events = '0;
   logic         status_ack;
@@ -50,7 +50,7 @@ module rdm_ahb_regs_tb;
   rdm_ahb_regs dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .link_rst_n    (rst_n & core_rst_n),
+    .link_rst_n    (link_rst_n),
     .core_rst_n    (core_rst_n),
     .scan_en       (1'b0),
     .hsel          (hsel),
@@ -91,35 +91,62 @@ module rdm_ahb_regs_tb;
   always #5 clk = ~clk;
   always #4.3475 core_clk = ~core_clk;
 
-  // core end of the commit handshake: synchronize, wait, answer
+  // core end of the commit handshake: synchronize, wait, answer, and hold the
+  // answer a little after the request falls
+  logic       link_rst_n;
   logic [1:0] req_sync;
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  logic [1:0] core_state;
+  int         core_count;
+
+  assign link_rst_n = rst_n & core_rst_n;
+
+  always @(posedge core_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       req_sync <= '0;
+      core_state <= 2'd0;
+      core_count <= 0;
+      cfg_ack <= 1'b0;
+      cfg_accept <= 1'b0;
     end else begin
       req_sync <= {req_sync[0], cfg_req};
+      case (core_state)
+        2'd0: if (req_sync[1]) begin
+          core_state <= 2'd1;
+          core_count <= core_delay;
+        end
+        2'd1: if (core_count == 0) begin
+          core_state <= 2'd2;
+          cfg_ack <= 1'b1;
+          cfg_accept <= core_accepts;
+        end else begin
+          core_count <= core_count - 1;
+        end
+        2'd2: if (!req_sync[1]) begin
+          core_state <= 2'd3;
+          core_count <= 6;
+        end
+        default: if (core_count == 0) begin
+          core_state <= 2'd0;
+          cfg_ack <= 1'b0;
+        end else begin
+          core_count <= core_count - 1;
+        end
+      endcase
     end
   end
-
-  initial begin
-    forever begin
-      @(posedge core_clk iff (req_sync[1] && core_rst_n));
-      repeat (core_delay) @(posedge core_clk);
-      if (core_rst_n) begin
-        cfg_accept <= core_accepts;
-        cfg_ack <= 1'b1;
-        @(posedge core_clk iff (!req_sync[1] || !core_rst_n));
-        cfg_ack <= 1'b0;
-      end
-    end
-  end
-
-  always @(negedge core_rst_n) cfg_ack <= 1'b0;
 
   // configuration must not move while the request is up
   always @(posedge clk) begin
     if (cfg_req && snapshot != reg_rnti) snapshot_changed = 1'b1;
     if (!cfg_req) snapshot = reg_rnti;
+  end
+
+  // the commit must not end on the fabric side while the core still answers
+  always @(posedge clk) begin
+    if (link_rst_n && !dut.commit_open && cfg_ack) begin
+      $display("FAIL commit ended before the acknowledge fell at %0t", $time);
+      errors++;
+    end
   end
 
   task automatic step();
@@ -352,7 +379,7 @@ module rdm_ahb_regs_tb;
 
     // core reset at every point of a commit
     core_accepts = 1'b1;
-    for (int delay = 0; delay < 36; delay += 3) begin
+    for (int delay = 0; delay < 51; delay += 3) begin
       bus_write(12'h008, 32'h1);
       repeat (delay) step();
       #2.3 core_rst_n = 1'b0;
@@ -384,19 +411,37 @@ module rdm_ahb_regs_tb;
     expect_read("COMMIT_DISCARDED", 12'h010, 32'h80);
     bus_write(12'h010, 32'hFF);
 
-    // commit while the core is in reset
+    // a commit written while the core is in reset waits for its end
     core_rst_n = 1'b0;
+    repeat (4) step();
     bus_write(12'h008, 32'h1);
     repeat (4) step();
     if (cfg_req !== 1'b0) fail("request during core reset");
-    expect_read("COMMIT during core reset", 12'h008, 32'd0);
-    expect_read("RESULT during core reset", 12'h00C, 32'd3);
-    core_rst_n = 1'b1;
-    repeat (6) step();
+    expect_read("COMMIT waits in core reset", 12'h008, 32'd1);
+    expect_read("no discard for a waiting commit", 12'h010, 32'h00);
+    fork
+      begin
+        bus_write(12'h104, 32'h0000_7777);
+        if (stalls < 20) fail("configuration write not held by a waiting commit");
+      end
+      begin
+        repeat (10) step();
+        core_rst_n = 1'b1;
+      end
+    join
+    expect_read("RESULT after the core reset ends", 12'h00C, 32'd1);
+    expect_read("COMMIT_OK after the wait", 12'h010, 32'h20);
+    expect_read("held write after the wait", 12'h104, 32'h0000_7777);
     bus_write(12'h010, 32'hFF);
+
+    // a commit in the first cycle after a core reset ends
+    core_rst_n = 1'b0;
+    repeat (5) step();
+    core_rst_n = 1'b1;
     bus_write(12'h008, 32'h1);
     wait_commit_end();
-    expect_read("RESULT after core reset ends", 12'h00C, 32'd1);
+    expect_read("RESULT of a commit right after a core reset", 12'h00C, 32'd1);
+    bus_write(12'h010, 32'hFF);
 
     // fabric reset during a commit
     bus_write(12'h014, 32'hFF);
@@ -429,6 +474,11 @@ module rdm_ahb_regs_tb;
     else
       $fatal(1, "FAIL rdm_ahb_regs_tb: %0d errors", errors);
     $finish;
+  end
+
+  initial begin
+    #200us;
+    $fatal(1, "FAIL rdm_ahb_regs_tb: watchdog");
   end
 
 endmodule

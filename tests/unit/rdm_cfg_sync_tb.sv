@@ -97,6 +97,7 @@ module rdm_cfg_sync_tb;
   int           commit_cycles;
   bit           request_up;
   bit           commit_ended;
+  int           discarded = 0;
 
   always #5 fab_clk = ~fab_clk;
   always #4.3475 core_clk = ~core_clk;
@@ -320,15 +321,22 @@ module rdm_cfg_sync_tb;
       bus_write(12'h010, 32'hFF);
       bus_write(12'h008, 32'h1);
       step(delay);
-      #(0.41 * delay) core_rst_n = 1'b0;
+      #(0.41 * delay);
+      commit_ended = !u_ahb.commit_open;
+      core_rst_n = 1'b0;
       step(5);
       core_rst_n = 1'b1;
       wait_commit_end();
       bus_read(12'h00C, value);
-      if (value !== 32'd3 && value !== 32'd1) fail("RESULT after core reset");
+      if (commit_ended) begin
+        if (value !== 32'd1) fail("RESULT of a commit ended before the core reset");
+      end else begin
+        if (value !== 32'd3) fail("RESULT of a commit lost to the core reset");
+        discarded++;
+      end
       expect_active("sets cleared by the core reset", 1'b0, 0);
       bus_read(12'h010, value);
-      if (value[7] === value[5]) fail("COMMIT_OK or COMMIT_DISCARDED");
+      if (value[7] !== !commit_ended || value[5] !== commit_ended) fail("COMMIT_OK or COMMIT_DISCARDED");
       tag++;
       write_set(tag, 1'b1);
       bus_write(12'h008, 32'h1);
@@ -337,6 +345,8 @@ module rdm_cfg_sync_tb;
       expect_active("commit after a core reset", 1'b1, tag);
       tag++;
     end
+    $display("core reset sweep: %0d of 40 discarded", discarded);
+    if (discarded == 0 || discarded == 40) fail("core reset sweep one-sided");
 
     // both resets together
     write_set(tag, 1'b1);
@@ -392,6 +402,11 @@ module rdm_cfg_sync_tb;
     else
       $fatal(1, "FAIL rdm_cfg_sync_tb: %0d errors", errors);
     $finish;
+  end
+
+  initial begin
+    #2ms;
+    $fatal(1, "FAIL rdm_cfg_sync_tb: watchdog");
   end
 
 endmodule

@@ -76,4 +76,9 @@ module rdm_clock_gate_tb;
     $finish;
   end
 
+  initial begin
+    #100us;
+    $fatal(1, "FAIL rdm_clock_gate_tb: watchdog");
+  end
+
 endmodule

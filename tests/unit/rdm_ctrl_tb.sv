@@ -463,4 +463,9 @@ module rdm_ctrl_tb;
     $finish;
   end
 
+  initial begin
+    #2ms;
+    $fatal(1, "FAIL rdm_ctrl_tb: watchdog");
+  end
+
 endmodule

@@ -97,4 +97,9 @@ module rdm_sram_512x64_tb;
     $finish;
   end
 
+  initial begin
+    #100us;
+    $fatal(1, "FAIL rdm_sram_512x64_tb: watchdog");
+  end
+
 endmodule

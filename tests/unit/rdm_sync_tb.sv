@@ -51,4 +51,9 @@ module rdm_sync_tb;
     $finish;
   end
 
+  initial begin
+    #100us;
+    $fatal(1, "FAIL rdm_sync_tb: watchdog");
+  end
+
 endmodule
