@@ -14,6 +14,7 @@ switch $stage {
       set_global_routing_layer_adjustment $layer $adjustment
     }
 
+    file delete $flow_out/5_groute_congestion.rpt
     global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $flow_out/5_groute_congestion.rpt
 
     # Repair on the global routes
@@ -38,6 +39,12 @@ switch $stage {
     write_guides $flow_out/5_groute.guide
   }
   6_route {
+    # Detailed routing starts only from a global route without overflow
+    set congestion $flow_out/5_groute_congestion.rpt
+    if {[file exists $congestion] && [file size $congestion] > 0} {
+      error "the global route overflows: see $congestion"
+    }
+
     load_stage 5_groute
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -81,7 +81,7 @@ set hold_margin 0.1
 
 # Global route: Metal2 and Metal3 keep room for pin access, which also
 # halves the detailed route's time on this kit
-set route_layer_adjustments {Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set route_layer_adjustments {Metal2 0.45 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set route_congestion_iterations 200
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
