@@ -397,6 +397,25 @@ module rdm_cfg_sync_tb;
       end
     end
 
+    // a second event at every distance behind the first
+    for (int gap = 1; gap < 24; gap++) begin
+      bus_write(12'h010, 32'hFF);
+      @(posedge core_clk);
+      ev_drop <= 1'b1;
+      @(posedge core_clk);
+      ev_drop <= 1'b0;
+      repeat (gap - 1) @(posedge core_clk);
+      sf_failed <= 1'b1;
+      @(posedge core_clk);
+      sf_failed <= 1'b0;
+      step(16);
+      bus_read(12'h010, value);
+      if (value[4:0] !== 5'b11000) begin
+        $display("FAIL second event %0d cycles behind: %b", gap, value[4:0]);
+        errors++;
+      end
+    end
+
     if (errors == 0)
       $display("PASS rdm_cfg_sync_tb");
     else
