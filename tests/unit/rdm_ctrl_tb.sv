@@ -282,6 +282,26 @@ module rdm_ctrl_tb;
       run_check($sformatf("rule %0d", rule), ok);
     end
 
+    // the last user's later blocks are checked too
+    clear_users();
+    good_user(7);
+    users[7].c = 4;
+    users[7].c_minus = 3;
+    users[7].k_minus = 1024;
+    users[7].k_plus = 36;
+    run_check("user 7, bad K in block 3", ok);
+    if (ok) fail("bad K in the last block accepted");
+    clear_users();
+    good_user(0);
+    users[0].c = 1;
+    users[0].k_plus = 6144;
+    good_user(7);
+    users[7].c = 4;
+    users[7].c_minus = 0;
+    users[7].k_plus = 1536;
+    run_check("user 7, streams full in block 3", ok);
+    if (ok) fail("stream overflow in the last block accepted");
+
     // random sets
     for (int trial = 0; trial < 400; trial++) begin
       clear_users();
@@ -347,9 +367,10 @@ module rdm_ctrl_tb;
     step(5);
     pulse(uci_pass_done);
     step(3);
-    pulse(data_pass_done);
-    if (publishes != 0) fail("publish before collection");
     pulse(collect_done);
+    step(3);
+    if (publishes != 0) fail("publish before the data pass ended");
+    pulse(data_pass_done);
     step();
     if (publish !== 1'b1) fail("publish");
     step(2);
