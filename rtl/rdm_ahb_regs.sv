@@ -4,8 +4,8 @@
 // a bypass. Configuration writes stall with wait states while a commit is in
 // flight, so the core always copies a set that no write has touched since the
 // request rose. The handshake ends run on link_rst_n, which either domain's
-// reset asserts; a core reset during a commit turns into RESULT = 3 once it
-// has been synchronized.
+// reset asserts; a core reset during a commit that has no answer yet turns
+// into RESULT = 3 once it has been synchronized.
 module rdm_ahb_regs (
   input  logic         clk,
   input  logic         rst_n,
@@ -178,8 +178,8 @@ module rdm_ahb_regs (
   assign hresp = 1'b0;
 
   // Commit, fabric end. A commit written while the core is in reset waits
-  // for the reset to end; one already sent to the core when a core reset
-  // comes is discarded.
+  // for the reset to end; one sent to the core and not yet answered when a
+  // core reset comes is discarded.
   assign commit_write = write_common & (write_index[2:0] == INDEX_COMMIT) & hwdata[0] & ~commit_open;
   assign commit_start = commit_open & ~commit_started & ~core_in_reset;
   assign commit_discard = commit_started & core_in_reset & ~commit_end;
@@ -195,15 +195,24 @@ module rdm_ahb_regs (
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       cfg_req <= 1'b0;
+    end else if (commit_start) begin
+      cfg_req <= 1'b1;
+    end else if (ack_seen) begin
+      cfg_req <= 1'b0;
+    end
+  end
+
+  // The answer is kept through a core reset: once it is recorded the core
+  // may already have taken the set, so a core reset then ends the commit
+  // with its answer rather than as discarded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       commit_wait_low <= 1'b0;
       commit_accepted <= 1'b0;
       commit_end <= 1'b0;
     end else begin
       commit_end <= commit_wait_low & ~ack_seen;
-      if (commit_start) begin
-        cfg_req <= 1'b1;
-      end else if (cfg_req && ack_seen) begin
-        cfg_req <= 1'b0;
+      if (cfg_req && ack_seen) begin
         commit_wait_low <= 1'b1;
         commit_accepted <= cfg_accept;
       end else if (!ack_seen) begin

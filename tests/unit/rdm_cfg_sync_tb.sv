@@ -97,6 +97,8 @@ module rdm_cfg_sync_tb;
   int           commit_cycles;
   bit           request_up;
   bit           commit_ended;
+  bit           commit_answered;
+  int           answered = 0;
   int           discarded = 0;
 
   always #5 fab_clk = ~fab_clk;
@@ -239,6 +241,7 @@ module rdm_cfg_sync_tb;
     logic [31:0] value;
     int tag;
     int pending_tag;
+    logic [31:0] result_value;
 
     step(3);
     fab_rst_n = 1'b1;
@@ -322,21 +325,24 @@ module rdm_cfg_sync_tb;
       bus_write(12'h008, 32'h1);
       step(delay);
       #(0.41 * delay);
-      commit_ended = !u_ahb.commit_open;
+      commit_ended = !u_ahb.commit_open || u_ahb.commit_end;
+      commit_answered = u_ahb.commit_wait_low;
       core_rst_n = 1'b0;
       step(5);
       core_rst_n = 1'b1;
       wait_commit_end();
       bus_read(12'h00C, value);
-      if (commit_ended) begin
-        if (value !== 32'd1) fail("RESULT of a commit ended before the core reset");
+      if (commit_ended || commit_answered) begin
+        if (value !== 32'd1) fail("RESULT of a commit answered before the core reset");
+        answered += !commit_ended;
       end else begin
         if (value !== 32'd3) fail("RESULT of a commit lost to the core reset");
         discarded++;
       end
       expect_active("sets cleared by the core reset", 1'b0, 0);
+      result_value = value;
       bus_read(12'h010, value);
-      if (value[7] !== !commit_ended || value[5] !== commit_ended) fail("COMMIT_OK or COMMIT_DISCARDED");
+      if (value[7] !== (result_value == 32'd3) || value[5] !== (result_value == 32'd1)) fail("COMMIT_OK or COMMIT_DISCARDED");
       tag++;
       write_set(tag, 1'b1);
       bus_write(12'h008, 32'h1);
@@ -345,8 +351,8 @@ module rdm_cfg_sync_tb;
       expect_active("commit after a core reset", 1'b1, tag);
       tag++;
     end
-    $display("core reset sweep: %0d of 40 discarded", discarded);
-    if (discarded == 0 || discarded == 40) fail("core reset sweep one-sided");
+    $display("core reset sweep: %0d of 40 discarded, %0d answered but not ended", discarded, answered);
+    if (discarded == 0 || discarded == 40 || answered == 0) fail("core reset sweep one-sided");
 
     // both resets together
     write_set(tag, 1'b1);
