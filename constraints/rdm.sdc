@@ -121,7 +121,15 @@ set_input_delay {*}$core -max $core_half [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
 
 # Each chain stays in one domain, and the last chain holds the fabric's registers.
+# A chain that begins with falling-edge SRAM input registers samples its scan
+# input half a period after the rising edge, so its scan data is launched from
+# the falling edge; a chain that ends on one is read from that edge. Either
+# way the half-period port budget meets a whole period inside the block.
 set fabric_chains {7}
+set falling [list]
+foreach cell [all_registers -fall_clock core_clk -cells] {
+  lappend falling [get_full_name $cell]
+}
 for {set chain 0} {$chain < 8} {incr chain} {
   if {$chain in $fabric_chains} {
     set launch $fabric
@@ -130,10 +138,24 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set launch $core
     set half $core_half
   }
-  set_input_delay {*}$launch -max $half [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$launch -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$launch -max $half [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$launch -min 0.0 [get_ports "scan_out\[$chain\]"]
+  set scan_in [get_ports "scan_in\[$chain\]"]
+  set scan_out [get_ports "scan_out\[$chain\]"]
+  set in_edge {}
+  foreach cell [get_fanout -from $scan_in -endpoints_only -only_cells] {
+    if {[get_full_name $cell] in $falling} {
+      set in_edge -clock_fall
+    }
+  }
+  set out_edge {}
+  foreach cell [get_fanin -to $scan_out -startpoints_only -only_cells] {
+    if {[get_full_name $cell] in $falling} {
+      set out_edge -clock_fall
+    }
+  }
+  set_input_delay {*}$launch {*}$in_edge -max $half $scan_in
+  set_input_delay {*}$launch {*}$in_edge -min 0.0 $scan_in
+  set_output_delay {*}$launch {*}$out_edge -max $half $scan_out
+  set_output_delay {*}$launch {*}$out_edge -min 0.0 $scan_out
 }
 
 # Resets
