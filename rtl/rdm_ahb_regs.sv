@@ -279,13 +279,15 @@ module rdm_ahb_regs (
 
   // Configuration and enable registers load on a gated clock: each write
   // touches one register, so a gate per register replaces a mux per bit.
+  // The gates also open while the reset is held, because a reset that starts
+  // low has no falling edge and must then load on a clock edge.
   logic cell_clk;
   logic user_en_clk;
   logic irq_enable_clk;
 
   rdm_clock_gate u_cell_gate (
     .clk     (clk),
-    .en      (write_common & (write_index[2:0] == INDEX_CELL)),
+    .en      ((write_common & (write_index[2:0] == INDEX_CELL)) | ~rst_n),
     .test_en (scan_en),
     .gclk    (cell_clk)
   );
@@ -302,7 +304,7 @@ module rdm_ahb_regs (
 
   rdm_clock_gate u_user_en_gate (
     .clk     (clk),
-    .en      (write_common & (write_index[2:0] == INDEX_USER_EN)),
+    .en      ((write_common & (write_index[2:0] == INDEX_USER_EN)) | ~rst_n),
     .test_en (scan_en),
     .gclk    (user_en_clk)
   );
@@ -317,7 +319,7 @@ module rdm_ahb_regs (
 
   rdm_clock_gate u_irq_enable_gate (
     .clk     (clk),
-    .en      (write_common & (write_index[2:0] == INDEX_IRQ_ENABLE)),
+    .en      ((write_common & (write_index[2:0] == INDEX_IRQ_ENABLE)) | ~rst_n),
     .test_en (scan_en),
     .gclk    (irq_enable_clk)
   );
@@ -349,7 +351,7 @@ module rdm_ahb_regs (
     for (genvar k = 0; k < 6; k++) begin : g_gate
       rdm_clock_gate u_gate (
         .clk     (clk),
-        .en      (write_user & (write_index[5:3] == u) & (write_index[2:0] == k)),
+        .en      ((write_user & (write_index[5:3] == u) & (write_index[2:0] == k)) | ~rst_n),
         .test_en (scan_en),
         .gclk    (word_clk[k])
       );

@@ -289,7 +289,8 @@ module rdm_ctrl (
   end
 
   // ---------------------------------------------------------------------
-  // pending and active sets
+  // Pending and active sets. Their gates also open while the reset is held,
+  // so the reset value loads on a clock edge when the reset has no edge.
 
   logic                 pending_clk;
   logic                 active_clk;
@@ -306,7 +307,7 @@ module rdm_ctrl (
 
   rdm_clock_gate u_pending_gate (
     .clk     (clk),
-    .en      (commit_move),
+    .en      (commit_move | ~rst_n),
     .test_en (scan_en),
     .gclk    (pending_clk)
   );
@@ -323,7 +324,7 @@ module rdm_ctrl (
 
   rdm_clock_gate u_active_gate (
     .clk     (clk),
-    .en      (sf_start),
+    .en      (sf_start | ~rst_n),
     .test_en (scan_en),
     .gclk    (active_clk)
   );

@@ -4,8 +4,8 @@ module rdm_top_tb;
 
   logic        core_clk = 1'b0;
   logic        fab_clk = 1'b0;
-  logic        core_rst_n = 1'b1;
-  logic        fab_rst_n = 1'b1;
+  logic        core_rst_n = 1'b0;
+  logic        fab_rst_n = 1'b0;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_out;
@@ -116,17 +116,13 @@ module rdm_top_tb;
     logic [31:0] value;
     int wait_cycles;
 
-    // Assert the resets only once the synchronizers have released, so that
-    // registers on gated clocks see a reset edge from a random start
-    #30;
-    core_rst_n = 1'b0;
-    fab_rst_n = 1'b0;
-    reset_seen = 1'b1;
-
+    // Resets are low from time 0, with no falling edge, as after power-up,
+    // and outputs count once the reset has acted
     // outputs while both domains are in reset
     #40;
     if (llr_tready !== 1'b0 || hreadyout !== 1'b1 || hrdata !== 32'd0 || irq !== 1'b0) fail("outputs in reset");
     if (uci_tvalid !== 1'b0 || dec_ready !== 1'b0 || scan_out !== 8'd0) fail("core outputs in reset");
+    reset_seen = 1'b1;
     fab_rst_n = 1'b1;
     core_rst_n = 1'b1;
     fab_step(3);
