@@ -79,7 +79,12 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/rdm/setup.tcl",
+    "sdc": [
+      "constraints/rdm.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
