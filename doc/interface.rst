@@ -274,13 +274,15 @@ Writing 1 to ``COMMIT`` copies the configuration registers into the core's pendi
 of 1 while a commit is in flight is ignored. A write to ``CELL``, ``USER_EN`` or a user register
 while a commit is in flight is held with wait states (``hreadyout`` low in its data phase) until
 the commit has ended, so the committed set never mixes two configurations. Reads are never
-held.
+held. A commit written while the core is in reset, or before its release has reached the fabric,
+waits for the core and then goes through, with ``COMMIT`` reading 1 meanwhile. Since ``q_ri`` is
+at most 48 ``nprb``, G' (below) is at least 96 ``nprb`` and never below ``c``.
 
 The core checks the set before it accepts it. A set is refused, with ``RESULT`` = 2 and
 ``COMMIT_REFUSED``, when for some enabled user ``mod`` is 0, ``nprb`` is 0 or over 25, ``c``
 is 0 or over 4, ``c_minus`` is over ``c``, a used K is below 40 or over 6144 or not a
-multiple of 8, ``f`` is not below the first block's K, ``q_ack`` or ``q_ri`` is over
-48 ``nprb``, or G' (below) is below ``c``; or when the enabled users together need more
+multiple of 8, ``f`` is not below the first block's K, or ``q_ack`` or ``q_ri`` is over
+48 ``nprb``; or when the enabled users together need more
 than 1,536 store words or more than 1,024 words in a stream (capacities below). A refused set
 is dropped and the pending set stays as it was. An accepted set replaces the pending set,
 with ``RESULT`` = 1 and ``COMMIT_OK``. The pending set becomes the active set at the first beat
