@@ -1,0 +1,43 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner with 5% OCV and the
+specification's uncertainty, in functional mode unless a row says otherwise. Each row names the
+commit that it ran and its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+     - record
+   * - r01 first placement
+     - bf6363b
+     - detailed placement
+     - -1.916
+     - -6.608
+     - +0.109 (ideal clocks)
+     - not routed
+     - not routed
+     - 38,136 synthesized cells
+     - 59.3%
+     - r01_first_place.rst
+   * - r02 chain heads timed from the falling edge
+     - 05fba4c
+     - detailed placement
+     - +0.57
+     - 0
+     - +0.41 (ideal clocks)
+     - not routed
+     - not routed
+     - 41,069 placed instances
+     - 57%
+     - r02_chain_heads.rst
