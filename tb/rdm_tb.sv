@@ -271,9 +271,10 @@ module rdm_tb;
       fail($sformatf("unknown fabric control output: hreadyout %b hresp %b irq %b", hreadyout, hresp, irq));
   end
 
-  // Ports held while a domain is in reset or synchronizing its release
+  // Ports held while a domain is in reset or synchronizing its release. Test mode has no
+  // synchronization, so there the reset alone holds them.
   always @(posedge core_clk) begin
-    if (core_checks_on && (core_rst_n !== 1'b1 || core_release_edges < 2)) begin
+    if (core_checks_on && (core_rst_n !== 1'b1 || (core_release_edges < 2 && test_mode !== 1'b1))) begin
       if (llr_tready !== 1'b0)
         fail("llr_tready high during a core reset or its synchronization");
       if (uci_tvalid !== 1'b0)
@@ -794,7 +795,7 @@ module rdm_tb;
 
   function automatic void ahb_complete(ahb_request_t request, bit [31:0] data, int waits);
     bit in_reset = fab_rst_n !== 1'b1;
-    bit uncertain = fab_release_edges < 4;
+    bit uncertain = fab_release_edges < ((test_mode === 1'b1) ? 1 : 4);
     int address = request.address & 'hFFC;
     ahb_wait_states[request.id] = waits;
     ahb_read_data[request.id] = data;
@@ -1429,7 +1430,7 @@ module rdm_tb;
       wait_uci_drained();
     endtask
 
-    // Repetition, puncturing, filler bits, k_minus and k_plus, K = 168 and K = 4032
+    // Repetition, puncturing, filler bits, k_minus and k_plus, K = 168 and K = 4032, R = 4 and R = 8
     task test_ratematch();
       cell_config_t cfg = '0;
       sf_record sf;
@@ -1471,8 +1472,10 @@ module rdm_tb;
       sf = send_subframe(LLR_STRONG, 1'b1);
       wait_collected(sf);
       wait_decoder_free();
+      cfg.user[0].k_plus = 104;
       cfg.user[1].rv = 1;
       cfg.user[3].rv = 0;
+      cfg.user[3].k_plus = 232;
       commit_ok(cfg, 1'b0);
       sf = send_subframe(LLR_UNIFORM, 1'b1);
       wait_collected(sf);
@@ -1710,6 +1713,17 @@ module rdm_tb;
         fail($sformatf("only %0d ACK/RI beats of the abandoned subframe were sent before the abort", sf.uci_received));
       expect_status((8'h1 << ST_OVERRUN) | (8'h1 << ST_DONE), 8'hFF, 8'h1 << ST_FORMAT);
 
+      // The next first beat right behind the last beat abandons a subframe before its data pass
+      // reaches the banks
+      sf = new_subframe(bench_pending);
+      expect_subframe(sf, 1'b0, UCI_ABORTABLE);
+      push_beats(sf, build_beats(sf, 1'b0), 0, 1, 1'b0);
+      good = send_subframe();
+      wait_collected(good);
+      wait_decoder_free();
+      wait_uci_drained();
+      expect_status((8'h1 << ST_OVERRUN) | (8'h1 << ST_DONE), 8'hFF, 8'h1 << ST_FORMAT);
+
       // Malformed subframes, each followed by a good one
       for (int kind = 0; kind < 5; kind++) begin
         sf = new_subframe(bench_pending);
@@ -1923,6 +1937,75 @@ module rdm_tb;
       wait_source_idle();
       expect_status(8'h1 << ST_DROP);
       write_config(cfg, 1'b1);
+      commit_ok(cfg, 1'b0);
+      sf = send_subframe();
+      wait_collected(sf);
+      wait_decoder_free();
+      wait_uci_drained();
+
+      test_mode_session(cfg);
+    endtask
+
+    // Test mode takes each reset straight from its port, and scan_en opens every clock gate. The
+    // block is reset in functional mode before it is used again.
+    task test_mode_session(cell_config_t cfg);
+      int read_id;
+      int taken;
+      sf_record sf;
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      avoid_edges();
+      test_mode = 1'b1;
+
+      // A write whose address phase is at the first edge after a fabric reset takes effect
+      avoid_edges();
+      fab_rst_n = 1'b0;
+      wait_fab(5);
+      #1.0;
+      void'(ahb_push(1'b1, REG_IRQ_ENABLE, 32'hA5));
+      read_id = ahb_push(1'b0, REG_IRQ_ENABLE, 32'h0);
+      @(posedge fab_clk);
+      avoid_edges();
+      fab_rst_n = 1'b1;
+      ahb_wait(read_id);
+      if (ahb_read_data[read_id] !== 32'hA5)
+        fail($sformatf("test mode: IRQ_ENABLE reads %h after a write at the first edge of the fabric release",
+                       ahb_read_data[read_id]));
+
+      // A beat waiting across a core reset is taken at the second edge after the release
+      avoid_edges();
+      core_rst_n = 1'b0;
+      llr_queue.push_back(probe_beat());
+      wait_core(6);
+      avoid_edges();
+      taken = llr_beats_taken;
+      core_rst_n = 1'b1;
+      wait_core(2);
+      #0.5;
+      if (llr_beats_taken != taken + 1)
+        fail($sformatf("test mode: %0d beats taken by the second edge after the core release, expected 1",
+                       llr_beats_taken - taken));
+      expect_status(8'h1 << ST_DROP);
+
+      // scan_en with both resets held: the outputs keep their reset values
+      avoid_edges();
+      core_rst_n = 1'b0;
+      fab_rst_n = 1'b0;
+      wait_core(2);
+      avoid_edges();
+      scan_en = 1'b1;
+      wait_core(40);
+      avoid_edges();
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      wait_fab(2);
+      avoid_edges();
+      core_rst_n = 1'b1;
+      fab_rst_n = 1'b1;
+
+      // Functional again
+      wait_fab(4);
+      write_config(cfg, 1'b1);
+      ahb_write(REG_IRQ_ENABLE, 32'hFF);
       commit_ok(cfg, 1'b0);
       sf = send_subframe();
       wait_collected(sf);
@@ -2163,6 +2246,7 @@ module rdm_tb;
       int ids[$];
       int write_id;
       int read_id;
+      int unlisted[5] = '{'h01C, 'h0FC, 'h11C, 'h200, 'hFFC};
       cell_config_t cfg;
       sf_record sf;
       int result;
@@ -2201,6 +2285,13 @@ module rdm_tb;
         read_id = ahb_push(1'b0, 'h118, 32'h0);
         ahb_wait(read_id);
       end
+
+      // Unlisted addresses in and beyond both register groups, each read right behind its write
+      foreach (unlisted[i]) begin
+        void'(ahb_push(1'b1, unlisted[i], rng_bus.next()));
+        read_id = ahb_push(1'b0, unlisted[i], 32'h0);
+      end
+      ahb_wait(read_id);
 
       // Writing 0 to COMMIT starts nothing
       void'(ahb_push(1'b1, REG_COMMIT, 32'h0));
