@@ -94,9 +94,9 @@ proc region_of {iterm} {
   return lower
 }
 
-# Sinks of core_clk: every SRAM with its own registers on a branch of its
-# own, the falling-edge launch registers behind an inverter of that branch;
-# the rest by region.
+# Sinks of core_clk: every SRAM with its capture registers on a branch of
+# its own, and its falling-edge launch registers behind an inverter of their
+# own beside it; the rest by region.
 set port_net [[$block findBTerm core_clk] getNet]
 set branch_loads [dict create west {} east {} upper {} lower {}]
 set sram_loads [dict create]
@@ -147,12 +147,11 @@ foreach wrapper $wrappers {
     }
     lassign [centroid [dict get $sram_falling $wrapper]] x y
     set inverter [add_cell clkinv_sram_$wrapper $clock_inverter_cell $x $y]
-    [$inverter findITerm A] connect $net
     [$inverter findITerm Y] connect $falling
+    dict lappend branch_loads [region_of [$inverter findITerm A]] [$inverter findITerm A]
   }
 
-  set region [region_of [$buffer findITerm A]]
-  dict lappend branch_loads $region [$buffer findITerm A]
+  dict lappend branch_loads [region_of [$buffer findITerm A]] [$buffer findITerm A]
 }
 
 # Trunk: an entry buffer where the pin reaches the upper band, the root in
@@ -255,7 +254,8 @@ build_leaves [concat [dict values $branch_nets] [list $fab_net]]
 
 # Regions balanced at the trunk: a region whose last sink is early gets
 # buffers in front of its branch buffer, one at a time, while that brings
-# it nearer the latest region.
+# it nearer the region that was latest at the start. That target stays put,
+# so that no region overshoots and drags the others after it.
 source scripts/check_clock_tree.tcl
 
 proc region_latency {} {
@@ -283,14 +283,16 @@ set before [dict create]
 for {set round 0} {$round < 32} {incr round} {
   set latest [region_latency]
   puts "clock: latest sink by region [dict map {region value} $latest {format %.3f $value}]"
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+  }
   dict for {region arrival} $before {
     dict set step $region [expr {max(0.02, [dict get $latest $region] - $arrival)}]
   }
   set before [dict create]
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
   dict for {region arrival} $latest {
     set gap [expr {$target - $arrival}]
-    if {$gap < 0.6 * ([dict exists $step $region] ? [dict get $step $region] : 0.1)} {
+    if {$gap < 0.5 * ([dict exists $step $region] ? [dict get $step $region] : 0.1)} {
       continue
     }
     set branch [$block findInst clkbuf_$region]

@@ -31,6 +31,14 @@ switch $stage {
     check_antennas -report_file $flow_out/5_groute_antenna.rpt
     check_placement -verbose
 
+    # Detailed routing starts only from a design that will route: an edge over
+    # the reserve of the layer adjustments is allowed where free tracks remain,
+    # an area over what detailed routing fills is not.
+    if {![check_routability -congestion_iterations $route_congestion_iterations \
+          -report_file $flow_out/5_groute_routability.rpt]} {
+      error "the global route overflows: see $flow_out/5_groute_routability.rpt"
+    }
+
     estimate_parasitics -global_routing
     report_stage 5_groute
     report_corners $flow_out/5_groute.rpt
@@ -39,12 +47,6 @@ switch $stage {
     write_guides $flow_out/5_groute.guide
   }
   6_route {
-    # Detailed routing starts only from a global route without overflow
-    set congestion $flow_out/5_groute_congestion.rpt
-    if {[file exists $congestion] && [file size $congestion] > 0} {
-      error "the global route overflows: see $congestion"
-    }
-
     load_stage 5_groute
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

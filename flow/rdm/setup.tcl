@@ -74,7 +74,7 @@ set clock_inverter_cell sg13g2_inv_8
 set clock_trunk_layers {Metal4 Metal5}
 set clock_trunk_scale 2
 set clock_leaf_fanout 8
-set clock_max_skew 0.3
+set clock_max_skew 0.1
 set clock_latency_limit 2.7
 set clock_skew_limit 0.6
 set hold_margin 0.1
