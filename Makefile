@@ -15,6 +15,7 @@ all: place
 -include tools/synth.mk
 -include tools/equiv.mk
 -include tools/bench.mk
+-include tools/scan.mk
 include tools/tools.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
