@@ -177,13 +177,22 @@ module rdm_tb;
   wire  [4:0]  uci_tuser;
   wire         uci_tlast;
   logic        uci_tready = 1'b0;
-  logic        dec_rd_en = 1'b0;
-  logic [9:0]  dec_rd_addr = 10'h0;
+  logic        dec_rd_en;
+  logic        dec_rd_en_drive = 1'b0;
+  logic [9:0]  dec_rd_addr;
+  logic [9:0]  dec_rd_addr_drive = 10'h0;
   wire  [59:0] dec_rd_sys;
   wire  [59:0] dec_rd_par1;
   wire  [59:0] dec_rd_par2;
   wire         dec_ready;
-  logic        dec_release = 1'b0;
+  logic        dec_release;
+  logic        dec_release_drive = 1'b0;
+
+  // The loader's inputs change a little after the edge that wrote them, so that no simulator
+  // lets that edge sample them too.
+  assign #0.1 dec_rd_en = dec_rd_en_drive;
+  assign #0.1 dec_rd_addr = dec_rd_addr_drive;
+  assign #0.1 dec_release = dec_release_drive;
   logic        hsel = 1'b0;
   logic [11:0] haddr = 12'h0;
   logic [1:0]  htrans = 2'b00;
@@ -658,23 +667,23 @@ module rdm_tb;
     end
     foreach (addresses[i]) begin
       while (rng_loader.chance(gap_percent)) begin
-        dec_rd_en <= 1'b0;
-        dec_rd_addr <= rng_loader.next();
+        dec_rd_en_drive <= 1'b0;
+        dec_rd_addr_drive <= rng_loader.next();
         @(posedge core_clk);
       end
-      dec_rd_en <= 1'b1;
-      dec_rd_addr <= addresses[i];
-      dec_release <= release_with_last && i == addresses.size() - 1;
+      dec_rd_en_drive <= 1'b1;
+      dec_rd_addr_drive <= addresses[i];
+      dec_release_drive <= release_with_last && i == addresses.size() - 1;
       @(posedge core_clk);
     end
-    dec_rd_en <= 1'b0;
-    dec_release <= 1'b0;
+    dec_rd_en_drive <= 1'b0;
+    dec_release_drive <= 1'b0;
   endtask
 
   task automatic decoder_release();
-    dec_release <= 1'b1;
+    dec_release_drive <= 1'b1;
     @(posedge core_clk);
-    dec_release <= 1'b0;
+    dec_release_drive <= 1'b0;
   endtask
 
   function automatic int loader_word_count();
@@ -702,16 +711,16 @@ module rdm_tb;
         // Requests that dec_ready low must ignore
         if (loader_poke > 0) begin
           loader_poke--;
-          dec_rd_en <= 1'b1;
-          dec_release <= 1'b1;
-          dec_rd_addr <= rng_loader.next();
+          dec_rd_en_drive <= 1'b1;
+          dec_release_drive <= 1'b1;
+          dec_rd_addr_drive <= rng_loader.next();
         end else if (stray_decoder) begin
-          dec_rd_en <= rng_loader.chance(20);
-          dec_release <= rng_loader.chance(10);
-          dec_rd_addr <= rng_loader.next();
+          dec_rd_en_drive <= rng_loader.chance(20);
+          dec_release_drive <= rng_loader.chance(10);
+          dec_rd_addr_drive <= rng_loader.next();
         end else begin
-          dec_rd_en <= 1'b0;
-          dec_release <= 1'b0;
+          dec_rd_en_drive <= 1'b0;
+          dec_release_drive <= 1'b0;
         end
       end
     end
