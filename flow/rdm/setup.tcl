@@ -4,10 +4,12 @@
 set macro_cells {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
 
-# Floorplan: 264 rows of 3.78 um by 8333 sites of 0.48 um
+# Floorplan: 284 rows of 3.78 um by 8946 sites of 0.48 um, a 4,294 x 1,074 um core (4:1).
+# The first routed layout (34,091 synthesized cells) had 1.036 mm2 of standard cells and 1.351 mm2
+# of SRAM, so 52% utilization needs 4.59 mm2 of core.
 set site CoreSite
-set core_rows 264
-set core_sites 8333
+set core_rows 284
+set core_sites 8946
 set site_width 0.48
 set row_height 3.78
 set core_margin_x 10.08
@@ -16,11 +18,12 @@ set target_utilization 52.0
 set utilization_tolerance 4.0
 
 # SRAM array in core coordinates: x of the columns and y of the rows, lower left.
-# The rows leave an upper band of 156 um and a lower channel of 236 um.
-set macro_columns {783.36 1607.84 2432.32}
+# The array is centred, 40 um between columns, and the rows leave an upper band of 190 um
+# and a lower channel of 277 um, with about 16 um at the north and south edges.
+set macro_columns {930.24 1754.72 2579.20}
 set macro_rows {
-  store  790.02 R0 {u_store0 u_store1 u_store2}
-  bank1  442.26 R0 {u_bank_s0 u_bank_p0 u_bank_q0}
+  store  865.62 R0 {u_store0 u_store1 u_store2}
+  bank1  483.84 R0 {u_bank_s0 u_bank_p0 u_bank_q0}
   bank2   15.12 MX {u_bank_s1 u_bank_p1 u_bank_q1}
 }
 set macro_halo 10.0
@@ -28,14 +31,14 @@ set row_min_width 30.0
 
 # Pin windows per interface in core coordinates: side, from, to, port patterns
 set pin_windows {
-  clock_core top    1572 1604 {core_clk core_rst_n}
-  llr        top    3230 3990 {llr_*}
-  uci        right   500  950 {uci_*}
-  dec        bottom   10  770 {dec_*}
-  ahb        left    300  960 {h* irq}
+  clock_core top    1719 1751 {core_clk core_rst_n}
+  llr        top    3374 4284 {llr_*}
+  uci        right   500 1050 {uci_*}
+  dec        bottom   10  920 {dec_*}
+  ahb        left    320 1030 {h* irq}
   test       left     40  290 {fab_clk fab_rst_n test_mode scan_en scan_in* scan_out*}
 }
-set revision_b_window {bottom 3220 4000}
+set revision_b_window {bottom 3374 4294}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
