@@ -95,7 +95,18 @@ test-tm2-spacing-check: $(FLOW_OUT)/final.def
 
 # Sign-off of the whole chain
 signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
+
+# The project's own checks on the final layout
+.PHONY: own-checks check-floorplan-final
+own-checks: $(FLOW_OUT)/final.def
+	scripts/own_checks.sh
+
+check-floorplan-final: $(FLOW_OUT)/final.def
+	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/final.def $(CHECK_FLOORPLAN)
 
 # Landing checks, as CI runs them
 .PHONY: ci
