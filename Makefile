@@ -62,6 +62,11 @@ $(FLOW_OUT)/5_groute.png: $(FLOW_OUT)/5_groute.odb scripts/route_image.tcl
 $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def scripts/route_image.tcl
 	IMAGE_DEF=$(FLOW_OUT)/final.def IMAGE_PNG=$@ $(ROUTE_IMAGE) > $(FLOW_OUT)/final_image.log 2>&1
 
+# The README's picture of the final layout
+doc/layout.png: $(FLOW_OUT)/final.def scripts/route_image.tcl
+	IMAGE_DEF=$(FLOW_OUT)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=1200 \
+	  $(ROUTE_IMAGE) > $(FLOW_OUT)/readme_image.log 2>&1
+
 # GDS: the routed DEF streamed with the kit's cell and SRAM layouts, read where they lie
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

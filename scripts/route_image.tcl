@@ -22,4 +22,8 @@ if {[info exists ::env(IMAGE_SIGNALS)] && !$::env(IMAGE_SIGNALS)} {
   lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
 }
 lappend options -display_option [list "Instances/Physical/Fill cell" false]
-save_image -width 2400 {*}$options $::env(IMAGE_PNG)
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$options $::env(IMAGE_PNG)
