@@ -1483,10 +1483,12 @@ module rdm_tb;
       wait_decoder_free();
       cfg.user[0].k_plus = 104;
       cfg.user[1].rv = 1;
+      cfg.user[2].rv = 0;
+      cfg.user[2].f = 32;
       cfg.user[3].rv = 0;
       cfg.user[3].k_plus = 232;
       commit_ok(cfg, 1'b0);
-      sf = send_subframe(LLR_UNIFORM, 1'b1);
+      sf = send_subframe(LLR_SMALL, 1'b1);
       wait_collected(sf);
       wait_decoder_free();
       wait_uci_drained();
@@ -1952,7 +1954,61 @@ module rdm_tb;
       wait_decoder_free();
       wait_uci_drained();
 
+      test_mode_beat(sf);
       test_mode_session(cfg);
+    endtask
+
+    // A beat taken in test mode reaches no SRAM, so its four store words keep the previous
+    // subframe's LLRs in that slot. Both subframes use one set, so one scrambling sequence.
+    task test_mode_beat(sf_record previous);
+      sf_record sf;
+      beat_list_t beats;
+      int index;
+      int first;
+      int queued;
+
+      // Past the bank clear that follows the last release
+      wait_core(600);
+      sf = new_subframe(bench_pending);
+      first = 5 * sf.model.symbol_llrs(0) + 4;
+      for (int l = 0; l < 4; l++)
+        sf.model.llr_in[0][first + l] = byte'((previous.model.llr_in[0][first + l] == 7) ? -7 : 7);
+      beats = build_beats(sf, 1'b0);
+      index = -1;
+      foreach (beats[i])
+        if (index < 0 && beats[i].symbol == 5 && beats[i].user == 0)
+          index = i + 1;
+
+      // As the beat was sent, and as the store must hold it
+      sf.alternative = new(bench_pending);
+      for (int user = 0; user < USERS; user++)
+        if (bench_pending.user_en[user])
+          sf.alternative.llr_in[user] = sf.model.llr_in[user];
+      sf.alternative.run();
+      for (int l = 0; l < 4; l++)
+        sf.model.llr_in[0][first + l] = previous.model.llr_in[0][first + l];
+      sf.model.run();
+
+      // Gaps on both sides of the beat let its neighbours' writes end outside test mode
+      expect_subframe(sf, 1'b1, UCI_FULL);
+      queued = llr_queue.size();
+      push_beats(sf, beats, 0, 1, 1'b0);
+      llr_queue[queued + index].gap = 40;
+      llr_queue[queued + index + 1].gap = 40;
+      wait_taken(sf, index);
+      wait_core(15);
+      avoid_edges();
+      test_mode = 1'b1;
+      wait_taken(sf, index + 1);
+      wait_core(15);
+      avoid_edges();
+      test_mode = 1'b0;
+      wait_collected(sf);
+      wait_decoder_free();
+      wait_uci_drained();
+      resolve_outcome(sf, "beat in test mode");
+      if (sf.mismatches[1] == 0)
+        fail("test mode: the beat's own LLRs would leave the banks unchanged");
     endtask
 
     // Test mode takes each reset straight from its port, and scan_en opens every clock gate. The
