@@ -35,7 +35,7 @@ equiv_check = cd $$run && { eqcheck --config job.yaml > eqcheck.out 2>&1; status
 # findings say so and any netlist value must pass there: golden_x dont_care.
 equiv-synth: $(SYNTH_NETLIST) tools/equiv.job
 	@$(call equiv_folder,synth) && \
-	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix -I ,$(SYNTH_INCLUDE)) \
+	gatesyn ref --top $(SYNTH_TOP) --names slang $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix -I ,$(SYNTH_INCLUDE)) \
 	  -o $$run/in/ref.v --findings $$run/in/ref.findings $(SYNTH_FILES) \
 	  > $$run/ref.log 2>&1 || { tail -n 20 $$run/ref.log; exit 1; } && \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$run/in/ref.findings; then \

@@ -47,7 +47,9 @@ if {[info exists ::env(SYNTH_INCLUDE)] && $::env(SYNTH_INCLUDE) ne ""} {
     read_rtl -include $folder
   }
 }
-read_rtl -top $top {*}$sources
+# Bits of unpacked arrays are named as the sign-off RTL reader names them, so that
+# its register-by-register comparison pairs them.
+read_rtl -top $top -arrays bits {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Clock gates placed by the RTL stay, also those that are always enabled
