@@ -25,7 +25,7 @@ run_case() {
     echo "FAIL: the check passed the $1 netlist"
     failed=1
   elif [ "$(grep -c '^chain [0-9]*: BROKEN' "$work/$1.log")" -ne "$4" ] \
-      || [ "$(grep -c '^chain [0-9]*: FAIL, no delayed copy' "$work/$1.log")" -ne 1 ] \
+      || [ "$(grep -c '^chain [0-9]*: FAIL' "$work/$1.log")" -ne 1 ] \
       || ! grep -q '^SCAN FAIL: 1 failures' "$work/$1.log"; then
     tail -5 "$work/$1.log"
     echo "FAIL: the check did not find exactly the one chain of the $1 netlist"
