@@ -343,19 +343,42 @@ At the ports each budget is counted from the mean clock arrival at the port regi
 inputs have 8.695 - 3.5 - 0.26 = 4.9 ns inside the block, ``llr_tready`` 4.5 ns, the ACK/RI
 stream 4.5 ns each way, and the decoder port 4.9 ns each way (4.1 ns in revision B). That is
 enough for about 3 mm of buffered Metal4 and Metal5. The AHB ports have 10 - 4.5 - 0.3 =
-5.2 ns. No multicycle path is planned. The crossings between the clocks are bounded by
+5.2 ns. No multicycle path is planned. The block is flat, so its sign-off timing is already flat timing
+of the whole netlist, with no abstract between levels. The crossings between the clocks are bounded by
 ``set_max_delay`` of one destination period with the clock latency ignored, and their hold
 checks are cut.
 
 Floorplan
 =========
 
-The block is a strip of about 4,000 x 1,000 um (4:1) between the demodulator to the north and
-the decoder to the south. At 52% utilization, counted as standard cells and macros over the core,
-the nine SRAMs (9 x 784.48 x 191.34 um = 1.351 mm2) take 34% of a 4 mm2 core and leave about
-0.73 mm2 for 31,000 standard cells after scan, clock tree and repair.
+The block is a strip at 4:1 between the demodulator to the north and the decoder to the south.
+The plan sized it at about 4,000 x 1,000 um for 31,000 cells. The first routed layout held
+1.036 mm2 of standard cells (after scan, clock tree, hold and repair buffers) beside the nine
+SRAMs' 1.351 mm2 (9 x 784.48 x 191.34 um), which is 59.8% of that core. Utilization is counted as
+standard cells and macros over the core, without filler and decap, so 52% needs
+(1.036 + 1.351) / 0.52 = 4.59 mm2 of core. At 4:1 and whole rows and sites that gives the outline
+below, which stays fixed from RTL freeze on.
 
-The SRAMs form a centred array of three columns, 40 um apart (x 783 to 3,217), and three rows.
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core (8,946 sites of 0.48 um, 284 rows of 3.78 um)
+     - 4,294.08
+     - 1,073.52
+     - 4,609,781
+   * - die (10.08 um and 11.34 um margins)
+     - 4,314.24
+     - 1,096.20
+     - 4,729,270
+
+The routed layout of commit fde93af measures 51.9% on this core.
+
+The SRAMs form a centred array of three columns, 40 um apart (core x 930 to 3,364), and three
+rows.
 The store row is at the top with its pins facing down into the upper band. The first bank row
 faces down and the second faces up, into the lower channel between them. Each stream's two banks
 sit in one column, s, p and q from west to east, so a stream's bank ports and read mux lie
@@ -363,7 +386,7 @@ between them. The lower channel is the taller of the two because it serves six S
 
 .. code-block:: text
 
-             west region   SRAM array (x 783 to 3,217)             east region
+             west region   SRAM array (core x 930 to 3,364)        east region
    north  +------------+-----------+-----------+-----------+-------------+ north: llr_*
           |            | u_store0  | u_store1  | u_store2  |             |
           |  AHB slave |  upper band: store ports, row reader | LLR in,   |
@@ -381,9 +404,11 @@ collection fills the east region between the bands and feeds the crossbar at the
 of the lower channel. The AHB slave and register file sit in the west region, and the
 configuration reaches the east through registers.
 
-Revision B is designed in now. The south edge stays free of macros from x 0 to 780 and from
-3,220 to 4,000, and the decoder-port registers sit in the lower channel in front of their banks,
-so either revision drives at most about 3 mm of buffered wire.
+Revision B is designed in now. The south edge stays free of macros west of the array (core
+x 0 to 930, where revision A's ``dec_*`` pins lie from 10 to 920) and east of it (core x 3,364 to
+4,294, kept free of pins for revision B), and the decoder-port registers sit in the lower channel,
+so either revision drives at most about 3 mm of buffered wire. The upper band is 190 um and the
+lower channel 277 um tall, with about 16 um at the north and south edges.
 
 Signals use Metal1 to Metal5. The power grid has Metal1 followpins, Metal5 straps that also
 cross the SRAMs' Metal4 supply pins, TopMetal1 and TopMetal2. The block's supply pins are
@@ -417,3 +442,22 @@ south edge in the same order, and both of their budgets become 4.3 ns. Macros, t
 and every other pin stay frozen. At most 5% of the standard-cell instances are added, resized or
 moved, and the netlist stays equivalent to the frozen RTL. The change is a script on the routed
 revision A database, with its own sign-off configuration.
+
+Known limits
+============
+
+Collection within one symbol period holds for every allocation of the testbench, but not for
+code blocks of two rows (K of 40 to 56) repeated over a full store. Each column of such a block
+spans two positions, so every column touch on a repetition pass is a read and a write of its own,
+and the banks need about 64 cycles for each 132-LLR pass. Four K = 40 blocks with 18,144 LLRs take
+11,460 cycles in the unit test of bit collection, against 8,200. K = 64 takes 8,182 and larger
+blocks are well inside. LTE transport formats do not pair blocks this small with that many
+LLRs, and the block flags the overrun (``OVERRUN``) rather than corrupt the next subframe. The
+unit test keeps this case as a listed miss.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 22a54f6, the last commit that changed ``rtl/``, with ``LANES`` = 8.
+From here on an RTL change needs a reason from a report, a review or a failing test, and goes
+through the review table.

@@ -34,7 +34,7 @@ signoff_step() {
   [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $log && ! grep -q '^FAIL ' $log
 }
 
-step function signoff_step $out/function.verdict --only lock,design,bench,mutants --out $out/signoff-function
+step function signoff_step $out/function.verdict --only lock,design,bench,coverage,mutants --out $out/signoff-function
 step flow make ci-flow
 step equivalence make equiv-layout
 step early signoff_step $out/early.verdict --early build/rdm/flow/3_place.def --out $out/signoff-early
