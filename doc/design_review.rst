@@ -23,55 +23,55 @@ case, how serious it is, what changed, and the test or run that covers it now. A
      - serious
      - Code blocks are stored column after column at offset cc R + rr with no rounding but to a word boundary at each block.
      - ``test=eight_users``: that allocation, every bank word checked
-     - fixed in the plan
+     - fixed; the run passes
    * - R2
      - Read-modify-write on every word touch costs eight accesses in three cycles, so 14,400 LLRs take about 2,220 cycles before overheads.
      - serious
      - Each stream assembles its word in registers and writes it once with its mask. It reads first only on a repetition pass. The budget counts SRAM accesses.
      - ``test=workload`` (collect_cycles against 2,600); ``test=ratematch`` (K = 168, so R mod 12 = 6, with repetition)
-     - fixed in the plan
+     - fixed; the run passes
    * - R3
      - A 16QAM user with a two-bit ACK and Q'_ACK = 6 gets its coded symbols in the order 4, 5, 0, 3, 2, 1 from a top-down reader.
      - serious
      - The ACK/RI pass reads bottom-up in the standard's column order.
      - ``test=users``: multi-bit ACK and RI checked in order against the model
-     - fixed in the plan
+     - fixed; the run passes
    * - R4
      - After power-up or a core reset the banks hold stale words, and the first subframe adds onto them.
      - serious
      - The release of ``core_rst_n`` starts the bank clear, and ``dec_ready`` stays low until it ends.
      - ``test=reset_traffic``: the first subframe after each reset checked word by word
-     - fixed in the plan
+     - fixed; the run passes
    * - R5
      - A reset of one domain alone breaks a half-finished commit or status transfer, or gives a false interrupt.
      - serious
      - Four-phase handshakes with both ends reset by either reset; a commit in flight is discarded and flagged; minimum reset length 50 ns.
      - ``test=reset_traffic``, ``test=reset_commit``, ``test=reset_status``: each reset alone and together, mid-traffic, at each cycle of a commit and of a status transfer
-     - fixed in the plan
+     - fixed; the run passes
    * - R6
      - A late collection lets the next subframe overwrite rows that are still unread.
      - serious
      - The next subframe's first beat abandons the unfinished one with ``OVERRUN``, and it never raises ``dec_ready``.
      - ``test=decoder_hold`` (late release), ``test=errors`` (held ACK/RI stream, truncated last symbol)
-     - fixed in the plan
+     - fixed; the run passes
    * - R7
      - The SRAM stack (3 x 191.34 + 180 + 250 um) was taller than the 1,000 um core.
      - serious
      - Bands of about 165 and 245 um, array at x 783 to 3,217.
-     - the floorplan script and the floorplan check on the placed design
-     - fixed in the plan
+     - the floorplan script and the floorplan check on the final layout
+     - fixed; the check passes
    * - R8
      - SRAM inputs need up to 1.38 ns of hold at the slow corner, which would take 1,300 to 2,500 delay cells.
      - serious
      - SRAM inputs are launched from falling-edge registers in the wrapper. Bits 63:60 are tied.
-     - placed timing at both corners; the scan shift simulation
-     - fixed in the plan
+     - sign-off timing at both corners; the scan shift simulation
+     - fixed; hold and setup met, and every chain shifts
    * - R9
      - 64QAM on 25 PRBs needs 1,800 store words, and three K = 4,928 blocks overflow a stream, but nothing refused such a set.
      - serious
      - A commit over either capacity is refused with ``COMMIT_REFUSED`` and the old set is kept.
      - ``test=commit``
-     - fixed in the plan
+     - fixed; the run passes
    * - R10
      - Revision B's configuration included only the locked limits, whose 3.5 ns entry for ``dec_*`` binds first.
      - serious
@@ -82,47 +82,65 @@ case, how serious it is, what changed, and the test or run that covers it now. A
      - Hold, tree and repair cells move 31,000 synthesized cells to about 34,000 placed.
      - minor
      - ``LANES`` is chosen for the placed count.
-     - the first placement's run record
-     - open until the first placement
+     - the record of the ``LANES`` choice in runs/
+     - closed: ``LANES`` = 8, the fewest that meets 2,600 cycles for every 14,400-LLR run
    * - R12
      - The locked limits have no bound on insertion delay or skew, and the cell ceiling is loose.
      - minor
      - The cell ceiling stays. Insertion delay and skew are measured by the project's own script, because sign-off's figures leave out the SRAM clock pins.
      - the clock-tree check on the final layout
-     - open until the first tree
+     - closed: the check passes at both corners
    * - R13
      - Subframe N is held by a slow loader when N+1 is complete and N+2's first beat comes. The abandon rule cleared the banks, which still held N.
      - serious
      - On abandonment the banks are cleared only if the block owns them. If the decoder holds them, only the waiting subframe is dropped.
      - ``test=decoder_hold``: abandonment while the decoder holds the banks
-     - fixed in the specification
+     - fixed; the run passes
    * - R14
      - K = 168 with 14,400 LLRs puts the first eight permuted columns of each pass in bank 0 under an even and odd split, about 3,500 cycles. A group of eight can touch four words (K = 4,032, rv 0, LLRs 1,384 to 1,391).
      - serious
      - Bank select by the parity of the word address. The crossbar handles every word that a group touches.
      - ``test=ratematch``: K = 168 and K = 4,032
-     - fixed in the specification
+     - fixed; the run passes
    * - R15
      - An ACK/RI pass after the last symbol costs up to 1,200 cycles of output before the data pass (Q'_ACK = 1,200 at 16QAM), breaking 2,600.
      - serious
      - The ACK/RI pass starts when symbol 10 is stored, since the ACK and RI columns end at column 10.
-     - ``test=users`` checks the ACK/RI pass before the last beat; no run yet has Q'_ACK = 1,200
-     - fixed in the specification
+     - ``test=users`` checks the ACK/RI pass before the last beat
+     - fixed; no run yet has Q'_ACK = 1,200, which is still open
    * - R16
      - A fabric reset at the core's copy leaves a mixture of two sets marked valid.
      - serious
      - The core copies into a holding set and moves it into the pending set only when the handshake has ended, so a reset before that leaves the pending set unchanged.
      - ``test=reset_commit``
-     - fixed in the specification
+     - fixed; the run passes
    * - R17
      - The plan did not say when a commit takes effect, so a commit during symbol 6 could change the modulation of the subframe in progress.
      - serious
      - A commit goes into a pending set that becomes active at the next subframe's first beat.
      - ``test=users`` and ``test=commit``: a commit after a first beat waits for the next subframe
-     - fixed in the specification
+     - fixed; the run passes
    * - R18
      - Abandoning a subframe while an ACK vector is half sent leaves an AXI4-Stream packet open, or drops ``uci_tvalid`` without a handshake.
      - serious
      - Queued beats are sent, then one zero beat with ``uci_tlast`` and the aborted bit closes the vector.
      - ``test=errors``: held ``uci_tready`` across the next first beat
-     - fixed in the specification
+     - fixed; the run passes
+   * - R19
+     - Four K = 40 blocks repeated over a full store (18,144 LLRs) take 11,460 cycles, over one symbol period. Two-row columns make every column touch its own read and write.
+     - minor
+     - None yet. LTE transport formats do not pair blocks this small with that many LLRs, and the block flags the overrun. A cache of open words per stream would cost 1,500 to 3,000 cells.
+     - the unit test of bit collection, kept as a listed miss
+     - open
+   * - R20
+     - The design synthesizes to 34,000 cells and places to about 45,000 instances, against 31,000 planned, so the 4,000 x 1,000 um core reached 59.8%.
+     - minor
+     - The outline grows to 4,294 x 1,074 um at 4:1, derived from the first routed layout.
+     - the floorplan check: 51.9%
+     - fixed
+   * - R21
+     - Scan chains begin on falling-edge SRAM input registers, which leave a half-period port budget no time at all (1.9 ns short on four chains).
+     - serious
+     - Each chain's scan ports are timed from the edge of the register that they meet.
+     - sign-off timing in both modes
+     - fixed
