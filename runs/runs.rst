@@ -41,3 +41,37 @@ commit that it ran and its record.
      - 41,069 placed instances
      - 57%
      - r02_chain_heads.rst
+   * - r03 first route and GDS
+     - a411d43
+     - GDS
+     - +0.979
+     - 0
+     - +0.080 (fast corner)
+     - 0
+     - 0 router markers
+     - 1.036 mm2
+     - 59.8%
+     - r03_first_route.rst
+   * - r04 outline for 52%
+     - fde93af
+     - GDS, then sign-off (stopped in DRC)
+     - +0.635
+     - 0
+     - +0.087 (fast corner)
+     - 0
+     - 0 router markers
+     - 1.038 mm2
+     - 51.9%
+     - r04_outline.rst
+   * - r05 register names for the RTL comparison
+     - 3d6cb62
+     - GDS, sign-off rtl
+     - +0.196
+     - 0
+     - +0.085 (fast corner)
+     - 0
+     - 0 router markers
+     - 1.04 mm2
+     - 52%
+     - r05_rtl_names.rst
+
