@@ -120,5 +120,6 @@ which only the shift finds. The cells are simulated with models built from the L
 functions, with no delays, so the check covers connectivity and clock polarity, not shift
 timing, which the shift mode's timing sign-off covers.
 
-Not run here: the gate-level runs of the testbench (the sign-off's gatesim) and the
-four-state check.
+With the new cases the twelve runs also passed in the event-driven simulator, from three random
+start states in both simulators, and on the synthesized and routed netlists (the sign-off's
+gatesim, 24 of 24), and the four-state check passed.
