@@ -319,7 +319,7 @@ set_dont_touch [lmap cell $trunk_cells {$cell getName}]
 
 # The scan enable reaches every flop through a buffer tree
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set widest 0
 foreach net [concat [list $scan_en_net] [nets_below $scan_en_net]] {

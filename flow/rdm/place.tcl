@@ -15,7 +15,7 @@ check_setup -verbose
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
 detailed_placement
 
 # Timing repair

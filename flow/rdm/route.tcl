@@ -20,7 +20,7 @@ switch $stage {
     # Repair on the global routes
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design
+    repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

@@ -68,6 +68,11 @@ set scan_flops {
 # Placement
 set place_density 0.60
 set setup_margin 0.0
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance that the flow
+# estimates, so electrical repair keeps 20% in hand: an SRAM output at 62.9 fF here read
+# 70.4 fF there, over its 64 fF limit.
+set repair_cap_margin 20
+set repair_slew_margin 20
 
 # Clock tree: core_clk enters at the north gap and runs on a designed trunk
 # of wide, double-spaced wire; the tree builder makes the leaves below it.
