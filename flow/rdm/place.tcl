@@ -12,6 +12,11 @@ source flow/lib/scan_stitch.tcl
 # Every endpoint is constrained once the scan inputs are connected
 check_setup -verbose
 
+# Tie cells beside their loads. Registers without a reset tie their RESET_B high, and one
+# tie cell for thousands of them left a slow constant net that sign-off counts against
+# the slew limit.
+repair_tie_fanout -separation 1
+
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
