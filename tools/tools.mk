@@ -55,13 +55,19 @@ $(FLOW_OUT)/6_route.sum: $(FLOW_OUT)/5_groute.odb $(FLOW_LIB) flow/$(DESIGN)/rou
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.sum
 	$(call pnr,flow/$(DESIGN)/route.tcl,6_route)
 
-# The routing stage writes the final database, DEF and netlist too
-$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/6_route.odb
+$(FLOW_OUT)/7_eco.sum: $(FLOW_OUT)/6_route.odb $(ECO_SPEF) $(FLOW_LIB) flow/$(DESIGN)/hold_eco.tcl FORCE
+	$(inputs_sum)
+$(FLOW_OUT)/7_eco.odb: export FLOW_SPEF_DIR = $(dir $(ECO_SPEF))
+$(FLOW_OUT)/7_eco.odb: $(FLOW_OUT)/7_eco.sum
+	$(call pnr,flow/$(DESIGN)/hold_eco.tcl,7_eco)
+
+# The hold ECO writes the final database, DEF and netlist too
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/7_eco.odb
 	@test -f $@
 
 .PHONY: flow-log-check layout-log-check
 flow-log-check: $(FLOW_OUT)/3_place.odb
 	tools/check_flow_log.sh $(FLOW_OUT)/1_floorplan.log $(FLOW_OUT)/2_pdn.log $(FLOW_OUT)/3_place.log
 
-layout-log-check: $(FLOW_OUT)/6_route.odb
-	tools/check_flow_log.sh $(FLOW_OUT)/4_cts.log $(FLOW_OUT)/5_groute.log $(FLOW_OUT)/6_route.log
+layout-log-check: $(FLOW_OUT)/7_eco.odb
+	tools/check_flow_log.sh $(FLOW_OUT)/4_cts.log $(FLOW_OUT)/5_groute.log $(FLOW_OUT)/6_route.log $(FLOW_OUT)/7_eco.log
