@@ -5,6 +5,7 @@ NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SDC ?= $(wildcard constraints/$(DESIGN).sdc)
 # Fixed, so that every run repeats exactly
 THREADS := 8
+ECO_SPEF = $(FLOW_OUT)/eco_spef/parasitics/fast_1p32V_m40C.spef
 
 .PHONY: all synth floorplan pdn place cts route gds signoff ci-flow check-floorplan test-floorplan-check early clean-flow
 all: place
@@ -58,6 +59,14 @@ ROUTE_IMAGE = QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$(DESIGN) openroad -no_init 
 $(FLOW_OUT)/5_groute.png: $(FLOW_OUT)/5_groute.odb scripts/route_image.tcl
 	IMAGE_DEF=$(FLOW_OUT)/5_groute.def IMAGE_CONGESTION=1 IMAGE_SIGNALS=0 IMAGE_PNG=$@ \
 	  $(ROUTE_IMAGE) > $(FLOW_OUT)/5_groute_image.log 2>&1
+
+# Sign-off's own extraction of the routed layout, which the hold ECO times on
+$(FLOW_OUT)/eco_spef.sum: $(FLOW_OUT)/6_route.odb FORCE
+	$(inputs_sum)
+$(ECO_SPEF): $(FLOW_OUT)/eco_spef.sum
+	signoff run signoff/$(DESIGN).toml -D layout=$(FLOW_OUT)/6_route --only parasitics \
+	  --out $(FLOW_OUT)/eco_spef > $(FLOW_OUT)/eco_spef.log 2>&1 || { tail -20 $(FLOW_OUT)/eco_spef.log; exit 1; }
+	@test -f $@
 
 $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def scripts/route_image.tcl
 	IMAGE_DEF=$(FLOW_OUT)/final.def IMAGE_PNG=$@ $(ROUTE_IMAGE) > $(FLOW_OUT)/final_image.log 2>&1

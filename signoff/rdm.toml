@@ -2,10 +2,14 @@
 include = "signoff/rdm.limits.toml"
 design = "design.json"
 
+# The routed layout; the flow's hold ECO reads the extraction of build/rdm/flow/6_route
+[vars]
+layout = "build/rdm/flow/final"
+
 [files]
 synth = "build/rdm/synth/rdm.v"
-def = "build/rdm/flow/final.def"
-gds = "build/rdm/flow/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # Timing modes: one SDC, chosen by SIGNOFF_MODE
 [[mode]]

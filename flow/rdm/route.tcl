@@ -61,9 +61,7 @@ switch $stage {
     }
 
     save_stage 6_route
-    file copy -force $flow_out/6_route.odb $flow_out/final.odb
-    file copy -force $flow_out/6_route.def $flow_out/final.def
-    write_verilog $flow_out/final.v
+    write_verilog $flow_out/6_route.v
 
     # Timing on extracted wires, after the DEF is written
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

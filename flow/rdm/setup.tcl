@@ -98,3 +98,6 @@ set antenna_margin 10
 # rows are filled with plain filler cells.
 set route_time_limit 5400
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Hold ECO on the routed database: a small margin over sign-off's own extraction
+set eco_hold_margin 0.03
