@@ -74,4 +74,14 @@ commit that it ran and its record.
      - 1.04 mm2
      - 52%
      - r05_rtl_names.rst
-
+   * - r06 margins, tie cells and hold ECO
+     - 3944f47
+     - GDS, sign-off slack and electrical
+     - +0.994
+     - 0
+     - +0.101 (fast corner)
+     - 0
+     - 0 router markers
+     - 1.05 mm2
+     - 51.6%
+     - r06_hold_eco.rst
