@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner with 5% OCV and the
+One row for each run that decided something. ``signoff.csv`` beside this file holds the
+figures of the last whole sign-off run; ``signoff run --record`` writes it. Timing is at the slow corner with 5% OCV and the
 specification's uncertainty, in functional mode unless a row says otherwise. Each row names the
 commit that it ran and its record.
 
@@ -85,3 +86,14 @@ commit that it ran and its record.
      - 1.05 mm2
      - 51.6%
      - r06_hold_eco.rst
+   * - r07 whole sign-off, revision A
+     - 3944f47
+     - SIGNOFF PASS
+     - +0.909
+     - 0
+     - +0.094 (fast corner)
+     - 0
+     - 0
+     - 1,032,219 um2
+     - 51.7%
+     - r07_signoff.rst
