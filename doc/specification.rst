@@ -375,7 +375,7 @@ below, which stays fixed from RTL freeze on.
      - 1,096.20
      - 4,729,270
 
-The routed layout of commit fde93af measures 51.9% on this core.
+The routed layout of commit fde93af measured 51.9% on this core, and the signed-off layout of commit 3944f47 measures 51.7%.
 
 The SRAMs form a centred array of three columns, 40 um apart (core x 930 to 3,364), and three
 rows.
