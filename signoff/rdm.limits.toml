@@ -92,3 +92,8 @@ max = 2600
 [[goal]]
 figure = "bench_max_collect_cycles"     # every run: one symbol period
 max = 8200
+
+# Outline at 52% utilization: die 4,314.24 x 1,096.20 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4729300.0
