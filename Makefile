@@ -71,10 +71,12 @@ $(ECO_SPEF): $(FLOW_OUT)/eco_spef.sum
 $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def scripts/route_image.tcl
 	IMAGE_DEF=$(FLOW_OUT)/final.def IMAGE_PNG=$@ $(ROUTE_IMAGE) > $(FLOW_OUT)/final_image.log 2>&1
 
-# The README's picture of the final layout
-doc/layout.png: $(FLOW_OUT)/final.def scripts/route_image.tcl
-	IMAGE_DEF=$(FLOW_OUT)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=1200 \
-	  $(ROUTE_IMAGE) > $(FLOW_OUT)/readme_image.log 2>&1
+PYTHON_EXE ?= python3
+
+# The README's floorplan picture of the final layout: cell density, macros, pins, straps
+doc/layout.png: $(FLOW_OUT)/final.def scripts/floorplan_image.py
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $(FLOW_OUT)/final.def \
+	  --lef $(filter-out %_tech.lef,$(LEF_FILES)) --png $@ --width 1400
 
 # GDS: the routed DEF streamed with the kit's cell and SRAM layouts, read where they lie
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
