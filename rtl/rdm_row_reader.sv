@@ -447,8 +447,10 @@ module rdm_row_reader #(
   end
 
   // ACK (columns 2, 9, 8, 3) and RI (columns 1, 10, 7, 4) of the current row
-  logic [11:0] ack_column;
-  logic [11:0] ri_column;
+  // Sixteen bits wide so that any 4-bit column selects a defined bit. Columns
+  // 12 to 15 come only from QAM64 windows 6 and 7, which never occur.
+  logic [15:0] ack_column;
+  logic [15:0] ri_column;
 
   always_comb begin
     ack_column     = '0;
@@ -599,6 +601,8 @@ module rdm_row_reader #(
   // ==== ACK/RI pass: symbols of one row, emitted a pair of LLRs a cycle ====
 
   logic [119:0] symbol_llr;
+  logic [129:0] symbol_reach;
+  logic [9:0]   symbol_pair [4][4];
   logic [2:0]   symbols_user;
   logic         symbols_kind;
   logic [1:0]   symbols_qm;
@@ -621,7 +625,21 @@ module rdm_row_reader #(
   assign last_pair        = last_pair_of_row && symbols_end;
   assign beat_free        = !uq_valid || uq_ready;
   assign step             = symbols_valid && ((!half_valid && !last_pair) || beat_free);
-  assign pair_llr         = symbol_llr[(6 * int'(symbol) + 2 * int'(pair)) * 5 +: 10];
+
+  // Pairs by symbol and pair number, over all four values of each. A zero pair
+  // on top of the symbols stands in for symbol 3 with pair 3, so every select is
+  // defined. Pair 3 itself never occurs.
+  assign symbol_reach = {10'd0, symbol_llr};
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int p = 0; p < 4; p++) begin
+        symbol_pair[t][p] = symbol_reach[(6 * t + 2 * p) * 5 +: 10];
+      end
+    end
+  end
+
+  assign pair_llr = symbol_pair[symbol][pair];
 
   logic symbol_clk;
 

@@ -38,11 +38,16 @@ module rdm_stream_writer (
   endfunction
 
   // Queue
-  logic [8:0]  entry_address [DEPTH];
-  logic        entry_bank [DEPTH];
-  logic        entry_repeat [DEPTH];
-  logic [59:0] entry_data [DEPTH];
-  logic [11:0] entry_mask [DEPTH];
+  // The arrays span all eight values of the 3-bit entry pointers, with the
+  // three entries past DEPTH tied to zero. The pointers wrap at DEPTH - 1, so
+  // those entries are never selected, and every read of the arrays is defined.
+  localparam int SPAN = 8;
+
+  logic [8:0]  entry_address [SPAN];
+  logic        entry_bank [SPAN];
+  logic        entry_repeat [SPAN];
+  logic [59:0] entry_data [SPAN];
+  logic [11:0] entry_mask [SPAN];
   logic [2:0]  write_entry;
   logic [2:0]  issue_entry;
   logic [2:0]  head_entry;
@@ -75,6 +80,14 @@ module rdm_stream_writer (
     assign entry_repeat[e] = repeat_pass;
     assign entry_data[e] = data;
     assign entry_mask[e] = mask;
+  end
+
+  for (genvar e = DEPTH; e < SPAN; e++) begin : g_unused_entry
+    assign entry_address[e] = '0;
+    assign entry_bank[e] = 1'b0;
+    assign entry_repeat[e] = 1'b0;
+    assign entry_data[e] = '0;
+    assign entry_mask[e] = '0;
   end
 
   // Issue and sum
