@@ -150,19 +150,21 @@ module rdm_store (
     .gclk    (held_clk)
   );
 
+  // word i of the result is SRAM (rotation + i) mod 3; rotation 3 never occurs
+  // and is taken as 0, as that formula gives
+  function automatic logic [179:0] request_order(input logic [179:0] words, input logic [1:0] rotation);
+    case (rotation)
+      2'd1:    return {words[59:0], words[179:120], words[119:60]};
+      2'd2:    return {words[119:60], words[59:0], words[179:120]};
+      default: return words;
+    endcase
+  endfunction
+
   always_ff @(posedge held_clk) begin
-    for (int i = 0; i < 3; i++) begin
-      held[i*60 +: 60] <= sram_rdata[((int'(return_rotation[2]) + i) % 3)*60 +: 60];
-    end
+    held <= request_order(sram_rdata, return_rotation[2]);
   end
 
   assign rd_data_valid = return_valid[3];
-
-  always_comb begin
-    rd_data[179:0] = held;
-    for (int i = 0; i < 3; i++) begin
-      rd_data[180 + i*60 +: 60] = sram_rdata[((int'(return_rotation[3]) + i) % 3)*60 +: 60];
-    end
-  end
+  assign rd_data = {request_order(sram_rdata, return_rotation[3]), held};
 
 endmodule

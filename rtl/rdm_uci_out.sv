@@ -29,7 +29,9 @@ module rdm_uci_out (
   localparam int DEPTH = 15;
 
   // entry: last, kind, user, four LLRs
-  logic [24:0] entry [DEPTH];
+  // The array has a sixteenth entry, tied to zero, so that all values of the
+  // 4-bit read pointer select a defined entry. The pointer wraps at DEPTH - 1.
+  logic [24:0] entry [DEPTH + 1];
   logic [3:0]  write_at;
   logic [3:0]  read_at;
   logic [3:0]  count;
@@ -66,6 +68,8 @@ module rdm_uci_out (
 
     assign entry[i] = entry_value;
   end
+
+  assign entry[DEPTH] = '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
