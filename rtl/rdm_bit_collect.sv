@@ -431,12 +431,14 @@ module rdm_bit_collect #(
   logic       l1_parity;
   logic       l1_flush;
   logic       l1_last;
-  logic [4:0] l1_llr [LANES];
-  logic       l1_repeat [2];
-  logic [1:0] l1_head [2];
-  logic [9:0] l1_word [2][2];
-  logic [3:0] l1_slot [2][2];
-  logic [7:0] l1_count [2][2];
+  // Stage registers are packed arrays, whose bits synthesis and the RTL reader
+  // name alike. Rows of unpacked arrays can be joined under other names.
+  logic [LANES-1:0][4:0] l1_llr;
+  logic [1:0]            l1_repeat;
+  logic [1:0][1:0]       l1_head;
+  logic [1:0][1:0][9:0]  l1_word;
+  logic [1:0][1:0][3:0]  l1_slot;
+  logic [1:0][1:0][7:0]  l1_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -492,8 +494,8 @@ module rdm_bit_collect #(
   logic [9:0] base_word [2];
   logic [3:0] base_slot [2];
   logic [7:0] left_a [2];
-  logic [9:0] track_word [2];
-  logic [3:0] track_slot [2];
+  logic [1:0][9:0] track_word;
+  logic [1:0][3:0] track_slot;
 
   assign fresh = l1_position == 9'd0;
   assign used_b = !l1_parity ? 9'd0
@@ -565,16 +567,16 @@ module rdm_bit_collect #(
   logic       l2_cross;
   logic       l2_flush;
   logic       l2_last;
-  logic       l2_lane_valid [LANES];
-  logic       l2_lane_next [LANES];
-  logic       l2_lane_chan [LANES];
-  logic [3:0] l2_lane_rank [LANES];
-  logic [4:0] l2_llr [LANES];
-  logic       l2_repeat [2];
-  logic [9:0] l2_word [2][2];
-  logic [3:0] l2_slot [2][2];
-  logic [3:0] l2_final [2][2];
-  logic       l2_has_current [2];
+  logic [LANES-1:0]      l2_lane_valid;
+  logic [LANES-1:0]      l2_lane_next;
+  logic [LANES-1:0]      l2_lane_chan;
+  logic [LANES-1:0][3:0] l2_lane_rank;
+  logic [LANES-1:0][4:0] l2_llr;
+  logic [1:0]            l2_repeat;
+  logic [1:0][1:0][9:0]  l2_word;
+  logic [1:0][1:0][3:0]  l2_slot;
+  logic [1:0][1:0][3:0]  l2_final;
+  logic [1:0]            l2_has_current;
 
   function automatic logic [3:0] final_rank(input logic [7:0] left);
     return left == 8'd0 || left > 8'd15 ? 4'd15 : 4'(left - 8'd1);
