@@ -327,10 +327,10 @@ module rdm_bit_collect #(
 
   // Counts less take, with the upper bits chosen by the borrow of the lower
   // four, because take comes late in the cycle
-  function automatic logic [14:0] less_take(input logic [14:0] value);
+  function automatic logic [14:0] less_take(input logic [14:0] value, input logic [3:0] amount);
     logic [4:0] low;
     logic [10:0] high_less;
-    low = {1'b0, value[3:0]} - {1'b0, take};
+    low = {1'b0, value[3:0]} - {1'b0, amount};
     high_less = value[14:4] - 11'd1;
     return {low[4] ? high_less : value[14:4], low[3:0]};
   endfunction
@@ -340,9 +340,9 @@ module rdm_bit_collect #(
   logic [8:0] position_next;
   logic [9:0] joined_left;
   logic [4:0] position_low;
-  assign left_next = 9'(less_take(15'(seg[0].left)));
+  assign left_next = 9'(less_take(15'(seg[0].left), take));
   assign joined_left = 10'(seg[1].left) + 10'(seg[0].left[3:0]);
-  assign joined_left_next = 9'(less_take(15'(joined_left)));
+  assign joined_left_next = 9'(less_take(15'(joined_left), take));
   assign position_low = {1'b0, seg[0].position[3:0]} + {1'b0, take};
   assign position_next = {position_low[4] ? seg[0].position[8:4] + 5'd1 : seg[0].position[8:4], position_low[3:0]};
 
@@ -364,7 +364,7 @@ module rdm_bit_collect #(
         block_run <= 1'b1;
         llr_left <= llr_count;
       end else if (go) begin
-        llr_left <= less_take(llr_left);
+        llr_left <= less_take(llr_left, take);
         if (block_done) begin
           block_run <= 1'b0;
         end
