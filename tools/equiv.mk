@@ -31,19 +31,18 @@ equiv_check = cd $$run && { eqcheck --config job.yaml > eqcheck.out 2>&1; status
 
 .PHONY: equiv-synth equiv-layout
 
-# Where the RTL leaves a value open (x, a read past an end), the reference's
-# findings say so and any netlist value must pass there: golden_x dont_care.
+# The job keeps golden_x free: an x of the reference must hold for every value
+# it can take, so an open value that reaches an output or register fails the
+# proof. The reference's x findings and reads past an end are printed.
 equiv-synth: $(SYNTH_NETLIST) tools/equiv.job
 	@$(call equiv_folder,synth) && \
 	gatesyn ref --top $(SYNTH_TOP) --names slang $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix -I ,$(SYNTH_INCLUDE)) \
 	  -o $$run/in/ref.v --findings $$run/in/ref.findings $(SYNTH_FILES) \
 	  > $$run/ref.log 2>&1 || { tail -n 20 $$run/ref.log; exit 1; } && \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$run/in/ref.findings; then \
-	  golden_x=dont_care; grep -E '^(x|undriven|full_case|parallel_case) ' $$run/in/ref.findings; \
-	else golden_x=free; fi && echo "golden_x: $$golden_x" && \
+	{ grep -E '^(x|z|undriven|full_case|parallel_case) |can pass the end' $$run/in/ref.findings || true; } && \
 	cp $(SYNTH_NETLIST) $$run/in/net.v && \
 	cp -r $(SYNTH_DIR)/stages $$run/in/stages && \
-	sed -e "s|@LIBERTY@|$(equiv_liberty)|" -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.job > $$run/job.yaml && \
+	sed -e "s|@LIBERTY@|$(equiv_liberty)|" tools/equiv.job > $$run/job.yaml && \
 	$(equiv_check)
 
 # The layout netlist carries stitched scan chains, so the scan outputs are
