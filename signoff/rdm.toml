@@ -76,13 +76,3 @@ reason = "every AHB access is a word access at haddr[11:2], whatever hsize says,
 what = "constant_output"
 names = ["hresp"]
 reason = "the AHB slave never answers with an error: unlisted addresses read as zero and ignore writes"
-
-# RTL comparison
-# Synthesis joins rows of bit collection's unpacked lane arrays (l1_llr and the
-# write-lane fields) under other bit names than the RTL reader gives them, so
-# those registers find no partner. The equivalence checker proves the
-# synthesized netlist equal to the RTL, and equiv proves the final netlist
-# equal to it.
-[[retimed]]
-registers = ["u_bit_collect.*"]
-reason = "synthesis names the joined rows of the lane arrays apart from the RTL reader; the synthesized netlist is proved equal to the RTL by the equivalence checker"
