@@ -152,8 +152,8 @@ module rdm_store (
 
   // word i of the result is SRAM (rotation + i) mod 3; rotation 3 never occurs
   // and is taken as 0, as that formula gives
-  function automatic logic [179:0] request_order(input logic [179:0] words, input logic [1:0] rotation);
-    case (rotation)
+  function automatic logic [179:0] request_order(input logic [179:0] words, input logic [1:0] word_rotation);
+    case (word_rotation)
       2'd1:    return {words[59:0], words[179:120], words[119:60]};
       2'd2:    return {words[119:60], words[59:0], words[179:120]};
       default: return words;
