@@ -327,10 +327,10 @@ module rdm_bit_collect #(
 
   // Counts less take, with the upper bits chosen by the borrow of the lower
   // four, because take comes late in the cycle
-  function automatic logic [14:0] less_take(input logic [14:0] value);
+  function automatic logic [14:0] less_take(input logic [14:0] value, input logic [3:0] amount);
     logic [4:0] low;
     logic [10:0] high_less;
-    low = {1'b0, value[3:0]} - {1'b0, take};
+    low = {1'b0, value[3:0]} - {1'b0, amount};
     high_less = value[14:4] - 11'd1;
     return {low[4] ? high_less : value[14:4], low[3:0]};
   endfunction
@@ -340,9 +340,9 @@ module rdm_bit_collect #(
   logic [8:0] position_next;
   logic [9:0] joined_left;
   logic [4:0] position_low;
-  assign left_next = 9'(less_take(15'(seg[0].left)));
+  assign left_next = 9'(less_take(15'(seg[0].left), take));
   assign joined_left = 10'(seg[1].left) + 10'(seg[0].left[3:0]);
-  assign joined_left_next = 9'(less_take(15'(joined_left)));
+  assign joined_left_next = 9'(less_take(15'(joined_left), take));
   assign position_low = {1'b0, seg[0].position[3:0]} + {1'b0, take};
   assign position_next = {position_low[4] ? seg[0].position[8:4] + 5'd1 : seg[0].position[8:4], position_low[3:0]};
 
@@ -364,7 +364,7 @@ module rdm_bit_collect #(
         block_run <= 1'b1;
         llr_left <= llr_count;
       end else if (go) begin
-        llr_left <= less_take(llr_left);
+        llr_left <= less_take(llr_left, take);
         if (block_done) begin
           block_run <= 1'b0;
         end
@@ -431,12 +431,14 @@ module rdm_bit_collect #(
   logic       l1_parity;
   logic       l1_flush;
   logic       l1_last;
-  logic [4:0] l1_llr [LANES];
-  logic       l1_repeat [2];
-  logic [1:0] l1_head [2];
-  logic [9:0] l1_word [2][2];
-  logic [3:0] l1_slot [2][2];
-  logic [7:0] l1_count [2][2];
+  // Stage registers are packed arrays, whose bits synthesis and the RTL reader
+  // name alike. Rows of unpacked arrays can be joined under other names.
+  logic [LANES-1:0][4:0] l1_llr;
+  logic [1:0]            l1_repeat;
+  logic [1:0][1:0]       l1_head;
+  logic [1:0][1:0][9:0]  l1_word;
+  logic [1:0][1:0][3:0]  l1_slot;
+  logic [1:0][1:0][7:0]  l1_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -492,8 +494,8 @@ module rdm_bit_collect #(
   logic [9:0] base_word [2];
   logic [3:0] base_slot [2];
   logic [7:0] left_a [2];
-  logic [9:0] track_word [2];
-  logic [3:0] track_slot [2];
+  logic [1:0][9:0] track_word;
+  logic [1:0][3:0] track_slot;
 
   assign fresh = l1_position == 9'd0;
   assign used_b = !l1_parity ? 9'd0
@@ -565,16 +567,16 @@ module rdm_bit_collect #(
   logic       l2_cross;
   logic       l2_flush;
   logic       l2_last;
-  logic       l2_lane_valid [LANES];
-  logic       l2_lane_next [LANES];
-  logic       l2_lane_chan [LANES];
-  logic [3:0] l2_lane_rank [LANES];
-  logic [4:0] l2_llr [LANES];
-  logic       l2_repeat [2];
-  logic [9:0] l2_word [2][2];
-  logic [3:0] l2_slot [2][2];
-  logic [3:0] l2_final [2][2];
-  logic       l2_has_current [2];
+  logic [LANES-1:0]      l2_lane_valid;
+  logic [LANES-1:0]      l2_lane_next;
+  logic [LANES-1:0]      l2_lane_chan;
+  logic [LANES-1:0][3:0] l2_lane_rank;
+  logic [LANES-1:0][4:0] l2_llr;
+  logic [1:0]            l2_repeat;
+  logic [1:0][1:0][9:0]  l2_word;
+  logic [1:0][1:0][3:0]  l2_slot;
+  logic [1:0][1:0][3:0]  l2_final;
+  logic [1:0]            l2_has_current;
 
   function automatic logic [3:0] final_rank(input logic [7:0] left);
     return left == 8'd0 || left > 8'd15 ? 4'd15 : 4'(left - 8'd1);
