@@ -126,3 +126,58 @@ check-floorplan-final: $(FLOW_OUT)/final.def
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Hand-off views of each revision: layout folder and decoder port budget
+VIEWS = build/views
+VIEW_REVISIONS = revA revB
+VIEWS_revA = $(FLOW_OUT) 3.5
+VIEWS_revB = $(BUILD)/revb 4.3
+PYTHON_EXE ?= python3
+include tools/views.mk
+
+$(VIEWS)/%/model.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	@test $$(grep -c '^set_driving_cell' $<) -gt 0 && ! grep -q 'set_driving_cell' $@
+
+# $(call view_files,REVISION,LAYOUT FOLDER)
+define view_files
+$(VIEWS)/$(1)/$(DESIGN).gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/pins_$(1).csv: $(2)/final.def scripts/pin_table.py
+	python3 scripts/pin_table.py $$< $$@
+
+$(VIEWS)/$(1)/host.v: $(VIEWS)/$(1)/$(DESIGN).v tests/views/make_host.py
+	python3 tests/views/make_host.py $$< $(DESIGN) $$@
+
+.PHONY: views-$(1) check-views-$(1) check-views-gds-$(1)
+views-$(1): $(addprefix $(VIEWS)/$(1)/$(DESIGN),.gds .lef .v) $(VIEWS)/$(1)/pins_$(1).csv \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(DESIGN)_$(corner).lib $(VIEWS)/$(1)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(DESIGN)_$(mode).sdc)
+
+check-views-gds-$(1): $(VIEWS)/$(1)/$(DESIGN).gds $(VIEWS)/$(1)/$(DESIGN).lef
+	$(PYTHON_EXE) tests/views/check_gds.py --gds $(VIEWS)/$(1)/$(DESIGN).gds --lef $(VIEWS)/$(1)/$(DESIGN).lef \
+	  --map $(PLATFORM_DIR)/sg13g2.map
+
+check-views-$(1): views-$(1) check-views-timing-$(1) check-views-gds-$(1)
+endef
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_files,$(revision),$(word 1,$(VIEWS_$(revision))))))
+
+.PHONY: views check-views test-views-files
+views: $(addprefix views-,$(VIEW_REVISIONS))
+check-views: $(addprefix check-views-,$(VIEW_REVISIONS))
+
+# The GDS check must reject an abstract with a pin moved off its shape, and
+# the pin table a DEF with a pin inside the die
+test-views-files: test-views-check $(VIEWS)/revA/$(DESIGN).gds $(FLOW_OUT)/final.def
+	tests/views/expect_failure.sh 'FAIL pin dec_rd_en: Metal4' \
+	  $(PYTHON_EXE) tests/views/check_gds.py --gds $(VIEWS)/revA/$(DESIGN).gds --lef $(VIEWS)/bad_lef/$(DESIGN).lef \
+	  --map $(PLATFORM_DIR)/sg13g2.map
+	tests/views/move_def_pin.sh $(FLOW_OUT)/final.def dec_rd_en $(VIEWS)/bad_pin.def
+	tests/views/expect_failure.sh 'pin dec_rd_en does not touch the die edge' \
+	  python3 scripts/pin_table.py $(VIEWS)/bad_pin.def $(VIEWS)/bad_pins.csv
+
+# Sign-off compares the committed pin order with the one built here
+signoff: $(VIEWS)/revA/pins_revA.csv
