@@ -149,6 +149,10 @@ $(VIEWS)/$(1)/$(DESIGN).gds: $(2)/final.gds
 $(VIEWS)/$(1)/pins_$(1).csv: $(2)/final.def scripts/pin_table.py
 	python3 scripts/pin_table.py $$< $$@
 
+# The committed copy is the contract with the top level
+doc/pins_$(1).csv: $(VIEWS)/$(1)/pins_$(1).csv
+	cp $$< $$@
+
 $(VIEWS)/$(1)/host.v: $(VIEWS)/$(1)/$(DESIGN).v tests/views/make_host.py
 	python3 tests/views/make_host.py $$< $(DESIGN) $$@
 

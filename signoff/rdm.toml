@@ -11,6 +11,11 @@ synth = "build/rdm/synth/rdm.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# Pin order handed to the top level, against the one that make views-revA builds
+[[rebuilt]]
+committed = "doc/pins_revA.csv"
+built = "build/views/revA/pins_revA.csv"
+
 # Timing modes: one SDC, chosen by SIGNOFF_MODE
 [[mode]]
 name = "func"
