@@ -23,13 +23,43 @@ foreach macro $macro_cells {
 }
 read_db $::env(VIEW_LAYOUT)/final.odb
 
+# Via resistance as the technology LEF gives it. The platform's RC settings,
+# which the database keeps, give the vias a tenth of that.
+set handle [open $platform/lef/sg13g2_tech.lef r]
+set layer {}
+set cut 0
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    puts "via resistance: $layer $ohms ohm"
+  }
+}
+close $handle
+
 # Parasitics
-# The kit has one OpenRCX pattern set for this stack, which the flow and
-# sign-off extract every corner with. Its min, nom and max sets derived for
-# another extractor read 2.7 times the wire capacitance here, so they are not used.
+# The kit has one OpenRCX pattern set for this stack, and the flow and
+# sign-off extract every corner with it. Its min, nom and max sets derived for
+# another extractor read 2.7 times the wire capacitance here, so they are not
+# used. Capacitance is scaled by corner as sign-off does it, 1.12 at slow and
+# 0.88 at fast, about the spread of those sets (1.11 and 0.89 on this layout).
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $out/${design}_$corner.spef
-read_spef $out/${design}_$corner.spef
+set spef $out/${design}_$corner.spef
+write_spef $spef
+set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set handle [open $spef r]
+set text [read $handle]
+close $handle
+if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text] != 1} {
+  error "no capacitance unit of 1 PF in $spef"
+}
+set handle [open $spef w]
+puts -nonewline $handle $text
+close $handle
+read_spef $spef
 
 # Constraints without driving cells, which would otherwise be counted into every arc
 set ::clock_tree_built 1
