@@ -1,0 +1,347 @@
+==================================
+Crossfield-RDM integration notes
+==================================
+
+``rdm`` is a flat hard block of 4,314.24 x 1,096.20 um in IHP SG13G2. It sits in the receive
+column between the demodulator to the north and the decoder to the south, takes ``core_clk``
+(115 MHz) and ``fab_clk`` (100 MHz, asynchronous), and has its supply pins on TopMetal2. It is
+delivered in two revisions that differ only in the decoder read port:
+
+* revision A, with ``dec_*`` on the west third of the south edge and 3.5 ns budgets on that
+  port. It is the signed-off layout of commit 3944f47 (run r07) and feeds the current
+  top-level trial.
+* revision B, with ``dec_*`` moved to the east third of the south edge in the same order and
+  4.3 ns budgets on that port. It is an ECO on revision A's routed database, built by
+  ``make revb`` (commit f68eaf3). Macros, the clock tree and every other pin are revision A's.
+
+What the top level receives
+===========================
+
+``make views`` builds every view of both revisions from a clean checkout, in
+``build/views/revA`` and ``build/views/revB``. ``make views-revA`` or ``make views-revB`` builds
+one. Only the pin order tables are committed, because they are the contract with the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``rdm.gds``
+     - the final layout merged with the cell and SRAM layouts, top cell ``rdm``, pin shapes on
+       datatype 2 with their labels on datatype 25, outline on 189/4
+   * - abstract
+     - ``rdm.lef``
+     - ``CLASS BLOCK``, signal pins with antenna areas, ``VDD`` and ``VSS`` on TopMetal2,
+       obstructions on Metal1 to TopMetal2
+   * - timing models
+     - ``rdm_slow.lib``, ``rdm_typ.lib``, ``rdm_fast.lib``
+     - cell ``rdm`` in library ``rdm_CORNER``, functional mode, with the budgets' reference in
+       the library comment
+   * - netlist
+     - ``rdm.v``
+     - the final netlist, SRAMs as ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - parasitics
+     - ``rdm_slow.spef``, ``rdm_typ.spef``, ``rdm_fast.spef``
+     - extracted from the final layout
+   * - constraints
+     - ``rdm_func.sdc``, ``rdm_shift.sdc``
+     - the block constraints of each mode, resolved on the final layout
+   * - pin order
+     - ``pins_revA.csv``, ``pins_revB.csv``
+     - port, edge, layer and position of every signal pin, committed under ``doc/``
+
+The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+
+Each timing model is written in a session that has only its own corner loaded. With several
+corners loaded, the fast model would take the slow clock-to-output and hide hold misses at the
+top. The models come from the block constraints without ``set_driving_cell``, so the top's
+own drivers are counted once. Their setup, hold and output arcs include the block's 5% on-chip
+variation derates, and their clock tree path arcs do not. A top that derates every cell
+therefore counts the derates twice on the output arcs, which is pessimistic.
+
+The kit has one OpenRCX rule set for this metal stack, and sign-off extracts every corner with
+it, with the technology LEF's via resistances. We do the same, and scale the capacitance by
+1.12 at the slow corner and 0.88 at the fast one in the SPEF's capacitance unit, as sign-off
+does. The kit's min, nom and max rule sets, which were derived for another extractor, read
+2.7 times the wire capacitance on this layout (1,635 pF against 614 pF for nom) and are not
+used, although their spread (1.11 and 0.89) agrees with the scaling.
+
+Differences between the revisions
+=================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - ``dec_*`` pins (south edge, Metal4)
+     - x = 745.44 to 929.76 um
+     - x = 3,385.44 to 3,569.76 um, same order
+   * - ``dec_*`` budgets, in and out
+     - 3.5 ns
+     - 4.3 ns
+   * - layout
+     - commit 3944f47
+     - revision A's final database with the port ECO
+   * - mean ``core_clk`` arrival at the registers, slow / typ / fast
+     - 2.014 / 1.301 / 0.901 ns
+     - 2.020 / 1.305 / 0.904 ns
+   * - mean ``fab_clk`` arrival at the registers, slow / typ / fast
+     - 1.396 / 0.881 / 0.592 ns
+     - 1.396 / 0.881 / 0.592 ns
+
+The outline, the other 167 signal pins and the supply pins are the same in both revisions, as
+the pin order tables show. The macros and the clock tree are frozen by revision B's ECO, and its
+netlist must stay equivalent to the frozen RTL, which revision B's own sign-off checks. The top
+level moves only the decoder-side wiring and reads revision B's views.
+
+Pin order
+=========
+
+The pin order table has one line for each signal pin: its port name, the edge, the layer and
+the position of the pin centre in um. The position is measured along the edge from the die's
+south-west corner, that is x on the north and south edges and y on the east and west edges.
+The lines run over the north, east, south and west edges in that order, each by rising
+position. The table's first line says that it is generated. ``scripts/pin_table.py`` writes it
+from the final DEF, and sign-off compares the committed table with the one just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``core_rst_n``, ``core_clk``
+     - 2
+     - north
+     - Metal4
+     - 1,729.44 and 1,760.16
+   * - ``llr_*``
+     - 30
+     - north
+     - Metal4
+     - 3,384.48 to 3,412.32
+   * - ``uci_*``
+     - 28
+     - east
+     - Metal3
+     - 671.58 to 843.78
+   * - ``dec_*``, revision A
+     - 193
+     - south
+     - Metal4
+     - 745.44 to 929.76
+   * - ``dec_*``, revision B
+     - 193
+     - south
+     - Metal4
+     - 3,385.44 to 3,569.76
+   * - ``h*``, ``irq``
+     - 87
+     - west
+     - Metal3
+     - 331.38 to 1,041.18
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 17
+     - west
+     - Metal3
+     - 51.66 to 298.62
+   * - ``fab_clk``, ``fab_rst_n``, ``test_mode``
+     - 3
+     - west
+     - Metal3
+     - 299.46 to 301.14
+
+Pins are 0.2 um wide and 0.72 um deep, at least two routing tracks apart (0.96 um on Metal4,
+0.84 um on Metal3).
+
+Clock entry and insertion delay
+===============================
+
+``core_clk`` enters at the north edge (x = 1,760.16 um), in the 40 um gap between the store SRAMs
+``u_store0`` and ``u_store1``, and ``fab_clk`` enters at the west edge (y = 299.46 um). The
+neighbouring blocks are balanced to an insertion delay of at most 2.7 ns. On revision A's
+signed-off layout the project's clock check measured a latest arrival of 2.334 ns at the slow
+corner and 1.194 ns at the fast corner, over every register and SRAM clock pin, with a skew of
+0.264 ns (run r07). The views' own timing reads a latest arrival of 2.30 ns at the slow corner
+in both revisions (views run), because revision B keeps revision A's tree.
+
+The port budgets count from the mean clock arrival at the block's registers, not from the clock
+pin. Each timing model gives that arrival in its library comment, and its clock pin carries it
+as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For example, at the slow corner
+of revision A the mean arrival is 2.014 ns, so ``dec_rd_addr`` must reach its pin by
+2.014 + 3.5 = 5.514 ns after the edge at the block's ``core_clk`` pin. A top whose tree clocks
+the decoder's launching register 2.014 ns after that edge has the full 3.5 ns for its
+clock-to-output and wire.
+
+Power pins and straps
+=====================
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 4 um wide, that run from x = 10.08 to
+4,304.16 um. The two nets alternate every 37.8 um, so each net repeats at 75.6 um. There are 15
+``VSS`` straps (the lowest at y = 24.34 um, the highest at 1,082.74 um) and 14 ``VDD`` straps
+between them. Under them the block has TopMetal1 straps of 4 um at 75.6 um, Metal5 straps of
+2 um at 45.36 um that also cross the SRAMs' supply pins, and Metal1 rails. The SRAMs' array
+supply joins ``VDD`` inside the block.
+
+The top level must join its grid to the TopMetal2 straps along their length. The abstract
+blocks TopMetal2 over the rest of the strap area, so a top-level TopMetal2 line may cross the
+block only on a strap of its own net. No top-level TopMetal2 line on the block may be wider
+than 5 um, because the kit's wide-line spacing rule (TM2.bR) would then apply between it and
+the block's straps.
+
+IR-drop share
+=============
+
+The specification allows 3% of static drop on each rail from the supply to the cells, and the
+block's drop adds to that of the levels above. Sign-off measured 0.07% (0.87 mV) inside
+revision A at the typical corner, with every TopMetal2 pin shape as an ideal source (run
+r07). That leaves the top level 2.93% between its supply and the block's straps. The block's
+figure holds only where the top feeds the straps over their length. Feeding them at their ends
+alone would add the straps' own resistance, which was not measured. Revision B's drop was not
+measured separately.
+
+Resets
+======
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through a
+two-register synchronizer inside the block, so the top needs no synchronizer of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - latest release after the clock
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 50 ns
+     - 4.35 ns
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - 50 ns
+     - 5.0 ns
+
+The minimum length of 50 ns (five ``fab_clk`` cycles) and what each reset clears are given in
+Crossfield-RDM interface, section Resets. The release may come up to half a period after the
+mean clock arrival, and the block keeps the release's path from the pin within one period,
+outside delay included. With ``test_mode`` = 1 the synchronizers are bypassed,
+so a reset port then drives the registers directly. In scan shift both resets are held
+inactive.
+
+Port budgets
+============
+
+A budget is the time that the outside takes, counted from the mean register clock arrival
+given in the timing model. An input budget is the latest arrival at the pin, and an output
+budget the time that the outside needs after the pin. Hold counts from the same reference with
+zero outside delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input (ns)
+     - output (ns)
+   * - LLR stream (``llr_*``)
+     - ``core_clk``
+     - 3.5
+     - 3.9
+   * - ACK/RI stream (``uci_*``)
+     - ``core_clk``
+     - 3.9
+     - 3.9
+   * - decoder read port (``dec_*``), revision A
+     - ``core_clk``
+     - 3.5
+     - 3.5
+   * - decoder read port (``dec_*``), revision B
+     - ``core_clk``
+     - 4.3
+     - 4.3
+   * - AHB-Lite and interrupt (``h*``, ``irq``)
+     - ``fab_clk``
+     - 4.5
+     - 4.5
+   * - test and scan ports
+     - their chain's clock
+     - half a period
+     - half a period
+
+Sign-off times these budgets on each revision's flat layout. ``make check-views`` reads each
+revision's abstract and timing models back into a host design that places the block, and
+times every budgeted port at each corner. Its worst slacks are estimates, because they rest on
+the abstract and the timing models (views run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - revision A setup, slow (ns)
+     - revision A hold, fast (ns)
+     - revision B setup, slow (ns)
+     - revision B hold, fast (ns)
+   * - ``llr_*`` in / out
+     - 2.675 / 2.140
+     - 0.137 / 0.700
+     - 2.669 / 2.146
+     - 0.140 / 0.697
+   * - ``uci_*`` in / out
+     - 1.702 / 3.483
+     - 0.197 / 0.296
+     - 1.696 / 3.489
+     - 0.200 / 0.293
+   * - ``dec_*`` in / out
+     - 2.809 / 1.533
+     - 0.158 / 0.298
+     - 1.966 / 1.354
+     - 0.371 / 0.311
+   * - ``h*``, ``irq`` in / out
+     - 1.202 / 3.478
+     - 0.120 / 0.177
+     - 1.202 / 3.478
+     - 0.120 / 0.177
+
+In revision B the outside takes 0.8 ns more of the cycle on the decoder port. Its outputs'
+paths inside the block are about 0.6 ns shorter than in revision A, so their setup slack falls
+only from 1.53 to 1.35 ns, and the inputs' paths take about the same time as before.
+
+Limits of the views
+===================
+
+* The timing models are written in functional mode only. Shift-mode timing at the top uses the
+  shift constraints and the netlist.
+* ``hresp`` is constant and has no arc. The unread AHB inputs (``haddr[1:0]``, ``htrans[0]``,
+  ``hsize``, ``hwdata[31:23]``) have no arcs either, and the read-back skips them.
+* The read-back does not time the resets, ``test_mode``, ``scan_en`` and the scan ports.
+* The GDS is checked against the abstract's outline, pins and labels only. Its DRC and LVS are
+  sign-off's, and were run on revision A (run r07).
+* The three SPEF files come from one extraction with the capacitance scaled by corner. The
+  wires' resistance is the same at every corner, so its rise with temperature at the slow corner
+  is not modelled, as in sign-off.
+* Revision B's views were built from a copy of its final database (DEF checksum beginning
+  73753be4) and must be built again if that database changes. Sign-off's rebuilt check then
+  finds a stale pin order table.
