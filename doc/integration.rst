@@ -5,7 +5,7 @@ Crossfield-RDM integration notes
 ``rdm`` is a flat hard block of 4,314.24 x 1,096.20 um in IHP SG13G2. It sits in the receive
 column between the demodulator to the north and the decoder to the south, takes ``core_clk``
 (115 MHz) and ``fab_clk`` (100 MHz, asynchronous), and has its supply pins on TopMetal2. It is
-delivered in two revisions that differ only in the decoder read port:
+delivered in two revisions that differ only at the decoder read port:
 
 * revision A, with ``dec_*`` on the west third of the south edge and 3.5 ns budgets on that
   port. It is the signed-off layout of commit 3944f47 (run r07) and feeds the current
@@ -184,8 +184,9 @@ Clock entry and insertion delay
 neighbouring blocks are balanced to an insertion delay of at most 2.7 ns. On revision A's
 signed-off layout the project's clock check measured a latest arrival of 2.334 ns at the slow
 corner and 1.194 ns at the fast corner, over every register and SRAM clock pin, with a skew of
-0.264 ns (run r07). The views' own timing reads a latest arrival of 2.30 ns at the slow corner
-in both revisions (views run), because revision B keeps revision A's tree.
+0.264 ns (run r07). The same check gives the same figures on revision B, which keeps revision
+A's tree, and the views' own timing reads a latest arrival of 2.30 ns at the slow corner in
+both revisions (views run).
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock
 pin. Each timing model gives that arrival in its library comment, and its clock pin carries it
@@ -219,8 +220,8 @@ block's drop adds to that of the levels above. Sign-off measured 0.07% (0.87 mV)
 revision A at the typical corner, with every TopMetal2 pin shape as an ideal source (run
 r07). That leaves the top level 2.93% between its supply and the block's straps. The block's
 figure holds only where the top feeds the straps over their length. Feeding them at their ends
-alone would add the straps' own resistance, which was not measured. Revision B's drop was not
-measured separately.
+alone would add the straps' own resistance, which was not measured. Sign-off's drop check on
+revision B's layout gave 0.07% (0.87 mV) as well (views run).
 
 Resets
 ======

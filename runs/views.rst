@@ -74,6 +74,23 @@ The first and third come from an abstract with ``dec_rd_en`` moved 20 um into th
 second from a 6 ns decoder budget that the views cannot meet, and the last from a DEF with that
 pin moved the same way.
 
+Revision B's clock and supply
+-----------------------------
+
+On revision B's layout the project's clock check (``scripts/check_clock_tree.tcl`` in OpenROAD,
+as ``make check-clock-tree`` runs it) gave the same figures as on revision A. Sign-off's drop
+check passed with revision A's configuration pointed at revision B's layout
+(``signoff run signoff/rdm.toml -D layout=build/rdm/revb/final --only ir``).
+
+.. code-block:: text
+
+   pass core_clk at slow: insertion delay 2.334 ns (limit 2.7), skew 0.264 ns (limit 0.6)
+   pass core_clk at fast: insertion delay 1.194 ns (limit 2.7), skew 0.238 ns (limit 0.6)
+   PASS  ir           2 of 2 items passed, 347 s
+         note: static, with ideal supplies: VDD over its 14 pin shapes on TopMetal2; VSS over its 15 pin shapes on TopMetal2
+
+The worst drop was 0.068% (0.813 mV) on ``VDD`` and 0.072% (0.868 mV) on ``VSS``.
+
 Not checked
 -----------
 
