@@ -1,5 +1,4 @@
-# Read-back of a block's abstract and timing view: a host design places the
-# block and times its ports against the budgets at one corner.
+# Read-back of a block's abstract and timing view in a host design
 
 set design $::env(VIEW_DESIGN)
 set views $::env(VIEW_DIR)
