@@ -85,7 +85,7 @@ verdict [expr {$missing eq {}}] "Liberty cell against the abstract: [llength $mi
 set margin [expr {100 * $dbu}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {($width + 2 * $margin) / $dbu}] [expr {($height + 2 * $margin) / $dbu}]] \
-  -core_area [list 20 20 [expr {($width + 2 * $margin) / $dbu - 20}] [expr {($height + 2 * $margin) / $dbu - 20}]]
+  -core_area [list 20.16 22.68 [expr {($width + 2 * $margin) / $dbu - 20.16}] [expr {($height + 2 * $margin) / $dbu - 22.68}]]
 set block_inst [[ord::get_db_block] findInst u_$design]
 $block_inst setOrigin $margin $margin
 $block_inst setPlacementStatus FIRM
