@@ -109,10 +109,11 @@ Differences between the revisions
      - 1.396 / 0.881 / 0.592 ns
      - 1.396 / 0.881 / 0.592 ns
 
-The outline, the other 167 signal pins and the supply pins are the same in both revisions, as
-the pin order tables show. The macros and the clock tree are frozen by revision B's ECO, and its
-netlist must stay equivalent to the frozen RTL, which revision B's own sign-off checks. The top
-level moves only the decoder-side wiring and reads revision B's views.
+The arrivals are those of the views run. The outline, the other 167 signal pins and the supply
+pins are the same in both revisions, as the pin order tables show. The macros and the clock
+tree are frozen by revision B's ECO, and its netlist must stay equivalent to the frozen RTL,
+which revision B's own sign-off checks. The top level moves only the decoder-side wiring and
+reads revision B's views.
 
 Pin order
 =========
