@@ -249,9 +249,8 @@ two-register synchronizer inside the block, so the top needs no synchronizer of 
 The minimum length of 50 ns (five ``fab_clk`` cycles) and what each reset clears are given in
 Crossfield-RDM interface, section Resets. The release may come up to half a period after the
 mean clock arrival, and the block keeps the release's path from the pin within one period,
-outside delay included. With ``test_mode`` = 1 the synchronizers are bypassed,
-so a reset port then drives the registers directly. In scan shift both resets are held
-inactive.
+outside delay included. With ``test_mode`` = 1 the synchronizers are bypassed, so a reset port
+then drives the registers directly. In scan shift both resets are held inactive.
 
 Port budgets
 ============
@@ -327,9 +326,9 @@ the abstract and the timing models (views run).
      - 1.202 / 3.478
      - 0.120 / 0.177
 
-In revision B the outside takes 0.8 ns more of the cycle on the decoder port. Its outputs'
-paths inside the block are about 0.6 ns shorter than in revision A, so their setup slack falls
-only from 1.53 to 1.35 ns, and the inputs' paths take about the same time as before.
+In revision B the outside takes 0.8 ns more of the cycle on the decoder port. The worst output
+path inside the block is about 0.6 ns shorter than in revision A, so the outputs' setup slack
+falls only from 1.53 to 1.35 ns, and the worst input path takes about the same time as before.
 
 Limits of the views
 ===================
