@@ -67,10 +67,10 @@
       "+test=commit",
       "+test=decoder_hold",
       "+test=errors",
-      "+test=reset_traffic",
-      "+test=reset_commit",
-      "+test=reset_status",
-      "+test=ahb"
+      "+test=resets",
+      "+test=ahb",
+      "+test=corners",
+      "+test=uci_max"
     ]
   },
   "spec": "doc/specification.rst",

@@ -61,6 +61,7 @@ module rdm_tb;
     int mismatches[2];
     int reads;
     int uci_received;
+    longint uci_last_cycle;
 
     function new(int id);
       this.id = id;
@@ -70,6 +71,7 @@ module rdm_tb;
       symbol10_cycle = -1;
       last_cycle = -1;
       ready_cycle = -1;
+      uci_last_cycle = -1;
     endfunction
   endclass
 
@@ -328,6 +330,13 @@ module rdm_tb;
   realtime last_beat_time = 0.0;
   bit stray_decoder = 1'b0;
 
+  // With symbol_period set, each symbol of a subframe starts that many cycles after the one
+  // before, as the demodulator delivers them over the air interface's symbol period
+  int symbol_period = 0;
+  longint symbol_start_cycle = 0;
+  int shown_symbol = -1;
+  int shown_subframe = -1;
+
   function automatic void beat_taken(llr_beat_t beat);
     sf_record sf;
     last_beat_time = $realtime;
@@ -370,11 +379,19 @@ module rdm_tb;
       llr_current = llr_queue.pop_front();
       llr_loaded = 1'b1;
       llr_wait = llr_current.gap;
+      if (symbol_period > 0 && llr_current.subframe == shown_subframe && llr_current.symbol != shown_symbol &&
+          symbol_start_cycle + symbol_period - core_cycle > llr_wait)
+        llr_wait = int'(symbol_start_cycle + symbol_period - core_cycle);
     end
     if (llr_loaded && !showing) begin
       if (llr_wait == 0) begin
         showing = 1'b1;
         llr_beats_sent++;
+        if (llr_current.subframe != shown_subframe || llr_current.symbol != shown_symbol) begin
+          symbol_start_cycle = core_cycle;
+          shown_symbol = llr_current.symbol;
+          shown_subframe = llr_current.subframe;
+        end
       end else begin
         llr_wait--;
       end
@@ -464,6 +481,7 @@ module rdm_tb;
     end else begin
       head = uci_expected.pop_front();
       subframes[head.subframe].uci_received++;
+      subframes[head.subframe].uci_last_cycle = core_cycle;
       if (head.beat != beat)
         fail($sformatf("ACK/RI mismatch in %s: expected tlast %b tuser %h data %h, got tlast %b tuser %h data %h",
                        uci_describe(head), head.beat[25], head.beat[24:20], head.beat[19:0],
@@ -2223,6 +2241,17 @@ module rdm_tb;
       clear_status();
     endtask
 
+    // Every reset case in one run
+    task test_resets();
+      test_reset_traffic();
+      wait_decoder_free();
+      wait_uci_drained();
+      test_reset_commit();
+      wait_decoder_free();
+      wait_uci_drained();
+      test_reset_status();
+    endtask
+
     // A reset at each cycle of a status transfer (DROP of a beat with no active set)
     task test_reset_status();
       cell_config_t cfg = small_config('h0333);
@@ -2304,6 +2333,135 @@ module rdm_tb;
       wait_collected(sf);
       wait_decoder_free();
     endtask
+
+    // Smallest block of each modulation order on the most PRBs a retransmission can take,
+    // and eight users of the smallest QPSK block sharing the cell
+    task collect_corner(cell_config_t cfg, string what);
+      sf_record sf;
+      commit_ok(cfg);
+      sf = send_subframe();
+      wait_collected(sf);
+      note($sformatf("%s: collected %0d cycles after the last beat", what, sf.ready_cycle - sf.last_cycle));
+      wait_decoder_free();
+      wait_uci_drained();
+    endtask
+
+    task test_corners();
+      cell_config_t cfg = '0;
+      sf_record overrun;
+      sf_record next;
+      int prbs[8] = '{3, 3, 3, 3, 3, 3, 3, 4};
+      ahb_write(REG_IRQ_ENABLE, 32'hFF);
+      status_allowed = 8'h0;
+      cfg.cell_id = 58;
+      cfg.subframe = 3;
+      cfg.user_en = 8'h01;
+
+      cfg.user[0] = make_user(25, 1, 1, 'h0A40, 40, 1, 0, 0, 0);
+      collect_corner(cfg, "K 40 QPSK, 25 PRBs, rv 1");
+
+      cfg.user[0] = make_user(25, 2, 1, 'h0A41, 168, 1, 0, 0, 0);
+      collect_corner(cfg, "K 168 16QAM, 25 PRBs, rv 1");
+
+      cfg.user[0] = make_user(20, 3, 3, 'h0A42, 432, 1, 0, 0, 0);
+      collect_corner(cfg, "K 432 64QAM, 20 PRBs, rv 3");
+
+      // The four-PRB user goes last: of the PRB splits and redundancy versions tried, this one
+      // took longest to collect
+      cfg.user_en = 8'hFF;
+      for (int user = 0; user < USERS; user++)
+        cfg.user[user] = make_user(prbs[user], 1, 3, 'h0B00 + user, 40, 1, 0, 0, 0);
+      collect_corner(cfg, "eight users of K 40 QPSK, 25 PRBs, rv 3");
+
+      // Four K = 40 blocks in one allocation is no LTE transport format, and the repetition
+      // passes run past one symbol period. The next subframe abandons it with OVERRUN.
+      cfg.user_en = 8'h01;
+      cfg.user[0] = make_user(21, 3, 2, 'h0A43, 40, 4, 0, 0, 0);
+      commit_ok(cfg);
+      overrun = new_subframe(bench_pending);
+      expect_subframe(overrun, 1'b0, UCI_NONE);
+      push_beats(overrun, build_beats(overrun, 1'b0), 0, 1, 1'b0);
+      wait_taken(overrun, 1);
+      cfg.user[0] = make_user(21, 3, 2, 'h0A44, 6144, 2, 1, 4032, 32);
+      commit_ok(cfg);
+      wait_taken(overrun, overrun.beats_total);
+      while (core_cycle < overrun.last_cycle + 8214)
+        @(posedge core_clk);
+      status_allowed[ST_OVERRUN] = 1'b1;
+      next = send_subframe();
+      wait_collected(next);
+      if (overrun.ready_cycle >= 0)
+        fail("the subframe of four K = 40 blocks raised dec_ready");
+      wait_decoder_free();
+      expect_status((8'h1 << ST_OVERRUN) | (8'h1 << ST_DONE));
+    endtask
+
+    // Full ACK and RI vectors, with the symbols at the air interface's pace
+    task test_uci_max();
+      cell_config_t cfg = '0;
+      sf_record sf;
+      sf_record next;
+      int result;
+      ahb_write(REG_IRQ_ENABLE, 32'hFF);
+      status_allowed = 8'h0;
+      cfg.cell_id = 402;
+      cfg.subframe = 8;
+      cfg.user_en = 8'h01;
+
+      // One above 48 nprb is refused in either field
+      cfg.user[0] = with_uci(make_user(25, 2, 0, 'h51C0, 3072, 2, 0, 0, 0), 1201, 2, 1200, 2);
+      commit(cfg, 1'b1, result);
+      if (result != RESULT_REFUSED)
+        fail("Q'_ACK of 1201 on 25 PRBs was accepted");
+      cfg.user[0].q_ack = 1200;
+      cfg.user[0].q_ri = 1201;
+      commit(cfg, 1'b0, result);
+      if (result != RESULT_REFUSED)
+        fail("Q'_RI of 1201 on 25 PRBs was accepted");
+      cfg.user[0].q_ri = 1200;
+      commit_ok(cfg, 1'b0);
+
+      uci_ready_percent = 100;
+      symbol_period = 8214;
+      sf = new_subframe(bench_pending);
+      sf.collect_limit = 2600;
+      expect_subframe(sf, 1'b1, UCI_FULL);
+      push_beats(sf, build_beats(sf, 1'b0), 0, 1, 1'b0);
+      wait_taken(sf, 1);
+      cfg.subframe = 9;
+      commit_ok(cfg, 1'b0);
+
+      // The next subframe starts one symbol period after the last beat
+      next = new_subframe(bench_pending);
+      next.collect_limit = 2600;
+      wait_taken(sf, sf.beats_total);
+      while (core_cycle < sf.last_cycle + 8214)
+        @(posedge core_clk);
+      expect_subframe(next, 1'b1, UCI_FULL);
+      push_beats(next, build_beats(next, 1'b0), 0, 1, 1'b0);
+      wait_collected(sf);
+      wait_collected(next);
+      wait_decoder_free();
+      wait_uci_drained();
+      uci_note(sf);
+      uci_note(next);
+
+      // 64QAM on 20 PRBs with full vectors and the smallest 64QAM block, held to one symbol period
+      cfg.user[0] = with_uci(make_user(20, 3, 3, 'h51C1, 432, 1, 0, 0, 0), 960, 2, 960, 2);
+      commit_ok(cfg);
+      sf = send_subframe();
+      wait_collected(sf);
+      wait_decoder_free();
+      wait_uci_drained();
+      uci_note(sf);
+      symbol_period = 0;
+      expect_status(8'h1 << ST_DONE, 8'hFF, 8'h1 << ST_OVERRUN);
+    endtask
+
+    function void uci_note(sf_record sf);
+      note($sformatf("subframe %0d: %0d ACK/RI beats, the last %0d cycles after symbol 10 was in; collected %0d cycles after the last beat",
+                     sf.id, sf.uci_received, sf.uci_last_cycle - sf.symbol10_cycle, sf.ready_cycle - sf.last_cycle));
+    endfunction
 
     // Register access
     task test_ahb();
@@ -2527,7 +2685,10 @@ module rdm_tb;
       "reset_traffic": steps.test_reset_traffic();
       "reset_commit": steps.test_reset_commit();
       "reset_status": steps.test_reset_status();
+      "resets":       steps.test_resets();
       "ahb":          steps.test_ahb();
+      "corners":      steps.test_corners();
+      "uci_max":      steps.test_uci_max();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
