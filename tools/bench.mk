@@ -6,8 +6,8 @@ BENCH_THREADS ?= 3
 BENCH_PERIOD := 8.695
 BENCH_SEEDS ?= 1 2 3
 BENCH_PLUSARGS := "+test=workload" "+test=users" "+test=users +seed=2" "+test=ratematch" \
-  "+test=eight_users" "+test=commit" "+test=decoder_hold" "+test=errors" "+test=reset_traffic" \
-  "+test=reset_commit" "+test=reset_status" "+test=ahb"
+  "+test=eight_users" "+test=commit" "+test=decoder_hold" "+test=errors" "+test=resets" \
+  "+test=ahb" "+test=corners" "+test=uci_max"
 BENCH_SOURCES := tests/rdm_tb.f $(filter-out +% $$%,$(shell cat tests/rdm_tb.f))
 
 .PHONY: bench bench-verilator bench-sim bench-random bench-random-seed xcheck
