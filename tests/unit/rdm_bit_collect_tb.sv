@@ -313,7 +313,7 @@ module rdm_bit_collect_tb;
     end
   end
 
-  task automatic send_groups(input bit full, input bit gaps, input int stop_after);
+  task automatic send_groups(input bit full, input bit gaps, input int stop_after, input int deadline = 0);
     int sent;
     sent = 0;
     for (int u = 0; u < 8; u++) begin
@@ -331,7 +331,11 @@ module rdm_bit_collect_tb;
         for (int i = 0; i < LANES; i++) begin
           dp_llr[i*5 +: 5] = i < n ? 5'(llrs[u][index+i]) : 5'd0;
         end
-        while (!dp_ready) @(negedge clk);
+        while (!dp_ready && (deadline == 0 || cycle < deadline)) @(negedge clk);
+        if (deadline != 0 && cycle >= deadline) begin
+          dp_valid = 1'b0;
+          return;
+        end
         @(negedge clk);
         last_accept = cycle;
         index += n;
@@ -462,6 +466,65 @@ module rdm_bit_collect_tb;
     read_back(name);
   endtask
 
+  // A subframe that may outlast the symbol period: once collected in full and read back, then
+  // again with the abandon that the next subframe's first beat brings 8,200 cycles after the
+  // first group, counted like the bounds below. Either it was still collecting then, and the
+  // banks are cleared without a hand-over, or it had finished and is handed over as usual.
+  task automatic overrun_case(input string name, output int cycles);
+    int start;
+    int deadline;
+    make_llrs();
+    reference();
+    while (!bank_free) @(negedge clk);
+    start = cycle;
+    done_cycle = -1;
+    send_groups(1, 0, 0);
+    while (done_cycle < 0) @(negedge clk);
+    cycles = done_cycle - start;
+    $display("CASE %s: %0d LLRs, %0d cycles, %0d after the last group", name, total_llrs, cycles,
+             done_cycle - last_accept);
+    @(negedge clk);
+    publish = 1'b1;
+    @(negedge clk);
+    publish = 1'b0;
+    @(negedge clk);
+    read_back(name);
+    release_banks();
+
+    while (!bank_free) @(negedge clk);
+    done_cycle = -1;
+    deadline = cycle + 8200;
+    send_groups(1, 0, 0, deadline);
+    while (done_cycle < 0 && cycle < deadline) @(negedge clk);
+    if (done_cycle >= 0) begin
+      $display("CASE %s: collected within one symbol period, handed over", name);
+      @(negedge clk);
+      publish = 1'b1;
+      @(negedge clk);
+      publish = 1'b0;
+      @(negedge clk);
+      read_back(name);
+      release_banks();
+      return;
+    end
+    abandon = 1'b1;
+    @(negedge clk);
+    abandon = 1'b0;
+    repeat (3) @(negedge clk);
+    if (bank_free || bank_wait_release || dec_ready) begin
+      $display("FAIL %s: banks free or handed over right after the abandon", name);
+      errors++;
+    end
+    while (!bank_free) begin
+      if (dec_ready || collect_done) begin
+        $display("FAIL %s: collection went on after the abandon", name);
+        errors++;
+      end
+      @(negedge clk);
+    end
+    $display("CASE %s: still collecting 8,200 cycles after the first group, abandoned and cleared", name);
+  endtask
+
   // Collection bounds, counted here from the first group handed over
   int misses = 0;
 
@@ -528,11 +591,13 @@ module rdm_bit_collect_tb;
     run_case("users_and_blocks", 0, 1, cycles);
     release_banks();
 
-    // Smallest blocks with the most LLRs the store holds: 34 passes each
+    // Four K = 40 blocks with the most LLRs the store holds, 34 passes each. No LTE transport
+    // format gives this, and its repetition passes outlast a symbol period: collected in full it
+    // still matches the reference, and abandoned where the next subframe would start, the banks
+    // are cleared for the case after it.
     no_users();
     users[0] = '{en: 1, qm: 6, nprb: 21, rv: 2, q_ri: 0, k_plus: 40, k_minus: 40, c: 4, c_minus: 0, f: 0};
-    run_case("k40_most_llrs", 1, 0, smallest_cycles);
-    release_banks();
+    overrun_case("k40_most_llrs", smallest_cycles);
 
     // Largest block and the smallest with the most filler
     no_users();
