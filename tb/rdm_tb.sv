@@ -2458,6 +2458,33 @@ module rdm_tb;
       expect_status(8'h1 << ST_DONE, 8'hFF, 8'h1 << ST_OVERRUN);
     endtask
 
+    // The same vectors with the symbols back to back. The ACK/RI pass then runs on well past the
+    // last beat and collection misses one symbol period, so this test is run by hand only.
+    task test_uci_burst();
+      cell_config_t cfg = '0;
+      sf_record sf;
+      int cycles;
+      ahb_write(REG_IRQ_ENABLE, 32'hFF);
+      status_allowed = 8'h0;
+      cfg.cell_id = 402;
+      cfg.subframe = 8;
+      cfg.user_en = 8'h01;
+      cfg.user[0] = with_uci(make_user(25, 2, 0, 'h51C0, 3072, 2, 0, 0, 0), 1200, 2, 1200, 2);
+      for (int n = 0; n < 2; n++) begin
+        commit_ok(cfg);
+        sf = send_subframe();
+        sf.collect_limit = 20000;
+        wait_collected(sf);
+        wait_decoder_free();
+        wait_uci_drained();
+        uci_note(sf);
+        cycles = int'(sf.ready_cycle - sf.last_cycle);
+        if (cycles > 8200)
+          fail($sformatf("subframe %0d collected %0d cycles after its last beat, over 8200", sf.id, cycles));
+        cfg.user[0] = with_uci(make_user(20, 3, 3, 'h51C1, 432, 1, 0, 0, 0), 960, 2, 960, 2);
+      end
+    endtask
+
     function void uci_note(sf_record sf);
       note($sformatf("subframe %0d: %0d ACK/RI beats, the last %0d cycles after symbol 10 was in; collected %0d cycles after the last beat",
                      sf.id, sf.uci_received, sf.uci_last_cycle - sf.symbol10_cycle, sf.ready_cycle - sf.last_cycle));
@@ -2689,6 +2716,7 @@ module rdm_tb;
       "ahb":          steps.test_ahb();
       "corners":      steps.test_corners();
       "uci_max":      steps.test_uci_max();
+      "uci_burst":    steps.test_uci_burst();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
