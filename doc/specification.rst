@@ -446,14 +446,104 @@ revision A database, with its own sign-off configuration.
 Known limits
 ============
 
-Collection within one symbol period holds for every allocation of the testbench, but not for
-code blocks of two rows (K of 40 to 56) repeated over a full store. Each column of such a block
-spans two positions, so every column touch on a repetition pass is a read and a write of its own,
-and the banks need about 64 cycles for each 132-LLR pass. Four K = 40 blocks with 18,144 LLRs take
-11,460 cycles in the unit test of bit collection, against 8,200. K = 64 takes 8,182 and larger
-blocks are well inside. LTE transport formats do not pair blocks this small with that many
-LLRs, and the block flags the overrun (``OVERRUN``) rather than corrupt the next subframe. The
-unit test keeps this case as a listed miss.
+Collection is slowest for small code blocks that are repeated many times, because on a
+repetition pass every column touch is a read and a write of its own. Blocks of two rows
+(K of 40 to 56) are the worst. In the unit test of bit collection, 137 passes of K = 40 take
+11,460 cycles, about 83 cycles for each pass of 132 LLRs where streaming them would take 17.
+How much repetition reaches the block is set by the standard, so the bound of one symbol period
+is checked against the worst subframes it allows.
+
+Which subframes are legal
+-------------------------
+
+We relied on these rules and figures:
+
+- A transport block of up to 6,144 bits with its CRC is one code block (3GPP TS 36.212,
+  5.1.2), so a small K is always a user's only block.
+- An uplink block keeps the modulation and transport block size of its first transmission when
+  it is retransmitted with I_MCS 29 to 31, while its allocation may change (3GPP TS 36.213,
+  8.6.1). The smallest block of each modulation order can therefore come back on every PRB of
+  the cell, with rv 1 to 3.
+- I_MCS 0 to 10 are QPSK, 11 to 20 16QAM (I_TBS 10 and up) and 21 to 28 64QAM (I_TBS 19 and
+  up) (3GPP TS 36.213, 8.6.1). In the one-PRB column of the transport block size table
+  (3GPP TS 36.213, 7.1.7.2.1) I_TBS 0 gives 16 bits, I_TBS 10 gives 144 and I_TBS 19 gives 408.
+  With the 24-bit CRC that is K = 40, 168 and 432, all sizes of the turbo interleaver
+  (3GPP TS 36.212, 5.1.3.2.3), so there are no filler bits.
+- An allocation has 2^a 3^b 5^c PRBs (3GPP TS 36.211, 5.3.3). 64QAM on 24 or 25 PRBs needs more
+  than the 1,536 store words and 21 to 23 PRBs are not legal, so 20 PRBs is the most for 64QAM.
+- Q'_ACK and Q'_RI are each at most 4 M_sc (3GPP TS 36.212, 5.2.2.6), which is 1,200 on
+  25 PRBs and matches the commit check's limit of 48 ``nprb``. The register fields hold up to
+  2,047, and one more than 48 ``nprb`` is refused.
+
+Up to eight users share the 25 PRBs. Per PRB, QPSK with K = 40 brings 288 LLRs to a buffer of
+132 positions, about 2.2 repetition passes, against 1.1 for 16QAM with K = 168 and 0.7 for
+64QAM with K = 432, so the heaviest shared subframe gives every user the K = 40 QPSK block.
+Every user also adds a block start. Of the PRB splits and redundancy versions we ran, seven
+users of 3 PRBs and a last user of 4 took longest.
+
+Worst legal subframes
+---------------------
+
+The figures come from the ``corners`` and ``uci_max`` runs of the testbench, counted from the
+last beat to ``dec_ready``. The symbols of a subframe are sent back to back, except in the
+``uci_max`` run, where they are 8,214 cycles apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframe
+     - LLRs
+     - cycles
+     - bound
+   * - K = 40, QPSK, 25 PRBs, rv 1
+     - 7,200
+     - 4,290
+     - 8,200
+   * - K = 168, 16QAM, 25 PRBs, rv 1
+     - 14,400
+     - 2,529
+     - 8,200
+   * - K = 432, 64QAM, 20 PRBs, rv 3
+     - 17,280
+     - 2,883
+     - 8,200
+   * - eight users of K = 40, QPSK, 3 PRBs each and 4 for the last, rv 3
+     - 7,200
+     - 4,703
+     - 8,200
+   * - two blocks of K = 3,072, 16QAM, 25 PRBs, Q'_ACK and Q'_RI of 1,200
+     - 9,600 data, 9,600 ACK/RI
+     - 1,626
+     - 2,600
+   * - K = 432, 64QAM, 20 PRBs, rv 3, Q'_ACK and Q'_RI of 960
+     - 11,520 data, 11,520 ACK/RI
+     - 2,508
+     - 8,200
+
+Every legal subframe that we ran is collected well within one symbol period.
+
+Subframes outside the standard
+------------------------------
+
+A configuration that the registers accept but no LTE transport format gives can take longer
+than one symbol period. Four K = 40 blocks in one allocation of 18,144 LLRs (64QAM, 21 PRBs)
+take 11,460 cycles in the unit test of bit collection. Such a subframe is abandoned with
+``OVERRUN`` when the next subframe's first beat comes, and the next subframe is collected
+intact. The ``corners`` run checks this at the ports, and the unit test checks that the banks
+are cleared without a hand-over.
+
+Symbol spacing and full ACK/RI vectors
+--------------------------------------
+
+The ACK/RI pass of full vectors outlasts a symbol period. With Q'_ACK and Q'_RI of 1,200 on
+16QAM its last beat leaves 9,934 cycles after symbol 10 is stored, and 10,806 cycles for 960 each
+on 64QAM and 20 PRBs. These subframes meet their bounds above because symbol 11 arrives one
+symbol period after symbol 10, as it does when the demodulator passes on each symbol as it is
+received. If symbol 11 follows symbol 10 at once, collection ends 9,242 cycles after the last
+beat (16QAM, 25 PRBs, two blocks of K = 3,072) and 10,012 cycles after it (64QAM, 20 PRBs,
+K = 432), so a next subframe one symbol period later would abandon it. The ``uci_burst`` test of the testbench shows
+this. It fails the bound and is run by hand, outside the sign-off runs. The interface does not
+state this spacing yet.
 
 RTL freeze
 ==========
