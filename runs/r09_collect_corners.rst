@@ -65,7 +65,8 @@ the model. It ends with 64QAM on 20 PRBs and Q'_ACK and Q'_RI of 960, held to 8,
 The sign-off allows the bench twelve runs, so ``reset_traffic``, ``reset_commit`` and ``reset_status`` now
 run one after the other as ``resets``.
 
-``signoff run signoff/rdm.toml --only design,bench --out build/so_bench``:
+``signoff run signoff/rdm.toml --only design,bench --out build/so_bench`` on commit b60b986, and
+again on 3756dfb with the same figures:
 
 .. code-block:: text
 
@@ -151,8 +152,8 @@ the spacing that the ACK/RI pass needs or the pass gets faster.
 Coverage and mutants
 --------------------
 
-``signoff run signoff/rdm.toml --only design,bench,coverage,mutants -j 2 --out build/so_fn``
-passed:
+``signoff run signoff/rdm.toml --only design,bench,coverage,mutants -j 2 --out build/so_fn`` on
+commit b74e3ee passed:
 
 .. code-block:: text
 
