@@ -209,7 +209,7 @@ Not run
 
 All twelve runs passed in the event-driven simulator (``make bench-sim``) and from a random
 start state in both simulators (``make bench-random BENCH_SEEDS=1``, seed 1 only). They were not
-run on the synthesized or routed netlists (the sign-off's gatesim), and the other unit tests
-were not run again, since only the bit-collection test changed. The
+run on the synthesized or routed netlists (the sign-off's gatesim). All sixteen unit tests
+passed (``tests/unit/run_unit.sh``), the bit-collection test now without a missed bound. The
 one-PRB transport block sizes and the uplink I_MCS to I_TBS mapping were checked against a
 published simulator's copy of the tables, not against the standard's own text.
