@@ -542,8 +542,8 @@ symbol period after symbol 10, as it does when the demodulator passes on each sy
 received. If symbol 11 follows symbol 10 at once, collection ends 9,242 cycles after the last
 beat (16QAM, 25 PRBs, two blocks of K = 3,072) and 10,012 cycles after it (64QAM, 20 PRBs,
 K = 432), so a next subframe one symbol period later would abandon it. The ``uci_burst`` test of the testbench shows
-this. It fails the bound and is run by hand, outside the sign-off runs. The interface does not
-state this spacing yet.
+this. It fails the bound and is run by hand, outside the sign-off runs. The interface states the
+symbol spacing that the bounds rely on.
 
 RTL freeze
 ==========
