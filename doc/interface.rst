@@ -326,9 +326,8 @@ beat of each block. The users of one symbol may come in any order, but one user'
 never interleaved with another's, and all blocks of symbol j come before any of symbol j + 1.
 The source passes on each symbol as it is received, so the first beat of symbol j + 1 comes at
 least one SC-FDMA symbol period (71.4 us, 8,214 cycles of ``core_clk``) after the first beat of
-symbol j. The collection bounds below hold for this spacing. Symbols sent faster are still
-stored and collected correctly, but full ACK/RI vectors can then push collection past one
-symbol period.
+symbol j. The collection bounds below hold for this spacing. Symbols sent faster are accepted,
+but full ACK/RI vectors can then push collection past one symbol period.
 
 A beat with symbol 0 that follows a beat with another symbol, or that is the first accepted
 since reset, starts a new subframe. At that beat the pending set becomes active. A subframe
