@@ -4,8 +4,9 @@ Crossfield-RDM design review
 
 The plan was reviewed by engineers who had no part in it and who were given only the
 requirements and the plan. They worked concrete cases through it and reported the faults
-they could show. A second reading of the plan added R13 to R18. Each row gives the failing
-case, how serious it is, what changed, and the test or run that covers it now. A run named
+they could show. A second reading of the plan added R13 to R18, and a review of revision A's
+closure added R22 onwards. Each row gives the failing case, how serious it is, what changed,
+and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
 .. list-table::
@@ -106,8 +107,8 @@ case, how serious it is, what changed, and the test or run that covers it now. A
      - An ACK/RI pass after the last symbol costs up to 1,200 cycles of output before the data pass (Q'_ACK = 1,200 at 16QAM), breaking 2,600.
      - serious
      - The ACK/RI pass starts when symbol 10 is stored, since the ACK and RI columns end at column 10.
-     - ``test=users`` checks the ACK/RI pass before the last beat
-     - fixed; no run yet has Q'_ACK = 1,200, which is still open
+     - ``test=uci_max``: Q'_ACK and Q'_RI of 1,200 on 16QAM and 25 PRBs, ``uci_tready`` high, every ACK/RI LLR and bank word checked; 1,626 cycles after the last beat
+     - fixed; the run passes
    * - R16
      - A fabric reset at the core's copy leaves a mixture of two sets marked valid.
      - serious
@@ -129,9 +130,9 @@ case, how serious it is, what changed, and the test or run that covers it now. A
    * - R19
      - Four K = 40 blocks repeated over a full store (18,144 LLRs) take 11,460 cycles, over one symbol period. Two-row columns make every column touch its own read and write.
      - minor
-     - None yet. LTE transport formats do not pair blocks this small with that many LLRs, and the block flags the overrun. A cache of open words per stream would cost 1,500 to 3,000 cells.
-     - the unit test of bit collection, kept as a listed miss
-     - open
+     - None in the design. A small block is a user's only code block, and a retransmission keeps its first modulation (3GPP TS 36.212, 5.1.2; 3GPP TS 36.213, 8.6.1), so the worst legal loads are K = 40 on 25 PRBs of QPSK, K = 168 on 16QAM, K = 432 on 20 PRBs of 64QAM and eight K = 40 users. The specification's Known limits give the derivation. Subframes outside the standard are abandoned with ``OVERRUN``.
+     - ``test=corners``: the four legal loads, worst 4,703 cycles, and the four K = 40 blocks abandoned with the next subframe intact; the unit test of bit collection keeps that case as documented behaviour
+     - fixed; every legal load meets 8,200
    * - R20
      - The design synthesizes to 34,000 cells and places to about 45,000 instances, against 31,000 planned, so the 4,000 x 1,000 um core reached 59.8%.
      - minor
@@ -144,3 +145,21 @@ case, how serious it is, what changed, and the test or run that covers it now. A
      - Each chain's scan ports are timed from the edge of the register that they meet.
      - sign-off timing in both modes
      - fixed
+   * - R22
+     - The stream writer's queue index, the row reader's pair select, the store's word rotation and the ACK/RI queue read past the end of their arrays, so the equivalence reference carried x values that the checker took as don't-care.
+     - minor
+     - Every array spans its index's whole range, with the spare entries tied to zero, and the equivalence proof runs with x free.
+     - the equivalence proofs of the synthesized and placed netlists, and sign-off's ``equiv`` and ``rtl`` (run r08)
+     - fixed
+   * - R23
+     - Sign-off's RTL comparison listed all of bit collection as retimed, because synthesis named the joined rows of its lane arrays apart from the RTL. Nothing there is retimed.
+     - minor
+     - The stage registers are packed arrays, whose bits keep the RTL's names, and the entry is gone.
+     - sign-off's ``rtl``: 10,448 of 10,448 registers proved (run r08)
+     - fixed
+   * - R24
+     - The ACK/RI pass of full vectors (Q'_ACK and Q'_RI of 1,200) lasts 9,934 cycles after symbol 10 is stored, longer than a symbol period. With symbol 11 sent right after symbol 10, collection ends 9,242 cycles after the last beat.
+     - minor
+     - The interface states the spacing that the bounds rely on: each symbol comes one symbol period after the one before, as the demodulator passes it on. The pass itself is unchanged.
+     - ``test=uci_max`` at that spacing; ``uci_burst``, run by hand, shows the miss with symbols back to back
+     - open; a faster ACK/RI pass would lift the condition
