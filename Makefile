@@ -5,7 +5,7 @@ NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SDC ?= $(wildcard constraints/$(DESIGN).sdc)
 # Fixed, so that every run repeats exactly
 THREADS := 8
-ECO_SPEF = $(FLOW_OUT)/eco_spef/parasitics/fast_1p32V_m40C.spef
+ECO_SPEF = $(FLOW_OUT)/6_route_rc_fast.spef
 
 .PHONY: all synth floorplan pdn place cts route gds signoff ci-flow check-floorplan test-floorplan-check early clean-flow
 all: place
@@ -60,12 +60,23 @@ $(FLOW_OUT)/5_groute.png: $(FLOW_OUT)/5_groute.odb scripts/route_image.tcl
 	IMAGE_DEF=$(FLOW_OUT)/5_groute.def IMAGE_CONGESTION=1 IMAGE_SIGNALS=0 IMAGE_PNG=$@ \
 	  $(ROUTE_IMAGE) > $(FLOW_OUT)/5_groute_image.log 2>&1
 
-# Sign-off's own extraction of the routed layout, which the hold ECO times on
-$(FLOW_OUT)/eco_spef.sum: $(FLOW_OUT)/6_route.odb FORCE
+# Parasitics of a routed layout at both corners (STAGE_rc_slow.spef, STAGE_rc_fast.spef).
+# OpenROAD's extraction with the kit's rules gives the same files as sign-off's, and
+# the timing ECO works on them.
+EXTRACT = FLOW_DESIGN=$(DESIGN) openroad -no_init -threads $(THREADS) -exit flow/lib/extract.tcl
+
+$(FLOW_OUT)/6_route_rc.sum: $(FLOW_OUT)/6_route.odb flow/lib/extract.tcl flow/$(DESIGN)/setup.tcl FORCE
 	$(inputs_sum)
-$(ECO_SPEF): $(FLOW_OUT)/eco_spef.sum
-	signoff run signoff/$(DESIGN).toml -D layout=$(FLOW_OUT)/6_route --only parasitics \
-	  --out $(FLOW_OUT)/eco_spef > $(FLOW_OUT)/eco_spef.log 2>&1 || { tail -20 $(FLOW_OUT)/eco_spef.log; exit 1; }
+$(ECO_SPEF): $(FLOW_OUT)/6_route_rc.sum
+	EXTRACT_STEM=$(FLOW_OUT)/6_route $(EXTRACT) > $(FLOW_OUT)/6_route_rc.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/6_route_rc.log; exit 1; }
+	@test -f $@
+
+$(FLOW_OUT)/final_rc.sum: $(FLOW_OUT)/final.def flow/lib/extract.tcl flow/$(DESIGN)/setup.tcl FORCE
+	$(inputs_sum)
+$(FLOW_OUT)/final_rc_fast.spef: $(FLOW_OUT)/final_rc.sum
+	EXTRACT_STEM=$(FLOW_OUT)/final $(EXTRACT) > $(FLOW_OUT)/final_rc.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/final_rc.log; exit 1; }
 	@test -f $@
 
 $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def scripts/route_image.tcl

@@ -10,6 +10,11 @@ source flow/$design/setup.tcl
 
 set_thread_count $::env(FLOW_THREADS)
 
+# Tool-specific settings, if the make include names any
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
 # Views
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef

@@ -1,9 +1,9 @@
-# Hold ECO of rdm on the routed database (7_eco), timed on sign-off's own extraction
+# Timing ECO of rdm on the routed database (7_eco), on its extracted parasitics
 #
-# The flow's estimate of the clock branches differs from sign-off's extraction by up to
-# 0.1 ns at the fast corner, which left a scan hop between two gated branches a few ps
-# short of hold. This stage reads sign-off's parasitics of the routed layout, repairs
-# hold with a small margin, and reroutes only the nets that changed.
+# The router's own timing of the clock branches differs from sign-off's by up to 0.17 ns
+# at the fast corner, and long nets read slower in the extraction than in the router's
+# timing. This stage reads the extraction of the routed layout at both corners, repairs
+# setup and hold with small margins, and reroutes only the nets that changed.
 
 source flow/lib/setup.tcl
 
@@ -11,20 +11,22 @@ set ::clock_tree_built 1
 load_stage 6_route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Sign-off's parasitics of this layout
-set spef_dir $::env(FLOW_SPEF_DIR)
-read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+# Parasitics of this layout
+read_spef -corner slow $flow_out/6_route_rc_slow.spef
+read_spef -corner fast $flow_out/6_route_rc_fast.spef
+file delete $flow_out/7_eco_before.rpt
 report_corners $flow_out/7_eco_before.rpt
 
-# Changed nets are found by comparing the nets of every instance before and after
+# Changed nets are found by comparing the nets, cell and place of every instance
+# before and after, so that resized and moved cells are rerouted too
 proc instance_nets {} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
+    set where "[[$inst getMaster] getName] [$inst getLocation]"
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL"} {
-        dict set nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+        dict set nets [$inst getName]/[[$iterm getMTerm] getName] [list [$net getName] $where]
       }
     }
   }
@@ -34,16 +36,17 @@ proc instance_nets {} {
 remove_fillers
 set before [instance_nets]
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 set after [instance_nets]
 
 set changed [dict create]
-dict for {pin net} $after {
-  if {![dict exists $before $pin] || [dict get $before $pin] ne $net} {
-    dict set changed $net 1
+dict for {pin now} $after {
+  if {![dict exists $before $pin] || [dict get $before $pin] ne $now} {
+    dict set changed [lindex $now 0] 1
     if {[dict exists $before $pin]} {
-      dict set changed [dict get $before $pin] 1
+      dict set changed [lindex [dict get $before $pin] 0] 1
     }
   }
 }
@@ -54,7 +57,7 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "hold ECO: [dict size $changed] nets rerouted"
+puts "timing ECO: [dict size $changed] nets rerouted"
 global_route -end_incremental
 detailed_route -droute_time_limit $route_time_limit -verbose 1
 set violations [detailed_route_num_drvs]
@@ -77,5 +80,5 @@ puts $report "antenna violations $antennas"
 puts $report "nets rerouted [dict size $changed]"
 close $report
 if {$violations > 0 || $antennas > 0} {
-  error "the hold ECO left $violations router violations and $antennas antenna violations"
+  error "the timing ECO left $violations router violations and $antennas antenna violations"
 }

@@ -99,5 +99,13 @@ set antenna_margin 10
 set route_time_limit 5400
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Hold ECO on the routed database: a small margin over sign-off's own extraction
+# Extraction of the routed layout. The kit's rules give one nominal model, and
+# the slow and fast corners take 1.12 and 0.88 times its capacitance.
+set extraction_corners {slow 1.12 fast 0.88}
+
+# Timing ECO on the routed extraction. Setup repair on estimated wires left the
+# routed slow-corner slack anywhere from 0.14 to 0.82 ns from run to run, because a few
+# long nets keep x1 drivers that the router's timing prices too cheaply. The ECO
+# keeps 0.3 ns (3.5% of the core period) on the real wires.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.03
