@@ -1,12 +1,13 @@
 # Rules that run the layout tool; included by the top Makefile
 
 PNR ?= laypnr
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # $(call pnr,STAGE SCRIPT,STAGE NAME)
 define pnr
 	@mkdir -p $(FLOW_OUT)
 	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(NETLIST) \
-	FLOW_SDC="$(SDC)" FLOW_THREADS=$(THREADS) FLOW_STAGE=$(2) \
+	FLOW_SDC="$(SDC)" FLOW_THREADS=$(THREADS) FLOW_STAGE=$(2) FLOW_HOOKS=$(PNR_HOOKS) \
 	  $(PNR) -exit $(1) > $(FLOW_OUT)/$(2).log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(2).log; exit 1; }
 endef
@@ -23,7 +24,7 @@ define inputs_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl $(SDC)
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl $(SDC) $(PNR_HOOKS)
 
 $(FLOW_OUT)/1_floorplan.sum: $(NETLIST) $(FLOW_LIB) flow/$(DESIGN)/floorplan.tcl FORCE
 	$(inputs_sum)
@@ -57,7 +58,6 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.sum
 
 $(FLOW_OUT)/7_eco.sum: $(FLOW_OUT)/6_route.odb $(ECO_SPEF) $(FLOW_LIB) flow/$(DESIGN)/hold_eco.tcl FORCE
 	$(inputs_sum)
-$(FLOW_OUT)/7_eco.odb: export FLOW_SPEF_DIR = $(dir $(ECO_SPEF))
 $(FLOW_OUT)/7_eco.odb: $(FLOW_OUT)/7_eco.sum
 	$(call pnr,flow/$(DESIGN)/hold_eco.tcl,7_eco)
 

@@ -1,0 +1,14 @@
+# laypnr settings that the flow scripts leave out, sourced by flow/lib/setup.tcl
+
+# laypnr's repair_timing -hold also pads ends that already meet the margin
+# (the r06 ECO took 802 buffers for 32 ends under 0.03 ns, and left the worst
+# end at +0.093 ns). With -hold_missed_only it repairs only the ends under the
+# margin, as OpenROAD does, so the margin in the flow scripts means the same
+# in either tool.
+rename repair_timing laypnr_repair_timing
+proc repair_timing {args} {
+  if {"-hold" in $args && "-hold_missed_only" ni $args} {
+    lappend args -hold_missed_only
+  }
+  uplevel 1 [list laypnr_repair_timing {*}$args]
+}
