@@ -109,7 +109,27 @@ dict for {clock flops} $domains {
     set members [lmap item [lrange $by_x [expr {$slice * $size}] [expr {($slice + 1) * $size - 1}]] {
       lindex $item 0
     }]
-    set ordered [serpentine $members $band]
+    # Flops of one clock net are chained together, one group after the
+    # other from the south. Each gated branch of the tree gets its own
+    # insertion delay, and a shift hop from one branch to another loses that
+    # difference of hold slack at the fast corner.
+    set groups [dict create]
+    foreach flop $members {
+      set net [[[lindex $flop 0] findITerm CLK] getNet]
+      dict lappend groups [$net getName] $flop
+    }
+    set keyed {}
+    dict for {net group} $groups {
+      set sum_y 0.0
+      foreach flop $group {
+        set sum_y [expr {$sum_y + [lindex [[lindex $flop 0] getLocation] 1]}]
+      }
+      lappend keyed [list [expr {$sum_y / [llength $group]}] $net]
+    }
+    set ordered {}
+    foreach item [lsort -real -index 0 $keyed] {
+      lappend ordered {*}[serpentine [dict get $groups [lindex $item 1]] $band]
+    }
 
     # Falling-edge flops lead, so that shift never passes from a rising to a
     # falling edge.
@@ -158,8 +178,8 @@ dict for {clock flops} $domains {
     }
     $scan_out connect $net
 
-    puts $report [format "chain %d %s %d flops, %d falling, first %s, last %s" \
-      $chain $clock [llength $insts] [llength $falling] \
+    puts $report [format "chain %d %s %d flops, %d falling, %d clock nets, first %s, last %s" \
+      $chain $clock [llength $insts] [llength $falling] [dict size $groups] \
       [[lindex $insts 0] getName] [[lindex $insts end] getName]]
     incr chain
   }

@@ -330,8 +330,7 @@ if {$widest > $clock_leaf_fanout} {
 }
 puts "clock: scan_en tree, at most $widest loads a net"
 
-# Timing repair behind the tree. The hold margin is there for the SRAM
-# inputs and is given to every end.
+# Timing repair behind the tree
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -85,7 +85,10 @@ set clock_leaf_fanout 8
 set clock_max_skew 0.1
 set clock_latency_limit 2.7
 set clock_skew_limit 0.6
-set hold_margin 0.1
+# Hold repair on estimated wires keeps 50 ps in hand, the most that fast-corner hold fell
+# from the tree's estimate to the routed extraction once the scan chains kept to one clock
+# net. The ECO on the routed extraction takes whatever is left.
+set hold_margin 0.05
 
 # Global route: Metal2 and Metal3 keep room for pin access, which also
 # halves the detailed route's time on this kit
