@@ -73,6 +73,9 @@ set setup_margin 0.0
 # 70.4 fF there, over its 64 fF limit.
 set repair_cap_margin 20
 set repair_slew_margin 20
+# Tied SRAM pins share a tie cell: at most the Liberty fanout limit, within 50 um
+set tie_share_fanout 8
+set tie_share_span 50.0
 
 # Clock tree: core_clk enters at the north gap and runs on a designed trunk
 # of wide, double-spaced wire; the tree builder makes the leaves below it.
