@@ -118,6 +118,30 @@ check-tm2-spacing: $(FLOW_OUT)/final.def
 test-tm2-spacing-check: $(FLOW_OUT)/final.def
 	tests/layout/tm2_close_straps.sh $(FLOW_OUT)/final.def
 
+# Instances of the final layout by class
+.PHONY: cell-classes extraction-compare
+cell-classes: $(FLOW_OUT)/final.def
+	python3 scripts/cell_classes.py --def $(FLOW_OUT)/final.def --lef $(LEF_FILES) --ties
+
+# The final layout timed in the router on the flow's extraction and on another
+# extraction of the same layout, by default that of a sign-off run in build/so_timing
+REFERENCE_SPEF ?= build/so_timing/parasitics
+REFERENCE_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+extraction-compare: $(FLOW_OUT)/final_rc_fast.spef
+	@for pair in $(REFERENCE_CORNERS); do \
+	  corner=$${pair%%:*}; reference=$(REFERENCE_SPEF)/$${pair#*:}.spef; \
+	  test -f $$reference || { echo "no reference parasitics $$reference"; exit 1; }; \
+	  for side in flow reference; do \
+	    spef=$(FLOW_OUT)/final_rc_$$corner.spef; test $$side = flow || spef=$$reference; \
+	    FLOW_DESIGN=$(DESIGN) TIMING_CORNER=$$corner TIMING_ODB=$(FLOW_OUT)/final.odb TIMING_SPEF=$$spef \
+	      TIMING_OUT=$(FLOW_OUT)/final_timing_$${side}_$$corner.txt \
+	      $(PNR) -threads $(THREADS) -exit scripts/extraction_timing.tcl > $(FLOW_OUT)/final_timing_$${side}_$$corner.log 2>&1 \
+	      || { tail -5 $(FLOW_OUT)/final_timing_$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	  python3 scripts/compare_extraction.py --corner $$corner \
+	    $(FLOW_OUT)/final_timing_flow_$$corner.txt $(FLOW_OUT)/final_timing_reference_$$corner.txt || exit 1; \
+	done
+
 # Sign-off of the whole chain
 signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
 	status=0; \
