@@ -6,12 +6,13 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-# Cells that the flow inserts, by instance name
+# Cells that the flow inserts, by instance name. Setup and electrical repair
+# share some prefixes (a setup repair also names buffers fanoutN), so they
+# are one class. Logic that setup repair rebuilds (remapN) stays logic.
 INSERTED = [
     ("clock tree buffers", r"clk(buf|inv)_"),
     ("hold buffers", r"hold\d+$"),
-    ("timing repair", r"(rebuffer|split|remap|clone)\d+(_\d+)?$"),
-    ("electrical repair", r"(load_slew|max_cap|fanout|wire|max_length)\d+$"),
+    ("repair buffers", r"(rebuffer|split|clone|load_slew|max_cap|fanout|wire|max_length)\d+(_\d+)?$"),
     ("port buffers", r"(input|output)\d+$"),
 ]
 
@@ -23,8 +24,7 @@ CLASSES = [
     "clock tree buffers",
     "clock gates",
     "hold buffers",
-    "timing repair",
-    "electrical repair",
+    "repair buffers",
     "port buffers",
     "antenna diodes",
     "taps",
@@ -100,6 +100,7 @@ def main():
 
     lef_classes = read_lef_classes(args.lef)
     counts = Counter()
+    repair_prefixes = Counter()
     area_masters = defaultdict(Counter)
     class_of = {}
     with open(args.def_path) as def_file:
@@ -113,6 +114,8 @@ def main():
             label = classify(name, master, lef_classes[master])
             counts[label] += 1
             area_masters[label][master] += 1
+            if label == "repair buffers":
+                repair_prefixes[re.match(r"[a-z_]+", name.split(".")[-1]).group(0)] += 1
             class_of[name] = (label, master)
 
         tie_loads = Counter()
@@ -139,6 +142,8 @@ def main():
     print(f"{'standard cells':<{width}}  {placed:>9}")
     for label in FIXED:
         print(f"{label:<{width}}  {counts[label]:>9}")
+    prefixes = ", ".join(f"{prefix} {count}" for prefix, count in repair_prefixes.most_common())
+    print(f"repair buffers by name: {prefixes}")
     if args.ties:
         spread = ", ".join(f"{loads} loads: {count}" for loads, count in sorted(tie_loads.items()))
         print(f"tie cells by load count: {spread}")
