@@ -12,7 +12,7 @@ and RI vectors (3GPP TS 36.212, 5.2.2.8 and 5.2.2.6), and undoes rate matching
 This document describes how the block does it.
 
 The block is one flat hard macro, ``rdm``, in IHP SG13G2 with nine 512x64 single-port SRAMs
-and about 31,000 standard cells as placed, closed at 115 MHz.
+and about 44,000 standard cells as placed (the plan estimated 31,000), closed at 115 MHz.
 
 Data flow
 =========
@@ -352,7 +352,9 @@ Floorplan
 =========
 
 The block is a strip at 4:1 between the demodulator to the north and the decoder to the south.
-The plan sized it at about 4,000 x 1,000 um for 31,000 cells. The first routed layout held
+The plan sized it at about 4,000 x 1,000 um for 31,000 cells, an estimate made before scan,
+the clock tree and repair; the final layout holds 43,950 standard cells (see Placed cells
+below). The first routed layout held
 1.036 mm2 of standard cells (after scan, clock tree, hold and repair buffers) beside the nine
 SRAMs' 1.351 mm2 (9 x 784.48 x 191.34 um), which is 59.8% of that core. Utilization is counted as
 standard cells and macros over the core, without filler and decap, so 52% needs
@@ -376,6 +378,47 @@ below, which stays fixed from RTL freeze on.
      - 4,729,270
 
 The routed layout of commit fde93af measured 51.9% on this core, and the signed-off layout of commit 3944f47 measures 51.7%.
+
+Placed cells
+------------
+
+The final layout of run r10-5 (commit 68aab1b) holds the cells below, as ``make cell-classes``
+counts them. Every register is a scan flop, and no chain needs a lockup latch. The clock tree
+includes the designed trunk. Repair buffers come from setup and electrical repair, and port
+buffers sit on every port that switches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - instances
+   * - logic
+     - 21,691
+   * - registers (scan flops)
+     - 10,448
+   * - tie cells
+     - 184
+   * - clock tree buffers and inverters
+     - 2,434
+   * - clock gates
+     - 112
+   * - hold buffers
+     - 158
+   * - repair buffers and inverters
+     - 8,585
+   * - port buffers
+     - 338
+   * - standard cells
+     - 43,950
+   * - SRAMs
+     - 9
+   * - antenna diodes
+     - 5
+   * - filler cells
+     - 160,354
+
+Tied SRAM pins (BIST inputs, unused data and mask bits) share a tie cell, up to eight pins of one
+macro within 50 um. The standard cells cover 1.016 mm2, and utilization is 51.3%.
 
 The SRAMs form a centred array of three columns, 40 um apart (core x 930 to 3,364), and three
 rows.
