@@ -85,7 +85,9 @@ dict for {key pins} $tied {
     }
   }
 }
-set_dont_touch [get_nets $kept]
+if {$kept ne {}} {
+  set_dont_touch [get_nets $kept]
+}
 puts "ties: [llength $kept] tie cells serve the tied SRAM pins, $removed removed"
 detailed_placement
 

@@ -110,8 +110,8 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_corners {slow 1.12 fast 0.88}
 
 # Timing ECO on the routed extraction. Setup repair on estimated wires left the
-# routed slow-corner slack anywhere from 0.14 to 0.82 ns from run to run, because a few
+# routed slow-corner slack anywhere from 0.14 to 0.73 ns from run to run, because a few
 # long nets keep x1 drivers that the router's timing prices too cheaply. The ECO
-# keeps 0.3 ns (3.5% of the core period) on the real wires.
+# keeps 0.3 ns (3.5% of the core period) on the extracted wires.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.03
