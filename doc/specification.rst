@@ -353,7 +353,7 @@ Floorplan
 
 The block is a strip at 4:1 between the demodulator to the north and the decoder to the south.
 The plan sized it at about 4,000 x 1,000 um for 31,000 cells, an estimate made before scan,
-the clock tree and repair; the final layout holds 43,950 standard cells (see Placed cells
+the clock tree and repair; the final layout holds 43,533 standard cells (see Placed cells
 below). The first routed layout held
 1.036 mm2 of standard cells (after scan, clock tree, hold and repair buffers) beside the nine
 SRAMs' 1.351 mm2 (9 x 784.48 x 191.34 um), which is 59.8% of that core. Utilization is counted as
@@ -382,7 +382,7 @@ The routed layout of commit fde93af measured 51.9% on this core, and the signed-
 Placed cells
 ------------
 
-The final layout of run r10-5 (commit 68aab1b) holds the cells below, as ``make cell-classes``
+The final layout of run r10-6 (commit 9ad89e9) holds the cells below, as ``make cell-classes``
 counts them. Every register is a scan flop, and no chain needs a lockup latch. The clock tree
 includes the designed trunk. Repair buffers come from setup and electrical repair, and port
 buffers sit on every port that switches.
@@ -405,20 +405,20 @@ buffers sit on every port that switches.
    * - hold buffers
      - 158
    * - repair buffers and inverters
-     - 8,585
+     - 8,168
    * - port buffers
      - 338
    * - standard cells
-     - 43,950
+     - 43,533
    * - SRAMs
      - 9
    * - antenna diodes
-     - 5
+     - 4
    * - filler cells
-     - 160,354
+     - 160,584
 
 Tied SRAM pins (BIST inputs, unused data and mask bits) share a tie cell, up to eight pins of one
-macro within 50 um. The standard cells cover 1.016 mm2, and utilization is 51.3%.
+macro within 50 um. The standard cells cover 1.013 mm2, and utilization is 51.3%.
 
 The SRAMs form a centred array of three columns, 40 um apart (core x 930 to 3,364), and three
 rows.
