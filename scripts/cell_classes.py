@@ -101,7 +101,7 @@ def main():
     lef_classes = read_lef_classes(args.lef)
     counts = Counter()
     repair_prefixes = Counter()
-    area_masters = defaultdict(Counter)
+    masters_by_class = defaultdict(Counter)
     class_of = {}
     with open(args.def_path) as def_file:
         for statement in statements(def_file, "COMPONENTS"):
@@ -113,7 +113,7 @@ def main():
                 sys.exit(f"cell_classes: master {master} of {name} is in no LEF given")
             label = classify(name, master, lef_classes[master])
             counts[label] += 1
-            area_masters[label][master] += 1
+            masters_by_class[label][master] += 1
             if label == "repair buffers":
                 repair_prefixes[re.match(r"[a-z_]+", name.split(".")[-1]).group(0)] += 1
             class_of[name] = (label, master)
@@ -136,7 +136,7 @@ def main():
     for label in CLASSES:
         if label in FIXED:
             continue
-        cells = ", ".join(f"{master} {count}" for master, count in area_masters[label].most_common(3))
+        cells = ", ".join(f"{master} {count}" for master, count in masters_by_class[label].most_common(3))
         print(f"{label:<{width}}  {counts[label]:>9}  {cells}")
         placed += counts[label]
     print(f"{'standard cells':<{width}}  {placed:>9}")
