@@ -73,6 +73,9 @@ set setup_margin 0.0
 # 70.4 fF there, over its 64 fF limit.
 set repair_cap_margin 20
 set repair_slew_margin 20
+# Tied SRAM pins share a tie cell: at most the Liberty fanout limit, within 50 um
+set tie_share_fanout 8
+set tie_share_span 50.0
 
 # Clock tree: core_clk enters at the north gap and runs on a designed trunk
 # of wide, double-spaced wire; the tree builder makes the leaves below it.
@@ -85,7 +88,10 @@ set clock_leaf_fanout 8
 set clock_max_skew 0.1
 set clock_latency_limit 2.7
 set clock_skew_limit 0.6
-set hold_margin 0.1
+# Hold repair on estimated wires keeps 50 ps in hand, the most that fast-corner hold fell
+# from the tree's estimate to the routed extraction once the scan chains kept to one clock
+# net. The ECO on the routed extraction takes whatever is left.
+set hold_margin 0.05
 
 # Global route: Metal2 and Metal3 keep room for pin access, which also
 # halves the detailed route's time on this kit
@@ -99,5 +105,13 @@ set antenna_margin 10
 set route_time_limit 5400
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Hold ECO on the routed database: a small margin over sign-off's own extraction
+# Extraction of the routed layout. The kit's rules give one nominal model, and
+# the slow and fast corners take 1.12 and 0.88 times its capacitance.
+set extraction_corners {slow 1.12 fast 0.88}
+
+# Timing ECO on the routed extraction. Setup repair on estimated wires left the
+# routed slow-corner slack anywhere from 0.14 to 0.73 ns from run to run, because a few
+# long nets keep x1 drivers that the router's timing prices too cheaply. The ECO
+# keeps 0.3 ns (3.5% of the core period) on the extracted wires.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.03
