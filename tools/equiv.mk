@@ -13,6 +13,7 @@ EQUIV_LIBERTY := \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_DIR ?= build/rdm/equiv
 EQUIV_LAYOUT_NETLIST ?= build/rdm/flow/3_place.v
+EQUIV_REVB_NETLIST ?= build/rdm/revb/final.v
 EQUIV_LAYOUT_IGNORED := sg13g2_antennanp sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
 
 comma := ,
@@ -29,7 +30,7 @@ equiv_folder = mkdir -p $(EQUIV_DIR) && run=$$(realpath $(EQUIV_DIR))/$(1) && rm
 equiv_check = cd $$run && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
   grep -E 'Verdict|diagnosis' eqcheck.out; exit $$status; }
 
-.PHONY: equiv-synth equiv-layout
+.PHONY: equiv-synth equiv-layout equiv-revb
 
 # Where the RTL leaves a value open (x, a read past an end), the reference's
 # findings say so and any netlist value must pass there: golden_x dont_care.
@@ -52,6 +53,15 @@ equiv-layout: equiv-synth $(EQUIV_LAYOUT_NETLIST) tools/equiv_netlists.job
 	@$(call equiv_folder,layout) && \
 	python3 tools/strip_ports.py $(SYNTH_NETLIST) $$run/in/golden.v $(SYNTH_TOP) scan_out && \
 	python3 tools/strip_ports.py $(EQUIV_LAYOUT_NETLIST) $$run/in/net.v $(SYNTH_TOP) scan_out && \
+	sed -e "s|@LIBERTY@|$(equiv_liberty)|" -e "s|@IGNORED@|$(call quoted,$(EQUIV_LAYOUT_IGNORED))|" \
+	  tools/equiv_netlists.job > $$run/job.yaml && \
+	$(equiv_check)
+
+# Revision B's final netlist against the synthesized one, in a folder of its own
+equiv-revb: equiv-synth $(EQUIV_REVB_NETLIST) tools/equiv_netlists.job
+	@$(call equiv_folder,revb) && \
+	python3 tools/strip_ports.py $(SYNTH_NETLIST) $$run/in/golden.v $(SYNTH_TOP) scan_out && \
+	python3 tools/strip_ports.py $(EQUIV_REVB_NETLIST) $$run/in/net.v $(SYNTH_TOP) scan_out && \
 	sed -e "s|@LIBERTY@|$(equiv_liberty)|" -e "s|@IGNORED@|$(call quoted,$(EQUIV_LAYOUT_IGNORED))|" \
 	  tools/equiv_netlists.job > $$run/job.yaml && \
 	$(equiv_check)
