@@ -18,6 +18,7 @@ all: place
 -include tools/bench.mk
 -include tools/scan.mk
 include tools/tools.mk
+include tools/revb.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb
