@@ -32,12 +32,16 @@ LEF_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 CHECK_FLOORPLAN = --settings flow/$(DESIGN)/setup.tcl --lef $(LEF_FILES)
+LAYOUT_OUT ?= $(FLOW_OUT)
 
 check-floorplan: $(FLOW_OUT)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/3_place.def $(CHECK_FLOORPLAN)
 
 test-floorplan-check: $(FLOW_OUT)/3_place.odb
 	tests/floorplan/flipped_macro.sh $(FLOW_OUT)/3_place.def $(CHECK_FLOORPLAN)
+
+test-floorplan-check-final: $(LAYOUT_OUT)/final.def
+	tests/floorplan/flipped_macro.sh $(LAYOUT_OUT)/final.def $(CHECK_FLOORPLAN) $(PIN_WINDOW)
 
 # Flow through placement, as CI runs it
 ci-flow: flow-log-check check-floorplan test-floorplan-check
@@ -89,24 +93,34 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.gds.sum
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(LEF_FILES)" -rd cell_gds="$(CELL_GDS)" \
 	  > $(FLOW_OUT)/final_gds.log 2>&1 || { tail -5 $(FLOW_OUT)/final_gds.log; exit 1; }
 
-# Checks on the routed layout
+# Checks on the routed layout: revision A's, or another's in LAYOUT_OUT
 .PHONY: check-clock-tree test-clock-tree-check check-tm2-spacing test-tm2-spacing-check
-check-clock-tree: $(FLOW_OUT)/final.def
+check-clock-tree: $(LAYOUT_OUT)/final.def
 	for corner in slow fast; do \
-	  CLOCK_CHECK_DEF=$(FLOW_OUT)/final.def CLOCK_CHECK_CORNER=$$corner FLOW_DESIGN=$(DESIGN) \
-	    openroad -no_init -threads $(THREADS) -exit scripts/check_clock_tree.tcl > $(FLOW_OUT)/final_clock_$$corner.log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL) ' $(FLOW_OUT)/final_clock_$$corner.log; \
-	  test $$status -eq 0 || { tail -5 $(FLOW_OUT)/final_clock_$$corner.log; exit 1; }; \
+	  CLOCK_CHECK_DEF=$(LAYOUT_OUT)/final.def CLOCK_CHECK_CORNER=$$corner FLOW_DESIGN=$(DESIGN) \
+	    openroad -no_init -threads $(THREADS) -exit scripts/check_clock_tree.tcl > $(LAYOUT_OUT)/final_clock_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL) ' $(LAYOUT_OUT)/final_clock_$$corner.log; \
+	  test $$status -eq 0 || { tail -5 $(LAYOUT_OUT)/final_clock_$$corner.log; exit 1; }; \
 	done
 
-test-clock-tree-check: $(FLOW_OUT)/final.def
-	tests/layout/clock_early_sram.sh $(FLOW_OUT)/final.def
+test-clock-tree-check: $(LAYOUT_OUT)/final.def
+	tests/layout/clock_early_sram.sh $(LAYOUT_OUT)/final.def
 
-check-tm2-spacing: $(FLOW_OUT)/final.def
-	python3 scripts/check_tm2_spacing.py $(FLOW_OUT)/final.def
+check-tm2-spacing: $(LAYOUT_OUT)/final.def
+	python3 scripts/check_tm2_spacing.py $(LAYOUT_OUT)/final.def
 
-test-tm2-spacing-check: $(FLOW_OUT)/final.def
-	tests/layout/tm2_close_straps.sh $(FLOW_OUT)/final.def
+test-tm2-spacing-check: $(LAYOUT_OUT)/final.def
+	tests/layout/tm2_close_straps.sh $(LAYOUT_OUT)/final.def
+
+# Revision B against revision A's final layout: macros unchanged, at most 5%
+# of the standard cells added, resized or moved
+ECO_START ?= $(FLOW_OUT)/final.def
+.PHONY: check-eco-change test-eco-change-check
+check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
+	python3 scripts/check_eco_change.py --start $(ECO_START) --final $(LAYOUT_OUT)/final.def --lef $(LEF_FILES) --limit-pct 5
+
+test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
+	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
 # Sign-off of the whole chain
 signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
@@ -115,13 +129,17 @@ signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
 	scripts/own_checks.sh || status=1; \
 	exit $$status
 
-# The project's own checks on the final layout
-.PHONY: own-checks check-floorplan-final
+# The project's own checks on the final layout of each revision
+.PHONY: own-checks own-checks-revb check-floorplan-final
 own-checks: $(FLOW_OUT)/final.def
 	scripts/own_checks.sh
 
-check-floorplan-final: $(FLOW_OUT)/final.def
-	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/final.def $(CHECK_FLOORPLAN)
+own-checks-revb: $(REVB_OUT)/final.def $(REVB_OUT)/final.v
+	OWN_LAYOUT=$(REVB_OUT) OWN_OUT=$(BUILD)/own_revb OWN_PIN_WINDOW=dec=revision_b_window \
+	OWN_ECO_START=$(FLOW_OUT)/final.def scripts/own_checks.sh
+
+check-floorplan-final: $(LAYOUT_OUT)/final.def
+	python3 scripts/check_floorplan.py --def $(LAYOUT_OUT)/final.def $(CHECK_FLOORPLAN) $(PIN_WINDOW)
 
 # Landing checks, as CI runs them
 .PHONY: ci

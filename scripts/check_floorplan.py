@@ -178,6 +178,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pin-window", metavar="INTERFACE=SETTING",
+                        help="give an interface the window of another setting, as revision B does for dec")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -241,8 +243,18 @@ def main():
     # Keep-outs: both south windows free of macros, channels blocked, rows cut by the halo
     side, window_from, window_to = tcl_list(settings["revision_b_window"])
     pin_windows = tcl_list(settings["pin_windows"])
+    planned_windows = list(pin_windows)
+    moved_interface = None
+    if args.pin_window:
+        moved_interface, setting = args.pin_window.split("=", 1)
+        names = pin_windows[0::5]
+        if moved_interface not in names or setting not in settings:
+            print(f"FAIL --pin-window {args.pin_window}: no interface {moved_interface} or setting {setting}")
+            return 1
+        index = 5 * names.index(moved_interface)
+        pin_windows[index + 1:index + 4] = tcl_list(settings[setting])
     south = [(float(window_from), float(window_to))]
-    for interface, edge, start, end, patterns in zip(*(pin_windows[index::5] for index in range(5))):
+    for interface, edge, start, end, patterns in zip(*(planned_windows[index::5] for index in range(5))):
         if edge == "bottom":
             south.append((float(start), float(end)))
     for name, x0, y0, x1, y1 in macro_boxes:
@@ -306,7 +318,7 @@ def main():
         interface, side_name, start, end = window
         check.expect(edge == side_name and start - 0.5 <= along <= end + 0.5,
                      f"pin {plain} ({interface}) lies on the {edge} edge at {along:.1f} um, planned {side_name} {start:.0f} to {end:.0f}")
-        if edge == side:
+        if edge == side and interface != moved_interface:
             check.expect(not float(window_from) <= along <= float(window_to),
                          f"pin {plain} lies in the revision B window")
 
