@@ -65,10 +65,29 @@ foreach entry $pins {
 }
 puts "revision B: [llength $pins] dec pins moved [expr {$shift / double($dbu)}] um east"
 
+# Worst setup at the slow corner and hold at the fast one of each port's paths
+proc report_port_slacks {file ports} {
+  set report [open $file a]
+  foreach {kind path corner} {setup max slow hold min fast} {
+    set slacks {}
+    foreach port $ports {
+      set worst [find_timing_paths -through [get_ports $port] -path_delay $path -corner $corner]
+      lappend slacks [list $port [get_property $worst slack]]
+    }
+    set slacks [lsort -real -index 1 $slacks]
+    set failing [llength [lmap entry $slacks {if {[lindex $entry 1] < 0} {set entry} else continue}]]
+    puts $report [format "%s at %s: worst %.3f ns (%s), best %.3f ns, %d of %d ports under 0" $kind $corner \
+      [lindex $slacks 0 1] [lindex $slacks 0 0] [lindex $slacks end 1] $failing [llength $slacks]]
+  }
+  close $report
+}
+
 # Paths at the new budget with the pins moved, before any repair
 set report_file $flow_out/eco_revb_before.rpt
+file delete $report_file
 estimate_parasitics -placement
 report_corners $report_file
+report_port_slacks $report_file $dec_ports
 set report [open $report_file a]
 puts $report "\nDecoder port paths, pins moved, before repair (placement estimate)"
 close $report
@@ -265,6 +284,7 @@ puts "revision B: [llength $chain_cells] port and chain cells moved, $repeaters 
 set_wire_rc -signal -layers {Metal5 Metal4}
 estimate_parasitics -placement
 set report_file $flow_out/eco_revb_buffered.rpt
+file delete $report_file
 report_corners $report_file
 report_checks -path_delay max -through [get_ports $dec_patterns] -group_path_count 10 -format end >> $report_file
 report_checks -path_delay max -through [get_ports $dec_patterns] -fields {slew cap} -digits 3 >> $report_file
@@ -337,8 +357,9 @@ write_verilog $flow_out/final.v
 # Timing on extracted wires, after the DEF is written
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage eco_revb
-report_corners $flow_out/eco_revb.rpt
 set report_file $flow_out/eco_revb.rpt
+report_corners $report_file
+report_port_slacks $report_file $dec_ports
 report_checks -path_delay max -through [get_ports $dec_patterns] -group_path_count 10 -format end >> $report_file
 report_checks -path_delay min -corner fast -through [get_ports $dec_patterns] -group_path_count 10 -format end >> $report_file
 report_checks -path_delay max -through [get_ports $dec_patterns] -fields {slew cap} -digits 3 >> $report_file
