@@ -443,6 +443,15 @@ and every other pin stay frozen. At most 5% of the standard-cell instances are a
 moved, and the netlist stays equivalent to the frozen RTL. The change is a script on the routed
 revision A database, with its own sign-off configuration.
 
+As built, the pins keep their Metal4 shapes and 0.96 um spacing and shift 2,640 um east as one
+group, to core x 3,375 to 3,560 at the west end of the window, which is the end nearest the port
+registers. The port registers stay where revision A put them, in the lower channel about 1.8 mm
+west of the window. Each port path keeps its own cells: the port buffer moves with its pin, and
+the buffers and inverters that revision A's repair had put on the path are spread along the new
+route and sized up to drive strength 4. Buffers (sg13g2_buf_4) are added so that no stage drives
+more than 800 um of wire. OpenROAD gives no layer range for a single net, so the global router
+chooses the layers, and about two thirds of these nets' wire lies on Metal4 and Metal5.
+
 Known limits
 ============
 
