@@ -122,11 +122,13 @@ check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
-# Sign-off of the whole chain
-signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
+# Sign-off of the whole chain, both revisions
+signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(REVB_OUT)/final.def $(REVB_OUT)/final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	scripts/own_checks.sh || status=1; \
+	signoff run signoff/$(DESIGN)_revb.toml --out build/signoff/$(DESIGN)_revb || status=1; \
+	$(OWN_CHECKS_REVB) || status=1; \
 	exit $$status
 
 # The project's own checks on the final layout of each revision
@@ -134,9 +136,11 @@ signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
 own-checks: $(FLOW_OUT)/final.def
 	scripts/own_checks.sh
 
+OWN_CHECKS_REVB = OWN_LAYOUT=$(REVB_OUT) OWN_OUT=$(BUILD)/own_revb OWN_PIN_WINDOW=dec=revision_b_window \
+  OWN_ECO_START=$(FLOW_OUT)/final.def scripts/own_checks.sh
+
 own-checks-revb: $(REVB_OUT)/final.def $(REVB_OUT)/final.v
-	OWN_LAYOUT=$(REVB_OUT) OWN_OUT=$(BUILD)/own_revb OWN_PIN_WINDOW=dec=revision_b_window \
-	OWN_ECO_START=$(FLOW_OUT)/final.def scripts/own_checks.sh
+	$(OWN_CHECKS_REVB)
 
 check-floorplan-final: $(LAYOUT_OUT)/final.def
 	python3 scripts/check_floorplan.py --def $(LAYOUT_OUT)/final.def $(CHECK_FLOORPLAN) $(PIN_WINDOW)
