@@ -7,6 +7,10 @@ REVB_DEC_PORT_NS := 4.3
 
 revb: $(REVB_OUT)/final.gds $(REVB_OUT)/final.png
 
+# Revision A's hold ECO writes its final database beside the DEF
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.def
+	@test -f $@
+
 $(REVB_OUT)/final.sum: $(FLOW_OUT)/final.odb $(FLOW_LIB) flow/$(DESIGN)/eco_revb.tcl scripts/check_clock_tree.tcl FORCE
 	$(inputs_sum)
 $(REVB_OUT)/final.odb: $(REVB_OUT)/final.sum
