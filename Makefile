@@ -160,11 +160,24 @@ test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
 # Sign-off of the whole chain, both revisions
+# Both revisions are judged side by side, each on half of the cores. SIGNOFF_FLAGS
+# passes --release or --record through.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 7
 signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(REVB_OUT)/final.def $(REVB_OUT)/final.gds
-	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	status=0; jobs=""; mkdir -p build/signoff; \
+	for config in $(DESIGN) $(DESIGN)_revb; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$config \
+	    > build/signoff/$$config.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do \
+	  wait $$job || status=1; \
+	done; \
+	for config in $(DESIGN) $(DESIGN)_revb; do \
+	  echo "== $$config"; tail -n 3 build/signoff/$$config.log; \
+	done; \
 	scripts/own_checks.sh || status=1; \
-	signoff run signoff/$(DESIGN)_revb.toml --out build/signoff/$(DESIGN)_revb || status=1; \
 	$(OWN_CHECKS_REVB) || status=1; \
 	exit $$status
 
@@ -243,5 +256,6 @@ test-views-files: test-views-check $(VIEWS)/revA/$(DESIGN).gds $(FLOW_OUT)/final
 	tests/views/expect_failure.sh 'pin dec_rd_en does not touch the die edge' \
 	  python3 scripts/pin_table.py $(VIEWS)/bad_pin.def $(VIEWS)/bad_pins.csv
 
-# Sign-off compares the committed pin order with the one built here
-signoff: $(VIEWS)/revA/pins_revA.csv
+# Sign-off compares the committed pin order with the one built here, and the
+# views of both revisions are read back first
+signoff: $(VIEWS)/revA/pins_revA.csv $(VIEWS)/revB/pins_revB.csv check-views test-views-files

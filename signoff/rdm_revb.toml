@@ -33,10 +33,16 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["dec_*"]
 reason = "the decoder port's pins move to the east third of the south edge, in the same order and on the same layer"
 
+# Revision A's count is revision B's less the cells added plus those removed
 [[goal]]
-figure = "cells_changed"                 # at most 5% of revision A's 45,765 standard cells
-value = "cells_added + cells_resized + cells_moved"
-max = 2288
+figure = "cells_changed_pct"             # at most 5% of revision A's standard cells
+value = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 5.0
+
+# Pin order handed to the top level, against the one that the views build
+[[rebuilt]]
+committed = "doc/pins_revB.csv"
+built = "build/views/revB/pins_revB.csv"
 
 [[inserted]]
 hold = { scan_en = 0 }
