@@ -252,6 +252,38 @@ build_leaves $gated
 build_leaves [lmap wrapper $wrappers {$block findNet clk_sram_$wrapper}]
 build_leaves [concat [dict values $branch_nets] [list $fab_net]]
 
+# The builder leaves a net of ten sinks or fewer unbuffered, which can put
+# nine on one driver against the cells' fanout limit of 8. Such a net gets
+# one buffer for each group of neighbouring sinks, so that all its sinks
+# keep the same number of stages.
+set split_nets [concat $gated [lmap wrapper $wrappers {$block findNet clk_sram_$wrapper}] \
+  [dict values $branch_nets] [list $fab_net]]
+foreach net $split_nets {
+  set loads [loads_of $net]
+  set count [llength $loads]
+  if {$count <= $clock_leaf_fanout} {
+    continue
+  }
+  set groups [expr {($count + $clock_leaf_fanout - 1) / $clock_leaf_fanout}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set loads [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [centroid [list $iterm]] 0]}]]
+  set name [string map {\\ {} [ _ ] _} [$net getName]]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap entry [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 0}]
+    set group_net [add_net ${name}_split$group]
+    foreach iterm $members {
+      move_load $iterm $group_net
+    }
+    lassign [centroid $members] x y
+    set buffer [add_cell clkbuf_${name}_split$group $clock_branch_cell $x $y]
+    [$buffer findITerm X] connect $group_net
+    [$buffer findITerm A] connect $net
+    lappend trunk_cells $buffer
+  }
+  puts "clock: [$net getName] split into $groups groups of at most $size sinks"
+}
+detailed_placement
+
 # Regions balanced at the trunk: a region whose last sink is early gets
 # buffers in front of its branch buffer, one at a time, while that brings
 # it nearer the region that was latest at the start. That target stays put,

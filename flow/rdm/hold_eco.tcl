@@ -36,6 +36,10 @@ proc instance_nets {} {
 remove_fillers
 set before [instance_nets]
 global_route -start_incremental
+
+# Slew on the extracted wires: long reset nets can pass the placement
+# estimate's margin and still miss the limit once routed
+repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
