@@ -382,9 +382,10 @@ The routed layout of commit fde93af measured 51.9% on this core, and the signed-
 Placed cells
 ------------
 
-The final layout of run r10-6 (commit 9ad89e9) holds the cells below, as ``make cell-classes``
+The final layout of the RTL freeze (run r13) holds the cells below, as ``make cell-classes``
 counts them. Every register is a scan flop, and no chain needs a lockup latch. The clock tree
-includes the designed trunk. Repair buffers come from setup and electrical repair, and port
+includes the designed trunk. Repair buffers come from setup and electrical repair (most of them
+keep the cells' fanout limit of 8 and the slew limit on wide enables and selects), and port
 buffers sit on every port that switches.
 
 .. list-table::
@@ -393,29 +394,32 @@ buffers sit on every port that switches.
    * - class
      - instances
    * - logic
-     - 21,691
+     - 21,737
    * - registers (scan flops)
      - 10,448
    * - tie cells
      - 184
    * - clock tree buffers and inverters
-     - 2,434
+     - 2,472
    * - clock gates
      - 112
    * - hold buffers
-     - 158
+     - 104
    * - repair buffers and inverters
-     - 8,168
+     - 8,312
    * - port buffers
-     - 338
+     - 337
    * - standard cells
-     - 43,533
+     - 43,706
    * - SRAMs
      - 9
    * - antenna diodes
-     - 4
+     - 15
    * - filler cells
-     - 160,584
+     - 160,592
+
+The planned 31,000 placed cells was an estimate made before synthesis. The design as frozen,
+at ``LANES`` = 8, synthesizes to 34,347 cells and places to 43,706.
 
 Tied SRAM pins (BIST inputs, unused data and mask bits) share a tie cell, up to eight pins of one
 macro within 50 um. The standard cells cover 1.013 mm2, and utilization is 51.3%.
@@ -600,6 +604,8 @@ symbol spacing that the bounds rely on.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 22a54f6, the last commit that changed ``rtl/``, with ``LANES`` = 8.
+The RTL is frozen again at commit b7b999d, the last commit that changed ``rtl/``, with ``LANES`` = 8.
+It differs from the first freeze (commit 22a54f6) only where review findings R22 and R23 asked:
+every array read stays in range, and bit collection's stage registers are packed arrays.
 From here on an RTL change needs a reason from a report, a review or a failing test, and goes
 through the review table.

@@ -97,3 +97,58 @@ commit that it ran and its record.
      - 1,032,219 um2
      - 51.7%
      - r07_signoff.rst
+   * - r08 array reads in range, bit collection's names kept
+     - b7b999d
+     - GDS, sign-off slack and electrical
+     - +0.011 (recovery)
+     - 0
+     - +0.078 (fast corner)
+     - 0
+     - not run
+     - 736,521 um2 synthesized
+     - not measured
+     - r08_rtl_names.rst
+   * - r09 worst legal collection loads, full ACK/RI vectors
+     - 01c9432
+     - testbench (sign-off design, bench, coverage, mutants)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r09_collect_corners.rst
+   * - r10-6 flow's own extraction, chains by clock net, hold repair below the margin
+     - 9ad89e9
+     - GDS, sign-off slack, electrical and clocks
+     - +0.449
+     - 0
+     - +0.056 (fast corner)
+     - 0
+     - 0 router markers
+     - 1.013 mm2
+     - 51.3%
+     - r10_extraction.rst, r11_cell_classes.rst
+   * - r12 revision B on the layout of r07
+     - ad7d727
+     - GDS, sign-off groups but drc, power and function
+     - +0.832
+     - 0
+     - +0.092 (fast corner)
+     - 0
+     - 0 router markers
+     - 907 cells changed (1.98%)
+     - 
+     - r12_revision_b.rst
+   * - views of both revisions, read back
+     - 8510527
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views.rst
