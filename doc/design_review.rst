@@ -77,8 +77,8 @@ and the test or run that covers it now. A run named
      - Revision B's configuration included only the locked limits, whose 3.5 ns entry for ``dec_*`` binds first.
      - serious
      - Revision B includes a budget file of its own ahead of the locked limits.
-     - sign-off of revision B
-     - open until revision B exists
+     - the whole sign-off run of revision B (run r13), with ``dec_*`` at 4.3 ns
+     - fixed
    * - R11
      - Hold, tree and repair cells move 31,000 synthesized cells to about 34,000 placed.
      - minor
@@ -163,3 +163,21 @@ and the test or run that covers it now. A run named
      - The interface states the spacing that the bounds rely on: each symbol comes one symbol period after the one before, as the demodulator passes it on. The pass itself is unchanged.
      - ``test=uci_max`` at that spacing; ``uci_burst``, run by hand, shows the miss with symbols back to back
      - open; a faster ACK/RI pass would lift the condition
+   * - R25
+     - The timing ECO read sign-off's extraction, because the router's own estimate of the clock branches was up to 0.17 ns early at the fast corner, and its hold repair added 802 buffers for 32 ends.
+     - minor
+     - The flow extracts the routed layout with OpenROAD and the kit's rules, which gives sign-off's files. Hold repair pads only the ends under its margin, and scan chains are stitched by clock net, so no hop crosses between gated branches.
+     - ``make extraction-compare`` (run r10: 0.000 ns on every branch and worst path); 104 hold buffers in the final layout (run r13)
+     - fixed
+   * - R26
+     - The planned 31,000 placed cells was an estimate, and one tie cell was placed for each tied SRAM pin (1,364).
+     - minor
+     - Neighbouring tied SRAM pins share a tie cell within the fanout limit, and the specification gives the final count by class.
+     - ``make cell-classes`` on the final layout: 43,706 standard cells, 184 tie cells (runs r11 and r13)
+     - fixed
+   * - R27
+     - The README's picture showed the routing mesh, which hid the floorplan.
+     - minor
+     - The picture draws cell density, the named SRAMs, the pins by interface and faint supply straps.
+     - ``make doc/layout.png`` from the final layout of run r13
+     - fixed
