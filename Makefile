@@ -220,6 +220,7 @@ $(VIEWS)/$(1)/$(DESIGN).gds: $(2)/final.gds
 	cp $$< $$@
 
 $(VIEWS)/$(1)/pins_$(1).csv: $(2)/final.def scripts/pin_table.py
+	@mkdir -p $$(@D)
 	python3 scripts/pin_table.py $$< $$@
 
 # The committed copy is the contract with the top level
