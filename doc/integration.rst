@@ -8,11 +8,12 @@ column between the demodulator to the north and the decoder to the south, takes 
 delivered in two revisions that differ only at the decoder read port:
 
 * revision A, with ``dec_*`` on the west third of the south edge and 3.5 ns budgets on that
-  port. It is the signed-off layout of commit 3944f47 (run r07) and feeds the current
+  port. It is the signed-off layout of release 1.0 (run r13) and feeds the current
   top-level trial.
 * revision B, with ``dec_*`` moved to the east third of the south edge in the same order and
   4.3 ns budgets on that port. It is an ECO on revision A's routed database, built by
-  ``make revb`` (commit f68eaf3). Macros, the clock tree and every other pin are revision A's.
+  ``make revb``, and signed off in the same run. Macros, the clock tree and every other pin
+  are revision A's.
 
 What the top level receives
 ===========================
@@ -100,16 +101,16 @@ Differences between the revisions
      - 3.5 ns
      - 4.3 ns
    * - layout
-     - commit 3944f47
+     - release 1.0 (run r13)
      - revision A's final database with the port ECO
    * - mean ``core_clk`` arrival at the registers, slow / typ / fast
-     - 2.014 / 1.301 / 0.901 ns
-     - 2.020 / 1.305 / 0.904 ns
+     - 2.185 / 1.442 / 1.014 ns
+     - 2.186 / 1.443 / 1.015 ns
    * - mean ``fab_clk`` arrival at the registers, slow / typ / fast
-     - 1.396 / 0.881 / 0.592 ns
-     - 1.396 / 0.881 / 0.592 ns
+     - 1.161 / 0.739 / 0.497 ns
+     - 1.161 / 0.739 / 0.497 ns
 
-The arrivals are those of the views run. The outline, the other 167 signal pins and the supply
+The arrivals are those of the views of run r13. The outline, the other 167 signal pins and the supply
 pins are the same in both revisions, as the pin order tables show. The macros and the clock
 tree are frozen by revision B's ECO, and its netlist must stay equivalent to the frozen RTL,
 which revision B's own sign-off checks. The top level moves only the decoder-side wiring and
@@ -183,18 +184,17 @@ Clock entry and insertion delay
 ``core_clk`` enters at the north edge (x = 1,760.16 um), in the 40 um gap between the store SRAMs
 ``u_store0`` and ``u_store1``, and ``fab_clk`` enters at the west edge (y = 299.46 um). The
 neighbouring blocks are balanced to an insertion delay of at most 2.7 ns. On revision A's
-signed-off layout the project's clock check measured a latest arrival of 2.334 ns at the slow
-corner and 1.194 ns at the fast corner, over every register and SRAM clock pin, with a skew of
-0.264 ns (run r07). The same check gives the same figures on revision B, which keeps revision
-A's tree, and the views' own timing reads a latest arrival of 2.30 ns at the slow corner in
-both revisions (views run).
+signed-off layout the project's clock check measured a latest arrival of 2.521 ns at the slow
+corner and 1.288 ns at the fast corner, over every register and SRAM clock pin, with a skew of
+0.420 ns (run r13). Revision B keeps revision A's tree and measured 2.524 ns and 1.296 ns, the
+few picoseconds coming from the changed wiring near the decoder port's registers.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock
 pin. Each timing model gives that arrival in its library comment, and its clock pin carries it
 as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For example, at the slow corner
-of revision A the mean arrival is 2.014 ns, so ``dec_rd_addr`` must reach its pin by
-2.014 + 3.5 = 5.514 ns after the edge at the block's ``core_clk`` pin. A top whose tree clocks
-the decoder's launching register 2.014 ns after that edge has the full 3.5 ns for its
+of revision A the mean arrival is 2.185 ns, so ``dec_rd_addr`` must reach its pin by
+2.185 + 3.5 = 5.685 ns after the edge at the block's ``core_clk`` pin. A top whose tree clocks
+the decoder's launching register 2.185 ns after that edge has the full 3.5 ns for its
 clock-to-output and wire.
 
 Power pins and straps
@@ -217,12 +217,11 @@ IR-drop share
 =============
 
 The specification allows 3% of static drop on each rail from the supply to the cells, and the
-block's drop adds to that of the levels above. Sign-off measured 0.07% (0.87 mV) inside
-revision A at the typical corner, with every TopMetal2 pin shape as an ideal source (run
-r07). That leaves the top level 2.93% between its supply and the block's straps. The block's
-figure holds only where the top feeds the straps over their length. Feeding them at their ends
-alone would add the straps' own resistance, which was not measured. Sign-off's drop check on
-revision B's layout gave 0.07% (0.87 mV) as well (views run).
+block's drop adds to that of the levels above. Sign-off measured 0.076% (0.91 mV) inside both
+revisions at the typical corner, with every TopMetal2 pin shape as an ideal source (run r13).
+That leaves the top level 2.92% between its supply and the block's straps. The block's figure
+holds only where the top feeds the straps over their length. Feeding them at their ends alone
+would add the straps' own resistance, which was not measured.
 
 Resets
 ======
@@ -295,7 +294,7 @@ zero outside delay.
 Sign-off times these budgets on each revision's flat layout. ``make check-views`` reads each
 revision's abstract and timing models back into a host design that places the block, and
 times every budgeted port at each corner. Its worst slacks are estimates, because they rest on
-the abstract and the timing models (views run).
+the abstract and the timing models (views of run r13).
 
 .. list-table::
    :header-rows: 1
@@ -306,29 +305,31 @@ the abstract and the timing models (views run).
      - revision B setup, slow (ns)
      - revision B hold, fast (ns)
    * - ``llr_*`` in / out
-     - 2.675 / 2.140
-     - 0.137 / 0.700
-     - 2.669 / 2.146
-     - 0.140 / 0.697
+     - 2.900 / 2.328
+     - 0.186 / 0.628
+     - 2.899 / 2.329
+     - 0.187 / 0.627
    * - ``uci_*`` in / out
-     - 1.702 / 3.483
-     - 0.197 / 0.296
-     - 1.696 / 3.489
-     - 0.200 / 0.293
+     - 1.539 / 3.261
+     - 0.312 / 0.216
+     - 1.538 / 3.262
+     - 0.313 / 0.215
    * - ``dec_*`` in / out
-     - 2.809 / 1.533
-     - 0.158 / 0.298
-     - 1.966 / 1.354
-     - 0.371 / 0.311
+     - 3.226 / 1.607
+     - 0.097 / 0.344
+     - 1.880 / 1.052
+     - 0.307 / 0.419
    * - ``h*``, ``irq`` in / out
-     - 1.202 / 3.478
-     - 0.120 / 0.177
-     - 1.202 / 3.478
-     - 0.120 / 0.177
+     - 0.779 / 3.141
+     - 0.076 / 0.166
+     - 0.779 / 3.141
+     - 0.076 / 0.166
 
-In revision B the outside takes 0.8 ns more of the cycle on the decoder port. The worst output
-path inside the block is about 0.6 ns shorter than in revision A, so the outputs' setup slack
-falls only from 1.53 to 1.35 ns, and the worst input path takes about the same time as before.
+In revision B the outside takes 0.8 ns more of the cycle on the decoder port. The ECO's
+repeaters make the worst output path inside the block 0.25 ns shorter than in revision A, so
+the outputs' setup slack falls from 1.61 to 1.05 ns. The inputs now cross the 2.6 mm from the
+east pins to their registers, which takes 0.55 ns more, and their slack falls from 3.23 to
+1.88 ns.
 
 Limits of the views
 ===================
@@ -339,10 +340,9 @@ Limits of the views
   ``hsize``, ``hwdata[31:23]``) have no arcs either, and the read-back skips them.
 * The read-back does not time the resets, ``test_mode``, ``scan_en`` and the scan ports.
 * The GDS is checked against the abstract's outline, pins and labels only. Its DRC and LVS are
-  sign-off's, and were run on revision A (run r07).
+  sign-off's, and passed on both revisions (run r13).
 * The three SPEF files come from one extraction with the capacitance scaled by corner. The
   wires' resistance is the same at every corner, so its rise with temperature at the slow corner
   is not modelled, as in sign-off.
-* Revision B's views were built from a copy of its final database (DEF checksum beginning
-  73753be4) and must be built again if that database changes. Sign-off's rebuilt check then
-  finds a stale pin order table.
+* Both revisions' views come from one clean checkout's ``make views``. If a database changes,
+  sign-off's rebuilt check finds a stale pin order table.

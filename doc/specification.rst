@@ -377,7 +377,7 @@ below, which stays fixed from RTL freeze on.
      - 1,096.20
      - 4,729,270
 
-The routed layout of commit fde93af measured 51.9% on this core, and the signed-off layout of commit 3944f47 measures 51.7%.
+The routed layout of commit fde93af measured 51.9% on this core, the first signed-off layout (commit 3944f47) 51.7%, and the layout of the second freeze 51.4% (revision B 51.5%).
 
 Placed cells
 ------------
@@ -422,7 +422,7 @@ The planned 31,000 placed cells was an estimate made before synthesis. The desig
 at ``LANES`` = 8, synthesizes to 34,347 cells and places to 43,706.
 
 Tied SRAM pins (BIST inputs, unused data and mask bits) share a tie cell, up to eight pins of one
-macro within 50 um. The standard cells cover 1.013 mm2, and utilization is 51.3%.
+macro within 50 um. The standard cells cover 1.017 mm2, and utilization is 51.4% (run r13).
 
 The SRAMs form a centred array of three columns, 40 um apart (core x 930 to 3,364), and three
 rows.

@@ -123,3 +123,7 @@ timing, which the shift mode's timing sign-off covers.
 With the new cases the twelve runs also passed in the event-driven simulator, from three random
 start states in both simulators, and on the synthesized and routed netlists (the sign-off's
 gatesim, 24 of 24), and the four-state check passed.
+
+At the second RTL freeze (run r13) the draw caught 27 of 30 and 17 of 20. Mutant 21 is now
+caught, and the six others above survive with the same reasons. The lines of mutant 95 moved
+with the row reader's in-range column masks, and its logic is unchanged.

@@ -152,3 +152,14 @@ commit that it ran and its record.
      - 
      - 
      - views.rst
+   * - r13 whole sign-off of revisions A and B, second RTL freeze
+     - f2cc437
+     - SIGNOFF PASS, both revisions
+     - +0.249 (A), +0.248 (B)
+     - 0
+     - +0.030 (fast corner)
+     - 0
+     - 0
+     - 1,017,187 um2 (A), 1,024,107 um2 (B)
+     - 51.4% (A), 51.5% (B)
+     - r13_release.rst
