@@ -124,6 +124,8 @@ With the new cases the twelve runs also passed in the event-driven simulator, fr
 start states in both simulators, and on the synthesized and routed netlists (the sign-off's
 gatesim, 24 of 24), and the four-state check passed.
 
-At the second RTL freeze (run r13) the draw caught 27 of 30 and 17 of 20. Mutant 21 is now
-caught, and the six others above survive with the same reasons. The lines of mutant 95 moved
-with the row reader's in-range column masks, and its logic is unchanged.
+At the second RTL freeze (run r13) the draw caught 27 of 30 and 17 of 20. The survivors are
+mutants 4, 29, 30, 90, 93 and 95, with the changes and reasons above. Number 21 is now another
+change (a bit of ``u_ctrl.uci_state`` after ``sym10_done``), which sign-off's draw marks as
+equivalent. The line of mutant 95 moved with the row reader's in-range column masks, and its
+logic is unchanged.
