@@ -84,7 +84,9 @@ Revision B's decoder paths, from the ECO's own reports on the flow's extraction:
    setup at slow: worst 1.239 ns (dec_ready), best 3.188 ns, 0 of 193 ports under 0
    hold at fast: worst 0.187 ns (dec_rd_par2[53]), best 0.759 ns, 0 of 193 ports under 0
 
-Sign-off's ``frozen`` check and ``make check-eco-change`` both count 890 cells added, resized
+The committed pin order tables of the two revisions list the 193 ``dec_*`` pins in the same
+order, on the same edge and layer, and the other 169 lines differ only in their first line's
+source path. Sign-off's ``frozen`` check and ``make check-eco-change`` both count 890 cells added, resized
 or moved, 2.04% of revision A's 43,721 (limit 2,186). The clock tree's cells, places and sinks
 are unchanged. Its arrivals differ by up to 8 ps at the fast corner, from the changed wiring
 near the decoder port's registers.
