@@ -23,7 +23,27 @@ layouts. Both configurations gave SIGNOFF PASS, and the figures went into ``runs
    SIGNOFF PASS rdm_revb: 30 passed; not applicable: lock, levels, faults, record
 
 The checkout lay outside the project's usual folder, so sign-off found no lock to compare and
-gave ``lock`` N/A. The release run (below) compared it.
+gave ``lock`` N/A. The release run compared it.
+
+The release run was a second clean checkout, of commit ea18ace (the recorded figures added),
+beside the project's folder, with ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt the same
+final databases (the same DEF checksums) and passed with nothing open, the lock and the record
+included:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 867 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rdm: 31 passed; not applicable: frozen, levels, faults
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 458 s
+   PASS  drc          3 of 3 items passed, 918 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rdm_revb: 32 passed; not applicable: levels, faults
+
+The own checks passed again, nine of nine and eleven of eleven. The whole target took 32
+minutes, against about 75 for r13, whose two DRC runs shared the machine with other work.
 
 .. list-table::
    :header-rows: 1

@@ -163,3 +163,14 @@ commit that it ran and its record.
      - 1,017,187 um2 (A), 1,024,107 um2 (B)
      - 51.4% (A), 51.5% (B)
      - r13_release.rst
+   * - r13 release run, both revisions
+     - ea18ace
+     - SIGNOFF PASS with the release bars, both revisions
+     - +0.249 (A), +0.248 (B)
+     - 0
+     - +0.030 (fast corner)
+     - 0
+     - 0
+     - as r13
+     - as r13
+     - r13_release.rst
