@@ -43,7 +43,8 @@ included:
    SIGNOFF PASS rdm_revb: 32 passed; not applicable: levels, faults
 
 The own checks passed again, nine of nine and eleven of eleven. The whole target took 32
-minutes, against about 75 for r13, whose two DRC runs shared the machine with other work.
+minutes. Its DRC took 867 and 918 s against 3,162 and 3,186 s in r13, on the same layouts and
+the same settings; the cause of that difference was not looked into.
 
 .. list-table::
    :header-rows: 1
