@@ -56,9 +56,12 @@ bench-random-seed:
 	$(call bench_loop,$(BENCH_OUT)/verilator_random/rdm_tb +verilator+rand+reset+2 +verilator+seed+$(SEED),vr$(SEED))
 	$(call bench_loop,poppy sim -f tests/rdm_tb.f --top rdm_tb --timescale 1ns/1ps --two-state=random:$(SEED) --two-state-module rdm,sr$(SEED))
 
-# Four-state check of the control outputs after reset
+# Four-state check of the control outputs after reset, of the released sources
+# or of the patched copy in BENCH_ROOT
+BENCH_ROOT ?= .
 xcheck:
 	@mkdir -p $(BENCH_OUT)/logs
-	poppy sim -f tests/rdm_xcheck.f --top rdm_xcheck_tb --timescale 1ns/1ps > $(BENCH_OUT)/logs/xcheck.log 2>&1; \
+	cd $(BENCH_ROOT) && poppy sim -f tests/rdm_xcheck.f --top rdm_xcheck_tb --timescale 1ns/1ps \
+	  > $(abspath $(BENCH_OUT))/logs/xcheck.log 2>&1; \
 	  status=$$?; tail -1 $(BENCH_OUT)/logs/xcheck.log; \
 	  [ $$status -eq 0 ] && grep -q '^X CHECK PASS$$' $(BENCH_OUT)/logs/xcheck.log

@@ -1,6 +1,10 @@
 # Revision B: the decoder port ECO on revision A's final database; included by the top Makefile
+#
+# Since release 1.2 revision A's final database is that of the functional ECO
+# (tools/uci.mk). Release 1.1's revision B is built by its own commit.
 
 REVB_OUT ?= $(BUILD)/revb
+REVB_BASE ?= $(UCI_OUT)
 REVB_DEC_PORT_NS := 4.3
 
 .PHONY: revb revb-log-check
@@ -11,12 +15,12 @@ revb: $(REVB_OUT)/final.gds $(REVB_OUT)/final.png
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.def
 	@test -f $@
 
-$(REVB_OUT)/final.sum: $(FLOW_OUT)/final.odb $(FLOW_LIB) flow/$(DESIGN)/eco_revb.tcl scripts/check_clock_tree.tcl FORCE
+$(REVB_OUT)/final.sum: $(REVB_BASE)/final.odb $(FLOW_LIB) flow/$(DESIGN)/eco_revb.tcl scripts/check_clock_tree.tcl FORCE
 	$(inputs_sum)
 $(REVB_OUT)/final.odb: $(REVB_OUT)/final.sum
 	@mkdir -p $(REVB_OUT)
-	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(REVB_OUT) FLOW_NETLIST=$(NETLIST) FLOW_SDC="$(SDC)" \
-	FLOW_THREADS=$(THREADS) FLOW_STAGE=eco_revb REVB_START=$(FLOW_OUT)/final.odb DEC_PORT_NS=$(REVB_DEC_PORT_NS) \
+	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(REVB_OUT) FLOW_NETLIST=$(UCI_NETLIST) FLOW_SDC="$(SDC)" \
+	FLOW_THREADS=$(THREADS) FLOW_STAGE=eco_revb REVB_START=$(REVB_BASE)/final.odb DEC_PORT_NS=$(REVB_DEC_PORT_NS) \
 	  $(PNR) -exit flow/$(DESIGN)/eco_revb.tcl > $(REVB_OUT)/eco_revb.log 2>&1 \
 	  || { tail -20 $(REVB_OUT)/eco_revb.log; exit 1; }
 
