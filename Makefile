@@ -18,6 +18,7 @@ all: place
 -include tools/bench.mk
 -include tools/scan.mk
 include tools/tools.mk
+include tools/uci.mk
 include tools/revb.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
@@ -95,9 +96,9 @@ doc/layout.png: $(FLOW_OUT)/final.def scripts/floorplan_image.py
 	  --lef $(filter-out %_tech.lef,$(LEF_FILES)) --png $@ --width 1400
 
 # Revision B's picture, with the cells that its port ECO added, resized or
-# moved against revision A's final layout
-doc/layout_revB.png: $(REVB_OUT)/final.def $(FLOW_OUT)/final.def scripts/floorplan_image.py
-	$(PYTHON_EXE) scripts/floorplan_image.py --def $(REVB_OUT)/final.def --changed-from $(FLOW_OUT)/final.def \
+# moved against the layout it started from
+doc/layout_revB.png: $(REVB_OUT)/final.def $(REVB_BASE)/final.def scripts/floorplan_image.py
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $(REVB_OUT)/final.def --changed-from $(REVB_BASE)/final.def \
 	  --changed-title "decoder port repeaters" --lef $(filter-out %_tech.lef,$(LEF_FILES)) --png $@ --width 1400
 
 # GDS: the routed DEF streamed with the kit's cell and SRAM layouts, read where they lie
@@ -182,14 +183,16 @@ check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
-# Sign-off of the whole chain, both revisions
-# Both revisions are judged side by side, each on half of the cores. SIGNOFF_FLAGS
-# passes --release or --record through.
+# Sign-off of the whole chain: release 1.1's revision A (the ECO's base), the
+# functional ECO and revision B, judged side by side on a share of the cores
+# each. SIGNOFF_FLAGS passes --release or --record through.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 7
-signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(REVB_OUT)/final.def $(REVB_OUT)/final.gds
+SIGNOFF_CORES ?= 5
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_uci $(DESIGN)_revb
+signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(UCI_NETLIST) $(UCI_OUT)/final.def $(UCI_OUT)/final.gds \
+    $(REVB_OUT)/final.def $(REVB_OUT)/final.gds
 	status=0; jobs=""; mkdir -p build/signoff; \
-	for config in $(DESIGN) $(DESIGN)_revb; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$config \
 	    > build/signoff/$$config.log 2>&1 & \
 	  jobs="$$jobs $$!"; \
@@ -197,22 +200,28 @@ signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(REVB_OUT)/fina
 	for job in $$jobs; do \
 	  wait $$job || status=1; \
 	done; \
-	for config in $(DESIGN) $(DESIGN)_revb; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== $$config"; tail -n 3 build/signoff/$$config.log; \
 	done; \
 	scripts/own_checks.sh || status=1; \
+	$(OWN_CHECKS_UCI) || status=1; \
 	$(OWN_CHECKS_REVB) || status=1; \
 	exit $$status
 
 # The project's own checks on the final layout of each revision
-.PHONY: own-checks own-checks-revb check-floorplan-final
+.PHONY: own-checks own-checks-uci own-checks-revb check-floorplan-final
 own-checks: $(FLOW_OUT)/final.def
 	scripts/own_checks.sh
 
-OWN_CHECKS_REVB = OWN_LAYOUT=$(REVB_OUT) OWN_OUT=$(BUILD)/own_revb OWN_PIN_WINDOW=dec=revision_b_window \
+OWN_CHECKS_UCI = OWN_LAYOUT=$(UCI_OUT) OWN_OUT=$(UCI_BUILD)/own OWN_SOURCE=$(UCI_SRC) \
   OWN_ECO_START=$(FLOW_OUT)/final.def scripts/own_checks.sh
+OWN_CHECKS_REVB = OWN_LAYOUT=$(REVB_OUT) OWN_OUT=$(BUILD)/own_revb OWN_PIN_WINDOW=dec=revision_b_window \
+  OWN_SOURCE=$(UCI_SRC) OWN_ECO_START=$(REVB_BASE)/final.def scripts/own_checks.sh
 
-own-checks-revb: $(REVB_OUT)/final.def $(REVB_OUT)/final.v
+own-checks-uci: $(UCI_OUT)/final.def $(UCI_OUT)/final.v $(UCI_SRC)/applied
+	$(OWN_CHECKS_UCI)
+
+own-checks-revb: $(REVB_OUT)/final.def $(REVB_OUT)/final.v $(UCI_SRC)/applied
 	$(OWN_CHECKS_REVB)
 
 check-floorplan-final: $(LAYOUT_OUT)/final.def
@@ -226,7 +235,7 @@ ci:
 # Hand-off views of each revision: layout folder and decoder port budget
 VIEWS = build/views
 VIEW_REVISIONS = revA revB
-VIEWS_revA = $(FLOW_OUT) 3.5
+VIEWS_revA = $(UCI_OUT) 3.5
 VIEWS_revB = $(BUILD)/revb 4.3
 PYTHON_EXE ?= python3
 include tools/views.mk

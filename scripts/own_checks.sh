@@ -2,9 +2,9 @@
 # The project's own checks on the final layout, each with its failing case
 set -uo pipefail
 cd "$(dirname "$0")/.."
-# Revision A's final layout by default. Another revision names its layout
-# folder, output folder, the pin window of its moved interface and the layout
-# it started from.
+# Revision A's final layout by default. Another layout names its folder, the
+# output folder, the pin window of a moved interface, the layout it started
+# from and the patched sources it was built from.
 layout=${OWN_LAYOUT:-build/rdm/flow}
 out=${OWN_OUT:-build/rdm/own}
 mkdir -p $out
@@ -55,7 +55,11 @@ check tm2-spacing "${run_make[@]}" check-tm2-spacing "${layout_vars[@]}"
 check tm2-spacing-bad-input "${run_make[@]}" test-tm2-spacing-check "${layout_vars[@]}"
 check scan-shift "${run_make[@]}" check-scan SCAN_NETLIST=$final.v SCAN_OUT=$scan_out
 check scan-shift-bad-input "${run_make[@]}" test-scan-check SCAN_NETLIST=$final.v SCAN_OUT=$scan_out
-check reset-xcheck "${run_make[@]}" xcheck
+if [ -n "${OWN_SOURCE:-}" ]; then
+  check reset-xcheck "${run_make[@]}" xcheck BENCH_ROOT=$OWN_SOURCE BENCH_OUT=$out/bench
+else
+  check reset-xcheck "${run_make[@]}" xcheck
+fi
 if [ -n "${OWN_ECO_START:-}" ]; then
   check eco-change "${run_make[@]}" check-eco-change "${layout_vars[@]}" ECO_START=$OWN_ECO_START
   check eco-change-bad-input "${run_make[@]}" test-eco-change-check "${layout_vars[@]}" ECO_START=$OWN_ECO_START

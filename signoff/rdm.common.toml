@@ -1,9 +1,8 @@
-# Crossfield-RDM sign-off entries that revisions A and B share
-design = "design.json"
+# Crossfield-RDM sign-off entries that every configuration shares
 
-# Each configuration names its layout in [vars]
+# Each configuration names its design description, synthesized netlist and
+# layout
 [files]
-synth = "build/rdm/synth/rdm.v"
 def = "$layout.def"
 gds = "$layout.gds"
 

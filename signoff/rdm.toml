@@ -1,9 +1,13 @@
 # Crossfield-RDM sign-off configuration, revision A
 include = ["signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
+design = "design.json"
 
 # The routed layout; the flow's hold ECO reads the extraction of build/rdm/flow/6_route
 [vars]
 layout = "build/rdm/flow/final"
+
+[files]
+synth = "build/rdm/synth/rdm.v"
 
 # Pin order handed to the top level, against the one that make views-revA builds
 [[rebuilt]]

@@ -1,10 +1,15 @@
 # Crossfield-RDM sign-off configuration, revision B
 include = ["signoff/rdm_revb.budgets.toml", "signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
+design = "designs/rdm_uci.json"
 
-# The decoder port ECO on revision A's final layout
+# The decoder port ECO on revision A's final layout, which since release 1.2 is
+# that of the functional ECO
 [vars]
 layout = "build/rdm/revb/final"
-start = "build/rdm/flow/final"
+start = "build/uci/flow/final"
+
+[files]
+synth = "build/uci/synth/rdm.v"
 
 # Timing modes: one SDC, chosen by SIGNOFF_MODE
 [[mode]]
