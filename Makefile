@@ -172,6 +172,34 @@ extraction-compare: $(FLOW_OUT)/final_rc_fast.spef
 	    $(FLOW_OUT)/final_timing_flow_$$corner.txt $(FLOW_OUT)/final_timing_reference_$$corner.txt || exit 1; \
 	done
 
+# Endpoint slack of a routed layout in the router, timed as the timing ECO times it on the
+# parasitics of a sign-off slack run, against that run's own slack: the worst 200 setup
+# endpoints at the slow corner and hold endpoints at the fast corner. TIMER_SETTINGS is
+# sourced after the SPEF files; empty, the router keeps its own settings. The layout is
+# not rebuilt here, since the sign-off run's parasitics belong to the one it read.
+.PHONY: timer-compare test-timer-compare
+TIMER_ODB ?= $(FLOW_OUT)/final.odb
+TIMER_SIGNOFF ?= build/so_timing
+TIMER_SETTINGS ?=
+TIMER_LIMIT ?= 0.02
+TIMER_OUT ?= $(BUILD)/timer
+TIMER_SLACK = $(TIMER_OUT)/$(notdir $(basename $(TIMER_ODB)))$(if $(TIMER_SETTINGS),_set).tsv
+
+$(TIMER_SLACK): scripts/timer_slack.tcl $(TIMER_SETTINGS) FORCE
+	@test -f $(TIMER_ODB) || { echo "no layout $(TIMER_ODB)"; exit 1; }
+	@mkdir -p $(TIMER_OUT)
+	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(TIMER_OUT) FLOW_SDC="$(SDC)" FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
+	TIMING_ODB=$(TIMER_ODB) TIMING_SETTINGS=$(TIMER_SETTINGS) TIMING_OUT=$@ \
+	TIMING_SPEF_SLOW=$(TIMER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	TIMING_SPEF_FAST=$(TIMER_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  $(PNR) -exit scripts/timer_slack.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+timer-compare: $(TIMER_SLACK)
+	python3 scripts/compare_timers.py --flow $< --signoff $(TIMER_SIGNOFF) --limit $(TIMER_LIMIT)
+
+test-timer-compare: $(TIMER_SLACK)
+	tests/layout/timer_compare_bad.sh $< $(TIMER_SIGNOFF)
+
 # Revision B against revision A's final layout: macros unchanged, at most 5%
 # of the standard cells added, resized or moved
 ECO_START ?= $(FLOW_OUT)/final.def
