@@ -180,7 +180,7 @@ extraction-compare: $(FLOW_OUT)/final_rc_fast.spef
 .PHONY: timer-compare test-timer-compare
 TIMER_ODB ?= $(FLOW_OUT)/final.odb
 TIMER_SIGNOFF ?= build/so_timing
-TIMER_SETTINGS ?=
+TIMER_SETTINGS ?= flow/rdm_uci/timer.tcl
 TIMER_LIMIT ?= 0.02
 TIMER_OUT ?= $(BUILD)/timer
 TIMER_SLACK = $(TIMER_OUT)/$(notdir $(basename $(TIMER_ODB)))$(if $(TIMER_SETTINGS),_set).tsv
