@@ -189,7 +189,8 @@ TIMER_SLACK = $(TIMER_OUT)/$(notdir $(basename $(TIMER_ODB)))$(if $(TIMER_SETTIN
 $(TIMER_SLACK): scripts/timer_slack.tcl $(TIMER_SETTINGS) FORCE
 	@test -f $(TIMER_ODB) || { echo "no layout $(TIMER_ODB)"; exit 1; }
 	@mkdir -p $(TIMER_OUT)
-	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(TIMER_OUT) FLOW_SDC="$(SDC)" FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
+	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(TIMER_OUT) FLOW_SDC="$(SDC)" FLOW_THREADS=$(THREADS) \
+	FLOW_HOOKS=$(if $(TIMER_SETTINGS),$(UCI_HOOKS),$(PNR_HOOKS)) \
 	TIMING_ODB=$(TIMER_ODB) TIMING_SETTINGS=$(TIMER_SETTINGS) TIMING_OUT=$@ \
 	TIMING_SPEF_SLOW=$(TIMER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	TIMING_SPEF_FAST=$(TIMER_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
@@ -201,12 +202,14 @@ timer-compare: $(TIMER_SLACK)
 test-timer-compare: $(TIMER_SLACK)
 	tests/layout/timer_compare_bad.sh $< $(TIMER_SIGNOFF)
 
-# Revision B against revision A's final layout: macros unchanged, at most 5%
-# of the standard cells added, resized or moved
+# An ECO's layout against its start: macros, clock gates and tree buffers
+# unchanged, at most 5% of the standard cells added, resized or moved, and the
+# changes counted by class
 ECO_START ?= $(FLOW_OUT)/final.def
 .PHONY: check-eco-change test-eco-change-check
 check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
-	python3 scripts/check_eco_change.py --start $(ECO_START) --final $(LAYOUT_OUT)/final.def --lef $(LEF_FILES) --limit-pct 5
+	python3 scripts/check_eco_change.py --start $(ECO_START) --final $(LAYOUT_OUT)/final.def --lef $(LEF_FILES) --limit-pct 5 \
+	  --keep-clock-tree --classes
 
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)

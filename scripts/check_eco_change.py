@@ -2,7 +2,10 @@
 """Hold an ECO's final DEF to its start: macros unchanged, few standard cells touched."""
 
 import argparse
+import hashlib
+import re
 import sys
+from collections import Counter
 
 NOT_COUNTED = ("sg13g2_fill_", "sg13g2_decap_")
 
@@ -54,6 +57,67 @@ def read_components(path):
     return components
 
 
+# Net name -> digest of its routing statement, from the NETS section
+def read_routes(path):
+    routes = {}
+    inside = False
+    name = None
+    digest = None
+    declared = None
+    for line in open(path):
+        words = line.split()
+        if not inside:
+            if words and words[0] == "NETS":
+                inside = True
+                declared = int(words[1])
+            continue
+        if words[:2] == ["END", "NETS"]:
+            break
+        if words and words[0] == "-":
+            name = words[1]
+            digest = hashlib.blake2b(digest_size=12)
+        if name is None:
+            raise ValueError(f"{path}: cannot read the net statement {line.strip()[:60]}")
+        digest.update(line.strip().encode())
+        if line.rstrip().endswith(";"):
+            routes[name] = digest.hexdigest()
+            name = None
+    if declared is None or len(routes) != declared:
+        raise ValueError(f"{path}: read {len(routes)} nets, the section declares {declared}")
+    return routes
+
+
+CELL_CLASSES = [
+    ("clock tree", r"^(clkbuf_|eco_clkbuf_)"),
+    ("reset and scan enable trees", r"^(rstbuf_|scanbuf_|eco_rstbuf_|eco_scanbuf_)"),
+    ("ECO cones", r"^eco_[0-9]"),
+    ("ECO ties", r"^eco_tie"),
+    ("repair", r"^(load_slew|rebuffer|fanout|max_cap|split|wire|clone|gate_clone|hold|input|output|dec_repeater)"),
+    ("synthesized logic", r"^_[0-9]+_$"),
+]
+
+
+def cell_class(name, master):
+    if re.match(r"^sg13g2_s?df", master):
+        return "registers"
+    if re.match(r"^sg13g2_s?lgcp", master):
+        return "clock gates"
+    if re.match(r"^sg13g2_tie", master):
+        return "ties"
+    for label, pattern in CELL_CLASSES:
+        if re.match(pattern, name):
+            return label
+    return "other"
+
+
+def net_class(name):
+    if re.match(r"^(core_clk|fab_clk|clk_|eco_clk_leaf)", name) or "gclk" in name:
+        return "clock"
+    if re.match(r"^(rst_|scan_scan_en|eco_rst_leaf|eco_scan_leaf)", name):
+        return "reset and scan enable trees"
+    return "signal"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF the ECO started from")
@@ -61,6 +125,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit-pct", type=float, required=True,
                         help="most standard cells added, resized and moved, in percent of the start's")
+    parser.add_argument("--keep-clock-tree", action="store_true",
+                        help="the start's clock gates and tree buffers (clkbuf_*) keep their cell and place")
+    parser.add_argument("--classes", action="store_true",
+                        help="count the changed cells and rerouted nets by class")
     args = parser.parse_args()
 
     blocks = block_masters(args.lef)
@@ -107,6 +175,37 @@ def main():
           f"against {args.limit_pct:g}%)")
     if touched > limit:
         failures.append(f"{touched} standard cells added, resized or moved, over the limit of {limit}")
+
+    # Clock tree: the trunk, branches, leaves and gates of the start as placed
+    if args.keep_clock_tree:
+        tree = {name: value for name, value in start_cells.items()
+                if name.startswith("clkbuf_") or re.match(r"^sg13g2_s?lgcp", value[0])}
+        if not tree:
+            failures.append("the start has no clock tree cells (clkbuf_* or clock gates)")
+        changed = [name for name in sorted(tree) if final_cells.get(name) != tree[name]]
+        print(f"clock tree: {len(tree)} buffers and gates of the start, {len(changed)} changed or removed")
+        for name in changed[:20]:
+            failures.append(f"clock tree cell {name} changed: {tree[name]} -> {final_cells.get(name)}")
+
+    if args.classes:
+        print("cells by class: added, removed, resized, moved")
+        rows = Counter()
+        for kind, names, side in (("added", added, final_cells), ("removed", removed, start_cells),
+                                  ("resized", resized, final_cells), ("moved", moved, final_cells)):
+            for name in names:
+                rows[(cell_class(name, side[name][0]), kind)] += 1
+        for label in sorted({label for label, _ in rows}):
+            print(f"  {label:30s} {rows[(label, 'added')]:6d} {rows[(label, 'removed')]:6d} "
+                  f"{rows[(label, 'resized')]:6d} {rows[(label, 'moved')]:6d}")
+        start_routes, final_routes = read_routes(args.start), read_routes(args.final)
+        nets = Counter()
+        for name in set(start_routes) | set(final_routes):
+            if start_routes.get(name) != final_routes.get(name):
+                kind = "new" if name not in start_routes else "gone" if name not in final_routes else "rerouted"
+                nets[(net_class(name), kind)] += 1
+        print("nets by class: rerouted, new, gone")
+        for label in sorted({label for label, _ in nets}):
+            print(f"  {label:30s} {nets[(label, 'rerouted')]:6d} {nets[(label, 'new')]:6d} {nets[(label, 'gone')]:6d}")
 
     for failure in failures:
         print(f"FAIL {failure}")

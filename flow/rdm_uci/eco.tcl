@@ -29,9 +29,13 @@ set leaf_parent_reach [expr {600 * $dbu}]
 set leaf_arrival_step 0.08
 # A new load joins a planned leaf within this reach, or a leaf that the ECO
 # added within the shorter one; each load on a parent counts as this distance
-set leaf_reach [expr {200 * $dbu}]
+set leaf_reach [expr {300 * $dbu}]
 set new_leaf_reach [expr {80 * $dbu}]
-set parent_load_weight [expr {50 * $dbu}]
+set parent_load_weight [expr {150 * $dbu}]
+# New leaves are one size up from the planned leaves' buf_2, as their
+# registers come from spread cones rather than from one placed group
+set new_leaf_cell sg13g2_buf_4
+set new_leaf_delay 0.3
 
 # Start state, for the change count
 set start_cells [dict create]
@@ -430,7 +434,7 @@ proc join_tree {iterm root} {
     }
     # A leaf that the ECO added keeps its registers close, to keep its delay
     # near that of the planned leaves around it
-    set limit [expr {[string match eco_leaf* [$net getName]] ? $::new_leaf_reach : $::leaf_reach}]
+    set limit [expr {[string match eco_*_leaf_* [$net getName]] ? $::new_leaf_reach : $::leaf_reach}]
     if {[llength $loads] < $::tree_fanout && $reach <= $limit && ($best eq "" || $reach < $best_distance)} {
       set best $net
       set best_distance $reach
@@ -446,12 +450,12 @@ proc join_tree {iterm root} {
   set leaf_buffer [[lindex [lmap pin [$nearest_leaf getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0] getInst]
 
   # A new leaf hangs on a net of the tree that drives leaves and has room, and
-  # whose clock arrives within a step of the time at which the nearest leaf's
-  # input sees it, so that its registers get the insertion delay of their
-  # neighbours; of those, the nearest
+  # whose clock arrives within a step of the nearest leaf's registers' arrival
+  # less a new leaf's delay, so that its registers get the insertion delay of
+  # their neighbours; of those, the nearest and least loaded
   set clock [expr {[[$iterm getMTerm] getName] eq "CLK"}]
   if {$clock} {
-    set target [get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise]
+    set target [expr {[get_property [get_pins [$leaf_buffer getName]/X] arrival_max_rise] - $::new_leaf_delay}]
   }
   set parent ""
   set parent_distance 0
@@ -498,9 +502,14 @@ proc join_tree {iterm root} {
   if {$parent eq ""} {
     fail "no room on the tree of [$root getName] near [$inst getName]"
   }
-  set copy [odb::dbInst_create [ord::get_db_block] [$leaf_buffer getMaster] "eco_leaf_[llength $::tree_buffers]_[$leaf_buffer getName]"]
+  set master [$leaf_buffer getMaster]
+  if {$clock} {
+    set master [[ord::get_db] findMaster $::new_leaf_cell]
+  }
+  set tree [dict get {CLK clk RESET_B rst SCE scan} [[$iterm getMTerm] getName]]
+  set copy [odb::dbInst_create [ord::get_db_block] $master "eco_${tree}buf_leaf_[llength $::tree_buffers]"]
   connect_kept [find_iterm $copy A] $parent
-  set net [new_net "eco_leaf_[llength $::tree_buffers]_[$nearest_leaf getName]"]
+  set net [new_net "eco_${tree}_leaf_[llength $::tree_buffers]"]
   $net setSigType [$parent getSigType]
   connect_kept [output_iterm $copy] $net
   $copy setLocation $x $y
@@ -568,7 +577,7 @@ foreach entry $tie_joins {
   }
   if {$best eq ""} {
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_tie_[llength $tie_cells]"]
-    set best [new_net "eco_tie_[llength $tie_cells]"]
+    set best [new_net "eco_tie_net_[llength $tie_cells]"]
     connect_kept [find_iterm $tie $pin] $best
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED

@@ -1,10 +1,5 @@
 # Router timing as sign-off reads it, sourced once the design, constraints and SPEF files are read
-
-# Gate inputs
-# The router takes two inputs of one gate that carry the same signal as switching
-# together, which sign-off's delay calculation does not. An o21ai_1 in the descrambler
-# read 27 ps slower for it, so every input is timed alone here.
-set_joint_inputs 0
+# (the ECO stages' hooks time every gate input alone, as sign-off does)
 
 # Port budgets
 # The constraints count each port delay from the register whose clock arrival is nearest

@@ -8,9 +8,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # Settings of the ECO
-# The timer, set up as below, reads sign-off's slack to within the gap that
-# the correlation run measured, so the margins need only cover that gap.
-set uci_setup_margin 0.6
+# With timer.tcl the router reads sign-off's slack within 12 ps on the same
+# wires (run r17), but the detailed route of the changed nets moved
+# sign-off's slack by up to 0.06 ns against the ECO's own reading, so setup
+# keeps 0.66 ns in hand for the 0.6 ns aim. Hold keeps the release's margin.
+set uci_setup_margin 0.66
 set uci_hold_margin 0.05
 
 read_spef -corner slow $flow_out/1_route_rc_slow.spef
@@ -47,12 +49,24 @@ foreach net [$block getNets] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] || [regexp {^(clkbuf|rstbuf|scanbuf|eco_leaf)} [$inst getName]]} {
+  if {[$inst isDoNotTouch] || [regexp {^(clkbuf|rstbuf|scanbuf|eco_clkbuf|eco_rstbuf|eco_scanbuf)} [$inst getName]]} {
     lappend kept_cells [$inst getName]
   }
 }
 set_dont_touch [get_nets $kept_nets]
 set_dont_touch [get_cells $kept_cells]
+
+# Cells of the released layout are kept from repair too, so that repair
+# sizes and buffers only the cells that the functional ECO added
+# (for this stage only: the marks are taken off again before the database
+# is written, so that revision B's ECO can work on it)
+set released_cells {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+    lappend released_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $released_cells]
 
 remove_fillers
 set before [instance_nets]
@@ -61,6 +75,7 @@ repair_log repair_design -cap_margin $repair_cap_margin -slew_margin $repair_sle
 repair_log repair_timing -setup -setup_margin $uci_setup_margin
 repair_log repair_timing -hold -hold_margin $uci_hold_margin
 detailed_placement
+unset_dont_touch [get_cells $released_cells]
 set after [instance_nets]
 
 set changed [dict create]

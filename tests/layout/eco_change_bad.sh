@@ -1,6 +1,7 @@
 #!/bin/sh
 # The ECO change check must reject a final layout with one SRAM moved by a
-# site, and one with 2,400 more standard cells moved, which alone is over 5%.
+# site, one with 2,400 more standard cells moved, which alone is over 5%, and
+# one with a clock gate moved by a site.
 set -u
 start=$1
 final=$2
@@ -50,5 +51,30 @@ if [ $result -eq 0 ] || ! grep -q "^FAIL .* standard cells added, resized or mov
   status=1
 fi
 
-[ $status -eq 0 ] && echo "PASS: the moved SRAM and the moved cells were rejected"
+# One clock gate a site to the east
+awk '
+  / sg13g2_slgcp_1 \+ PLACED \( / && !done {
+    for (i = 1; i <= NF; i++) if ($i == "(") { $(i + 1) += 480; break }
+    $0 = "    " $0
+    name = $2
+    done = 1
+  }
+  { print }
+  END { print name > "/dev/stderr" }
+' "$final" > "$work/gate.def" 2> "$work/gate.name"
+gate=$(cat "$work/gate.name")
+if [ -z "$gate" ]; then
+  echo "FAIL: no clock gate to move in $final"
+  exit 1
+fi
+python3 scripts/check_eco_change.py --start "$start" --final "$work/gate.def" --lef "$@" --limit-pct 5 \
+  --keep-clock-tree > "$work/gate.log" 2>&1
+result=$?
+cat "$work/gate.log"
+if [ $result -eq 0 ] || ! grep -qF "FAIL clock tree cell $gate changed" "$work/gate.log"; then
+  echo "FAIL: the check did not reject the clock gate $gate moved by 0.48 um"
+  status=1
+fi
+
+[ $status -eq 0 ] && echo "PASS: the moved SRAM, the moved cells and the moved clock gate were rejected"
 exit $status
