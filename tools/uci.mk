@@ -14,6 +14,7 @@ UCI_PATCH = eco/rdm_uci.patch
 UCI_DESIGN = designs/rdm_uci.json
 UCI_NETLIST = $(UCI_SYNTH)/rdm.v
 UCI_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+UCI_HOOKS = tools/pnr_hooks_uci.tcl
 UCI_COPIED = design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.v tests/*.f tests/unit/*)
 
 .PHONY: uci-src uci-synth uci uci-log-check
@@ -50,12 +51,12 @@ $(UCI_OUT)/patch.tcl: $(NETLIST) $(UCI_NETLIST) scripts/eco_cones.py
 define uci_pnr
 	@mkdir -p $(UCI_OUT)
 	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(UCI_OUT) FLOW_NETLIST=$(UCI_NETLIST) FLOW_SDC="$(SDC)" \
-	FLOW_THREADS=$(THREADS) FLOW_STAGE=$(2) FLOW_HOOKS=$(PNR_HOOKS) $(3) \
+	FLOW_THREADS=$(THREADS) FLOW_STAGE=$(2) FLOW_HOOKS=$(UCI_HOOKS) $(3) \
 	  $(PNR) -exit $(1) > $(UCI_OUT)/$(2).log 2>&1 \
 	  || { tail -20 $(UCI_OUT)/$(2).log; exit 1; }
 endef
 
-$(UCI_OUT)/1_route.sum: $(FLOW_OUT)/final.odb $(UCI_OUT)/patch.tcl $(FLOW_LIB) flow/rdm_uci/eco.tcl FORCE
+$(UCI_OUT)/1_route.sum: $(FLOW_OUT)/final.odb $(UCI_OUT)/patch.tcl $(FLOW_LIB) $(UCI_HOOKS) flow/rdm_uci/eco.tcl FORCE
 	$(inputs_sum)
 $(UCI_OUT)/1_route.odb: $(UCI_OUT)/1_route.sum
 	$(call uci_pnr,flow/rdm_uci/eco.tcl,uci_eco,ECO_START=$(FLOW_OUT)/final.odb ECO_PATCH=$(UCI_OUT)/patch.tcl)
@@ -69,7 +70,7 @@ $(UCI_OUT)/1_route_rc_fast.spef: $(UCI_OUT)/1_route_rc.sum
 	  || { tail -20 $(UCI_OUT)/1_route_rc.log; exit 1; }
 	@test -f $@
 
-$(UCI_OUT)/2_timing.sum: $(UCI_OUT)/1_route.odb $(UCI_OUT)/1_route_rc_fast.spef $(FLOW_LIB) \
+$(UCI_OUT)/2_timing.sum: $(UCI_OUT)/1_route.odb $(UCI_OUT)/1_route_rc_fast.spef $(FLOW_LIB) $(UCI_HOOKS) \
     flow/rdm_uci/timing.tcl $(wildcard flow/rdm_uci/timer.tcl) scripts/check_clock_tree.tcl FORCE
 	$(inputs_sum)
 $(UCI_OUT)/2_timing.odb: $(UCI_OUT)/2_timing.sum
