@@ -1,0 +1,20 @@
+# Layout measurements of both revisions that sign-off leaves out; included by
+# the top Makefile, which gives FLOW_OUT, REVB_OUT, LEF_FILES and PYTHON_EXE
+
+# KLayout's result does not depend on its thread count; three keeps it beside other runs
+DENSITY_THREADS := 3
+
+.PHONY: metal-density test-metal-density
+
+# Density of every layer that the kit's density rules name, per revision, in
+# LAYOUT/final_density.txt. The block carries no fill, so the figures are the
+# top level's starting point and not a pass or fail.
+metal-density: $(FLOW_OUT)/final.gds $(REVB_OUT)/final.gds
+	for layout in $(FLOW_OUT) $(REVB_OUT); do \
+	  $(PYTHON_EXE) scripts/metal_density.py $$layout/final.gds --threads $(DENSITY_THREADS) \
+	    > $$layout/final_density.txt 2>&1 || { cat $$layout/final_density.txt; exit 1; }; \
+	  cat $$layout/final_density.txt; \
+	done
+
+test-metal-density: $(FLOW_OUT)/final.gds
+	PYTHON_EXE=$(PYTHON_EXE) tests/layout/density_bad_gds.sh $(FLOW_OUT)/final.gds
