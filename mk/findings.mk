@@ -4,7 +4,7 @@
 # KLayout's result does not depend on its thread count; three keeps it beside other runs
 DENSITY_THREADS := 3
 
-.PHONY: metal-density test-metal-density
+.PHONY: metal-density test-metal-density wire-classes test-wire-classes
 
 # Density of every layer that the kit's density rules name, per revision, in
 # LAYOUT/final_density.txt. The block carries no fill, so the figures are the
@@ -18,3 +18,14 @@ metal-density: $(FLOW_OUT)/final.gds $(REVB_OUT)/final.gds
 
 test-metal-density: $(FLOW_OUT)/final.gds
 	PYTHON_EXE=$(PYTHON_EXE) tests/layout/density_bad_gds.sh $(FLOW_OUT)/final.gds
+
+# Routed wire by class (clock trees, reset and scan enable trees, signals),
+# held to the wire length that sign-off recorded for each revision
+WIRE_RECORD = runs/signoff.csv
+
+wire-classes: $(FLOW_OUT)/final.def $(REVB_OUT)/final.def
+	python3 scripts/wire_classes.py --def $(FLOW_OUT)/final.def --lef $(LEF_FILES) --record $(WIRE_RECORD) --name $(DESIGN)
+	python3 scripts/wire_classes.py --def $(REVB_OUT)/final.def --lef $(LEF_FILES) --record $(WIRE_RECORD) --name $(DESIGN)_revb
+
+test-wire-classes: $(FLOW_OUT)/final.def
+	tests/layout/wire_classes_bad.sh $(FLOW_OUT)/final.def $(LEF_FILES)
