@@ -29,3 +29,27 @@ wire-classes: $(FLOW_OUT)/final.def $(REVB_OUT)/final.def
 
 test-wire-classes: $(FLOW_OUT)/final.def
 	tests/layout/wire_classes_bad.sh $(FLOW_OUT)/final.def $(LEF_FILES)
+
+# Trial copies of the three clock gates whose registers spread widest, on
+# revision A's final database, judged by sign-off's logic checks alone. The
+# layout and its configuration, a copy of the revision's own that names the
+# trial layout, stay in the build folder.
+CLONE_OUT = $(BUILD)/clones
+CLONE_GATES = u_bit_collect.u_setup.u_divide_gate.u_cell u_bit_collect.u_setup.u_block_gate.u_cell \
+  u_dec_port.u_out_gate.u_cell
+CLONE_THREADS := 3
+
+.PHONY: clock-gate-clones clock-gate-clones-signoff
+clock-gate-clones: $(FLOW_OUT)/final.odb scripts/clone_clock_gates.tcl
+	@mkdir -p $(CLONE_OUT)
+	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(CLONE_OUT) FLOW_NETLIST=$(NETLIST) FLOW_SDC="$(SDC)" \
+	FLOW_THREADS=$(CLONE_THREADS) FLOW_STAGE=clone FLOW_HOOKS=$(PNR_HOOKS) \
+	CLONE_START=$(FLOW_OUT)/final.odb CLONE_GATES="$(CLONE_GATES)" \
+	  $(PNR) -exit scripts/clone_clock_gates.tcl > $(CLONE_OUT)/clone.log 2>&1 \
+	  || { tail -20 $(CLONE_OUT)/clone.log; exit 1; }
+	grep '^clone:' $(CLONE_OUT)/clone.log
+	sed 's|^layout = .*|layout = "$(CLONE_OUT)/final"|' signoff/$(DESIGN).toml > $(CLONE_OUT)/$(DESIGN)_clones.toml
+	grep -q '^layout = "$(CLONE_OUT)/final"' $(CLONE_OUT)/$(DESIGN)_clones.toml
+
+clock-gate-clones-signoff: clock-gate-clones
+	signoff run $(CLONE_OUT)/$(DESIGN)_clones.toml --only equiv,rtl -j $(CLONE_THREADS) --out build/so_clones
