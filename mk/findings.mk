@@ -3,6 +3,8 @@
 
 # KLayout's result does not depend on its thread count; three keeps it beside other runs
 DENSITY_THREADS := 3
+# The SRAMs' own density is given apart from the rest of the block
+DENSITY_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 .PHONY: metal-density test-metal-density wire-classes test-wire-classes
 
@@ -11,7 +13,7 @@ DENSITY_THREADS := 3
 # top level's starting point and not a pass or fail.
 metal-density: $(FLOW_OUT)/final.gds $(REVB_OUT)/final.gds
 	for layout in $(FLOW_OUT) $(REVB_OUT); do \
-	  $(PYTHON_EXE) scripts/metal_density.py $$layout/final.gds --threads $(DENSITY_THREADS) \
+	  $(PYTHON_EXE) scripts/metal_density.py $$layout/final.gds --threads $(DENSITY_THREADS) --macro $(DENSITY_MACRO) \
 	    > $$layout/final_density.txt 2>&1 || { cat $$layout/final_density.txt; exit 1; }; \
 	  cat $$layout/final_density.txt; \
 	done

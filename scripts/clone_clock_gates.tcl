@@ -25,11 +25,11 @@ proc loads_of {net} {
   return $loads
 }
 
-# Clock pins below a load, through the tree's buffers
 proc is_buffer_input {iterm} {
   return [expr {[[$iterm getMTerm] getName] eq "A" && [[$iterm getInst] findITerm X] ne "NULL"}]
 }
 
+# Clock pins below a load, through the tree's buffers
 proc sinks_below {iterm} {
   if {![is_buffer_input $iterm]} {
     return [list $iterm]

@@ -117,6 +117,7 @@ def main():
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", ""))
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--windows", action="store_true", help="print every window's density")
+    parser.add_argument("--macro", help="also give the density inside and outside this cell's instances")
     args = parser.parse_args()
 
     rules = read_rules(args.pdk_root)
@@ -140,6 +141,17 @@ def main():
 
     store = db.DeepShapeStore()
     store.threads = args.threads
+
+    if args.macro:
+        outlines = db.Region()
+        for instance in top.each_inst():
+            if instance.cell.name == args.macro:
+                outlines.insert(instance.bbox())
+        if outlines.is_empty():
+            fail(f"{args.gds} places no {args.macro}")
+        outlines.merge()
+        elsewhere = db.Region(chip) - outlines
+        split = []
 
     print(f"{'layer':<10} {'global':>7}  {'rules':<13} {'min':>6} {'max':>6}  "
           f"{'window':>6} {'lowest':>7} {'highest':>7} {'count':>5} {'below':>5} {'above':>5}  rules")
@@ -176,10 +188,18 @@ def main():
 
         print(f"{name:<10} {percent(density):>7}  {global_names:<13} {100 * low:5.1f}% {high_text}  "
               f"{size_um:6.0f} {percent(lowest)} {percent(highest)} {len(values):5d} {counts}  {window_rules}")
+        if args.macro:
+            split.append(f"{name:<10} {percent((region & outlines).area() / outlines.area()):>7} "
+                         f"{percent((region & elsewhere).area() / elsewhere.area()):>10}")
         if args.windows:
             for window, value in values:
                 print(f"  {name} window ({window.left * dbu:.2f}, {window.bottom * dbu:.2f}) "
                       f"to ({window.right * dbu:.2f}, {window.top * dbu:.2f}): {percent(value)}")
+
+    if args.macro:
+        print(f"{'layer':<10} {'macros':>7} {'elsewhere':>10}  ({args.macro}, "
+              f"{outlines.area() * dbu * dbu / chip_area:.1%} of the outline)")
+        print("\n".join(split))
 
     if missing:
         fail(f"{args.gds} has no shapes on {', '.join(missing)}")
