@@ -20,6 +20,7 @@ all: place
 include tools/tools.mk
 include tools/uci.mk
 include tools/revb.mk
+include mk/findings.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb

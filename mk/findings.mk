@@ -1,5 +1,6 @@
-# Layout measurements of both revisions that sign-off leaves out; included by
-# the top Makefile, which gives FLOW_OUT, REVB_OUT, LEF_FILES and PYTHON_EXE
+# Layout measurements that sign-off leaves out, of release 1.1's revision A (the
+# ECO's base), the functional ECO and revision B; included by the top Makefile,
+# which gives FLOW_OUT, UCI_OUT, REVB_OUT, LEF_FILES and PYTHON_EXE
 
 # KLayout's result does not depend on its thread count; three keeps it beside other runs
 DENSITY_THREADS := 3
@@ -11,8 +12,8 @@ DENSITY_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 # Density of every layer that the kit's density rules name, per revision, in
 # LAYOUT/final_density.txt. The block carries no fill, so the figures are the
 # top level's starting point and not a pass or fail.
-metal-density: $(FLOW_OUT)/final.gds $(REVB_OUT)/final.gds
-	for layout in $(FLOW_OUT) $(REVB_OUT); do \
+metal-density: $(FLOW_OUT)/final.gds $(UCI_OUT)/final.gds $(REVB_OUT)/final.gds
+	for layout in $(FLOW_OUT) $(UCI_OUT) $(REVB_OUT); do \
 	  $(PYTHON_EXE) scripts/metal_density.py $$layout/final.gds --threads $(DENSITY_THREADS) --macro $(DENSITY_MACRO) \
 	    > $$layout/final_density.txt 2>&1 || { cat $$layout/final_density.txt; exit 1; }; \
 	  cat $$layout/final_density.txt; \
@@ -25,8 +26,9 @@ test-metal-density: $(FLOW_OUT)/final.gds
 # held to the wire length that sign-off recorded for each revision
 WIRE_RECORD = runs/signoff.csv
 
-wire-classes: $(FLOW_OUT)/final.def $(REVB_OUT)/final.def
+wire-classes: $(FLOW_OUT)/final.def $(UCI_OUT)/final.def $(REVB_OUT)/final.def
 	python3 scripts/wire_classes.py --def $(FLOW_OUT)/final.def --lef $(LEF_FILES) --record $(WIRE_RECORD) --name $(DESIGN)
+	python3 scripts/wire_classes.py --def $(UCI_OUT)/final.def --lef $(LEF_FILES) --record $(WIRE_RECORD) --name $(DESIGN)_uci
 	python3 scripts/wire_classes.py --def $(REVB_OUT)/final.def --lef $(LEF_FILES) --record $(WIRE_RECORD) --name $(DESIGN)_revb
 
 test-wire-classes: $(FLOW_OUT)/final.def

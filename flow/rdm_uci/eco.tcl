@@ -23,19 +23,11 @@ set tie_fanout $tie_share_fanout
 set tie_reach [expr {50 * $dbu}]
 set twins [dict create {*}$scan_flops]
 set eco_place_passes 20
-# A new clock leaf takes a parent within this reach whose arrival lies within
-# this step of its neighbours'
-set leaf_parent_reach [expr {600 * $dbu}]
-set leaf_arrival_step 0.08
-# A new load joins a planned leaf within this reach, or a leaf that the ECO
-# added within the shorter one; each load on a parent counts as this distance
-set leaf_reach [expr {300 * $dbu}]
-set new_leaf_reach [expr {80 * $dbu}]
-set parent_load_weight [expr {150 * $dbu}]
-# New leaves are one size up from the planned leaves' buf_2, as their
+# A new load joins a planned leaf within this reach
+set leaf_reach [expr {60 * $dbu}]
+# New clock leaves are one size up from the planned leaves' buf_2, as their
 # registers come from spread cones rather than from one placed group
 set new_leaf_cell sg13g2_buf_4
-set new_leaf_delay 0.3
 
 # Start state, for the change count
 set start_cells [dict create]
@@ -184,7 +176,9 @@ foreach entry [dict get $patch added_registers] {
   if {[dict exists $twins $master]} {
     set master [dict get $twins $master]
   }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  # Flattened names keep their brackets escaped in the database, as the
+  # released registers' names do, so that parasitics and timing find them
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     fail "register $name ($master) could not be created"
   }
@@ -273,7 +267,8 @@ proc sweep_dead {} {
         continue
       }
       set cell [$master getName]
-      if {[regexp {_(s?df|sdf|slgcp|lgcp|fill|decap|antenna)} $cell] || [$inst isDoNotTouch]} {
+      if {[regexp {_(s?df|sdf|slgcp|lgcp|fill|decap|antenna)} $cell] || [$inst isDoNotTouch]
+          || [regexp {^(clkbuf_|eco_clkbuf_)} [$inst getName]]} {
         continue
       }
       set outputs [lmap iterm [$inst getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
@@ -385,139 +380,88 @@ proc distance {inst x y} {
 
 # ==== tree leaves ====
 
-# The nets of a tree: the root and every net behind a buffer chain from it,
-# with the number of buffers from the root in ::tree_depth
+# The nets of a tree: the root and every net behind a buffer chain from it
 proc tree_nets {root} {
   set nets [list $root]
-  dict set ::tree_depth $root 0
   for {set index 0} {$index < [llength $nets]} {incr index} {
-    set net [lindex $nets $index]
-    foreach iterm [load_iterms $net] {
+    foreach iterm [load_iterms [lindex $nets $index]] {
       set inst [$iterm getInst]
       if {[is_buffer $inst]} {
         set out [[output_iterm $inst] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
-          dict set ::tree_depth $out [expr {[dict get $::tree_depth $net] + 1}]
         }
       }
     }
   }
   return $nets
 }
-set tree_depth [dict create]
 
-# A new load joins the nearest net of the tree that drives registers and has
-# room under the fanout limit; with none in reach, a copy of the nearest leaf
-# buffer is added on that leaf's parent.
+# A reset or scan enable pin joins the nearest leaf of its tree with room
+# under the fanout limit; with none in reach, a copy of the nearest leaf's
+# buffer is added on the nearest net that drives leaves and has room.
 set tree_buffers {}
 proc join_tree {iterm root} {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
-  set nearest_leaf ""
+  set nearest ""
   set nearest_distance 0
+  set parent ""
+  set parent_distance 0
   foreach net [tree_nets $root] {
-    set loads [load_iterms $net]
-    if {![drives_registers $net]} {
-      continue
-    }
-    set driver [lindex [lmap pin [$net getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0]
+    set driver [driver_inst $net]
     if {$driver eq ""} {
       continue
     }
-    set reach [distance [$driver getInst] $x $y]
-    if {$nearest_leaf eq "" || $reach < $nearest_distance} {
-      set nearest_leaf $net
-      set nearest_distance $reach
-    }
-    # A leaf that the ECO added keeps its registers close, to keep its delay
-    # near that of the planned leaves around it
-    set limit [expr {[string match eco_*_leaf_* [$net getName]] ? $::new_leaf_reach : $::leaf_reach}]
-    if {[llength $loads] < $::tree_fanout && $reach <= $limit && ($best eq "" || $reach < $best_distance)} {
-      set best $net
-      set best_distance $reach
+    set reach [distance $driver $x $y]
+    set room [expr {[llength [load_iterms $net]] < $::tree_fanout}]
+    if {[drives_registers $net]} {
+      if {$nearest eq "" || $reach < $nearest_distance} {
+        set nearest $driver
+        set nearest_distance $reach
+      }
+      if {$room && $reach <= $::leaf_reach && ($best eq "" || $reach < $best_distance)} {
+        set best $net
+        set best_distance $reach
+      }
+    } elseif {$room && ($parent eq "" || $reach < $parent_distance)} {
+      foreach load [load_iterms $net] {
+        set child [$load getInst]
+        if {[is_buffer $child] && [drives_registers [[output_iterm $child] getNet]]} {
+          set parent $net
+          set parent_distance $reach
+          break
+        }
+      }
     }
   }
   if {$best ne ""} {
     connect_kept $iterm $best
     return
   }
-  if {$nearest_leaf eq ""} {
-    fail "tree of [$root getName] has no leaf for [$inst getName]"
-  }
-  set leaf_buffer [[lindex [lmap pin [$nearest_leaf getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0] getInst]
-
-  # A new leaf hangs on a net of the tree that drives leaves and has room, and
-  # whose clock arrives within a step of the nearest leaf's registers' arrival
-  # less a new leaf's delay, so that its registers get the insertion delay of
-  # their neighbours; of those, the nearest and least loaded
-  set clock [expr {[[$iterm getMTerm] getName] eq "CLK"}]
-  if {$clock} {
-    set target [expr {[get_property [get_pins [$leaf_buffer getName]/X] arrival_max_rise] - $::new_leaf_delay}]
-  }
-  set parent ""
-  set parent_distance 0
-  set closest ""
-  set closest_gap 0
-  foreach net [tree_nets $root] {
-    set loads [load_iterms $net]
-    if {[llength $loads] >= $::tree_fanout} {
-      continue
-    }
-    set leaves 0
-    foreach load $loads {
-      set child [$load getInst]
-      if {[is_buffer $child] && [drives_registers [[output_iterm $child] getNet]]} {
-        incr leaves
-      }
-    }
-    set driver [lindex [lmap pin [$net getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0]
-    if {$leaves == 0 || $driver eq ""} {
-      continue
-    }
-    set reach [distance [$driver getInst] $x $y]
-    if {$clock && $reach > $::leaf_parent_reach} {
-      continue
-    }
-    set gap 0.0
-    if {$clock} {
-      set pin_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-      set gap [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
-    }
-    set score [expr {$reach + [llength $loads] * $::parent_load_weight}]
-    if {$gap <= $::leaf_arrival_step && ($parent eq "" || $score < $parent_distance)} {
-      set parent $net
-      set parent_distance $score
-    }
-    if {$closest eq "" || $gap < $closest_gap} {
-      set closest $net
-      set closest_gap $gap
-    }
-  }
-  if {$parent eq ""} {
-    set parent $closest
-  }
-  if {$parent eq ""} {
+  if {$nearest eq "" || $parent eq ""} {
     fail "no room on the tree of [$root getName] near [$inst getName]"
   }
-  set master [$leaf_buffer getMaster]
-  if {$clock} {
-    set master [[ord::get_db] findMaster $::new_leaf_cell]
-  }
-  set tree [dict get {CLK clk RESET_B rst SCE scan} [[$iterm getMTerm] getName]]
-  set copy [odb::dbInst_create [ord::get_db_block] $master "eco_${tree}buf_leaf_[llength $::tree_buffers]"]
-  connect_kept [find_iterm $copy A] $parent
+  set tree [dict get {RESET_B rst SCE scan} [[$iterm getMTerm] getName]]
+  set copy [odb::dbInst_create [ord::get_db_block] [$nearest getMaster] "eco_${tree}buf_leaf_[llength $::tree_buffers]"]
   set net [new_net "eco_${tree}_leaf_[llength $::tree_buffers]"]
-  $net setSigType [$parent getSigType]
+  connect_kept [find_iterm $copy A] $parent
   connect_kept [output_iterm $copy] $net
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
-  $copy setDoNotTouch 1
-  $net setDoNotTouch 1
   lappend ::tree_buffers $copy
   connect_kept $iterm $net
+}
+
+proc driver_inst {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
 }
 
 # Leaves drive flip-flops; a net into a clock gate or an SRAM is no leaf
@@ -533,22 +477,142 @@ proc drives_registers {net} {
   return 0
 }
 
-# Clock arrivals for the choice of new leaves' parents, on the routed tree's
-# placement estimate
-estimate_parasitics -placement
-
 # The scan enable of a new register comes from the scan_en tree
 set scan_enable [reference_net [dict create port scan_en]]
 foreach inst $added_registers {
   lappend tree_joins [list [find_iterm $inst SCE] $scan_enable]
 }
+# Resets and scan enables join their trees one by one. Clock pins first join
+# a planned leaf with room nearby; the rest are grouped by place, eight at
+# most, and each group gets a new leaf buffer. The new leaves hang, eight at
+# most, on new branch buffers, which hang where the planned branches do: on
+# the net that drives the nearest planned leaf's branch. A new group so sits
+# at the depth of the planned groups around it.
 set clock_roots [dict create]
+set clock_left [dict create]
 foreach entry $tree_joins {
   lassign $entry iterm root
-  if {[[$iterm getMTerm] getName] eq "CLK"} {
-    dict set clock_roots [[$iterm getInst] getName] $root
+  if {[[$iterm getMTerm] getName] ne "CLK"} {
+    join_tree $iterm $root
+    continue
   }
-  join_tree $iterm $root
+  set inst [$iterm getInst]
+  dict set clock_roots [$inst getName] $root
+  lassign [$inst getLocation] x y
+  set joined 0
+  foreach net [tree_nets $root] {
+    if {![drives_registers $net] || [llength [load_iterms $net]] >= $tree_fanout} {
+      continue
+    }
+    set driver [lindex [lmap pin [$net getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0]
+    if {$driver ne "" && [distance [$driver getInst] $x $y] <= $leaf_reach} {
+      connect_kept $iterm $net
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    dict lappend clock_left [$root getName] $iterm
+  }
+}
+
+proc centre {insts} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+# Greedy groups of at most n: the westmost item left and its nearest
+proc groups_by_place {insts n} {
+  set left [lsort -integer -index 1 [lmap inst $insts {list $inst {*}[$inst getLocation]}]]
+  set groups {}
+  while {[llength $left]} {
+    lassign [lindex $left 0] seed x y
+    set near [lsort -integer -index 3 [lmap item $left {
+      lassign $item inst ix iy
+      list $inst $ix $iy [expr {abs($ix - $x) + abs($iy - $y)}]
+    }]]
+    set group [lmap item [lrange $near 0 [expr {$n - 1}]] {lindex $item 0}]
+    lappend groups $group
+    set left [lmap item $left {if {[lindex $item 0] in $group} continue else {set item}}]
+  }
+  return $groups
+}
+
+set clock_branches 0
+dict for {root_name iterms} $clock_left {
+  set root [$block findNet $root_name]
+  set flops [lmap iterm $iterms {$iterm getInst}]
+  set leaf_groups [groups_by_place $flops $tree_fanout]
+  set leaf_buffers {}
+  foreach group $leaf_groups {
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $new_leaf_cell] "eco_clkbuf_leaf_[llength $tree_buffers]"]
+    set net [new_net "eco_clk_leaf_[llength $tree_buffers]"]
+    connect_kept [output_iterm $leaf] $net
+    foreach flop $group {
+      connect_kept [find_iterm $flop CLK] $net
+    }
+    $leaf setLocation {*}[centre $group]
+    $leaf setPlacementStatus PLACED
+    lappend tree_buffers $leaf
+    lappend leaf_buffers $leaf
+  }
+  foreach group [groups_by_place $leaf_buffers $tree_fanout] {
+    lassign [centre $group] x y
+    # The planned leaves by distance from the group; the first whose branch
+    # buffer's input net has room takes the new branch, else the first whose
+    # branch net itself has room
+    set planned {}
+    foreach net [tree_nets $root] {
+      set driver [driver_inst $net]
+      if {$driver eq "" || [string match eco_* [$driver getName]] || ![drives_registers $net]} {
+        continue
+      }
+      lappend planned [list $driver [distance $driver $x $y]]
+    }
+    set planned [lsort -integer -index 1 $planned]
+    set parent ""
+    foreach level {above beside} {
+      foreach item $planned {
+        set nearest [lindex $item 0]
+        set branch_net [[find_iterm $nearest A] getNet]
+        set branch [driver_inst $branch_net]
+        if {$branch eq "" || ![is_buffer $branch]} {
+          continue
+        }
+        set candidate [expr {$level eq "above" ? [[find_iterm $branch A] getNet] : $branch_net}]
+        if {[llength [load_iterms $candidate]] < $tree_fanout} {
+          set parent $candidate
+          break
+        }
+      }
+      if {$parent ne ""} {
+        break
+      }
+    }
+    if {$parent eq ""} {
+      fail "no room on the tree of $root_name for a new branch"
+    }
+    set new_branch [odb::dbInst_create $block [$branch getMaster] "eco_clkbuf_branch_$clock_branches"]
+    set net [new_net "eco_clk_branch_$clock_branches"]
+    connect_kept [find_iterm $new_branch A] $parent
+    connect_kept [output_iterm $new_branch] $net
+    foreach leaf $group {
+      connect_kept [find_iterm $leaf A] $net
+    }
+    $new_branch setLocation $x $y
+    $new_branch setPlacementStatus PLACED
+    lappend tree_buffers $new_branch
+    incr clock_branches
+    puts "functional ECO: clock branch [$new_branch getName] ([[$branch getMaster] getName]) on [$parent getName] with [llength $group] new leaves"
+  }
+}
+
+# New tree cells and nets are kept from repair, as the planned ones are
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
+  [[output_iterm $buffer] getNet] setDoNotTouch 1
 }
 
 # ==== tie cells ====
