@@ -23,11 +23,17 @@ set tie_fanout $tie_share_fanout
 set tie_reach [expr {50 * $dbu}]
 set twins [dict create {*}$scan_flops]
 set eco_place_passes 20
-# A new load joins a planned leaf within this reach
+# A new load joins a planned leaf within this reach, or a planned leaf whose
+# registers all went within the longer one
 set leaf_reach [expr {60 * $dbu}]
+set empty_leaf_reach [expr {300 * $dbu}]
 # New clock leaves are one size up from the planned leaves' buf_2, as their
 # registers come from spread cones rather than from one placed group
 set new_leaf_cell sg13g2_buf_4
+# A new leaf's registers lie within this distance of the first of them, and
+# a new branch's leaves within the longer one, to keep clock slew in hand
+set leaf_span [expr {120 * $dbu}]
+set branch_span [expr {2000 * $dbu}]
 
 # Start state, for the change count
 set start_cells [dict create]
@@ -455,15 +461,6 @@ proc join_tree {iterm root} {
   connect_kept $iterm $net
 }
 
-proc driver_inst {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [$pin getInst]
-    }
-  }
-  return ""
-}
-
 # Leaves drive flip-flops; a net into a clock gate or an SRAM is no leaf
 proc drives_registers {net} {
   if {$net eq "NULL"} {
@@ -488,8 +485,29 @@ foreach inst $added_registers {
 # most, on new branch buffers, which hang where the planned branches do: on
 # the net that drives the nearest planned leaf's branch. A new group so sits
 # at the depth of the planned groups around it.
+proc driver_inst {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+# Planned leaves whose registers all went take new registers first, up to
+# their former reach, so that no tree buffer is left without sinks
+set empty_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [is_buffer $inst]} {
+    set net [[output_iterm $inst] getNet]
+    if {$net ne "NULL" && [llength [load_iterms $net]] == 0} {
+      lappend empty_leaves $net
+    }
+  }
+}
 set clock_roots [dict create]
 set clock_left [dict create]
+set tree_cache [dict create]
 foreach entry $tree_joins {
   lassign $entry iterm root
   if {[[$iterm getMTerm] getName] ne "CLK"} {
@@ -500,7 +518,19 @@ foreach entry $tree_joins {
   dict set clock_roots [$inst getName] $root
   lassign [$inst getLocation] x y
   set joined 0
-  foreach net [tree_nets $root] {
+  if {![dict exists $tree_cache $root]} {
+    dict set tree_cache $root [tree_nets $root]
+  }
+  set nets [dict get $tree_cache $root]
+  foreach net $empty_leaves {
+    if {[llength [load_iterms $net]] < $tree_fanout && [distance [driver_inst $net] $x $y] <= $empty_leaf_reach
+        && [lsearch -exact $nets $net] >= 0} {
+      connect_kept $iterm $net
+      set joined 1
+      break
+    }
+  }
+  foreach net [expr {$joined ? {} : $nets}] {
     if {![drives_registers $net] || [llength [load_iterms $net]] >= $tree_fanout} {
       continue
     }
@@ -523,8 +553,9 @@ proc centre {insts} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
-# Greedy groups of at most n: the westmost item left and its nearest
-proc groups_by_place {insts n} {
+# Greedy groups of at most n within a span: the westmost item left and its
+# nearest
+proc groups_by_place {insts n span} {
   set left [lsort -integer -index 1 [lmap inst $insts {list $inst {*}[$inst getLocation]}]]
   set groups {}
   while {[llength $left]} {
@@ -533,6 +564,7 @@ proc groups_by_place {insts n} {
       lassign $item inst ix iy
       list $inst $ix $iy [expr {abs($ix - $x) + abs($iy - $y)}]
     }]]
+    set near [lmap item $near {if {[lindex $item 3] <= $span} {set item} else break}]
     set group [lmap item [lrange $near 0 [expr {$n - 1}]] {lindex $item 0}]
     lappend groups $group
     set left [lmap item $left {if {[lindex $item 0] in $group} continue else {set item}}]
@@ -544,7 +576,7 @@ set clock_branches 0
 dict for {root_name iterms} $clock_left {
   set root [$block findNet $root_name]
   set flops [lmap iterm $iterms {$iterm getInst}]
-  set leaf_groups [groups_by_place $flops $tree_fanout]
+  set leaf_groups [groups_by_place $flops $tree_fanout $leaf_span]
   set leaf_buffers {}
   foreach group $leaf_groups {
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $new_leaf_cell] "eco_clkbuf_leaf_[llength $tree_buffers]"]
@@ -558,7 +590,7 @@ dict for {root_name iterms} $clock_left {
     lappend tree_buffers $leaf
     lappend leaf_buffers $leaf
   }
-  foreach group [groups_by_place $leaf_buffers $tree_fanout] {
+  foreach group [groups_by_place $leaf_buffers $tree_fanout $branch_span] {
     lassign [centre $group] x y
     # The planned leaves by distance from the group; the first whose branch
     # buffer's input net has room takes the new branch, else the first whose
