@@ -26,18 +26,24 @@ step() {
 
 # A sign-off run passes on exit 0 with a PARTIAL verdict and nothing failed
 signoff_step() {
-  local log=$1
-  shift
-  signoff run signoff/rdm.toml "$@" > $log 2>&1
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run $config "$@" > $log 2>&1
   local status=$?
   cat $log
   [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $log && ! grep -q '^FAIL ' $log
 }
 
-step function signoff_step $out/function.verdict --only lock,design,bench,coverage,mutants --out $out/signoff-function
+# Release 1.1's design and release 1.2's patched copy
+step function signoff_step signoff/rdm.toml $out/function.verdict --only lock,design,bench,coverage,mutants \
+  --out $out/signoff-function
+step patched-sources make uci-src
+step patched-function signoff_step signoff/rdm_uci.toml $out/patched-function.verdict \
+  --only lock,design,bench,coverage,mutants --out $out/signoff-patched-function
 step flow make ci-flow
 step equivalence make equiv-layout
-step early signoff_step $out/early.verdict --early build/rdm/flow/3_place.def --out $out/signoff-early
+step early signoff_step signoff/rdm.toml $out/early.verdict --early build/rdm/flow/3_place.def --out $out/signoff-early
 
 echo
 [ $failed -gt 0 ] && echo "failed: ${failures[*]}"
