@@ -32,8 +32,18 @@ vars = { DEC_PORT_NS = "3.5" }
 [frozen]
 start = "$start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "registers that the patched ACK/RI pass adds or drops join or leave the clock tree's leaves"
+except = [
+  "eco_clkbuf_*",                              # new leaf and branch buffers of the added registers
+  "u_row_reader.emit_*",                       # added: the row being sent and its tags
+  "u_row_reader.beat*",                        # added: beat count of that row
+  "u_row_reader.last_beat*",                   # added: last beat of the captured row
+  "u_row_reader.symbols_valid$_DFF_PP0_",      # added: the same register, now without an enable
+  "u_row_reader.symbols_valid$_DFFE_PP0P_",    # removed: its enabled form
+  "u_row_reader.half*",                        # removed: the half-beat of the pair-a-cycle pass
+  "u_row_reader.pair*",                        # removed: pair count of that pass
+  "u_row_reader.symbol[*",                     # removed: symbol count of that pass
+]
+reason = "the patched ACK/RI pass adds the registers of a second row buffer and its beat count, which hang on new leaves and branches beside the planned ones, and drops the registers of the pair-a-cycle emission; the trunk, branches, leaves and gates of release 1.1 stay (own ECO change check)"
 
 # Revision A's count is the ECO's less the cells added plus those removed
 [[goal]]
