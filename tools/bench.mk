@@ -61,7 +61,7 @@ bench-random-seed:
 BENCH_ROOT ?= .
 xcheck:
 	@mkdir -p $(BENCH_OUT)/logs
-	cd $(BENCH_ROOT) && poppy sim -f tests/rdm_xcheck.f --top rdm_xcheck_tb --timescale 1ns/1ps \
-	  > $(abspath $(BENCH_OUT))/logs/xcheck.log 2>&1; \
-	  status=$$?; tail -1 $(BENCH_OUT)/logs/xcheck.log; \
-	  [ $$status -eq 0 ] && grep -q '^X CHECK PASS$$' $(BENCH_OUT)/logs/xcheck.log
+	log=$(abspath $(BENCH_OUT))/logs/xcheck.log; \
+	  (cd $(BENCH_ROOT) && poppy sim -f tests/rdm_xcheck.f --top rdm_xcheck_tb --timescale 1ns/1ps) > $$log 2>&1; \
+	  status=$$?; tail -1 $$log; \
+	  [ $$status -eq 0 ] && grep -q '^X CHECK PASS$$' $$log
