@@ -70,7 +70,7 @@
       "+test=resets",
       "+test=ahb",
       "+test=corners",
-      "+test=uci_max"
+      "+test=uci_burst"
     ]
   },
   "spec": "doc/specification.rst",

@@ -621,6 +621,52 @@ its new routes beside the moved pins can take hold from the registers there (a s
 ``u_bank_q1`` lost 17 ps in release 1.1's first revision B), and every cell that this repair
 resizes is rerouted with the rest.
 
+Release 1.2: the ACK/RI pass as a functional ECO
+=================================================
+
+Release 1.2 changes the ACK/RI pass of the row reader, late, on release 1.1's signed-off
+database. The released RTL (commit b7b999d), testbench and scripts stay as they are, so ``make``
+still builds release 1.1. The change is the patch ``eco/rdm_uci.patch``, which ``make`` applies to
+a copy of ``rtl/``, ``tb/`` and ``tests/`` in ``build/uci/src``, and the ECO is two stages on
+revision A's final database (``make uci``, into ``build/uci/flow``). Its sign-off
+configuration is ``signoff/rdm_uci.toml``, with the same limits, a ``[frozen]`` table and its
+own goals. Revision B is built on the ECO's layout (``make revb``).
+
+The pass now sends a whole beat of four LLRs each cycle from a second row buffer, and starts the
+next row's store read while the current row is sent. The beats, their order, padding and tags
+are those of release 1.1, and the data pass keeps its priority at the store. The pass's part
+of a row now takes 5 cycles at 16QAM (the store read's round trip) and 6 at 64QAM (the port),
+against 14 and 18 before.
+
+The ECO runs as follows:
+
+1. Synthesis of the patched copy with the project's script. A small change of the RTL redraws
+   much of the flat netlist (a trial change of one register gave 18,121 cells of new structure),
+   so the changed cones are found by function. ``scripts/eco_cones.py`` gives every net of both
+   netlists a structural signature and a simulation word over the same values of the leaves
+   (registers, clock gates, macros, ports), proves every match by word with an SMT solver, and
+   writes the inputs of registers, gates, macros and ports whose function changed, with their
+   new cones down to the first nets that the released netlist already computes.
+2. ``flow/rdm_uci/eco.tcl`` copies the cones into the database under new names, creates the
+   added registers as scan flops under their RTL names, splices them into the scan chains next
+   to the nearest register of the same clock tree, takes the removed ones out, and sweeps the
+   logic that nothing reads any more. Clock pins join a planned leaf within 60 um that has room
+   under the fanout limit of 8, or a planned leaf whose registers all went. The others are
+   grouped by place, eight at most within 120 um, under new ``buf_4`` leaves, which hang on new
+   branch buffers beside the planned branch of the nearest planned leaf. Reset and scan enable
+   pins join the nearest leaf of their trees with room, or a copy of it. The new cells start at
+   the mean of their nets' centres and are legalized with every kept cell locked, and only the
+   changed nets are routed again.
+3. ``flow/rdm_uci/timing.tcl`` repairs timing on the extracted wires with every cell of the
+   released layout dont_touch, so that only the ECO's own cells are sized or buffered, and
+   reroutes what changed. Its margins (0.66 ns setup, 0.05 ns hold) come from the correlation
+   run of r17.
+
+The trunk, branches, leaves and gates of release 1.1's clock tree keep their cells and places,
+which ``scripts/check_eco_change.py`` checks beside the 5% limit and the macros, and sign-off's
+frozen check lists the added and removed registers and the new leaves and branches. The ECO's
+cells are counted by class in run record r17.
+
 Known limits
 ============
 
