@@ -91,10 +91,12 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def scripts/route_image.tcl
 
 PYTHON_EXE ?= python3
 
-# The README's floorplan picture of the final layout: cell density, macros, pins, straps
-doc/layout.png: $(FLOW_OUT)/final.def scripts/floorplan_image.py
-	$(PYTHON_EXE) scripts/floorplan_image.py --def $(FLOW_OUT)/final.def \
-	  --lef $(filter-out %_tech.lef,$(LEF_FILES)) --png $@ --width 1400
+# The README's floorplan picture of revision A as released: cell density,
+# macros, pins, straps, and the cells that the functional ECO added, resized
+# or moved against release 1.1's layout
+doc/layout.png: $(UCI_OUT)/final.def $(FLOW_OUT)/final.def scripts/floorplan_image.py
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $(UCI_OUT)/final.def --changed-from $(FLOW_OUT)/final.def \
+	  --changed-title "ACK/RI pass ECO cells" --lef $(filter-out %_tech.lef,$(LEF_FILES)) --png $@ --width 1400
 
 # Revision B's picture, with the cells that its port ECO added, resized or
 # moved against the layout it started from
@@ -325,3 +327,8 @@ test-views-files: test-views-check $(VIEWS)/revA/$(DESIGN).gds $(FLOW_OUT)/final
 # Sign-off compares the committed pin order with the one built here, and the
 # views of both revisions are read back first
 signoff: $(VIEWS)/revA/pins_revA.csv $(VIEWS)/revB/pins_revB.csv check-views test-views-files
+
+# Unit benches of the patched copy, each module against its own bench
+.PHONY: uci-unit
+uci-unit: $(UCI_SRC)/applied
+	cd $(UCI_SRC) && UNIT_BUILD=$(abspath $(UCI_BUILD))/unit tests/unit/run_unit.sh
