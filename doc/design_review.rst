@@ -160,9 +160,9 @@ and the test or run that covers it now. A run named
    * - R24
      - The ACK/RI pass of full vectors (Q'_ACK and Q'_RI of 1,200) lasts 9,934 cycles after symbol 10 is stored, longer than a symbol period. With symbol 11 sent right after symbol 10, collection ends 9,242 cycles after the last beat.
      - minor
-     - The interface states the spacing that the bounds rely on: each symbol comes one symbol period after the one before, as the demodulator passes it on. The pass itself is unchanged.
-     - ``test=uci_max`` at that spacing; ``uci_burst``, run by hand, shows the miss with symbols back to back
-     - open; a faster ACK/RI pass would lift the condition
+     - Release 1.1: the interface stated the spacing that the bounds relied on. Release 1.2: the pass sends a beat a cycle from a second row buffer and starts the next row's read while the current row is sent, put into release 1.1's layout as a functional ECO, and the spacing condition is gone. Backpressure on ``uci_tready`` delays collection by at most the cycles that beats wait at the port, which the interface states.
+     - ``uci_burst`` is a sign-off run of the patched bench, held by the goal ``bench_uci_burst_cycles`` of at most 8,200: 3,802 and 3,995 cycles (run r17 and the release run); it also checks the backpressure bound, the ACK/RI rate and an abandon in mid-pass
+     - fixed in release 1.2
    * - R25
      - The timing ECO read sign-off's extraction, because the router's own estimate of the clock branches was up to 0.17 ns early at the fast corner, and its hold repair added 802 buffers for 32 ends.
      - minor
@@ -234,4 +234,34 @@ and the test or run that covers it now. A run named
      - minor
      - A passing check prints every line with a figure or verdict.
      - ``make own-checks`` in run r16
+     - fixed
+   * - R37
+     - Release 1.1's timing ECO kept 0.6 ns of setup in hand on the grounds that the router's timer prices weak drivers of long nets too cheaply, at 1,061 repair buffers and 443 resizes; the gap was never measured end by end.
+     - minor
+     - Measured on sign-off's own parasitics, the drivers' delays agree within a picosecond. The gap comes from the port budgets' reference register, chosen once before the parasitics are read, the timing of an output's reference pin, and the router's joint-input model; ``flow/rdm_uci/timer.tcl`` and the ECO stages' hooks set these as sign-off does. The rest is the detailed route of the changed nets, so the functional ECO keeps 0.66 ns. Release 1.1's own stage stays as it is, so that ``make`` rebuilds it.
+     - ``make timer-compare``: worst 200 ends within 12 ps for setup and 0.5 ps for hold (run r17); a scratch ECO at 0.60 ns freed 24 cells and no measurable power but read +0.563 ns at sign-off, at 0.66 ns +0.647 ns
+     - fixed for the ECO stages
+   * - R38
+     - Run r14 and the README said that copies of the wide-spread clock gates were not tried because they change what sign-off's ``equiv`` and ``rtl`` compare. That was never run.
+     - minor
+     - A scratch layout of release 1.1 with the three gates copied and their loads split by region passes ``equiv`` and ``rtl`` with every register, clock and reset proved, so the reason is struck from r14 and the README. The insertion-delay attempt itself stays untried.
+     - ``make clock-gate-clones`` and ``make clock-gate-clones-signoff`` (run r17)
+     - fixed
+   * - R39
+     - Wire length grew from 3.81 m to 4.20 m in release 1.1 and the split by net class was not measured.
+     - minor
+     - ``scripts/wire_classes.py`` splits routed wire into clock trees, reset and scan enable trees and signal nets, and holds the total to sign-off's recorded figure: signal nets took 323 mm of the 389 mm, the scan enable tree 41 mm and the reset trees 30 mm, and the clock trees 5 mm less.
+     - ``make wire-classes`` (run r17, releases 1.0, 1.1 and 1.2)
+     - fixed
+   * - R40
+     - Sign-off's DRC leaves density out, and the integration notes said nothing of metal fill.
+     - minor
+     - The integration notes state that the block carries no fill, what the top level's fill and density check must do over it, SRAMs included, and each revision's density per layer in the kit's 800 um windows, measured from the GDS by ``scripts/metal_density.py``.
+     - ``make metal-density`` and ``make test-metal-density`` (run r17)
+     - fixed
+   * - R41
+     - A late change of the signed-off block must touch as little as the fix needs: macros, pins, outline, power grid and the clock tree's trunk, branches and gates as released, at most 5% of the standard cells changed, and the netlist proved equal to the patched RTL.
+     - serious
+     - The change is a patch in ``eco/`` and a scripted ECO on release 1.1's revision A database (``make uci``): changed cones found by function and copied in, kept cells locked, new registers on new leaves within the fanout limit, timing repaired on the ECO's cells alone. Revision B is rebuilt on it by ``make revb``.
+     - sign-off on ``signoff/rdm_uci.toml`` (``frozen``, ``equiv``, ``rtl``, the goal ``cells_changed_pct``) and the own ECO change check, which also holds the tree's cells and the macros as placed (run r17 and the release run)
      - fixed

@@ -324,10 +324,8 @@ in the order of TS 36.212, 5.2.2.8, that is row 0 to M_sc - 1 of the interleaver
 column for that symbol, and the Qm bits of each row in order. ``llr_tlast`` marks the last
 beat of each block. The users of one symbol may come in any order, but one user's block is
 never interleaved with another's, and all blocks of symbol j come before any of symbol j + 1.
-The source passes on each symbol as it is received, so the first beat of symbol j + 1 comes at
-least one SC-FDMA symbol period (71.4 us, 8,214 cycles of ``core_clk``) after the first beat of
-symbol j. The collection bounds below hold for this spacing. Symbols sent faster are accepted,
-but full ACK/RI vectors can then push collection past one symbol period.
+The source may pass on each symbol as it is received or send the symbols back to back. The
+collection bounds below hold for either, with ``uci_tready`` high.
 
 A beat with symbol 0 that follows a beat with another symbol, or that is the first accepted
 since reset, starts a new subframe. At that beat the pending set becomes active. A subframe
@@ -390,8 +388,12 @@ vector has ``uci_tlast`` and is padded with zero LLRs. ``uci_tuser`` gives the u
 on every beat of the vector, with the aborted bit 0.
 
 The output follows AXI4-Stream: once ``uci_tvalid`` is high it stays high, with ``uci_tdata``,
-``uci_tuser`` and ``uci_tlast`` stable, until ``uci_tready`` takes the beat. A FIFO of 16
-beats lets the control decoder hold ``uci_tready`` low for a while without delaying anything.
+``uci_tuser`` and ``uci_tlast`` stable, until ``uci_tready`` takes the beat. The vectors leave
+at up to one beat a cycle. A FIFO of 16 beats lets the control decoder hold ``uci_tready`` low
+for a while without delaying anything. Once the FIFO is full the pass waits, and collection,
+which needs every vector queued, ends at most as many cycles later than with ``uci_tready``
+high as beats waited at the port for ``uci_tready``. Held low long enough, the subframe is
+abandoned at the next subframe's first beat, as below.
 
 If a subframe is abandoned while one of its vectors is partly sent, the beats already queued
 are sent and are followed by one beat with ``uci_tlast`` = 1, the aborted bit set, the same
@@ -451,9 +453,11 @@ in the banks and the ACK/RI vectors of that subframe have all been queued for ou
 subframe is complete while the decoder still holds the banks, collection waits for
 ``dec_release`` and the clear, and ``LATE_RELEASE`` is set.
 
-At 8 lanes, a subframe of 14,400 data LLRs is collected within 2,600 cycles of its last beat.
+At 8 lanes, a subframe of 14,400 data LLRs is collected within 2,600 cycles of its last beat,
+and every legal subframe within one symbol period (about 8,200 cycles), full ACK and RI vectors
+with the symbols back to back included, while ``uci_tready`` is high.
 Every subframe must be collected before the next subframe's first beat, one symbol period
-(about 8,200 cycles) later. A subframe that is not collected by then is abandoned with
+later. A subframe that is not collected by then is abandoned with
 ``OVERRUN``: its data pass stops, its open ACK/RI vector is closed as aborted, and it never
 raises ``dec_ready``. If the block owns the banks they are cleared for the new subframe. If the
 decoder still holds them, the banks and ``dec_ready`` stay as they are, and the new subframe is

@@ -313,7 +313,12 @@ beat at most every two cycles, and a 1,200-LLR symbol (16QAM, 25 PRBs) enters in
 cycles. That leaves most of each symbol period for row reads of the store.
 
 The ACK/RI pass starts once symbol 10 is stored, because the ACK and RI columns end at
-column 10. It runs while symbol 11 arrives, so only the data pass follows the last beat. At
+column 10. It runs while symbol 11 arrives. Each row of a vector is one store read of Qm words,
+and the pass sends the row a four-LLR beat a cycle from a second row buffer while the next
+row's read is under way, so a full 16QAM pass of 2,400 beats takes about 3,000 cycles and a full
+64QAM pass of 2,880 beats about 2,900. Data reads go first at the store, so with the symbols
+back to back the data pass and the rest of the ACK/RI pass follow the last beat one after the
+other. At
 ``LANES`` = 8 the 14,400 data LLRs of a full 16QAM subframe take 1,800 cycles of streaming.
 That leaves 800 cycles of the 2,600-cycle bound for the pipeline's start-up, code block and user
 changes, column crossings in bit collection, and bank conflicts. The crossbar writes each word
@@ -708,9 +713,10 @@ users of 3 PRBs and a last user of 4 took longest.
 Worst legal subframes
 ---------------------
 
-The figures come from the ``corners`` and ``uci_max`` runs of the testbench, counted from the
-last beat to ``dec_ready``. The symbols of a subframe are sent back to back, except in the
-``uci_max`` run, where they are 8,214 cycles apart.
+The figures come from the ``corners`` and ``uci_burst`` runs of the testbench on release 1.2's
+patched copy, counted from the last beat to ``dec_ready``. The symbols of a subframe are sent
+back to back, except in the ``uci_max`` part of the ``uci_burst`` run, where they are 8,214
+cycles apart.
 
 .. list-table::
    :header-rows: 1
@@ -735,16 +741,27 @@ last beat to ``dec_ready``. The symbols of a subframe are sent back to back, exc
      - 7,200
      - 4,703
      - 8,200
-   * - two blocks of K = 3,072, 16QAM, 25 PRBs, Q'_ACK and Q'_RI of 1,200
+   * - two blocks of K = 3,072, 16QAM, 25 PRBs, Q'_ACK and Q'_RI of 1,200, symbols one period apart
      - 9,600 data, 9,600 ACK/RI
-     - 1,626
+     - 1,548 (release 1.1: 1,626)
      - 2,600
-   * - K = 432, 64QAM, 20 PRBs, rv 3, Q'_ACK and Q'_RI of 960
+   * - K = 432, 64QAM, 20 PRBs, rv 3, Q'_ACK and Q'_RI of 960, symbols one period apart
      - 11,520 data, 11,520 ACK/RI
-     - 2,508
+     - 2,200 (release 1.1: 2,508)
+     - 8,200
+   * - the 16QAM subframe above, symbols back to back
+     - 9,600 data, 9,600 ACK/RI
+     - 3,802 (release 1.1: 9,242)
+     - 8,200
+   * - the 64QAM subframe above, symbols back to back
+     - 11,520 data, 11,520 ACK/RI
+     - 3,995 (release 1.1: 10,012)
      - 8,200
 
-Every legal subframe that we ran is collected well within one symbol period.
+Every legal subframe that we ran is collected well within one symbol period, with the symbols
+back to back or one period apart, while ``uci_tready`` is high. Backpressure adds to that: with
+``uci_tready`` held low from symbol 10 until the last beat the 16QAM subframe took 4,511 cycles,
+and held low for 3,000 cycles past the last beat, 5,983 cycles, the worst figure of any run.
 
 Subframes outside the standard
 ------------------------------
@@ -756,18 +773,15 @@ take 11,460 cycles in the unit test of bit collection. Such a subframe is abando
 intact. The ``corners`` run checks this at the ports, and the unit test checks that the banks
 are cleared without a hand-over.
 
-Symbol spacing and full ACK/RI vectors
---------------------------------------
+Full ACK/RI vectors
+-------------------
 
-The ACK/RI pass of full vectors outlasts a symbol period. With Q'_ACK and Q'_RI of 1,200 on
-16QAM its last beat leaves 9,934 cycles after symbol 10 is stored, and 10,806 cycles for 960 each
-on 64QAM and 20 PRBs. These subframes meet their bounds above because symbol 11 arrives one
-symbol period after symbol 10, as it does when the demodulator passes on each symbol as it is
-received. If symbol 11 follows symbol 10 at once, collection ends 9,242 cycles after the last
-beat (16QAM, 25 PRBs, two blocks of K = 3,072) and 10,012 cycles after it (64QAM, 20 PRBs,
-K = 432), so a next subframe one symbol period later would abandon it. The ``uci_burst`` test of the testbench shows
-this. It fails the bound and is run by hand, outside the sign-off runs. The interface states the
-symbol spacing that the bounds rely on.
+In release 1.1 the ACK/RI pass of full vectors outlasted a symbol period (9,934 cycles after
+symbol 10 for Q'_ACK and Q'_RI of 1,200 on 16QAM), so these subframes met their bound only if
+symbol 11 came one symbol period after symbol 10. Release 1.2's pass ends 3,016 and 2,897
+cycles after symbol 10 when nothing holds it, and the condition is gone (review finding R24,
+run r17). With the symbols back to back the pass waits while the data pass reads, so its last
+beat leaves 4,692 cycles after symbol 10 on 16QAM and 5,065 on 64QAM.
 
 RTL freeze
 ==========
@@ -776,4 +790,5 @@ The RTL is frozen again at commit b7b999d, the last commit that changed ``rtl/``
 It differs from the first freeze (commit 22a54f6) only where review findings R22 and R23 asked:
 every array read stays in range, and bit collection's stage registers are packed arrays.
 From here on an RTL change needs a reason from a report, a review or a failing test, and goes
-through the review table.
+through the review table. Release 1.2's RTL is b7b999d with the patch ``eco/rdm_uci.patch``,
+which ``make`` applies to a copy; its reason is the failing ``uci_burst`` test (R24).

@@ -69,9 +69,11 @@ branch. The latest groups are clock gates whose registers spread over 2 mm or mo
 (``u_setup.u_divide_gate`` with 26 registers over 2.3 mm, ``u_block_gate`` with 60 over 2.5 mm,
 ``u_dec_port.u_out_gate`` with 180 over 2.35 mm). Behind the gate (0.2 to 0.35 ns) each needs a
 buffer beside it and three levels to spread over that distance, about 1.3 ns in all, and every
-other group is padded to them. Copies of those gates for each region would shorten them. That was
-not tried: copied gates change the netlist structure that sign-off's ``rtl`` and the
-equivalence proofs compare, and it is listed as open.
+other group is padded to them. Copies of those gates for each region would shorten them. They
+were not tried in this run. The reason first given here, that copied gates change what sign-off's
+``rtl`` check and the equivalence proofs compare, was wrong: a scratch layout of release 1.1 with
+the three gates copied passes sign-off's ``equiv`` and ``rtl`` with every register, clock and
+reset proved (run r17, review finding R38). The attempt stays open.
 
 What limits the skew. After attempt c the region means differed by about 0.1 ns on the
 extracted wires and the groups by up to 0.2 ns (group means from 2.206 to 2.423 ns); attempt d

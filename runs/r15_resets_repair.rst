@@ -37,7 +37,11 @@ Fixes, each at its cause:
 - The raw reset ports' input delay counts from the clock edge.
 - Setup repair waits for the clock tree, and before the ECO it changes the cells of failing
   paths only. The ECO on the extracted wires keeps the whole repair with 0.6 ns in hand,
-  because the router's timing prices weak drivers of long nets too cheaply.
+  because the router's timing prices weak drivers of long nets too cheaply. (Run r17 measured
+  this later and found it untrue: on the same parasitics those delays agree with sign-off's,
+  and the gap lies in the port budgets' reference register, the timing of outputs' reference
+  pins, the joint-input model and the detailed route of the changed nets. The flow setting
+  stays as it was, so that ``make`` rebuilds release 1.1.)
 
 .. list-table::
    :header-rows: 1
