@@ -10,8 +10,8 @@ from collections import Counter, defaultdict
 # share some prefixes (a setup repair also names buffers fanoutN), so they
 # are one class. Logic that setup repair rebuilds (remapN) stays logic.
 INSERTED = [
-    ("clock tree buffers", r"clk(buf|inv)_"),
-    ("reset and scan enable tree buffers", r"(rst|scan)buf_"),
+    ("clock tree buffers", r"(eco_)?clk(buf|inv)_"),
+    ("reset and scan enable tree buffers", r"(eco_)?(rst|scan)buf_"),
     ("hold buffers", r"hold\d+$"),
     ("repair buffers", r"(rebuffer|split|clone|load_slew|max_cap|fanout|wire|max_length)\d+(_\d+)?$"),
     ("port buffers", r"(input|output)\d+$"),
