@@ -8,12 +8,18 @@ column between the demodulator to the north and the decoder to the south, takes 
 delivered in two revisions that differ only at the decoder read port:
 
 * revision A, with ``dec_*`` on the west third of the south edge and 3.5 ns budgets on that
-  port. It is the signed-off layout of release 1.1 (run r16) and feeds the current
-  top-level trial.
+  port. It is release 1.2's layout: release 1.1's signed-off revision A with the faster ACK/RI
+  pass put in by a functional ECO (``make uci``, run r17). It feeds the current top-level trial.
 * revision B, with ``dec_*`` moved to the east third of the south edge in the same order and
   4.3 ns budgets on that port. It is an ECO on revision A's routed database, built by
   ``make revb``, and signed off in the same run. Macros, the clock tree and every other pin
   are revision A's.
+
+Release 1.2 changes nothing at the pins, in the pin order, the outline or the supply straps
+against release 1.1, and the ACK/RI port keeps its protocol and its 3.9 ns budgets. What the
+top level sees is the ACK/RI stream running at up to a beat a cycle, and no longer any need to
+space the data symbols a symbol period apart (``doc/interface.rst``). A top built on release
+1.1's views takes release 1.2's views in their place.
 
 What the top level receives
 ===========================
@@ -106,35 +112,34 @@ Differences between the revisions
      - 3.5 ns
      - 4.3 ns
    * - layout
-     - release 1.1 (run r16)
+     - release 1.1's with the functional ECO (run r17)
      - revision A's final database with the port ECO
    * - mean ``core_clk`` arrival at the registers, slow / typ / fast
-     - 2.073 / 1.334 / 0.916 ns
-     - 2.080 / 1.338 / 0.918 ns
+     - 2.086 / 1.342 / 0.920 ns (release 1.1: 2.073 / 1.334 / 0.916 ns)
+     - 2.094 / 1.347 / 0.924 ns
    * - mean ``fab_clk`` arrival at the registers, slow / typ / fast
      - 1.300 / 0.818 / 0.546 ns
      - 1.299 / 0.818 / 0.546 ns
 
-The arrivals are those of the views of run r16. The outline, the other 167 signal pins and the supply
+The arrivals are those of the views of run r17. The outline, the other 167 signal pins and the supply
 pins are the same in both revisions, as the pin order tables show. The macros and the clock
 tree are frozen by revision B's ECO, and its netlist must stay equivalent to the frozen RTL,
 which revision B's own sign-off checks. The top level moves only the decoder-side wiring and
 reads revision B's views.
 
-The two floorplans below show the final layouts of release 1.1, revision A above revision B: cell
-density in 20 um tiles, the SRAMs, the TopMetal straps and the pins by interface. In revision B
-the ``dec_*`` pins (green) sit just east of ``bank_q1`` on the south edge, and the cells that
-the ECO added, resized or moved against revision A are marked in pink. These are 1,127
-standard cells: the 478 new repeaters, the 390 hold buffers and the port cells and buffers of
-the decoder paths that were sized up or spread again. The repeaters run west along the channel
-above the lower bank SRAMs, from the new pins to the port's registers, which stay where
-revision A placed them near the old pins. The change check counts 1,203, since a cell that was
-both resized and moved counts twice there. Both pictures are generated files, drawn by
-``scripts/floorplan_image.py`` with ``make doc/layout.png`` and ``make doc/layout_revB.png`` and
-committed with it.
+The two floorplans below show the final layouts of release 1.2, revision A above revision B:
+cell density in 20 um tiles, the SRAMs, the TopMetal straps and the pins by interface. In
+revision A the cells that the functional ECO added, resized or moved against release 1.1 are
+marked in pink: the row reader's new cones and registers by the ACK/RI pins at the east end and
+along the upper band. In revision B the ``dec_*`` pins (green) sit just east of ``bank_q1`` on
+the south edge, and the cells that its port ECO added, resized or moved against revision A are
+marked: the new repeaters run west along the channel above the lower bank SRAMs, from the new
+pins to the port's registers, which stay where revision A placed them near the old pins. Both
+pictures are generated files, drawn by ``scripts/floorplan_image.py`` with
+``make doc/layout.png`` and ``make doc/layout_revB.png`` and committed with it.
 
 .. image:: layout.png
-   :alt: Revision A: the 3 x 3 SRAM array, logic density around it, dec_* pins at the west third of the south edge
+   :alt: Revision A: the 3 x 3 SRAM array, logic density around it, dec_* pins at the west third of the south edge, the functional ECO's cells marked
 
 .. image:: layout_revB.png
    :alt: Revision B: the same floorplan, dec_* pins at the east third of the south edge, the ECO's repeaters marked along the channel above the lower SRAMs
@@ -245,6 +250,86 @@ revisions at the typical corner, with every TopMetal2 pin shape as an ideal sour
 run of 4d11c63). That leaves the top level 2.93% between its supply and the block's straps. The block's figure
 holds only where the top feeds the straps over their length. Feeding them at their ends alone
 would add the straps' own resistance, which was not measured.
+
+Metal fill and density
+======================
+
+The block carries no fill on any layer. Its GDS holds the cells, the nine SRAMs as the kit
+draws them, the routing and the power grid, and sign-off's DRC of the block leaves the kit's
+density rules out. Those rules must be met at the top level, which fills the whole die with the
+block in place and runs the kit's density rules on the merged layout. Over the block's outline
+the top level must:
+
+* fill every layer that the kit's density rules name: Activ, GatPoly, Metal1 to Metal5,
+  TopMetal1 and TopMetal2,
+* count the SRAMs as drawn. Their layout reaches up to Metal4 and carries neither fill nor a
+  no-fill marking. On Metal1 to Metal4 they are already above the global minimum of 35%, so
+  fill can be kept out of their outlines on those layers at no cost in density, and we
+  recommend it, so that the SRAMs keep the layout that the kit delivers. Metal5 and the top
+  metals over the SRAMs take fill like the rest of the block,
+* keep TopMetal2 fill beside the block's 4 um straps to TM2.bR: a fill shape wider than 5 um
+  that runs beside a strap for more than 50 um must stay 5 um from it.
+
+The block sets no fill keep-out of its own. The table gives the density that the top level
+starts from, measured as the kit's rules measure it: global density over the block's outline,
+and 800 um windows stepped by 400 um, with a last row and column of windows on the outline's
+top and right edges (20 windows on this outline). The figures come from
+``scripts/metal_density.py`` (``make metal-density``) on release 1.2's final layouts, those
+of run r17. On release 1.1's revision A the kit's own density deck gave the same global figures
+and flagged the same windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - kit minimum, global / window
+     - revision A: global, lowest window, windows below
+     - revision B: global, lowest window, windows below
+   * - Activ
+     - 35% (AFil.g) / 25% (AFil.g2)
+     - 31.2%, 30.1%, 0
+     - 31.2%, 30.1%, 0
+   * - GatPoly
+     - 15% (GFil.g) / none
+     - 24.2%, 20.2%, none
+     - 24.2%, 20.1%, none
+   * - Metal1
+     - 35% (M1.j) / 25% (M1Fil.h)
+     - 24.8%, 15.9%, 6
+     - 24.9%, 15.9%, 6
+   * - Metal2
+     - 35% (M2.j) / 25% (M2Fil.h)
+     - 14.4%, 2.8%, 20
+     - 14.4%, 2.8%, 20
+   * - Metal3
+     - 35% (M3.j) / 25% (M3Fil.h)
+     - 18.0%, 3.2%, 12
+     - 18.5%, 3.3%, 12
+   * - Metal4
+     - 35% (M4.j) / 25% (M4Fil.h)
+     - 17.4%, 2.5%, 15
+     - 17.6%, 2.7%, 14
+   * - Metal5
+     - 35% (M5.j) / 25% (M5Fil.h)
+     - 15.0%, 10.0%, 20
+     - 15.3%, 10.1%, 20
+   * - TopMetal1
+     - 25% (TM1.c) / none
+     - 10.1%, 10.0%, none
+     - 10.1%, 10.0%, none
+   * - TopMetal2
+     - 25% (TM2.c) / none
+     - 10.5%, 10.4%, none
+     - 10.5%, 10.4%, none
+
+Every metal layer and Activ lie below their global minimum, so the fill over the block must add
+roughly 10 to 21 points on Metal1 to Metal5, 15 points on the top metals and 4 points of Activ.
+The shortfall sits outside the SRAMs: there Metal2 to Metal4 reach only 5 to 9%, against 38 to
+48% inside the SRAM outlines, which cover 28.6% of the block. The sparsest windows lie at the
+two ends of the strip, where the logic is thinly placed, and Metal2 to Metal4 fall to 2.5 to
+3.3% in the easternmost windows. No layer and no window is above its maximum (60% global and
+75% in a window for the metals, 55% and 65% for Activ, 70% for the top metals). The highest
+figure is Activ's 34.4% in one window.
 
 Resets
 ======

@@ -390,10 +390,13 @@ on every beat of the vector, with the aborted bit 0.
 The output follows AXI4-Stream: once ``uci_tvalid`` is high it stays high, with ``uci_tdata``,
 ``uci_tuser`` and ``uci_tlast`` stable, until ``uci_tready`` takes the beat. The vectors leave
 at up to one beat a cycle. A FIFO of 16 beats lets the control decoder hold ``uci_tready`` low
-for a while without delaying anything. Once the FIFO is full the pass waits, and collection,
-which needs every vector queued, ends at most as many cycles later than with ``uci_tready``
-high as beats waited at the port for ``uci_tready``. Held low long enough, the subframe is
-abandoned at the next subframe's first beat, as below.
+for a while without delaying anything. While ``uci_tready`` is low the pass stops once the
+FIFO's 16 beats are full, and the LLR input and the data pass go on without it. Collection,
+counted from the end of symbol 10, then ends at most as many cycles later than with
+``uci_tready`` high as there were cycles in which a beat waited with ``uci_tvalid`` high and
+``uci_tready`` low. (Counted from the last beat it can be later by more, because a stopped pass
+lets symbol 11 in sooner.) Held low long enough, the subframe is abandoned at the next
+subframe's first beat, as below.
 
 If a subframe is abandoned while one of its vectors is partly sent, the beats already queued
 are sent and are followed by one beat with ``uci_tlast`` = 1, the aborted bit set, the same

@@ -387,12 +387,14 @@ The routed layout of commit fde93af measured 51.9% on this core, the first signe
 Placed cells
 ------------
 
-The final layout of release 1.1 (run r16) holds the cells below, as ``make cell-classes``
-counts them, beside release 1.0's (run r13). Every register is a scan flop, and no chain needs
-a lockup latch. The clock trees include the designed trunk and the balancing delay buffers.
-Repair buffers are what electrical and timing repair add, port buffers sit on every port that
-switches, and ``make repair-classes`` sorts the repair buffers by the step that added them and
-by net.
+The final layouts of release 1.1 (run r16) and of release 1.2's revision A, the functional
+ECO (run r17), hold the cells below, as ``make cell-classes`` counts them (with
+``FLOW_OUT=build/uci/flow`` for the ECO), beside release 1.0's
+(run r13). Every register is a scan flop, and no chain needs a lockup latch. The clock trees
+include the designed trunk and the balancing delay buffers, and the ECO's new leaves and
+branches. Repair buffers are what electrical and timing repair add, port buffers sit on every
+port that switches, and ``make repair-classes`` sorts release 1.1's repair buffers by the step
+that added them and by net.
 
 .. list-table::
    :header-rows: 1
@@ -400,45 +402,59 @@ by net.
    * - class
      - release 1.0
      - release 1.1
+     - release 1.2, revision A
    * - logic
      - 21,737
      - 23,774
+     - 24,113
    * - registers (scan flops)
      - 10,448
      - 10,448
+     - 10,569
    * - tie cells
      - 184
      - 1,218
+     - 1,234
    * - clock tree buffers and inverters
      - 2,472
      - 2,389
+     - 2,409
    * - reset and scan enable tree buffers
      - (in repair)
      - 2,175
+     - 2,196
    * - clock gates
+     - 112
      - 112
      - 112
    * - hold buffers
      - 104
      - 157
+     - 181
    * - repair buffers and inverters
      - 8,312
      - 3,408
+     - 3,647
    * - port buffers
      - 337
+     - 340
      - 340
    * - standard cells
      - 43,706
      - 44,021
+     - 44,801
    * - SRAMs
+     - 9
      - 9
      - 9
    * - antenna diodes
      - 15
      - 3
+     - 3
    * - filler cells
      - 160,592
      - 162,416
+     - 161,506
 
 The planned 31,000 placed cells was an estimate made before synthesis. The design as frozen,
 at ``LANES`` = 8, synthesizes to 34,347 cells. Release 1.0's repair buffers held the reset and
@@ -453,7 +469,7 @@ fanout limit alone asks for 2,003 buffers on the resets and the scan enable, so 
 
 Tied SRAM pins (BIST inputs, unused data and mask bits) share a tie cell, up to eight pins of one
 macro within 50 um. The standard cells covered 1.017 mm2 in release 1.0 (utilization 51.4%,
-run r13); release 1.1's figures are in the README (run r16).
+run r13); the figures of releases 1.1 and 1.2 are in the README.
 
 The SRAMs form a centred array of three columns, 40 um apart (core x 930 to 3,364), and three
 rows.
