@@ -14,17 +14,34 @@ rdm,synth_cells,34347
 rdm,timed_endpoints,47140
 rdm,wire_length_um,4.20368e+06
 rdm_revb,bench_collect_cycles,1904
-rdm_revb,cell_area_um2,991455
-rdm_revb,cells_changed_pct,2.7326
+rdm_revb,bench_uci_burst_cycles,3995
+rdm_revb,cell_area_um2,1.00477e+06
+rdm_revb,cells_changed_pct,2.67164
 rdm_revb,core_area_um2,4.60978e+06
 rdm_revb,die_area_um2,4.72927e+06
 rdm_revb,excepted_endpoints,3046
 rdm_revb,exceptions,14
-rdm_revb,hold_slack_ns,0.054005
+rdm_revb,hold_slack_ns,0.05025
 rdm_revb,max_delays_ns,58.695
 rdm_revb,period_ns,8.695
-rdm_revb,power_mw,33.1726
-rdm_revb,setup_slack_ns,0.631836
-rdm_revb,synth_cells,34347
-rdm_revb,timed_endpoints,47140
-rdm_revb,wire_length_um,4.43935e+06
+rdm_revb,power_mw,34.0141
+rdm_revb,setup_slack_ns,0.588726
+rdm_revb,synth_cells,34732
+rdm_revb,timed_endpoints,47625
+rdm_revb,wire_length_um,4.53515e+06
+rdm_uci,bench_collect_cycles,1904
+rdm_uci,bench_uci_burst_cycles,3995
+rdm_uci,cell_area_um2,994150
+rdm_uci,cells_changed_pct,2.7962
+rdm_uci,core_area_um2,4.60978e+06
+rdm_uci,die_area_um2,4.72927e+06
+rdm_uci,excepted_endpoints,3046
+rdm_uci,exceptions,14
+rdm_uci,hold_slack_ns,0.050239
+rdm_uci,max_delays_ns,58.695
+rdm_uci,period_ns,8.695
+rdm_uci,power_mw,33.8463
+rdm_uci,setup_slack_ns,0.643638
+rdm_uci,synth_cells,34732
+rdm_uci,timed_endpoints,47625
+rdm_uci,wire_length_um,4.30107e+06
