@@ -211,18 +211,20 @@ Clock entry and insertion delay
 
 ``core_clk`` enters at the north edge (x = 1,760.16 um), in the 40 um gap between the store SRAMs
 ``u_store0`` and ``u_store1``, and ``fab_clk`` enters at the west edge (y = 299.46 um). The
-neighbouring blocks are balanced to an insertion delay of at most 2.7 ns. On revision A's
-signed-off layout the project's clock check measured a latest arrival of 2.381 ns at the slow
-corner and 1.326 ns at the fast corner, over every register and SRAM clock pin, with a skew of
-0.366 ns (run r16). Revision B keeps revision A's tree and measured 2.395 ns and 1.338 ns, the
-few picoseconds coming from the changed wiring near the decoder port's registers.
+neighbouring blocks are balanced to an insertion delay of at most 2.7 ns. On release 1.2's
+revision A the project's clock check measured a latest arrival of 2.549 ns at the slow corner
+and 1.330 ns at the fast corner, over every register and SRAM clock pin, with a skew of 0.528 ns
+and 0.368 ns (run r17; release 1.1: 2.381 ns and 0.366 ns). The rise comes from the new leaves
+and branches that the functional ECO hung beside the planned ones for its 137 registers.
+Revision B keeps revision A's tree and measured 2.554 ns and 1.341 ns, with skews of 0.509 ns
+and 0.373 ns.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock
 pin. Each timing model gives that arrival in its library comment, and its clock pin carries it
 as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For example, at the slow corner
-of revision A the mean arrival is 2.073 ns, so ``dec_rd_addr`` must reach its pin by
-2.073 + 3.5 = 5.573 ns after the edge at the block's ``core_clk`` pin. A top whose tree clocks
-the decoder's launching register 2.073 ns after that edge has the full 3.5 ns for its
+of revision A the mean arrival is 2.086 ns, so ``dec_rd_addr`` must reach its pin by
+2.086 + 3.5 = 5.586 ns after the edge at the block's ``core_clk`` pin. A top whose tree clocks
+the decoder's launching register 2.086 ns after that edge has the full 3.5 ns for its
 clock-to-output and wire.
 
 Power pins and straps
@@ -245,9 +247,9 @@ IR-drop share
 =============
 
 The specification allows 3% of static drop on each rail from the supply to the cells, and the
-block's drop adds to that of the levels above. Sign-off measured 0.069% (0.83 mV) inside both
-revisions at the typical corner, with every TopMetal2 pin shape as an ideal source (release
-run of 4d11c63). That leaves the top level 2.93% between its supply and the block's straps. The block's figure
+block's drop adds to that of the levels above. Sign-off measured 0.070% (0.84 mV) inside both
+revisions of release 1.2 at the typical corner, with every TopMetal2 pin shape as an ideal
+source (run r17). That leaves the top level 2.93% between its supply and the block's straps. The block's figure
 holds only where the top feeds the straps over their length. Feeding them at their ends alone
 would add the straps' own resistance, which was not measured.
 
@@ -403,7 +405,7 @@ zero outside delay.
 Sign-off times these budgets on each revision's flat layout. ``make check-views`` reads each
 revision's abstract and timing models back into a host design that places the block, and
 times every budgeted port at each corner. Its worst slacks are estimates, because they rest on
-the abstract and the timing models (views of run r16).
+the abstract and the timing models (views of run r17, release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -414,32 +416,32 @@ the abstract and the timing models (views of run r16).
      - revision B setup, slow (ns)
      - revision B hold, fast (ns)
    * - ``llr_*`` in / out
-     - 2.976 / 3.071
-     - 0.272 / 0.458
-     - 2.971 / 3.076
-     - 0.274 / 0.457
+     - 2.970 / 3.068
+     - 0.273 / 0.459
+     - 2.964 / 3.073
+     - 0.276 / 0.456
    * - ``uci_*`` in / out
-     - 1.424 / 3.307
-     - 0.176 / 0.286
-     - 1.420 / 3.311
-     - 0.177 / 0.286
+     - 1.445 / 3.281
+     - 0.167 / 0.275
+     - 1.441 / 3.285
+     - 0.169 / 0.273
    * - ``dec_*`` in / out
-     - 2.996 / 1.708
-     - 0.191 / 0.310
-     - 1.792 / 1.241
-     - 0.377 / 0.482
+     - 2.988 / 1.714
+     - 0.193 / 0.309
+     - 1.759 / 1.135
+     - 0.352 / 0.489
    * - ``h*``, ``irq`` in / out
-     - 0.789 / 3.488
+     - 0.800 / 3.488
      - 0.051 / 0.154
-     - 0.790 / 3.484
+     - 0.801 / 3.484
      - 0.051 / 0.154
 
 In revision B the outside takes 0.8 ns more of the cycle on the decoder port. The ECO's
 repeaters make the worst output path inside the block shorter than in revision A, so the
-outputs' setup slack falls only from 1.71 to 1.24 ns. The inputs now cross the 2.6 mm from the
-east pins to their registers, and their slack falls from 3.00 to 1.79 ns. These figures are
-from the views of the release run of release 1.1 (commit 4d11c63), whose revision B includes
-the ECO's hold repair.
+outputs' setup slack falls only from 1.71 to 1.14 ns. The inputs now cross the 2.6 mm from the
+east pins to their registers, and their slack falls from 2.99 to 1.76 ns. The ACK/RI port keeps
+its slack within 25 ps of release 1.1's, since the functional ECO's registers are internal to
+the row reader.
 
 Scan shift
 ==========
@@ -451,11 +453,11 @@ arrival in the model's library comment as in functional mode. Chain 7 holds the 
 registers and shifts on ``fab_clk``, the other chains on ``core_clk``. A chain that begins on
 one of the SRAMs' falling-edge input registers has its ``scan_in`` arcs on the falling edge
 of ``core_clk``, so the top launches that pin's data from the falling edge (chains 2 to 5 in
-the layouts of run r16). ``rdm_shift.sdc`` gives every scan port its clock and edge, and the
+the layouts of run r17). ``rdm_shift.sdc`` gives every scan port its clock and edge, and the
 read-back takes them from there.
 
 ``make check-views`` reads the shift models back at the slow and fast corners, as it does the
-functional ones. The worst slacks are estimates, from the shift views of run r16.
+functional ones. The worst slacks are estimates, from the shift views of run r17.
 
 .. list-table::
    :header-rows: 1
@@ -466,14 +468,14 @@ functional ones. The worst slacks are estimates, from the shift views of run r16
      - revision B setup, slow (ns)
      - revision B hold, fast (ns)
    * - ``scan_in[*]`` / ``scan_out[*]``
-     - 17.951 / 16.901
-     - 0.072 / 0.399
-     - 17.761 / 16.891
-     - 0.075 / 0.397
+     - 17.943 / 16.905
+     - 0.071 / 0.397
+     - 17.751 / 16.895
+     - 0.075 / 0.394
    * - functional ports, worst in / out
-     - 15.289 / 16.513
+     - 15.300 / 16.519
      - 0.051 / 0.154
-     - 15.290 / 16.846
+     - 15.301 / 16.740
      - 0.051 / 0.154
 
 Limits of the views
@@ -487,7 +489,7 @@ Limits of the views
   functional mode. In each mode it only checks that the ports which that mode holds constant
   have no arc in the model.
 * The GDS is checked against the abstract's outline, pins and labels only. Its DRC and LVS are
-  sign-off's, and passed on both revisions (run r16 and the release run of 4d11c63).
+  sign-off's, and passed on both revisions, the kit's extra DRC rules included (run r17).
 * The three SPEF files come from one extraction with the capacitance scaled by corner. The
   wires' resistance is the same at every corner, so its rise with temperature at the slow corner
   is not modelled, as in sign-off.

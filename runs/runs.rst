@@ -218,3 +218,14 @@ commit that it ran and its record.
      - 980,776 (A), 988,135 (B)
      - 50.6% (A), 50.7% (B)
      - r16_release_1_1.rst
+   * - r17 functional ECO of release 1.2, with release 1.1's revision A and revision B
+     - 757ef57
+     - SIGNOFF PASS, three configurations, own checks pass
+     - +0.632 (1.1 A), +0.644 (ECO), +0.589 (B)
+     - 0
+     - +0.041 (1.1 A), +0.050 (ECO), +0.050 (B), fast corner
+     - 0
+     - 0, main and extra rules
+     - 980,776 (1.1 A), 994,150 (ECO), 1,004,768 (B)
+     - 50.6% (1.1 A), 50.9% (ECO), 51.1% (B)
+     - r17_uci_eco.rst
