@@ -1,5 +1,5 @@
 r17: the ACK/RI pass made fast enough for symbols back to back, as a functional ECO
-==================================================================================
+===================================================================================
 
 Release 1.1 collected a subframe with full ACK and RI vectors within one symbol period only if
 symbol 11 came a symbol period after symbol 10 (review finding R24). The ``uci_burst`` test,
@@ -184,6 +184,25 @@ compared, and the figures went into ``runs/signoff.csv`` (commit 4f7cbe6).
 
    own checks: 9 passed, 0 failed (release 1.1's A); 11 passed, 0 failed (ECO);
    11 passed, 0 failed (revision B)
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+4f7cbe6, which holds the recorded figures, rebuilt the same three layouts and gave SIGNOFF PASS
+for all three with the release bars, the lock and the record compared and nothing open. As
+sign-off's notes on decks say for a release of over 10,000 cells, its DRC leaves the kit's
+extra rules out; run r17 above gave the three layouts their clean result with them.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1260 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rdm: 31 passed; not applicable: frozen, levels, faults
+   PASS  frozen       6 of 6 items passed, 455 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rdm_uci: 32 passed; not applicable: levels, faults
+   PASS  frozen       7 of 7 items passed, 541 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rdm_revb: 32 passed; not applicable: levels, faults
+   own checks: 9 passed, 0 failed; 11 passed, 0 failed; 11 passed, 0 failed
 
 The ECO against release 1.1's layout, by class (``make check-eco-change``, which also holds the
 2,492 tree buffers and gates and the nine SRAMs as placed):
