@@ -19,6 +19,8 @@ all: place
 -include tools/scan.mk
 include tools/tools.mk
 include tools/uci.mk
+include tools/spares.mk
+include tools/id_layout.mk
 include tools/revb.mk
 include mk/findings.mk
 
