@@ -229,3 +229,14 @@ commit that it ran and its record.
      - 980,776 (1.1 A), 994,150 (ECO), 1,004,768 (B)
      - 50.6% (1.1 A), 50.9% (ECO), 51.1% (B)
      - r17_uci_eco.rst
+   * - r18 revision B's setup round after the port ECO (partial sign-off runs)
+     - d9a3431
+     - routed; timing, parasitics, frozen, equivalence, placement, routing, antennas
+     - +0.671 (B)
+     - 0
+     - +0.050 (B, fast corner)
+     - not read; 0 router violations
+     - not run
+     - 1,004,809 (B)
+     - 51.1% (B)
+     - r18_revb_round.rst
