@@ -21,6 +21,7 @@ include tools/tools.mk
 include tools/uci.mk
 include tools/revb.mk
 include mk/findings.mk
+include mk/spares_check.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb

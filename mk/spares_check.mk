@@ -1,0 +1,30 @@
+# Spare cells of release 1.3's layouts against the spare plan; included by the
+# top Makefile, which gives LAYOUT_OUT and LEF_FILES
+
+SPARES_PLAN ?= flow/rdm_spares/plan.json
+SPARES_OUT ?= build/spares/flow
+# The spares stage's layout, unless the command line or the own checks name another
+SPARES_LAYOUT = $(if $(filter command line environment,$(origin LAYOUT_OUT)),$(LAYOUT_OUT),$(SPARES_OUT))
+SPARES_LEF = $(filter-out %_tech.lef,$(LEF_FILES))
+SPARES_CHECK = python3 scripts/spare_cells.py --plan $(SPARES_PLAN) --lef $(SPARES_LEF)
+
+.PHONY: check-spares test-spares-check spares-table
+
+# Kinds by region, cluster spread, registers to the nearest full cluster, and
+# the spares that a metal fix has used
+check-spares: $(SPARES_LAYOUT)/final.def $(SPARES_PLAN)
+	$(SPARES_CHECK) --def $(SPARES_LAYOUT)/final.def --used
+
+test-spares-check: $(SPARES_LAYOUT)/final.def $(SPARES_PLAN)
+	tests/layout/spares_bad.sh $(SPARES_LAYOUT)/final.def $(SPARES_PLAN) $(SPARES_LEF)
+
+# The clusters as a table for the integration notes
+spares-table: $(SPARES_LAYOUT)/final.def $(SPARES_PLAN)
+	@$(SPARES_CHECK) --def $(SPARES_LAYOUT)/final.def --rst
+
+# A trial layout for the checks ahead of the spares stage: release 1.2's
+# final DEF with the planned spares, their tie cells and tie nets added
+SPARES_TRIAL = build/spares_trial
+$(SPARES_TRIAL)/final.def: $(UCI_OUT)/final.def $(SPARES_PLAN) tests/layout/add_spares.py
+	@mkdir -p $(@D)
+	python3 tests/layout/add_spares.py --plan $(SPARES_PLAN) --def $(UCI_OUT)/final.def --lef $(SPARES_LEF) --out $@
