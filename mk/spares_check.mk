@@ -1,5 +1,5 @@
 # Spare cells of release 1.3's layouts against the spare plan; included by the
-# top Makefile, which gives LAYOUT_OUT and LEF_FILES
+# top Makefile, which gives LAYOUT_OUT, LEF_FILES and the scan check's netlist
 
 SPARES_PLAN ?= flow/rdm_spares/plan.json
 SPARES_OUT ?= build/spares/flow
@@ -8,7 +8,7 @@ SPARES_LAYOUT = $(if $(filter command line environment,$(origin LAYOUT_OUT)),$(L
 SPARES_LEF = $(filter-out %_tech.lef,$(LEF_FILES))
 SPARES_CHECK = python3 scripts/spare_cells.py --plan $(SPARES_PLAN) --lef $(SPARES_LEF)
 
-.PHONY: check-spares test-spares-check spares-table
+.PHONY: check-spares test-spares-check spares-table test-scan-spares
 
 # Kinds by region, cluster spread, registers to the nearest full cluster, and
 # the spares that a metal fix has used
@@ -21,6 +21,10 @@ test-spares-check: $(SPARES_LAYOUT)/final.def $(SPARES_PLAN)
 # The clusters as a table for the integration notes
 spares-table: $(SPARES_LAYOUT)/final.def $(SPARES_PLAN)
 	@$(SPARES_CHECK) --def $(SPARES_LAYOUT)/final.def --rst
+
+# Spare flops stay off the chains and tied; one on a chain or untied fails
+test-scan-spares: $(SCAN_NETLIST)
+	tests/scan/spare_flops.sh $(SCAN_NETLIST) $(SCAN_LIBERTY)
 
 # A trial layout for the checks ahead of the spares stage: release 1.2's
 # final DEF with the planned spares, their tie cells and tie nets added

@@ -8,6 +8,10 @@ import sys
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w*$")
 REGISTER = re.compile(r"sg13g2_(sdf|df|dlh|dll)\w*$")
+# Spare flops stay off the chains, every input on a tie cell, until a metal fix uses them
+SPARE = "spare_"
+SPARE_TIED_PINS = ("D", "SCD", "SCE", "CLK", "RESET_B")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$|1'b[01]$")
 
 
 def output_pins(liberty_files):
@@ -91,8 +95,11 @@ def main():
     outputs = output_pins(args.liberty)
     driver = {}
     registers = set()
+    spares = {}
     for cell, name, pins in instances(args.netlist):
-        if REGISTER.match(cell):
+        if REGISTER.match(cell) and name.lstrip(chr(92)).startswith(SPARE):
+            spares[name] = pins
+        elif REGISTER.match(cell):
             registers.add(name)
         for pin, net in pins.items():
             if pin in outputs.get(cell, ()) and net:
@@ -101,6 +108,7 @@ def main():
     broken = 0
     plusargs = []
     chained = set()
+    chain_of = {}
     for chain in range(args.chains):
         flops, inversions, error = trace(chain, driver)
         if error:
@@ -114,12 +122,31 @@ def main():
         print(f"chain {chain}: {len(flops)} flops, first {flops[0].lstrip(chr(92))}, last {flops[-1].lstrip(chr(92))}")
         plusargs.append(f"+chain{chain}={len(flops)}")
         chained.update(flops)
+        chain_of.update((flop, chain) for flop in flops)
 
     missing = sorted(registers - chained)
-    print(f"{len(chained)} of {len(registers)} registers on the chains")
+    print(f"{len(chained & registers)} of {len(registers)} registers on the chains")
     if missing:
         broken += 1
         print(f"BROKEN: {len(missing)} registers on no chain, first {missing[0].lstrip(chr(92))}")
+
+    # Spare flops: off the chains, inputs tied
+    def tied(net):
+        return bool(TIE.match(net) or TIE.match(driver.get(net, ("",))[0]))
+
+    if spares:
+        held = 0
+        for name, pins in sorted(spares.items()):
+            label = name.lstrip(chr(92))
+            loose = [pin for pin in SPARE_TIED_PINS if not tied(pins.get(pin, ""))]
+            if name in chain_of:
+                print(f"BROKEN: spare flop {label} is on chain {chain_of[name]}")
+            if loose:
+                print(f"BROKEN: spare flop {label} has {', '.join(loose)} on no tie cell")
+            held += name not in chain_of and not loose
+        print(f"{held} of {len(spares)} spare flops ({SPARE}*) off the chains with {', '.join(SPARE_TIED_PINS)} tied")
+        if held < len(spares):
+            broken += 1
 
     with open(args.plusargs, "w") as out:
         out.write("\n".join(plusargs) + "\n")
