@@ -32,3 +32,12 @@ SPARES_TRIAL = build/spares_trial
 $(SPARES_TRIAL)/final.def: $(UCI_OUT)/final.def $(SPARES_PLAN) tests/layout/add_spares.py
 	@mkdir -p $(@D)
 	python3 tests/layout/add_spares.py --plan $(SPARES_PLAN) --def $(UCI_OUT)/final.def --lef $(SPARES_LEF) --out $@
+
+# Own checks of the spares stage's layout with the spare checks added. The
+# metal-only and revision B layouts of release 1.3 set OWN_SPARES=1 as well.
+OWN_CHECKS_SPARES = OWN_LAYOUT=$(SPARES_OUT) OWN_OUT=$(dir $(SPARES_OUT))own OWN_SOURCE=$(UCI_SRC) \
+  OWN_ECO_START=$(UCI_OUT)/final.def OWN_SPARES=1 scripts/own_checks.sh
+
+.PHONY: own-checks-spares
+own-checks-spares: $(SPARES_OUT)/final.def $(SPARES_OUT)/final.v $(UCI_SRC)/applied
+	$(OWN_CHECKS_SPARES)

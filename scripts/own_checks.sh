@@ -4,7 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 # Revision A's final layout by default. Another layout names its folder, the
 # output folder, the pin window of a moved interface, the layout it started
-# from and the patched sources it was built from.
+# from and the patched sources it was built from. OWN_SPARES=1 marks a layout
+# with spare cells.
 layout=${OWN_LAYOUT:-build/rdm/flow}
 out=${OWN_OUT:-build/rdm/own}
 mkdir -p $out
@@ -59,6 +60,12 @@ if [ -n "${OWN_SOURCE:-}" ]; then
   check reset-xcheck "${run_make[@]}" xcheck BENCH_ROOT=$OWN_SOURCE BENCH_OUT=$out/bench
 else
   check reset-xcheck "${run_make[@]}" xcheck
+fi
+# Spare cells and spare flops, in the layouts that hold them
+if [ -n "${OWN_SPARES:-}" ]; then
+  check spares "${run_make[@]}" check-spares "${layout_vars[@]}"
+  check spares-bad-input "${run_make[@]}" test-spares-check "${layout_vars[@]}"
+  check scan-spares-bad-input "${run_make[@]}" test-scan-spares SCAN_NETLIST=$final.v
 fi
 if [ -n "${OWN_ECO_START:-}" ]; then
   check eco-change "${run_make[@]}" check-eco-change "${layout_vars[@]}" ECO_START=$OWN_ECO_START
