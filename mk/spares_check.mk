@@ -1,5 +1,6 @@
 # Spare cells of release 1.3's layouts against the spare plan; included by the
-# top Makefile, which gives LAYOUT_OUT, LEF_FILES and the scan check's netlist
+# top Makefile, which gives LAYOUT_OUT, LEF_FILES, the floorplan check's
+# arguments and the scan check's netlist
 
 SPARES_PLAN ?= flow/rdm_spares/plan.json
 SPARES_OUT ?= build/spares/flow
@@ -17,6 +18,7 @@ check-spares: $(SPARES_LAYOUT)/final.def $(SPARES_PLAN)
 
 test-spares-check: $(SPARES_LAYOUT)/final.def $(SPARES_PLAN)
 	tests/layout/spares_bad.sh $(SPARES_LAYOUT)/final.def $(SPARES_PLAN) $(SPARES_LEF)
+	tests/floorplan/spare_flops.sh $(SPARES_LAYOUT)/final.def $(CHECK_FLOORPLAN) $(PIN_WINDOW)
 
 # The clusters as a table for the integration notes
 spares-table: $(SPARES_LAYOUT)/final.def $(SPARES_PLAN)

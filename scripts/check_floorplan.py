@@ -11,6 +11,9 @@ ALLOWED_SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 NOT_COUNTED = ("sg13g2_fill_", "sg13g2_decap_")
 EDGE_TOLERANCE = 1.0
+# Spare flops stay off the chains, every input on a tie cell, until a metal fix uses them
+SPARE = "spare_"
+SPARE_TIED_PINS = ("D", "SCD", "SCE", "CLK", "RESET_B")
 
 
 # Settings: plain Tcl "set NAME VALUE" lines, values in braces may span lines
@@ -457,7 +460,19 @@ def check_scan(check, settings, layout, directions):
             check.expect(not sync_first(flops[-1]), f"chain {index} ends on {flops[-1]}, a synchronizer's first stage")
         print(f"chain {index}: {len(flops)} flops on {', '.join(sorted(map(str, domains)))}")
     scan_flops = {name for name, (cell, place) in components.items() if cell in scan_cells}
-    check.expect(scan_flops == on_chain, f"{len(scan_flops - on_chain)} scan flops on no chain")
+    spares = {name for name in scan_flops if name.startswith(SPARE)}
+    check.expect(scan_flops - spares == on_chain - spares, f"{len(scan_flops - spares - on_chain)} scan flops on no chain")
+
+    # Spare flops: off the chains, inputs tied
+    held = 0
+    for name in sorted(spares):
+        loose = [pin for pin in SPARE_TIED_PINS
+                 if "_tie" not in components.get(driver.get(net_of.get((name, pin)), ("",))[0], ("",))[0]]
+        check.expect(name not in on_chain, f"spare flop {name} is on a chain")
+        check.expect(not loose, f"spare flop {name} has {', '.join(loose)} on no tie cell")
+        held += name not in on_chain and not loose
+    if spares:
+        print(f"{held} of {len(spares)} spare flops ({SPARE}*) off the chains with {', '.join(SPARE_TIED_PINS)} tied")
 
 
 if __name__ == "__main__":
