@@ -50,7 +50,7 @@ expect_failure missing "region $first lacks sg13g2_mux2_1" \
 
 # The second region's cells 300 um to the east
 awk -v cluster="${prefix}_${second}_" '
-  $1 == "-" && index($2, cluster) == 1 && / PLACED \( / {
+  $1 == "-" && index($2, cluster) == 1 && / (PLACED|FIXED) \( / {
     for (i = 1; i <= NF; i++) if ($i == "(") { $(i + 1) += 300000; break }
     $0 = "    " $0
     moved++
@@ -58,11 +58,11 @@ awk -v cluster="${prefix}_${second}_" '
   { print }
   END { if (moved == 0) exit 1 }
 ' "$def" > "$work/moved.def" || { echo "FAIL: no spares of region $second in $def"; exit 1; }
-expect_failure moved "region $second: a spare lies"
+expect_failure moved "region $second: a spare lies" "um from its anchor"
 
 # One spare's y coordinate garbled
 awk -v cluster="${prefix}_${first}_" '
-  $1 == "-" && index($2, cluster) == 1 && / PLACED \( / && !done {
+  $1 == "-" && index($2, cluster) == 1 && / (PLACED|FIXED) \( / && !done {
     for (i = 1; i <= NF; i++) if ($i == "(") { $(i + 2) = $(i + 2) "x"; break }
     $0 = "    " $0
     done = 1
