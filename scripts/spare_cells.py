@@ -305,7 +305,10 @@ def main():
         for row in rows:
             print(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
         print(rule)
-        return 1 if failures else 0
+        missing = [region["name"] for region in regions if region["name"] not in clusters]
+        for label in missing:
+            print(f"FAIL region {label}: no spares to list", file=sys.stderr)
+        return 1 if missing else 0
 
     # Counts by kind and region
     print(f"{args.def_path}: {len(planned)} spares planned in {len(regions)} regions, "
