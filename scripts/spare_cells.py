@@ -20,7 +20,7 @@ class DefError(Exception):
 
 
 def read_lef(paths):
-    """Size (width, height) and input pins of every macro; outputs as a set too."""
+    """Size (width, height), input pins and output pins of every macro."""
     masters = {}
     for path in paths:
         master = None
