@@ -23,6 +23,7 @@ include tools/spares.mk
 include tools/id_layout.mk
 include tools/revb.mk
 include mk/findings.mk
+include mk/spares_check.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb
