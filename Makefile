@@ -220,14 +220,17 @@ check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
-# Sign-off of the whole chain: release 1.1's revision A (the ECO's base), the
-# functional ECO and revision B, judged side by side on a share of the cores
-# each. SIGNOFF_FLAGS passes --release or --record through.
+# Sign-off of release 1.3's chain: the spares layout, the metal-only ECO
+# (revision A as delivered) and revision B, judged side by side on a share of
+# the cores each. The layouts that the chain starts from (release 1.1's and
+# release 1.2's revision A) are rebuilt and held to run r17's by hash; their
+# configurations, signoff/rdm.toml and signoff/rdm_uci.toml, run by name.
+# SIGNOFF_FLAGS passes --release or --record through.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 5
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_uci $(DESIGN)_revb
-signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(UCI_NETLIST) $(UCI_OUT)/final.def $(UCI_OUT)/final.gds \
-    $(REVB_OUT)/final.def $(REVB_OUT)/final.gds
+SIGNOFF_CONFIGS = $(DESIGN)_spares $(DESIGN)_id $(DESIGN)_revb
+signoff: check-chain-starts $(SPARES_OUT)/final.def $(SPARES_OUT)/final.gds $(ID_NETLIST) $(ID_OUT)/final.def \
+    $(ID_OUT)/final.gds $(REVB_OUT)/final.def $(REVB_OUT)/final.gds
 	status=0; jobs=""; mkdir -p build/signoff; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$config \
@@ -240,25 +243,35 @@ signoff: $(NETLIST) $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(UCI_NETLIST) $
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== $$config"; tail -n 3 build/signoff/$$config.log; \
 	done; \
-	scripts/own_checks.sh || status=1; \
-	$(OWN_CHECKS_UCI) || status=1; \
+	$(OWN_CHECKS_SPARES) || status=1; \
+	$(OWN_CHECKS_ID) || status=1; \
 	$(OWN_CHECKS_REVB) || status=1; \
 	exit $$status
 
+# Final DEFs of the chain's starts against run r17's
+.PHONY: check-chain-starts
+check-chain-starts: $(FLOW_OUT)/final.def $(UCI_OUT)/final.def
+	sha256sum -c runs/chain_starts.sha256
+
 # The project's own checks on the final layout of each revision
-.PHONY: own-checks own-checks-uci own-checks-revb check-floorplan-final
+.PHONY: own-checks own-checks-uci own-checks-id own-checks-revb check-floorplan-final
 own-checks: $(FLOW_OUT)/final.def
 	scripts/own_checks.sh
 
 OWN_CHECKS_UCI = OWN_LAYOUT=$(UCI_OUT) OWN_OUT=$(UCI_BUILD)/own OWN_SOURCE=$(UCI_SRC) \
   OWN_ECO_START=$(FLOW_OUT)/final.def scripts/own_checks.sh
+OWN_CHECKS_ID = OWN_LAYOUT=$(ID_OUT) OWN_OUT=$(ID_BUILD)/own OWN_SOURCE=$(ID_SRC) \
+  OWN_ECO_START=$(SPARES_OUT)/final.def OWN_SPARES=1 scripts/own_checks.sh
 OWN_CHECKS_REVB = OWN_LAYOUT=$(REVB_OUT) OWN_OUT=$(BUILD)/own_revb OWN_PIN_WINDOW=dec=revision_b_window \
-  OWN_SOURCE=$(UCI_SRC) OWN_ECO_START=$(REVB_BASE)/final.def scripts/own_checks.sh
+  OWN_SOURCE=$(ID_SRC) OWN_ECO_START=$(REVB_BASE)/final.def OWN_SPARES=1 scripts/own_checks.sh
 
 own-checks-uci: $(UCI_OUT)/final.def $(UCI_OUT)/final.v $(UCI_SRC)/applied
 	$(OWN_CHECKS_UCI)
 
-own-checks-revb: $(REVB_OUT)/final.def $(REVB_OUT)/final.v $(UCI_SRC)/applied
+own-checks-id: $(ID_OUT)/final.def $(ID_OUT)/final.v $(ID_SRC)/applied
+	$(OWN_CHECKS_ID)
+
+own-checks-revb: $(REVB_OUT)/final.def $(REVB_OUT)/final.v $(ID_SRC)/applied
 	$(OWN_CHECKS_REVB)
 
 check-floorplan-final: $(LAYOUT_OUT)/final.def
@@ -272,7 +285,7 @@ ci:
 # Hand-off views of each revision: layout folder and decoder port budget
 VIEWS = build/views
 VIEW_REVISIONS = revA revB
-VIEWS_revA = $(UCI_OUT) 3.5
+VIEWS_revA = $(ID_OUT) 3.5
 VIEWS_revB = $(BUILD)/revb 4.3
 PYTHON_EXE ?= python3
 include tools/views.mk

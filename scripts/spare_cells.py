@@ -214,7 +214,9 @@ def main():
                     failures.append(f"region {label}: no instance matches the anchor {region['anchor']}")
                     continue
                 points = [centre(name) for name in matched]
-                anchor = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                # the median, as the spares stage takes it
+                middle_index = len(points) // 2
+                anchor = (sorted(x for x, _ in points)[middle_index], sorted(y for _, y in points)[middle_index])
             members = {name: centre(name) for name in spares[label]}
             if not members:
                 failures.append(f"region {label}: no spares")
@@ -225,12 +227,13 @@ def main():
             from_anchor = max(math.dist(point, anchor) for point in members.values())
             clusters[label] = {"centre": middle, "anchor": anchor, "from_centre": from_centre,
                                "from_anchor": from_anchor, "offset": math.dist(middle, anchor)}
-            if from_centre > radius:
+            reach = region.get("radius_um", radius)
+            if from_centre > reach:
                 failures.append(f"region {label}: a spare lies {from_centre:.1f} um from the cluster centre, "
-                                f"over {radius} um")
-            if from_anchor > radius:
+                                f"over {reach} um")
+            if from_anchor > reach:
                 failures.append(f"region {label}: a spare lies {from_anchor:.1f} um from its anchor "
-                                f"({anchor[0]:.1f}, {anchor[1]:.1f}), over {radius} um")
+                                f"({anchor[0]:.1f}, {anchor[1]:.1f}), over {reach} um")
 
         # Registers against the nearest cluster that holds the whole general set
         general = plan["kinds"]["general"]

@@ -1,15 +1,15 @@
 # Crossfield-RDM sign-off configuration, revision B
 include = ["signoff/rdm_revb.budgets.toml", "signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
-design = "designs/rdm_uci.json"
+design = "designs/rdm_id.json"
 
-# The decoder port ECO on revision A's final layout, which since release 1.2 is
-# that of the functional ECO
+# The decoder port ECO and its setup round on revision A's final layout, which
+# since release 1.3 is that of the metal-only ECO on the spares layout
 [vars]
 layout = "build/rdm/revb/final"
-start = "build/uci/flow/final"
+start = "build/id/flow/final"
 
 [files]
-synth = "build/uci/synth/rdm.v"
+synth = "build/id/synth/rdm.v"
 
 # Timing modes: one SDC, chosen by SIGNOFF_MODE
 [[mode]]
