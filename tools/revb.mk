@@ -1,13 +1,13 @@
 # Revision B: the decoder port ECO on revision A's final database, then a
 # setup round on its extracted wires; included by the top Makefile
 #
-# Since release 1.2 revision A's final database is that of the functional ECO
-# (tools/uci.mk). Release 1.1's revision B is built by its own commit.
+# Since release 1.3 revision A's final database is that of the metal-only ECO
+# (tools/id_layout.mk). Revision B of releases 1.1 and 1.2 is built by their own commits.
 # REVB_BASE names the layout that revision B starts from, and nothing else
 # does.
 
 REVB_OUT ?= $(BUILD)/revb
-REVB_BASE ?= $(UCI_OUT)
+REVB_BASE ?= $(ID_OUT)
 REVB_PORT = $(REVB_OUT)/port
 REVB_DEC_PORT_NS := 4.3
 REVB_HOOKS = $(UCI_HOOKS)
@@ -26,7 +26,7 @@ $(REVB_PORT)/final.sum: $(REVB_BASE)/final.odb $(FLOW_LIB) flow/$(DESIGN)/eco_re
 	$(inputs_sum)
 $(REVB_PORT)/final.odb: $(REVB_PORT)/final.sum
 	@mkdir -p $(REVB_PORT)
-	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(REVB_PORT) FLOW_NETLIST=$(UCI_NETLIST) FLOW_SDC="$(SDC)" \
+	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(REVB_PORT) FLOW_NETLIST=$(ID_NETLIST) FLOW_SDC="$(SDC)" \
 	FLOW_THREADS=$(THREADS) FLOW_STAGE=eco_revb REVB_START=$(REVB_BASE)/final.odb DEC_PORT_NS=$(REVB_DEC_PORT_NS) \
 	  $(PNR) -exit flow/$(DESIGN)/eco_revb.tcl > $(REVB_PORT)/eco_revb.log 2>&1 \
 	  || { tail -20 $(REVB_PORT)/eco_revb.log; exit 1; }
@@ -53,7 +53,7 @@ $(REVB_OUT)/timing.sum: $(REVB_PORT)/final.odb $(REVB_PORT)/final_rc_fast.spef $
 	$(inputs_sum)
 $(REVB_OUT)/final.odb: $(REVB_OUT)/timing.sum
 	@mkdir -p $(REVB_OUT)
-	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(REVB_OUT) FLOW_NETLIST=$(UCI_NETLIST) FLOW_SDC="$(SDC)" \
+	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(REVB_OUT) FLOW_NETLIST=$(ID_NETLIST) FLOW_SDC="$(SDC)" \
 	FLOW_THREADS=$(THREADS) FLOW_STAGE=revb_timing FLOW_HOOKS=$(REVB_HOOKS) \
 	REVB_START=$(REVB_PORT)/final DEC_PORT_NS=$(REVB_DEC_PORT_NS) \
 	  $(PNR) -exit $(REVB_ROUND)/timing.tcl > $(REVB_OUT)/revb_timing.log 2>&1 \
