@@ -19,6 +19,7 @@ all: place
 -include tools/scan.mk
 include tools/tools.mk
 include tools/uci.mk
+include tools/id.mk
 include tools/revb.mk
 include mk/findings.mk
 
