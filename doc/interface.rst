@@ -171,7 +171,7 @@ that are not listed read as zero.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5244_4D01
+     - 31:8 0x52_444D; 7:0 ``revision``, 0x02
    * - 0x004
      - ``CELL``
      - RW
@@ -226,6 +226,14 @@ Every register resets to zero. ``mod`` gives Qm = 2, 4 or 6. The kinds of ``ack_
 vector; they select the placeholders below. A kind of 3 acts as 2. The code blocks of a user follow TS 36.212,
 5.1.2: blocks 0 to ``c_minus`` - 1 have K = ``k_minus`` and the rest K = ``k_plus``, and block
 0 begins with ``f`` filler bits.
+
+``revision`` is the revision of the block's function. It is 0x01 for the ACK/RI pass of
+releases 1.0 and 1.1 and 0x02 for the pass of release 1.2 on, which this document describes.
+Release 1.2's own layouts read 0x01 although they have the newer pass, so software can't tell
+them from release 1.1's. When full ACK and RI vectors are configured, software that reads 0x01
+must therefore have the source send the first beat of symbol 11 at least one SC-FDMA symbol
+period (71.4 us, 8,214 cycles of ``core_clk``) after the first beat of symbol 10, as release 1.1
+needs. From revision 0x02 on no spacing is needed.
 
 Status bits
 -----------
@@ -325,7 +333,8 @@ column for that symbol, and the Qm bits of each row in order. ``llr_tlast`` mark
 beat of each block. The users of one symbol may come in any order, but one user's block is
 never interleaved with another's, and all blocks of symbol j come before any of symbol j + 1.
 The source may pass on each symbol as it is received or send the symbols back to back. The
-collection bounds below hold for either, with ``uci_tready`` high.
+collection bounds below hold for either, with ``uci_tready`` high. With a block that reads
+``revision`` 0x01, software keeps the spacing given under Registers.
 
 A beat with symbol 0 that follows a beat with another symbol, or that is the first accepted
 since reset, starts a new subframe. At that beat the pending set becomes active. A subframe
