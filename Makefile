@@ -20,6 +20,7 @@ all: place
 include tools/tools.mk
 include tools/uci.mk
 include tools/spares.mk
+include tools/id.mk
 include tools/id_layout.mk
 include tools/revb.mk
 include mk/findings.mk
