@@ -98,9 +98,9 @@ PYTHON_EXE ?= python3
 # The README's floorplan picture of revision A as released: cell density,
 # macros, pins, straps, and the cells that the functional ECO added, resized
 # or moved against release 1.1's layout
-doc/layout.png: $(UCI_OUT)/final.def $(FLOW_OUT)/final.def scripts/floorplan_image.py
-	$(PYTHON_EXE) scripts/floorplan_image.py --def $(UCI_OUT)/final.def --changed-from $(FLOW_OUT)/final.def \
-	  --changed-title "ACK/RI pass ECO cells" --lef $(filter-out %_tech.lef,$(LEF_FILES)) --png $@ --width 1400
+doc/layout.png: $(ID_OUT)/final.def $(UCI_OUT)/final.def scripts/floorplan_image.py
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $(ID_OUT)/final.def --changed-from $(UCI_OUT)/final.def \
+	  --changed-title "spare cells" --lef $(filter-out %_tech.lef,$(LEF_FILES)) --png $@ --width 1400
 
 # Revision B's picture, with the cells that its port ECO added, resized or
 # moved against the layout it started from

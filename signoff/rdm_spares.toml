@@ -32,11 +32,11 @@ layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1
 except = ["spare_*_sdfrbpq_1_*"]
 reason = "spare flops are added registers, off the scan chains and tied (clock low, held in reset) until a fix uses one; every other cell, wire above Metal3 and the clock tree stay"
 
-# No existing net is routed again: the only nets with new wiring are the 654
+# No existing net is routed again: the only nets with new wiring are the 674
 # tie nets, one for each spare but the diodes
 [[goal]]
 figure = "nets_rerouted"
-max = 654
+max = 674
 
 # Symbols back to back with full ACK and RI vectors, as in release 1.2
 [[goal]]

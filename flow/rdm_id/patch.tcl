@@ -105,5 +105,9 @@ set out [open $flow_out/1_patch_nets.txt w]
 puts $out [join $routed "\n"]
 close $out
 puts "id eco: [llength $routed] nets to route: $routed"
+# Marks and properties that the DEF leaves out, for the final database
+source flow/rdm_spares/marks.tcl
+write_marks $flow_out/marks.txt
+
 write_db $flow_out/1_patch.odb
 write_def $flow_out/1_patch.def

@@ -239,5 +239,9 @@ foreach region $regions {
     [expr {double($ax) / $dbu}] [expr {double($ay) / $dbu}] $far]
 }
 
+# Marks and properties that the DEF leaves out, for the final database
+source flow/rdm_spares/marks.tcl
+write_marks $flow_out/marks.txt
+
 write_db $flow_out/1_place.odb
 write_def $flow_out/1_place.def
