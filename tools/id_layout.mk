@@ -31,7 +31,7 @@ $(ID_OUT)/patch.tcl: $(SPARES_OUT)/final.v $(SPARES_OUT)/final.def $(ID_NETLIST)
 	  > $(ID_OUT)/patch.log 2>&1 || { tail -5 $(ID_OUT)/patch.log; exit 1; }
 	cat $(ID_OUT)/patch.log
 
-$(ID_OUT)/1_patch.sum: $(SPARES_OUT)/final.odb $(ID_OUT)/patch.tcl $(FLOW_LIB) flow/rdm_id/patch.tcl FORCE
+$(ID_OUT)/1_patch.sum: $(SPARES_OUT)/final.odb $(ID_OUT)/patch.tcl $(FLOW_LIB) flow/rdm_id/patch.tcl flow/rdm_spares/marks.tcl FORCE
 	$(inputs_sum)
 $(ID_OUT)/1_patch.def: $(ID_OUT)/1_patch.sum
 	$(call id_pnr,flow/rdm_id/patch.tcl,id_patch,ID_START=$(SPARES_OUT)/final.odb ID_PATCH=$(ID_OUT)/patch.tcl)
@@ -46,10 +46,10 @@ $(ID_OUT)/final.def: $(ID_OUT)/1_patch.def $(ID_OUT)/2_route_held.def scripts/sp
 	python3 scripts/splice_nets.py --base $(ID_OUT)/1_patch.def --routed $(ID_OUT)/2_route_held.def \
 	  --nets $$(cat $(ID_OUT)/1_patch_nets.txt) --out $@
 
-$(ID_OUT)/final.sum: $(ID_OUT)/final.def $(FLOW_LIB) flow/rdm_spares/final.tcl FORCE
+$(ID_OUT)/final.sum: $(ID_OUT)/final.def $(ID_OUT)/1_patch.def $(FLOW_LIB) flow/rdm_spares/final.tcl flow/rdm_spares/marks.tcl FORCE
 	$(inputs_sum)
 $(ID_OUT)/final.odb: $(ID_OUT)/final.sum
-	$(call id_pnr,flow/rdm_spares/final.tcl,id_final,FINAL_DEF=$(ID_OUT)/final.def)
+	$(call id_pnr,flow/rdm_spares/final.tcl,id_final,FINAL_DEF=$(ID_OUT)/final.def FINAL_MARKS=$(ID_OUT)/marks.txt)
 $(ID_OUT)/final.v: $(ID_OUT)/final.odb
 	@test -f $@
 

@@ -22,7 +22,7 @@ define spares_pnr
 	  || { tail -20 $(SPARES_OUT)/$(2).log; exit 1; }
 endef
 
-$(SPARES_OUT)/1_place.sum: $(UCI_OUT)/final.odb $(SPARES_PLAN) $(FLOW_LIB) $(SPARES_HOOKS) flow/rdm_spares/place.tcl \
+$(SPARES_OUT)/1_place.sum: $(UCI_OUT)/final.odb $(SPARES_PLAN) $(FLOW_LIB) $(SPARES_HOOKS) flow/rdm_spares/place.tcl flow/rdm_spares/marks.tcl \
     scripts/spare_plan.py scripts/spare_sites.py FORCE
 	$(inputs_sum)
 $(SPARES_OUT)/1_place.def: $(SPARES_OUT)/1_place.sum
@@ -38,10 +38,10 @@ $(SPARES_OUT)/final.def: $(SPARES_OUT)/1_place.def $(SPARES_OUT)/2_route_held.de
 	python3 scripts/splice_nets.py --base $(SPARES_OUT)/1_place.def --routed $(SPARES_OUT)/2_route_held.def \
 	  --nets 'spare_*_tie_*' --out $@
 
-$(SPARES_OUT)/final.sum: $(SPARES_OUT)/final.def $(FLOW_LIB) flow/rdm_spares/final.tcl FORCE
+$(SPARES_OUT)/final.sum: $(SPARES_OUT)/final.def $(SPARES_OUT)/1_place.def $(FLOW_LIB) flow/rdm_spares/final.tcl flow/rdm_spares/marks.tcl FORCE
 	$(inputs_sum)
 $(SPARES_OUT)/final.odb: $(SPARES_OUT)/final.sum
-	$(call spares_pnr,flow/rdm_spares/final.tcl,spares_final,FINAL_DEF=$(SPARES_OUT)/final.def)
+	$(call spares_pnr,flow/rdm_spares/final.tcl,spares_final,FINAL_DEF=$(SPARES_OUT)/final.def FINAL_MARKS=$(SPARES_OUT)/marks.txt)
 $(SPARES_OUT)/final.v: $(SPARES_OUT)/final.odb
 	@test -f $@
 
