@@ -35,12 +35,15 @@ signoff_step() {
   [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $log && ! grep -q '^FAIL ' $log
 }
 
-# Release 1.1's design and release 1.2's patched copy
+# Release 1.1's design and the patched copies of releases 1.2 and 1.3
 step function signoff_step signoff/rdm.toml $out/function.verdict --only lock,design,bench,coverage,mutants \
   --out $out/signoff-function
 step patched-sources make uci-src
 step patched-function signoff_step signoff/rdm_uci.toml $out/patched-function.verdict \
   --only lock,design,bench,coverage,mutants --out $out/signoff-patched-function
+step id-sources make id-src
+step id-function signoff_step signoff/rdm_id.toml $out/id-function.verdict \
+  --only lock,design,bench,coverage,mutants --out $out/signoff-id-function
 step flow make ci-flow
 step equivalence make equiv-layout
 step early signoff_step signoff/rdm.toml $out/early.verdict --early build/rdm/flow/3_place.def --out $out/signoff-early
