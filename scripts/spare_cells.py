@@ -373,7 +373,8 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"pass spare cells: every planned region holds its set within {radius} um")
+    wider = ", ".join(f"{r['name']} {r['radius_um']} um" for r in regions if "radius_um" in r)
+    print(f"pass spare cells: every planned region holds its set within {radius} um" + (f" ({wider})" if wider else ""))
     return 0
 
 
