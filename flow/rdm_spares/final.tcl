@@ -9,6 +9,15 @@ set block [ord::get_db_block]
 source flow/rdm_spares/marks.tcl
 puts "final: [read_marks $::env(FINAL_MARKS)] marks and properties restored"
 
+# The power grid's connections (flow/rdm/pdn.tcl), which a DEF does not
+# carry either, so that later stages connect the supply pins of their cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
 check_placement -verbose
 write_db $flow_out/final.odb
 write_verilog $flow_out/final.v
