@@ -13,22 +13,52 @@ rdm,setup_slack_ns,0.631535
 rdm,synth_cells,34347
 rdm,timed_endpoints,47140
 rdm,wire_length_um,4.20368e+06
+rdm_id,bench_collect_cycles,1904
+rdm_id,bench_uci_burst_cycles,3995
+rdm_id,cell_area_um2,1.00979e+06
+rdm_id,core_area_um2,4.60978e+06
+rdm_id,die_area_um2,4.72927e+06
+rdm_id,excepted_endpoints,3046
+rdm_id,exceptions,14
+rdm_id,hold_slack_ns,0.050239
+rdm_id,max_delays_ns,58.695
+rdm_id,period_ns,8.695
+rdm_id,power_mw,33.8471
+rdm_id,setup_slack_ns,0.634647
+rdm_id,synth_cells,34757
+rdm_id,timed_endpoints,47625
+rdm_id,wire_length_um,4.30508e+06
 rdm_revb,bench_collect_cycles,1904
 rdm_revb,bench_uci_burst_cycles,3995
-rdm_revb,cell_area_um2,1.00477e+06
-rdm_revb,cells_changed_pct,2.67164
+rdm_revb,cell_area_um2,1.02043e+06
+rdm_revb,cells_changed_pct,2.60493
 rdm_revb,core_area_um2,4.60978e+06
 rdm_revb,die_area_um2,4.72927e+06
 rdm_revb,excepted_endpoints,3046
 rdm_revb,exceptions,14
-rdm_revb,hold_slack_ns,0.05025
+rdm_revb,hold_slack_ns,0.051742
 rdm_revb,max_delays_ns,58.695
 rdm_revb,period_ns,8.695
-rdm_revb,power_mw,34.0141
-rdm_revb,setup_slack_ns,0.588726
-rdm_revb,synth_cells,34732
+rdm_revb,power_mw,34.0258
+rdm_revb,setup_slack_ns,0.662973
+rdm_revb,synth_cells,34757
 rdm_revb,timed_endpoints,47625
-rdm_revb,wire_length_um,4.53515e+06
+rdm_revb,wire_length_um,4.52346e+06
+rdm_spares,bench_collect_cycles,1904
+rdm_spares,bench_uci_burst_cycles,3995
+rdm_spares,cell_area_um2,1.00979e+06
+rdm_spares,core_area_um2,4.60978e+06
+rdm_spares,die_area_um2,4.72927e+06
+rdm_spares,excepted_endpoints,3046
+rdm_spares,exceptions,14
+rdm_spares,hold_slack_ns,0.050233
+rdm_spares,max_delays_ns,58.695
+rdm_spares,period_ns,8.695
+rdm_spares,power_mw,33.8468
+rdm_spares,setup_slack_ns,0.643647
+rdm_spares,synth_cells,34732
+rdm_spares,timed_endpoints,47625
+rdm_spares,wire_length_um,4.30465e+06
 rdm_uci,bench_collect_cycles,1904
 rdm_uci,bench_uci_burst_cycles,3995
 rdm_uci,cell_area_um2,994150
