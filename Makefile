@@ -230,17 +230,15 @@ test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 5
 SIGNOFF_CONFIGS = $(DESIGN)_spares $(DESIGN)_id $(DESIGN)_revb
+# Two configurations at a time: a third side by side, with its DRC decks,
+# ran the 48 GB machine out of memory (run r19)
+SIGNOFF_PARALLEL ?= 2
 signoff: check-chain-starts $(SPARES_OUT)/final.def $(SPARES_OUT)/final.gds $(ID_NETLIST) $(ID_OUT)/final.def \
     $(ID_OUT)/final.gds $(REVB_OUT)/final.def $(REVB_OUT)/final.gds
-	status=0; jobs=""; mkdir -p build/signoff; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$config \
-	    > build/signoff/$$config.log 2>&1 & \
-	  jobs="$$jobs $$!"; \
-	done; \
-	for job in $$jobs; do \
-	  wait $$job || status=1; \
-	done; \
+	status=0; mkdir -p build/signoff; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
+	  'signoff run signoff/CONFIG.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/CONFIG \
+	    > build/signoff/CONFIG.log 2>&1' || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== $$config"; tail -n 3 build/signoff/$$config.log; \
 	done; \
