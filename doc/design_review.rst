@@ -5,7 +5,9 @@ Crossfield-RDM design review
 The plan was reviewed by engineers who had no part in it and who were given only the
 requirements and the plan. They worked concrete cases through it and reported the faults
 they could show. A second reading of the plan added R13 to R18, a review of revision A's
-closure added R22 to R27, and a review of release 1.0 added R28 onwards. Each row gives the failing case, how serious it is, what changed,
+closure added R22 to R27, and a review of release 1.0 added R28 onwards. R42 comes from the review
+of release 1.2, and R43 to R47 from a reading of release 1.3's plan against the project's
+scripts and sign-off's notes. Each row gives the failing case, how serious it is, what changed,
 and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
@@ -264,4 +266,40 @@ and the test or run that covers it now. A run named
      - serious
      - The change is a patch in ``eco/`` and a scripted ECO on release 1.1's revision A database (``make uci``): changed cones found by function and copied in, kept cells locked, new registers on new leaves within the fanout limit, timing repaired on the ECO's cells alone. Revision B is rebuilt on it by ``make revb``.
      - sign-off on ``signoff/rdm_uci.toml`` (``frozen``, ``equiv``, ``rtl``, the goal ``cells_changed_pct``) and the own ECO change check, which also holds the tree's cells and the macros as placed (run r17 and the release run)
+     - fixed
+   * - R42
+     - The ID register read 0x5244_4D01 in releases 1.0, 1.1 and 1.2, so software can't tell release 1.1's ACK/RI pass, which needs symbol 11 a symbol period after symbol 10 when full ACK and RI vectors are configured, from release 1.2's, which does not.
+     - minor
+     - The ID register's low byte is the revision of the block's function, 0x02 from release 1.3 (``eco/rdm_id.patch``), put into the layout by a metal-only ECO on spare cells. The interface tells software what 0x01 means.
+     - the patched bench's ``ahb`` and ``resets`` runs and the AHB slave's and top's unit benches, which fail against the released RTL; sign-off of ``signoff/rdm_id.toml`` (equivalence and the proof against the patched RTL in run r19)
+     - fixed in release 1.3
+   * - R43
+     - The own scan check counted every scan flop and failed when one was on no chain, so tied spare flops would fail it on every layout with spares. Putting them on the chains would need live clocks, new tree sinks and shift hops.
+     - serious
+     - Spare flops stay off the chains while unused, with every input tied low. The scan and floorplan checks report the ``spare_*`` flops apart and check every other flop as before, and sign-off's frozen table lists them as exceptions in the logic and the clock tree, with the reason. A fix that uses one threads it into the nearest chain in metal or writes down the coverage lost (specification, Spare cells).
+     - the own checks on the spares layout, the metal-only ECO and revision B, 14 of 14 on each in run r19; ``make test-scan-spares`` and ``make test-spares-check`` fail on a spare flop put on a chain or left untied; 66 of 66 spare flops off the chains with their inputs tied
+     - fixed
+   * - R44
+     - The router moves neighbouring wires, clock trunks among them, to make way for new ones even where they are marked fixed. Routing the tie nets or a metal fix into the finished layout would change nets that the plan keeps, move the ``hrdata`` slacks by tens of ps and change the masks above Metal3.
+     - serious
+     - Both stages route only their new or changed nets, in a session read from the DEF in which every other net is a special net whose wires the router never moves, and splice the routed nets' wiring into the DEF. Sign-off's frozen table keeps the layers from Via3 up, and the goal ``nets_rerouted`` bounds the nets with new wiring.
+     - ``[frozen]`` and ``nets_rerouted`` of ``signoff/rdm_spares.toml`` and ``signoff/rdm_id.toml``; run r19: the 45,485 nets of release 1.2 keep their DEF entries byte for byte in the spares layout, and the metal-only ECO changes five nets and cuts two tie nets
+     - fixed
+   * - R45
+     - The ID change lands on ``hrdata`` bits in the AHB read multiplexer, which holds the block's worst path with 44 ps above the project's +0.6 ns aim (+0.644 ns in release 1.2). An added gate level or a far spare costs more than that, and moving spares after the fact proves nothing about a later fix.
+     - serious
+     - A cluster of 38 spares beside the read multiplexer, with the kinds of the ``hrdata`` cones, anchored at the median place of the 32 ``hrdata`` registers. The patch tries first a spare in place of the last gate, at equal depth, and the change is timed in a trial before the spares stage is signed off.
+     - the trial in run r19 (router's timer on the project's extraction): anchored at the registers' mean the change read +0.22 ns on ``hrdata[1]``, at the median +0.73 ns, and the worst end ``hrdata[9]`` stayed at +0.63 ns; the equal-depth form was not available (the cones end on ``o21ai_1``, and no existing net gives the ID read term in a form that a four-input spare can take), so each bit gained a gate, at 0.37 and 0.44 ns; sign-off of ``signoff/rdm_id.toml``: +0.635 ns at ``hrdata[9]`` (run r19)
+     - fixed for the ID change; a later fix through an added gate on the worst ``hrdata`` ends would take them under the aim (specification, Spare cells)
+   * - R46
+     - Antenna faults are mended with diodes, which are base-layer cells that a metal-only change can't add, and a spare's minimum-size input on a long new net is the likeliest fault. A jumper would need the upper metals that the change keeps.
+     - serious
+     - Every cluster carries antenna diodes (two, four by the read multiplexer, 68 in all), open until a fix connects one. The masks that a change alters are taken from its routes and listed.
+     - the router found no antenna fault on either stage's routes, and the ID change needed no diode; sign-off's antenna check passed on the spares layout and the metal-only layout (run r19); the masks of each stage in the integration notes
+     - fixed
+   * - R47
+     - A setup round closed to +0.60 ns on the router's own settings read +0.563 ns at sign-off in release 1.2's trial, because the detailed route of the changed nets moves slack by up to 0.06 ns. Adding the round to the released port ECO would also change release 1.2's revision B.
+     - serious
+     - Revision B has a stage of its own after the released port ECO (``flow/rdm_revb``), with the corrected timer and 0.66 ns of setup margin, extraction after its own route and a gate that fails below +0.6 ns of setup or +0.03 ns of hold. Release 1.2's revision B is built from its own commit.
+     - run r18 on release 1.2's revision A: +0.589 ns before the round and +0.671 ns after it at sign-off; run r19 on release 1.3's revision A: +0.663 ns of setup and +0.052 ns of hold at sign-off, 2.60% of the cells changed
      - fixed

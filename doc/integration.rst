@@ -21,6 +21,13 @@ top level sees is the ACK/RI stream running at up to a beat a cycle, and no long
 space the data symbols a symbol period apart (``doc/interface.rst``). A top built on release
 1.1's views takes release 1.2's views in their place.
 
+Release 1.3 adds spare cells to revision A and, as a metal-only ECO on them, sets the ID
+register's low byte to 0x02 (section Spare cells for metal fixes). Revision B is rebuilt on that
+layout. The pins, pin order, outline, supply straps and port budgets are release 1.2's. The
+figures in the sections below are those of release 1.2's views (run r17). Release 1.3's views
+were built and read back in run r19 (``make check-views``), and the pin order tables compared
+equal with the committed ones, but their timing figures were not copied into these notes.
+
 What the top level receives
 ===========================
 
@@ -477,6 +484,131 @@ functional ones. The worst slacks are estimates, from the shift views of run r17
      - 0.051 / 0.154
      - 15.301 / 16.740
      - 0.051 / 0.154
+
+Spare cells for metal fixes
+===========================
+
+From release 1.3 both revisions carry 742 spare cells in 33 clusters, so that the next logic
+fix can be made in the metal layers alone. The specification's section Spare cells gives the
+plan, the kinds in each set and the rules for placing and connecting them. The table lists the
+clusters of release 1.3's revision A: the centre of each cluster in die coordinates, the module
+that most named cells within 60 um of it belong to, its set and how many spares are left after
+the ID change. ``make spares-table`` prints the same table with the count of every kind, and
+``make check-spares LAYOUT_OUT=build/id/flow`` counts the spares that a fix has used and those
+left. Revision B holds the same clusters in the same places.
+
+========== ====== ====== ================= ================ ====== ====
+region     x (um) y (um) module nearby     set              spares left
+========== ====== ====== ================= ================ ====== ====
+``hrdata`` 597    555    ``u_ahb_regs``    read multiplexer 38     36
+``w0``     69     450    none              general          22     22
+``w1``     460    130    none              general          22     22
+``w2``     460    361    none              general          22     22
+``w3``     463    780    ``u_ctrl``        general          22     22
+``w4``     459    981    ``u_descrambler`` general          22     22
+``w5``     800    131    ``u_ctrl``        general          22     22
+``w6``     802    360    ``u_ctrl``        general          22     22
+``w7``     802    592    ``u_ahb_regs``    general          22     22
+``w8``     801    802    ``u_ctrl``        general          22     22
+``w9``     799    984    ``u_cfg_sync``    general          22     22
+``u1``     1,152  782    ``u_ctrl``        general          22     22
+``u2``     1,552  778    ``u_ctrl``        general          22     22
+``u3``     1,951  775    ``u_store``       general          22     22
+``u4``     2,349  779    ``u_llr_in``      general          22     22
+``u5``     2,750  780    ``u_store2``      general          22     22
+``u6``     3,150  780    ``u_store``       general          22     22
+``l1``     1,150  356    ``u_lane_xbar``   general          22     22
+``l2``     1,550  355    ``u_lane_xbar``   general          22     22
+``l3``     1,948  354    ``u_lane_xbar``   general          22     22
+``l4``     2,351  356    ``u_lane_xbar``   general          22     22
+``l5``     2,747  354    ``u_lane_xbar``   general          22     22
+``l6``     3,146  357    ``u_lane_xbar``   general          22     22
+``e1``     3,532  127    ``u_bit_collect`` general          22     22
+``e2``     3,531  361    ``u_bit_collect`` general          22     22
+``e3``     3,429  620    ``u_bit_collect`` general          22     22
+``e4``     3,651  706    ``u_row_reader``  general          22     22
+``e5``     3,528  1,003  ``u_row_reader``  general          22     22
+``e6``     3,850  130    none              general          22     22
+``e7``     3,850  361    none              general          22     22
+``e8``     3,850  590    ``u_uci_out``     general          22     22
+``e9``     3,847  801    ``u_uci_out``     general          22     22
+``e10``    3,850  1,000  none              general          22     22
+========== ====== ====== ================= ================ ====== ====
+
+Each general cluster holds three ``inv_1``, two each of ``nand2_1``, ``nor2_1``, ``a21oi_1``,
+``o21ai_1``, ``a22oi_1``, ``sdfrbpq_1`` and ``antennanp``, and one each of ``a221oi_1``,
+``nand3_1``, ``mux2_1``, ``xor2_1`` and ``buf_8``. The ``hrdata`` cluster holds the read
+multiplexer's set of 38, listed in the specification.
+
+Spares follow one naming and tie convention:
+
+* A spare is named ``spare_REGION_KIND_N``, where KIND is its cell without ``sg13g2_`` (for
+  example ``spare_w3_nand2_1_0``). Its tie cell is ``spare_REGION_tielo_M`` and their net
+  ``spare_REGION_tie_M``. M counts the tie cells of a region in the order of placement and does
+  not follow N, so a spare's tie is found through its input net.
+* Every signal and clock input of a spare is on its own ``sg13g2_tielo`` beside it, and its
+  outputs are open. A spare flop therefore has D, SCD, SCE, CLK and RESET_B low, so it is held
+  in reset with its clock stopped, and it is on no scan chain. The diodes (``antennanp``) have no
+  tie and stay open.
+* The spares, their tie cells and tie nets are marked dont_touch in the database, so repair and
+  sweeps leave them.
+* A fix cuts the tie net of each spare that it uses and leaves the tie cell in place with its
+  output open, so that no cell is removed or moved. A fix that uses a spare flop connects its
+  clock, reset and scan pins as the specification's section Spare cells describes.
+
+The ID change of release 1.3 used two spares of the ``hrdata`` cluster, and no other cluster
+changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - drives
+     - inputs
+     - tie net cut, tie cell left open
+   * - ``spare_hrdata_and2_1_0``
+     - D of ``u_ahb_regs.hrdata[0]``
+     - A: the old input net ``_07865_``; B: ``_08512_``
+     - ``spare_hrdata_tie_20``, ``spare_hrdata_tielo_20``
+   * - ``spare_hrdata_nand2b_1_0``
+     - D of ``u_ahb_regs.hrdata[1]``
+     - A_N: the old input net ``_07922_``; B: ``_08512_``
+     - ``spare_hrdata_tie_22``, ``spare_hrdata_tielo_22``
+
+The ``hrdata`` cluster keeps 36 spares, among them one ``and2_1`` and no ``nand2b_1``. A fix
+through an added gate on the ``hrdata`` paths costs about 0.4 ns of setup even beside the
+registers, which is more than their worst ends have above the project's aim (specification,
+Spare cells).
+
+Release 1.3 changes these masks against release 1.2's revision A. Every other layer is as in
+release 1.2, as sign-off's frozen tables of the two stages check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - layers changed
+     - layers unchanged
+   * - spare cells, against release 1.2's revision A
+     - the base layers below Metal1 (the new spares and tie cells, and the fillers taken out
+       and put back round the anchors), Metal1, Via1, Metal2, Via2 and Metal3 (the tie nets)
+     - Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+   * - ID change, against the spare cells' layout
+     - Metal1, Via1, Metal2, Via2 and Metal3
+     - the base layers, and Via3 up to TopMetal2
+   * - release 1.3's revision A, against release 1.2's
+     - the base layers, Metal1 to Metal3, Via1 and Via2
+     - Via3 up to TopMetal2
+
+Revision B is rebuilt on release 1.3's revision A by its port ECO and setup round, which add,
+resize and move cells and route nets again, so its masks differ from revision A's on every layer
+up to Metal5.
+
+Software reads the change in the ID register. Both revisions of release 1.3 read 0x5244_4D02,
+where the low byte 0x02 is the revision of the block's function. Release 1.2's layouts read
+0x5244_4D01 although they have release 1.2's ACK/RI pass, so software that reads 0x01 must keep
+the first beat of symbol 11 one symbol period after that of symbol 10 when full ACK and RI
+vectors are configured (Crossfield-RDM interface, section Registers).
 
 Limits of the views
 ===================

@@ -509,6 +509,176 @@ cross the SRAMs' Metal4 supply pins, TopMetal1 and TopMetal2. The block's supply
 TopMetal2 straps. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
 for over 50 um.
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare cells, so that a later fix of the logic can be made in
+the metal layers alone. They are placed on release 1.2's routed revision A as a stage of its own
+(``make spares``, with the plan in ``flow/rdm_spares/plan.json``). The stage adds the spares and
+a tie cell beside each, and every existing cell, wire and via stays where it was.
+
+Each of 33 regions holds a cluster of one of two sets. We sized the general set for the largest
+fix that one region should have to take, a two-bit control field. That fix needs 12 cells: two
+flops, a load enable for each, a write decode of two gates, a read-back term for each bit, an
+inverter pair and two diodes for inputs on the new nets. A metal fix must take each term in the
+polarity that the logic around it gives, so the load enables and the decode also come in their
+other inverting form (4 cells). A three-input decode gate, a wider read-back term, a third
+inverter, a select, an xor and a buffer (6 cells) cover the common variants, which makes 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - general set
+     - read-multiplexer set
+     - what a fix uses it for
+   * - ``inv_1``
+     - 3
+     - 3
+     - the inverter pair, or a term's polarity
+   * - ``nand2_1``, ``nor2_1``
+     - 2, 2
+     - 4, 2
+     - the write decode, in either polarity
+   * - ``nand3_1``
+     - 1
+     - 2
+     - a decode of three terms, such as address, select and write strobe
+   * - ``a21oi_1``, ``o21ai_1``
+     - 2, 2
+     - 2, 4
+     - a load enable for each bit (hold or load), in either polarity
+   * - ``a22oi_1``
+     - 2
+     - 2
+     - a read-back term for each bit
+   * - ``a221oi_1``
+     - 1
+     - 2
+     - a read-back term with one more input
+   * - ``mux2_1``
+     - 1
+     - 1
+     - a load enable as a select
+   * - ``xor2_1``
+     - 1
+     - 1
+     - an inversion under control, or a compare
+   * - ``buf_8``
+     - 1
+     - 1
+     - a new net that is long or heavily loaded
+   * - ``sdfrbpq_1``
+     - 2
+     - 2
+     - the field's two register bits
+   * - ``antennanp``
+     - 2
+     - 4
+     - a diode on an input of a long new net, which a metal-only change can't add
+   * - ``nand4_1``, ``and2_1``, ``nand2b_1``, ``a21o_1``, ``or2_1``
+     - none
+     - 2, 2, 1, 1, 2
+     - the read multiplexer's own kinds, and a gate after its last one
+   * - cells
+     - 22
+     - 38
+     -
+
+The cluster beside the AHB read multiplexer (region ``hrdata``) holds the read-multiplexer set.
+A change of a register's read value lands on the ``hrdata`` registers, whose paths are the
+block's worst, so this set adds the kinds that the ``hrdata`` cones are built from. A change can
+then be built at the cones' own depth, by a spare in place of their last gate, or with one gate
+after them. The cones end on ``o21ai_1`` gates, hence two more of them, and ``nand4_1``, ``a21o_1``
+and ``or2_1`` come from inside the cones. The set also holds more of the small decode gates, and
+``and2_1`` and ``nand2b_1`` for a gate after the last one.
+
+The plan has 32 regions of the general set and one of the read-multiplexer set, so
+32 x 22 + 38 = 742 spares. That is 1.7% of release 1.2's 44,804 cells, within the 1 to 2% that
+blocks commonly reserve. With their 674 tie cells they take 15,637 um2, and utilization rises
+from 50.87% to 51.21% (run r19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - regions
+     - where
+     - anchors (um, die coordinates)
+   * - ``w0`` to ``w9``
+     - west region
+     - ``w0`` at (70, 450) beside the AHB pins; x = 460 at y = 130, 360, 780 and 980; x = 800
+       at y = 130, 360, 590, 800 and 980
+   * - ``u1`` to ``u6``
+     - upper band
+     - x = 1,150 to 3,150 every 400 um, y = 780
+   * - ``l1`` to ``l6``
+     - lower channel
+     - x = 1,150 to 3,150 every 400 um, y = 356
+   * - ``e1`` to ``e10``
+     - east region
+     - (3,530, 130), (3,530, 360), (3,430, 620), (3,650, 710) and (3,530, 1,000); x = 3,850 at
+       y = 130, 360, 590, 800 and 1,000
+   * - ``hrdata``
+     - AHB read multiplexer
+     - the median place of the 32 ``hrdata`` registers, (597, 563) in release 1.2's layout
+
+The anchors in the bands stay at least 150 um inside the bands' ends, clear of the mouths, where
+the trunk's end repeaters, bit collection's feed into the crossbar and the wiring between the
+regions and the bands take most of the sites and tracks. The bands end at die x = 940 and
+3,374 um, so ``u1`` and ``l1`` sit 210 um inside and ``u6`` and ``l6`` 224 um.
+
+Every register must lie within 260 um of a cluster that holds the whole general set, which the
+read-multiplexer cluster also does. Regions 400 um apart along a band leave a register at most
+200 um from an anchor along it, and the lower channel's height at most about 140 um across it,
+about 245 um in all, and the rest is room for a cluster's spread. The west and east regions'
+grids also cover the bands' ends. The spare check (``make check-spares``) measures the bound on
+every layout with spares. The farthest register is ``u_bank_s0.wmask_launch[32]``, 236.3 um
+from ``l1`` (run r19).
+
+Each spare takes the free site nearest its anchor, the largest cells first, where it and its tie
+cell fit and where every pin has a Metal2 track with no Metal1 or Metal2 wire of another net on
+it or within 0.34 um of it (half a via's landing plus the spacing). The tie net now, and a fix's
+wires later, can then reach every pin without moving a wire (``scripts/spare_sites.py``).
+Fillers are taken out only in a window round each anchor, as wide as the region's radius on
+each side and three quarters of it high, and are put back once the spares are placed. A cluster
+must lie within 60 um of its anchor, or 80 um for ``hrdata``, which the spare check also
+measures.
+
+The signal and clock inputs of each spare are tied low to an ``sg13g2_tielo`` beside it. One
+tie cell per spare keeps each tie net a few microns long, so the tie nets route on Metal1 to
+Metal3 without moving an existing wire. They are routed in a session read from the DEF in which
+every other net is a special net, whose wires the router never moves, and their wiring is
+spliced into the DEF. A spare flop is thus held in reset with its clock, data, scan data and
+scan enable low, and it stays off the scan chains. The diodes and every output stay open. Sign-off's frozen
+table of the spares configuration lists the spare flops as the only exceptions in the logic and
+the clock tree. The integration notes give the naming and the clusters.
+
+The spares are counted apart from the design's cells. They carry no function, drive nothing and
+are on no scan chain, so counting them in would make the design look larger against the plan
+and the earlier releases, and would loosen the 5% limit of a later ECO, which is a share of the
+design's cells. The run records give both counts. Sign-off's placed-cell figure includes the
+spares and their tie cells (46,220 = 44,804 + 742 + 674 in release 1.3).
+
+A fix that uses a spare flop cuts its ties and connects it as the functional ECO connected its
+new registers. Its clock joins a leaf buffer of its own domain's tree that has room under the
+fanout limit of 8, its reset joins a leaf of that domain's reset tree, and its scan input,
+output and enable are threaded in metal into the nearest chain of its clock, next to the
+nearest register on that chain. Where no leaf or chain can be reached without a new cell, the
+flop stays off the chain, and the fix's run record writes down the coverage lost.
+
+The ID change of release 1.3 taught us where a read-multiplexer cluster must sit. Its trials
+were timed with the router's timer on the project's extraction (run r19). The first anchored the
+``hrdata`` cluster at the mean place of the registers. Bits 23 to 31 have their registers by the
+west pins, so the mean fell between the two groups, about 140 um from the registers of bits 0
+and 1. The change's spares sat about 150 um from their registers, each ``x1`` spare drove 36 to
+45 fF, and ``hrdata[1]`` read +0.22 ns of setup. Anchored at the median, beside bits 0 and 1,
+the same change left ``hrdata[1]`` at +0.73 ns, and the worst end stayed ``hrdata[9]`` at
++0.63 ns, which the change does not touch. A read-multiplexer cluster must therefore sit at the
+median of its registers. Even there a gate added after a cone costs about 0.4 ns (0.37 ns on
+``hrdata[0]`` and 0.44 ns on ``hrdata[1]``, with the spares 72 and 59 um from their registers),
+more than the worst ``hrdata`` ends have above the project's +0.6 ns aim. A fix on those ends
+must therefore replace a gate at equal depth, or be followed by a timing round.
+
 Clocking
 ========
 
@@ -688,6 +858,80 @@ which ``scripts/check_eco_change.py`` checks beside the 5% limit and the macros,
 frozen check lists the added and removed registers and the new leaves and branches. The ECO's
 cells are counted by class in run record r17.
 
+Release 1.3: the ID register's revision as a metal-only ECO
+============================================================
+
+Release 1.3 sets the low byte of the ID register, the revision of the block's function, to 0x02,
+so that software can tell release 1.2's ACK/RI pass from release 1.1's (Crossfield-RDM
+interface, section Registers; review finding R42). The released RTL, testbench, scripts and
+release 1.2's patch stay as they are. ``make`` applies ``eco/rdm_id.patch`` after
+``eco/rdm_uci.patch`` to a copy in ``build/id/src`` and synthesizes the copy with the project's
+script into ``build/id/synth``. The patched testbench model expects 0x5244_4D02 in the ``ahb``
+and ``resets`` runs, as do the unit benches of the AHB slave and the top.
+
+The change goes into the layout in metal alone, on the spare cells (Floorplan, Spare cells).
+Each layout of the release is a stage on the database before it, with its own sign-off
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - command
+     - folder
+     - sign-off configuration
+     - starts from
+   * - spare cells
+     - ``make spares``
+     - ``build/spares/flow``
+     - ``signoff/rdm_spares.toml``
+     - release 1.2's revision A
+   * - revision A, the metal-only ECO
+     - ``make id``
+     - ``build/id/flow``
+     - ``signoff/rdm_id.toml``
+     - the spare cells' layout
+   * - revision B
+     - ``make revb``
+     - ``build/rdm/revb``
+     - ``signoff/rdm_revb.toml``
+     - release 1.3's revision A
+
+The metal-only ECO runs as follows:
+
+1. The change is found by function, as in release 1.2, because a one-byte change of the RTL
+   also redraws much of the flat netlist. ``scripts/eco_spares.py`` compares the spares
+   layout's netlist with the patched synthesis. Registers, ports and macros are the leaves,
+   every net gets a simulation word over the same leaf values, and the SMT solver z3 proves
+   each register input whose structure differs while its word agrees. It proved 8,062 such
+   inputs unchanged and found 2 changed, the D inputs of ``u_ahb_regs.hrdata[0]`` and
+   ``hrdata[1]``.
+2. Each changed input is built from the old netlist's own nets through one spare of the
+   ``hrdata`` region. The script first tries a spare of one more input in place of the gate
+   that drives the register, fed by that gate's inputs and one existing net, so that the path
+   keeps its depth. Failing that, a spare of two inputs goes after the old net, fed by it and
+   one existing net. The existing net must give the new function on every simulation word,
+   the one driven nearest the cluster is taken, and the solver proves the result against the
+   patched netlist. Both cones end on an ``o21ai_1``, and no existing net gives the ID read
+   term in a form that a four-input spare can take with the gate's inputs, so both bits took a
+   gate after the old net. ``hrdata[0]`` goes through ``spare_hrdata_and2_1_0`` and
+   ``hrdata[1]`` through ``spare_hrdata_nand2b_1_0``, each with ``_08512_`` as its second
+   input. That net is driven 41 um from the cluster by an existing ``nand3b_1``, which also
+   carries the ID read term to three other gates of the read multiplexer.
+3. ``flow/rdm_id/patch.tcl`` connects the two spares, cuts their tie nets and moves each
+   register input onto a new net from its spare. The tie cells stay where they are with their
+   outputs open. The five changed nets (the two old register-input nets, the two new nets and
+   ``_08512_``, which keeps its wires and gains a branch) are routed on Metal1 to Metal3 with
+   every other net held, as the spares stage routes its tie nets, and their wiring is spliced
+   into the DEF.
+
+No cell is added, removed, moved or resized, and the fillers stay as they were, so the ECO
+changes the masks of Metal1, Via1, Metal2, Via2 and Metal3 alone. Sign-off's frozen table of
+``signoff/rdm_id.toml`` holds the base layers and every layer from Via3 up, and its goal
+``nets_rerouted`` allows the five nets and the two cut tie nets. The ECO used 2 of the 38 spares
+of ``hrdata`` and none elsewhere. Revision B is rebuilt on this layout by the released port ECO
+and the setup round of run record r18.
+
 Known limits
 ============
 
@@ -807,4 +1051,5 @@ It differs from the first freeze (commit 22a54f6) only where review findings R22
 every array read stays in range, and bit collection's stage registers are packed arrays.
 From here on an RTL change needs a reason from a report, a review or a failing test, and goes
 through the review table. Release 1.2's RTL is b7b999d with the patch ``eco/rdm_uci.patch``,
-which ``make`` applies to a copy; its reason is the failing ``uci_burst`` test (R24).
+which ``make`` applies to a copy; its reason is the failing ``uci_burst`` test (R24). Release 1.3's
+adds ``eco/rdm_id.patch`` after it, whose reason is review finding R42.

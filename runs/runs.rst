@@ -240,3 +240,14 @@ commit that it ran and its record.
      - 1,004,809 (B)
      - 51.1% (B)
      - r18_revb_round.rst
+   * - r19 spare cells and the ID register's revision as a metal-only ECO, with revision B on it; sign-off run on a clean checkout (spares configuration again alone after an out-of-memory kill)
+     - c2b0765, record e4449e6
+     - SIGNOFF PASS for the spares layout, revision A (ID change) and revision B; own checks 14 of 14 on each
+     - +0.644 (spares), +0.635 (A), +0.663 (B)
+     - 0
+     - +0.050 (spares), +0.050 (A), +0.052 (B)
+     - 0
+     - 0 (main and extra rules)
+     - 1,009,786 (spares, A), 1,020,431 (B)
+     - 51.2% (spares, A), 51.4% (B)
+     - r19_spares_id.rst
