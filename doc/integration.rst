@@ -134,19 +134,19 @@ tree are frozen by revision B's ECO, and its netlist must stay equivalent to the
 which revision B's own sign-off checks. The top level moves only the decoder-side wiring and
 reads revision B's views.
 
-The two floorplans below show the final layouts of release 1.2, revision A above revision B:
+The two floorplans below show the final layouts of release 1.3, revision A above revision B:
 cell density in 20 um tiles, the SRAMs, the TopMetal straps and the pins by interface. In
-revision A the cells that the functional ECO added, resized or moved against release 1.1 are
-marked in pink: the row reader's new cones and registers by the ACK/RI pins at the east end and
-along the upper band. In revision B the ``dec_*`` pins (green) sit just east of ``bank_q1`` on
-the south edge, and the cells that its port ECO added, resized or moved against revision A are
-marked: the new repeaters run west along the channel above the lower bank SRAMs, from the new
-pins to the port's registers, which stay where revision A placed them near the old pins. Both
-pictures are generated files, drawn by ``scripts/floorplan_image.py`` with
-``make doc/layout.png`` and ``make doc/layout_revB.png`` and committed with it.
+revision A the spare cells and their tie cells, which the spares stage added to release 1.2's
+layout, are marked in pink, one cluster to each of the 33 regions. In revision B the ``dec_*``
+pins (green) sit just east of ``bank_q1`` on the south edge, and the cells that its port ECO and
+setup round added, resized or moved against revision A are marked: the new repeaters run west
+along the channel above the lower bank SRAMs, from the new pins to the port's registers, which
+stay where revision A placed them near the old pins. Both pictures are generated files, drawn by
+``scripts/floorplan_image.py`` with ``make doc/layout.png`` and ``make doc/layout_revB.png`` and
+committed with it.
 
 .. image:: layout.png
-   :alt: Revision A: the 3 x 3 SRAM array, logic density around it, dec_* pins at the west third of the south edge, the functional ECO's cells marked
+   :alt: Revision A: the 3 x 3 SRAM array, logic density around it, dec_* pins at the west third of the south edge, the spare clusters marked
 
 .. image:: layout_revB.png
    :alt: Revision B: the same floorplan, dec_* pins at the east third of the south edge, the ECO's repeaters marked along the channel above the lower SRAMs
