@@ -312,11 +312,27 @@ configurations at a time. The verdicts and the own checks:
      - clean
      - clean
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of 3a1ca40, which is e4449e6
+(the record) with ``make signoff`` running two configurations at a time. It rebuilt every layout
+from the committed files, held the chain's starts to run r17's by hash, and compared each run's
+figures with the record:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rdm_spares: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rdm_id: 32 passed; not applicable: levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rdm_revb: 32 passed; not applicable: levels, faults
+   own checks: 14 passed, 0 failed on each of the three layouts
+
 Not run or left open
 --------------------
 
-- The release run (``--release``) on a clean checkout of 3a1ca40 is listed in the run table
-  when it ends.
 - No equal-depth form was available for the ID change, so each changed bit gained a gate of
   about 0.4 ns. A fix through an added gate on the worst ``hrdata`` ends would miss the
   +0.6 ns aim.

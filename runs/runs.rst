@@ -242,7 +242,7 @@ commit that it ran and its record.
      - r18_revb_round.rst
    * - r19 spare cells and the ID register's revision as a metal-only ECO, with revision B on it; sign-off run on a clean checkout (spares configuration again alone after an out-of-memory kill)
      - c2b0765, record e4449e6
-     - SIGNOFF PASS for the spares layout, revision A (ID change) and revision B; own checks 14 of 14 on each
+     - SIGNOFF PASS for the spares layout, revision A (ID change) and revision B; own checks 14 of 14 on each; release run on 3a1ca40: SIGNOFF PASS for all three, record compared, nothing open
      - +0.644 (spares), +0.635 (A), +0.663 (B)
      - 0
      - +0.050 (spares), +0.050 (A), +0.052 (B)
