@@ -233,7 +233,7 @@ SIGNOFF_CONFIGS = $(DESIGN)_spares $(DESIGN)_id $(DESIGN)_revb
 # Two configurations at a time: a third side by side, with its DRC decks,
 # ran the 48 GB machine out of memory (run r19)
 SIGNOFF_PARALLEL ?= 2
-signoff: check-chain-starts $(SPARES_OUT)/final.def $(SPARES_OUT)/final.gds $(ID_NETLIST) $(ID_OUT)/final.def \
+signoff: check-chain-starts test-chain-starts-check $(SPARES_OUT)/final.def $(SPARES_OUT)/final.gds $(ID_NETLIST) $(ID_OUT)/final.def \
     $(ID_OUT)/final.gds $(REVB_OUT)/final.def $(REVB_OUT)/final.gds
 	status=0; mkdir -p build/signoff; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
@@ -247,10 +247,16 @@ signoff: check-chain-starts $(SPARES_OUT)/final.def $(SPARES_OUT)/final.gds $(ID
 	$(OWN_CHECKS_REVB) || status=1; \
 	exit $$status
 
-# Final DEFs of the chain's starts against run r17's
-.PHONY: check-chain-starts
-check-chain-starts: $(FLOW_OUT)/final.def $(UCI_OUT)/final.def
+# Final DEFs of the chain's starts against run r17's, and of release 1.3's
+# layouts against run r20's
+.PHONY: check-chain-starts test-chain-starts-check
+CHAIN_HASHES = runs/chain_starts.sha256 runs/release_1_3.sha256
+check-chain-starts: $(FLOW_OUT)/final.def $(UCI_OUT)/final.def $(SPARES_OUT)/final.def $(ID_OUT)/final.def $(REVB_OUT)/final.def
 	sha256sum -c runs/chain_starts.sha256
+	sha256sum -c runs/release_1_3.sha256
+
+test-chain-starts-check: $(SPARES_OUT)/final.def $(FLOW_OUT)/final.def $(UCI_OUT)/final.def $(ID_OUT)/final.def $(REVB_OUT)/final.def
+	tests/chain/changed_def.sh $(ID_OUT)/final.def $(CHAIN_HASHES)
 
 # The project's own checks on the final layout of each revision
 .PHONY: own-checks own-checks-uci own-checks-id own-checks-revb check-floorplan-final

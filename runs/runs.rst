@@ -251,3 +251,14 @@ commit that it ran and its record.
      - 1,009,786 (spares, A), 1,020,431 (B)
      - 51.2% (spares, A), 51.4% (B)
      - r19_spares_id.rst
+   * - r20 release 1.3's layouts rebuilt on a clean checkout and held by hash
+     - 9d99a19
+     - the five final DEFs of the chain (no sign-off run)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - as r19
+     - as r19
+     - r20_release_1_3_hashes.rst
