@@ -3,11 +3,24 @@
 PNR ?= laypnr
 PNR_HOOKS = tools/pnr_hooks.tcl
 
-# $(call pnr,STAGE SCRIPT,STAGE NAME)
+# Another implementation of the design (BLOCK) takes its settings from
+# flow/BLOCK/setup.tcl and may name its own stage scripts, hooks of the
+# timing ECO and files that its stages read
+BLOCK ?= $(DESIGN)
+STAGE_FLOORPLAN ?= flow/$(DESIGN)/floorplan.tcl
+STAGE_PDN ?= flow/$(DESIGN)/pdn.tcl
+STAGE_PLACE ?= flow/$(DESIGN)/place.tcl
+STAGE_CLOCK ?= flow/$(DESIGN)/clock.tcl
+STAGE_ROUTE ?= flow/$(DESIGN)/route.tcl
+STAGE_ECO ?= flow/$(DESIGN)/hold_eco.tcl
+ECO_HOOKS ?= $(PNR_HOOKS)
+BLOCK_FILES ?=
+
+# $(call pnr,STAGE SCRIPT,STAGE NAME[,HOOKS])
 define pnr
 	@mkdir -p $(FLOW_OUT)
-	FLOW_DESIGN=$(DESIGN) FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(NETLIST) \
-	FLOW_SDC="$(SDC)" FLOW_THREADS=$(THREADS) FLOW_STAGE=$(2) FLOW_HOOKS=$(PNR_HOOKS) \
+	FLOW_DESIGN=$(DESIGN) FLOW_BLOCK=$(BLOCK) FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(NETLIST) \
+	FLOW_SDC="$(SDC)" FLOW_THREADS=$(THREADS) FLOW_STAGE=$(2) FLOW_HOOKS=$(or $(3),$(PNR_HOOKS)) \
 	  $(PNR) -exit $(1) > $(FLOW_OUT)/$(2).log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/$(2).log; exit 1; }
 endef
@@ -24,42 +37,43 @@ define inputs_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl $(SDC) $(PNR_HOOKS)
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/$(DESIGN)/setup.tcl $(if $(filter-out $(DESIGN),$(BLOCK)),flow/$(BLOCK)/setup.tcl) \
+  $(SDC) $(PNR_HOOKS) $(BLOCK_FILES)
 
-$(FLOW_OUT)/1_floorplan.sum: $(NETLIST) $(FLOW_LIB) flow/$(DESIGN)/floorplan.tcl FORCE
+$(FLOW_OUT)/1_floorplan.sum: $(NETLIST) $(FLOW_LIB) $(STAGE_FLOORPLAN) FORCE
 	$(inputs_sum)
 $(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/1_floorplan.sum
-	$(call pnr,flow/$(DESIGN)/floorplan.tcl,1_floorplan)
+	$(call pnr,$(STAGE_FLOORPLAN),1_floorplan)
 
-$(FLOW_OUT)/2_pdn.sum: $(FLOW_OUT)/1_floorplan.odb $(FLOW_LIB) flow/$(DESIGN)/pdn.tcl FORCE
+$(FLOW_OUT)/2_pdn.sum: $(FLOW_OUT)/1_floorplan.odb $(FLOW_LIB) $(STAGE_PDN) FORCE
 	$(inputs_sum)
 $(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/2_pdn.sum
-	$(call pnr,flow/$(DESIGN)/pdn.tcl,2_pdn)
+	$(call pnr,$(STAGE_PDN),2_pdn)
 
-$(FLOW_OUT)/3_place.sum: $(FLOW_OUT)/2_pdn.odb $(FLOW_LIB) flow/$(DESIGN)/place.tcl FORCE
+$(FLOW_OUT)/3_place.sum: $(FLOW_OUT)/2_pdn.odb $(FLOW_LIB) $(STAGE_PLACE) FORCE
 	$(inputs_sum)
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.sum
-	$(call pnr,flow/$(DESIGN)/place.tcl,3_place)
+	$(call pnr,$(STAGE_PLACE),3_place)
 
-$(FLOW_OUT)/4_cts.sum: $(FLOW_OUT)/3_place.odb $(FLOW_LIB) flow/$(DESIGN)/clock.tcl scripts/check_clock_tree.tcl FORCE
+$(FLOW_OUT)/4_cts.sum: $(FLOW_OUT)/3_place.odb $(FLOW_LIB) $(STAGE_CLOCK) scripts/check_clock_tree.tcl FORCE
 	$(inputs_sum)
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.sum
-	$(call pnr,flow/$(DESIGN)/clock.tcl,4_cts)
+	$(call pnr,$(STAGE_CLOCK),4_cts)
 
-$(FLOW_OUT)/5_groute.sum: $(FLOW_OUT)/4_cts.odb $(FLOW_LIB) flow/$(DESIGN)/route.tcl FORCE
+$(FLOW_OUT)/5_groute.sum: $(FLOW_OUT)/4_cts.odb $(FLOW_LIB) $(STAGE_ROUTE) FORCE
 	$(inputs_sum)
 $(FLOW_OUT)/5_groute.odb: $(FLOW_OUT)/5_groute.sum
-	$(call pnr,flow/$(DESIGN)/route.tcl,5_groute)
+	$(call pnr,$(STAGE_ROUTE),5_groute)
 
-$(FLOW_OUT)/6_route.sum: $(FLOW_OUT)/5_groute.odb $(FLOW_LIB) flow/$(DESIGN)/route.tcl scripts/check_clock_tree.tcl FORCE
+$(FLOW_OUT)/6_route.sum: $(FLOW_OUT)/5_groute.odb $(FLOW_LIB) $(STAGE_ROUTE) scripts/check_clock_tree.tcl FORCE
 	$(inputs_sum)
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.sum
-	$(call pnr,flow/$(DESIGN)/route.tcl,6_route)
+	$(call pnr,$(STAGE_ROUTE),6_route)
 
-$(FLOW_OUT)/7_eco.sum: $(FLOW_OUT)/6_route.odb $(ECO_SPEF) $(FLOW_LIB) flow/$(DESIGN)/hold_eco.tcl FORCE
+$(FLOW_OUT)/7_eco.sum: $(FLOW_OUT)/6_route.odb $(ECO_SPEF) $(FLOW_LIB) $(STAGE_ECO) FORCE
 	$(inputs_sum)
 $(FLOW_OUT)/7_eco.odb: $(FLOW_OUT)/7_eco.sum
-	$(call pnr,flow/$(DESIGN)/hold_eco.tcl,7_eco)
+	$(call pnr,$(STAGE_ECO),7_eco,$(ECO_HOOKS))
 
 # The hold ECO writes the final database, DEF and netlist too
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/7_eco.odb
