@@ -25,6 +25,7 @@ include tools/id_layout.mk
 include tools/revb.mk
 include mk/findings.mk
 include mk/spares_check.mk
+include mk/revc.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb

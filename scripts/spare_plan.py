@@ -16,3 +16,6 @@ for region in plan["regions"]:
     else:
         where = f"anchor {{{region['anchor']}}}"
     print(f"region {region['name']} {region['kinds']} {where} {region.get('radius_um', '-')}")
+if "register_clusters" in plan:
+    clusters = plan["register_clusters"]
+    print(f"clusters {clusters['kinds']} {clusters['count']}")

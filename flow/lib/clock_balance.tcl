@@ -4,7 +4,7 @@
 proc clock_regions {} {
   set regions {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clkbuf_((west|east|upper|lower)\d*)$} [$inst getName]  -> region]} {
+    if {[regexp {^clkbuf_((west|east|upper|lower|band)\d*)$} [$inst getName]  -> region]} {
       lappend regions $region
     }
   }

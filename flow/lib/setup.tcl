@@ -6,7 +6,13 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $flow_out
 
-source flow/$design/setup.tcl
+# A block's settings: the design's own, or those of another implementation
+# of it (FLOW_BLOCK)
+set flow_block $design
+if {[info exists ::env(FLOW_BLOCK)] && $::env(FLOW_BLOCK) ne ""} {
+  set flow_block $::env(FLOW_BLOCK)
+}
+source flow/$flow_block/setup.tcl
 
 set_thread_count $::env(FLOW_THREADS)
 

@@ -14,6 +14,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Parasitics of this layout
 read_spef -corner slow $flow_out/6_route_rc_slow.spef
 read_spef -corner fast $flow_out/6_route_rc_fast.spef
+if {[info exists eco_timer]} {
+  source $eco_timer
+}
 file delete $flow_out/7_eco_before.rpt
 report_corners $flow_out/7_eco_before.rpt
 

@@ -54,6 +54,11 @@ check_setup -verbose
 # Tie cells beside their loads
 repair_log repair_tie_fanout
 
+# Spares, where the block plans them with its placement
+if {[info exists spare_plan]} {
+  source flow/lib/spares.tcl
+}
+
 # Electrical repair. The reset ports reach synchronizers at both ends of
 # the block: each port's buffer is a buf_16 on the upper layers, kept from
 # later repair, which would otherwise chain small buffers along the wire for
