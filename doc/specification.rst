@@ -932,6 +932,397 @@ changes the masks of Metal1, Via1, Metal2, Via2 and Metal3 alone. Sign-off's fro
 of ``hrdata`` and none elsewhere. Revision B is rebuilt on this layout by the released port ECO
 and the setup round of run record r18.
 
+Revision C: the block in a 2:1 outline
+======================================
+
+A derivative chip carries one block in a slot half as long as the strip. The demodulator and
+the control decoder lie to its north, the turbo decoder to its east, and the fabric and the
+test controller to its west. Revision C is that block. Its function is release 1.3's revision
+A, the frozen RTL with the ACK/RI pass patch and the ID patch (ID 0x5244_4D02), and it is built
+from that netlist with the same libraries, constraints, flow stages and grid layers. Everything
+that depends on the outline is new: the outline itself, the pins, the floorplan, the grid
+straps, the clock tree, the spares and the timing closure. Revision C is therefore a new
+implementation and not an ECO, and nothing of revision A's layout is kept.
+
+Outline
+-------
+
+The die is twice as wide as it is tall, to within a site, and is made of whole rows and sites.
+The die-area goal of 4,729,300 um2 allows at most 400 rows at 2:1 (a die of 3,069.60 x 1,534.68
+um). At 398 rows the die is exactly 2:1 and 65,109 um2 inside the goal, and that is the outline
+we use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core (6,321 sites of 0.48 um, 398 rows of 3.78 um)
+     - 3,034.08
+     - 1,504.44
+     - 4,564,591
+   * - die (10.08 um and 11.34 um margins)
+     - 3,054.24
+     - 1,527.12
+     - 4,664,191
+
+Utilization is counted as for revision A, standard cells and SRAMs over the core, without
+filler and decap. The nine SRAMs take 9 x 784.48 x 191.34 = 1,350,922 um2. The standard cells
+are estimated from revision A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard cells
+     - from
+     - utilization
+   * - 1,009,786 um2
+     - release 1.3's revision A, spares included (run r19)
+     - 51.7%
+   * - 1.036 mm2
+     - revision A's first routed layout, before spares (run r03)
+     - 52.3%
+   * - 1.052 mm2
+     - the same with release 1.3's 742 spares and 674 tie cells (15,637 um2)
+     - 52.6%
+
+The outline stays fixed from here on. Utilization may move within the floorplan check's
+tolerance of 52 +/- 4%, and the die is never grown past the goal.
+
+Pins
+----
+
+Pins are grouped by interface. North pins are on Metal4 and east and west pins on Metal3, as in
+revision A. The south edge carries no signal pin. Windows are in core coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - window (um)
+     - pins
+   * - LLR stream
+     - ``llr_*``
+     - north
+     - x 2,745 to 3,025
+     - 30
+   * - ACK/RI stream
+     - ``uci_*``
+     - north
+     - x 10 to 290
+     - 28
+   * - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - north
+     - x 1,090 to 1,120
+     - 2
+   * - decoder read port
+     - ``dec_*``
+     - east
+     - y 120 to 560
+     - 193
+   * - AHB-Lite and interrupt
+     - ``h*``, ``irq``
+     - west
+     - y 520 to 1,400
+     - 87
+   * - fabric clock and reset, test
+     - ``fab_clk``, ``fab_rst_n``, ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``
+     - west
+     - y 40 to 480
+     - 20
+
+The north edge is clear of SRAMs only over the two end regions and the two gaps of the store
+row, so the streams take the end regions and the core clock and reset take a gap (Clock tree
+below). The ``dec_*`` pins keep revision A's order, which ran from west to east on the south
+edge and now runs from south to north, ``dec_release`` first and ``dec_rd_addr[0]`` last. They
+are spread at 2.1 um, which is five Metal3 tracks and the widest whole number of tracks at
+which 193 pins fit the window, so they take y 120 to 523. The port keeps the locked budgets of
+3.5 ns each way, and revision B's budgets of 4.3 ns do not apply. Every other budget is
+revision A's (Timing budgets).
+
+SRAM array and bands
+--------------------
+
+The nine SRAMs form revision A's array of three columns and three rows, and since the core is
+1.26 mm narrower, the end regions shrink from 930 um to 300 um. The height that the core gains
+goes to the band under the store row.
+
+.. code-block:: text
+
+             uci_*        core_clk, core_rst_n                     llr_*
+   north  +-------+-------------+--+-------------+--+-------------+-------+
+          |       | u_store0    |  | u_store1    |  | u_store2    |       |
+          |       +-------------+  +-------------+  +-------------+       |
+          | west  |  band under the store: store ports, row       | east  |
+   west:  | end   |  reader, LLR input, descrambler, bit          | end   |
+   h*,irq |       |  collection                                   |       |
+   fab_clk| AHB   +-------------+  +-------------+  +-------------+       |
+   test   | slave | u_bank_s0   |  | u_bank_p0   |  | u_bank_q0   |       | east:
+          |       +-------------+  +-------------+  +-------------+       | dec_*
+          |       |  lower channel: crossbar, bank ports,         |       |
+          |       |  decoder port registers                       |       |
+          |       +-------------+  +-------------+  +-------------+       |
+          |       | u_bank_s1   |  | u_bank_p1   |  | u_bank_q1   |       |
+   south  +-------+-------------+--+-------------+--+-------------+-------+
+
+The columns start at x 300.32, 1,124.80 and 1,949.28 with 40 um between them, so the array
+spans x 300.32 to 2,733.76 and each end region is 300.32 um wide. From north to south the core
+holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row or band
+     - y (um)
+     - height (um)
+     - contents
+   * - north strip
+     - 1,487.88 to 1,504.44
+     - 16.56
+     - keep-out along the array
+   * - store row, R0, pins down
+     - 1,296.54 to 1,487.88
+     - 191.34
+     - ``u_store0``, ``u_store1``, ``u_store2``
+   * - band under the store
+     - 675.18 to 1,296.54
+     - 621.36
+     - store ports, row reader, LLR input, descrambler, bit collection
+   * - bank row 1, R0, pins down
+     - 483.84 to 675.18
+     - 191.34
+     - ``u_bank_s0``, ``u_bank_p0``, ``u_bank_q0``
+   * - lower channel
+     - 206.46 to 483.84
+     - 277.38
+     - crossbar, bank ports, decoder port registers
+   * - bank row 2, MX, pins up
+     - 15.12 to 206.46
+     - 191.34
+     - ``u_bank_s1``, ``u_bank_p1``, ``u_bank_q1``
+   * - south strip
+     - 0 to 15.12
+     - 15.12
+     - keep-out along the array
+
+The lower channel keeps revision A's 277.38 um, because it serves the same six SRAMs' pins.
+Revision A's upper band was 190.44 um, and the band under the store is 430.92 um taller. That
+extra height, 1.05 mm2 across the array, and the end regions' 0.90 mm2 give the logic of
+revision A's end regions about as much room as it had there (2.00 mm2). LLR input, the
+descrambler and bit collection move into the band, and the AHB slave with its register file
+stays at the west end beside its pins and the fabric clock. Each SRAM has all its signal pins
+on one long edge, and none faces south. A band south of bank row 2 would face only the back of
+that row and a pinless edge, and its logic would reach the lower channel only around the array
+or over it on Metal5. The band under the store faces the store's pins and lies on the data's
+way from the LLR pins through the store to bit collection.
+
+Cells are kept out of the gaps between columns beside each SRAM row (extended by the 10 um
+halo) and of the north and south strips, where an SRAM row lies within 20 um of the edge.
+
+Revision A closed timing with three rules, and revision C keeps them. Every SRAM output is
+captured in a register beside its pins. Every SRAM input is launched from falling-edge
+registers beside it. The decoder port's request registers sit in front of their banks, so that
+only the pin paths, with 4.9 ns inside the block, carry long wires, while the half-period paths
+into the falling-edge launch registers stay short. With the registers at the port's pins
+instead, the path from the address register to the west column's launch registers would run
+about 2.3 mm in about 3.8 ns.
+
+A second arrangement is also placed in trial. Each stream's store and two banks form one row,
+so that the stores make the west column and the data run west to east from the store to the
+decoder pins. Every SRAM is mirrored with its pins up into a channel of its own of about 305
+um, the top one being the band along the north edge, and the pin windows move to suit. The
+congestion map, the worst paths, the wire length and the longest wire on the decoder port's pin
+paths and on the half-period paths decide between the two. The trials are recorded in run r21.
+
+Clock tree
+----------
+
+``core_clk`` enters on the north edge through the 40 um gap between ``u_store0`` and
+``u_store1`` (x 1,084.80 to 1,124.80). The two gaps lie equally far from the core's centre,
+412.24 um, and the west one is taken. The farthest point of the core, its south-east corner, is
+1,929 um east and 1,504 um south of the pin, 3.43 mm in all, against about 3.4 mm from revision
+A's pin to its farthest sinks.
+
+The tree is built as revision A's (Clocking), with eight regions: the west and east ends, and
+for each SRAM column an upper region (the band under the store) and a lower one (from the top
+of bank row 1 down, with the lower channel). An entry buffer sits in the band under the store
+below the pin, and the root buffer sits at the array's centre (x 1,517.04) in that band. It
+drives the six column regions' branch buffers directly and the end regions' through a repeater
+at each end of the band. Trunk nets are double-width and double-spaced on Metal4 and Metal5.
+``fab_clk`` is rooted at the west pins and serves the AHB slave at the west end, as in revision
+A.
+
+The three clock gates that set revision A's insertion delay are copied by region. Their
+registers spread over most of the block, so each needed a buffer beside it and three levels
+below that, and every other group was padded to them (run r14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gate
+     - registers
+     - spread in revision A
+   * - ``u_bit_collect.u_setup.u_block_gate``
+     - 60
+     - 2.5 mm
+   * - ``u_bit_collect.u_setup.u_divide_gate``
+     - 26
+     - 2.3 mm
+   * - ``u_dec_port.u_out_gate``
+     - 180
+     - 2.35 mm
+
+Every region that holds at least four of a gate's registers gets a copy of the gate beside
+them, with the same clock, enable and test enable, and the copy takes those registers. The
+original gate keeps its largest group and any group too small for a copy. A copy's registers
+then lie within one region, at most about 820 um across (a column and half of each gap) where
+revision A's spread over 2.3 to 2.5 mm, and we expect their tree to need one level fewer.
+Sign-off's ``equiv`` and ``rtl`` checks passed on a scratch layout of release 1.1 with these
+three gates copied (run r17).
+
+We derive the expected insertion delay from revision A's measured parts (run r14). The trunk
+took 0.9 to 1.0 ns to the branch buffers, 0.45 ns of it in the wire from the root to a far
+branch. Each of the three gates took 0.2 to 0.35 ns, and with the buffer beside it and its
+three levels about 1.3 ns, so its registers saw 2.2 to 2.3 ns. Release 1.1 measured 2.381 ns
+(run r16), which leaves about 0.1 ns that these parts do not account for. Release 1.2's ECO
+leaves then took the figure to 2.549 ns (runs r17 and r19), and revision C, built anew, carries
+no such leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the latest path (slow corner)
+     - revision A, measured
+     - revision C, expected
+   * - trunk, pin to the branch buffers
+     - 0.9 to 1.0 ns
+     - 0.9 to 1.0 ns
+   * - clock gate
+     - 0.2 to 0.35 ns
+     - 0.2 to 0.35 ns
+   * - buffer beside the gate and the levels below it
+     - about 1.0 ns (three levels)
+     - 0.7 to 0.8 ns (two levels)
+   * - sum
+     - 2.2 to 2.3 ns (2.381 ns measured)
+     - 1.9 to 2.1 ns
+
+The trunk has revision A's horizontal reach, because the array is as wide (2,433.44 um) and the
+clock gap is as far from its centre (412.24 um). The band's extra 431 um lengthens the run from
+the pin through the root to the lower regions by that much, to about 2.4 mm for the outer
+columns, while the end regions' branch buffers come nearer the repeaters. We take revision A's
+trunk delay and expect the longer run to the lower regions to cost a few tens of picoseconds at
+most. The buffer and three levels below a gate took about 1.0 ns, or 0.25 ns a stage, so one
+level fewer leaves 0.7 to 0.8 ns. Revision C's levels also span less wire than revision A's and
+should be no slower, but we do not count on that.
+
+We therefore expect 2.0 to 2.1 ns of insertion delay, or up to 2.2 ns if the 0.1 ns that the
+parts leave out of revision A's figure appears here as well. The estimate holds only while no
+other group arrives later than the copied gates' trees. Revision A padded every group to those
+three, so it does not show which group would come next. One candidate is
+``u_ctrl.u_active_gate``, a large and wide group of 821 registers. The skew should stay near
+revision A's 0.366 ns (run r16), since the balancing is the same. The aims are 2.2 ns of
+insertion delay and 0.45 ns of skew at the slow corner, against limits of 2.7 and 0.6 ns, so
+that a later ECO's leaves have room. A miss of either aim is written down with its figures.
+
+Power grid
+----------
+
+The grid has revision A's layers, widths and pitches, and its supply pins are the TopMetal2
+straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - Metal1
+     - followpins
+     - 0.44
+     - every row
+   * - Metal5
+     - horizontal straps in the middle of a row, crossing the SRAMs' Metal4 supply pins
+     - 2.0
+     - 45.36
+   * - TopMetal1
+     - vertical straps
+     - 4.0
+     - 75.6
+   * - TopMetal2
+     - horizontal straps, the block's supply pins
+     - 4.0
+     - 75.6
+
+The TopMetal2 straps stay at most 5 um wide, so the kit's wide-line spacing between them never
+applies. Revision A's pitches serve here because the drop depends on the current per area and
+the strap pitch, not on the outline. The same cells in a core 1% smaller draw about 1% more
+current per area. The TopMetal2 straps that take the supply from the top level run east to west
+and are 3.03 mm long instead of 4.29 mm, and the longer TopMetal1 straps carry current only to
+the nearest TopMetal2 strap, 75.6 um away at most. Revision A's static drop was 0.070% (run
+r19) against the 3% per rail that sign-off checks.
+
+Spares
+------
+
+Revision C carries release 1.3's spares (Floorplan, Spare cells), the same two sets in the same
+numbers: 32 clusters of the general set and one of the read-multiplexer set, 742 spares with
+674 tie cells. They are designed into placement. After global placement and scan stitching, and
+ahead of electrical repair, the spares and their ties are placed with the design, so the clock
+tree, repair and routing see them from the start, and no stage of its own is needed.
+
+The general clusters follow the registers. The placed registers are grouped into 32 clusters by
+k-means, and each cluster's centre then moves to shorten the distance to its farthest register,
+because the spare check bounds that distance at 260 um. Each anchor is then the register
+nearest its cluster's centre, so that every cluster stands on design cells. The regions are
+named ``r00`` to ``r31``, and the anchors, with each cluster's register count and farthest
+register, are written to ``build/revc/flow/spare_anchors.txt``. The read-multiplexer cluster
+sits at the median place of the ``u_ahb_regs.hrdata`` registers, which is release 1.3's lesson.
+Clusters must lie within 60 um of their anchor, or 80 um for ``hrdata``.
+
+The ``hrdata`` cones end on ``o21ai_1`` gates (Y = !((A1 | A2) & B1)). An ``a221oi_1`` in place
+of one, with the old inputs on A1, A2, B1 and B2 as A1 & B1 and A2 & B1 and a new term T on C1,
+gives Y = !(A1 & B1 | A2 & B1 | T). That is the old function with the read bit cleared while T
+is high, at the cone's own depth, provided that an existing net carries T high-active (in release
+1.3 the ID read term existed only low-active, at a ``nand3b_1`` output). The read-multiplexer
+set holds two ``a221oi_1``. Setting
+a read bit the same way would take an OR-AND-invert of three terms, which the kit does not have
+(no ``o211ai`` or ``o31ai``). A fix that sets a read bit therefore still needs a gate after the
+cone, about 0.4 ns on these ends in release 1.3 (run r19), or a timing round after it.
+
+Every spare except the diodes has a tie cell of its own beside it. Spare flops are held in
+reset with their inputs tied low and stay off the scan chains.
+
+Scan chains
+-----------
+
+Eight chains, each within one clock domain, are stitched by placement after global placement,
+as in revision A (Test). The falling-edge SRAM launch registers lead their chains, and the
+spare flops stay off the chains.
+
+Timing closure
+--------------
+
+Timing is closed by a timing ECO on the routed extraction, with the router's timer set to read
+as sign-off does, 0.66 ns of setup margin and 0.05 ns of hold margin, the figures of run r17's
+correlation. The aims are a setup slack of at least +0.6 ns and a hold slack of at least +0.030
+ns in functional and shift mode at every corner. DRC with the kit's extra rules, LVS and the
+antenna check must come out clean. Revision C has a sign-off configuration of its own with the
+locked limits and no frozen table, because it keeps nothing from an earlier layout.
+
+Release 1.4
+-----------
+
+Release 1.4 adds revision C, built by ``make revc`` into ``build/revc/flow``. Release 1.3's
+layouts (the spares, the metal-only ECO and revision B) stay as they were, ``make`` still builds
+them, and their final DEFs are held to the hashes of run r20.
+
 Known limits
 ============
 
