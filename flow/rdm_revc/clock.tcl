@@ -34,7 +34,9 @@ set core_middle [expr {([$core_box yMin] + [$core_box yMax]) / 2.0 / $dbu}]
 # that each region holds the band above an SRAM row and the band below the next
 set region_edges {}
 foreach row [lrange $sram_rows 1 end] {
-  lappend region_edges [expr {([lindex $row 0] + [lindex $row 1]) / 2.0}]
+  if {$core_top - [lindex $row 1] > 2 * $macro_halo} {
+    lappend region_edges [expr {([lindex $row 0] + [lindex $row 1]) / 2.0}]
+  }
 }
 
 # Logic bands: the gaps between SRAM rows and above the top one
@@ -127,52 +129,131 @@ for {set row 0} {$row <= [llength $region_edges]} {incr row} {
 # clock_copy_min of a gate's registers gets a gate of its own beside them,
 # with the same clock, enable and test enable. The gate keeps the largest
 # group and any group too small for a copy.
-set copies 0
-foreach name $clock_gate_copies {
-  set gate [$block findInst $name]
-  if {$gate eq "NULL"} {
-    error "clock: no clock gate $name"
-  }
-  set gclk [[$gate findITerm GCLK] getNet]
-  set groups [dict create]
-  foreach iterm [loads_of $gclk] {
-    dict lappend groups [region_of $iterm] $iterm
-  }
-  set kept ""
-  dict for {region loads} $groups {
-    if {$kept eq "" || [llength $loads] > [llength [dict get $groups $kept]]} {
-      set kept $region
-    }
-  }
-  set report {}
-  dict for {region loads} $groups {
-    lappend report "$region [llength $loads]"
-    if {$region eq $kept || [llength $loads] < $clock_copy_min} {
+set scan_en_net [[$block findBTerm scan_en] getNet]
+
+# The copy's test enable joins the nearest net of the scan enable's tree
+# that has room under the fanout limit
+proc scan_leaf_near {x y} {
+  set best ""
+  foreach net [$::block getNets] {
+    if {![string match scan_scan_en_* [$net getName]] || [llength [loads_of $net]] >= $::scan_fanout} {
       continue
     }
-    set copy [odb::dbInst_create $block [$gate getMaster] "${name}_$region"]
-    foreach iterm [$gate getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin ne "GCLK" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
-        # The scan enable's tree is kept from repair; the copy joins it
-        set net [$iterm getNet]
-        set kept_net [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        [$copy findITerm $pin] connect $net
-        $net setDoNotTouch $kept_net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
     }
-    set net [add_net "[$gclk getName]_$region"]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [centroid [list $driver]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no net of the scan enable's tree has room for a copy's test enable"
+  }
+  return [lindex $best 1]
+}
+
+# Groups of a gate's registers: by region, and a region's group halved
+# across its longer side until none holds more than clock_copy_max
+proc split_group {loads} {
+  if {[llength $loads] <= $::clock_copy_max} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads {lindex [centroid [list $iterm]] 0}]
+  set ys [lmap iterm $loads {lindex [centroid [list $iterm]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [centroid [list $iterm]] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]] \
+    [split_group [lmap item [lrange $sorted $half end] {lindex $item 0}]]]
+}
+
+proc load_span {loads} {
+  set xs [lmap iterm $loads {lindex [centroid [list $iterm]] 0}]
+  set ys [lmap iterm $loads {lindex [centroid [list $iterm]] 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# The wide clock gates: those of core_clk whose registers span more than
+# clock_copy_span
+set wide_gates {}
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL" || [wrapper_of $inst] ne ""} {
+    continue
+  }
+  set clk_net [[$inst findITerm CLK] getNet]
+  if {$clk_net ne $port_net} {
+    continue
+  }
+  set loads [loads_of [$gclk getNet]]
+  if {[llength $loads] >= 2 * $clock_copy_min && [load_span $loads] > $clock_copy_span} {
+    lappend wide_gates [$inst getName]
+  }
+}
+
+set copies 0
+foreach name $wide_gates {
+  set gate [$block findInst $name]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set by_region [dict create]
+  foreach iterm [loads_of $gclk] {
+    dict lappend by_region [region_of $iterm] $iterm
+  }
+  set groups {}
+  dict for {region loads} $by_region {
+    foreach group [split_group $loads] {
+      lappend groups [list $region $group]
+    }
+  }
+  set groups [lsort -decreasing -integer -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $groups]
+  set report {}
+  set index 0
+  foreach entry $groups {
+    lassign $entry region loads
+    lappend report "$region [llength $loads]"
+    if {$index == 0 || [llength $loads] < $clock_copy_min} {
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "${name}_copy$index"]
+    incr index
+    lassign [centroid $loads] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$gate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "GCLK" || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq $scan_en_net || [string match scan_scan_en_* [$net getName]]} {
+        set net [scan_leaf_near $x $y]
+      }
+      # The scan enable's tree is kept from repair; the copy joins it
+      set kept_net [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$copy findITerm $pin] connect $net
+      $net setDoNotTouch $kept_net
+    }
+    set net [add_net "[$gclk getName]_copy[expr {$index - 1}]"]
     [$copy findITerm GCLK] connect $net
     foreach iterm $loads {
       move_load $iterm $net
     }
-    lassign [centroid $loads] x y
-    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $copy setPlacementStatus PLACED
     incr copies
   }
-  puts "clock: $name keeps $kept; registers by region: [join $report {, }]"
+  puts "clock: $name, [llength [join [lmap entry $groups {lindex $entry 1}]]] registers\
+    over [format %.0f [load_span [join [lmap entry $groups {lindex $entry 1}]]]] um, groups: [join $report {, }]"
 }
 puts "clock: $copies clock gate copies"
 global_connect

@@ -46,13 +46,12 @@ set pin_free_sides {bottom}
 # kinds and numbers, 32 general clusters at the centres of the registers
 set spare_plan flow/rdm_revc/spares.json
 
-# Clock gates whose registers spread over most of the block; each region
-# with at least clock_copy_min of their registers gets a copy of the gate
-set clock_gate_copies {
-  u_bit_collect.u_setup.u_block_gate.u_cell
-  u_bit_collect.u_setup.u_divide_gate.u_cell
-  u_dec_port.u_out_gate.u_cell
-}
+# Clock gates whose registers span more than clock_copy_span get a copy
+# for each group of their registers: one group a region, halved until none
+# holds more than clock_copy_max registers. The gate keeps the largest group
+# and any group under clock_copy_min registers.
+set clock_copy_span 600
+set clock_copy_max 200
 set clock_copy_min 4
 
 # Timing ECO on the routed extraction with the corrected timer, which reads
