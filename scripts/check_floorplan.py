@@ -16,16 +16,23 @@ SPARE = "spare_"
 SPARE_TIED_PINS = ("D", "SCD", "SCE", "CLK", "RESET_B")
 
 
-# Settings: plain Tcl "set NAME VALUE" lines, values in braces may span lines
-def read_settings(path):
+# Settings: plain Tcl "set NAME VALUE" lines at column 0, values in braces may
+# span lines. A "source FILE" line at column 0 reads FILE's settings at that
+# point, so that the lines after it override them. Indented lines belong to a
+# block (an if or a loop) and are not settings.
+def read_settings(path, settings=None):
     text = open(path).read()
-    settings = {}
+    settings = {} if settings is None else settings
     position = 0
-    pattern = re.compile(r"^set (\w+) ", re.M)
+    pattern = re.compile(r"^(?:set (\w+) |source (\S+)[ \t]*$)", re.M)
     while True:
         match = pattern.search(text, position)
         if not match:
             break
+        if match.group(2):
+            read_settings(match.group(2), settings)
+            position = match.end()
+            continue
         start = match.end()
         if text[start] == "{":
             depth = 0
@@ -185,7 +192,11 @@ def main():
                         help="give an interface the window of another setting, as revision B does for dec")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    try:
+        settings = read_settings(args.settings)
+    except OSError as error:
+        print(f"FAIL cannot read the settings: {error}")
+        return 1
     sizes, directions = read_lef(args.lef)
     layout = read_def(args.def_file)
     dbu = layout["dbu"]
@@ -201,8 +212,20 @@ def main():
     die_x0, die_y0, die_x1, die_y1 = layout["die"]
     check.expect(abs(die_x1 - die_x0 - core_w - 2 * core_x) < 0.01 and abs(die_y1 - die_y0 - core_h - 2 * core_y) < 0.01,
                  f"die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um does not match the settings' core and margins")
-    aspect = core_w / core_h
-    check.expect(abs(aspect - 4.0) <= 0.04, f"core aspect ratio {aspect:.3f}, planned 4:1 within 1%")
+    # A revision that sets die_aspect holds the die to it within a site of its
+    # width; without it the core keeps revision A's 4:1 within 1%
+    aspect_label = "aspect"
+    if "die_aspect" in settings:
+        aspect_label = "die aspect"
+        die_w, die_h = die_x1 - die_x0, die_y1 - die_y0
+        planned_aspect = float(settings["die_aspect"])
+        aspect = die_w / die_h
+        check.expect(abs(die_w - planned_aspect * die_h) <= site_width,
+                     f"die {die_w:.2f} x {die_h:.2f} um is {aspect:.4f}:1, planned {planned_aspect:g}:1 "
+                     f"within a site ({site_width} um) of its width")
+    else:
+        aspect = core_w / core_h
+        check.expect(abs(aspect - 4.0) <= 0.04, f"core aspect ratio {aspect:.3f}, planned 4:1 within 1%")
 
     # Utilization: standard cells and macros over the core, no fill or decap
     area = 0.0
@@ -227,7 +250,9 @@ def main():
     halo = float(settings["macro_halo"])
     expected = set()
     macro_boxes = []
+    row_names = {}
     for row, y, orient, wrappers in zip(rows[0::4], rows[1::4], rows[2::4], rows[3::4]):
+        row_names[round(core_y + float(y), 2)] = row
         for x, wrapper in zip(columns, tcl_list(wrappers)):
             name = next((name for name in macros if re.fullmatch(re.escape(wrapper) + r"[./]u_mem", name.replace("\\", ""))), None)
             if not check.expect(name is not None, f"no SRAM under wrapper {wrapper}"):
@@ -243,8 +268,9 @@ def main():
             macro_boxes.append((name, mx / dbu, my / dbu, mx / dbu + width, my / dbu + height))
     check.expect(set(macros) == expected, f"SRAMs outside the plan: {sorted(set(macros) - expected)}")
 
-    # Keep-outs: both south windows free of macros, channels blocked, rows cut by the halo
-    side, window_from, window_to = tcl_list(settings["revision_b_window"])
+    # Keep-outs: the south windows free of macros, channels blocked, rows cut by the halo
+    revision_b_window = tcl_list(settings["revision_b_window"])
+    side, window_from, window_to = revision_b_window if revision_b_window else (None, None, None)
     pin_windows = tcl_list(settings["pin_windows"])
     planned_windows = list(pin_windows)
     moved_interface = None
@@ -256,7 +282,7 @@ def main():
             return 1
         index = 5 * names.index(moved_interface)
         pin_windows[index + 1:index + 4] = tcl_list(settings[setting])
-    south = [(float(window_from), float(window_to))]
+    south = [(float(window_from), float(window_to))] if revision_b_window else []
     for interface, edge, start, end, patterns in zip(*(planned_windows[index::5] for index in range(5))):
         if edge == "bottom":
             south.append((float(start), float(end)))
@@ -270,20 +296,42 @@ def main():
         return any(b[0] <= box[0] + 0.01 and b[1] <= box[1] + 0.01 and b[2] >= box[2] - 0.01 and b[3] >= box[3] - 0.01
                    for b in blockages)
 
-    by_row = defaultdict(list)
-    for name, x0, y0, x1, y1 in macro_boxes:
-        by_row[round(y0, 2)].append((x0, y0, x1, y1))
-    for row_boxes in by_row.values():
-        row_boxes.sort()
-        for left, right in zip(row_boxes, row_boxes[1:]):
-            gap = (left[2], left[1], right[0], left[3])
-            check.expect(covered(gap), f"no placement blockage over the gap x {gap[0]:.2f} to {gap[2]:.2f}, y {gap[1]:.2f}")
     array_x0 = min(box[1] for box in macro_boxes) if macro_boxes else 0
     array_x1 = max(box[3] for box in macro_boxes) if macro_boxes else 0
     lowest = min(box[2] for box in macro_boxes) if macro_boxes else 0
     highest = max(box[4] for box in macro_boxes) if macro_boxes else 0
-    check.expect(covered((array_x0, core_y, array_x1, lowest)), "no placement blockage under the array's south edge")
-    check.expect(covered((array_x0, highest, array_x1, core_y + core_h)), "no placement blockage over the array's north edge")
+    by_row = defaultdict(list)
+    for name, x0, y0, x1, y1 in macro_boxes:
+        by_row[round(y0, 2)].append((x0, y0, x1, y1))
+    if "edge_keepout" in settings:
+        # The gaps beside each SRAM row, halo included, and a strip to the
+        # south or north edge only where a row lies within edge_keepout of it
+        edge_keepout = float(settings["edge_keepout"])
+        for row_y, row_boxes in by_row.items():
+            row = row_names.get(row_y, f"at y {row_y:.2f}")
+            row_boxes.sort()
+            bottom = min(box[1] for box in row_boxes)
+            top = max(box[3] for box in row_boxes)
+            for left, right in zip(row_boxes, row_boxes[1:]):
+                gap = (left[2], bottom - halo, right[0], top + halo)
+                check.expect(covered(gap), f"no placement blockage over the gap x {gap[0]:.2f} to {gap[2]:.2f}, "
+                                           f"y {gap[1]:.2f} to {gap[3]:.2f}")
+            if bottom - core_y < edge_keepout:
+                check.expect(covered((array_x0, core_y, array_x1, bottom)),
+                             f"no placement blockage between SRAM row {row} and the south edge, "
+                             f"{bottom - core_y:.2f} um away")
+            if core_y + core_h - top < edge_keepout:
+                check.expect(covered((array_x0, top, array_x1, core_y + core_h)),
+                             f"no placement blockage between SRAM row {row} and the north edge, "
+                             f"{core_y + core_h - top:.2f} um away")
+    else:
+        for row_boxes in by_row.values():
+            row_boxes.sort()
+            for left, right in zip(row_boxes, row_boxes[1:]):
+                gap = (left[2], left[1], right[0], left[3])
+                check.expect(covered(gap), f"no placement blockage over the gap x {gap[0]:.2f} to {gap[2]:.2f}, y {gap[1]:.2f}")
+        check.expect(covered((array_x0, core_y, array_x1, lowest)), "no placement blockage under the array's south edge")
+        check.expect(covered((array_x0, highest, array_x1, core_y + core_h)), "no placement blockage over the array's north edge")
     for words in layout["rows"]:
         x, y = float(words[3]) / dbu, float(words[4]) / dbu
         count = int(words[7])
@@ -309,8 +357,10 @@ def main():
             sides[name] = ("right", y - core_y)
         else:
             check.expect(False, f"pin {name} at ({x:.2f}, {y:.2f}) is on no edge")
+    pin_free_sides = tcl_list(settings.get("pin_free_sides", ""))
     for name, (edge, along) in sides.items():
         plain = name.replace("\\", "")
+        check.expect(edge not in pin_free_sides, f"pin {plain} lies on the {edge} edge, which carries no pins")
         window = None
         for interface, side_name, start, end, patterns in zip(*(pin_windows[index::5] for index in range(5))):
             if any(fnmatch.fnmatchcase(plain, pattern) for pattern in tcl_list(patterns)):
@@ -321,7 +371,7 @@ def main():
         interface, side_name, start, end = window
         check.expect(edge == side_name and start - 0.5 <= along <= end + 0.5,
                      f"pin {plain} ({interface}) lies on the {edge} edge at {along:.1f} um, planned {side_name} {start:.0f} to {end:.0f}")
-        if edge == side and interface != moved_interface:
+        if revision_b_window and edge == side and interface != moved_interface:
             check.expect(not float(window_from) <= along <= float(window_to),
                          f"pin {plain} lies in the revision B window")
 
@@ -339,7 +389,7 @@ def main():
             print(f"FAIL {failure}")
         print(f"floorplan check: {len(check.failures)} failure(s) in {args.def_file}")
         return 1
-    print(f"floorplan check: passed, utilization {utilization:.1f}%, aspect {aspect:.3f}, "
+    print(f"floorplan check: passed, utilization {utilization:.1f}%, {aspect_label} {aspect:.3f}, "
           f"{len(macros)} SRAMs, {len(layout['pins'])} pins, {settings['scan_chains']} scan chains")
     return 0
 
