@@ -34,6 +34,10 @@ CLASSES = [
     "macros",
 ]
 FIXED = ["macros", "antenna diodes", "taps", "fill"]
+# Spare cells for metal fixes and the tie cells that hold their inputs, by
+# instance name. They are counted apart from the design's standard cells.
+SPARE = "spare_"
+SPARES = ["spare cells", "spare tie cells"]
 
 
 def read_lef_classes(paths):
@@ -71,6 +75,8 @@ def statements(def_file, section):
 
 def classify(name, master, lef_class):
     leaf = name.split(".")[-1].split("/")[-1]
+    if name.startswith(SPARE):
+        return "spare tie cells" if re.search(r"_tie(hi|lo)$", master) else "spare cells"
     if lef_class.startswith("BLOCK"):
         return "macros"
     if "SPACER" in lef_class or name.startswith("FILLER_"):
@@ -120,14 +126,15 @@ def main():
                 repair_prefixes[re.match(r"[a-z_]+", name.split(".")[-1]).group(0)] += 1
             class_of[name] = (label, master)
 
-        tie_loads = Counter()
+        tie_loads = {"tie cells": Counter(), "spare tie cells": Counter()}
         if args.ties:
             for statement in statements(def_file, "NETS"):
                 connections = statement.split(" + ")[0]
                 pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
                 drivers = [inst.replace("\\", "") for inst, pin in pins if pin in ("L_HI", "L_LO")]
-                if len(drivers) == 1 and class_of.get(drivers[0], ("",))[0] == "tie cells":
-                    tie_loads[len(pins) - 1] += 1
+                label = class_of.get(drivers[0], ("",))[0] if len(drivers) == 1 else ""
+                if label in tie_loads:
+                    tie_loads[label][len(pins) - 1] += 1
 
     if not counts:
         sys.exit(f"cell_classes: no components in {args.def_path}")
@@ -142,13 +149,19 @@ def main():
         print(f"{label:<{width}}  {counts[label]:>9}  {cells}")
         placed += counts[label]
     print(f"{'standard cells':<{width}}  {placed:>9}")
+    for label in SPARES:
+        if counts[label]:
+            cells = ", ".join(f"{master} {count}" for master, count in masters_by_class[label].most_common(3))
+            print(f"{label:<{width}}  {counts[label]:>9}  {cells}")
     for label in FIXED:
         print(f"{label:<{width}}  {counts[label]:>9}")
     prefixes = ", ".join(f"{prefix} {count}" for prefix, count in repair_prefixes.most_common())
     print(f"repair buffers by name: {prefixes}")
     if args.ties:
-        spread = ", ".join(f"{loads} loads: {count}" for loads, count in sorted(tie_loads.items()))
-        print(f"tie cells by load count: {spread}")
+        for label, loads_by_count in tie_loads.items():
+            if loads_by_count or label == "tie cells":
+                spread = ", ".join(f"{loads} loads: {count}" for loads, count in sorted(loads_by_count.items()))
+                print(f"{label} by load count: {spread}")
 
 
 if __name__ == "__main__":
