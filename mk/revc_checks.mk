@@ -17,3 +17,8 @@ check-floorplan-revc: $(REVC_DEF)
 test-floorplan-check-revc: $(REVC_DEF)
 	tests/floorplan/edge_rules.sh $(REVC_DEF) $(REVC_SETTINGS) $(LEF_FILES)
 	tests/floorplan/flipped_macro.sh $(REVC_DEF) $(REVC_CHECK_FLOORPLAN)
+
+# Instances of the final layout by class, spares apart
+.PHONY: cell-classes-revc
+cell-classes-revc: $(REVC_OUT)/final.def
+	python3 scripts/cell_classes.py --def $(REVC_OUT)/final.def --lef $(LEF_FILES) --ties
