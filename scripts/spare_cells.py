@@ -13,6 +13,8 @@ from collections import Counter, defaultdict
 MODULE_RADIUS_UM = 60
 ORIENTATIONS = {"N", "S", "FN", "FS", "E", "W", "FE", "FW"}
 REGISTER = "sg13g2_sdfrbp"
+# Cells that are not the design's own when measuring how far a cluster stands from it
+NOT_DESIGN = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna", "sg13g2_tap")
 
 
 class DefError(Exception):
@@ -135,6 +137,39 @@ def read_def(path, with_nets):
     return dbu, components, nets
 
 
+def read_anchors(path, plan):
+    """Regions of the register clusters from the layout's anchor file, one
+    "NAME X Y COUNT FARTHEST" line each, X and Y in um of the DEF."""
+    clusters = plan.get("register_clusters")
+    if clusters is None:
+        raise DefError(f"{path}: the plan places no register clusters")
+    regions = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                if len(words) != 5:
+                    raise ValueError
+                x, y = float(words[1]), float(words[2])
+                int(words[3])
+                float(words[4])
+            except ValueError:
+                raise DefError(f"{path}:{number}: cannot read '{line.strip()}'")
+            regions.append({"name": words[0], "kinds": clusters["kinds"], "at_um": [x, y]})
+    if len(regions) != clusters["count"]:
+        raise DefError(f"{path}: {len(regions)} anchors, the plan places {clusters['count']} register clusters")
+    names = [region["name"] for region in regions + plan["regions"]]
+    if len(set(names)) != len(names):
+        raise DefError(f"{path}: a region name is given twice")
+    return regions
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--plan", required=True, help="spare plan (JSON)")
@@ -143,11 +178,18 @@ def main():
     parser.add_argument("--used", action="store_true",
                         help="count spares connected to nets other than their region's tie nets")
     parser.add_argument("--rst", action="store_true", help="print the clusters as a reStructuredText table")
+    parser.add_argument("--anchors", help="anchors of the plan's register clusters as placed (NAME X Y COUNT FARTHEST)")
+    parser.add_argument("--near-design", action="store_true",
+                        help="fail a region whose anchor has no design cell within the plan's cluster radius")
     args = parser.parse_args()
 
     try:
         with open(args.plan) as handle:
             plan = json.load(handle)
+        anchored = read_anchors(args.anchors, plan) if args.anchors else []
+        if "register_clusters" in plan and not args.anchors:
+            raise DefError(f"the plan places {plan['register_clusters']['count']} register clusters, "
+                           f"and their anchors (--anchors) are not given")
         masters = read_lef(args.lef)
         dbu, components, nets = read_def(args.def_path, args.used)
     except (OSError, ValueError, KeyError, DefError) as error:
@@ -172,7 +214,7 @@ def main():
         return master[len("sg13g2_"):] if master.startswith("sg13g2_") else master
 
     # Planned names of each region, and the tie cells beside them
-    regions = plan["regions"]
+    regions = plan["regions"] + anchored
     planned = {}
     for region in regions:
         kinds = plan["kinds"][region["kinds"]]
@@ -252,6 +294,18 @@ def main():
                 distance, label = min((math.dist(point, clusters[label]["centre"]), label) for label in complete)
                 worst = max(worst, (distance, plain[name], label))
 
+        # Nearest design cell to each anchor, spares, fill and diodes aside
+        if args.near_design:
+            design = [name for name in others
+                      if components[name][1] is not None and masters.get(components[name][0], {}).get("size")
+                      and not components[name][0].startswith(NOT_DESIGN) and not components[name][0].startswith("RM_")]
+            points = [centre(name) for name in design]
+            for label, cluster in clusters.items():
+                cluster["to_design"] = min((math.dist(point, cluster["anchor"]) for point in points), default=math.inf)
+                if cluster["to_design"] > radius:
+                    failures.append(f"region {label}: no design cell within {radius} um of its anchor "
+                                    f"(nearest {cluster['to_design']:.1f} um)")
+
         # Module most common among the named cells near each cluster
         near = {label: Counter() for label in clusters}
         for name in others:
@@ -326,15 +380,19 @@ def main():
         print(f"{label:<8} {region['kinds']:<9} " + " ".join(f"{cell:>9}" for cell in cells) + f" {ties[label]:>5}")
 
     # Placement of each cluster
-    print(f"cluster placement in um, radius {radius}, module by the named cells within {MODULE_RADIUS_UM} um")
-    print(f"{'region':<8} {'centre x':>9} {'centre y':>9} {'to anchor':>9} {'spread':>7} {'from anchor':>11}  module")
+    print(f"cluster placement in um, radius {radius}, module by the named cells within {MODULE_RADIUS_UM} um"
+          + (", nearest design cell to the anchor" if args.near_design else ""))
+    design_column = f" {'to design':>9}" if args.near_design else ""
+    print(f"{'region':<8} {'centre x':>9} {'centre y':>9} {'to anchor':>9} {'spread':>7} {'from anchor':>11}"
+          f"{design_column}  module")
     for region in regions:
         label = region["name"]
         if label in clusters:
             cluster = clusters[label]
             module, share = modules[label]
+            design_column = f" {cluster['to_design']:>9.1f}" if args.near_design else ""
             print(f"{label:<8} {cluster['centre'][0]:>9.1f} {cluster['centre'][1]:>9.1f} {cluster['offset']:>9.1f} "
-                  f"{cluster['from_centre']:>7.1f} {cluster['from_anchor']:>11.1f}  {module} ({share:.0f}%)")
+                  f"{cluster['from_centre']:>7.1f} {cluster['from_anchor']:>11.1f}{design_column}  {module} ({share:.0f}%)")
 
     # Registers to the nearest complete cluster
     if worst[1]:
@@ -374,7 +432,8 @@ def main():
     if failures:
         return 1
     wider = ", ".join(f"{r['name']} {r['radius_um']} um" for r in regions if "radius_um" in r)
-    print(f"pass spare cells: every planned region holds its set within {radius} um" + (f" ({wider})" if wider else ""))
+    print(f"pass spare cells: every planned region holds its set within {radius} um" + (f" ({wider})" if wider else "")
+          + (f", a design cell within {radius} um of every anchor" if args.near_design else ""))
     return 0
 
 
