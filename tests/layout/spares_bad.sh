@@ -2,8 +2,20 @@
 # The spare check must reject a layout whose first general region has lost
 # its only mux2 and one of its nand2s, one whose second general region has
 # moved 300 um east of its anchor, and one with a spare placement it cannot
-# read. Arguments: final DEF, plan, then the LEF files.
+# read. With --near-design it must also reject a layout whose cells round the
+# first general region's anchor have gone. Arguments: the check's own
+# options (--anchors FILE, --near-design), final DEF, plan, then the LEF files.
 set -u
+options=""
+anchors=""
+near_design=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --anchors) options="$options --anchors $2"; anchors=$2; shift 2 ;;
+    --near-design) options="$options --near-design"; near_design=1; shift ;;
+    *) break ;;
+  esac
+done
 def=$1
 plan=$2
 shift 2
@@ -12,17 +24,26 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 status=0
 
-# Prefix and the first two general regions of the plan
-read prefix first second <<EOF
+# Prefix, the first two general regions and the first one's anchor, from
+# the plan or from the anchors of its register clusters
+read prefix first second x y <<EOF
 $(python3 -c 'import json, sys
 plan = json.load(open(sys.argv[1]))
-print(plan["prefix"], *[region["name"] for region in plan["regions"] if region["kinds"] == "general"][:2])' "$plan")
+regions = [(region["name"], *region["at_um"]) for region in plan["regions"]
+           if region["kinds"] == "general" and "at_um" in region]
+if sys.argv[2] and plan.get("register_clusters", {}).get("kinds") == "general":
+    regions += [(words[0], float(words[1]), float(words[2])) for words in map(str.split, open(sys.argv[2])) if words]
+print(plan["prefix"], regions[0][0], regions[1][0], *regions[0][1:])' "$plan" "$anchors")
 EOF
+if [ -z "$second" ]; then
+  echo "FAIL: fewer than two general regions in $plan ${anchors:+and $anchors}"
+  exit 1
+fi
 
 expect_failure() {
   label=$1
   shift
-  python3 scripts/spare_cells.py --plan "$plan" --def "$work/$label.def" --lef $lef > "$work/$label.log" 2>&1
+  python3 scripts/spare_cells.py --plan "$plan" --def "$work/$label.def" --lef $lef $options > "$work/$label.log" 2>&1
   result=$?
   grep '^FAIL' "$work/$label.log"
   if [ $result -eq 0 ]; then
@@ -70,6 +91,30 @@ awk -v cluster="${prefix}_${first}_" '
   { print }
 ' "$def" > "$work/unreadable.def"
 expect_failure unreadable "cannot read the placement of ${prefix}_${first}_"
+
+# Every design cell within 80 um of the first region's anchor taken out,
+# fill and spares kept
+if [ $near_design -eq 1 ]; then
+  awk -v x="$x" -v y="$y" -v prefix="${prefix}_" '
+    FNR == 1 { pass++ }
+    /^UNITS DISTANCE MICRONS/ { dbu = $4 }
+    /^COMPONENTS / { inside = 1 }
+    /^END COMPONENTS/ { inside = 0 }
+    inside && $1 == "-" && index($2, prefix) != 1 && $3 !~ /^sg13g2_(fill|decap)/ && / (PLACED|FIXED) \( / {
+      for (i = 1; i <= NF; i++) if ($i == "(") break
+      if ((($(i + 1) / dbu - x) ^ 2 <= 6400) && (($(i + 2) / dbu - y) ^ 2 <= 6400)) {
+        if (pass == 1) removed++
+        next
+      }
+    }
+    pass == 1 { next }
+    /^COMPONENTS / { $2 -= removed }
+    { print }
+    END { if (removed == 0) exit 1 }
+  ' "$def" "$def" > "$work/deserted.def" || { echo "FAIL: no design cells round the anchor of $first in $def"; exit 1; }
+  expect_failure deserted "region $first: no design cell within"
+  [ $status -eq 0 ] && echo "PASS: the cluster without design cells round it was rejected"
+fi
 
 [ $status -eq 0 ] && echo "PASS: the missing spares, the moved cluster and the unreadable placement were rejected"
 exit $status
