@@ -22,3 +22,22 @@ test-floorplan-check-revc: $(REVC_DEF)
 .PHONY: cell-classes-revc
 cell-classes-revc: $(REVC_OUT)/final.def
 	python3 scripts/cell_classes.py --def $(REVC_OUT)/final.def --lef $(LEF_FILES) --ties
+
+# Spare clusters against revision C's plan: the read-multiplexer region by
+# its anchor pattern, the register clusters at the anchors that placement
+# wrote, and a design cell near every anchor
+REVC_SPARES_PLAN ?= flow/rdm_revc/spares.json
+REVC_ANCHORS ?= $(REVC_OUT)/spare_anchors.txt
+REVC_SPARES_OPTIONS = --anchors $(REVC_ANCHORS) --near-design
+REVC_SPARES_CHECK = python3 scripts/spare_cells.py --plan $(REVC_SPARES_PLAN) --lef $(SPARES_LEF) $(REVC_SPARES_OPTIONS)
+
+.PHONY: check-spares-revc test-spares-check-revc spares-table-revc
+check-spares-revc: $(REVC_OUT)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
+	$(REVC_SPARES_CHECK) --def $(REVC_OUT)/final.def --used
+
+test-spares-check-revc: $(REVC_OUT)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
+	tests/layout/spares_bad.sh $(REVC_SPARES_OPTIONS) $(REVC_OUT)/final.def $(REVC_SPARES_PLAN) $(SPARES_LEF)
+	tests/floorplan/spare_flops.sh $(REVC_OUT)/final.def $(REVC_CHECK_FLOORPLAN)
+
+spares-table-revc: $(REVC_OUT)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
+	@$(REVC_SPARES_CHECK) --def $(REVC_OUT)/final.def --rst
