@@ -280,6 +280,9 @@ def main():
         if moved_interface not in names or setting not in settings:
             print(f"FAIL --pin-window {args.pin_window}: no interface {moved_interface} or setting {setting}")
             return 1
+        if len(tcl_list(settings[setting])) != 3:
+            print(f"FAIL --pin-window {args.pin_window}: {setting} is not a side and a window")
+            return 1
         index = 5 * names.index(moved_interface)
         pin_windows[index + 1:index + 4] = tcl_list(settings[setting])
     south = [(float(window_from), float(window_to))] if revision_b_window else []
