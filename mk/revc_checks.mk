@@ -4,7 +4,7 @@
 REVC_BUILD ?= build/revc
 REVC_OUT ?= $(REVC_BUILD)/flow
 REVC_SETTINGS ?= flow/rdm_revc/setup.tcl
-# The placed layout, as CI checks it; the final one with REVC_DEF=$(REVC_OUT)/final.def
+# The placed layout unless REVC_DEF names another, such as $(REVC_OUT)/final.def
 REVC_DEF ?= $(REVC_OUT)/3_place.def
 REVC_CHECK_FLOORPLAN = --settings $(REVC_SETTINGS) --lef $(LEF_FILES)
 
