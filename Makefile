@@ -26,6 +26,7 @@ include tools/revb.mk
 include mk/findings.mk
 include mk/spares_check.mk
 include mk/revc.mk
+include mk/revc_checks.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb
