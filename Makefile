@@ -38,7 +38,8 @@ gds: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
 LEF_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-CHECK_FLOORPLAN = --settings flow/$(DESIGN)/setup.tcl --lef $(LEF_FILES)
+FLOORPLAN_SETTINGS ?= flow/$(DESIGN)/setup.tcl
+CHECK_FLOORPLAN = --settings $(FLOORPLAN_SETTINGS) --lef $(LEF_FILES)
 LAYOUT_OUT ?= $(FLOW_OUT)
 
 check-floorplan: $(FLOW_OUT)/3_place.odb

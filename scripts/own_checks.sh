@@ -3,22 +3,27 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 # Revision A's final layout by default. Another layout names its folder, the
-# output folder, the pin window of a moved interface, the layout it started
-# from and the patched sources it was built from. OWN_SPARES=1 marks a layout
-# with spare cells.
+# output folder, its settings file, the pin window of a moved interface, the
+# layout it started from and the patched sources it was built from.
+# OWN_SPARES=1 marks a layout with spare cells, OWN_SPARE_PLAN its own plan.
 layout=${OWN_LAYOUT:-build/rdm/flow}
 out=${OWN_OUT:-build/rdm/own}
+settings=${OWN_SETTINGS:-flow/rdm/setup.tcl}
 mkdir -p $out
-layout_vars=()
+layout_vars=("FLOORPLAN_SETTINGS=$settings")
 if [ -n "${OWN_LAYOUT:-}" ]; then
   layout_vars+=("LAYOUT_OUT=$layout")
 fi
 if [ -n "${OWN_PIN_WINDOW:-}" ]; then
   layout_vars+=("PIN_WINDOW=--pin-window $OWN_PIN_WINDOW")
 fi
+if [ -n "${OWN_SPARE_PLAN:-}" ]; then
+  layout_vars+=("SPARES_PLAN=$OWN_SPARE_PLAN")
+fi
 passed=0
 failed=0
 failures=()
+skipped=()
 
 # A passing check shows every line with a figure, a verdict or a heading, so
 # that none is cut from the summary. Make runs silent, so its recipes stay out
@@ -67,12 +72,23 @@ if [ -n "${OWN_SPARES:-}" ]; then
   check spares-bad-input "${run_make[@]}" test-spares-check "${layout_vars[@]}"
   check scan-spares-bad-input "${run_make[@]}" test-scan-spares SCAN_NETLIST=$final.v
 fi
+
+# Changes against the start, in the layouts that an ECO made. A layout built
+# from its netlist has no start, so the check is named as skipped.
 if [ -n "${OWN_ECO_START:-}" ]; then
   check eco-change "${run_make[@]}" check-eco-change "${layout_vars[@]}" ECO_START=$OWN_ECO_START
   check eco-change-bad-input "${run_make[@]}" test-eco-change-check "${layout_vars[@]}" ECO_START=$OWN_ECO_START
+else
+  echo "== eco-change: skipped, $layout is not an ECO's layout and has no start to compare with"
+  skipped+=(eco-change eco-change-bad-input)
 fi
 
 echo
 [ $failed -gt 0 ] && echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
+if [ ${#skipped[@]} -gt 0 ]; then
+  echo "skipped, no ECO start: ${skipped[*]}"
+  echo "$passed passed, $failed failed, ${#skipped[@]} skipped"
+else
+  echo "$passed passed, $failed failed"
+fi
 [ $failed -eq 0 ]
