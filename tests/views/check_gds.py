@@ -69,7 +69,10 @@ def main():
     boundary = top.dbbox_per_layer(layout.layer(*layers["DIEAREA"]["pin"]))
     if boundary != outline:
         failures.append(f"boundary {boundary} is not the abstract's outline {outline}")
-    if not outline.contains(top.dbbox().p1) or not outline.contains(top.dbbox().p2):
+    # Compared in database units: an outline of 3054.24 um reads back a few
+    # 1e-13 um wider in floating point
+    limit = outline.to_itype(layout.dbu)
+    if not limit.contains(top.bbox().p1) or not limit.contains(top.bbox().p2):
         failures.append(f"layout {top.dbbox()} extends beyond the outline {outline}")
 
     # Each abstract pin shape must be covered by a pin shape of its layer and carry its label
