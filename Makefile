@@ -291,9 +291,10 @@ ci:
 
 # Hand-off views of each revision: layout folder and decoder port budget
 VIEWS = build/views
-VIEW_REVISIONS = revA revB
+VIEW_REVISIONS = revA revB revC
 VIEWS_revA = $(ID_OUT) 3.5
 VIEWS_revB = $(BUILD)/revb 4.3
+VIEWS_revC = $(REVC_OUT) 3.5
 PYTHON_EXE ?= python3
 include tools/views.mk
 

@@ -2,6 +2,14 @@
 
 REVC_SETTINGS = flow/rdm_revc/setup.tcl
 
+# Revision C's final layout for the views and checks of this make, built by
+# its own make when missing. That make has the layout's rules, so none are
+# given there.
+ifneq ($(FLOW_OUT),$(REVC_OUT))
+$(addprefix $(REVC_OUT)/final,.def .v .odb .gds) &: $(ID_NETLIST)
+	$(REVC_MAKE) gds
+endif
+
 # Own checks of the final layout. Revision C is built from release 1.3's
 # netlist and not by an ECO, so the ECO change check has no start and is
 # reported as skipped.
