@@ -16,7 +16,14 @@ endif
 OWN_CHECKS_REVC = OWN_LAYOUT=$(REVC_OUT) OWN_OUT=$(REVC_BUILD)/own OWN_SOURCE=$(ID_SRC) \
   OWN_SETTINGS=$(REVC_SETTINGS) OWN_SPARES=1 OWN_SPARE_PLAN=flow/rdm_revc/spares.json scripts/own_checks.sh
 
-.PHONY: own-checks-revc
+.PHONY: own-checks-revc revc-ci-flow revc-early
 own-checks-revc: $(REVC_OUT)/final.def $(REVC_OUT)/final.v $(ID_SRC)/applied
 	$(OWN_CHECKS_REVC)
 
+# Flow through placement with the floorplan check on revision C's settings, as CI runs it
+revc-ci-flow: $(ID_NETLIST)
+	$(REVC_MAKE) FLOORPLAN_SETTINGS=$(REVC_SETTINGS) ci-flow
+
+# Constraints and placement against the sign-off limits
+revc-early: revc-place
+	signoff run signoff/$(DESIGN)_revc.toml --early $(REVC_OUT)/3_place.def

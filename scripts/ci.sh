@@ -48,6 +48,11 @@ step flow make ci-flow
 step equivalence make equiv-layout
 step early signoff_step signoff/rdm.toml $out/early.verdict --early build/rdm/flow/3_place.def --out $out/signoff-early
 
+# Revision C through global placement, from release 1.3's netlist
+step revc-flow make revc-ci-flow
+step revc-early signoff_step signoff/rdm_revc.toml $out/revc-early.verdict --early build/revc/flow/3_place.def \
+  --out $out/signoff-revc-early
+
 echo
 [ $failed -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
