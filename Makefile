@@ -27,6 +27,7 @@ include mk/findings.mk
 include mk/spares_check.mk
 include mk/revc.mk
 include mk/revc_checks.mk
+include mk/revc_signoff.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb
@@ -224,20 +225,22 @@ check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
-# Sign-off of release 1.3's chain: the spares layout, the metal-only ECO
-# (revision A as delivered) and revision B, judged side by side on a share of
-# the cores each. The layouts that the chain starts from (release 1.1's and
-# release 1.2's revision A) are rebuilt and held to run r17's by hash; their
-# configurations, signoff/rdm.toml and signoff/rdm_uci.toml, run by name.
-# SIGNOFF_FLAGS passes --release or --record through.
+# Sign-off of release 1.4: revision C, and release 1.3's chain (the spares
+# layout, the metal-only ECO, that is revision A as delivered, and revision
+# B), judged two at a time on a share of the cores each. Release 1.3's
+# layouts and those that its chain starts from (release 1.1's and 1.2's
+# revision A) are rebuilt and held to runs r20's and r17's by hash; the
+# configurations of release 1.1 and 1.2, signoff/rdm.toml and
+# signoff/rdm_uci.toml, run by name. SIGNOFF_FLAGS passes --release or
+# --record through.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 5
-SIGNOFF_CONFIGS = $(DESIGN)_spares $(DESIGN)_id $(DESIGN)_revb
+SIGNOFF_CONFIGS = $(DESIGN)_revc $(DESIGN)_spares $(DESIGN)_id $(DESIGN)_revb
 # Two configurations at a time: a third side by side, with its DRC decks,
 # ran the 48 GB machine out of memory (run r19)
 SIGNOFF_PARALLEL ?= 2
 signoff: check-chain-starts test-chain-starts-check $(SPARES_OUT)/final.def $(SPARES_OUT)/final.gds $(ID_NETLIST) $(ID_OUT)/final.def \
-    $(ID_OUT)/final.gds $(REVB_OUT)/final.def $(REVB_OUT)/final.gds
+    $(ID_OUT)/final.gds $(REVB_OUT)/final.def $(REVB_OUT)/final.gds $(REVC_OUT)/final.def $(REVC_OUT)/final.gds
 	status=0; mkdir -p build/signoff; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
 	  'signoff run signoff/CONFIG.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/CONFIG \
@@ -248,6 +251,7 @@ signoff: check-chain-starts test-chain-starts-check $(SPARES_OUT)/final.def $(SP
 	$(OWN_CHECKS_SPARES) || status=1; \
 	$(OWN_CHECKS_ID) || status=1; \
 	$(OWN_CHECKS_REVB) || status=1; \
+	$(OWN_CHECKS_REVC) || status=1; \
 	exit $$status
 
 # Final DEFs of the chain's starts against run r17's, and of release 1.3's
@@ -351,7 +355,7 @@ test-views-files: test-views-check $(VIEWS)/revA/$(DESIGN).gds $(FLOW_OUT)/final
 
 # Sign-off compares the committed pin order with the one built here, and the
 # views of both revisions are read back first
-signoff: $(VIEWS)/revA/pins_revA.csv $(VIEWS)/revB/pins_revB.csv check-views test-views-files
+signoff: $(VIEWS)/revA/pins_revA.csv $(VIEWS)/revB/pins_revB.csv $(VIEWS)/revC/pins_revC.csv check-views test-views-files
 
 # Unit benches of the patched copy, each module against its own bench
 .PHONY: uci-unit

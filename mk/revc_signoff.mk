@@ -2,11 +2,11 @@
 
 REVC_SETTINGS = flow/rdm_revc/setup.tcl
 
-# Revision C's final layout for the views and checks of this make, built by
-# its own make when missing. That make has the layout's rules, so none are
-# given there.
+# Revision C's final layout for the views and checks of this make, brought
+# up to date by its own make, which has the layout's rules and redoes only the
+# stages whose inputs changed.
 ifneq ($(FLOW_OUT),$(REVC_OUT))
-$(addprefix $(REVC_OUT)/final,.def .v .odb .gds) &: $(ID_NETLIST)
+$(addprefix $(REVC_OUT)/final,.def .v .odb .gds) &: $(ID_NETLIST) FORCE
 	$(REVC_MAKE) gds
 endif
 
@@ -14,7 +14,8 @@ endif
 # netlist and not by an ECO, so the ECO change check has no start and is
 # reported as skipped.
 OWN_CHECKS_REVC = OWN_LAYOUT=$(REVC_OUT) OWN_OUT=$(REVC_BUILD)/own OWN_SOURCE=$(ID_SRC) \
-  OWN_SETTINGS=$(REVC_SETTINGS) OWN_SPARES=1 OWN_SPARE_PLAN=flow/rdm_revc/spares.json scripts/own_checks.sh
+  OWN_SETTINGS=$(REVC_SETTINGS) OWN_SPARES=1 OWN_SPARE_PLAN=flow/rdm_revc/spares.json \
+  OWN_SPARE_OPTIONS="--anchors $(REVC_OUT)/spare_anchors.txt --near-design" scripts/own_checks.sh
 
 .PHONY: own-checks-revc revc-ci-flow revc-early
 own-checks-revc: $(REVC_OUT)/final.def $(REVC_OUT)/final.v $(ID_SRC)/applied

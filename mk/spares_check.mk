@@ -7,7 +7,9 @@ SPARES_OUT ?= build/spares/flow
 # The spares stage's layout, unless the command line or the own checks name another
 SPARES_LAYOUT = $(if $(filter command line environment,$(origin LAYOUT_OUT)),$(LAYOUT_OUT),$(SPARES_OUT))
 SPARES_LEF = $(filter-out %_tech.lef,$(LEF_FILES))
-SPARES_CHECK = python3 scripts/spare_cells.py --plan $(SPARES_PLAN) --lef $(SPARES_LEF)
+# Revision C's register clusters come from its placement (--anchors)
+SPARES_OPTIONS ?=
+SPARES_CHECK = python3 scripts/spare_cells.py --plan $(SPARES_PLAN) --lef $(SPARES_LEF) $(SPARES_OPTIONS)
 
 .PHONY: check-spares test-spares-check spares-table test-scan-spares
 
@@ -17,7 +19,7 @@ check-spares: $(SPARES_LAYOUT)/final.def $(SPARES_PLAN)
 	$(SPARES_CHECK) --def $(SPARES_LAYOUT)/final.def --used
 
 test-spares-check: $(SPARES_LAYOUT)/final.def $(SPARES_PLAN)
-	tests/layout/spares_bad.sh $(SPARES_LAYOUT)/final.def $(SPARES_PLAN) $(SPARES_LEF)
+	tests/layout/spares_bad.sh $(SPARES_OPTIONS) $(SPARES_LAYOUT)/final.def $(SPARES_PLAN) $(SPARES_LEF)
 	tests/floorplan/spare_flops.sh $(SPARES_LAYOUT)/final.def $(CHECK_FLOORPLAN) $(PIN_WINDOW)
 
 # The clusters as a table for the integration notes

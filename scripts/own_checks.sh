@@ -17,6 +17,9 @@ fi
 if [ -n "${OWN_PIN_WINDOW:-}" ]; then
   layout_vars+=("PIN_WINDOW=--pin-window $OWN_PIN_WINDOW")
 fi
+if [ -n "${OWN_SPARE_OPTIONS:-}" ]; then
+  layout_vars+=("SPARES_OPTIONS=$OWN_SPARE_OPTIONS")
+fi
 if [ -n "${OWN_SPARE_PLAN:-}" ]; then
   layout_vars+=("SPARES_PLAN=$OWN_SPARE_PLAN")
 fi
