@@ -322,12 +322,16 @@ foreach wrapper $wrappers {
 }
 
 # Trunk: an entry buffer where the pin reaches its band, the root in the
-# middle of the array in the band nearest the core's middle, repeaters at
-# both ends of that band and a branch buffer at the centre of each region's
-# sinks. Regions without sinks get no branch.
+# middle of the array in the band nearest the core's middle, and spine
+# repeaters that share the root's load: one over each outer SRAM column in
+# the root's band, and one in the middle of every other band. Each region's
+# branch buffer, at the centre of its sinks, hangs on the nearest of the
+# root and the spines. A single root net over every region ran 5.5 mm and
+# gave its far loads 0.6 ns of wire delay in the first routed layout.
 set entry [add_cell clkbuf_entry $clock_trunk_cell $entry_x $entry_y]
 [$entry findITerm A] connect $port_net
-set root [add_cell clkbuf_root $clock_trunk_cell [expr {($array_x0 + $array_x1) / 2.0}] $root_y]
+set root_x [expr {($array_x0 + $array_x1) / 2.0}]
+set root [add_cell clkbuf_root $clock_trunk_cell $root_x $root_y]
 set net [add_net clk_trunk_entry]
 [$entry findITerm X] connect $net
 [$root findITerm A] connect $net
@@ -335,8 +339,31 @@ set root_net [add_net clk_trunk_root]
 [$root findITerm X] connect $root_net
 set trunk_nets [list $port_net $net $root_net]
 set trunk_cells [list $entry $root]
-puts [format "clock: entry at %.0f %.0f um, root at %.0f %.0f um" $entry_x $entry_y \
-  [expr {($array_x0 + $array_x1) / 2.0}] $root_y]
+puts [format "clock: entry at %.0f %.0f um, root at %.0f %.0f um" $entry_x $entry_y $root_x $root_y]
+
+set drivers [list [list $root_x $root_y $root_net]]
+set spine_places {}
+foreach column [list [lindex $column_x 0] [lindex $column_x end]] {
+  lappend spine_places [list [expr {$column + $macro_w / 2.0}] $root_y]
+}
+foreach band $bands {
+  if {$band != $root_y} {
+    lappend spine_places [list $root_x $band]
+  }
+}
+set index 0
+foreach place $spine_places {
+  lassign $place x y
+  set spine [add_cell clkbuf_spine_$index $clock_trunk_cell $x $y]
+  [$spine findITerm A] connect $root_net
+  set net [add_net clk_spine_$index]
+  [$spine findITerm X] connect $net
+  lappend trunk_nets $net
+  lappend trunk_cells $spine
+  lappend drivers [list $x $y $net]
+  puts [format "clock: spine %d at %.0f %.0f um" $index $x $y]
+  incr index
+}
 
 set branch_nets [dict create]
 foreach region $regions {
@@ -353,18 +380,16 @@ foreach region $regions {
   lappend trunk_cells $branch
   dict set branch_nets $region $net
 
-  if {$region in {west east}} {
-    set x [expr {$region eq "west" ? $array_x0 : $array_x1}]
-    set repeater [add_cell clkbuf_trunk_$region $clock_trunk_cell $x $root_y]
-    [$repeater findITerm A] connect $root_net
-    set net [add_net clk_trunk_$region]
-    [$repeater findITerm X] connect $net
-    [$branch findITerm A] connect $net
-    lappend trunk_nets $net
-    lappend trunk_cells $repeater
-  } else {
-    [$branch findITerm A] connect $root_net
+  set nearest ""
+  foreach driver $drivers {
+    lassign $driver dx dy dnet
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $dnet]
+    }
   }
+  [$branch findITerm A] connect [lindex $nearest 1]
+  puts [format "clock: region %s branch at %.0f %.0f um on %s" $region $x $y [[lindex $nearest 1] getName]]
 }
 detailed_placement
 
