@@ -1149,13 +1149,14 @@ Clock tree
 A's pin to its farthest sinks.
 
 The tree is built as revision A's (Clocking), with eight regions: the west and east ends, and
-for each SRAM column an upper region (the band under the store) and a lower one (from the top
-of bank row 1 down, with the lower channel). An entry buffer sits in the band under the store
-below the pin, and the root buffer sits at the array's centre (x 1,517.04) in that band. It
-drives the six column regions' branch buffers directly and the end regions' through a repeater
-at each end of the band. Trunk nets are double-width and double-spaced on Metal4 and Metal5.
-``fab_clk`` is rooted at the west pins and serves the AHB slave at the west end, as in revision
-A.
+for each SRAM column an upper region (the band under the store, down to the middle of bank row
+1) and a lower one (from there down, with the lower channel). An entry buffer sits in the band
+under the store below the pin, and the root buffer sits at the array's centre (x 1,517.04) in
+that band. The root drives three spine repeaters, one in the band over each outer SRAM column
+and one in the lower channel under the root, and each region's branch buffer hangs on the
+nearest of the root and the spines. Trunk nets are double-width and double-spaced on Metal4
+and Metal5. ``fab_clk`` is rooted at the west pins and serves the AHB slave at the west end, as
+in revision A.
 
 The three clock gates that set revision A's insertion delay are copied by region. Their
 registers spread over most of the block, so each needed a buffer beside it and three levels
@@ -1229,6 +1230,46 @@ three, so it does not show which group would come next. One candidate is
 revision A's 0.366 ns (run r16), since the balancing is the same. The aims are 2.2 ns of
 insertion delay and 0.45 ns of skew at the slow corner, against limits of 2.7 and 0.6 ns, so
 that a later ECO's leaves have room. A miss of either aim is written down with its figures.
+
+The tree as built
+~~~~~~~~~~~~~~~~~
+
+Three attempts were routed (run r22). The first copied the three gates above by region and
+drove every region's branch from the root as planned. Its root net ran 5.5 mm, and its far
+loads, the lower regions' delay buffers, saw up to 0.8 ns of wire and slow input: the
+extracted regions arrived from 2.27 to 2.69 ns, and balancing them on the extracted wires took
+the insertion delay to 2.797 ns, over the 2.7 ns limit. The latest groups were then
+``u_ctrl.u_active_gate`` and ``u_ctrl.u_pending_gate`` (821 registers each over 1.5 mm) and
+``u_cfg_sync.u_hold_gate`` (733 over 1.3 mm). The second attempt therefore copies every gate of
+``core_clk`` whose registers span more than 600 um, one copy for each region's group and the
+groups halved until none holds more than 200 registers: 28 gates and 37 copies. It read
+2.720 ns, since the trunk still set the lower regions late. The third gave the root its three
+spine repeaters, which cut its net to about 2.3 mm and brought the extracted regions to within
+0.09 ns of each other (2.16 to 2.25 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - insertion delay, slow (ns)
+     - skew, slow (ns)
+   * - three gates copied by region, one root net
+     - 2.797
+     - 0.416
+   * - every gate over 600 um copied, groups of at most 200
+     - 2.720
+     - 0.374
+   * - and the root's load shared by three spines
+     - 2.246
+     - 0.273
+
+On the final layout the fast corner reads 1.126 ns and 0.228 ns. The skew aim is met, and the
+insertion aim of 2.2 ns is missed by 46 ps. The latest register
+(``u_descrambler.g_user[4].x2_user[2]``) is reached through twelve cells after the pin, three
+of them ``buf_2`` delay buffers (0.31 ns) that bring its group to the median of the groups'
+arrivals. The balancing sets every group near that median, 2.1 to 2.2 ns, and a group's own
+spread adds the rest, so the insertion delay follows the median group rather than a single
+slow one.
 
 Power grid
 ----------
