@@ -225,22 +225,21 @@ check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
-# Sign-off of release 1.4: revision C, and release 1.3's chain (the spares
+# Sign-off of release 1.4: revision C. Release 1.3's layouts (the spares
 # layout, the metal-only ECO, that is revision A as delivered, and revision
-# B), judged two at a time on a share of the cores each. Release 1.3's
-# layouts and those that its chain starts from (release 1.1's and 1.2's
-# revision A) are rebuilt and held to runs r20's and r17's by hash; the
-# configurations of release 1.1 and 1.2, signoff/rdm.toml and
-# signoff/rdm_uci.toml, run by name. SIGNOFF_FLAGS passes --release or
-# --record through.
+# B) and those that its chain starts from (release 1.1's and 1.2's revision
+# A) are rebuilt and held to runs r20's and r17's by hash, so their sign-off
+# of run r19 holds. Their configurations run by name, or here with
+# SIGNOFF_CONFIGS="rdm_revc rdm_spares rdm_id rdm_revb", two at a time on a
+# share of the cores each: a third side by side, with its DRC decks, ran
+# the 48 GB machine out of memory (run r19). Their own checks are
+# own-checks-spares, own-checks-id and own-checks-revb. SIGNOFF_FLAGS
+# passes --release or --record through.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 5
-SIGNOFF_CONFIGS = $(DESIGN)_revc $(DESIGN)_spares $(DESIGN)_id $(DESIGN)_revb
-# Two configurations at a time: a third side by side, with its DRC decks,
-# ran the 48 GB machine out of memory (run r19)
+SIGNOFF_CONFIGS ?= $(DESIGN)_revc
 SIGNOFF_PARALLEL ?= 2
-signoff: check-chain-starts test-chain-starts-check $(SPARES_OUT)/final.def $(SPARES_OUT)/final.gds $(ID_NETLIST) $(ID_OUT)/final.def \
-    $(ID_OUT)/final.gds $(REVB_OUT)/final.def $(REVB_OUT)/final.gds $(REVC_OUT)/final.def $(REVC_OUT)/final.gds
+SIGNOFF_CORES ?= $(if $(word 2,$(SIGNOFF_CONFIGS)),5,12)
+signoff: check-chain-starts test-chain-starts-check $(ID_NETLIST) $(REVC_OUT)/final.def $(REVC_OUT)/final.gds
 	status=0; mkdir -p build/signoff; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
 	  'signoff run signoff/CONFIG.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/CONFIG \
@@ -248,9 +247,6 @@ signoff: check-chain-starts test-chain-starts-check $(SPARES_OUT)/final.def $(SP
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== $$config"; tail -n 3 build/signoff/$$config.log; \
 	done; \
-	$(OWN_CHECKS_SPARES) || status=1; \
-	$(OWN_CHECKS_ID) || status=1; \
-	$(OWN_CHECKS_REVB) || status=1; \
 	$(OWN_CHECKS_REVC) || status=1; \
 	exit $$status
 

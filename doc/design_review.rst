@@ -7,7 +7,9 @@ requirements and the plan. They worked concrete cases through it and reported th
 they could show. A second reading of the plan added R13 to R18, a review of revision A's
 closure added R22 to R27, and a review of release 1.0 added R28 onwards. R42 comes from the review
 of release 1.2, and R43 to R47 from a reading of release 1.3's plan against the project's
-scripts and sign-off's notes. Each row gives the failing case, how serious it is, what changed,
+scripts and sign-off's notes. R48 to R52 come from a reading of release 1.4's plan for revision
+C against the requirements, the locked limits, the project's scripts and run records, and the
+kit's SRAM views. Each row gives the failing case, how serious it is, what changed,
 and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
@@ -302,4 +304,34 @@ and the test or run that covers it now. A run named
      - serious
      - Revision B has a stage of its own after the released port ECO (``flow/rdm_revb``), with the corrected timer and 0.66 ns of setup margin, extraction after its own route and a gate that fails below +0.6 ns of setup or +0.03 ns of hold. Release 1.2's revision B is built from its own commit.
      - run r18 on release 1.2's revision A: +0.589 ns before the round and +0.671 ns after it at sign-off; run r19 on release 1.3's revision A: +0.663 ns of setup and +0.052 ns of hold at sign-off, 2.60% of the cells changed
+     - fixed
+   * - R48
+     - Revision C's clock aims were first measured from a root at the core's centre, but the clock enters at an edge pin. From the north edge's SRAM gap the farthest sink is about 3.4 mm away, as in revision A, which measured 2.549 ns with about 1 ns in its trunk and the rest set by the wide clock gates, and from the west edge 3.8 mm, which would eat most of revision A's margin to the 2.7 ns limit.
+     - serious
+     - ``core_clk`` on the north edge in the gap nearest the centre; the wide clock gates copied per group of their registers; the expected insertion delay derived from revision A's measured parts before the first tree (specification, Revision C, Clock tree); a miss of the 2.2 and 0.45 ns aims written down with its figures.
+     - the own clock check on revision C's final layout at both corners (run r22): 2.246 ns and 0.273 ns at the slow corner, 1.126 and 0.228 ns at the fast one, after three routed attempts
+     - fixed; the insertion aim is missed by 46 ps (specification, The tree as built)
+   * - R49
+     - Deriving revision C's outline again at 52% from its first routed layout could break the locked die-area goal, which allows at most 400 rows at 2:1, while revision A's first routed 1.036 mm2 and the spares already need more core than 400 rows give at exactly 52%.
+     - serious
+     - The outline is fixed in the plan at 398 rows (die 3,054.24 x 1,527.12 um, 4.664 mm2), utilization moves within the floorplan check's tolerance, and the die is never grown past the goal.
+     - sign-off's ``die_area_um2`` goal and the own floorplan check on revision C (run r22)
+     - fixed
+   * - R50
+     - About 431 um of revision C's 930 um of band height faces no SRAM pins, since every SRAM has its pins on one long edge, while the floorplan check demanded blockages from the array to both edges, a 4:1 aspect and revision B's pin window, so revision C would lose a third of its logic area or fail CI.
+     - serious
+     - The band under the store takes the height beyond the pin-facing channels as logic area. The floorplan check takes its aspect, keep-outs and pin windows as settings of each revision (``die_aspect``, ``edge_keepout``, ``pin_free_sides``, an empty revision B window), and revisions A and B read the same as before.
+     - ``make check-floorplan-revc`` and ``make test-floorplan-check-revc`` (a south pin, an open gap, an open south strip and a wrong aspect each fail), in CI on the placed layout and in the own checks on the final one; revisions A and B's outputs compared line for line before and after
+     - fixed
+   * - R51
+     - With the decoder port's registers at the east mouth, the path from the port's address register to the west column's falling-edge launch registers would carry about 2.3 mm on about 3.8 ns, near zero slack with the skew.
+     - serious
+     - The request registers stay in front of their banks as in revision A, so that only the pin paths, with 4.9 ns inside the block, carry long wires. The trial records each arrangement's longest wire on both kinds of path.
+     - run r21: in the rows kept, the longest net on a half-period path is 902 um (+0.974 ns at global route) and on a pin path 2,054 um (+2.969 ns); sign-off timing of revision C (run r22)
+     - fixed
+   * - R52
+     - Run r19 recorded no hash of release 1.3's spares, metal-only and revision B DEFs, and the hash file held only run r17's two, so hashes taken later would compare a build with itself.
+     - serious
+     - Before the first revision C commit the three layouts were rebuilt on a clean checkout of the release's flow, their hashes committed, and ``make check-chain-starts`` extended to them; a changed DEF is seen to fail it.
+     - run r20; ``make check-chain-starts`` and ``make test-chain-starts-check`` in ``make signoff``
      - fixed
