@@ -26,6 +26,7 @@ include tools/revb.mk
 include mk/findings.mk
 include mk/spares_check.mk
 include mk/revc.mk
+include tools/revc.mk
 include mk/revc_checks.mk
 include mk/revc_signoff.mk
 
@@ -239,7 +240,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS ?= $(DESIGN)_revc
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CORES ?= $(if $(word 2,$(SIGNOFF_CONFIGS)),5,12)
-signoff: check-chain-starts test-chain-starts-check $(ID_NETLIST) $(REVC_OUT)/final.def $(REVC_OUT)/final.gds
+signoff: check-chain-starts test-chain-starts-check $(ID_NETLIST) $(REVC_FINAL)/final.def $(REVC_FINAL)/final.gds \
+    $(REVC_FINAL)/final_timing.rpt
 	status=0; mkdir -p build/signoff; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
 	  'signoff run signoff/CONFIG.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/CONFIG \
@@ -295,7 +297,7 @@ VIEWS = build/views
 VIEW_REVISIONS = revA revB revC
 VIEWS_revA = $(ID_OUT) 3.5
 VIEWS_revB = $(BUILD)/revb 4.3
-VIEWS_revC = $(REVC_OUT) 3.5
+VIEWS_revC = $(REVC_FINAL) 3.5
 PYTHON_EXE ?= python3
 include tools/views.mk
 

@@ -1,7 +1,8 @@
 # Revision C: release 1.3's netlist (the ID copy's) implemented anew in a 2:1
 # outline, by the project's stages with revision C's settings and its own
 # floorplan and clock scripts. The stages run in a make of their own whose
-# layout folder is REVC_OUT. The floorplan reads the committed pin order of
+# layout folder is REVC_OUT; a setup round on its extraction then writes the
+# final layout into REVC_FINAL (tools/revc.mk). The floorplan reads the committed pin order of
 # revision A, named by its full path since the top make also builds it.
 
 REVC_BUILD ?= build/revc
@@ -15,8 +16,7 @@ REVC_MAKE = $(MAKE) --no-print-directory BUILD=$(REVC_BUILD) BLOCK=rdm_revc NETL
   $(if $(REVC_ARRANGEMENT),REVC_ARRANGEMENT=$(REVC_ARRANGEMENT))
 
 .PHONY: revc revc-place revc-route
-revc: $(ID_NETLIST)
-	$(REVC_MAKE) gds route
+revc: revc-round $(REVC_FINAL)/final.png
 
 revc-place: $(ID_NETLIST)
 	$(REVC_MAKE) place

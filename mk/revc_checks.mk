@@ -4,7 +4,7 @@
 REVC_BUILD ?= build/revc
 REVC_OUT ?= $(REVC_BUILD)/flow
 REVC_SETTINGS ?= flow/rdm_revc/setup.tcl
-# The placed layout unless REVC_DEF names another, such as $(REVC_OUT)/final.def
+# The placed layout unless REVC_DEF names another, such as $(REVC_FINAL)/final.def
 REVC_DEF ?= $(REVC_OUT)/3_place.def
 REVC_CHECK_FLOORPLAN = --settings $(REVC_SETTINGS) --lef $(LEF_FILES)
 
@@ -20,8 +20,8 @@ test-floorplan-check-revc: $(REVC_DEF)
 
 # Instances of the final layout by class, spares apart
 .PHONY: cell-classes-revc
-cell-classes-revc: $(REVC_OUT)/final.def
-	python3 scripts/cell_classes.py --def $(REVC_OUT)/final.def --lef $(LEF_FILES) --ties
+cell-classes-revc: $(REVC_FINAL)/final.def
+	python3 scripts/cell_classes.py --def $(REVC_FINAL)/final.def --lef $(LEF_FILES) --ties
 
 # Spare clusters against revision C's plan: the read-multiplexer region by
 # its anchor pattern, the register clusters at the anchors that placement
@@ -32,12 +32,12 @@ REVC_SPARES_OPTIONS = --anchors $(REVC_ANCHORS) --near-design
 REVC_SPARES_CHECK = python3 scripts/spare_cells.py --plan $(REVC_SPARES_PLAN) --lef $(SPARES_LEF) $(REVC_SPARES_OPTIONS)
 
 .PHONY: check-spares-revc test-spares-check-revc spares-table-revc
-check-spares-revc: $(REVC_OUT)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
-	$(REVC_SPARES_CHECK) --def $(REVC_OUT)/final.def --used
+check-spares-revc: $(REVC_FINAL)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
+	$(REVC_SPARES_CHECK) --def $(REVC_FINAL)/final.def --used
 
-test-spares-check-revc: $(REVC_OUT)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
-	tests/layout/spares_bad.sh $(REVC_SPARES_OPTIONS) $(REVC_OUT)/final.def $(REVC_SPARES_PLAN) $(SPARES_LEF)
-	tests/floorplan/spare_flops.sh $(REVC_OUT)/final.def $(REVC_CHECK_FLOORPLAN)
+test-spares-check-revc: $(REVC_FINAL)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
+	tests/layout/spares_bad.sh $(REVC_SPARES_OPTIONS) $(REVC_FINAL)/final.def $(REVC_SPARES_PLAN) $(SPARES_LEF)
+	tests/floorplan/spare_flops.sh $(REVC_FINAL)/final.def $(REVC_CHECK_FLOORPLAN)
 
-spares-table-revc: $(REVC_OUT)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
-	@$(REVC_SPARES_CHECK) --def $(REVC_OUT)/final.def --rst
+spares-table-revc: $(REVC_FINAL)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
+	@$(REVC_SPARES_CHECK) --def $(REVC_FINAL)/final.def --rst

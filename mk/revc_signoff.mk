@@ -7,18 +7,18 @@ REVC_SETTINGS = flow/rdm_revc/setup.tcl
 # stages whose inputs changed.
 ifneq ($(FLOW_OUT),$(REVC_OUT))
 $(addprefix $(REVC_OUT)/final,.def .v .odb .gds) &: $(ID_NETLIST) FORCE
-	$(REVC_MAKE) gds
+	$(REVC_MAKE) gds route
 endif
 
 # Own checks of the final layout. Revision C is built from release 1.3's
 # netlist and not by an ECO, so the ECO change check has no start and is
 # reported as skipped.
-OWN_CHECKS_REVC = OWN_LAYOUT=$(REVC_OUT) OWN_OUT=$(REVC_BUILD)/own OWN_SOURCE=$(ID_SRC) \
+OWN_CHECKS_REVC = OWN_LAYOUT=$(REVC_FINAL) OWN_OUT=$(REVC_BUILD)/own OWN_SOURCE=$(ID_SRC) \
   OWN_SETTINGS=$(REVC_SETTINGS) OWN_SPARES=1 OWN_SPARE_PLAN=flow/rdm_revc/spares.json \
   OWN_SPARE_OPTIONS="--anchors $(REVC_OUT)/spare_anchors.txt --near-design" scripts/own_checks.sh
 
 .PHONY: own-checks-revc revc-ci-flow revc-early
-own-checks-revc: $(REVC_OUT)/final.def $(REVC_OUT)/final.v $(ID_SRC)/applied
+own-checks-revc: $(REVC_FINAL)/final.def $(REVC_FINAL)/final.v $(ID_SRC)/applied
 	$(OWN_CHECKS_REVC)
 
 # Flow through placement with the floorplan check on revision C's settings, as CI runs it

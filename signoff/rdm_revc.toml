@@ -10,7 +10,7 @@ design = "designs/rdm_id.json"
 # implementation of that netlist and keeps nothing from an earlier one, so
 # there is no frozen start.
 [vars]
-layout = "build/revc/flow/final"
+layout = "build/revc/final/final"
 
 [files]
 synth = "build/id/synth/rdm.v"

@@ -1,4 +1,4 @@
-# Gate of revision B's setup round: a routed layout on its own extraction, timed as the round times it
+# Gate of a setup round (revision B's or C's): a routed layout on its own extraction, timed as the round times it
 
 source flow/lib/setup.tcl
 source flow/rdm_revb/setup.tcl
@@ -93,5 +93,5 @@ foreach corner {slow fast} {
 report_checks -path_delay max -scenes slow -sort_by_slack -fields {slew cap fanout} -digits 4 >> $::env(CHECK_REPORT)
 report_checks -path_delay min -scenes fast -sort_by_slack -fields {slew cap fanout} -digits 4 >> $::env(CHECK_REPORT)
 if {$failed} {
-  error "revision B's round misses its aims on $layout"
+  error "the setup round misses its aims on $layout"
 }

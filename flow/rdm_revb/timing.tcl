@@ -1,10 +1,20 @@
-# Setup round of revision B, on the extracted wires of the port ECO's routed layout
+# Setup round on the extracted wires of a routed layout: revision B's after
+# its port ECO, and revision C's after its timing ECO (ROUND_START, ROUND_NAME
+# and ROUND_STEM name the layout, the messages and the reports)
 
 source flow/lib/setup.tcl
 source flow/rdm_revb/setup.tcl
 
 set ::clock_tree_built 1
-set start $::env(REVB_START)
+if {[info exists ::env(ROUND_START)]} {
+  set start $::env(ROUND_START)
+  set round_name $::env(ROUND_NAME)
+  set round_stem $::env(ROUND_STEM)
+} else {
+  set start $::env(REVB_START)
+  set round_name "revision B round"
+  set round_stem revb_timing
+}
 read_db $start.odb
 read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -42,7 +52,7 @@ proc report_round {file} {
   report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 4 >> $file
 }
 
-report_round $flow_out/revb_timing_before.rpt
+report_round $flow_out/${round_stem}_before.rpt
 
 # The clock tree with its leaves, the reset and scan enable trees and the
 # macros are kept from repair
@@ -61,7 +71,7 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_nets $kept_nets]
 set_dont_touch [get_cells $kept_cells]
-puts "revision B round: [llength $kept_nets] nets and [llength $kept_cells] cells of trees and macros kept"
+puts "$round_name: [llength $kept_nets] nets and [llength $kept_cells] cells of trees and macros kept"
 
 # Repair may change only the logic cells of paths under a margin at either
 # corner. Every other cell is kept for this stage, so that paths that meet
@@ -92,7 +102,7 @@ foreach inst [$block getInsts] {
   lappend closed_cells $name
 }
 set_dont_touch [get_cells $closed_cells]
-puts "revision B round: [dict size $open_cells] cells on paths under the margins,\
+puts "$round_name: [dict size $open_cells] cells on paths under the margins,\
   [llength $closed_cells] others kept for this stage"
 
 # Pin, net, cell and place of every instance, to find what repair changed
@@ -127,6 +137,10 @@ global_route -start_incremental
 # capacitance limit on sign-off's extraction, and repair_design with the
 # flow's margins, which stand for the placement estimate's low capacitance,
 # buffered ten nets that meet their limits on these wires.
+# A layout's own moves ahead of repair (ROUND_PRE_REPAIR)
+if {[info exists ::env(ROUND_PRE_REPAIR)]} {
+  source $::env(ROUND_PRE_REPAIR)
+}
 repair_log repair_timing -setup -setup_margin $round_setup_margin
 repair_log repair_timing -hold -hold_margin $round_hold_margin
 
@@ -181,9 +195,9 @@ foreach name [dict keys $changed] {
     }
   }
 }
-puts "revision B round: $changed_cells cells added, resized or moved, $rerouted nets routed again"
+puts "$round_name: $changed_cells cells added, resized or moved, $rerouted nets routed again"
 global_route -end_incremental -congestion_iterations $route_congestion_iterations
-detailed_route -output_drc $flow_out/revb_timing_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+detailed_route -output_drc $flow_out/${round_stem}_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 set violations [detailed_route_num_drvs]
 filler_placement $filler_cells
 global_connect
@@ -195,16 +209,16 @@ write_verilog $flow_out/final.v
 # The router's own extraction, for the stage's report; the round's gate
 # reads the layout's extraction at both corners
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_round $flow_out/revb_timing.rpt
-set antennas [check_antennas -report_file $flow_out/revb_timing_antenna.rpt]
-set report [open $flow_out/revb_timing.rpt a]
+report_round $flow_out/${round_stem}.rpt
+set antennas [check_antennas -report_file $flow_out/${round_stem}_antenna.rpt]
+set report [open $flow_out/${round_stem}.rpt a]
 puts $report "router violations $violations"
 puts $report "antenna violations $antennas"
 puts $report "cells added, resized or moved $changed_cells"
 puts $report "nets routed again $rerouted"
 close $report
 source scripts/check_clock_tree.tcl
-report_clock_sinks $flow_out/revb_timing_clock.rpt
+report_clock_sinks $flow_out/${round_stem}_clock.rpt
 if {$violations > 0 || $antennas > 0} {
   error "the setup round left $violations router violations and $antennas antenna violations"
 }
