@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan picture of a placed or routed DEF: cell density, macros, pins by interface, straps,
-and optionally the cells that an ECO changed against the layout that it started from."""
+and optionally the cells that an ECO changed against the layout that it started from, or the
+cells whose names begin with a prefix."""
 
 import argparse
 import re
@@ -106,8 +107,13 @@ def main():
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--tile", type=float, default=20.0, help="density tile, um")
     parser.add_argument("--changed-from", help="start DEF of an ECO: mark the cells changed since it")
-    parser.add_argument("--changed-title", default="cells changed by the ECO")
+    parser.add_argument("--label-by-edge", action="store_true",
+                        help="name an interface at each edge that holds its pins, not once at their mean")
+    parser.add_argument("--mark-prefix", help="mark the cells whose instance names begin with this")
+    parser.add_argument("--changed-title", "--mark-title", dest="mark_title", default="cells changed by the ECO")
     args = parser.parse_args()
+    if args.changed_from and args.mark_prefix:
+        parser.error("--changed-from and --mark-prefix mark the same layer; give one")
 
     sizes = read_lef_sizes(args.lef)
     die, components, pins, stripes = read_def(args.def_path)
@@ -170,17 +176,23 @@ def main():
         text.valign = 1
         top.shapes(labels).insert(text)
 
-    # Cells that an ECO added, resized or moved, drawn larger than they are
+    # Cells that an ECO added, resized or moved, or those named by the prefix, drawn larger than they are
     changed = []
     if args.changed_from:
         start_components = read_def(args.changed_from)[1]
         changed = changed_cells(components, start_components)
         if not changed:
             raise SystemExit(f"floorplan_image: no cell changed against {args.changed_from}")
-        dot = die_height / 200
-        for _name, x, y in changed:
-            box("changed", x - dot, y - dot, x + dot, y + dot)
         print(f"floorplan_image: {len(changed)} cells changed against {args.changed_from}")
+    elif args.mark_prefix:
+        changed = [(name, x, y) for name, _master, x, y, _orient in components
+                   if name.startswith(args.mark_prefix)]
+        if not changed:
+            raise SystemExit(f"floorplan_image: no cell named {args.mark_prefix}*")
+        print(f"floorplan_image: {len(changed)} cells named {args.mark_prefix}*")
+    dot = die_height / 200
+    for _name, x, y in changed:
+        box("changed", x - dot, y - dot, x + dot, y + dot)
 
     # Pins, drawn larger than they are
     marker = die_height / 45
@@ -192,34 +204,44 @@ def main():
                 box(f"pin_{key}", x - marker, y - marker, x + marker, y + marker)
                 break
     # Interface names beside their pins, inside the die
+    def nearest_edge(x, y):
+        edges = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        return min(edges, key=edges.get)
+
     inset = die_height / 12
     for key, _pattern, _color, title in INTERFACES:
         points = grouped.get(key)
         if not points:
             continue
-        x = sum(p[0] for p in points) / len(points)
-        y = sum(p[1] for p in points) / len(points)
-        edges = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
-        edge = min(edges, key=edges.get)
-        halign = 1
-        if edge == "west":
-            x, halign = die[0] + inset / 2, 0
-        elif edge == "east":
-            x, halign = die[2] - inset / 2, 2
-        elif edge == "south":
-            y = die[1] + inset
+        by_edge = defaultdict(list)
+        if args.label_by_edge:
+            for x, y in points:
+                by_edge[nearest_edge(x, y)].append((x, y))
         else:
-            y = die[3] - inset
-        text = db.DText(title, db.DTrans(x, y))
-        text.halign = halign
-        text.valign = 1
-        top.shapes(labels).insert(text)
+            by_edge["mean"] = points
+        for edge_points in by_edge.values():
+            x = sum(p[0] for p in edge_points) / len(edge_points)
+            y = sum(p[1] for p in edge_points) / len(edge_points)
+            edge = nearest_edge(x, y)
+            halign = 1
+            if edge == "west":
+                x, halign = die[0] + inset / 2, 0
+            elif edge == "east":
+                x, halign = die[2] - inset / 2, 2
+            elif edge == "south":
+                y = die[1] + inset
+            else:
+                y = die[3] - inset
+            text = db.DText(title, db.DTrans(x, y))
+            text.halign = halign
+            text.valign = 1
+            top.shapes(labels).insert(text)
 
-    # Title of the changed cells just above their median place
+    # Title of the marked cells just above their median place
     if changed:
         xs = sorted(x for _name, x, _y in changed)
         ys = sorted(y for _name, _x, y in changed)
-        text = db.DText(args.changed_title, db.DTrans(xs[len(xs) // 2], ys[len(ys) // 2] + inset / 3))
+        text = db.DText(args.mark_title, db.DTrans(xs[len(xs) // 2], ys[len(ys) // 2] + inset / 3))
         text.halign = 1
         text.valign = 2
         top.shapes(labels).insert(text)
