@@ -28,12 +28,17 @@ figures in the sections below are those of release 1.2's views (run r17). Releas
 were built and read back in run r19 (``make check-views``), and the pin order tables compared
 equal with the committed ones, but their timing figures were not copied into these notes.
 
+Release 1.4 adds revision C, release 1.3's function in a new layout with a 2:1 outline of
+3,054.24 x 1,527.12 um for a chip that has a shorter slot for the block. It has pins, a
+floorplan, power straps and a clock tree of its own, and section Revision C describes it. The
+other sections are about revisions A and B.
+
 What the top level receives
 ===========================
 
-``make views`` builds every view of both revisions from a clean checkout, in
-``build/views/revA`` and ``build/views/revB``. ``make views-revA`` or ``make views-revB`` builds
-one. Only the pin order tables are committed, because they are the contract with the top level.
+``make views`` builds every view of the three revisions from a clean checkout, in
+``build/views/revA``, ``build/views/revB`` and ``build/views/revC``. ``make views-revA``,
+``make views-revB`` or ``make views-revC`` builds one. Only the pin order tables are committed, because they are the contract with the top level.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +72,7 @@ one. Only the pin order tables are committed, because they are the contract with
      - ``rdm_func.sdc``, ``rdm_shift.sdc``
      - the block constraints of each mode, resolved on the final layout
    * - pin order
-     - ``pins_revA.csv``, ``pins_revB.csv``
+     - ``pins_revA.csv``, ``pins_revB.csv``, ``pins_revC.csv``
      - port, edge, layer and position of every signal pin, committed under ``doc/``
 
 The corners are those of sign-off.
@@ -609,6 +614,284 @@ where the low byte 0x02 is the revision of the block's function. Release 1.2's l
 0x5244_4D01 although they have release 1.2's ACK/RI pass, so software that reads 0x01 must keep
 the first beat of symbol 11 one symbol period after that of symbol 10 when full ACK and RI
 vectors are configured (Crossfield-RDM interface, section Registers).
+
+Revision C
+==========
+
+Revision C is the block for a chip that has a slot half as long as the strip, with the
+demodulator and the control decoder to its north, the turbo decoder to its east, and the
+fabric and the test controller to its west. Its function is release 1.3's: it is built from
+release 1.3's netlist, with the ACK/RI pass and the ID change, and from the same constraints,
+libraries and grid layers. Its outline is 3,054.24 x 1,527.12 um (4,664,191 um2), exactly 2:1,
+with a core of 398 rows by 6,321 sites. The pins, the floorplan, the power straps, the clock
+tree and the spares are new, so revision C is a new layout and not an ECO, and it keeps
+nothing of revision A's (Crossfield-RDM specification, section Revision C: the block in a 2:1
+outline). ``make revc`` builds it into ``build/revc/flow``. The figures below come from the
+layout of run r22.
+
+The nine SRAMs keep revision A's array of three columns and three rows. The store row lies
+along the north edge with its pins down, and the two bank rows face the lower channel. The
+ends beside the array are 300 um wide, and the band under the store, 621 um high, takes the
+row reader, LLR input, descrambler and bit collection. The picture shows the final layout in
+the style of revisions A and B: cell density in 20 um tiles, the SRAMs, the TopMetal straps,
+the pins by interface, and the 742 spare cells and 674 tie cells in pink. It is a generated
+file, drawn by ``scripts/floorplan_image.py`` with ``make doc/layout_revC.png``.
+
+.. image:: layout_revC.png
+   :alt: Revision C: the 3 x 3 SRAM array with the store row on the north edge, logic in the band under the store and in the lower channel, dec_* pins on the east edge, the 33 spare clusters marked
+
+Differences from revision A
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A (release 1.3)
+     - revision C
+   * - outline
+     - 4,314.24 x 1,096.20 um, 4:1
+     - 3,054.24 x 1,527.12 um, 2:1
+   * - ``dec_*`` pins
+     - south edge, Metal4, west to east
+     - east edge, Metal3, the same order from south to north
+   * - ``uci_*`` pins
+     - east edge, Metal3
+     - north edge, Metal4, at the west end
+   * - south edge
+     - ``dec_*``
+     - no pin
+   * - ``dec_*`` budgets, in and out
+     - 3.5 ns
+     - 3.5 ns
+   * - mean ``core_clk`` arrival at the registers, slow / typ / fast
+     - 2.086 / 1.342 / 0.920 ns (run r17)
+     - 1.938 / 1.218 / 0.817 ns
+   * - mean ``fab_clk`` arrival at the registers, slow / typ / fast
+     - 1.300 / 0.818 / 0.546 ns (run r17)
+     - 1.189 / 0.770 / 0.530 ns
+   * - scan chains whose ``scan_in`` is launched on the falling edge
+     - 2 to 5 (run r17)
+     - 0 to 6
+   * - TopMetal2 straps
+     - 15 ``VSS`` and 14 ``VDD``, 4.29 mm long
+     - 20 of each, 3.03 mm long
+   * - spare clusters
+     - ``hrdata``, ``w0`` to ``w9``, ``u1`` to ``u6``, ``l1`` to ``l6``, ``e1`` to ``e10``;
+       two spares used by the ID change
+     - ``hrdata``, ``r00`` to ``r31``; none used
+
+The arrivals of revision C are those of its views (run r22). Revision C's function, registers
+and ID are release 1.3's, so software sees no difference from revision A. The ID register
+reads 0x5244_4D02, whose low byte 0x02 is the revision of the block's function, as in both
+revisions of release 1.3, and revision C cannot be told from revision A by any register
+(Crossfield-RDM interface, section Registers).
+
+Views
+-----
+
+``make views-revC`` builds revision C's views into ``build/views/revC``, the same set as for
+the other revisions (section What the top level receives): the GDS, the abstract, the netlist,
+the timing models at the slow, typical and fast corners in functional mode and at the slow and
+fast corners in scan shift, the parasitics at the three corners, the constraints of both modes
+and the pin order table ``pins_revC.csv``. Their decoder port budget is 3.5 ns.
+``make check-views-revC`` reads them back. In run r22 every read-back item passed, and the
+GDS held the abstract's outline and all 362 pins with their labels.
+
+Pins
+----
+
+The pin order table is written and compared as for revisions A and B (section Pin order).
+Pins are 0.2 um wide and 0.72 um deep, on Metal4 on the north edge and on Metal3 on the east
+and west edges. The south edge carries no signal pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``uci_*``
+     - 28
+     - north
+     - Metal4
+     - 262.56 to 300.00
+   * - ``core_rst_n``, ``core_clk``
+     - 2
+     - north
+     - Metal4
+     - 1,100.64 and 1,129.44
+   * - ``llr_*``
+     - 30
+     - north
+     - Metal4
+     - 2,755.68 to 2,783.52
+   * - ``dec_*``
+     - 193
+     - east
+     - Metal3
+     - 131.46 to 454.02
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 17
+     - west
+     - Metal3
+     - 51.66 to 486.78
+   * - ``test_mode``, ``fab_clk``, ``fab_rst_n``
+     - 3
+     - west
+     - Metal3
+     - 489.30 to 490.98
+   * - ``h*``, ``irq``
+     - 87
+     - west
+     - Metal3
+     - 532.14 to 1,410.78
+
+The ``dec_*`` pins keep revision A's order, which ran from west to east along the south edge
+and now runs from south to north, ``dec_release`` first at y = 131.46 um and ``dec_rd_addr[0]``
+last at 454.02 um. They are 1.68 um apart, four Metal3 tracks.
+
+Clocks and port budgets
+-----------------------
+
+``core_clk`` enters on the north edge at x = 1,129.44 um, in the 40 um gap between
+``u_store0`` and ``u_store1``, and ``fab_clk`` on the west edge at y = 490.14 um. The project's
+clock check on the final layout measured, over every register and SRAM clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - latest arrival, slow
+     - skew, slow
+     - latest arrival, fast
+     - skew, fast
+   * - ``core_clk`` (9,763 sinks)
+     - 2.246 ns
+     - 0.273 ns
+     - 1.126 ns
+     - 0.228 ns
+   * - ``fab_clk`` (815 sinks)
+     - 1.382 ns
+     - 0.205 ns
+     - 0.654 ns
+     - 0.111 ns
+
+That is 0.30 ns earlier than revision A's 2.549 ns at the slow corner, with half its skew
+(0.528 ns, run r19), and inside the neighbours' 2.7 ns. The budgets are revision A's and are
+locked: 3.5 ns each way on ``dec_*``, 3.5 ns in and 3.9 ns out on ``llr_*``, 3.9 ns each way on
+``uci_*`` and 4.5 ns each way on ``h*`` and ``irq``. Revision B's 4.3 ns on the decoder port
+does not apply. The budgets count from the mean register arrival in the model's library comment,
+as for revision A (section Port budgets), so at the slow corner ``dec_rd_addr`` must reach its
+pin by 1.938 + 3.5 = 5.438 ns after the edge at the block's ``core_clk`` pin. The resets keep
+revision A's rules (section Resets).
+
+The read-back of the views times every budgeted port with the abstract and the timing models.
+Its worst slacks are estimates (views of run r22, revision A's of run r17 in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup, slow, in / out (ns)
+     - hold, fast, in / out (ns)
+   * - ``llr_*``
+     - 2.920 / 3.123 (2.970 / 3.068)
+     - 0.185 / 0.410 (0.273 / 0.459)
+   * - ``uci_*``
+     - 1.691 / 3.290 (1.445 / 3.281)
+     - 0.143 / 0.341 (0.167 / 0.275)
+   * - ``dec_*``
+     - 3.094 / 2.609 (2.988 / 1.714)
+     - 0.151 / 0.295 (0.193 / 0.309)
+   * - ``h*``, ``irq``
+     - 0.640 / 3.395 (0.800 / 3.488)
+     - 0.063 / 0.170 (0.051 / 0.154)
+   * - ``scan_in[*]`` / ``scan_out[*]``, shift mode
+     - 18.044 / 17.555 (17.943 / 16.905)
+     - 0.122 / 0.437 (0.071 / 0.397)
+
+Every budget is met at every corner, with at least 0.640 ns of setup and 0.063 ns of hold, both
+on the AHB inputs, which have the least slack in revision A as well.
+
+In scan shift the first register of chains 0 to 6 is one of the SRAMs' falling-edge launch
+registers, so the top launches ``scan_in[0]`` to ``scan_in[6]`` from the falling edge of
+``core_clk``, where revision A has this on chains 2 to 5 alone. ``rdm_shift.sdc`` gives each
+port its clock and edge. Chain 7 shifts on ``fab_clk``.
+
+Power pins
+----------
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 4 um wide, from x = 10.08 to 3,044.16 um,
+alternating every 37.8 um as in revision A. There are 20 of each, the lowest a ``VSS`` strap
+at y = 26.34 um and the highest a ``VDD`` strap at 1,500.54 um. Under them lie TopMetal1 straps
+of 4 um at 75.6 um, Metal5 straps of 2 um at 45.36 um and the Metal1 rails. The rules for
+joining them are revision A's (section Power pins and straps): the top feeds the straps along
+their length, and no top-level TopMetal2 line on the block is wider than 5 um.
+
+Spare cells
+-----------
+
+Revision C carries release 1.3's spares in the same sets and numbers, 742 spares and 674 tie
+cells in 33 clusters, with the same naming and tie rules (section Spare cells for metal fixes).
+They are placed with the design rather than added afterwards. The read-multiplexer cluster
+``hrdata`` sits at the median place of the ``u_ahb_regs.hrdata`` registers, and the 32 general
+clusters ``r00`` to ``r31`` at the centres of the registers grouped by placement. The farthest
+register lies 203.2 um from its nearest general cluster (``u_bank_q0.rdata[13]`` from
+``r26``), against the bound of 260 um. No spare is used, because the ID change is part of the
+netlist: ``hrdata`` holds the full set of 38, among them two ``and2_1`` and one ``nand2b_1``.
+``make spares-table-revc`` prints the table below with the count of every kind, and
+``make check-spares-revc`` counts the spares used and left.
+
+========== ====== ====== ==================== ================ ======
+region     x (um) y (um) module nearby        set              spares
+========== ====== ====== ==================== ================ ======
+``hrdata`` 778    1,016  ``u_ahb_regs``       read multiplexer 38
+``r00``    22     997    ``u_ahb_regs``       general          22
+``r01``    41     503    ``u_link_reset_fab`` general          22
+``r02``    349    1,173  ``u_uci_out``        general          22
+``r03``    473    367    ``u_bank_s1``        general          22
+``r04``    544    843    ``u_descrambler``    general          22
+``r05``    587    1,000  ``u_ctrl``           general          22
+``r06``    678    1,206  ``u_ctrl``           general          22
+``r07``    742    336    ``u_bank_s0``        general          22
+``r08``    852    865    ``u_cfg_sync``       general          22
+``r09``    958    1,159  ``u_ahb_regs``       general          22
+``r10``    998    366    ``u_lane_xbar``      general          22
+``r11``    1,088  800    ``u_ctrl``           general          22
+``r12``    1,164  969    ``u_ahb_regs``       general          22
+``r13``    1,229  367    ``u_lane_xbar``      general          22
+``r14``    1,253  1,204  ``u_ctrl``           general          22
+``r15``    1,417  912    ``u_ctrl``           general          22
+``r16``    1,425  358    ``u_lane_xbar``      general          22
+``r17``    1,569  1,175  ``u_descrambler``    general          22
+``r18``    1,652  351    ``u_lane_xbar``      general          22
+``r19``    1,840  1,018  ``u_row_reader``     general          22
+``r20``    1,843  1,224  ``u_store``          general          22
+``r21``    1,858  386    ``u_dec_port``       general          22
+``r22``    1,982  339    ``u_lane_xbar``      general          22
+``r23``    2,113  972    ``u_row_reader``     general          22
+``r24``    2,144  776    ``u_bit_collect``    general          22
+``r25``    2,152  1,215  ``u_row_reader``     general          22
+``r26``    2,293  361    ``u_lane_xbar``      general          22
+``r27``    2,398  1,032  ``u_bit_collect``    general          22
+``r28``    2,438  834    ``u_bit_collect``    general          22
+``r29``    2,511  1,291  ``u_store2``         general          22
+``r30``    2,529  367    ``u_lane_xbar``      general          22
+``r31``    2,665  337    ``u_lane_xbar``      general          22
+========== ====== ====== ==================== ================ ======
+
+Clusters ``r00`` and ``r01`` stand by the west edge on 9 and 6 registers, and ``r29`` by
+``u_store2`` on 85. The other general clusters each serve 114 to 637 registers.
+
+Not yet covered for revision C
+------------------------------
+
+* The metal density over revision C's outline was not measured. The rules and the top level's
+  part of section Metal fill and density hold as they are, but the figures there are revision
+  A's and B's.
 
 Limits of the views
 ===================
