@@ -627,7 +627,8 @@ with a core of 398 rows by 6,321 sites. The pins, the floorplan, the power strap
 tree and the spares are new, so revision C is a new layout and not an ECO, and it keeps
 nothing of revision A's (Crossfield-RDM specification, section Revision C: the block in a 2:1
 outline). ``make revc`` builds it into ``build/revc/flow``. The figures below come from the
-layout of run r22.
+layout of run r22. Its sign-off run passed every check except the record check, because its
+figures are not recorded yet, so revision C is not signed off.
 
 The nine SRAMs keep revision A's array of three columns and three rows. The store row lies
 along the north edge with its pins down, and the two bank rows face the lower channel. The
@@ -829,7 +830,9 @@ alternating every 37.8 um as in revision A. There are 20 of each, the lowest a `
 at y = 26.34 um and the highest a ``VDD`` strap at 1,500.54 um. Under them lie TopMetal1 straps
 of 4 um at 75.6 um, Metal5 straps of 2 um at 45.36 um and the Metal1 rails. The rules for
 joining them are revision A's (section Power pins and straps): the top feeds the straps along
-their length, and no top-level TopMetal2 line on the block is wider than 5 um.
+their length, and no top-level TopMetal2 line on the block is wider than 5 um. Sign-off
+measured a static drop of 0.119% (1.43 mV) inside revision C, with every TopMetal2 pin shape
+as an ideal source (run r22), which leaves the top level 2.88% of the 3% per rail.
 
 Spare cells
 -----------
@@ -889,6 +892,9 @@ Clusters ``r00`` and ``r01`` stand by the west edge on 9 and 6 registers, and ``
 Not yet covered for revision C
 ------------------------------
 
+* The mean ``core_clk`` arrival that the timing models give, 1.938 ns at the slow corner, is
+  0.18 ns below the 2.117 ns that sign-off measured on the same layout (run r22). The cause
+  was not found, so the budgets' reference at the top may move by that much.
 * The metal density over revision C's outline was not measured. The rules and the top level's
   part of section Metal fill and density hold as they are, but the figures there are revision
   A's and B's.
