@@ -32,6 +32,6 @@ revc-early: revc-place
 # Revision C's floorplan picture for the integration notes, with the spare
 # cells and their tie cells marked. A generated file, committed with the
 # script that draws it.
-doc/layout_revC.png: $(REVC_OUT)/final.def scripts/floorplan_image.py
-	$(PYTHON_EXE) scripts/floorplan_image.py --def $(REVC_OUT)/final.def --mark-prefix spare_ \
+doc/layout_revC.png: $(REVC_FINAL)/final.def scripts/floorplan_image.py
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $(REVC_FINAL)/final.def --mark-prefix spare_ \
 	  --mark-title "spare cells" --label-by-edge --lef $(filter-out %_tech.lef,$(LEF_FILES)) --png $@ --width 1400
