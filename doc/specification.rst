@@ -1040,8 +1040,11 @@ The north edge is clear of SRAMs only over the two end regions and the two gaps 
 row, so the streams take the end regions and the core clock and reset take a gap (Clock tree
 below). The ``dec_*`` pins keep revision A's order, which ran from west to east on the south
 edge and now runs from south to north, ``dec_release`` first and ``dec_rd_addr[0]`` last. They
-are spread at 2.1 um, which is five Metal3 tracks and the widest whole number of tracks at
-which 193 pins fit the window, so they take y 120 to 523. The port keeps the locked budgets of
+were planned at 2.1 um, five Metal3 tracks and the widest whole number of tracks at which 193
+pins fit the window. The floorplan script divides the window by the pin count in integer
+arithmetic, so the layout has them at 1.68 um, four tracks, from y 120.12 to 442.68 in core
+coordinates (131.46 to 454.02 um on the die). Both pitches are wider than revision A's 0.96 um,
+and the layout is kept as built. The port keeps the locked budgets of
 3.5 ns each way, and revision B's budgets of 4.3 ns do not apply. Every other budget is
 revision A's (Timing budgets).
 

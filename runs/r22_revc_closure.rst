@@ -1,7 +1,87 @@
 r22: revision C's layout and sign-off
 =====================================
 
-Closure of revision C.
+Revision C was built by ``make revc`` from release 1.3's netlist (the ID copy's synthesis)
+through the project's stages with its own settings, floorplan and clock scripts, then a setup
+round on its extraction (``tools/revc.mk``). Each stage's database is kept in
+``build/revc/flow`` (``1_floorplan`` to ``7_eco``) and the round's in ``build/revc/final``.
+Every run here used 8 threads.
+
+Clock tree
+----------
+
+The plan's tree (three wide gates copied by region, one root net to every region) was routed
+first (commit 6b64ac5). The router's own extraction read 2.418 ns of insertion delay after the
+detailed route, but the project's extraction, which the timing ECO balances on, put the lower
+regions up to 0.4 ns after the upper ones, and the ECO's trim padded every region to them:
+
+.. code-block:: text
+
+   clock: extracted mean arrival by region east 2.339 lower0 2.473 lower1 2.668 lower2 2.686
+          upper0 2.489 upper1 2.265 upper2 2.360 west 2.412
+   FAIL core_clk at slow: insertion delay 2.797 ns (limit 2.7), skew 0.416 ns (limit 0.6)
+
+The path to the latest register showed where the time went. The root drove all eight branches
+over 5.5 mm of trunk wire (0.725 pF), and a delay buffer at its far end took 0.795 ns:
+
+.. code-block:: text
+
+     8    0.725    0.146    0.189    9.168 ^ clkbuf_root/X (sg13g2_buf_16)
+     1    0.018    0.092    0.795    9.962 ^ clkbuf_delay_lower1_1/X (sg13g2_buf_4)
+     2    0.039    0.038    0.130   10.092 ^ clkbuf_lower1/X (sg13g2_buf_16)
+
+The second attempt (43e59f4) copied every gate whose registers span more than 600 um, by region
+and in groups of at most 200 registers: 28 gates, 37 copies. The latest groups were then no
+longer the wide gates, and the check read 2.720 ns, since the trunk still made the lower regions
+late. The third (d6da0af) gave the root three spine repeaters, over the outer SRAM columns and
+in the lower channel under it, each region's branch on the nearest of them. The root's net fell
+to about 2.3 mm and the extracted regions came within 0.09 ns of each other:
+
+.. code-block:: text
+
+   clock: extracted mean arrival by region east 2.196 lower0 2.234 lower1 2.229 lower2 2.234
+          upper0 2.203 upper1 2.205 upper2 2.157 west 2.250
+   pass core_clk at slow: insertion delay 2.246 ns (limit 2.7), skew 0.273 ns (limit 0.6)
+   pass core_clk at fast: insertion delay 1.126 ns (limit 2.7), skew 0.228 ns (limit 0.6)
+
+The skew aim of 0.45 ns is met and the insertion aim of 2.2 ns is missed by 46 ps
+(specification, The tree as built).
+
+First sign-off and the setup round
+----------------------------------
+
+``signoff run signoff/rdm_revc.toml -j 8`` on that layout passed every check but the record
+(``runs/signoff.csv`` had no row for revision C yet), with setup at +0.511 ns, under the
+project's aim of +0.6 ns. The timing ECO had read +0.719 ns on the router's own extraction. On
+sign-off's parasitics the router with the corrected timer reads sign-off's slack within 1 ps at
+all 200 worst setup ends (``make timer-compare``), so the gap was the ECO's wires, not the timer.
+The worst path ran from ``haddr[6]`` through the AHB read multiplexer, where a ``nand4_1`` drove
+a 330 um net to the ``or4_1`` beside ``hrdata[3]``'s register:
+
+.. code-block:: text
+
+     1    0.0063    0.1470    0.1854    8.5117 ^ _33183_/Y (sg13g2_a22oi_1)
+     1    0.0600    1.0955    0.9920    9.5037 v _33185_/Y (sg13g2_nand4_1)
+     1    0.0034    0.0853    0.5591   10.0629 v _33231_/X (sg13g2_or4_1)
+                                        0.5106   slack (MET)
+
+Revision C therefore gets revision B's setup round on its extracted wires (``tools/revc.mk``,
+``flow/rdm_revb/timing.tcl`` with the 0.66 ns margin and the gate at +0.6 and +0.03 ns). The
+round's repair alone resized 8 cells for 11 ps and took back every buffer that it tried on that
+net, also with a larger worth of area per period, which was then dropped. The round now first
+puts a ``buf_4`` beside every ``x1`` driver of a net over 150 um on a path under the margin
+(``flow/rdm_revc/round_drivers.tcl``): three ``nand4_1`` of the read multiplexer, with three
+cells added and six nets routed again. The round's gate on the final layout, extracted again:
+
+.. code-block:: text
+
+   pass setup slow +0.7206 ns (aim +0.600), u_store.sram_wdata[124]$_DFF_PP0_/D <- u_row_reader.rd_valid$_DFFE_PP0P_/Q
+   pass hold slow +0.2216 ns (aim +0.030)
+   pass setup fast +3.0395 ns (aim +0.600)
+   pass hold fast +0.0516 ns (aim +0.030), u_ctrl.active_set[50]$_DFF_PP0_/SCD <- u_ctrl.active_set[56]$_DFF_PP0_/Q
+
+The round script takes its start, name and reports from its caller now; revision B's round
+rebuilt with it to the same DEF (``make check-chain-starts``, all five hashes OK).
 
 Revision C beside revision A
 ----------------------------
