@@ -68,7 +68,8 @@ a 330 um net to the ``or4_1`` beside ``hrdata[3]``'s register:
 Revision C therefore gets revision B's setup round on its extracted wires (``tools/revc.mk``,
 ``flow/rdm_revb/timing.tcl`` with the 0.66 ns margin and the gate at +0.6 and +0.03 ns). The
 round's repair alone resized 8 cells for 11 ps and took back every buffer that it tried on that
-net, also with a larger worth of area per period, which was then dropped. The round now first
+net. A larger worth of area per period, set as repair started, gave the same table of moves and
+was dropped. The round now first
 puts a ``buf_4`` beside every ``x1`` driver of a net over 150 um on a path under the margin
 (``flow/rdm_revc/round_drivers.tcl``): three ``nand4_1`` of the read multiplexer, with three
 cells added and six nets routed again. The round's gate on the final layout, extracted again:
