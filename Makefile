@@ -23,10 +23,10 @@ include tools/spares.mk
 include tools/id.mk
 include tools/id_layout.mk
 include tools/revb.mk
-include mk/findings.mk
 include mk/spares_check.mk
 include mk/revc.mk
 include tools/revc.mk
+include mk/findings.mk
 include mk/revc_checks.mk
 include mk/revc_signoff.mk
 

@@ -7,17 +7,23 @@ DENSITY_THREADS := 3
 # The SRAMs' own density is given apart from the rest of the block
 DENSITY_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 
-.PHONY: metal-density test-metal-density wire-classes test-wire-classes
+.PHONY: metal-density metal-density-revc test-metal-density wire-classes test-wire-classes
 
 # Density of every layer that the kit's density rules name, per revision, in
 # LAYOUT/final_density.txt. The block carries no fill, so the figures are the
 # top level's starting point and not a pass or fail.
+# Revision C's is measured apart (metal-density-revc).
 metal-density: $(FLOW_OUT)/final.gds $(UCI_OUT)/final.gds $(REVB_OUT)/final.gds
 	for layout in $(FLOW_OUT) $(UCI_OUT) $(REVB_OUT); do \
 	  $(PYTHON_EXE) scripts/metal_density.py $$layout/final.gds --threads $(DENSITY_THREADS) --macro $(DENSITY_MACRO) \
 	    > $$layout/final_density.txt 2>&1 || { cat $$layout/final_density.txt; exit 1; }; \
 	  cat $$layout/final_density.txt; \
 	done
+
+metal-density-revc: $(REVC_FINAL)/final.gds
+	$(PYTHON_EXE) scripts/metal_density.py $(REVC_FINAL)/final.gds --threads $(DENSITY_THREADS) --macro $(DENSITY_MACRO) \
+	  > $(REVC_FINAL)/final_density.txt 2>&1 || { cat $(REVC_FINAL)/final_density.txt; exit 1; }
+	cat $(REVC_FINAL)/final_density.txt
 
 test-metal-density: $(FLOW_OUT)/final.gds
 	PYTHON_EXE=$(PYTHON_EXE) tests/layout/density_bad_gds.sh $(FLOW_OUT)/final.gds
