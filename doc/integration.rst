@@ -289,8 +289,9 @@ starts from, measured as the kit's rules measure it: global density over the blo
 and 800 um windows stepped by 400 um, with a last row and column of windows on the outline's
 top and right edges (20 windows on this outline). The figures come from
 ``scripts/metal_density.py`` (``make metal-density``) on release 1.2's final layouts, those
-of run r17. On release 1.1's revision A the kit's own density deck gave the same global figures
-and flagged the same windows.
+of run r17, and revision C's (``make metal-density-revc``, 21 windows on its outline) on its
+final layout of run r22. On release 1.1's revision A the kit's own density deck gave the same
+global figures and flagged the same windows.
 
 .. list-table::
    :header-rows: 1
@@ -299,42 +300,52 @@ and flagged the same windows.
      - kit minimum, global / window
      - revision A: global, lowest window, windows below
      - revision B: global, lowest window, windows below
+     - revision C: global, lowest window, windows below
    * - Activ
      - 35% (AFil.g) / 25% (AFil.g2)
      - 31.2%, 30.1%, 0
      - 31.2%, 30.1%, 0
+     - 31.3%, 29.4%, 0
    * - GatPoly
      - 15% (GFil.g) / none
      - 24.2%, 20.2%, none
      - 24.2%, 20.1%, none
+     - 24.1%, 20.4%, none
    * - Metal1
      - 35% (M1.j) / 25% (M1Fil.h)
      - 24.8%, 15.9%, 6
      - 24.9%, 15.9%, 6
+     - 25.1%, 19.2%, 6
    * - Metal2
      - 35% (M2.j) / 25% (M2Fil.h)
      - 14.4%, 2.8%, 20
      - 14.4%, 2.8%, 20
+     - 14.7%, 8.1%, 21
    * - Metal3
      - 35% (M3.j) / 25% (M3Fil.h)
      - 18.0%, 3.2%, 12
      - 18.5%, 3.3%, 12
+     - 17.9%, 9.1%, 19
    * - Metal4
      - 35% (M4.j) / 25% (M4Fil.h)
      - 17.4%, 2.5%, 15
      - 17.6%, 2.7%, 14
+     - 17.4%, 8.8%, 18
    * - Metal5
      - 35% (M5.j) / 25% (M5Fil.h)
      - 15.0%, 10.0%, 20
      - 15.3%, 10.1%, 20
+     - 14.2%, 10.2%, 21
    * - TopMetal1
      - 25% (TM1.c) / none
+     - 10.1%, 10.0%, none
      - 10.1%, 10.0%, none
      - 10.1%, 10.0%, none
    * - TopMetal2
      - 25% (TM2.c) / none
      - 10.5%, 10.4%, none
      - 10.5%, 10.4%, none
+     - 10.4%, 10.4%, none
 
 Every metal layer and Activ lie below their global minimum, so the fill over the block must add
 roughly 10 to 21 points on Metal1 to Metal5, 15 points on the top metals and 4 points of Activ.
@@ -895,9 +906,6 @@ Not yet covered for revision C
 * The mean ``core_clk`` arrival that the timing models give, 1.938 ns at the slow corner, is
   0.18 ns below the 2.117 ns that sign-off measured on the same layout (run r22). The cause
   was not found, so the budgets' reference at the top may move by that much.
-* The metal density over revision C's outline was not measured. The rules and the top level's
-  part of section Metal fill and density hold as they are, but the figures there are revision
-  A's and B's.
 
 Limits of the views
 ===================
