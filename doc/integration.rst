@@ -637,9 +637,9 @@ libraries and grid layers. Its outline is 3,054.24 x 1,527.12 um (4,664,191 um2)
 with a core of 398 rows by 6,321 sites. The pins, the floorplan, the power straps, the clock
 tree and the spares are new, so revision C is a new layout and not an ECO, and it keeps
 nothing of revision A's (Crossfield-RDM specification, section Revision C: the block in a 2:1
-outline). ``make revc`` builds it into ``build/revc/flow``. The figures below come from the
-layout of run r22. Its sign-off run passed every check except the record check, because its
-figures are not recorded yet, so revision C is not signed off.
+outline). ``make revc`` builds it through the stages into ``build/revc/flow`` and then a setup
+round on its extracted wires into ``build/revc/final``, the final layout that the views are
+made from. The figures below come from that layout, signed off in run r22.
 
 The nine SRAMs keep revision A's array of three columns and three rows. The store row lies
 along the north edge with its pins down, and the two bank rows face the lower channel. The

@@ -84,22 +84,39 @@ cells added and six nets routed again. The round's gate on the final layout, ext
 The round script takes its start, name and reports from its caller now; revision B's round
 rebuilt with it to the same DEF (``make check-chain-starts``, all five hashes OK).
 
-Revision C beside revision A
+Sign-off on a clean checkout
 ----------------------------
 
-The table sets revision C's final layout (the flow at commit d6da0af) beside release 1.3's
-revision A as delivered, the ID change on the spares layout. Revision A's sign-off figures are
-those recorded by run r19. Revision C's come from its sign-off run of this record,
-``signoff run signoff/rdm_revc.toml -j 8``, which passed every check but one. It failed on the
-record check alone, because ``runs/signoff.csv`` has no row for revision C yet, so it is not
-signed off:
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``6b1d324`` with an empty build
+folder rebuilt release 1.1's to 1.3's layouts and held their final DEFs to the hashes of runs r17
+and r20, ran the hash check on a changed DEF (rejected, as it must be), built revision C (its
+flow and round DEFs equal by sha256 to the working build's: ``1ba783b5...`` and
+``3cb33e2c...``), the views of the three revisions with their read-back, and then:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 3322 s
+   PASS  equiv        6 of 6 items passed, 138 s
+   PASS  slack        36 of 36 items passed, 206 s
+   PASS  rtl          6 of 6 items passed, 380 s
+   PASS  ir           2 of 2 items passed, 635 s
+   PASS  lvs          10 of 10 items passed, 878 s
+   PASS  drc          3 of 3 items passed, 3504 s
    PASS  goals        5 of 5 items passed, 0 s
-           error run: runs/signoff.csv has no row for rdm_revc: run once with --record, and commit it
-   SIGNOFF FAIL rdm_revc (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+   SIGNOFF PASS rdm_revc: 30 passed; not applicable: frozen, levels, faults, record
+
+with setup +0.721 ns at the slow corner (``u_row_reader.rd_valid`` into
+``u_store.sram_wdata[124]``), the AHB read path now at +0.76 ns (``hrdata[12]``; ``hrdata[3]`` +0.81 ns), and hold +0.052 ns at the fast
+corner in both modes. The own checks on the final layout passed 12 of 12, with the ECO change
+check and its bad input skipped since revision C has no start. The recorded figures went into
+``runs/signoff.csv``. The release run on a clean checkout of the commit that holds them is
+the next step.
+
+Revision C beside revision A
+----------------------------
+
+The table sets revision C's final layout (after its setup round) beside release 1.3's revision
+A as delivered, the ID change on the spares layout. Revision A's sign-off figures are those
+recorded by run r19, revision C's those of the record run above.
 
 The clock figures come from the project's clock check (``make check-clock-tree``) on each final
 layout. The wire lengths and the cells by class were measured for this record with
@@ -116,10 +133,10 @@ total wire agrees with sign-off's ``wire_length_um`` to the micrometre (4,305,08
      - revision C
    * - worst setup, functional (slow corner)
      - +0.635 ns, ``haddr`` into ``hrdata[9]`` (r19)
-     - +0.511 ns, ``haddr[6]`` into ``hrdata[3]`` (r22)
+     - +0.721 ns, ``u_row_reader.rd_valid`` into ``u_store.sram_wdata[124]`` (r22)
    * - worst setup, scan shift (slow corner)
      - +15.13 ns (r19)
-     - +15.011 ns, the same path (r22)
+     - +15.258 ns (r22)
    * - worst hold, functional (fast corner)
      - +0.050 ns, worst of both modes (r19)
      - +0.0516 ns, ``u_ctrl.active_set[50]`` (r22)
@@ -158,7 +175,7 @@ total wire agrees with sign-off's ``wire_length_um`` to the micrometre (4,305,08
      - 202.9 mm, 1,591 nets
    * - routed wire, signal nets
      - 3,629.3 mm, 41,423 nets
-     - 3,394.3 mm, 41,383 nets
+     - 3,394.3 mm, 41,386 nets
    * - routed wire, all
      - 4,305.1 mm (Metal1 0.7, Metal2 699.2, Metal3 1,386.6, Metal4 802.2, Metal5 1,416.4)
      - 4,039.6 mm (Metal1 0, Metal2 736.7, Metal3 1,315.0, Metal4 759.0, Metal5 1,228.9)
@@ -170,7 +187,7 @@ total wire agrees with sign-off's ``wire_length_um`` to the micrometre (4,305,08
      - 0.119%, 1.43 mV on ``VDD`` (r22)
    * - logic cells
      - 24,113 (r22 on r19's layout)
-     - 24,064 (r22)
+     - 24,067, three of them the round's buffers (r22)
    * - registers
      - 10,569
      - 10,569
@@ -191,13 +208,13 @@ total wire agrees with sign-off's ``wire_length_um`` to the micrometre (4,305,08
      - 3,527, 340
    * - standard cells, spares and their tie cells apart
      - 44,801
-     - 44,808
+     - 44,811
    * - spare cells, spare tie cells, antenna diodes
      - 742, 674, 3
      - 742, 674, 1
    * - placed cells, cell area (sign-off)
      - 46,220, 1,009,786 um2 (r19)
-     - 46,225, 1,010,666 um2 (r22)
+     - 46,228, 1,010,710 um2 (r22)
    * - utilization
      - 51.21% (r19)
      - 51.74% (r22)
@@ -222,15 +239,14 @@ Metal1 wire is routed in revision C. Of revision A's 723 um on Metal1, 720 um ar
 nets that its spares stage routed on their own (run r19), while revision C's ties were routed
 with the design.
 
-Two figures of revision C need a look before release. Its worst setup end, ``hrdata[3]`` from
-``haddr[6]``, has +0.511 ns, which meets sign-off's limit of 0 but not the project's aim of
-+0.6 ns, where revision A's worst end had +0.635 ns. And the mean ``core_clk`` arrival that
-its timing model gives the top level, 1.938 ns at the slow corner, lies 0.18 ns below
-sign-off's 2.117 ns, and below the earliest late arrival of the own clock check (1.973 ns).
-The views, the clock check and sign-off each extract the wires on their own, and whether each
-mean counts the 5% derate was not checked. The port budgets count from the model's mean
-(Crossfield-RDM integration notes, section Port budgets), so where a budget starts differs by
-0.18 ns between the model and sign-off. Neither figure was looked into further here.
+The first sign-off run of this record read +0.511 ns of setup on ``hrdata[3]``, which the setup
+round above took to +0.81 ns. The mean ``core_clk`` arrival that revision C's timing model gives
+the top level, 1.938 ns at the slow corner, lies 0.18 ns below sign-off's 2.117 ns, and below
+the earliest late arrival of the own clock check (1.973 ns). The views, the clock check and
+sign-off each extract the wires on their own, and whether each mean counts the 5% derate was
+not checked. The port budgets count from the model's mean (Crossfield-RDM integration notes,
+section Port budgets), so where a budget starts differs by 0.18 ns between the model and
+sign-off. This stays open.
 
 The static IR drop rose from 0.070% to 0.119% (1.43 mV on ``VDD``), still far inside the 3%
 per rail. Its worst point is at the north edge by the LLR pins (x 2,755 um, y 1,512 um).

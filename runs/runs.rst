@@ -262,3 +262,26 @@ commit that it ran and its record.
      - as r19
      - as r19
      - r20_release_1_3_hashes.rst
+   * - r21 revision C's two SRAM arrangements in trial (rows and columns), to global placement and global route
+     - 6b64ac5
+     - global route on the placed layouts
+     - -0.040 (rows), -3.167 (columns), ideal clocks
+     - -0.040 (rows), -413.388 (columns)
+     - not timed
+     - 424 (rows) and 1,646 (columns) edges over the adjusted capacity, all with free tracks
+     - not routed
+     - as placed
+     - 50.7% (rows, placed)
+     - r21_revc_arrangements.rst
+   * - r22 revision C: three clock trees, the first sign-off run, the setup round; record and release runs on clean checkouts
+     - d6da0af (clock), 6b1d324 (round; record run on a clean checkout)
+     - GDS and sign-off: SIGNOFF PASS for revision C, own checks 12 of 12 (2 skipped), release 1.3's DEFs equal to their hashes
+     - +0.511 (first run), +0.721 (after the round)
+     - 0
+     - +0.052 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,010,710 (C)
+     - 51.7% (C)
+     - r22_revc_closure.rst
+
