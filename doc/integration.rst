@@ -819,14 +819,15 @@ Its worst slacks are estimates (views of run r22, revision A's of run r17 in bra
      - 3.094 / 2.609 (2.988 / 1.714)
      - 0.151 / 0.295 (0.193 / 0.309)
    * - ``h*``, ``irq``
-     - 0.640 / 3.395 (0.800 / 3.488)
+     - 0.867 / 3.395 (0.800 / 3.488)
      - 0.063 / 0.170 (0.051 / 0.154)
    * - ``scan_in[*]`` / ``scan_out[*]``, shift mode
      - 18.044 / 17.555 (17.943 / 16.905)
      - 0.122 / 0.437 (0.071 / 0.397)
 
-Every budget is met at every corner, with at least 0.640 ns of setup and 0.063 ns of hold, both
-on the AHB inputs, which have the least slack in revision A as well.
+Every budget is met at every corner, with at least 0.867 ns of setup and 0.063 ns of hold, both
+on the AHB inputs, which have the least slack in revision A as well (views of the final layout
+after the setup round, from the record run of run r22).
 
 In scan shift the first register of chains 0 to 6 is one of the SRAMs' falling-edge launch
 registers, so the top launches ``scan_in[0]`` to ``scan_in[6]`` from the falling edge of
