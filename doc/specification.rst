@@ -1118,7 +1118,10 @@ Revision A's upper band was 190.44 um, and the band under the store is 430.92 um
 extra height, 1.05 mm2 across the array, and the end regions' 0.90 mm2 give the logic of
 revision A's end regions about as much room as it had there (2.00 mm2). LLR input, the
 descrambler and bit collection move into the band, and the AHB slave with its register file
-stays at the west end beside its pins and the fabric clock. Each SRAM has all its signal pins
+was planned at the west end beside its pins and the fabric clock. The placer put most of it in
+the west part of the band instead, next to the west end (the ``hrdata`` registers' median lies
+at x 781 um, the spare cluster there with it), since the register file feeds the whole band;
+the west end holds little logic (picture in the README). Each SRAM has all its signal pins
 on one long edge, and none faces south. A band south of bank row 2 would face only the back of
 that row and a pinless edge, and its logic would reach the lower channel only around the array
 or over it on Metal5. The band under the store faces the store's pins and lies on the data's
@@ -1158,8 +1161,8 @@ under the store below the pin, and the root buffer sits at the array's centre (x
 that band. The root drives three spine repeaters, one in the band over each outer SRAM column
 and one in the lower channel under the root, and each region's branch buffer hangs on the
 nearest of the root and the spines. Trunk nets are double-width and double-spaced on Metal4
-and Metal5. ``fab_clk`` is rooted at the west pins and serves the AHB slave at the west end, as
-in revision A.
+and Metal5. ``fab_clk`` is rooted at the west pins and serves the AHB slave, which sits in the
+band's west part (1.382 ns of insertion delay and 0.205 ns of skew at the slow corner).
 
 The three clock gates that set revision A's insertion delay are copied by region. Their
 registers spread over most of the block, so each needed a buffer beside it and three levels
