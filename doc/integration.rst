@@ -901,12 +901,18 @@ region     x (um) y (um) module nearby        set              spares
 Clusters ``r00`` and ``r01`` stand by the west edge on 9 and 6 registers, and ``r29`` by
 ``u_store2`` on 85. The other general clusters each serve 114 to 637 registers.
 
-Not yet covered for revision C
-------------------------------
+The models' clock reference
+---------------------------
 
-* The mean ``core_clk`` arrival that the timing models give, 1.938 ns at the slow corner, is
-  0.18 ns below the 2.117 ns that sign-off measured on the same layout (run r22). The cause
-  was not found, so the budgets' reference at the top may move by that much.
+The mean ``core_clk`` arrival that the timing models give, 1.938 ns at the slow corner, is
+0.18 ns below the 2.117 ns that sign-off measured on the same layout (run r22). The models are
+written from constraints without the ports' driving cell (section Limits of the views), so the
+clock's arrival starts at an ideal edge on the ``core_clk`` pin, while sign-off drives the pin
+through an ``sg13g2_buf_4``. Timed on the same final layout and the models' own slow-corner
+SPEF, the mean reads 2.160 ns with the driving cell and 1.938 ns without it; in revision C the
+port drives 530 um of trunk wire down the store gap to the entry buffer, so the driving cell
+weighs more than in revision A. At the top level the real clock driver takes its place, so the
+models' reference is the one that the budgets count from.
 
 Limits of the views
 ===================

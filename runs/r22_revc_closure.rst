@@ -242,11 +242,13 @@ with the design.
 The first sign-off run of this record read +0.511 ns of setup on ``hrdata[3]``, which the setup
 round above took to +0.81 ns. The mean ``core_clk`` arrival that revision C's timing model gives
 the top level, 1.938 ns at the slow corner, lies 0.18 ns below sign-off's 2.117 ns, and below
-the earliest late arrival of the own clock check (1.973 ns). The views, the clock check and
-sign-off each extract the wires on their own, and whether each mean counts the 5% derate was
-not checked. The port budgets count from the model's mean (Crossfield-RDM integration notes,
-section Port budgets), so where a budget starts differs by 0.18 ns between the model and
-sign-off. This stays open.
+the earliest late arrival of the own clock check (1.973 ns). The models are written from
+constraints without the ports' driving cell, so the clock starts at an ideal edge on the pin.
+Timed on the final layout with the models' slow-corner SPEF, the mean reads 2.160 ns with the
+``buf_4`` driving cell and 1.938 ns without it, which accounts for the gap; the port net runs
+530 um down the store gap to the entry buffer. At the top level the real clock driver takes
+the driving cell's place (Crossfield-RDM integration notes, section The models' clock
+reference).
 
 The static IR drop rose from 0.070% to 0.119% (1.43 mV on ``VDD``), still far inside the 3%
 per rail. Its worst point is at the north edge by the LLR pins (x 2,755 um, y 1,512 um).
