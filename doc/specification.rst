@@ -1366,9 +1366,12 @@ locked limits and no frozen table, because it keeps nothing from an earlier layo
 Release 1.4
 -----------
 
-Release 1.4 adds revision C, built by ``make revc`` into ``build/revc/flow``. Release 1.3's
+Release 1.4 adds revision C, built by ``make revc`` through the stages into ``build/revc/flow``
+and through its setup round into ``build/revc/final``, and signed off in run r22. Release 1.3's
 layouts (the spares, the metal-only ECO and revision B) stay as they were, ``make`` still builds
-them, and their final DEFs are held to the hashes of run r20.
+them, and their final DEFs are held to the hashes of run r20. The round script that revision B
+and revision C share takes its start, name and reports from its caller; revision B's DEF is
+unchanged by that.
 
 Known limits
 ============

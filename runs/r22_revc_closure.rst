@@ -108,8 +108,25 @@ with setup +0.721 ns at the slow corner (``u_row_reader.rd_valid`` into
 ``u_store.sram_wdata[124]``), the AHB read path now at +0.76 ns (``hrdata[12]``; ``hrdata[3]`` +0.81 ns), and hold +0.052 ns at the fast
 corner in both modes. The own checks on the final layout passed 12 of 12, with the ECO change
 check and its bad input skipped since revision C has no start. The recorded figures went into
-``runs/signoff.csv``. The release run on a clean checkout of the commit that holds them is
-the next step.
+``runs/signoff.csv`` and were committed as ``544655e``.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``544655e``
+with an empty build folder, took 35 minutes. It rebuilt every layout to the same DEFs (revision
+C's flow and final DEFs again ``1ba783b5...`` and ``3cb33e2c...``), held the five hashes, saw
+the changed DEF rejected, read the views back, and gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 135 s
+   PASS  lvs          10 of 10 items passed, 857 s
+   PASS  drc          3 of 3 items passed, 860 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rdm_revc: 31 passed; not applicable: frozen, levels, faults
+   own checks: 12 passed, 0 failed, 2 skipped
+
+The sign-off command leaves the kit's extra DRC rules out of a release of over 10,000 cells; the
+record run above ran them on the same layout with no marker.
 
 Revision C beside revision A
 ----------------------------

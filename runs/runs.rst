@@ -274,8 +274,8 @@ commit that it ran and its record.
      - 50.7% (rows, placed)
      - r21_revc_arrangements.rst
    * - r22 revision C: three clock trees, the first sign-off run, the setup round; record and release runs on clean checkouts
-     - d6da0af (clock), 6b1d324 (round; record run on a clean checkout)
-     - GDS and sign-off: SIGNOFF PASS for revision C, own checks 12 of 12 (2 skipped), release 1.3's DEFs equal to their hashes
+     - d6da0af (clock), 6b1d324 (round; record run on a clean checkout), release run on 544655e
+     - GDS and sign-off: SIGNOFF PASS for revision C at the record and the release run, own checks 12 of 12 (2 skipped), release 1.3's DEFs equal to their hashes
      - +0.511 (first run), +0.721 (after the round)
      - 0
      - +0.052 (fast corner)
