@@ -1,6 +1,6 @@
 # Crossfield-RDM sign-off configuration, revision C: release 1.3's netlist
 # implemented anew in a 2:1 outline
-include = ["signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
+include = ["signoff/rdm.limits.toml", "signoff/rdm_revc.limits.toml", "signoff/rdm.common.toml"]
 design = "designs/rdm_id.json"
 
 # The locked limits' comments place the ports on revision A's edges, but its
