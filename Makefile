@@ -21,6 +21,7 @@ include tools/tools.mk
 include tools/uci.mk
 include tools/spares.mk
 include tools/id.mk
+include tools/power.mk
 include tools/id_layout.mk
 include tools/revb.mk
 include mk/spares_check.mk
