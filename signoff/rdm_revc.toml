@@ -1,19 +1,19 @@
-# Crossfield-RDM sign-off configuration, revision C: release 1.3's netlist
-# implemented anew in a 2:1 outline
+# Crossfield-RDM sign-off configuration, revision C: the power copy of release
+# 1.3's RTL implemented in the 2:1 outline
 include = ["signoff/rdm.limits.toml", "signoff/rdm_revc.limits.toml", "signoff/rdm.common.toml"]
-design = "designs/rdm_id.json"
+design = "designs/rdm_power.json"
 
 # The locked limits' comments place the ports on revision A's edges, but its
 # budgets bind by port name and mode, so they hold for revision C as they stand.
 
-# Release 1.3's patched RTL and its synthesis. The layout is a new
-# implementation of that netlist and keeps nothing from an earlier one, so
-# there is no frozen start.
+# The power copy's RTL and its synthesis. The layout is a new implementation
+# of that netlist and keeps nothing from an earlier one, so there is no frozen
+# start.
 [vars]
 layout = "build/revc/final/final"
 
 [files]
-synth = "build/id/synth/rdm.v"
+synth = "build/power/synth/rdm.v"
 
 # Timing modes: one SDC, chosen by SIGNOFF_MODE
 [[mode]]
