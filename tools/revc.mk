@@ -17,7 +17,7 @@ $(REVC_FINAL)/timing.sum: $(REVC_OUT)/final.odb $(REVC_OUT)/final_rc_fast.spef $
 	$(inputs_sum)
 $(REVC_FINAL)/final.odb: $(REVC_FINAL)/timing.sum
 	@mkdir -p $(REVC_FINAL)
-	FLOW_DESIGN=$(DESIGN) FLOW_BLOCK=rdm_revc FLOW_OUT=$(REVC_FINAL) FLOW_NETLIST=$(ID_NETLIST) FLOW_SDC="$(SDC)" \
+	FLOW_DESIGN=$(DESIGN) FLOW_BLOCK=rdm_revc FLOW_OUT=$(REVC_FINAL) FLOW_NETLIST=$(POWER_NETLIST) FLOW_SDC="$(SDC)" \
 	FLOW_THREADS=$(THREADS) FLOW_STAGE=revc_timing FLOW_HOOKS=$(REVC_ROUND_HOOKS) DEC_PORT_NS=$(REVC_DEC_PORT_NS) \
 	ROUND_START=$(REVC_OUT)/final ROUND_NAME="revision C round" ROUND_STEM=revc_timing \
 	ROUND_PRE_REPAIR=flow/rdm_revc/round_drivers.tcl \
