@@ -241,7 +241,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS ?= $(DESIGN)_revc
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CORES ?= $(if $(word 2,$(SIGNOFF_CONFIGS)),5,12)
-signoff: check-chain-starts test-chain-starts-check $(ID_NETLIST) $(REVC_FINAL)/final.def $(REVC_FINAL)/final.gds \
+signoff: check-chain-starts test-chain-starts-check $(POWER_NETLIST) $(REVC_FINAL)/final.def $(REVC_FINAL)/final.gds \
     $(REVC_FINAL)/final_timing.rpt
 	status=0; mkdir -p build/signoff; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \

@@ -10,7 +10,7 @@ REVC_OUT = $(REVC_BUILD)/flow
 REVC_ARRANGEMENT ?=
 REVC_FILES = flow/rdm_uci/timer.tcl flow/rdm_revc/spares.json flow/rdm_revc/columns.tcl flow/lib/spares.tcl scripts/spare_plan.py scripts/spare_anchors.py \
   $(abspath doc/pins_revA.csv)
-REVC_MAKE = $(MAKE) --no-print-directory BUILD=$(REVC_BUILD) BLOCK=rdm_revc NETLIST=$(ID_NETLIST) \
+REVC_MAKE = $(MAKE) --no-print-directory BUILD=$(REVC_BUILD) BLOCK=rdm_revc NETLIST=$(POWER_NETLIST) \
   STAGE_FLOORPLAN=flow/rdm_revc/floorplan.tcl STAGE_CLOCK=flow/rdm_revc/clock.tcl \
   ECO_HOOKS=$(UCI_HOOKS) BLOCK_FILES="$(REVC_FILES)" \
   $(if $(REVC_ARRANGEMENT),REVC_ARRANGEMENT=$(REVC_ARRANGEMENT))
@@ -18,8 +18,8 @@ REVC_MAKE = $(MAKE) --no-print-directory BUILD=$(REVC_BUILD) BLOCK=rdm_revc NETL
 .PHONY: revc revc-place revc-route
 revc: revc-round $(REVC_FINAL)/final.png
 
-revc-place: $(ID_NETLIST)
+revc-place: $(POWER_NETLIST)
 	$(REVC_MAKE) place
 
-revc-route: $(ID_NETLIST)
+revc-route: $(POWER_NETLIST)
 	$(REVC_MAKE) route

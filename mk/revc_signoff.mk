@@ -6,23 +6,23 @@ REVC_SETTINGS = flow/rdm_revc/setup.tcl
 # up to date by its own make, which has the layout's rules and redoes only the
 # stages whose inputs changed.
 ifneq ($(FLOW_OUT),$(REVC_OUT))
-$(addprefix $(REVC_OUT)/final,.def .v .odb .gds) &: $(ID_NETLIST) FORCE
+$(addprefix $(REVC_OUT)/final,.def .v .odb .gds) &: $(POWER_NETLIST) FORCE
 	$(REVC_MAKE) gds route
 endif
 
 # Own checks of the final layout. Revision C is built from release 1.3's
 # netlist and not by an ECO, so the ECO change check has no start and is
 # reported as skipped.
-OWN_CHECKS_REVC = OWN_LAYOUT=$(REVC_FINAL) OWN_OUT=$(REVC_BUILD)/own OWN_SOURCE=$(ID_SRC) \
+OWN_CHECKS_REVC = OWN_LAYOUT=$(REVC_FINAL) OWN_OUT=$(REVC_BUILD)/own OWN_SOURCE=$(POWER_SRC) \
   OWN_SETTINGS=$(REVC_SETTINGS) OWN_SPARES=1 OWN_SPARE_PLAN=flow/rdm_revc/spares.json \
   OWN_SPARE_OPTIONS="--anchors $(REVC_OUT)/spare_anchors.txt --near-design" scripts/own_checks.sh
 
 .PHONY: own-checks-revc revc-ci-flow revc-early
-own-checks-revc: $(REVC_FINAL)/final.def $(REVC_FINAL)/final.v $(ID_SRC)/applied
+own-checks-revc: $(REVC_FINAL)/final.def $(REVC_FINAL)/final.v $(POWER_SRC)/applied
 	$(OWN_CHECKS_REVC)
 
 # Flow through placement with the floorplan check on revision C's settings, as CI runs it
-revc-ci-flow: $(ID_NETLIST)
+revc-ci-flow: $(POWER_NETLIST)
 	$(REVC_MAKE) FLOORPLAN_SETTINGS=$(REVC_SETTINGS) ci-flow
 
 # Constraints and placement against the sign-off limits
