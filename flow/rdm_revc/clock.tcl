@@ -495,12 +495,21 @@ foreach net $root_nets {
   lappend trunk_cells $buffer
   lappend subtrees [$buffer findITerm A]
 }
-foreach root $subtrees {
+# A gate inside an SRAM branch (the wrapper's launch and output gates) is a
+# root of its own below the branch's root; it is built too, and its parent
+# takes it as one item beside the macro's pin and the free-running flops.
+set pending $subtrees
+while {$pending ne {}} {
+  set root [lindex $pending 0]
+  set pending [lrange $pending 1 end]
   set net [[subtree_output $root] getNet]
   set items {}
   foreach iterm [loads_of $net] {
     if {[subtree_output $iterm] ne ""} {
-      error "clock: [[$iterm getInst] getName] lies behind another tree's root"
+      if {[wrapper_of [$iterm getInst]] eq ""} {
+        error "clock: [[$iterm getInst] getName] lies behind another tree's root"
+      }
+      lappend pending $iterm
     }
     set level 0
     lappend items [list $iterm {*}[pin_xy $iterm] $level]
