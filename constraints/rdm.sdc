@@ -2,7 +2,7 @@
 
 # Mode and revision
 # Sign-off names the mode; the layout flow reads the functional one. The
-# decoder port budget is 3.5 ns in revision A and 4.3 ns in revision B.
+# decoder port budget is 3.5 ns in revisions A and C and 4.3 ns in revision B.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -86,21 +86,21 @@ if {$mode eq "shift"} {
   set ahb_out 4.5
 }
 
-# LLR stream, north edge
+# LLR stream, east end of the north edge in every revision
 set llr_inputs [get_ports {llr_tvalid llr_tdata[*] llr_tuser[*] llr_tlast}]
 set_input_delay {*}$core -max $llr_in $llr_inputs
 set_input_delay {*}$core -min 0.0 $llr_inputs
 set_output_delay {*}$core -max $llr_out [get_ports llr_tready]
 set_output_delay {*}$core -min 0.0 [get_ports llr_tready]
 
-# ACK/RI stream, east edge
+# ACK/RI stream, east edge in revisions A and B, west end of the north edge in C
 set_input_delay {*}$core -max $uci_in [get_ports uci_tready]
 set_input_delay {*}$core -min 0.0 [get_ports uci_tready]
 set uci_outputs [get_ports {uci_tvalid uci_tdata[*] uci_tuser[*] uci_tlast}]
 set_output_delay {*}$core -max $uci_out $uci_outputs
 set_output_delay {*}$core -min 0.0 $uci_outputs
 
-# Decoder read port, south edge
+# Decoder read port, south edge in A (west third) and B (east third), east edge in C
 set dec_inputs [get_ports {dec_rd_en dec_rd_addr[*] dec_release}]
 set_input_delay {*}$core -max $dec_in $dec_inputs
 set_input_delay {*}$core -min 0.0 $dec_inputs
@@ -108,7 +108,7 @@ set dec_outputs [get_ports {dec_rd_sys[*] dec_rd_par1[*] dec_rd_par2[*] dec_read
 set_output_delay {*}$core -max $dec_out $dec_outputs
 set_output_delay {*}$core -min 0.0 $dec_outputs
 
-# AHB-Lite slave and interrupt, west edge
+# AHB-Lite slave and interrupt, west edge in every revision
 set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set_input_delay {*}$fabric -max $ahb_in $ahb_inputs
 set_input_delay {*}$fabric -min 0.0 $ahb_inputs
