@@ -1,0 +1,1085 @@
+==============================
+Crossfield-RDM release history
+==============================
+
+Every release is signed off on the layouts that a clean checkout builds. A record run
+(``make signoff SIGNOFF_FLAGS=--record``) writes ``runs/signoff.csv``, a commit holds those
+figures, and the release run (``SIGNOFF_FLAGS=--release``) on a clean checkout of that commit or a later one compares
+its figures against them. Each release stays buildable from its release run's commit, and the
+last column names the commit that holds its documents as released. Timing in every table is
+at the slow corner (1.08 V, 125 C) with 5% OCV, hold also at the fast corner, in the functional
+mode unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - layouts
+     - record run, on a clean checkout of
+     - figures recorded at
+     - release run, buildable from
+     - documents to
+   * - 1.4
+     - revision C added; release 1.3's layouts held by hash
+     - r22, 6b1d324
+     - 544655e
+     - 544655e
+     - c29af24
+   * - 1.3
+     - spares layout, revision A with the ID change in metal, revision B on it
+     - r19, c2b0765
+     - e4449e6
+     - 3a1ca40
+     - 9d99a19
+   * - 1.2
+     - revision A with the ACK/RI change as an ECO, revision B on it
+     - r17, 757ef57
+     - 4f7cbe6
+     - 4f7cbe6
+     - b50d358
+   * - 1.1
+     - revision A re-implemented with planned clock, reset and scan enable trees, revision B
+       on it
+     - r16, 9745567 (A) and 1e96c64 (B)
+     - 4d11c63
+     - 4d11c63
+     - 421325c
+   * - 1.0
+     - revisions A and B, RTL frozen at b7b999d
+     - r13, f2cc437
+     - ea18ace
+     - ea18ace
+     - e84cdd2
+
+Release 1.4
+===========
+
+Release 1.4 adds revision C, the block for a derivative chip that has a slot of half the
+strip's length. It is release 1.3's function (ID 0x5244_4D02) implemented anew in a 2:1 outline
+of 3,054.24 x 1,527.12 um, with the LLR and ACK/RI streams and the core clock on the north
+edge, the decoder read port on the east edge in revision A's pin order and with its 3.5 ns
+budgets, and the AHB-Lite slave, the fabric clock and the test ports on the west edge. It is not
+an ECO. It has its own floorplan (the SRAM rows of revision A, chosen over a column arrangement
+in trial placements, run r21), power grid, clock tree with copies of the wide clock gates and a
+trunk of spine repeaters, spares placed with the design, scan chains and closure, and it ends
+in a setup round on its extracted wires (``make revc``; specification, Revision C; run record
+r22). Release 1.3's layouts are rebuilt unchanged and held to the hashes of runs r20 and r17.
+
+The figures come from run r22, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 6b1d324, which gave SIGNOFF PASS for revision C (``signoff/rdm_revc.toml``) with the
+project's own checks passing on it, and held release 1.3's five final DEFs to their hashes.
+Commit 544655e holds the recorded figures. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of 544655e, gave SIGNOFF PASS for revision C with
+the record compared and nothing open, its own checks passing and every hash held (run record
+r22). As sign-off does at a release of over 10,000 cells, that run left the kit's extra DRC
+rules out. The record run ran them, with no marker.
+
+Release 1.3's configurations (``signoff/rdm_spares.toml``, ``signoff/rdm_id.toml`` and
+``signoff/rdm_revb.toml``) were not run for this release, because their layouts are equal by
+hash to those that run r19 signed off. They run by name or with
+``make signoff SIGNOFF_CONFIGS="rdm_revc rdm_spares rdm_id rdm_revb"``. The same holds for
+release 1.1's and 1.2's ``signoff/rdm.toml`` and ``signoff/rdm_uci.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 26 26
+
+   * - target
+     - specification
+     - release 1.3, revision A (r19)
+     - release 1.4, revision C (r22)
+   * - core clock
+     - 115 MHz (8.695 ns), uncertainty 260 ps
+     - met
+     - met
+   * - worst setup check, functional
+     - 0 ns or more (project aim +0.6 ns)
+     - +0.635 ns (``haddr`` into ``hrdata[9]``)
+     - +0.721 ns (``u_row_reader.rd_valid`` into ``u_store.sram_wdata[124]``)
+   * - hold, both corners, both modes
+     - 0 ns or more, uncertainty 50 ps (project aim +0.03 ns)
+     - +0.050 ns (fast corner)
+     - +0.052 ns (fast corner)
+   * - scan shift
+     - 25 MHz, eight chains
+     - setup +15.13 ns; every chain shifts, spare flops off the chains
+     - setup +15.26 ns; every chain shifts, spare flops off the chains
+   * - port budgets (LLR, ACK/RI, decoder, AHB)
+     - 3.5 / 3.9 / 3.5 / 4.5 ns
+     - met
+     - met, with the decoder port on the east edge
+   * - core clock insertion delay and skew (own check, slow / fast)
+     - 2.7 ns and 0.6 ns at most (project aims 2.2 and 0.45 ns)
+     - 2.549 / 0.528 ns, 1.330 / 0.368 ns
+     - 2.246 / 0.273 ns, 1.126 / 0.228 ns
+   * - utilization
+     - 52%
+     - 51.2%
+     - 51.7%
+   * - outline
+     - die 4,729,300 um2 at most; revision C 2:1
+     - 4:1, die 4,314.24 x 1,096.20 um (4,729,270 um2)
+     - 2:1, die 3,054.24 x 1,527.12 um (4,664,191 um2), 398 rows
+   * - cells
+     - about 31,000 placed (planned)
+     - 44,804 and 1,416 spare and tie cells
+     - 44,811 and 1,416 spare and tie cells (46,228 placed), 34,757 synthesized
+   * - routed wire
+     - no limit
+     - 4,305 mm
+     - 4,040 mm
+   * - static IR drop
+     - 3% per rail
+     - 0.070% (0.84 mV), the straps' pins as ideal sources
+     - 0.119% (1.43 mV), the same sources
+   * - power at the workload
+     - no limit
+     - 33.8 mW, 8.10 mW in the clock tree (typical corner)
+     - 33.95 mW, 8.18 mW in the clock tree (typical corner)
+   * - signal layers, TopMetal2 spacing
+     - Metal1 to Metal5; 5 um beside lines over 5 um wide
+     - Metal1 to Metal5 used; no TopMetal2 line over 5 um wide
+     - Metal2 to Metal5 used; no TopMetal2 line over 5 um wide
+   * - DRC and LVS
+     - clean, no waiver
+     - no DRC marker (main and extra rules), LVS clean
+     - no DRC marker (main and extra rules), LVS clean
+   * - collection, sustained workload and every run; ``uci_burst``
+     - 2,600, 8,200 and 8,200 cycles
+     - 1,904, 5,983 and 3,995 cycles (patched RTL)
+     - the same RTL and bench
+   * - ``ID`` register
+     - revision of the function in the low byte (interface)
+     - 0x5244_4D02
+     - 0x5244_4D02
+   * - coverage, mutants
+     - 90% of lines and branches; 85% of 30, 70% of 20 in control
+     - 99.9% and 99.9%; 90% and 85%
+     - the same RTL and bench
+
+The sign-off command's own report of run r22, shortened:
+
+.. code-block:: text
+
+   run r22, record, clean checkout of 6b1d324, kit's extra DRC rules included:
+   N/A   frozen       the configuration freezes nothing
+   PASS  equiv        6 of 6 items passed, 138 s
+   PASS  slack        36 of 36 items passed, 206 s
+   PASS  rtl          6 of 6 items passed, 380 s
+   PASS  ir           2 of 2 items passed, 635 s
+   PASS  lvs          10 of 10 items passed, 878 s
+   PASS  drc          3 of 3 items passed, 3504 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS rdm_revc: 30 passed; not applicable: frozen, levels, faults, record
+   own checks: 12 passed, 0 failed, 2 skipped (the ECO change check and its bad input)
+   release 1.3's five final DEFs and release 1.1's and 1.2's: OK against runs r20 and r17
+
+   release run, clean checkout of 544655e:
+   PASS  drc          3 of 3 items passed, 860 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rdm_revc: 31 passed; not applicable: frozen, levels, faults
+   own checks: 12 passed, 0 failed, 2 skipped; the five hashes OK, the changed DEF rejected
+
+Changes from release 1.3 (specification, Revision C; run records r20 to r22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 (r19)
+     - release 1.4 (r22)
+   * - revisions
+     - A (spares and the ID change in metal) and B on it
+     - A and B unchanged, held by hash (run r20); C added
+   * - revision C's outline and pins
+     -
+     - 2:1, 398 rows; streams and core clock north, decoder port east in revision A's order,
+       AHB-Lite, fabric clock and test west, nothing south
+   * - floorplan
+     -
+     - revision A's SRAM rows, the store row at the north edge, a band of 621 um under it and
+       the lower channel of 277 um, chosen over a column arrangement by trial (run r21)
+   * - clock tree
+     - root driving eight regions; wide gates not copied
+     - root and three spine repeaters; every clock gate whose registers span over 600 um copied
+       by region in groups of at most 200 registers (37 copies of 16 gates)
+   * - spares
+     - added to the routed layout by an ECO
+     - placed with the design: release 1.3's kinds and numbers, the general clusters at the
+       registers' cluster centres, the read-multiplexer cluster at the ``hrdata`` registers'
+       median
+   * - closure
+     - timing ECO, then (revision B) a setup round
+     - timing ECO with the corrected timer at 0.66 ns, then a setup round on the extracted
+       wires that first buffers x1 drivers of long nets
+   * - checks
+     - floorplan check for revision A's 4:1 plan
+     - the floorplan check takes each revision's aspect, keep-outs and pin windows; the spare
+       check takes revision C's cluster anchors and fails a cluster with no design cell within
+       60 um; ``make cell-classes`` counts spares apart; release 1.3's final DEFs held by hash
+
+Closed in release 1.4: revision C is signed off from a clean checkout and at the release run
+(SIGNOFF PASS, record compared, nothing open; run r22). Its own checks pass on its final layout
+(floorplan with its sides, outline, utilization, keep-outs, macro orientation, chains and
+layers; scan shift through every chain; the four-state reset check; the clock check; TopMetal2
+spacing; the spare check with its cluster anchors), each also run once on a bad input. The ECO
+change check does not apply to a new implementation and is reported as skipped. Release 1.3's
+spares, metal-only and revision B layouts rebuild to the hashes of run r20, and release 1.1's
+and 1.2's revision A to those of run r17. The setup and hold aims are met (+0.721 ns of setup
+and +0.052 ns of hold), and so is the skew aim (0.273 ns). The findings of the plan's review
+(R48 to R52) are closed, each with its run.
+
+Open at the release:
+
+- Revision C's insertion delay is 2.246 ns against the aim of 2.2 ns (limit 2.7 ns) after three
+  routed attempts. The balancing brings every group to the median group's arrival, and a
+  group's own spread adds the rest (specification, The tree as built; run r22). Revision A's
+  stays at 2.549 ns and 0.528 ns, as in release 1.2.
+- The mean ``core_clk`` arrival in revision C's timing model (1.938 ns at the slow corner)
+  lies 0.18 ns below sign-off's mean (2.117 ns). The models are written without the clock
+  port's driving cell, which sign-off keeps (2.160 ns with it on the models' own SPEF), and the
+  top level's clock driver takes its place (integration notes, Revision C).
+- Revision C's decoder pins stand 1.68 um apart where 2.1 um was planned, because the floorplan
+  script divides the window by the pin count in integer arithmetic (specification, Pins).
+- Setting an ``hrdata`` bit has no equal-depth form in the kit (no OR-AND-invert of three
+  terms), so such a fix in either revision gains a gate or needs a timing round. Clearing one
+  can take an ``a221oi_1`` in place of the cone's last ``o21ai_1`` where an existing net gives
+  the term (specification, Spares).
+- Revision A's five general clusters ``w1``, ``w2``, ``e6``, ``e7`` and ``e10`` stand where no
+  design cell lies within 60 um. The spare check fails them with ``--near-design``, which is set
+  for revision C only.
+- Revision C's end regions (about 300 um beside the array) hold little logic. The logic sits in
+  the band under the store and in the lower channel (integration notes, Revision C).
+- Revision C has 315 hold cells against revision A's 181, most of them delay cells. Which paths
+  they pad was not studied.
+- The rule for connecting a spare flop (clock leaf, reset leaf, scan chain) is written down but
+  untried.
+- Sign-off counts the two tie cells whose nets the ID change cut as removed cells of revision
+  A's netlist. They stay in place.
+- Revision B's 5% limit is counted against all placed cells, spares included (2.60%). The
+  design's own 44,804 cells give 2.69%.
+- ``make signoff`` runs revision C's configuration alone. Release 1.3's run by name or through
+  ``SIGNOFF_CONFIGS``, two at a time, since three side by side ran the 48 GB machine out of
+  memory (run r19).
+- Release 1.1's own timing ECO keeps its 0.6 ns margin and its hooks, since ``make`` must
+  rebuild release 1.1 unchanged. The corrected timer serves only the newer ECO stages.
+- The design has about 44,800 placed cells against the plan's estimate of 31,000 (R20, R26).
+- Six mutants survive, the same six as in release 1.2, each explained in run record r17 and in
+  Testbench coverage, mutants and scan shift.
+- The IR drop takes every TopMetal2 strap pin as an ideal source, and the power figure rests on
+  activity without cell delays. The top-level backpressure bound does not catch a data pass that
+  waits for a held ACK/RI stream (the unit bench does).
+
+Release 1.3
+===========
+
+Release 1.3 holds two revisions, which differ only at the decoder read port. Revision A has it
+on the west third of the south edge with 3.5 ns budgets and feeds the current top-level trial.
+Revision B moves it to the east third with 4.3 ns budgets, as an ECO on revision A's routed
+database. Release 1.3 adds 742 spare cells to release 1.2's signed-off revision A as a
+placement ECO (``make spares``), so that a later fix can be made in the metal layers alone. It
+then sets the ID register's low byte, the revision of the block's function, to 0x02 by a
+metal-only ECO on two of those spares (``make id``), so that software can tell release 1.2's
+ACK/RI pass from release 1.1's. Each step is a script on the database before it, with its own
+sign-off configuration, and the change of the RTL and tests is the patch ``eco/rdm_id.patch``,
+which ``make`` applies after release 1.2's ``eco/rdm_uci.patch`` to a copy. Revision B is
+rebuilt on the metal-only layout with a new setup round after its port ECO (runs r18 and r19).
+
+The figures come from run r19, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit c2b0765, which gave SIGNOFF PASS for the spares layout (``signoff/rdm_spares.toml``),
+revision A as delivered (``signoff/rdm_id.toml``) and revision B (``signoff/rdm_revb.toml``),
+with the project's own checks passing on all three. The machine ran out of memory with the
+three side by side and killed the spares configuration's run, which then ran again alone in the
+same checkout. Commit e4449e6 holds their recorded figures. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of 3a1ca40 (e4449e6 with ``make signoff`` running
+two configurations at a time), gave SIGNOFF PASS for all three with nothing open and the own
+checks passing on all three layouts (run record r19).
+
+The layouts that the chain starts from, release 1.1's revision A and release 1.2's revision A,
+are rebuilt by ``make`` and held to run r17's by hash (``make check-chain-starts``). Their
+configurations, ``signoff/rdm.toml`` and ``signoff/rdm_uci.toml``, stay and can be run by name.
+They were not run for this release. Release 1.2's revision A is the chain's start, with its
+figures of run r17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 16 16 15 15
+
+   * - target
+     - specification
+     - release 1.2, revision A (r17)
+     - spares layout
+     - release 1.3, revision A (metal-only ECO)
+     - release 1.3, revision B
+   * - core clock
+     - 115 MHz (8.695 ns), uncertainty 260 ps
+     - met
+     - met
+     - met
+     - met
+   * - worst setup check, functional
+     - 0 ns or more (project aim +0.6 ns)
+     - +0.644 ns (``haddr`` into ``hrdata``)
+     - +0.644 ns (``haddr`` into ``hrdata``)
+     - +0.635 ns (``haddr`` into ``hrdata[9]``; the changed ``hrdata[0]`` and ``hrdata[1]``
+       +0.83 and +0.73 ns on the router's timer)
+     - +0.663 ns (``haddr`` into ``hrdata``)
+   * - hold, both corners, both modes
+     - 0 ns or more, uncertainty 50 ps (project aim +0.03 ns)
+     - +0.050 ns (fast corner)
+     - +0.050 ns (fast corner)
+     - +0.050 ns (fast corner)
+     - +0.052 ns (fast corner)
+   * - scan shift
+     - 25 MHz, eight chains
+     - setup +15.14 ns; every chain shifts
+     - setup +15.14 ns; every chain shifts, spare flops off the chains
+     - setup +15.13 ns; every chain shifts, spare flops off the chains
+     - setup +15.16 ns; every chain shifts, spare flops off the chains
+   * - port budgets (LLR, ACK/RI, decoder, AHB)
+     - 3.5 / 3.9 / 3.5 / 4.5 ns; decoder 4.3 ns in revision B
+     - met
+     - met
+     - met
+     - met
+   * - core clock insertion delay and skew (own check, slow / fast)
+     - 2.7 ns and 0.6 ns at most
+     - 2.549 / 0.528 ns, 1.330 / 0.368 ns
+     - the same
+     - the same
+     - 2.551 / 0.510 ns, 1.333 / 0.369 ns
+   * - what the step keeps
+     - macros, clock tree and other pins frozen
+     -
+     - every cell and the clock tree in place, every existing net's wiring, the masks from
+       Via3 up (674 tie nets routed, no other)
+     - every cell and filler in place, the masks from Via3 up (5 nets routed, 2 tie nets cut)
+     - clock tree unchanged against revision A; spares in place, none used
+   * - cells changed by an ECO
+     - 5% at most
+     -
+     - 742 spares and 674 tie cells added, none moved or removed
+     - none added, moved or resized
+     - 864 added, 81 resized, 259 moved: 2.60% of 46,220 (2.69% of the design's 44,804)
+   * - utilization
+     - 52%
+     - 50.9%
+     - 51.2%
+     - 51.2%
+     - 51.4%
+   * - outline
+     - 4:1 strip, die 4,729,300 um2 at most
+     - die 4,314.24 x 1,096.20 um (4,729,270 um2)
+     - the same
+     - the same
+     - the same
+   * - cells
+     - about 31,000 placed (planned)
+     - 44,804 placed, 34,732 synthesized
+     - 44,804 and 1,416 spare and tie cells
+     - the same, 34,757 synthesized from the patched RTL
+     - 45,668 and 1,416 spare and tie cells
+   * - static IR drop
+     - 3% per rail
+     - 0.070% (0.84 mV), the straps' pins as ideal sources
+     - 0.070% (0.84 mV)
+     - 0.070% (0.84 mV)
+     - 0.070% (0.84 mV)
+   * - power at the workload
+     - no limit
+     - 33.8 mW, 8.10 mW in the clock tree (typical corner)
+     - 33.8 mW, 8.10 mW in the clock tree
+     - 33.8 mW, 8.10 mW in the clock tree
+     - 34.0 mW, 8.17 mW in the clock tree
+   * - signal layers, TopMetal2 spacing
+     - Metal1 to Metal5; 5 um beside lines over 5 um wide
+     - Metal2 to Metal5 used; no TopMetal2 line over 5 um wide
+     - Metal1 to Metal5 used (tie nets on Metal1 to Metal3)
+     - the same
+     - the same
+   * - DRC and LVS
+     - clean, no waiver
+     - no DRC marker (main and extra rules), LVS clean
+     - no DRC marker (main and extra rules), LVS clean
+     - the same
+     - the same
+   * - collection, sustained workload and every run
+     - 2,600 and 8,200 cycles
+     - 1,904 and 5,983 cycles
+     - release 1.2's RTL
+     - 1,904 and 5,983 cycles (patched RTL)
+     - patched RTL, as revision A
+   * - full ACK/RI vectors, symbols back to back (``uci_burst``)
+     - 8,200 cycles
+     - 3,802 and 3,995 cycles
+     - release 1.2's RTL
+     - 3,802 and 3,995 cycles
+     - patched RTL, as revision A
+   * - ``ID`` register
+     - revision of the function in the low byte (interface)
+     - 0x5244_4D01
+     - 0x5244_4D01
+     - 0x5244_4D02
+     - 0x5244_4D02
+   * - coverage
+     - 90% of lines and branches
+     - 99.9% and 99.9%
+     - release 1.2's RTL
+     - 99.9% and 99.9%
+     - patched RTL, as revision A
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - 90% and 85%
+     - release 1.2's RTL
+     - 90% and 85%
+     - patched RTL, as revision A
+
+Revision B's routed wire, recorded with the figures at e4449e6, is 4,523 mm against revision
+A's 4,305 mm, and its standard cells cover 1,020,431 um2 against 1,009,786 um2.
+
+The sign-off command's own report of run r19, shortened:
+
+.. code-block:: text
+
+   run r19, c2b0765, kit's extra DRC rules included:
+   PASS  frozen       16 of 16 items passed, 332 s
+           note: clock_tree: frozen.except allows 66 changes
+           note: logic: frozen.except allows 66 changes
+   PASS  drc          3 of 3 items passed, 3383 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS rdm_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  equiv        6 of 6 items passed, 196 s
+   PASS  frozen       14 of 14 items passed, 457 s
+   PASS  rtl          6 of 6 items passed, 624 s
+   PASS  drc          3 of 3 items passed, 3914 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS rdm_id: 31 passed; not applicable: levels, faults, record
+   PASS  frozen       7 of 7 items passed, 414 s
+   PASS  drc          3 of 3 items passed, 3992 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS rdm_revb: 31 passed; not applicable: levels, faults, record
+   own checks: 14 passed, 0 failed on each of the three layouts
+
+   release run, 3a1ca40:
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rdm_spares: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rdm_id: 32 passed; not applicable: levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rdm_revb: 32 passed; not applicable: levels, faults
+   own checks: 14 passed, 0 failed on each of the three layouts
+
+Changes from release 1.2 (specification, Spare cells and Release 1.3; run records r18 and r19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 (r17)
+     - release 1.3 (r19)
+   * - spare cells
+     - none
+     - 742 in 33 clusters (22 of 13 kinds each, 38 beside the AHB read multiplexer), each input
+       on a tie cell of its own, the 674 tie nets routed with every existing net held: no
+       existing wire moved, no mask from Via3 up changed
+   * - ``ID`` register
+     - 0x5244_4D01, as in releases 1.0 and 1.1
+     - 0x5244_4D02; the low byte is the revision of the block's function (R42)
+   * - how the ID change was made
+     -
+     - patch in ``eco/``; the two changed register inputs found by function against the spares
+       layout and proved, each built with one spare after the old net; no cell added, removed,
+       moved or resized; Metal1 to Metal3, Via1 and Via2 changed
+   * - revision B
+     - port ECO on release 1.2's revision A, no setup round: +0.589 ns
+     - port ECO on the metal-only layout, then a setup round on its extracted wires with a gate
+       at +0.6 ns
+   * - integration notes
+     - no spares
+     - the clusters, their naming and ties, the spares left, the masks changed, and what
+       software does with an ID that reads 0x01
+
+Closed in release 1.3: its three configurations are signed off from a clean checkout and at the
+release run, with the project's own checks passing on all three layouts. The spares stage placed
+742 spares of the planned kinds and numbers in every planned region, every register within
+236.3 um of a full cluster, and changed no existing net's wiring. The 45,485 nets of release 1.2
+keep their DEF entries byte for byte, and sign-off's frozen check holds every layer from Via3
+up, the placement and the clock tree. The ID register reads the new revision through a change
+in metal alone: two spares, five nets, Metal1 to Metal3 with Via1 and Via2. ``equiv`` and
+``rtl`` prove the layout against the patched RTL, and the frozen check holds the base layers and
+the masks from Via3 up. Revision B, rebuilt on that layout with its new setup round, reads
++0.663 ns of setup (R47, so release 1.2's +0.589 ns is closed), changes 2.60% of the cells and
+leaves the spares where they are. The findings of the review of release 1.2 (R42) and of the
+plan's reading (R43 to R47) are closed, each with the run that covers it.
+
+Open at the release:
+
+- No existing net in the ``hrdata`` cones gave the ID term in a form that a spare of one input
+  more could take in place of the cones' last ``o21ai_1``, so each changed bit gained a gate,
+  about 0.4 ns of setup (run r19). The worst ``hrdata`` ends, at +0.635 ns, could not take such a
+  gate and keep the +0.6 ns aim. A fix there needs a swap at equal depth or a timing round.
+- Five general clusters (``w1``, ``w2``, ``e6``, ``e7``, ``e10``) stand where no named cell lies
+  within 60 um. They keep the block's corners within the distance bound, and a fix from them
+  needs longer wires.
+- The rule for connecting a spare flop (clock leaf, reset leaf, scan chain) is written down but
+  untried.
+- Sign-off counts the two tie cells whose nets the ID change cut as removed cells of the
+  netlist. They stay in place, as the frozen check of the base layers shows.
+- The 5% limit of revision B is counted against all placed cells, spares included (2.60%). The
+  design's own 44,804 cells give 2.69%. ``make cell-classes`` counts the spares among logic,
+  registers, tie cells and diodes.
+- ``make signoff`` runs two configurations at a time, because three side by side with their DRC
+  decks ran the 48 GB machine out of memory in run r19, which ran the spares configuration again
+  alone.
+- Insertion delay is 2.549 ns against the aim of 2.2 ns (limit 2.7 ns) and skew 0.528 ns, as in
+  release 1.2. Copies of the wide-spread clock gates were not tried (runs r14 and r17).
+- Release 1.1's own timing ECO keeps its 0.6 ns margin and its hooks, since ``make`` must
+  rebuild release 1.1 unchanged. The corrected timer serves only the newer ECO stages.
+- The design has 44,804 placed cells against the plan's estimate of 31,000 (R20, R26).
+- Six mutants survive, the same six as in release 1.2, each explained in run record r17 and in
+  Testbench coverage, mutants and scan shift.
+- The IR drop takes every TopMetal2 strap pin as an ideal source, and the power figure rests on
+  activity without cell delays. The top-level backpressure bound does not catch a data pass that
+  waits for a held ACK/RI stream (the unit bench does).
+
+Release 1.2
+===========
+
+Release 1.2 makes the ACK/RI pass fast enough for data symbols sent back to back, as a late
+functional ECO on release 1.1's signed-off revision A. The released RTL (commit b7b999d),
+testbench and scripts stay as they are. The change is the patch ``eco/rdm_uci.patch``, which
+``make`` applies to a copy, and ``make uci`` copies the changed cones into release 1.1's final
+database (run record r17). Revision B is rebuilt on the ECO's layout.
+
+The figures come from run r17, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 757ef57, which gave SIGNOFF PASS for release 1.1's revision A (the ECO's base), the ECO
+(``signoff/rdm_uci.toml``) and revision B. Commit 4f7cbe6 holds their recorded figures. The
+release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 4f7cbe6, gave
+SIGNOFF PASS for all three with nothing open and the own checks passing on all three layouts
+(run record r17). Release 1.1's revision A is the ECO's unchanged base, judged again in the same
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 19 20 19
+
+   * - target
+     - specification
+     - release 1.1, revision A
+     - release 1.2, revision A (ECO)
+     - release 1.2, revision B
+   * - core clock
+     - 115 MHz (8.695 ns), uncertainty 260 ps
+     - met
+     - met
+     - met
+   * - worst setup check, functional
+     - 0 ns or more (project aim +0.6 ns)
+     - +0.632 ns (``haddr`` into ``hrdata``)
+     - +0.644 ns (``haddr`` into ``hrdata``)
+     - +0.589 ns (a bit-collection path, open below)
+   * - hold, both corners, both modes
+     - 0 ns or more, uncertainty 50 ps (project aim +0.03 ns)
+     - +0.041 ns (fast corner)
+     - +0.050 ns (fast corner)
+     - +0.050 ns (fast corner)
+   * - scan shift
+     - 25 MHz, eight chains
+     - setup +15.13 ns; every chain shifts
+     - setup +15.14 ns; every chain shifts
+     - setup +15.14 ns; every chain shifts
+   * - port budgets (LLR, ACK/RI, decoder, AHB)
+     - 3.5 / 3.9 / 3.5 / 4.5 ns; decoder 4.3 ns in revision B
+     - met
+     - met
+     - met
+   * - core clock insertion delay and skew (own check, slow / fast)
+     - 2.7 ns and 0.6 ns at most
+     - 2.381 / 0.366 ns, 1.326 / 0.367 ns
+     - 2.549 / 0.528 ns, 1.330 / 0.368 ns
+     - 2.554 / 0.509 ns, 1.341 / 0.373 ns
+   * - clock tree against the start
+     - trunk, branches and gates unchanged
+     -
+     - 2,492 tree buffers and gates unchanged; the 137 new registers on planned leaves with room
+       or on 17 new leaves under 3 new branches
+     - unchanged against the ECO (sign-off's frozen check)
+   * - cells changed by an ECO
+     - 5% at most
+     -
+     - 1,229 added, 449 removed, 2 moved: 2.80% of 44,024
+     - 862 added, 78 resized, 257 moved: 2.67% of 44,804
+   * - utilization
+     - 52%
+     - 50.6%
+     - 50.9%
+     - 51.1%
+   * - outline
+     - 4:1 strip, die 4,729,300 um2 at most
+     - die 4,314.24 x 1,096.20 um (4,729,270 um2)
+     - the same
+     - the same
+   * - cells
+     - about 31,000 placed (planned)
+     - 44,024 placed, 34,347 synthesized
+     - 44,804 placed, 34,732 synthesized
+     - 45,666 placed
+   * - static IR drop
+     - 3% per rail
+     - 0.069% (0.83 mV), the straps' pins as ideal sources
+     - 0.070% (0.84 mV)
+     - 0.070% (0.84 mV)
+   * - power at the workload
+     - no limit
+     - 33.0 mW, 7.80 mW of it in the clock tree (typical corner)
+     - 33.8 mW, 8.10 mW in the clock tree
+     - 34.0 mW, 8.15 mW in the clock tree
+   * - signal layers, TopMetal2 spacing
+     - Metal1 to Metal5; 5 um beside lines over 5 um wide
+     - Metal2 to Metal5 used; no TopMetal2 line over 5 um wide
+     - the same
+     - the same
+   * - DRC and LVS
+     - clean, no waiver
+     - no DRC marker (main and extra rules), LVS clean
+     - the same
+     - the same
+   * - collection, sustained workload
+     - 2,600 cycles at 8 lanes
+     - 1,904 cycles
+     - 1,904 cycles
+     - patched RTL, as revision A
+   * - collection, every run
+     - 8,200 cycles
+     - 4,703 cycles (symbols of full ACK/RI vectors one period apart)
+     - 5,983 cycles (``uci_tready`` held low 3,000 cycles past the last beat); 4,703 with it high
+     - patched RTL, as revision A
+   * - full ACK/RI vectors, symbols back to back (``uci_burst``)
+     - 8,200 cycles
+     - 9,242 and 10,012 cycles, run by hand (R24)
+     - 3,802 and 3,995 cycles (``bench_uci_burst_cycles`` 3,995)
+     - patched RTL, as revision A
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 100%
+     - 99.9% and 99.9%
+     - patched RTL, as revision A
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - 90% and 85%
+     - 90% and 85%
+     - patched RTL, as revision A
+
+The sign-off command's own report of run r17 and of the release run, shortened:
+
+.. code-block:: text
+
+   run r17, 757ef57, kit's extra DRC rules included:
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3752 s
+   SIGNOFF PASS rdm: 30 passed; not applicable: frozen, levels, faults, record
+   PASS  frozen       6 of 6 items passed, 267 s
+           note: clock_tree: frozen.except allows 173 changes
+   PASS  equiv        6 of 6 items passed, 299 s
+   PASS  rtl          6 of 6 items passed, 935 s
+   PASS  drc          3 of 3 items passed, 3621 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS rdm_uci: 31 passed; not applicable: levels, faults, record
+   PASS  frozen       7 of 7 items passed, 403 s
+   PASS  drc          3 of 3 items passed, 3579 s
+   SIGNOFF PASS rdm_revb: 31 passed; not applicable: levels, faults, record
+   own checks: 9 passed, 0 failed; 11 passed, 0 failed; 11 passed, 0 failed
+
+   release run, 4f7cbe6:
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rdm: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rdm_uci: 32 passed; not applicable: levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rdm_revb: 32 passed; not applicable: levels, faults
+
+Changes from release 1.1 (specification, Release 1.2; run record r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1 (r16)
+     - release 1.2 (r17)
+   * - ACK/RI pass
+     - one LLR pair a cycle after each row's store read; 9,934 cycles for full 16QAM vectors
+     - a beat a cycle from a second row buffer, next row read while the current one is sent;
+       3,016 cycles for the same vectors
+   * - symbol spacing
+     - full ACK/RI vectors need symbols one period apart
+     - no condition; ``uci_tready`` backpressure delays collection by at most the cycles that
+       beats waited at the port
+   * - how the change was made
+     -
+     - patch in ``eco/``, changed cones found by function and copied into release 1.1's
+       database; 1,229 cells added, 449 removed, none resized (2.80% of 44,024)
+   * - timing ECO margin
+     - 0.6 ns, on a reason that did not hold
+     - 0.66 ns from the measured gap (router against sign-off within 12 ps on sign-off's
+       parasitics); the rest is the detailed route of the changed nets
+   * - revision B
+     - built on release 1.1's revision A
+     - built on the ECO's layout by the same ``make revb``
+   * - integration notes
+     - no word on fill
+     - no fill in the block, the top level's fill duties and the density per layer
+
+Closed in release 1.2: the three configurations are signed off in one run, with the project's
+own checks passing on all three layouts. ``uci_burst`` is a sign-off run and meets one symbol
+period with the symbols back to back, so the interface no longer asks for symbol spacing (R24).
+The change went in as an ECO on release 1.1's database within 2.80% of its standard cells, with
+the macros, pins, outline, power grid and the clock tree's trunk, branches, leaves and gates as
+released, the ECO's netlist proved equal to the patched RTL, and the ECO's timing at least as
+good as release 1.1's aims (+0.644 ns setup, +0.050 ns hold). Revision B's setup was left open,
+below. The review findings of release 1.1 are closed (R37 to R40). The timer gap is measured and
+its causes set right for the ECO stages, the reason once given against copied clock gates is
+corrected, the wire length is split by net class, and the integration notes state the fill
+duties and each revision's density.
+
+Open at the release:
+
+- Insertion delay of release 1.1's tree is 2.381 ns against the aim of 2.2 ns (limit 2.7 ns),
+  and the ECO's new branches take it to 2.549 ns. Copies of the wide-spread clock gates per
+  region, which sign-off's logic checks accept (R38), were not tried (run r14, R28).
+- The ECO's clock branches were found by trial: eight attempts in r17 before skew held below
+  0.6 ns with its slew within 150 ps. It stands at 0.528 ns at the slow corner, closer to the
+  limit than release 1.1's 0.366 ns.
+- Revision B's worst setup check is +0.589 ns, short of the project's aim of +0.6 ns (release
+  1.1's revision B: +0.632 ns; sign-off's limit of 0 ns is met). Revision B's port ECO rerouted
+  a 650 um net that a ``nor2_1`` drives in bit collection, from ``u_bit_collect.g_segment[0]``
+  into ``l1_take_a[0]``, and its delay rose from 0.908 to 1.471 ns on the router's timer. The
+  port ECO had no setup round on its extracted wires, which would buffer that net (run r17).
+  Release 1.3 added that round.
+- Release 1.1's own timing ECO keeps its 0.6 ns margin and its hooks, since ``make`` must
+  rebuild release 1.1 unchanged. The corrected timer serves only the new ECO stages.
+- The design has 44,804 placed cells against the plan's estimate of 31,000 (R20, R26).
+- Survivors of the mutant draw are listed with their reasons in run record r17. The six of
+  release 1.1 are explained in Testbench coverage, mutants and scan shift.
+- The IR drop takes every TopMetal2 strap pin as an ideal source, and the power figure rests on
+  activity without cell delays.
+
+Release 1.1
+===========
+
+Release 1.1 re-implements revision A from the same RTL and testbench with a planned clock tree,
+planned reset and scan enable trees and repair confined to what a limit asks for, and rebuilds
+revision B on it. Against release 1.0 the clock tree takes 7.8 mW instead of 13.7 mW (33.0 mW in
+all instead of 38.9 mW), the worst setup check is +0.632 ns instead of +0.249 ns, skew is
+0.366 ns instead of 0.420 ns, and repair buffers fell from 8,312 to 3,408.
+
+Revision A is signed off on the layout that a clean checkout of commit 9745567 builds (run r16),
+and revision B on the layout of commit 1e96c64, whose ECO also repairs hold, with the RTL frozen
+at commit b7b999d. Commit 4d11c63 holds the recorded figures of both and builds both layouts.
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 4d11c63, gave
+SIGNOFF PASS for both revisions with nothing open (run record r16). The figures below come from
+that release run (``signoff/rdm.toml`` and ``signoff/rdm_revb.toml``) and the project's own
+checks on both layouts. Revision A's equal those of run r16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - specification
+     - revision A
+     - revision B
+   * - core clock
+     - 115 MHz (8.695 ns), uncertainty 260 ps
+     - met; worst register path +0.863 ns (an SRAM read), reset recovery +5.665 ns
+     - met
+   * - fabric clock
+     - 100 MHz (10 ns), uncertainty 300 ps
+     - met; worst check of the block +0.632 ns (``haddr`` into ``hrdata``)
+     - +0.632 ns
+   * - hold, both corners, both modes
+     - 0 ns or more, uncertainty 50 ps
+     - +0.041 ns (fast corner)
+     - +0.054 ns (fast corner)
+   * - scan shift
+     - 25 MHz, eight chains
+     - setup +15.13 ns; every chain shifts
+     - the same
+   * - port budgets (LLR, ACK/RI, decoder, AHB)
+     - 3.5 / 3.9 / 3.5 / 4.5 ns; decoder 4.3 ns in revision B
+     - met
+     - met, decoder ports +1.361 ns setup, +0.265 ns hold
+   * - core clock insertion delay and skew (own check, slow / fast)
+     - 2.7 ns and 0.6 ns at most
+     - 2.381 / 0.366 ns, 1.326 / 0.367 ns
+     - 2.395 / 0.362 ns, 1.338 / 0.375 ns
+   * - clock tree in revision B
+     - unchanged
+     -
+     - buffers, gates, places and sinks unchanged (sign-off's frozen check)
+   * - cells changed by the ECO
+     - 5% at most
+     -
+     - 1,203 of 44,024 added, resized or moved (2.73%), none removed
+   * - utilization
+     - 52%
+     - 50.6%
+     - 50.8%
+   * - outline
+     - 4:1 strip, die 4,729,300 um2 at most
+     - core 4,294.08 x 1,073.52 um, die 4,314.24 x 1,096.20 um (4,729,270 um2)
+     - the same
+   * - cells
+     - about 31,000 placed (planned)
+     - 44,024 placed, 34,347 synthesized
+     - 44,892 placed
+   * - static IR drop
+     - 3% per rail
+     - 0.069% (0.83 mV), the straps' pins as ideal sources
+     - 0.069%
+   * - power at the workload
+     - no limit
+     - 33.0 mW (typical corner), 7.8 mW of it in the clock tree
+     - 33.2 mW
+   * - signal layers
+     - Metal1 to Metal5
+     - Metal2 to Metal5 used
+     - the same
+   * - TopMetal2 spacing
+     - 5 um beside lines over 5 um wide
+     - no TopMetal2 line is over 5 um wide (4 um straps)
+     - the same
+   * - DRC and LVS
+     - clean, no waiver
+     - no DRC marker (main and extra rules, run r16), LVS clean
+     - no DRC marker (main rules in the release run; extra rules in a DRC run of their own, run
+       record r16), LVS clean
+   * - collection, sustained workload
+     - 2,600 cycles at 8 lanes
+     - 1,904 cycles
+     - same RTL
+   * - collection, every run, worst legal subframes included
+     - 8,200 cycles
+     - 4,703 cycles
+     - same RTL
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 100%
+     - same RTL
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - 90% and 85%
+     - same RTL
+
+The sign-off command's own report of run r16 and of the release run, shortened:
+
+.. code-block:: text
+
+   run r16, 9745567:
+   PASS  drc          3 of 3 items passed, 3580 s
+   SIGNOFF PASS rdm: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS rdm_revb: 31 passed; not applicable: levels, faults, record
+
+   release run, 4d11c63:
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1031 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rdm: 31 passed; not applicable: frozen, levels, faults
+   PASS  frozen       7 of 7 items passed, 579 s
+   PASS  drc          3 of 3 items passed, 1189 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rdm_revb: 32 passed; not applicable: levels, faults
+
+Changes from release 1.0 (specification, Clocking; run records r14 to r16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (r13)
+     - release 1.1 (r16)
+   * - clock tree
+     - tree builder below the trunk, ``inv_16`` leaves, 2,472 buffers and inverters
+     - planned levels of ``buf_2`` to ``buf_16`` below an eight-region trunk, balanced at group
+       and region roots, 2,389 buffers and inverters
+   * - clock tree power
+     - 13.70 mW
+     - 7.80 mW
+   * - core reset and scan enable
+     - repair chains up to 35 and 27 deep
+     - planned trees, five cells from the reset multiplexer to any reset pin
+   * - raw reset ports' check
+     - input delay from the mean clock arrival, max delay from the edge: +0.249 ns
+     - both from the edge: +2.719 ns
+   * - repair buffers
+     - 8,312
+     - 3,408 (``make repair-classes`` sorts them by step and net)
+   * - hand-off views
+     - functional models
+     - functional models and shift-mode models at slow and fast corners
+   * - sign-off configurations
+     - revision B listed bit collection as retimed
+     - shared entries in ``signoff/rdm.common.toml``, no retimed entry
+
+Closed in release 1.1: both revisions are signed off, with the project's own checks passing on
+both layouts. The clock tree, the reset and scan enable distribution and the repair are planned
+and measured (runs r14 to r16). Clock power is 43% lower, skew meets the 0.42 ns aim, reset
+recovery exceeds the SRAM reads' slack, and no reset path goes deeper than its tree. Every legal
+subframe of the standard that the testbench runs is collected within one symbol period, and
+``make views`` builds every hand-off view of both revisions, each read back (integration notes).
+
+Open at the release:
+
+- Insertion delay is 2.381 ns against the aim of 2.2 ns (limit 2.7 ns), after four attempts.
+  The trunk takes 0.9 to 1.0 ns to the regions, and the clock gates whose registers spread over
+  2 mm or more need about 1.3 ns below them. Copies of those gates for each region were not
+  tried (run r14, R28).
+- Standard cells rose from 43,706 to 44,021, because synthesis's 1,714 buffers now stay and the
+  tied reset pins get 1,036 tie cells where 1,294 buffers stood. The design has 44,024 placed
+  cells against the plan's estimate of 31,000 (R20, R26).
+- The bounds on collection assume that each symbol arrives one symbol period after the one
+  before, as the interface states. With full ACK/RI vectors and symbols sent back to back,
+  collection takes 9,242 cycles, over one symbol period (review finding R24; the ``uci_burst``
+  test, run by hand, shows it). Release 1.2 closed this.
+- Six mutants survive, each explained in Testbench coverage, mutants and scan shift.
+- The IR drop takes every TopMetal2 strap pin as an ideal source, and the power figure rests on
+  activity without cell delays.
+
+Release 1.0
+===========
+
+Release 1.0 holds two revisions, which differ only at the decoder read port. Revision A has it
+on the west third of the south edge with 3.5 ns budgets and feeds the current top-level trial.
+Revision B moves it to the east third with 4.3 ns budgets, as an ECO on revision A's routed
+database. Both are signed off on the layouts that a clean checkout builds (run r13, commits
+f2cc437 and ea18ace, which build the same layouts), with the RTL frozen at commit b7b999d. The
+release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ea18ace, gave
+SIGNOFF PASS for both revisions with nothing open.
+
+The figures come from the whole sign-off runs of run r13 (``signoff/rdm.toml`` and
+``signoff/rdm_revb.toml``) and the project's own checks, whose verdicts were SIGNOFF PASS for
+both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - specification
+     - revision A
+     - revision B
+   * - core clock
+     - 115 MHz (8.695 ns), uncertainty 260 ps
+     - +0.249 ns (a reset recovery check; setup proper +0.754 ns)
+     - +0.248 ns
+   * - fabric clock
+     - 100 MHz (10 ns), uncertainty 300 ps
+     - met
+     - met
+   * - hold, both corners, both modes
+     - 0 ns or more, uncertainty 50 ps
+     - +0.030 ns (fast corner)
+     - +0.030 ns (fast corner)
+   * - scan shift
+     - 25 MHz, eight chains
+     - setup +15.18 ns; every chain shifts
+     - the same
+   * - port budgets (LLR, ACK/RI, decoder, AHB)
+     - 3.5 / 3.9 / 3.5 / 4.5 ns; decoder 4.3 ns in revision B
+     - met
+     - met, decoder ports +1.239 ns setup, +0.187 ns hold
+   * - core clock insertion delay and skew (own check, slow / fast)
+     - 2.7 ns and 0.6 ns at most
+     - 2.521 / 0.420 ns, 1.288 / 0.322 ns
+     - 2.524 / 0.424 ns, 1.296 / 0.330 ns
+   * - clock tree in revision B
+     - unchanged
+     -
+     - buffers, gates, places and sinks unchanged (sign-off's frozen check)
+   * - cells changed by the ECO
+     - 5% at most
+     -
+     - 890 of 43,721 added, resized or moved (2.04%), none removed
+   * - utilization
+     - 52%
+     - 51.4%
+     - 51.5%
+   * - outline
+     - 4:1 strip, die 4,729,300 um2 at most
+     - core 4,294.08 x 1,073.52 um, die 4,314.24 x 1,096.20 um (4,729,270 um2)
+     - the same
+   * - cells
+     - about 31,000 placed (planned)
+     - 43,721 placed, 34,347 synthesized
+     - 44,143 placed
+   * - static IR drop
+     - 3% per rail
+     - 0.076% (0.91 mV), the straps' pins as ideal sources
+     - 0.076%
+   * - power at the workload
+     - no limit
+     - 38.9 mW (typical corner)
+     - 39.0 mW
+   * - signal layers
+     - Metal1 to Metal5
+     - Metal2 to Metal5 used
+     - the same
+   * - TopMetal2 spacing
+     - 5 um beside lines over 5 um wide
+     - no TopMetal2 line is over 5 um wide (4 um straps)
+     - the same
+   * - DRC and LVS
+     - clean, no waiver
+     - no DRC marker (main and extra rules), LVS clean
+     - the same
+   * - collection, sustained workload
+     - 2,600 cycles at 8 lanes
+     - 1,904 cycles
+     - same RTL
+   * - collection, every run, worst legal subframes included
+     - 8,200 cycles
+     - 4,703 cycles
+     - same RTL
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 100%
+     - same RTL
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - 90% and 85%
+     - same RTL
+
+The sign-off command's own report of run r13, shortened:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3162 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS rdm: 29 passed; not applicable: lock, frozen, levels, faults, record
+   PASS  frozen       7 of 7 items passed, 290 s
+   PASS  drc          3 of 3 items passed, 3186 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS rdm_revb: 30 passed; not applicable: lock, levels, faults, record
+
+   release run, ea18ace:
+   SIGNOFF PASS rdm: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS rdm_revb: 32 passed; not applicable: levels, faults
+
+Closed in release 1.0: both revisions are signed off, with the project's own checks passing on
+both layouts. Every legal subframe of the standard that the testbench runs is collected within
+one symbol period, the largest ACK and RI vectors meet 2,600 cycles, no x reaches the
+equivalence reference, and sign-off's RTL comparison needs no exception. ``make views`` builds
+every hand-off view of both revisions, and each is read back (integration notes).
+
+Open at the release:
+
+- The bounds on collection assume that each symbol arrives one symbol period after the one
+  before, as the interface states. With full ACK/RI vectors and symbols sent back to back,
+  collection takes 9,242 cycles, over one symbol period (review finding R24; the ``uci_burst``
+  test, run by hand, shows it).
+- The design has 43,721 placed cells against the plan's estimate of 31,000 (R20, R26).
+- Setup slack is +0.249 ns, down from +0.909 ns at the first freeze, and insertion delay is
+  2.521 ns against the 2.7 ns limit.
+- Six mutants survive, each explained in Testbench coverage, mutants and scan shift.
+- The IR drop takes every TopMetal2 strap pin as an ideal source, and the power figure rests on
+  activity without cell delays.
