@@ -469,7 +469,7 @@ fanout limit alone asks for 2,003 buffers on the resets and the scan enable, so 
 
 Tied SRAM pins (BIST inputs, unused data and mask bits) share a tie cell, up to eight pins of one
 macro within 50 um. The standard cells covered 1.017 mm2 in release 1.0 (utilization 51.4%,
-run r13); the figures of releases 1.1 and 1.2 are in the README.
+run r13); the figures of releases 1.1 and 1.2 are in the release history.
 
 The SRAMs form a centred array of three columns, 40 um apart (core x 930 to 3,364), and three
 rows.
@@ -1121,7 +1121,7 @@ descrambler and bit collection move into the band, and the AHB slave with its re
 was planned at the west end beside its pins and the fabric clock. The placer put most of it in
 the west part of the band instead, next to the west end (the ``hrdata`` registers' median lies
 at x 781 um, the spare cluster there with it), since the register file feeds the whole band;
-the west end holds little logic (picture in the README). Each SRAM has all its signal pins
+the west end holds little logic (picture in the integration notes). Each SRAM has all its signal pins
 on one long edge, and none faces south. A band south of bank row 2 would face only the back of
 that row and a pinless edge, and its logic would reach the lower channel only around the array
 or over it on Metal5. The band under the store faces the store's pins and lies on the data's
