@@ -611,11 +611,14 @@ def main():
         registers[name] = pins
 
     # Clock edge and data pin cost per cell type, fitted over every register
+    # on a clock tree
     by_master = defaultdict(list)
-    for name, pins in registers.items():
-        by_master[power[name]["cell"]].append(name)
-    pooled_rows = [[registers[name][pin] for pin in ("CLK", "D", "SCD")] + [1.0] for name in registers]
-    pooled = fit(pooled_rows, [power[name]["internal"] for name in registers])
+    for name in registers:
+        if name in sinks:
+            by_master[power[name]["cell"]].append(name)
+    fitted = [name for names in by_master.values() for name in names]
+    pooled_rows = [[registers[name][pin] for pin in ("CLK", "D", "SCD")] + [1.0] for name in fitted]
+    pooled = fit(pooled_rows, [power[name]["internal"] for name in fitted])
     costs = {}
     fit_rows = []
     for master, names in sorted(by_master.items()):
