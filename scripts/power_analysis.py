@@ -926,8 +926,9 @@ def main():
     copies = [name for name in cells if level[name] == "clock gate copies"]
     ranking.append(["layout", f"clock delay buffers that balance groups and regions ({len(balancing)})",
                     sum(power[name]["total"] for name in balancing)])
-    ranking.append(["layout", f"clock gate copies ({len(copies)}), cell and output net",
-                    sum(power[name]["total"] for name in copies)])
+    # A copy's output net already counts in its group's tree
+    ranking.append(["layout", f"clock gate copies ({len(copies)}), the cells alone",
+                    sum(power[name]["internal"] + power[name]["leakage"] for name in copies)])
     ranking.append(["registers", "other register groups, each under 0.02 mW", rest["registers"]])
     ranking.append(["data pins", "other units' data pins, each under 0.02 mW", rest["data pins"]])
     ranking.sort(key=lambda line: -line[2])
