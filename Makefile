@@ -30,6 +30,7 @@ include tools/revc.mk
 include mk/findings.mk
 include mk/revc_checks.mk
 include mk/revc_signoff.mk
+include mk/power_analysis.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb

@@ -285,3 +285,14 @@ commit that it ran and its record.
      - 51.7% (C)
      - r22_revc_closure.rst
 
+   * - r23 power analysis of revision C (release 1.4's layout): power by unit, clock level, register group, SRAM access and hold path, waste ranked
+     - 38acb36 on run r22's sign-off output (544655e)
+     - analysis only, no layout built
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,010,710 (C, as read)
+     - 51.7% (C, as read)
+     - r23_power_analysis.rst
