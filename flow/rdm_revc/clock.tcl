@@ -616,6 +616,64 @@ proc root_limit {net} {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Inside an SRAM branch, the pins that hang on the branch's own net (the
+# macro's clock, the free-running request and read flops) arrive a gate and
+# its levels ahead of the launch and output registers. Each such pin gets a
+# delay cell at a time, the slowest whose step fits the gap, until it is
+# within the pad threshold of the branch's latest gated group.
+set sram_nets {}
+foreach wrapper $wrappers {
+  foreach suffix {{} _n} {
+    set net [$block findNet clk_sram_${wrapper}$suffix]
+    if {$net ne "NULL"} {
+      lappend sram_nets $net
+    }
+  }
+}
+set sram_padded 0
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+  set added_now 0
+  foreach net $sram_nets {
+    lassign [direct_sinks $net] registers roots
+    if {$roots eq {}} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap root $roots {mean_arrival [sinks_below [[subtree_output $root] getNet]]}]]
+    foreach pin $registers {
+      set gap [expr {$latest - [edge_arrival [sta_pin $pin]]}]
+      if {$gap < $clock_pad_threshold} {
+        continue
+      }
+      set pad_cell [lindex $clock_sram_pad_cells end-1]
+      foreach {cell step} $clock_sram_pad_cells {
+        if {$step <= $gap} {
+          set pad_cell $cell
+          break
+        }
+      }
+      set input_net [$pin getNet]
+      set name [string map {\\ {} [ _ ] _ . _ / _} "[[$pin getInst] getName]_[[$pin getMTerm] getName]"]
+      lassign [pin_xy $pin] x y
+      set delay [add_cell clkbuf_pad_${name}_$round $pad_cell $x $y]
+      set pad_net [add_net clk_pad_${name}_$round]
+      $pin disconnect
+      [$delay findITerm A] connect $input_net
+      [$delay findITerm X] connect $pad_net
+      $pin connect $pad_net
+      dict set level_insts [$delay getName] pad
+      incr added_now
+      incr sram_padded
+    }
+  }
+  puts "clock: SRAM branch round $round put $added_now delay cells in front of early pins"
+  if {$added_now == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set first_levels [dict create]
 foreach root $subtrees {
   set output [subtree_output $root]

@@ -54,6 +54,16 @@ set clock_copy_span 600
 set clock_copy_max 200
 set clock_copy_min 4
 
+# Delay cells that bring an SRAM branch's ungated pins level with its gated
+# registers, slowest first, each with its step in ns at the slow corner on
+# a single clock pin (Liberty tables at 0.1 ns input slew and about 20 fF)
+set clock_sram_pad_cells {
+  sg13g2_dlygate4sd3_1 0.65
+  sg13g2_dlygate4sd2_1 0.38
+  sg13g2_dlygate4sd1_1 0.30
+  sg13g2_buf_2 0.10
+}
+
 # Timing ECO on the routed extraction with the corrected timer, which reads
 # sign-off's slack within 12 ps on the same wires; the detailed route of the
 # changed nets moved sign-off's slack by up to 0.06 ns more (run r17)
