@@ -10,9 +10,10 @@ per-instance power table, the clock cell list, the workload's pin activity and t
 typical Liberty), its ``layout/final.def``, and the layout folder ``revc`` (the final database
 with its fast extraction, and the repair records of every stage).
 
-The analysis ran at commit ``ef833dc`` on four threads. The Makefile does not include
-``mk/power_analysis.mk`` yet, so it was given to make after it, with ``R22`` the release run's
-build folder:
+The analysis ran at commit ``ef833dc`` on four threads. The Makefile did not include
+``mk/power_analysis.mk`` at that commit, so it was given to make after it, with ``R22`` the
+release run's build folder (from the next commit on, ``make power-analysis`` takes the same
+variables):
 
 .. code-block:: text
 
