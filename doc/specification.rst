@@ -1494,3 +1494,172 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 through the review table. Release 1.2's RTL is b7b999d with the patch ``eco/rdm_uci.patch``,
 which ``make`` applies to a copy; its reason is the failing ``uci_burst`` test (R24). Release 1.3's
 adds ``eco/rdm_id.patch`` after it, whose reason is review finding R42.
+
+Power recovery
+==============
+
+Release 1.5 implements revision C again from a power copy of the RTL. ``make power-src`` applies
+``eco/rdm_power.patch`` after ``eco/rdm_uci.patch`` and ``eco/rdm_id.patch`` to a copy in
+``build/power/src``, which ``designs/rdm_power.json`` describes for sign-off. The copy keeps every
+port, latency and function of release 1.3's RTL, and the ID stays 0x5244_4D02. What changes is
+when registers load. In release 1.4 about 2,300 register bits loaded in every cycle a value that
+nothing read, most of them in the SRAM wrappers (run r22). They now hold instead, behind new clock
+gates or behind enables that synthesis turns into gates, and the configuration registers no longer
+see the AHB write data outside a write.
+
+SRAM wrappers
+-------------
+
+Each of the nine wrappers gains an input ``scan_en``, driven from the top's port, and two clock
+gates. The request register ``req_launch`` still loads at every falling edge, so it returns to 0
+after an access. The write enable, address, data and mask launch registers load at a falling edge
+only when ``req`` is 1. Their gate runs on the inverted clock (``clock_n``). The gate cell latches
+its enable while its clock input is low, which on the inverted clock is the high half of the
+cycle, so it takes the request launched at the rising edge and passes the falling edge that
+follows. A gate on the true clock would latch the request a cycle late, and a lone write after an
+idle cycle would reach the macro with the address and data of the cycle before. The request's path
+into the gate is half a period long and is timed as such. For timing, the launch registers stay
+falling-edge registers of ``core_clk`` through the inverter.
+
+The output register ``rdata`` loads at a rising edge only when the macro read at the rising edge
+before. ``read_done``, a free-running copy of ``read_enable``, opens its gate. Between reads it
+holds the value that release 1.4 loaded again in every cycle, because the macro changes
+``A_DOUT`` only in a read and the wrapper holds ``A_REN`` low on writes. Its consumers do read it
+while it holds: the store returns words 3 to 5 of a row straight from these registers, and the row
+reader may take a row late. A decoder read still runs as before. The port samples the address at
+edge n, the launch registers load at the falling edge after it, the macro reads at n + 1,
+``rdata`` loads at n + 2 and the port's output registers at n + 3.
+
+In scan shift (``scan_en`` = 1) both gates are open, and in test mode the macro is never enabled,
+as before.
+
+Clock gates
+-----------
+
+The patch adds eighteen gates and narrows the enable of one. Every gate is an ``rdm_clock_gate``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+     - test enable
+   * - ``u_store0`` to ``u_store2``, ``u_bank_s0`` to ``u_bank_q1``: ``u_launch_gate``
+     - ``clock_n``, the wrapper's ``clk`` inverted
+     - ``req``
+     - ``scan_en``
+   * - the same nine wrappers: ``u_read_gate``
+     - ``clk``
+     - ``read_done``
+     - ``scan_en``
+   * - ``u_bit_collect.u_walker.u_pipe_gate`` (was ``advance``)
+     - ``clk``
+     - ``advance`` and not ``idle``
+     - ``scan_en``
+
+The segment walker's pipeline gate opened on ``advance``, which is true whenever no segment
+waits, so the pipeline was clocked in 88% of the workload's cycles (run r22) although the walker
+only runs while a code block is collected. Its enable now also needs the walker not idle. ``idle``
+is ``idle_seen`` with neither ``start`` nor ``stop`` present, and ``idle_seen`` is a register set
+when, at the edge before, the walker was not running, its pipeline was empty and neither
+``start`` nor ``stop`` was present. The term is therefore false in reset, while a start or stop is
+present and in the cycle after each. The pipeline's valid bits and ``running`` stay on the free
+clock, so the gate stops no clock that a reset or a stop needs.
+
+Registers that hold
+-------------------
+
+The table lists every register whose next state the patch changes, 2,347 bits in all, under the
+names that the synthesized netlist gives them. Where a register holds, the value it no longer
+loads is unread, or for ``rdata`` equal to the one it holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loads when
+     - what it no longer loads is unread because
+   * - each wrapper's ``we_launch``, ``addr_launch``, ``wdata_launch``, ``wmask_launch``
+     - 130 a wrapper, 1,170
+     - a falling edge with ``req`` = 1
+     - ``req_launch`` is 0 until the next falling edge, so ``A_MEN``, ``A_WEN`` and ``A_REN``
+       are low and the macro takes none of them at the rising edge
+   * - each wrapper's ``rdata``
+     - 60 a wrapper, 540
+     - a rising edge with ``read_done`` = 1 (``A_MEN`` and ``A_REN`` were high at the rising edge
+       before)
+     - unchanged: after the first read ``rdata`` equals ``A_DOUT[59:0]`` at every rising edge
+       with ``read_done`` = 0, because ``A_DOUT`` changes only at an edge with ``A_MEN`` and
+       ``A_REN`` high
+   * - ``u_store.sram_addr``
+     - 27
+     - ``second``, ``take_rd`` or ``take_wr``
+     - ``sram_req`` is 0 in the next cycle and that cycle is no second cycle, so neither a wrapper
+       nor the second cycle's increment reads it before it loads again
+   * - ``u_store.sram_wdata`` bits 0 to 4, 60 to 64 and 120 to 124 (the registers ``sram_llr``)
+     - 15
+     - ``second``, ``take_rd`` or ``take_wr``
+     - as ``u_store.sram_addr``
+   * - ``u_store.slot_mask``
+     - 12
+     - ``take_rd`` or ``take_wr`` (it held in second cycles already)
+     - as ``u_store.sram_addr``
+   * - ``u_lane_xbar.g_stream[0]`` to ``[2]``: ``u_writer.addr``
+     - 18 a writer (9 a bank), 54
+     - for bank b, ``clear`` or ``access[b]``, the request that ``req[b]`` takes at the same edge
+     - ``req[b]`` is 0 in the next cycle, so the bank takes no access from the writer. While the
+       decoder port owns the banks it drives its own address.
+   * - ``u_lane_xbar.g_stream[0]`` to ``[2]``: ``u_writer.wdata``, ``u_writer.wmask``
+     - 72 a writer, 216
+     - ``clear``, ``access[0]`` or ``access[1]``
+     - neither bank of the stream is requested by the writer in the next cycle. A decoder read
+       launches the held word, but with ``A_WEN`` low, so the macro ignores ``A_DIN`` and
+       ``A_BM``.
+   * - ``u_row_reader.gather``
+     - 95
+     - ``push`` or ``take_group`` (it held in an abandon already)
+     - without a push or a take a load changes only the entries at and above ``gather_fill``.
+       The next load replaces them from the new chunk before any of them counts, and the lanes
+       of ``dp_llr`` at and above ``dp_count``, the only place they show, are never written to a
+       bank.
+   * - ``u_ctrl.eval_first``, ``eval_last``, ``eval_en``, ``eval_nprb``, ``eval_mod``,
+       ``eval_q_ack``, ``eval_q_ri``, ``eval_c``, ``eval_c_minus``, ``eval_f``, ``eval_k``
+     - 57
+     - ``walk_active``
+     - ``eval_valid`` is 0 in the next cycle, and the check's last stage loads from them only
+       while ``eval_valid`` is 1
+   * - ``u_ctrl.sum_first``, ``sum_last``, ``sum_en``, ``sum_wrong``, ``sum_user_words``,
+       ``sum_block_words``
+     - 25
+     - ``eval_valid``
+     - ``sum_valid`` is 0 in the next cycle, and ``store_sum``, ``stream_sum``, ``check_stop``,
+       ``check_ok`` and the store-base gate use them only while ``sum_valid`` is 1
+   * - ``u_bit_collect.u_walker``: ``s1_*``, ``s2_*``, ``s3_last``, ``s3_tail_a``,
+       ``s3_tail_b`` and ``seg_*`` (the last stage's registers, named after the outputs they
+       drive)
+     - 136
+     - ``advance`` and not ``idle``
+     - with ``idle`` = 1 the walker is not running and ``stage_valid`` is 0 and stays 0 at the
+       edge. Each stage's registers are read only while its valid bit is set, and the last
+       stage's only while ``seg_valid`` is 1.
+
+The patch adds ten registers, ``read_done`` in each wrapper and ``idle_seen`` in the walker,
+all known one cycle after reset with the clocks running.
+
+Configuration registers and read data
+-------------------------------------
+
+The bus may drive any value on ``hwdata`` in any cycle. The configuration registers (cell, user
+enable, interrupt enable and the six registers of each user) therefore take their D inputs from
+``hwdata`` ANDed with ``write_fire``, the data phase of a write, so their D pins stay at 0 between
+writes. Each of these registers loads only in a write's data phase or in reset, so its next state
+is unchanged. The read data register ``hrdata`` now loads only with a read transfer or while it is
+not zero. Otherwise it loaded zero into zero, so its next state is unchanged as well. Neither is in
+the table, and the fabric domain takes no term from the core domain.
+
+Registers that already had an enable of their own in release 1.4 (the row reader's sent row and
+room counters, the input sample and bit collection's counters among them) are left to synthesis
+clock gating. No store or bank read is issued whose word no consumer takes, apart from reads that
+an abandon or a reset cuts off.
