@@ -218,7 +218,12 @@ diff -ruN a/rtl/rdm_ahb_regs.sv b/rtl/rdm_ahb_regs.sv
        end
      end
  
-@@ -507,7 +512,7 @@
+@@ -504,10 +509,12 @@
+   assign bypass_hit = write_fire & (write_index == haddr[11:2]) & (write_mask != 32'd0);
+   assign read_value = bypass_hit ? (hwdata & write_mask) : read_word;
+ 
++  // Between reads the register would load zero into zero, so it loads only
++  // for a read and once after it.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        hrdata <= '0;
