@@ -239,8 +239,8 @@ diff -ruN a/rtl/rdm_ctrl.sv b/rtl/rdm_ctrl.sv
      end
    end
  
-+  // Stage registers load only behind a valid stage, because each is read
-+  // only while its own valid bit is set.
++  // The stage registers of B and C load only when the stage before them is
++  // valid, because each is read only while its own valid bit is set.
    always_ff @(posedge clk) begin
 -    eval_first <= walk_block == 2'd0;
 -    eval_last <= walk_last_block & (walk_user == 3'd7);
@@ -407,8 +407,8 @@ diff -ruN a/rtl/rdm_sram_512x64.sv b/rtl/rdm_sram_512x64.sv
  
 -  // Output register beside the pins, with no logic in front of it
 +  // Output register beside the pins, with no logic in front of it. It loads
-+  // only in the cycle after a read: the macro changes A_DOUT only on a read,
-+  // so the register holds what it would load anyway.
++  // only in the cycle after a read. The macro changes A_DOUT only on a read,
++  // so between reads the register already holds what it would load.
    always_ff @(posedge clk) begin
 +    read_done <= read_enable;
 +  end
