@@ -26,19 +26,40 @@ module rdm_dec_port_tb;
   logic [5:0]      bank_we;
   logic [6*9-1:0]  bank_addr;
 
+  // The stand-ins' outputs change 1 ns after the falling edge, as a
+  // register's do after its clock, and never on the edge where the bank
+  // wrappers launch their inputs.
+  logic            dec_rd_en_in;
+  logic [9:0]      dec_rd_addr_in;
+  logic            dec_ready_in;
+  logic [5:0]      xbar_req_in;
+  logic [5:0]      xbar_we_in;
+  logic [6*9-1:0]  xbar_addr_in;
+  logic [3*60-1:0] xbar_wdata_in;
+  logic [3*60-1:0] xbar_wmask_in;
+
+  assign #1 dec_rd_en_in = dec_rd_en;
+  assign #1 dec_rd_addr_in = dec_rd_addr;
+  assign #1 dec_ready_in = dec_ready;
+  assign #1 xbar_req_in = xbar_req;
+  assign #1 xbar_we_in = xbar_we;
+  assign #1 xbar_addr_in = xbar_addr;
+  assign #1 xbar_wdata_in = xbar_wdata;
+  assign #1 xbar_wmask_in = xbar_wmask;
+
   rdm_dec_port u_port (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
-    .dec_rd_en   (dec_rd_en),
-    .dec_rd_addr (dec_rd_addr),
+    .dec_rd_en   (dec_rd_en_in),
+    .dec_rd_addr (dec_rd_addr_in),
     .dec_rd_sys  (dec_rd_sys),
     .dec_rd_par1 (dec_rd_par1),
     .dec_rd_par2 (dec_rd_par2),
-    .dec_ready   (dec_ready),
-    .xbar_req    (xbar_req),
-    .xbar_we     (xbar_we),
-    .xbar_addr   (xbar_addr),
+    .dec_ready   (dec_ready_in),
+    .xbar_req    (xbar_req_in),
+    .xbar_we     (xbar_we_in),
+    .xbar_addr   (xbar_addr_in),
     .bank_rdata  (bank_rdata),
     .bank_req    (bank_req),
     .bank_we     (bank_we),
@@ -52,8 +73,8 @@ module rdm_dec_port_tb;
       .req       (bank_req[k]),
       .we        (bank_we[k]),
       .addr      (bank_addr[k*9 +: 9]),
-      .wdata     (xbar_wdata[(k/2)*60 +: 60]),
-      .wmask     (xbar_wmask[(k/2)*60 +: 60]),
+      .wdata     (xbar_wdata_in[(k/2)*60 +: 60]),
+      .wmask     (xbar_wmask_in[(k/2)*60 +: 60]),
       .rdata     (bank_rdata[k*60 +: 60])
     );
   end
@@ -76,7 +97,7 @@ module rdm_dec_port_tb;
       xbar_wdata[s*60 +: 60] = pattern(s, w) ^ extra;
       xbar_wmask[s*60 +: 60] = '1;
     end
-    #1;
+    #2;
     if (owned && bank_req != 6'd0) begin
       $display("FAIL crossbar request reached the banks");
       errors++;
@@ -177,7 +198,7 @@ module rdm_dec_port_tb;
     @(negedge clk);
     dec_rd_en = 1'b0;
     xbar_req = 6'b010101;
-    #1;
+    #2;
     if (bank_req != 6'b010101) begin
       $display("FAIL crossbar does not own the banks the cycle after the release");
       errors++;
