@@ -17,9 +17,10 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # Cells left to later steps or never wanted
 # Scan flops come in by swap after the floorplan and delay cells only through
-# hold repair. Clock gates are the RTL's own sg13g2_slgcp_1 instances, which
-# stay although no gate is inferred. Latches and three-state drivers have no
-# place in this design, so barring them turns an inferred one into an error.
+# hold repair. Clock gates are the RTL's own sg13g2_slgcp_1 instances and,
+# with SYNTH_CLOCK_GATING, the same cell inferred on enables. Latches and
+# three-state drivers have no place in this design, so barring them turns an
+# inferred one into an error.
 # The pad library is never read, so no pad cell can be chosen.
 set_dont_use {
   sg13g2_sdf*
@@ -58,8 +59,55 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# Clock gating of the enables that the RTL leaves
+# The reset ports' delay limits count as exceptions on every path from them,
+# and the gating then keeps a multiplexer on every enable behind those resets
+# (38 bits gated on the ID copy instead of 663). They are dropped for synthesis
+# alone, where the ports' input delays still time the resets.
+# A gate's clock pin and latch take about 15 fJ a cycle at the typical corner,
+# and 30 fJ while it passes the clock, against 34 fJ for each flip-flop clock
+# pin that it stops. Four bits pay for a gate unless their enable is on in more
+# than four cycles of five.
+set gating $::env(SYNTH_CLOCK_GATING)
+if {$gating} {
+  unset_path_exceptions -from [get_ports {core_rst_n fab_rst_n}]
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -not_behind_gates
+}
+
 synthesize -stages $out/stages
 write_netlist $out/$top.v
+if {$gating} {
+  write_hints $out/hints
+}
+
+# Test enables of the inferred gates
+# The synthesis ties them to 0, which would stop their registers' clocks in scan
+# shift, so they are joined to scan_en as the RTL's gates are.
+if {$gating} {
+  set inferred [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]] - [llength $clock_gates]}]
+  set file [open $out/$top.v]
+  set lines [split [read $file] "\n"]
+  close $file
+  set joined 0
+  set inside 0
+  set edited [list]
+  foreach line $lines {
+    if {[regexp {^\s*sg13g2_slgcp_1 clockgate\$_\d+ \($} $line]} {
+      set inside 1
+    } elseif {$inside && [regsub {^(\s*\.SCE\()[^()]*(\),?)$} $line {\1scan_en\2} line]} {
+      incr joined
+      set inside 0
+    }
+    lappend edited $line
+  }
+  if {$joined != $inferred} {
+    error "joined the test enable of $joined inferred clock gates, but synthesis added $inferred"
+  }
+  set file [open $out/$top.v w]
+  puts -nonewline $file [join $edited "\n"]
+  close $file
+  puts "clock gating: $inferred gates added, test enables joined to scan_en"
+}
 
 # Reports
 report_results > $out/synth_results.txt
