@@ -35,15 +35,27 @@ equiv_check = cd $$run && { eqcheck --config job.yaml > eqcheck.out 2>&1; status
 # The job keeps golden_x free: an x of the reference must hold for every value
 # it can take, so an open value that reaches an output or register fails the
 # proof. The reference's x findings and reads past an end are printed.
-equiv-synth: $(SYNTH_NETLIST) tools/equiv.job
+# A netlist with inferred clock gates is proved with the hints that synthesis
+# wrote for them, and every key that those hints ask for must be in the job.
+ifeq ($(SYNTH_CLOCK_GATING),1)
+EQUIV_SYNTH_JOB = tools/equiv_gated.job
+EQUIV_SYNTH_HINTS = hints
+else
+EQUIV_SYNTH_JOB = tools/equiv.job
+EQUIV_SYNTH_HINTS = stages
+endif
+
+equiv-synth: $(SYNTH_NETLIST) $(EQUIV_SYNTH_JOB)
 	@$(call equiv_folder,synth) && \
 	gatesyn ref --top $(SYNTH_TOP) --names slang $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix -I ,$(SYNTH_INCLUDE)) \
 	  -o $$run/in/ref.v --findings $$run/in/ref.findings $(SYNTH_FILES) \
 	  > $$run/ref.log 2>&1 || { tail -n 20 $$run/ref.log; exit 1; } && \
 	{ grep -E '^(x|z|undriven|full_case|parallel_case) |can pass the end' $$run/in/ref.findings || true; } && \
 	cp $(SYNTH_NETLIST) $$run/in/net.v && \
-	cp -r $(SYNTH_DIR)/stages $$run/in/stages && \
-	sed -e "s|@LIBERTY@|$(equiv_liberty)|" tools/equiv.job > $$run/job.yaml && \
+	cp -r $(SYNTH_DIR)/$(EQUIV_SYNTH_HINTS) $$run/in/$(EQUIV_SYNTH_HINTS) && \
+	sed -e "s|@LIBERTY@|$(equiv_liberty)|" $(EQUIV_SYNTH_JOB) > $$run/job.yaml && \
+	sed -n 's/^# the job needs //p' $$run/in/$(EQUIV_SYNTH_HINTS)/hints.lec | tr ',' '\n' | sed 's/^ *//;/^$$/d' | \
+	  while read -r key; do grep -qxF "$$key" $$run/job.yaml || { echo "the hints need '$$key' in the job"; exit 1; }; done && \
 	$(equiv_check)
 
 # The layout netlist carries stitched scan chains, so the scan outputs are
