@@ -31,6 +31,7 @@ include mk/findings.mk
 include mk/revc_checks.mk
 include mk/revc_signoff.mk
 include mk/power_analysis.mk
+include mk/power_checks.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb
