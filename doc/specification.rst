@@ -1570,9 +1570,12 @@ clock, so the gate stops no clock that a reset or a stop needs.
 Registers that hold
 -------------------
 
-The table lists every register whose next state the patch changes, 2,347 bits in all, under the
-names that the synthesized netlist gives them. Where a register holds, the value it no longer
-loads is unread, or for ``rdata`` equal to the one it holds.
+The table lists every register whose next state the patch changes, under the names that the
+synthesized netlist gives them (``*`` stands for any characters but a dot), 3,098 bits in
+all, with the ten new registers. Where a register holds, the value it no longer loads is unread,
+or for ``rdata`` equal to the one it holds. ``make power-register-diff`` compares the power copy's
+synthesized netlist with the ID copy's register by register, each clock gate read as the enable of
+its registers, and fails unless the registers that differ are exactly these.
 
 .. list-table::
    :header-rows: 1
@@ -1581,72 +1584,354 @@ loads is unread, or for ``rdata`` equal to the one it holds.
      - bits
      - loads when
      - what it no longer loads is unread because
-   * - each wrapper's ``we_launch``, ``addr_launch``, ``wdata_launch``, ``wmask_launch``
-     - 130 a wrapper, 1,170
+   * - ``u_store*.we_launch``
+     - 1 a wrapper, 3
      - a falling edge with ``req`` = 1
-     - ``req_launch`` is 0 until the next falling edge, so ``A_MEN``, ``A_WEN`` and ``A_REN``
-       are low and the macro takes none of them at the rising edge
-   * - each wrapper's ``rdata``
-     - 60 a wrapper, 540
-     - a rising edge with ``read_done`` = 1 (``A_MEN`` and ``A_REN`` were high at the rising edge
-       before)
-     - unchanged: after the first read ``rdata`` equals ``A_DOUT[59:0]`` at every rising edge
-       with ``read_done`` = 0, because ``A_DOUT`` changes only at an edge with ``A_MEN`` and
-       ``A_REN`` high
+     - ``req_launch`` is 0 until the next falling edge, so ``A_MEN``, ``A_WEN`` and ``A_REN`` are low and the macro takes none of them at the rising edge
+   * - ``u_store*.addr_launch``
+     - 9 a wrapper, 27
+     - a falling edge with ``req`` = 1
+     - as ``we_launch``
+   * - ``u_store*.wdata_launch``
+     - 60 a wrapper, 180
+     - a falling edge with ``req`` = 1
+     - as ``we_launch``
+   * - ``u_store*.wmask_launch``
+     - 60 a wrapper, 180
+     - a falling edge with ``req`` = 1
+     - as ``we_launch``
+   * - ``u_store*.rdata``
+     - 60 a wrapper, 180
+     - a rising edge with ``read_done`` = 1 (``A_MEN`` and ``A_REN`` were high at the rising edge before)
+     - unchanged: after the first read ``rdata`` equals ``A_DOUT[59:0]`` at every rising edge with ``read_done`` = 0, because ``A_DOUT`` changes only at an edge with ``A_MEN`` and ``A_REN`` high
+   * - ``u_store*.read_done``
+     - 1 a wrapper, 3
+     - every rising edge (new register, the output gate's enable)
+     - no earlier value: the register is new
+   * - ``u_bank_*.we_launch``
+     - 1 a wrapper, 6
+     - a falling edge with ``req`` = 1
+     - ``req_launch`` is 0 until the next falling edge, so ``A_MEN``, ``A_WEN`` and ``A_REN`` are low and the macro takes none of them at the rising edge
+   * - ``u_bank_*.addr_launch``
+     - 9 a wrapper, 54
+     - a falling edge with ``req`` = 1
+     - as ``we_launch``
+   * - ``u_bank_*.wdata_launch``
+     - 60 a wrapper, 360
+     - a falling edge with ``req`` = 1
+     - as ``we_launch``
+   * - ``u_bank_*.wmask_launch``
+     - 60 a wrapper, 360
+     - a falling edge with ``req`` = 1
+     - as ``we_launch``
+   * - ``u_bank_*.rdata``
+     - 60 a wrapper, 360
+     - a rising edge with ``read_done`` = 1 (``A_MEN`` and ``A_REN`` were high at the rising edge before)
+     - unchanged: after the first read ``rdata`` equals ``A_DOUT[59:0]`` at every rising edge with ``read_done`` = 0, because ``A_DOUT`` changes only at an edge with ``A_MEN`` and ``A_REN`` high
+   * - ``u_bank_*.read_done``
+     - 1 a wrapper, 6
+     - every rising edge (new register, the output gate's enable)
+     - no earlier value: the register is new
    * - ``u_store.sram_addr``
      - 27
      - ``second``, ``take_rd`` or ``take_wr``
-     - ``sram_req`` is 0 in the next cycle and that cycle is no second cycle, so neither a wrapper
-       nor the second cycle's increment reads it before it loads again
-   * - ``u_store.sram_wdata`` bits 0 to 4, 60 to 64 and 120 to 124 (the registers ``sram_llr``)
-     - 15
+     - ``sram_req`` is 0 in the next cycle and that cycle is no second cycle, so neither a wrapper nor the second cycle's increment reads it before it loads again
+   * - ``u_store.sram_wdata``
+     - 15 (bits 0 to 4, 60 to 64 and 120 to 124, the registers ``sram_llr``)
      - ``second``, ``take_rd`` or ``take_wr``
      - as ``u_store.sram_addr``
    * - ``u_store.slot_mask``
      - 12
      - ``take_rd`` or ``take_wr`` (it held in second cycles already)
      - as ``u_store.sram_addr``
-   * - ``u_lane_xbar.g_stream[0]`` to ``[2]``: ``u_writer.addr``
+   * - ``u_lane_xbar.g_stream[*].u_writer.addr``
      - 18 a writer (9 a bank), 54
      - for bank b, ``clear`` or ``access[b]``, the request that ``req[b]`` takes at the same edge
-     - ``req[b]`` is 0 in the next cycle, so the bank takes no access from the writer. While the
-       decoder port owns the banks it drives its own address.
-   * - ``u_lane_xbar.g_stream[0]`` to ``[2]``: ``u_writer.wdata``, ``u_writer.wmask``
-     - 72 a writer, 216
+     - ``req[b]`` is 0 in the next cycle, so the bank takes no access from the writer. While the decoder port owns the banks it drives its own address.
+   * - ``u_lane_xbar.g_stream[*].u_writer.wdata``
+     - 60 a writer, 180
      - ``clear``, ``access[0]`` or ``access[1]``
-     - neither bank of the stream is requested by the writer in the next cycle. A decoder read
-       launches the held word, but with ``A_WEN`` low, so the macro ignores ``A_DIN`` and
-       ``A_BM``.
+     - neither bank of the stream is requested by the writer in the next cycle. A decoder read launches the held word, but with ``A_WEN`` low, so the macro ignores ``A_DIN`` and ``A_BM``.
+   * - ``u_lane_xbar.g_stream[*].u_writer.wmask``
+     - 12 a writer, 36
+     - as ``wdata``
+     - as ``wdata``
    * - ``u_row_reader.gather``
      - 95
      - ``push`` or ``take_group`` (it held in an abandon already)
-     - without a push or a take a load changes only the entries at and above ``gather_fill``.
-       The next load replaces them from the new chunk before any of them counts, and the lanes
-       of ``dp_llr`` at and above ``dp_count``, the only place they show, are never written to a
-       bank.
-   * - ``u_ctrl.eval_first``, ``eval_last``, ``eval_en``, ``eval_nprb``, ``eval_mod``,
-       ``eval_q_ack``, ``eval_q_ri``, ``eval_c``, ``eval_c_minus``, ``eval_f``, ``eval_k``
-     - 57
+     - without a push or a take a load changes only the entries at and above ``gather_fill``. The next load replaces them from the new chunk before any of them counts, and the lanes of ``dp_llr`` at and above ``dp_count``, the only place they show, are never written to a bank.
+   * - ``u_ctrl.eval_first``
+     - 1
      - ``walk_active``
-     - ``eval_valid`` is 0 in the next cycle, and the check's last stage loads from them only
-       while ``eval_valid`` is 1
-   * - ``u_ctrl.sum_first``, ``sum_last``, ``sum_en``, ``sum_wrong``, ``sum_user_words``,
-       ``sum_block_words``
-     - 25
+     - ``eval_valid`` is 0 in the next cycle, and the check's last stage loads from the ``eval_*`` registers only while ``eval_valid`` is 1
+   * - ``u_ctrl.eval_last``
+     - 1
+     - ``walk_active``
+     - as ``u_ctrl.eval_first``
+   * - ``u_ctrl.eval_en``
+     - 1
+     - ``walk_active``
+     - as ``u_ctrl.eval_first``
+   * - ``u_ctrl.eval_nprb``
+     - 5
+     - ``walk_active``
+     - as ``u_ctrl.eval_first``
+   * - ``u_ctrl.eval_mod``
+     - 2
+     - ``walk_active``
+     - as ``u_ctrl.eval_first``
+   * - ``u_ctrl.eval_q_ack``
+     - 11
+     - ``walk_active``
+     - as ``u_ctrl.eval_first``
+   * - ``u_ctrl.eval_q_ri``
+     - 11
+     - ``walk_active``
+     - as ``u_ctrl.eval_first``
+   * - ``u_ctrl.eval_c``
+     - 3
+     - ``walk_active``
+     - as ``u_ctrl.eval_first``
+   * - ``u_ctrl.eval_c_minus``
+     - 3
+     - ``walk_active``
+     - as ``u_ctrl.eval_first``
+   * - ``u_ctrl.eval_f``
+     - 6
+     - ``walk_active``
+     - as ``u_ctrl.eval_first``
+   * - ``u_ctrl.eval_k``
+     - 13
+     - ``walk_active``
+     - as ``u_ctrl.eval_first``
+   * - ``u_ctrl.sum_first``
+     - 1
      - ``eval_valid``
-     - ``sum_valid`` is 0 in the next cycle, and ``store_sum``, ``stream_sum``, ``check_stop``,
-       ``check_ok`` and the store-base gate use them only while ``sum_valid`` is 1
-   * - ``u_bit_collect.u_walker``: ``s1_*``, ``s2_*``, ``s3_last``, ``s3_tail_a``,
-       ``s3_tail_b`` and ``seg_*`` (the last stage's registers, named after the outputs they
-       drive)
-     - 136
-     - ``advance`` and not ``idle``
-     - with ``idle`` = 1 the walker is not running and ``stage_valid`` is 0 and stays 0 at the
-       edge. Each stage's registers are read only while its valid bit is set, and the last
-       stage's only while ``seg_valid`` is 1.
-
-The patch adds ten registers, ``read_done`` in each wrapper and ``idle_seen`` in the walker,
-all known one cycle after reset with the clocks running.
+     - ``sum_valid`` is 0 in the next cycle, and ``store_sum``, ``stream_sum``, ``check_stop``, ``check_ok`` and the store-base gate use the ``sum_*`` registers only while ``sum_valid`` is 1
+   * - ``u_ctrl.sum_last``
+     - 1
+     - ``eval_valid``
+     - as ``u_ctrl.sum_first``
+   * - ``u_ctrl.sum_en``
+     - 1
+     - ``eval_valid``
+     - as ``u_ctrl.sum_first``
+   * - ``u_ctrl.sum_wrong``
+     - 1
+     - ``eval_valid``
+     - as ``u_ctrl.sum_first``
+   * - ``u_ctrl.sum_user_words``
+     - 11
+     - ``eval_valid``
+     - as ``u_ctrl.sum_first``
+   * - ``u_ctrl.sum_block_words``
+     - 10
+     - ``eval_valid``
+     - as ``u_ctrl.sum_first``
+   * - ``u_bit_collect.u_walker.s1_last``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - with ``idle`` = 1 the walker is not running and ``stage_valid`` is 0 and stays 0 at the edge. Each stage's registers are read only while its valid bit is set, and the last stage's only while ``seg_valid`` is 1.
+   * - ``u_bit_collect.u_walker.s1_null_a``
+     - 2
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s1_null_b``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s1_parity``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s1_repeat``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s1_slots_product``
+     - 9
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s1_words_product``
+     - 9
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_end_a``
+     - 4
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_end_b``
+     - 4
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_last``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_null_a``
+     - 2
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_null_b``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_parity``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_repeat``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_start_a``
+     - 4
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_start_b``
+     - 4
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_third_end_a``
+     - 2
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_third_end_b``
+     - 2
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_third_start_a``
+     - 6
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_third_start_b``
+     - 6
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s2_words_product``
+     - 9
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s3_last``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s3_tail_a``
+     - 8
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.s3_tail_b``
+     - 8
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.seg_count_a``
+     - 8
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.seg_count_b``
+     - 8
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.seg_head``
+     - 2
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.seg_parity``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.seg_repeat``
+     - 1
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.seg_slot_a``
+     - 4
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.seg_slot_b``
+     - 4
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.seg_word_a``
+     - 10
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.seg_word_b``
+     - 10
+     - ``advance`` and not ``idle`` (the pipeline gate)
+     - as ``u_bit_collect.u_walker.s1_last``
+   * - ``u_bit_collect.u_walker.idle_seen``
+     - 1
+     - every rising edge (new register, the idle term)
+     - no earlier value: the register is new
+   * - ``u_ahb_regs.g_user[*].rnti``
+     - 128
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - its gate passes an edge only in a write's data phase, where ``write_fire`` is 1 and ``write_data`` equals ``hwdata``. The comparison reads the gate's latched enable as the load condition and cannot see that implication, so it reports the register; the value it would load otherwise is never taken.
+   * - ``u_ahb_regs.g_user[*].rv``
+     - 16
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].mod``
+     - 16
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].nprb``
+     - 40
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].ack_kind``
+     - 16
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].q_ack``
+     - 88
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].ri_kind``
+     - 16
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].q_ri``
+     - 88
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].c_minus``
+     - 24
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].c``
+     - 24
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].k_plus``
+     - 104
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].f``
+     - 48
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.g_user[*].k_minus``
+     - 104
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.reg_subframe``
+     - 4
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.reg_cell_id``
+     - 9
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.reg_user_en``
+     - 8
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
+   * - ``u_ahb_regs.irq_enable``
+     - 8
+     - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
+     - as ``u_ahb_regs.g_user[*].rnti``
 
 Configuration registers and read data
 -------------------------------------
@@ -1654,10 +1939,12 @@ Configuration registers and read data
 The bus may drive any value on ``hwdata`` in any cycle. The configuration registers (cell, user
 enable, interrupt enable and the six registers of each user) therefore take their D inputs from
 ``hwdata`` ANDed with ``write_fire``, the data phase of a write, so their D pins stay at 0 between
-writes. Each of these registers loads only in a write's data phase or in reset, so its next state
-is unchanged. The read data register ``hrdata`` now loads only with a read transfer or while it is
-not zero. Otherwise it loaded zero into zero, so its next state is unchanged as well. Neither is in
-the table, and the fabric domain takes no term from the core domain.
+writes. Each of these registers loads only in a write's data phase or in reset, so the value it
+holds is unchanged. They are in the table all the same, because the register comparison reads the
+write gate's latched enable and cannot prove that it implies ``write_fire``. The read data register
+``hrdata`` now loads only with a read transfer or while it is not zero. Otherwise it loaded zero
+into zero, so its next state is unchanged and the comparison proves it. The fabric domain takes no
+term from the core domain.
 
 Registers that already had an enable of their own in release 1.4 (the row reader's sent row and
 room counters, the input sample and bit collection's counters among them) are left to synthesis
