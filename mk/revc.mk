@@ -7,6 +7,7 @@
 
 REVC_BUILD ?= build/revc
 REVC_OUT = $(REVC_BUILD)/flow
+REVC_FINAL = $(REVC_BUILD)/final
 REVC_ARRANGEMENT ?=
 REVC_FILES = flow/rdm_uci/timer.tcl flow/rdm_revc/spares.json flow/rdm_revc/columns.tcl flow/lib/spares.tcl scripts/spare_plan.py scripts/spare_anchors.py \
   $(abspath doc/pins_revA.csv)
