@@ -2,7 +2,6 @@
 # extraction, with revision B's round and gate; included by the top Makefile
 # after mk/revc.mk. Its folder REVC_FINAL holds revision C's final layout.
 
-REVC_FINAL = $(REVC_BUILD)/final
 REVC_ROUND_HOOKS = $(UCI_HOOKS)
 REVC_DEC_PORT_NS := 3.5
 
