@@ -48,7 +48,16 @@ step flow make ci-flow
 step equivalence make equiv-layout
 step early signoff_step signoff/rdm.toml $out/early.verdict --early build/rdm/flow/3_place.def --out $out/signoff-early
 
-# Revision C through global placement, from release 1.3's netlist
+# Release 1.5's power copy: its function, its bench section against the ID
+# copy's (and that comparison failing on a changed copy), its synthesized
+# netlist against its RTL
+step power-sources make power-src
+step power-bench-section make check-power-bench test-power-bench
+step power-function signoff_step signoff/rdm_revc.toml $out/power-function.verdict \
+  --only lock,design,bench,coverage,mutants --out $out/signoff-power-function
+step power-equivalence make equiv-power
+
+# Revision C through global placement, from the power copy's netlist
 step revc-flow make revc-ci-flow
 step revc-early signoff_step signoff/rdm_revc.toml $out/revc-early.verdict --early build/revc/flow/3_place.def \
   --out $out/signoff-revc-early
