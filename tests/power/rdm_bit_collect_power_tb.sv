@@ -88,6 +88,7 @@ module rdm_bit_collect_power_tb;
   // Checks
   // Every failure of a sample is printed, and the run stops after the sample.
   typedef enum int {
+    WALKER_IDLE,
     WALKER_STAGES,
     WRITER_ADDR,
     WRITER_DATA,
@@ -101,7 +102,7 @@ module rdm_bit_collect_power_tb;
   } check_t;
 
   string check_name [CHECK_COUNT] = '{
-    "walker_stages", "writer_addr", "writer_data", "we_launch", "addr_launch", "wdata_launch", "wmask_launch",
+    "walker_idle", "walker_stages", "writer_addr", "writer_data", "we_launch", "addr_launch", "wdata_launch", "wmask_launch",
     "rdata", "outputs"
   };
   int    held [CHECK_COUNT] = '{default: 0};
@@ -123,7 +124,12 @@ module rdm_bit_collect_power_tb;
   logic injected = 1'b0;
 
   task automatic inject();
-`ifdef BREAK_WALKER_STAGES
+`ifdef BREAK_WALKER_IDLE
+    if (!injected && u_released.u_collect.u_walker.start) begin
+      force u_released.u_collect.u_walker.idle = 1'b1;
+      injected = 1'b1;
+    end
+`elsif BREAK_WALKER_STAGES
     if (!injected && u_released.u_collect.u_walker.stage_valid[1]) begin
       force u_released.u_collect.u_walker.s2_start_a = ~u_id_collect.u_walker.s2_start_a;
       injected = 1'b1;
@@ -149,18 +155,18 @@ module rdm_bit_collect_power_tb;
       injected = 1'b1;
     end
 `elsif BREAK_WDATA_LAUNCH
-    if (!injected && u_released.g_bank[0].u_bank.u_mem.A_MEN && u_released.g_bank[0].u_bank.u_mem.A_WEN) begin
+    if (!injected && u_released.g_bank[0].u_bank.u_mem.A_MEN) begin
       force u_released.g_bank[0].u_bank.wdata_launch = ~g_bank[0].u_id_bank.wdata_launch;
       injected = 1'b1;
     end
 `elsif BREAK_WMASK_LAUNCH
-    if (!injected && u_released.g_bank[0].u_bank.u_mem.A_MEN && u_released.g_bank[0].u_bank.u_mem.A_WEN) begin
+    if (!injected && u_released.g_bank[0].u_bank.u_mem.A_MEN) begin
       force u_released.g_bank[0].u_bank.wmask_launch = ~g_bank[0].u_id_bank.wmask_launch;
       injected = 1'b1;
     end
 `elsif BREAK_RDATA
-    if (!injected && u_released.dec_ready) begin
-      force u_released.g_bank[0].u_bank.rdata = ~g_bank[0].u_id_bank.rdata;
+    if (!injected && bank_primed[0] && !u_released.g_bank[0].u_bank.read_done) begin
+      force u_released.g_bank[0].u_bank.rdata = ~u_released.g_bank[0].u_bank.rdata;
       injected = 1'b1;
     end
 `elsif BREAK_OUTPUTS
@@ -175,6 +181,7 @@ module rdm_bit_collect_power_tb;
   // the banks launch at the next falling edge, and the launch registers what
   // the macros took at this rising edge
   logic [5:0] bank_read = '0;
+  logic [5:0] bank_primed = '0;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -189,9 +196,8 @@ module rdm_bit_collect_power_tb;
   end \
   check(WRITER_DATA, {u_released.u_xbar.g_stream[stream].u_writer.wdata, u_released.u_xbar.g_stream[stream].u_writer.wmask} \
         != {u_id_xbar.g_stream[stream].u_writer.wdata, u_id_xbar.g_stream[stream].u_writer.wmask}, \
-        !(u_released.u_xbar.g_stream[stream].u_writer.req[0] && u_released.u_xbar.g_stream[stream].u_writer.we[0]) \
-        && !(u_released.u_xbar.g_stream[stream].u_writer.req[1] && u_released.u_xbar.g_stream[stream].u_writer.we[1]), \
-        $sformatf("stream %0d written with data or mask unlike the ID copy's", stream));
+        !u_released.u_xbar.g_stream[stream].u_writer.req[0] && !u_released.u_xbar.g_stream[stream].u_writer.req[1], \
+        $sformatf("stream %0d requested with data or mask unlike the ID copy's", stream));
 
 `define BANK(k) \
   check(WE_LAUNCH, u_released.g_bank[k].u_bank.we_launch != g_bank[k].u_id_bank.we_launch, \
@@ -199,19 +205,37 @@ module rdm_bit_collect_power_tb;
   check(ADDR_LAUNCH, u_released.g_bank[k].u_bank.addr_launch != g_bank[k].u_id_bank.addr_launch, \
         !u_released.g_bank[k].u_bank.u_mem.A_MEN, $sformatf("bank %0d macro enabled with addr_launch unlike the ID copy's", k)); \
   check(WDATA_LAUNCH, u_released.g_bank[k].u_bank.wdata_launch != g_bank[k].u_id_bank.wdata_launch, \
-        !(u_released.g_bank[k].u_bank.u_mem.A_MEN && u_released.g_bank[k].u_bank.u_mem.A_WEN), \
-        $sformatf("bank %0d written with wdata_launch unlike the ID copy's", k)); \
+        !u_released.g_bank[k].u_bank.u_mem.A_MEN, \
+        $sformatf("bank %0d macro enabled with wdata_launch unlike the ID copy's", k)); \
   check(WMASK_LAUNCH, u_released.g_bank[k].u_bank.wmask_launch != g_bank[k].u_id_bank.wmask_launch, \
-        !(u_released.g_bank[k].u_bank.u_mem.A_MEN && u_released.g_bank[k].u_bank.u_mem.A_WEN), \
-        $sformatf("bank %0d written with wmask_launch unlike the ID copy's", k)); \
-  bank_read[k] |= u_released.g_bank[k].u_bank.read_done; \
-  check(RDATA, u_released.g_bank[k].u_bank.rdata != g_bank[k].u_id_bank.rdata, !bank_read[k], \
-        $sformatf("bank %0d rdata unlike the ID copy's", k));
+        !u_released.g_bank[k].u_bank.u_mem.A_MEN, \
+        $sformatf("bank %0d macro enabled with wmask_launch unlike the ID copy's", k)); \
+  check(RDATA, u_released.g_bank[k].u_bank.rdata != u_released.g_bank[k].u_bank.u_mem.A_DOUT[59:0], \
+        !bank_primed[k] || u_released.g_bank[k].u_bank.read_done, \
+        $sformatf("bank %0d output register held %h while A_DOUT was %h", k, u_released.g_bank[k].u_bank.rdata, \
+                  u_released.g_bank[k].u_bank.u_mem.A_DOUT[59:0])); \
+  check(OUTPUTS, u_released.g_bank[k].u_bank.rdata != g_bank[k].u_id_bank.rdata && bank_primed[k], 1'b0, \
+        $sformatf("bank %0d rdata unlike the ID copy's", k)); \
+  bank_primed[k] |= bank_read[k]; \
+  bank_read[k] |= u_released.g_bank[k].u_bank.read_done;
+
+  // The walker's idle term is false in reset, while a start or stop is
+  // present and in the cycle after each, and it needs the pipeline empty.
+  // Reset counts as its level in the sample, so the first cycle that begins
+  // with the reset released may be idle.
+  logic walker_busy_last = 1'b1;
+  logic walker_busy;
 
   always @(posedge u_released.clk) begin
     #1;
     inject();
     #1;
+    walker_busy = u_released.u_collect.u_walker.start || u_released.u_collect.u_walker.stop
+                  || u_released.u_collect.u_walker.running || u_released.u_collect.u_walker.stage_valid != 3'd0;
+    check(WALKER_IDLE, u_released.u_collect.u_walker.idle,
+          u_released.u_collect.u_walker.rst_n && !walker_busy && !walker_busy_last,
+          "walker idle in reset, in a start or stop, in the cycle after one, or with the pipeline busy");
+    walker_busy_last = walker_busy;
     if (u_released.rst_n) begin
       check(WALKER_STAGES, `S1_STAGE(u_released.u_collect.u_walker) != `S1_STAGE(u_id_collect.u_walker),
             !u_released.u_collect.u_walker.stage_valid[0], "stage 1 differs from the ID copy's while valid");
@@ -236,14 +260,14 @@ module rdm_bit_collect_power_tb;
     end
   end
 
-  // A check whose registers never differed or were never read proves
-  // nothing. rdata and the outputs must never differ.
+  // A check whose change never took effect or whose registers were never
+  // read proves nothing. The outputs must never differ.
   final begin
     for (int c = 0; c < CHECK_COUNT; c++) begin
-      $display("rdm_bit_collect_power_tb %-13s differed from the ID copy in %0d samples, read in %0d", check_name[c],
-               held[c], read[c]);
-      if (c != OUTPUTS && c != RDATA && (held[c] == 0 || read[c] == 0)) begin
-        $display("FAIL rdm_bit_collect_power_tb %s: never differed or never read", check_name[c]);
+      $display("rdm_bit_collect_power_tb %-13s change in effect in %0d samples, read in %0d", check_name[c], held[c],
+               read[c]);
+      if (c != OUTPUTS && (held[c] == 0 || read[c] == 0)) begin
+        $display("FAIL rdm_bit_collect_power_tb %s: change never in effect or never read", check_name[c]);
         failed++;
       end
     end

@@ -116,13 +116,14 @@ module rdm_ctrl_power_tb;
     end
   end
 
-  // A check whose registers never differed or were never read proves nothing
+  // A check whose change never took effect or whose registers were never read
+  // proves nothing
   final begin
     for (int c = 0; c < CHECK_COUNT; c++) begin
-      $display("rdm_ctrl_power_tb %-10s differed from the ID copy in %0d samples, read in %0d", check_name[c], held[c],
+      $display("rdm_ctrl_power_tb %-10s change in effect in %0d samples, read in %0d", check_name[c], held[c],
                read[c]);
       if (c != OUTPUTS && (held[c] == 0 || read[c] == 0)) begin
-        $display("FAIL rdm_ctrl_power_tb %s: never differed or never read", check_name[c]);
+        $display("FAIL rdm_ctrl_power_tb %s: change never in effect or never read", check_name[c]);
         failed++;
       end
     end

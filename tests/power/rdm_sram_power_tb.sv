@@ -64,7 +64,7 @@ module rdm_sram_power_tb;
     ADDR_LAUNCH,
     WDATA_LAUNCH,
     WMASK_LAUNCH,
-    RDATA_HOLD,
+    RDATA,
     DOUT_STABLE,
     RDATA_AFTER_READ,
     TEST_MODE_ACCESS,
@@ -74,7 +74,7 @@ module rdm_sram_power_tb;
   } check_t;
 
   string check_name [CHECK_COUNT] = '{
-    "we_launch", "addr_launch", "wdata_launch", "wmask_launch", "rdata_hold",
+    "we_launch", "addr_launch", "wdata_launch", "wmask_launch", "rdata",
     "dout_stable", "rdata_after_read", "test_mode_access", "read_data", "scan_open"
   };
   int attempts [CHECK_COUNT] = '{default: 0};
@@ -152,15 +152,15 @@ module rdm_sram_power_tb;
     end
 
     // Launch registers: where they differ from the ID copy's, the macro must
-    // not read them at the coming rising edge
+    // not be enabled at the coming rising edge
     check(WE_LAUNCH, dut.u_mem.A_MEN, dut.we_launch == u_id.we_launch,
           $sformatf("macro enabled with we_launch %b, ID copy %b", dut.we_launch, u_id.we_launch));
     check(ADDR_LAUNCH, dut.u_mem.A_MEN, dut.addr_launch == u_id.addr_launch,
           $sformatf("macro enabled with addr_launch %h, ID copy %h", dut.addr_launch, u_id.addr_launch));
-    check(WDATA_LAUNCH, dut.u_mem.A_MEN && dut.u_mem.A_WEN, dut.wdata_launch == u_id.wdata_launch,
-          $sformatf("write with wdata_launch %h, ID copy %h", dut.wdata_launch, u_id.wdata_launch));
-    check(WMASK_LAUNCH, dut.u_mem.A_MEN && dut.u_mem.A_WEN, dut.wmask_launch == u_id.wmask_launch,
-          $sformatf("write with wmask_launch %h, ID copy %h", dut.wmask_launch, u_id.wmask_launch));
+    check(WDATA_LAUNCH, dut.u_mem.A_MEN, dut.wdata_launch == u_id.wdata_launch,
+          $sformatf("macro enabled with wdata_launch %h, ID copy %h", dut.wdata_launch, u_id.wdata_launch));
+    check(WMASK_LAUNCH, dut.u_mem.A_MEN, dut.wmask_launch == u_id.wmask_launch,
+          $sformatf("macro enabled with wmask_launch %h, ID copy %h", dut.wmask_launch, u_id.wmask_launch));
     check(TEST_MODE_ACCESS, test_mode, !dut.u_mem.A_MEN, "macro enabled in test mode");
 
     // Output register and macro output
@@ -170,7 +170,7 @@ module rdm_sram_power_tb;
             $sformatf("A_DOUT %h after %h without a read", dut.u_mem.A_DOUT, dout_last));
       check(RDATA_AFTER_READ, !read_before, rdata === rdata_last,
             $sformatf("rdata %h after %h without a read the cycle before", rdata, rdata_last));
-      check(RDATA_HOLD, primed_last > 0 && !read_before && !scan_last, dout_last[59:0] === rdata_last,
+      check(RDATA, primed_last > 0 && !read_before && !scan_last, dout_last[59:0] === rdata_last,
             $sformatf("output register held %h while A_DOUT was %h", rdata_last, dout_last[59:0]));
 
       // Read data
@@ -259,7 +259,7 @@ module rdm_sram_power_tb;
   task automatic inject_at_idle();
     @(posedge clk);
     #1;
-`ifdef BREAK_RDATA_HOLD
+`ifdef BREAK_RDATA
     force dut.u_mem.A_DOUT = ~u_id.u_mem.A_DOUT;
 `elsif BREAK_RDATA_AFTER_READ
     force dut.rdata = ~id_rdata;

@@ -103,20 +103,20 @@ module rdm_store_power_tb;
     inject();
     #1;
     if (u_released.rst_n) begin
+      // A held request register is unread when no SRAM is requested in the
+      // cycle after and that cycle is no second cycle
       for (int s = 0; s < 3; s++) begin
         check(SRAM_ADDR, u_released.dut.sram_addr[s*9 +: 9] != u_id.sram_addr[s*9 +: 9],
-              !u_released.dut.sram_req[s],
-              $sformatf("SRAM %0d requested at address %0d, ID copy %0d", s,
-                        u_released.dut.sram_addr[s*9 +: 9], u_id.sram_addr[s*9 +: 9]));
+              !u_released.dut.sram_req[s] && !u_released.dut.second,
+              $sformatf("SRAM %0d address %0d read, ID copy %0d", s, u_released.dut.sram_addr[s*9 +: 9],
+                        u_id.sram_addr[s*9 +: 9]));
         check(SRAM_LLR, u_released.dut.sram_llr[s] != u_id.sram_llr[s],
-              !(u_released.dut.sram_req[s] && u_released.dut.sram_we[s]),
-              $sformatf("SRAM %0d written with LLR %h, ID copy %h", s, u_released.dut.sram_llr[s],
-                        u_id.sram_llr[s]));
-        check(SLOT_MASK, u_released.dut.slot_mask != u_id.slot_mask,
-              !(u_released.dut.sram_req[s] && u_released.dut.sram_we[s]),
-              $sformatf("SRAM %0d written with slot mask %h, ID copy %h", s, u_released.dut.slot_mask,
-                        u_id.slot_mask));
+              !u_released.dut.sram_req[s] && !u_released.dut.second,
+              $sformatf("SRAM %0d LLR %h read, ID copy %h", s, u_released.dut.sram_llr[s], u_id.sram_llr[s]));
       end
+      check(SLOT_MASK, u_released.dut.slot_mask != u_id.slot_mask,
+            u_released.dut.sram_req == 3'd0 && !u_released.dut.second,
+            $sformatf("slot mask %h read, ID copy %h", u_released.dut.slot_mask, u_id.slot_mask));
       primed |= u_released.rd_data_valid;
       check(OUTPUTS, u_released.wr_ready != id_wr_ready || u_released.rd_ready != id_rd_ready
             || u_released.rd_data_valid != id_rd_data_valid || u_released.sram_req != id_sram_req
@@ -131,10 +131,10 @@ module rdm_store_power_tb;
   // A check whose register never differed or was never read proves nothing
   final begin
     for (int c = 0; c < CHECK_COUNT; c++) begin
-      $display("rdm_store_power_tb %-10s differed from the ID copy in %0d samples, read in %0d", check_name[c], held[c],
+      $display("rdm_store_power_tb %-10s change in effect in %0d samples, read in %0d", check_name[c], held[c],
                read[c]);
       if (c != OUTPUTS && (held[c] == 0 || read[c] == 0)) begin
-        $display("FAIL rdm_store_power_tb %s: never differed or never read", check_name[c]);
+        $display("FAIL rdm_store_power_tb %s: change never in effect or never read", check_name[c]);
         failed++;
       end
     end
