@@ -1563,16 +1563,17 @@ waits, so the pipeline was clocked in 88% of the workload's cycles (run r22) alt
 only runs while a code block is collected. Its enable now also needs the walker not idle. ``idle``
 is ``idle_seen`` with neither ``start`` nor ``stop`` present, and ``idle_seen`` is a register set
 when, at the edge before, the walker was not running, its pipeline was empty and neither
-``start`` nor ``stop`` was present. The term is therefore false in reset, while a start or stop is
-present and in the cycle after each. The pipeline's valid bits and ``running`` stay on the free
+``start`` nor ``stop`` was present and the reset had ended an edge before (``reset_seen``). The
+term is therefore false in reset and in the first cycle after it, while a start or stop is present
+and in the cycle after each. The pipeline's valid bits and ``running`` stay on the free
 clock, so the gate stops no clock that a reset or a stop needs.
 
 Registers that hold
 -------------------
 
 The table lists every register whose next state the patch changes, under the names that the
-synthesized netlist gives them (``*`` stands for any characters but a dot), 3,098 bits in
-all, with the ten new registers. Where a register holds, the value it no longer loads is unread,
+synthesized netlist gives them (``*`` stands for any characters but a dot), 3,099 bits in
+all, with the eleven new registers. Where a register holds, the value it no longer loads is unread,
 or for ``rdata`` equal to the one it holds. ``make power-register-diff`` compares the power copy's
 synthesized netlist with the ID copy's register by register, each clock gate read as the enable of
 its registers, and fails unless the registers that differ are exactly these.
@@ -1864,6 +1865,10 @@ its registers, and fails unless the registers that differ are exactly these.
      - 1
      - every rising edge (new register, the idle term)
      - no earlier value: the register is new
+   * - ``u_bit_collect.u_walker.reset_seen``
+     - 1
+     - every rising edge (new register, set at the first edge after reset)
+     - no earlier value: the register is new
    * - ``u_ahb_regs.g_user[*].rnti``
      - 128
      - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
@@ -1932,6 +1937,11 @@ its registers, and fails unless the registers that differ are exactly these.
      - 8
      - as in release 1.4, an edge that its write gate passes, now from ``write_data`` (``hwdata`` ANDed with ``write_fire``)
      - as ``u_ahb_regs.g_user[*].rnti``
+
+The patch adds eleven registers, ``read_done`` in each wrapper and ``idle_seen`` and
+``reset_seen`` in the walker. The walker's two are reset. ``read_done`` has no reset and is known
+from the third clock edge in reset on, since it follows the falling-edge ``req_launch``, which
+follows ``req``.
 
 Configuration registers and read data
 -------------------------------------

@@ -322,21 +322,24 @@ diff -ruN a/rtl/rdm_segment_walker.sv b/rtl/rdm_segment_walker.sv
      .test_en (scan_en),
      .gclk    (pipe_clk)
    );
-@@ -114,6 +115,22 @@
+@@ -114,6 +115,25 @@
    end
    assign seg_valid = stage_valid[2];
  
 +  // Idle: not running and the pipeline empty at the edge before, with no
 +  // start or stop then or now. The stage registers would load nothing that
 +  // is read, so their clock stops. The term is false in reset, in a start or
-+  // stop and in the cycle after each.
++  // stop and in the cycle after each, the first cycle after reset included.
++  logic reset_seen;
 +  logic idle_seen;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      reset_seen <= 1'b0;
 +      idle_seen <= 1'b0;
 +    end else begin
-+      idle_seen <= !running && stage_valid == 3'd0 && !start && !stop;
++      reset_seen <= 1'b1;
++      idle_seen <= reset_seen && !running && stage_valid == 3'd0 && !start && !stop;
 +    end
 +  end
 +
