@@ -1,6 +1,7 @@
 # One subframe at the field's symbol spacing: its bench on the RTL of a
-# patched copy and on a final netlist, and the power of that layout over the
-# subframe; included by the top Makefile after tools/id.mk, which gives ID_SRC
+# patched copy and on a final netlist, the power of that layout over the
+# subframe, and revision C's abstract held to its pin table; included by the
+# top Makefile after tools/id.mk, which gives ID_SRC
 
 FIELD_OUT ?= build/field
 # The ID copy by default; the power copy is build/power/src
@@ -107,3 +108,18 @@ field-power: $(FIELD_GATE)/window.saif $(FIELD_SPEF) $(FIELD_OUT)/layout.sum scr
 	@grep -E '^(field_power|  unannotated|group|clock network|registers|combinational|macros|total|FIGURE)' \
 	  $(FIELD_OUT)/power.log
 	@grep -q '^FIGURE field_power_mw ' $(FIELD_OUT)/power.log
+
+# Revision C's pin shapes as released in 1.4, the contract of the derivative's top level
+LEF_PINS_TABLE = doc/pins_revC_lef.csv
+LEF_PINS_LEF ?= build/views/revC/$(DESIGN).lef
+
+.PHONY: check-lef-pins-revC test-lef-pins-check lef-pins-table-revC
+check-lef-pins-revC: $(LEF_PINS_LEF) scripts/lef_pins.py
+	python3 scripts/lef_pins.py $(LEF_PINS_LEF) --compare $(LEF_PINS_TABLE)
+
+test-lef-pins-check: $(LEF_PINS_LEF) scripts/lef_pins.py
+	tests/lef_pins/moved_pin.sh $(LEF_PINS_LEF) $(LEF_PINS_TABLE) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# The table is written once, from release 1.4's abstract, which LEF_PINS_LEF must then name
+lef-pins-table-revC: $(LEF_PINS_LEF) scripts/lef_pins.py
+	python3 scripts/lef_pins.py $(LEF_PINS_LEF) --write $(LEF_PINS_TABLE) --source "release 1.4's revision C abstract"
