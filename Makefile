@@ -22,6 +22,8 @@ include tools/uci.mk
 include tools/spares.mk
 include tools/id.mk
 include tools/power.mk
+include mk/field_power.mk
+include tools/field.mk
 include tools/id_layout.mk
 include tools/revb.mk
 include mk/spares_check.mk
