@@ -31,7 +31,7 @@ proc region_sinks {regions} {
           set output [$inst findITerm GCLK]
         } elseif {$pin eq "A" && [string match *_inv_* $cell]} {
           set output [$inst findITerm Y]
-        } elseif {$pin eq "A" && [string match *_buf_* $cell]} {
+        } elseif {$pin eq "A" && ([string match *_buf_* $cell] || [string match *_dlygate* $cell])} {
           set output [$inst findITerm X]
         }
         if {$output eq ""} {
@@ -184,14 +184,35 @@ proc trim_regions {regions cell step} {
   }
 }
 
+# Driver of a clock pin's net above any delay buffers and cells
+proc clock_driver_above {iterm} {
+  while {1} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^clkbuf_(pad|trim)_} [$driver getName]]} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
 # Roots of the groups below the regions: clock gates, SRAM branch buffers
 # and inverters, and the regions' register branch buffers, each with its
-# input pin
+# input pin. A gate inside an SRAM branch belongs to that branch's group,
+# which was balanced within itself when the tree was built.
 proc group_roots {} {
   set roots {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst findITerm GCLK] ne "NULL"} {
+      set driver [clock_driver_above [$inst findITerm CLK]]
+      if {$driver ne "" && [regexp {^clk(buf|inv)_sram_} [$driver getName]]} {
+        continue
+      }
       lappend roots [$inst findITerm CLK]
     } elseif {[regexp {^clk(buf|inv)_sram_} $name] || [regexp {^clkbuf_.*_registers$} $name]} {
       lappend roots [$inst findITerm A]
@@ -220,8 +241,10 @@ proc sinks_from {iterm} {
       }
       set cell [[[$load getInst] getMaster] getName]
       set pin [[$load getMTerm] getName]
-      if {$pin eq "A" && [string match *_buf_* $cell]} {
+      if {$pin eq "A" && ([string match *_buf_* $cell] || [string match *_dlygate* $cell])} {
         lappend pending [[[$load getInst] findITerm X] getNet]
+      } elseif {$pin eq "CLK" && [[$load getInst] findITerm GCLK] ne "NULL"} {
+        lappend pending [[[$load getInst] findITerm GCLK] getNet]
       } else {
         lappend found [get_pins "[[$load getInst] getName]/$pin"]
       }

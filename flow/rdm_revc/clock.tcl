@@ -423,7 +423,7 @@ proc nets_below {net {region ""}} {
     set output [$inst findITerm GCLK]
     if {$pin eq "A" && [string match *_inv_* $cell]} {
       set output [$inst findITerm Y]
-    } elseif {$pin eq "A" && [string match *_buf_* $cell]} {
+    } elseif {$pin eq "A" && ([string match *_buf_* $cell] || [string match *_dlygate* $cell])} {
       set output [$inst findITerm X]
     } elseif {$pin ne "CLK" || $output eq "NULL"} {
       if {$region ne ""} {
@@ -527,6 +527,9 @@ proc sinks_below {net} {
   set found {}
   foreach iterm [loads_of $net] {
     set output [subtree_output $iterm]
+    if {$output eq "" && [string match *_dlygate* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] findITerm X]
+    }
     if {$output eq ""} {
       lappend found $iterm
     } else {
