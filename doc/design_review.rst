@@ -9,7 +9,9 @@ closure added R22 to R27, and a review of release 1.0 added R28 onwards. R42 com
 of release 1.2, and R43 to R47 from a reading of release 1.3's plan against the project's
 scripts and sign-off's notes. R48 to R52 come from a reading of release 1.4's plan for revision
 C against the requirements, the locked limits, the project's scripts and run records, and the
-kit's SRAM views. Each row gives the failing case, how serious it is, what changed,
+kit's SRAM views. U1 to U4 come from a reading of release 1.5's plan, the power recovery of
+revision C, against the requirements, the RTL, the kit's clock gate model, sign-off's notes on
+equivalence and mutants, and the run records of the clock trees. Each row gives the failing case, how serious it is, what changed,
 and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
@@ -335,3 +337,27 @@ and the test or run that covers it now. A run named
      - Before the first revision C commit the three layouts were rebuilt on a clean checkout of the release's flow, their hashes committed, and ``make check-chain-starts`` extended to them; a changed DEF is seen to fail it.
      - run r20; ``make check-chain-starts`` and ``make test-chain-starts-check`` in ``make signoff``
      - fixed
+   * - U1
+     - A clock gate on the true clock latches the SRAM request one cycle late. ``sg13g2_slgcp_1`` latches its enable while its clock is low and the launch registers sit behind the branch inverter, so with the gate on ``clk`` a lone write after idle reaches the macro with the address and data of the cycle before, and the decoder reads an erasure.
+     - serious
+     - The launch registers' gate runs on the inverted clock behind the branch inverter, enabled by ``req``, and latches the request launched at the rising edge; the request into the gate is timed as a half-period path to an early-clocked pin; that gate level is counted in the insertion-delay derivation (specification, Power recovery).
+     - ``tests/power`` wrapper bench: a lone write and read after idle runs of 1 to 2,048 cycles and right after a 512-write bank clear, against an array model and the ID copy's wrapper (a scratch wrapper with the gate on the true clock fails it); the locked bench on the power copy's RTL, synthesized and final netlists; sign-off timing of the gate's enable (run r25)
+     - fixed
+   * - U2
+     - Sign-off's ``rtl`` against the locked ID description compares the wrong RTL: a configuration has one design, so ``u_bank_s0.addr_launch[0]``, which holds in the power netlist without a request, fails against the ID RTL, and coverage and mutants would measure the ID RTL and never the new logic.
+     - serious
+     - ``designs/rdm_power.json`` describes the power copy with the ID description's bench section, and revision C's configuration names it. ``make check-power-bench`` compares the two bench sections.
+     - ``make check-power-bench`` and ``make test-power-bench`` (three changed copies rejected) in CI; ``rtl``, ``equiv``, coverage and mutants on the power copy (run r25)
+     - fixed
+   * - U3
+     - The SRAM output registers are read while they hold: ``rdm_row_reader`` takes a row later than it arrives when ``row_free`` is low, so an assertion that a held output register is unread fires on legal traffic.
+     - minor
+     - The output registers are listed as loading an unchanged value, since the macro holds ``A_DOUT`` between reads. A unit bench asserts that ``A_DOUT`` is stable in every cycle without a read. The mutant that holds this gate open is release 1.4's logic, which the locked bench cannot tell apart.
+     - ``tests/power`` wrapper bench (``A_DOUT`` stable without a read; ``rdata`` equal to ``A_DOUT`` whenever it holds; a wrapper with the gate held open fails only its forced-``A_DOUT`` case); sign-off's mutant run on the power copy did not draw that mutant (run r25)
+     - fixed
+   * - U4
+     - Dropping gate copies for power brings the wide-gate delay back: an uncopied ``u_block_gate`` gives about 2.3 ns and the new SRAM gates add 0.2 to 0.35 ns to nine groups, against an aim of 2.2 ns that release 1.4 already missed by 46 ps.
+     - minor
+     - Every copy of release 1.4's rule stays, and none is removed for power. The SRAM branches balance their ungated pins to the gated registers with delay cells, and the trim on extracted wires takes each SRAM branch as one group. The expected insertion delay with the new gate level is derived in the specification (Power recovery, Clock tree).
+     - the own clock check on the final layout at both corners (run r25)
+     - fixed; the 2.2 ns aim stays missed (run r25)
