@@ -346,7 +346,9 @@ proc trim_clock_groups {means cell step} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || ![regexp {^clkbuf_(pad|trim)_} [$driver getName]]} {
+      # Only delay buffers of the trim's own cell come out, whose step the
+      # count assumes; a slower delay cell stays
+      if {$driver eq "" || ![regexp {^clkbuf_(pad|trim)_} [$driver getName]] || [[$driver getMaster] getName] ne $cell} {
         break
       }
       set above [[$driver findITerm A] getNet]

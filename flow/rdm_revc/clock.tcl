@@ -623,8 +623,19 @@ estimate_parasitics -placement
 # Inside an SRAM branch, the pins that hang on the branch's own net (the
 # macro's clock, the free-running request and read flops) arrive a gate and
 # its levels ahead of the launch and output registers. Each such pin gets a
-# delay cell at a time, the slowest whose step fits the gap, until it is
+# delay cell at a time (pad_cell_for), until it is
 # within the pad threshold of the branch's latest gated group.
+# The slowest delay cell whose step fits a gap
+proc pad_cell_for {gap} {
+  set chosen [lindex $::clock_pad_cells end-1]
+  foreach {cell step} $::clock_pad_cells {
+    if {$step <= $gap} {
+      return $cell
+    }
+  }
+  return $chosen
+}
+
 set sram_nets {}
 foreach wrapper $wrappers {
   foreach suffix {{} _n} {
@@ -648,17 +659,10 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
       if {$gap < $clock_pad_threshold} {
         continue
       }
-      set pad_cell [lindex $clock_sram_pad_cells end-1]
-      foreach {cell step} $clock_sram_pad_cells {
-        if {$step <= $gap} {
-          set pad_cell $cell
-          break
-        }
-      }
       set input_net [$pin getNet]
       set name [string map {\\ {} [ _ ] _ . _ / _} "[[$pin getInst] getName]_[[$pin getMTerm] getName]"]
       lassign [pin_xy $pin] x y
-      set delay [add_cell clkbuf_pad_${name}_$round $pad_cell $x $y]
+      set delay [add_cell clkbuf_pad_${name}_$round [pad_cell_for $gap] $x $y]
       set pad_net [add_net clk_pad_${name}_$round]
       $pin disconnect
       [$delay findITerm A] connect $input_net
@@ -744,7 +748,7 @@ for {set pass 0} {$pass < $clock_level_passes} {incr pass} {
 
 # Groups balanced at their roots: within each region, a group whose
 # registers arrive early, on average, against the region's latest group
-# gets one delay buffer at a time in front of its root.
+# gets one delay cell at a time (pad_cell_for) in front of its root.
 set padded 0
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   set added_now 0
@@ -755,14 +759,15 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     }
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     dict for {root mean} $means {
-      if {$latest - $mean < $clock_pad_threshold} {
+      set gap [expr {$latest - $mean}]
+      if {$gap < $clock_pad_threshold} {
         continue
       }
       set input_net [$root getNet]
       set name [string map {\\ {} [ _ ] _ . _} [[$root getInst] getName]]
       incr padded
       lassign [pin_xy $root] x y
-      set delay [add_cell clkbuf_pad_${name}_$round $clock_pad_cell $x $y]
+      set delay [add_cell clkbuf_pad_${name}_$round [pad_cell_for $gap] $x $y]
       set pad_net [add_net clk_pad_${name}_$round]
       $root disconnect
       [$delay findITerm A] connect $input_net

@@ -54,10 +54,12 @@ set clock_copy_span 600
 set clock_copy_max 200
 set clock_copy_min 4
 
-# Delay cells that bring an SRAM branch's ungated pins level with its gated
-# registers, slowest first, each with its step in ns at the slow corner on
-# a single clock pin (Liberty tables at 0.1 ns input slew and about 20 fF)
-set clock_sram_pad_cells {
+# Delay cells that bring early groups and an SRAM branch's ungated pins
+# level with the latest, slowest first, each with its step in ns at the slow
+# corner on a single clock pin (Liberty tables at 0.1 ns input slew and about
+# 20 fF). A delay cell gives three to four times a buf_2's delay for its
+# area, so the groups behind small gates are balanced with few cells.
+set clock_pad_cells {
   sg13g2_dlygate4sd3_1 0.65
   sg13g2_dlygate4sd2_1 0.38
   sg13g2_dlygate4sd1_1 0.30
