@@ -64,14 +64,16 @@ if {[llength $clock_gates]} {
 # and the gating then keeps a multiplexer on every enable behind those resets
 # (38 bits gated on the ID copy instead of 663). They are dropped for synthesis
 # alone, where the ports' input delays still time the resets.
-# A gate's clock pin and latch take about 15 fJ a cycle at the typical corner,
-# and 30 fJ while it passes the clock, against 34 fJ for each flip-flop clock
-# pin that it stops. Four bits pay for a gate unless their enable is on in more
-# than four cycles of five.
+# An enable shared by fewer than eight bits keeps its multiplexers. Each gate
+# is a group of the clock tree of its own, with a leaf buffer and balancing
+# delay cells, and at four to seven bits those cost more area than the
+# multiplexers that the gate saves: with four bits, 199 gates of 4 to 7 bits
+# took revision C's cell area 3,400 um2 over its bar. A set of up to 64 bits
+# may share one gate.
 set gating $::env(SYNTH_CLOCK_GATING)
 if {$gating} {
   unset_path_exceptions -from [get_ports {core_rst_n fab_rst_n}]
-  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -not_behind_gates
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -max_bits 64 -not_behind_gates
 }
 
 synthesize -stages $out/stages
