@@ -1960,3 +1960,49 @@ Registers that already had an enable of their own in release 1.4 (the row reader
 room counters, the input sample and bit collection's counters among them) are left to synthesis
 clock gating. No store or bank read is issued whose word no consumer takes, apart from reads that
 an abandon or a reset cuts off.
+
+Synthesis clock gating
+----------------------
+
+Synthesis turns the remaining enables into clock gates of the same cell, ``sg13g2_slgcp_1``, and
+the synthesis script joins each inferred gate's test enable to ``scan_en``, as the RTL's gates
+have it. A set of registers gets a gate when at least eight bits share its enable, up to 64 bits
+behind one gate, and never behind one of the RTL's own gates, so no clock passes two gates in
+series. The power copy has 135 inferred gates. Smaller sets keep their multiplexers: with four
+bits as the floor, 199 gates of four to seven bits each became a group of the clock tree with a
+leaf buffer and balancing cells of its own, and the first layout's cell area came to 1,014,128
+um2 against the 1,010,710 um2 allowed (run r24). The delay limits of the reset ports are taken
+off for synthesis alone, since every enable behind them would otherwise keep its multiplexer.
+
+Clock tree
+----------
+
+Revision C's tree is built as in release 1.4 (section The tree as built), with the same trunk,
+spines, regions and rule for copies of wide gates. The leaf fanout stays at eight, because the
+kit's Liberty sets a fanout limit of 8 that sign-off applies to clock nets too. Three things are
+new.
+
+Each SRAM branch now holds two gates: the launch gate behind the branch's inverter and the read
+gate beside the macro. Each is a tree of its own below the branch's root. The pins that hang on
+the branch's own nets, the macro's clock pin and the free-running ``req_launch`` and
+``read_done``, would arrive a gate and two levels ahead of the gated registers, about 0.5 ns at
+the slow corner. They get delay cells (``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` or a
+``buf_2``, the slowest whose step fits the gap) until they are within 0.1 ns of the latest gated
+group. The same cells balance the groups under each region, which saves area against chains of
+``buf_2``.
+
+The trim on the extracted wires takes an SRAM branch as one group. It traces the branch's sinks
+through its gates and delay cells, and a gate inside a branch is not trimmed as a group of its
+own. The first sign-off of the power copy failed the port-register skew (1.010 ns against 0.5 ns)
+because the trim had taken the inverter's loads, a delay cell and the launch gate's clock pin,
+for its sinks and put ten buffers in front of each branch (run r24).
+
+The expected insertion delay was derived from release 1.4's arrivals (run r22). There the launch
+registers were the earliest groups, at 1.97 ns, and the latest register arrived at 2.25 ns. The
+launch gate with its drive buffer adds about 0.3 ns to the launch groups, and the delay cells
+bring each branch's own pins to them, so the SRAM branches become the latest groups, at about 2.3
+ns, and the balancing lifts the rest of each region toward them. The derivation gave 2.3 to 2.4
+ns, which misses the 2.2 ns aim and keeps the 2.7 ns limit. As built the insertion delay is 2.529
+ns and the skew 0.347 ns at the slow corner, and 1.273 ns and 0.317 ns at the fast one. The latest
+register is a launch register, ``u_bank_q0.wdata_launch[32]``, as the derivation expected; the
+further 0.13 ns comes from the regions' balancing to their latest groups.
