@@ -1988,8 +1988,8 @@ the branch's own nets, the macro's clock pin and the free-running ``req_launch``
 ``read_done``, would arrive a gate and two levels ahead of the gated registers, about 0.5 ns at
 the slow corner. They get delay cells (``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` or a
 ``buf_2``, the slowest whose step fits the gap) until they are within 0.1 ns of the latest gated
-group. The same cells balance the groups under each region, which saves area against chains of
-``buf_2``.
+group. The same choice balances the groups under each region, where most gaps are under 0.3 ns
+and take ``buf_2`` steps (335 of the 419 cells there in the final layout, run r24).
 
 The trim on the extracted wires takes an SRAM branch as one group. It traces the branch's sinks
 through its gates and delay cells, and a gate inside a branch is not trimmed as a group of its
