@@ -168,6 +168,16 @@ Release 1.5's revision C beside release 1.4's
    * - wire (mm)
      - 4,040
      - 3,894
+   * - power over one subframe at the field's spacing (mW, ``make field-power``, no bar)
+     - 23.06 (clock 7.92, registers 14.74)
+     - 8.35 (clock 5.10, registers 2.95)
+
+At the field's spacing, twelve symbols 8,214 cycles apart over 115,000 cycles, the block idles
+most of the time, and the gates save more: 64% against 46% at the workload. That figure is
+``make field-power`` on each release's final layout (release 1.4's from the release run's build
+of ``544655e``, with ``FIELD_SRC`` the ID copy; release 1.5's with the power copy), from a
+simulation of the final netlist without cell delays and the typical extraction; the SRAMs'
+outputs and the registers behind them (0.6% of the pins) carry no activity in it.
 
 The balancing cells rose because each inferred gate is a group of its own, and the SRAM branches
 carry delay cells for their ungated pins; they cost 1.5 mW, the largest clock line left. The
