@@ -357,8 +357,10 @@ test-views-files: test-views-check $(VIEWS)/revA/$(DESIGN).gds $(FLOW_OUT)/final
 	  python3 scripts/pin_table.py $(VIEWS)/bad_pin.def $(VIEWS)/bad_pins.csv
 
 # Sign-off compares the committed pin order with the one built here, and the
-# views of both revisions are read back first
-signoff: $(VIEWS)/revA/pins_revA.csv $(VIEWS)/revB/pins_revB.csv $(VIEWS)/revC/pins_revC.csv check-views test-views-files
+# views of every revision are read back first; revision C's abstract keeps
+# release 1.4's pins
+signoff: $(VIEWS)/revA/pins_revA.csv $(VIEWS)/revB/pins_revB.csv $(VIEWS)/revC/pins_revC.csv check-views test-views-files \
+    check-lef-pins-revC test-lef-pins-check
 
 # Unit benches of the patched copy, each module against its own bench
 .PHONY: uci-unit
