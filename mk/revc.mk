@@ -10,7 +10,7 @@ REVC_OUT = $(REVC_BUILD)/flow
 REVC_FINAL = $(REVC_BUILD)/final
 REVC_ARRANGEMENT ?=
 REVC_FILES = flow/rdm_uci/timer.tcl flow/rdm_revc/spares.json flow/rdm_revc/columns.tcl flow/lib/spares.tcl scripts/spare_plan.py scripts/spare_anchors.py \
-  $(abspath doc/pins_revA.csv)
+  $(abspath doc/pins_revA.csv) $(abspath doc/pins_revC_lef.csv)
 REVC_MAKE = $(MAKE) --no-print-directory BUILD=$(REVC_BUILD) BLOCK=rdm_revc NETLIST=$(POWER_NETLIST) \
   STAGE_FLOORPLAN=flow/rdm_revc/floorplan.tcl STAGE_CLOCK=flow/rdm_revc/clock.tcl \
   ECO_HOOKS=$(UCI_HOOKS) BLOCK_FILES="$(REVC_FILES)" \

@@ -65,13 +65,42 @@ foreach {row y orient wrappers} $macro_rows {
   }
 }
 
-# Decoder port pins in revision A's order, from south to north on the east
-# edge, evenly spread over their window
-set dec_window [lrange [lsearch -inline -exact -index 0 [lmap {a b c d e} $pin_windows {list $a $b $c $d $e}] dec] 1 3]
-lassign $dec_window side from to
-if {$side ne "right"} {
-  error "the decoder port's window is on the $side edge, planned on the east edge"
+# Pins where release 1.4's abstract has them: every signal port at its
+# layer and rectangle from the committed table, so that the top level sees
+# the same pins whatever the netlist
+set shapes [dict create]
+set table [open $pin_positions]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+    continue
+  }
+  lassign [split $line ,] name direction layer x1 y1 x2 y2
+  if {$name in {VDD VSS}} {
+    continue
+  }
+  if {[dict exists $shapes $name]} {
+    error "port $name has two shapes in $pin_positions"
+  }
+  dict set shapes $name [list $layer $x1 $y1 $x2 $y2]
 }
+close $table
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+if {[lsort $ports] ne [lsort [dict keys $shapes]]} {
+  error "the pin table names other ports than the netlist"
+}
+dict for {name shape} $shapes {
+  lassign $shape layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+# The decoder port keeps revision A's order from south to north
 set order {}
 set table [open $dec_pin_order]
 foreach line [split [read $table] "\n"] {
@@ -80,42 +109,14 @@ foreach line [split [read $table] "\n"] {
   }
 }
 close $table
-set dec_ports [ports_matching {dec_*}]
-if {[lsort $order] ne [lsort $dec_ports]} {
-  error "the decoder port's pin order names other ports than the netlist"
+set placed {}
+dict for {name shape} [dict filter $shapes key dec_*] {
+  lappend placed [list [lindex $shape 2] $name]
 }
-set pitch [expr {floor(($to - $from) / ([llength $order] - 1) / $track_pitch_y) * $track_pitch_y}]
-set y [expr {$core_y + $from}]
-foreach name $order {
-  set track_y [expr {round($y / $track_pitch_y) * $track_pitch_y}]
-  place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [expr {$die_w - 0.36}] $track_y] \
-    -pin_size {0.72 0.2} -force_to_die_boundary
-  set y [expr {$y + $pitch}]
+set placed [lmap item [lsort -real -index 0 $placed] {lindex $item 1}]
+if {$placed ne $order} {
+  error "the decoder port's pins are not in revision A's order"
 }
-
-# Other pins by interface
-set pinned $dec_ports
-foreach {interface side from to patterns} $pin_windows {
-  if {$interface eq "dec"} {
-    continue
-  }
-  set names [ports_matching $patterns]
-  set offset [expr {$side in {top bottom} ? $core_x : $core_y}]
-  set region "$side:[expr {$offset + $from}]-[expr {$offset + $to}]"
-  set_io_pin_constraint -pin_names $names -region $region
-  lappend pinned {*}$names
-}
-set unpinned {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getName] ni $pinned} {
-    lappend unpinned [$bterm getName]
-  }
-}
-if {$unpinned ne {}} {
-  error "ports without a window: $unpinned"
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude bottom:*
 
 # Scan flops go in now, ahead of the power grid
 source flow/lib/scan_swap.tcl

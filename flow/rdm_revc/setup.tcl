@@ -34,6 +34,11 @@ set pin_windows {
 # The decoder port keeps revision A's pin order, south to north
 set dec_pin_order doc/pins_revA.csv
 
+# Since release 1.5 every pin stays where release 1.4 placed it in the
+# windows above: the floorplan reads each pin's layer and rectangle from
+# the table of release 1.4's abstract
+set pin_positions doc/pins_revC_lef.csv
+
 # Keep-outs: the gaps between columns beside every SRAM, and the strips
 # between the array and the north or south edge where an SRAM lies closer
 # than a cell row can be reached. No revision B window: the south edge
