@@ -1989,7 +1989,7 @@ the branch's own nets, the macro's clock pin and the free-running ``req_launch``
 the slow corner. They get delay cells (``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` or a
 ``buf_2``, the slowest whose step fits the gap) until they are within 0.1 ns of the latest gated
 group. The same choice balances the groups under each region, where most gaps are under 0.3 ns
-and take ``buf_2`` steps (335 of the 419 cells there in the final layout, run r24).
+and mostly take ``buf_2`` steps (run r24).
 
 The trim on the extracted wires takes an SRAM branch as one group. It traces the branch's sinks
 through its gates and delay cells, and a gate inside a branch is not trimmed as a group of its
@@ -2002,7 +2002,9 @@ registers were the earliest groups, at 1.97 ns, and the latest register arrived 
 launch gate with its drive buffer adds about 0.3 ns to the launch groups, and the delay cells
 bring each branch's own pins to them, so the SRAM branches become the latest groups, at about 2.3
 ns, and the balancing lifts the rest of each region toward them. The derivation gave 2.3 to 2.4
-ns, which misses the 2.2 ns aim and keeps the 2.7 ns limit. As built the insertion delay is 2.529
-ns and the skew 0.347 ns at the slow corner, and 1.273 ns and 0.317 ns at the fast one. The latest
-register is a launch register, ``u_bank_q0.wdata_launch[32]``, as the derivation expected; the
-further 0.13 ns comes from the regions' balancing to their latest groups.
+ns, which misses the 2.2 ns aim and keeps the 2.7 ns limit. As built the insertion delay is 2.347
+ns and the skew 0.281 ns at the slow corner, and 1.184 ns and 0.267 ns at the fast one (run
+r25). The latest register at the slow corner is ``u_llr_in.b_valid``, and at the fast corner a
+launch register, ``u_bank_s0.wmask_launch[7]``. A layout of the same netlist with other pin
+positions read 2.529 ns with a launch register latest (run r24), so the figure moves by about
+0.2 ns between placements.

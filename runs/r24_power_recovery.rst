@@ -50,7 +50,7 @@ Levers
    * - hold cells where placement or skew can fix the path
      - W49 (315 cells, 4,540 um2)
      - 315 cells
-     - 114 cells, 880 um2; no removal step was written
+     - 12 cells, 87 um2, with the SRAM branches balanced; no removal step was written
 
 The patch and its registers are described in the specification (Power recovery). The register
 comparison against the ID copy (``make power-register-diff``) differs on exactly the 226
@@ -97,11 +97,18 @@ are from sign-off runs with ``--only`` on the working build unless a row says ot
      - the same tree
      - still over: every region's gap was under 0.3 ns, so each step stayed a ``buf_2``; the
        trim took out fewer cells (717 balancing cells left)
-   * - synthesis gating from eight bits (135 gates), the layout signed off
+   * - synthesis gating from eight bits (135 gates)
      - 18.50
      - 997,240
      - 2.529 / 0.347
-     - every check of the partial run passed; the ECO started from -0.364 ns and added no buffer
+     - every check of the partial run passed, and the ECO started from -0.364 ns and added no
+       buffer; the first record run then failed the pin order comparison, since the pin placer
+       had ordered the ``uci_*`` pins in their window by the new netlist
+   * - every pin at its place in release 1.4's abstract, the layout signed off
+     - 18.52
+     - 1,003,782
+     - 2.347 / 0.281
+     - every check of the partial run and the own checks passed (record run: run r25)
 
 The third and fourth rows differ from the fifth far more than their netlists do. With 199 small
 gates the region trees carried many short groups, each balanced by a chain in front of its root,
@@ -119,13 +126,13 @@ Release 1.5's revision C beside release 1.4's
      - release 1.5
    * - power at the workload (mW)
      - 33.95
-     - 18.50
+     - 18.52
    * - clock tree / sequential / combinational / macros (mW)
      - 8.18 / 18.37 / 2.04 / 5.37
-     - 5.91 / 6.35 / 1.41 / 4.84
+     - 5.83 / 6.33 / 1.53 / 4.84
    * - internal / switching / leakage (mW)
      - 27.20 / 6.74 / 0.016
-     - 14.51 / 3.97 / 0.016
+     - 14.48 / 4.03 / 0.016
    * - store wrappers, each (mW)
      - 2.51 to 2.53
      - 1.80 to 1.81
@@ -134,40 +141,40 @@ Release 1.5's revision C beside release 1.4's
      - 0.17 to 0.19
    * - row reader / lane crossbar / AHB registers / bit collection (mW)
      - 2.20 / 2.09 / 1.78 / 1.46
-     - 0.90 / 0.90 / 0.27 / 0.80
+     - 0.90 / 0.90 / 0.27 / 0.79
    * - clock tree: leaf buffers, cells and nets (mW)
      - 1.81 and 3.56
-     - 0.88 and 1.22
+     - 0.87 and 1.23
    * - clock tree: gates and copies (cells)
      - 113 and 36
-     - 167 and 126
+     - 167 and 130
    * - clock tree: balancing cells (cells, mW with their nets)
      - 250, 0.75
-     - 479, 1.53
+     - 428, 1.38
    * - register clock pins with an edge in an average cycle
      - 3,412 of 10,569
      - 993 of 10,580
    * - standard cells / cell area (um2)
      - 44,811 / 1,010,710
-     - 42,962 / 997,240
+     - 43,618 / 1,003,782
    * - clock tree buffers / clock gates / hold buffers / repair buffers
      - 2,448 / 149 / 315 / 3,527
-     - 2,731 / 293 / 114 / 2,159
+     - 2,672 / 297 / 12 / 2,990
    * - utilization
      - 51.7%
-     - 51.1%
+     - 51.6%
    * - setup / hold, worst over modes and corners (ns)
      - +0.721 / +0.052
-     - +0.669 / +0.040
+     - +0.785 / +0.051
    * - insertion delay / skew, slow (ns)
      - 2.246 / 0.273
-     - 2.529 / 0.347
+     - 2.347 / 0.281
    * - insertion delay / skew, fast (ns)
      - 1.126 / 0.228
-     - 1.273 / 0.317
+     - 1.184 / 0.267
    * - wire (mm)
      - 4,040
-     - 3,894
+     - 3,907
    * - power over one subframe at the field's spacing (mW, ``make field-power``, no bar)
      - 23.06 (clock 7.92, registers 14.74)
      - 8.35 (clock 5.10, registers 2.95)
@@ -180,15 +187,18 @@ simulation of the final netlist without cell delays and the typical extraction; 
 outputs and the registers behind them (0.6% of the pins) carry no activity in it.
 
 The balancing cells rose because each inferred gate is a group of its own, and the SRAM branches
-carry delay cells for their ungated pins; they cost 1.5 mW, the largest clock line left. The
-insertion delay follows the launch gates, as the specification's derivation expected, and misses
-the 2.2 ns aim by 0.33 ns within the 2.7 ns limit.
+carry delay cells for their ungated pins; they cost 1.4 mW, the largest clock line left. The
+insertion delay misses the 2.2 ns aim by 0.15 ns within the 2.7 ns limit. The previous layout,
+with the same netlist and other pins, read 2.529 ns with a launch register latest, so the figure
+moves by 0.2 ns between placements of one netlist.
 
 Not done, or weak
 -----------------
 
-- No step removes hold buffers. The layout has 114 of them (880 um2), 109 of which sit on paths
-  that would keep +0.030 ns without them (fast corner, functional mode only).
+- No step removes hold buffers. The layout has 12 of them (87 um2), 10 of which sit on paths that
+  would keep +0.030 ns without them (fast corner, functional mode only). Their number moved from
+  30 to 131 between layouts of nearly the same netlist, so it follows the placement more than
+  any lever.
 - The store's three SRAMs draw 4.3 mW in sign-off's model, and counted accesses would cost 14.7
   mW at the Liberty's energies. Sign-off prices the macro from its enables' duty, so that figure
   is the one the bar reads.
@@ -197,6 +207,6 @@ Not done, or weak
 - The mutant that holds an output register's gate open is release 1.4's logic; sign-off's draw on
   the power copy did not pick it, and only the wrapper bench's forced ``A_DOUT`` case kills it.
 
-Commands: ``make power-analysis POWER_SIGNOFF=build/so_check3 ACCESS_SRC=build/power/src`` for
+Commands: ``make power-analysis POWER_SIGNOFF=build/so_check4 ACCESS_SRC=build/power/src`` for
 the table above, ``make own-checks-revc`` for the clock figures, and ``signoff run
 signoff/rdm_revc.toml --only ...`` for the partial runs.
