@@ -296,3 +296,14 @@ commit that it ran and its record.
      - 1,010,710 (C, as read)
      - 51.7% (C, as read)
      - r23_power_analysis.rst
+   * - r24 power recovery of revision C: the power copy, synthesis gating, the SRAM branches' tree, five layouts; partial sign-off runs of the working build
+     - 7fa01b4 to d81a0f6
+     - GDS; partial sign-off (clocks, slack, power, size, electrical, placement, routing, antenna, IR) passed on the last layout, 18.52 mW
+     - +0.785
+     - 0
+     - +0.051 (fast corner)
+     - 0
+     - not run (r25)
+     - 1,003,782 (C)
+     - 51.6% (C)
+     - r24_power_recovery.rst
