@@ -631,15 +631,18 @@ Revision C
 
 Revision C is the block for a chip that has a slot half as long as the strip, with the
 demodulator and the control decoder to its north, the turbo decoder to its east, and the
-fabric and the test controller to its west. Its function is release 1.3's: it is built from
-release 1.3's netlist, with the ACK/RI pass and the ID change, and from the same constraints,
-libraries and grid layers. Its outline is 3,054.24 x 1,527.12 um (4,664,191 um2), exactly 2:1,
+fabric and the test controller to its west. Its function is release 1.3's, with the ACK/RI pass
+and the ID change, from the same constraints, libraries and grid layers. Since release 1.5 it is
+built from the power copy of that RTL (Crossfield-RDM specification, section Power recovery),
+which changes when registers load and nothing at the ports, so the block draws 18.52 mW at the
+workload instead of 33.95 mW. Its outline is 3,054.24 x 1,527.12 um (4,664,191 um2), exactly 2:1,
 with a core of 398 rows by 6,321 sites. The pins, the floorplan, the power straps, the clock
 tree and the spares are new, so revision C is a new layout and not an ECO, and it keeps
 nothing of revision A's (Crossfield-RDM specification, section Revision C: the block in a 2:1
 outline). ``make revc`` builds it through the stages into ``build/revc/flow`` and then a setup
 round on its extracted wires into ``build/revc/final``, the final layout that the views are
-made from. The figures below come from that layout, signed off in run r22.
+made from. The figures below come from release 1.5's layout, signed off in run r25; release
+1.4's are in run r22.
 
 The nine SRAMs keep revision A's array of three columns and three rows. The store row lies
 along the north edge with its pins down, and the two bank rows face the lower channel. The
@@ -678,10 +681,10 @@ Differences from revision A
      - 3.5 ns
    * - mean ``core_clk`` arrival at the registers, slow / typ / fast
      - 2.086 / 1.342 / 0.920 ns (run r17)
-     - 1.938 / 1.218 / 0.817 ns
+     - 2.022 / 1.269 / 0.853 ns (1.938 / 1.218 / 0.817 ns in release 1.4)
    * - mean ``fab_clk`` arrival at the registers, slow / typ / fast
      - 1.300 / 0.818 / 0.546 ns (run r17)
-     - 1.189 / 0.770 / 0.530 ns
+     - 1.377 / 0.877 / 0.590 ns (1.189 / 0.770 / 0.530 ns in release 1.4)
    * - scan chains whose ``scan_in`` is launched on the falling edge
      - 2 to 5 (run r17)
      - 0 to 6
@@ -693,7 +696,7 @@ Differences from revision A
        two spares used by the ID change
      - ``hrdata``, ``r00`` to ``r31``; none used
 
-The arrivals of revision C are those of its views (run r22). Revision C's function, registers
+The arrivals of revision C are those of its views (run r25). Revision C's function, registers
 and ID are release 1.3's, so software sees no difference from revision A. The ID register
 reads 0x5244_4D02, whose low byte 0x02 is the revision of the block's function, as in both
 revisions of release 1.3, and revision C cannot be told from revision A by any register
@@ -707,8 +710,29 @@ the other revisions (section What the top level receives): the GDS, the abstract
 the timing models at the slow, typical and fast corners in functional mode and at the slow and
 fast corners in scan shift, the parasitics at the three corners, the constraints of both modes
 and the pin order table ``pins_revC.csv``. Their decoder port budget is 3.5 ns.
-``make check-views-revC`` reads them back. In run r22 every read-back item passed, and the
-GDS held the abstract's outline and all 362 pins with their labels.
+``make check-views-revC`` reads them back. In run r25 every read-back item passed, and the
+GDS held the abstract's outline and all 362 pins in 400 labelled shapes. ``make
+check-lef-pins-revC`` compares the abstract's pins, name, layer and rectangle, with the table
+of release 1.4's abstract (``doc/pins_revC_lef.csv``), and ``make signoff`` runs it: in run r25
+all 362 pins and 400 shapes were equal, and a copy with one pin moved by a track failed.
+
+What release 1.5 changes at the top level
+-----------------------------------------
+
+Release 1.5's revision C replaces release 1.4's in place. The abstract's pins are the same, pin
+for pin and shape for shape (``make check-lef-pins-revC``), and so are the outline, the pin
+order table, the power straps and the SRAM placement. What changes is inside the views:
+
+- The timing models put the mean register arrival 0.06 to 0.19 ns later (table above), and
+  every port budget still holds with the read-back's slacks below.
+- The block draws 18.52 mW at the sustained workload at the typical corner, 5.83 mW of it in the
+  clock tree, against 33.95 mW in release 1.4 (sign-off's figure, run r25). Over one subframe at
+  the field's symbol spacing it draws 8.35 mW against 23.06 mW (``make field-power``, the
+  project's own figure). The timing models carry no power: a top level takes these figures.
+- The static drop inside the block is 0.078% instead of 0.119%.
+- The layout has 297 clock gates instead of 149: the RTL's 130, 135 that synthesis inferred, and
+  the copies of wide gates. All are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``, so
+  scan shift still clocks every register, and the eight chains and their edges are unchanged.
 
 Pins
 ----
@@ -780,28 +804,29 @@ clock check on the final layout measured, over every register and SRAM clock pin
      - skew, slow
      - latest arrival, fast
      - skew, fast
-   * - ``core_clk`` (9,763 sinks)
-     - 2.246 ns
-     - 0.273 ns
-     - 1.126 ns
-     - 0.228 ns
+   * - ``core_clk`` (9,774 sinks)
+     - 2.347 ns
+     - 0.281 ns
+     - 1.184 ns
+     - 0.267 ns
    * - ``fab_clk`` (815 sinks)
-     - 1.382 ns
-     - 0.205 ns
-     - 0.654 ns
-     - 0.111 ns
+     - 1.562 ns
+     - 0.195 ns
+     - 0.712 ns
+     - 0.078 ns
 
-That is 0.30 ns earlier than revision A's 2.549 ns at the slow corner, with half its skew
-(0.528 ns, run r19), and inside the neighbours' 2.7 ns. The budgets are revision A's and are
+That is 0.20 ns earlier than revision A's 2.549 ns at the slow corner, with about half its skew
+(0.528 ns, run r19), and inside the neighbours' 2.7 ns. Release 1.4's revision C read 2.246 ns;
+the SRAM wrappers' new launch gates put a gate level in front of their launch registers. The budgets are revision A's and are
 locked: 3.5 ns each way on ``dec_*``, 3.5 ns in and 3.9 ns out on ``llr_*``, 3.9 ns each way on
 ``uci_*`` and 4.5 ns each way on ``h*`` and ``irq``. Revision B's 4.3 ns on the decoder port
 does not apply. The budgets count from the mean register arrival in the model's library comment,
 as for revision A (section Port budgets), so at the slow corner ``dec_rd_addr`` must reach its
-pin by 1.938 + 3.5 = 5.438 ns after the edge at the block's ``core_clk`` pin. The resets keep
+pin by 2.022 + 3.5 = 5.522 ns after the edge at the block's ``core_clk`` pin. The resets keep
 revision A's rules (section Resets).
 
 The read-back of the views times every budgeted port with the abstract and the timing models.
-Its worst slacks are estimates (views of run r22, revision A's of run r17 in brackets):
+Its worst slacks are estimates (views of run r25, revision A's of run r17 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -810,24 +835,25 @@ Its worst slacks are estimates (views of run r22, revision A's of run r17 in bra
      - setup, slow, in / out (ns)
      - hold, fast, in / out (ns)
    * - ``llr_*``
-     - 2.920 / 3.123 (2.970 / 3.068)
-     - 0.185 / 0.410 (0.273 / 0.459)
+     - 3.043 / 3.009 (2.970 / 3.068)
+     - 0.032 / 0.451 (0.273 / 0.459)
    * - ``uci_*``
-     - 1.691 / 3.290 (1.445 / 3.281)
-     - 0.143 / 0.341 (0.167 / 0.275)
+     - 1.906 / 2.348 (1.445 / 3.281)
+     - 0.253 / 0.449 (0.167 / 0.275)
    * - ``dec_*``
-     - 3.094 / 2.609 (2.988 / 1.714)
-     - 0.151 / 0.295 (0.193 / 0.309)
+     - 2.749 / 2.282 (2.988 / 1.714)
+     - 0.169 / 0.301 (0.193 / 0.309)
    * - ``h*``, ``irq``
-     - 0.867 / 3.395 (0.800 / 3.488)
-     - 0.063 / 0.170 (0.051 / 0.154)
+     - 0.913 / 3.307 (0.800 / 3.488)
+     - 0.146 / 0.167 (0.051 / 0.154)
    * - ``scan_in[*]`` / ``scan_out[*]``, shift mode
-     - 18.044 / 17.555 (17.943 / 16.905)
-     - 0.122 / 0.437 (0.071 / 0.397)
+     - 18.011 / 17.618 (17.943 / 16.905)
+     - 0.126 / 0.459 (0.071 / 0.397)
 
-Every budget is met at every corner, with at least 0.867 ns of setup and 0.063 ns of hold, both
-on the AHB inputs, which have the least slack in revision A as well (views of the final layout
-after the setup round, from the record run of run r22).
+Every budget is met at every corner, with at least 0.913 ns of setup, on the AHB inputs, and
+0.032 ns of hold, on the LLR inputs at the fast corner (views of the final layout after the
+setup round, from the record run of run r25). The LLR inputs' hold fell from release 1.4's
+0.185 ns with the new placement, and it holds at the budget's minimum input delay of 0 ns.
 
 In scan shift the first register of chains 0 to 6 is one of the SRAMs' falling-edge launch
 registers, so the top launches ``scan_in[0]`` to ``scan_in[6]`` from the falling edge of
@@ -843,8 +869,9 @@ at y = 26.34 um and the highest a ``VDD`` strap at 1,500.54 um. Under them lie T
 of 4 um at 75.6 um, Metal5 straps of 2 um at 45.36 um and the Metal1 rails. The rules for
 joining them are revision A's (section Power pins and straps): the top feeds the straps along
 their length, and no top-level TopMetal2 line on the block is wider than 5 um. Sign-off
-measured a static drop of 0.119% (1.43 mV) inside revision C, with every TopMetal2 pin shape
-as an ideal source (run r22), which leaves the top level 2.88% of the 3% per rail.
+measured a static drop of 0.078% (0.94 mV) inside revision C, with every TopMetal2 pin shape
+as an ideal source (run r25; 0.119% in release 1.4), which leaves the top level 2.92% of the 3%
+per rail.
 
 Spare cells
 -----------
