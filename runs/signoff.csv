@@ -46,19 +46,19 @@ rdm_revb,timed_endpoints,47625
 rdm_revb,wire_length_um,4.52346e+06
 rdm_revc,bench_collect_cycles,1904
 rdm_revc,bench_uci_burst_cycles,3995
-rdm_revc,cell_area_um2,1.01071e+06
+rdm_revc,cell_area_um2,1.00378e+06
 rdm_revc,core_area_um2,4.56459e+06
 rdm_revc,die_area_um2,4.66419e+06
 rdm_revc,excepted_endpoints,3046
 rdm_revc,exceptions,14
-rdm_revc,hold_slack_ns,0.051604
+rdm_revc,hold_slack_ns,0.051473
 rdm_revc,max_delays_ns,58.695
 rdm_revc,period_ns,8.695
-rdm_revc,power_mw,33.9536
-rdm_revc,setup_slack_ns,0.720884
-rdm_revc,synth_cells,34757
-rdm_revc,timed_endpoints,47699
-rdm_revc,wire_length_um,4.03961e+06
+rdm_revc,power_mw,18.5249
+rdm_revc,setup_slack_ns,0.784769
+rdm_revc,synth_cells,34174
+rdm_revc,timed_endpoints,48028
+rdm_revc,wire_length_um,3.90666e+06
 rdm_spares,bench_collect_cycles,1904
 rdm_spares,bench_uci_burst_cycles,3995
 rdm_spares,cell_area_um2,1.00979e+06
