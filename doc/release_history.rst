@@ -19,6 +19,12 @@ mode unless a row says otherwise.
      - figures recorded at
      - release run, buildable from
      - documents to
+   * - 1.5
+     - revision C built again from the power copy; release 1.3's layouts held by hash
+     - r25, 8da7163
+     - dbb0ac5
+     - dbb0ac5
+     - the last commit of release 1.5
    * - 1.4
      - revision C added; release 1.3's layouts held by hash
      - r22, 6b1d324
@@ -50,6 +56,122 @@ mode unless a row says otherwise.
      - ea18ace
      - ea18ace
      - e84cdd2
+
+Release 1.5
+===========
+
+Release 1.5 recovers power in revision C. It implements revision C again, with release 1.4's
+outline, pins, pin order, SRAM placement, grid and spares, from a power copy of release 1.3's
+RTL: ``eco/rdm_power.patch``, applied after the ACK/RI and ID patches, puts the SRAM wrappers'
+launch registers behind a gate on the inverted clock that opens with a request and their output
+registers behind a gate that opens after a read, gives load enables to the stream writers, the
+store's request registers, the row reader's accumulator and the control unit's check pipeline,
+stops the segment walker's pipeline while it is idle, and keeps the AHB write data off the
+configuration registers outside a write. Synthesis gates the remaining enables of eight bits or
+more. The testbench is locked as release 1.4 signed it off, and the function, ports, latencies
+and ID (0x5244_4D02) are unchanged. Revisions A and B and the rest of release 1.3's chain are
+rebuilt unchanged and held to their hashes; release 1.4's revision C is rebuilt from its own
+commit (specification, Power recovery; run records r23, r24 and r25).
+
+The figures come from run r25, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 8da7163, which gave SIGNOFF PASS for revision C (``signoff/rdm_revc.toml``, with the
+locked bars of 28.8 mW and 1,010,710 um2) with the project's own checks passing on it, and held
+release 1.3's five final DEFs to their hashes. Commit dbb0ac5 holds the recorded figures. The
+release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of dbb0ac5, gave
+SIGNOFF PASS for revision C with the record compared (17 of 17 figures) and nothing open, its own
+checks passing and every hash held, in 37 minutes (run record r25). As sign-off does at a
+release of over 10,000 cells, that run left the kit's extra DRC rules out; the record run ran
+them, with no marker. Revision C's final DEF was the same byte for byte in the working build,
+the record run and the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 26 26
+
+   * - target
+     - specification
+     - release 1.4, revision C (r22)
+     - release 1.5, revision C (r25)
+   * - power at the workload, typical corner
+     - 28.8 mW at most (revision C, from release 1.5)
+     - 33.95 mW, 8.18 mW in the clock tree
+     - 18.52 mW, 5.83 mW in the clock tree
+   * - standard-cell area
+     - 1,010,710 um2 at most (revision C, from release 1.5)
+     - 1,010,710 um2
+     - 1,003,782 um2
+   * - power over one subframe at the field's spacing (project's figure, no bar)
+     - none
+     - 23.06 mW
+     - 8.35 mW
+   * - worst setup check, functional
+     - 0 ns or more (project aim +0.6 ns)
+     - +0.721 ns
+     - +0.785 ns (``haddr`` into ``hrdata[7]``)
+   * - hold, both corners, both modes
+     - 0 ns or more (project aim +0.03 ns)
+     - +0.052 ns
+     - +0.051 ns (fast corner)
+   * - scan shift
+     - 25 MHz, eight chains
+     - setup +15.26 ns
+     - setup +15.28 ns; every chain shifts, spare flops off the chains
+   * - core clock insertion delay and skew (own check, slow / fast)
+     - 2.7 ns and 0.6 ns at most (project aims 2.2 and 0.45 ns)
+     - 2.246 / 0.273 ns, 1.126 / 0.228 ns
+     - 2.347 / 0.281 ns, 1.184 / 0.267 ns
+   * - cells
+     - about 31,000 placed (planned)
+     - 44,811 and 1,416 spare and tie cells
+     - 43,618 and 1,416 spare and tie cells, 34,174 synthesized
+   * - registers clocked in an average cycle
+     - none
+     - 3,412 of 10,569
+     - 993 of 10,580
+   * - utilization, routed wire
+     - 52%
+     - 51.7%, 4,040 mm
+     - 51.6%, 3,907 mm
+   * - static IR drop
+     - 3% per rail
+     - 0.119%
+     - 0.078%
+   * - DRC, LVS, pins
+     - clean, no waiver; the pins of release 1.4
+     - clean
+     - no marker (main and extra rules), LVS clean; every pin equal to release 1.4's abstract
+
+Changed from release 1.4: the power patch and its unit benches (``tests/power``), the power
+copy's design description and the check that its bench section equals the ID copy's, synthesis
+clock gating, the register comparison against the ID copy, the SRAM branches' gates and delay
+cells in revision C's clock tree, the trim that takes an SRAM branch as one group, the floorplan
+that places every pin from release 1.4's abstract, the power analysis and the field-spacing
+power figure, the decoder port's unit bench (its stand-ins no longer drive on the wrappers'
+launch edge), and the README, which keeps the current layouts only while this document keeps
+the releases.
+
+Open at the release:
+
+- Revision C's insertion delay is 2.347 ns against the aim of 2.2 ns (limit 2.7 ns). The
+  launch gates add a level in front of the SRAMs' launch registers, as the specification's
+  derivation expected (2.3 to 2.4 ns), and the figure moved by 0.2 ns between placements of
+  one netlist (run r24).
+- The balancing cells of revision C's tree rose from 250 to 428 (1.4 mW): each inferred gate is
+  a group of its own.
+- No step removes hold buffers where placement or skew could fix the path. The final layout has
+  12 of them (87 um2).
+- The mutant that holds an SRAM output register's gate open is release 1.4's logic: the locked
+  bench cannot tell it apart, sign-off's draw did not pick it, and only the wrapper bench's
+  forced ``A_DOUT`` case kills it.
+- The configuration registers stand in the table of registers that hold, because the register
+  comparison cannot see that their write gate implies the data phase; their held value is
+  unchanged.
+- ``read_done`` in each SRAM wrapper has no reset and is unknown for the first two clock edges of
+  a reset; the four-state check passes after reset.
+- The field-spacing figure is the project's own: the SRAMs' outputs carry no activity in it, and
+  it rests on a simulation without cell delays.
+- Release 1.4's open points that release 1.5 does not touch stand as listed below (decoder pin
+  pitch, ``hrdata`` spare form, revision A's clusters and counts, the IR sources).
 
 Release 1.4
 ===========

@@ -307,3 +307,14 @@ commit that it ran and its record.
      - 1,003,782 (C)
      - 51.6% (C)
      - r24_power_recovery.rst
+   * - r25 sign-off of release 1.5's revision C: record and release runs on clean checkouts
+     - 8da7163 (record run), release run on dbb0ac5
+     - GDS and sign-off: SIGNOFF PASS for revision C at the record and the release run, own checks 12 of 12 (2 skipped), release 1.3's DEFs equal to their hashes; 18.52 mW
+     - +0.785
+     - 0
+     - +0.051 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,003,782 (C)
+     - 51.6% (C)
+     - r25_revc_power_signoff.rst
