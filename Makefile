@@ -22,6 +22,7 @@ include tools/uci.mk
 include tools/spares.mk
 include tools/id.mk
 include tools/power.mk
+include tools/revc1.mk
 include mk/field_power.mk
 include tools/field.mk
 include tools/id_layout.mk
