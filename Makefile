@@ -30,6 +30,7 @@ include tools/revb.mk
 include mk/spares_check.mk
 include mk/revc.mk
 include tools/revc.mk
+include tools/revc1_layout.mk
 include mk/findings.mk
 include mk/revc_checks.mk
 include mk/revc_signoff.mk

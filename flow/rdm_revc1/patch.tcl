@@ -1,0 +1,137 @@
+# Revision C1's change on revision C's final layout: spare cells connected
+# in metal alone, no cell added, removed, moved or resized
+
+source flow/lib/setup.tcl
+
+set ::clock_tree_built 1
+read_db $::env(PATCH_START)
+set block [ord::get_db_block]
+
+# Names in the database keep the netlist's escaped brackets
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "c1 patch: no instance $name"
+  }
+  return $inst
+}
+proc find_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+# A new net is created once, on first use
+proc patch_net {name} {
+  set net [find_net $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  if {![string match $::env(PATCH_NEW_PREFIX)* $name]} {
+    error "c1 patch: no net $name"
+  }
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+set routed {}
+proc note_routed {net} {
+  if {[$net getName] ni $::routed} {
+    lappend ::routed [$net getName]
+  }
+}
+
+set spares 0
+set moves 0
+set patch [open $::env(PATCH_FILE)]
+foreach line [split [read $patch] "\n"] {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  switch [lindex $line 0] {
+    cell {
+      lassign $line kind name pins
+      set spare [find_inst $name]
+      $spare setDoNotTouch 0
+
+      # The spare's tie net goes; its tie cell's output is left open like an unused spare's
+      set tie_nets {}
+      foreach iterm [$spare getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match spare_*_tie_* [$net getName]]} {
+          if {$net ni $tie_nets} {
+            lappend tie_nets $net
+          }
+        }
+      }
+      foreach net $tie_nets {
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+          set owner [$iterm getInst]
+          $owner setDoNotTouch 0
+          $iterm disconnect
+          if {$owner ne $spare} {
+            $owner setDoNotTouch 1
+          }
+        }
+        odb::dbNet_destroy $net
+      }
+
+      foreach {pin name} $pins {
+        set net [patch_net $name]
+        [$spare findITerm $pin] connect $net
+        note_routed $net
+      }
+      $spare setDoNotTouch 1
+      incr spares
+    }
+    move {
+      lassign $line kind name pin was name_to
+      set iterm [[find_inst $name] findITerm $pin]
+      set old_net [$iterm getNet]
+      if {[$old_net getName] ne [[find_net $was] getName]} {
+        error "c1 patch: $name/$pin is on [$old_net getName], not $was"
+      }
+      $iterm disconnect
+      $iterm connect [patch_net $name_to]
+      set wire [$old_net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      note_routed $old_net
+      note_routed [patch_net $name_to]
+      incr moves
+    }
+    default {
+      error "c1 patch: unknown line: $line"
+    }
+  }
+}
+close $patch
+
+# A net that lost a pin is drawn again; a net that only gained one keeps its
+# wires and gains a branch
+foreach name $routed {
+  set net [find_net $name]
+  if {[$net getITerms] eq {}} {
+    error "c1 patch: net $name is left without pins"
+  }
+}
+set out [open $flow_out/1_patch_nets.txt w]
+puts $out [join $routed "\n"]
+close $out
+puts "c1 patch: $spares spares connected, $moves pins moved, [llength $routed] nets to route"
+
+source flow/rdm_spares/marks.tcl
+write_marks $flow_out/marks.txt
+write_db $flow_out/1_patch.odb
+write_def $flow_out/1_patch.def
