@@ -24,9 +24,12 @@ $(SCAN_OUT)/obj/rdm_scan_tb: tests/scan/rdm_scan_tb.sv $(SCAN_NETLIST) $(SCAN_MO
 	  +define+FUNCTIONAL --x-assign unique --x-initial unique -Mdir $(SCAN_OUT)/obj -o rdm_scan_tb \
 	  $^ > $(SCAN_OUT)/build.log 2>&1 || { tail -20 $(SCAN_OUT)/build.log; exit 1; }
 
-# Passes when the trace finds every chain whole and the shift gives SCAN PASS
-check-scan: $(SCAN_NETLIST) scripts/scan_chains.py $(SCAN_OUT)/obj/rdm_scan_tb
+# Passes when the trace finds every chain whole and the shift gives SCAN PASS.
+# The chain lengths come from the trace, so a spare flop that USED_SPARE_FLOPS
+# lists and a fix has threaded in lengthens its chain in the shift too.
+check-scan: $(SCAN_NETLIST) scripts/scan_chains.py $(SCAN_OUT)/obj/rdm_scan_tb $(USED_SPARE_FLOPS)
 	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --liberty $(SCAN_LIBERTY) \
+	  $(if $(USED_SPARE_FLOPS),--used-spare-flops $(USED_SPARE_FLOPS)) \
 	  --plusargs $(SCAN_OUT)/chains.args > $(SCAN_OUT)/chains.log 2>&1; trace=$$?; \
 	cat $(SCAN_OUT)/chains.log; \
 	$(SCAN_OUT)/obj/rdm_scan_tb +verilator+rand+reset+2 +verilator+seed+1 $$(cat $(SCAN_OUT)/chains.args) \
