@@ -48,7 +48,11 @@ LEF_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 FLOORPLAN_SETTINGS ?= flow/$(DESIGN)/setup.tcl
-CHECK_FLOORPLAN = --settings $(FLOORPLAN_SETTINGS) --lef $(LEF_FILES)
+# Spare flops that a metal fix has connected; the floorplan, scan and spare
+# checks hold them as chain registers and every other spare flop to its ties
+USED_SPARE_FLOPS ?=
+CHECK_FLOORPLAN = --settings $(FLOORPLAN_SETTINGS) --lef $(LEF_FILES) \
+  $(if $(USED_SPARE_FLOPS),--used-spare-flops $(USED_SPARE_FLOPS))
 LAYOUT_OUT ?= $(FLOW_OUT)
 
 check-floorplan: $(FLOW_OUT)/3_place.odb
@@ -221,13 +225,14 @@ test-timer-compare: $(TIMER_SLACK)
 	tests/layout/timer_compare_bad.sh $< $(TIMER_SIGNOFF)
 
 # An ECO's layout against its start: macros, clock gates and tree buffers
-# unchanged, at most 5% of the standard cells added, resized or moved, and the
-# changes counted by class
+# unchanged, at most ECO_LIMIT_PCT of the standard cells added, resized or
+# moved, and the changes counted by class
 ECO_START ?= $(FLOW_OUT)/final.def
+ECO_LIMIT_PCT ?= 5
 .PHONY: check-eco-change test-eco-change-check
 check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
-	python3 scripts/check_eco_change.py --start $(ECO_START) --final $(LAYOUT_OUT)/final.def --lef $(LEF_FILES) --limit-pct 5 \
-	  --keep-clock-tree --classes
+	python3 scripts/check_eco_change.py --start $(ECO_START) --final $(LAYOUT_OUT)/final.def --lef $(LEF_FILES) \
+	  --limit-pct $(ECO_LIMIT_PCT) --keep-clock-tree --classes
 
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)

@@ -41,3 +41,11 @@ test-spares-check-revc: $(REVC_FINAL)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PL
 
 spares-table-revc: $(REVC_FINAL)/final.def $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
 	@$(REVC_SPARES_CHECK) --def $(REVC_FINAL)/final.def --rst
+
+# The floorplan, spare and scan checks against a list of used spare flops, on
+# revision C's final layout, whose spare flops are all unused
+.PHONY: test-used-spare-flops-revc
+test-used-spare-flops-revc: $(REVC_FINAL)/final.def $(REVC_FINAL)/final.v $(REVC_ANCHORS) $(REVC_SPARES_PLAN)
+	tests/floorplan/used_spare_flops.sh $(REVC_FINAL)/final.def $(REVC_CHECK_FLOORPLAN)
+	tests/layout/used_spare_flops.sh $(REVC_SPARES_OPTIONS) $(REVC_FINAL)/final.def $(REVC_SPARES_PLAN) $(SPARES_LEF)
+	tests/scan/used_spare_flops.sh $(REVC_FINAL)/final.v $(SCAN_LIBERTY)

@@ -7,13 +7,17 @@ import re
 import sys
 from collections import defaultdict
 
+import used_spare_flops
+
 ALLOWED_SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 NOT_COUNTED = ("sg13g2_fill_", "sg13g2_decap_")
 EDGE_TOLERANCE = 1.0
-# Spare flops stay off the chains, every input on a tie cell, until a metal fix uses them
+# Spare flops stay off the chains, every input on a tie cell, until a metal fix uses them.
+# One that a fix lists as used is a chain register, with its reset and scan enable driven.
 SPARE = "spare_"
 SPARE_TIED_PINS = ("D", "SCD", "SCE", "CLK", "RESET_B")
+USED_DRIVEN_PINS = ("RESET_B", "SCE")
 
 
 # Settings: plain Tcl "set NAME VALUE" lines at column 0, values in braces may
@@ -190,12 +194,19 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pin-window", metavar="INTERFACE=SETTING",
                         help="give an interface the window of another setting, as revision B does for dec")
+    parser.add_argument("--used-spare-flops", metavar="FILE",
+                        help="spare flops that a metal fix has connected, one instance name a line")
     args = parser.parse_args()
 
     try:
         settings = read_settings(args.settings)
     except OSError as error:
         print(f"FAIL cannot read the settings: {error}")
+        return 1
+    try:
+        used = set(used_spare_flops.read(args.used_spare_flops)) if args.used_spare_flops else set()
+    except used_spare_flops.ListError as error:
+        print(f"FAIL {error}")
         return 1
     sizes, directions = read_lef(args.lef)
     layout = read_def(args.def_file)
@@ -385,7 +396,7 @@ def main():
                      and ALLOWED_SIGNAL_LAYERS.index(low) <= ALLOWED_SIGNAL_LAYERS.index(high),
                      f"{key} {low}-{high} leave Metal1 to Metal5")
 
-    check_scan(check, settings, layout, directions)
+    check_scan(check, settings, layout, directions, used)
 
     if check.failures:
         for failure in check.failures:
@@ -397,7 +408,7 @@ def main():
     return 0
 
 
-def check_scan(check, settings, layout, directions):
+def check_scan(check, settings, layout, directions, used):
     components = layout["components"]
     twins = tcl_list(settings["scan_flops"])
     plain_flops = set(twins[0::2])
@@ -516,16 +527,32 @@ def check_scan(check, settings, layout, directions):
     spares = {name for name in scan_flops if name.startswith(SPARE)}
     check.expect(scan_flops - spares == on_chain - spares, f"{len(scan_flops - spares - on_chain)} scan flops on no chain")
 
+    # Used spare flops: on a chain, clocked from a scan clock, reset and scan enable driven
+    for name in sorted(used):
+        if not check.expect(name in spares, f"used spare flop {name} is no spare scan flop of the layout"):
+            continue
+        check.expect(name in on_chain, f"used spare flop {name} is on no chain")
+        clock = clock_of(name)[0]
+        check.expect(clock in clocks, f"used spare flop {name} takes its clock from {clock or 'no clock port'}")
+        for pin in USED_DRIVEN_PINS:
+            source = driver.get(net_of.get((name, pin)))
+            check.expect(source is not None and (source[0] == "PIN" or "_tie" not in components[source[0]][0]),
+                         f"used spare flop {name} has {pin} on {'a tie cell' if source else 'no driven net'}")
+    if used:
+        print(f"{len(used & spares & on_chain)} of {len(used)} used spare flops on the chains ({', '.join(sorted(used))})")
+
     # Spare flops: off the chains, inputs tied
     held = 0
-    for name in sorted(spares):
+    unused = spares - used
+    for name in sorted(unused):
         loose = [pin for pin in SPARE_TIED_PINS
                  if "_tie" not in components.get(driver.get(net_of.get((name, pin)), ("",))[0], ("",))[0]]
         check.expect(name not in on_chain, f"spare flop {name} is on a chain")
         check.expect(not loose, f"spare flop {name} has {', '.join(loose)} on no tie cell")
         held += name not in on_chain and not loose
-    if spares:
-        print(f"{held} of {len(spares)} spare flops ({SPARE}*) off the chains with {', '.join(SPARE_TIED_PINS)} tied")
+    if unused:
+        print(f"{held} of {len(unused)} {'unused ' if used else ''}spare flops ({SPARE}*) off the chains "
+              f"with {', '.join(SPARE_TIED_PINS)} tied")
 
 
 if __name__ == "__main__":

@@ -5,7 +5,9 @@ cd "$(dirname "$0")/.."
 # Revision A's final layout by default. Another layout names its folder, the
 # output folder, its settings file, the pin window of a moved interface, the
 # layout it started from and the patched sources it was built from.
-# OWN_SPARES=1 marks a layout with spare cells, OWN_SPARE_PLAN its own plan.
+# OWN_SPARES=1 marks a layout with spare cells, OWN_SPARE_PLAN its own plan,
+# OWN_USED_SPARE_FLOPS the spare flops that a metal fix has connected, and
+# OWN_ECO_LIMIT_PCT the share of cells that an ECO may touch (5% unless set).
 layout=${OWN_LAYOUT:-build/rdm/flow}
 out=${OWN_OUT:-build/rdm/own}
 settings=${OWN_SETTINGS:-flow/rdm/setup.tcl}
@@ -22,6 +24,14 @@ if [ -n "${OWN_SPARE_OPTIONS:-}" ]; then
 fi
 if [ -n "${OWN_SPARE_PLAN:-}" ]; then
   layout_vars+=("SPARES_PLAN=$OWN_SPARE_PLAN")
+fi
+scan_vars=()
+if [ -n "${OWN_USED_SPARE_FLOPS:-}" ]; then
+  layout_vars+=("USED_SPARE_FLOPS=$OWN_USED_SPARE_FLOPS")
+  scan_vars+=("USED_SPARE_FLOPS=$OWN_USED_SPARE_FLOPS")
+fi
+if [ -n "${OWN_ECO_LIMIT_PCT:-}" ]; then
+  layout_vars+=("ECO_LIMIT_PCT=$OWN_ECO_LIMIT_PCT")
 fi
 passed=0
 failed=0
@@ -62,8 +72,8 @@ check clock-tree "${run_make[@]}" check-clock-tree "${layout_vars[@]}"
 check clock-tree-bad-input "${run_make[@]}" test-clock-tree-check "${layout_vars[@]}"
 check tm2-spacing "${run_make[@]}" check-tm2-spacing "${layout_vars[@]}"
 check tm2-spacing-bad-input "${run_make[@]}" test-tm2-spacing-check "${layout_vars[@]}"
-check scan-shift "${run_make[@]}" check-scan SCAN_NETLIST=$final.v SCAN_OUT=$scan_out
-check scan-shift-bad-input "${run_make[@]}" test-scan-check SCAN_NETLIST=$final.v SCAN_OUT=$scan_out
+check scan-shift "${run_make[@]}" check-scan SCAN_NETLIST=$final.v SCAN_OUT=$scan_out "${scan_vars[@]}"
+check scan-shift-bad-input "${run_make[@]}" test-scan-check SCAN_NETLIST=$final.v SCAN_OUT=$scan_out "${scan_vars[@]}"
 if [ -n "${OWN_SOURCE:-}" ]; then
   check reset-xcheck "${run_make[@]}" xcheck BENCH_ROOT=$OWN_SOURCE BENCH_OUT=$out/bench
 else
@@ -73,7 +83,11 @@ fi
 if [ -n "${OWN_SPARES:-}" ]; then
   check spares "${run_make[@]}" check-spares "${layout_vars[@]}"
   check spares-bad-input "${run_make[@]}" test-spares-check "${layout_vars[@]}"
-  check scan-spares-bad-input "${run_make[@]}" test-scan-spares SCAN_NETLIST=$final.v
+  check scan-spares-bad-input "${run_make[@]}" test-scan-spares SCAN_NETLIST=$final.v "${scan_vars[@]}"
+fi
+# Spare flops that a metal fix has connected, against its list
+if [ -n "${OWN_USED_SPARE_FLOPS:-}" ]; then
+  check used-spare-flops-bad-input "${run_make[@]}" test-used-spare-flops "${layout_vars[@]}" SCAN_NETLIST=$final.v
 fi
 
 # Changes against the start, in the layouts that an ECO made. A layout built

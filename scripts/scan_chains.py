@@ -4,13 +4,17 @@ import argparse
 import re
 import sys
 
+import used_spare_flops
+
 # Cells that pass scan data on unchanged or inverted
 PASS_CELLS = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w*$")
 REGISTER = re.compile(r"sg13g2_(sdf|df|dlh|dll)\w*$")
-# Spare flops stay off the chains, every input on a tie cell, until a metal fix uses them
+# Spare flops stay off the chains, every input on a tie cell, until a metal fix uses them.
+# One that a fix lists as used is a chain register, with its clock, reset and scan enable driven.
 SPARE = "spare_"
 SPARE_TIED_PINS = ("D", "SCD", "SCE", "CLK", "RESET_B")
+USED_DRIVEN_PINS = ("CLK", "RESET_B", "SCE")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$|1'b[01]$")
 
 
@@ -35,6 +39,16 @@ def output_pins(liberty_files):
                 if found and cell and pin and found.group(1) == "output":
                     outputs[cell].add(pin)
     return outputs
+
+
+def input_ports(netlist):
+    """Names of the top module's inputs."""
+    with open(netlist) as source:
+        text = source.read()
+    ports = set()
+    for declaration in re.findall(r"^\s*input\s+(?:\[[^\]]*\]\s*)?([^;]+);", text, re.M):
+        ports.update(name.strip() for name in declaration.split(","))
+    return ports
 
 
 def instances(netlist):
@@ -90,8 +104,15 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", required=True, help="file for the testbench's chain lengths")
+    parser.add_argument("--used-spare-flops", metavar="FILE",
+                        help="spare flops that a metal fix has connected, one instance name a line")
     args = parser.parse_args()
 
+    try:
+        used = used_spare_flops.read(args.used_spare_flops) if args.used_spare_flops else []
+    except used_spare_flops.ListError as error:
+        print(f"BROKEN: {error}")
+        return 1
     outputs = output_pins(args.liberty)
     driver = {}
     registers = set()
@@ -124,6 +145,30 @@ def main():
         chained.update(flops)
         chain_of.update((flop, chain) for flop in flops)
 
+    # Used spare flops count as registers
+    def tied(net):
+        return bool(TIE.match(net) or TIE.match(driver.get(net, ("",))[0]))
+
+    ports = input_ports(args.netlist)
+    for name in used:
+        if name not in spares:
+            broken += 1
+            print(f"BROKEN: used spare flop {name} is no spare flop of the netlist")
+            continue
+        pins = spares.pop(name)
+        registers.add(name)
+        if name not in chain_of:
+            broken += 1
+            print(f"BROKEN: used spare flop {name} is on no chain")
+        for pin in USED_DRIVEN_PINS:
+            net = pins.get(pin, "")
+            if not net or tied(net) or (net not in driver and net.split("[")[0] not in ports):
+                broken += 1
+                print(f"BROKEN: used spare flop {name} has {pin} on {'a tie cell' if net and tied(net) else 'no driven net'}")
+    if used:
+        print(f"{sum(name in chain_of for name in used)} of {len(used)} used spare flops on the chains: "
+              + ", ".join(f"{name} on chain {chain_of[name]}" if name in chain_of else name for name in used))
+
     missing = sorted(registers - chained)
     print(f"{len(chained & registers)} of {len(registers)} registers on the chains")
     if missing:
@@ -131,9 +176,6 @@ def main():
         print(f"BROKEN: {len(missing)} registers on no chain, first {missing[0].lstrip(chr(92))}")
 
     # Spare flops: off the chains, inputs tied
-    def tied(net):
-        return bool(TIE.match(net) or TIE.match(driver.get(net, ("",))[0]))
-
     if spares:
         held = 0
         for name, pins in sorted(spares.items()):
@@ -144,7 +186,8 @@ def main():
             if loose:
                 print(f"BROKEN: spare flop {label} has {', '.join(loose)} on no tie cell")
             held += name not in chain_of and not loose
-        print(f"{held} of {len(spares)} spare flops ({SPARE}*) off the chains with {', '.join(SPARE_TIED_PINS)} tied")
+        print(f"{held} of {len(spares)} {'unused ' if used else ''}spare flops ({SPARE}*) off the chains "
+              f"with {', '.join(SPARE_TIED_PINS)} tied")
         if held < len(spares):
             broken += 1
 

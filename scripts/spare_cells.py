@@ -9,10 +9,13 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+import used_spare_flops
+
 # Radius within which the cells around a cluster name the module it serves
 MODULE_RADIUS_UM = 60
 ORIENTATIONS = {"N", "S", "FN", "FS", "E", "W", "FE", "FW"}
 REGISTER = "sg13g2_sdfrbp"
+SPARE_FLOP = "sg13g2_sdf"
 # Cells that are not the design's own when measuring how far a cluster stands from it
 NOT_DESIGN = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna", "sg13g2_tap")
 
@@ -177,13 +180,18 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cells' sizes and pins")
     parser.add_argument("--used", action="store_true",
                         help="count spares connected to nets other than their region's tie nets")
+    parser.add_argument("--used-spare-flops", metavar="FILE",
+                        help="spare flops that a metal fix has connected, one instance name a line; implies --used, "
+                             "and a connected spare flop that the file does not list fails")
     parser.add_argument("--rst", action="store_true", help="print the clusters as a reStructuredText table")
     parser.add_argument("--anchors", help="anchors of the plan's register clusters as placed (NAME X Y COUNT FARTHEST)")
     parser.add_argument("--near-design", action="store_true",
                         help="fail a region whose anchor has no design cell within the plan's cluster radius")
     args = parser.parse_args()
+    args.used = args.used or bool(args.used_spare_flops)
 
     try:
+        listed = used_spare_flops.read(args.used_spare_flops) if args.used_spare_flops else None
         with open(args.plan) as handle:
             plan = json.load(handle)
         anchored = read_anchors(args.anchors, plan) if args.anchors else []
@@ -192,7 +200,7 @@ def main():
                            f"and their anchors (--anchors) are not given")
         masters = read_lef(args.lef)
         dbu, components, nets = read_def(args.def_path, args.used)
-    except (OSError, ValueError, KeyError, DefError) as error:
+    except (OSError, ValueError, KeyError, DefError, used_spare_flops.ListError) as error:
         print(f"FAIL spare_cells: {error}")
         return 1
 
@@ -411,6 +419,7 @@ def main():
                     pins[instance].append((pin, net))
         print("spares used (on a net other than their region's ties) and left")
         print(f"{'region':<8} {'spares':>6} {'used':>5} {'left':>5}")
+        connected = []
         for region in regions:
             label = region["name"]
             tie_net = re.compile(rf"^{re.escape(prefix)}{re.escape(label)}_tie_\d+$")
@@ -418,6 +427,7 @@ def main():
             for name in spares[label]:
                 if any(not tie_net.match(net) for _, net in pins[name]):
                     used += 1
+                    connected.append(name)
                     continue
                 master = masters.get(components[name][0], {})
                 if not master.get("outputs"):
@@ -426,6 +436,19 @@ def main():
                 if floating:
                     failures.append(f"{name}: input {', '.join(floating)} on no net")
             print(f"{label:<8} {len(spares[label]):>6} {used:>5} {len(spares[label]) - used:>5}")
+
+        # Spare flops used against the fix's list
+        if listed is not None:
+            flops = [name for name in connected if components[name][0].startswith(SPARE_FLOP)]
+            print(f"spare flops used: {', '.join(f'{name} ({planned[name][0]})' for name in flops) or 'none'}")
+            for name in listed:
+                if name not in planned or not planned[name][1].startswith(SPARE_FLOP):
+                    failures.append(f"used spare flop {name} is no spare flop of the plan")
+                elif name not in flops:
+                    failures.append(f"used spare flop {name} is on its region's ties alone")
+            for name in flops:
+                if name not in listed:
+                    failures.append(f"spare flop {name} is connected and not listed as used")
 
     for failure in failures:
         print(f"FAIL {failure}")

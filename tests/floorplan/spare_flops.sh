@@ -1,15 +1,23 @@
 #!/bin/sh
-# The floorplan check must reject a layout in which the first spare flop's
-# clock has left its tie net, and one in which that spare has been stitched
-# into a chain ahead of a register. Arguments: final DEF, then the check's own.
+# The floorplan check must reject a layout in which the first spare flop
+# that the used list (--used-spare-flops) does not name has its clock off its
+# tie net, and one in which that spare has been stitched into a chain ahead
+# of a register. Arguments: final DEF, then the check's own.
 set -u
 def=$1
 shift
+used=
+for argument in "$@"; do
+  [ "${previous:-}" = --used-spare-flops ] && used=$argument
+  previous=$argument
+done
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 status=0
 
-spare=$(awk '$1 == "-" && $2 ~ /^spare_.*_sdfrbp/ { print $2; exit }' "$def")
+spare=$(awk -v used="${used:-/dev/null}" '
+  BEGIN { while ((getline line < used) > 0) { sub(/#.*/, "", line); if (split(line, words) == 1) listed[words[1]] = 1 } }
+  $1 == "-" && $2 ~ /^spare_.*_sdfrbp/ && !($2 in listed) { print $2; exit }' "$def")
 register=$(awk '/^NETS / { nets = 1 }
   nets && $1 == "-" && match($0, /\( [^ ]+ SCD \)/) {
     name = substr($0, RSTART + 2, RLENGTH - 8)
