@@ -32,6 +32,7 @@ include mk/revc.mk
 include tools/revc.mk
 include mk/findings.mk
 include mk/revc_checks.mk
+include mk/revc1_checks.mk
 include mk/revc_signoff.mk
 include mk/power_analysis.mk
 include mk/power_checks.mk
