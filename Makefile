@@ -34,6 +34,7 @@ include mk/findings.mk
 include mk/revc_checks.mk
 include mk/revc_signoff.mk
 include mk/power_analysis.mk
+include mk/power_handoff.mk
 include mk/power_checks.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb

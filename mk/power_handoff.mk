@@ -1,0 +1,49 @@
+# Power handed to the top level; included by the top Makefile after
+# mk/power_analysis.mk and tools/revc1.mk
+#
+# Sign-off prices an SRAM access from its enables' duties taken as
+# independent, which comes out far below the counted accesses. The table
+# gives each revision's sign-off total beside the same total with the macros'
+# part replaced by the accesses counted on that revision's own RTL copy.
+
+HANDOFF_OUT ?= build/power_handoff
+HANDOFF_REVC_SIGNOFF ?= build/signoff/rdm_revc
+# C1 reads revision C's sign-off output until its own exists, and its row says so
+HANDOFF_REVC1_SIGNOFF ?= $(HANDOFF_REVC_SIGNOFF)
+HANDOFF_REVC1_LABEL = $(if $(filter $(HANDOFF_REVC_SIGNOFF),$(HANDOFF_REVC1_SIGNOFF)),C1 on C's sign-off,C1)
+# Revisions A as delivered and B are left out unless their output is named
+HANDOFF_REVA_SIGNOFF ?=
+HANDOFF_REVB_SIGNOFF ?=
+
+HANDOFF_COUNT = $(MAKE) --no-print-directory sram-accesses
+
+.PHONY: power-handoff handoff-accesses test-power-handoff
+
+# Each copy's count in a folder of its own, by the power analysis's rule
+handoff-accesses: $(POWER_SRC)/applied $(REVC1_SRC)/applied
+	$(HANDOFF_COUNT) ACCESS_SRC=$(POWER_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/revc
+	$(HANDOFF_COUNT) ACCESS_SRC=$(REVC1_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/revc1
+ifneq ($(HANDOFF_REVA_SIGNOFF)$(HANDOFF_REVB_SIGNOFF),)
+	$(HANDOFF_COUNT) ACCESS_SRC=$(ID_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/id
+endif
+
+HANDOFF_REVISIONS = \
+  --revision "C (release 1.5)" $(HANDOFF_REVC_SIGNOFF) $(HANDOFF_OUT)/revc/sram_accesses.csv "power copy" \
+  --revision "$(HANDOFF_REVC1_LABEL)" $(HANDOFF_REVC1_SIGNOFF) $(HANDOFF_OUT)/revc1/sram_accesses.csv "C1 copy"
+ifneq ($(HANDOFF_REVA_SIGNOFF),)
+HANDOFF_REVISIONS += --revision "A as delivered" $(HANDOFF_REVA_SIGNOFF) $(HANDOFF_OUT)/id/sram_accesses.csv "ID copy"
+else
+HANDOFF_REVISIONS += --not-run "A as delivered" "no sign-off output of rdm_id given"
+endif
+ifneq ($(HANDOFF_REVB_SIGNOFF),)
+HANDOFF_REVISIONS += --revision "B" $(HANDOFF_REVB_SIGNOFF) $(HANDOFF_OUT)/id/sram_accesses.csv "ID copy"
+else
+HANDOFF_REVISIONS += --not-run "B" "no sign-off output of rdm_revb given"
+endif
+
+power-handoff: handoff-accesses
+	rm -f $(HANDOFF_OUT)/power_handoff.csv $(HANDOFF_OUT)/power_handoff_macros.csv $(HANDOFF_OUT)/power_handoff.txt
+	python3 scripts/power_handoff.py --out $(HANDOFF_OUT) $(HANDOFF_REVISIONS)
+
+test-power-handoff: handoff-accesses
+	tests/power_handoff/bad_input.sh $(HANDOFF_REVC_SIGNOFF) $(HANDOFF_OUT)/revc/sram_accesses.csv
