@@ -318,3 +318,14 @@ commit that it ran and its record.
      - 1,003,782 (C)
      - 51.6% (C)
      - r25_revc_power_signoff.rst
+   * - r27 power handed to the top level: sign-off's total beside the total with the SRAM accesses counted on each revision's RTL copy; C 28.36 mW against sign-off's 18.52 mW (project's estimate), C1 on C's sign-off, A and B not run
+     - 71158be on run r25's release output (dbb0ac5)
+     - analysis only, no layout built
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,003,782 (C, as read)
+     - 51.6% (C, as read)
+     - r27_power_handoff.rst
