@@ -36,6 +36,7 @@ include mk/revc_checks.mk
 include mk/revc1_checks.mk
 include mk/revc_signoff.mk
 include mk/power_analysis.mk
+include mk/power_handoff.mk
 include mk/power_checks.mk
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
