@@ -52,9 +52,16 @@ def main():
 
     head, base, order, tail = net_entries(args.base)
     _, routed, _, _ = net_entries(args.routed)
-    names = [name for name in order if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.nets)]
-    if not names:
-        sys.exit("splice: no net of the base matches " + " ".join(args.nets))
+    # A name is taken as it is first: DEF names escape brackets, which a glob
+    # would read as a class. Every name or pattern must match a net.
+    present = set(order)
+    chosen = set()
+    for pattern in args.nets:
+        found = {pattern} if pattern in present else {name for name in order if fnmatch.fnmatchcase(name, pattern)}
+        if not found:
+            sys.exit(f"splice: no net of the base matches {pattern}")
+        chosen |= found
+    names = [name for name in order if name in chosen]
     for name in names:
         if name not in routed:
             sys.exit(f"splice: net {name} is not in {args.routed}")
