@@ -240,22 +240,23 @@ check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
-# Sign-off of release 1.4: revision C. Release 1.3's layouts (the spares
-# layout, the metal-only ECO, that is revision A as delivered, and revision
-# B) and those that its chain starts from (release 1.1's and 1.2's revision
-# A) are rebuilt and held to runs r20's and r17's by hash, so their sign-off
-# of run r19 holds. Their configurations run by name, or here with
-# SIGNOFF_CONFIGS="rdm_revc rdm_spares rdm_id rdm_revb", two at a time on a
-# share of the cores each: a third side by side, with its DRC decks, ran
-# the 48 GB machine out of memory (run r19). Their own checks are
-# own-checks-spares, own-checks-id and own-checks-revb. SIGNOFF_FLAGS
-# passes --release or --record through.
+# Sign-off of release 1.6: revision C1, release 1.5's revision C with a
+# metal-only change. Release 1.5's revision C, release 1.3's layouts (the
+# spares layout, the metal-only ECO, that is revision A as delivered, and
+# revision B) and those that the chain starts from (release 1.1's and 1.2's
+# revision A) are rebuilt and held to runs r26's, r20's and r17's by hash, so
+# their sign-off of runs r25 and r19 holds. Their configurations run by name,
+# or here with SIGNOFF_CONFIGS="rdm_revc1 rdm_revc", two at a time on a share
+# of the cores each: a third side by side, with its DRC decks, ran the 48 GB
+# machine out of memory (run r19). Their own checks are own-checks-revc,
+# own-checks-spares, own-checks-id and own-checks-revb. SIGNOFF_FLAGS passes
+# --release or --record through.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS ?= $(DESIGN)_revc
+SIGNOFF_CONFIGS ?= $(DESIGN)_revc1
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CORES ?= $(if $(word 2,$(SIGNOFF_CONFIGS)),5,12)
-signoff: check-chain-starts test-chain-starts-check $(POWER_NETLIST) $(REVC_FINAL)/final.def $(REVC_FINAL)/final.gds \
-    $(REVC_FINAL)/final_timing.rpt
+signoff: check-chain-starts test-chain-starts-check $(REVC1_NETLIST) $(REVC1_FINAL)/final.def $(REVC1_FINAL)/final.gds \
+    $(REVC1_FINAL)/final_timing.rpt revc1-change-timing
 	status=0; mkdir -p build/signoff; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
 	  'signoff run signoff/CONFIG.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/CONFIG \
@@ -263,7 +264,7 @@ signoff: check-chain-starts test-chain-starts-check $(POWER_NETLIST) $(REVC_FINA
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== $$config"; tail -n 3 build/signoff/$$config.log; \
 	done; \
-	$(OWN_CHECKS_REVC) || status=1; \
+	$(OWN_CHECKS_REVC1) || status=1; \
 	exit $$status
 
 # Final DEFs of the chain's starts against run r17's, of release 1.3's
@@ -312,12 +313,14 @@ ci:
 
 # Hand-off views of each revision: layout folder and decoder port budget
 VIEWS = build/views
-VIEW_REVISIONS = revA revB revC
+VIEW_REVISIONS = revA revB revC revC1
 VIEWS_revA = $(ID_OUT) 3.5
 VIEWS_revB = $(BUILD)/revb 4.3
 VIEWS_revC = $(REVC_FINAL) 3.5
+VIEWS_revC1 = $(REVC1_FINAL) 3.5
 PYTHON_EXE ?= python3
 include tools/views.mk
+include mk/revc1_signoff.mk
 
 $(VIEWS)/%/model.sdc: $(SDC)
 	@mkdir -p $(@D)
@@ -370,10 +373,10 @@ test-views-files: test-views-check $(VIEWS)/revA/$(DESIGN).gds $(FLOW_OUT)/final
 	  python3 scripts/pin_table.py $(VIEWS)/bad_pin.def $(VIEWS)/bad_pins.csv
 
 # Sign-off compares the committed pin order with the one built here, and the
-# views of every revision are read back first; revision C's abstract keeps
-# release 1.4's pins
-signoff: $(VIEWS)/revA/pins_revA.csv $(VIEWS)/revB/pins_revB.csv $(VIEWS)/revC/pins_revC.csv check-views test-views-files \
-    check-lef-pins-revC test-lef-pins-check
+# views of every revision are read back first; the abstracts of revisions C
+# and C1 keep release 1.4's pins
+signoff: $(VIEWS)/revA/pins_revA.csv $(VIEWS)/revB/pins_revB.csv $(VIEWS)/revC/pins_revC.csv $(VIEWS)/revC1/pins_revC1.csv \
+    check-views test-views-files check-lef-pins-revC check-lef-pins-revC1 test-lef-pins-check
 
 # Unit benches of the patched copy, each module against its own bench
 .PHONY: uci-unit

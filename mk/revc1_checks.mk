@@ -72,3 +72,13 @@ clock-tree-revc1: $(REVC1_FINAL)/final.def $(REVC_FINAL)/final.def
 	  echo "== $$corner corner, revision C then C1"; \
 	  grep -h ' sinks, ' $(REVC_FINAL)/final_clock_$$corner.rpt $(REVC1_FINAL)/final_clock_$$corner.rpt; \
 	done
+
+# C1's design description is the power copy's but for the copy's paths, so
+# that C1 is judged by the bench and settings that signed off revision C
+.PHONY: check-revc1-description test-revc1-description
+check-revc1-description:
+	python3 scripts/compare_copy.py designs/rdm_revc1.json designs/rdm_power.json \
+	  --path build/power/src/=build/revc1/src/ --path build/id/src/tb/=build/revc1/src/tb/
+
+test-revc1-description:
+	tests/revc1_checks/description_changed.sh

@@ -43,6 +43,30 @@ proc patch_net {name} {
   return $net
 }
 
+# Nets and cells of the clock, reset and scan trees are marked dont_touch.
+# A connection lifts the mark for the one edit and puts it back.
+proc connect_kept {iterm net} {
+  set inst [$iterm getInst]
+  set net_kept [$net isDoNotTouch]
+  set inst_kept [$inst isDoNotTouch]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $net_kept
+  $inst setDoNotTouch $inst_kept
+}
+proc disconnect_kept {iterm} {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set net_kept [$net isDoNotTouch]
+  set inst_kept [$inst isDoNotTouch]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch $net_kept
+  $inst setDoNotTouch $inst_kept
+}
+
 set routed {}
 proc note_routed {net} {
   if {[$net getName] ni $::routed} {
@@ -88,7 +112,7 @@ foreach line [split [read $patch] "\n"] {
 
       foreach {pin name} $pins {
         set net [patch_net $name]
-        [$spare findITerm $pin] connect $net
+        connect_kept [$spare findITerm $pin] $net
         note_routed $net
       }
       $spare setDoNotTouch 1
@@ -101,8 +125,8 @@ foreach line [split [read $patch] "\n"] {
       if {[$old_net getName] ne [[find_net $was] getName]} {
         error "c1 patch: $name/$pin is on [$old_net getName], not $was"
       }
-      $iterm disconnect
-      $iterm connect [patch_net $name_to]
+      disconnect_kept $iterm
+      connect_kept $iterm [patch_net $name_to]
       set wire [$old_net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -119,17 +143,35 @@ foreach line [split [read $patch] "\n"] {
 close $patch
 
 # A net that lost a pin is drawn again; a net that only gained one keeps its
-# wires and gains a branch
+# wires and gains a branch. Where a moved input leaves its old driver alone on
+# its net, the net goes and the driver's output is left open like a spare's.
+set open_nets {}
+set to_route {}
 foreach name $routed {
   set net [find_net $name]
-  if {[$net getITerms] eq {}} {
+  set pins [llength [$net getITerms]]
+  if {$pins == 0} {
     error "c1 patch: net $name is left without pins"
+  } elseif {$pins == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} {
+      error "c1 patch: net $name is left with one input pin"
+    }
+    disconnect_kept $driver
+    odb::dbNet_destroy $net
+    lappend open_nets $name
+  } else {
+    lappend to_route $name
   }
 }
 set out [open $flow_out/1_patch_nets.txt w]
-puts $out [join $routed "\n"]
+puts $out [join $to_route "\n"]
 close $out
-puts "c1 patch: $spares spares connected, $moves pins moved, [llength $routed] nets to route"
+set out [open $flow_out/1_patch_open_nets.txt w]
+puts $out [join $open_nets "\n"]
+close $out
+puts "c1 patch: $spares spares connected, $moves pins moved, [llength $to_route] nets to route,\
+  [llength $open_nets] removed with their driver left open: $open_nets"
 
 source flow/rdm_spares/marks.tcl
 write_marks $flow_out/marks.txt
