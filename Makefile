@@ -23,6 +23,7 @@ include tools/spares.mk
 include tools/id.mk
 include tools/power.mk
 include tools/revc1.mk
+include mk/revc1_function.mk
 include mk/field_power.mk
 include tools/field.mk
 include tools/id_layout.mk
