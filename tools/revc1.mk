@@ -33,10 +33,17 @@ $(REVC1_NETLIST): $(REVC1_SRC)/applied $(REVC1_DESIGN) tools/synth.tcl tools/syn
 endif
 
 # Unit benches of the C1 copy: the released ones in the copy, the power copy's
-# from tests/power, then the C1 copy's own from tests/lost
+# from tests/power, then the C1 copy's own from tests/lost.
+# rdm_ahb_regs_power_tb is left out: it holds the AHB slave to the ID copy's
+# in every cycle, and C1's ID and bit 8 of both interrupt registers differ
+# from it by design. power-unit runs it on the power copy, whose slave C1's
+# patch changes only in those bits.
+REVC1_POWER_BENCHES = $(filter-out rdm_ahb_regs_power_tb,$(basename $(notdir $(wildcard tests/power/*_tb.sv))))
+
 revc1-unit: $(REVC1_SRC)/applied
 	cd $(REVC1_SRC) && UNIT_BUILD=$(abspath $(REVC1_BUILD))/unit tests/unit/run_unit.sh
-	POWER_RTL=$(abspath $(REVC1_SRC))/rtl UNIT_BUILD=$(abspath $(REVC1_BUILD))/unit_power tests/power/run_power_unit.sh
+	POWER_RTL=$(abspath $(REVC1_SRC))/rtl UNIT_BUILD=$(abspath $(REVC1_BUILD))/unit_power tests/power/run_power_unit.sh \
+	  $(REVC1_POWER_BENCHES)
 	LOST_RTL=$(abspath $(REVC1_SRC))/rtl UNIT_BUILD=$(abspath $(REVC1_BUILD))/unit_lost tests/lost/run_lost_unit.sh
 
 # Equivalence of the C1 copy's netlist with its RTL
