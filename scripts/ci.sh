@@ -48,14 +48,22 @@ step flow make ci-flow
 step equivalence make equiv-layout
 step early signoff_step signoff/rdm.toml $out/early.verdict --early build/rdm/flow/3_place.def --out $out/signoff-early
 
-# Release 1.5's power copy: its function, its bench section against the ID
-# copy's (and that comparison failing on a changed copy), its synthesized
-# netlist against its RTL
+# Release 1.5's power copy: its bench section against the ID copy's (and that
+# comparison failing on a changed copy), its synthesized netlist against its
+# RTL. Its function runs at revision C's sign-off; C1's step below runs the
+# same RTL with the change and the same bench with its runs.
 step power-sources make power-src
 step power-bench-section make check-power-bench test-power-bench
-step power-function signoff_step signoff/rdm_revc.toml $out/power-function.verdict \
-  --only lock,design,bench,coverage,mutants --out $out/signoff-power-function
 step power-equivalence make equiv-power
+
+# Release 1.6's C1 copy: its design description against the power copy's (and
+# that comparison failing on changed copies), its function, and the DONE_LOST
+# run of the bench, which sign-off's twelve runs leave to the ahb run
+step revc1-sources make revc1-src
+step revc1-description make check-revc1-description test-revc1-description
+step revc1-function signoff_step signoff/rdm_revc1.toml $out/revc1-function.verdict \
+  --only lock,design,bench,coverage,mutants --out $out/signoff-revc1-function
+step revc1-done-lost make revc1-bench-done-lost
 
 # Revision C through global placement, from the power copy's netlist
 step revc-flow make revc-ci-flow
