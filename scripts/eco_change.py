@@ -290,11 +290,14 @@ def main():
 
     # New loads on existing nets, by the fanout limit
     lines.append("")
-    lines.append(f"{'net':34s} {'new load':40s} before after")
+    lines.append(f"{'net':30s} {'before':>6s} {'after':>5s}  new loads")
     over = []
-    for net, load in sorted(joined):
+    loads_of = defaultdict(list)
+    for net, load in joined:
+        loads_of[net].append(load)
+    for net in sorted(loads_of):
         after = len(old.loads[net])
-        lines.append(f"{net:34s} {load:40s} {before.get(net, 0):6d} {after:5d}")
+        lines.append(f"{net:30s} {before.get(net, 0):6d} {after:5d}  {', '.join(sorted(loads_of[net]))}")
         if after > FANOUT_LIMIT:
             over.append(net)
 

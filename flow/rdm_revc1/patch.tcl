@@ -76,6 +76,7 @@ proc note_routed {net} {
 
 set spares 0
 set moves 0
+set region_cells {}
 set patch [open $::env(PATCH_FILE)]
 foreach line [split [read $patch] "\n"] {
   if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
@@ -85,6 +86,7 @@ foreach line [split [read $patch] "\n"] {
     cell {
       lassign $line kind name pins
       set spare [find_inst $name]
+      lappend region_cells [$spare getName]
       $spare setDoNotTouch 0
 
       # The spare's tie net goes; its tie cell's output is left open like an unused spare's
@@ -121,6 +123,7 @@ foreach line [split [read $patch] "\n"] {
     move {
       lassign $line kind name pin was name_to
       set iterm [[find_inst $name] findITerm $pin]
+      lappend region_cells [[find_inst $name] getName]
       set old_net [$iterm getNet]
       if {[$old_net getName] ne [[find_net $was] getName]} {
         error "c1 patch: $name/$pin is on [$old_net getName], not $was"
@@ -166,6 +169,9 @@ foreach name $routed {
 }
 set out [open $flow_out/1_patch_nets.txt w]
 puts $out [join $to_route "\n"]
+close $out
+set out [open $flow_out/1_patch_cells.txt w]
+puts $out [join [lsort -unique $region_cells] "\n"]
 close $out
 set out [open $flow_out/1_patch_open_nets.txt w]
 puts $out [join $open_nets "\n"]
