@@ -41,11 +41,12 @@ $(REVC1_FINAL)/1_patch.def: $(REVC1_FINAL)/1_patch.sum
 	$(call revc1_pnr,flow/rdm_revc1/patch.tcl,revc1_patch,PATCH_START=$(REVC_FINAL)/final.odb \
 	  PATCH_FILE=$(REVC1_FINAL)/patch.tcl PATCH_NEW_PREFIX=eco_c1_)
 
-$(REVC1_FINAL)/2_route.sum: $(REVC1_FINAL)/1_patch.def $(FLOW_LIB) flow/rdm_spares/route.tcl flow/rdm_spares/held_route.tcl FORCE
+$(REVC1_FINAL)/2_route.sum: $(REVC1_FINAL)/1_patch.def $(FLOW_LIB) flow/rdm_revc1/route.tcl flow/rdm_spares/held_route.tcl FORCE
 	$(inputs_sum)
 $(REVC1_FINAL)/2_route_held.def: $(REVC1_FINAL)/2_route.sum
-	$(call revc1_pnr,flow/rdm_spares/route.tcl,revc1_route,HELD_DEF=$(REVC1_FINAL)/1_patch.def \
-	  HELD_ROUTE_FILE=$(REVC1_FINAL)/1_patch_nets.txt HELD_TOP_LAYER=Metal3 HELD_OUT=$@)
+	$(call revc1_pnr,flow/rdm_revc1/route.tcl,revc1_route,HELD_DEF=$(REVC1_FINAL)/1_patch.def \
+	  HELD_ROUTE_FILE=$(REVC1_FINAL)/1_patch_nets.txt HELD_TOP_LAYER=Metal3 HELD_OUT=$@ \
+	  HELD_REGION_FILE=$(REVC1_FINAL)/1_patch_cells.txt HELD_REGION_MARGIN=150)
 
 $(REVC1_FINAL)/final.def: $(REVC1_FINAL)/1_patch.def $(REVC1_FINAL)/2_route_held.def scripts/splice_nets.py
 	python3 scripts/splice_nets.py --base $(REVC1_FINAL)/1_patch.def --routed $(REVC1_FINAL)/2_route_held.def \
