@@ -11,7 +11,10 @@ scripts and sign-off's notes. R48 to R52 come from a reading of release 1.4's pl
 C against the requirements, the locked limits, the project's scripts and run records, and the
 kit's SRAM views. U1 to U4 come from a reading of release 1.5's plan, the power recovery of
 revision C, against the requirements, the RTL, the kit's clock gate model, sign-off's notes on
-equivalence and mutants, and the run records of the clock trees. Each row gives the failing case, how serious it is, what changed,
+equivalence and mutants, and the run records of the clock trees. V1 to V5 come from a reading of
+release 1.6's plan, the ``DONE_LOST`` change put into revision C in metal alone, against the
+requirements, the AHB slave's RTL after the power patch, the spare sets, release 1.3's
+metal-only change and sign-off's notes on frozen checks and equivalence. Each row gives the failing case, how serious it is, what changed,
 and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
@@ -361,3 +364,33 @@ and the test or run that covers it now. A run named
      - Every copy of release 1.4's rule stays, and none is removed for power. The SRAM branches balance their ungated pins to the gated registers with delay cells, and the trim on extracted wires takes each SRAM branch as one group. The expected insertion delay with the new gate level is derived in the specification (Power recovery, Clock tree).
      - the own clock check on the final layout at both corners (run r25)
      - fixed; the 2.2 ns aim stays missed (run r25)
+   * - V1
+     - New loads land on nets already at the kit's fanout limit of 8, which sign-off applies to every net: the ``irq_enable`` gate's clock net carries exactly its eight registers, ``write_data[8]`` reaches 49 D pins through nets that repair split into eights, and the reset and scan-enable leaves carry 8, while a metal change cannot add a buffer.
+     - serious
+     - Every new load joins a net of its signal with room, measured on that exact net by ``scripts/eco_change.py``, which fails on a net over 8. The enable bit runs on a free-running ``fab_clk`` leaf with a spare ``mux2`` as its load enable, selected by the gate's existing enable net. The spare flip-flops' reset and scan enable join nets above the full leaves.
+     - sign-off's electrical check on C1 and the change report's table of each new load and its net's fanout (run r28)
+     - fixed
+   * - V2
+     - The read bit's cost rests on a distance that the plan did not check: 0.4 ns at 59 to 72 um and 0.94 ns at 150 um in release 1.3, while revision C's ``hrdata`` cones are spread and its worst end stands at +0.785 ns.
+     - serious
+     - A trial on release 1.5's layout before the change was taken: distances and slack of each changed end, a go figure of +0.2 ns. The ``hrdata`` cluster stands 96 to 120 um from the registers. The first form of ``hrdata[8]`` (at the cone's depth) gave +0.137 ns and was dropped; the term after the old gate, with the cluster's ``buf_8`` on the return wire, gave +0.625 ns.
+     - the trial's run record r28; sign-off timing on C1 (run r29)
+     - fixed
+   * - V3
+     - CI goes over 20 minutes with a fifth copy's full function step, while leaving it out means the C1 bench never runs on a landing.
+     - serious
+     - C1's function step replaces the power copy's, whose RTL it contains; the power copy's bench-section comparison and netlist proof stay, and its function runs at revision C's sign-off.
+     - the CI time of the landing
+     - fixed
+   * - V4
+     - Hold was planned on the new D paths alone, while the new scan hops and ``haddr`` into ``hrdata[0]`` are shorter and revision C's worst hold is already a scan hop at +0.052 ns, with no delay cell among the spares.
+     - minor
+     - Hold is timed on every changed pin in both modes at the fast corner with its 50 ps (``make revc1-change-timing``), and the chain neighbour shares the new flip-flops' clock leaf.
+     - the change timing table (run r28); sign-off hold on C1 (run r29)
+     - fixed
+   * - V5
+     - The hand-off named the wrong arcs (``hrdata`` and ``irq`` leave registers, so their arrivals stay and the AHB inputs' setup arcs tighten), and the own scan and floorplan checks reject any spare flip-flop on a chain.
+     - minor
+     - The integration notes name the input setup arcs with their values before and after. The floorplan, scan and spare checks take the used spare flip-flops from ``flow/rdm_revc1/spare_flops.txt`` and fail on one that is not listed.
+     - the views' read-back; the own checks on C1 and their failing cases (run r29)
+     - fixed

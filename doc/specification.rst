@@ -2008,3 +2008,145 @@ r25). The latest register at the slow corner is ``u_llr_in.b_valid``, and at the
 launch register, ``u_bank_s0.wmask_launch[7]``. A layout of the same netlist with other pin
 positions read 2.529 ns with a launch register latest (run r24), so the figure moves by about
 0.2 ns between placements.
+
+Release 1.6: revision C1 in metal alone
+=======================================
+
+Software that services ``DONE`` late cannot tell from ``IRQ_STATUS`` whether it missed a
+subframe, because an event that repeats before its bit is cleared is counted once. Release 1.6
+adds ``DONE_LOST`` (bit 8 of ``IRQ_STATUS``) and its enable (bit 8 of ``IRQ_ENABLE``), and sets
+the ID's revision byte to 0x03 (Crossfield-RDM interface, sections Registers and Status bits).
+The change goes into release 1.5's routed revision C on its spare cells, in metal alone, and
+the result is revision C1. Revisions A, B and C stay as released and rebuild to their hashes
+(run r26 for revision C).
+
+The RTL
+-------
+
+``make revc1-src`` applies ``eco/rdm_lost.patch`` after the power patch to a copy in
+``build/revc1/src``, which ``designs/rdm_revc1.json`` describes. That description is the power
+copy's with the copy's paths, so C1 is judged by the bench and settings that signed off revision
+C. In ``rdm_ahb_regs`` the status, clear, set and enable vectors grow to nine bits:
+
+.. code-block:: systemverilog
+
+   assign irq_status_set[8] = irq_status_set[0] & irq_status[0] & ~irq_status_clear[0];
+   assign irq_status_next = (irq_status & ~irq_status_clear) | irq_status_set;
+
+The status register keeps its form, so bit 8 is set over a clear in the same cycle and a read
+returns its next state, like the other bits. ``irq`` takes bit 8 through the same reduction.
+``IRQ_ENABLE`` loads bit 8 with the other eight on its gated clock, and the read bypass mask of
+``IRQ_ENABLE`` becomes 0x1FF. Both new registers are reset by the fabric reset alone.
+
+The patch also carries the testbench's part, so that the locked bench checks the new bits. It
+adds the ``done_lost`` case (a run of its own, ``+test=done_lost``, which the ``ahb`` run also
+calls because sign-off's design description holds at most twelve runs and the power copy's holds
+twelve), and it changes only these existing bench lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - line, before and after
+     - reason
+   * - ``tb/rdm_model_pkg.sv``: ``ID_VALUE = 32'h5244_4D02`` becomes ``4D03``
+     - the ID's revision
+   * - ``tb/rdm_model_pkg.sv``: the ``IRQ_ENABLE`` write mask ``32'h0000_00FF`` becomes ``01FF``
+     - the enable register has nine bits
+   * - ``tb/rdm_tb.sv``: ``bit [7:0] shadow_irq_enable = 8'h0`` becomes ``[8:0]``, ``9'h0``
+     - the model's copy of ``IRQ_ENABLE``
+   * - ``tb/rdm_tb.sv``: ``bit [7:0] status_allowed = 8'h0`` becomes ``[8:0]``, ``9'h0``
+     - the status bits that a read may show
+   * - ``tb/rdm_tb.sv``: ``return {24'h0, shadow_irq_enable}`` becomes ``{23'h0, ...}``
+     - the expected ``IRQ_ENABLE`` read
+   * - ``tb/rdm_tb.sv``: ``shadow_irq_enable = data[7:0]`` becomes ``data[8:0]``
+     - the model takes bit 8 of a write
+   * - ``tb/rdm_tb.sv``: the ``IRQ_STATUS`` read check on ``data[31:8]`` and ``data[7:0]`` becomes one on ``[31:9]`` and ``[8:0]``
+     - the check covers nine bits and stays as strict
+   * - ``tb/rdm_tb.sv``, ``clear_status``: ``32'hFF`` becomes ``32'h1FF``
+     - clearing every status bit now clears nine
+
+Two lines are added to the status model's expectations: once a second ``DONE`` may arrive while
+``DONE`` may still be set, ``DONE_LOST`` is allowed in a read. Only the ``done_lost`` case, in its
+own run and in the ``ahb`` run, checks the bit's exact value. In the copy's unit benches, the AHB
+slave's bench changes its two ID expectations and its ``IRQ_ENABLE`` mask, and the top's its ID
+expectation. The four-state check only gains lines (it reads both registers after reset and
+enables bit 8 into ``irq``). ``tests/lost`` holds a unit bench of the AHB slave for the
+same-cycle cases (a ``DONE`` in the cycle that a write of 1 to bit 0 completes, ``DONE_LOST`` set
+in the cycle that its own clear completes, a read in the set cycle, the enable bit through the
+bypass, and each reset alone).
+
+The metal-only change
+---------------------
+
+The change is written out by hand in ``flow/rdm_revc1/change.json``: the spare cells that it
+uses, and for each pin the existing net that it joins or a new net. ``scripts/eco_change.py``
+applies it to revision C's final netlist and proves it against the C1 copy's synthesis. It first
+finds the registers whose next state the C1 copy changes against the power copy's synthesis, by
+random simulation and then by the SMT solver z3 on every register whose cone differs in
+structure, with a register behind a clock gate taken as loading when the gate's enable is high.
+These are the D inputs of ``hrdata[0]``, ``hrdata[8]`` and ``irq``, and the two new registers.
+It then proves the next state of each of the five on the changed layout equal to the synthesis,
+and checks that the change touches no other register input. The existing nets were found by
+function on revision C's netlist (the ID read select, the bypass hit, the status read selects,
+the write data of bit 8, the DONE event and its clear). Every new load joins a net with room
+under the Liberty's fanout limit of 8, measured on the exact net, and the script fails on a net
+over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - register input
+     - form
+     - spares (``hrdata`` cluster)
+   * - ``DONE_LOST`` (``spare_hrdata_sdfrbpq_1_0``)
+     - hold unless cleared, or set by a DONE that finds bit 0 set and not cleared
+     - ``nand2`` (clear of bit 8), ``nand4`` (set), two ``nand2`` (hold, next state)
+   * - ``IRQ_ENABLE[8]`` (``spare_hrdata_sdfrbpq_1_1``)
+     - free-running clock, load enable from the ``irq_enable`` gate's existing enable net
+     - ``mux2``
+   * - ``irq``
+     - at the cone's depth: the ``a22oi`` of bits 0 and 1 ahead of the last ``nand4`` rebuilt
+       with ``DONE_LOST & enable`` as a fifth input
+     - ``a221oi``, ``and2``
+   * - ``hrdata[0]``
+     - after the hold and bypass term of the last gate, which has 2.3 ns of slack: that term and
+       not the ID read select
+     - ``and2``
+   * - ``hrdata[8]``
+     - after the old gate: the old D or the status and enable reads (through the bypass)
+     - ``a22oi``, ``nand3``, ``o21ai``, ``or2``, ``buf_8``
+
+The ``hrdata`` cluster stands 96 to 120 um from the ``hrdata`` registers, so every form pays for
+two long wires. ``hrdata[8]`` was tried first at the cone's depth, with a spare ``a21oi`` in place
+of the last ``a21o`` fed by its inputs: the old ``nand3_1`` that drives one of them then drove the
+100 um branch and the path lost 1.2 ns (+0.137 ns, below the go figure of +0.2 ns). The term went
+after the old gate instead, first through an ``or2`` alone (+0.583 ns), then with the cluster's
+``buf_8`` driving the wire back to the register (+0.634 ns on the round's gate). An ``or2`` next
+to a spare flip-flop left a Metal1 spacing error that the router could not clear, so an
+``o21ai`` took its function with the ``nand2`` after it.
+
+A metal change keeps the masks from Via3 up, so a pin may move only off a net whose wires stay
+below Via3, since that net is drawn again. The first layouts moved ``irq``'s D pin and the chain
+pin after ``hrdata[19]``, and both old nets lost Metal4 and Metal5 wires. So ``irq`` takes its
+term ahead of the last gate, whose input net runs on Metal2, and the chain is cut where a net
+without upper wires joins two registers.
+
+The spare flip-flops are connected by the rule of section Spare cells: the clock from the
+free-running ``fab_clk`` leaf ``clk_fab_clk_registers_L1_8`` (4 sinks, 6 after), the reset from
+``rst__01421__L3_1`` (the leaves near the cluster carry 8 each; a net above them serves, since the
+reset is static), ``SCE`` from ``scan_scan_en_L2_8``, and the scan pins threaded into the fabric
+chain between ``irq_status[6]`` and ``irq_status[5]``, which share that leaf:
+``irq_status[6]`` to ``DONE_LOST`` to ``IRQ_ENABLE[8]`` to ``irq_status[5]``. That chain grows by
+two. The clock tree keeps every cell, and the two flip-flops are its only new sinks.
+
+``flow/rdm_revc1/patch.tcl`` connects the spares, cuts their tie nets (the tie cells stay with their
+outputs open), moves the four register and gate inputs onto their new nets and removes the net of
+``irq``'s old ``a22oi``, whose output is left open. ``flow/rdm_revc1/route.tcl`` routes the 37
+changed nets with every other net held, and their wiring is spliced into the DEF. A net that only
+gains a load keeps its wires and gains a branch. The router tapped the Metal4 and Metal5 wires of
+such nets with new vias and redrew some of them, whatever layers the nets were given, so the
+session keeps Via3 and Via4 out of a box 150 um round the change, with a hole round each via
+already there, and fails unless every routed net's wires above Metal3 come out as they went in.
+The change therefore redraws Metal1, Via1, Metal2, Via2 and Metal3 alone.

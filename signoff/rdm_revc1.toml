@@ -36,13 +36,15 @@ built = "build/views/revC1/pins_revC1.csv"
 start = "$start.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_hrdata_sdfrbpq_1_0", "spare_hrdata_sdfrbpq_1_1"]
+reason = "the two spare flip-flops that become DONE_LOST and IRQ_ENABLE[8] join the free-running fab_clk leaf clk_fab_clk_registers_L1_8 as the clock tree's only new sinks; its buffers, places and other sinks stay"
 
-# Only the nets that the change touches have new wiring: 41 nets that the
-# change connects or whose pins move, and the 14 tie nets cut from the used
-# spares
+# Only the nets that the change touches have new wiring: the 37 nets that
+# the change connects or whose pins move, the net that it removes, and the 15
+# tie nets cut from the used spares
 [[goal]]
 figure = "nets_rerouted"
-max = 55
+max = 53
 
 # Symbols back to back with full ACK and RI vectors, as in release 1.3
 [[goal]]

@@ -67,6 +67,29 @@ proc disconnect_kept {iterm} {
   $inst setDoNotTouch $inst_kept
 }
 
+# A wire shape or via above a routing layer
+proc wire_above {net layer_name} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set top [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel]
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set level [[[$shape getTechVia] getBottomLayer] getRoutingLevel]
+      if {$level >= $top} {
+        return 1
+      }
+    } elseif {[[$shape getTechLayer] getRoutingLevel] > $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set routed {}
 proc note_routed {net} {
   if {[$net getName] ni $::routed} {
@@ -100,6 +123,9 @@ foreach line [split [read $patch] "\n"] {
         }
       }
       foreach net $tie_nets {
+        if {[wire_above $net Metal3]} {
+          error "c1 patch: the tie net [$net getName] of $name has wires above Metal3, which a metal change keeps"
+        }
         $net setDoNotTouch 0
         foreach iterm [$net getITerms] {
           set owner [$iterm getInst]
@@ -127,6 +153,9 @@ foreach line [split [read $patch] "\n"] {
       set old_net [$iterm getNet]
       if {[$old_net getName] ne [[find_net $was] getName]} {
         error "c1 patch: $name/$pin is on [$old_net getName], not $was"
+      }
+      if {[wire_above $old_net Metal3]} {
+        error "c1 patch: [$old_net getName] loses $name/$pin and would be drawn again, but it has wires above Metal3"
       }
       disconnect_kept $iterm
       connect_kept $iterm [patch_net $name_to]
@@ -159,6 +188,9 @@ foreach name $routed {
     set driver [lindex [$net getITerms] 0]
     if {![$driver isOutputSignal]} {
       error "c1 patch: net $name is left with one input pin"
+    }
+    if {[wire_above $net Metal3]} {
+      error "c1 patch: net $name, left with its driver alone, has wires above Metal3"
     }
     disconnect_kept $driver
     odb::dbNet_destroy $net
