@@ -27,3 +27,12 @@ $(foreach layout,$(REVC_FINAL) $(REVC1_FINAL),$(foreach mode,func shift,$(eval $
 revc1-change-timing: $(foreach layout,$(REVC_FINAL) $(REVC1_FINAL),$(foreach mode,func shift,$(layout)/change_timing_$(mode).txt))
 	@for layout in $(REVC_FINAL) $(REVC1_FINAL); do echo "== $$layout"; cat $$layout/change_timing_func.txt; \
 	  tail -n +2 $$layout/change_timing_shift.txt; done
+
+# Setup arcs of the AHB inputs whose cones the change touches, revision C's
+# slow model against C1's, for the integration notes
+REVC1_ARC_PINS = haddr[*] htrans[*] hsel hready hwrite hwdata[0] hwdata[8] hwdata[*]
+
+.PHONY: revc1-input-arcs
+revc1-input-arcs: $(VIEWS)/revC/$(DESIGN)_slow.lib $(VIEWS)/revC1/$(DESIGN)_slow.lib scripts/input_arcs.py
+	python3 scripts/input_arcs.py $(VIEWS)/revC/$(DESIGN)_slow.lib $(VIEWS)/revC1/$(DESIGN)_slow.lib \
+	  --pins $(foreach pin,$(REVC1_ARC_PINS),'$(pin)')
