@@ -33,6 +33,9 @@ Release 1.4 adds revision C, release 1.3's function in a new layout with a 2:1 o
 floorplan, power straps and a clock tree of its own, and section Revision C describes it. The
 other sections are about revisions A and B.
 
+Release 1.6 adds revision C1, revision C with a new status bit put in by metal alone, and section
+Revision C1 says what it changes for the top level.
+
 What the top level receives
 ===========================
 
@@ -940,6 +943,108 @@ SPEF, the mean reads 2.160 ns with the driving cell and 1.938 ns without it; in 
 port drives 530 um of trunk wire down the store gap to the entry buffer, so the driving cell
 weighs more than in revision A. At the top level the real clock driver takes its place, so the
 models' reference is the one that the budgets count from.
+
+Revision C1
+===========
+
+Release 1.6's revision C1 is release 1.5's revision C with a register change put in by metal
+alone (specification, Release 1.6). It replaces revision C in a top level that wants the new
+status bit, and nothing else changes for a top that does not: the abstract's pins are release
+1.4's pin for pin and shape for shape (``make check-lef-pins-revC1`` passed, 362 pins and 400
+shapes), and the outline, the pin order table, the power straps, the SRAM placement and the
+clock tree's cells are revision C's.
+
+What software sees
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revisions A, B and C
+     - revision C1
+   * - ``ID`` (0x000)
+     - 0x5244_4D02
+     - 0x5244_4D03
+   * - ``IRQ_STATUS`` (0x010) bit 8
+     - reads 0
+     - ``DONE_LOST``: a ``DONE`` arrived while ``DONE`` was set; write 1 to clear
+   * - ``IRQ_ENABLE`` (0x014) bit 8
+     - reads 0, ignores writes
+     - enables ``DONE_LOST`` into ``irq``
+
+Software that reads revision 0x03 can clear ``DONE`` and then check ``DONE_LOST``: if it is set,
+at least one subframe's ``DONE`` came while the one before was still unserviced. A fabric reset
+clears both bits and a core reset leaves them (interface, Status bits and Resets).
+
+Masks
+-----
+
+The change redraws Metal1, Via1, Metal2, Via2 and Metal3. The base layers and every layer from
+Via3 up are revision C's, which sign-off's frozen check compares (run r29). The spares used are
+15 of the ``hrdata`` cluster's 38; the other 32 clusters are untouched.
+
+Timing at the ports
+-------------------
+
+``hrdata`` and ``irq`` leave registers, so their arrivals stay. The AHB inputs that feed the
+changed read and status logic need more setup before ``fab_clk``. Worst setup arc of each input
+in the slow timing model (``make revc1-input-arcs``, both models built from this commit's
+layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - revision C (ns)
+     - revision C1 (ns)
+     - change (ns)
+   * - ``haddr``
+     - 3.407
+     - 3.600
+     - +0.193
+   * - ``htrans``
+     - 2.658
+     - 3.338
+     - +0.680
+   * - ``hsel``
+     - 2.667
+     - 3.346
+     - +0.680
+   * - ``hready``
+     - 2.660
+     - 3.340
+     - +0.680
+   * - ``hwrite``
+     - 2.390
+     - 3.055
+     - +0.666
+   * - ``hwdata[0]``
+     - 2.148
+     - 2.174
+     - +0.026
+   * - ``hwdata[8]``
+     - 1.209
+     - 1.479
+     - +0.269
+
+The 4.5 ns AHB input budget still holds: the read-back gives 0.746 ns of setup slack at the slow
+corner (1.111 ns in revision C) and 0.145 ns of hold slack at the fast corner (0.185 ns). The
+other interfaces' figures are revision C's within 0.03 ns.
+
+Power
+-----
+
+Sign-off's power of C1 is in the README's results table (run r29). Sign-off prices each SRAM
+access from the duties of the macro's enables taken as independent, 4.84 mW for the nine macros
+of revision C. The accesses that the workload makes, counted on each revision's RTL copy with
+the locked testbench over sign-off's workload and priced at the SRAM Liberty's read and write
+energies (68.9 and 80.0 pJ), come to 14.67 mW in both C and C1. With that figure in place of
+sign-off's macro part, revision C draws 28.36 mW at the workload at the typical corner against
+sign-off's 18.52 mW (``make power-handoff``, run r27), and C1 the figure of run r29. These are
+the project's own estimates, not sign-off results, and they leave out the SRAMs' pin energy
+outside the clock arcs, so they are low by that amount. A top level should budget from them.
+Revisions A and B were not estimated, because no sign-off output of theirs could be read.
 
 Limits of the views
 ===================
