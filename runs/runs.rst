@@ -318,6 +318,17 @@ commit that it ran and its record.
      - 1,003,782 (C)
      - 51.6% (C)
      - r25_revc_power_signoff.rst
+   * - r26 release 1.5's revision C rebuilt on a clean checkout and held by hash
+     - 8658780
+     - revision C's final DEF (no sign-off run)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - as r25
+     - as r25
+     - r26_release_1_5_hash.rst
    * - r27 power handed to the top level: sign-off's total beside the total with the SRAM accesses counted on each revision's RTL copy; C 28.36 mW against sign-off's 18.52 mW (project's estimate), C1 on C's sign-off, A and B not run
      - 71158be on run r25's release output (dbb0ac5)
      - analysis only, no layout built
@@ -329,3 +340,14 @@ commit that it ran and its record.
      - 1,003,782 (C, as read)
      - 51.6% (C, as read)
      - r27_power_handoff.rst
+   * - r28 revision C1's change in metal on revision C: trial of its forms, held route kept below Via3, partial sign-off runs of the working build
+     - 91841a1 to 93bee1f
+     - GDS; partial sign-off (frozen, equiv, rtl, structure, crossings, placement, routing, antenna, grid, macros, slack, clocks, electrical, power, bench, design, lock) passed on the last layout
+     - +0.603
+     - 0
+     - +0.051 (fast corner)
+     - 0
+     - not run (r29)
+     - 1,003,782 (C1)
+     - 51.6% (C1)
+     - r28_revc1_change.rst
