@@ -2123,9 +2123,9 @@ two long wires. ``hrdata[8]`` was tried first at the cone's depth, with a spare 
 of the last ``a21o`` fed by its inputs: the old ``nand3_1`` that drives one of them then drove the
 100 um branch and the path lost 1.2 ns (+0.137 ns, below the go figure of +0.2 ns). The term went
 after the old gate instead, first through an ``or2`` alone (+0.583 ns), then with the cluster's
-``buf_8`` driving the wire back to the register (+0.634 ns on the round's gate). An ``or2`` next
-to a spare flip-flop left a Metal1 spacing error that the router could not clear, so an
-``o21ai`` took its function with the ``nand2`` after it.
+``buf_8`` driving the wire back to the register (+0.602 ns on the round's gate in the final
+layout). An ``or2`` next to a spare flip-flop left a Metal1 spacing error that the router could
+not clear, so one ``o21ai`` took the function of that ``or2`` and the ``nand2`` after it.
 
 A metal change keeps the masks from Via3 up, so a pin may move only off a net whose wires stay
 below Via3, since that net is drawn again. The first layouts moved ``irq``'s D pin and the chain
