@@ -59,6 +59,21 @@ rdm_revc,setup_slack_ns,0.784769
 rdm_revc,synth_cells,34174
 rdm_revc,timed_endpoints,48028
 rdm_revc,wire_length_um,3.90666e+06
+rdm_revc1,bench_collect_cycles,1904
+rdm_revc1,bench_uci_burst_cycles,3995
+rdm_revc1,cell_area_um2,1.00378e+06
+rdm_revc1,core_area_um2,4.56459e+06
+rdm_revc1,die_area_um2,4.66419e+06
+rdm_revc1,excepted_endpoints,3054
+rdm_revc1,exceptions,14
+rdm_revc1,hold_slack_ns,0.051482
+rdm_revc1,max_delays_ns,58.695
+rdm_revc1,period_ns,8.695
+rdm_revc1,power_mw,18.5381
+rdm_revc1,setup_slack_ns,0.603044
+rdm_revc1,synth_cells,34292
+rdm_revc1,timed_endpoints,48038
+rdm_revc1,wire_length_um,3.90979e+06
 rdm_spares,bench_collect_cycles,1904
 rdm_spares,bench_uci_burst_cycles,3995
 rdm_spares,cell_area_um2,1.00979e+06
