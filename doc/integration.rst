@@ -1041,7 +1041,8 @@ of revision C. The accesses that the workload makes, counted on each revision's 
 the locked testbench over sign-off's workload and priced at the SRAM Liberty's read and write
 energies (68.9 and 80.0 pJ), come to 14.67 mW in both C and C1. With that figure in place of
 sign-off's macro part, revision C draws 28.36 mW at the workload at the typical corner against
-sign-off's 18.52 mW (``make power-handoff``, run r27), and C1 the figure of run r29. These are
+sign-off's 18.52 mW (``make power-handoff``, run r27), and C1 28.37 mW against sign-off's
+18.54 mW (run r29). These are
 the project's own estimates, not sign-off results, and they leave out the SRAMs' pin energy
 outside the clock arcs, so they are low by that amount. A top level should budget from them.
 Revisions A and B were not estimated, because no sign-off output of theirs could be read.

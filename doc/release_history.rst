@@ -19,12 +19,18 @@ mode unless a row says otherwise.
      - figures recorded at
      - release run, buildable from
      - documents to
+   * - 1.6
+     - revision C1, revision C with ``DONE_LOST`` in metal; revisions A, B and C held by hash
+     - r29, 93bee1f
+     - 98df55f
+     - 98df55f
+     - the last commit of release 1.6
    * - 1.5
      - revision C built again from the power copy; release 1.3's layouts held by hash
      - r25, 8da7163
      - dbb0ac5
      - dbb0ac5
-     - the last commit of release 1.5
+     - 8658780
    * - 1.4
      - revision C added; release 1.3's layouts held by hash
      - r22, 6b1d324
@@ -56,6 +62,92 @@ mode unless a row says otherwise.
      - ea18ace
      - ea18ace
      - e84cdd2
+
+Release 1.6
+===========
+
+Release 1.6 adds revision C1: release 1.5's routed revision C with a late register change put
+in by metal alone on its spare cells. ``IRQ_STATUS`` gains bit 8, ``DONE_LOST``, set when a
+``DONE`` arrives while ``DONE`` is set and not being cleared, with its enable in bit 8 of
+``IRQ_ENABLE``, and ``ID`` reads 0x5244_4D03 (interface, Status bits). ``eco/rdm_lost.patch``
+carries the RTL and testbench change on a copy after the power patch, and
+``designs/rdm_revc1.json`` is the power copy's description with the copy's paths. The change
+uses 15 spares of the ``hrdata`` cluster, both spare flip-flops among them, and redraws Metal1
+to Metal3 alone; its forms, their trial and the held route that keeps every upper wire are in
+run record r28 and the specification (Release 1.6). Revisions A, B and C and the chain's starts
+are rebuilt unchanged and held to their hashes, release 1.5's revision C to run r26's.
+
+The figures come from run r29, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 93bee1f, which gave SIGNOFF PASS for revision C1 (``signoff/rdm_revc1.toml``, with the
+block's limits and revision C's locked power and area bars, the frozen table and the goals)
+with the project's own checks passing on it, and held every earlier layout to its hash. Commit
+98df55f holds the recorded figures. The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of 98df55f, gave SIGNOFF PASS for revision C1 with the record compared (17 of 17
+figures) and nothing open, its own checks passing and every hash held, in 44 minutes. As
+sign-off does at a release of over 10,000 cells, that run left the kit's extra DRC rules out;
+the record run ran them, with no marker. Revision C1's final DEF was the same byte for byte in
+the working build, the record run and the release run (run record r29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 23 23
+
+   * - target
+     - specification
+     - release 1.5, revision C (r25)
+     - release 1.6, revision C1 (r29)
+   * - worst setup, hold
+     - 0 ns or more (aims +0.6 and +0.03 ns)
+     - +0.785, +0.051 ns
+     - +0.603, +0.051 ns
+   * - core clock insertion delay and skew, slow
+     - 2.7 and 0.6 ns at most
+     - 2.347 / 0.281 ns
+     - 2.347 / 0.281 ns (the two new sinks are on ``fab_clk``)
+   * - power at the workload, typical corner
+     - 28.8 mW at most
+     - 18.52 mW
+     - 18.54 mW, 5.84 mW in the clock tree
+   * - standard-cell area
+     - 1,010,710 um2 at most
+     - 1,003,782 um2
+     - 1,003,782 um2 (the same cells)
+   * - cells added, moved or resized; masks changed
+     - metal only
+     - not an ECO
+     - none; Metal1, Via1, Metal2, Via2, Metal3
+   * - coverage and mutants
+     - 90% and 90%; 85% of 30, 70% of 20
+     - 99.9% and 99.9%; 93% and 85%
+     - 99.9% and 99.9%; 93% and 85% on the C1 copy
+
+Open at the release:
+
+- Revision C1's worst setup end is ``hrdata[8]`` at +0.603 ns, 3 ps over the +0.6 ns aim:
+  the spares stand 96 to 120 um from the read registers, and every form of the change pays for
+  two long wires (run r28). The AHB inputs' setup arcs grow by up to 0.68 ns (integration notes,
+  Revision C1).
+- The design description keeps the power copy's twelve runs, sign-off's limit, so the
+  ``DONE_LOST`` case runs inside the ``ahb`` run at sign-off and as a run of its own only in
+  ``make ci`` (``make revc1-bench-done-lost``). The description check compares paths alone.
+- Neither of sign-off's mutant draws on the C1 copy fell in the new logic; ten hand-broken copies
+  of the AHB slave show that the unit bench and the top-level case catch each fault (run r29).
+- Outside the ``done_lost`` case the bench allows ``DONE_LOST`` once a second ``DONE`` may come,
+  rather than predicting it.
+- Hold on the new paths was timed after routing, on the extraction, and not before it as the
+  plan said; each trial of the change was a routed layout.
+- The held route keeps Via3 and Via4 out of a box 150 um round the change; a branch that left the
+  box could still tap an upper wire, which the route's own comparison and sign-off's frozen
+  check would then fail.
+- Power handed to the top level: sign-off's SRAM pricing is about 10 mW under the counted
+  accesses, and the counted figure leaves out the SRAMs' pin energy (runs r27 and r29).
+  Revisions A and B were not estimated.
+- Besides the ID and the status model's widths, the patch changes two bench lines that are not
+  checks: the model's write mask of ``IRQ_ENABLE`` (0xFF to 0x1FF) and the value that
+  ``clear_status`` writes (0xFF to 0x1FF); the specification lists all eight.
+- Sign-off counts the 15 tie cells whose nets the change cut as removed cells of the netlist;
+  they stay placed, as in release 1.3.
+- Release 1.5's open points stand.
 
 Release 1.5
 ===========

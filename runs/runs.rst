@@ -351,3 +351,14 @@ commit that it ran and its record.
      - 1,003,782 (C1)
      - 51.6% (C1)
      - r28_revc1_change.rst
+   * - r29 sign-off of release 1.6's revision C1: record and release runs on clean checkouts
+     - 93bee1f (record run), release run on 98df55f
+     - GDS and sign-off: SIGNOFF PASS for revision C1 at the record and the release run, own checks 15 of 15, every earlier layout equal to its hash; 18.54 mW
+     - +0.603
+     - 0
+     - +0.051 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,003,782 (C1)
+     - 51.6% (C1)
+     - r29_revc1_signoff.rst
