@@ -118,4 +118,5 @@ CI
 
 ``.ci/run`` with an empty ``HOME`` on a clean clone of ``6b3f09f``: 17 of 17 steps passed in
 19 min 22 s, while the record run loaded the machine; the C1 copy's function step took 288 s and
-its ``DONE_LOST`` run 28 s.
+its ``DONE_LOST`` run 28 s. On a clean clone of ``9db2ea7``, after the release run, with the
+machine otherwise idle: 17 of 17 in 17 min 29 s.
