@@ -362,3 +362,14 @@ commit that it ran and its record.
      - 1,003,782 (C1)
      - 51.6% (C1)
      - r29_revc1_signoff.rst
+   * - r30 release 1.6's revision C1 rebuilt on a clean checkout and held by hash
+     - 6a0f1c1
+     - revision C1's final DEF (no sign-off run)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - as r29
+     - as r29
+     - r30_release_1_6_hash.rst
