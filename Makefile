@@ -30,7 +30,9 @@ include tools/id_layout.mk
 include tools/revb.mk
 include mk/spares_check.mk
 include mk/revc.mk
+include mk/revd.mk
 include tools/revc.mk
+include tools/revd.mk
 include tools/revc1_layout.mk
 include mk/findings.mk
 include mk/revc_checks.mk

@@ -1,6 +1,7 @@
 # A trial placement judged for the floorplan's choice: slack at the slow
 # corner, the decoder port's pin paths and the half-period paths into the
-# falling-edge SRAM launch registers with the longest net on each, and the
+# falling-edge SRAM launch registers and launch gates, the banks' read data
+# registers into the decoder port's output registers, with the longest net on each, and the
 # global route's overflow and wire length. Reads FLOW_OUT/3_place.odb.
 
 source flow/lib/setup.tcl
@@ -89,6 +90,16 @@ proc summary {stage} {
   }
   worst_paths "$stage half-period paths into the SRAM launch registers" [find_timing_paths -to $falling \
     -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set gates [get_pins -hierarchical *.u_launch_gate.u_cell/GATE]
+  worst_paths "$stage half-period paths into the SRAM launch gates" [find_timing_paths -to $gates \
+    -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set output_registers {}
+  foreach inst [get_cells -hierarchical {u_dec_port.dec_rd_sys* u_dec_port.dec_rd_par1* u_dec_port.dec_rd_par2*}] {
+    lappend output_registers [get_pins -of_objects $inst -filter "lib_pin_name == D"]
+  }
+  worst_paths "$stage bank read data into the decoder port output registers" [find_timing_paths \
+    -from [get_cells -hierarchical u_bank_*.rdata*] -to $output_registers -path_delay max -scenes slow \
+    -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 }
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -1,0 +1,73 @@
+# Settings of revision D, the power and DONE_LOST copy built again in
+# revision B's outline and pins. Every setting that this file leaves alone
+# is revision A's: core, SRAM array, grid, scan, routing and repair.
+
+source flow/rdm/setup.tcl
+
+# Pins: every signal pin at the layer and rectangle of revision B's
+# abstract, and the decoder port in revision B's order on the south edge
+set pin_positions doc/pins_revB_lef.csv
+set dec_pin_order doc/pins_revB.csv
+set pin_windows {
+  clock_core top    1719 1751 {core_clk core_rst_n}
+  llr        top    3374 4284 {llr_*}
+  uci        right   500 1050 {uci_*}
+  dec        bottom 3374 4294 {dec_*}
+  ahb        left    320 1030 {h* irq}
+  test       left     40  290 {fab_clk fab_rst_n test_mode scan_en scan_in* scan_out*}
+}
+set revision_b_window {}
+set pin_free_sides {}
+
+# Revision B's decoder port budgets, 4.3 ns each way, in every stage
+if {![info exists ::env(DEC_PORT_NS)]} {
+  set ::env(DEC_PORT_NS) 4.3
+}
+
+# Decoder port output registers: beside the port's pins, in the rows along
+# the south edge east of the array, so that the long wire falls on the
+# full-cycle path from the banks' read data and not on the output pins
+set dec_output_registers {u_dec_port.dec_rd_sys* u_dec_port.dec_rd_par1* u_dec_port.dec_rd_par2*}
+set dec_output_span 360
+set dec_output_rows 16
+set dec_output_fill 0.55
+
+# Spares, placed with the design from its global placement: release 1.3's
+# kinds and numbers, 32 general clusters at the centres of the registers.
+# The read-multiplexer set is split between the two halves of the hrdata
+# registers when they spread wider than spare_split_spread um from their median.
+set spare_plan flow/rdm_revd/spares.json
+set spare_split_spread 50.0
+
+# Clock gates whose registers span more than clock_copy_span get a copy
+# for each group of their registers: one group a region, halved until none
+# holds more than clock_copy_max registers
+set clock_copy_span 600
+set clock_copy_max 200
+set clock_copy_min 4
+
+# Clock buffers of the leaves sized one step up from revision A's: a buf_4
+# driving eight registers took 0.28 ns at the slow corner on the extracted
+# wires, and the slow corner's mean arrival stood 57 ps over revision B's
+set clock_level_cells {sg13g2_buf_2 35 sg13g2_buf_4 70 sg13g2_buf_8 150 sg13g2_buf_16 1e9}
+
+# Delay cells for balancing, slowest first, with their step in ns at the
+# slow corner on a single clock pin
+set clock_pad_cells {
+  sg13g2_dlygate4sd3_1 0.65
+  sg13g2_dlygate4sd2_1 0.38
+  sg13g2_dlygate4sd1_1 0.30
+  sg13g2_buf_2 0.10
+}
+
+# Root pads between a clock pin and its first buffer, put in at the setup
+# round on the extracted wires, so that the mean register arrival with an
+# ideal edge at the pin stays within 50 ps of revision B's at every corner
+# (2.092 / 1.346 / 0.923 ns for core_clk and 1.300 / 0.818 / 0.546 ns for
+# fab_clk in revision B's timing models). The cells follow from the routed
+# tree's means before any pad (run r31).
+set clock_root_pads {core_clk sg13g2_buf_2 fab_clk sg13g2_buf_1}
+
+# Timing ECO on the routed extraction with the corrected timer
+set eco_timer flow/rdm_uci/timer.tcl
+set eco_setup_margin 0.66
