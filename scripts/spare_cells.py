@@ -187,6 +187,12 @@ def main():
     parser.add_argument("--anchors", help="anchors of the plan's register clusters as placed (NAME X Y COUNT FARTHEST)")
     parser.add_argument("--near-design", action="store_true",
                         help="fail a region whose anchor has no design cell within the plan's cluster radius")
+    parser.add_argument("--split", metavar="REGION", action="append", default=[],
+                        help="a region with an anchor pattern that may be placed as two halves, REGION_a and "
+                             "REGION_b, whose kinds together make the region's set")
+    parser.add_argument("--reach", nargs=2, metavar=("REGION", "UM"),
+                        help="fail a register matching REGION's anchor pattern whose nearest spare of REGION, "
+                             "tie cells aside, lies over UM um away")
     args = parser.parse_args()
     args.used = args.used or bool(args.used_spare_flops)
 
@@ -198,6 +204,11 @@ def main():
         if "register_clusters" in plan and not args.anchors:
             raise DefError(f"the plan places {plan['register_clusters']['count']} register clusters, "
                            f"and their anchors (--anchors) are not given")
+        anchored_names = {region["name"] for region in plan["regions"] if "anchor" in region}
+        for name in args.split + ([args.reach[0]] if args.reach else []):
+            if name not in anchored_names:
+                raise DefError(f"region {name} has no anchor pattern in {args.plan}")
+        reach_limit = float(args.reach[1]) if args.reach else None
         masters = read_lef(args.lef)
         dbu, components, nets = read_def(args.def_path, args.used)
     except (OSError, ValueError, KeyError, DefError, used_spare_flops.ListError) as error:
@@ -221,8 +232,24 @@ def main():
     def short(master):
         return master[len("sg13g2_"):] if master.startswith("sg13g2_") else master
 
-    # Planned names of each region, and the tie cells beside them
-    regions = plan["regions"] + anchored
+    # Regions placed as two halves, each half held to the region's radius
+    # and its anchor pattern, and their kinds counted together
+    halves = {}
+    for name in args.split:
+        parts = [f"{name}_a", f"{name}_b"]
+        if any(component.startswith(f"{prefix}{part}_") for component in components for part in parts):
+            halves[name] = parts
+    regions = []
+    for region in plan["regions"]:
+        if region["name"] in halves:
+            regions += [dict(region, name=part, half_of=region["name"]) for part in halves[region["name"]]]
+        else:
+            regions.append(region)
+    regions += anchored
+    sibling = {part: other for parts in halves.values() for part, other in zip(parts, parts[::-1])}
+
+    # Planned names of each region, and the tie cells beside them. A half
+    # may hold up to the region's count of each kind.
     planned = {}
     for region in regions:
         kinds = plan["kinds"][region["kinds"]]
@@ -253,6 +280,10 @@ def main():
             spares[region].append(name)
         others = [name for name in components if not name.startswith(prefix)]
         plain = {name: name.replace("\\", "") for name in others}
+        placed = {region["name"]: {name: centre(name) for name in spares[region["name"]]} for region in regions}
+        middles = {label: (sum(x for x, _ in members.values()) / len(members),
+                           sum(y for _, y in members.values()) / len(members))
+                   for label, members in placed.items() if members}
         clusters = {}
         for region in regions:
             label = region["name"]
@@ -264,15 +295,22 @@ def main():
                     failures.append(f"region {label}: no instance matches the anchor {region['anchor']}")
                     continue
                 points = [centre(name) for name in matched]
+                # a half's anchor from the instances nearer its own spares than the other half's
+                if "half_of" in region and label in middles and sibling[label] in middles:
+                    points = [point for point in points
+                              if math.dist(point, middles[label]) <= math.dist(point, middles[sibling[label]])]
+                    if not points:
+                        failures.append(f"region {label}: no instance of {region['anchor']} is nearer its spares "
+                                        f"than {sibling[label]}'s")
+                        continue
                 # the median, as the spares stage takes it
                 middle_index = len(points) // 2
                 anchor = (sorted(x for x, _ in points)[middle_index], sorted(y for _, y in points)[middle_index])
-            members = {name: centre(name) for name in spares[label]}
+            members = placed[label]
             if not members:
                 failures.append(f"region {label}: no spares")
                 continue
-            middle = (sum(x for x, _ in members.values()) / len(members),
-                      sum(y for _, y in members.values()) / len(members))
+            middle = middles[label]
             from_centre = max(math.dist(point, middle) for point in members.values())
             from_anchor = max(math.dist(point, anchor) for point in members.values())
             clusters[label] = {"centre": middle, "anchor": anchor, "from_centre": from_centre,
@@ -301,6 +339,28 @@ def main():
                 point = centre(name)
                 distance, label = min((math.dist(point, clusters[label]["centre"]), label) for label in complete)
                 worst = max(worst, (distance, plain[name], label))
+
+        # Registers of a region's anchor pattern to the region's nearest spare
+        reach = []
+        if args.reach:
+            name = args.reach[0]
+            pattern = next(region["anchor"] for region in plan["regions"] if region["name"] == name)
+            cells = {spare: point for label in halves.get(name, [name]) for spare, point in placed[label].items()}
+            targets = [register for register in registers if fnmatch.fnmatchcase(plain[register], pattern)]
+            if not cells:
+                failures.append(f"reach of {name}: the region has no spares")
+            elif not targets:
+                failures.append(f"reach of {name}: no register ({REGISTER}*) matches {pattern}")
+            else:
+                for register in targets:
+                    point = centre(register)
+                    distance, spare = min((math.dist(point, cell), spare) for spare, cell in cells.items())
+                    reach.append((distance, plain[register], spare))
+                reach.sort(reverse=True)
+                for distance, register, spare in reach:
+                    if distance > reach_limit:
+                        failures.append(f"register {register} is {distance:.1f} um from {spare}, the nearest spare "
+                                        f"of {name}, over {reach_limit:g} um")
 
         # Nearest design cell to each anchor, spares, fill and diodes aside
         if args.near_design:
@@ -339,9 +399,19 @@ def main():
         else:
             modules[label] = ("none", 0.0)
 
-    # Missing spares and kinds
+    # Missing spares and kinds, a split region's over both halves
     for region in regions:
         label = region["name"]
+        if "half_of" in region:
+            if label != halves[region["half_of"]][0]:
+                continue
+            parts = halves[region["half_of"]]
+            have = Counter(components[name][0] for part in parts for name in spares[part])
+            for master, count in plan["kinds"][region["kinds"]].items():
+                if have[master] != count:
+                    failures.append(f"region {region['half_of']} holds {have[master]} of {count} {master} "
+                                    f"over its halves {' and '.join(parts)}")
+            continue
         have = Counter(components[name][0] for name in spares[label])
         for master, count in plan["kinds"][region["kinds"]].items():
             if have[master] == 0:
@@ -376,7 +446,8 @@ def main():
         return 1 if missing else 0
 
     # Counts by kind and region
-    print(f"{args.def_path}: {len(planned)} spares planned in {len(regions)} regions, "
+    planned_count = sum(sum(plan["kinds"][region["kinds"]].values()) for region in plan["regions"] + anchored)
+    print(f"{args.def_path}: {planned_count} spares planned in {len(regions)} regions, "
           f"{sum(len(names) for names in spares.values())} found, {sum(ties.values())} tie cells")
     columns = [short(master)[:9] for master in kinds]
     print(f"{'region':<8} {'set':<9} " + " ".join(f"{column:>9}" for column in columns) + f" {'ties':>5}")
@@ -384,8 +455,16 @@ def main():
         label = region["name"]
         have = Counter(components[name][0] for name in spares[label])
         kind = plan["kinds"][region["kinds"]]
-        cells = [f"{have[master]}/{kind[master]}" if master in kind else "-" for master in kinds]
+        if "half_of" in region:
+            cells = [f"{have[master]}" if master in kind else "-" for master in kinds]
+        else:
+            cells = [f"{have[master]}/{kind[master]}" if master in kind else "-" for master in kinds]
         print(f"{label:<8} {region['kinds']:<9} " + " ".join(f"{cell:>9}" for cell in cells) + f" {ties[label]:>5}")
+        if "half_of" in region and label == halves[region["half_of"]][1]:
+            have = Counter(components[name][0] for part in halves[region["half_of"]] for name in spares[part])
+            cells = [f"{have[master]}/{kind[master]}" if master in kind else "-" for master in kinds]
+            print(f"{region['half_of']:<8} {'both':<9} " + " ".join(f"{cell:>9}" for cell in cells)
+                  + f" {sum(ties[part] for part in halves[region['half_of']]):>5}")
 
     # Placement of each cluster
     print(f"cluster placement in um, radius {radius}, module by the named cells within {MODULE_RADIUS_UM} um"
@@ -409,6 +488,14 @@ def main():
               f"farthest {worst[1]} at {worst[0]:.1f} um from {worst[2]} (limit {limit} um)")
         if worst[0] > limit:
             failures.append(f"register {worst[1]} is {worst[0]:.1f} um from the nearest cluster, over {limit} um")
+
+    # Worst registers of the reach, farthest first
+    if reach:
+        name = args.reach[0]
+        print(f"reach of {name}: {len(reach)} registers of its anchor pattern, nearest spare of "
+              f"{', '.join(halves.get(name, [name]))} (tie cells aside), limit {reach_limit:g} um")
+        for distance, register, spare in reach[:5]:
+            print(f"  {distance:.1f} um {register} to {spare}")
 
     # Spares used by a metal fix, and the inputs of the others on their ties
     if args.used:
@@ -456,7 +543,8 @@ def main():
         return 1
     wider = ", ".join(f"{r['name']} {r['radius_um']} um" for r in regions if "radius_um" in r)
     print(f"pass spare cells: every planned region holds its set within {radius} um" + (f" ({wider})" if wider else "")
-          + (f", a design cell within {radius} um of every anchor" if args.near_design else ""))
+          + (f", a design cell within {radius} um of every anchor" if args.near_design else "")
+          + (f", every register of {args.reach[0]} within {reach[0][0]:.1f} um of its spares" if reach else ""))
     return 0
 
 

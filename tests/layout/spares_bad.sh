@@ -4,7 +4,8 @@
 # moved 300 um east of its anchor, and one with a spare placement it cannot
 # read. With --near-design it must also reject a layout whose cells round the
 # first general region's anchor have gone. Arguments: the check's own
-# options (--anchors FILE, --near-design), final DEF, plan, then the LEF files.
+# options (--anchors FILE, --near-design, --split REGION, --reach REGION UM),
+# final DEF, plan, then the LEF files.
 set -u
 options=""
 anchors=""
@@ -13,6 +14,8 @@ while [ $# -gt 0 ]; do
   case $1 in
     --anchors) options="$options --anchors $2"; anchors=$2; shift 2 ;;
     --near-design) options="$options --near-design"; near_design=1; shift ;;
+    --split) options="$options --split $2"; shift 2 ;;
+    --reach) options="$options --reach $2 $3"; shift 3 ;;
     *) break ;;
   esac
 done
