@@ -8,6 +8,8 @@ cd "$(dirname "$0")/.."
 # OWN_SPARES=1 marks a layout with spare cells, OWN_SPARE_PLAN its own plan,
 # OWN_USED_SPARE_FLOPS the spare flops that a metal fix has connected, and
 # OWN_ECO_LIMIT_PCT the share of cells that an ECO may touch (5% unless set).
+# OWN_EXTRA_CHECKS names a revision's own further checks as NAME:TARGET
+# pairs, each run as a make target after the spare checks.
 layout=${OWN_LAYOUT:-build/rdm/flow}
 out=${OWN_OUT:-build/rdm/own}
 settings=${OWN_SETTINGS:-flow/rdm/setup.tcl}
@@ -89,6 +91,11 @@ fi
 if [ -n "${OWN_USED_SPARE_FLOPS:-}" ]; then
   check used-spare-flops-bad-input "${run_make[@]}" test-used-spare-flops "${layout_vars[@]}" SCAN_NETLIST=$final.v
 fi
+
+# A revision's own further checks
+for pair in ${OWN_EXTRA_CHECKS:-}; do
+  check "${pair%%:*}" "${run_make[@]}" "${pair#*:}"
+done
 
 # Changes against the start, in the layouts that an ECO made. A layout built
 # from its netlist has no start, so the check is named as skipped.
