@@ -2150,3 +2150,480 @@ such nets with new vias and redrew some of them, whatever layers the nets were g
 session keeps Via3 and Via4 out of a box 150 um round the change, with a hole round each via
 already there, and fails unless every routed net's wires above Metal3 come out as they went in.
 The change therefore redraws Metal1, Via1, Metal2, Via2 and Metal3 alone.
+
+Revision D: revision B's drop-in with the power recovery
+========================================================
+
+The main chip's top level carries revision B, which draws 34.0 mW at the sustained workload,
+8.17 mW of it in the clock tree (release 1.3, run r19). Revision D takes its place at the next
+tape-out. Its function is revision C1's, the frozen RTL with the ACK/RI, ID, power and
+``DONE_LOST`` patches (``build/revc1/src``, described by ``designs/rdm_revc1.json``, ID
+0x5244_4D03). The power patch adds eighteen clock gates and changes when 3,099 register bits
+load (Power recovery), which revision B's frozen clock tree and its 5% limit cannot take and no
+metal change can make. Revision D is therefore a new implementation, as revision C was, and
+revisions A, B, C and C1 stay as released and rebuild to their hashes.
+
+The top level must be able to put revision D where revision B is without moving a wire. So
+revision D has revision B's die, every signal pin at revision B's layer and rectangle, revision
+B's pin order and revision B's supply straps, and its abstract is compared with revision B's pin
+by pin and strap by strap. The budgets are revision B's: 4.3 ns each way at the decoder port and
+the block's budgets at the other ports (Timing budgets). Revision D must draw at most 20.4 mW at
+the workload and use at most revision A's delivered cell area, 1,009,786 um2, so that no area is
+bought for power. ``mk/revd.mk`` builds it into ``build/revd`` with the settings, floorplan,
+placement, spare and clock scripts of ``flow/rdm_revd``.
+
+Floorplan
+---------
+
+The floorplan is revision A's (Floorplan) with revision B's pins. ``flow/rdm_revd/setup.tcl``
+reads revision A's settings first and changes the pins, the decoder port's output registers,
+the spares, the clock tree and the timing ECO, so the core, the rows, the SRAM array, the halos,
+the keep-outs and the grid are revision A's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size, or place in core coordinates (um)
+   * - die, core
+     - die 4,314.24 x 1,096.20, core 4,294.08 x 1,073.52 (284 rows), offset 10.08 and 11.34
+   * - SRAM columns
+     - x 930.24, 1,754.72 and 2,579.20, each 784.48 wide, 40 um apart
+   * - store row, R0, pins down (``u_store0`` to ``u_store2``)
+     - y 865.62 to 1,056.96
+   * - upper band
+     - y 675.18 to 865.62 (190.44)
+   * - bank row 1, R0, pins down (``u_bank_s0``, ``u_bank_p0``, ``u_bank_q0``)
+     - y 483.84 to 675.18
+   * - lower channel
+     - y 206.46 to 483.84 (277.38)
+   * - bank row 2, MX, pins up (``u_bank_s1``, ``u_bank_p1``, ``u_bank_q1``)
+     - y 15.12 to 206.46
+   * - halo round every SRAM
+     - 10
+
+Every one of the 360 signal pins is placed at the layer and rectangle that revision B's abstract
+gives it. The floorplan reads them from ``doc/pins_revB_lef.csv``, the table that
+``scripts/lef_pins.py`` wrote from release 1.3's revision B abstract. It fails when the table
+and the netlist name different ports, when a port has two shapes, and when the decoder pins from
+west to east are not in revision B's order (``doc/pins_revB.csv``). The abstract gives these
+places, in die coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge, layer
+     - pins
+     - place (um)
+   * - ``llr_*``
+     - north, Metal4
+     - 30
+     - x 3,384.38 to 3,412.42
+   * - ``core_clk``, ``core_rst_n``
+     - north, Metal4
+     - 2
+     - x 1,760.06 and 1,729.34, in the gap between ``u_store0`` and ``u_store1``
+   * - ``uci_*``
+     - east, Metal3
+     - 28
+     - y 652.16 to 852.28
+   * - ``dec_*``
+     - south, Metal4
+     - 193
+     - x 3,385.34 to 3,569.86, 0.96 um apart, ``dec_release`` first and ``dec_rd_addr[0]`` last
+   * - ``h*``, ``irq``
+     - west, Metal3
+     - 87
+     - y 331.28 to 1,041.28
+   * - ``fab_clk``, ``fab_rst_n``, ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``
+     - west, Metal3
+     - 20
+     - y 51.56 to 301.24
+
+.. code-block:: text
+
+             west end          SRAM array (die x 940 to 3,374)   east end
+              core_clk, core_rst_n v                        v llr_*
+   north  +------------+-----------+-----------+-----------+------------------+
+          |            | u_store0  | u_store1  | u_store2  |                  |
+          |  AHB slave |upper band: store ports, row reader| LLR in,          |
+   west:  |  register  | u_bank_s0 | u_bank_p0 | u_bank_q0 | descrambler,     | east:
+   h*,irq |  file      |lower channel: crossbar, bank ports| bit collection   | uci_*
+   fab_clk|            |and decoder port request registers |                  |
+   test   |            | u_bank_s1 | u_bank_p1 | u_bank_q1 +---------+        |
+          |            |           |           |           | dec out |        |
+   south  +------------+-----------+-----------+-----------+---------+--------+
+                                                            ^ dec_*
+
+The array stays where revision A put it, because revision B's pins leave it no room. The table
+gives the pins that lie nearest the SRAMs, with the SRAMs' edges in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - x (um)
+     - nearest SRAM or halo
+     - distance (um)
+   * - ``core_rst_n``
+     - 1,729.34 to 1,729.54
+     - ``u_store0``, east edge at 1,724.80
+     - 4.54
+   * - ``core_clk``
+     - 1,760.06 to 1,760.26
+     - ``u_store1``, west edge at 1,764.80
+     - 4.54
+   * - ``llr_tdata[0]``
+     - 3,384.38 to 3,384.58
+     - halo of ``u_store2``, to 3,383.76
+     - 0.62 (0.72 to the pin's centre)
+   * - ``dec_release``, the first decoder pin
+     - 3,385.34 to 3,385.54
+     - halo of ``u_bank_q1``, to 3,383.76
+     - 1.58 (1.68 to the pin's centre)
+
+A shift of more than 4.54 um either way puts ``core_clk`` or ``core_rst_n`` above an SRAM, which
+blocks Metal1 to Metal4 under the pin, so its wire could no longer run straight down the gap.
+A shift east of more than 0.62 um puts ``llr_tdata[0]`` into the halo of ``u_store2``, which
+revision A's LLR window and the south window kept for revision B were drawn to clear, and
+1.58 um puts the first decoder pin into the halo of ``u_bank_q1``. No shift within these bounds
+would shorten a port's wire by anything that matters. Mirroring does not help either. The array
+is centred to within 0.16 um, so its mirror image east to west lands on revision A's places,
+but it only changes which column holds which store and stream. Every decoder read takes a word
+from a bank of each stream, so the farthest bank from the port stays in the west column
+whatever stream it holds, and the longest wire stays as long. A mirror north to south would put
+the store row by the decoder pins and the banks by the LLR pins, against the data flow.
+
+Decoder port
+------------
+
+The decoder port has a fixed latency (Crossfield-RDM interface, section Decoder read port). An
+address that the port samples at edge n is loaded into the banks' falling-edge launch registers
+at the falling edge after it, the SRAMs read at n + 1, the wrappers capture the words in
+``rdata`` at n + 2, and the output registers drive them at n + 3. The loader therefore samples
+the words five edges after it drives the address.
+
+The port's input registers (``address`` and ``read`` in ``rdm_dec_port``) stay the request
+registers in the lower channel in front of the banks, as in revisions A and B. A register at the
+port's window ahead of them would add a stage. An address driven at edge 0 would then be taken
+at edges 1 and 2, launched at 2.5, read at 3, captured in ``rdata`` at 4 and in the output
+register at 5, one edge past the loader's fixed latency. Without the added stage, the register
+at the window would itself feed the west column's launch registers and launch gates over about
+2.5 mm in half a period (review findings R51 and W1). The long wires therefore stay on the input
+pin paths, which have 8.695 - 4.3 - 0.26 = 4.135 ns inside the block for about 2 mm of wire.
+Revision B closed its decoder pin paths at 4.3 ns with +1.335 ns at worst on sign-off's
+parasitics (run r12).
+
+In revision B the 180 output registers (``dec_rd_sys``, ``dec_rd_par1`` and ``dec_rd_par2``)
+stayed where revision A had put them, in the lower channel about 1.8 mm west of the port's
+window, so the long wire lay on the output pin paths. Revision D places them beside the window
+instead. ``flow/rdm_revd/floorplan.tcl`` puts them in the rows along the south edge from the
+port's west pin eastwards over 360 um, in columns by pin order, before global placement, and
+fixes them there. The script takes as many rows as the registers need at 55% fill and fails if
+that is more than 16. The 180 scan flops (``sdfrbpq_1``, 16.8 um wide) need all 16 rows, which
+makes a block of 360 x 60.5 um east of the array's halo, in 12 columns 30 um apart. The long
+wire then falls on the full-cycle path from the banks' ``rdata`` registers through the read
+multiplexer, where each stream's word parity selects one of its two banks, into the output
+registers. That path has a whole period, and the output pin paths become short. Global placement
+draws the read multiplexers towards the fixed registers.
+
+The output registers' clock gate, ``u_dec_port.u_out_gate``, was one of the three wide gates
+that set revision A's insertion delay (run r14). With all its registers in that block it is no
+longer wide and needs no copies.
+
+Trial placement
+---------------
+
+Before the first tree a trial placement (``make revd-trial``, run r31) times the port's paths
+and the half-period paths at the slow corner with ideal clocks, on the placement's estimate and
+on the global route, and gives the longest net on each kind of path. The table gives the global
+route's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - time inside the block (slow corner)
+     - longest net (um)
+     - worst slack (ns)
+   * - decoder port inputs into the request registers
+     - 4.135 ns
+     - TBD-FIGURE
+     - TBD-FIGURE
+   * - output registers to the decoder port outputs
+     - 4.135 ns
+     - TBD-FIGURE
+     - TBD-FIGURE
+   * - banks' ``rdata`` through the read multiplexer into the output registers
+     - one period, 8.695 - 0.26 = 8.435 ns
+     - TBD-FIGURE
+     - TBD-FIGURE
+   * - request registers into the falling-edge launch registers
+     - half a period, 4.35 - 0.26 = 4.09 ns
+     - TBD-FIGURE
+     - TBD-FIGURE
+   * - requests into the launch gates on the inverted clock
+     - half a period, to a pin that the tree clocks about 0.3 ns early (Power recovery, Clock
+       tree)
+     - TBD-FIGURE
+     - TBD-FIGURE
+
+Changes from revision A's floorplan
+-----------------------------------
+
+- Revision A placed its pins in windows by interface with the pin placer and kept the south
+  edge east of the array free for revision B. Revision D places every pin from revision B's
+  table, and the decoder pins fill that window.
+- The decoder port's output registers are fixed beside the port's window before global
+  placement. In revision A they were placed with the rest of the port in the lower channel.
+- The spares are designed into placement, as in revision C, where revision A received them in
+  release 1.3 as a stage of their own on its routed layout. The read-multiplexer set is split in
+  two (Spares, scan and grid below).
+- The clock trunk has spine repeaters along the strip, and each end of the strip holds four
+  regions instead of one (Clock tree below).
+
+Clock tree
+----------
+
+``core_clk`` enters at revision B's pin in the gap between ``u_store0`` and ``u_store1``, about
+400 um west of the strip's centre, and the farthest sinks lie about 2.4 mm east and 1 mm south
+of it. ``flow/rdm_revd/clock.tcl`` builds revision C's tree (Revision C, The tree as built, and
+Power recovery, Clock tree) along the strip. Every trunk cell is a ``buf_16``, and the trunk
+nets are double-width and double-spaced on Metal4 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk cell
+     - place
+     - drives
+   * - entry buffer
+     - the upper band under the pin
+     - the root
+   * - root
+     - the lower channel, which is the band nearest the core's middle, at the array's middle
+       (die x 2,157)
+     - the spines and the nearest region branches
+   * - two spines
+     - the lower channel, over the middle of the west and east SRAM columns
+     - the end spines and the nearest region branches
+   * - one spine
+     - the upper band, at the array's middle
+     - the nearest region branches
+   * - two end spines
+     - the centre of each end's branch loads, on the nearest of the root and the spines
+     - the four region branches of that end
+   * - region branch buffers
+     - the centre of each region's loads, on the nearest of the root and the spines
+     - the region's tree
+
+There are 14 regions. Each SRAM column is split at the middle of bank row 1 into a lower region
+(bank row 2, the lower channel and half of bank row 1) and an upper one (the rest), each at most
+824 x 580 um. Each end of the strip is 930 um wide and as tall as the core, larger than a
+column's two regions together, so it is split into two columns and the same two rows, four
+regions of about 465 x 540 um. An end's regions are then no larger than the array's, and a wide
+gate's copy there serves a quarter of the end. In revision A each end was one region. No trunk
+net has a load more than about 1 mm from its driver, where revision A's root drove eight
+branches over 2.5 mm.
+
+Below the trunk the tree is revision C's after the power recovery:
+
+- Every gate of ``core_clk`` outside the SRAM wrappers with at least eight registers that span
+  more than 600 um is copied, one copy for each region's group of at least four of its
+  registers, and a group is halved across its longer side until none holds more than 200
+  registers. The gate keeps the largest group.
+- Each SRAM has a branch of its own: the macro's clock pin, the capture registers behind their
+  gate, and the falling-edge launch registers behind an inverter and the launch gate. The
+  branch's own pins get delay cells until they are within 0.1 ns of its latest gated group.
+- A region's ungated registers hang on a register branch buffer, and every group is built in
+  levels of at most eight pins, as in revision A (Clocking).
+- The region's tree takes each group at the level whose arrival matches the delay below it.
+  Groups more than 0.1 ns early get delay cells at their roots (``dlygate4sd3_1``, ``sd2``,
+  ``sd1`` or ``buf_2``, the slowest whose step fits), regions get ``buf_4`` delay buffers in
+  front of their branch, and the balance is trimmed again on the global routes and on the routed
+  extraction. There each clock's groups are held against its median group.
+- Where the mean arrival comes out early against revision B's, delay goes in front of the root,
+  which moves every sink by the same amount.
+
+Expected arrivals
+~~~~~~~~~~~~~~~~~
+
+We derive the expected arrivals at the slow corner from the parts that revisions A and C
+measured, before the first tree. Revision C's trunk was not measured as a whole. In run r22's
+first tree its entry buffer and root took 0.473 ns to the root's output (9.168 ns in the path's
+report, whose edge is at 8.695 ns), with the root driving 5.5 mm, and a branch buffer took
+0.130 ns. Revision A's
+trunk stages took 0.11 to 0.14 ns each without its long net, so a spine between root and branch
+adds about 0.12 to 0.15 ns, while the third tree's shorter root net takes a little off. That
+puts revision C's trunk at 0.7 to 0.8 ns to its branch buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the latest path
+     - revision A, measured
+     - revision C, measured
+     - revision D, expected
+   * - trunk, pin to the array regions' branch buffers
+     - 0.9 to 1.0 ns to every region, 0.45 ns of it in the root's net (run r14)
+     - 0.7 to 0.8 ns (estimate above)
+     - 0.7 to 0.8 ns, with revision C's stages, the pin's wire 314 um instead of 530 um and
+       the entry's net 820 um instead of about 420 um
+   * - trunk, pin to the end regions' branch buffers
+     - as above
+     - no end spine, the ends hang on the spines
+     - 0.85 to 1.0 ns, with one spine more
+   * - below the branch buffer, SRAM branch with its launch gate
+     - no launch gate, and the launch groups were the earliest (run r22)
+     - 1.55 to 1.65 ns (2.347 ns less the trunk, run r25)
+     - 1.55 to 1.65 ns, the same netlist and rules
+   * - below the branch buffer, deepest other group (copied gates)
+     - about 1.3 ns behind an uncopied wide gate (run r14)
+     - 1.3 to 1.5 ns (groups near the median of 2.1 to 2.2 ns, run r22)
+     - 1.3 to 1.5 ns
+   * - latest arrival
+     - 2.381 ns (run r16), 2.549 ns with release 1.2's ECO leaves (run r17)
+     - 2.246 ns (run r22), 2.347 ns with the launch gates (run r25)
+     - 2.25 to 2.45 ns in the array regions, 2.15 to 2.5 ns in the end regions
+
+We therefore expect a latest arrival of 2.25 to 2.45 ns, about 2.35 ns. In the end regions the
+extra spine takes about the time that their groups save by having no launch gate, so either
+kind of region can set the latest arrival. The figure moved by about 0.2 ns between two
+placements of one netlist in release 1.5 (run r24), so this derivation cannot decide the aim of
+2.45 ns. The first tree decides it.
+
+The timing models' mean arrival lay 0.325 ns below revision C's latest (2.022 against 2.347 ns
+at the slow corner, run r25). With that gap revision D's mean comes to 1.93 to 2.13 ns, about
+2.03 ns. The top level counts from revision B's mean, 2.094 ns at the slow corner in revision
+B's models, and revision A's, which fed the top level's earlier trial, is 4 to 8 ps less
+(Crossfield-RDM integration notes, section Differences between the revisions). We hold revision
+D's mean within 50 ps of both, which gives the windows below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean arrival
+     - revision B (A)
+     - window
+     - revision D, expected
+   * - ``core_clk``, slow
+     - 2.094 ns (2.086 ns)
+     - 2.044 to 2.136 ns
+     - 1.93 to 2.13 ns
+   * - ``core_clk``, typical
+     - 1.347 ns (1.342 ns)
+     - 1.297 to 1.392 ns
+     - 1.21 to 1.34 ns
+   * - ``core_clk``, fast
+     - 0.924 ns (0.920 ns)
+     - 0.874 to 0.970 ns
+     - 0.81 to 0.90 ns
+   * - ``fab_clk``, slow
+     - 1.299 ns (1.300 ns)
+     - 1.250 to 1.349 ns
+     - 1.30 to 1.49 ns
+
+The expected typical and fast means scale the slow one by revision C's models (1.269 and 0.853
+ns against 2.022 ns, 0.628 and 0.422 of it). Revision B's tree keeps more of its delay in long
+wires, which speed up less than cells at the fast corner, so its ratios are higher (0.643 and
+0.441). A slow mean exactly at revision B's would leave the typical mean 33 ps and the fast mean
+40 ps below revision B's. A slow mean near 2.12 ns keeps all three corners within about 35 ps of
+both revisions, so the slow-corner mean is aimed at 2.10 to 2.12 ns, which with revision C's gap
+puts the latest arrival at 2.425 to 2.445 ns.
+
+The aims leave a narrow band. A mean of at least 2.044 ns with revision C's gap of 0.325 ns
+needs a latest arrival of at least 2.369 ns, and the latest must stay at or under 2.45 ns. That
+is 81 ps, less than one balancing step (0.10 to 0.12 ns), so the pad in front of the root must
+be finer than the balancing steps. A gap between the latest and the mean of more than 0.406 ns
+leaves no tree that meets both aims, so the spread of the arrivals matters here as much as the
+trunk. Revision C's skew was 0.281 ns (run r25), and we expect about the same, against the aim
+of 0.42 ns.
+
+``fab_clk`` keeps revision B's west pin and serves the AHB slave at the west end, with a tree
+built as revision A's, whose mean was 1.300 ns. Revision C's fabric mean rose from 1.189 to
+1.377 ns between releases 1.4 and 1.5, with the power copy. If the power copy adds as much to
+revision D's fabric tree, its mean comes to about 1.49 ns, 0.14 ns over the window. A pad can
+only make a tree later, so the fabric mean is the likelier of the two to miss, and the first
+tree gives its figure beside the core clock's.
+
+The first tree
+~~~~~~~~~~~~~~
+
+Revision C's first tree read 2.418 ns on the router's own extraction after the detailed route,
+while on the project's extraction its lower regions stood up to 0.4 ns behind the upper ones,
+and the trim padded every region to them, which took the tree to 2.797 ns (run r22). An estimate
+would have passed a tree that failed the limit. Revision D's first tree is therefore judged
+routed, on the extraction that the trim uses, after the trim. The means are read from an ideal
+edge at the pin, as the timing models read them (Crossfield-RDM integration notes, section The
+models' clock reference), at the slow and fast corners that the extraction gives. The tree goes
+on to the timing closure only if it meets all three criteria:
+
+.. list-table::
+   :header-rows: 1
+
+   * - criterion
+     - bound
+     - reason
+   * - latest ``core_clk`` arrival, slow corner
+     - at most 2.45 ns
+     - the aim, 0.25 ns inside the limit of 2.7 ns
+   * - region means
+     - within 0.1 ns of each other
+     - the trim pads every region to the latest, so their spread adds to the insertion delay.
+       0.1 ns is one delay buffer's step, and revision C's third tree reached 0.09 ns
+   * - mean ``core_clk`` arrival
+     - within the windows above
+     - the drop-in for revision B. The root's pad can only add delay
+
+Otherwise the trunk is redesigned (its stages, places and cells), and the new tree is routed
+and judged again before the timing closure starts, because closure repairs setup and hold on
+the tree that it is given. The balancing cells are counted, and their power given, beside
+revision C's 428 cells and 1.38 mW (run r24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run r31)
+     - aim or bound
+     - first tree
+   * - latest ``core_clk`` arrival / skew, slow
+     - 2.45 / 0.42 ns
+     - TBD-FIGURE
+   * - region means, slow, lowest to highest
+     - within 0.1 ns
+     - TBD-FIGURE
+   * - mean ``core_clk`` arrival, slow / fast
+     - 2.044 to 2.136 / 0.874 to 0.970 ns
+     - TBD-FIGURE
+   * - mean ``fab_clk`` arrival, slow / fast
+     - 1.250 to 1.349 / 0.496 to 0.596 ns
+     - TBD-FIGURE
+   * - balancing cells, their power at the workload
+     - revision C: 428, 1.38 mW
+     - TBD-FIGURE
+
+The typical corner's means come from revision D's timing models at hand-off (run r32).
+
+Spares, scan and grid
+---------------------
+
+Revision D carries release 1.3's spares in the same kinds and numbers (Floorplan, Spare cells):
+32 clusters of the general set and the read-multiplexer set, 742 spares with 674 tie cells. As
+in revision C they are placed with the design after global placement and scan stitching, ahead
+of repair, and the general clusters stand at the centres of k-means groups of the registers
+(``flow/rdm_revd/spares.tcl``). Release 1.6 found revision C's ``hrdata`` cluster 96 to 120 um
+from its registers, where a read bit set in metal cost about 0.9 ns (Release 1.6, The metal-only
+change). In the strip the ``hrdata`` registers spread as in revision A, where those of bits 23
+to 31 sat by the west pins, apart from the others (Floorplan, Spare cells). So when they spread
+more than 50 um from their median, the read-multiplexer set is split in two. K-means parts the
+registers, each part gets half of every kind at its own median (22 and 16 cells, the odd cell
+going to the larger part), and a register more than 50 um from its part's median is moved in to
+50 um before legalization. Every ``hrdata`` register then has read-multiplexer spares within
+about 70 um (TBD-FIGURE um in run r31). Eight scan chains, each in one clock domain, are
+stitched by placement after global placement, with the falling-edge launch registers leading and
+the spare flops off the chains (Test). The grid is revision A's, with the layers, widths and
+pitches of Revision C, Power grid, so its TopMetal2 straps, which are the block's supply pins,
+equal revision B's. There are 15 ``VSS`` and 14 ``VDD`` straps, 4 um wide and 37.8 um apart,
+from die x 10.08 to 4,304.16 um. No TopMetal2 line is wider than 5 um, so the kit's wide-line
+spacing never applies, and the static IR drop must stay within 3% per rail.
