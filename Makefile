@@ -37,6 +37,7 @@ include tools/revc1_layout.mk
 include mk/findings.mk
 include mk/revc_checks.mk
 include mk/revc1_checks.mk
+include mk/revd_checks.mk
 include mk/revc_signoff.mk
 include mk/power_analysis.mk
 include mk/power_handoff.mk
@@ -243,23 +244,24 @@ check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
-# Sign-off of release 1.6: revision C1, release 1.5's revision C with a
-# metal-only change. Release 1.5's revision C, release 1.3's layouts (the
-# spares layout, the metal-only ECO, that is revision A as delivered, and
-# revision B) and those that the chain starts from (release 1.1's and 1.2's
-# revision A) are rebuilt and held to runs r26's, r20's and r17's by hash, so
-# their sign-off of runs r25 and r19 holds. Their configurations run by name,
-# or here with SIGNOFF_CONFIGS="rdm_revc1 rdm_revc", two at a time on a share
-# of the cores each: a third side by side, with its DRC decks, ran the 48 GB
-# machine out of memory (run r19). Their own checks are own-checks-revc,
-# own-checks-spares, own-checks-id and own-checks-revb. SIGNOFF_FLAGS passes
-# --release or --record through.
+# Sign-off of release 1.7: revision D, the C1 copy built anew as revision B's
+# drop-in. Release 1.6's revision C1, release 1.5's revision C, release 1.3's
+# layouts (the spares layout, the metal-only ECO, that is revision A as
+# delivered, and revision B) and those that the chain starts from (release
+# 1.1's and 1.2's revision A) are rebuilt and held to runs r30's, r26's,
+# r20's and r17's by hash, so their sign-off of runs r29, r25 and r19 holds.
+# Their configurations run by name, or here with SIGNOFF_CONFIGS="rdm_revd
+# rdm_revc1", two at a time on a share of the cores each: a third side by
+# side, with its DRC decks, ran the 48 GB machine out of memory (run r19).
+# Their own checks are own-checks-revc1, own-checks-revc, own-checks-spares,
+# own-checks-id and own-checks-revb. SIGNOFF_FLAGS passes --release or
+# --record through.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS ?= $(DESIGN)_revc1
+SIGNOFF_CONFIGS ?= $(DESIGN)_revd
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CORES ?= $(if $(word 2,$(SIGNOFF_CONFIGS)),5,12)
-signoff: check-chain-starts test-chain-starts-check $(REVC1_NETLIST) $(REVC1_FINAL)/final.def $(REVC1_FINAL)/final.gds \
-    $(REVC1_FINAL)/final_timing.rpt revc1-change-timing
+signoff: check-chain-starts test-chain-starts-check $(REVC1_NETLIST) $(REVD_FINAL)/final.def $(REVD_FINAL)/final.gds \
+    $(REVD_FINAL)/final_timing.rpt
 	status=0; mkdir -p build/signoff; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
 	  'signoff run signoff/CONFIG.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/CONFIG \
@@ -267,11 +269,12 @@ signoff: check-chain-starts test-chain-starts-check $(REVC1_NETLIST) $(REVC1_FIN
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== $$config"; tail -n 3 build/signoff/$$config.log; \
 	done; \
-	$(OWN_CHECKS_REVC1) || status=1; \
+	$(OWN_CHECKS_REVD) || status=1; \
 	exit $$status
 
 # Final DEFs of the chain's starts against run r17's, of release 1.3's
-# layouts against run r20's, and of release 1.5's revision C against run r26's
+# layouts against run r20's, of release 1.5's revision C against run r26's
+# and of release 1.6's revision C1 against run r30's
 .PHONY: check-chain-starts test-chain-starts-check
 CHAIN_HASHES = runs/chain_starts.sha256 runs/release_1_3.sha256 runs/release_1_5.sha256 runs/release_1_6.sha256
 CHAIN_DEFS = $(FLOW_OUT)/final.def $(UCI_OUT)/final.def $(SPARES_OUT)/final.def $(ID_OUT)/final.def $(REVB_OUT)/final.def \
@@ -318,11 +321,12 @@ ci:
 
 # Hand-off views of each revision: layout folder and decoder port budget
 VIEWS = build/views
-VIEW_REVISIONS = revA revB revC revC1
+VIEW_REVISIONS = revA revB revC revC1 revD
 VIEWS_revA = $(ID_OUT) 3.5
 VIEWS_revB = $(BUILD)/revb 4.3
 VIEWS_revC = $(REVC_FINAL) 3.5
 VIEWS_revC1 = $(REVC1_FINAL) 3.5
+VIEWS_revD = $(REVD_FINAL) 4.3
 PYTHON_EXE ?= python3
 include tools/views.mk
 include mk/revc1_signoff.mk
@@ -379,9 +383,10 @@ test-views-files: test-views-check $(VIEWS)/revA/$(DESIGN).gds $(FLOW_OUT)/final
 
 # Sign-off compares the committed pin order with the one built here, and the
 # views of every revision are read back first; the abstracts of revisions C
-# and C1 keep release 1.4's pins
+# and C1 keep release 1.4's pins, and revision D's those of revision B
 signoff: $(VIEWS)/revA/pins_revA.csv $(VIEWS)/revB/pins_revB.csv $(VIEWS)/revC/pins_revC.csv $(VIEWS)/revC1/pins_revC1.csv \
-    check-views test-views-files check-lef-pins-revC check-lef-pins-revC1 test-lef-pins-check
+    $(VIEWS)/revD/pins_revD.csv check-views test-views-files check-lef-pins-revC check-lef-pins-revC1 test-lef-pins-check \
+    check-lef-pins-revd
 
 # Unit benches of the patched copy, each module against its own bench
 .PHONY: uci-unit

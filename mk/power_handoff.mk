@@ -11,9 +11,11 @@ HANDOFF_REVC_SIGNOFF ?= build/signoff/rdm_revc
 # C1 reads revision C's sign-off output until its own exists, and its row says so
 HANDOFF_REVC1_SIGNOFF ?= $(HANDOFF_REVC_SIGNOFF)
 HANDOFF_REVC1_LABEL = $(if $(filter $(HANDOFF_REVC_SIGNOFF),$(HANDOFF_REVC1_SIGNOFF)),C1 on C's sign-off,C1)
-# Revisions A as delivered and B are left out unless their output is named
+# Revisions A as delivered, B and D are left out unless their output is
+# named; B's may be a power-only run on its rebuilt layout
 HANDOFF_REVA_SIGNOFF ?=
 HANDOFF_REVB_SIGNOFF ?=
+HANDOFF_REVD_SIGNOFF ?=
 
 HANDOFF_COUNT = $(MAKE) --no-print-directory sram-accesses
 
@@ -39,6 +41,11 @@ ifneq ($(HANDOFF_REVB_SIGNOFF),)
 HANDOFF_REVISIONS += --revision "B" $(HANDOFF_REVB_SIGNOFF) $(HANDOFF_OUT)/id/sram_accesses.csv "ID copy"
 else
 HANDOFF_REVISIONS += --not-run "B" "no sign-off output of rdm_revb given"
+endif
+ifneq ($(HANDOFF_REVD_SIGNOFF),)
+HANDOFF_REVISIONS += --revision "D" $(HANDOFF_REVD_SIGNOFF) $(HANDOFF_OUT)/revc1/sram_accesses.csv "C1 copy"
+else
+HANDOFF_REVISIONS += --not-run "D" "no sign-off output of rdm_revd given"
 endif
 
 power-handoff: handoff-accesses

@@ -20,6 +20,15 @@ $(addprefix $(REVD_OUT)/final,.def .v .odb) &: $(REVC1_NETLIST) FORCE
 	$(REVD_MAKE) route
 endif
 
+# Flow through placement with the floorplan check on revision D's settings, as CI runs it
+.PHONY: revd-ci-flow revd-early
+revd-ci-flow: $(REVC1_NETLIST)
+	$(REVD_MAKE) ci-flow
+
+# Constraints and placement against the sign-off limits
+revd-early: revd-place
+	signoff run signoff/$(DESIGN)_revd.toml --early $(REVD_OUT)/3_place.def
+
 .PHONY: revd-place revd-cts revd-route
 revd-place: $(REVC1_NETLIST)
 	$(REVD_MAKE) place
@@ -35,8 +44,8 @@ revd-route: $(REVC1_NETLIST)
 # the port's output registers, and the global route
 .PHONY: revd-trial
 revd-trial: $(REVD_OUT)/3_place.odb scripts/trial_report.tcl
-	FLOW_DESIGN=$(DESIGN) FLOW_BLOCK=rdm_revd FLOW_OUT=$(REVD_OUT) FLOW_SDC="$(SDC)" DEC_PORT_NS=4.3 \
-	TRIAL_REPORT=$(REVD_OUT)/trial.txt openroad -no_init -threads $(THREADS) -exit scripts/trial_report.tcl \
+	FLOW_DESIGN=$(DESIGN) FLOW_BLOCK=rdm_revd FLOW_OUT=$(REVD_OUT) FLOW_SDC="$(SDC)" FLOW_THREADS=$(THREADS) DEC_PORT_NS=4.3 \
+	TRIAL_REPORT=$(REVD_OUT)/trial.txt $(PNR) -threads $(THREADS) -exit scripts/trial_report.tcl \
 	  > $(REVD_OUT)/trial.log 2>&1 || { tail -20 $(REVD_OUT)/trial.log; exit 1; }
 	cat $(REVD_OUT)/trial.txt
 

@@ -65,10 +65,12 @@ step revc1-function signoff_step signoff/rdm_revc1.toml $out/revc1-function.verd
   --only lock,design,bench,coverage,mutants --out $out/signoff-revc1-function
 step revc1-done-lost make revc1-bench-done-lost
 
-# Revision C through global placement, from the power copy's netlist
-step revc-flow make revc-ci-flow
-step revc-early signoff_step signoff/rdm_revc.toml $out/revc-early.verdict --early build/revc/flow/3_place.def \
-  --out $out/signoff-revc-early
+# Revision D through global placement, from the C1 copy's netlist. Revision
+# C's placement step gave way to it within CI's time: make signoff holds
+# revision C's final layout to its hash.
+step revd-flow make revd-ci-flow
+step revd-early signoff_step signoff/rdm_revd.toml $out/revd-early.verdict --early build/revd/flow/3_place.def \
+  --out $out/signoff-revd-early
 
 echo
 [ $failed -gt 0 ] && echo "failed: ${failures[*]}"

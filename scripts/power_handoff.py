@@ -50,9 +50,18 @@ def revision_rows(label, signoff, accesses_path, copy):
     name = report_head.get("name")
     if not isinstance(name, str):
         raise InputError(f"{report} has no configuration name")
-    if report_head.get("verdict") != "PASS":
-        raise InputError(f"{report}: the verdict is {report_head.get('verdict')}, not PASS")
-    run = "release run" if report_head.get("release") is True else "not a release run"
+    # A full run must have passed; a power-only run (--only power) of a
+    # signed-off layout serves where its power check passed
+    verdict = report_head.get("verdict")
+    checks = report_head.get("checks")
+    power_only = (verdict == "PARTIAL" and isinstance(checks, dict) and set(checks) == {"power"}
+                  and checks["power"].get("status") == "pass")
+    if verdict != "PASS" and not power_only:
+        raise InputError(f"{report}: the verdict is {verdict}, not PASS, nor a power-only run whose power check passed")
+    if power_only:
+        run = "power-only run"
+    else:
+        run = "release run" if report_head.get("release") is True else "not a release run"
     power = read_power(os.path.join(signoff, "power", "instances.tsv"))
     read_energy, write_energy = read_sram_energy(os.path.join(signoff, "power", "macro0.lib"))
     activity = read_activity(os.path.join(signoff, "activity", "activity.tcl"))

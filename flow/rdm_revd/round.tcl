@@ -9,7 +9,14 @@ source flow/lib/clock_balance.tcl
 trim_regions [clock_regions] $clock_delay_cell $clock_delay_step
 trim_groups $clock_pad_cell $clock_pad_step
 
-# Root pads: delay cells between a clock pin and its first buffer
+# Root pads: delay cells between a clock pin and its first buffer, and the
+# entry buffer's size, so that the mean register arrival with an ideal edge
+# at the pin stays within 50 ps of revision B's at every corner (2.092 /
+# 1.346 / 0.923 ns for core_clk and 1.300 / 0.818 / 0.546 ns for fab_clk in
+# revision B's timing models). The cells follow from the routed tree's
+# means before any pad (run r31).
+set clock_root_pads {fab_clk {sg13g2_buf_4 sg13g2_buf_1}}
+set clock_entry_cell sg13g2_buf_8
 foreach {clock cells} $clock_root_pads {
   set port_net [[$block findBTerm $clock] getNet]
   set index 0
@@ -34,4 +41,9 @@ foreach {clock cells} $clock_root_pads {
   }
   puts "clock: $clock padded at its root with [join $cells {, }]"
 }
+set entry [$block findInst clkbuf_entry]
+unset_dont_touch [get_cells clkbuf_entry]
+$entry swapMaster [[ord::get_db] findMaster $clock_entry_cell]
+set_dont_touch [get_cells clkbuf_entry]
+puts "clock: core_clk's entry buffer is a $clock_entry_cell"
 detailed_placement

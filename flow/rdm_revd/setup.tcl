@@ -46,10 +46,11 @@ set clock_copy_span 600
 set clock_copy_max 200
 set clock_copy_min 4
 
-# Clock buffers of the leaves sized one step up from revision A's: a buf_4
-# driving eight registers took 0.28 ns at the slow corner on the extracted
-# wires, and the slow corner's mean arrival stood 57 ps over revision B's
-set clock_level_cells {sg13g2_buf_2 35 sg13g2_buf_4 70 sg13g2_buf_8 150 sg13g2_buf_16 1e9}
+# The reset and scan enable trees' leaves on buf_1: they are static in
+# functional operation, and at revision A's sizes their 2,123 buf_2 kept the
+# cell area 4,000 um2 over revision A's (run r31)
+set reset_level_cells {sg13g2_buf_1 70 sg13g2_buf_2 140 sg13g2_buf_4 180 sg13g2_buf_8 360 sg13g2_buf_16 1e9}
+set scan_level_cells $reset_level_cells
 
 # Delay cells for balancing, slowest first, with their step in ns at the
 # slow corner on a single clock pin
@@ -59,14 +60,6 @@ set clock_pad_cells {
   sg13g2_dlygate4sd1_1 0.30
   sg13g2_buf_2 0.10
 }
-
-# Root pads between a clock pin and its first buffer, put in at the setup
-# round on the extracted wires, so that the mean register arrival with an
-# ideal edge at the pin stays within 50 ps of revision B's at every corner
-# (2.092 / 1.346 / 0.923 ns for core_clk and 1.300 / 0.818 / 0.546 ns for
-# fab_clk in revision B's timing models). The cells follow from the routed
-# tree's means before any pad (run r31).
-set clock_root_pads {core_clk sg13g2_buf_2 fab_clk sg13g2_buf_1}
 
 # Timing ECO on the routed extraction with the corrected timer
 set eco_timer flow/rdm_uci/timer.tcl

@@ -9,9 +9,31 @@ trap 'rm -rf "$work"' EXIT
 failed=0
 
 # run_case NAME PIN REPLACEMENT BROKEN_CHAINS
+# The 5000th such pin changes, or the next one whose register's D and SCD
+# differ: where the stitch follows a shift register (SCD the same net as D),
+# a register without scan_en still shifts the pattern, and nothing is broken.
 run_case() {
-  PIN=$2 NET=$3 perl -pe 's/\.$ENV{PIN}\([^)]*\)/++$n == 5000 ? ".$ENV{PIN}($ENV{NET})" : $&/ge' \
-    "$netlist" > "$work/$1.v"
+  python3 - "$netlist" "$2" "$3" > "$work/$1.v" <<'PYTHON'
+import re, sys
+netlist, pin, net = sys.argv[1:]
+text = open(netlist).read()
+statements = text.split(";")
+count = 0
+for index, statement in enumerate(statements):
+    found = re.search(r"\." + pin + r"\([^)]*\)", statement)
+    if not found:
+        continue
+    count += 1
+    if count < 5000:
+        continue
+    d = re.search(r"\.D\(([^)]*)\)", statement)
+    scd = re.search(r"\.SCD\(([^)]*)\)", statement)
+    if pin == "SCE" and d and scd and d.group(1).strip() == scd.group(1).strip():
+        continue
+    statements[index] = statement[:found.start()] + "." + pin + "(" + net + ")" + statement[found.end():]
+    break
+sys.stdout.write(";".join(statements))
+PYTHON
   if [ "$(grep -c "\.$2($3)" "$work/$1.v")" -ne 1 ]; then
     echo "FAIL: could not change a $2 pin in $netlist"
     failed=1

@@ -1,0 +1,34 @@
+# Crossfield-RDM sign-off configuration, revision D: the C1 copy implemented
+# anew in revision B's outline, pins and supply straps, as its drop-in
+include = ["signoff/rdm_revb.budgets.toml", "signoff/rdm.limits.toml", "signoff/rdm_revd.limits.toml", "signoff/rdm.common.toml"]
+design = "designs/rdm_revc1.json"
+
+# A new implementation that keeps nothing from an earlier layout, so there
+# is no frozen start. The drop-in is held by the project's comparison of its
+# abstract with revision B's pins and straps.
+[vars]
+layout = "build/revd/final/final"
+
+[files]
+synth = "build/revc1/synth/rdm.v"
+
+# Timing modes: one SDC, chosen by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/rdm.sdc"]
+vars = { DEC_PORT_NS = "4.3" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdm.sdc"]
+vars = { DEC_PORT_NS = "4.3" }
+
+# Revision B's pin order, against the one that make views-revD builds
+[[rebuilt]]
+committed = "doc/pins_revB.csv"
+built = "build/views/revD/pins_revD.csv"
+
+# Symbols back to back with full ACK and RI vectors, as in release 1.3
+[[goal]]
+figure = "bench_uci_burst_cycles"
+max = 8200
