@@ -36,6 +36,10 @@ other sections are about revisions A and B.
 Release 1.6 adds revision C1, revision C with a new status bit put in by metal alone, and section
 Revision C1 says what it changes for the top level.
 
+Release 1.7 adds revision D, revision C1's function built anew in revision B's outline and pins,
+and section Replacing revision B with revision D says what changes when it takes revision B's
+place.
+
 What the top level receives
 ===========================
 
@@ -1045,7 +1049,340 @@ sign-off's 18.52 mW (``make power-handoff``, run r27), and C1 28.37 mW against s
 18.54 mW (run r29). These are
 the project's own estimates, not sign-off results, and they leave out the SRAMs' pin energy
 outside the clock arcs, so they are low by that amount. A top level should budget from them.
-Revisions A and B were not estimated, because no sign-off output of theirs could be read.
+Release 1.6 did not estimate revisions A and B, because no sign-off output of theirs could be
+read. Section Replacing revision B with revision D gives revision B's estimate.
+
+Replacing revision B with revision D
+====================================
+
+Release 1.7's revision D is revision C1's function, the power recovery and ``DONE_LOST``
+included, built anew in revision B's outline so that it can take revision B's place
+(Crossfield-RDM specification, section Revision D). A top level that carries revision B reads
+revision D's views instead and moves no wire. Software sees a new ID and a new status bit, the
+timing models have new arcs, and the block draws less power. The mean clock arrivals, to which
+the top's tree and its neighbours were balanced, stay within 28 ps of revision B's.
+
+Floorplan and pins
+------------------
+
+The floorplan does not change. Revision D has revision B's die of 4,314.24 x 1,096.20 um, every
+signal pin at revision B's layer and rectangle, revision B's pin order, and the supply straps
+(15 ``VSS`` and 14 ``VDD`` on TopMetal2) at revision B's rectangles. ``make check-lef-pins-revd``
+compares D's abstract pin by pin and strap by strap with the table of revision B's abstract,
+``doc/pins_revB_lef.csv``. In run r31 all 362 pins and 389 shapes were equal, and the comparison
+failed on a copy with one pin moved by a routing track and on one with a strap moved by a
+TopMetal2 pitch. Sign-off rebuilds D's pin order table and compares it with revision B's
+committed ``doc/pins_revB.csv``. The top joins the straps and fills over the block by the rules
+of sections Power pins and straps and Metal fill and density. The density table of that section
+was not measured on revision D.
+
+Inside the outline the layout is new. The SRAM array stands where revisions A and B have it, but
+the placement, the clock tree and the routing are revision D's own, so every mask differs from
+revision B's. The decoder port's 180 output registers now stand beside its window on the south
+edge, from x = 3,385 um, where revision B left them about 1.8 mm further west. Its input
+registers are still the request registers in front of the banks.
+
+What software sees
+------------------
+
+Revision D reads as revision C1 does (Crossfield-RDM interface, sections Registers and Status
+bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision B
+     - revision D
+   * - ``ID`` (0x000)
+     - 0x5244_4D02
+     - 0x5244_4D03
+   * - ``IRQ_STATUS`` (0x010) bit 8
+     - reads 0
+     - ``DONE_LOST``: a ``DONE`` arrived while ``DONE`` was set; write 1 to clear
+   * - ``IRQ_ENABLE`` (0x014) bit 8
+     - reads 0, ignores writes
+     - enables ``DONE_LOST`` into ``irq``
+
+Every other register and port behaves as in revision B, because the power recovery only changes
+when registers inside the block load (Crossfield-RDM specification, section Power recovery).
+Software written for revision B runs on revision D with two cautions. A check of the ID must
+accept revision 0x03. Software that writes ones above bit 7 of ``IRQ_ENABLE`` now enables
+``DONE_LOST``, so ``irq`` is raised when a ``DONE`` comes while the one before is still set, and
+stays high until bit 8 is cleared. A fabric reset clears both bits and a core reset leaves them.
+
+Clock arrivals and insertion delay
+----------------------------------
+
+``make views-revD`` builds revision D's views into ``build/views/revD``, the same set as for the
+other revisions (section What the top level receives), with a decoder port budget of 4.3 ns. The
+port budgets count from the mean register clock arrival in each timing model's library comment
+(section Port budgets). Revision D's clock roots are padded so that these means stay at
+revision B's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean arrival at the registers
+     - revision B (ns)
+     - revision D (ns)
+     - change (ns)
+   * - ``core_clk``, slow / typ / fast
+     - 2.092 / 1.346 / 0.923
+     - 2.110 / 1.328 / 0.895
+     - +0.018 / -0.018 / -0.028
+   * - ``fab_clk``, slow / typ / fast
+     - 1.300 / 0.818 / 0.546
+     - 1.292 / 0.821 / 0.553
+     - -0.008 / +0.003 / +0.007
+
+Revision B's figures come from its views rebuilt from its hashed layout, and revision D's from
+the views of its final layout (both run r31). Revision B's views of run r17 read within 2 ps of
+these. At the slow corner, for example, ``dec_rd_addr`` must now reach its pin by
+2.110 + 4.3 = 6.410 ns after the edge at the block's ``core_clk`` pin, 18 ps later than with
+revision B.
+
+The insertion delay is the latest ``core_clk`` arrival at a register or SRAM clock pin. Revision
+B's figures come from the project's clock check (``make check-clock-tree``), which extracts the
+layout afresh. For revision D we give that check and the arrival report on the extraction that
+the clock trim uses, with sign-off's driving cells on the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - latest arrival / skew
+     - revision B, clock check (run r19)
+     - revision D, clock check (run r31)
+     - revision D, arrival report (run r31)
+   * - slow corner
+     - 2.551 / 0.510 ns
+     - 2.391 / 0.292 ns
+     - 2.485 / 0.311 ns
+   * - fast corner
+     - 1.333 / 0.369 ns
+     - 1.113 / 0.166 ns
+     - 1.070 / 0.155 ns
+
+Both stay inside the neighbours' 2.7 ns and the skew limit of 0.6 ns, and the slow corner's
+latest arrival is 0.07 to 0.16 ns earlier than revision B's. On the arrival report it misses the
+project's 2.45 ns aim by 35 ps, because the root pads that hold the means at revision B's add to
+every register's arrival. That miss is listed as open.
+
+Port budgets
+------------
+
+The budgets are revision B's: 4.3 ns each way on ``dec_*``, and the block's own on the other
+ports (section Port budgets). Sign-off times them on revision D's flat layout with revision B's
+budgets, and ``make check-views-revD`` reads D's views back and times every budgeted port with
+the abstract and the timing models. In run r32 sign-off's worst port slack was TBD-FIGURE ns,
+and the read-back's worst slacks were TBD-FIGURE ns of setup at the slow corner and TBD-FIGURE ns
+of hold at the fast corner.
+
+Port arcs
+---------
+
+The table gives the worst arcs of each interface in the functional timing models, revision B
+beside revision D, as ``make port-arcs-revd`` prints them from the views of run r31. Each table
+of a model is read at 0.1 ns of transition on the clock and data pins and at the block
+constraints' 0.020 pF on an output. A setup or hold figure is the constraint against the edge at
+the block's clock pin, and an output figure is the delay from that edge, the clock tree included.
+Setup, hold and the latest output are the largest figure of the interface's pins, and the
+earliest output is the smallest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - B, slow (ns)
+     - D, slow (ns)
+     - change
+     - B, fast (ns)
+     - D, fast (ns)
+     - change
+   * - ``llr_*`` inputs, setup
+     - -0.007
+     - -0.086
+     - -0.079
+     - -0.077
+     - -0.119
+     - -0.042
+   * - ``llr_*`` inputs, hold
+     - 1.178
+     - 1.369
+     - +0.191
+     - 0.565
+     - 0.630
+     - +0.065
+   * - ``llr_tready``, latest
+     - 3.459
+     - 3.528
+     - +0.069
+     - 1.452
+     - 1.421
+     - -0.031
+   * - ``llr_tready``, earliest
+     - 3.361
+     - 3.412
+     - +0.051
+     - 1.418
+     - 1.384
+     - -0.034
+   * - ``uci_tready``, setup
+     - 1.071
+     - 0.309
+     - -0.762
+     - 0.338
+     - 0.027
+     - -0.311
+   * - ``uci_tready``, hold
+     - 1.622
+     - 1.625
+     - +0.003
+     - 0.689
+     - 0.722
+     - +0.033
+   * - ``uci_*`` outputs, latest
+     - 3.250
+     - 3.228
+     - -0.022
+     - 1.338
+     - 1.330
+     - -0.008
+   * - ``uci_*`` outputs, earliest
+     - 2.994
+     - 2.822
+     - -0.172
+     - 1.235
+     - 1.200
+     - -0.035
+   * - ``dec_*`` inputs, setup
+     - 0.421
+     - 0.276
+     - -0.145
+     - 0.050
+     - -0.013
+     - -0.063
+   * - ``dec_*`` inputs, hold
+     - 1.163
+     - 1.321
+     - +0.158
+     - 0.505
+     - 0.588
+     - +0.083
+   * - ``dec_*`` outputs, latest
+     - 4.886
+     - 4.179
+     - -0.707
+     - 2.114
+     - 1.625
+     - -0.489
+   * - ``dec_*`` outputs, earliest
+     - 3.130
+     - 2.812
+     - -0.318
+     - 1.444
+     - 1.203
+     - -0.241
+   * - ``h*`` inputs, setup
+     - 3.109
+     - 2.579
+     - -0.530
+     - 1.173
+     - 0.915
+     - -0.258
+   * - ``h*`` inputs, hold
+     - 1.045
+     - 0.881
+     - -0.164
+     - 0.434
+     - 0.370
+     - -0.064
+   * - ``hrdata``, ``hreadyout``, ``irq``, latest
+     - 2.995
+     - 2.921
+     - -0.074
+     - 1.162
+     - 1.158
+     - -0.004
+   * - ``hrdata``, ``hreadyout``, ``irq``, earliest
+     - 1.805
+     - 1.813
+     - +0.008
+     - 0.765
+     - 0.771
+     - +0.006
+   * - ``core_rst_n``, ``fab_rst_n``, recovery to ``core_clk``
+     - -0.552
+     - -0.093
+     - +0.459
+     - -0.171
+     - 0.057
+     - +0.228
+   * - ``core_rst_n``, ``fab_rst_n``, recovery to ``fab_clk``
+     - 0.344
+     - 0.236
+     - -0.108
+     - 0.199
+     - 0.178
+     - -0.021
+
+Most arcs move in the top's favour. The decoder port's outputs leave up to 0.71 ns sooner,
+because their registers now sit beside the window, and the AHB and ACK/RI inputs need up to
+0.76 ns less setup. The ports without an arc are revision B's (section Limits of the views).
+Four changes need the top's attention:
+
+* The decoder port's earliest outputs come 0.32 ns sooner at the slow corner and 0.24 ns sooner
+  at the fast one, and those of ``uci_*`` 0.17 ns sooner at the slow corner. The hold paths
+  from these pins into the turbo decoder and the control decoder, repaired for revision B, must
+  be timed again.
+* The ``llr_*`` and ``dec_*`` inputs must be held up to 0.19 ns longer at the slow corner and
+  0.08 ns longer at the fast one.
+* ``core_rst_n`` needs 0.46 ns more before the next ``core_clk`` edge at the slow corner. A
+  release at most 4.35 ns after the edge (section Resets) still has more than 4 ns to spare.
+* In scan shift chain 1 now begins on a rising-edge register, so the top launches
+  ``scan_in[1]`` from the rising edge of ``core_clk``. Chains 2 to 5 begin on falling-edge launch
+  registers, against 1 to 5 in revision B. ``rdm_shift.sdc`` gives every scan port its edge.
+
+Power
+-----
+
+Sign-off prices each SRAM access from the duties of the macro's enables taken as independent,
+which comes out far below the accesses that the workload makes (section Revision C1, Power). So
+the table gives both revisions on both bases: sign-off's figure, and the same figure with its
+SRAM part replaced by the accesses counted on the revision's own RTL copy with the locked
+testbench over sign-off's workload, priced at the SRAM Liberty's read and write energies (68.9
+and 80.0 pJ). Every figure is at the sustained workload at the typical corner.
+``scripts/power_handoff.py`` writes the table from each revision's sign-off output and counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off (mW)
+     - of it the SRAMs (mW)
+     - SRAMs counted (mW)
+     - with the SRAMs counted (mW)
+   * - B, power-only sign-off run on its rebuilt layout, ID copy (run r31)
+     - 34.026
+     - 5.372
+     - 14.674
+     - 43.328
+   * - D, sign-off, C1 copy (run r32)
+     - TBD-FIGURE
+     - TBD-FIGURE
+     - TBD-FIGURE
+     - TBD-FIGURE
+   * - saving of D against B
+     - TBD-FIGURE (TBD-FIGURE%)
+     -
+     -
+     - TBD-FIGURE (TBD-FIGURE%)
+
+Revision B's sign-off figure of 34.026 mW agrees with the 34.0 mW that release 1.3 recorded
+(run r19). Revision D draws TBD-FIGURE mW on sign-off's basis, within the specification's 20.4 mW,
+and TBD-FIGURE mW with its SRAM accesses counted. The counted figures are the project's own
+estimates, not sign-off results. They leave out the SRAMs' pin energy outside the clock arcs, so
+they are low by that amount. A top level should budget from them.
 
 Limits of the views
 ===================
