@@ -38,6 +38,7 @@ include mk/findings.mk
 include mk/revc_checks.mk
 include mk/revc1_checks.mk
 include mk/revd_checks.mk
+include mk/revd_handoff.mk
 include mk/revc_signoff.mk
 include mk/power_analysis.mk
 include mk/power_handoff.mk

@@ -2349,25 +2349,25 @@ route's figures.
      - worst slack (ns)
    * - decoder port inputs into the request registers
      - 4.135 ns
-     - TBD-FIGURE
-     - TBD-FIGURE
+     - 1,424
+     - +1.729
    * - output registers to the decoder port outputs
      - 4.135 ns
-     - TBD-FIGURE
-     - TBD-FIGURE
+     - 1,020
+     - +2.293
    * - banks' ``rdata`` through the read multiplexer into the output registers
      - one period, 8.695 - 0.26 = 8.435 ns
-     - TBD-FIGURE
-     - TBD-FIGURE
+     - 2,029
+     - +4.800
    * - request registers into the falling-edge launch registers
      - half a period, 4.35 - 0.26 = 4.09 ns
-     - TBD-FIGURE
-     - TBD-FIGURE
+     - 134
+     - +1.963
    * - requests into the launch gates on the inverted clock
      - half a period, to a pin that the tree clocks about 0.3 ns early (Power recovery, Clock
        tree)
-     - TBD-FIGURE
-     - TBD-FIGURE
+     - 134
+     - +2.153
 
 Changes from revision A's floorplan
 -----------------------------------
@@ -2584,24 +2584,46 @@ revision C's 428 cells and 1.38 mW (run r24).
 .. list-table::
    :header-rows: 1
 
-   * - figure (run r31)
+   * - figure (run r31, own arrival report on the extraction)
      - aim or bound
      - first tree
+     - second tree
+     - final layout (run r32)
    * - latest ``core_clk`` arrival / skew, slow
      - 2.45 / 0.42 ns
-     - TBD-FIGURE
+     - 2.663 / 0.543 ns
+     - 2.408 / 0.318 ns
+     - 2.485 / 0.311 ns (own clock check: 2.391 / 0.292 ns)
    * - region means, slow, lowest to highest
      - within 0.1 ns
-     - TBD-FIGURE
-   * - mean ``core_clk`` arrival, slow / fast
+     - 2.314 to 2.546 ns
+     - 2.257 to 2.313 ns
+     - 2.317 to 2.378 ns
+   * - mean ``core_clk`` arrival, slow / fast, ideal edge at the pin
      - 2.044 to 2.136 / 0.874 to 0.970 ns
-     - TBD-FIGURE
-   * - mean ``fab_clk`` arrival, slow / fast
+     - 2.197 / 0.998 ns
+     - 2.114 / 0.920 ns
+     - 2.110 / 0.895 ns (timing models)
+   * - mean ``fab_clk`` arrival, slow / fast, ideal edge at the pin
      - 1.250 to 1.349 / 0.496 to 0.596 ns
-     - TBD-FIGURE
+     - 1.064 / 0.458 ns
+     - 1.059 / 0.456 ns
+     - 1.292 / 0.553 ns (timing models)
    * - balancing cells, their power at the workload
      - revision C: 428, 1.38 mW
-     - TBD-FIGURE
+     - not counted
+     - not counted
+     - 535, 1.84 mW
+
+The first tree kept revision C's trunk: the root in the lower channel, the upper band's regions
+and the east end hung on spines there, and a spine of its own for each end. Its routes from the
+lower channel to the upper band ran round the bank row (62 Via4 cuts on one spine's net), and a
+balancing buffer at the far end of one took 0.537 ns, so the upper and east regions came 0.2 ns
+late. It was a no-go, and the trunk was redesigned as described above. The second tree met
+every go figure. The final layout's latest arrival rose with the root pads and the second trim
+that bring the means to revision B's (Closure, run r31), so it passes the 2.45 ns aim on the own
+clock check, which revision B's 2.551 ns was measured with, and misses it by 35 ps on the
+arrival report.
 
 The typical corner's means come from revision D's timing models at hand-off (run r32).
 
@@ -2620,10 +2642,38 @@ more than 50 um from their median, the read-multiplexer set is split in two. K-m
 registers, each part gets half of every kind at its own median (22 and 16 cells, the odd cell
 going to the larger part), and a register more than 50 um from its part's median is moved in to
 50 um before legalization. Every ``hrdata`` register then has read-multiplexer spares within
-about 70 um (TBD-FIGURE um in run r31). Eight scan chains, each in one clock domain, are
+about 70 um (45.0 um in run r31). Eight scan chains, each in one clock domain, are
 stitched by placement after global placement, with the falling-edge launch registers leading and
 the spare flops off the chains (Test). The grid is revision A's, with the layers, widths and
 pitches of Revision C, Power grid, so its TopMetal2 straps, which are the block's supply pins,
 equal revision B's. There are 15 ``VSS`` and 14 ``VDD`` straps, 4 um wide and 37.8 um apart,
 from die x 10.08 to 4,304.16 um. No TopMetal2 line is wider than 5 um, so the kit's wide-line
 spacing never applies, and the static IR drop must stay within 3% per rail.
+
+Closure
+-------
+
+Revision D closes as revision C does: the timing ECO on the routed layout's extraction trims the
+clock regions and groups and repairs setup and hold, and a setup round on the ECO's extraction
+then writes the final layout (``make revd``). Three things are added for the drop-in.
+
+- The round trims the regions and groups once more. The ECO's own reroute had moved the regions
+  up to 0.1 ns apart again, and the second trim brings them within 0.061 ns at the slow corner.
+- The round pads the clock roots. The mean arrivals must match revision B's at three corners,
+  and a delay cell adds about twice as much at the slow corner as at the fast one, while
+  revision D's tree scales faster from the fast to the slow corner than revision B's. Without a
+  pad the models read 2.056, 1.295 and 0.874 ns for ``core_clk``, 51 ps short at the typical
+  corner. A ``buf_16`` in front of the entry buffer overshot the slow corner by 59 ps, so the
+  entry buffer itself is a ``buf_8`` instead of a ``buf_16``. ``fab_clk`` is padded with a
+  ``buf_4`` and a ``buf_1`` at its pin: a ``buf_1`` alone left it 65 ps early at the slow corner
+  and a ``dlygate4sd1_1`` 48 ps late. The final means are within 28 ps of revision B's at every
+  corner (table in The first tree, and Integration notes, Replacing revision B with revision D).
+- Cell area. The locked bar is revision A's cell area as delivered, 1,009,786 um2. The first
+  layouts that met every other check came out at 1,013,956 um2: the strip's longer paths took
+  1,195 rebuffering cells in the timing ECO, and larger clock leaves had added 5,500 um2. The
+  clock leaves keep revision A's sizes, and the leaves of the reset and scan enable trees, which
+  are static in functional operation, are ``buf_1`` up to 70 fF, which took their area from
+  20,425 to 16,845 um2. The final layout has 1,005,107 um2 (run r31).
+
+The round's gate on the final layout reads +0.842 ns of setup at the slow corner (an SRAM's read
+data into its ``rdata`` register) and +0.056 ns of hold at the fast corner.

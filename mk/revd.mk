@@ -64,3 +64,10 @@ revd-clock-arrivals: revd-extract
 	    || { tail -5 $$log; exit 1; }; \
 	  grep -E "^$$corner " $$log; \
 	done; done
+
+# Revision D's floorplan picture for the README and the integration notes,
+# with the spare cells and their tie cells marked. A generated file,
+# committed with the script that draws it.
+doc/layout_revD.png: $(REVD_FINAL)/final.def scripts/floorplan_image.py
+	$(PYTHON_EXE) scripts/floorplan_image.py --def $(REVD_FINAL)/final.def --mark-prefix spare_ \
+	  --mark-title "spare cells" --label-by-edge --lef $(filter-out %_tech.lef,$(LEF_FILES)) --png $@ --width 1400

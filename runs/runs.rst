@@ -373,3 +373,14 @@ commit that it ran and its record.
      - as r29
      - as r29
      - r30_release_1_6_hash.rst
+   * - r31 revision D: trial placement, first tree (no-go) and redesigned trunk (go), closure of cell area and mean clock arrivals; revision B's power-only sign-off run
+     - 4f209d8 to 7b691ac
+     - GDS; sign-off without the DRC decks passed 29 checks on the final layout, 18.92 mW; revision B 34.03 mW (power only)
+     - +0.842
+     - 0
+     - +0.056 (fast corner)
+     - 0
+     - not run (r32)
+     - 1,005,107 (D)
+     - 51.1% (D)
+     - r31_revd_trial_trees.rst
