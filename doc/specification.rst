@@ -2380,8 +2380,8 @@ Changes from revision A's floorplan
 - The spares are designed into placement, as in revision C, where revision A received them in
   release 1.3 as a stage of their own on its routed layout. The read-multiplexer set is split in
   two (Spares, scan and grid below).
-- The clock trunk has spine repeaters along the strip, and each end of the strip holds four
-  regions instead of one (Clock tree below).
+- The clock trunk has spine repeaters along the strip that never cross an SRAM row, and each
+  end of the strip holds four regions instead of one (Clock tree below).
 
 Clock tree
 ----------
@@ -2389,8 +2389,12 @@ Clock tree
 ``core_clk`` enters at revision B's pin in the gap between ``u_store0`` and ``u_store1``, about
 400 um west of the strip's centre, and the farthest sinks lie about 2.4 mm east and 1 mm south
 of it. ``flow/rdm_revd/clock.tcl`` builds revision C's tree (Revision C, The tree as built, and
-Power recovery, Clock tree) along the strip. Every trunk cell is a ``buf_16``, and the trunk
-nets are double-width and double-spaced on Metal4 and Metal5.
+Power recovery, Clock tree) along the strip, with a trunk that never crosses an SRAM row. The
+store and bank rows leave two bands for logic across the array, the upper band between the store
+row and bank row 1 and the lower channel between the two bank rows, and the only ways from one
+band to the other inside the array are the 40 um gaps between columns. Every trunk cell is a
+``buf_16`` (the entry buffer a ``buf_8`` in the final layout, Closure), and the trunk nets are
+double-width and double-spaced on Metal4 and Metal5.
 
 .. list-table::
    :header-rows: 1
@@ -2399,24 +2403,28 @@ nets are double-width and double-spaced on Metal4 and Metal5.
      - place
      - drives
    * - entry buffer
-     - the upper band under the pin
+     - the upper band, at the foot of the store gap that the pin stands over (die x 1,745)
      - the root
    * - root
-     - the lower channel, which is the band nearest the core's middle, at the array's middle
-       (die x 2,157)
-     - the spines and the nearest region branches
+     - the upper band, at the array's middle (die x 2,157)
+     - the four spines and the nearest region branch
    * - two spines
-     - the lower channel, over the middle of the west and east SRAM columns
-     - the end spines and the nearest region branches
-   * - one spine
-     - the upper band, at the array's middle
-     - the nearest region branches
-   * - two end spines
-     - the centre of each end's branch loads, on the nearest of the root and the spines
-     - the four region branches of that end
+     - the upper band, over the middle of the west and east SRAM columns
+     - the upper band's regions and the end regions nearest them
+   * - two spines
+     - the lower channel, at the foot of each gap between bank columns (die x 1,745 and 2,569),
+       reached down those gaps
+     - the lower channel's regions
    * - region branch buffers
-     - the centre of each region's loads, on the nearest of the root and the spines
+     - the centre of each region's loads; a region inside the array on the nearest driver in its
+       own band, an end region on the nearest of all
      - the region's tree
+
+Every region is four buffers from the pin. The first tree built in the strip kept revision C's
+trunk, with the root in the lower channel, the upper band's east region and the east end on
+spines there, and a spine of its own for each end. Its nets from the lower channel to the upper
+band ran round the bank row, and the extra level and those routes put the east and upper regions
+0.2 ns late (The first tree below, and run r31).
 
 There are 14 regions. Each SRAM column is split at the middle of bank row 1 into a lower region
 (bank row 2, the lower channel and half of bank row 1) and an upper one (the rest), each at most
@@ -2443,8 +2451,9 @@ Below the trunk the tree is revision C's after the power recovery:
   ``sd1`` or ``buf_2``, the slowest whose step fits), regions get ``buf_4`` delay buffers in
   front of their branch, and the balance is trimmed again on the global routes and on the routed
   extraction. There each clock's groups are held against its median group.
-- Where the mean arrival comes out early against revision B's, delay goes in front of the root,
-  which moves every sink by the same amount.
+- Where the mean arrival comes out early against revision B's, delay goes in front of the
+  clock's first buffer, which moves every sink by the same amount, and the entry buffer's size
+  sets the rest. Both are chosen at the setup round on the extracted wires (Closure).
 
 Expected arrivals
 ~~~~~~~~~~~~~~~~~
