@@ -171,7 +171,7 @@ that are not listed read as zero.
    * - 0x000
      - ``ID``
      - RO
-     - 31:8 0x52_444D; 7:0 ``revision``, 0x02 in revisions A, B and C, 0x03 in revision C1
+     - 31:8 0x52_444D; 7:0 ``revision``, 0x02 in revisions A, B and C, 0x03 in revisions C1 and D
    * - 0x004
      - ``CELL``
      - RW
@@ -191,7 +191,7 @@ that are not listed read as zero.
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
-     - one enable for each status bit (8:0 in revision C1, 7:0 in the others)
+     - one enable for each status bit (8:0 in revisions C1 and D, 7:0 in the others)
    * - 0x018
      - ``USER_EN``
      - RW
@@ -271,7 +271,7 @@ Status bits
      - a commit was lost to a reset of the core domain
    * - 8
      - ``DONE_LOST``
-     - revision C1 only: a ``DONE`` event arrived while bit 0 was set and was not cleared in that cycle
+     - revisions C1 and D only: a ``DONE`` event arrived while bit 0 was set and was not cleared in that cycle
 
 Status events are raised in the core domain and reach ``IRQ_STATUS`` a few cycles later
 through a handshake. An event that repeats before software clears its bit is counted once.
@@ -279,13 +279,14 @@ through a handshake. An event that repeats before software clears its bit is cou
 ``fab_clk`` cycle later.
 
 Revision C1 adds ``DONE_LOST`` so that software which services ``DONE`` late can tell that it
-missed a subframe. The bit is set in the cycle in which a ``DONE`` event reaches the register
-while ``DONE`` is already set, unless the write that completes in that cycle clears ``DONE``.
-So a ``DONE`` that arrives while software clears bit 0 sets bit 0 again and is not lost. Like
-every status bit, ``DONE_LOST`` is cleared by writing 1, a set in the same cycle wins over the
-clear, and a read returns the value that the register takes at the end of the read's address
-phase. ``IRQ_ENABLE`` bit 8 is its enable and reads back like the other enable bits, through the
-read bypass too. Revisions A, B and C have neither bit: bit 8 of both registers reads 0 and
+missed a subframe, and revision D, which implements the C1 copy of the RTL, has it too. The bit
+is set in the cycle in which a ``DONE`` event reaches the register while ``DONE`` is already
+set, unless the write that completes in that cycle clears ``DONE``. So a ``DONE`` that arrives
+while software clears bit 0 sets bit 0 again and is not lost. Like every status bit,
+``DONE_LOST`` is cleared by writing 1, a set in the same cycle wins over the clear, and a read
+returns the value that the register takes at the end of the read's address phase.
+``IRQ_ENABLE`` bit 8 is its enable and reads back like the other enable bits, through the read
+bypass too. Revisions A, B and C have neither bit: bit 8 of both registers reads 0 and
 ignores writes there.
 
 Commit
@@ -515,7 +516,7 @@ Requests that meet
      - both are set
    * - a status event and a write of 1 to its bit of ``IRQ_STATUS``
      - the bit stays set
-   * - in revision C1, a ``DONE`` event and a write of 1 to bit 0 of ``IRQ_STATUS``
+   * - in revisions C1 and D, a ``DONE`` event and a write of 1 to bit 0 of ``IRQ_STATUS``
      - ``DONE`` stays set and ``DONE_LOST`` is not set
 
 Resets
@@ -532,7 +533,7 @@ discarded, and the fabric side sets ``RESULT`` = 3 and ``COMMIT_DISCARDED``. Bea
 after the reset and before the next commit are dropped with ``DROP``.
 
 A fabric reset clears every register of the AHB slave, ``IRQ_STATUS`` and ``IRQ_ENABLE``
-included (bit 8 of both in revision C1), so ``irq`` is low. A core reset alone leaves both
+included (bit 8 of both in revisions C1 and D), so ``irq`` is low. A core reset alone leaves both
 registers as they are. The core keeps its active and pending sets. A commit that the core has not yet taken at the
 fabric reset is discarded: its set never becomes active, and the pending set stays as it was
 before that commit.
