@@ -1,0 +1,167 @@
+=====================
+Building and checking
+=====================
+
+Crossfield-RDM builds from its own checkout. It needs the installed EDA tools listed in
+`Tools <../tools/README.rst>`_ (synthesis, place and route, the simulator, the equivalence
+checker, OpenROAD, Verilator, Yosys and KLayout), the IHP SG13G2 kit in ``$PDK_ROOT``, the
+OpenROAD flow's platform files in ``$FLOW_HOME``, and the sign-off command ``signoff``, which
+the project runs as installed and never wraps or edits. Everything that belongs to one
+particular tool (make includes, the synthesis script, hooks and log excerpts) is kept in
+``tools/``.
+
+Every landing runs ``make ci``. A release is signed off by ``make signoff`` on a clean checkout,
+first with ``SIGNOFF_FLAGS=--record`` and then with ``--release`` (release history). A layout
+stage runs again only when the content of its inputs changes, and every stage runs on eight
+threads so that a build repeats exactly.
+
+Make targets
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make ci``
+     - the landing checks: ``signoff`` on lock, design, bench, coverage and mutants of release
+       1.1's sources and of the patched copies, revision C1's copy among them, with its design
+       description compared against the power copy's and its ``DONE_LOST`` run; the power
+       copy's bench section against the ID copy's and its netlist proved against its RTL; the
+       flow through placement with its log, floorplan and scan checks, equivalence of the placed
+       netlist and the early sign-off run; revision D through placement from the C1 copy's
+       netlist with its log and floorplan checks and its early sign-off run
+       (``signoff/rdm_revd.toml``), in place of revision C's placement step, since ``make
+       signoff`` holds revision C's layout by hash
+   * - ``make gds``
+     - revision A as released in 1.1: synthesis, floorplan, power grid, scan, placement, clock
+       tree, routing and GDS in ``build/rdm/flow``; a stage reruns only when its inputs change
+   * - ``make uci``, ``make spares``, ``make id``
+     - the ECO chain on revision A, each step on the database before it: release 1.2's ACK/RI
+       change (``eco/rdm_uci.patch`` on a copy in ``build/uci/src``, flow in ``build/uci/flow``),
+       release 1.3's spare cells (``build/spares/flow``, plan in ``flow/rdm_spares/plan.json``)
+       and its metal-only ID change (``eco/rdm_id.patch`` on a copy in ``build/id/src``, flow in
+       ``build/id/flow``); ``id-src`` and ``id-synth`` stop at the copy and its netlist, and
+       ``uci-unit`` and ``id-unit`` run the copies' unit benches
+   * - ``make revb``
+     - revision B: the decoder port ECO on the metal-only layout (``build/rdm/revb/port``), then
+       a setup round on its extracted wires and the round's gate at +0.6 ns setup and +0.03 ns
+       hold (``build/rdm/revb``); ``test-revb-timing-check`` runs the gate on the port ECO's
+       layout, which it must fail
+   * - ``make power-src``, ``make power-synth``, ``make power-unit``
+     - release 1.5's power copy: the ID copy with ``eco/rdm_power.patch`` applied in
+       ``build/power/src``, its synthesis with clock gating, and its unit benches
+       (``tests/power``); ``make power-register-diff`` compares its netlist with the ID copy's
+       register by register against the specification's table
+   * - ``make power-analysis``, ``make field-power``
+     - power of a signed-off layout by unit, clock level, register group, SRAM access and hold
+       path (``POWER_SIGNOFF``, ``POWER_DEF``), and the power over one subframe at the field's
+       symbol spacing on a final layout (``FIELD_LAYOUT``, ``FIELD_SRC``)
+   * - ``make power-handoff``
+     - each signed-off revision's power with the SRAM accesses counted at the workload in place
+       of sign-off's macro part, the project's estimate (``HANDOFF_REVC_SIGNOFF``,
+       ``HANDOFF_REVC1_SIGNOFF``); ``HANDOFF_REVB_SIGNOFF`` adds revision B, for which a
+       power-only sign-off run of ``rdm_revb`` on revision B's rebuilt layout is accepted, and
+       ``HANDOFF_REVD_SIGNOFF`` adds revision D; a revision whose output is not named is listed
+       as not run
+   * - ``make revc1-src``, ``make revc1-synth``, ``make revc1-unit``, ``make revc1-bench-done-lost``
+     - release 1.6's C1 copy: the power copy with ``eco/rdm_lost.patch`` in ``build/revc1/src``,
+       its synthesis, its unit benches (``tests/lost`` among them) and the top-level bench's
+       ``DONE_LOST`` run
+   * - ``make revc``, ``make revc-place``, ``make revc-round``
+     - revision C: the power copy's netlist through the stages with revision C's floorplan and
+       clock scripts (``flow/rdm_revc``) in ``build/revc/flow``, spares placed with the design,
+       then a setup round on its extraction in ``build/revc/final``;
+       ``REVC_ARRANGEMENT=columns`` with its own ``REVC_BUILD`` places the column arrangement of
+       run r21, and ``scripts/trial_report.tcl`` reads a trial placement
+   * - ``make revc1``, ``make revc1-change-timing``, ``make revc1-input-arcs``
+     - revision C1: ``flow/rdm_revc1/change.json`` proved against the C1 copy's synthesis
+       (``scripts/eco_change.py``), the spares connected and the changed nets routed on Metal1 to
+       Metal3 with every other net held, in ``build/revc1/final``; the changed pins' timing before
+       and after, and the AHB inputs' setup arcs of revisions C and C1
+   * - ``make revd``, ``make revd-place``, ``make revd-cts``, ``make revd-route``
+     - revision D: the C1 copy's netlist (``build/revc1/synth/rdm.v``) through the stages with
+       revision D's floorplan, placement, spare and clock scripts (``flow/rdm_revd``) in
+       ``build/revd/flow``, then a setup round on the timing ECO's extraction with the root pads,
+       the round's gate at +0.6 ns setup and +0.03 ns hold, the GDS and the picture, to the final
+       layout in ``build/revd/final``; ``revd-place``, ``revd-cts`` and ``revd-route`` stop after
+       placement, the clock tree and the timing ECO
+   * - ``make revd-trial``
+     - the trial placement's path table on ``build/revd/flow/3_place.odb`` at the slow corner with
+       ideal clocks, on the placement's estimate and on a global route: the decoder port's input
+       and output pin paths, the half-period paths into the SRAM launch registers and launch
+       gates, and the banks' read data into the port's output registers, each with its worst
+       slack and longest net (``build/revd/flow/trial.txt``)
+   * - ``make revd-clock-arrivals``
+     - the mean, earliest and latest arrivals of ``core_clk`` and ``fab_clk`` and the mean of
+       each ``core_clk`` region on the extraction of revision D's final layout
+       (``REVD_ARRIVALS_LAYOUT`` names another), at the slow and fast corners, once with the clock
+       ports' driving cells and once with an ideal edge at the pins
+   * - ``make revd-ci-flow``, ``make revd-early``
+     - revision D through placement as CI runs it, with the log check, the floorplan check on
+       revision D's settings and its failing case; ``revd-early`` runs ``signoff run --early``
+       with ``signoff/rdm_revd.toml`` on the placed DEF
+   * - ``make views``, ``make check-views``, ``make views-revD``
+     - the hand-off views of the five revisions in ``build/views`` (GDS, LEF, Liberty by corner
+       and mode, netlist, SPEF, SDC by mode, pin order table), and their read-back;
+       ``views-revD`` and ``check-views-revD`` build and read back revision D's alone
+   * - ``make port-arcs-revd``, ``make test-port-arcs-revd``
+     - the worst port arcs of each port group, revision B's functional models beside revision
+       D's, at the slow and fast corners (``build/revd/handoff``); the test sees the comparison
+       fail on a model cut off halfway, a table one value short and a missing hold arc
+   * - ``make signoff``
+     - every layout and the views of the five revisions, each read back, with the abstracts of
+       revisions C and C1 against release 1.4's pins and revision D's against revision B's;
+       release 1.6's revision C1, release 1.5's revision C, release 1.3's layouts and the chain's
+       starts held to their hashes (``check-chain-starts``, and ``test-chain-starts-check`` on
+       changed DEFs); then ``signoff run`` on ``signoff/rdm_revd.toml`` and
+       ``own-checks-revd``; ``SIGNOFF_FLAGS=--release`` or ``--record`` passes through, and
+       ``SIGNOFF_CONFIGS="rdm_revd rdm_revc1"`` signs off revision C1 too, two at a time; the
+       other configurations run by name
+   * - ``make check-chain-starts``, ``make test-chain-starts-check``
+     - the final DEFs of the chain's starts (release 1.1's and 1.2's revision A) against
+       ``runs/chain_starts.sha256`` (run r17), of release 1.3's spares layout, revision A as
+       delivered and revision B against ``runs/release_1_3.sha256`` (run r20), of release 1.5's
+       revision C against ``runs/release_1_5.sha256`` (run r26) and of release 1.6's revision C1
+       against ``runs/release_1_6.sha256`` (run r30), each built first where needed; the test
+       moves one component in copies of the ID layout's, revision C's and revision C1's DEFs and
+       sees the check fail on each
+   * - ``make own-checks-revd``
+     - the own checks on revision D's final layout: floorplan with revision B's pin windows,
+       clock tree at both corners, TopMetal2 spacing, scan shift through the eight chains,
+       four-state reset on the C1 copy, spares with the ``hrdata`` reach, the abstract's pins and
+       straps against revision B's table and the mean clock arrivals against revision B's
+       models, each also run once on a bad input; revision D is not an ECO, so the ECO change
+       check does not run
+   * - ``make check-floorplan-revd``, ``check-spares-revd``, ``check-lef-pins-revd``,
+       ``check-clock-means-revd``, ``spares-table-revd``
+     - revision D's single checks and table: the floorplan on revision D's settings (outline,
+       keep-outs, revision B's pin windows, SRAM array, chains and spare flops); the spares
+       against revision D's plan with the ``hrdata`` set whole or in two halves and every
+       ``hrdata`` register within 70 um of one of its spares (``REVD_SPARES_DEF`` names another
+       layout, such as ``build/revd/flow/3_place.def``); every signal pin and supply strap of the
+       abstract at revision B's layer and rectangle (``doc/pins_revB_lef.csv``); the mean
+       ``core_clk`` and ``fab_clk`` arrivals of the functional models within 50 ps of revision
+       B's at the slow, typical and fast corners; and the spares as a table;
+       ``test-floorplan-check-revd``, ``test-spares-check-revd``, ``test-spares-reach-revd``,
+       ``test-lef-pins-check-revd`` and ``test-clock-means-check-revd`` run them on bad inputs
+   * - ``make own-checks-revc1``, ``own-checks-revc``, ``own-checks-id``, ``own-checks-revb``, ``own-checks-spares``
+     - the own checks on one layout: floorplan, clock tree, TopMetal2 spacing, scan shift,
+       four-state reset, the ECO change count and the spare check, each also run once on a bad
+       input
+   * - ``make check-floorplan-revc``, ``check-spares``, ``check-spares-revc``,
+       ``spares-table``, ``cell-classes-revc``
+     - single checks and tables: revision C's floorplan on its settings, the spare checks
+       (kinds by region, cluster spread, distance from every register to a full cluster, spares
+       used and left, revision C's cluster anchors) and the clusters as a table; every check has
+       a ``test-`` target that runs it on bad inputs
+   * - ``make bench-verilator``, ``make bench-sim``, ``make bench-random``, ``make xcheck``
+     - release 1.1's testbench's twelve runs in Verilator, in the simulator and from random
+       start states, and the four-state reset check; the patched benches run in sign-off and in
+       ``make ci``
+   * - ``make cell-classes``, ``make repair-classes``, ``make clock-levels``,
+       ``make metal-density``, ``make wire-classes``, ``make timer-compare``,
+       ``make clock-gate-clones``
+     - reports on a final layout: cells by class, repair buffers by step, clock cells by depth,
+       density per layer, wire by net class, the router's slack against sign-off's, and the
+       trial of copied clock gates
