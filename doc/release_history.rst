@@ -19,12 +19,19 @@ mode unless a row says otherwise.
      - figures recorded at
      - release run, buildable from
      - documents to
+   * - 1.7
+     - revision D, the C1 copy built anew as revision B's drop-in; revisions A, B, C and C1 held
+       by hash
+     - r32, R32-FIGURE
+     - R32-FIGURE
+     - R32-FIGURE
+     - the last commit of release 1.7
    * - 1.6
      - revision C1, revision C with ``DONE_LOST`` in metal; revisions A, B and C held by hash
      - r29, 93bee1f
      - 98df55f
      - 98df55f
-     - the last commit of release 1.6
+     - 6a0f1c1
    * - 1.5
      - revision C built again from the power copy; release 1.3's layouts held by hash
      - r25, 8da7163
@@ -62,6 +69,140 @@ mode unless a row says otherwise.
      - ea18ace
      - ea18ace
      - e84cdd2
+
+Release 1.7
+===========
+
+Release 1.7 adds revision D, the block that the main chip's next tape-out takes in place of
+revision B. It implements the C1 copy of the RTL (the frozen RTL with the ACK/RI, ID, power and
+``DONE_LOST`` patches, ``designs/rdm_revc1.json``, ``ID`` 0x5244_4D03) anew in revision B's
+outline, with revision B's pins, pin order and supply straps, so that the top level can replace
+revision B's abstract without moving a wire. The power recovery adds 18 clock gates and changes
+when 3,099 register bits load, which neither revision B's frozen clock tree and 5% limit nor a
+metal change can take, so revision D is a new implementation, as revision C was. Its budgets
+are revision B's, 4.3 ns each way at the decoder port, and its locked bars are 20.4 mW at the
+workload (40% under revision B's 34.03 mW) and revision A's delivered cell area of 1,009,786 um2
+(specification, Revision D; integration notes, Replacing revision B with revision D). The
+testbench, the patches and the design descriptions are locked as release 1.6 left them, and
+revision D adds no patch.
+
+Revision D is built from the C1 copy's netlist on revision A's strip, grid and 3 x 3 SRAM array.
+Every pin is placed from a table of revision B's abstract (``doc/pins_revB_lef.csv``, 362 pins
+and 389 shapes with the straps), and revision B's north pins fix the array where revision A put
+it. The decoder port's 180 output registers are fixed in 16 rows beside the port's window before
+global placement, so the long wire falls on the full-cycle path from the banks' read data
+(+4.800 ns on the trial's global route) and not on the output pins. The request registers stay
+in front of their banks, where the input pin paths keep 1.7 ns of slack with wires of up to
+1,424 um. The spares are placed with the design as in revision C. The ``hrdata`` registers
+spread into two groups (23 registers, and 9 at the west edge), so the read-multiplexer set is
+split into two halves at their medians, 15 registers are moved in to within 50 um of their
+half's median, and every ``hrdata`` register is within 45.0 um of one of its spares (run r31).
+
+The first clock tree carried revision C's trunk into the strip and missed all three go figures
+(latest arrival 2.663 ns, regions 0.232 ns apart), because the upper band's east region and the
+east end hung on a spine in the lower channel, whose net ran round a bank row. The redesigned
+trunk puts the entry buffer at the foot of the store gap that ``core_clk`` stands over, the root
+in the middle of the upper band, and spines over the outer SRAM columns in that band and at the
+feet of the two bank-row gaps in the lower channel, so no trunk net crosses an SRAM row. It met
+every go figure (latest 2.408 ns, regions 0.056 ns apart). The setup round trims the regions
+once more and pads the clock roots: ``core_clk``'s entry buffer is a ``buf_8`` instead of a
+``buf_16``, and ``fab_clk`` has a ``buf_4`` and a ``buf_1`` at its pin, so the timing models'
+mean arrivals stay within 28 ps of revision B's at every corner. The first layouts that met
+every other check came out at 1,013,956 um2, 4,170 um2 over the area bar, through the timing
+ECO's rebuffering of the strip's longer paths and clock leaves sized one step up. With revision
+A's leaf sizes and the reset and scan enable leaves on ``buf_1`` up to 70 fF, the final layout
+has 1,005,107 um2 (run record r31).
+
+Revisions A, B, C and C1 and the chain's starts are rebuilt unchanged and held to their hashes.
+Revision C1's final DEF, rebuilt on a clean checkout of 6a0f1c1, equals run r29's byte for byte
+(run r30, sha256 619651e7a1e43de67cb1aaa85a02d99104fbe925510701e7bfc90f1d812391f6), and its hash
+joined ``make check-chain-starts`` before any change for revision D.
+
+The figures come from run r32, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit R32-FIGURE, whose verdict was R32-FIGURE for revision D (``signoff/rdm_revd.toml``, with
+revision B's budgets, the block's limits and revision D's locked power and area bars, and
+revision B's pin order rebuilt). The project's own checks on revision D gave R32-FIGURE, and the
+hash check of the earlier layouts R32-FIGURE. Commit R32-FIGURE holds the recorded figures. The
+release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of R32-FIGURE, gave
+R32-FIGURE. Revision D's final DEF was the same byte for byte in two runs of the flow at eight
+threads (run r31), and R32-FIGURE in the record and release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - specification
+     - release 1.3, revision B (r19)
+     - release 1.7, revision D (r32)
+   * - worst setup, hold
+     - 0 ns or more (aims +0.6 and +0.03 ns)
+     - +0.663, +0.052 ns
+     - R32-FIGURE
+   * - core clock insertion delay and skew, slow
+     - 2.7 and 0.6 ns at most (aims 2.45 and 0.42 ns)
+     - 2.551 / 0.510 ns (own clock check)
+     - 2.391 / 0.292 ns on the own clock check, 2.485 / 0.311 ns on the arrival report (run r31)
+   * - mean ``core_clk`` and ``fab_clk`` arrivals in the timing models, slow / typ / fast
+     - within 50 ps of revision B's (aim)
+     - 2.092 / 1.346 / 0.923 and 1.300 / 0.818 / 0.546 ns (models rebuilt from the hashed
+       layout, run r31)
+     - 2.110 / 1.328 / 0.895 and 1.292 / 0.821 / 0.553 ns (run r31)
+   * - power at the workload, typical corner
+     - 20.4 mW at most
+     - 34.0 mW, 8.17 mW in the clock tree (34.026 mW in a power-only run, r31)
+     - R32-FIGURE
+   * - power with the SRAM accesses counted (project's estimate)
+     - no limit
+     - 43.33 mW (power-only run, r31)
+     - R32-FIGURE
+   * - standard-cell area
+     - 1,009,786 um2 at most
+     - 1,020,431 um2
+     - R32-FIGURE
+   * - pins and supply straps
+     - revision B's layers and rectangles, and its pin order
+     - 362 pins, 389 shapes
+     - equal to revision B's table (own check, run r31)
+   * - DRC and LVS
+     - clean, no waiver
+     - no DRC marker (main and extra rules), LVS clean
+     - R32-FIGURE
+   * - coverage and mutants
+     - 90% and 90%; 85% of 30, 70% of 20
+     - 99.9% and 99.9%; 90% and 85%
+     - R32-FIGURE on the C1 copy
+
+Changed from release 1.6: revision D's settings, floorplan, placement, spare and clock scripts
+(``flow/rdm_revd``) and its setup round with the root pads; the trial report's paths into the
+launch gates and from the banks' read data into the output registers; the arrival report by
+clock and region (``make revd-clock-arrivals``); the spare check with the read-multiplexer set
+in two halves and its reach from every ``hrdata`` register; the own checks that compare revision
+D's abstract with revision B's pins and straps and its mean clock arrivals with revision B's
+models; the comparison of port arcs against revision B; the power hand-off, which takes a
+power-only sign-off run of revision B; ``signoff/rdm_revd.toml`` and its locked bars; CI, which
+places revision D in place of revision C; and the build table, which moved to its own document
+(Building and checking).
+
+Open at the release:
+
+- ``hrdata_b``, the smaller half of the read-multiplexer set, lacks the odd kinds (``mux2``,
+  ``xor2``, ``buf_8``, ``nand2b``, ``a21o``), which all went to ``hrdata_a``. A change on
+  ``hrdata_b``'s registers that needs one of them must take it from the other half.
+- The insertion delay reads 2.391 ns on the own clock check, which measured revision B's 2.551
+  ns, but 2.485 ns on the arrival report with the ports' driving cells, over the 2.45 ns aim
+  (limit 2.7 ns). The root pads that match revision B's mean arrivals add to it.
+- The models' mean arrivals stay within 28 ps of revision B's at every corner, but the match
+  rests on pads chosen on one layout. A rebuilt tree would need them chosen again.
+- The scan check's no-scan-enable test picked ``u_ctrl.check_base[2]``, whose scan input is its
+  data input (a shift register stitched in its own order), so the mutation changed nothing. The
+  test now takes the next register whose data and scan inputs differ.
+- Sign-off's design description still holds at most twelve runs, so the ``DONE_LOST`` case runs
+  inside the ``ahb`` run at sign-off and as a run of its own only in ``make ci``, as in release
+  1.6.
+- CI places revision D and no longer places revision C, whose layout ``make signoff`` holds by
+  hash.
+- Release 1.6's open points stand.
 
 Release 1.6
 ===========
@@ -241,6 +382,82 @@ that places every pin from release 1.4's abstract, the power analysis and the fi
 power figure, the decoder port's unit bench (its stand-ins no longer drive on the wrappers'
 launch edge), and the README, which keeps the current layouts only while this document keeps
 the releases.
+
+The table below gives revision C as released against every target of the block. Its figures
+come from run r25, the record run of release 1.5 on a clean checkout of commit 8da7163, with the
+figures recorded at dbb0ac5 and the release run on the same commit, and the counted SRAM power
+from run r27.
+
+.. list-table:: Revision C as released
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - target
+     - specification
+     - revision C (release 1.5, r25)
+   * - sign-off
+     - SIGNOFF PASS, record compared
+     - PASS (``signoff/rdm_revc.toml`` at dbb0ac5)
+   * - core and fabric clocks
+     - 115 MHz and 100 MHz, setup uncertainty 260 and 300 ps
+     - met
+   * - worst setup check
+     - 0 ns or more (project aim +0.6 ns)
+     - +0.785 ns (``haddr`` into ``hrdata[7]``)
+   * - hold, both corners and modes
+     - 0 ns or more, uncertainty 50 ps (project aim +0.03 ns)
+     - +0.051 ns (fast corner)
+   * - scan shift
+     - 25 MHz, eight chains
+     - setup +15.28 ns, every chain shifts
+   * - port budgets (LLR, ACK/RI, decoder, AHB)
+     - 3.5 / 3.9 / 3.5 / 4.5 ns, decoder 4.3 ns in revision B
+     - met
+   * - decoder read port
+     - west third of the south edge, east third in revision B, same pin order
+     - east edge, in revision A's order from south to north
+   * - core clock insertion delay and skew (own check, slow / fast)
+     - 2.7 ns and 0.6 ns at most (aims 2.2 ns, and a skew of 0.42 ns in A and B, 0.45 ns in C)
+     - 2.347 / 0.281 ns, 1.184 / 0.267 ns
+   * - ECO changes
+     - clock tree unchanged, at most 5% of cells added, resized or moved
+     - not an ECO
+   * - outline
+     - 4:1, die 4,729,300 um2 at most; 2:1 for revision C
+     - die 3,054.24 x 1,527.12 um
+   * - utilization
+     - 52%
+     - 51.6%
+   * - placed cells
+     - about 31,000 (planned)
+     - 43,618 and 1,416 spare and tie cells
+   * - standard-cell area
+     - no limit; 1,010,710 um2 at most for revision C from release 1.5
+     - 1,003,782 um2 (release 1.4: 1,010,710)
+   * - routed wire
+     - no limit
+     - 3,907 mm
+   * - static IR drop
+     - 3% per rail
+     - 0.078% (0.94 mV)
+   * - power at the workload, typical corner
+     - no limit; 28.8 mW for revision C from release 1.5
+     - 18.52 mW, 5.83 mW in the clock tree (release 1.4: 33.95 and 8.18 mW)
+   * - power with the SRAM accesses counted (project's estimate, run r27)
+     - no limit
+     - 28.36 mW: sign-off's 18.52 mW with the nine SRAMs' counted 14.67 mW in place of its 4.84 mW
+   * - signal layers, TopMetal2 spacing
+     - Metal1 to Metal5; 5 um beside lines over 5 um wide
+     - Metal2 to Metal5 used; no TopMetal2 line over 5 um wide
+   * - DRC and LVS
+     - clean, no waiver
+     - no DRC marker (main and extra rules), LVS clean
+   * - collection: sustained workload, every run, ``uci_burst``
+     - 2,600, 8,200 and 8,200 cycles
+     - 1,904, 5,983 and 3,995 cycles, revision A's figures, on the power copy with the same bench
+   * - coverage and mutants
+     - 90% of lines and branches; 85% of 30, 70% of 20 in control
+     - 99.9% and 99.9%; 93% and 85% on the power copy
 
 Open at the release:
 
