@@ -56,6 +56,14 @@ python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['ver
   "$signoff/report.json" "$work/signoff/report.json"
 expect_failure "a report whose verdict is FAIL" "not PASS" "$accesses"
 
+# A partial run is taken only as a power-only run whose power check passed
+python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['verdict'] = 'PARTIAL'; json.dump(report, open(sys.argv[2], 'w'))" \
+  "$signoff/report.json" "$work/signoff/report.json"
+expect_failure "a partial run of more checks than power" "nor a power-only run" "$accesses"
+python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['verdict'] = 'PARTIAL'; report['checks'] = {'power': dict(report['checks']['power'], status='fail')}; json.dump(report, open(sys.argv[2], 'w'))" \
+  "$signoff/report.json" "$work/signoff/report.json"
+expect_failure "a power-only run whose power check failed" "nor a power-only run" "$accesses"
+
 # The power table without one macro
 copy_signoff
 rm "$work/signoff/power/instances.tsv"
@@ -74,5 +82,5 @@ expect_failure "access counts over half the workload" "ns of workload" "$work/ac
 sed '3s/,1604,/,1504,/' "$accesses" > "$work/accesses.csv"
 expect_failure "a store read count 100 short" "duty gives" "$work/accesses.csv"
 
-[ $status -eq 0 ] && echo "PASS: the missing report, figure and count, the failed report, the cut power table and the cut, unparsed, short and wrong counts were rejected"
+[ $status -eq 0 ] && echo "PASS: the missing report, figure and count, the failed report, the partial runs, the cut power table and the cut, unparsed, short and wrong counts were rejected"
 exit $status
