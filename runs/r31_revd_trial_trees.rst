@@ -148,7 +148,8 @@ revision B's tree does, so the pads were chosen by the three corners of the mode
      - 2.092 / 1.346 / 0.923
      - 1.300 / 0.818 / 0.546
 
-The final layout (commit 7b691ac, final DEF sha256 9adea958...) has these figures. SAME-DEF-CHECK
+The final layout (commit 7b691ac, final DEF sha256 9adea958...) has these figures. Run r32's
+record run rebuilt it on a clean checkout of the same commit byte for byte.
 
 .. list-table::
    :header-rows: 1
