@@ -402,23 +402,23 @@ and the test or run that covers it now. A run named
      - The decoder port's registers cannot all move to its window. The port samples ``dec_rd_addr`` at edge n and the launch registers load at the falling edge after it. With an input register at the window ahead of the request registers, an address driven at edge 0 is taken at 1 and 2, launched at 2.5, read at 3, captured in ``rdata`` at 4 and in the output register at 5, so the loader's fixed latency breaks. Without that stage the register at the window feeds the west column's launch registers and launch gates over about 2.5 mm in half a period, as in R51.
      - serious
      - The input registers stay the request registers in front of their banks, as in revisions A and B, whose decoder pin paths closed at 4.3 ns with +1.335 ns at worst (run r12). Only the 180 output registers move, fixed beside the window before global placement, so the long wire falls on the full-cycle path from the banks' ``rdata``. The trial placement records the input pin paths, the ``rdata`` to output register paths and the half-period paths into the launch registers and the launch gates (specification, Revision D, Decoder port and Trial placement).
-     - the locked bench's decoder-port latency on revision D's netlists (sign-off's gate-level runs, run r32); the trial placement at global route (run r31): input pin paths +1.729 ns, ``rdata`` to output registers +4.800 ns, half-period paths +1.963 ns into the launch registers and +2.153 ns into the launch gates; sign-off timing (run r32): SR32-SETUP
-     - fixed in the plan; open until runs r31 and r32
+     - the locked bench's decoder-port latency on revision D's netlists (sign-off's gate-level runs, run r32); the trial placement at global route (run r31): input pin paths +1.729 ns, ``rdata`` to output registers +4.800 ns, half-period paths +1.963 ns into the launch registers and +2.153 ns into the launch gates; sign-off timing (run r32): +0.842 ns of setup and +0.056 ns of hold, every port budget met
+     - fixed (runs r31 and r32)
    * - W2
      - The earlier insertion aim of 2.2 ns breaks the drop-in. The port budgets count from the mean register arrival, which the top level balanced to revision B's (2.094 ns at the slow corner). Revision C's mean lies 0.325 ns below its latest, so a 2.2 ns tree has a mean near 1.875 ns. ``dec_rd_addr`` may then reach its pin up to 2.094 + 4.3 = 6.394 ns after the edge but is due by 1.875 + 4.3 = 6.175 ns, and every output launches about 0.2 ns earlier against neighbour hold paths that were repaired for revision B.
      - serious
      - Revision D's mean ``core_clk`` and ``fab_clk`` arrivals stay within 50 ps of revision B's (and revision A's) at each corner, the root padded where needed. The insertion delay aims at 2.45 ns (limit 2.7 ns) and the skew at 0.42 ns. The expected arrivals and the windows are derived in the specification (Revision D, Expected arrivals). The own clock check compares revision D's models with revision B's, and the integration notes state the match.
      - the own clock check on revision D at both corners and the views' read-back (run r32): mean ``core_clk`` arrival 2.110 / 1.328 / 0.895 ns and ``fab_clk`` 1.292 / 0.821 / 0.553 ns at the slow, typical and fast corners, within 28 ps of revision B's
-     - fixed in the plan; open until run r32
+     - fixed (run r32)
    * - W3
      - A go decision on estimates does not protect the limit. Revision C's first tree read 2.418 ns on the router's own extraction, while on the project's its regions stood up to 0.4 ns apart, and the trim took it to 2.797 ns (run r22).
      - minor
      - The first tree is judged routed, on the extraction that the trim uses, after the trim: latest arrival at most 2.45 ns, region means within 0.1 ns of each other, and the mean within 50 ps of revision B's. Otherwise the trunk is redesigned before the timing closure (specification, Revision D, The first tree).
      - the first tree's run record (run r31): the first tree read 2.663 ns latest, region means 0.232 ns apart and a mean 0.105 ns over revision B's, a no-go; the redesigned trunk read 2.408 ns, 0.056 ns apart and +0.022 ns, a go
-     - fixed in the plan; open until run r31
+     - fixed (run r31)
    * - W4
      - Shifting the SRAM array or swapping its bank columns cannot shorten the port's wires. Revision B's north pins fix the array: ``core_clk`` and ``core_rst_n`` stand 4.54 um from ``u_store1`` and ``u_store0`` in the 40 um gap between them, ``llr_tdata[0]`` 0.62 um beyond ``u_store2``'s halo and the first decoder pin 1.58 um beyond ``u_bank_q1``'s, so a 5 um shift puts a pin above an SRAM. Every decoder read takes a word from each stream, so a swap of columns never shortens the worst wire.
      - minor
      - The array stays at revision A's place, and the port closes by where its registers are placed (W1). The pin distances are given in the specification (Revision D, Floorplan).
      - the own floorplan check with revision B's windows on revision D's placed layout (run r31) and final layout (run r32)
-     - fixed in the plan; open until runs r31 and r32
+     - fixed (runs r31 and r32)

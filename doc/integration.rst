@@ -1174,9 +1174,11 @@ Port budgets
 The budgets are revision B's: 4.3 ns each way on ``dec_*``, and the block's own on the other
 ports (section Port budgets). Sign-off times them on revision D's flat layout with revision B's
 budgets, and ``make check-views-revD`` reads D's views back and times every budgeted port with
-the abstract and the timing models. In run r32 sign-off's worst port slack was TBD-FIGURE ns,
-and the read-back's worst slacks were TBD-FIGURE ns of setup at the slow corner and TBD-FIGURE ns
-of hold at the fast corner.
+the abstract and the timing models. In run r32 sign-off's worst slacks at the outputs were +1.687 ns
+of setup at the slow corner (``scan_out[5]``) and +0.126 ns of hold at the fast corner
+(``hrdata[23]``), and every input path met its budget within the block's worst setup of +0.842
+ns. The read-back's worst slacks were +1.317 ns of setup at the slow corner (the AHB inputs) and
++0.114 ns of hold at the fast corner (``uci_tready``).
 
 Port arcs
 ---------
@@ -1368,19 +1370,19 @@ and 80.0 pJ). Every figure is at the sustained workload at the typical corner.
      - 14.674
      - 43.328
    * - D, sign-off, C1 copy (run r32)
-     - TBD-FIGURE
-     - TBD-FIGURE
-     - TBD-FIGURE
-     - TBD-FIGURE
+     - 18.920
+     - 4.841
+     - 14.674
+     - 28.753
    * - saving of D against B
-     - TBD-FIGURE (TBD-FIGURE%)
+     - 15.106 (44.4%)
      -
      -
-     - TBD-FIGURE (TBD-FIGURE%)
+     - 14.575 (33.6%)
 
 Revision B's sign-off figure of 34.026 mW agrees with the 34.0 mW that release 1.3 recorded
-(run r19). Revision D draws TBD-FIGURE mW on sign-off's basis, within the specification's 20.4 mW,
-and TBD-FIGURE mW with its SRAM accesses counted. The counted figures are the project's own
+(run r19). Revision D draws 18.920 mW on sign-off's basis, within the specification's 20.4 mW,
+and 28.753 mW with its SRAM accesses counted. The counted figures are the project's own
 estimates, not sign-off results. They leave out the SRAMs' pin energy outside the clock arcs, so
 they are low by that amount. A top level should budget from them.
 

@@ -119,10 +119,11 @@ Revision C1's final DEF, rebuilt on a clean checkout of 6a0f1c1, equals run r29'
 joined ``make check-chain-starts`` before any change for revision D.
 
 The figures come from run r32, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-commit R32-FIGURE, whose verdict was R32-FIGURE for revision D (``signoff/rdm_revd.toml``, with
+commit 7b691ac, whose verdict was SIGNOFF PASS for revision D (30 passed) (``signoff/rdm_revd.toml``, with
 revision B's budgets, the block's limits and revision D's locked power and area bars, and
-revision B's pin order rebuilt). The project's own checks on revision D gave R32-FIGURE, and the
-hash check of the earlier layouts R32-FIGURE. Commit R32-FIGURE holds the recorded figures. The
+revision B's pin order rebuilt). The project's own checks on revision D gave 17 passed and none
+failed (the ECO change check skipped, as revision D is no ECO), and the hash check held every
+earlier layout. Commit R32-FIGURE holds the recorded figures. The
 release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of R32-FIGURE, gave
 R32-FIGURE. Revision D's final DEF was the same byte for byte in two runs of the flow at eight
 threads (run r31), and R32-FIGURE in the record and release runs.
@@ -138,7 +139,7 @@ threads (run r31), and R32-FIGURE in the record and release runs.
    * - worst setup, hold
      - 0 ns or more (aims +0.6 and +0.03 ns)
      - +0.663, +0.052 ns
-     - R32-FIGURE
+     - +0.842, +0.056 ns
    * - core clock insertion delay and skew, slow
      - 2.7 and 0.6 ns at most (aims 2.45 and 0.42 ns)
      - 2.551 / 0.510 ns (own clock check)
@@ -151,15 +152,15 @@ threads (run r31), and R32-FIGURE in the record and release runs.
    * - power at the workload, typical corner
      - 20.4 mW at most
      - 34.0 mW, 8.17 mW in the clock tree (34.026 mW in a power-only run, r31)
-     - R32-FIGURE
+     - 18.92 mW, 6.12 mW in the clock tree
    * - power with the SRAM accesses counted (project's estimate)
      - no limit
      - 43.33 mW (power-only run, r31)
-     - R32-FIGURE
+     - 28.75 mW
    * - standard-cell area
      - 1,009,786 um2 at most
      - 1,020,431 um2
-     - R32-FIGURE
+     - 1,005,107 um2
    * - pins and supply straps
      - revision B's layers and rectangles, and its pin order
      - 362 pins, 389 shapes
@@ -167,11 +168,11 @@ threads (run r31), and R32-FIGURE in the record and release runs.
    * - DRC and LVS
      - clean, no waiver
      - no DRC marker (main and extra rules), LVS clean
-     - R32-FIGURE
+     - no DRC marker (862 rules with the extra rules), LVS clean
    * - coverage and mutants
      - 90% and 90%; 85% of 30, 70% of 20
      - 99.9% and 99.9%; 90% and 85%
-     - R32-FIGURE on the C1 copy
+     - 99.9% and 99.9%; 93% and 85% on the C1 copy
 
 Changed from release 1.6: revision D's settings, floorplan, placement, spare and clock scripts
 (``flow/rdm_revd``) and its setup round with the root pads; the trial report's paths into the

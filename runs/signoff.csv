@@ -74,6 +74,21 @@ rdm_revc1,setup_slack_ns,0.603044
 rdm_revc1,synth_cells,34292
 rdm_revc1,timed_endpoints,48038
 rdm_revc1,wire_length_um,3.90979e+06
+rdm_revd,bench_collect_cycles,1904
+rdm_revd,bench_uci_burst_cycles,3995
+rdm_revd,cell_area_um2,1.00511e+06
+rdm_revd,core_area_um2,4.60978e+06
+rdm_revd,die_area_um2,4.72927e+06
+rdm_revd,excepted_endpoints,3054
+rdm_revd,exceptions,14
+rdm_revd,hold_slack_ns,0.055591
+rdm_revd,max_delays_ns,58.695
+rdm_revd,period_ns,8.695
+rdm_revd,power_mw,18.9199
+rdm_revd,setup_slack_ns,0.84194
+rdm_revd,synth_cells,34292
+rdm_revd,timed_endpoints,48046
+rdm_revd,wire_length_um,4.26626e+06
 rdm_spares,bench_collect_cycles,1904
 rdm_spares,bench_uci_burst_cycles,3995
 rdm_spares,cell_area_um2,1.00979e+06
