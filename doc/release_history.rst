@@ -22,9 +22,9 @@ mode unless a row says otherwise.
    * - 1.7
      - revision D, the C1 copy built anew as revision B's drop-in; revisions A, B, C and C1 held
        by hash
-     - r32, R32-FIGURE
-     - R32-FIGURE
-     - R32-FIGURE
+     - r32, 7b691ac
+     - d59170e
+     - d59170e
      - the last commit of release 1.7
    * - 1.6
      - revision C1, revision C with ``DONE_LOST`` in metal; revisions A, B and C held by hash
@@ -123,10 +123,10 @@ commit 7b691ac, whose verdict was SIGNOFF PASS for revision D (30 passed) (``sig
 revision B's budgets, the block's limits and revision D's locked power and area bars, and
 revision B's pin order rebuilt). The project's own checks on revision D gave 17 passed and none
 failed (the ECO change check skipped, as revision D is no ECO), and the hash check held every
-earlier layout. Commit R32-FIGURE holds the recorded figures. The
-release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of R32-FIGURE, gave
-R32-FIGURE. Revision D's final DEF was the same byte for byte in two runs of the flow at eight
-threads (run r31), and R32-FIGURE in the record and release runs.
+earlier layout. Commit d59170e holds the recorded figures. The
+release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of d59170e, gave
+SIGNOFF PASS (31 passed, the record compared 17 of 17, nothing open) and the own checks again. Revision D's final DEF was the same byte for byte in two runs of the flow at eight
+threads (run r31), and again in the record and release runs (sha256 9adea958...6e).
 
 .. list-table::
    :header-rows: 1

@@ -2622,7 +2622,8 @@ revision C's 428 cells and 1.38 mW (run r24).
      - revision C: 428, 1.38 mW
      - not counted
      - not counted
-     - 535, 1.84 mW
+     - 429 delay buffers, 1.38 mW with their nets (run r32); 535 cells with the SRAM branches' delay
+       cells and the root pads
 
 The first tree kept revision C's trunk: the root in the lower channel, the upper band's regions
 and the east end hung on spines there, and a spine of its own for each end. Its routes from the

@@ -167,7 +167,9 @@ record run rebuilt it on a clean checkout of the same commit byte for byte.
    * - region means, slow, arrival report
      - 2.317 to 2.378 ns
    * - balancing cells (delay and trim buffers, pads)
-     - 535 (403 ``buf_2``, 37 ``buf_4``, 94 delay cells, 1 ``buf_1``), 1.84 mW at the workload
+     - 535 cells named as delay, trim or pad buffers (403 ``buf_2``, 37 ``buf_4``, 94 delay cells, 1
+       ``buf_1``), 1.84 mW of cell power at the workload; the power analysis of run r32 counts 429
+       of them as balancing delay buffers, as it counted revision C's 428
    * - cell area
      - 1,005,107 um2
    * - power at the workload, typical corner (sign-off without DRC, ``build/so_revd_2``)

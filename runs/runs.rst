@@ -384,3 +384,14 @@ commit that it ran and its record.
      - 1,005,107 (D)
      - 51.1% (D)
      - r31_revd_trial_trees.rst
+   * - r32 sign-off of release 1.7's revision D: record and release runs on clean checkouts
+     - 7b691ac (record run), release run on d59170e
+     - GDS and sign-off: SIGNOFF PASS for revision D at the record and the release run, own checks 17 of 17 (2 skipped), every earlier layout equal to its hash; 18.92 mW
+     - +0.842
+     - 0
+     - +0.056 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,005,107 (D)
+     - 51.1% (D)
+     - r32_revd_signoff.rst
