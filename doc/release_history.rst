@@ -203,6 +203,14 @@ Open at the release:
   1.6.
 - CI places revision D and no longer places revision C, whose layout ``make signoff`` holds by
   hash.
+- The own check compares the means with revision B's views rebuilt from its hashed layout
+  (2.092 / 1.346 / 0.923 ns for ``core_clk``). The integration notes' figures for the top level's
+  trial, revision A's of run r17 (2.086 / 1.342 / 0.920 ns), lie within 6 ps of them, and
+  revision D is within 32 ps of either.
+- Revision B's power by unit comes from a sign-off run of its power and slack checks alone on its
+  rebuilt layout, and its counted power from a run of the power check alone (runs r31 and r32).
+- The trial placement was timed with ideal clocks, and the ``hrdata`` registers that the spare
+  plan moved in by up to 242 um were moved after global placement, without a new one.
 - Release 1.6's open points stand.
 
 Release 1.6

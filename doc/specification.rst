@@ -2256,6 +2256,10 @@ places, in die coordinates:
    south  +------------+-----------+-----------+-----------+---------+--------+
                                                             ^ dec_*
 
+The drawing gives the plan from the data flow. In the placed layout (run r31) the descrambler
+went to the west end, beside the AHB slave whose configuration it reads, and the LLR input
+registers to the upper band, while the bit collection and the row reader took the east end.
+
 The array stays where revision A put it, because revision B's pins leave it no room. The table
 gives the pins that lie nearest the SRAMs, with the SRAMs' edges in die coordinates.
 
