@@ -209,8 +209,9 @@ Open at the release:
   revision D is within 32 ps of either.
 - Revision B's power by unit comes from a sign-off run of its power and slack checks alone on its
   rebuilt layout, and its counted power from a run of the power check alone (runs r31 and r32).
-- The trial placement was timed with ideal clocks, and the ``hrdata`` registers that the spare
-  plan moved in by up to 242 um were moved after global placement, without a new one.
+- The trial placement was timed with ideal clocks, and the 15 ``hrdata`` registers that the spare
+  plan moved in to 50 um of their median (from up to 242 um) were moved after global placement,
+  without a new one.
 - Release 1.6's open points stand.
 
 Release 1.6
