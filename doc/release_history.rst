@@ -95,7 +95,7 @@ global placement, so the long wire falls on the full-cycle path from the banks' 
 in front of their banks, where the input pin paths keep 1.7 ns of slack with wires of up to
 1,424 um. The spares are placed with the design as in revision C. The ``hrdata`` registers
 spread into two groups (23 registers, and 9 at the west edge), so the read-multiplexer set is
-split into two halves at their medians, 15 registers are moved in to within 50 um of their
+split into two halves at their medians, 12 registers are moved in to within 50 um of their
 half's median, and every ``hrdata`` register is within 45.0 um of one of its spares (run r31).
 
 The first clock tree carried revision C's trunk into the strip and missed all three go figures
@@ -209,8 +209,8 @@ Open at the release:
   revision D is within 32 ps of either.
 - Revision B's power by unit comes from a sign-off run of its power and slack checks alone on its
   rebuilt layout, and its counted power from a run of the power check alone (runs r31 and r32).
-- The trial placement was timed with ideal clocks, and the 15 ``hrdata`` registers that the spare
-  plan moved in to 50 um of their median (from up to 242 um) were moved after global placement,
+- The trial placement was timed with ideal clocks, and the 12 ``hrdata`` registers that the spare
+  plan moved in to 50 um of their median (from up to 210 um) were moved after global placement,
   without a new one.
 - Release 1.6's open points stand.
 

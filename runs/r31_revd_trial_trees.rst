@@ -31,7 +31,7 @@ the longest wire fell on the full-cycle path from the banks' read data, as the p
 (review W1). The request registers stayed in front of the banks: the longest input wire ran
 1,424 um from a pin to ``u_dec_port.address[2]``, on a path with 3.055 ns to spare, and the worst
 input path had 1.729 ns. The ``hrdata`` registers
-parted in two groups of 23 and 9 (bits 23 to 31 by the west pins), 15 registers were moved in to
+parted in two groups of 23 and 9 (bits 23 to 31 by the west pins), 12 registers were moved in to
 within 50 um of their group's median, and every one of them was within 45.0 um of a spare of its
 half of the read-multiplexer set.
 
