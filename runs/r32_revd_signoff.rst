@@ -204,4 +204,6 @@ CI
 its layouts on the same machine: 17 of 17 steps passed in 18 min 29 s. Revision D's flow through
 placement with its floorplan checks took 43 s and its early sign-off run 58 s, in place of
 revision C's placement step and early run (35 and 56 s in release 1.6), which CI no longer runs;
-``make signoff`` holds revision C's final layout to its hash.
+``make signoff`` holds revision C's final layout to its hash. On a clean clone of ``89fbb8e``,
+after the release run, with the machine otherwise idle: 17 of 17 in 16 min 15 s, revision D's two
+steps 40 and 43 s.
