@@ -4,6 +4,15 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
+# Decoder read port at revision B's place, with revision B's budgets. Limits
+# files are read ahead of the other included files, so this entry binds only
+# when this file is listed before rdm.limits.toml.
+[[timing.port]]
+name = ["dec_*"]
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
 
 # Sustained workload at the typical corner: at least 40% under the 34.03 mW
 # of revision B, which revision D replaces
