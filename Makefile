@@ -274,22 +274,26 @@ signoff: check-chain-starts test-chain-starts-check $(REVC1_NETLIST) $(REVD_FINA
 	exit $$status
 
 # Final DEFs of the chain's starts against run r17's, of release 1.3's
-# layouts against run r20's, of release 1.5's revision C against run r26's
-# and of release 1.6's revision C1 against run r30's
+# layouts against run r20's, of release 1.5's revision C against run r26's,
+# of release 1.6's revision C1 against run r30's and of release 1.7's
+# revision D against run r33's
 .PHONY: check-chain-starts test-chain-starts-check
-CHAIN_HASHES = runs/chain_starts.sha256 runs/release_1_3.sha256 runs/release_1_5.sha256 runs/release_1_6.sha256
+CHAIN_HASHES = runs/chain_starts.sha256 runs/release_1_3.sha256 runs/release_1_5.sha256 runs/release_1_6.sha256 \
+  runs/release_1_7.sha256
 CHAIN_DEFS = $(FLOW_OUT)/final.def $(UCI_OUT)/final.def $(SPARES_OUT)/final.def $(ID_OUT)/final.def $(REVB_OUT)/final.def \
-  $(REVC_FINAL)/final.def $(REVC1_FINAL)/final.def
+  $(REVC_FINAL)/final.def $(REVC1_FINAL)/final.def $(REVD_FINAL)/final.def
 check-chain-starts: $(CHAIN_DEFS)
 	sha256sum -c runs/chain_starts.sha256
 	sha256sum -c runs/release_1_3.sha256
 	sha256sum -c runs/release_1_5.sha256
 	sha256sum -c runs/release_1_6.sha256
+	sha256sum -c runs/release_1_7.sha256
 
 test-chain-starts-check: $(CHAIN_DEFS)
 	tests/chain/changed_def.sh $(ID_OUT)/final.def $(CHAIN_HASHES)
 	tests/chain/changed_def.sh $(REVC_FINAL)/final.def $(CHAIN_HASHES)
 	tests/chain/changed_def.sh $(REVC1_FINAL)/final.def $(CHAIN_HASHES)
+	tests/chain/changed_def.sh $(REVD_FINAL)/final.def $(CHAIN_HASHES)
 
 # The project's own checks on the final layout of each revision
 .PHONY: own-checks own-checks-uci own-checks-id own-checks-revb check-floorplan-final

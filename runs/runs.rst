@@ -395,3 +395,14 @@ commit that it ran and its record.
      - 1,005,107 (D)
      - 51.1% (D)
      - r32_revd_signoff.rst
+   * - r33 release 1.7's revision D rebuilt on a clean checkout and held by hash
+     - 9d86527
+     - revision D's final DEF (no sign-off run)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - as r32
+     - as r32
+     - r33_release_1_7_hash.rst
