@@ -2,7 +2,9 @@
 
 # Mode and revision
 # Sign-off names the mode; the layout flow reads the functional one. The
-# decoder port budget is 3.5 ns in revisions A and C and 4.3 ns in revision B.
+# decoder port budget is 3.5 ns in revisions A and C and 4.3 ns in revisions
+# B and D. The functional core_clk period is 8.695 ns (115 MHz) unless the
+# mode sets CORE_PERIOD_NS: revision D's 122.88 MHz grade sets 8.138 ns.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -13,6 +15,11 @@ if {[info exists ::env(DEC_PORT_NS)]} {
 } else {
   set dec_port_ns 3.5
 }
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set func_core_period $::env(CORE_PERIOD_NS)
+} else {
+  set func_core_period 8.695
+}
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
@@ -22,7 +29,7 @@ if {$mode eq "shift"} {
   set core_period 40.0
   set fab_period 40.0
 } else {
-  set core_period 8.695
+  set core_period $func_core_period
   set fab_period 10.0
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -162,15 +169,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # The raw reset ports count from their clock's edge, not from the mean
 # arrival at the registers. Their max delay below ignores clock latency, so
 # an input delay taken from the mean arrival would charge the tree's
-# latency to the port.
-set_input_delay -clock core_clk -max $core_half [get_ports core_rst_n]
+# latency to the port. The core reset's budget is a time, as the other
+# ports' are: half the 115 MHz period, 4.3475 ns (published as 4.35 ns), at
+# either grade. In shift it is half the shift period, held by case analysis.
+if {$mode eq "shift"} {
+  set core_rst_in $core_half
+} else {
+  set core_rst_in 4.3475
+}
+set_input_delay -clock core_clk -max $core_rst_in [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0.0 [get_ports core_rst_n]
 set_input_delay -clock fab_clk -max $fab_half [get_ports fab_rst_n]
 set_input_delay -clock fab_clk -min 0.0 [get_ports fab_rst_n]
 if {$mode ne "shift"} {
   # Both resets assert asynchronously and are released through a two-flop
   # reset synchronizer in each domain. The raw port is bounded to one period
-  # of its clock, outside delay included, and has no removal check.
+  # of its clock, outside delay included, and has no removal check. The
+  # bound follows the core period at either grade.
   set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] ;# asynchronous reset
   set_false_path -hold -from [get_ports core_rst_n]                              ;# asynchronous reset
   set_max_delay -ignore_clock_latency $fab_period -from [get_ports fab_rst_n]    ;# asynchronous reset
@@ -181,7 +196,8 @@ if {$mode ne "shift"} {
 # Every crossing is a four-phase handshake through a two-flop synchronizer,
 # with its data held stable from before the request until the acknowledge.
 # Each path is bounded to the shorter period, so that the data settle before
-# the request leaves the synchronizer, and has no hold check.
+# the request leaves the synchronizer, and has no hold check. At either grade
+# core_clk's period is the shorter one.
 set crossing_max [expr {min($core_period, $fab_period)}]
 set_max_delay -ignore_clock_latency $crossing_max -from [get_clocks core_clk] -to [get_clocks fab_clk] ;# handshake, core to fabric
 set_max_delay -ignore_clock_latency $crossing_max -from [get_clocks fab_clk] -to [get_clocks core_clk] ;# handshake, fabric to core

@@ -1,6 +1,10 @@
 # Crossfield-RDM sign-off configuration, revision D: the C1 copy implemented
 # anew in revision B's outline, pins and supply straps, as its drop-in
-include = ["signoff/rdm_revb.budgets.toml", "signoff/rdm.limits.toml", "signoff/rdm_revd.limits.toml", "signoff/rdm.common.toml"]
+# Limits files are merged ahead of the other included files, in the order
+# given, and the first entry that matches binds: revision D's own limits go
+# first, so that their decoder port entry (4.3 ns) binds ahead of the
+# block's 3.5 ns.
+include = ["signoff/rdm_revd.limits.toml", "signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
 design = "designs/rdm_revc1.json"
 
 # A new implementation that keeps nothing from an earlier layout, so there
