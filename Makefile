@@ -39,6 +39,7 @@ include mk/revc_checks.mk
 include mk/revc1_checks.mk
 include mk/revd_checks.mk
 include mk/revd_handoff.mk
+include mk/revd_fast.mk
 include mk/revc_signoff.mk
 include mk/power_analysis.mk
 include mk/power_handoff.mk
@@ -245,22 +246,23 @@ check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
-# Sign-off of release 1.7: revision D, the C1 copy built anew as revision B's
-# drop-in. Release 1.6's revision C1, release 1.5's revision C, release 1.3's
-# layouts (the spares layout, the metal-only ECO, that is revision A as
-# delivered, and revision B) and those that the chain starts from (release
-# 1.1's and 1.2's revision A) are rebuilt and held to runs r30's, r26's,
-# r20's and r17's by hash, so their sign-off of runs r29, r25 and r19 holds.
-# Their configurations run by name, or here with SIGNOFF_CONFIGS="rdm_revd
-# rdm_revc1", two at a time on a share of the cores each: a third side by
-# side, with its DRC decks, ran the 48 GB machine out of memory (run r19).
-# Their own checks are own-checks-revc1, own-checks-revc, own-checks-spares,
+# Sign-off of release 1.8: revision D at 115 MHz and at 122.88 MHz, one
+# layout under two configurations. Release 1.7's revision D, release 1.6's
+# revision C1, release 1.5's revision C, release 1.3's layouts (the spares
+# layout, the metal-only ECO, that is revision A as delivered, and revision
+# B) and those that the chain starts from (release 1.1's and 1.2's revision
+# A) are rebuilt and held to runs r33's, r30's, r26's, r20's and r17's by
+# hash, so their sign-off of runs r32, r29, r25 and r19 holds. The
+# configurations run two at a time on a share of the cores each: a third
+# side by side, with its DRC decks, ran the 48 GB machine out of memory (run
+# r19). Earlier revisions' configurations run by name with SIGNOFF_CONFIGS;
+# their own checks are own-checks-revc1, own-checks-revc, own-checks-spares,
 # own-checks-id and own-checks-revb. SIGNOFF_FLAGS passes --release or
 # --record through.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS ?= $(DESIGN)_revd
+SIGNOFF_CONFIGS ?= $(DESIGN)_revd $(DESIGN)_revd_fast
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_CORES ?= $(if $(word 2,$(SIGNOFF_CONFIGS)),5,12)
+SIGNOFF_CORES ?= $(if $(word 2,$(SIGNOFF_CONFIGS)),7,12)
 signoff: check-chain-starts test-chain-starts-check $(REVC1_NETLIST) $(REVD_FINAL)/final.def $(REVD_FINAL)/final.gds \
     $(REVD_FINAL)/final_timing.rpt
 	status=0; mkdir -p build/signoff; \

@@ -72,6 +72,14 @@ step revd-flow make revd-ci-flow
 step revd-early signoff_step signoff/rdm_revd.toml $out/revd-early.verdict --early build/revd/flow/3_place.def \
   --out $out/signoff-revd-early
 
+# Revision D's 122.88 MHz grade: its design description against C1's (and
+# that comparison failing on changed copies), and the locked bench's runs at
+# 8.138 ns against fab_clk's 10 ns. Its coverage, mutants and gate-level runs
+# are left to make signoff, within CI's time.
+step revd-fast-description make check-revd-fast-description test-revd-fast-description
+step revd-fast-bench signoff_step signoff/rdm_revd_fast.toml $out/revd-fast-bench.verdict \
+  --only lock,design,bench --out $out/signoff-revd-fast-bench
+
 echo
 [ $failed -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"

@@ -3,7 +3,10 @@
 
 Each --path OLD=NEW maps a path prefix of the reference to the copy's. Every
 string of the reference is mapped, and the result must equal the copy's
-description key for key. Differences are listed by key.
+description key for key. Each --clock PORT=NS also gives the reference's
+clock on PORT that period_ns and target_ns, for a copy at another clock
+speed; the port must be one of the reference's clocks. Differences are
+listed by key.
 """
 
 import argparse
@@ -54,15 +57,30 @@ def main():
     parser.add_argument("copy")
     parser.add_argument("reference")
     parser.add_argument("--path", action="append", default=[], help="OLD=NEW path prefixes, reference to copy")
+    parser.add_argument("--clock", action="append", default=[], help="PORT=NS, the copy's period and target of that clock")
     args = parser.parse_args()
+
+    reference = read(args.reference)
+    for item in args.clock:
+        port, _, value = item.partition("=")
+        try:
+            period = float(value)
+        except ValueError:
+            sys.exit(f"FAIL: --clock takes PORT=NS, not {item}")
+        clocks = [clock for clock in reference.get("clocks", []) if clock.get("port") == port]
+        if len(clocks) != 1:
+            sys.exit(f"FAIL: {args.reference} has {len(clocks)} clocks on port {port}, not one")
+        clocks[0]["period_ns"] = period
+        clocks[0]["target_ns"] = period
 
     prefixes = [tuple(item.split("=", 1)) for item in args.path]
     if any(len(pair) != 2 for pair in prefixes):
         sys.exit("FAIL: --path takes OLD=NEW")
-    found = differences(read(args.copy), mapped(read(args.reference), prefixes))
+    found = differences(read(args.copy), mapped(reference, prefixes))
     if not found:
-        print(f"pass: {args.copy} equals {args.reference} but for the paths "
-              + ", ".join(f"{old} -> {new}" for old, new in prefixes))
+        changes = [f"paths {old} -> {new}" for old, new in prefixes]
+        changes += [f"clock {item} ns" for item in args.clock]
+        print(f"pass: {args.copy} equals {args.reference} but for " + (", ".join(changes) or "nothing"))
         return 0
     for line in found:
         print(f"FAIL: {line}")

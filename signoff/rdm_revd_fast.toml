@@ -1,0 +1,44 @@
+# Crossfield-RDM sign-off configuration, revision D at 122.88 MHz: the same
+# layout, netlist and views as revision D's configuration, with core_clk at
+# 8.138 ns in the functional mode (four times the 30.72 MHz LTE reference).
+# The other clocks, every port budget in nanoseconds and every limit stay.
+# Limits files are merged ahead of the other included files, in the order
+# given, and the first entry that matches binds: the grade's limits go first,
+# so that its core_clk period and decoder port entry (4.3 ns) bind ahead of
+# the block's 8.695 ns and 3.5 ns.
+include = ["signoff/rdm_revd_fast.limits.toml", "signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
+
+# The C1 copy's description with core_clk at 8.138 ns and nothing else
+# changed (make check-revd-fast-description), so that the bench runs at the
+# grade's ratio to fab_clk
+design = "designs/rdm_revd_fast.json"
+
+# A new implementation that keeps nothing from an earlier layout, so there
+# is no frozen start. The drop-in is held by the project's comparison of its
+# abstract with revision B's pins and straps.
+[vars]
+layout = "build/revd/final/final"
+
+[files]
+synth = "build/revc1/synth/rdm.v"
+
+# Timing modes: one SDC, chosen by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/rdm.sdc"]
+vars = { DEC_PORT_NS = "4.3", CORE_PERIOD_NS = "8.138" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdm.sdc"]
+vars = { DEC_PORT_NS = "4.3" }
+
+# Revision B's pin order, against the one that make views-revD builds
+[[rebuilt]]
+committed = "doc/pins_revB.csv"
+built = "build/views/revD/pins_revD.csv"
+
+# Symbols back to back with full ACK and RI vectors, as in release 1.3
+[[goal]]
+figure = "bench_uci_burst_cycles"
+max = 8200
