@@ -6,7 +6,8 @@ core period. For every class the table gives the worst setup slack at the
 slow corner at both periods, its change, the core period at which it reaches
 zero (on the line through the two readings; a class whose slack does not
 move with the core period has none), its slack at the shorter period against
-the setup aim, and the worst hold slack at the fast corner at both periods.
+the setup aim, and the worst hold slack at the fast corner at both periods, and after it the
+settling time of the two-flop synchronizers into each clock at both periods.
 Every line of both reports must parse and both must hold the same classes;
 anything else fails.
 """
@@ -61,6 +62,17 @@ def read(path):
     found = {}
     for number, line in enumerate(lines[1:], 2):
         words = line.split()
+        if words[:1] == ["settle"]:
+            if len(words) != 7 or words[1] != "slow" or words[2] not in ("core_clk", "fab_clk"):
+                fail(f"{path}:{number}: unparsed line {line!r}")
+            try:
+                value = float(words[3])
+            except ValueError:
+                fail(f"{path}:{number}: unparsed settling time {words[3]!r}")
+            if ("settle", words[2]) in found:
+                fail(f"{path}:{number}: settle {words[2]} given twice")
+            found[("settle", words[2])] = (value, words[5:7])
+            continue
         if len(words) < 5 or words[0] not in ("setup", "hold") or words[2] not in CLASS_TITLES:
             fail(f"{path}:{number}: unparsed line {line!r}")
         check, _corner, name, slack = words[:4]
@@ -98,8 +110,10 @@ def main():
         fail(f"the reports are of modes {mode_long} and {mode_short}")
     if set(long) != set(short):
         fail("the reports hold different classes")
-    if set(name for _check, name in long) != set(CLASS_TITLES):
+    if set(name for check, name in long if check != "settle") != set(CLASS_TITLES):
         fail("a class is missing from the reports")
+    if set(name for check, name in long if check == "settle") != {"core_clk", "fab_clk"}:
+        fail("a clock's synchronizers are missing from the reports")
 
     print(f"Mode {mode_long}: core_clk at {period_long:.3f} ns and at {period_short:.3f} ns; "
           f"setup at the slow corner, hold at the fast corner, ns")
@@ -129,6 +143,11 @@ def main():
             aim = "meets" if setup_short >= args.aim else f"{setup_short - args.aim:+.3f}"
         row = [title, cell(setup_long), cell(setup_short), change, zero, aim, cell(hold_long), cell(hold_short)]
         print("   * - " + "\n     - ".join(row))
+    print()
+    print(f"Settling time of the two-flop synchronizers at the slow corner, ns: core_clk "
+          f"{long[('settle', 'core_clk')][0]:.3f} at {period_long:.3f} and {short[('settle', 'core_clk')][0]:.3f} "
+          f"at {period_short:.3f}; fab_clk {long[('settle', 'fab_clk')][0]:.3f} and "
+          f"{short[('settle', 'fab_clk')][0]:.3f}")
     return 0
 
 

@@ -5,7 +5,9 @@
 # CHECK_LAYOUT names the layout (LAYOUT.odb, LAYOUT_rc_slow.spef,
 # LAYOUT_rc_fast.spef); GRADE_REPORT names the report. Each class line is
 #   CHECK CORNER CLASS SLACK PATHS STARTPOINT ENDPOINT
-# with SLACK in ns, or "none" where the class has no path in the mode.
+# with SLACK in ns, or "none" where the class has no path in the mode, and
+# each synchronizer line
+#   settle slow CLOCK TIME FIRST_STAGES STARTPOINT ENDPOINT
 
 source flow/lib/setup.tcl
 
@@ -133,6 +135,37 @@ foreach {check side corner} {setup max slow hold min fast} {
   set all [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1] 0]
   puts $report [format "%s %s all %.4f 1 %s %s" $check $corner [get_property $all slack] \
     [get_full_name [get_property $all startpoint]] [get_full_name [get_property $all endpoint]]]
+}
+# Settling time of the two-flop synchronizers at the slow corner: for each
+# clock, the worst setup path out of a first stage (a register named meta)
+# into a register's D (the second stage; the scan data input is left out), whose slack plus the constraints' setup uncertainty of that clock is the
+# time that the first stage has to settle beyond its clock-to-output, with
+# the wire, the second stage's setup, skew and derate counted
+set setup_uncertainty [dict create core_clk 0.26 fab_clk 0.30]
+foreach clock {core_clk fab_clk} {
+  set firsts {}
+  foreach cell [all_registers -clock $clock -cells] {
+    if {[regexp {\.meta\$_DFF} [get_full_name $cell]]} {
+      lappend firsts $cell
+    }
+  }
+  if {$firsts eq {}} {
+    error "grade timing: no synchronizer first stage on $clock"
+  }
+  set worst ""
+  foreach path [find_timing_paths -from $firsts -path_delay max -scenes slow -sort_by_slack \
+      -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[string match */D [get_full_name [get_property $path endpoint]]]} {
+      set worst $path
+      break
+    }
+  }
+  if {$worst eq ""} {
+    error "grade timing: no setup path out of $clock's synchronizers into a register's D"
+  }
+  set slack [get_property $worst slack]
+  puts $report [format "settle slow %s %.4f %d %s %s" $clock [expr {$slack + [dict get $setup_uncertainty $clock]}] \
+    [llength $firsts] [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 close $report
 puts "grade timing: wrote $::env(GRADE_REPORT)"
