@@ -16,6 +16,8 @@ POWER_THREADS := 4
 # The RTL copy whose SRAM accesses are counted: the ID copy, which revision
 # C was synthesized from
 ACCESS_SRC ?= $(ID_SRC)
+# core_clk's period of the count, ns: the bench's default unless a grade names another
+ACCESS_PERIOD_NS ?= 8.695
 ACCESS_OUT = $(POWER_ANALYSIS_OUT)/activity
 ACCESS_MONITOR = tests/activity/sram_access_monitor.sv tests/activity/sram_access_bind.sv
 
@@ -33,7 +35,7 @@ $(ACCESS_OUT)/rdm_tb: $(ACCESS_MONITOR) $(ACCESS_SRC)/applied
 	  || { tail -20 $(abspath $(ACCESS_OUT))/build.log; exit 1; }
 
 $(POWER_ANALYSIS_OUT)/sram_accesses.csv: $(ACCESS_OUT)/rdm_tb
-	cd $(ACCESS_SRC) && $(abspath $<) +test=workload +period_ns=8.695 +access_csv=$(abspath $@) \
+	cd $(ACCESS_SRC) && $(abspath $<) +test=workload +period_ns=$(ACCESS_PERIOD_NS) +access_csv=$(abspath $@) \
 	  > $(abspath $(ACCESS_OUT))/workload.log 2>&1
 	grep -q '^BENCH PASS$$' $(ACCESS_OUT)/workload.log && ! grep -q '^BENCH FAIL$$' $(ACCESS_OUT)/workload.log
 	@test -f $@

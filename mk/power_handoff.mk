@@ -16,6 +16,7 @@ HANDOFF_REVC1_LABEL = $(if $(filter $(HANDOFF_REVC_SIGNOFF),$(HANDOFF_REVC1_SIGN
 HANDOFF_REVA_SIGNOFF ?=
 HANDOFF_REVB_SIGNOFF ?=
 HANDOFF_REVD_SIGNOFF ?=
+HANDOFF_REVD_FAST_SIGNOFF ?=
 
 HANDOFF_COUNT = $(MAKE) --no-print-directory sram-accesses
 
@@ -27,6 +28,9 @@ handoff-accesses: $(POWER_SRC)/applied $(REVC1_SRC)/applied
 	$(HANDOFF_COUNT) ACCESS_SRC=$(REVC1_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/revc1
 ifneq ($(HANDOFF_REVA_SIGNOFF)$(HANDOFF_REVB_SIGNOFF),)
 	$(HANDOFF_COUNT) ACCESS_SRC=$(ID_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/id
+endif
+ifneq ($(HANDOFF_REVD_FAST_SIGNOFF),)
+	$(HANDOFF_COUNT) ACCESS_SRC=$(REVC1_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/revc1_fast ACCESS_PERIOD_NS=8.138
 endif
 
 HANDOFF_REVISIONS = \
@@ -46,6 +50,14 @@ ifneq ($(HANDOFF_REVD_SIGNOFF),)
 HANDOFF_REVISIONS += --revision "D" $(HANDOFF_REVD_SIGNOFF) $(HANDOFF_OUT)/revc1/sram_accesses.csv "C1 copy"
 else
 HANDOFF_REVISIONS += --not-run "D" "no sign-off output of rdm_revd given"
+endif
+# D at 122.88 MHz: the grade's sign-off output, with the C1 copy's accesses
+# counted over the workload at 8.138 ns
+ifneq ($(HANDOFF_REVD_FAST_SIGNOFF),)
+HANDOFF_REVISIONS += --revision "D at 122.88 MHz" $(HANDOFF_REVD_FAST_SIGNOFF) \
+  $(HANDOFF_OUT)/revc1_fast/sram_accesses.csv "C1 copy at 8.138 ns"
+else
+HANDOFF_REVISIONS += --not-run "D at 122.88 MHz" "no sign-off output of rdm_revd_fast given"
 endif
 
 power-handoff: handoff-accesses
