@@ -36,3 +36,10 @@ built = "build/views/revD/pins_revD.csv"
 [[goal]]
 figure = "bench_uci_burst_cycles"
 max = 8200
+
+# The decoder port's 4.3 ns entry binds: with 0.3 ns less outside the block
+# on the decoder inputs (4.0 ns), the input delay check fails, where the
+# block's 3.5 ns entry would pass it
+[[fault]]
+patch = "tests/faults/dec_input_budget.patch"
+fails = "sdc:input_delay/func"
