@@ -41,3 +41,19 @@ revd-grade-timing: $(GRADE_LAYOUT).odb $(GRADE_LAYOUT)_rc_fast.spef scripts/grad
 .PHONY: test-grade-table
 test-grade-table: revd-grade-timing
 	tests/revd_fast/grade_table_bad.sh $(GRADE_OUT)/func_8.695.txt $(GRADE_OUT)/func_$(REVD_FAST_PERIOD).txt
+
+# The grade's constraints for the top level: revision D's functional
+# constraints resolved on its final layout with core_clk at 8.138 ns, beside
+# D's views, which serve both grades. The resolving script reads the slow
+# extraction from its output folder, so D's is copied there.
+VIEWS ?= build/views
+REVD_FAST_VIEWS = $(VIEWS)/revD_fast
+.PHONY: views-revD-fast
+views-revD-fast: $(REVD_FAST_VIEWS)/$(DESIGN)_func.sdc
+
+$(REVD_FAST_VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/revD/$(DESIGN)_slow.lib $(SDC) flow/views/sdc.tcl
+	@mkdir -p $(@D)
+	cp $(VIEWS)/revD/$(DESIGN)_slow.spef $(@D)/
+	$(call view_pnr,flow/views/sdc.tcl,$(@D)/sdc_func.log,VIEW_OUT=$(@D) VIEW_LAYOUT=$(REVD_FINAL) \
+	  VIEW_SDC=$(SDC) SIGNOFF_MODE=func DEC_PORT_NS=4.3 CORE_PERIOD_NS=$(REVD_FAST_PERIOD))
+	grep -q 'create_clock -name core_clk -period 8.1380' $@
