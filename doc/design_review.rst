@@ -18,7 +18,10 @@ metal-only change and sign-off's notes on frozen checks and equivalence. W1 to W
 readings of release 1.7's plan, revision D, the C1 copy built anew as a drop-in for revision B,
 against the requirements, the specification's memory, timing, floorplan and power-recovery
 sections, the integration notes on clocks and budgets, the clock and closure run records,
-revision B's pin table and the flow's setup and floorplan scripts. Each row gives the failing case, how serious it is, what changed,
+revision B's pin table and the flow's setup and floorplan scripts. X1 to X7 come from a reading
+of release 1.8's plan, revision D signed off again with ``core_clk`` at 8.138 ns, against the
+requirements, the constraints, sign-off's manual and its rule for how included limits bind, the
+testbench's clock handling, the SRAM Liberty and revision D's run records. Each row gives the failing case, how serious it is, what changed,
 and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
@@ -422,3 +425,45 @@ and the test or run that covers it now. A run named
      - The array stays at revision A's place, and the port closes by where its registers are placed (W1). The pin distances are given in the specification (Revision D, Floorplan).
      - the own floorplan check with revision B's windows on revision D's placed layout (run r31) and final layout (run r32)
      - fixed (runs r31 and r32)
+   * - X1
+     - Revision B's budget file has never bound the decoder port. Sign-off merges every included limits file ahead of the other included files, so the block's 3.5 ns ``dec_*`` entry binds and ``rdm_revb.budgets.toml`` never does. A grade mode that drops ``DEC_PORT_NS`` falls back to 3.5 ns and still passes, giving the input pin paths 8.138 - 3.5 - 0.26 = 4.378 ns inside the block instead of 3.578 ns.
+     - serious
+     - The decoder port's 4.3 ns entry is in the grade's locked limits and in revision D's, and both configurations list their locked limits ahead of the block's. Each carries a planted fault that gives the decoder inputs 4.0 ns outside the block and must fail sign-off's input delay check, which it would pass under the 3.5 ns entry. Revision B's configuration keeps the gap, which the release history lists; its budget file's comment now says so.
+     - the fault seen to fail the input delay check with "max at least 4.3" on the grade's configuration (run r34); the faults check of both configurations at sign-off (run r35)
+     - fixed (runs r34 and r35); revision B's gap listed
+   * - X2
+     - A locked limits file not named after its configuration is not required: with the draft name, a grade configuration that left it out would sign off at 115 MHz with no period goal and no power or area bar, and the lock would stay green.
+     - serious
+     - The grade's limits are locked as ``signoff/rdm_revd_fast.limits.toml``, and the grade's configuration is ``signoff/rdm_revd_fast.toml``, which includes it first.
+     - sign-off's lock check on the grade's configuration (runs r34 and r35)
+     - fixed (run r35)
+   * - X3
+     - No hash held revision D's layout, while D's flow reads the constraints that the grade edits, so after the edit ``make signoff`` would rebuild D and compare it with nothing.
+     - serious
+     - Release 1.7's final DEF of D rebuilt on a clean checkout and its hash committed before any constraint edit, held by ``make check-chain-starts`` and seen to fail once on a moved component.
+     - run r33 (sha256 9adea958..., the check seen to fail); D rebuilt with the changed constraints to the same hash (run r34) and in ``make signoff`` (run r35)
+     - fixed (runs r33 to r35)
+   * - X4
+     - Later changes judged at 115 MHz break the grade: a later fix closed at +0.3 ns at 115 MHz reads -0.257 ns at 122.88 MHz, and a path at the +0.6 ns aim keeps +0.043 ns.
+     - serious
+     - From release 1.8 every trial, go or no-go figure and setup aim on a ``core_clk`` path is taken at 8.138 ns. The grade's timing record gives each class's slack at the grade against the aim (specification, Revision D at 122.88 MHz, Margin for later changes).
+     - the class table of ``make revd-grade-timing`` (run r34): at the grade the SRAM reads +0.285 ns (sign-off's margin), the rest of ``core_clk`` +0.351 ns (under the aim, listed), every other class over +0.6 ns
+     - fixed (run r34); the rest of ``core_clk`` under the aim listed
+   * - X5
+     - The reset ports' budget was half a period: 4.35 ns published, 4.069 ns at the grade, so a top that releases the reset 4.3 ns after the edge would exceed the one-period bound.
+     - minor
+     - The core reset's input delay is a time, 4.3475 ns (published as 4.35 ns), at both grades; its one-period bound follows the core period.
+     - sign-off timing of the grade (recovery +1.724 ns at the slow corner, run r34; run r35); the integration notes, Running revision D at 122.88 MHz
+     - fixed (runs r34 and r35)
+   * - X6
+     - 15 x 7.68 MHz is 115.2 MHz, not 115 MHz, so the plan's reason for 115 MHz was wrong by 14 ps of period.
+     - minor
+     - The sentence was taken out of the plan; the first grade stays the specification's 115 MHz.
+     - none needed
+     - fixed in the plan
+   * - X7
+     - The power bar scaled power that does not speed up: 0.6 x 34.03 x 122.88 / 115 = 21.8 mW scales revision B's 2.52 mW AHB slave and configuration on ``fab_clk`` as well.
+     - minor
+     - The locked bar is 21.7 mW: 40% under revision B's 34.03 mW with only its ``core_clk`` share scaled (36.19 mW).
+     - sign-off's power goal on the grade's configuration (20.14 mW in run r34; run r35)
+     - fixed (run r35)

@@ -40,6 +40,9 @@ Release 1.7 adds revision D, revision C1's function built anew in revision B's o
 and section Replacing revision B with revision D says what changes when it takes revision B's
 place.
 
+Release 1.8 signs off the same revision D with ``core_clk`` at 122.88 MHz as well, and section
+Running revision D at 122.88 MHz says what a top level at that clock needs.
+
 What the top level receives
 ===========================
 
@@ -1385,6 +1388,128 @@ Revision B's sign-off figure of 34.026 mW agrees with the 34.0 mW that release 1
 and 28.753 mW with its SRAM accesses counted. The counted figures are the project's own
 estimates, not sign-off results. They leave out the SRAMs' pin energy outside the clock arcs, so
 they are low by that amount. A top level should budget from them.
+
+Running revision D at 122.88 MHz
+================================
+
+Revision D signs off with ``core_clk`` at 8.138 ns (122.88 MHz) as well as at 8.695 ns (115 MHz),
+from one GDS (Crossfield-RDM specification, section Revision D at 122.88 MHz). ``fab_clk`` stays
+at 100 MHz and scan shift at 25 MHz.
+
+What the top level changes
+--------------------------
+
+Nothing in the floorplan, pins, straps, views or mean clock arrivals: the layout is release 1.7's
+revision D (final DEF sha256 9adea958..., held by ``make check-chain-starts``), and its abstract,
+netlist, parasitics and timing models serve both grades, since a timing model's arcs do not
+depend on the period. The top's own constraints take ``core_clk`` at 8.138 ns and keep every
+port budget in nanoseconds. ``make views-revD-fast`` writes the block's functional constraints
+resolved on its layout at the grade (``build/views/revD_fast/rdm_func.sdc``): the same budgets
+as revision D's at 115 MHz, with the core reset's bound and the crossing bounds at 8.138 ns and
+the scan ports' half-period budgets at 4.069 ns (in functional mode those ports are held or
+unused).
+
+Slack by interface
+------------------
+
+Worst setup slack at the slow corner inside the block, by interface, against the budgets of
+section Port budgets (4.3 ns on ``dec_*``), on the project's extraction in the router (``make
+revd-grade-timing``, run r34). Hold does not depend on the period and is the same at both
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup at 115 MHz (ns)
+     - setup at 122.88 MHz (ns)
+     - hold (ns)
+   * - LLR stream inputs / ``llr_tready``
+     - +2.729 / +3.132
+     - +2.172 / +2.575
+     - +0.211 / +0.359
+   * - ``uci_tready`` / ACK/RI stream outputs
+     - +1.916 / +3.414
+     - +1.359 / +2.857
+     - +0.109 / +0.208
+   * - decoder port inputs / outputs
+     - +1.556 / +1.986
+     - +0.999 / +1.429
+     - +0.238 / +0.214
+   * - AHB inputs / outputs and ``irq``
+     - +1.174 / +3.541
+     - +1.174 / +3.541
+     - +0.136 / +0.126
+   * - ``core_rst_n`` (recovery) / ``fab_rst_n``
+     - +2.281 / +3.392
+     - +1.724 / +3.392
+     - none (no removal check)
+
+Sign-off's own worst figures at the grade are in run r35.
+
+Times at both clocks
+--------------------
+
+The decoder port's latency and the collection bounds are in cycles and stay so; in time they
+shorten with the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+     - at 115 MHz
+     - at 122.88 MHz
+   * - read data after the read's edge (``dec_rd_sys`` and the parity streams)
+     - 3
+     - 26.09 ns
+     - 24.41 ns
+   * - clear of the banks after ``dec_release`` or a core reset
+     - 512
+     - 4.452 us
+     - 4.167 us
+   * - collection of a 14,400-LLR subframe at 8 lanes after its last beat
+     - 2,600
+     - 22.61 us
+     - 21.16 us
+   * - longest collection, one symbol period
+     - 8,200
+     - 71.30 us
+     - 66.73 us
+
+The LTE symbol period of 71.4 us is 8,214 cycles at 115 MHz and 8,777 at 122.88 MHz. The
+locked bench spaces its symbols 8,214 cycles apart at either clock, so at the grade it is harder
+than the air interface. At the grade it collected the sustained workload in 1,904 cycles (bar
+2,600), its longest collection took 5,983 cycles (bar 8,200) and a burst of ACK/RI vectors
+3,995 cycles (bar 8,200), the same cycle counts as at 115 MHz (run r34).
+
+The reset release
+-----------------
+
+``core_rst_n`` may be released up to 4.35 ns after ``core_clk``'s edge at the block's pin at
+either grade (the constraints take 4.3475 ns, half the 115 MHz period); its bound from the pin
+is one period, 8.138 ns at the grade, outside delay included. ``fab_rst_n`` keeps 5.0 ns.
+
+Synchronizers
+-------------
+
+Each crossing's two-register synchronizer gives its first stage 7.867 ns to settle into
+``core_clk`` at 115 MHz and 7.310 ns at 122.88 MHz (0.557 ns less), and 8.885 ns into
+``fab_clk`` at either grade: the worst setup slack from a first stage to its second at the slow
+corner plus the clock's setup uncertainty (run r34). The handshakes' data bounds are the shorter
+period, 8.138 ns at the grade.
+
+Power
+-----
+
+POWER_TABLE
+
+Later changes
+-------------
+
+One GDS serves both grades, so every later change to revision D is judged at 8.138 ns: every
+trial, go or no-go figure and setup aim on a ``core_clk`` path. A path at the project's +0.6 ns
+aim at 115 MHz keeps only +0.043 ns at the grade.
 
 Limits of the views
 ===================

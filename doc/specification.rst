@@ -2691,3 +2691,149 @@ then writes the final layout (``make revd``). Three things are added for the dro
 
 The round's gate on the final layout reads +0.842 ns of setup at the slow corner (an SRAM's read
 data into its ``rdata`` register) and +0.056 ns of hold at the fast corner.
+
+Revision D at 122.88 MHz
+========================
+
+Release 1.8 signs off release 1.7's revision D a second time, with ``core_clk`` at 8.138 ns (122.88
+MHz, four times the 30.72 MHz LTE reference), for a product of the main chip that clocks its
+receive chain there. One GDS serves both grades: the layout, the views and the masks are
+revision D's, held by its hash (run r33). Nothing else moves. ``fab_clk`` stays at 100 MHz and
+scan shift at 25 MHz; the uncertainties (260 ps of setup on ``core_clk``, 50 ps of hold), the 5%
+derates and the corners stay; every port budget stays in nanoseconds, since the neighbours'
+logic takes the same time at either clock, so the block's own share of each port path shrinks
+by 0.557 ns; the decoder port's latency and the collection bounds stay in cycles (2,600 and
+8,200); and the insertion delay, skew and layout limits stay.
+
+Constraints
+-----------
+
+The constraints take the functional ``core_clk`` period from the mode's ``CORE_PERIOD_NS``,
+8.695 ns unless it is set; the grade's configuration (``signoff/rdm_revd_fast.toml``) sets
+8.138 ns. The core reset port's input delay is a time at both grades, 4.3475 ns (half of 8.695
+ns, published as 4.35 ns), where it was half the period, so that it does not shrink to 4.069 ns
+at the grade (review finding X5). The reset ports' one-period bounds and the crossing bounds
+(the shorter of the two periods) follow the core period, so they tighten from 8.695 to 8.138 ns.
+With the variable unset every earlier configuration reads exactly the values that it read
+before, and revision D rebuilt with the changed constraints to run r33's hash.
+
+The grade's design description, ``designs/rdm_revd_fast.json``, is revision C1's with
+``core_clk``'s period and target at 8.138 ns and nothing else changed (``make
+check-revd-fast-description``), so that the locked testbench, its gate-level runs and the
+mutants run at 8.138 ns against ``fab_clk``'s 10 ns.
+
+Which limits bind
+-----------------
+
+Sign-off reads every included limits file ahead of the configuration's other included files, in
+the order listed, and the first entry that matches binds. Revision B's budget file was listed
+ahead of the block's limits, but as an ordinary file it came after them, so the block's 3.5 ns
+decoder entry bound revision B's decoder port items, and only the mode's ``DEC_PORT_NS`` kept
+the constraints at 4.3 ns (review finding X1). Revision D's configuration now lists its locked
+limits, which carry the 4.3 ns entry, ahead of the block's, and the grade's configuration lists
+the grade's locked limits first: ``core_clk`` at most 8.138 ns with the same uncertainty, the
+decoder port at 4.3 ns each way, the constraints' period at most 8.138 ns, 21.7 mW at the
+workload and revision A's cell area. Sign-off's items give no bound for a port, so each of the
+two configurations carries a planted fault (``tests/faults/dec_input_budget.patch``) that gives
+the decoder inputs 4.0 ns outside the block: sign-off's input delay check must fail on it, which
+it would not if the 3.5 ns entry bound. Revision B's configuration keeps the gap, since revision
+B is held by its hash and not signed off again.
+
+Timing at the grade
+-------------------
+
+Every whole-cycle path loses exactly 0.557 ns at the grade and every half-period path 0.279 ns,
+because the uncertainty and the derates act on delays and not on the period. ``make
+revd-grade-timing`` times revision D's final layout on the project's extraction in the router,
+as the setup round does, in both modes at 8.695 and 8.138 ns, and gives each path class's worst
+setup slack at the slow corner and hold slack at the fast corner, and the core period at which
+setup reaches zero on the line through both readings (run r34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (functional mode)
+     - setup at 8.695 ns
+     - setup at 8.138 ns
+     - zero at period (ns)
+   * - SRAM read into its capture register
+     - +0.842
+     - +0.285
+     - 7.853
+   * - half period into the falling-edge launch registers
+     - +1.281
+     - +1.003
+     - 6.133
+   * - half period into the launch gates
+     - +1.038
+     - +0.759
+     - 6.619
+   * - launch registers into the SRAMs
+     - +1.940
+     - +1.662
+     - 4.815
+   * - decoder port inputs / outputs
+     - +1.556 / +1.986
+     - +0.999 / +1.429
+     - 7.139 / 6.709
+   * - LLR stream inputs / output
+     - +2.729 / +3.132
+     - +2.172 / +2.575
+     - 5.966 / 5.564
+   * - ACK/RI stream input / outputs
+     - +1.916 / +3.414
+     - +1.359 / +2.857
+     - 6.779 / 5.281
+   * - core reset port
+     - +2.281
+     - +1.724
+     - 6.414
+   * - crossings, core_clk to fab_clk / fab_clk to core_clk
+     - +5.953 / +7.254
+     - +5.396 / +6.697
+     - 2.742 / 1.441
+   * - rest of core_clk
+     - +0.908
+     - +0.351
+     - 7.787
+   * - AHB inputs / outputs, fabric reset, rest of fab_clk
+     - +1.174 / +3.541 / +3.392 / +4.835
+     - the same
+     - not set by core_clk
+
+Each class loses what the arithmetic says, and the worst slack at the grade is +0.285 ns, as the
+plan expected, so revision D's layout meets the grade without a change and no revision D2 is
+made. The block's period limit is 7.853 ns (127.3 MHz), set by the SRAM reads; the SRAM Liberty
+gives no least period and a least pulse width of 0.4 ns. Hold does not depend on the period
+except on the half-period paths, whose hold slack grows: the worst hold, +0.056 ns at the fast
+corner, is the same at both grades. Scan shift runs at 40 ns at both grades and reads the same
+slack (+15.674 ns setup, +0.056 ns hold). The full table of both modes, with hold and the slack
+against the +0.6 ns aim, is in run r34.
+
+Synchronizers
+-------------
+
+Each crossing goes through a two-register synchronizer. The settling time that a first stage
+has beyond its clock-to-output is the worst setup slack from a first stage to its second stage
+at the slow corner plus the clock's setup uncertainty, which counts the wire, the second stage's
+setup, skew and derate. Into ``core_clk`` it is 7.867 ns at 115 MHz and 7.310 ns at 122.88 MHz
+(``u_cfg_sync.u_status_ack_sync``), 0.557 ns less; into ``fab_clk`` it is 8.885 ns at either
+grade (``u_ahb_regs.u_ack_sync``). The project has no characterized metastability figures for
+the kit's flip-flops, so no failure rate is given for either grade.
+
+Margin for later changes
+------------------------
+
+One GDS serves both grades, so every later change must pass at 8.138 ns too. From this release
+on, every trial, go or no-go figure and setup aim on a ``core_clk`` path is taken at 8.138 ns (a
+path at the +0.6 ns aim at 115 MHz keeps only +0.043 ns at the grade, review finding X4). At the
+grade, the classes against the aim are:
+
+- the SRAM reads into their capture registers beside the pins, +0.285 ns: they hold no logic
+  that a change could reach, so their margin is sign-off's;
+- the rest of ``core_clk``, +0.351 ns, 0.249 ns under the aim: the worst is a configuration
+  register of the bit collector into the enable of a clock gate copy in its block setup unit
+  (``u_bit_collect.u_setup.u_divide_gate.u_cell_copy2``). A change that reaches this cone must
+  win its margin back in the change;
+- every other class meets the aim at the grade: the half-period paths by +0.159 ns at least,
+  the decoder port's inputs by +0.399 ns and every other port and crossing by more.

@@ -406,3 +406,14 @@ commit that it ran and its record.
      - as r32
      - as r32
      - r33_release_1_7_hash.rst
+   * - r34 revision D at 122.88 MHz: the locked bench at 8.138 ns, a sign-off run of the grade without the DRC decks, the decoder port's fault, and each path class at both periods
+     - 6b28b77 to 7fc218e (working build, D at r33's hash)
+     - sign-off without the DRC decks passed 26 checks at the grade; 20.14 mW
+     - +0.285 (122.88 MHz), +0.842 (115 MHz)
+     - 0
+     - +0.056 (fast corner)
+     - 0
+     - not run (r35)
+     - 1,005,107 (D)
+     - 51.1% (D)
+     - r34_revd_grade_trial.rst
