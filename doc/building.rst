@@ -32,7 +32,10 @@ Make targets
        netlist and the early sign-off run; revision D through placement from the C1 copy's
        netlist with its log and floorplan checks and its early sign-off run
        (``signoff/rdm_revd.toml``), in place of revision C's placement step, since ``make
-       signoff`` holds revision C's layout by hash
+       signoff`` holds revision C's layout by hash; the 122.88 MHz grade's design description
+       against C1's (and that comparison on four changed copies) and the locked bench's twelve
+       runs at 8.138 ns (``signoff/rdm_revd_fast.toml``, lock, design and bench); the grade's
+       coverage, mutants and gate-level runs are left to ``make signoff``, within CI's time
    * - ``make gds``
      - revision A as released in 1.1: synthesis, floorplan, power grid, scan, placement, clock
        tree, routing and GDS in ``build/rdm/flow``; a stage reruns only when its inputs change
@@ -62,8 +65,9 @@ Make targets
        of sign-off's macro part, the project's estimate (``HANDOFF_REVC_SIGNOFF``,
        ``HANDOFF_REVC1_SIGNOFF``); ``HANDOFF_REVB_SIGNOFF`` adds revision B, for which a
        power-only sign-off run of ``rdm_revb`` on revision B's rebuilt layout is accepted, and
-       ``HANDOFF_REVD_SIGNOFF`` adds revision D; a revision whose output is not named is listed
-       as not run
+       ``HANDOFF_REVD_SIGNOFF`` adds revision D and ``HANDOFF_REVD_FAST_SIGNOFF`` revision D at
+       122.88 MHz, whose accesses are counted at 8.138 ns; a revision whose output is not named
+       is listed as not run
    * - ``make revc1-src``, ``make revc1-synth``, ``make revc1-unit``, ``make revc1-bench-done-lost``
      - release 1.6's C1 copy: the power copy with ``eco/rdm_lost.patch`` in ``build/revc1/src``,
        its synthesis, its unit benches (``tests/lost`` among them) and the top-level bench's
@@ -114,18 +118,33 @@ Make targets
        revisions C and C1 against release 1.4's pins and revision D's against revision B's;
        release 1.6's revision C1, release 1.5's revision C, release 1.3's layouts and the chain's
        starts held to their hashes (``check-chain-starts``, and ``test-chain-starts-check`` on
-       changed DEFs); then ``signoff run`` on ``signoff/rdm_revd.toml`` and
-       ``own-checks-revd``; ``SIGNOFF_FLAGS=--release`` or ``--record`` passes through, and
-       ``SIGNOFF_CONFIGS="rdm_revd rdm_revc1"`` signs off revision C1 too, two at a time; the
-       other configurations run by name
+       changed DEFs), and release 1.7's revision D to its own; then ``signoff run`` on
+       ``signoff/rdm_revd.toml`` (115 MHz) and ``signoff/rdm_revd_fast.toml`` (122.88 MHz), two
+       at a time on seven cores each, and ``own-checks-revd``; ``SIGNOFF_FLAGS=--release`` or
+       ``--record`` passes through, and ``SIGNOFF_CONFIGS`` names other configurations
    * - ``make check-chain-starts``, ``make test-chain-starts-check``
      - the final DEFs of the chain's starts (release 1.1's and 1.2's revision A) against
        ``runs/chain_starts.sha256`` (run r17), of release 1.3's spares layout, revision A as
        delivered and revision B against ``runs/release_1_3.sha256`` (run r20), of release 1.5's
        revision C against ``runs/release_1_5.sha256`` (run r26) and of release 1.6's revision C1
-       against ``runs/release_1_6.sha256`` (run r30), each built first where needed; the test
-       moves one component in copies of the ID layout's, revision C's and revision C1's DEFs and
-       sees the check fail on each
+       against ``runs/release_1_6.sha256`` (run r30) and of release 1.7's revision D against
+       ``runs/release_1_7.sha256`` (run r33), each built first where needed; the test moves one
+       component in copies of the ID layout's and revisions C's, C1's and D's DEFs and sees the
+       check fail on each
+   * - ``make revd-grade-timing``, ``make test-grade-table``
+     - each path class of revision D's final layout on its extraction, in both modes at 8.695
+       and 8.138 ns: worst setup at the slow corner, worst hold at the fast corner, the period at
+       which setup reaches zero, the slack at the grade against the +0.6 ns aim, and the
+       synchronizers' settling time (``build/revd/final/grade/table_*.rst``); the test sees the
+       table fail on a slack that is not a number, a missing class, reports of two modes and a
+       cut line
+   * - ``make views-revD-fast``
+     - the 122.88 MHz grade's constraints for the top level: revision D's functional
+       constraints resolved on its layout with ``core_clk`` at 8.138 ns
+       (``build/views/revD_fast/rdm_func.sdc``)
+   * - ``make check-revd-fast-description``, ``make test-revd-fast-description``
+     - the grade's design description against C1's but for ``core_clk``'s period and target,
+       and the comparison on four changed copies
    * - ``make own-checks-revd``
      - the own checks on revision D's final layout: floorplan with revision B's pin windows,
        clock tree at both corners, TopMetal2 spacing, scan shift through the eight chains,
