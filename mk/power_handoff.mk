@@ -33,9 +33,16 @@ ifneq ($(HANDOFF_REVD_FAST_SIGNOFF),)
 	$(HANDOFF_COUNT) ACCESS_SRC=$(REVC1_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/revc1_fast ACCESS_PERIOD_NS=8.138
 endif
 
+# HANDOFF_REVC_SIGNOFF= (empty) lists revisions C and C1 as not run, for a
+# checkout whose make signoff signed off revision D alone
+ifneq ($(HANDOFF_REVC_SIGNOFF),)
 HANDOFF_REVISIONS = \
   --revision "C (release 1.5)" $(HANDOFF_REVC_SIGNOFF) $(HANDOFF_OUT)/revc/sram_accesses.csv "power copy" \
   --revision "$(HANDOFF_REVC1_LABEL)" $(HANDOFF_REVC1_SIGNOFF) $(HANDOFF_OUT)/revc1/sram_accesses.csv "C1 copy"
+else
+HANDOFF_REVISIONS = --not-run "C (release 1.5)" "no sign-off output of rdm_revc given" \
+  --not-run "C1" "no sign-off output of rdm_revc1 given"
+endif
 ifneq ($(HANDOFF_REVA_SIGNOFF),)
 HANDOFF_REVISIONS += --revision "A as delivered" $(HANDOFF_REVA_SIGNOFF) $(HANDOFF_OUT)/id/sram_accesses.csv "ID copy"
 else
