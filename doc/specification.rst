@@ -1359,7 +1359,9 @@ Timing closure
 Timing is closed by a timing ECO on the routed extraction, with the router's timer set to read
 as sign-off does, 0.66 ns of setup margin and 0.05 ns of hold margin, the figures of run r17's
 correlation. The aims are a setup slack of at least +0.6 ns and a hold slack of at least +0.030
-ns in functional and shift mode at every corner. DRC with the kit's extra rules, LVS and the
+ns in functional and shift mode at every corner. From release 1.8 on, a change to revision D
+takes its setup aim on ``core_clk`` paths at 8.138 ns (section Revision D at 122.88 MHz, Margin
+for later changes). DRC with the kit's extra rules, LVS and the
 antenna check must come out clean. Revision C has a sign-off configuration of its own with the
 locked limits and no frozen table, because it keeps nothing from an earlier layout.
 
