@@ -1502,7 +1502,36 @@ period, 8.138 ns at the grade.
 Power
 -----
 
-POWER_TABLE
+Power at the sustained workload at the typical corner, on sign-off's basis and with the SRAM
+accesses counted on the C1 copy with the locked testbench over the same workload (section
+Replacing revision B with revision D, Power), from run r35's record run of both configurations.
+At the grade the workload takes 459.7 us instead of 491.1 us, so the same accesses cost more
+per second. ``make power-handoff`` with ``HANDOFF_REVD_FAST_SIGNOFF`` writes the row of the
+grade, whose accesses are counted at 8.138 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision D
+     - sign-off (mW)
+     - of it the SRAMs (mW)
+     - SRAMs counted (mW)
+     - with the SRAMs counted (mW)
+   * - at 115 MHz (bar 20.4 mW)
+     - 18.920
+     - 4.841
+     - 14.674
+     - 28.753
+   * - at 122.88 MHz (bar 21.7 mW)
+     - 20.145
+     - 5.172
+     - 15.680
+     - 30.653
+
+The grade draws 1.22 mW (6.5%) more on sign-off's basis, less than the clock ratio's 6.9%
+because ``fab_clk``'s part does not scale, and 1.90 mW more with the SRAM accesses counted. The
+counted figures are the project's own estimates, not sign-off results, as for revision D at 115
+MHz; a top level should budget from them.
 
 Later changes
 -------------
