@@ -19,6 +19,13 @@ mode unless a row says otherwise.
      - figures recorded at
      - release run, buildable from
      - documents to
+   * - 1.8
+     - revision D signed off again at 122.88 MHz, the same GDS; revisions A, B, C, C1 and D held
+       by hash
+     - r35, 7fc218e
+     - d283b38
+     - d283b38
+     - the last commit of release 1.8
    * - 1.7
      - revision D, the C1 copy built anew as revision B's drop-in; revisions A, B, C and C1 held
        by hash
@@ -69,6 +76,124 @@ mode unless a row says otherwise.
      - ea18ace
      - ea18ace
      - e84cdd2
+
+Release 1.8
+===========
+
+Release 1.8 signs off release 1.7's revision D a second time, with ``core_clk`` at 8.138 ns
+(122.88 MHz, four times the 30.72 MHz LTE reference), for the main chip's second product, which
+clocks its receive chain there and takes the same block. One GDS serves both grades: revision
+D's layout, views and masks are release 1.7's, and its final DEF is held by hash. ``fab_clk``,
+scan shift, the uncertainties, the derates, the corners, every port budget in nanoseconds, the
+latency and collection bounds in cycles and every layout limit stay (specification, Revision D
+at 122.88 MHz; integration notes, Running revision D at 122.88 MHz). The grade's bars are
+locked in ``signoff/rdm_revd_fast.limits.toml``: ``core_clk`` at most 8.138 ns, the decoder port
+at 4.3 ns, the constraints' period at most 8.138 ns, 21.7 mW at the workload and revision A's
+cell area. The testbench, the patches and the design descriptions that were locked stay as they
+were; the grade adds a design description of its own, C1's with ``core_clk`` at 8.138 ns.
+
+Before any change to the constraints, revision D was rebuilt on a clean checkout of 9d86527 and
+its final DEF equalled release 1.7's byte for byte (run r33, sha256 9adea958...); its hash joined
+``make check-chain-starts``, and the check was seen to fail on a moved component. The
+constraints then took the core period from the mode's ``CORE_PERIOD_NS`` (8.695 ns unless set)
+and the core reset's budget as a time (4.3475 ns at both grades). Every earlier configuration
+reads the same values, and revision D rebuilt with the change to the same hash. Revision D's
+configuration now lists its locked limits ahead of the block's, so that their decoder entry of
+4.3 ns binds, and a planted fault in each configuration shows it (review finding X1).
+
+The trial (run r34) ran the locked bench at 8.138 ns on the C1 copy, with the same cycle counts
+and the same five surviving mutants as at 115 MHz, and timed revision D's layout at both periods
+by path class: every whole-cycle class lost 0.557 ns and every half-period class 0.279 ns, the
+worst slack at the grade was +0.285 ns (an SRAM's read data into its capture register beside the
+pins) and the block's period limit 7.853 ns. So the layout meets the grade as it is, and no
+revision D2 was made.
+
+The figures come from run r35, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 7fc218e, which rebuilt every layout to its hash and signed off revision D under both
+configurations two at a time: SIGNOFF PASS for ``signoff/rdm_revd.toml`` (115 MHz, 31 passed)
+and for ``signoff/rdm_revd_fast.toml`` (122.88 MHz, 31 passed), each with the kit's DRC deck and
+its extra rules (862 rules, no marker), LVS clean and its decoder fault caught. The project's own
+checks on revision D gave 17 passed and none failed (the ECO change check skipped). The run took
+106 minutes, 73 of them in the extra DRC rules, which run on one core. Commit d283b38 holds the
+recorded figures; revision D's at 115 MHz are unchanged. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of d283b38, gave SIGNOFF PASS for both
+configurations (32 passed each, the record compared 17 of 17, nothing open; the kit's extra DRC
+rules left out, as sign-off does at a release of over 10,000 cells) and the own checks again, in
+38 minutes. Revision D's final DEF was the same byte for byte in every run (sha256
+9adea958...6e).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - specification
+     - revision D at 115 MHz (r35)
+     - revision D at 122.88 MHz (r35)
+   * - ``core_clk`` period in the constraints
+     - 8.695 ns; 8.138 ns at most at the grade
+     - 8.695 ns
+     - 8.138 ns
+   * - worst setup, hold
+     - 0 ns or more (aims +0.6 and +0.03 ns)
+     - +0.842, +0.056 ns
+     - +0.285, +0.056 ns
+   * - scan shift setup
+     - 25 MHz
+     - +15.67 ns
+     - +15.67 ns
+   * - ``core_rst_n`` recovery, slow
+     - 4.35 ns outside, one period bound
+     - +2.281 ns
+     - +1.724 ns
+   * - power at the workload, typical corner
+     - 20.4 mW at most at 115 MHz, 21.7 mW at the grade
+     - 18.92 mW
+     - 20.14 mW
+   * - power with the SRAM accesses counted (project's estimate)
+     - no limit
+     - 28.75 mW
+     - 30.65 mW
+   * - standard-cell area
+     - 1,009,786 um2 at most
+     - 1,005,107 um2
+     - the same layout
+   * - function at the grade: collection of the workload, every run, ``uci_burst``
+     - 2,600, 8,200 and 8,200 cycles
+     - 1,904, 5,983 and 3,995 cycles
+     - 1,904, 5,983 and 3,995 cycles
+   * - coverage and mutants
+     - 90% and 90%; 85% of 30, 70% of 20
+     - 99.9% and 99.9%; 93% and 85%
+     - 99.9% and 99.9%; 93% and 85%
+
+Changed from release 1.7: the constraints' core period variable and the core reset's budget in
+nanoseconds; revision D's configuration with its locked limits first and the decoder fault;
+``signoff/rdm_revd_fast.toml``, ``designs/rdm_revd_fast.json`` and the comparison of the
+description with C1's; ``make signoff`` with both configurations, two at a time on seven cores
+each, and revision D held by hash; ``make revd-grade-timing`` (each path class at both periods,
+with the synchronizers' settling time); ``make views-revD-fast`` (the grade's constraints for the
+top level); the power hand-off with a row for the grade and its accesses counted at 8.138 ns; CI,
+which compares the grade's description and runs the locked bench at 8.138 ns.
+
+Open at the release:
+
+- Revision B's configuration still lists its budget file ahead of the block's limits, where it
+  never binds: the block's 3.5 ns decoder entry bounds revision B's decoder items, and only the
+  constraints' ``DEC_PORT_NS`` of the mode keeps 4.3 ns there (review finding X1). Revision B is
+  held by its hash and was not signed off again, so its release 1.3 sign-off stands with that
+  gap.
+- At the grade the rest of ``core_clk`` has +0.351 ns, 0.249 ns under the +0.6 ns aim that later
+  changes are judged by (a configuration register of the bit collector into the enable of a
+  clock gate copy); the SRAM reads have +0.285 ns, sign-off's margin.
+- The reset release is published as 4.35 ns and the constraints take 4.3475 ns, half the 115 MHz
+  period, so that every earlier configuration reads its old value; a release between the two
+  lies 2.5 ps outside the signed-off bound.
+- The grade's coverage, mutants and gate-level runs are in ``make signoff``, not in CI, which runs
+  the grade's bench alone within its time.
+- No failure rate is given for the synchronizers: the kit's flip-flops have no characterized
+  metastability figures here; their settling time is given at both clocks.
+- Release 1.7's open points stand.
 
 Release 1.7
 ===========

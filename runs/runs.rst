@@ -417,3 +417,14 @@ commit that it ran and its record.
      - 1,005,107 (D)
      - 51.1% (D)
      - r34_revd_grade_trial.rst
+   * - r35 sign-off of release 1.8: revision D at 115 MHz and at 122.88 MHz, record and release runs on clean checkouts
+     - 7fc218e (record run), release run on d283b38
+     - GDS and sign-off: SIGNOFF PASS for both configurations at the record and the release run, own checks 17 of 17 (2 skipped), every layout equal to its hash; 18.92 and 20.14 mW
+     - +0.842 (115 MHz), +0.285 (122.88 MHz)
+     - 0
+     - +0.056 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,005,107 (D)
+     - 51.1% (D)
+     - r35_revd_grade_signoff.rst
