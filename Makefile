@@ -149,13 +149,14 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.gds.sum
 check-clock-tree: $(LAYOUT_OUT)/final.def
 	for corner in slow fast; do \
 	  CLOCK_CHECK_DEF=$(LAYOUT_OUT)/final.def CLOCK_CHECK_CORNER=$$corner FLOW_DESIGN=$(DESIGN) \
-	    openroad -no_init -threads $(THREADS) -exit scripts/check_clock_tree.tcl > $(LAYOUT_OUT)/final_clock_$$corner.log 2>&1; \
+	    openroad -no_init -threads $(THREADS) -exit scripts/check_clock_limits.tcl > $(LAYOUT_OUT)/final_clock_$$corner.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL) ' $(LAYOUT_OUT)/final_clock_$$corner.log; \
 	  test $$status -eq 0 || { tail -5 $(LAYOUT_OUT)/final_clock_$$corner.log; exit 1; }; \
 	done
 
 test-clock-tree-check: $(LAYOUT_OUT)/final.def
 	tests/layout/clock_early_sram.sh $(LAYOUT_OUT)/final.def
+	tests/layout/clock_late_root.sh $(LAYOUT_OUT)/final.def
 
 check-tm2-spacing: $(LAYOUT_OUT)/final.def
 	python3 scripts/check_tm2_spacing.py $(LAYOUT_OUT)/final.def

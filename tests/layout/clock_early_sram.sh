@@ -17,7 +17,7 @@ if [ "$(grep -c 'u_bank_s0.u_mem A_CLK' "$work/early.def")" -ne 1 ] \
 fi
 
 CLOCK_CHECK_DEF=$work/early.def CLOCK_CHECK_CORNER=slow FLOW_DESIGN=rdm \
-  openroad -no_init -exit scripts/check_clock_tree.tcl > "$work/check.log" 2>&1
+  openroad -no_init -exit scripts/check_clock_limits.tcl > "$work/check.log" 2>&1
 status=$?
 grep -E '^(pass|FAIL) ' "$work/check.log"
 grep earliest "$work/early_clock_slow.rpt"
