@@ -17,7 +17,7 @@ $(REVD_FINAL)/timing.sum: $(REVD_OUT)/final.odb $(REVD_OUT)/final_rc_fast.spef $
 	$(inputs_sum)
 $(REVD_FINAL)/final.odb: $(REVD_FINAL)/timing.sum
 	@mkdir -p $(REVD_FINAL)
-	FLOW_DESIGN=$(DESIGN) FLOW_BLOCK=rdm_revd FLOW_OUT=$(REVD_FINAL) FLOW_NETLIST=$(REVC1_NETLIST) FLOW_SDC="$(SDC)" \
+	FLOW_DESIGN=$(DESIGN) FLOW_BLOCK=rdm_revd FLOW_OUT=$(REVD_FINAL) FLOW_NETLIST=$(REVD_NETLIST) FLOW_SDC="$(SDC)" \
 	FLOW_THREADS=$(THREADS) FLOW_STAGE=revd_timing FLOW_HOOKS=$(REVD_ROUND_HOOKS) DEC_PORT_NS=$(REVD_DEC_PORT_NS) \
 	ROUND_START=$(REVD_OUT)/final ROUND_NAME="revision D round" ROUND_STEM=revd_timing \
 	ROUND_PRE_REPAIR=flow/rdm_revd/round.tcl \

@@ -12,7 +12,7 @@ define view_pnr
 	  $(PNR) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
-# $(call view_rules,REVISION,LAYOUT FOLDER,DECODER PORT BUDGET)
+# $(call view_rules,REVISION,LAYOUT FOLDER,DECODER PORT BUDGET,FABRIC RESET RELEASE)
 define view_rules
 $(VIEWS)/$(1)/$(DESIGN).lef: $(2)/final.def flow/views/abstract.tcl
 	$$(call view_pnr,flow/views/abstract.tcl,$(VIEWS)/$(1)/abstract.log,VIEW_OUT=$(VIEWS)/$(1) VIEW_LAYOUT=$(2))
@@ -21,19 +21,19 @@ $(VIEWS)/$(1)/$(DESIGN).v: $(VIEWS)/$(1)/$(DESIGN).lef
 
 $(VIEWS)/$(1)/$(DESIGN)_%.lib: $(2)/final.def $(VIEWS)/$(1)/model.sdc flow/views/model.tcl
 	$$(call view_pnr,flow/views/model.tcl,$(VIEWS)/$(1)/model_$$*.log,VIEW_OUT=$(VIEWS)/$(1) VIEW_LAYOUT=$(2) \
-	  VIEW_CORNER=$$* VIEW_SDC=$(VIEWS)/$(1)/model.sdc SIGNOFF_MODE=func DEC_PORT_NS=$(3))
+	  VIEW_CORNER=$$* VIEW_SDC=$(VIEWS)/$(1)/model.sdc SIGNOFF_MODE=func DEC_PORT_NS=$(3) FAB_RESET_RELEASE=$(4))
 $(VIEWS)/$(1)/$(DESIGN)_%.spef: $(VIEWS)/$(1)/$(DESIGN)_%.lib
 	@test -f $$@
 
 # Shift models read the SPEF that the functional session of their corner wrote
 $(VIEWS)/$(1)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(1)/$(DESIGN)_%.lib $(VIEWS)/$(1)/model.sdc flow/views/model.tcl
 	$$(call view_pnr,flow/views/model.tcl,$(VIEWS)/$(1)/model_shift_$$*.log,VIEW_OUT=$(VIEWS)/$(1) VIEW_LAYOUT=$(2) \
-	  VIEW_CORNER=$$* VIEW_SDC=$(VIEWS)/$(1)/model.sdc SIGNOFF_MODE=shift DEC_PORT_NS=$(3))
+	  VIEW_CORNER=$$* VIEW_SDC=$(VIEWS)/$(1)/model.sdc SIGNOFF_MODE=shift DEC_PORT_NS=$(3) FAB_RESET_RELEASE=$(4))
 
 $(addprefix $(VIEWS)/$(1)/$(DESIGN)_,$(addsuffix .sdc,$(VIEW_MODES))): $(VIEWS)/$(1)/$(DESIGN)_%.sdc: \
     $(VIEWS)/$(1)/$(DESIGN)_slow.lib $(SDC) flow/views/sdc.tcl
 	$$(call view_pnr,flow/views/sdc.tcl,$(VIEWS)/$(1)/sdc_$$*.log,VIEW_OUT=$(VIEWS)/$(1) VIEW_LAYOUT=$(2) \
-	  VIEW_SDC=$(SDC) SIGNOFF_MODE=$$* DEC_PORT_NS=$(3))
+	  VIEW_SDC=$(SDC) SIGNOFF_MODE=$$* DEC_PORT_NS=$(3) FAB_RESET_RELEASE=$(4))
 
 .PHONY: check-views-timing-$(1)
 check-views-timing-$(1): $(VIEWS)/$(1)/$(DESIGN).lef $(VIEWS)/$(1)/host.v \
@@ -43,14 +43,14 @@ check-views-timing-$(1): $(VIEWS)/$(1)/$(DESIGN).lef $(VIEWS)/$(1)/host.v \
 	for pair in $(VIEW_READBACKS); do \
 	  mode=$$$${pair%%:*}; corner=$$$${pair#*:}; \
 	  log=$(VIEWS)/$(1)/readback_$$$$corner.log; test $$$$mode = func || log=$(VIEWS)/$(1)/readback_$$$${mode}_$$$$corner.log; \
-	  VIEW_DESIGN=$(DESIGN) VIEW_DIR=$(VIEWS)/$(1) VIEW_LAYOUT=$(2) VIEW_CORNER=$$$$corner VIEW_MODE=$$$$mode DEC_PORT_NS=$(3) \
+	  VIEW_DESIGN=$(DESIGN) VIEW_DIR=$(VIEWS)/$(1) VIEW_LAYOUT=$(2) VIEW_CORNER=$$$$corner VIEW_MODE=$$$$mode DEC_PORT_NS=$(3) FAB_RESET_RELEASE=$(4) \
 	    $(PNR) -exit tests/views/readback.tcl > $$$$log 2>&1; \
 	  status=$$$$?; grep -E '^(pass|FAIL) ' $$$$log; \
 	  test $$$$status -eq 0 || { tail -3 $$$$log; exit 1; }; \
 	done
 endef
 
-$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision),$(word 1,$(VIEWS_$(revision))),$(word 2,$(VIEWS_$(revision))))))
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision),$(word 1,$(VIEWS_$(revision))),$(word 2,$(VIEWS_$(revision))),$(word 3,$(VIEWS_$(revision))))))
 
 # The read-back must reject an abstract with a pin moved off the edge in
 # either mode, views that miss a decoder port budget of 6 ns, and a

@@ -1,0 +1,61 @@
+# Revision D's copy of the RTL; included by the top Makefile after tools/revc1.mk
+#
+# The C1 copy is copied again. eco/rdm_revd_bench.patch adds the testbench's
+# tests of transfers in the first fabric cycles after a reset and of
+# subframes with ACK/RI vectors sent back to back, and eco/rdm_revd.patch
+# then mends the RTL. The copy is synthesized as the C1 copy is, with
+# revision D's reset constraints. The "before" copy takes the testbench
+# patch alone, so that the new tests can be seen failing on the C1 RTL.
+
+REVD_BUILD ?= build/revd
+REVD_SRC = $(REVD_BUILD)/src
+REVD_BEFORE_SRC = $(REVD_BUILD)/before
+REVD_SYNTH = $(REVD_BUILD)/synth
+REVD_BENCH_PATCH = eco/rdm_revd_bench.patch
+REVD_PATCH = eco/rdm_revd.patch
+REVD_DESIGN = designs/rdm_revd.json
+REVD_NETLIST = $(REVD_SYNTH)/rdm.v
+REVD_RESET_RELEASE = sync
+
+.PHONY: revd-src revd-before-src revd-synth revd-unit
+
+revd-src: $(REVD_SRC)/applied
+revd-before-src: $(REVD_BEFORE_SRC)/applied
+revd-synth: $(REVD_NETLIST)
+
+# $(call revd_copy,FOLDER,PATCHES)
+define revd_copy
+	rm -rf $(1)/rtl $(1)/tb $(1)/tests
+	mkdir -p $(1)
+	cp -r $(REVC1_SRC)/rtl $(REVC1_SRC)/tb $(REVC1_SRC)/tests $(REVC1_SRC)/design.json $(1)/
+	for patch in $(2); do \
+	  patch -d $(1) -p1 --forward --batch --no-backup-if-mismatch < $$patch >> $(1)/patch.log || exit 1; \
+	done
+endef
+
+$(REVD_SRC)/applied.sum: $(REVC1_SRC)/applied $(REVD_BENCH_PATCH) $(REVD_PATCH) FORCE
+	$(inputs_sum)
+$(REVD_SRC)/applied: $(REVD_SRC)/applied.sum
+	rm -f $(REVD_SRC)/patch.log
+	$(call revd_copy,$(REVD_SRC),$(REVD_BENCH_PATCH) $(REVD_PATCH))
+	cat $(REVD_BENCH_PATCH) $(REVD_PATCH) > $@
+
+$(REVD_BEFORE_SRC)/applied.sum: $(REVC1_SRC)/applied $(REVD_BENCH_PATCH) FORCE
+	$(inputs_sum)
+$(REVD_BEFORE_SRC)/applied: $(REVD_BEFORE_SRC)/applied.sum
+	rm -f $(REVD_BEFORE_SRC)/patch.log
+	$(call revd_copy,$(REVD_BEFORE_SRC),$(REVD_BENCH_PATCH))
+	cp $(REVD_BENCH_PATCH) $@
+
+ifndef REVD_SYNTHESIS
+$(REVD_NETLIST): $(REVD_SRC)/applied $(REVD_DESIGN) tools/synth.tcl tools/synth.mk constraints/rdm.sdc
+	FAB_RESET_RELEASE=$(REVD_RESET_RELEASE) $(MAKE) --no-print-directory synth DESIGN_JSON=$(REVD_DESIGN) \
+	  SYNTH_DIR=$(REVD_SYNTH) REVD_SYNTHESIS=1 REVC1_SYNTHESIS=1 POWER_SYNTHESIS=1 SYNTH_CLOCK_GATING=1
+endif
+
+# Unit benches of revision D's copy, as the C1 copy's run
+revd-unit: $(REVD_SRC)/applied
+	cd $(REVD_SRC) && UNIT_BUILD=$(abspath $(REVD_BUILD))/unit tests/unit/run_unit.sh
+	POWER_RTL=$(abspath $(REVD_SRC))/rtl UNIT_BUILD=$(abspath $(REVD_BUILD))/unit_power tests/power/run_power_unit.sh \
+	  $(REVC1_POWER_BENCHES)
+	LOST_RTL=$(abspath $(REVD_SRC))/rtl UNIT_BUILD=$(abspath $(REVD_BUILD))/unit_lost tests/lost/run_lost_unit.sh
