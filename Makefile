@@ -23,6 +23,7 @@ include tools/spares.mk
 include tools/id.mk
 include tools/power.mk
 include tools/revc1.mk
+include tools/revd_copy.mk
 include mk/revc1_function.mk
 include mk/field_power.mk
 include tools/field.mk
@@ -33,6 +34,7 @@ include mk/revc.mk
 include mk/revd.mk
 include tools/revc.mk
 include tools/revd.mk
+include tools/revd_equiv.mk
 include tools/revc1_layout.mk
 include mk/findings.mk
 include mk/revc_checks.mk
@@ -247,13 +249,14 @@ check-eco-change: $(ECO_START) $(LAYOUT_OUT)/final.def
 test-eco-change-check: $(ECO_START) $(LAYOUT_OUT)/final.def
 	tests/layout/eco_change_bad.sh $(ECO_START) $(LAYOUT_OUT)/final.def $(LEF_FILES)
 
-# Sign-off of release 1.8: revision D at 115 MHz and at 122.88 MHz, one
-# layout under two configurations. Release 1.7's revision D, release 1.6's
-# revision C1, release 1.5's revision C, release 1.3's layouts (the spares
-# layout, the metal-only ECO, that is revision A as delivered, and revision
-# B) and those that the chain starts from (release 1.1's and 1.2's revision
-# A) are rebuilt and held to runs r33's, r30's, r26's, r20's and r17's by
-# hash, so their sign-off of runs r32, r29, r25 and r19 holds. The
+# Sign-off of release 1.9: revision D, laid out anew from its own copy of
+# the RTL, at 115 MHz and at 122.88 MHz, one layout under two
+# configurations. Release 1.6's revision C1, release 1.5's revision C,
+# release 1.3's layouts (the spares layout, the metal-only ECO, that is
+# revision A as delivered, and revision B) and those that the chain starts
+# from (release 1.1's and 1.2's revision A) are rebuilt and held to runs
+# r30's, r26's, r20's and r17's by hash, so their sign-off of runs r29, r25
+# and r19 holds. The
 # configurations run two at a time on a share of the cores each: a third
 # side by side, with its DRC decks, ran the 48 GB machine out of memory (run
 # r19). Earlier revisions' configurations run by name with SIGNOFF_CONFIGS;
@@ -264,7 +267,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS ?= $(DESIGN)_revd $(DESIGN)_revd_fast
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CORES ?= $(if $(word 2,$(SIGNOFF_CONFIGS)),7,12)
-signoff: check-chain-starts test-chain-starts-check $(REVC1_NETLIST) $(REVD_FINAL)/final.def $(REVD_FINAL)/final.gds \
+signoff: check-chain-starts test-chain-starts-check $(REVD_SRC)/applied $(REVD_NETLIST) $(REVD_FINAL)/final.def $(REVD_FINAL)/final.gds \
     $(REVD_FINAL)/final_timing.rpt
 	status=0; mkdir -p build/signoff; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
@@ -277,26 +280,24 @@ signoff: check-chain-starts test-chain-starts-check $(REVC1_NETLIST) $(REVD_FINA
 	exit $$status
 
 # Final DEFs of the chain's starts against run r17's, of release 1.3's
-# layouts against run r20's, of release 1.5's revision C against run r26's,
-# of release 1.6's revision C1 against run r30's and of release 1.7's
-# revision D against run r33's
+# layouts against run r20's, of release 1.5's revision C against run r26's
+# and of release 1.6's revision C1 against run r30's. Release 1.7's revision
+# D (runs/release_1_7.sha256) is laid out anew in release 1.9 and is held
+# only at the commits of release 1.8.
 .PHONY: check-chain-starts test-chain-starts-check
-CHAIN_HASHES = runs/chain_starts.sha256 runs/release_1_3.sha256 runs/release_1_5.sha256 runs/release_1_6.sha256 \
-  runs/release_1_7.sha256
+CHAIN_HASHES = runs/chain_starts.sha256 runs/release_1_3.sha256 runs/release_1_5.sha256 runs/release_1_6.sha256
 CHAIN_DEFS = $(FLOW_OUT)/final.def $(UCI_OUT)/final.def $(SPARES_OUT)/final.def $(ID_OUT)/final.def $(REVB_OUT)/final.def \
-  $(REVC_FINAL)/final.def $(REVC1_FINAL)/final.def $(REVD_FINAL)/final.def
+  $(REVC_FINAL)/final.def $(REVC1_FINAL)/final.def
 check-chain-starts: $(CHAIN_DEFS)
 	sha256sum -c runs/chain_starts.sha256
 	sha256sum -c runs/release_1_3.sha256
 	sha256sum -c runs/release_1_5.sha256
 	sha256sum -c runs/release_1_6.sha256
-	sha256sum -c runs/release_1_7.sha256
 
 test-chain-starts-check: $(CHAIN_DEFS)
 	tests/chain/changed_def.sh $(ID_OUT)/final.def $(CHAIN_HASHES)
 	tests/chain/changed_def.sh $(REVC_FINAL)/final.def $(CHAIN_HASHES)
 	tests/chain/changed_def.sh $(REVC1_FINAL)/final.def $(CHAIN_HASHES)
-	tests/chain/changed_def.sh $(REVD_FINAL)/final.def $(CHAIN_HASHES)
 
 # The project's own checks on the final layout of each revision
 .PHONY: own-checks own-checks-uci own-checks-id own-checks-revb check-floorplan-final
@@ -327,14 +328,15 @@ check-floorplan-final: $(LAYOUT_OUT)/final.def
 ci:
 	scripts/ci.sh
 
-# Hand-off views of each revision: layout folder and decoder port budget
+# Hand-off views of each revision: layout folder, decoder port budget and,
+# for revision D, the fabric reset released on a clock edge
 VIEWS = build/views
 VIEW_REVISIONS = revA revB revC revC1 revD
 VIEWS_revA = $(ID_OUT) 3.5
 VIEWS_revB = $(BUILD)/revb 4.3
 VIEWS_revC = $(REVC_FINAL) 3.5
 VIEWS_revC1 = $(REVC1_FINAL) 3.5
-VIEWS_revD = $(REVD_FINAL) 4.3
+VIEWS_revD = $(REVD_FINAL) 4.3 sync
 PYTHON_EXE ?= python3
 include tools/views.mk
 include mk/revc1_signoff.mk

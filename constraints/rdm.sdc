@@ -5,6 +5,8 @@
 # decoder port budget is 3.5 ns in revisions A and C and 4.3 ns in revisions
 # B and D. The functional core_clk period is 8.695 ns (115 MHz) unless the
 # mode sets CORE_PERIOD_NS: revision D's 122.88 MHz grade sets 8.138 ns.
+# Revision D sets FAB_RESET_RELEASE to sync: its register file takes
+# fab_rst_n straight from the port.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -19,6 +21,11 @@ if {[info exists ::env(CORE_PERIOD_NS)]} {
   set func_core_period $::env(CORE_PERIOD_NS)
 } else {
   set func_core_period 8.695
+}
+if {[info exists ::env(FAB_RESET_RELEASE)] && $::env(FAB_RESET_RELEASE) eq "sync"} {
+  set fab_reset_sync 1
+} else {
+  set fab_reset_sync 0
 }
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
@@ -179,17 +186,34 @@ if {$mode eq "shift"} {
 }
 set_input_delay -clock core_clk -max $core_rst_in [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0.0 [get_ports core_rst_n]
-set_input_delay -clock fab_clk -max $fab_half [get_ports fab_rst_n]
-set_input_delay -clock fab_clk -min 0.0 [get_ports fab_rst_n]
+if {$fab_reset_sync} {
+  # AHB-Lite releases HRESETn on an HCLK edge. The register file takes
+  # fab_rst_n as it comes, so its recovery and removal are timed: the
+  # release comes at most half the fabric period after the clock's edge at
+  # the pin, as the other reset's, and no earlier than the mean arrival at
+  # the registers, as the AHB inputs' hold is counted.
+  set_input_delay -clock fab_clk -max $fab_half [get_ports fab_rst_n]
+  set_input_delay {*}$fabric -min 0.0 [get_ports fab_rst_n]
+} else {
+  set_input_delay -clock fab_clk -max $fab_half [get_ports fab_rst_n]
+  set_input_delay -clock fab_clk -min 0.0 [get_ports fab_rst_n]
+}
 if {$mode ne "shift"} {
   # Both resets assert asynchronously and are released through a two-flop
   # reset synchronizer in each domain. The raw port is bounded to one period
   # of its clock, outside delay included, and has no removal check. The
-  # bound follows the core period at either grade.
+  # bound follows the core period at either grade. Where the fabric reset
+  # is released on a fab_clk edge, only its way into the core's link reset
+  # synchronizer is bounded so.
   set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] ;# asynchronous reset
   set_false_path -hold -from [get_ports core_rst_n]                              ;# asynchronous reset
-  set_max_delay -ignore_clock_latency $fab_period -from [get_ports fab_rst_n]    ;# asynchronous reset
-  set_false_path -hold -from [get_ports fab_rst_n]                               ;# asynchronous reset
+  if {$fab_reset_sync} {
+    set_max_delay -ignore_clock_latency $fab_period -from [get_ports fab_rst_n] -to [get_clocks core_clk] ;# asynchronous to core_clk
+    set_false_path -hold -from [get_ports fab_rst_n] -to [get_clocks core_clk]                              ;# asynchronous to core_clk
+  } else {
+    set_max_delay -ignore_clock_latency $fab_period -from [get_ports fab_rst_n]    ;# asynchronous reset
+    set_false_path -hold -from [get_ports fab_rst_n]                               ;# asynchronous reset
+  }
 }
 
 # Crossings between core_clk and fab_clk

@@ -1,27 +1,27 @@
 {
   "top": "rdm",
   "files": [
-    "build/revc1/src/rtl/rdm_sync.sv",
-    "build/revc1/src/rtl/rdm_reset_sync.sv",
-    "build/revc1/src/rtl/rdm_clock_gate.sv",
-    "build/revc1/src/rtl/rdm_sram_512x64.sv",
-    "build/revc1/src/rtl/rdm_ahb_regs.sv",
-    "build/revc1/src/rtl/rdm_cfg_sync.sv",
-    "build/revc1/src/rtl/rdm_ctrl.sv",
-    "build/revc1/src/rtl/rdm_llr_in.sv",
-    "build/revc1/src/rtl/rdm_gold_jump.sv",
-    "build/revc1/src/rtl/rdm_descrambler.sv",
-    "build/revc1/src/rtl/rdm_store.sv",
-    "build/revc1/src/rtl/rdm_row_reader.sv",
-    "build/revc1/src/rtl/rdm_uci_out.sv",
-    "build/revc1/src/rtl/rdm_block_setup.sv",
-    "build/revc1/src/rtl/rdm_segment_walker.sv",
-    "build/revc1/src/rtl/rdm_bit_collect.sv",
-    "build/revc1/src/rtl/rdm_stream_writer.sv",
-    "build/revc1/src/rtl/rdm_word_assembler.sv",
-    "build/revc1/src/rtl/rdm_lane_xbar.sv",
-    "build/revc1/src/rtl/rdm_dec_port.sv",
-    "build/revc1/src/rtl/rdm.sv"
+    "build/revd/src/rtl/rdm_sync.sv",
+    "build/revd/src/rtl/rdm_reset_sync.sv",
+    "build/revd/src/rtl/rdm_clock_gate.sv",
+    "build/revd/src/rtl/rdm_sram_512x64.sv",
+    "build/revd/src/rtl/rdm_ahb_regs.sv",
+    "build/revd/src/rtl/rdm_cfg_sync.sv",
+    "build/revd/src/rtl/rdm_ctrl.sv",
+    "build/revd/src/rtl/rdm_llr_in.sv",
+    "build/revd/src/rtl/rdm_gold_jump.sv",
+    "build/revd/src/rtl/rdm_descrambler.sv",
+    "build/revd/src/rtl/rdm_store.sv",
+    "build/revd/src/rtl/rdm_row_reader.sv",
+    "build/revd/src/rtl/rdm_uci_out.sv",
+    "build/revd/src/rtl/rdm_block_setup.sv",
+    "build/revd/src/rtl/rdm_segment_walker.sv",
+    "build/revd/src/rtl/rdm_bit_collect.sv",
+    "build/revd/src/rtl/rdm_stream_writer.sv",
+    "build/revd/src/rtl/rdm_word_assembler.sv",
+    "build/revd/src/rtl/rdm_lane_xbar.sv",
+    "build/revd/src/rtl/rdm_dec_port.sv",
+    "build/revd/src/rtl/rdm.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,8 +51,8 @@
   "bench": {
     "top": "rdm_tb",
     "files": [
-      "build/revc1/src/tb/rdm_model_pkg.sv",
-      "build/revc1/src/tb/rdm_tb.sv"
+      "build/revd/src/tb/rdm_model_pkg.sv",
+      "build/revd/src/tb/rdm_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/revc1/src/tb/rdm_model_pkg.sv",
+  "model": "build/revd/src/tb/rdm_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],

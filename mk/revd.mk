@@ -1,4 +1,4 @@
-# Revision D: the C1 copy's netlist implemented anew in revision B's outline
+# Revision D: its own copy's netlist implemented anew in revision B's outline
 # and pins, by the project's stages with revision D's settings and its own
 # floorplan, placement and clock scripts. The stages run in a make of their
 # own whose layout folder is REVD_OUT.
@@ -9,20 +9,20 @@ REVD_FINAL = $(REVD_BUILD)/final
 REVD_STAGE_CLOCK ?= flow/rdm_revd/clock.tcl
 REVD_FILES = flow/rdm_uci/timer.tcl flow/rdm_revd/spares.json flow/rdm_revd/spares.tcl scripts/spare_plan.py \
   scripts/spare_anchors.py $(abspath doc/pins_revB_lef.csv) $(abspath doc/pins_revB.csv)
-REVD_MAKE = $(MAKE) --no-print-directory BUILD=$(REVD_BUILD) BLOCK=rdm_revd NETLIST=$(REVC1_NETLIST) \
+REVD_MAKE = $(MAKE) --no-print-directory BUILD=$(REVD_BUILD) BLOCK=rdm_revd NETLIST=$(REVD_NETLIST) \
   STAGE_FLOORPLAN=flow/rdm_revd/floorplan.tcl STAGE_PLACE=flow/rdm_revd/place.tcl STAGE_CLOCK=$(REVD_STAGE_CLOCK) \
   ECO_HOOKS=$(UCI_HOOKS) BLOCK_FILES="$(REVD_FILES)" FLOORPLAN_SETTINGS=flow/rdm_revd/setup.tcl
 
 # The timing ECO's layout for the round and the checks of this make, brought
 # up to date by its own make, which redoes only the stages whose inputs changed
 ifneq ($(FLOW_OUT),$(REVD_OUT))
-$(addprefix $(REVD_OUT)/final,.def .v .odb) &: $(REVC1_NETLIST) FORCE
+$(addprefix $(REVD_OUT)/final,.def .v .odb) &: $(REVD_NETLIST) FORCE
 	$(REVD_MAKE) route
 endif
 
 # Flow through placement with the floorplan check on revision D's settings, as CI runs it
 .PHONY: revd-ci-flow revd-early
-revd-ci-flow: $(REVC1_NETLIST)
+revd-ci-flow: $(REVD_NETLIST)
 	$(REVD_MAKE) ci-flow
 
 # Constraints and placement against the sign-off limits
@@ -30,13 +30,13 @@ revd-early: revd-place
 	signoff run signoff/$(DESIGN)_revd.toml --early $(REVD_OUT)/3_place.def
 
 .PHONY: revd-place revd-cts revd-route
-revd-place: $(REVC1_NETLIST)
+revd-place: $(REVD_NETLIST)
 	$(REVD_MAKE) place
 
-revd-cts: $(REVC1_NETLIST)
+revd-cts: $(REVD_NETLIST)
 	$(REVD_MAKE) cts
 
-revd-route: $(REVC1_NETLIST)
+revd-route: $(REVD_NETLIST)
 	$(REVD_MAKE) route
 
 # The trial placement's path table: pin paths of the decoder port, half-period

@@ -68,17 +68,33 @@ test-clock-means-check-revd: $(REVD_MODELS)
 	tests/clock_means/shifted_core_clk.sh $(REVD_VIEWS)
 
 # Floorplan, clock tree at both corners, TopMetal2 spacing, scan shift,
-# four-state reset on the C1 copy, spares with their reach, and the abstract
-# and mean clock arrivals against revision B, each with its failing case. D
-# is built from its netlist, so the ECO change check has no start.
-REVD_EXTRA_CHECKS = spares-reach-bad-input:test-spares-reach-revd \
+# four-state reset on revision D's copy, spares with their reach, the
+# abstract and mean clock arrivals against revision B, each with its failing
+# case, and the new testbench tests failing on the C1 RTL. D is built from
+# its netlist, so the ECO change check has no start.
+REVD_EXTRA_CHECKS = bench-before-mend:test-revd-bench-before spares-reach-bad-input:test-spares-reach-revd \
   lef-pins:check-lef-pins-revd lef-pins-bad-input:test-lef-pins-check-revd \
   clock-means:check-clock-means-revd clock-means-bad-input:test-clock-means-check-revd
-OWN_CHECKS_REVD = OWN_LAYOUT=$(REVD_FINAL) OWN_OUT=$(REVD_BUILD)/own OWN_SOURCE=$(REVC1_SRC) \
+OWN_CHECKS_REVD = OWN_LAYOUT=$(REVD_FINAL) OWN_OUT=$(REVD_BUILD)/own OWN_SOURCE=$(REVD_SRC) \
   OWN_SETTINGS=$(REVD_SETTINGS) OWN_SPARES=1 OWN_SPARE_PLAN=$(REVD_SPARES_PLAN) \
   OWN_SPARE_OPTIONS="$(REVD_SPARES_OPTIONS)" OWN_EXTRA_CHECKS="$(REVD_EXTRA_CHECKS)" scripts/own_checks.sh
 
 .PHONY: own-checks-revd
-own-checks-revd: $(REVD_FINAL)/final.def $(REVD_FINAL)/final.v $(REVC1_SRC)/applied $(REVD_ANCHORS) \
+own-checks-revd: $(REVD_FINAL)/final.def $(REVD_FINAL)/final.v $(REVD_SRC)/applied $(REVD_BEFORE_SRC)/applied $(REVD_ANCHORS) \
     $(REVD_VIEWS)/$(DESIGN).lef $(REVD_MODELS) $(REVD_REFERENCE_MODELS)
 	$(OWN_CHECKS_REVD)
+
+# Revision D's design description is C1's but for the copy's paths, so that
+# its bench runs are C1's twelve, with the copy's tests inside them
+.PHONY: check-revd-description test-revd-description
+check-revd-description:
+	python3 scripts/compare_copy.py designs/rdm_revd.json designs/rdm_revc1.json --path build/revc1/src/=build/revd/src/
+
+test-revd-description:
+	tests/revd/description_changed.sh
+
+# Revision D's new tests, in the workload and resets runs, fail on the C1
+# RTL with revision D's testbench
+.PHONY: test-revd-bench-before
+test-revd-bench-before: $(REVD_BEFORE_SRC)/applied
+	tests/revd/bench_before.sh $(REVD_BEFORE_SRC) $(REVD_BUILD)/bench_before

@@ -4,12 +4,12 @@
 
 REVD_FAST_PERIOD = 8.138
 
-# The grade's design description is C1's with core_clk's period and target
-# at 8.138 ns and nothing else changed; the comparison is seen to fail on
-# copies changed in another field
+# The grade's design description is revision D's with core_clk's period and
+# target at 8.138 ns and nothing else changed; the comparison is seen to fail
+# on copies changed in another field
 .PHONY: check-revd-fast-description test-revd-fast-description
 check-revd-fast-description:
-	python3 scripts/compare_copy.py designs/rdm_revd_fast.json designs/rdm_revc1.json --clock core_clk=$(REVD_FAST_PERIOD)
+	python3 scripts/compare_copy.py designs/rdm_revd_fast.json designs/rdm_revd.json --clock core_clk=$(REVD_FAST_PERIOD)
 
 test-revd-fast-description:
 	tests/revd_fast/description_changed.sh
@@ -55,5 +55,5 @@ $(REVD_FAST_VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/revD/$(DESIGN)_slow.lib $(SDC) f
 	@mkdir -p $(@D)
 	cp $(VIEWS)/revD/$(DESIGN)_slow.spef $(@D)/
 	$(call view_pnr,flow/views/sdc.tcl,$(@D)/sdc_func.log,VIEW_OUT=$(@D) VIEW_LAYOUT=$(REVD_FINAL) \
-	  VIEW_SDC=$(SDC) SIGNOFF_MODE=func DEC_PORT_NS=4.3 CORE_PERIOD_NS=$(REVD_FAST_PERIOD))
+	  VIEW_SDC=$(SDC) SIGNOFF_MODE=func DEC_PORT_NS=4.3 CORE_PERIOD_NS=$(REVD_FAST_PERIOD) FAB_RESET_RELEASE=sync)
 	grep -q 'create_clock -name core_clk -period 8.1380' $@

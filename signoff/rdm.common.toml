@@ -25,12 +25,6 @@ modes = ["func"]
 reason = "asynchronous reset port, released through two-flop reset synchronizers in both domains"
 
 [[crossing]]
-scheme = "reset"
-from = ["fab_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset port, released through two-flop reset synchronizers in both domains"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.cfg_req", "u_cfg_sync.cfg_ack", "u_cfg_sync.status_req", "u_ahb_regs.status_ack"]
 reason = "four-phase handshake requests and acknowledges, each into a two-flop synchronizer"

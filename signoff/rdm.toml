@@ -1,5 +1,5 @@
 # Crossfield-RDM sign-off configuration, revision A
-include = ["signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
+include = ["signoff/rdm.limits.toml", "signoff/rdm.common.toml", "signoff/rdm.fab_reset.toml"]
 design = "design.json"
 
 # The routed layout; the flow's hold ECO reads the extraction of build/rdm/flow/6_route

@@ -1,6 +1,6 @@
 # Crossfield-RDM sign-off configuration, release 1.3: the ID register's
 # revision as a metal-only ECO on the spares' layout
-include = ["signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
+include = ["signoff/rdm.limits.toml", "signoff/rdm.common.toml", "signoff/rdm.fab_reset.toml"]
 design = "designs/rdm_id.json"
 
 # The patched RTL's synthesis and the ECO's final layout; the spares' layout

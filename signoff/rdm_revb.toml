@@ -1,5 +1,5 @@
 # Crossfield-RDM sign-off configuration, revision B
-include = ["signoff/rdm_revb.budgets.toml", "signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
+include = ["signoff/rdm_revb.budgets.toml", "signoff/rdm.limits.toml", "signoff/rdm.common.toml", "signoff/rdm.fab_reset.toml"]
 design = "designs/rdm_id.json"
 
 # The decoder port ECO and its setup round on revision A's final layout, which

@@ -1,6 +1,6 @@
 # Crossfield-RDM sign-off configuration, revision C: the power copy of release
 # 1.3's RTL implemented in the 2:1 outline
-include = ["signoff/rdm.limits.toml", "signoff/rdm_revc.limits.toml", "signoff/rdm.common.toml"]
+include = ["signoff/rdm.limits.toml", "signoff/rdm_revc.limits.toml", "signoff/rdm.common.toml", "signoff/rdm.fab_reset.toml"]
 design = "designs/rdm_power.json"
 
 # The locked limits' comments place the ports on revision A's edges, but its

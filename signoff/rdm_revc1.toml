@@ -1,6 +1,6 @@
 # Crossfield-RDM sign-off configuration, revision C1: release 1.6's register
 # change put into release 1.5's revision C in metal alone
-include = ["signoff/rdm.limits.toml", "signoff/rdm_revc.limits.toml", "signoff/rdm.common.toml"]
+include = ["signoff/rdm.limits.toml", "signoff/rdm_revc.limits.toml", "signoff/rdm.common.toml", "signoff/rdm.fab_reset.toml"]
 design = "designs/rdm_revc1.json"
 
 # The C1 copy's synthesis and the change's final layout; revision C's final

@@ -1,11 +1,11 @@
-# Crossfield-RDM sign-off configuration, revision D: the C1 copy implemented
+# Crossfield-RDM sign-off configuration, revision D: its own copy implemented
 # anew in revision B's outline, pins and supply straps, as its drop-in
 # Limits files are merged ahead of the other included files, in the order
 # given, and the first entry that matches binds: revision D's own limits go
 # first, so that their decoder port entry (4.3 ns) binds ahead of the
 # block's 3.5 ns.
-include = ["signoff/rdm_revd.limits.toml", "signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
-design = "designs/rdm_revc1.json"
+include = ["signoff/rdm_revd.limits.toml", "signoff/rdm.limits.toml", "signoff/rdm.common.toml", "signoff/rdm_revd.common.toml"]
+design = "designs/rdm_revd.json"
 
 # A new implementation that keeps nothing from an earlier layout, so there
 # is no frozen start. The drop-in is held by the project's comparison of its
@@ -14,18 +14,18 @@ design = "designs/rdm_revc1.json"
 layout = "build/revd/final/final"
 
 [files]
-synth = "build/revc1/synth/rdm.v"
+synth = "build/revd/synth/rdm.v"
 
 # Timing modes: one SDC, chosen by SIGNOFF_MODE
 [[mode]]
 name = "func"
 sdc = ["constraints/rdm.sdc"]
-vars = { DEC_PORT_NS = "4.3" }
+vars = { DEC_PORT_NS = "4.3", FAB_RESET_RELEASE = "sync" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rdm.sdc"]
-vars = { DEC_PORT_NS = "4.3" }
+vars = { DEC_PORT_NS = "4.3", FAB_RESET_RELEASE = "sync" }
 
 # Revision B's pin order, against the one that make views-revD builds
 [[rebuilt]]

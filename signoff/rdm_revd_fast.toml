@@ -6,9 +6,9 @@
 # given, and the first entry that matches binds: the grade's limits go first,
 # so that its core_clk period and decoder port entry (4.3 ns) bind ahead of
 # the block's 8.695 ns and 3.5 ns.
-include = ["signoff/rdm_revd_fast.limits.toml", "signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
+include = ["signoff/rdm_revd_fast.limits.toml", "signoff/rdm.limits.toml", "signoff/rdm.common.toml", "signoff/rdm_revd.common.toml"]
 
-# The C1 copy's description with core_clk at 8.138 ns and nothing else
+# Revision D's description with core_clk at 8.138 ns and nothing else
 # changed (make check-revd-fast-description), so that the bench runs at the
 # grade's ratio to fab_clk
 design = "designs/rdm_revd_fast.json"
@@ -20,18 +20,18 @@ design = "designs/rdm_revd_fast.json"
 layout = "build/revd/final/final"
 
 [files]
-synth = "build/revc1/synth/rdm.v"
+synth = "build/revd/synth/rdm.v"
 
 # Timing modes: one SDC, chosen by SIGNOFF_MODE
 [[mode]]
 name = "func"
 sdc = ["constraints/rdm.sdc"]
-vars = { DEC_PORT_NS = "4.3", CORE_PERIOD_NS = "8.138" }
+vars = { DEC_PORT_NS = "4.3", CORE_PERIOD_NS = "8.138", FAB_RESET_RELEASE = "sync" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rdm.sdc"]
-vars = { DEC_PORT_NS = "4.3" }
+vars = { DEC_PORT_NS = "4.3", FAB_RESET_RELEASE = "sync" }
 
 # Revision B's pin order, against the one that make views-revD builds
 [[rebuilt]]

@@ -1,6 +1,6 @@
 # Crossfield-RDM sign-off configuration, release 1.3: spare cells placed as an
 # ECO on release 1.2's revision A
-include = ["signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
+include = ["signoff/rdm.limits.toml", "signoff/rdm.common.toml", "signoff/rdm.fab_reset.toml"]
 design = "designs/rdm_uci.json"
 
 # The function is release 1.2's, so the netlist is its patched RTL's synthesis;

@@ -1,6 +1,6 @@
 # Crossfield-RDM sign-off configuration, release 1.2: the ACK/RI pass change as
 # a functional ECO on revision A's release 1.1 layout
-include = ["signoff/rdm.limits.toml", "signoff/rdm.common.toml"]
+include = ["signoff/rdm.limits.toml", "signoff/rdm.common.toml", "signoff/rdm.fab_reset.toml"]
 design = "designs/rdm_uci.json"
 
 # The patched RTL's synthesis and the ECO's final layout; release 1.1's

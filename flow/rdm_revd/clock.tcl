@@ -276,6 +276,26 @@ foreach name $wide_gates {
     over [format %.0f [load_span [join [lmap entry $groups {lindex $entry 1}]]]] um, groups: [join $report {, }]"
 }
 puts "clock: $copies clock gate copies"
+
+# A gate with too few registers for copies that spread wider than
+# clock_copy_span moves to their centre, so that its leaf wire does not run
+# the whole span: seven registers 1,070 um apart gave 160 ps at the far
+# clock pins at the typical corner, over sign-off's 150 ps (run r36).
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL" || [wrapper_of $inst] ne ""} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] ne $port_net} {
+    continue
+  }
+  set loads [loads_of [$gclk getNet]]
+  if {[llength $loads] < 2 * $clock_copy_min && [load_span $loads] > $clock_copy_span} {
+    lassign [centroid $loads] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts "clock: [$inst getName], [llength $loads] registers over [format %.0f [load_span $loads]] um, moved to their centre"
+  }
+}
 global_connect
 detailed_placement
 

@@ -115,6 +115,17 @@ foreach name [concat {*}[dict values $reset_synchronizers]] {
     lappend tree_nets $net
   }
 }
+foreach port $reset_port_trees {
+  foreach iterm [loads_of [[$block findBTerm $port] getNet]] {
+    set net [[[$iterm getInst] findITerm X] getNet]
+    unset_dont_touch [get_nets [$net getName]]
+    absorb_buffers $net
+    set items [lmap iterm [loads_of $net] {list $iterm {*}[pin_xy $iterm] 0}]
+    set levels [build_levels $net $items $reset_drive_limit reset]
+    puts "reset: $port drives [llength $items] pins through $levels levels"
+    lappend tree_nets $net
+  }
+}
 set net [[$block findBTerm scan_en] getNet]
 absorb_buffers $net
 set items [lmap iterm [loads_of $net] {list $iterm {*}[pin_xy $iterm] 0}]

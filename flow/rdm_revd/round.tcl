@@ -14,9 +14,12 @@ trim_groups $clock_pad_cell $clock_pad_step
 # at the pin stays within 50 ps of revision B's at every corner (2.092 /
 # 1.346 / 0.923 ns for core_clk and 1.300 / 0.818 / 0.546 ns for fab_clk in
 # revision B's timing models). The cells follow from the routed tree's
-# means before any pad (run r31).
-set clock_root_pads {fab_clk {sg13g2_buf_4 sg13g2_buf_1}}
-set clock_entry_cell sg13g2_buf_8
+# means before any pad. On this tree fab_clk is within 20 ps without one,
+# and core_clk with a buf_8 entry was 69 ps early at the slow corner, a
+# buf_2 pad made it 60 ps late and a buf_4 entry alone leaves it 38 ps late
+# (run r36).
+set clock_root_pads {}
+set clock_entry_cell sg13g2_buf_4
 foreach {clock cells} $clock_root_pads {
   set port_net [[$block findBTerm $clock] getNet]
   set index 0

@@ -46,6 +46,17 @@ set clock_copy_span 600
 set clock_copy_max 200
 set clock_copy_min 4
 
+# Reset synchronizers by the pin of their reset. The register file takes
+# fab_rst_n from the port, whose buffer drives a reset tree of its own.
+set reset_synchronizers {
+  core_rst_n {u_core_reset u_link_reset_core}
+  fab_rst_n {u_core_reset_fab}
+}
+set reset_port_trees {fab_rst_n}
+if {![info exists ::env(FAB_RESET_RELEASE)]} {
+  set ::env(FAB_RESET_RELEASE) sync
+}
+
 # The reset and scan enable trees' leaves on buf_1: they are static in
 # functional operation, and at revision A's sizes their 2,123 buf_2 kept the
 # cell area 4,000 um2 over revision A's (run r31)

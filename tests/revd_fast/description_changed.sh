@@ -1,5 +1,5 @@
 #!/bin/sh
-# The comparison of the 122.88 MHz grade's design description with C1's must
+# The comparison of the 122.88 MHz grade's design description with revision D's must
 # pass them as they are and reject copies that differ in more than core_clk's
 # period and target, each in a temporary folder.
 set -u
@@ -7,7 +7,7 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failures=0
 compare() {
-  python3 scripts/compare_copy.py "$1" designs/rdm_revc1.json --clock core_clk=8.138
+  python3 scripts/compare_copy.py "$1" designs/rdm_revd.json --clock core_clk=8.138
 }
 
 # $1 expected text of the failure, $2 changed copy, $3 what was changed
