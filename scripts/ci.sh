@@ -57,23 +57,33 @@ step power-bench-section make check-power-bench test-power-bench
 step power-equivalence make equiv-power
 
 # Release 1.6's C1 copy: its design description against the power copy's (and
-# that comparison failing on changed copies), its function, and the DONE_LOST
-# run of the bench, which sign-off's twelve runs leave to the ahb run
+# that comparison failing on changed copies) and the DONE_LOST run of the
+# bench, which sign-off's twelve runs leave to the ahb run. Its function
+# gave way to revision D's copy, which is C1's with the mends: make signoff
+# holds C1's final layout to its hash.
 step revc1-sources make revc1-src
 step revc1-description make check-revc1-description test-revc1-description
-step revc1-function signoff_step signoff/rdm_revc1.toml $out/revc1-function.verdict \
-  --only lock,design,bench,coverage,mutants --out $out/signoff-revc1-function
 step revc1-done-lost make revc1-bench-done-lost
 
-# Revision D through global placement, from the C1 copy's netlist. Revision
-# C's placement step gave way to it within CI's time: make signoff holds
-# revision C's final layout to its hash.
+# Revision D's copy: its design description against C1's (and that
+# comparison failing on changed copies) and its function
+step revd-sources make revd-src
+step revd-description make check-revd-description test-revd-description
+step revd-function signoff_step signoff/rdm_revd.toml $out/revd-function.verdict \
+  --only lock,design,bench,coverage,mutants --out $out/signoff-revd-function
+
+# Revision D through global placement, from its copy's netlist, and the
+# placed netlist proved equal to the copy's RTL (and that proof failing on
+# broken copies of the placed netlist). Revision C's placement step gave way
+# to it within CI's time: make signoff holds revision C's final layout to its
+# hash.
 step revd-flow make revd-ci-flow
+step revd-equivalence make equiv-revd-placed test-equiv-revd-layout
 step revd-early signoff_step signoff/rdm_revd.toml $out/revd-early.verdict --early build/revd/flow/3_place.def \
   --out $out/signoff-revd-early
 
-# Revision D's 122.88 MHz grade: its design description against C1's (and
-# that comparison failing on changed copies), and the locked bench's runs at
+# Revision D's 122.88 MHz grade: its design description against revision D's
+# (and that comparison failing on changed copies), and the bench's runs at
 # 8.138 ns against fab_clk's 10 ns. Its coverage, mutants and gate-level runs
 # are left to make signoff, within CI's time.
 step revd-fast-description make check-revd-fast-description test-revd-fast-description
