@@ -1,23 +1,16 @@
 --- a/tb/rdm_tb.sv
 +++ b/tb/rdm_tb.sv
-@@ -780,6 +780,7 @@
-   bit [31:0] ahb_read_data[int];
-   int ahb_wait_states[int];
-   realtime ahb_done_time[int];
-+  bit ahb_wait_allowed[int];
-   bit ahb_address_valid = 1'b0;
-   bit ahb_data_valid = 1'b0;
-   ahb_request_t ahb_address_phase;
-@@ -860,7 +861,7 @@
-     if (!request.select)
-       return;
-     if (!request.write) begin
--      if (waits != 0)
-+      if (waits != 0 && !ahb_wait_allowed.exists(request.id))
-         fail($sformatf("read of %03h held for %0d wait states", address, waits));
+@@ -865,6 +865,9 @@
        check_register_read(address, data, in_reset, uncertain);
        return;
-@@ -1418,6 +1419,53 @@
+     end
++    // Only a configuration write may be held, and only while a commit is in flight
++    if (waits != 0 && !(is_config_register(address) && commit_in_flight))
++      fail($sformatf("write of %03h held for %0d wait states with no commit in flight", address, waits));
+     if (in_reset)
+       return;
+     if (uncertain) begin
+@@ -1418,6 +1421,110 @@
        end
        wait_decoder_free();
        wait_uci_drained();
@@ -49,29 +42,86 @@
 +      return cfg;
 +    endfunction
 +
-+    // Each set once with the symbols back to back, held to the 2,600-cycle bound. A miss is
-+    // still measured, so the wait runs on past the limit.
-+    task workload_bursts();
++    // One subframe of a set with the symbols back to back and uci_tready high, held to the
++    // 2,600-cycle bound. A miss is still measured, so the wait runs on past the limit.
++    task bound_subframe(cell_config_t cfg);
 +      sf_record sf;
-+      uci_ready_percent = 100;
-+      for (int n = 0; n < 4; n++) begin
-+        commit_ok(burst_workload_config(n));
-+        sf = new_subframe(bench_pending);
-+        sf.collect_limit = 2600;
-+        expect_subframe(sf, 1'b1, UCI_FULL);
-+        push_beats(sf, build_beats(sf, 1'b0), 0, 1, 1'b1);
-+        wait_collected(sf, 8000);
-+        wait_decoder_free();
-+        wait_uci_drained();
++      commit_ok(cfg);
++      sf = new_subframe(bench_pending);
++      sf.collect_limit = 2600;
++      expect_subframe(sf, 1'b1, UCI_FULL);
++      push_beats(sf, build_beats(sf, 1'b0), 0, 1, 1'b1);
++      wait_collected(sf, 8000);
++      wait_decoder_free();
++      wait_uci_drained();
++      if (sf.uci_received != 0)
 +        uci_note(sf);
-+        if (sf.reads != STREAM_WORDS)
-+          fail($sformatf("subframe %0d: %0d of %0d words read and compared", sf.id, sf.reads, STREAM_WORDS));
-+        expect_status(8'h1 << ST_DONE, 8'hFF, 8'h1 << ST_OVERRUN);
++      if (sf.reads != STREAM_WORDS)
++        fail($sformatf("subframe %0d: %0d of %0d words read and compared", sf.id, sf.reads, STREAM_WORDS));
++      expect_status(8'h1 << ST_DONE, 8'hFF, 8'h1 << ST_OVERRUN);
++    endtask
++
++    task workload_bursts();
++      uci_ready_percent = 100;
++      for (int n = 0; n < 4; n++)
++        bound_subframe(burst_workload_config(n));
++    endtask
++
++    // Two users sharing 14,400 data LLRs, both with full ACK and RI vectors: 64QAM K = 432 and
++    // 16QAM K = 168 on 12 PRBs each, then on 16 and 8 PRBs
++    function cell_config_t uci_heavy_config(int index);
++      cell_config_t cfg = '0;
++      cfg.cell_id = 388;
++      cfg.subframe = 4 + index;
++      cfg.user_en = 8'h03;
++      if (index == 0) begin
++        cfg.user[0] = with_uci(make_user(12, 3, 3, 'h4E20, 432, 1, 0, 0, 0), 576, 2, 96, 2);
++        cfg.user[1] = with_uci(make_user(12, 2, 1, 'h4E21, 168, 1, 0, 0, 0), 576, 2, 576, 2);
++      end else begin
++        cfg.user[0] = with_uci(make_user(16, 3, 3, 'h4E20, 432, 1, 0, 0, 0), 768, 2, 416, 2);
++        cfg.user[1] = with_uci(make_user(8, 2, 1, 'h4E21, 168, 1, 0, 0, 0), 384, 2, 384, 2);
 +      end
++      return cfg;
++    endfunction
++
++    task test_uci_heavy();
++      ahb_write(REG_IRQ_ENABLE, 32'hFF);
++      uci_ready_percent = 100;
++      for (int n = 0; n < 2; n++)
++        bound_subframe(uci_heavy_config(n));
++    endtask
++
++    // 14,400 data LLRs in small blocks and no ACK/RI: eight users of all three modulations,
++    // then three users
++    function cell_config_t small_blocks_config(int index);
++      int nprb[8] = '{2, 2, 2, 2, 2, 3, 5, 5};
++      int modulation[8] = '{1, 1, 1, 2, 2, 2, 3, 3};
++      int k[8] = '{40, 40, 40, 168, 168, 168, 432, 432};
++      cell_config_t cfg = '0;
++      cfg.cell_id = 211;
++      cfg.subframe = 6 + index;
++      if (index == 0) begin
++        cfg.user_en = 8'hFF;
++        for (int user = 0; user < USERS; user++)
++          cfg.user[user] = make_user(nprb[user], modulation[user], 1 + user % 3, 'h2B00 + user, k[user], 1, 0, 0, 0);
++      end else begin
++        cfg.user_en = 8'h07;
++        cfg.user[0] = make_user(12, 3, 3, 'h2B10, 432, 1, 0, 0, 0);
++        cfg.user[1] = make_user(5, 2, 1, 'h2B11, 168, 1, 0, 0, 0);
++        cfg.user[2] = make_user(4, 1, 1, 'h2B12, 40, 1, 0, 0, 0);
++      end
++      return cfg;
++    endfunction
++
++    task test_small_blocks();
++      ahb_write(REG_IRQ_ENABLE, 32'hFF);
++      uci_ready_percent = 100;
++      for (int n = 0; n < 2; n++)
++        bound_subframe(small_blocks_config(n));
      endtask
  
      // Several users, all modulations, rv 0 to 3, ACK/RI kinds, gaps and backpressure
-@@ -2284,6 +2332,7 @@
+@@ -2284,6 +2391,7 @@
        wait_decoder_free();
        wait_uci_drained();
        test_reset_status();
@@ -79,32 +129,50 @@
      endtask
  
      // A reset at each cycle of a status transfer (DROP of a beat with no active set)
-@@ -2368,6 +2417,125 @@
+@@ -2368,6 +2476,242 @@
        wait_decoder_free();
      endtask
  
-+    // Fabric reset alone with the bus idle. It returns half a cycle before edge E0, and the
++    function bit clear_of(real since, real half);
++      real phase = since - half * $floor(since / half);
++      return phase > 0.4 && half - phase > 0.4;
++    endfunction
++
++    // Whether a change at that moment keeps 0.4 ns clear of both clocks' edges
++    function bit clear_of_edges(realtime moment);
++      return clear_of(moment - core_edge_time, core_period / 2.0) && clear_of(moment - fab_edge_time, fab_period / 2.0);
++    endfunction
++
++    // AHB-Lite releases HRESETn on a fab_clk edge E0, here offset ns after it, and the bound at
++    // the pin is 5.0 ns. The release must still keep clear of core_clk edges, so the falling
++    // edge that plans it is the first one whose E0, lead cycles on, gives such a release.
++    realtime fab_release_time;
++
++    task plan_fab_release(real offset, int lead = 0);
++      do begin
++        @(negedge fab_clk);
++        fab_release_time = $realtime + fab_period * (lead + 0.5) + offset;
++      end while (!clear_of_edges(fab_release_time));
++    endtask
++
++    // Fabric reset alone with the bus idle. It returns half a cycle before E0, and the
 +    // transfers queued then take their address phases at E1, E2 and on.
-+    task fab_reset_hold();
++    task fab_reset_hold(real offset);
 +      avoid_edges();
 +      fab_rst_n = 1'b0;
 +      wait_fab(5);
-+      @(negedge fab_clk);
++      plan_fab_release(offset);
 +    endtask
 +
-+    // AHB-Lite releases HRESETn just after an edge, so the release comes within 2 ns of E0
 +    task fab_reset_release();
-+      @(posedge fab_clk);
-+      #0.5;
-+      avoid_edges();
++      wait_until(fab_release_time);
 +      fab_rst_n = 1'b1;
 +    endtask
 +
-+    // A read queued right after a fabric reset may be held, and must return its value in the end
-+    function int early_read(int address);
-+      int id = ahb_push(1'b0, address, 32'h0);
-+      ahb_wait_allowed[id] = 1'b1;
-+      return id;
++    // These writes meet no commit in flight, so they take no wait state
++    function void check_no_wait(int id, string what);
++      if (ahb_wait_states[id] != 0)
++        fail($sformatf("%s held for %0d wait states", what, ahb_wait_states[id]));
 +    endfunction
 +
 +    function void check_early(int id, bit [31:0] expected, string what);
@@ -112,72 +180,68 @@
 +        fail($sformatf("%s: read %h, expected %h", what, ahb_read_data[id], expected));
 +    endfunction
 +
-+    // Transfers in the first and second fabric cycle after a fabric reset alone, and a commit
-+    // written in the first
-+    task test_fab_release();
-+      cell_config_t cfg = small_config('h0555);
++    // Transfers in the first fabric cycles after a fabric reset alone, released offset ns
++    // after E0
++    task fab_release_transfers(real offset, cell_config_t cfg);
++      string after = $sformatf("after a fabric release %.1f ns past the edge", offset);
 +      sf_record sf;
 +      bit [31:0] value;
++      int writes[2];
 +      int ids[2];
 +      int result;
 +
-+      ahb_write(REG_IRQ_ENABLE, 32'hFF);
-+      commit_ok(cfg);
-+      sf = send_subframe();
-+      wait_collected(sf);
-+      wait_decoder_free();
-+      status_allowed = 9'h0;
-+
 +      // Write at E1, read at E2
-+      fab_reset_hold();
-+      void'(ahb_push(1'b1, REG_USER_EN, 32'hA5));
-+      ids[0] = early_read(REG_ID);
++      fab_reset_hold(offset);
++      writes[0] = ahb_push(1'b1, REG_USER_EN, 32'hA5);
++      ids[0] = ahb_push(1'b0, REG_ID, 32'h0);
 +      fab_reset_release();
 +      ahb_wait(ids[0]);
-+      check_early(ids[0], ID_VALUE, "ID read at the second edge after a fabric reset");
++      check_no_wait(writes[0], {"USER_EN write at E1 ", after});
++      check_early(ids[0], ID_VALUE, {"ID read at E2 ", after});
 +      wait_fab(6);
 +      ahb_read(REG_USER_EN, value);
 +      if (value !== 32'hA5)
-+        fail($sformatf("USER_EN written at the first edge after a fabric reset reads %h, expected a5", value));
++        fail($sformatf("USER_EN written at E1 %s reads %h, expected a5", after, value));
 +
 +      // Read at E1, write at E2, the write read back through the bypass at E3
-+      fab_reset_hold();
-+      ids[0] = early_read(REG_ID);
-+      void'(ahb_push(1'b1, REG_USER_EN, 32'h5A));
-+      ids[1] = early_read(REG_USER_EN);
++      fab_reset_hold(offset);
++      ids[0] = ahb_push(1'b0, REG_ID, 32'h0);
++      writes[0] = ahb_push(1'b1, REG_USER_EN, 32'h5A);
++      ids[1] = ahb_push(1'b0, REG_USER_EN, 32'h0);
 +      fab_reset_release();
 +      ahb_wait(ids[1]);
-+      check_early(ids[0], ID_VALUE, "ID read at the first edge after a fabric reset");
-+      check_early(ids[1], 32'h5A, "USER_EN read right behind a write at the second edge after a fabric reset");
++      check_no_wait(writes[0], {"USER_EN write at E2 ", after});
++      check_early(ids[0], ID_VALUE, {"ID read at E1 ", after});
++      check_early(ids[1], 32'h5A, {"USER_EN read at E3 right behind its write ", after});
 +      wait_fab(6);
 +      ahb_read(REG_USER_EN, value);
 +      if (value !== 32'h5A)
-+        fail($sformatf("USER_EN written at the second edge after a fabric reset reads %h, expected 5a", value));
++        fail($sformatf("USER_EN written at E2 %s reads %h, expected 5a", after, value));
 +
 +      // Write at E1 and its read back at E2, the same at E3 and E4
-+      fab_reset_hold();
-+      void'(ahb_push(1'b1, REG_USER_EN, 32'h3C));
-+      ids[0] = early_read(REG_USER_EN);
-+      void'(ahb_push(1'b1, REG_IRQ_ENABLE, 32'h1C3));
-+      ids[1] = early_read(REG_IRQ_ENABLE);
++      fab_reset_hold(offset);
++      writes[0] = ahb_push(1'b1, REG_USER_EN, 32'h3C);
++      ids[0] = ahb_push(1'b0, REG_USER_EN, 32'h0);
++      writes[1] = ahb_push(1'b1, REG_IRQ_ENABLE, 32'h1C3);
++      ids[1] = ahb_push(1'b0, REG_IRQ_ENABLE, 32'h0);
 +      fab_reset_release();
 +      ahb_wait(ids[1]);
-+      check_early(ids[0], 32'h3C, "USER_EN read at the second edge after a fabric reset, right behind its write");
-+      check_early(ids[1], 32'h1C3, "IRQ_ENABLE read at the fourth edge after a fabric reset, right behind its write");
++      check_no_wait(writes[0], {"USER_EN write at E1 ", after});
++      check_no_wait(writes[1], {"IRQ_ENABLE write at E3 ", after});
++      check_early(ids[0], 32'h3C, {"USER_EN read at E2 right behind its write ", after});
++      check_early(ids[1], 32'h1C3, {"IRQ_ENABLE read at E4 right behind its write ", after});
 +
 +      // COMMIT at E1 commits the cleared registers: a set with no user, so the next subframe's
 +      // beats are dropped
-+      fab_reset_hold();
-+      void'(ahb_push(1'b1, REG_COMMIT, 32'h1));
-+      ids[0] = early_read(REG_COMMIT);
++      fab_reset_hold(offset);
++      writes[0] = ahb_push(1'b1, REG_COMMIT, 32'h1);
++      ids[0] = ahb_push(1'b0, REG_COMMIT, 32'h0);
 +      commit_in_flight = 1'b1;
 +      commit_snapshot = '0;
 +      result_known = 1'b0;
 +      fab_reset_release();
 +      ahb_wait(ids[0]);
-+      if (ahb_read_data[ids[0]] !== 32'h1)
-+        fail($sformatf("COMMIT reads %h right behind a commit written at the first edge after a fabric reset",
-+                       ahb_read_data[ids[0]]));
++      check_early(ids[0], 32'h1, {"COMMIT read at E2 right behind a commit written at E1 ", after});
 +      finish_commit(result);
 +      status_allowed = (9'h1 << ST_COMMIT_OK) | (9'h1 << ST_DROP);
 +      expect_status(8'h1 << ST_COMMIT_OK);
@@ -192,8 +256,111 @@
 +        wait_decoder_free();
 +      end
 +      expect_status(8'h1 << ST_DROP, 8'hFF, 8'h1 << ST_DONE);
++    endtask
++
++    // Both resets low, fab_rst_n released offset ns after E0 and core_rst_n shift half core
++    // cycles from it (negative: before). The COMMIT comes at E1, or at E2 behind a USER_EN
++    // write at E1. It waits for the core, then an empty set is accepted, and user 0 with its
++    // cleared registers refused.
++    task reset_together(int shift, bit second_edge, real offset, cell_config_t cfg);
++      string what = $sformatf("both resets, the core released %0d half cycles from the fabric %.1f ns past the edge, COMMIT at E%0d",
++                              shift, offset, second_edge ? 2 : 1);
++      cell_config_t committed = '0;
++      realtime core_release;
++      int write_id = -1;
++      int reads[2];
++      int result;
++      int expected;
++      sf_record sf;
++
++      avoid_edges();
++      core_rst_n = 1'b0;
++      fab_rst_n = 1'b0;
++      wait_fab(6);
++      plan_fab_release(offset, 3);
++      core_release = fab_release_time + shift * core_period / 2.0;
++      for (int step = 1; !clear_of_edges(core_release); step++)
++        core_release += (step % 2 ? 0.5 : -0.5) * step;
++      if (second_edge)
++        committed.user_en = 8'h01;
++      fork
++        begin
++          wait_until(core_release);
++          core_rst_n = 1'b1;
++        end
++        begin
++          repeat (3)
++            @(negedge fab_clk);
++          if (second_edge)
++            write_id = ahb_push(1'b1, REG_USER_EN, 32'h1);
++          void'(ahb_push(1'b1, REG_COMMIT, 32'h1));
++          reads[0] = ahb_push(1'b0, REG_COMMIT, 32'h0);
++          reads[1] = ahb_push(1'b0, REG_RESULT, 32'h0);
++          commit_in_flight = 1'b1;
++          commit_snapshot = committed;
++          result_known = 1'b0;
++          fab_reset_release();
++        end
++      join
++      ahb_wait(reads[1]);
++      if (second_edge)
++        check_no_wait(write_id, {"USER_EN write at E1, ", what});
++      check_early(reads[0], 32'h1, {"COMMIT read right behind the commit write, ", what});
++      check_early(reads[1], RESULT_NONE, {"RESULT read while the commit waits, ", what});
++
++      // The commit ends with its own result and event, and nothing else is raised
++      finish_commit(result);
++      note($sformatf("both resets, the core released %0.3f ns from the fabric, COMMIT at E%0d: RESULT %0d",
++                     core_release - fab_release_time, second_edge ? 2 : 1, result));
++      expected = second_edge ? ST_COMMIT_REFUSED : ST_COMMIT_OK;
++      status_allowed = 9'h1 << expected;
++      ahb_write(REG_IRQ_ENABLE, 32'h1FF);
++      wait_fab(SETTLE_FAB);
++      if (irq !== 1'b1)
++        fail({"irq low after the commit ended, ", what});
++      expect_status(8'h1 << expected, 8'hFF, ~(8'h1 << expected));
++      wait_fab(3);
++      if (irq !== 1'b0)
++        fail({"irq high after the commit event was cleared, ", what});
++
++      // No set with user 0 is pending, so a beat is dropped
++      status_allowed[ST_DROP] = 1'b1;
++      llr_queue.push_back(probe_beat());
++      wait_source_idle();
++      expect_status(8'h1 << ST_DROP, 8'hFF, ~(8'h1 << ST_DROP));
++
++      // Configured and collected as usual
++      status_allowed = 9'h0;
++      commit_ok(cfg);
++      sf = send_subframe();
++      wait_collected(sf);
++      wait_decoder_free();
++      expect_status((8'h1 << ST_DONE) | (8'h1 << ST_COMMIT_OK), 8'hFF, ~((8'h1 << ST_DONE) | (8'h1 << ST_COMMIT_OK)));
++    endtask
++
++    // Transfers in the first and second fabric cycle after a fabric reset alone, released early
++    // and late in the allowed window, and a commit written right after both resets
++    task test_fab_release();
++      cell_config_t cfg = small_config('h0555);
++      int shifts[9] = '{-6, -4, -2, -1, 0, 1, 2, 4, 6};
++      sf_record sf;
++
++      ahb_write(REG_IRQ_ENABLE, 32'hFF);
++      commit_ok(cfg);
++      sf = send_subframe();
++      wait_collected(sf);
++      wait_decoder_free();
++      status_allowed = 9'h0;
++
++      fab_release_transfers(0.5, cfg);
++      fab_release_transfers(4.5, cfg);
++
++      foreach (shifts[i])
++        for (int commit_edge = 1; commit_edge <= 2; commit_edge++)
++          reset_together(shifts[i], commit_edge == 2, ((i + commit_edge) % 2 == 0) ? 0.5 : 4.5, cfg);
 +
 +      // The block is configured as usual afterwards
++      ahb_write(REG_IRQ_ENABLE, 32'hFF);
 +      status_allowed = (9'h1 << ST_COMMIT_OK) | (9'h1 << ST_DONE);
 +      commit_ok(cfg);
 +      sf = send_subframe();
@@ -205,7 +372,7 @@
      // Smallest block of each modulation order on the most PRBs a retransmission can take,
      // and eight users of the smallest QPSK block sharing the cell
      task collect_corner(cell_config_t cfg, string what);
-@@ -3041,6 +3209,7 @@
+@@ -3041,12 +3385,15 @@
        "reset_commit": steps.test_reset_commit();
        "reset_status": steps.test_reset_status();
        "resets":       steps.test_resets();
@@ -213,3 +380,11 @@
        "ahb":          steps.test_ahb();
        "done_lost":    steps.test_done_lost();
        "corners":      steps.test_corners();
+       "uci_max":      steps.test_uci_max();
+       "uci_burst":    steps.test_uci_burst();
+       "uci_backpressure": steps.test_uci_backpressure();
++      "uci_heavy":    steps.test_uci_heavy();
++      "small_blocks": steps.test_small_blocks();
+       default:        fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();

@@ -98,3 +98,10 @@ test-revd-description:
 .PHONY: test-revd-bench-before
 test-revd-bench-before: $(REVD_BEFORE_SRC)/applied
 	tests/revd/bench_before.sh $(REVD_BEFORE_SRC) $(REVD_BUILD)/bench_before
+
+# Legal subframes of 14,400 data LLRs that miss the 2,600-cycle bound in
+# revision D (review findings Y1 and Y2), each held to 2,600 cycles in runs
+# outside sign-off's twelve. They fail today and stay in as listed misses.
+.PHONY: revd-bench-misses
+revd-bench-misses: $(REVD_SRC)/applied
+	tests/revd/bench_misses.sh $(REVD_SRC) $(REVD_BUILD)/bench_misses
