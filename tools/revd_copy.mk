@@ -2,7 +2,8 @@
 #
 # The C1 copy is copied again. eco/rdm_revd_bench.patch adds the testbench's
 # tests of transfers in the first fabric cycles after a reset and of
-# subframes with ACK/RI vectors sent back to back, and eco/rdm_revd.patch
+# subframes with ACK/RI vectors sent back to back, and the runs uci_heavy and
+# small_blocks outside sign-off's twelve, and eco/rdm_revd.patch
 # then mends the RTL. The copy is synthesized as the C1 copy is, with
 # revision D's reset constraints. The "before" copy takes the testbench
 # patch alone, so that the new tests can be seen failing on the C1 RTL.
