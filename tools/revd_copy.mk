@@ -54,9 +54,14 @@ $(REVD_NETLIST): $(REVD_SRC)/applied $(REVD_DESIGN) tools/synth.tcl tools/synth.
 	  SYNTH_DIR=$(REVD_SYNTH) REVD_SYNTHESIS=1 REVC1_SYNTHESIS=1 POWER_SYNTHESIS=1 SYNTH_CLOCK_GATING=1
 endif
 
-# Unit benches of revision D's copy, as the C1 copy's run
+# Unit benches of revision D's copy, as the C1 copy's run. The power copy's
+# row reader bench is left out as its AHB slave bench is for C1: it holds
+# the row reader to the ID copy's in every cycle, and revision D's reads
+# the store in another order by design. power-unit runs it on the power copy.
+REVD_POWER_BENCHES = $(filter-out rdm_row_reader_power_tb,$(REVC1_POWER_BENCHES))
+
 revd-unit: $(REVD_SRC)/applied
 	cd $(REVD_SRC) && UNIT_BUILD=$(abspath $(REVD_BUILD))/unit tests/unit/run_unit.sh
 	POWER_RTL=$(abspath $(REVD_SRC))/rtl UNIT_BUILD=$(abspath $(REVD_BUILD))/unit_power tests/power/run_power_unit.sh \
-	  $(REVC1_POWER_BENCHES)
+	  $(REVD_POWER_BENCHES)
 	LOST_RTL=$(abspath $(REVD_SRC))/rtl UNIT_BUILD=$(abspath $(REVD_BUILD))/unit_lost tests/lost/run_lost_unit.sh
