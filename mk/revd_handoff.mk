@@ -7,7 +7,9 @@ PORT_ARCS_REVB ?= $(REVD_REFERENCE_VIEWS)
 PORT_ARCS_REVD ?= $(REVD_VIEWS)
 PORT_ARCS_CORNERS ?= slow fast
 PORT_ARCS_OUT ?= $(REVD_BUILD)/handoff
-PORT_ARCS = python3 scripts/compare_port_arcs.py --labels B D
+# Revision D's AHB slave takes fab_rst_n as a fab_clk input, so its model
+# gains removal arcs on that port, which revision B's has not
+PORT_ARCS = python3 scripts/compare_port_arcs.py --labels B D --added fab_rst_n
 
 # $(call port_arcs,CORNER)
 define port_arcs
@@ -26,4 +28,4 @@ port-arcs-revd: $(foreach corner,$(PORT_ARCS_CORNERS),$(PORT_ARCS_OUT)/port_arcs
 
 # A model cut off halfway, a table short of a value and a missing hold arc
 test-port-arcs-revd: $(PORT_ARCS_REVB)/$(DESIGN)_slow.lib $(PORT_ARCS_REVD)/$(DESIGN)_slow.lib
-	tests/port_arcs/truncated_model.sh $(PORT_ARCS_REVB)/$(DESIGN)_slow.lib $(PORT_ARCS_REVD)/$(DESIGN)_slow.lib
+	tests/port_arcs/truncated_model.sh $(PORT_ARCS_REVB)/$(DESIGN)_slow.lib $(PORT_ARCS_REVD)/$(DESIGN)_slow.lib --added fab_rst_n

@@ -280,8 +280,9 @@ def bus_ranges(names):
     return ", ".join(parts)
 
 
-def compare(models, labels):
+def compare(models, labels, added=()):
     failures = []
+    new_arcs = []
     names = [set(model.pins) for model in models]
     for index, label in enumerate(labels):
         only = sorted(names[index] - names[1 - index])
@@ -297,7 +298,11 @@ def compare(models, labels):
         kinds = [{(key[0], key[1]) for key in model.pins[name]["arcs"]} for model in models]
         for index, label in enumerate(labels):
             for measure, related in sorted(kinds[1 - index] - kinds[index]):
-                failures.append(f"{name}: no {measure} arc from {related} in {label}")
+                # Arcs that the later revision adds by design are listed, not failed
+                if index == 0 and name in added:
+                    new_arcs.append(f"{name}: {measure} arc from {related} in {labels[1]} only")
+                else:
+                    failures.append(f"{name}: no {measure} arc from {related} in {label}")
 
     rows = []
     for label, _ in GROUPS:
@@ -320,7 +325,7 @@ def compare(models, labels):
         silent = [name for name in members if not any(model.pins[name]["arcs"] for model in models)]
         if silent:
             rows.append((label, None, silent))
-    return rows, failures
+    return rows, failures, new_arcs
 
 
 def main():
@@ -330,6 +335,8 @@ def main():
     parser.add_argument("--labels", nargs=2, default=["before", "after"], metavar=("BEFORE", "AFTER"))
     parser.add_argument("--transition", type=float, default=0.1, help="clock and data pin transition in ns")
     parser.add_argument("--load", type=float, default=0.020, help="output load in pF")
+    parser.add_argument("--added", action="append", default=[], metavar="PORT",
+                        help="a port whose arcs the later revision may add by design; may be repeated")
     args = parser.parse_args()
 
     models = []
@@ -341,7 +348,7 @@ def main():
     if len(models) < 2:
         print("PORT ARCS FAIL: a model could not be read")
         return 1
-    rows, failures = compare(models, args.labels)
+    rows, failures, new_arcs = compare(models, args.labels, set(args.added))
 
     before, after = args.labels
     print(f"worst port arcs in ns, {before} ({models[0].name}, {args.before}) and "
@@ -369,6 +376,8 @@ def main():
               f" {cells[1][0]} {cells[1][1]:<18} {change} {counts:>7}")
     for note in notes:
         print(f"note {note}")
+    for arc in new_arcs:
+        print(f"note added: {arc}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

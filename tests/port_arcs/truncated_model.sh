@@ -2,16 +2,19 @@
 # The port arc comparison must pass two revisions' models and reject a copy of
 # the second that is cut off halfway, one with a constraint table short of its
 # last value and one without llr_tvalid's hold arc.
-# Arguments: the earlier and the later revision's timing model.
+# Arguments: the earlier and the later revision's timing model, then any
+# options of the comparison (the ports whose arcs the later one adds).
 set -u
 before=$1
 after=$2
+shift 2
+options="$*"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 status=0
 
 compare() {
-  python3 scripts/compare_port_arcs.py "$before" "$1" --labels before after > "$2" 2>&1
+  python3 scripts/compare_port_arcs.py "$before" "$1" --labels before after $options > "$2" 2>&1
 }
 
 # The models as they are
