@@ -35,7 +35,7 @@ expect_failure() {
 }
 
 expect_failure workload "cycles after its last beat, over 2600" 4
-expect_failure resets "after a fabric reset" 5
+expect_failure resets "after a fabric release" 5
 
 if [ $failures -ne 0 ]; then
   exit 1
