@@ -25,15 +25,17 @@ Make targets
      - what it does
    * - ``make ci``
      - the landing checks: ``signoff`` on lock, design, bench, coverage and mutants of release
-       1.1's sources and of the patched copies, revision C1's copy among them, with its design
-       description compared against the power copy's and its ``DONE_LOST`` run; the power
+       1.1's sources and of the patched copies, revision D's copy among them, with its design
+       description compared against C1's; C1's description against the power copy's and its
+       ``DONE_LOST`` run; the power
        copy's bench section against the ID copy's and its netlist proved against its RTL; the
        flow through placement with its log, floorplan and scan checks, equivalence of the placed
-       netlist and the early sign-off run; revision D through placement from the C1 copy's
-       netlist with its log and floorplan checks and its early sign-off run
+       netlist and the early sign-off run; revision D through placement from its copy's
+       netlist with its log and floorplan checks, its placed netlist proved against the copy's
+       RTL (and that proof failing on broken copies) and its early sign-off run
        (``signoff/rdm_revd.toml``), in place of revision C's placement step, since ``make
        signoff`` holds revision C's layout by hash; the 122.88 MHz grade's design description
-       against C1's (and that comparison on four changed copies) and the locked bench's twelve
+       against revision D's (and that comparison on four changed copies) and the bench's twelve
        runs at 8.138 ns (``signoff/rdm_revd_fast.toml``, lock, design and bench); the grade's
        coverage, mutants and gate-level runs are left to ``make signoff``, within CI's time
    * - ``make gds``
@@ -72,6 +74,21 @@ Make targets
      - release 1.6's C1 copy: the power copy with ``eco/rdm_lost.patch`` in ``build/revc1/src``,
        its synthesis, its unit benches (``tests/lost`` among them) and the top-level bench's
        ``DONE_LOST`` run
+   * - ``make revd-src``, ``make revd-synth``, ``make revd-unit``, ``make revd-before-src``
+     - revision D's copy: the C1 copy with ``eco/rdm_revd_bench.patch`` and ``eco/rdm_revd.patch``
+       in ``build/revd/src``, its synthesis with the fabric reset released on a clock edge
+       (``build/revd/synth``), its unit benches as C1's, and the C1 copy with the testbench patch
+       alone in ``build/revd/before``
+   * - ``make check-revd-description``, ``make test-revd-description``
+     - revision D's design description against C1's but for the copy's paths, and the comparison
+       on three changed copies
+   * - ``make test-revd-bench-before``
+     - revision D's new tests on the C1 RTL: the workload run's four subframes over 2,600 cycles
+       and the resets run's lost transfers must make both runs fail
+   * - ``make revd-bench-misses``
+     - the runs ``uci_heavy`` and ``small_blocks`` of revision D's bench, outside sign-off's
+       twelve, which hold the review's legal subframes to 2,600 cycles; they fail, as listed
+       misses (``tb/pending``)
    * - ``make revc``, ``make revc-place``, ``make revc-round``
      - revision C: the power copy's netlist through the stages with revision C's floorplan and
        clock scripts (``flow/rdm_revc``) in ``build/revc/flow``, spares placed with the design,
@@ -84,10 +101,11 @@ Make targets
        Metal3 with every other net held, in ``build/revc1/final``; the changed pins' timing before
        and after, and the AHB inputs' setup arcs of revisions C and C1
    * - ``make revd``, ``make revd-place``, ``make revd-cts``, ``make revd-route``
-     - revision D: the C1 copy's netlist (``build/revc1/synth/rdm.v``) through the stages with
+     - revision D: its copy's netlist (``build/revd/synth/rdm.v``) through the stages with
        revision D's floorplan, placement, spare and clock scripts (``flow/rdm_revd``) in
-       ``build/revd/flow``, then a setup round on the timing ECO's extraction with the root pads,
-       the round's gate at +0.6 ns setup and +0.03 ns hold, the GDS and the picture, to the final
+       ``build/revd/flow``, then a setup round on the timing ECO's extraction with the root pads
+       and the logic's tie cells shared, the round's gate at +0.6 ns setup and +0.03 ns hold, the
+       GDS and the picture, to the final
        layout in ``build/revd/final``; ``revd-place``, ``revd-cts`` and ``revd-route`` stop after
        placement, the clock tree and the timing ECO
    * - ``make revd-trial``
@@ -105,6 +123,13 @@ Make targets
      - revision D through placement as CI runs it, with the log check, the floorplan check on
        revision D's settings and its failing case; ``revd-early`` runs ``signoff run --early``
        with ``signoff/rdm_revd.toml`` on the placed DEF
+   * - ``make equiv-revd-placed``, ``make test-equiv-revd-layout``
+     - revision D's placed netlist (``build/revd/flow/3_place.v``) proved equal to the RTL of
+       the copy that it is placed from, in two steps: the copy's synthesized netlist against
+       its RTL (``equiv-revd-netlist``) and the placed netlist against that netlist register by
+       register (``equiv-revd-layout``); the test sees the second step pass an intact copy and
+       fail a copy with an SRAM pin on the wrong tie, one with a reset buffer cut off its tree
+       and one with a register on the other reset tree
    * - ``make views``, ``make check-views``, ``make views-revD``
      - the hand-off views of the five revisions in ``build/views`` (GDS, LEF, Liberty by corner
        and mode, netlist, SPEF, SDC by mode, pin order table), and their read-back;
@@ -118,7 +143,7 @@ Make targets
        revisions C and C1 against release 1.4's pins and revision D's against revision B's;
        release 1.6's revision C1, release 1.5's revision C, release 1.3's layouts and the chain's
        starts held to their hashes (``check-chain-starts``, and ``test-chain-starts-check`` on
-       changed DEFs), and release 1.7's revision D to its own; then ``signoff run`` on
+       changed DEFs); then ``signoff run`` on
        ``signoff/rdm_revd.toml`` (115 MHz) and ``signoff/rdm_revd_fast.toml`` (122.88 MHz), two
        at a time on seven cores each, and ``own-checks-revd``; ``SIGNOFF_FLAGS=--release`` or
        ``--record`` passes through, and ``SIGNOFF_CONFIGS`` names other configurations
@@ -127,10 +152,10 @@ Make targets
        ``runs/chain_starts.sha256`` (run r17), of release 1.3's spares layout, revision A as
        delivered and revision B against ``runs/release_1_3.sha256`` (run r20), of release 1.5's
        revision C against ``runs/release_1_5.sha256`` (run r26) and of release 1.6's revision C1
-       against ``runs/release_1_6.sha256`` (run r30) and of release 1.7's revision D against
-       ``runs/release_1_7.sha256`` (run r33), each built first where needed; the test moves one
-       component in copies of the ID layout's and revisions C's, C1's and D's DEFs and sees the
-       check fail on each
+       against ``runs/release_1_6.sha256`` (run r30), each built first where needed; the test
+       moves one component in copies of the ID layout's and revisions C's and C1's DEFs and sees
+       the check fail on each. Release 1.7's and 1.8's revision D is held to
+       ``runs/release_1_7.sha256`` (run r33) at the commits of release 1.8
    * - ``make revd-grade-timing``, ``make test-grade-table``
      - each path class of revision D's final layout on its extraction, in both modes at 8.695
        and 8.138 ns: worst setup at the slow corner, worst hold at the fast corner, the period at
@@ -143,13 +168,14 @@ Make targets
        constraints resolved on its layout with ``core_clk`` at 8.138 ns
        (``build/views/revD_fast/rdm_func.sdc``)
    * - ``make check-revd-fast-description``, ``make test-revd-fast-description``
-     - the grade's design description against C1's but for ``core_clk``'s period and target,
+     - the grade's design description against revision D's but for ``core_clk``'s period and target,
        and the comparison on four changed copies
    * - ``make own-checks-revd``
      - the own checks on revision D's final layout: floorplan with revision B's pin windows,
        clock tree at both corners, TopMetal2 spacing, scan shift through the eight chains,
-       four-state reset on the C1 copy, spares with the ``hrdata`` reach, the abstract's pins and
-       straps against revision B's table and the mean clock arrivals against revision B's
+       four-state reset on revision D's copy, spares with the ``hrdata`` reach, the abstract's pins
+       and straps against revision B's table, the mean clock arrivals against revision B's and
+       the new testbench tests failing on the C1 RTL
        models, each also run once on a bad input; revision D is not an ECO, so the ECO change
        check does not run
    * - ``make check-floorplan-revd``, ``check-spares-revd``, ``check-lef-pins-revd``,

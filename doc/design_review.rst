@@ -21,7 +21,11 @@ sections, the integration notes on clocks and budgets, the clock and closure run
 revision B's pin table and the flow's setup and floorplan scripts. X1 to X7 come from a reading
 of release 1.8's plan, revision D signed off again with ``core_clk`` at 8.138 ns, against the
 requirements, the constraints, sign-off's manual and its rule for how included limits bind, the
-testbench's clock handling, the SRAM Liberty and revision D's run records. Each row gives the failing case, how serious it is, what changed,
+testbench's clock handling, the SRAM Liberty and revision D's run records. Y1 to Y5 come from a
+reading of release 1.9's plan, revision D's mends of the first fabric cycles after a reset and of
+the ACK/RI reads during the data pass, against the requirements, the interface, the RTL patch,
+the constraints and the testbench patch, with the testbench and benches of the reviewers' own run
+on copies of revision D. Each row gives the failing case, how serious it is, what changed,
 and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
@@ -122,9 +126,9 @@ and the test or run that covers it now. A run named
    * - R15
      - An ACK/RI pass after the last symbol costs up to 1,200 cycles of output before the data pass (Q'_ACK = 1,200 at 16QAM), breaking 2,600.
      - serious
-     - The ACK/RI pass starts when symbol 10 is stored, since the ACK and RI columns end at column 10.
-     - ``test=uci_max``: Q'_ACK and Q'_RI of 1,200 on 16QAM and 25 PRBs, ``uci_tready`` high, every ACK/RI LLR and bank word checked; 1,626 cycles after the last beat
-     - fixed; the run passes
+     - The ACK/RI pass starts when symbol 10 is stored, since the ACK and RI columns end at column 10. That held only with the symbols a symbol period apart: with them back to back the data pass's reads held the store until its end, and the rest of the ACK/RI pass followed it (3,266 to 3,622 cycles for the four subframes of the workload run). In revision D an ACK/RI read goes ahead of each data read (Release 1.9, ACK/RI reads during the data pass); revisions A to C1 keep the fault.
+     - ``test=uci_max`` (symbols a period apart, 1,626 cycles); ``test=workload``'s four subframes with full ACK vectors and the symbols back to back, each held to 2,600 cycles (2,031 to 2,584 cycles in revision D)
+     - fixed in revision D; Y1 leaves cases over 2,600
    * - R16
      - A fabric reset at the core's copy leaves a mixture of two sets marked valid.
      - serious
@@ -467,3 +471,33 @@ and the test or run that covers it now. A run named
      - The locked bar is 21.7 mW: 40% under revision B's 34.03 mW with only its ``core_clk`` share scaled (36.19 mW).
      - sign-off's power goal on the grade's configuration (20.14 mW in run r34; run r35)
      - fixed (run r35)
+   * - Y1
+     - Two users, 14,400 data LLRs, full ACK and RI vectors, symbols back to back, ``uci_tready`` high: 64QAM on 12 PRBs (K = 432, rv 3, Q'_ACK 576, Q'_RI 96) and 16QAM on 12 PRBs (K = 168, rv 1, Q'_ACK 576, Q'_RI 576) take 2,708 cycles in revision D (C1: 3,912); with 16 and 8 PRBs, 2,756. The ACK/RI pass gets at most one read per data row while a data read is outstanding, and here it has 456 rows against 288 data reads.
+     - serious
+     - None in this release. Reordering by the rows left gives the same total, since a data read behind an ACK/RI read costs the pair seven cycles either way. A second attempt, on a copy, let an ACK/RI read also follow a data read in flight while the row buffer is empty: 2,634 and 2,696 cycles, still over, and not taken (run r36). Keeping pace with the ACK/RI output, one beat a cycle, needs two ACK/RI rows in flight and a third symbol buffer of about 120 registers, or a second row buffer of 360, beyond the cell-area bar.
+     - ``test=uci_heavy``, outside sign-off's twelve runs, held to 2,600 cycles: fails (a listed miss)
+     - open
+   * - Y2
+     - Eight users of small blocks with 14,400 data LLRs and no ACK/RI (three QPSK users of K = 40 on 2 PRBs, 16QAM K = 168 on 2, 2 and 3 PRBs, 64QAM K = 432 on 5 and 5 PRBs) take 3,187 cycles, and three users (64QAM K = 432 on 12 PRBs, 16QAM K = 168 on 5, QPSK K = 40 on 4) 2,965, with the symbols back to back or a period apart, in revision D as in revisions A to C1. Bit collection's repetition passes set the time, not the row reader.
+     - serious against the 2,600-cycle bound; not from this release's change
+     - None in this release, which asks for no other change. The interface's Sequencing no longer promises 2,600 cycles for every 14,400-LLR subframe, and the specification's Known limits give the figures.
+     - ``test=small_blocks``, outside sign-off's twelve runs, held to 2,600 cycles: fails (a listed miss)
+     - open
+   * - Y3
+     - The plan's cost of the ACK/RI pass to the data pass, at most one cycle per 16QAM row, leaves out rows that carry RI: a 16QAM row with four RI columns keeps 32 LLRs and drains in four cycles, so the pair costs it three cycles, and a 64QAM row with RI one.
+     - minor
+     - The specification gives the cost as seven cycles less the row's own time, at most five, for each row that carries an ACK/RI read.
+     - Y1's cases
+     - fixed in the plan
+   * - Y4
+     - The first-cycle test let reads take wait states, which the interface never allows, released the fabric reset only 0.5 ns after the edge, and covered a fabric reset alone with the bus idle.
+     - minor
+     - Reads in the first cycles must complete with no wait state; releases late in the 5.0 ns window and both resets released together at offsets around each other, with a commit at the first or second edge, are added to the resets run.
+     - ``test=resets``
+     - fixed
+   * - Y5
+     - With ``fab_rst_n`` released asynchronously, which revision D forbids, the fabric's synchronizer of the core reset can miss the first edge while ``write_pending`` catches it, and a commit written at that edge while the core is in reset ends as discarded (``RESULT`` = 3) instead of waiting.
+     - minor
+     - None: the interface requires the release on a ``fab_clk`` edge within 5.0 ns, and the constraints time it so. With the bus idle an asynchronous release is harmless.
+     - by simulation with a delayed synchronizer release; no test in the bench
+     - open, outside the stated requirement

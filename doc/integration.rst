@@ -370,7 +370,11 @@ Resets
 ======
 
 Each clock domain has its own active-low reset, asserted asynchronously and released through a
-two-register synchronizer inside the block, so the top needs no synchronizer of its own.
+two-register synchronizer inside the block, so the top needs no synchronizer of its own. In
+revision D the fabric reset is AHB-Lite's HRESETn: the AHB slave takes it without a
+synchronizer, so the top must release it on a ``fab_clk`` edge, as AHB-Lite requires, and a
+transfer at the first edge after the release then works as any other (Crossfield-RDM interface,
+section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -386,14 +390,20 @@ two-register synchronizer inside the block, so the top needs no synchronizer of 
    * - ``fab_rst_n``
      - ``fab_clk``
      - 50 ns
-     - 5.0 ns
+     - 5.0 ns; in revision D not before the mean register arrival of ``fab_clk``
 
 The minimum length of 50 ns (five ``fab_clk`` cycles) and what each reset clears are given in
 Crossfield-RDM interface, section Resets. The release may come up to half a period after the
 clock's edge at the block's pin. Unlike the other budgets, this one counts from the edge and
 not from the mean register arrival, and the block keeps the release's path from the pin within
-one period, outside delay included. With ``test_mode`` = 1 the synchronizers are bypassed, so a reset port
-then drives the registers directly. In scan shift both resets are held inactive.
+one period, outside delay included. In revision D ``fab_rst_n``'s release is timed into the AHB
+slave's registers as a synchronous input: recovery against the 5.0 ns from the edge, and removal
+against a release no earlier than the mean register arrival of ``fab_clk`` in the timing
+models, as the AHB inputs' hold is counted. A top level that releases HRESETn from a register
+on ``fab_clk`` meets both. Revisions A to C1 take a release at any time, and in them a transfer
+in the first two ``fab_clk`` cycles after it has no effect. With ``test_mode`` = 1 the
+synchronizers are bypassed, so a reset port then drives the registers directly. In scan shift
+both resets are held inactive.
 
 Port budgets
 ============
@@ -1058,12 +1068,15 @@ read. Section Replacing revision B with revision D gives revision B's estimate.
 Replacing revision B with revision D
 ====================================
 
-Release 1.7's revision D is revision C1's function, the power recovery and ``DONE_LOST``
-included, built anew in revision B's outline so that it can take revision B's place
-(Crossfield-RDM specification, section Revision D). A top level that carries revision B reads
-revision D's views instead and moves no wire. Software sees a new ID and a new status bit, the
-timing models have new arcs, and the block draws less power. The mean clock arrivals, to which
-the top's tree and its neighbours were balanced, stay within 28 ps of revision B's.
+Revision D is revision C1's function, the power recovery and ``DONE_LOST`` included, with
+release 1.9's two mends (the AHB slave works from the first ``fab_clk`` edge after a fabric
+reset, and the ACK/RI pass reads during the data pass), built anew in revision B's outline so
+that it can take revision B's place (Crossfield-RDM specification, sections Revision D and
+Release 1.9). A top level that carries revision B reads revision D's views instead and moves no
+wire, but must release ``fab_rst_n`` on a ``fab_clk`` edge (section Resets). Software sees a new
+ID and a new status bit, the timing models have new arcs, and the block draws less power. The
+mean clock arrivals, to which the top's tree and its neighbours were balanced, stay within 37
+ps of revision B's.
 
 Floorplan and pins
 ------------------
@@ -1114,13 +1127,19 @@ accept revision 0x03. Software that writes ones above bit 7 of ``IRQ_ENABLE`` no
 ``DONE_LOST``, so ``irq`` is raised when a ``DONE`` comes while the one before is still set, and
 stays high until bit 8 is cleared. A fabric reset clears both bits and a core reset leaves them.
 
+After a fabric reset revision D takes a transfer at the first ``fab_clk`` edge after the release,
+where revision B answered the first two with OKAY and no effect. With the symbols back to back
+revision D sends the ACK/RI vectors while the data pass runs, so a subframe with a full ACK
+vector is collected within 2,600 cycles where revision B took up to 3,622; the beats and their
+order at the ACK/RI port are unchanged.
+
 Clock arrivals and insertion delay
 ----------------------------------
 
 ``make views-revD`` builds revision D's views into ``build/views/revD``, the same set as for the
 other revisions (section What the top level receives), with a decoder port budget of 4.3 ns. The
 port budgets count from the mean register clock arrival in each timing model's library comment
-(section Port budgets). Revision D's clock roots are padded so that these means stay at
+(section Port budgets). Revision D's clock entry is sized so that these means stay at
 revision B's:
 
 .. list-table::
@@ -1132,44 +1151,41 @@ revision B's:
      - change (ns)
    * - ``core_clk``, slow / typ / fast
      - 2.092 / 1.346 / 0.923
-     - 2.110 / 1.328 / 0.895
-     - +0.018 / -0.018 / -0.028
+     - 2.073 / 1.315 / 0.886
+     - -0.019 / -0.031 / -0.037
    * - ``fab_clk``, slow / typ / fast
      - 1.300 / 0.818 / 0.546
-     - 1.292 / 0.821 / 0.553
-     - -0.008 / +0.003 / +0.007
+     - 1.264 / 0.803 / 0.542
+     - -0.036 / -0.015 / -0.004
 
 Revision B's figures come from its views rebuilt from its hashed layout, and revision D's from
-the views of its final layout (both run r31). Revision B's views of run r17 read within 2 ps of
+the views of its final layout (both run r37). Revision B's views of run r17 read within 2 ps of
 these. At the slow corner, for example, ``dec_rd_addr`` must now reach its pin by
-2.110 + 4.3 = 6.410 ns after the edge at the block's ``core_clk`` pin, 18 ps later than with
+2.073 + 4.3 = 6.373 ns after the edge at the block's ``core_clk`` pin, 19 ps earlier than with
 revision B.
 
-The insertion delay is the latest ``core_clk`` arrival at a register or SRAM clock pin. Revision
-B's figures come from the project's clock check (``make check-clock-tree``), which extracts the
-layout afresh. For revision D we give that check and the arrival report on the extraction that
-the clock trim uses, with sign-off's driving cells on the ports:
+The insertion delay is the latest ``core_clk`` arrival at a register or SRAM clock pin, with
+sign-off's driving cells on the ports. The project's clock check (``make check-clock-tree``)
+extracts the layout afresh at each corner's own capacitance, 1.12 times the nominal at slow and
+0.88 times at fast, as the flow's extraction and sign-off do. Until release 1.9 it extracted at
+the nominal capacitance, which read release 1.8's revision D 0.095 ns low at slow (2.391 against
+2.486 ns); revision B's figures below come from that older check and are low by about as much:
 
 .. list-table::
    :header-rows: 1
 
    * - latest arrival / skew
-     - revision B, clock check (run r19)
-     - revision D, clock check (run r31)
-     - revision D, arrival report (run r31)
+     - revision B, clock check at the nominal capacitance (run r19)
+     - revision D, clock check at the corner's capacitance (run r37)
    * - slow corner
      - 2.551 / 0.510 ns
-     - 2.391 / 0.292 ns
-     - 2.485 / 0.311 ns
+     - 2.426 / 0.357 ns
    * - fast corner
      - 1.333 / 0.369 ns
-     - 1.113 / 0.166 ns
-     - 1.070 / 0.155 ns
+     - 1.057 / 0.216 ns
 
-Both stay inside the neighbours' 2.7 ns and the skew limit of 0.6 ns, and the slow corner's
-latest arrival is 0.07 to 0.16 ns earlier than revision B's. On the arrival report it misses the
-project's 2.45 ns aim by 35 ps, because the root pads that hold the means at revision B's add to
-every register's arrival. That miss is listed as open.
+Revision D stays inside the neighbours' 2.7 ns and the skew limit of 0.6 ns, and within the
+project's aims of 2.45 and 0.42 ns.
 
 Port budgets
 ------------
@@ -1177,17 +1193,16 @@ Port budgets
 The budgets are revision B's: 4.3 ns each way on ``dec_*``, and the block's own on the other
 ports (section Port budgets). Sign-off times them on revision D's flat layout with revision B's
 budgets, and ``make check-views-revD`` reads D's views back and times every budgeted port with
-the abstract and the timing models. In run r32 sign-off's worst slacks at the outputs were +1.687 ns
-of setup at the slow corner (``scan_out[5]``) and +0.126 ns of hold at the fast corner
-(``hrdata[23]``), and every input path met its budget within the block's worst setup of +0.842
-ns. The read-back's worst slacks were +1.317 ns of setup at the slow corner (the AHB inputs) and
-+0.114 ns of hold at the fast corner (``uci_tready``).
+the abstract and the timing models. In run r37 every port path met its budget in sign-off's
+timing, within the block's worst setup of +0.626 ns at 115 MHz, and the read-back's worst slacks
+were +1.052 ns of setup at the slow corner (the AHB inputs) and +0.060 ns of hold at the fast
+corner (the LLR inputs).
 
 Port arcs
 ---------
 
 The table gives the worst arcs of each interface in the functional timing models, revision B
-beside revision D, as ``make port-arcs-revd`` prints them from the views of run r31. Each table
+beside revision D, as ``make port-arcs-revd`` prints them from the views of run r37. Each table
 of a model is read at 0.1 ns of transition on the clock and data pins and at the block
 constraints' 0.020 pF on an output. A setup or hold figure is the constraint against the edge at
 the block's clock pin, and an output figure is the delay from that edge, the clock tree included.
@@ -1206,147 +1221,167 @@ earliest output is the smallest.
      - change
    * - ``llr_*`` inputs, setup
      - -0.007
-     - -0.086
-     - -0.079
+     - 0.379
+     - +0.386
      - -0.077
-     - -0.119
-     - -0.042
+     - 0.061
+     - +0.138
    * - ``llr_*`` inputs, hold
      - 1.178
-     - 1.369
-     - +0.191
+     - 1.740
+     - +0.562
      - 0.565
-     - 0.630
-     - +0.065
+     - 0.762
+     - +0.197
    * - ``llr_tready``, latest
      - 3.459
-     - 3.528
-     - +0.069
+     - 3.374
+     - -0.085
      - 1.452
-     - 1.421
-     - -0.031
+     - 1.346
+     - -0.106
    * - ``llr_tready``, earliest
      - 3.361
-     - 3.412
-     - +0.051
+     - 3.282
+     - -0.079
      - 1.418
-     - 1.384
-     - -0.034
+     - 1.314
+     - -0.104
    * - ``uci_tready``, setup
      - 1.071
-     - 0.309
-     - -0.762
+     - 1.076
+     - +0.005
      - 0.338
-     - 0.027
-     - -0.311
+     - 0.291
+     - -0.047
    * - ``uci_tready``, hold
      - 1.622
-     - 1.625
-     - +0.003
+     - 1.470
+     - -0.152
      - 0.689
-     - 0.722
-     - +0.033
+     - 0.683
+     - -0.006
    * - ``uci_*`` outputs, latest
      - 3.250
-     - 3.228
-     - -0.022
+     - 3.084
+     - -0.166
      - 1.338
-     - 1.330
-     - -0.008
+     - 1.288
+     - -0.050
    * - ``uci_*`` outputs, earliest
      - 2.994
-     - 2.822
-     - -0.172
+     - 2.770
+     - -0.224
      - 1.235
-     - 1.200
-     - -0.035
+     - 1.186
+     - -0.049
    * - ``dec_*`` inputs, setup
      - 0.421
-     - 0.276
-     - -0.145
+     - -0.077
+     - -0.498
      - 0.050
-     - -0.013
-     - -0.063
+     - -0.096
+     - -0.146
    * - ``dec_*`` inputs, hold
      - 1.163
-     - 1.321
-     - +0.158
+     - 1.576
+     - +0.413
      - 0.505
-     - 0.588
-     - +0.083
+     - 0.712
+     - +0.207
    * - ``dec_*`` outputs, latest
      - 4.886
-     - 4.179
-     - -0.707
+     - 3.776
+     - -1.110
      - 2.114
-     - 1.625
-     - -0.489
+     - 1.518
+     - -0.596
    * - ``dec_*`` outputs, earliest
      - 3.130
-     - 2.812
-     - -0.318
+     - 2.748
+     - -0.382
      - 1.444
-     - 1.203
-     - -0.241
+     - 1.185
+     - -0.259
    * - ``h*`` inputs, setup
      - 3.109
-     - 2.579
-     - -0.530
+     - 2.909
+     - -0.200
      - 1.173
-     - 0.915
-     - -0.258
+     - 1.027
+     - -0.146
    * - ``h*`` inputs, hold
      - 1.045
-     - 0.881
-     - -0.164
+     - 1.005
+     - -0.040
      - 0.434
-     - 0.370
-     - -0.064
+     - 0.420
+     - -0.014
    * - ``hrdata``, ``hreadyout``, ``irq``, latest
      - 2.995
-     - 2.921
-     - -0.074
+     - 2.772
+     - -0.223
      - 1.162
-     - 1.158
-     - -0.004
+     - 1.072
+     - -0.090
    * - ``hrdata``, ``hreadyout``, ``irq``, earliest
      - 1.805
-     - 1.813
-     - +0.008
+     - 1.972
+     - +0.167
      - 0.765
-     - 0.771
-     - +0.006
+     - 0.826
+     - +0.061
    * - ``core_rst_n``, ``fab_rst_n``, recovery to ``core_clk``
      - -0.552
-     - -0.093
-     - +0.459
+     - 0.898
+     - +1.450
      - -0.171
-     - 0.057
-     - +0.228
+     - 0.362
+     - +0.533
    * - ``core_rst_n``, ``fab_rst_n``, recovery to ``fab_clk``
      - 0.344
-     - 0.236
-     - -0.108
+     - 2.079
+     - +1.735
      - 0.199
-     - 0.178
-     - -0.021
+     - 0.783
+     - +0.584
+   * - ``fab_rst_n``, removal to ``core_clk``
+     - none
+     - -0.391
+     - new
+     - none
+     - -0.156
+     - new
+   * - ``fab_rst_n``, removal to ``fab_clk``
+     - none
+     - 0.180
+     - new
+     - none
+     - 0.117
+     - new
 
-Most arcs move in the top's favour. The decoder port's outputs leave up to 0.71 ns sooner,
-because their registers now sit beside the window, and the AHB and ACK/RI inputs need up to
-0.76 ns less setup. The ports without an arc are revision B's (section Limits of the views).
-Four changes need the top's attention:
+Most arcs move in the top's favour. The decoder port's outputs leave up to 1.11 ns sooner,
+because their registers sit beside the window, the decoder inputs need up to 0.50 ns less
+setup and the AHB inputs 0.20 ns less. The ports without an arc are revision B's (section Limits
+of the views). These changes need the top's attention:
 
-* The decoder port's earliest outputs come 0.32 ns sooner at the slow corner and 0.24 ns sooner
-  at the fast one, and those of ``uci_*`` 0.17 ns sooner at the slow corner. The hold paths
+* The decoder port's earliest outputs come 0.38 ns sooner at the slow corner and 0.26 ns sooner
+  at the fast one, and those of ``uci_*`` 0.22 ns sooner at the slow corner. The hold paths
   from these pins into the turbo decoder and the control decoder, repaired for revision B, must
   be timed again.
-* The ``llr_*`` and ``dec_*`` inputs must be held up to 0.19 ns longer at the slow corner and
-  0.08 ns longer at the fast one.
-* ``core_rst_n`` needs 0.46 ns more before the next ``core_clk`` edge at the slow corner. A
-  release at most 4.35 ns after the edge (section Resets) still has more than 4 ns to spare.
-* In scan shift chain 1 now begins on a rising-edge register, so the top launches
-  ``scan_in[1]`` from the rising edge of ``core_clk``. Chains 2 to 5 begin on falling-edge launch
-  registers, against 1 to 5 in revision B. ``rdm_shift.sdc`` gives every scan port its edge.
+* The ``llr_*`` inputs need 0.39 ns more setup and must be held 0.56 ns longer at the slow corner
+  (0.14 and 0.20 ns at the fast one), and the ``dec_*`` inputs held 0.41 ns longer: the LLR
+  input registers' clock comes later on revision D's tree, and their port buffers are delay
+  cells for hold. Both stay inside the block's budgets, which count from the mean clock arrival.
+* ``fab_rst_n`` now has recovery and removal arcs to ``fab_clk``, since the AHB slave takes it
+  as a ``fab_clk`` input: it must reach the pin 2.08 ns before the next edge at the slow corner
+  and stay until 0.18 ns after the edge. The arcs to ``core_clk`` come from its way into the
+  core's link reset synchronizer, which the block bounds by one period without a removal check;
+  the timing model cannot carry that exception (section Limits of the views), so a top level
+  takes ``fab_rst_n`` into ``core_clk`` as asynchronous, as the block does.
+* In scan shift chain 1 begins on a rising-edge register, so the top launches ``scan_in[1]``
+  from the rising edge of ``core_clk``. Chains 2 to 5 begin on falling-edge launch registers,
+  against 1 to 5 in revision B. ``rdm_shift.sdc`` gives every scan port its edge.
 
 Power
 -----
@@ -1372,20 +1407,23 @@ and 80.0 pJ). Every figure is at the sustained workload at the typical corner.
      - 5.372
      - 14.674
      - 43.328
-   * - D, sign-off, C1 copy (run r32)
-     - 18.920
+   * - D, sign-off, accesses counted on the C1 copy (run r37)
+     - 18.626
      - 4.841
      - 14.674
-     - 28.753
+     - 28.460
    * - saving of D against B
-     - 15.106 (44.4%)
+     - 15.400 (45.3%)
      -
      -
-     - 14.575 (33.6%)
+     - 14.868 (34.3%)
 
 Revision B's sign-off figure of 34.026 mW agrees with the 34.0 mW that release 1.3 recorded
-(run r19). Revision D draws 18.920 mW on sign-off's basis, within the specification's 20.4 mW,
-and 28.753 mW with its SRAM accesses counted. The counted figures are the project's own
+(run r19). Revision D draws 18.626 mW on sign-off's basis, within the specification's 20.4 mW,
+and 28.460 mW with its SRAM accesses counted. Its accesses are counted on the C1 copy's
+sustained workload: release 1.9's mend of the ACK/RI reads changes when the store is read, not
+how often, and sign-off's figure is taken over the same sustained workload (``FIGURE
+workload_end_ns``). The counted figures are the project's own
 estimates, not sign-off results. They leave out the SRAMs' pin energy outside the clock arcs, so
 they are low by that amount. A top level should budget from them.
 
@@ -1399,10 +1437,10 @@ at 100 MHz and scan shift at 25 MHz.
 What the top level changes
 --------------------------
 
-Nothing in the floorplan, pins, straps, views or mean clock arrivals: the layout is release 1.7's
-revision D (final DEF sha256 9adea958..., held by ``make check-chain-starts``), and its abstract,
-netlist, parasitics and timing models serve both grades, since a timing model's arcs do not
-depend on the period. The top's own constraints take ``core_clk`` at 8.138 ns and keep every
+Nothing in the floorplan, pins, straps, views or mean clock arrivals: one layout of revision D
+(release 1.9's, final DEF sha256 9c8faccd...) serves both grades, and its abstract, netlist,
+parasitics and timing models serve both, since a timing model's arcs do not depend on the
+period. The top's own constraints take ``core_clk`` at 8.138 ns and keep every
 port budget in nanoseconds. ``make views-revD-fast`` writes the block's functional constraints
 resolved on its layout at the grade (``build/views/revD_fast/rdm_func.sdc``): the same budgets
 as revision D's at 115 MHz, with the core reset's bound and the crossing bounds at 8.138 ns and
@@ -1414,8 +1452,8 @@ Slack by interface
 
 Worst setup slack at the slow corner inside the block, by interface, against the budgets of
 section Port budgets (4.3 ns on ``dec_*``), on the project's extraction in the router (``make
-revd-grade-timing``, run r34). Hold does not depend on the period and is the same at both
-clocks.
+revd-grade-timing``, run r36, on the layout that run r37 signed off). Hold does not depend on
+the period and is the same at both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -1425,27 +1463,27 @@ clocks.
      - setup at 122.88 MHz (ns)
      - hold (ns)
    * - LLR stream inputs / ``llr_tready``
-     - +2.729 / +3.132
-     - +2.172 / +2.575
-     - +0.211 / +0.359
+     - +2.302 / +3.219
+     - +1.745 / +2.662
+     - +0.050 / +0.316
    * - ``uci_tready`` / ACK/RI stream outputs
-     - +1.916 / +3.414
-     - +1.359 / +2.857
-     - +0.109 / +0.208
+     - +1.257 / +3.525
+     - +0.700 / +2.968
+     - +0.127 / +0.203
    * - decoder port inputs / outputs
-     - +1.556 / +1.986
-     - +0.999 / +1.429
-     - +0.238 / +0.214
+     - +1.977 / +2.364
+     - +1.420 / +1.807
+     - +0.097 / +0.207
    * - AHB inputs / outputs and ``irq``
-     - +1.174 / +3.541
-     - +1.174 / +3.541
-     - +0.136 / +0.126
-   * - ``core_rst_n`` (recovery) / ``fab_rst_n``
-     - +2.281 / +3.392
-     - +1.724 / +3.392
-     - none (no removal check)
+     - +0.894 / +3.663
+     - +0.894 / +3.663
+     - +0.068 / +0.185
+   * - ``core_rst_n`` (recovery) / ``fab_rst_n`` (recovery, removal)
+     - +2.394 / +2.043
+     - +1.837 / +2.043
+     - none (no removal check) / +0.378
 
-Sign-off's own worst figures at the grade are in run r35.
+Sign-off's own worst figures at the grade are in run r37.
 
 Times at both clocks
 --------------------
@@ -1478,25 +1516,28 @@ shorten with the period:
      - 66.73 us
 
 The LTE symbol period of 71.4 us is 8,214 cycles at 115 MHz and 8,777 at 122.88 MHz. The
-locked bench spaces its symbols 8,214 cycles apart at either clock, so at the grade it is harder
-than the air interface. At the grade it collected the sustained workload in 1,904 cycles (bar
-2,600), its longest collection took 5,983 cycles (bar 8,200) and a burst of ACK/RI vectors
-3,995 cycles (bar 8,200), the same cycle counts as at 115 MHz (run r34).
+testbench spaces its symbols 8,214 cycles apart at either clock, so at the grade it is harder
+than the air interface. At the grade the workload run collected its subframes within 2,584
+cycles (bar 2,600, the four sent back to back included), the longest collection took 5,983
+cycles (bar 8,200) and a burst of ACK/RI vectors 2,896 cycles (bar 8,200), the same cycle counts
+as at 115 MHz (run r37). Some legal 14,400-LLR subframes take longer than 2,600 cycles at either
+clock (Crossfield-RDM specification, Known limits).
 
 The reset release
 -----------------
 
 ``core_rst_n`` may be released up to 4.35 ns after ``core_clk``'s edge at the block's pin at
 either grade (the constraints take 4.3475 ns, half the 115 MHz period); its bound from the pin
-is one period, 8.138 ns at the grade, outside delay included. ``fab_rst_n`` keeps 5.0 ns.
+is one period, 8.138 ns at the grade, outside delay included. ``fab_rst_n`` keeps 5.0 ns and
+the release on a ``fab_clk`` edge (section Resets).
 
 Synchronizers
 -------------
 
-Each crossing's two-register synchronizer gives its first stage 7.867 ns to settle into
-``core_clk`` at 115 MHz and 7.310 ns at 122.88 MHz (0.557 ns less), and 8.885 ns into
+Each crossing's two-register synchronizer gives its first stage 7.170 ns to settle into
+``core_clk`` at 115 MHz and 6.613 ns at 122.88 MHz (0.557 ns less), and 8.834 ns into
 ``fab_clk`` at either grade: the worst setup slack from a first stage to its second at the slow
-corner plus the clock's setup uncertainty (run r34). The handshakes' data bounds are the shorter
+corner plus the clock's setup uncertainty (run r36). The handshakes' data bounds are the shorter
 period, 8.138 ns at the grade.
 
 Power
@@ -1504,7 +1545,7 @@ Power
 
 Power at the sustained workload at the typical corner, on sign-off's basis and with the SRAM
 accesses counted on the C1 copy with the locked testbench over the same workload (section
-Replacing revision B with revision D, Power), from run r35's record run of both configurations.
+Replacing revision B with revision D, Power), from run r37's record run of both configurations.
 At the grade the workload takes 459.7 us instead of 491.1 us, so the same accesses cost more
 per second. ``make power-handoff`` with ``HANDOFF_REVD_FAST_SIGNOFF`` writes the row of the
 grade, whose accesses are counted at 8.138 ns.
@@ -1518,18 +1559,18 @@ grade, whose accesses are counted at 8.138 ns.
      - SRAMs counted (mW)
      - with the SRAMs counted (mW)
    * - at 115 MHz (bar 20.4 mW)
-     - 18.920
+     - 18.626
      - 4.841
      - 14.674
-     - 28.753
+     - 28.460
    * - at 122.88 MHz (bar 21.7 mW)
-     - 20.145
+     - 19.831
      - 5.172
      - 15.680
-     - 30.653
+     - 30.339
 
-The grade draws 1.22 mW (6.5%) more on sign-off's basis, less than the clock ratio's 6.9%
-because ``fab_clk``'s part does not scale, and 1.90 mW more with the SRAM accesses counted. The
+The grade draws 1.21 mW (6.5%) more on sign-off's basis, less than the clock ratio's 6.9%
+because ``fab_clk``'s part does not scale, and 1.88 mW more with the SRAM accesses counted. The
 counted figures are the project's own estimates, not sign-off results, as for revision D at 115
 MHz; a top level should budget from them.
 
@@ -1538,13 +1579,20 @@ Later changes
 
 One GDS serves both grades, so every later change to revision D is judged at 8.138 ns: every
 trial, go or no-go figure and setup aim on a ``core_clk`` path. A path at the project's +0.6 ns
-aim at 115 MHz keeps only +0.043 ns at the grade.
+aim at 115 MHz keeps only +0.043 ns at the grade. Release 1.9's layout keeps +0.132 ns on the
+rest of ``core_clk`` at the grade (a bit collector path), so a change in that cone must win its
+margin back in the change.
 
 Limits of the views
 ===================
 
 * Shift models are written at the slow and fast corners only, where the specification puts
   its setup and hold targets. There is no typical shift model.
+* The model writer leaves out path exceptions that name an end (``-to``, ``-through``). The
+  crossings between the clocks end inside the block, so no port arc depends on them, but in
+  revision D ``fab_rst_n``'s one-period bound into ``u_link_reset_core``, without a removal check,
+  is such an exception: its model carries plain recovery and removal arcs of ``fab_rst_n`` to
+  ``core_clk`` instead, which a top level that takes the two clocks as asynchronous never times.
 * ``hresp`` is constant and has no arc. The unread AHB inputs (``haddr[1:0]``, ``htrans[0]``,
   ``hsize``, ``hwdata[31:23]``) have no arcs either, and the read-back skips them.
 * The read-back does not time the resets, ``test_mode``, ``scan_en`` and the scan ports in

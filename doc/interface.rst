@@ -41,7 +41,7 @@ asynchronous clocks, ``core_clk`` (115 MHz) and ``fab_clk`` (100 MHz).
      - in
      - 1
      - async
-     - fabric reset, asserted asynchronously, released through a synchronizer
+     - fabric reset, asserted asynchronously; released on a ``fab_clk`` edge in revision D (Resets), through a synchronizer in revisions A to C1
    * - ``test_mode``
      - in
      - 1
@@ -480,9 +480,15 @@ in the banks and the ACK/RI vectors of that subframe have all been queued for ou
 subframe is complete while the decoder still holds the banks, collection waits for
 ``dec_release`` and the clear, and ``LATE_RELEASE`` is set.
 
-At 8 lanes, a subframe of 14,400 data LLRs is collected within 2,600 cycles of its last beat,
-and every legal subframe within one symbol period (about 8,200 cycles), full ACK and RI vectors
-with the symbols back to back included, while ``uci_tready`` is high.
+At 8 lanes, the sustained workload's subframes of 14,400 data LLRs, and those with a full ACK
+vector and the symbols back to back, are collected within 2,600 cycles of their last beat, and
+every legal subframe within one symbol period (about 8,200 cycles), while ``uci_tready`` is
+high. Some legal 14,400-LLR subframes take longer than 2,600 cycles: two users with full ACK
+and RI vectors on 12 PRBs each (2,708 cycles) and eight users of small blocks (3,187 cycles),
+listed in the specification's Known limits. In revisions A to C1 the ACK/RI rows that are not
+read before the last beat wait for the whole data pass, so with a full ACK vector and the
+symbols back to back a 14,400-LLR subframe takes up to 3,622 cycles; there the 2,600-cycle
+bound holds for such subframes only with the symbols a symbol period apart.
 Every subframe must be collected before the next subframe's first beat, one symbol period
 later. A subframe that is not collected by then is abandoned with
 ``OVERRUN``: its data pass stops, its open ACK/RI vector is closed as aborted, and it never
@@ -522,9 +528,16 @@ Requests that meet
 Resets
 ======
 
-Each domain has its own reset. A reset is asserted asynchronously and released through a
-two-register synchronizer, and must be at least 50 ns long (five ``fab_clk`` cycles), which
-covers three cycles of the slower clock and the synchronizer.
+Each domain has its own reset. A reset is asserted asynchronously and must be at least 50 ns
+long (five ``fab_clk`` cycles), which covers three cycles of the slower clock and the
+synchronizers. The core reset is released through a two-register synchronizer. The fabric reset
+is AHB-Lite's HRESETn: in revision D it must be released on a ``fab_clk`` edge, at most 5.0 ns
+after the edge at the pin and not before the clock's mean arrival at the registers, which the
+timing models give by corner, and the AHB slave takes it directly, so a transfer whose address
+phase is sampled at the first edge after the release works as any other. In revisions A to C1
+the fabric reset, too, is released through a synchronizer, and may be released at any time: a
+transfer sampled at the first or the second ``fab_clk`` edge after the release then completes
+with no wait state and OKAY but has no effect (a write is lost and a read returns 0).
 
 A core reset clears the core: no active or pending set, no subframe in progress, the ACK/RI
 FIFO empty, ``uci_tvalid`` and ``dec_ready`` low, and the bank clear started at its release.

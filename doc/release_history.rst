@@ -19,6 +19,13 @@ mode unless a row says otherwise.
      - figures recorded at
      - release run, buildable from
      - documents to
+   * - 1.9
+     - revision D with two mends of its RTL, laid out anew and signed off at 115 and 122.88 MHz;
+       revisions A, B, C and C1 held by hash
+     - r37, 4acbe3b
+     - 15e5061
+     - d6a3133
+     - the last commit of release 1.9
    * - 1.8
      - revision D signed off again at 122.88 MHz, the same GDS; revisions A, B, C, C1 and D held
        by hash
@@ -76,6 +83,129 @@ mode unless a row says otherwise.
      - ea18ace
      - ea18ace
      - e84cdd2
+
+Release 1.9
+===========
+
+Release 1.9 mends two faults of revision D's RTL and lays revision D out anew, signed off again
+at 115 MHz and at 122.88 MHz. Revision D is now built from its own copy of the RTL, the C1 copy
+with ``eco/rdm_revd_bench.patch`` (the testbench's new tests) and ``eco/rdm_revd.patch`` (the
+mends), described by ``designs/rdm_revd.json`` (specification, Release 1.9). Revisions A, B, C
+and C1 keep both faults, stay as released and rebuild to their hashes; release 1.8's revision D
+is built and held by hash at the commits of release 1.8 (d283b38).
+
+- The AHB slave was reset through a two-register synchronizer, so a transfer in the first two
+  ``fab_clk`` cycles after ``fab_rst_n`` rose completed with OKAY and had no effect. Revision D's
+  slave takes the port itself, since AHB-Lite releases HRESETn on an HCLK edge; the handshakes'
+  fabric ends follow, so a commit written at the first edge starts. The constraints time
+  ``fab_rst_n`` as a ``fab_clk`` input in revision D (``FAB_RESET_RELEASE``), and the top level
+  must release it on an edge (integration notes, Resets).
+- With the symbols back to back the ACK/RI rows not read before the last beat followed the whole
+  data pass, and a subframe with a full ACK vector took up to 3,622 cycles. In revision D an
+  ACK/RI read goes ahead of each data read; the four subframes of the workload run take at most
+  2,584 cycles. Two kinds of legal subframe found by the review still take longer (Open).
+- The project's clock-tree check extracted at the nominal capacitance; it now measures each
+  corner's own extraction (release 1.8's revision D: 2.391 then, 2.486 ns now).
+- CI proves revision D's placed netlist, the last netlist of its flow, equal to its RTL, and
+  sees the proof fail on three broken copies.
+
+The trial (run r36) showed the new tests failing on the C1 RTL and passing on revision D's copy
+at both periods, with the mutants at 93.3% and 85.0%, and laid revision D out anew. A small clock
+gate's seven registers 1,070 um apart gave 160 ps of clock slew at the typical corner, over
+sign-off's 150 ps, so such gates now move to their registers' centre; the new tree's mean
+arrivals called for a ``buf_4`` clock entry in place of release 1.7's root pads; and the logic's
+tie cells are shared on the routed layout, which brought the cell area from 193 um2 over the bar
+to 432 um2 under it. The design review of the mends (Y1 to Y5) added tests of both resets
+released together and of late releases, and found legal subframes over 2,600 cycles (Open).
+
+The figures come from run r37, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 4acbe3b, which rebuilt revisions A, B, C and C1 to their hashes and signed off revision D
+under both configurations two at a time: SIGNOFF PASS for ``signoff/rdm_revd.toml`` (115 MHz, 31
+passed) and for ``signoff/rdm_revd_fast.toml`` (122.88 MHz, 31 passed), each with the kit's DRC
+deck and its extra rules (862 rules, no marker), LVS clean and its decoder fault caught. The
+project's own checks on revision D gave 17 passed and one failed, the check of the tests before
+the mend, which looked for an error text that the reviewed tests no longer print; both runs
+failed on the C1 RTL as they should, and commit d6a3133 mends the text. The run took 92 minutes.
+Commit 15e5061 holds the recorded figures. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of d6a3133, gave SIGNOFF PASS for both
+configurations (32 passed each, the record compared 18 of 18; the kit's extra DRC rules left
+out, as sign-off does at a release of over 10,000 cells) and the own checks with 18 passed and
+none failed, in 52 minutes. Revision D's final DEF was the same byte for byte in the working
+build and every run (sha256 9c8faccd...18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - specification
+     - revision D at 115 MHz (r37)
+     - revision D at 122.88 MHz (r37)
+   * - worst setup, hold
+     - 0 ns or more (aims +0.6 and +0.03 ns)
+     - +0.626, +0.050 ns
+     - +0.133, +0.050 ns
+   * - scan shift setup
+     - 25 MHz
+     - +15.39 ns
+     - +15.39 ns
+   * - power at the workload, typical corner
+     - 20.4 mW at most at 115 MHz, 21.7 mW at the grade
+     - 18.63 mW
+     - 19.83 mW
+   * - power with the SRAM accesses counted (project's estimate)
+     - no limit
+     - 28.46 mW
+     - 30.34 mW
+   * - standard-cell area
+     - 1,009,786 um2 at most
+     - 1,009,354 um2
+     - the same layout
+   * - collection of the workload run, every run, ``uci_burst``
+     - 2,600, 8,200 and 8,200 cycles
+     - 2,584, 5,983 and 2,896 cycles
+     - 2,584, 5,983 and 2,896 cycles
+   * - coverage and mutants
+     - 90% and 90%; 85% of 30, 70% of 20
+     - 99.9% and 99.9%; 93% and 85%
+     - 99.9% and 99.9%; 93% and 85%
+   * - core clock insertion delay and skew, own check, slow
+     - 2.7 and 0.6 ns at most (aims 2.45 and 0.42 ns)
+     - 2.426 / 0.357 ns
+     - the same tree
+   * - mean clock arrivals against revision B's, models
+     - within 50 ps
+     - -0.037 to -0.004 ns
+     - the same views
+
+Changed from release 1.8: revision D's own copy (``eco/rdm_revd_bench.patch``,
+``eco/rdm_revd.patch``, ``designs/rdm_revd.json``, ``designs/rdm_revd_fast.json`` on it) and its
+synthesis; the constraints' ``FAB_RESET_RELEASE``, set by revision D's flow, views and
+configurations; the fabric reset's crossing entries, now per revision
+(``signoff/rdm.fab_reset.toml``, ``signoff/rdm_revd.common.toml``); sign-off's power window on
+the sustained workload; revision D's placement (the AHB slave's reset tree from the port), clock
+tree (small gates moved), round (no root pad, ``buf_4`` entry, the logic's tie cells shared); the
+clock check at each corner's own extraction; CI with revision D's copy and the proof of its
+placed netlist; ``make test-revd-bench-before``, ``make revd-bench-misses``,
+``make check-revd-description``; the port arc comparison with arcs added on ``fab_rst_n``; release
+1.7's revision D no longer held by ``make signoff``.
+
+Open at the release:
+
+- Legal 14,400-LLR subframes over 2,600 cycles in revision D: 2,708 and 2,756 cycles with full
+  ACK and RI vectors on two users (a second attempt on a copy reached 2,634 and 2,696 and was
+  not taken), and 3,187 and 2,965 with small blocks, as in revisions A to C1 (review findings Y1
+  and Y2; ``tb/pending``).
+- At the grade the rest of ``core_clk`` keeps +0.133 ns, 0.47 ns under the aim for later
+  changes; a round at 8.138 ns on a copy reached +0.192 ns.
+- The cell area keeps 432 um2 of the bar.
+- The timing models carry ``fab_rst_n``'s arcs to ``core_clk`` without the block's exception, and
+  sign-off's crossing check takes the AHB slave's reset on its reason.
+- A commit at the first edge after an asynchronous release of ``fab_rst_n`` can end as discarded;
+  revision D requires the release on an edge (review finding Y5).
+- The SRAM access counts for revision D's estimate come from the C1 copy's sustained workload,
+  whose reads revision D's mend reorders but does not add to.
+- Release 1.8's open points stand, with the grade's margins as above.
 
 Release 1.8
 ===========
@@ -268,7 +398,8 @@ threads (run r31), and again in the record and release runs (sha256 9adea958...6
    * - core clock insertion delay and skew, slow
      - 2.7 and 0.6 ns at most (aims 2.45 and 0.42 ns)
      - 2.551 / 0.510 ns (own clock check)
-     - 2.391 / 0.292 ns on the own clock check, 2.485 / 0.311 ns on the arrival report (run r31)
+     - 2.485 / 0.311 ns on the arrival report of the slow extraction (run r31); 2.391 / 0.292
+       ns on the own clock check, which extracted at the nominal capacitance until release 1.9
    * - mean ``core_clk`` and ``fab_clk`` arrivals in the timing models, slow / typ / fast
      - within 50 ps of revision B's (aim)
      - 2.092 / 1.346 / 0.923 and 1.300 / 0.818 / 0.546 ns (models rebuilt from the hashed
@@ -315,9 +446,11 @@ Open at the release:
 - ``hrdata_b``, the smaller half of the read-multiplexer set, lacks the odd kinds (``mux2``,
   ``xor2``, ``buf_8``, ``nand2b``, ``a21o``), which all went to ``hrdata_a``. A change on
   ``hrdata_b``'s registers that needs one of them must take it from the other half.
-- The insertion delay reads 2.391 ns on the own clock check, which measured revision B's 2.551
-  ns, but 2.485 ns on the arrival report with the ports' driving cells, over the 2.45 ns aim
-  (limit 2.7 ns). The root pads that match revision B's mean arrivals add to it.
+- The insertion delay read 2.391 ns on the own clock check, which measured revision B's 2.551
+  ns, but 2.485 ns on the arrival report of the slow corner's extraction, over the 2.45 ns aim
+  (limit 2.7 ns). The check extracted at the nominal capacitance, where the slow corner's is
+  1.12 times it; from release 1.9 it measures each corner's own extraction and read 2.486 ns on
+  this layout. The root pads that match revision B's mean arrivals add to it.
 - The models' mean arrivals stay within 28 ps of revision B's at every corner, but the match
   rests on pads chosen on one layout. A rebuilt tree would need them chosen again.
 - The scan check's no-scan-enable test picked ``u_ctrl.check_base[2]``, whose scan input is its

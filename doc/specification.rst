@@ -291,9 +291,10 @@ Clocks, resets and modes
 In scan shift both run at 40 ns. The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
 ``shift`` (both 1). Capture runs at functional speed and is timed by ``func``.
 
-Each domain's reset is asserted asynchronously and released through ``rdm_reset_sync``. Each
-reset is also synchronized into the other domain, and the handshake ends on both sides are
-reset by either reset. ``test_mode`` bypasses the reset synchronizers, so the reset port drives
+Each domain's reset is asserted asynchronously and released through ``rdm_reset_sync``, but
+for revision D's AHB slave, which takes ``fab_rst_n`` released on a ``fab_clk`` edge (Release
+1.9, The first fabric cycles after a reset). Each reset is also synchronized into the other
+domain, and the handshake ends on both sides are reset by either reset. ``test_mode`` bypasses the reset synchronizers, so the reset port drives
 the registers directly in test.
 
 The commit handshake has four phases. The fabric holds the registers unchanged and raises
@@ -316,9 +317,10 @@ The ACK/RI pass starts once symbol 10 is stored, because the ACK and RI columns 
 column 10. It runs while symbol 11 arrives. Each row of a vector is one store read of Qm words,
 and the pass sends the row a four-LLR beat a cycle from a second row buffer while the next
 row's read is under way, so a full 16QAM pass of 2,400 beats takes about 3,000 cycles and a full
-64QAM pass of 2,880 beats about 2,900. Data reads go first at the store, so with the symbols
-back to back the data pass and the rest of the ACK/RI pass follow the last beat one after the
-other. At
+64QAM pass of 2,880 beats about 2,900. In revisions A to C1 data reads go first at the store,
+so with the symbols back to back the data pass and the rest of the ACK/RI pass follow the last
+beat one after the other. In revision D the ACK/RI pass reads during the data pass (Release 1.9,
+ACK/RI reads during the data pass). At
 ``LANES`` = 8 the 14,400 data LLRs of a full 16QAM subframe take 1,800 cycles of streaming.
 That leaves 800 cycles of the 2,600-cycle bound for the pipeline's start-up, code block and user
 changes, column crossings in bit collection, and bank conflicts. The crossbar writes each word
@@ -1462,7 +1464,35 @@ cycles apart.
      - 8,200
 
 Every legal subframe that we ran is collected well within one symbol period, with the symbols
-back to back or one period apart, while ``uci_tready`` is high. Backpressure adds to that: with
+back to back or one period apart, while ``uci_tready`` is high.
+
+Not every legal subframe of 14,400 data LLRs meets the 2,600-cycle bound. The sustained
+workload and the four subframes with full ACK vectors of the workload run do (at most 2,584
+cycles in revision D), but these legal subframes, found in the review of release 1.9 and run by
+``test=uci_heavy`` and ``test=small_blocks`` outside sign-off's twelve runs, do not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframe of 14,400 data LLRs, symbols back to back, ``uci_tready`` high
+     - revision D
+     - what sets the time
+   * - 64QAM on 12 PRBs (K = 432, rv 3, Q'_ACK 576, Q'_RI 96) and 16QAM on 12 PRBs (K = 168, rv 1,
+       Q'_ACK 576, Q'_RI 576)
+     - 2,708 (C1: 3,912)
+     - the ACK/RI pass, one read per data row (review finding Y1)
+   * - the same users on 16 and 8 PRBs (Q'_ACK 768 and 384, Q'_RI 416 and 384)
+     - 2,756
+     - as above
+   * - eight users: QPSK K = 40 on 2, 2 and 2 PRBs, 16QAM K = 168 on 2, 2 and 3, 64QAM K = 432
+       on 5 and 5, rv 1 to 3, no ACK/RI
+     - 3,187 (the same in C1, and with the symbols a period apart)
+     - bit collection's repetition passes (review finding Y2)
+   * - three users: 64QAM K = 432 on 12 PRBs, 16QAM K = 168 on 5, QPSK K = 40 on 4, no ACK/RI
+     - 2,965 (as above)
+     - as above
+
+Each stays well within one symbol period. Backpressure adds to that: with
 ``uci_tready`` held low from symbol 10 until the last beat the 16QAM subframe took 4,511 cycles,
 and held low for 3,000 cycles past the last beat, 5,983 cycles, the worst figure of any run.
 
@@ -1484,7 +1514,9 @@ symbol 10 for Q'_ACK and Q'_RI of 1,200 on 16QAM), so these subframes met their 
 symbol 11 came one symbol period after symbol 10. Release 1.2's pass ends 3,016 and 2,897
 cycles after symbol 10 when nothing holds it, and the condition is gone (review finding R24,
 run r17). With the symbols back to back the pass waits while the data pass reads, so its last
-beat leaves 4,692 cycles after symbol 10 on 16QAM and 5,065 on 64QAM.
+beat leaves 4,692 cycles after symbol 10 on 16QAM and 5,065 on 64QAM in revisions A to C1. In
+revision D the pass reads during the data pass, and the ``uci_burst`` run's figure falls from
+3,995 to 2,896 cycles.
 
 RTL freeze
 ==========
@@ -2160,7 +2192,8 @@ The main chip's top level carries revision B, which draws 34.0 mW at the sustain
 8.17 mW of it in the clock tree (release 1.3, run r19). Revision D takes its place at the next
 tape-out. Its function is revision C1's, the frozen RTL with the ACK/RI, ID, power and
 ``DONE_LOST`` patches (``build/revc1/src``, described by ``designs/rdm_revc1.json``, ID
-0x5244_4D03). The power patch adds eighteen clock gates and changes when 3,099 register bits
+0x5244_4D03), with release 1.9's two mends in its own copy (``build/revd/src``, section Release
+1.9). The power patch adds eighteen clock gates and changes when 3,099 register bits
 load (Power recovery), which revision B's frozen clock tree and its 5% limit cannot take and no
 metal change can make. Revision D is therefore a new implementation, as revision C was, and
 revisions A, B, C and C1 stay as released and rebuild to their hashes.
@@ -2608,7 +2641,8 @@ revision C's 428 cells and 1.38 mW (run r24).
      - 2.45 / 0.42 ns
      - 2.663 / 0.543 ns
      - 2.408 / 0.318 ns
-     - 2.485 / 0.311 ns (own clock check: 2.391 / 0.292 ns)
+     - 2.485 / 0.311 ns (the own clock check of release 1.7, at the nominal capacitance: 2.391 /
+       0.292 ns)
    * - region means, slow, lowest to highest
      - within 0.1 ns
      - 2.314 to 2.546 ns
@@ -2675,24 +2709,31 @@ then writes the final layout (``make revd``). Three things are added for the dro
 
 - The round trims the regions and groups once more. The ECO's own reroute had moved the regions
   up to 0.1 ns apart again, and the second trim brings them within 0.061 ns at the slow corner.
-- The round pads the clock roots. The mean arrivals must match revision B's at three corners,
-  and a delay cell adds about twice as much at the slow corner as at the fast one, while
-  revision D's tree scales faster from the fast to the slow corner than revision B's. Without a
-  pad the models read 2.056, 1.295 and 0.874 ns for ``core_clk``, 51 ps short at the typical
-  corner. A ``buf_16`` in front of the entry buffer overshot the slow corner by 59 ps, so the
-  entry buffer itself is a ``buf_8`` instead of a ``buf_16``. ``fab_clk`` is padded with a
-  ``buf_4`` and a ``buf_1`` at its pin: a ``buf_1`` alone left it 65 ps early at the slow corner
-  and a ``dlygate4sd1_1`` 48 ps late. The final means are within 28 ps of revision B's at every
-  corner (table in The first tree, and Integration notes, Replacing revision B with revision D).
+- The round sizes the clock entry and may pad the clock roots. The mean arrivals must match
+  revision B's at three corners, and a delay cell adds about twice as much at the slow corner as
+  at the fast one. Release 1.7's tree took a ``buf_8`` entry and a ``buf_4`` and a ``buf_1`` at
+  ``fab_clk``'s pin. Release 1.9's tree is two levels deeper on ``fab_clk`` and needs no pad
+  there; on ``core_clk`` a ``buf_8`` entry left the mean 69 ps early at the slow corner (ideal
+  edge), a ``buf_2`` pad 60 ps late, and a ``buf_4`` entry alone puts the models within 37 ps of
+  revision B's at every corner (run r36).
+- Small gates. An inferred gate with too few registers for copies can spread them over the
+  strip: seven registers 1,070 um apart gave 160 ps of clock slew at the far pins at the
+  typical corner, over sign-off's 150 ps. Such a gate wider than 600 um moves to its registers'
+  centre before the trees are built (six gates in release 1.9's layout).
 - Cell area. The locked bar is revision A's cell area as delivered, 1,009,786 um2. The first
-  layouts that met every other check came out at 1,013,956 um2: the strip's longer paths took
-  1,195 rebuffering cells in the timing ECO, and larger clock leaves had added 5,500 um2. The
-  clock leaves keep revision A's sizes, and the leaves of the reset and scan enable trees, which
-  are static in functional operation, are ``buf_1`` up to 70 fF, which took their area from
-  20,425 to 16,845 um2. The final layout has 1,005,107 um2 (run r31).
+  layouts of release 1.7 that met every other check came out at 1,013,956 um2: the strip's longer
+  paths took 1,195 rebuffering cells in the timing ECO, and larger clock leaves had added 5,500
+  um2. The clock leaves keep revision A's sizes, and the leaves of the reset and scan enable
+  trees, which are static in functional operation, are ``buf_1`` up to 70 fF (release 1.7's
+  layout: 1,005,107 um2). Release 1.9's timing ECO took 1,557 rebuffering cells, and its layout
+  came out 193 um2 over the bar until the round let neighbouring pins of the logic share their
+  tie cells, as the tied SRAM pins do after placement: 86 tie cells go, and the layout has
+  1,009,354 um2 (run r36).
 
-The round's gate on the final layout reads +0.842 ns of setup at the slow corner (an SRAM's read
-data into its ``rdata`` register) and +0.056 ns of hold at the fast corner.
+The round's gate on release 1.9's layout reads +0.689 ns of setup at the slow corner (a bit
+collector path into ``track_word``) and +0.050 ns of hold at the fast corner. Sign-off's worst
+setup at 115 MHz is +0.626 ns, ``fab_rst_n``'s one-period bound into the core's link reset
+synchronizer (run r37).
 
 Revision D at 122.88 MHz
 ========================
@@ -2700,7 +2741,8 @@ Revision D at 122.88 MHz
 Release 1.8 signs off release 1.7's revision D a second time, with ``core_clk`` at 8.138 ns (122.88
 MHz, four times the 30.72 MHz LTE reference), for a product of the main chip that clocks its
 receive chain there. One GDS serves both grades: the layout, the views and the masks are
-revision D's, held by its hash (run r33). Nothing else moves. ``fab_clk`` stays at 100 MHz and
+revision D's, release 1.7's layout in release 1.8 (held by its hash, run r33) and release 1.9's
+since (run r37). Nothing else moves. ``fab_clk`` stays at 100 MHz and
 scan shift at 25 MHz; the uncertainties (260 ps of setup on ``core_clk``, 50 ps of hold), the 5%
 derates and the corners stay; every port budget stays in nanoseconds, since the neighbours'
 logic takes the same time at either clock, so the block's own share of each port path shrinks
@@ -2719,10 +2761,10 @@ at the grade (review finding X5). The reset ports' one-period bounds and the cro
 With the variable unset every earlier configuration reads exactly the values that it read
 before, and revision D rebuilt with the changed constraints to run r33's hash.
 
-The grade's design description, ``designs/rdm_revd_fast.json``, is revision C1's with
+The grade's design description, ``designs/rdm_revd_fast.json``, is revision D's with
 ``core_clk``'s period and target at 8.138 ns and nothing else changed (``make
-check-revd-fast-description``), so that the locked testbench, its gate-level runs and the
-mutants run at 8.138 ns against ``fab_clk``'s 10 ns.
+check-revd-fast-description``; revision C1's until release 1.9), so that the testbench, its
+gate-level runs and the mutants run at 8.138 ns against ``fab_clk``'s 10 ns.
 
 Which limits bind
 -----------------
@@ -2749,7 +2791,8 @@ because the uncertainty and the derates act on delays and not on the period. ``m
 revd-grade-timing`` times revision D's final layout on the project's extraction in the router,
 as the setup round does, in both modes at 8.695 and 8.138 ns, and gives each path class's worst
 setup slack at the slow corner and hold slack at the fast corner, and the core period at which
-setup reaches zero on the line through both readings (run r34):
+setup reaches zero on the line through both readings. The figures are those of release 1.9's
+layout (run r36):
 
 .. list-table::
    :header-rows: 1
@@ -2759,58 +2802,60 @@ setup reaches zero on the line through both readings (run r34):
      - setup at 8.138 ns
      - zero at period (ns)
    * - SRAM read into its capture register
-     - +0.842
-     - +0.285
-     - 7.853
+     - +1.151
+     - +0.594
+     - 7.544
    * - half period into the falling-edge launch registers
-     - +1.281
-     - +1.003
-     - 6.133
+     - +1.126
+     - +0.847
+     - 6.444
    * - half period into the launch gates
-     - +1.038
-     - +0.759
-     - 6.619
+     - +1.074
+     - +0.795
+     - 6.548
    * - launch registers into the SRAMs
-     - +1.940
-     - +1.662
-     - 4.815
+     - +1.722
+     - +1.443
+     - 5.252
    * - decoder port inputs / outputs
-     - +1.556 / +1.986
-     - +0.999 / +1.429
-     - 7.139 / 6.709
+     - +1.977 / +2.364
+     - +1.420 / +1.807
+     - 6.718 / 6.331
    * - LLR stream inputs / output
-     - +2.729 / +3.132
-     - +2.172 / +2.575
-     - 5.966 / 5.564
+     - +2.302 / +3.219
+     - +1.745 / +2.662
+     - 6.393 / 5.476
    * - ACK/RI stream input / outputs
-     - +1.916 / +3.414
-     - +1.359 / +2.857
-     - 6.779 / 5.281
+     - +1.257 / +3.525
+     - +0.700 / +2.968
+     - 7.438 / 5.170
    * - core reset port
-     - +2.281
-     - +1.724
-     - 6.414
+     - +2.394
+     - +1.837
+     - 6.301
    * - crossings, core_clk to fab_clk / fab_clk to core_clk
-     - +5.953 / +7.254
-     - +5.396 / +6.697
-     - 2.742 / 1.441
+     - +5.868 / +6.979
+     - +5.311 / +6.423
+     - 2.827 / 1.715
    * - rest of core_clk
-     - +0.908
-     - +0.351
-     - 7.787
+     - +0.689
+     - +0.132
+     - 8.006
    * - AHB inputs / outputs, fabric reset, rest of fab_clk
-     - +1.174 / +3.541 / +3.392 / +4.835
+     - +0.894 / +3.663 / +2.043 / +4.192
      - the same
      - not set by core_clk
 
-Each class loses what the arithmetic says, and the worst slack at the grade is +0.285 ns, as the
-plan expected, so revision D's layout meets the grade without a change and no revision D2 is
-made. The block's period limit is 7.853 ns (127.3 MHz), set by the SRAM reads; the SRAM Liberty
-gives no least period and a least pulse width of 0.4 ns. Hold does not depend on the period
-except on the half-period paths, whose hold slack grows: the worst hold, +0.056 ns at the fast
-corner, is the same at both grades. Scan shift runs at 40 ns at both grades and reads the same
-slack (+15.674 ns setup, +0.056 ns hold). The full table of both modes, with hold and the slack
-against the +0.6 ns aim, is in run r34.
+Each class loses what the arithmetic says. The worst slack at the grade is +0.132 ns, a bit
+collector path into its track registers, and the block's period limit is 8.006 ns (124.9 MHz).
+Release 1.8's layout kept +0.285 ns there (the SRAM reads, period limit 7.853 ns, run r34); the
+new layout's SRAM reads keep +0.594 ns, and the rest of ``core_clk`` +0.132 ns against +0.351 ns,
+because the round closes setup at 8.695 ns to its +0.6 ns aim and the paths just over it lose
+0.557 ns at the grade. The SRAM Liberty gives no least period and a least pulse width of 0.4 ns.
+Hold does not depend on the period except on the half-period paths, whose hold slack grows: the
+worst hold, +0.050 ns at the fast corner, is the same at both grades. Scan shift runs at 40 ns at
+both grades and reads the same slack. The full table of both modes, with hold and the slack
+against the +0.6 ns aim, is in ``build/revd/final/grade`` and run r36.
 
 Synchronizers
 -------------
@@ -2831,11 +2876,118 @@ on, every trial, go or no-go figure and setup aim on a ``core_clk`` path is take
 path at the +0.6 ns aim at 115 MHz keeps only +0.043 ns at the grade, review finding X4). At the
 grade, the classes against the aim are:
 
-- the SRAM reads into their capture registers beside the pins, +0.285 ns: they hold no logic
-  that a change could reach, so their margin is sign-off's;
-- the rest of ``core_clk``, +0.351 ns, 0.249 ns under the aim: the worst is a configuration
-  register of the bit collector into the enable of a clock gate copy in its block setup unit
-  (``u_bit_collect.u_setup.u_divide_gate.u_cell_copy2``). A change that reaches this cone must
-  win its margin back in the change;
-- every other class meets the aim at the grade: the half-period paths by +0.159 ns at least,
-  the decoder port's inputs by +0.399 ns and every other port and crossing by more.
+- the SRAM reads into their capture registers beside the pins, +0.594 ns in release 1.9's
+  layout: they hold no logic that a change could reach, so their margin is sign-off's;
+- the rest of ``core_clk``, +0.132 ns, 0.468 ns under the aim: the worst is the bit collector's
+  path from ``l1_take_a`` into ``track_word``. Release 1.9's layout was laid out anew and its
+  round closes setup at 8.695 ns to the aim; the same round at 8.138 ns on a copy reached
+  only +0.192 ns (run r36). A change that reaches this cone must win its margin back in the
+  change;
+- every other class meets the aim at the grade: the half-period paths by +0.195 ns at least,
+  the ACK/RI stream's input by +0.100 ns, the decoder port's inputs by +0.820 ns and every other
+  port and crossing by more.
+
+Release 1.9: revision D's mends
+===============================
+
+Two faults of the C1 copy's RTL, and so of release 1.8's revision D, are mended in revision D's
+own copy of the RTL, ``build/revd/src``: the C1 copy with ``eco/rdm_revd_bench.patch``, which
+adds the testbench's tests of both faults, and ``eco/rdm_revd.patch``, which mends the RTL
+(``designs/rdm_revd.json``, ID 0x5244_4D03 as before). Revision D is laid out anew from that
+copy's netlist by its own scripts. Revisions A, B, C and C1 keep both faults, stay as released
+and rebuild to their hashes.
+
+The first fabric cycles after a reset
+-------------------------------------
+
+In revisions A to C1 the AHB slave is reset through ``u_fab_reset``, a two-register reset
+synchronizer, so it stays in reset for two ``fab_clk`` edges after ``fab_rst_n`` rises, while
+``hreadyout`` keeps its reset value of 1. A transfer in those two cycles completes with no wait
+state and an OKAY response and has no effect: a write is lost and a read returns 0. AHB-Lite
+releases HRESETn on an HCLK edge, and a master may start a transfer at the first edge after the
+release.
+
+Revision D's AHB slave takes ``fab_rst_n`` from the port, so it runs from the first edge at
+which the port is high. For example, with the port released 1 ns after edge E0, a write of
+``USER_EN`` whose address phase is sampled at E1 is stored at E2 and a read at E2 returns it.
+``u_fab_reset`` and the fabric's link reset synchronizer are gone. The fabric ends of the commit
+and status handshakes are reset by ``fab_rst_n`` itself and by the core reset through its fabric
+synchronizer (``u_core_reset_fab``), so a commit written at E1 starts at E3, as one written
+later would. The core ends are reset by either reset through ``u_link_reset_core`` as before,
+and are out of reset two ``core_clk`` edges after the release, before the request can reach
+them through its own synchronizer.
+
+The constraints take revision D's reset from the mode's ``FAB_RESET_RELEASE`` (``sync``; unset
+for every earlier revision). ``fab_rst_n`` is then a ``fab_clk`` input that is released at most
+5.0 ns after the clock's edge at the pin, as the core reset's bound is counted, and not before
+the mean clock arrival at the registers, as the AHB inputs' hold is. Recovery and removal of the
+AHB slave's registers are timed at both corners. Only the way into ``u_link_reset_core`` keeps
+the one-period bound and no removal check. Sign-off's crossing check lists the AHB slave's reset
+as a scheme of its own with its reason, which it does not verify by structure, and the reset
+into ``u_link_reset_core`` as a reset. The top level must release ``fab_rst_n`` on a
+``fab_clk`` edge within that window, which AHB-Lite requires anyway; revisions A to C1 took a
+release at any time.
+
+The placement builds the AHB slave's reset tree from the port buffer, as it builds the other
+resets' trees from their synchronizers (Resets and scan enable).
+
+The testbench's resets run writes and reads registers at the first and second edge after a
+fabric reset released 0.5 and 4.5 ns past the edge, with no wait state allowed on a read,
+commits at the first edge, and releases both resets together with the core's release placed from
+three core cycles before the fabric's to three after, each with a commit at the first or second
+edge whose result, interrupt status and following subframe it checks.
+
+ACK/RI reads during the data pass
+---------------------------------
+
+In revisions A to C1 the row reader keeps one store read outstanding, and a data read goes
+first. The data pass launches its next read as soon as it takes a row, and that read waits in
+the store's output until the row buffer is free, so the data pass holds the store's read port
+from its first read to its last. ACK/RI rows that were not read while symbol 11 arrived then
+follow the whole data pass. With the symbols back to back symbol 11 takes about 600 cycles, so
+a subframe with a full ACK vector misses the 2,600-cycle bound (review finding R15).
+
+In revision D each pass may have one read outstanding. When the data pass takes a row, or
+whenever no data read is outstanding, an ACK/RI read that has room in the symbol buffers is
+launched first, and the next data read follows it into the store. The store returns reads in
+order, four cycles after it takes them. The ACK/RI row is taken from the store's output as it
+returns, and no read is launched behind a data read, so the only row that can wait in the
+store's output is a data row, as before. A data read behind an ACK/RI read comes back two
+cycles later than it would alone, seven cycles after the previous row was taken, where alone it
+takes five. At ``LANES`` = 8 a 16QAM row of 48 LLRs drains in six cycles and a 64QAM or QPSK
+read of 72 LLRs in nine, but RI columns shorten a row: a 16QAM row with four RI columns keeps 32
+LLRs and drains in four. Each row that carries an ACK/RI read ahead of it therefore costs the
+data pass seven cycles less its own time, if that is shorter: one cycle for a full 16QAM row and
+three for a 16QAM row with four RI columns (review finding Y3). The ACK/RI pass gets at most one
+read per data row while the data pass runs, so where its rows outnumber the data reads the rest
+of it still follows the data pass: two users with full ACK and RI vectors on 12 PRBs each take
+2,708 cycles (review finding Y1, Known limits). At 12 lanes a 16QAM row drains in four cycles;
+the bound at 12 lanes is one symbol period.
+
+The testbench's workload run sends four subframes of 14,400 data LLRs with full ACK vectors and
+their symbols back to back, after the sustained workload, each held to 2,600 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframe, symbols back to back, ``uci_tready`` high
+     - C1
+     - revision D
+   * - K = 168, 16QAM, 25 PRBs, rv 1, Q'_ACK = 1,200
+     - 3,266
+     - 2,556
+   * - two blocks of K = 3,072, 16QAM, 25 PRBs, Q'_ACK = 1,200
+     - 2,653
+     - 2,031
+   * - eight users of K = 168, 16QAM, 3 PRBs each and 4 for the last, rv 3, Q'_ACK = 4 M_sc
+     - 3,278
+     - 2,584
+   * - K = 432, 64QAM, 20 PRBs, rv 3, Q'_ACK = 960, Q'_RI = 480
+     - 3,622
+     - 2,555
+
+The eight-user case keeps 16 cycles of the bound. The runs ``uci_heavy`` and ``small_blocks``,
+outside sign-off's twelve, hold the cases of review findings Y1 and Y2 to 2,600 cycles and fail
+(Known limits). Sign-off's power figure is taken from the workload run up to the end of the
+sustained workload (``FIGURE workload_end_ns``), so that power is still that of the sustained
+workload.

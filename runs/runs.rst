@@ -428,3 +428,25 @@ commit that it ran and its record.
      - 1,005,107 (D)
      - 51.1% (D)
      - r35_revd_grade_signoff.rst
+   * - r36 revision D's mends: the new tests before and after, the review, and revision D laid out anew (clock slew, mean arrivals, cell area)
+     - 243237b to 4acbe3b (working build)
+     - GDS; on an earlier layout of the run, sign-off without the DRC decks passed 26 checks in each configuration and failed the cell-area goal (193 um2 over); the final layout's round gate, clock and area checks pass
+     - +0.689 (115 MHz, round), +0.132 (122.88 MHz)
+     - 0
+     - +0.050 (fast corner)
+     - 0
+     - not run (r37)
+     - 1,009,354 (D)
+     - 51.2% (D)
+     - r36_revd_mends.rst
+   * - r37 sign-off of release 1.9: revision D with its mends at 115 MHz and at 122.88 MHz, record and release runs on clean checkouts
+     - 4acbe3b (record run), release run on d6a3133
+     - GDS and sign-off: SIGNOFF PASS for both configurations at the record and the release run; own checks 17 of 18 at the record run (a stale error text in one check, mended) and 18 of 18 at the release run (2 skipped); every earlier layout equal to its hash; 18.63 and 19.83 mW
+     - +0.626 (115 MHz), +0.133 (122.88 MHz)
+     - 0
+     - +0.050 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,009,354 (D)
+     - 51.2% (D)
+     - r37_revd_mends_signoff.rst

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Revision D's new testbench tests must fail on the C1 RTL, which lacks the
-# mends: in the workload run the four subframes sent back back to back miss
+# mends: in the workload run the four subframes sent back to back miss
 # the 2,600-cycle bound, and in the resets run the transfers in the first two
 # fabric cycles after a reset are lost. $1 is the C1 copy with revision D's
 # testbench patch alone, $2 a build folder.
