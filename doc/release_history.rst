@@ -131,7 +131,9 @@ SIGNOFF_FLAGS=--release`` on a clean checkout of d6a3133, gave SIGNOFF PASS for 
 configurations (32 passed each, the record compared 18 of 18; the kit's extra DRC rules left
 out, as sign-off does at a release of over 10,000 cells) and the own checks with 18 passed and
 none failed, in 52 minutes. Revision D's final DEF was the same byte for byte in the working
-build and every run (sha256 9c8faccd...18).
+build and every run (sha256 9c8faccd...18). CI (``.ci/run`` with an empty ``HOME`` on a clean
+checkout of d6a3133) passed 22 of 22 steps in 15 min 36 s, revision D's placed netlist proved
+against its RTL among them.
 
 .. list-table::
    :header-rows: 1
