@@ -273,8 +273,8 @@ Status bits
      - ``DONE_LOST``
      - revisions C1 and D only: a ``DONE`` event arrived while bit 0 was set and was not cleared in that cycle
 
-Status events are raised in the core domain and reach ``IRQ_STATUS`` a few cycles later
-through a handshake. An event that repeats before software clears its bit is counted once.
+Status events are raised in the core domain and reach ``IRQ_STATUS`` through a handshake
+within 20 ``fab_clk`` cycles of the event. An event that repeats before software clears its bit is counted once.
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It follows the register one
 ``fab_clk`` cycle later.
 
@@ -297,9 +297,16 @@ Writing 1 to ``COMMIT`` copies the configuration registers into the core's pendi
 of 1 while a commit is in flight is ignored. A write to ``CELL``, ``USER_EN`` or a user register
 while a commit is in flight is held with wait states (``hreadyout`` low in its data phase) until
 the commit has ended, so the committed set never mixes two configurations. Reads are never
-held. A commit written while the core is in reset, or before its release has reached the fabric,
-waits for the core and then goes through, with ``COMMIT`` reading 1 meanwhile. Since ``q_ri`` is
-at most 48 ``nprb``, G' (below) is at least 96 ``nprb`` and never below ``c``.
+held. ``RESULT``, ``COMMIT_OK`` and ``COMMIT_REFUSED`` change together with ``COMMIT``'s fall to
+0, so a read of any of them after ``COMMIT`` has read 0 shows the commit's result. A commit
+written while the core is in reset, or before its release has reached the fabric, waits for the
+core and then goes through, with ``COMMIT`` reading 1 meanwhile. A configuration write behind
+it is held, and the bus with it, until the core has left reset and the commit has ended, so
+software that drives ``core_rst_n`` through the same bus reads ``COMMIT`` as 0 before it writes
+the configuration. A commit written within two ``fab_clk`` cycles after ``core_rst_n`` falls,
+before the assertion has reached the fabric, may be discarded like one in flight (``RESULT`` =
+3, ``COMMIT_DISCARDED``). Since ``q_ri`` is at most 48 ``nprb``, G' (below) is at least 96
+``nprb`` and never below ``c``.
 
 The core checks the set before it accepts it. A set is refused, with ``RESULT`` = 2 and
 ``COMMIT_REFUSED``, when for some enabled user ``mod`` is 0, ``nprb`` is 0 or over 25, ``c``
@@ -308,7 +315,8 @@ multiple of 8, ``f`` is not below the first block's K, or ``q_ack`` or ``q_ri`` 
 48 ``nprb``; or when the enabled users together need more
 than 1,536 store words or more than 1,024 words in a stream (capacities below). A refused set
 is dropped and the pending set stays as it was. An accepted set replaces the pending set,
-with ``RESULT`` = 1 and ``COMMIT_OK``. The pending set becomes the active set at the first beat
+with ``RESULT`` = 1 and ``COMMIT_OK``. A set with no user enabled passes the check and is
+accepted; every beat is then dropped with ``DROP`` and nothing is collected. The pending set becomes the active set at the first beat
 of the next subframe. A commit accepted after that first beat waits for the subframe after.
 
 Capacities
@@ -358,8 +366,10 @@ is complete when the block of symbol 11 of every enabled user has ended.
 ``llr_tready`` is low while ``core_rst_n`` is asserted and during a core reset's
 synchronization, and for one cycle after most beats, since a beat writes four store words
 and two of them share an SRAM. A row read of the store in the same cycle wins over the beat's
-write, so ``llr_tready`` can stay low for more cycles. The input accepts at least one beat
-every two cycles while it is not held off by row reads.
+write, so ``llr_tready`` can stay low for more cycles. A subframe starts when its first beat
+leaves the input register, once the beats before it are in the store, which holds
+``llr_tready`` low for up to four cycles while no row read delays them. Otherwise the input
+accepts at least one beat every two cycles while it is not held off by row reads.
 
 Beats are dropped, with ``DROP``, when their user is not enabled in the active set or when
 no active set is valid. A subframe fails, with ``FORMAT``, when a symbol tag goes backwards or
@@ -422,9 +432,11 @@ counted from the end of symbol 10, then ends at most as many cycles later than w
 lets symbol 11 in sooner.) Held low long enough, the subframe is abandoned at the next
 subframe's first beat, as below.
 
-If a subframe is abandoned while one of its vectors is partly sent, the beats already queued
-are sent and are followed by one beat with ``uci_tlast`` = 1, the aborted bit set, the same
-user and kind, and zero data. Vectors not begun are not sent.
+If a subframe is abandoned while one of its vectors is partly sent, the beats queued when the
+new subframe starts (LLR input), at most 16, are sent and are followed by one beat with
+``uci_tlast`` = 1, the aborted bit set, the same user and kind, and zero data. Vectors not begun
+are not sent. A subframe that fails after symbol 10 still sends its vectors, unless the next
+subframe's first beat stops the pass as for an abandonment, without ``OVERRUN``.
 
 Stream banks
 ============
@@ -461,7 +473,7 @@ it pulses ``dec_release``. While ``dec_ready`` is high, a read with ``dec_rd_en`
 address ``dec_rd_addr`` at rising edge n drives that word of the three streams on
 ``dec_rd_sys``, ``dec_rd_par1`` and ``dec_rd_par2`` after edge n + 3. The loader can read one
 address every cycle. The outputs hold the last read word until the next read's data replaces
-it. ``dec_rd_en`` is ignored while ``dec_ready`` is low.
+it or a core reset clears them to zero. ``dec_rd_en`` is ignored while ``dec_ready`` is low.
 
 ``dec_release`` high at an edge while ``dec_ready`` is high makes ``dec_ready`` fall after that
 edge. A read in the same cycle as the release still returns its data. The block then clears
@@ -478,12 +490,16 @@ Collection of a subframe starts when the subframe is complete and the banks are 
 the decoder's. It ends, and ``dec_ready`` rises with ``DONE``, when every LLR of the data pass is
 in the banks and the ACK/RI vectors of that subframe have all been queued for output. If the
 subframe is complete while the decoder still holds the banks, collection waits for
-``dec_release`` and the clear, and ``LATE_RELEASE`` is set.
+``dec_release`` and the clear, and ``LATE_RELEASE`` is set. The block decides this when the
+subframe's last beat is in the store, a few cycles after the port took it, so a release within
+24 cycles after the last beat is taken may or may not set ``LATE_RELEASE``.
 
-At 8 lanes, the sustained workload's subframes of 14,400 data LLRs, and those with a full ACK
-vector and the symbols back to back, are collected within 2,600 cycles of their last beat, and
-every legal subframe within one symbol period (about 8,200 cycles), while ``uci_tready`` is
-high. Some legal 14,400-LLR subframes take longer than 2,600 cycles: two users with full ACK
+The collection bounds are stated for ``LANES`` = 8. Every legal subframe of 14,400 data LLRs is
+to be collected within 2,600 cycles of its last beat, and every legal subframe within one
+symbol period (about 8,200 cycles), while ``uci_tready`` is high; subframes outside the
+standard can take longer (specification, Subframes outside the standard). Revision D meets the
+2,600-cycle bound for the sustained workload and for subframes with a full ACK vector and the
+symbols back to back, but some legal 14,400-LLR subframes take longer: two users with full ACK
 and RI vectors on 12 PRBs each (2,708 cycles) and eight users of small blocks (3,187 cycles),
 listed in the specification's Known limits. In revisions A to C1 the ACK/RI rows that are not
 read before the last beat wait for the whole data pass, so with a full ACK vector and the
@@ -514,6 +530,8 @@ Requests that meet
      - the read returns the new value
    * - a commit and a subframe's first beat
      - the commit takes effect only if its handshake ended before the beat; otherwise at the next subframe
+   * - the end of a collection and the next subframe's first beat within six cycles of each other
+     - either outcome: the subframe is collected, or it is abandoned with ``OVERRUN``
    * - a commit write and a commit in flight
      - the write is ignored
    * - a write to a configuration register and a commit in flight
@@ -540,7 +558,8 @@ transfer sampled at the first or the second ``fab_clk`` edge after the release t
 with no wait state and OKAY but has no effect (a write is lost and a read returns 0).
 
 A core reset clears the core: no active or pending set, no subframe in progress, the ACK/RI
-FIFO empty, ``uci_tvalid`` and ``dec_ready`` low, and the bank clear started at its release.
+FIFO empty, ``uci_tvalid`` and ``dec_ready`` low, ``dec_rd_sys``, ``dec_rd_par1`` and
+``dec_rd_par2`` zero, and the bank clear started at its release.
 ``llr_tready`` stays low until the reset is released and synchronized. A commit in flight is
 discarded, and the fabric side sets ``RESULT`` = 3 and ``COMMIT_DISCARDED``. Beats that arrive
 after the reset and before the next commit are dropped with ``DROP``.

@@ -1437,7 +1437,7 @@ cycles apart.
    * - K = 168, 16QAM, 25 PRBs, rv 1
      - 14,400
      - 2,529
-     - 8,200
+     - 2,600
    * - K = 432, 64QAM, 20 PRBs, rv 3
      - 17,280
      - 2,883
