@@ -190,7 +190,9 @@ tree (small gates moved), round (no root pad, ``buf_4`` entry, the logic's tie c
 clock check at each corner's own extraction; CI with revision D's copy and the proof of its
 placed netlist; ``make test-revd-bench-before``, ``make revd-bench-misses``,
 ``make check-revd-description``; the port arc comparison with arcs added on ``fab_rst_n``; release
-1.7's revision D no longer held by ``make signoff``.
+1.7's revision D no longer held by ``make signoff``; the interface's statements of the input's
+stall at a subframe's start, the 2,600-cycle bound of every legal 14,400-LLR subframe, and the
+commit, status, ACK/RI, release and decoder-output behaviours that it had left unstated.
 
 Open at the release:
 
