@@ -2,26 +2,30 @@
 #
 # The C1 copy is copied again. eco/rdm_revd_bench.patch adds the testbench's
 # tests of transfers in the first fabric cycles after a reset and of
-# subframes with ACK/RI vectors sent back to back, and the runs uci_heavy and
-# small_blocks outside sign-off's twelve, and eco/rdm_revd.patch
-# then mends the RTL. The copy is synthesized as the C1 copy is, with
+# subframes sent back to back that the 2,600-cycle bound holds, and
+# eco/rdm_revd.patch (release 1.9) and eco/rdm_revd_collect.patch (release
+# 1.10) then mend the RTL. The copy is synthesized as the C1 copy is, with
 # revision D's reset constraints. The "before" copy takes the testbench
-# patch alone, so that the new tests can be seen failing on the C1 RTL.
+# patch alone, and the release 1.9 copy release 1.9's mends alone, so that
+# the new tests can be seen failing on the C1 RTL and on release 1.9's.
 
 REVD_BUILD ?= build/revd
 REVD_SRC = $(REVD_BUILD)/src
 REVD_BEFORE_SRC = $(REVD_BUILD)/before
+REVD_RELEASE19_SRC = $(REVD_BUILD)/release19
 REVD_SYNTH = $(REVD_BUILD)/synth
 REVD_BENCH_PATCH = eco/rdm_revd_bench.patch
-REVD_PATCH = eco/rdm_revd.patch
+REVD_RELEASE19_PATCH = eco/rdm_revd.patch
+REVD_PATCH = $(REVD_RELEASE19_PATCH) eco/rdm_revd_collect.patch
 REVD_DESIGN = designs/rdm_revd.json
 REVD_NETLIST = $(REVD_SYNTH)/rdm.v
 REVD_RESET_RELEASE = sync
 
-.PHONY: revd-src revd-before-src revd-synth revd-unit
+.PHONY: revd-src revd-before-src revd-release19-src revd-synth revd-unit
 
 revd-src: $(REVD_SRC)/applied
 revd-before-src: $(REVD_BEFORE_SRC)/applied
+revd-release19-src: $(REVD_RELEASE19_SRC)/applied
 revd-synth: $(REVD_NETLIST)
 
 # $(call revd_copy,FOLDER,PATCHES)
@@ -48,6 +52,13 @@ $(REVD_BEFORE_SRC)/applied: $(REVD_BEFORE_SRC)/applied.sum
 	$(call revd_copy,$(REVD_BEFORE_SRC),$(REVD_BENCH_PATCH))
 	cp $(REVD_BENCH_PATCH) $@
 
+$(REVD_RELEASE19_SRC)/applied.sum: $(REVC1_SRC)/applied $(REVD_BENCH_PATCH) $(REVD_RELEASE19_PATCH) FORCE
+	$(inputs_sum)
+$(REVD_RELEASE19_SRC)/applied: $(REVD_RELEASE19_SRC)/applied.sum
+	rm -f $(REVD_RELEASE19_SRC)/patch.log
+	$(call revd_copy,$(REVD_RELEASE19_SRC),$(REVD_BENCH_PATCH) $(REVD_RELEASE19_PATCH))
+	cat $(REVD_BENCH_PATCH) $(REVD_RELEASE19_PATCH) > $@
+
 ifndef REVD_SYNTHESIS
 $(REVD_NETLIST): $(REVD_SRC)/applied $(REVD_DESIGN) tools/synth.tcl tools/synth.mk constraints/rdm.sdc
 	FAB_RESET_RELEASE=$(REVD_RESET_RELEASE) $(MAKE) --no-print-directory synth DESIGN_JSON=$(REVD_DESIGN) \
@@ -55,10 +66,12 @@ $(REVD_NETLIST): $(REVD_SRC)/applied $(REVD_DESIGN) tools/synth.tcl tools/synth.
 endif
 
 # Unit benches of revision D's copy, as the C1 copy's run. The power copy's
-# row reader bench is left out as its AHB slave bench is for C1: it holds
-# the row reader to the ID copy's in every cycle, and revision D's reads
-# the store in another order by design. power-unit runs it on the power copy.
-REVD_POWER_BENCHES = $(filter-out rdm_row_reader_power_tb,$(REVC1_POWER_BENCHES))
+# row reader and control benches are left out as its AHB slave bench is for
+# C1: they hold the unit to the ID copy's in every cycle, and revision D's
+# row reader reads the store in another order and its control starts the
+# data pass at the end of symbol 10, by design. power-unit runs them on the
+# power copy.
+REVD_POWER_BENCHES = $(filter-out rdm_row_reader_power_tb rdm_ctrl_power_tb,$(REVC1_POWER_BENCHES))
 
 revd-unit: $(REVD_SRC)/applied
 	cd $(REVD_SRC) && UNIT_BUILD=$(abspath $(REVD_BUILD))/unit tests/unit/run_unit.sh
