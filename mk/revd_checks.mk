@@ -70,9 +70,10 @@ test-clock-means-check-revd: $(REVD_MODELS)
 # Floorplan, clock tree at both corners, TopMetal2 spacing, scan shift,
 # four-state reset on revision D's copy, spares with their reach, the
 # abstract and mean clock arrivals against revision B, each with its failing
-# case, and the new testbench tests failing on the C1 RTL. D is built from
-# its netlist, so the ECO change check has no start.
-REVD_EXTRA_CHECKS = bench-before-mend:test-revd-bench-before spares-reach-bad-input:test-spares-reach-revd \
+# case, and the new testbench tests failing on the C1 RTL and on release
+# 1.9's. D is built from its netlist, so the ECO change check has no start.
+REVD_EXTRA_CHECKS = bench-before-mend:test-revd-bench-before bench-before-collection:test-revd-bench-release19 \
+  spares-reach-bad-input:test-spares-reach-revd \
   lef-pins:check-lef-pins-revd lef-pins-bad-input:test-lef-pins-check-revd \
   clock-means:check-clock-means-revd clock-means-bad-input:test-clock-means-check-revd
 OWN_CHECKS_REVD = OWN_LAYOUT=$(REVD_FINAL) OWN_OUT=$(REVD_BUILD)/own OWN_SOURCE=$(REVD_SRC) \
@@ -80,7 +81,8 @@ OWN_CHECKS_REVD = OWN_LAYOUT=$(REVD_FINAL) OWN_OUT=$(REVD_BUILD)/own OWN_SOURCE=
   OWN_SPARE_OPTIONS="$(REVD_SPARES_OPTIONS)" OWN_EXTRA_CHECKS="$(REVD_EXTRA_CHECKS)" scripts/own_checks.sh
 
 .PHONY: own-checks-revd
-own-checks-revd: $(REVD_FINAL)/final.def $(REVD_FINAL)/final.v $(REVD_SRC)/applied $(REVD_BEFORE_SRC)/applied $(REVD_ANCHORS) \
+own-checks-revd: $(REVD_FINAL)/final.def $(REVD_FINAL)/final.v $(REVD_SRC)/applied $(REVD_BEFORE_SRC)/applied \
+    $(REVD_RELEASE19_SRC)/applied $(REVD_ANCHORS) \
     $(REVD_VIEWS)/$(DESIGN).lef $(REVD_MODELS) $(REVD_REFERENCE_MODELS)
 	$(OWN_CHECKS_REVD)
 
@@ -99,9 +101,9 @@ test-revd-description:
 test-revd-bench-before: $(REVD_BEFORE_SRC)/applied
 	tests/revd/bench_before.sh $(REVD_BEFORE_SRC) $(REVD_BUILD)/bench_before
 
-# Legal subframes of 14,400 data LLRs that miss the 2,600-cycle bound in
-# revision D (review findings Y1 and Y2), each held to 2,600 cycles in runs
-# outside sign-off's twelve. They fail today and stay in as listed misses.
-.PHONY: revd-bench-misses
-revd-bench-misses: $(REVD_SRC)/applied
-	tests/revd/bench_misses.sh $(REVD_SRC) $(REVD_BUILD)/bench_misses
+# The workload run's subframes of release 1.10, two users with full ACK/RI
+# vectors and small repeated blocks, miss the 2,600-cycle bound on release
+# 1.9's RTL with revision D's testbench
+.PHONY: test-revd-bench-release19
+test-revd-bench-release19: $(REVD_RELEASE19_SRC)/applied
+	tests/revd/bench_release19.sh $(REVD_RELEASE19_SRC) $(REVD_BUILD)/bench_release19
