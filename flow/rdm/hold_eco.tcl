@@ -49,6 +49,12 @@ trim_groups $clock_pad_cell $clock_pad_step
 # estimate's margin and still miss the limit once routed
 repair_log repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
 repair_log repair_timing -setup -setup_margin $eco_setup_margin
+
+# Cells whose paths keep slack beyond the margin are taken down in size, where a
+# setting asks for it, to give back the area that the repairs spent
+if {[info exists eco_recover_percent]} {
+  repair_log repair_timing -recover_power $eco_recover_percent -setup_margin $eco_setup_margin
+}
 repair_log repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 set after [instance_nets]

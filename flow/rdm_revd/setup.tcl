@@ -72,6 +72,10 @@ set clock_pad_cells {
   sg13g2_buf_2 0.10
 }
 
-# Timing ECO on the routed extraction with the corrected timer
+# Timing ECO on the routed extraction with the corrected timer. After its
+# repair, cells with slack beyond the margin are sized down: with release
+# 1.10's collection logic the layout came to 1,010,454 um2, 668 over revision
+# A's, and the recovery resized 2,186 cells to 1,003,980 um2 (run r38).
 set eco_timer flow/rdm_uci/timer.tcl
 set eco_setup_margin 0.66
+set eco_recover_percent 100
