@@ -28,7 +28,7 @@
          if (shuffle) begin
            for (int i = order.size() - 1; i > 0; i--) begin
              int j = rng_test.range(0, i);
-@@ -1418,8 +1423,120 @@
+@@ -1418,8 +1423,141 @@
        end
        wait_decoder_free();
        wait_uci_drained();
@@ -63,7 +63,8 @@
 +    // One subframe of a set with uci_tready high, its symbols back to back or period cycles
 +    // apart, held to the 2,600-cycle bound. A miss is still measured, so the wait runs on past
 +    // the limit.
-+    task bound_subframe(cell_config_t cfg, int period = 0, int limit = 2600, bit descending = 1'b0);
++    task bound_subframe(cell_config_t cfg, int period = 0, int limit = 2600, bit descending = 1'b0,
++                        int gap_percent = 0, int gap_max = 1);
 +      sf_record sf;
 +      commit_ok(cfg);
 +
@@ -73,7 +74,7 @@
 +      sf = new_subframe(bench_pending);
 +      sf.collect_limit = limit;
 +      expect_subframe(sf, 1'b1, UCI_FULL);
-+      push_beats(sf, build_beats(sf, 1'b0, descending), 0, 1, 1'b1);
++      push_beats(sf, build_beats(sf, 1'b0, descending), gap_percent, gap_max, gap_percent == 0);
 +      wait_collected(sf, 8000);
 +      if (sf.last_cycle - sf.symbol10_cycle < period / 2)
 +        fail($sformatf("subframe %0d: symbols 10 and 11 ended %0d cycles apart, not %0d", sf.id,
@@ -91,8 +92,10 @@
 +      uci_ready_percent = 100;
 +      for (int n = 0; n < 4; n++)
 +        bound_subframe(burst_workload_config(n));
++      // Held to 2,400 cycles: without the window rule for long rows the data reads hold the
++      // store's port and these take 2,467 and 2,546
 +      for (int n = 0; n < 2; n++)
-+        bound_subframe(uci_heavy_config(n));
++        bound_subframe(uci_heavy_config(n), 0, 2400);
 +
 +      // Small blocks back to back, then one symbol period apart
 +      for (int n = 0; n < 2; n++)
@@ -100,10 +103,18 @@
 +      for (int n = 0; n < 2; n++)
 +        bound_subframe(small_blocks_config(n), 8214);
 +
-+      // The eight small-block users with each symbol's blocks in descending user order, a
-+      // known miss of the 2,600-cycle bound. The run holds it to one symbol period and the
-+      // sign-off goal on collect_cycles to 2,600, so that coverage and mutants still run.
++      // Known misses of the 2,600-cycle bound, set by bit collection's repetition passes: the
++      // eight small-block users with each symbol's blocks in descending user order, and four
++      // QPSK users of K = 40 on 3 PRBs each in either order. The run holds them to one symbol
++      // period and sign-off's goal on collect_cycles to 2,600, so that coverage and mutants
++      // still run.
 +      bound_subframe(small_blocks_config(0), 0, 8200, 1'b1);
++      bound_subframe(small_blocks_config(2), 0, 8200);
++      bound_subframe(small_blocks_config(2), 0, 8200, 1'b1);
++
++      // A single 64QAM user with a gap of up to 40 cycles before every beat, so that a data
++      // read can come due as the last beat leaves the input's check stage, ahead of its write
++      bound_subframe(small_blocks_config(3), 0, 2600, 1'b0, 100, 40);
 +      symbol_period = 0;
 +    endtask
 +
@@ -125,7 +136,8 @@
 +    endfunction
 +
 +    // 14,400 data LLRs in small blocks and no ACK/RI: eight users of all three modulations,
-+    // then three users
++    // three users, and four QPSK users of K = 40 beside 16QAM and 64QAM; then a small subframe
++    // of one 64QAM user
 +    function cell_config_t small_blocks_config(int index);
 +      int nprb[8] = '{2, 2, 2, 2, 2, 3, 5, 5};
 +      int modulation[8] = '{1, 1, 1, 2, 2, 2, 3, 3};
@@ -137,11 +149,20 @@
 +        cfg.user_en = 8'hFF;
 +        for (int user = 0; user < USERS; user++)
 +          cfg.user[user] = make_user(nprb[user], modulation[user], 1 + user % 3, 'h2B00 + user, k[user], 1, 0, 0, 0);
-+      end else begin
++      end else if (index == 1) begin
 +        cfg.user_en = 8'h07;
 +        cfg.user[0] = make_user(12, 3, 3, 'h2B10, 432, 1, 0, 0, 0);
 +        cfg.user[1] = make_user(5, 2, 1, 'h2B11, 168, 1, 0, 0, 0);
 +        cfg.user[2] = make_user(4, 1, 1, 'h2B12, 40, 1, 0, 0, 0);
++      end else if (index == 2) begin
++        cfg.user_en = 8'h3F;
++        for (int user = 0; user < 4; user++)
++          cfg.user[user] = make_user(3, 1, 1 + user % 3, 'h2B20 + user, 40, 1, 0, 0, 0);
++        cfg.user[4] = make_user(1, 2, 1, 'h2B24, 168, 1, 0, 0, 0);
++        cfg.user[5] = make_user(12, 3, 3, 'h2B25, 432, 1, 0, 0, 0);
++      end else begin
++        cfg.user_en = 8'h01;
++        cfg.user[0] = make_user(2, 3, 0, 'h2B30, 432, 1, 0, 0, 0);
 +      end
 +      return cfg;
 +    endfunction
@@ -149,7 +170,7 @@
      // Several users, all modulations, rv 0 to 3, ACK/RI kinds, gaps and backpressure
      task test_users();
        cell_config_t first = '0;
-@@ -2284,6 +2401,7 @@
+@@ -2284,6 +2422,7 @@
        wait_decoder_free();
        wait_uci_drained();
        test_reset_status();
@@ -157,7 +178,7 @@
      endtask
  
      // A reset at each cycle of a status transfer (DROP of a beat with no active set)
-@@ -2368,6 +2486,242 @@
+@@ -2368,6 +2507,242 @@
        wait_decoder_free();
      endtask
  
@@ -400,7 +421,7 @@
      // Smallest block of each modulation order on the most PRBs a retransmission can take,
      // and eight users of the smallest QPSK block sharing the cell
      task collect_corner(cell_config_t cfg, string what);
-@@ -3041,6 +3395,7 @@
+@@ -3041,6 +3416,7 @@
        "reset_commit": steps.test_reset_commit();
        "reset_status": steps.test_reset_status();
        "resets":       steps.test_resets();

@@ -15,15 +15,16 @@ if ! (cd "$copy" && verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/
 fi
 log="$out/workload.log"
 (cd "$copy" && "$out/obj/rdm_tb" +test=workload +period_ns=8.695) > "$log" 2>&1
-grep -E 'collected [0-9]+ cycles after its last beat, over 2600' "$log" | sed 's/^/  /'
+grep -E 'collected [0-9]+ cycles after its last beat, over [0-9]+' "$log" | sed 's/^/  /'
 if grep -q '^BENCH PASS$' "$log"; then
   echo "FAIL: the workload run passed on release 1.9's RTL"
   exit 1
 fi
 for subframe in 8 9 10 11 12 13; do
-  if ! grep -q "subframe $subframe collected [0-9]* cycles after its last beat, over 2600" "$log"; then
+  cycles=$(sed -n "s/.*subframe $subframe collected \([0-9]*\) cycles after its last beat, over [0-9]*$/\1/p" "$log")
+  if [ -z "$cycles" ] || [ "$cycles" -le 2600 ]; then
     grep -m 5 ERROR "$log"
-    echo "FAIL: subframe $subframe of the workload run did not miss the bound on release 1.9's RTL"
+    echo "FAIL: subframe $subframe of the workload run did not miss the 2,600-cycle bound on release 1.9's RTL"
     exit 1
   fi
 done
