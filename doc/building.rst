@@ -74,21 +74,23 @@ Make targets
      - release 1.6's C1 copy: the power copy with ``eco/rdm_lost.patch`` in ``build/revc1/src``,
        its synthesis, its unit benches (``tests/lost`` among them) and the top-level bench's
        ``DONE_LOST`` run
-   * - ``make revd-src``, ``make revd-synth``, ``make revd-unit``, ``make revd-before-src``
-     - revision D's copy: the C1 copy with ``eco/rdm_revd_bench.patch`` and ``eco/rdm_revd.patch``
-       in ``build/revd/src``, its synthesis with the fabric reset released on a clock edge
-       (``build/revd/synth``), its unit benches as C1's, and the C1 copy with the testbench patch
-       alone in ``build/revd/before``
+   * - ``make revd-src``, ``make revd-synth``, ``make revd-unit``, ``make revd-before-src``,
+       ``make revd-release19-src``
+     - revision D's copy: the C1 copy with ``eco/rdm_revd_bench.patch``, ``eco/rdm_revd.patch``
+       and ``eco/rdm_revd_collect.patch`` in ``build/revd/src``, its synthesis with the fabric
+       reset released on a clock edge (``build/revd/synth``), its unit benches as C1's, the C1
+       copy with the testbench patch alone in ``build/revd/before``, and release 1.9's RTL with
+       the testbench patch in ``build/revd/release19``
    * - ``make check-revd-description``, ``make test-revd-description``
      - revision D's design description against C1's but for the copy's paths, and the comparison
        on three changed copies
    * - ``make test-revd-bench-before``
      - revision D's new tests on the C1 RTL: the workload run's four subframes over 2,600 cycles
        and the resets run's lost transfers must make both runs fail
-   * - ``make revd-bench-misses``
-     - the runs ``uci_heavy`` and ``small_blocks`` of revision D's bench, outside sign-off's
-       twelve, which hold the review's legal subframes to 2,600 cycles; they fail, as listed
-       misses (``tb/pending``)
+   * - ``make test-revd-bench-release19``
+     - revision D's new workload subframes on release 1.9's RTL: the two-user ACK/RI subframes
+       and the small-block subframes, back to back and a period apart, must each miss 2,600
+       cycles
    * - ``make revc``, ``make revc-place``, ``make revc-round``
      - revision C: the power copy's netlist through the stages with revision C's floorplan and
        clock scripts (``flow/rdm_revc``) in ``build/revc/flow``, spares placed with the design,

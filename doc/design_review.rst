@@ -25,7 +25,10 @@ testbench's clock handling, the SRAM Liberty and revision D's run records. Y1 to
 reading of release 1.9's plan, revision D's mends of the first fabric cycles after a reset and of
 the ACK/RI reads during the data pass, against the requirements, the interface, the RTL patch,
 the constraints and the testbench patch, with the testbench and benches of the reviewers' own run
-on copies of revision D. Each row gives the failing case, how serious it is, what changed,
+on copies of revision D. Z1 to Z5 come from a reading of release 1.10's change, the data pass
+from symbol 11, against the requirements, the interface, the specification and the RTL patch,
+with the reviewers' own probes of block orders and legal mixes of users on copies of revision
+D. Each row gives the failing case, how serious it is, what changed,
 and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
@@ -128,7 +131,7 @@ and the test or run that covers it now. A run named
      - serious
      - The ACK/RI pass starts when symbol 10 is stored, since the ACK and RI columns end at column 10. That held only with the symbols a symbol period apart: with them back to back the data pass's reads held the store until its end, and the rest of the ACK/RI pass followed it (3,266 to 3,622 cycles for the four subframes of the workload run). In revision D an ACK/RI read goes ahead of each data read (Release 1.9, ACK/RI reads during the data pass); revisions A to C1 keep the fault.
      - ``test=uci_max`` (symbols a period apart, 1,626 cycles); ``test=workload``'s four subframes with full ACK vectors and the symbols back to back, each held to 2,600 cycles (2,031 to 2,584 cycles in revision D)
-     - fixed in revision D; Y1 leaves cases over 2,600
+     - fixed in revision D; Y1 and Y2 (release 1.10) for the cases that R15 left over 2,600
    * - R16
      - A fabric reset at the core's copy leaves a mixture of two sets marked valid.
      - serious
@@ -472,17 +475,17 @@ and the test or run that covers it now. A run named
      - sign-off's power goal on the grade's configuration (20.14 mW in run r34; run r35)
      - fixed (run r35)
    * - Y1
-     - Two users, 14,400 data LLRs, full ACK and RI vectors, symbols back to back, ``uci_tready`` high: 64QAM on 12 PRBs (K = 432, rv 3, Q'_ACK 576, Q'_RI 96) and 16QAM on 12 PRBs (K = 168, rv 1, Q'_ACK 576, Q'_RI 576) take 2,708 cycles in revision D (C1: 3,912); with 16 and 8 PRBs, 2,756. The ACK/RI pass gets at most one read per data row while a data read is outstanding, and here it has 456 rows against 288 data reads.
+     - Two users, 14,400 data LLRs, full ACK and RI vectors, symbols back to back, ``uci_tready`` high: 64QAM on 12 PRBs (K = 432, rv 3, Q'_ACK 576, Q'_RI 96) and 16QAM on 12 PRBs (K = 168, rv 1, Q'_ACK 576, Q'_RI 576) took 2,708 cycles in release 1.9's revision D (C1: 3,912); with 16 and 8 PRBs, 2,756. The ACK/RI pass got at most one read per data row while a data read was outstanding, and here it has 456 rows against 288 data reads, and the data pass began only at the last beat.
      - serious
-     - None in this release. Reordering by the rows left gives the same total, since a data read behind an ACK/RI read costs the pair seven cycles either way. A second attempt, on a copy, let an ACK/RI read also follow a data read in flight while the row buffer is empty: 2,634 and 2,696 cycles, still over, and not taken (run r36). Keeping pace with the ACK/RI output, one beat a cycle, needs two ACK/RI rows in flight and a third symbol buffer of about 120 registers, or a second row buffer of 360, beyond the cell-area bar.
-     - ``test=uci_heavy``, outside sign-off's twelve runs, held to 2,600 cycles: fails (a listed miss)
-     - open
+     - Release 1.10: the data pass starts at the end of symbol 10 and reads each row once its slot 11 is stored, and the next read of a 64QAM or QPSK row waits for the row buffer's third window, so that ACK/RI reads use the port meanwhile (specification, Release 1.10). 2,191 and 2,314 cycles. Release 1.9's tries are in run r36, release 1.10's in run r38.
+     - ``test=workload``: both subframes held to 2,600 cycles; ``make test-revd-bench-release19`` shows them failing on release 1.9's RTL
+     - fixed in release 1.10
    * - Y2
-     - Eight users of small blocks with 14,400 data LLRs and no ACK/RI (three QPSK users of K = 40 on 2 PRBs, 16QAM K = 168 on 2, 2 and 3 PRBs, 64QAM K = 432 on 5 and 5 PRBs) take 3,187 cycles, and three users (64QAM K = 432 on 12 PRBs, 16QAM K = 168 on 5, QPSK K = 40 on 4) 2,965, with the symbols back to back or a period apart, in revision D as in revisions A to C1. Bit collection's repetition passes set the time, not the row reader.
-     - serious against the 2,600-cycle bound; not from this release's change
-     - None in this release, which asks for no other change. The interface's Sequencing no longer promises 2,600 cycles for every 14,400-LLR subframe, and the specification's Known limits give the figures.
-     - ``test=small_blocks``, outside sign-off's twelve runs, held to 2,600 cycles: fails (a listed miss)
-     - open
+     - Eight users of small blocks with 14,400 data LLRs and no ACK/RI (three QPSK users of K = 40 on 2 PRBs, 16QAM K = 168 on 2, 2 and 3 PRBs, 64QAM K = 432 on 5 and 5 PRBs) took 3,187 cycles, and three users (64QAM K = 432 on 12 PRBs, 16QAM K = 168 on 5, QPSK K = 40 on 4) 2,965, with the symbols back to back or a period apart, in release 1.9's revision D as in revisions A to C1. Bit collection's repetition passes set the time, not the row reader.
+     - serious against the 2,600-cycle bound
+     - Release 1.10's earlier data pass takes the collection of the users whose blocks of symbol 11 are stored into the time that the rest of the symbol arrives: 2,560 and 2,246 cycles with either spacing. The repetition passes still cost a bank read and write for each column touch (specification, Known limits), so with each symbol's blocks in descending user order the eight-user subframe takes 3,162 cycles, a listed miss. Mending that needs the columns of a small block combined before the banks, in about 1,000 registers.
+     - ``test=workload``: the four subframes held to 2,600 cycles, and the descending order held to one symbol period in the run and to 2,600 by sign-off's goal on ``collect_cycles``, which fails on it (``tb/pending``)
+     - fixed in release 1.10 for blocks in user order; open for other orders
    * - Y3
      - The plan's cost of the ACK/RI pass to the data pass, at most one cycle per 16QAM row, leaves out rows that carry RI: a 16QAM row with four RI columns keeps 32 LLRs and drains in four cycles, so the pair costs it three cycles, and a 64QAM row with RI one.
      - minor
@@ -501,3 +504,33 @@ and the test or run that covers it now. A run named
      - None: the interface requires the release on a ``fab_clk`` edge within 5.0 ns, and the constraints time it so. With the bus idle an asynchronous release is harmless.
      - by simulation with a delayed synchronizer release; no test in the bench
      - open, outside the stated requirement
+   * - Z1
+     - The interface lets a symbol's blocks come in any order. With each symbol's blocks in descending user order the eight-user small-block subframe of Y2 takes 3,162 cycles: the frontier of symbol 11 stops at the first block out of order, and the data pass takes the users in user order, so it gains 25 cycles on release 1.9.
+     - serious against the 2,600-cycle bound
+     - None in this release. Taking the users in the order of their arrival would also need each user's bank base from the set, and still gains only the part of symbol 11 after the first block; the repetition passes set the time (Z2).
+     - ``test=workload``: held to one symbol period in the run and to 2,600 by sign-off's goal on ``collect_cycles``, which fails (``tb/pending``)
+     - open
+   * - Z2
+     - Legal mixes with more QPSK users of K = 40 still miss the bound in user order: four users of K = 40 on 3 PRBs (rv 1, 2, 3, 1), 16QAM K = 168 on 1 and 64QAM K = 432 on 12 take 3,428 cycles, 4,020 in descending order (release 1.9: 4,057), with the symbols back to back or a period apart. About 26 passes of K = 40 at over 80 cycles each outlast the 600 cycles of symbol 11.
+     - serious against the 2,600-cycle bound
+     - None in this release. The mend is bit collection that combines the columns of a small block before the banks, in a buffer of its 192 positions, about 1,000 registers, beyond the cell-area bar (specification, Known limits).
+     - ``test=workload``: both orders, held as Z1's case
+     - open
+   * - Z3
+     - ``input_stored`` needs its wait for the input's pipeline, and no run showed it: the input's check stage marks the subframe complete a cycle before the last beat's write reaches the store, where a row read in that cycle would win over the write. With the wait taken out every run passed; a 64QAM user of 2 PRBs with a gap of up to 40 cycles before every beat gave bank mismatches.
+     - minor (a missing test)
+     - The workload run sends that subframe; it passes on revision D and fails with bank mismatches when ``input_stored`` is taken from the check stage alone.
+     - ``test=workload``
+     - fixed
+   * - Z4
+     - The rule that holds a long row's next data read to its third window changes no data, so a run that met the bound without it could not fail on its loss: without it the two-user ACK/RI subframes take 2,467 and 2,546 cycles.
+     - minor (a missing test)
+     - The workload run holds those two subframes to 2,400 cycles (2,191 and 2,314 with the rule).
+     - ``test=workload``
+     - fixed
+   * - Z5
+     - A beat of symbol 11 after a subframe is complete raises ``FORMAT``, yet the subframe is still collected, in release 1.9 as in 1.10 and so in every revision, against the interface's "it is never collected".
+     - minor
+     - None in this release, which changes nothing else. Seen in the reviewers' own run; not yet held by a run of the project's testbench.
+     - none yet
+     - open

@@ -1129,9 +1129,11 @@ stays high until bit 8 is cleared. A fabric reset clears both bits and a core re
 
 After a fabric reset revision D takes a transfer at the first ``fab_clk`` edge after the release,
 where revision B answered the first two with OKAY and no effect. With the symbols back to back
-revision D sends the ACK/RI vectors while the data pass runs, so a subframe with a full ACK
-vector is collected within 2,600 cycles where revision B took up to 3,622; the beats and their
-order at the ACK/RI port are unchanged.
+revision D sends the ACK/RI vectors while the data pass runs, and starts the data pass as symbol
+11 arrives, so a subframe with a full ACK vector is collected within 2,600 cycles where revision
+B took up to 3,622; the beats and their order at the ACK/RI port are unchanged. ``LATE_RELEASE``
+is still decided at the last beat, but a release between the end of symbol 10 and the last beat
+now also holds collection back for the clear.
 
 Clock arrivals and insertion delay
 ----------------------------------
@@ -1517,11 +1519,11 @@ shorten with the period:
 
 The LTE symbol period of 71.4 us is 8,214 cycles at 115 MHz and 8,777 at 122.88 MHz. The
 testbench spaces its symbols 8,214 cycles apart at either clock, so at the grade it is harder
-than the air interface. At the grade the workload run collected its subframes within 2,584
-cycles (bar 2,600, the four sent back to back included), the longest collection took 5,983
-cycles (bar 8,200) and a burst of ACK/RI vectors 2,896 cycles (bar 8,200), the same cycle counts
-as at 115 MHz (run r37). Some legal 14,400-LLR subframes take longer than 2,600 cycles at either
-clock (Crossfield-RDM specification, Known limits).
+than the air interface. At the grade the workload run collected its subframes within 2,560
+cycles (bar 2,600) but for its known misses of small repeated blocks (up to 4,020 cycles), the
+longest collection took 5,983 cycles (bar 8,200) and a burst of ACK/RI vectors 2,611 cycles (bar
+8,200), the same cycle counts as at 115 MHz (run r39). Those legal 14,400-LLR subframes take
+longer than 2,600 cycles at either clock (Crossfield-RDM specification, Known limits).
 
 The reset release
 -----------------

@@ -253,7 +253,7 @@ Status bits
      - a subframe is abandoned because the next subframe's first beat came before its collection ended
    * - 2
      - ``LATE_RELEASE``
-     - collection had to wait for ``dec_release``
+     - the decoder still held the banks when the subframe's last beat was in the store, so collection waited for ``dec_release``
    * - 3
      - ``DROP``
      - beats were dropped: their user is not enabled, or no committed set is valid
@@ -487,24 +487,32 @@ Sequencing
 ==========
 
 Collection of a subframe starts when the subframe is complete and the banks are clear and not
-the decoder's. It ends, and ``dec_ready`` rises with ``DONE``, when every LLR of the data pass is
-in the banks and the ACK/RI vectors of that subframe have all been queued for output. If the
+the decoder's. In revision D it starts once symbol 10 is complete and the banks are clear and not
+the decoder's, and takes a user's data as symbol 11 arrives while the blocks of symbol 11 come
+in user order, or else once the subframe is complete. It ends, and ``dec_ready`` rises with
+``DONE``, when every LLR of the data pass is in the banks and the ACK/RI vectors of that
+subframe have all been queued for output. If the
 subframe is complete while the decoder still holds the banks, collection waits for
 ``dec_release`` and the clear, and ``LATE_RELEASE`` is set. The block decides this when the
 subframe's last beat is in the store, a few cycles after the port took it, so a release within
-24 cycles after the last beat is taken may or may not set ``LATE_RELEASE``.
+24 cycles after the last beat is taken may or may not set ``LATE_RELEASE``. In revision D a
+release between the end of symbol 10 and the last beat also holds collection back, for the
+release and the clear, without setting it.
 
 The collection bounds are stated for ``LANES`` = 8. Every legal subframe of 14,400 data LLRs is
 to be collected within 2,600 cycles of its last beat, and every legal subframe within one
 symbol period (about 8,200 cycles), while ``uci_tready`` is high; subframes outside the
 standard can take longer (specification, Subframes outside the standard). Revision D meets the
-2,600-cycle bound for the sustained workload and for subframes with a full ACK vector and the
-symbols back to back, but some legal 14,400-LLR subframes take longer: two users with full ACK
-and RI vectors on 12 PRBs each (2,708 cycles) and eight users of small blocks (3,187 cycles),
-listed in the specification's Known limits. In revisions A to C1 the ACK/RI rows that are not
-read before the last beat wait for the whole data pass, so with a full ACK vector and the
-symbols back to back a 14,400-LLR subframe takes up to 3,622 cycles; there the 2,600-cycle
-bound holds for such subframes only with the symbols a symbol period apart.
+2,600-cycle bound for the sustained workload, for the subframes with full ACK and RI vectors and
+for the subframes of small repeated blocks that its workload run sends, with the symbols back
+to back or a period apart, but not for every legal subframe: four QPSK users of K = 40 on 3
+PRBs beside 16QAM and 64QAM users take 3,428 cycles, and 4,020 with each symbol's blocks in
+descending user order (specification, Known limits). In revisions A to C1 the
+data pass starts at the last beat and the ACK/RI rows that are not read before it wait for the
+whole data pass, so with a full ACK vector and the symbols back to back a 14,400-LLR subframe
+takes up to 3,622 cycles, with full ACK and RI vectors for two users up to 4,175, and with small
+repeated blocks up to 4,057; there the 2,600-cycle bound holds for subframes with ACK/RI vectors
+only with the symbols a symbol period apart.
 Every subframe must be collected before the next subframe's first beat, one symbol period
 later. A subframe that is not collected by then is abandoned with
 ``OVERRUN``: its data pass stops, its open ACK/RI vector is closed as aborted, and it never

@@ -31,8 +31,9 @@ Data flow
 A beat of four LLRs is descrambled and written into one slot of four consecutive store words.
 The store holds each user's channel-interleaver matrix, one word per matrix row and bit, with
 slot j for data symbol j. When symbol 10 is in, the row reader sends the ACK and RI vectors
-to the output FIFO. When symbol 11 is in, the row reader reads the matrix row by row and
-sends the data LLRs, ``LANES`` per cycle, to bit collection. Bit collection walks each code
+to the output FIFO. When symbol 11 is in (in revision D, as each row's symbol 11 is in), the
+row reader reads the matrix row by row and sends the data LLRs, ``LANES`` per cycle, to bit
+collection. Bit collection walks each code
 block's circular buffer from k_0, skips nulls and finds for every LLR its stream, word and slot.
 The lane crossbar assembles each stream's current word in registers and writes it into the
 banks with a bit mask, adding to what is there on a repetition pass.
@@ -184,6 +185,12 @@ Subframe control
    * - ``input_done``
      - llr_in to ctrl
      - pulse: the subframe is complete, with no format error
+   * - ``input_stored``
+     - llr_in to ctrl, row_reader (revision D)
+     - level: the subframe is complete and its last beat is in the store
+   * - ``sym11_frontier[8:0]``
+     - llr_in to row_reader (revision D)
+     - every store word below four times this value holds its symbol 11 slot
    * - ``sf_failed``
      - llr_in to ctrl
      - pulse: the current subframe failed (``FORMAT``)
@@ -213,11 +220,13 @@ Subframe control
      - pulse: hand the banks to the decoder (``dec_ready`` rises)
 
 Sequencing in ``rdm_ctrl``: ``uci_start`` follows ``sym10_done``. ``data_start`` follows
-``input_done`` once ``bank_free`` is high; if ``bank_wait_release`` is high at ``input_done``,
-``LATE_RELEASE`` is raised. ``publish`` follows both ``uci_pass_done`` and ``collect_done``, with
-``DONE``. An ``sf_start`` while the previous subframe's passes have not both ended raises
-``abandon`` in the same cycle, with ``OVERRUN``; if the previous subframe had not completed its
-input, ``sf_failed`` comes from llr_in instead.
+``input_done`` once ``bank_free`` is high; in revision D it follows ``sym10_done`` once
+``bank_free`` is high, and the row reader reads each row once ``sym11_frontier`` has passed its
+words or ``input_stored`` is high (Release 1.10). If ``bank_wait_release`` is high at
+``input_done``, ``LATE_RELEASE`` is raised. ``publish`` follows both ``uci_pass_done`` and
+``collect_done``, with ``DONE``. An ``sf_start`` while the previous subframe's passes have not
+both ended raises ``abandon`` in the same cycle, with ``OVERRUN`` if that subframe's input was
+complete; if it was not, ``sf_failed`` comes from llr_in instead.
 
 Store port (llr_in and row_reader to store)
 -------------------------------------------
@@ -320,7 +329,8 @@ row's read is under way, so a full 16QAM pass of 2,400 beats takes about 3,000 c
 64QAM pass of 2,880 beats about 2,900. In revisions A to C1 data reads go first at the store,
 so with the symbols back to back the data pass and the rest of the ACK/RI pass follow the last
 beat one after the other. In revision D the ACK/RI pass reads during the data pass (Release 1.9,
-ACK/RI reads during the data pass). At
+ACK/RI reads during the data pass), and the data pass starts with symbol 11, reading each row
+as its last column is stored (Release 1.10). At
 ``LANES`` = 8 the 14,400 data LLRs of a full 16QAM subframe take 1,800 cycles of streaming.
 That leaves 800 cycles of the 2,600-cycle bound for the pipeline's start-up, code block and user
 changes, column crossings in bit collection, and bank conflicts. The crossbar writes each word
@@ -1466,31 +1476,60 @@ cycles apart.
 Every legal subframe that we ran is collected well within one symbol period, with the symbols
 back to back or one period apart, while ``uci_tready`` is high.
 
-Not every legal subframe of 14,400 data LLRs meets the 2,600-cycle bound. The sustained
-workload and the four subframes with full ACK vectors of the workload run do (at most 2,584
-cycles in revision D), but these legal subframes, found in the review of release 1.9 and run by
-``test=uci_heavy`` and ``test=small_blocks`` outside sign-off's twelve runs, do not:
+In revision D the data pass starts with symbol 11 (Release 1.10), and the legal subframes of
+14,400 data LLRs that the review of release 1.9 found over the bound now meet it. The workload
+run holds each to 2,600 cycles, with the symbols back to back and, for the small blocks, one
+period apart as well (the same cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframe of 14,400 data LLRs, ``uci_tready`` high
+     - release 1.9
+     - revision D
+   * - 64QAM on 12 PRBs (K = 432, rv 3, Q'_ACK 576, Q'_RI 96) and 16QAM on 12 PRBs (K = 168, rv 1,
+       Q'_ACK 576, Q'_RI 576)
+     - 2,708 (C1: 3,912)
+     - 2,191
+   * - the same users on 16 and 8 PRBs (Q'_ACK 768 and 384, Q'_RI 416 and 384)
+     - 2,756 (C1: 4,175)
+     - 2,314
+   * - eight users: QPSK K = 40 on 2, 2 and 2 PRBs, 16QAM K = 168 on 2, 2 and 3, 64QAM K = 432
+       on 5 and 5, rv 1 to 3, no ACK/RI
+     - 3,187 (the same in C1)
+     - 2,560
+   * - three users: 64QAM K = 432 on 12 PRBs, 16QAM K = 168 on 5, QPSK K = 40 on 4, no ACK/RI
+     - 2,965 (the same in C1)
+     - 2,246
+
+These gain most from the data pass that starts with symbol 11, but small repeated blocks
+still set the time, since bit collection's repetition passes are unchanged, and the data pass
+gains only the part of symbol 11 that arrives after the users it takes first. Legal subframes
+with more QPSK users of K = 40 still miss the bound, and so do the small blocks when a source
+sends each symbol's blocks in another order than user order, which the interface allows: the data
+pass takes the users in user order, as the banks lay them out. The workload run holds these
+to one symbol period, and sign-off's goal on its ``collect_cycles`` fails on them:
 
 .. list-table::
    :header-rows: 1
 
    * - subframe of 14,400 data LLRs, symbols back to back, ``uci_tready`` high
+     - release 1.9
      - revision D
-     - what sets the time
-   * - 64QAM on 12 PRBs (K = 432, rv 3, Q'_ACK 576, Q'_RI 96) and 16QAM on 12 PRBs (K = 168, rv 1,
-       Q'_ACK 576, Q'_RI 576)
-     - 2,708 (C1: 3,912)
-     - the ACK/RI pass, one read per data row (review finding Y1)
-   * - the same users on 16 and 8 PRBs (Q'_ACK 768 and 384, Q'_RI 416 and 384)
-     - 2,756
-     - as above
-   * - eight users: QPSK K = 40 on 2, 2 and 2 PRBs, 16QAM K = 168 on 2, 2 and 3, 64QAM K = 432
-       on 5 and 5, rv 1 to 3, no ACK/RI
-     - 3,187 (the same in C1, and with the symbols a period apart)
-     - bit collection's repetition passes (review finding Y2)
-   * - three users: 64QAM K = 432 on 12 PRBs, 16QAM K = 168 on 5, QPSK K = 40 on 4, no ACK/RI
-     - 2,965 (as above)
-     - as above
+   * - four QPSK users of K = 40 on 3 PRBs each (rv 1, 2, 3, 1), 16QAM K = 168 on 1, 64QAM
+       K = 432 on 12 (rv 3)
+     - 4,057
+     - 3,428, and 4,020 with the blocks in descending user order
+   * - the eight users of small blocks above, blocks in descending user order
+     - 3,187
+     - 3,162
+
+The first takes about 26 repetition passes of K = 40 at over 80 cycles each, more than the 600
+cycles of symbol 11 that the earlier start can cover. The two-user subframes with ACK/RI
+vectors take 2,270 and 2,396 cycles with the blocks in descending order. Meeting the bound for
+every legal subframe needs bit collection to combine the columns of a small block before the
+banks, in a buffer of the block's 192 positions (about 1,000 registers), far beyond revision
+D's area bar.
 
 Each stays well within one symbol period. Backpressure adds to that: with
 ``uci_tready`` held low from symbol 10 until the last beat the 16QAM subframe took 4,511 cycles,
@@ -2960,9 +2999,10 @@ LLRs and drains in four. Each row that carries an ACK/RI read ahead of it theref
 data pass seven cycles less its own time, if that is shorter: one cycle for a full 16QAM row and
 three for a 16QAM row with four RI columns (review finding Y3). The ACK/RI pass gets at most one
 read per data row while the data pass runs, so where its rows outnumber the data reads the rest
-of it still follows the data pass: two users with full ACK and RI vectors on 12 PRBs each take
-2,708 cycles (review finding Y1, Known limits). At 12 lanes a 16QAM row drains in four cycles;
-the bound at 12 lanes is one symbol period.
+of it still followed the data pass in release 1.9: two users with full ACK and RI vectors on 12
+PRBs each took 2,708 cycles (review finding Y1). Release 1.10 starts the data pass earlier and
+lets ACK/RI reads use the port during a long row (Release 1.10). At 12 lanes a 16QAM row drains
+in four cycles; the bound at 12 lanes is one symbol period.
 
 The testbench's workload run sends four subframes of 14,400 data LLRs with full ACK vectors and
 their symbols back to back, after the sustained workload, each held to 2,600 cycles:
@@ -2972,7 +3012,7 @@ their symbols back to back, after the sustained workload, each held to 2,600 cyc
 
    * - subframe, symbols back to back, ``uci_tready`` high
      - C1
-     - revision D
+     - release 1.9
    * - K = 168, 16QAM, 25 PRBs, rv 1, Q'_ACK = 1,200
      - 3,266
      - 2,556
@@ -2986,8 +3026,108 @@ their symbols back to back, after the sustained workload, each held to 2,600 cyc
      - 3,622
      - 2,555
 
-The eight-user case keeps 16 cycles of the bound. The runs ``uci_heavy`` and ``small_blocks``,
-outside sign-off's twelve, hold the cases of review findings Y1 and Y2 to 2,600 cycles and fail
-(Known limits). Sign-off's power figure is taken from the workload run up to the end of the
-sustained workload (``FIGURE workload_end_ns``), so that power is still that of the sustained
-workload.
+In release 1.9 the eight-user case kept 16 cycles of the bound. Sign-off's power figure is taken
+from the workload run up to the end of the sustained workload (``FIGURE workload_end_ns``), so
+that power is still that of the sustained workload.
+
+Release 1.10: collection from symbol 11
+=======================================
+
+Release 1.10 mends the two causes of revision D's misses of the 2,600-cycle bound that the review
+of release 1.9 found (review findings Y1 and Y2), in revision D's copy of the RTL:
+``eco/rdm_revd_collect.patch`` follows release 1.9's ``eco/rdm_revd.patch`` and changes
+``rdm_llr_in``, ``rdm_ctrl`` and ``rdm_row_reader``. Revision D is laid out anew from the copy's
+netlist. Revisions A to C1 stay as released and rebuild to their hashes.
+
+The data pass from symbol 11
+----------------------------
+
+In release 1.9 the data pass started once the whole input was in the store, so collection
+began at the last beat and small repeated blocks, whose bit collection is slow (Known limits),
+took up to 3,187 cycles. Every row of the matrix spans all twelve symbols, but a block of
+symbol 11 writes its user's rows in order from row 0, and the users' regions of the store follow
+each other in user order, as the data pass reads them.
+
+The data pass now starts at the end of symbol 10, with the ACK/RI pass, once the banks are free,
+and reads a row as soon as its words hold slot 11. ``rdm_llr_in`` keeps ``sym11_frontier``: it
+is cleared at a subframe's start and counts up when the store takes a beat of symbol 11 whose
+first word is four times its value, so that every word below four times the frontier holds its
+slot 11. A read of up to six words at ``read_word`` waits until ``read_word`` + 6 is at most four
+times the frontier, or until the whole input is in the store (``input_stored``). For example, a
+64QAM user on 12 PRBs sends 216 beats in symbol 11, about 430 cycles, and its first row read
+goes two beats after the block's first, while the data pass then drains a row in nine cycles
+against three for the input to write the next. A block that comes out of user order stops the
+frontier, and the rows from there on wait for the whole input, as in release 1.9.
+
+The ACK/RI pass and the data pass share the store's port as in release 1.9. The data pass now
+also launches the next read of a 64QAM or QPSK row only at the row buffer's third window, since
+such a read drains in six to nine cycles and the next row still returns about as the buffer
+frees. The port serves ACK/RI reads in the meantime. A 16QAM read, which drains in four to six
+cycles, launches its successor at once.
+
+A subframe that fails (``FORMAT``) in symbol 11 has its data pass open. The pass waits and is
+stopped at the next subframe's start, which clears the banks if the block owns them, and
+``OVERRUN`` is raised only for a subframe whose input was complete. ``LATE_RELEASE`` is still
+decided when the last beat is in the store.
+
+The workload run
+----------------
+
+The testbench's workload run sends, after the sustained workload and the four subframes of
+release 1.9, the subframes of review findings Y1 and Y2 with the symbols back to back, the two
+small-block subframes again with the symbols one period apart, the known misses of Known limits
+(review findings Z1 and Z2), and a one-user 64QAM subframe with a gap of up to 40 cycles before
+every beat. Each is held to 2,600 cycles, the two-user subframes to 2,400, and the known misses
+to one symbol period, so that sign-off's goal on the run's ``collect_cycles`` fails on them.
+The gapped subframe fails with bank mismatches if a row is read as soon as the input is
+complete, before its last beat is written (``input_stored`` waits for the input's pipeline),
+and the two-user subframes take 2,467 and 2,546 cycles without the window rule (review findings
+Z3 and Z4). ``make test-revd-bench-release19`` shows the six subframes of Y1 and Y2 failing on
+release 1.9's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframe of the workload run
+     - release 1.9
+     - revision D
+   * - sustained workload, each of four
+     - 1,904
+     - 1,031
+   * - K = 168, 16QAM, 25 PRBs, rv 1, Q'_ACK = 1,200
+     - 2,556
+     - 1,547
+   * - two blocks of K = 3,072, 16QAM, 25 PRBs, Q'_ACK = 1,200
+     - 2,031
+     - 1,122
+   * - eight users of K = 168, 16QAM, 3 PRBs each and 4 for the last, rv 3, Q'_ACK = 4 M_sc
+     - 2,584
+     - 1,607
+   * - K = 432, 64QAM, 20 PRBs, rv 3, Q'_ACK = 960, Q'_RI = 480
+     - 2,555
+     - 1,833
+   * - two users with full ACK and RI vectors on 12 and 12 PRBs, and on 16 and 8
+     - 2,708 and 2,756
+     - 2,191 and 2,314
+   * - eight users of small blocks, and three users, symbols back to back or a period apart
+     - 3,187 and 2,965
+     - 2,560 and 2,246
+   * - the eight users with the blocks in descending user order
+     - 3,187
+     - 3,162
+   * - four QPSK users of K = 40 on 3 PRBs beside 16QAM and 64QAM, in user and descending order
+     - 4,057 in either order
+     - 3,428 and 4,020
+
+The ``uci_burst`` run's subframe with full ACK and RI vectors and the symbols back to back,
+held to one symbol period, falls from 2,896 to 2,611 cycles.
+
+Area
+----
+
+The frontier, its comparisons and the launch rule took the first layout to 1,010,454 um2, 668
+over revision A's 1,009,786 (run r38). The timing ECO on the routed extraction now ends its setup
+repair by sizing down the cells whose paths keep slack beyond its 0.66 ns margin
+(``eco_recover_percent`` in revision D's settings), which resized 2,186 cells and brought the
+area to 1,003,980 um2. At 122.88 MHz that leaves +0.119 ns of setup, against +0.306 ns before
+the recovery and +0.133 ns in release 1.9.
