@@ -34,10 +34,18 @@ $(ACCESS_OUT)/rdm_tb: $(ACCESS_MONITOR) $(ACCESS_SRC)/applied
 	  $(abspath $(ACCESS_MONITOR)) > $(abspath $(ACCESS_OUT))/build.log 2>&1 \
 	  || { tail -20 $(abspath $(ACCESS_OUT))/build.log; exit 1; }
 
+# A run that goes on past sign-off's power window (FIGURE workload_end_ns) is
+# counted again up to that window's end
 $(POWER_ANALYSIS_OUT)/sram_accesses.csv: $(ACCESS_OUT)/rdm_tb
 	cd $(ACCESS_SRC) && $(abspath $<) +test=workload +period_ns=$(ACCESS_PERIOD_NS) +access_csv=$(abspath $@) \
 	  > $(abspath $(ACCESS_OUT))/workload.log 2>&1
 	grep -q '^BENCH PASS$$' $(ACCESS_OUT)/workload.log && ! grep -q '^BENCH FAIL$$' $(ACCESS_OUT)/workload.log
+	end=$$(sed -n 's/^FIGURE workload_end_ns //p' $(ACCESS_OUT)/workload.log); \
+	if [ -n "$$end" ]; then \
+	  cd $(ACCESS_SRC) && $(abspath $<) +test=workload +period_ns=$(ACCESS_PERIOD_NS) +access_csv=$(abspath $@) \
+	    +access_end_ns=$$end > $(abspath $(ACCESS_OUT))/workload_window.log 2>&1 \
+	    && grep -q '^BENCH PASS$$' $(abspath $(ACCESS_OUT))/workload_window.log; \
+	fi
 	@test -f $@
 
 # Worst hold path through each hold buffer of the final layout, at the fast corner

@@ -23,14 +23,20 @@ HANDOFF_COUNT = $(MAKE) --no-print-directory sram-accesses
 .PHONY: power-handoff handoff-accesses test-power-handoff
 
 # Each copy's count in a folder of its own, by the power analysis's rule
-handoff-accesses: $(POWER_SRC)/applied $(REVC1_SRC)/applied
+# Revision D's count is taken on its own copy: since release 1.10 its
+# collection runs at other times than C1's, and the counts of the power
+# window no longer agree with its layout's enable duties on C1's.
+handoff-accesses: $(POWER_SRC)/applied $(REVC1_SRC)/applied $(REVD_SRC)/applied
 	$(HANDOFF_COUNT) ACCESS_SRC=$(POWER_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/revc
 	$(HANDOFF_COUNT) ACCESS_SRC=$(REVC1_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/revc1
 ifneq ($(HANDOFF_REVA_SIGNOFF)$(HANDOFF_REVB_SIGNOFF),)
 	$(HANDOFF_COUNT) ACCESS_SRC=$(ID_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/id
 endif
+ifneq ($(HANDOFF_REVD_SIGNOFF),)
+	$(HANDOFF_COUNT) ACCESS_SRC=$(REVD_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/revd
+endif
 ifneq ($(HANDOFF_REVD_FAST_SIGNOFF),)
-	$(HANDOFF_COUNT) ACCESS_SRC=$(REVC1_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/revc1_fast ACCESS_PERIOD_NS=8.138
+	$(HANDOFF_COUNT) ACCESS_SRC=$(REVD_SRC) POWER_ANALYSIS_OUT=$(HANDOFF_OUT)/revd_fast ACCESS_PERIOD_NS=8.138
 endif
 
 # HANDOFF_REVC_SIGNOFF= (empty) lists revisions C and C1 as not run, for a
@@ -54,15 +60,15 @@ else
 HANDOFF_REVISIONS += --not-run "B" "no sign-off output of rdm_revb given"
 endif
 ifneq ($(HANDOFF_REVD_SIGNOFF),)
-HANDOFF_REVISIONS += --revision "D" $(HANDOFF_REVD_SIGNOFF) $(HANDOFF_OUT)/revc1/sram_accesses.csv "C1 copy"
+HANDOFF_REVISIONS += --revision "D" $(HANDOFF_REVD_SIGNOFF) $(HANDOFF_OUT)/revd/sram_accesses.csv "revision D's copy"
 else
 HANDOFF_REVISIONS += --not-run "D" "no sign-off output of rdm_revd given"
 endif
-# D at 122.88 MHz: the grade's sign-off output, with the C1 copy's accesses
+# D at 122.88 MHz: the grade's sign-off output, with revision D's accesses
 # counted over the workload at 8.138 ns
 ifneq ($(HANDOFF_REVD_FAST_SIGNOFF),)
 HANDOFF_REVISIONS += --revision "D at 122.88 MHz" $(HANDOFF_REVD_FAST_SIGNOFF) \
-  $(HANDOFF_OUT)/revc1_fast/sram_accesses.csv "C1 copy at 8.138 ns"
+  $(HANDOFF_OUT)/revd_fast/sram_accesses.csv "revision D's copy at 8.138 ns"
 else
 HANDOFF_REVISIONS += --not-run "D at 122.88 MHz" "no sign-off output of rdm_revd_fast given"
 endif

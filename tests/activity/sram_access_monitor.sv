@@ -27,6 +27,10 @@ module sram_access_monitor (
   longint unsigned unused_reads [9];
   longint unsigned cycles;
 
+  // Counting stops at +access_end_ns, the end of sign-off's power window,
+  // where the run goes on past it; 0 counts the whole run
+  real             end_ns;
+
   // Store: the reads of one request are used when the row reader takes its
   // row before the store takes the next request.
   longint unsigned request_reads [3];
@@ -51,6 +55,9 @@ module sram_access_monitor (
       request_reads[s] = 0;
     end
     cycles = 0;
+    if (!$value$plusargs("access_end_ns=%f", end_ns)) begin
+      end_ns = 0.0;
+    end
     request_taken = 0;
     read_pending = '0;
     word_held = '0;
@@ -73,7 +80,7 @@ module sram_access_monitor (
     end
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (end_ns == 0.0 || $realtime < end_ns) begin
     cycles += 1;
     for (int m = 0; m < 9; m++) begin
       reads[m] += 64'(read_enable[m]);
@@ -140,7 +147,7 @@ module sram_access_monitor (
       $fdisplay(file, "macro,reads,writes,clear_writes,unused_reads,cycles,time_ns");
       for (int m = 0; m < 9; m++) begin
         $fdisplay(file, "%s,%0d,%0d,%0d,%0d,%0d,%0.3f", MACROS[m], reads[m], writes[m], clear_writes[m],
-                  unused_reads[m], cycles, $realtime);
+                  unused_reads[m], cycles, end_ns == 0.0 ? $realtime : end_ns);
       end
       $fclose(file);
       $display("MONITOR wrote %s", path);
