@@ -1070,12 +1070,12 @@ Replacing revision B with revision D
 
 Revision D is revision C1's function, the power recovery and ``DONE_LOST`` included, with
 release 1.9's two mends (the AHB slave works from the first ``fab_clk`` edge after a fabric
-reset, and the ACK/RI pass reads during the data pass), built anew in revision B's outline so
-that it can take revision B's place (Crossfield-RDM specification, sections Revision D and
-Release 1.9). A top level that carries revision B reads revision D's views instead and moves no
+reset, and the ACK/RI pass reads during the data pass) and release 1.10's data pass from symbol
+11, built anew in revision B's outline so that it can take revision B's place (Crossfield-RDM
+specification, sections Revision D, Release 1.9 and Release 1.10). A top level that carries revision B reads revision D's views instead and moves no
 wire, but must release ``fab_rst_n`` on a ``fab_clk`` edge (section Resets). Software sees a new
 ID and a new status bit, the timing models have new arcs, and the block draws less power. The
-mean clock arrivals, to which the top's tree and its neighbours were balanced, stay within 37
+mean clock arrivals, to which the top's tree and its neighbours were balanced, stay within 14
 ps of revision B's.
 
 Floorplan and pins
@@ -1153,17 +1153,17 @@ revision B's:
      - change (ns)
    * - ``core_clk``, slow / typ / fast
      - 2.092 / 1.346 / 0.923
-     - 2.073 / 1.315 / 0.886
-     - -0.019 / -0.031 / -0.037
+     - 2.093 / 1.339 / 0.909
+     - +0.001 / -0.007 / -0.014
    * - ``fab_clk``, slow / typ / fast
      - 1.300 / 0.818 / 0.546
-     - 1.264 / 0.803 / 0.542
-     - -0.036 / -0.015 / -0.004
+     - 1.286 / 0.814 / 0.549
+     - -0.014 / -0.004 / +0.003
 
 Revision B's figures come from its views rebuilt from its hashed layout, and revision D's from
-the views of its final layout (both run r37). Revision B's views of run r17 read within 2 ps of
+the views of its final layout (both run r39). Revision B's views of run r17 read within 2 ps of
 these. At the slow corner, for example, ``dec_rd_addr`` must now reach its pin by
-2.073 + 4.3 = 6.373 ns after the edge at the block's ``core_clk`` pin, 19 ps earlier than with
+2.093 + 4.3 = 6.393 ns after the edge at the block's ``core_clk`` pin, 1 ps later than with
 revision B.
 
 The insertion delay is the latest ``core_clk`` arrival at a register or SRAM clock pin, with
@@ -1178,16 +1178,16 @@ the nominal capacitance, which read release 1.8's revision D 0.095 ns low at slo
 
    * - latest arrival / skew
      - revision B, clock check at the nominal capacitance (run r19)
-     - revision D, clock check at the corner's capacitance (run r37)
+     - revision D, clock check at the corner's capacitance (run r39)
    * - slow corner
      - 2.551 / 0.510 ns
-     - 2.426 / 0.357 ns
+     - 2.503 / 0.380 ns
    * - fast corner
      - 1.333 / 0.369 ns
-     - 1.057 / 0.216 ns
+     - 1.099 / 0.202 ns
 
 Revision D stays inside the neighbours' 2.7 ns and the skew limit of 0.6 ns, and within the
-project's aims of 2.45 and 0.42 ns.
+project's skew aim of 0.42 ns; its insertion delay is 53 ps over the 2.45 ns aim.
 
 Port budgets
 ------------
@@ -1195,16 +1195,15 @@ Port budgets
 The budgets are revision B's: 4.3 ns each way on ``dec_*``, and the block's own on the other
 ports (section Port budgets). Sign-off times them on revision D's flat layout with revision B's
 budgets, and ``make check-views-revD`` reads D's views back and times every budgeted port with
-the abstract and the timing models. In run r37 every port path met its budget in sign-off's
-timing, within the block's worst setup of +0.626 ns at 115 MHz, and the read-back's worst slacks
-were +1.052 ns of setup at the slow corner (the AHB inputs) and +0.060 ns of hold at the fast
-corner (the LLR inputs).
+the abstract and the timing models. In run r39 every port path met its budget in sign-off's
+timing, within the block's worst setup of +0.676 ns at 115 MHz, and the read-back of the views
+passed (``make check-views-revD``).
 
 Port arcs
 ---------
 
 The table gives the worst arcs of each interface in the functional timing models, revision B
-beside revision D, as ``make port-arcs-revd`` prints them from the views of run r37. Each table
+beside revision D, as ``make port-arcs-revd`` prints them from the views of run r39. Each table
 of a model is read at 0.1 ns of transition on the clock and data pins and at the block
 constraints' 0.020 pF on an output. A setup or hold figure is the constraint against the edge at
 the block's clock pin, and an output figure is the delay from that edge, the clock tree included.
@@ -1223,161 +1222,162 @@ earliest output is the smallest.
      - change
    * - ``llr_*`` inputs, setup
      - -0.007
-     - 0.379
-     - +0.386
+     - 0.284
+     - +0.291
      - -0.077
-     - 0.061
-     - +0.138
+     - 0.002
+     - +0.079
    * - ``llr_*`` inputs, hold
      - 1.178
-     - 1.740
-     - +0.562
+     - 1.382
+     - +0.204
      - 0.565
-     - 0.762
-     - +0.197
+     - 0.628
+     - +0.063
    * - ``llr_tready``, latest
      - 3.459
-     - 3.374
-     - -0.085
+     - 4.502
+     - +1.043
      - 1.452
-     - 1.346
-     - -0.106
+     - 1.715
+     - +0.263
    * - ``llr_tready``, earliest
      - 3.361
-     - 3.282
-     - -0.079
+     - 4.256
+     - +0.895
      - 1.418
-     - 1.314
-     - -0.104
+     - 1.632
+     - +0.214
    * - ``uci_tready``, setup
      - 1.071
-     - 1.076
-     - +0.005
+     - 0.677
+     - -0.394
      - 0.338
-     - 0.291
-     - -0.047
+     - 0.160
+     - -0.178
    * - ``uci_tready``, hold
      - 1.622
-     - 1.470
-     - -0.152
+     - 1.342
+     - -0.280
      - 0.689
-     - 0.683
-     - -0.006
+     - 0.654
+     - -0.035
    * - ``uci_*`` outputs, latest
      - 3.250
-     - 3.084
-     - -0.166
+     - 3.187
+     - -0.063
      - 1.338
-     - 1.288
-     - -0.050
+     - 1.348
+     - +0.010
    * - ``uci_*`` outputs, earliest
      - 2.994
-     - 2.770
-     - -0.224
+     - 2.860
+     - -0.134
      - 1.235
-     - 1.186
-     - -0.049
+     - 1.241
+     - +0.006
    * - ``dec_*`` inputs, setup
      - 0.421
-     - -0.077
-     - -0.498
+     - 0.486
+     - +0.065
      - 0.050
-     - -0.096
-     - -0.146
+     - 0.046
+     - -0.004
    * - ``dec_*`` inputs, hold
      - 1.163
-     - 1.576
-     - +0.413
+     - 1.260
+     - +0.097
      - 0.505
-     - 0.712
-     - +0.207
+     - 0.604
+     - +0.099
    * - ``dec_*`` outputs, latest
      - 4.886
-     - 3.776
-     - -1.110
+     - 4.017
+     - -0.869
      - 2.114
-     - 1.518
-     - -0.596
+     - 1.614
+     - -0.500
    * - ``dec_*`` outputs, earliest
      - 3.130
-     - 2.748
-     - -0.382
+     - 2.701
+     - -0.429
      - 1.444
-     - 1.185
-     - -0.259
+     - 1.186
+     - -0.258
    * - ``h*`` inputs, setup
      - 3.109
-     - 2.909
-     - -0.200
+     - 3.014
+     - -0.095
      - 1.173
-     - 1.027
-     - -0.146
+     - 1.065
+     - -0.108
    * - ``h*`` inputs, hold
      - 1.045
-     - 1.005
-     - -0.040
+     - 0.840
+     - -0.205
      - 0.434
-     - 0.420
-     - -0.014
+     - 0.381
+     - -0.053
    * - ``hrdata``, ``hreadyout``, ``irq``, latest
      - 2.995
-     - 2.772
-     - -0.223
+     - 2.965
+     - -0.030
      - 1.162
-     - 1.072
-     - -0.090
+     - 1.163
+     - +0.001
    * - ``hrdata``, ``hreadyout``, ``irq``, earliest
      - 1.805
-     - 1.972
-     - +0.167
+     - 1.954
+     - +0.149
      - 0.765
-     - 0.826
-     - +0.061
+     - 0.827
+     - +0.062
    * - ``core_rst_n``, ``fab_rst_n``, recovery to ``core_clk``
      - -0.552
-     - 0.898
-     - +1.450
+     - 0.842
+     - +1.394
      - -0.171
-     - 0.362
-     - +0.533
+     - 0.297
+     - +0.468
    * - ``core_rst_n``, ``fab_rst_n``, recovery to ``fab_clk``
      - 0.344
-     - 2.079
-     - +1.735
+     - 1.914
+     - +1.570
      - 0.199
-     - 0.783
-     - +0.584
+     - 0.712
+     - +0.513
    * - ``fab_rst_n``, removal to ``core_clk``
      - none
-     - -0.391
+     - -0.350
      - new
      - none
-     - -0.156
+     - -0.097
      - new
    * - ``fab_rst_n``, removal to ``fab_clk``
      - none
-     - 0.180
+     - 0.218
      - new
      - none
-     - 0.117
+     - 0.149
      - new
 
-Most arcs move in the top's favour. The decoder port's outputs leave up to 1.11 ns sooner,
-because their registers sit beside the window, the decoder inputs need up to 0.50 ns less
-setup and the AHB inputs 0.20 ns less. The ports without an arc are revision B's (section Limits
-of the views). These changes need the top's attention:
+Most arcs move in the top's favour. The decoder port's outputs leave up to 0.87 ns sooner,
+because their registers sit beside the window, and the AHB inputs need 0.11 ns less setup. The
+ports without an arc are revision B's (section Limits of the views). These changes need the
+top's attention:
 
-* The decoder port's earliest outputs come 0.38 ns sooner at the slow corner and 0.26 ns sooner
-  at the fast one, and those of ``uci_*`` 0.22 ns sooner at the slow corner. The hold paths
+* The decoder port's earliest outputs come 0.43 ns sooner at the slow corner and 0.26 ns sooner
+  at the fast one, and those of ``uci_*`` 0.13 ns sooner at the slow corner. The hold paths
   from these pins into the turbo decoder and the control decoder, repaired for revision B, must
   be timed again.
-* The ``llr_*`` inputs need 0.39 ns more setup and must be held 0.56 ns longer at the slow corner
-  (0.14 and 0.20 ns at the fast one), and the ``dec_*`` inputs held 0.41 ns longer: the LLR
-  input registers' clock comes later on revision D's tree, and their port buffers are delay
-  cells for hold. Both stay inside the block's budgets, which count from the mean clock arrival.
+* The ``llr_*`` inputs need 0.29 ns more setup and must be held 0.20 ns longer at the slow corner
+  (0.08 and 0.06 ns at the fast one), and ``llr_tready`` leaves up to 1.04 ns later at the slow
+  corner (0.26 ns at the fast one), since release 1.10's timing ECO sizes down the cells of
+  paths with slack to spare. The ``dec_*`` inputs must be held 0.10 ns longer. All stay inside
+  the block's budgets, which count from the mean clock arrival.
 * ``fab_rst_n`` now has recovery and removal arcs to ``fab_clk``, since the AHB slave takes it
-  as a ``fab_clk`` input: it must reach the pin 2.08 ns before the next edge at the slow corner
-  and stay until 0.18 ns after the edge. The arcs to ``core_clk`` come from its way into the
+  as a ``fab_clk`` input: it must reach the pin 1.91 ns before the next edge at the slow corner
+  and stay until 0.22 ns after the edge. The arcs to ``core_clk`` come from its way into the
   core's link reset synchronizer, which the block bounds by one period without a removal check;
   the timing model cannot carry that exception (section Limits of the views), so a top level
   takes ``fab_rst_n`` into ``core_clk`` as asynchronous, as the block does.
@@ -1409,23 +1409,23 @@ and 80.0 pJ). Every figure is at the sustained workload at the typical corner.
      - 5.372
      - 14.674
      - 43.328
-   * - D, sign-off, accesses counted on the C1 copy (run r37)
-     - 18.626
-     - 4.841
-     - 14.674
-     - 28.460
+   * - D, power-only sign-off run on its final layout, accesses counted on its own copy (run r39)
+     - 18.634
+     - 4.803
+     - 14.617
+     - 28.447
    * - saving of D against B
-     - 15.400 (45.3%)
+     - 15.392 (45.2%)
      -
      -
-     - 14.868 (34.3%)
+     - 14.881 (34.3%)
 
 Revision B's sign-off figure of 34.026 mW agrees with the 34.0 mW that release 1.3 recorded
-(run r19). Revision D draws 18.626 mW on sign-off's basis, within the specification's 20.4 mW,
-and 28.460 mW with its SRAM accesses counted. Its accesses are counted on the C1 copy's
-sustained workload: release 1.9's mend of the ACK/RI reads changes when the store is read, not
-how often, and sign-off's figure is taken over the same sustained workload (``FIGURE
-workload_end_ns``). The counted figures are the project's own
+(run r19). Revision D draws 18.634 mW on sign-off's basis, within the specification's 20.4 mW,
+and 28.447 mW with its SRAM accesses counted. Its accesses are counted on its own copy over
+sign-off's window, the sustained workload up to ``FIGURE workload_end_ns``; until release 1.9
+they were the C1 copy's, which no longer agree with revision D's enable duties once its
+collection starts with symbol 11. The counted figures are the project's own
 estimates, not sign-off results. They leave out the SRAMs' pin energy outside the clock arcs, so
 they are low by that amount. A top level should budget from them.
 
@@ -1440,7 +1440,7 @@ What the top level changes
 --------------------------
 
 Nothing in the floorplan, pins, straps, views or mean clock arrivals: one layout of revision D
-(release 1.9's, final DEF sha256 9c8faccd...) serves both grades, and its abstract, netlist,
+(release 1.10's, final DEF sha256 2139e6c3...) serves both grades, and its abstract, netlist,
 parasitics and timing models serve both, since a timing model's arcs do not depend on the
 period. The top's own constraints take ``core_clk`` at 8.138 ns and keep every
 port budget in nanoseconds. ``make views-revD-fast`` writes the block's functional constraints
@@ -1454,7 +1454,7 @@ Slack by interface
 
 Worst setup slack at the slow corner inside the block, by interface, against the budgets of
 section Port budgets (4.3 ns on ``dec_*``), on the project's extraction in the router (``make
-revd-grade-timing``, run r36, on the layout that run r37 signed off). Hold does not depend on
+revd-grade-timing``, run r38, on the layout that run r39 signed off). Hold does not depend on
 the period and is the same at both clocks.
 
 .. list-table::
@@ -1465,27 +1465,27 @@ the period and is the same at both clocks.
      - setup at 122.88 MHz (ns)
      - hold (ns)
    * - LLR stream inputs / ``llr_tready``
-     - +2.302 / +3.219
-     - +1.745 / +2.662
-     - +0.050 / +0.316
+     - +2.382 / +2.099
+     - +1.825 / +1.542
+     - +0.224 / +0.575
    * - ``uci_tready`` / ACK/RI stream outputs
-     - +1.257 / +3.525
-     - +0.700 / +2.968
-     - +0.127 / +0.203
+     - +1.611 / +3.449
+     - +1.054 / +2.892
+     - +0.186 / +0.225
    * - decoder port inputs / outputs
-     - +1.977 / +2.364
-     - +1.420 / +1.807
-     - +0.097 / +0.207
+     - +1.359 / +2.140
+     - +0.802 / +1.583
+     - +0.246 / +0.178
    * - AHB inputs / outputs and ``irq``
-     - +0.894 / +3.663
-     - +0.894 / +3.663
-     - +0.068 / +0.185
+     - +0.788 / +3.476
+     - +0.788 / +3.476
+     - +0.110 / +0.177
    * - ``core_rst_n`` (recovery) / ``fab_rst_n`` (recovery, removal)
-     - +2.394 / +2.043
-     - +1.837 / +2.043
-     - none (no removal check) / +0.378
+     - +2.390 / +2.151
+     - +1.833 / +2.151
+     - none (no removal check) / +0.352
 
-Sign-off's own worst figures at the grade are in run r37.
+Sign-off's own worst figures at the grade are in run r39.
 
 Times at both clocks
 --------------------
@@ -1536,10 +1536,10 @@ the release on a ``fab_clk`` edge (section Resets).
 Synchronizers
 -------------
 
-Each crossing's two-register synchronizer gives its first stage 7.170 ns to settle into
-``core_clk`` at 115 MHz and 6.613 ns at 122.88 MHz (0.557 ns less), and 8.834 ns into
+Each crossing's two-register synchronizer gives its first stage 6.969 ns to settle into
+``core_clk`` at 115 MHz and 6.412 ns at 122.88 MHz (0.557 ns less), and 8.717 ns into
 ``fab_clk`` at either grade: the worst setup slack from a first stage to its second at the slow
-corner plus the clock's setup uncertainty (run r36). The handshakes' data bounds are the shorter
+corner plus the clock's setup uncertainty (run r38). The handshakes' data bounds are the shorter
 period, 8.138 ns at the grade.
 
 Power
@@ -1547,9 +1547,9 @@ Power
 
 Power at the sustained workload at the typical corner, on sign-off's basis and with the SRAM
 accesses counted on the C1 copy with the locked testbench over the same workload (section
-Replacing revision B with revision D, Power), from run r37's record run of both configurations.
-At the grade the workload takes 459.7 us instead of 491.1 us, so the same accesses cost more
-per second. ``make power-handoff`` with ``HANDOFF_REVD_FAST_SIGNOFF`` writes the row of the
+Replacing revision B with revision D, Power), from run r39's layout, power-only sign-off runs of
+both configurations. At the grade the workload takes 461.5 us instead of 493.0 us, so the same
+accesses cost more per second. ``make power-handoff`` with ``HANDOFF_REVD_FAST_SIGNOFF`` writes the row of the
 grade, whose accesses are counted at 8.138 ns.
 
 .. list-table::
@@ -1561,15 +1561,15 @@ grade, whose accesses are counted at 8.138 ns.
      - SRAMs counted (mW)
      - with the SRAMs counted (mW)
    * - at 115 MHz (bar 20.4 mW)
-     - 18.626
-     - 4.841
-     - 14.674
-     - 28.460
+     - 18.634
+     - 4.803
+     - 14.617
+     - 28.447
    * - at 122.88 MHz (bar 21.7 mW)
-     - 19.831
-     - 5.172
-     - 15.680
-     - 30.339
+     - 19.841
+     - 5.131
+     - 15.618
+     - 30.328
 
 The grade draws 1.21 mW (6.5%) more on sign-off's basis, less than the clock ratio's 6.9%
 because ``fab_clk``'s part does not scale, and 1.88 mW more with the SRAM accesses counted. The

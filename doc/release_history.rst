@@ -19,6 +19,13 @@ mode unless a row says otherwise.
      - figures recorded at
      - release run, buildable from
      - documents to
+   * - 1.10
+     - revision D with its data pass from symbol 11, laid out anew, not signed off (one goal
+       open at 115 and 122.88 MHz); revisions A, B, C and C1 held by hash
+     - r39, 42f3edd
+     - 1c9d856
+     - none: a release run fails on an open item
+     - the last commit of release 1.10
    * - 1.9
      - revision D with two mends of its RTL, laid out anew and signed off at 115 and 122.88 MHz;
        revisions A, B, C and C1 held by hash
@@ -83,6 +90,125 @@ mode unless a row says otherwise.
      - ea18ace
      - ea18ace
      - e84cdd2
+
+Release 1.10
+============
+
+Release 1.10 mends the causes of revision D's misses of the 2,600-cycle bound that the review of
+release 1.9 found (Y1 and Y2) and lays revision D out anew. ``eco/rdm_revd_collect.patch`` follows
+``eco/rdm_revd.patch`` on revision D's copy (specification, Release 1.10). Revisions A, B, C and
+C1 stay as released and rebuild to their hashes; release 1.9's revision D is built at commit
+d6a3133. Revision D is not signed off: sign-off's goal on the workload run's collection time
+fails on legal subframes of small repeated blocks that still miss the bound (Open).
+
+- The data pass started at the last beat. It now starts at the end of symbol 10 and reads each
+  row once its symbol 11 slot is in the store, while symbol 11's blocks come in user order, and
+  the next read of a 64QAM or QPSK row waits for the row buffer's third window so that ACK/RI
+  reads use the store's port meanwhile. Two users with full ACK and RI vectors take 2,191 and
+  2,314 cycles (2,708 and 2,756), the small-block subframes of the review 2,560 and 2,246
+  (3,187 and 2,965) with the symbols back to back or a period apart, and the sustained workload
+  1,031 (1,904).
+- The workload run holds those subframes to 2,600 cycles inside sign-off's runs, with the known
+  misses held to one symbol period and judged by sign-off's goal on ``collect_cycles``, a
+  gapped one-user subframe that holds the input's last write ahead of the rows read, and the
+  two-user subframes held to 2,400 cycles for the window rule. The runs ``uci_heavy`` and
+  ``small_blocks`` and ``make revd-bench-misses`` are gone; ``make test-revd-bench-release19``
+  shows the six subframes of Y1 and Y2 failing on release 1.9's RTL.
+- The new logic took revision D's layout to 1,010,454 um2, 668 over revision A's area. Revision
+  D's timing ECO now sizes down the cells whose paths keep slack beyond its margin, which brought
+  it to 1,003,980 um2.
+
+The trial (run r38) measured where release 1.9 spent its time after the last beat, tried the
+launch rule and the earlier start on copies, and laid the copy out. A reading of the change
+(review findings Z1 to Z5) found legal subframes of small blocks that still miss the bound, and
+two guards of the change that no run held, which the workload run now holds.
+
+The figures come from run r39, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 42f3edd, which rebuilt revisions A, B, C and C1 to their hashes and ran sign-off on
+revision D under both configurations: SIGNOFF OPEN for ``signoff/rdm_revd.toml`` and
+``signoff/rdm_revd_fast.toml``, 30 passed each with the kit's DRC deck and its extra rules (862
+rules, no marker) and LVS clean, and the goal ``bench_collect_cycles`` open at 4,020 cycles
+(``tb/pending``). The project's own checks gave 19 passed, none failed and 2 skipped (no ECO
+start), in 102 minutes. Commit 1c9d856 holds the recorded figures. No release run was made,
+since ``--release`` fails on an open item. Revision D's final DEF was the same in the working
+build and the record run (sha256 2139e6c3...). CI (``.ci/run`` with an empty ``HOME`` on a clean
+checkout of 42f3edd) passed 22 of 22 steps in 16 min 34 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - target
+     - specification
+     - revision D at 115 MHz (r39)
+     - revision D at 122.88 MHz (r39)
+   * - sign-off
+     - SIGNOFF PASS
+     - OPEN, 30 passed, ``bench_collect_cycles`` open
+     - the same
+   * - worst setup, hold
+     - 0 ns or more (aims +0.6 and +0.03 ns)
+     - +0.676, +0.047 ns
+     - +0.119, +0.047 ns
+   * - scan shift setup
+     - 25 MHz
+     - +15.29 ns
+     - +15.29 ns
+   * - power at the workload, typical corner
+     - 20.4 mW at most at 115 MHz, 21.7 mW at the grade
+     - 18.63 mW
+     - 19.84 mW
+   * - power with the SRAM accesses counted (project's estimate)
+     - no limit
+     - 28.45 mW
+     - 30.33 mW
+   * - standard-cell area
+     - 1,009,786 um2 at most
+     - 1,003,980 um2
+     - the same layout
+   * - collection of the workload run, every run, ``uci_burst``
+     - 2,600, 8,200 and 8,200 cycles
+     - 4,020 (2,560 but for the known misses), 5,983 and 2,611 cycles
+     - the same cycles
+   * - coverage and mutants
+     - 90% and 90%; 85% of 30, 70% of 20
+     - 99.9% and 99.7%; 93% and 85%
+     - 99.9% and 99.7%; 93% and 85%
+   * - core clock insertion delay and skew, own check, slow
+     - 2.7 and 0.6 ns at most (aims 2.45 and 0.42 ns)
+     - 2.503 / 0.380 ns
+     - the same tree
+   * - mean clock arrivals against revision B's, models
+     - within 50 ps
+     - -0.014 to +0.003 ns
+     - the same views
+   * - static IR drop, worst rail
+     - 3%
+     - 0.083%
+     - 0.088%
+
+Changed from release 1.9: ``eco/rdm_revd_collect.patch`` (``rdm_llr_in``, ``rdm_ctrl``,
+``rdm_row_reader`` and their unit benches) and revision D's copy with it; revision D's
+testbench patch (the workload run's new subframes, ``bound_subframe``'s spacing, limit, order
+and gaps, the runs ``uci_heavy`` and ``small_blocks`` removed); ``make
+test-revd-bench-release19`` and the release 1.9 copy; the timing ECO's area recovery, set for
+revision D; the power copy's control bench left out of ``revd-unit``; revision D's counted SRAM
+power on its own copy over sign-off's power window; the interface's
+Sequencing and ``LATE_RELEASE``; ``tb/pending``.
+
+Open at the release:
+
+- Legal 14,400-LLR subframes of small repeated blocks over 2,600 cycles: four QPSK users of K =
+  40 on 3 PRBs beside 16QAM and 64QAM users, 3,428 cycles in user order and 4,020 in descending
+  order, and the eight-user subframe in descending order, 3,162 (review findings Z1 and Z2;
+  ``tb/pending``). Mending them needs bit collection to combine a small block's columns before
+  the banks, about 1,000 registers by estimate, beyond the cell-area bar.
+- Core clock insertion delay 2.503 ns on the own clock check, over the 2.45 ns aim.
+- At the grade the rest of ``core_clk`` keeps +0.119 ns, 0.48 ns under the aim for later changes.
+- A beat of symbol 11 after a complete subframe raises ``FORMAT`` and the subframe is still
+  collected (review finding Z5).
+- Release 1.9's other open points stand but for its misses of Y1 and Y2, its cell-area margin
+  and its SRAM counts taken on the C1 copy.
 
 Release 1.9
 ===========

@@ -1555,7 +1555,7 @@ cycles after symbol 10 when nothing holds it, and the condition is gone (review 
 run r17). With the symbols back to back the pass waits while the data pass reads, so its last
 beat leaves 4,692 cycles after symbol 10 on 16QAM and 5,065 on 64QAM in revisions A to C1. In
 revision D the pass reads during the data pass, and the ``uci_burst`` run's figure falls from
-3,995 to 2,896 cycles.
+3,995 to 2,896 cycles, and to 2,611 with release 1.10's window rule for long data rows.
 
 RTL freeze
 ==========
@@ -2766,13 +2766,14 @@ then writes the final layout (``make revd``). Three things are added for the dro
   trees, which are static in functional operation, are ``buf_1`` up to 70 fF (release 1.7's
   layout: 1,005,107 um2). Release 1.9's timing ECO took 1,557 rebuffering cells, and its layout
   came out 193 um2 over the bar until the round let neighbouring pins of the logic share their
-  tie cells, as the tied SRAM pins do after placement: 86 tie cells go, and the layout has
-  1,009,354 um2 (run r36).
+  tie cells, as the tied SRAM pins do after placement: 86 tie cells go, and the layout had
+  1,009,354 um2 (run r36). Release 1.10's collection logic took the layout to 1,010,454 um2, and
+  the timing ECO now ends its setup repair by sizing down the cells whose paths keep slack
+  beyond its 0.66 ns margin, which resized 2,186 cells: 1,003,980 um2 (run r38).
 
-The round's gate on release 1.9's layout reads +0.689 ns of setup at the slow corner (a bit
-collector path into ``track_word``) and +0.050 ns of hold at the fast corner. Sign-off's worst
-setup at 115 MHz is +0.626 ns, ``fab_rst_n``'s one-period bound into the core's link reset
-synchronizer (run r37).
+The round's gate on release 1.10's layout reads +0.674 ns of setup at the slow corner (a bit
+collector path into the block setup's ``rows``) and +0.047 ns of hold at the fast corner.
+Sign-off's worst setup at 115 MHz is +0.676 ns on that path (run r39).
 
 Revision D at 122.88 MHz
 ========================
@@ -2830,8 +2831,8 @@ because the uncertainty and the derates act on delays and not on the period. ``m
 revd-grade-timing`` times revision D's final layout on the project's extraction in the router,
 as the setup round does, in both modes at 8.695 and 8.138 ns, and gives each path class's worst
 setup slack at the slow corner and hold slack at the fast corner, and the core period at which
-setup reaches zero on the line through both readings. The figures are those of release 1.9's
-layout (run r36):
+setup reaches zero on the line through both readings. The figures are those of release 1.10's
+layout (run r38):
 
 .. list-table::
    :header-rows: 1
@@ -2841,60 +2842,61 @@ layout (run r36):
      - setup at 8.138 ns
      - zero at period (ns)
    * - SRAM read into its capture register
-     - +1.151
-     - +0.594
-     - 7.544
+     - +1.096
+     - +0.539
+     - 7.599
    * - half period into the falling-edge launch registers
-     - +1.126
-     - +0.847
-     - 6.444
+     - +0.897
+     - +0.619
+     - 6.901
    * - half period into the launch gates
-     - +1.074
-     - +0.795
-     - 6.548
+     - +0.805
+     - +0.526
+     - 7.085
    * - launch registers into the SRAMs
-     - +1.722
-     - +1.443
-     - 5.252
+     - +1.513
+     - +1.234
+     - 5.669
    * - decoder port inputs / outputs
-     - +1.977 / +2.364
-     - +1.420 / +1.807
-     - 6.718 / 6.331
+     - +1.359 / +2.140
+     - +0.802 / +1.583
+     - 7.336 / 6.555
    * - LLR stream inputs / output
-     - +2.302 / +3.219
-     - +1.745 / +2.662
-     - 6.393 / 5.476
+     - +2.382 / +2.099
+     - +1.825 / +1.542
+     - 6.313 / 6.596
    * - ACK/RI stream input / outputs
-     - +1.257 / +3.525
-     - +0.700 / +2.968
-     - 7.438 / 5.170
+     - +1.611 / +3.449
+     - +1.054 / +2.892
+     - 7.084 / 5.246
    * - core reset port
-     - +2.394
-     - +1.837
-     - 6.301
+     - +2.390
+     - +1.833
+     - 6.305
    * - crossings, core_clk to fab_clk / fab_clk to core_clk
-     - +5.868 / +6.979
-     - +5.311 / +6.423
-     - 2.827 / 1.715
+     - +5.822 / +7.197
+     - +5.265 / +6.640
+     - 2.873 / 1.498
    * - rest of core_clk
-     - +0.689
-     - +0.132
-     - 8.006
+     - +0.674
+     - +0.117
+     - 8.021
    * - AHB inputs / outputs, fabric reset, rest of fab_clk
-     - +0.894 / +3.663 / +2.043 / +4.192
+     - +0.788 / +3.476 / +2.151 / +4.301
      - the same
      - not set by core_clk
 
-Each class loses what the arithmetic says. The worst slack at the grade is +0.132 ns, a bit
-collector path into its track registers, and the block's period limit is 8.006 ns (124.9 MHz).
-Release 1.8's layout kept +0.285 ns there (the SRAM reads, period limit 7.853 ns, run r34); the
-new layout's SRAM reads keep +0.594 ns, and the rest of ``core_clk`` +0.132 ns against +0.351 ns,
-because the round closes setup at 8.695 ns to its +0.6 ns aim and the paths just over it lose
-0.557 ns at the grade. The SRAM Liberty gives no least period and a least pulse width of 0.4 ns.
-Hold does not depend on the period except on the half-period paths, whose hold slack grows: the
-worst hold, +0.050 ns at the fast corner, is the same at both grades. Scan shift runs at 40 ns at
-both grades and reads the same slack. The full table of both modes, with hold and the slack
-against the +0.6 ns aim, is in ``build/revd/final/grade`` and run r36.
+Each class loses what the arithmetic says. The worst slack at the grade is +0.117 ns here and
++0.119 ns in sign-off, a bit collector path into the block setup's registers, and the block's
+period limit is 8.021 ns (124.7 MHz). Release 1.9's layout kept +0.132 ns there (run r36) and
+release 1.8's +0.285 ns (the SRAM reads, run r34). The round closes setup at 8.695 ns to its +0.6
+ns aim, and release 1.10's area recovery sizes down every path that keeps more than the timing
+ECO's 0.66 ns, so the paths near the aim lose 0.557 ns at the grade. The SRAM Liberty gives no
+least period and a least pulse width of 0.4 ns. Hold does not depend on the period except on the
+half-period paths, whose hold slack grows: the worst hold, +0.047 ns at the fast corner, is the
+same at both grades. Scan shift runs at 40 ns at both grades and reads the same slack. The full
+table of both modes, with hold and the slack against the +0.6 ns aim, is in
+``build/revd/final/grade``.
 
 Synchronizers
 -------------
@@ -2902,9 +2904,9 @@ Synchronizers
 Each crossing goes through a two-register synchronizer. The settling time that a first stage
 has beyond its clock-to-output is the worst setup slack from a first stage to its second stage
 at the slow corner plus the clock's setup uncertainty, which counts the wire, the second stage's
-setup, skew and derate. Into ``core_clk`` it is 7.867 ns at 115 MHz and 7.310 ns at 122.88 MHz
-(``u_cfg_sync.u_status_ack_sync``), 0.557 ns less; into ``fab_clk`` it is 8.885 ns at either
-grade (``u_ahb_regs.u_ack_sync``). The project has no characterized metastability figures for
+setup, skew and derate. Into ``core_clk`` it is 6.969 ns at 115 MHz and 6.412 ns at 122.88 MHz,
+0.557 ns less; into ``fab_clk`` it is 8.717 ns at either grade (release 1.10's layout, run
+r38). The project has no characterized metastability figures for
 the kit's flip-flops, so no failure rate is given for either grade.
 
 Margin for later changes
@@ -2915,16 +2917,17 @@ on, every trial, go or no-go figure and setup aim on a ``core_clk`` path is take
 path at the +0.6 ns aim at 115 MHz keeps only +0.043 ns at the grade, review finding X4). At the
 grade, the classes against the aim are:
 
-- the SRAM reads into their capture registers beside the pins, +0.594 ns in release 1.9's
+- the SRAM reads into their capture registers beside the pins, +0.539 ns in release 1.10's
   layout: they hold no logic that a change could reach, so their margin is sign-off's;
-- the rest of ``core_clk``, +0.132 ns, 0.468 ns under the aim: the worst is the bit collector's
-  path from ``l1_take_a`` into ``track_word``. Release 1.9's layout was laid out anew and its
-  round closes setup at 8.695 ns to the aim; the same round at 8.138 ns on a copy reached
-  only +0.192 ns (run r36). A change that reaches this cone must win its margin back in the
-  change;
-- every other class meets the aim at the grade: the half-period paths by +0.195 ns at least,
-  the ACK/RI stream's input by +0.100 ns, the decoder port's inputs by +0.820 ns and every other
-  port and crossing by more.
+- the half-period paths into the launch gates, +0.526 ns, 0.074 ns under the aim, since the
+  area recovery takes their spare slack too;
+- the rest of ``core_clk``, +0.117 ns, 0.483 ns under the aim: the worst is the bit collector's
+  path from the block setup's ``current`` into its ``rows``. Revision D's round closes setup at
+  8.695 ns to the aim; the same round at 8.138 ns on a copy of release 1.9 reached only +0.192
+  ns (run r36). A change that reaches this cone must win its margin back in the change;
+- every other class meets the aim at the grade: the half-period paths into the falling-edge
+  registers by +0.019 ns, the ACK/RI stream's input by +0.454 ns, the decoder port's inputs by
+  +0.202 ns and every other port and crossing by more.
 
 Release 1.9: revision D's mends
 ===============================
@@ -3131,3 +3134,13 @@ repair by sizing down the cells whose paths keep slack beyond its 0.66 ns margin
 (``eco_recover_percent`` in revision D's settings), which resized 2,186 cells and brought the
 area to 1,003,980 um2. At 122.88 MHz that leaves +0.119 ns of setup, against +0.306 ns before
 the recovery and +0.133 ns in release 1.9.
+
+Sign-off
+--------
+
+The record run on a clean checkout (run r39) passed every sign-off check of both configurations
+but the goal on the workload run's ``collect_cycles``, which is 4,020 cycles from the known
+misses (Known limits), so revision D is not signed off. Its worst setup is +0.676 ns at 115 MHz
+and +0.119 ns at 122.88 MHz, hold +0.047 ns, power 18.63 and 19.84 mW, and the own clock check
+reads 2.503 / 0.380 ns at the slow corner, 53 ps over the 2.45 ns aim of insertion delay. The
+mean clock arrivals of its timing models are within 14 ps of revision B's.

@@ -450,3 +450,25 @@ commit that it ran and its record.
      - 1,009,354 (D)
      - 51.2% (D)
      - r37_revd_mends_signoff.rst
+   * - r38 collection from symbol 11: where release 1.9 spent its time, tries on copies, the review's probes, and revision D laid out anew with the timing ECO's area recovery
+     - ebc763a to a0b24bd (working build)
+     - GDS; sign-off's function, slack, electrical and placement checks on the layouts of the run
+     - +0.676 (115 MHz), +0.119 (122.88 MHz)
+     - 0
+     - +0.047 (fast corner)
+     - 0
+     - not run (r39)
+     - 1,003,980 (D; 1,010,454 before the recovery)
+     - 51.1% (D)
+     - r38_collection.rst
+   * - r39 sign-off of release 1.10: revision D with its data pass from symbol 11 at 115 MHz and at 122.88 MHz, record run on a clean checkout
+     - 42f3edd
+     - GDS and sign-off: SIGNOFF OPEN for both configurations, 30 passed each, the workload's collection goal open at 4,020 cycles (known misses); own checks 19 of 19 (2 skipped); every earlier layout equal to its hash; 18.63 and 19.84 mW
+     - +0.676 (115 MHz), +0.119 (122.88 MHz)
+     - 0
+     - +0.047 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,003,980 (D)
+     - 51.1% (D)
+     - r39_collection_signoff.rst
