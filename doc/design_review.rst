@@ -483,7 +483,7 @@ and the test or run that covers it now. A run named
    * - Y2
      - Eight users of small blocks with 14,400 data LLRs and no ACK/RI (three QPSK users of K = 40 on 2 PRBs, 16QAM K = 168 on 2, 2 and 3 PRBs, 64QAM K = 432 on 5 and 5 PRBs) took 3,187 cycles, and three users (64QAM K = 432 on 12 PRBs, 16QAM K = 168 on 5, QPSK K = 40 on 4) 2,965, with the symbols back to back or a period apart, in release 1.9's revision D as in revisions A to C1. Bit collection's repetition passes set the time, not the row reader.
      - serious against the 2,600-cycle bound
-     - Release 1.10's earlier data pass takes the collection of the users whose blocks of symbol 11 are stored into the time that the rest of the symbol arrives: 2,560 and 2,246 cycles with either spacing. The repetition passes still cost a bank read and write for each column touch (specification, Known limits), so with each symbol's blocks in descending user order the eight-user subframe takes 3,162 cycles, a listed miss. Mending that needs the columns of a small block combined before the banks, in about 1,000 registers.
+     - Release 1.10's earlier data pass takes the collection of the users whose blocks of symbol 11 are stored into the time that the rest of the symbol arrives: 2,560 and 2,246 cycles with either spacing. The repetition passes still cost a bank read and write for each column touch (specification, Known limits), so with each symbol's blocks in descending user order the eight-user subframe takes 3,162 cycles, a listed miss. Mending that needs the columns of a small block combined before the banks (Z2).
      - ``test=workload``: the four subframes held to 2,600 cycles, and the descending order held to one symbol period in the run and to 2,600 by sign-off's goal on ``collect_cycles``, which fails on it (``tb/pending``)
      - fixed in release 1.10 for blocks in user order; open for other orders
    * - Y3
@@ -513,7 +513,7 @@ and the test or run that covers it now. A run named
    * - Z2
      - Legal mixes with more QPSK users of K = 40 still miss the bound in user order: four users of K = 40 on 3 PRBs (rv 1, 2, 3, 1), 16QAM K = 168 on 1 and 64QAM K = 432 on 12 take 3,428 cycles, 4,020 in descending order (release 1.9: 4,057), with the symbols back to back or a period apart. About 26 passes of K = 40 at over 80 cycles each outlast the 600 cycles of symbol 11.
      - serious against the 2,600-cycle bound
-     - None in this release. The mend is bit collection that combines the columns of a small block before the banks, in a buffer of its 192 positions, about 1,000 registers, beyond the cell-area bar (specification, Known limits).
+     - None in this release. The mend is bit collection that combines the columns of a small block before the banks, in a buffer of its 192 positions of five bits: 960 scan flip-flops, 60,964 um2 alone, against 5,806 um2 left under the cell-area bar (specification, Known limits).
      - ``test=workload``: both orders, held as Z1's case
      - open
    * - Z3

@@ -202,7 +202,8 @@ Open at the release:
   40 on 3 PRBs beside 16QAM and 64QAM users, 3,428 cycles in user order and 4,020 in descending
   order, and the eight-user subframe in descending order, 3,162 (review findings Z1 and Z2;
   ``tb/pending``). Mending them needs bit collection to combine a small block's columns before
-  the banks, about 1,000 registers by estimate, beyond the cell-area bar.
+  the banks, in 960 registers whose scan flip-flops alone take 60,964 um2, against 5,806 um2
+  left under the cell-area bar.
 - Core clock insertion delay 2.503 ns on the own clock check, over the 2.45 ns aim.
 - At the grade the rest of ``core_clk`` keeps +0.119 ns, 0.48 ns under the aim for later changes.
 - A beat of symbol 11 after a complete subframe raises ``FORMAT`` and the subframe is still

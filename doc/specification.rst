@@ -1528,8 +1528,9 @@ The first takes about 26 repetition passes of K = 40 at over 80 cycles each, mor
 cycles of symbol 11 that the earlier start can cover. The two-user subframes with ACK/RI
 vectors take 2,270 and 2,396 cycles with the blocks in descending order. Meeting the bound for
 every legal subframe needs bit collection to combine the columns of a small block before the
-banks, in a buffer of the block's 192 positions (about 1,000 registers), far beyond revision
-D's area bar.
+banks, in a buffer of the block's 192 positions of five bits. Its 960 scan flip-flops alone
+would take 60,964 um2 at the library's 63.504 um2 each, against the 5,806 um2 that revision D
+leaves under its area bar.
 
 Each stays well within one symbol period. Backpressure adds to that: with
 ``uci_tready`` held low from symbol 10 until the last beat the 16QAM subframe took 4,511 cycles,
