@@ -132,7 +132,8 @@ rules, no marker) and LVS clean, and the goal ``bench_collect_cycles`` open at 4
 start), in 102 minutes. Commit 1c9d856 holds the recorded figures. No release run was made,
 since ``--release`` fails on an open item. Revision D's final DEF was the same in the working
 build and the record run (sha256 2139e6c3...). CI (``.ci/run`` with an empty ``HOME`` on a clean
-checkout of 42f3edd) passed 22 of 22 steps in 16 min 34 s.
+checkout of 42f3edd) passed 22 of 22 steps in 16 min 34 s, and on 9e3af0c, with the counting of
+revision D's SRAM accesses on its own copy, in 17 min 49 s; the later commits are documents only.
 
 .. list-table::
    :header-rows: 1

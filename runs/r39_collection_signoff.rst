@@ -79,7 +79,8 @@ within 14 ps of revision B's, and the abstract matched revision B's 362 pins and
 
 No release run was made: ``--release`` fails on an open item. CI on 42f3edd (``.ci/run`` with an
 empty ``HOME`` on a clean checkout, the machine also running this record) passed 22 of 22 steps
-in 16 min 34 s.
+in 16 min 34 s, and on 9e3af0c, after the change of the SRAM access count below, 22 of 22 in 17
+min 49 s.
 
 Counted SRAM power
 ------------------
