@@ -91,6 +91,18 @@ mode unless a row says otherwise.
      - ea18ace
      - e84cdd2
 
+Release 1.11 (in progress)
+==========================
+
+Release 1.11 changes revision D's copy so that legal subframes of small repeated blocks meet the
+2,600-cycle bound (specification, Release 1.11; run r40): a user's only block that brings four
+buffers or more is combined in a scratch region of stream 0 and walked once, the data pass takes
+the users in the order their last symbol is stored, data reads give way while the ACK/RI pass
+wants the store's port, and the stream writers' queues hold four words. The testbench patch's
+workload run holds the subframes of review findings Z1 and Z2 and three more of small repeated
+blocks to 2,600 cycles in user, descending and shuffled order, and CI passes on them. Revision
+D's first layout of it is 2,362 um2 over the cell-area bar, and it has not been signed off.
+
 Release 1.10
 ============
 

@@ -1530,7 +1530,8 @@ vectors take 2,270 and 2,396 cycles with the blocks in descending order. Meeting
 every legal subframe needs bit collection to combine the columns of a small block before the
 banks, in a buffer of the block's 192 positions of five bits. Its 960 scan flip-flops alone
 would take 60,964 um2 at the library's 63.504 um2 each, against the 5,806 um2 that revision D
-leaves under its area bar.
+leaves under its area bar. Release 1.11 combines such blocks in a scratch region of the banks
+instead, and these subframes meet the bound in its copy (Release 1.11).
 
 Each stays well within one symbol period. Backpressure adds to that: with
 ``uci_tready`` held low from symbol 10 until the last beat the 16QAM subframe took 4,511 cycles,
@@ -3145,3 +3146,103 @@ misses (Known limits), so revision D is not signed off. Its worst setup is +0.67
 and +0.119 ns at 122.88 MHz, hold +0.047 ns, power 18.63 and 19.84 mW, and the own clock check
 reads 2.503 / 0.380 ns at the slow corner, 53 ps over the 2.45 ns aim of insertion delay. The
 mean clock arrivals of its timing models are within 14 ps of revision B's.
+
+Release 1.11: combining small repeated blocks
+=============================================
+
+Release 1.10 left legal subframes of small repeated blocks over the 2,600-cycle bound (review
+findings Z1 and Z2). Counters on its copy showed where the time went. A QPSK user of K = 40 on
+3 PRBs (864 LLRs, 6.5 passes of its 132-position buffer) took about 516 cycles, because every
+column of two rows is a word of its own and a stream closes one word a cycle, so a pass costs
+about 64 cycles for 132 LLRs, and on a repetition pass each of those words is a read and a write
+of one bank. The 64QAM user of K = 432 on 12 PRBs took 1,731 cycles for 10,368 LLRs. In
+descending order nothing could start before the last beat, because the data pass took user 0
+first. Release 1.11 changes revision D's copy in four places (``eco/rdm_revd_combine.patch``).
+
+Combining in a scratch region
+-----------------------------
+
+When a user's only block (C = 1, no filler) brings at least four times its buffer's
+3 (K + 4) positions, the block setup marks it for combining, if the region of (K + 4) / 4
+words of stream 0 just above the subframe's words fits in the bank. Bit collection then walks
+the region in buffer order instead of the circular buffer, twelve LLRs a word, and every pass
+after the first reads and adds to the words as a repetition pass does, at up to ``LANES`` LLRs a
+cycle. When the user's last LLR is written, the lane crossbar reads the region back two groups
+of six LLRs a word, out of the bank's output register, and writes zeros behind the reads in
+cycles that the stream writer leaves free. Bit collection walks the sums as one pass from k_0, so
+the banks end up as before: each position gets its LLRs in pass order with the same saturation.
+For the QPSK user above that is about 212 cycles instead of 516.
+
+The block setup sizes every block of the subframe at its first user, which gives the
+subframe's words and the first bank word of each user, and sizes the blocks below a user again
+when it does not follow the one before.
+
+Users in the order they arrive
+------------------------------
+
+The input records, with each block's last write of symbol 11, that the user is stored, and keeps
+the frontier of the block coming in. The data pass takes next the lowest user that is stored, or
+else the user whose symbol 11 is coming in, and reads that user's rows below the frontier. In
+descending order the 64QAM user of the subframe above is collected while the small users'
+blocks arrive.
+
+Reads for ACK/RI vectors
+------------------------
+
+A data read that returns before the row buffer frees holds the store's port until it does. With
+bit collection at two LLRs a cycle that held off the ACK/RI pass for most of the data pass.
+While the ACK/RI pass wants the port, a data read now goes only as the row buffer's last but
+one window leaves, and the data pass takes no rows of the next user while a combined block is
+written.
+
+Queue depth
+-----------
+
+The stream writers hold four closed words instead of five, which saves 249 scan flip-flops for
+the new logic. In release 1.10's copy this alone added about 80 cycles to the subframes below.
+
+Figures
+-------
+
+Cycles from the last beat to ``dec_ready`` (workload run, LANES = 8, ``uci_tready`` high), with
+the symbols back to back unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframe of 14,400 data LLRs
+     - release 1.10
+     - release 1.11
+   * - four QPSK users of K = 40 on 3 PRBs (rv 1, 2, 3, 1), 16QAM K = 168 on 1, 64QAM K = 432
+       on 12 (rv 3), user order
+     - 3,428
+     - 2,064
+   * - the same, descending order, back to back and 8,214 cycles apart
+     - 4,020
+     - 1,992 and 1,988
+   * - eight users: QPSK K = 40 on 2, 2 and 2 PRBs, 16QAM K = 168 on 2, 2 and 3, 64QAM K = 432
+       on 5 and 5, user, descending and one shuffled order
+     - 2,560, 3,162, 2,848
+     - 2,059, 2,014, 2,108
+   * - five 16QAM users of K = 168 on 3 PRBs with Q'_ACK and Q'_RI of 144, beside 64QAM
+       K = 432 on 10 (Q'_ACK 480), user and descending order
+     - 2,343, 2,709
+     - 2,085, 2,286
+   * - 64QAM K = 432 on 15 PRBs (Q'_ACK 720, Q'_RI 80) beside QPSK K = 40 on 10 (Q'_ACK and
+       Q'_RI 480), user and descending order
+     - 2,730, 2,765
+     - 2,000, 2,010
+
+The release 1.11 figures come from counters on a copy (run r40); the workload run of the
+testbench holds each to 2,600 cycles, and its largest ``collect_cycles`` was 2,351 in CI. The
+``uci_burst`` run's figure rose from 2,611 to 2,771 cycles, within its bound of one symbol
+period.
+
+Open
+----
+
+The first layout of this copy (run r40, on a copy of the flow) meets the flow's timing at 115
+MHz, +0.713 ns setup and +0.064 ns hold, but its cells take 1,012,148 um2, 2,362 over the bar.
+Synthesis puts the change at +2,849 um2 before scan and layout, so most of the growth came in the
+layout and has not been traced yet. Sign-off has not been run, the change has not had its review,
+and the integration notes and interface document do not describe it yet.

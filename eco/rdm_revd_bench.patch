@@ -1,6 +1,17 @@
 --- a/tb/rdm_tb.sv
 +++ b/tb/rdm_tb.sv
-@@ -865,6 +865,9 @@
+@@ -13,6 +13,10 @@
+   localparam int LLR_SMALL = 1;
+   localparam int LLR_STRONG = 2;
+ 
++  localparam int ORDER_USER = 0;
++  localparam int ORDER_DESCENDING = 1;
++  localparam int ORDER_SHUFFLED = 2;
++
+   localparam int SETTLE_FAB = 40;
+ 
+   // Random numbers that repeat in every simulator
+@@ -865,6 +869,9 @@
        check_register_read(address, data, in_reset, uncertain);
        return;
      end
@@ -10,7 +21,7 @@
      if (in_reset)
        return;
      if (uncertain) begin
-@@ -1159,7 +1162,7 @@
+@@ -1159,7 +1166,7 @@
        return sf;
      endfunction
  
@@ -19,7 +30,7 @@
        beat_list_t beats;
        subframe_model model = sf.model;
        for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
-@@ -1167,6 +1170,8 @@
+@@ -1167,6 +1174,8 @@
          for (int user = 0; user < USERS; user++)
            if (model.cfg.user_en[user])
              order.push_back(user);
@@ -28,7 +39,7 @@
          if (shuffle) begin
            for (int i = order.size() - 1; i > 0; i--) begin
              int j = rng_test.range(0, i);
-@@ -1418,8 +1423,141 @@
+@@ -1418,8 +1427,167 @@
        end
        wait_decoder_free();
        wait_uci_drained();
@@ -36,8 +47,8 @@
 +      // Power is taken from the sustained part alone, up to here
 +      $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
 +      workload_bursts();
-     endtask
- 
++    endtask
++
 +    // Sets of 14,400 data LLRs with full ACK vectors: K = 168 on one user, the workload's two
 +    // blocks, eight users of K = 168, and K = 432 on 64QAM with RI
 +    function cell_config_t burst_workload_config(int index);
@@ -61,9 +72,10 @@
 +    endfunction
 +
 +    // One subframe of a set with uci_tready high, its symbols back to back or period cycles
-+    // apart, held to the 2,600-cycle bound. A miss is still measured, so the wait runs on past
-+    // the limit.
-+    task bound_subframe(cell_config_t cfg, int period = 0, int limit = 2600, bit descending = 1'b0,
++    // apart, held to the 2,600-cycle bound. The users' blocks of each symbol go in user order,
++    // descending or shuffled from the run's seed. A miss is still measured, so the wait runs on
++    // past the limit.
++    task bound_subframe(cell_config_t cfg, int period = 0, int limit = 2600, int order = ORDER_USER,
 +                        int gap_percent = 0, int gap_max = 1);
 +      sf_record sf;
 +      commit_ok(cfg);
@@ -74,7 +86,8 @@
 +      sf = new_subframe(bench_pending);
 +      sf.collect_limit = limit;
 +      expect_subframe(sf, 1'b1, UCI_FULL);
-+      push_beats(sf, build_beats(sf, 1'b0, descending), gap_percent, gap_max, gap_percent == 0);
++      push_beats(sf, build_beats(sf, order == ORDER_SHUFFLED, order == ORDER_DESCENDING), gap_percent, gap_max,
++                 gap_percent == 0);
 +      wait_collected(sf, 8000);
 +      if (sf.last_cycle - sf.symbol10_cycle < period / 2)
 +        fail($sformatf("subframe %0d: symbols 10 and 11 ended %0d cycles apart, not %0d", sf.id,
@@ -103,21 +116,25 @@
 +      for (int n = 0; n < 2; n++)
 +        bound_subframe(small_blocks_config(n), 8214);
 +
-+      // Known misses of the 2,600-cycle bound, set by bit collection's repetition passes: the
-+      // eight small-block users with each symbol's blocks in descending user order, and four
-+      // QPSK users of K = 40 on 3 PRBs each in either order. The run holds them to one symbol
-+      // period and sign-off's goal on collect_cycles to 2,600, so that coverage and mutants
-+      // still run.
-+      bound_subframe(small_blocks_config(0), 0, 8200, 1'b1);
-+      bound_subframe(small_blocks_config(2), 0, 8200);
-+      bound_subframe(small_blocks_config(2), 0, 8200, 1'b1);
++      // Small blocks in user, descending and shuffled order
++      bound_subframe(small_blocks_config(2));
++      bound_subframe(small_blocks_config(2), 0, 2600, ORDER_DESCENDING);
++      bound_subframe(small_blocks_config(2), 8214, 2600, ORDER_DESCENDING);
++      bound_subframe(small_blocks_config(0), 0, 2600, ORDER_DESCENDING);
++      bound_subframe(small_blocks_config(0), 0, 2600, ORDER_SHUFFLED);
++
++      // Small blocks beside full ACK and RI vectors
++      bound_subframe(small_uci_config(0));
++      bound_subframe(small_uci_config(0), 0, 2600, ORDER_DESCENDING);
++      bound_subframe(small_uci_config(1));
++      bound_subframe(small_uci_config(1), 0, 2600, ORDER_DESCENDING);
 +
 +      // A single 64QAM user with a gap of up to 40 cycles before every beat, so that a data
 +      // read can come due as the last beat leaves the input's check stage, ahead of its write
-+      bound_subframe(small_blocks_config(3), 0, 2600, 1'b0, 100, 40);
++      bound_subframe(small_blocks_config(3), 0, 2600, ORDER_USER, 100, 40);
 +      symbol_period = 0;
-+    endtask
-+
+     endtask
+ 
 +    // Two users sharing 14,400 data LLRs, both with full ACK and RI vectors: 64QAM K = 432 and
 +    // 16QAM K = 168 on 12 PRBs each, then on 16 and 8 PRBs
 +    function cell_config_t uci_heavy_config(int index);
@@ -167,10 +184,30 @@
 +      return cfg;
 +    endfunction
 +
++    // 14,400 data LLRs in small blocks with full ACK vectors: five 16QAM users of K = 168 on
++    // 3 PRBs with full RI beside 64QAM K = 432 on 10 PRBs, then 64QAM K = 432 on 15 PRBs beside
++    // QPSK K = 40 on 10 PRBs with full RI
++    function cell_config_t small_uci_config(int index);
++      cell_config_t cfg = '0;
++      cfg.cell_id = 388;
++      cfg.subframe = 6 + index;
++      if (index == 0) begin
++        cfg.user_en = 8'h3F;
++        for (int user = 0; user < 5; user++)
++          cfg.user[user] = with_uci(make_user(3, 2, 1 + user % 3, 'h4E30 + user, 168, 1, 0, 0, 0), 144, 2, 144, 2);
++        cfg.user[5] = with_uci(make_user(10, 3, 3, 'h4E35, 432, 1, 0, 0, 0), 480, 2, 0, 0);
++      end else begin
++        cfg.user_en = 8'h03;
++        cfg.user[0] = with_uci(make_user(15, 3, 3, 'h4E38, 432, 1, 0, 0, 0), 720, 2, 80, 2);
++        cfg.user[1] = with_uci(make_user(10, 1, 1, 'h4E39, 40, 1, 0, 0, 0), 480, 2, 480, 2);
++      end
++      return cfg;
++    endfunction
++
      // Several users, all modulations, rv 0 to 3, ACK/RI kinds, gaps and backpressure
      task test_users();
        cell_config_t first = '0;
-@@ -2284,6 +2422,7 @@
+@@ -2284,6 +2452,7 @@
        wait_decoder_free();
        wait_uci_drained();
        test_reset_status();
@@ -178,7 +215,7 @@
      endtask
  
      // A reset at each cycle of a status transfer (DROP of a beat with no active set)
-@@ -2368,6 +2507,242 @@
+@@ -2368,6 +2537,242 @@
        wait_decoder_free();
      endtask
  
@@ -421,7 +458,7 @@
      // Smallest block of each modulation order on the most PRBs a retransmission can take,
      // and eight users of the smallest QPSK block sharing the cell
      task collect_corner(cell_config_t cfg, string what);
-@@ -3041,6 +3416,7 @@
+@@ -3041,6 +3446,7 @@
        "reset_commit": steps.test_reset_commit();
        "reset_status": steps.test_reset_status();
        "resets":       steps.test_resets();

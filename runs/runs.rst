@@ -472,3 +472,14 @@ commit that it ran and its record.
      - 1,003,980 (D)
      - 51.1% (D)
      - r39_collection_signoff.rst
+   * - r40 combining small repeated blocks: counters on copies, CI, and revision D's first layout of release 1.11's RTL
+     - 3268bc3 with release 1.11's patches
+     - final layout on a copy, no sign-off; CI 22 of 22
+     - +0.713 (115 MHz, flow)
+     - 0
+     - +0.064 (fast corner, flow)
+     - 0
+     - not run
+     - 1,012,148 (D, over the bar)
+     - not read
+     - r40_combining.rst
