@@ -3,8 +3,8 @@
 # The C1 copy is copied again. eco/rdm_revd_bench.patch adds the testbench's
 # tests of transfers in the first fabric cycles after a reset and of
 # subframes sent back to back that the 2,600-cycle bound holds, and
-# eco/rdm_revd.patch (release 1.9) and eco/rdm_revd_collect.patch (release
-# 1.10) then mend the RTL. The copy is synthesized as the C1 copy is, with
+# eco/rdm_revd.patch (release 1.9), eco/rdm_revd_collect.patch (release
+# 1.10) and eco/rdm_revd_combine.patch (release 1.11) then mend the RTL. The copy is synthesized as the C1 copy is, with
 # revision D's reset constraints. The "before" copy takes the testbench
 # patch alone, and the release 1.9 copy release 1.9's mends alone, so that
 # the new tests can be seen failing on the C1 RTL and on release 1.9's.
@@ -16,7 +16,7 @@ REVD_RELEASE19_SRC = $(REVD_BUILD)/release19
 REVD_SYNTH = $(REVD_BUILD)/synth
 REVD_BENCH_PATCH = eco/rdm_revd_bench.patch
 REVD_RELEASE19_PATCH = eco/rdm_revd.patch
-REVD_PATCH = $(REVD_RELEASE19_PATCH) eco/rdm_revd_collect.patch
+REVD_PATCH = $(REVD_RELEASE19_PATCH) eco/rdm_revd_collect.patch eco/rdm_revd_combine.patch
 REVD_DESIGN = designs/rdm_revd.json
 REVD_NETLIST = $(REVD_SYNTH)/rdm.v
 REVD_RESET_RELEASE = sync
@@ -66,12 +66,13 @@ $(REVD_NETLIST): $(REVD_SRC)/applied $(REVD_DESIGN) tools/synth.tcl tools/synth.
 endif
 
 # Unit benches of revision D's copy, as the C1 copy's run. The power copy's
-# row reader and control benches are left out as its AHB slave bench is for
-# C1: they hold the unit to the ID copy's in every cycle, and revision D's
-# row reader reads the store in another order and its control starts the
-# data pass at the end of symbol 10, by design. power-unit runs them on the
-# power copy.
-REVD_POWER_BENCHES = $(filter-out rdm_row_reader_power_tb rdm_ctrl_power_tb,$(REVC1_POWER_BENCHES))
+# row reader, control and bit collection benches are left out as its AHB
+# slave bench is for C1: they hold the unit to the ID copy's in every cycle,
+# and revision D's row reader reads the store in another order, its control
+# starts the data pass at the end of symbol 10, and its bit collection and
+# stream writers combine repeated blocks in a scratch region, by design.
+# power-unit runs them on the power copy.
+REVD_POWER_BENCHES = $(filter-out rdm_row_reader_power_tb rdm_ctrl_power_tb rdm_bit_collect_power_tb,$(REVC1_POWER_BENCHES))
 
 revd-unit: $(REVD_SRC)/applied
 	cd $(REVD_SRC) && UNIT_BUILD=$(abspath $(REVD_BUILD))/unit tests/unit/run_unit.sh
