@@ -75,5 +75,8 @@ Revision D laid out from the copy's netlist in the same clone (default settings,
 Its 46,707 cells take 1,012,148 um2 by the kit's cell sizes, against revision A's 1,009,786 and
 release 1.10's 1,003,980. Synthesis put the change at +2,849 um2 (the lane crossbar -10,874, bit
 collection +3,725, the rest in logic that flattening leaves without a unit), so most of the
-growth came in the layout. It has not been traced, sign-off was not run, and the final DEF
-(sha256 f0a30823...) is not the release's.
+growth came in the layout. Against release 1.10's final layout by cell names, the logic cells
+grew by 10,814 um2, the scan flip-flops shrank by 7,537 (119 fewer), and the buffers of
+electrical repair (fanout, load and slew) grew by 5,009, most likely on the bank read data that
+the read-back now also loads; this has not been traced further. Sign-off was not run, and the
+final DEF (sha256 f0a30823...) is not the release's.
