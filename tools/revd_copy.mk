@@ -4,28 +4,34 @@
 # tests of transfers in the first fabric cycles after a reset and of
 # subframes sent back to back that the 2,600-cycle bound holds, and
 # eco/rdm_revd.patch (release 1.9), eco/rdm_revd_collect.patch (release
-# 1.10) and eco/rdm_revd_combine.patch (release 1.11) then mend the RTL. The copy is synthesized as the C1 copy is, with
-# revision D's reset constraints. The "before" copy takes the testbench
-# patch alone, and the release 1.9 copy release 1.9's mends alone, so that
-# the new tests can be seen failing on the C1 RTL and on release 1.9's.
+# 1.10), eco/rdm_revd_combine.patch (release 1.11) and
+# eco/rdm_revd_repeat.patch (release 1.12) then mend the RTL. The copy is
+# synthesized as the C1 copy is, with revision D's reset constraints. The
+# "before" copy takes the testbench patch alone, the release 1.9 copy release
+# 1.9's mends alone and the release 1.11 copy all but release 1.12's, so that
+# the new tests can be seen failing on the C1 RTL, on release 1.9's and on
+# release 1.11's.
 
 REVD_BUILD ?= build/revd
 REVD_SRC = $(REVD_BUILD)/src
 REVD_BEFORE_SRC = $(REVD_BUILD)/before
 REVD_RELEASE19_SRC = $(REVD_BUILD)/release19
+REVD_RELEASE111_SRC = $(REVD_BUILD)/release111
 REVD_SYNTH = $(REVD_BUILD)/synth
 REVD_BENCH_PATCH = eco/rdm_revd_bench.patch
 REVD_RELEASE19_PATCH = eco/rdm_revd.patch
-REVD_PATCH = $(REVD_RELEASE19_PATCH) eco/rdm_revd_collect.patch eco/rdm_revd_combine.patch
+REVD_RELEASE111_PATCH = $(REVD_RELEASE19_PATCH) eco/rdm_revd_collect.patch eco/rdm_revd_combine.patch
+REVD_PATCH = $(REVD_RELEASE111_PATCH) eco/rdm_revd_repeat.patch
 REVD_DESIGN = designs/rdm_revd.json
 REVD_NETLIST = $(REVD_SYNTH)/rdm.v
 REVD_RESET_RELEASE = sync
 
-.PHONY: revd-src revd-before-src revd-release19-src revd-synth revd-unit
+.PHONY: revd-src revd-before-src revd-release19-src revd-release111-src revd-synth revd-unit
 
 revd-src: $(REVD_SRC)/applied
 revd-before-src: $(REVD_BEFORE_SRC)/applied
 revd-release19-src: $(REVD_RELEASE19_SRC)/applied
+revd-release111-src: $(REVD_RELEASE111_SRC)/applied
 revd-synth: $(REVD_NETLIST)
 
 # $(call revd_copy,FOLDER,PATCHES)
@@ -58,6 +64,13 @@ $(REVD_RELEASE19_SRC)/applied: $(REVD_RELEASE19_SRC)/applied.sum
 	rm -f $(REVD_RELEASE19_SRC)/patch.log
 	$(call revd_copy,$(REVD_RELEASE19_SRC),$(REVD_BENCH_PATCH) $(REVD_RELEASE19_PATCH))
 	cat $(REVD_BENCH_PATCH) $(REVD_RELEASE19_PATCH) > $@
+
+$(REVD_RELEASE111_SRC)/applied.sum: $(REVC1_SRC)/applied $(REVD_BENCH_PATCH) $(REVD_RELEASE111_PATCH) FORCE
+	$(inputs_sum)
+$(REVD_RELEASE111_SRC)/applied: $(REVD_RELEASE111_SRC)/applied.sum
+	rm -f $(REVD_RELEASE111_SRC)/patch.log
+	$(call revd_copy,$(REVD_RELEASE111_SRC),$(REVD_BENCH_PATCH) $(REVD_RELEASE111_PATCH))
+	cat $(REVD_BENCH_PATCH) $(REVD_RELEASE111_PATCH) > $@
 
 ifndef REVD_SYNTHESIS
 $(REVD_NETLIST): $(REVD_SRC)/applied $(REVD_DESIGN) tools/synth.tcl tools/synth.mk constraints/rdm.sdc
