@@ -11,7 +11,52 @@
    localparam int SETTLE_FAB = 40;
  
    // Random numbers that repeat in every simulator
-@@ -865,6 +869,9 @@
+@@ -56,6 +60,7 @@
+     int beats_taken;
+     int symbol10_beats;
+     longint symbol10_cycle;
++    longint first_cycle;
+     longint last_cycle;
+     longint ready_cycle;
+     int mismatches[2];
+@@ -68,6 +73,7 @@
+     longint uci_stalls_from;
+     longint uci_stalls;
+     int uci_waiting;
++    bit may_abandon;
+ 
+     function new(int id);
+       this.id = id;
+@@ -75,6 +81,7 @@
+       outcome = -1;
+       collect_limit = 8200;
+       symbol10_cycle = -1;
++      first_cycle = -1;
+       last_cycle = -1;
+       ready_cycle = -1;
+       uci_last_cycle = -1;
+@@ -354,6 +361,8 @@
+       return;
+     sf = subframes[beat.subframe];
+     sf.beats_taken++;
++    if (sf.beats_taken == 1)
++      sf.first_cycle = core_cycle;
+     if (sf.beats_taken == sf.symbol10_beats) begin
+       sf.symbol10_cycle = core_cycle;
+       sf.uci_stalls_from = uci_stall_cycles;
+@@ -610,6 +619,11 @@
+       fail("dec_ready rose while the decoder holds the banks");
+     if (tick - 1 - dec_release_edge < 512)
+       fail($sformatf("dec_ready rose %0d cycles after a release, before the bank clear", tick - 1 - dec_release_edge));
++
++    // A subframe that the next one may have abandoned is passed over once that one is complete
++    while (collect_queue.size() > 1 && collect_queue[0].may_abandon &&
++           collect_queue[1].beats_taken == collect_queue[1].beats_total)
++      void'(collect_queue.pop_front());
+     if (collect_queue.size() == 0) begin
+       fail("dec_ready rose with no subframe expected");
+       return;
+@@ -865,6 +879,9 @@
        check_register_read(address, data, in_reset, uncertain);
        return;
      end
@@ -21,7 +66,7 @@
      if (in_reset)
        return;
      if (uncertain) begin
-@@ -1159,7 +1166,7 @@
+@@ -1159,7 +1176,7 @@
        return sf;
      endfunction
  
@@ -30,7 +75,7 @@
        beat_list_t beats;
        subframe_model model = sf.model;
        for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
-@@ -1167,6 +1174,8 @@
+@@ -1167,6 +1184,8 @@
          for (int user = 0; user < USERS; user++)
            if (model.cfg.user_en[user])
              order.push_back(user);
@@ -39,7 +84,7 @@
          if (shuffle) begin
            for (int i = order.size() - 1; i > 0; i--) begin
              int j = rng_test.range(0, i);
-@@ -1418,8 +1427,167 @@
+@@ -1418,8 +1437,188 @@
        end
        wait_decoder_free();
        wait_uci_drained();
@@ -47,8 +92,8 @@
 +      // Power is taken from the sustained part alone, up to here
 +      $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
 +      workload_bursts();
-+    endtask
-+
+     endtask
+ 
 +    // Sets of 14,400 data LLRs with full ACK vectors: K = 168 on one user, the workload's two
 +    // blocks, eight users of K = 168, and K = 432 on 64QAM with RI
 +    function cell_config_t burst_workload_config(int index);
@@ -132,9 +177,15 @@
 +      // A single 64QAM user with a gap of up to 40 cycles before every beat, so that a data
 +      // read can come due as the last beat leaves the input's check stage, ahead of its write
 +      bound_subframe(small_blocks_config(3), 0, 2600, ORDER_USER, 100, 40);
++
++      // Blocks of two and four rows just short of four passes, beside 64QAM and 16QAM
++      for (int order = ORDER_USER; order <= ORDER_SHUFFLED; order++) begin
++        bound_subframe(few_rows_config(), 0, 2600, order);
++        bound_subframe(few_rows_config(), 8214, 2600, order);
++      end
 +      symbol_period = 0;
-     endtask
- 
++    endtask
++
 +    // Two users sharing 14,400 data LLRs, both with full ACK and RI vectors: 64QAM K = 432 and
 +    // 16QAM K = 168 on 12 PRBs each, then on 16 and 8 PRBs
 +    function cell_config_t uci_heavy_config(int index);
@@ -184,6 +235,21 @@
 +      return cfg;
 +    endfunction
 +
++    // 14,400 data LLRs on eight users: 64QAM K = 432 on 6 and 6 PRBs, QPSK K = 48 on 2 PRBs
++    // each for users 2 to 5, QPSK K = 96 on 4 and 16QAM K = 168 on 1, no ACK/RI
++    function cell_config_t few_rows_config();
++      int nprb[8] = '{6, 6, 2, 2, 2, 2, 4, 1};
++      int modulation[8] = '{3, 3, 1, 1, 1, 1, 1, 2};
++      int k[8] = '{432, 432, 48, 48, 48, 48, 96, 168};
++      cell_config_t cfg = '0;
++      cfg.cell_id = 211;
++      cfg.subframe = 9;
++      cfg.user_en = 8'hFF;
++      for (int user = 0; user < USERS; user++)
++        cfg.user[user] = make_user(nprb[user], modulation[user], 1 + user % 3, 'h2B40 + user, k[user], 1, 0, 0, 0);
++      return cfg;
++    endfunction
++
 +    // 14,400 data LLRs in small blocks with full ACK vectors: five 16QAM users of K = 168 on
 +    // 3 PRBs with full RI beside 64QAM K = 432 on 10 PRBs, then 64QAM K = 432 on 15 PRBs beside
 +    // QPSK K = 40 on 10 PRBs with full RI
@@ -207,7 +273,184 @@
      // Several users, all modulations, rv 0 to 3, ACK/RI kinds, gaps and backpressure
      task test_users();
        cell_config_t first = '0;
-@@ -2284,6 +2452,7 @@
+@@ -1744,6 +1943,7 @@
+       sf_record good;
+       beat_list_t beats;
+       int count;
++      int step = 3;
+       cfg.cell_id = 200;
+       cfg.subframe = 1;
+       cfg.user_en = 8'b0000_1001;
+@@ -1872,6 +2072,168 @@
+       wait_decoder_free();
+       wait_uci_drained();
+       expect_status((8'h1 << ST_DROP) | (8'h1 << ST_DONE), 8'hFF, 8'h1 << ST_FORMAT);
++
++      // Abandoned while a combined block is read back. Beside the 16QAM user every third cycle
++      // is taken to save run time, unless +combined_step=1 asks for all.
++      void'($value$plusargs("combined_step=%d", step));
++      status_allowed[ST_DROP] = 1'b0;
++      status_allowed[ST_OVERRUN] = 1'b1;
++      combined_abandon_sweep(combined_config(1), combined_config(1), 96, 188, 1, 18, "one combined user");
++      combined_abandon_sweep(combined_config(2), combined_config(1), 38, 134, step, 34, "combined user beside 16QAM");
++      combined_uci_abandon_case();
++    endtask
++
++    // Repeated K = 40 blocks that the block combines in its scratch region: one QPSK user with
++    // 864 LLRs for a buffer of 132 positions, then the same user beside 16QAM K = 168
++    function cell_config_t combined_config(int users);
++      cell_config_t cfg = '0;
++      cfg.cell_id = 233;
++      cfg.subframe = 5;
++      cfg.user_en = (users == 1) ? 8'h01 : 8'h03;
++      cfg.user[0] = make_user(3, 1, 2, 'h6A40, 40, 1, 0, 0, 0);
++      if (users == 2)
++        cfg.user[1] = make_user(2, 2, 1, 'h6A41, 168, 1, 0, 0, 0);
++      return cfg;
++    endfunction
++
++    // The next subframe's first beat k cycles after the last beat of one whose combined block
++    // is read back, for k from low to high in steps of step. The next subframe has next_cfg,
++    // committed while the old one comes in. The loader reads the used words and the scratch
++    // region above them and releases with its last read. Each old subframe starts when the bank
++    // clear after that release will end 40 cycles before its symbol 10 does, so that every one
++    // is read back at the same point. A lost subframe is counted, and a core reset clears the
++    // way for the next k.
++    task combined_abandon_sweep(cell_config_t cfg, cell_config_t next_cfg, int low, int high, int step,
++                                int words, string what);
++      sf_record old;
++      sf_record sf;
++      int reference;
++      int next_reference;
++      int lead;
++      int gap;
++      int abandoned = 0;
++      int lost = 0;
++      int first_gap = -1;
++      int last_gap = -1;
++      int longest = 0;
++      loader_words = words;
++      commit_ok(next_cfg);
++      wait_decoder_free();
++      while (core_cycle < dec_release_edge + 600)
++        @(posedge core_clk);
++      sf = send_subframe();
++      wait_collected(sf);
++      next_reference = int'(sf.ready_cycle - sf.last_cycle);
++      if (next_cfg != cfg) begin
++        commit_ok(cfg, 1'b0);
++        wait_decoder_free();
++        while (core_cycle < dec_release_edge + 600)
++          @(posedge core_clk);
++        sf = send_subframe();
++        wait_collected(sf);
++      end
++      reference = int'(sf.ready_cycle - sf.last_cycle);
++      lead = int'(sf.symbol10_cycle - sf.first_cycle);
++      for (int k = low; k <= high; k += step) begin
++        wait_decoder_free();
++        while (core_cycle < dec_release_edge + 552 - lead)
++          @(posedge core_clk);
++        old = new_subframe(bench_pending);
++        old.may_abandon = 1'b1;
++        expect_subframe(old, 1'b1, UCI_NONE);
++        push_beats(old, build_beats(old, 1'b0), 0, 1, 1'b0);
++        wait_taken(old, 1);
++        if (next_cfg != cfg)
++          commit_ok(next_cfg, 1'b0);
++        wait_taken(old, old.beats_total);
++        while (core_cycle < old.last_cycle + k - 1)
++          @(posedge core_clk);
++
++        // At most one bank clear later than on its own
++        sf = send_subframe();
++        sf.collect_limit = next_reference + 512;
++        wait_taken(sf, 1);
++        if (next_cfg != cfg)
++          commit_ok(cfg, 1'b0);
++        wait_taken(sf, sf.beats_total);
++        while (sf.ready_cycle < 0 && core_cycle - sf.last_cycle <= sf.collect_limit + 200)
++          @(posedge core_clk);
++        gap = int'(sf.first_cycle - old.last_cycle);
++        if (k == low)
++          first_gap = gap;
++        last_gap = gap;
++        if (sf.ready_cycle < 0) begin
++          lost++;
++          fail($sformatf("%s: subframe %0d never collected after subframe %0d, first beat %0d cycles after its last",
++                         what, sf.id, old.id, gap));
++          core_reset_pulse();
++          wait_core(600);
++          commit_ok(cfg);
++          clear_status();
++          continue;
++        end
++        wait_decoder_free();
++        if (sf.mismatches[0] != 0) begin
++          lost++;
++          fail($sformatf("%s: subframe %0d read %0d wrong words, first beat %0d cycles after the last of subframe %0d",
++                         what, sf.id, sf.mismatches[0], gap, old.id));
++        end
++
++        // Abandoned before its collection ends, either outcome within six cycles of it
++        if (old.ready_cycle >= 0) begin
++          if (old.ready_cycle > sf.first_cycle + 6)
++            fail($sformatf("%s: subframe %0d collected %0d cycles after the next first beat", what, old.id,
++                           old.ready_cycle - sf.first_cycle));
++          expect_status(8'h1 << ST_DONE, 8'hFF, 8'h1 << ST_OVERRUN);
++        end else begin
++          abandoned++;
++          if (gap > reference + 6)
++            fail($sformatf("%s: subframe %0d abandoned by a first beat %0d cycles after its last beat, past its collection",
++                           what, old.id, gap));
++          if (sf.ready_cycle - sf.last_cycle > longest)
++            longest = int'(sf.ready_cycle - sf.last_cycle);
++          expect_status((8'h1 << ST_OVERRUN) | (8'h1 << ST_DONE), 8'hFF);
++        end
++      end
++      loader_words = 1024;
++      note($sformatf("%s: collected %0d cycles after the last beat alone, the next subframe %0d; next first beat %0d to %0d cycles after the last, %0d abandoned, %0d lost, the next collected within %0d cycles",
++                     what, reference, next_reference, first_gap, last_gap, abandoned, lost, longest));
++    endtask
++
++    // uci_tready held low keeps an ACK vector of 24 beats from being queued, so the next
++    // subframe's first beat abandons its subframe; the combined subframes behind must be collected
++    task combined_uci_abandon_case();
++      cell_config_t cfg = combined_config(1);
++      sf_record old;
++      sf_record sf;
++      cfg.user[0] = with_uci(cfg.user[0], 48, 2, 0, 0);
++      commit_ok(cfg);
++      uci_hold = 1'b1;
++      old = new_subframe(bench_pending);
++      expect_subframe(old, 1'b0, UCI_ABORTABLE);
++      push_beats(old, build_beats(old, 1'b0), 0, 1, 1'b0);
++      wait_taken(old, old.beats_total);
++      commit_ok(combined_config(2));
++      wait_core(1000);
++      sf = send_subframe();
++      wait_taken(sf, 1);
++      wait_core(20);
++      uci_hold = 1'b0;
++      wait_collected(sf);
++      wait_decoder_free();
++      wait_uci_drained();
++      if (old.ready_cycle >= 0)
++        fail($sformatf("subframe %0d raised dec_ready with its ACK vector held", old.id));
++      if (!old.uci_aborted)
++        fail($sformatf("no abort beat after subframe %0d was abandoned", old.id));
++      expect_status((8'h1 << ST_OVERRUN) | (8'h1 << ST_DONE), 8'hFF);
++
++      commit_ok(cfg);
++      sf = send_subframe();
++      wait_collected(sf);
++      wait_decoder_free();
++      wait_uci_drained();
++      expect_status(8'h1 << ST_DONE, 8'hFF, 8'h1 << ST_OVERRUN);
+     endtask
+ 
+     // Each reset alone in mid-traffic, both together, at the minimum length
+@@ -2284,6 +2646,7 @@
        wait_decoder_free();
        wait_uci_drained();
        test_reset_status();
@@ -215,7 +458,7 @@
      endtask
  
      // A reset at each cycle of a status transfer (DROP of a beat with no active set)
-@@ -2368,6 +2537,242 @@
+@@ -2368,6 +2731,242 @@
        wait_decoder_free();
      endtask
  
@@ -458,7 +701,7 @@
      // Smallest block of each modulation order on the most PRBs a retransmission can take,
      // and eight users of the smallest QPSK block sharing the cell
      task collect_corner(cell_config_t cfg, string what);
-@@ -3041,6 +3446,7 @@
+@@ -3041,6 +3640,7 @@
        "reset_commit": steps.test_reset_commit();
        "reset_status": steps.test_reset_status();
        "resets":       steps.test_resets();

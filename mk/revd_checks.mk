@@ -70,9 +70,10 @@ test-clock-means-check-revd: $(REVD_MODELS)
 # Floorplan, clock tree at both corners, TopMetal2 spacing, scan shift,
 # four-state reset on revision D's copy, spares with their reach, the
 # abstract and mean clock arrivals against revision B, each with its failing
-# case, and the new testbench tests failing on the C1 RTL and on release
-# 1.9's. D is built from its netlist, so the ECO change check has no start.
+# case, and the new testbench tests failing on the C1 RTL and on releases 1.9
+# and 1.11. D is built from its netlist, so the ECO change check has no start.
 REVD_EXTRA_CHECKS = bench-before-mend:test-revd-bench-before bench-before-collection:test-revd-bench-release19 \
+  bench-before-release112:test-revd-bench-release111 \
   spares-reach-bad-input:test-spares-reach-revd \
   lef-pins:check-lef-pins-revd lef-pins-bad-input:test-lef-pins-check-revd \
   clock-means:check-clock-means-revd clock-means-bad-input:test-clock-means-check-revd
@@ -82,7 +83,7 @@ OWN_CHECKS_REVD = OWN_LAYOUT=$(REVD_FINAL) OWN_OUT=$(REVD_BUILD)/own OWN_SOURCE=
 
 .PHONY: own-checks-revd
 own-checks-revd: $(REVD_FINAL)/final.def $(REVD_FINAL)/final.v $(REVD_SRC)/applied $(REVD_BEFORE_SRC)/applied \
-    $(REVD_RELEASE19_SRC)/applied $(REVD_ANCHORS) \
+    $(REVD_RELEASE19_SRC)/applied $(REVD_RELEASE111_SRC)/applied $(REVD_ANCHORS) \
     $(REVD_VIEWS)/$(DESIGN).lef $(REVD_MODELS) $(REVD_REFERENCE_MODELS)
 	$(OWN_CHECKS_REVD)
 
@@ -107,3 +108,11 @@ test-revd-bench-before: $(REVD_BEFORE_SRC)/applied
 .PHONY: test-revd-bench-release19
 test-revd-bench-release19: $(REVD_RELEASE19_SRC)/applied
 	tests/revd/bench_release19.sh $(REVD_RELEASE19_SRC) $(REVD_BUILD)/bench_release19
+
+# The workload run's eight-user subframes of blocks of two and four rows miss
+# the 2,600-cycle bound, and the errors run loses a subframe after one
+# abandoned during its combined block's read-back, on release 1.11's RTL with
+# revision D's testbench
+.PHONY: test-revd-bench-release111
+test-revd-bench-release111: $(REVD_RELEASE111_SRC)/applied
+	tests/revd/bench_release111.sh $(REVD_RELEASE111_SRC) $(REVD_BUILD)/bench_release111
