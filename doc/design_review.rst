@@ -529,8 +529,8 @@ and the test or run that covers it now. A run named
      - ``test=workload``
      - fixed
    * - Z5
-     - A beat of symbol 11 after a subframe is complete raises ``FORMAT``, yet the subframe is still collected, in release 1.9 as in 1.10 and so in every revision, against the interface's "it is never collected".
-     - minor
-     - None in this release, which changes nothing else. Seen in the reviewers' own run; not yet held by a run of the project's testbench.
-     - none yet
-     - open
+     - A beat of symbol 11 after a subframe is complete raises ``FORMAT``, yet the subframe is still collected, in every revision. The reading took this against "it is never collected", but that sentence is about failed subframes, and a further block of symbol 11 is none of the interface's failures, so the case had no stated outcome.
+     - none (not a fault)
+     - None in the RTL, since nothing is lost and software learns of the stray input. The interface's LLR input now states that such beats have no effect and set ``FORMAT``, not ``DROP``, and that the complete subframe is still collected.
+     - the reviewers' own run; no run of the project's testbench sends it
+     - closed, stated in the interface

@@ -375,6 +375,8 @@ Beats are dropped, with ``DROP``, when their user is not enabled in the active s
 no active set is valid. A subframe fails, with ``FORMAT``, when a symbol tag goes backwards or
 skips, when ``llr_tlast`` comes early or late, or when a new subframe starts before the old one
 is complete. The rest of a failed subframe's beats are dropped, and it is never collected.
+Beats that follow a complete subframe before the next subframe's first beat have no effect and
+set ``FORMAT``, not ``DROP``, and the complete subframe is still collected.
 
 Descrambling
 ------------

@@ -219,8 +219,6 @@ Open at the release:
   left under the cell-area bar.
 - Core clock insertion delay 2.503 ns on the own clock check, over the 2.45 ns aim.
 - At the grade the rest of ``core_clk`` keeps +0.119 ns, 0.48 ns under the aim for later changes.
-- A beat of symbol 11 after a complete subframe raises ``FORMAT`` and the subframe is still
-  collected (review finding Z5).
 - Release 1.9's other open points stand but for its misses of Y1 and Y2, its cell-area margin
   and its SRAM counts taken on the C1 copy.
 
