@@ -54,6 +54,10 @@ repair_log repair_timing -setup -setup_margin $eco_setup_margin
 # setting asks for it, to give back the area that the repairs spent
 if {[info exists eco_recover_percent]} {
   repair_log repair_timing -recover_power $eco_recover_percent -setup_margin $eco_setup_margin
+
+  # A driver sized down can drop below its load, which only the scaled
+  # capacitance of the slow extraction shows
+  repair_log repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
 }
 repair_log repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
