@@ -119,3 +119,11 @@ $entry swapMaster [[ord::get_db] findMaster $clock_entry_cell]
 set_dont_touch [get_cells clkbuf_entry]
 puts "clock: core_clk's entry buffer is a $clock_entry_cell"
 detailed_placement
+
+# Electrical repair on the extracted wires at a small margin: the timing ECO
+# repairs on the wires before its own reroute, and a net it rerouted after
+# the recovery sized its driver down came out 1% over its capacitance limit
+# (an input buffer of llr_tdata, run r41)
+set round_cap_margin 5
+set round_slew_margin 5
+repair_log repair_design -cap_margin $round_cap_margin -slew_margin $round_slew_margin
