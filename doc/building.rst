@@ -75,12 +75,14 @@ Make targets
        its synthesis, its unit benches (``tests/lost`` among them) and the top-level bench's
        ``DONE_LOST`` run
    * - ``make revd-src``, ``make revd-synth``, ``make revd-unit``, ``make revd-before-src``,
-       ``make revd-release19-src``
-     - revision D's copy: the C1 copy with ``eco/rdm_revd_bench.patch``, ``eco/rdm_revd.patch``
-       and ``eco/rdm_revd_collect.patch`` in ``build/revd/src``, its synthesis with the fabric
+       ``make revd-release19-src``, ``make revd-release111-src``
+     - revision D's copy: the C1 copy with ``eco/rdm_revd_bench.patch``, ``eco/rdm_revd.patch``,
+       ``eco/rdm_revd_collect.patch``, ``eco/rdm_revd_combine.patch`` and
+       ``eco/rdm_revd_repeat.patch`` in ``build/revd/src``, its synthesis with the fabric
        reset released on a clock edge (``build/revd/synth``), its unit benches as C1's, the C1
        copy with the testbench patch alone in ``build/revd/before``, and release 1.9's RTL with
-       the testbench patch in ``build/revd/release19``
+       the testbench patch in ``build/revd/release19``, and release 1.11's in
+       ``build/revd/release111``
    * - ``make check-revd-description``, ``make test-revd-description``
      - revision D's design description against C1's but for the copy's paths, and the comparison
        on three changed copies
@@ -90,6 +92,10 @@ Make targets
    * - ``make test-revd-bench-release19``
      - revision D's new workload subframes on release 1.9's RTL: the two-user ACK/RI subframes
        and the small-block subframes, back to back and a period apart, must each miss 2,600
+       cycles
+   * - ``make test-revd-bench-release111``
+     - release 1.12's new tests on release 1.11's RTL: the errors run's abandonment sweep must
+       lose a subframe and the workload run's six eight-user subframes must each miss 2,600
        cycles
    * - ``make revc``, ``make revc-place``, ``make revc-round``
      - revision C: the power copy's netlist through the stages with revision C's floorplan and

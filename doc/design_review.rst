@@ -28,7 +28,11 @@ the constraints and the testbench patch, with the testbench and benches of the r
 on copies of revision D. Z1 to Z5 come from a reading of release 1.10's change, the data pass
 from symbol 11, against the requirements, the interface, the specification and the RTL patch,
 with the reviewers' own probes of block orders and legal mixes of users on copies of revision
-D. Each row gives the failing case, how serious it is, what changed,
+D. AA1 to AA3 are the faults of release 1.11's combining that were shown after it landed, and
+the hazard that its mend exposed. AA4 to AA7 come from a reading of releases 1.11 and 1.12
+against the interface, the specification and the two RTL patches, with the reviewers' own
+testbench runs on a copy of release 1.12 (FORMAT failures, abandonments and core resets at every
+phase of combining, and 740 random subframes of two to eight small users). Each row gives the failing case, how serious it is, what changed,
 and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
@@ -507,15 +511,15 @@ and the test or run that covers it now. A run named
    * - Z1
      - The interface lets a symbol's blocks come in any order. With each symbol's blocks in descending user order the eight-user small-block subframe of Y2 takes 3,162 cycles: the frontier of symbol 11 stops at the first block out of order, and the data pass takes the users in user order, so it gains 25 cycles on release 1.9.
      - serious against the 2,600-cycle bound
-     - None in this release. Taking the users in the order of their arrival would also need each user's bank base from the set, and still gains only the part of symbol 11 after the first block; the repetition passes set the time (Z2).
-     - ``test=workload``: held to one symbol period in the run and to 2,600 by sign-off's goal on ``collect_cycles``, which fails (``tb/pending``)
-     - open
+     - Release 1.11 takes the users in the order their blocks of symbol 11 are stored, with each user's bank base from a sizing of every block at the subframe's first user, and combines the repeated blocks (Z2): 1,908 cycles in descending order (run r41).
+     - ``test=workload``: user, descending and shuffled order, held to 2,600 cycles
+     - fixed
    * - Z2
      - Legal mixes with more QPSK users of K = 40 still miss the bound in user order: four users of K = 40 on 3 PRBs (rv 1, 2, 3, 1), 16QAM K = 168 on 1 and 64QAM K = 432 on 12 take 3,428 cycles, 4,020 in descending order (release 1.9: 4,057), with the symbols back to back or a period apart. About 26 passes of K = 40 at over 80 cycles each outlast the 600 cycles of symbol 11.
      - serious against the 2,600-cycle bound
-     - None in this release. The mend is bit collection that combines the columns of a small block before the banks, in a buffer of its 192 positions of five bits: 960 scan flip-flops, 60,964 um2 alone, against 5,806 um2 left under the cell-area bar (specification, Known limits).
-     - ``test=workload``: both orders, held as Z1's case
-     - open
+     - Release 1.11 combines a user's only block that repeats its buffer often enough in a scratch region of stream 0 and reads the sums back for a single pass; release 1.12 extends it to blocks of up to four rows from two passes (AA2). 1,959 cycles in user order and 1,887 in descending order (run r41).
+     - ``test=workload``: both orders and both spacings, held to 2,600 cycles
+     - fixed
    * - Z3
      - ``input_stored`` needs its wait for the input's pipeline, and no run showed it: the input's check stage marks the subframe complete a cycle before the last beat's write reaches the store, where a row read in that cycle would win over the write. With the wait taken out every run passed; a 64QAM user of 2 PRBs with a gap of up to 40 cycles before every beat gave bank mismatches.
      - minor (a missing test)
@@ -534,3 +538,45 @@ and the test or run that covers it now. A run named
      - None in the RTL, since nothing is lost and software learns of the stray input. The interface's LLR input now states that such beats have no effect and set ``FORMAT``, not ``DROP``, and that the complete subframe is still collected.
      - the reviewers' own run; no run of the project's testbench sends it
      - closed, stated in the interface
+   * - AA1
+     - An abandonment between the two six-LLR groups of a combined block's scratch word left the crossbar's ``rb_half`` set, so the next combined block's read-back sent only half of its first word and that subframe, legal and on time, was never collected (QPSK K = 40 on 3 PRBs, rv 1 to 3, the next subframe's first beat in the read-back).
+     - serious (a legal subframe lost)
+     - Release 1.12 clears ``rb_half`` and ``rb_first`` with the rest of the read-back's state on abandonment. On release 1.11 the sweep loses 34 subframes, on release 1.12 none.
+     - ``test=errors``: the next first beat at every cycle over the read-back, one user, and every third cycle beside a 16QAM user; ``make test-revd-bench-release111``
+     - fixed
+   * - AA2
+     - Blocks repeated two to four times were not combined: eight users (64QAM K = 432 on 6 and 6 PRBs, QPSK K = 48 on 2 PRBs four times, QPSK K = 96 on 4, 16QAM K = 168 on 1) took 2,735 to 2,844 cycles in user, descending and shuffled order.
+     - serious against the 2,600-cycle bound
+     - Release 1.12 combines blocks of at most four rows from two passes, skips the divider for a user's only block and reads the next user's rows during the last 64 sums of a read-back: 2,020 to 2,077 cycles (run r41).
+     - ``test=workload``: three orders, both spacings; ``make test-revd-bench-release111``
+     - fixed
+   * - AA3
+     - With the faster setup of AA2 a user's setup could load a new word count while the crossbar still wrote zeros behind a read-back's last reads, and the read-back never ended (seen as a hang of the workload run's subframe 14 on a copy). Release 1.11's slower setup left a margin of about 20 cycles that no run was shown to break.
+     - serious (a hang), in the mend's first form
+     - A user's setup now waits until the read-back is done.
+     - ``test=workload`` (hangs without the wait)
+     - fixed
+   * - AA4
+     - Two large single-block users can fill stream 0: 64QAM K = 6,016 on 8 and on 5 PRBs beside QPSK K = 40 on 5 and 6 PRBs (1,020 words a stream). The scratch region of a K = 40 block needs 11 more words than are left, so those blocks keep their column passes: 2,753, 2,883 and 2,790 cycles in user, descending and shuffled order. With K = 5,760 the region fits and the subframe takes 1,316 to 1,377. The transport block sizes were taken from the table in TS 36.213 as the reviewers recalled it, and are not checked here.
+     - serious against the 2,600-cycle bound
+     - None in this release. The region needs a place outside the subframe's words, or a block's own words, when the subframe fills the streams.
+     - the reviewers' own run; no run of the project's testbench sends it
+     - open
+   * - AA5
+     - A block of more than four rows is combined from four passes at any length, and its read-back of 3 (K + 4) sums at six a cycle follows the data pass. With a full ACK vector the data pass is slow, so the read-back adds to it: one 16QAM user on 25 PRBs with K = 1,024 (rv 1 to 3) and Q'_ACK of 1,200 takes 2,671 to 2,675 cycles, and with K = 1,184, 2,807. With combining forced off in the reviewers' copy the same subframes take 1,844 and 1,867 cycles; without the ACK vector combining gains (1,193 against 1,830).
+     - serious against the 2,600-cycle bound
+     - None in this release. The rule for long blocks rests on costs counted without ACK/RI vectors.
+     - the reviewers' own run; no run of the project's testbench sends it
+     - open
+   * - AA6
+     - The workload run sends no subframe whose scratch region does not fit and no long combined block beside a full ACK vector, so it cannot fail on AA4 or AA5, and its largest figure of 2,322 cycles does not stand for every legal subframe.
+     - minor (a missing test)
+     - None in this release; the specification's Known limits say that the bound is measured on the run's subframes.
+     - none
+     - open
+   * - AA7
+     - The workload run's 16QAM subframe of K = 168 on 25 PRBs with a full ACK vector takes 1,991 cycles on revision D against 1,547 in release 1.10, within the bound. The rise comes from release 1.11's rule that data reads give way to ACK/RI reads (2,011 with combining forced off), not from combining.
+     - minor
+     - None; the subframe keeps 609 cycles of margin.
+     - ``test=workload``
+     - noted

@@ -1135,6 +1135,14 @@ B took up to 3,622; the beats and their order at the ACK/RI port are unchanged. 
 is still decided at the last beat, but a release between the end of symbol 10 and the last beat
 now also holds collection back for the clear.
 
+Revision D takes the users in the order their blocks of symbol 11 arrive, and adds up a small
+block that is repeated several times in a scratch region of stream 0 above the subframe's words
+before it writes the block's buffer. The region is cleared again before ``dec_ready`` rises, so
+the decoder reads the same words as from revision B, and every word that revision B leaves at
+zero is zero. Subframes of small repeated blocks that took revision B up to 4,057 cycles now meet
+the 2,600-cycle bound, but for two kinds of legal subframe that take up to 2,883 cycles
+(Crossfield-RDM specification, Known limits).
+
 Clock arrivals and insertion delay
 ----------------------------------
 

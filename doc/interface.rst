@@ -490,8 +490,8 @@ Sequencing
 
 Collection of a subframe starts when the subframe is complete and the banks are clear and not
 the decoder's. In revision D it starts once symbol 10 is complete and the banks are clear and not
-the decoder's, and takes a user's data as symbol 11 arrives while the blocks of symbol 11 come
-in user order, or else once the subframe is complete. It ends, and ``dec_ready`` rises with
+the decoder's, and takes the users in the order in which their blocks of symbol 11 are stored,
+each as soon as its block is in the store. It ends, and ``dec_ready`` rises with
 ``DONE``, when every LLR of the data pass is in the banks and the ACK/RI vectors of that
 subframe have all been queued for output. If the
 subframe is complete while the decoder still holds the banks, collection waits for
@@ -505,11 +505,13 @@ The collection bounds are stated for ``LANES`` = 8. Every legal subframe of 14,4
 to be collected within 2,600 cycles of its last beat, and every legal subframe within one
 symbol period (about 8,200 cycles), while ``uci_tready`` is high; subframes outside the
 standard can take longer (specification, Subframes outside the standard). Revision D meets the
-2,600-cycle bound for the sustained workload, for the subframes with full ACK and RI vectors and
-for the subframes of small repeated blocks that its workload run sends, with the symbols back
-to back or a period apart, but not for every legal subframe: four QPSK users of K = 40 on 3
-PRBs beside 16QAM and 64QAM users take 3,428 cycles, and 4,020 with each symbol's blocks in
-descending user order (specification, Known limits). In revisions A to C1 the
+2,600-cycle bound for every subframe that its workload run sends: the sustained workload, the
+subframes with full ACK and RI vectors and those of small repeated blocks, with each symbol's
+blocks in user, descending or random order and the symbols back to back or a period apart. The
+largest is 2,322 cycles. This is a bound measured on those subframes, and two kinds of legal
+subframe are known to take longer, up to 2,883 cycles: two large users that fill the streams
+beside small repeated blocks, and one long combined block beside a full ACK vector
+(specification, Known limits). In revisions A to C1 the
 data pass starts at the last beat and the ACK/RI rows that are not read before it wait for the
 whole data pass, so with a full ACK vector and the symbols back to back a 14,400-LLR subframe
 takes up to 3,622 cycles, with full ACK and RI vectors for two users up to 4,175, and with small

@@ -1502,36 +1502,50 @@ period apart as well (the same cycles):
      - 2,965 (the same in C1)
      - 2,246
 
-These gain most from the data pass that starts with symbol 11, but small repeated blocks
-still set the time, since bit collection's repetition passes are unchanged, and the data pass
-gains only the part of symbol 11 that arrives after the users it takes first. Legal subframes
-with more QPSK users of K = 40 still miss the bound, and so do the small blocks when a source
-sends each symbol's blocks in another order than user order, which the interface allows: the data
-pass takes the users in user order, as the banks lay them out. The workload run holds these
-to one symbol period, and sign-off's goal on its ``collect_cycles`` fails on them:
+Small repeated blocks set the time of the rest. Revision D combines a user's only block in a
+scratch region of the banks when it repeats its buffer often enough (Release 1.11 and Release
+1.12) and takes the users in the order their blocks of symbol 11 arrive, so these subframes meet
+the bound too, in every order of each symbol's blocks that the workload run sends (run r41,
+both on the testbench of release 1.12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframe of 14,400 data LLRs, ``uci_tready`` high
+     - release 1.10
+     - revision D
+   * - four QPSK users of K = 40 on 3 PRBs each (rv 1, 2, 3, 1), 16QAM K = 168 on 1, 64QAM
+       K = 432 on 12 (rv 3), user and descending order
+     - 3,428 and 4,020
+     - 1,959 and 1,887
+   * - the eight users of small blocks above, descending order
+     - 3,162
+     - 1,908
+   * - eight users: 64QAM K = 432 on 6 and 6 PRBs, QPSK K = 48 on 2, 2, 2 and 2, QPSK K = 96
+       on 4, 16QAM K = 168 on 1, user, descending and shuffled order
+     - 2,660 to 3,122
+     - 2,020 to 2,077
+
+These are measured bounds. The choice of which blocks to combine rests on counted costs of
+blocks of 2, 4 and 14 rows without ACK/RI vectors, and blocks of five rows or more repeated two to
+four times keep the column passes. No proof covers every legal mix and order of users, and two
+kinds of legal subframe are known to miss the bound (review findings AA4 and AA5):
 
 .. list-table::
    :header-rows: 1
 
    * - subframe of 14,400 data LLRs, symbols back to back, ``uci_tready`` high
-     - release 1.9
      - revision D
-   * - four QPSK users of K = 40 on 3 PRBs each (rv 1, 2, 3, 1), 16QAM K = 168 on 1, 64QAM
-       K = 432 on 12 (rv 3)
-     - 4,057
-     - 3,428, and 4,020 with the blocks in descending user order
-   * - the eight users of small blocks above, blocks in descending user order
-     - 3,187
-     - 3,162
+   * - 64QAM K = 6,016 on 8 and 5 PRBs beside QPSK K = 40 on 5 and 6 PRBs, user, descending and
+       shuffled order: the subframe fills 1,020 of the 1,024 words of each stream, so the K = 40
+       blocks find no room for their scratch region and keep their column passes
+     - 2,753, 2,883 and 2,790
+   * - one 16QAM user on 25 PRBs, K = 1,024 or 1,184, rv 1 to 3, Q'_ACK of 1,200: the block is
+       combined, and its read-back follows a data pass that the ACK/RI reads slow down
+     - 2,671 to 2,807 (1,844 and 1,867 with the block not combined)
 
-The first takes about 26 repetition passes of K = 40 at over 80 cycles each, more than the 600
-cycles of symbol 11 that the earlier start can cover. The two-user subframes with ACK/RI
-vectors take 2,270 and 2,396 cycles with the blocks in descending order. Meeting the bound for
-every legal subframe needs bit collection to combine the columns of a small block before the
-banks, in a buffer of the block's 192 positions of five bits. Its 960 scan flip-flops alone
-would take 60,964 um2 at the library's 63.504 um2 each, against the 5,806 um2 that revision D
-leaves under its area bar. Release 1.11 combines such blocks in a scratch region of the banks
-instead, and these subframes meet the bound in its copy (Release 1.11).
+Revision D's 16QAM subframe of K = 168 on 25 PRBs with a full ACK vector takes 1,991 cycles
+against the 1,547 of release 1.10, because data reads now give way to the ACK/RI pass.
 
 Each stays well within one symbol period. Backpressure adds to that: with
 ``uci_tready`` held low from symbol 10 until the last beat the 16QAM subframe took 4,511 cycles,
@@ -3238,11 +3252,113 @@ testbench holds each to 2,600 cycles, and its largest ``collect_cycles`` was 2,3
 ``uci_burst`` run's figure rose from 2,611 to 2,771 cycles, within its bound of one symbol
 period.
 
-Open
-----
+Layout
+------
 
-The first layout of this copy (run r40, on a copy of the flow) meets the flow's timing at 115
-MHz, +0.713 ns setup and +0.064 ns hold, but its cells take 1,012,148 um2, 2,362 over the bar.
-Synthesis puts the change at +2,849 um2 before scan and layout, so most of the growth came in the
-layout and has not been traced yet. Sign-off has not been run, the change has not had its review,
-and the integration notes and interface document do not describe it yet.
+This release was not laid out as a release. Its one trial layout (run r40) was 2,362 um2 over
+the cell-area bar, and release 1.12 takes its RTL, with two faults mended, into revision D's
+next layout.
+
+Release 1.12: abandonment in a read-back, and blocks of two to four passes
+==========================================================================
+
+Release 1.12 mends two faults of release 1.11's combining in revision D's copy of the RTL
+(``eco/rdm_revd_repeat.patch``, after ``eco/rdm_revd_combine.patch``), lays revision D out anew
+and signs it off at both grades. Revisions A to C1 stay as released and rebuild to their hashes.
+
+Abandonment during a read-back
+------------------------------
+
+The crossbar reads a combined block's scratch words back two groups of six LLRs a word, and
+``rb_half`` records for each bank which group goes next. An abandonment cleared the read-back's
+other state but not ``rb_half`` or ``rb_first``. When it came between a word's two groups, the
+next combined block's read-back sent only the upper group of its first word, bit collection
+waited for LLRs that never came, and that subframe was never collected. The abandonment now
+clears both.
+
+Blocks repeated two to four times
+---------------------------------
+
+Release 1.11 combined a block only from four passes, so blocks of two to four passes kept the
+column passes, where each column segment is a read and a write of a bank word. Counters on a
+copy of the eight-user subframe below gave these costs in bit collection, from the user's start
+to its last write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - user's block
+     - passes
+     - column passes
+     - combined
+   * - QPSK K = 48 on 2 PRBs (2 rows)
+     - 3.7
+     - 285 to 323
+     - 162
+   * - QPSK K = 96 on 4 PRBs (4 rows)
+     - 3.8
+     - 319
+     - 257
+   * - 64QAM K = 432 on 6 PRBs (14 rows)
+     - 3.96
+     - 835 to 840
+     - 1,042
+
+A column pass over a block of up to four rows costs about 80 cycles whatever its size, while
+one of 14 rows is bound by the lanes, and the read-back of a long buffer at six LLRs a cycle
+then costs more than it saves. A block of at most four rows (K up to 124) is now combined from
+two passes, and a longer one still from four.
+
+Between two users bit collection waited 26 cycles: about ten for the row reader, which took the
+next user only after the read-back, and twelve for the divider of G' by C. A user's only block
+now takes G' at once, and the row reader may take the next user once fewer than 64 sums of the
+read-back are left, so the gap is six cycles. With the setup that quick a user's setup could
+change the word count that the read-back still used, before the zeros behind its last reads were
+written, and the read-back then never ended. A user's setup now waits until the read-back is
+done.
+
+Figures
+-------
+
+Cycles from the last beat to ``dec_ready`` (workload run, LANES = 8, ``uci_tready`` high), with
+the symbols back to back and 8,214 cycles apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subframe of 14,400 data LLRs
+     - release 1.11
+     - release 1.12
+   * - eight users, no ACK/RI, rv 1 to 3: 64QAM K = 432 on 6 and 6 PRBs, QPSK K = 48 on 2, 2, 2
+       and 2, QPSK K = 96 on 4, 16QAM K = 168 on 1, user order
+     - 2,737 and 2,735
+     - 2,022 and 2,020
+   * - the same, descending order
+     - 2,844 and 2,782
+     - 2,069 and 2,067
+   * - the same, shuffled order
+     - 2,832 and 2,830
+     - 2,077 and 2,055
+   * - largest of the workload run's other subframes
+     - 2,351
+     - 2,322
+
+The other small-block subframes of release 1.11 took 1,885 to 2,219 cycles, against 1,988 to
+2,286. The ``uci_burst`` run's figure stays at 2,771 cycles.
+
+Tests
+-----
+
+The errors run sweeps an abandonment over a combined block's read-back. A one-user set (QPSK
+K = 40 on 3 PRBs, 6.5 passes) sends a subframe, then the next with its first beat 96 to 188
+cycles after the last beat of the one before, every cycle, which covers the read-back from 104 to
+179 cycles after that beat in this release and from 115 to 190 in release 1.11. The old
+subframe must end abandoned with ``OVERRUN`` or collected, and the new one must be collected
+with its own data. The same sweep beside a 16QAM user of K = 168 on 2 PRBs takes every third
+cycle from 38 to 134, and an overrun made by ``uci_tready`` held low is followed by combined
+subframes that must be collected. The workload run sends the eight-user subframe above in the
+three orders and at both spacings, each held to 2,600 cycles. On release 1.11's copy the sweep
+loses 34 subframes and the eight-user subframes take 2,735 to 2,844 cycles, which
+``make test-revd-bench-release111`` requires. The sweep's window was found from the read-back's
+own signals on copies; a later change of its timing would need the window found again.
+
