@@ -91,17 +91,49 @@ mode unless a row says otherwise.
      - ea18ace
      - e84cdd2
 
-Release 1.11 (in progress)
-==========================
+Release 1.12
+============
 
-Release 1.11 changes revision D's copy so that legal subframes of small repeated blocks meet the
-2,600-cycle bound (specification, Release 1.11; run r40): a user's only block that brings four
-buffers or more is combined in a scratch region of stream 0 and walked once, the data pass takes
-the users in the order their last symbol is stored, data reads give way while the ACK/RI pass
-wants the store's port, and the stream writers' queues hold four words. The testbench patch's
-workload run holds the subframes of review findings Z1 and Z2 and three more of small repeated
-blocks to 2,600 cycles in user, descending and shuffled order, and CI passes on them. Revision
-D's first layout of it is 2,362 um2 over the cell-area bar, and it has not been signed off.
+Release 1.12 mends two faults of release 1.11's combining on revision D's copy
+(``eco/rdm_revd_repeat.patch`` after ``eco/rdm_revd_combine.patch``; specification, Release
+1.11 and Release 1.12), lays revision D out anew and signs it off at both grades. Release 1.11's
+RTL was not laid out as a release of its own: its one trial layout (run r40) was 2,362 um2 over
+the cell-area bar. Revisions A, B, C and C1 stay as released and rebuild to their hashes.
+
+- Release 1.11 combines a user's only block that brings four buffers or more in a scratch region
+  of stream 0 and walks the sums once, takes the users in the order their symbol 11 is stored,
+  lets data reads give way while the ACK/RI pass wants the store's port, and keeps four words in
+  the stream writers' queues. The subframes of review findings Z1 and Z2 meet the bound.
+- An abandonment between the two groups of a scratch word left the read-back's group state set,
+  and the next combined subframe was never collected (review finding AA1). The abandonment now
+  clears it. The errors run sweeps the next subframe's first beat over every cycle of a
+  read-back.
+- Blocks repeated two to four times kept the column passes, and an eight-user subframe of them
+  took up to 2,844 cycles (AA2). Blocks of at most four rows are now combined from two passes, a
+  user's only block skips the divider, the row reader takes the next user during a read-back's
+  last 64 sums, and a user's setup waits for the read-back (AA3): 2,020 to 2,077 cycles, held in
+  the workload run. ``make test-revd-bench-release111`` shows the new tests failing on release
+  1.11's RTL.
+- Revision D's timing ECO repairs the design again after its area recovery, and its round
+  repairs on its extraction at a 5% margin, since the recovery had left two pins over their
+  capacitance limits (run r41).
+- The interface states the outcome of beats that follow a complete subframe (review finding
+  Z5, no fault).
+
+Open at the release:
+
+- Legal 14,400-LLR subframes that miss the 2,600-cycle bound, found by the review's own runs
+  (AA4, AA5): two large users that fill the streams beside QPSK users of K = 40 (up to 2,883
+  cycles), and one 16QAM user on 25 PRBs with K of 1,024 to 1,184 and a full ACK vector (up to
+  2,807). The workload run sends neither (AA6).
+- ``fab_rst_n`` into ``u_link_reset_core`` keeps +0.194 ns at 115 MHz, under the +0.6 ns aim, and
+  at the grade the rest of ``core_clk`` +0.146 ns.
+- Mutant 4 (``uci_want`` stuck at 1 in the row reader's rule for data reads) survives without a
+  test.
+- The bench's twelve runs take 47 to 49 s together, over sign-off's 40 s advice.
+- Revision D's counted SRAM power is release 1.10's, not counted again.
+- Release 1.10's other open points stand but for the small-block misses (Z1, Z2), Z5 and the
+  cell-area margin.
 
 Release 1.10
 ============
