@@ -8,30 +8,35 @@
 # eco/rdm_revd_repeat.patch (release 1.12) then mend the RTL. The copy is
 # synthesized as the C1 copy is, with revision D's reset constraints. The
 # "before" copy takes the testbench patch alone, the release 1.9 copy release
-# 1.9's mends alone and the release 1.11 copy all but release 1.12's, so that
-# the new tests can be seen failing on the C1 RTL, on release 1.9's and on
-# release 1.11's.
+# 1.9's mends alone, the release 1.11 copy all but release 1.12's and the
+# release 1.12 copy release 1.12's mends, so that the new tests can be seen
+# failing on the C1 RTL and on releases 1.9, 1.11 and 1.12. Until a mend
+# follows release 1.12's, the main copy and the release 1.12 copy take the
+# same patches.
 
 REVD_BUILD ?= build/revd
 REVD_SRC = $(REVD_BUILD)/src
 REVD_BEFORE_SRC = $(REVD_BUILD)/before
 REVD_RELEASE19_SRC = $(REVD_BUILD)/release19
 REVD_RELEASE111_SRC = $(REVD_BUILD)/release111
+REVD_RELEASE112_SRC = $(REVD_BUILD)/release112
 REVD_SYNTH = $(REVD_BUILD)/synth
 REVD_BENCH_PATCH = eco/rdm_revd_bench.patch
 REVD_RELEASE19_PATCH = eco/rdm_revd.patch
 REVD_RELEASE111_PATCH = $(REVD_RELEASE19_PATCH) eco/rdm_revd_collect.patch eco/rdm_revd_combine.patch
-REVD_PATCH = $(REVD_RELEASE111_PATCH) eco/rdm_revd_repeat.patch
+REVD_RELEASE112_PATCH = $(REVD_RELEASE111_PATCH) eco/rdm_revd_repeat.patch
+REVD_PATCH = $(REVD_RELEASE112_PATCH)
 REVD_DESIGN = designs/rdm_revd.json
 REVD_NETLIST = $(REVD_SYNTH)/rdm.v
 REVD_RESET_RELEASE = sync
 
-.PHONY: revd-src revd-before-src revd-release19-src revd-release111-src revd-synth revd-unit
+.PHONY: revd-src revd-before-src revd-release19-src revd-release111-src revd-release112-src revd-synth revd-unit
 
 revd-src: $(REVD_SRC)/applied
 revd-before-src: $(REVD_BEFORE_SRC)/applied
 revd-release19-src: $(REVD_RELEASE19_SRC)/applied
 revd-release111-src: $(REVD_RELEASE111_SRC)/applied
+revd-release112-src: $(REVD_RELEASE112_SRC)/applied
 revd-synth: $(REVD_NETLIST)
 
 # $(call revd_copy,FOLDER,PATCHES)
@@ -71,6 +76,13 @@ $(REVD_RELEASE111_SRC)/applied: $(REVD_RELEASE111_SRC)/applied.sum
 	rm -f $(REVD_RELEASE111_SRC)/patch.log
 	$(call revd_copy,$(REVD_RELEASE111_SRC),$(REVD_BENCH_PATCH) $(REVD_RELEASE111_PATCH))
 	cat $(REVD_BENCH_PATCH) $(REVD_RELEASE111_PATCH) > $@
+
+$(REVD_RELEASE112_SRC)/applied.sum: $(REVC1_SRC)/applied $(REVD_BENCH_PATCH) $(REVD_RELEASE112_PATCH) FORCE
+	$(inputs_sum)
+$(REVD_RELEASE112_SRC)/applied: $(REVD_RELEASE112_SRC)/applied.sum
+	rm -f $(REVD_RELEASE112_SRC)/patch.log
+	$(call revd_copy,$(REVD_RELEASE112_SRC),$(REVD_BENCH_PATCH) $(REVD_RELEASE112_PATCH))
+	cat $(REVD_BENCH_PATCH) $(REVD_RELEASE112_PATCH) > $@
 
 ifndef REVD_SYNTHESIS
 $(REVD_NETLIST): $(REVD_SRC)/applied $(REVD_DESIGN) tools/synth.tcl tools/synth.mk constraints/rdm.sdc
