@@ -560,20 +560,20 @@ and the test or run that covers it now. A run named
      - Two large single-block users can fill stream 0: 64QAM K = 6,016 on 8 and on 5 PRBs beside QPSK K = 40 on 5 and 6 PRBs (1,020 words a stream). The scratch region of a K = 40 block needs 11 more words than are left, so those blocks keep their column passes: 2,753, 2,883 and 2,790 cycles in user, descending and shuffled order. With K = 5,760 the region fits and the subframe takes 1,316 to 1,377. The transport block sizes were taken from the table in TS 36.213 as the reviewers recalled it, and are not checked here.
      - serious against the 2,600-cycle bound
      - None in this release. The region needs a place outside the subframe's words, or a block's own words, when the subframe fills the streams.
-     - the reviewers' own run; no run of the project's testbench sends it
+     - ``test=workload``: the three orders held to 2,600 cycles, with other redundancy versions and RNTIs (2,726, 2,885 and 2,785 on release 1.12); ``make test-revd-bench-release112``
      - open
    * - AA5
      - A block of more than four rows is combined from four passes at any length, and its read-back of 3 (K + 4) sums at six a cycle follows the data pass. With a full ACK vector the data pass is slow, so the read-back adds to it: one 16QAM user on 25 PRBs with K = 1,024 (rv 1 to 3) and Q'_ACK of 1,200 takes 2,671 to 2,675 cycles, and with K = 1,184, 2,807. With combining forced off in the reviewers' copy the same subframes take 1,844 and 1,867 cycles; without the ACK vector combining gains (1,193 against 1,830).
      - serious against the 2,600-cycle bound
      - None in this release. The rule for long blocks rests on costs counted without ACK/RI vectors.
-     - the reviewers' own run; no run of the project's testbench sends it
+     - ``test=workload``: K = 1,024 at rv 1 and K = 1,184 at rv 2 held to 2,600 cycles (2,671 and 2,808 on release 1.12); ``make test-revd-bench-release112``
      - open
    * - AA6
      - The workload run sends no subframe whose scratch region does not fit and no long combined block beside a full ACK vector, so it cannot fail on AA4 or AA5, and its largest figure of 2,322 cycles does not stand for every legal subframe.
      - minor (a missing test)
-     - None in this release; the specification's Known limits say that the bound is measured on the run's subframes.
-     - none
-     - open
+     - The workload run sends both kinds as its last five subframes, held to 2,600 cycles, so it fails on release 1.12's RTL until AA4 and AA5 are mended.
+     - ``test=workload``; ``make test-revd-bench-release112``
+     - fixed
    * - AA7
      - The workload run's 16QAM subframe of K = 168 on 25 PRBs with a full ACK vector takes 1,991 cycles on revision D against 1,547 in release 1.10, within the bound. The rise comes from release 1.11's rule that data reads give way to ACK/RI reads (2,011 with combining forced off), not from combining.
      - minor

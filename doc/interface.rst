@@ -505,13 +505,14 @@ The collection bounds are stated for ``LANES`` = 8. Every legal subframe of 14,4
 to be collected within 2,600 cycles of its last beat, and every legal subframe within one
 symbol period (about 8,200 cycles), while ``uci_tready`` is high; subframes outside the
 standard can take longer (specification, Subframes outside the standard). Revision D meets the
-2,600-cycle bound for every subframe that its workload run sends: the sustained workload, the
-subframes with full ACK and RI vectors and those of small repeated blocks, with each symbol's
-blocks in user, descending or random order and the symbols back to back or a period apart. The
-largest is 2,322 cycles. This is a bound measured on those subframes, and two kinds of legal
-subframe are known to take longer, up to 2,883 cycles: two large users that fill the streams
-beside small repeated blocks, and one long combined block beside a full ACK vector
-(specification, Known limits). In revisions A to C1 the
+2,600-cycle bound for the sustained workload, the subframes with full ACK and RI vectors and
+those of small repeated blocks that its workload run sends, with each symbol's blocks in user,
+descending or random order and the symbols back to back or a period apart. The largest of these
+is 2,322 cycles. This is a bound measured on those subframes. Two kinds of legal subframe take
+longer, up to 2,885 cycles: two large users that fill the streams beside small repeated blocks,
+and one long combined block beside a full ACK vector (specification, Known limits). The workload
+run sends both kinds as well and holds them to 2,600 cycles, so it fails on release 1.12's RTL.
+In revisions A to C1 the
 data pass starts at the last beat and the ACK/RI rows that are not read before it wait for the
 whole data pass, so with a full ACK vector and the symbols back to back a 14,400-LLR subframe
 takes up to 3,622 cycles, with full ACK and RI vectors for two users up to 4,175, and with small

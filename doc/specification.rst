@@ -1544,6 +1544,12 @@ kinds of legal subframe are known to miss the bound (review findings AA4 and AA5
        combined, and its read-back follows a data pass that the ACK/RI reads slow down
      - 2,671 to 2,807 (1,844 and 1,867 with the block not combined)
 
+The workload run sends both kinds, held to 2,600 cycles, as its last five subframes: the first
+kind in user, descending and shuffled order with other redundancy versions and RNTIs for each
+order, and the second with K = 1,024 at rv 1 and K = 1,184 at rv 2. On release 1.12's RTL they
+take 2,726, 2,885 and 2,785 cycles, and 2,671 and 2,808, so the run fails there
+(``make test-revd-bench-release112``, which passes only while all five miss).
+
 Revision D's 16QAM subframe of K = 168 on 25 PRBs with a full ACK vector takes 1,991 cycles
 against the 1,547 of release 1.10, because data reads now give way to the ACK/RI pass.
 

@@ -84,7 +84,7 @@
          if (shuffle) begin
            for (int i = order.size() - 1; i > 0; i--) begin
              int j = rng_test.range(0, i);
-@@ -1418,8 +1437,188 @@
+@@ -1418,8 +1437,220 @@
        end
        wait_decoder_free();
        wait_uci_drained();
@@ -92,8 +92,8 @@
 +      // Power is taken from the sustained part alone, up to here
 +      $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
 +      workload_bursts();
-     endtask
- 
++    endtask
++
 +    // Sets of 14,400 data LLRs with full ACK vectors: K = 168 on one user, the workload's two
 +    // blocks, eight users of K = 168, and K = 432 on 64QAM with RI
 +    function cell_config_t burst_workload_config(int index);
@@ -144,8 +144,8 @@
 +      if (sf.reads != STREAM_WORDS)
 +        fail($sformatf("subframe %0d: %0d of %0d words read and compared", sf.id, sf.reads, STREAM_WORDS));
 +      expect_status(8'h1 << ST_DONE, 8'hFF, 8'h1 << ST_OVERRUN);
-+    endtask
-+
+     endtask
+ 
 +    task workload_bursts();
 +      uci_ready_percent = 100;
 +      for (int n = 0; n < 4; n++)
@@ -183,6 +183,14 @@
 +        bound_subframe(few_rows_config(), 0, 2600, order);
 +        bound_subframe(few_rows_config(), 8214, 2600, order);
 +      end
++
++      // Two K = 6,016 blocks beside K = 40 blocks
++      for (int order = ORDER_USER; order <= ORDER_SHUFFLED; order++)
++        bound_subframe(full_streams_config(order), 0, 2600, order);
++
++      // Long combined block beside a full ACK vector
++      for (int n = 0; n < 2; n++)
++        bound_subframe(long_block_config(n));
 +      symbol_period = 0;
 +    endtask
 +
@@ -250,6 +258,30 @@
 +      return cfg;
 +    endfunction
 +
++    // Streams filled to 1,020 words
++    function cell_config_t full_streams_config(int order);
++      cell_config_t cfg = '0;
++      cfg.cell_id = 412;
++      cfg.subframe = 2 + order;
++      cfg.user_en = 8'h0F;
++      cfg.user[0] = make_user(8, 3, 0, 'h2B60 + 4 * order, 6016, 1, 0, 0, 0);
++      cfg.user[1] = make_user(5, 3, 1 + order, 'h2B61 + 4 * order, 6016, 1, 0, 0, 0);
++      cfg.user[2] = make_user(5, 1, 1 + (order + 1) % 3, 'h2B62 + 4 * order, 40, 1, 0, 0, 0);
++      cfg.user[3] = make_user(6, 1, 1 + (order + 2) % 3, 'h2B63 + 4 * order, 40, 1, 0, 0, 0);
++      return cfg;
++    endfunction
++
++    // 16QAM on 25 PRBs with full ACK
++    function cell_config_t long_block_config(int index);
++      int k[2] = '{1024, 1184};
++      cell_config_t cfg = '0;
++      cfg.cell_id = 412;
++      cfg.subframe = 5 + index;
++      cfg.user_en = 8'h01;
++      cfg.user[0] = with_uci(make_user(25, 2, 1 + index, 'h3AB0 + index, k[index], 1, 0, 0, 0), 1200, 2, 0, 0);
++      return cfg;
++    endfunction
++
 +    // 14,400 data LLRs in small blocks with full ACK vectors: five 16QAM users of K = 168 on
 +    // 3 PRBs with full RI beside 64QAM K = 432 on 10 PRBs, then 64QAM K = 432 on 15 PRBs beside
 +    // QPSK K = 40 on 10 PRBs with full RI
@@ -273,7 +305,7 @@
      // Several users, all modulations, rv 0 to 3, ACK/RI kinds, gaps and backpressure
      task test_users();
        cell_config_t first = '0;
-@@ -1744,6 +1943,7 @@
+@@ -1744,6 +1975,7 @@
        sf_record good;
        beat_list_t beats;
        int count;
@@ -281,7 +313,7 @@
        cfg.cell_id = 200;
        cfg.subframe = 1;
        cfg.user_en = 8'b0000_1001;
-@@ -1872,6 +2072,168 @@
+@@ -1872,6 +2104,168 @@
        wait_decoder_free();
        wait_uci_drained();
        expect_status((8'h1 << ST_DROP) | (8'h1 << ST_DONE), 8'hFF, 8'h1 << ST_FORMAT);
@@ -450,7 +482,7 @@
      endtask
  
      // Each reset alone in mid-traffic, both together, at the minimum length
-@@ -2284,6 +2646,7 @@
+@@ -2284,6 +2678,7 @@
        wait_decoder_free();
        wait_uci_drained();
        test_reset_status();
@@ -458,7 +490,7 @@
      endtask
  
      // A reset at each cycle of a status transfer (DROP of a beat with no active set)
-@@ -2368,6 +2731,242 @@
+@@ -2368,6 +2763,242 @@
        wait_decoder_free();
      endtask
  
@@ -701,7 +733,7 @@
      // Smallest block of each modulation order on the most PRBs a retransmission can take,
      // and eight users of the smallest QPSK block sharing the cell
      task collect_corner(cell_config_t cfg, string what);
-@@ -3041,6 +3640,7 @@
+@@ -3041,6 +3672,7 @@
        "reset_commit": steps.test_reset_commit();
        "reset_status": steps.test_reset_status();
        "resets":       steps.test_resets();

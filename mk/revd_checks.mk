@@ -70,10 +70,11 @@ test-clock-means-check-revd: $(REVD_MODELS)
 # Floorplan, clock tree at both corners, TopMetal2 spacing, scan shift,
 # four-state reset on revision D's copy, spares with their reach, the
 # abstract and mean clock arrivals against revision B, each with its failing
-# case, and the new testbench tests failing on the C1 RTL and on releases 1.9
-# and 1.11. D is built from its netlist, so the ECO change check has no start.
+# case, and the new testbench tests failing on the C1 RTL and on releases 1.9,
+# 1.11 and 1.12. D is built from its netlist, so the ECO change check has no
+# start.
 REVD_EXTRA_CHECKS = bench-before-mend:test-revd-bench-before bench-before-collection:test-revd-bench-release19 \
-  bench-before-release112:test-revd-bench-release111 \
+  bench-before-release112:test-revd-bench-release111 bench-before-release113:test-revd-bench-release112 \
   spares-reach-bad-input:test-spares-reach-revd \
   lef-pins:check-lef-pins-revd lef-pins-bad-input:test-lef-pins-check-revd \
   clock-means:check-clock-means-revd clock-means-bad-input:test-clock-means-check-revd
@@ -83,7 +84,7 @@ OWN_CHECKS_REVD = OWN_LAYOUT=$(REVD_FINAL) OWN_OUT=$(REVD_BUILD)/own OWN_SOURCE=
 
 .PHONY: own-checks-revd
 own-checks-revd: $(REVD_FINAL)/final.def $(REVD_FINAL)/final.v $(REVD_SRC)/applied $(REVD_BEFORE_SRC)/applied \
-    $(REVD_RELEASE19_SRC)/applied $(REVD_RELEASE111_SRC)/applied $(REVD_ANCHORS) \
+    $(REVD_RELEASE19_SRC)/applied $(REVD_RELEASE111_SRC)/applied $(REVD_RELEASE112_SRC)/applied $(REVD_ANCHORS) \
     $(REVD_VIEWS)/$(DESIGN).lef $(REVD_MODELS) $(REVD_REFERENCE_MODELS)
 	$(OWN_CHECKS_REVD)
 
@@ -116,3 +117,11 @@ test-revd-bench-release19: $(REVD_RELEASE19_SRC)/applied
 .PHONY: test-revd-bench-release111
 test-revd-bench-release111: $(REVD_RELEASE111_SRC)/applied
 	tests/revd/bench_release111.sh $(REVD_RELEASE111_SRC) $(REVD_BUILD)/bench_release111
+
+# The workload run's subframes of two K = 6,016 blocks beside K = 40 blocks,
+# in three orders, and of one long combined 16QAM block beside a full ACK
+# vector miss the 2,600-cycle bound on release 1.12's RTL with revision D's
+# testbench
+.PHONY: test-revd-bench-release112
+test-revd-bench-release112: $(REVD_RELEASE112_SRC)/applied
+	tests/revd/bench_release112.sh $(REVD_RELEASE112_SRC) $(REVD_BUILD)/bench_release112
