@@ -4,15 +4,14 @@
 # tests of transfers in the first fabric cycles after a reset and of
 # subframes sent back to back that the 2,600-cycle bound holds, and
 # eco/rdm_revd.patch (release 1.9), eco/rdm_revd_collect.patch (release
-# 1.10), eco/rdm_revd_combine.patch (release 1.11) and
-# eco/rdm_revd_repeat.patch (release 1.12) then mend the RTL. The copy is
-# synthesized as the C1 copy is, with revision D's reset constraints. The
-# "before" copy takes the testbench patch alone, the release 1.9 copy release
-# 1.9's mends alone, the release 1.11 copy all but release 1.12's and the
-# release 1.12 copy release 1.12's mends, so that the new tests can be seen
-# failing on the C1 RTL and on releases 1.9, 1.11 and 1.12. Until a mend
-# follows release 1.12's, the main copy and the release 1.12 copy take the
-# same patches.
+# 1.10), eco/rdm_revd_combine.patch (release 1.11),
+# eco/rdm_revd_repeat.patch (release 1.12) and eco/rdm_revd_long.patch
+# (release 1.13) then mend the RTL. The copy is synthesized as the C1 copy
+# is, with revision D's reset constraints. The "before" copy takes the
+# testbench patch alone, the release 1.9 copy release 1.9's mends alone, the
+# release 1.11 copy all but release 1.12's and 1.13's, and the release 1.12
+# copy all but release 1.13's, so that the new tests can be seen failing on
+# the C1 RTL and on releases 1.9, 1.11 and 1.12.
 
 REVD_BUILD ?= build/revd
 REVD_SRC = $(REVD_BUILD)/src
@@ -25,7 +24,7 @@ REVD_BENCH_PATCH = eco/rdm_revd_bench.patch
 REVD_RELEASE19_PATCH = eco/rdm_revd.patch
 REVD_RELEASE111_PATCH = $(REVD_RELEASE19_PATCH) eco/rdm_revd_collect.patch eco/rdm_revd_combine.patch
 REVD_RELEASE112_PATCH = $(REVD_RELEASE111_PATCH) eco/rdm_revd_repeat.patch
-REVD_PATCH = $(REVD_RELEASE112_PATCH)
+REVD_PATCH = $(REVD_RELEASE112_PATCH) eco/rdm_revd_long.patch
 REVD_DESIGN = designs/rdm_revd.json
 REVD_NETLIST = $(REVD_SYNTH)/rdm.v
 REVD_RESET_RELEASE = sync
