@@ -84,7 +84,7 @@
          if (shuffle) begin
            for (int i = order.size() - 1; i > 0; i--) begin
              int j = rng_test.range(0, i);
-@@ -1418,8 +1437,222 @@
+@@ -1418,8 +1437,225 @@
        end
        wait_decoder_free();
        wait_uci_drained();
@@ -190,8 +190,8 @@
 +      for (int order = ORDER_USER; order <= ORDER_SHUFFLED; order++)
 +        bound_subframe(full_streams_config(order), 0, 8200, order);
 +
-+      // Long combined block beside a full ACK vector
-+      for (int n = 0; n < 2; n++)
++      // Combined blocks beside an ACK vector
++      for (int n = 0; n < 3; n++)
 +        bound_subframe(long_block_config(n));
 +      symbol_period = 0;
 +    endtask
@@ -273,14 +273,17 @@
 +      return cfg;
 +    endfunction
 +
-+    // 16QAM on 25 PRBs with full ACK
++    // 16QAM on 25 PRBs with an ACK vector: K = 1,024 and 1,184 with a full one, and K = 200
++    // (seven rows, 23.5 passes) with the two symbols of one ACK bit
 +    function cell_config_t long_block_config(int index);
-+      int k[2] = '{1024, 1184};
++      int k[3] = '{1024, 1184, 200};
++      int q_ack[3] = '{1200, 1200, 2};
 +      cell_config_t cfg = '0;
 +      cfg.cell_id = 412;
 +      cfg.subframe = 5 + index;
 +      cfg.user_en = 8'h01;
-+      cfg.user[0] = with_uci(make_user(25, 2, 1 + index, 'h3AB0 + index, k[index], 1, 0, 0, 0), 1200, 2, 0, 0);
++      cfg.user[0] = with_uci(make_user(25, 2, 1 + index % 2, 'h3AB0 + index, k[index], 1, 0, 0, 0), q_ack[index], 2,
++                             0, 0);
 +      return cfg;
 +    endfunction
 +
@@ -307,7 +310,7 @@
      // Several users, all modulations, rv 0 to 3, ACK/RI kinds, gaps and backpressure
      task test_users();
        cell_config_t first = '0;
-@@ -1744,6 +1977,7 @@
+@@ -1744,6 +1980,7 @@
        sf_record good;
        beat_list_t beats;
        int count;
@@ -315,7 +318,7 @@
        cfg.cell_id = 200;
        cfg.subframe = 1;
        cfg.user_en = 8'b0000_1001;
-@@ -1872,6 +2106,168 @@
+@@ -1872,6 +2109,168 @@
        wait_decoder_free();
        wait_uci_drained();
        expect_status((8'h1 << ST_DROP) | (8'h1 << ST_DONE), 8'hFF, 8'h1 << ST_FORMAT);
@@ -484,7 +487,7 @@
      endtask
  
      // Each reset alone in mid-traffic, both together, at the minimum length
-@@ -2284,6 +2680,7 @@
+@@ -2284,6 +2683,7 @@
        wait_decoder_free();
        wait_uci_drained();
        test_reset_status();
@@ -492,7 +495,7 @@
      endtask
  
      // A reset at each cycle of a status transfer (DROP of a beat with no active set)
-@@ -2368,6 +2765,242 @@
+@@ -2368,6 +2768,242 @@
        wait_decoder_free();
      endtask
  
@@ -735,7 +738,7 @@
      // Smallest block of each modulation order on the most PRBs a retransmission can take,
      // and eight users of the smallest QPSK block sharing the cell
      task collect_corner(cell_config_t cfg, string what);
-@@ -3041,6 +3674,7 @@
+@@ -3041,6 +3677,7 @@
        "reset_commit": steps.test_reset_commit();
        "reset_status": steps.test_reset_status();
        "resets":       steps.test_resets();
