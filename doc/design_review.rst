@@ -32,8 +32,12 @@ D. AA1 to AA3 are the faults of release 1.11's combining that were shown after i
 the hazard that its mend exposed. AA4 to AA7 come from a reading of releases 1.11 and 1.12
 against the interface, the specification and the two RTL patches, with the reviewers' own
 testbench runs on a copy of release 1.12 (FORMAT failures, abandonments and core resets at every
-phase of combining, and 740 random subframes of two to eight small users). Each row gives the failing case, how serious it is, what changed,
-and the test or run that covers it now. A run named
+phase of combining, and 740 random subframes of two to eight small users). AA8 comes from a
+reading of release 1.13's first rule for long blocks, with 621 subframes of the reviewers' own
+sweeps run on it and on release 1.12 (every legal K from 168 to 1,184 for one 16QAM user with
+a small ACK vector, users with and without ACK/RI side by side, and 100 random mixes of one to
+six users with long repeated blocks). Each row gives the failing case, how serious it is, what
+changed, and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
 .. list-table::
@@ -557,21 +561,21 @@ and the test or run that covers it now. A run named
      - ``test=workload`` (hangs without the wait)
      - fixed
    * - AA4
-     - Two large single-block users can fill stream 0: 64QAM K = 6,016 on 8 and on 5 PRBs beside QPSK K = 40 on 5 and 6 PRBs (1,020 words a stream). The scratch region of a K = 40 block needs 11 more words than are left, so those blocks keep their column passes: 2,753, 2,883 and 2,790 cycles in user, descending and shuffled order. With K = 5,760 the region fits and the subframe takes 1,316 to 1,377. The transport block sizes were taken from the table in TS 36.213 as the reviewers recalled it, and are not checked here.
+     - Two large single-block users can fill stream 0: 64QAM K = 6,016 on 8 and on 5 PRBs beside QPSK K = 40 on 5 and 6 PRBs (1,020 words a stream). The scratch region of a K = 40 block needs 11 more words than are left, so those blocks keep their column passes: 2,753, 2,883 and 2,790 cycles in user, descending and shuffled order. With K = 5,760 the region fits and the subframe takes 1,316 to 1,377. The transport block sizes (5,992 bits at I_TBS 26 on 8 PRBs, 16 bits at I_TBS 0) are those of the table in TS 36.213, 7.1.7.2.1.
      - serious against the 2,600-cycle bound
-     - None in this release. The region needs a place outside the subframe's words, or a block's own words, when the subframe fills the streams.
-     - ``test=workload``: the three orders held to 2,600 cycles, with other redundancy versions and RNTIs (2,726, 2,885 and 2,785 on release 1.12); ``make test-revd-bench-release112``
+     - None. The streams can be full, so no region of the banks is always free, and a block's own words hold its sums only in the final order, which the read-back would overwrite before reading them. A region in the deinterleave store needs a second write and read path from bit collection to the store, and a register buffer for a two-row block's 192 sums costs about ten times the cell area left under the bar. Listed in the pending list under the collection goal.
+     - ``test=workload`` subframes 30 to 32: the three orders, with other redundancy versions and RNTIs (2,726, 2,885 and 2,785 cycles), held to one symbol period; their cycles are the run's ``collect_cycles``, which sign-off's goal holds to 2,600; ``make test-revd-bench-release112``
      - open
    * - AA5
-     - A block of more than four rows is combined from four passes at any length, and its read-back of 3 (K + 4) sums at six a cycle follows the data pass. With a full ACK vector the data pass is slow, so the read-back adds to it: one 16QAM user on 25 PRBs with K = 1,024 (rv 1 to 3) and Q'_ACK of 1,200 takes 2,671 to 2,675 cycles, and with K = 1,184, 2,807. With combining forced off in the reviewers' copy the same subframes take 1,844 and 1,867 cycles; without the ACK vector combining gains (1,193 against 1,830).
+     - A block of more than four rows is combined from four passes at any length, and its read-back of 3 (K + 4) sums at six a cycle follows the data pass. With a full ACK vector the data pass is slow, so the read-back adds to it: one 16QAM user on 25 PRBs with K = 1,024 (rv 1 to 3) and Q'_ACK of 1,200 takes 2,671 to 2,675 cycles, and with K = 1,184, 2,807. With combining forced off in the reviewers' copy the same subframes take 1,844 and 1,867 cycles. Without the ACK vector the column passes are faster as well (1,225 against 1,834 cycles at K = 1,024).
      - serious against the 2,600-cycle bound
-     - None in this release. The rule for long blocks rests on costs counted without ACK/RI vectors.
-     - ``test=workload``: K = 1,024 at rv 1 and K = 1,184 at rv 2 held to 2,600 cycles (2,671 and 2,808 on release 1.12); ``make test-revd-bench-release112``
-     - open
+     - Release 1.13 keeps the column passes for a block of 20 rows or more (K of 608 and more), whose passes the lanes bind, with or without ACK/RI vectors: 1,844 and 1,846 cycles. Release 1.12's cycles for K of 168 to 592 with a full ACK vector are 1,985 to 2,330.
+     - ``test=workload`` subframes 33 and 34: K = 1,024 at rv 1 and K = 1,184 at rv 2 held to 2,600 cycles (2,671 and 2,808 on release 1.12); ``make test-revd-bench-release112``
+     - fixed
    * - AA6
      - The workload run sends no subframe whose scratch region does not fit and no long combined block beside a full ACK vector, so it cannot fail on AA4 or AA5, and its largest figure of 2,322 cycles does not stand for every legal subframe.
      - minor (a missing test)
-     - The workload run sends both kinds as its last five subframes, held to 2,600 cycles, so it fails on release 1.12's RTL until AA4 and AA5 are mended.
+     - The workload run sends both kinds as its subframes 30 to 34, AA5's held to 2,600 cycles and AA4's to one symbol period with their cycles in ``collect_cycles``, which sign-off's goal holds to 2,600. The run fails on release 1.12's RTL, and the goal stays open on release 1.13's at 2,885 cycles.
      - ``test=workload``; ``make test-revd-bench-release112``
      - fixed
    * - AA7
@@ -580,3 +584,9 @@ and the test or run that covers it now. A run named
      - None; the subframe keeps 609 cycles of margin.
      - ``test=workload``
      - noted
+   * - AA8
+     - The first form of release 1.13's mend combined a block of more than four rows only for a user without ACK or RI vectors. One 16QAM user on 25 PRBs with K = 200 (seven rows, 23.5 passes), rv 1 and the two ACK symbols of one ACK bit then kept its column passes and took 2,610 cycles, against 1,194 combined; Q'_ACK of 1 to 48, or a small RI vector, gave the same. Sweeps of every legal K from 168 to 1,184 on that user showed the cost set by length: combining gains up to K = 592 and loses from K = 608, with or without ACK/RI.
+     - serious against the 2,600-cycle bound, in the mend's first form
+     - The rule keys on length: a block of 20 rows or more keeps its column passes. K = 200 with the two ACK symbols takes 1,194 cycles, as in release 1.12.
+     - ``test=workload`` subframe 35, held to 2,600 cycles
+     - fixed

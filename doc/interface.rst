@@ -508,10 +508,9 @@ standard can take longer (specification, Subframes outside the standard). Revisi
 2,600-cycle bound for the sustained workload, the subframes with full ACK and RI vectors and
 those of small repeated blocks that its workload run sends, with each symbol's blocks in user,
 descending or random order and the symbols back to back or a period apart. The largest of these
-is 2,322 cycles. This is a bound measured on those subframes. Two kinds of legal subframe take
-longer, up to 2,885 cycles: two large users that fill the streams beside small repeated blocks,
-and one long combined block beside a full ACK vector (specification, Known limits). The workload
-run sends both kinds as well and holds them to 2,600 cycles, so it fails on release 1.12's RTL.
+is 2,322 cycles. This is a bound measured on those subframes. One kind of legal subframe takes
+longer, up to 2,885 cycles: two large users that fill the streams beside small repeated blocks
+(specification, Known limits). The workload run sends it too, held to one symbol period.
 In revisions A to C1 the
 data pass starts at the last beat and the ACK/RI rows that are not read before it wait for the
 whole data pass, so with a full ACK vector and the symbols back to back a 14,400-LLR subframe

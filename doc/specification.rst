@@ -1528,8 +1528,9 @@ both on the testbench of release 1.12):
 
 These are measured bounds. The choice of which blocks to combine rests on counted costs of
 blocks of 2, 4 and 14 rows without ACK/RI vectors, and blocks of five rows or more repeated two to
-four times keep the column passes. No proof covers every legal mix and order of users, and two
-kinds of legal subframe are known to miss the bound (review findings AA4 and AA5):
+four times keep the column passes. A block of 20 rows or more keeps them at any repetition
+(Release 1.13). No proof covers every legal mix and order of users,
+and one kind of legal subframe is known to miss the bound (review finding AA4):
 
 .. list-table::
    :header-rows: 1
@@ -1539,16 +1540,17 @@ kinds of legal subframe are known to miss the bound (review findings AA4 and AA5
    * - 64QAM K = 6,016 on 8 and 5 PRBs beside QPSK K = 40 on 5 and 6 PRBs, user, descending and
        shuffled order: the subframe fills 1,020 of the 1,024 words of each stream, so the K = 40
        blocks find no room for their scratch region and keep their column passes
-     - 2,753, 2,883 and 2,790
-   * - one 16QAM user on 25 PRBs, K = 1,024 or 1,184, rv 1 to 3, Q'_ACK of 1,200: the block is
-       combined, and its read-back follows a data pass that the ACK/RI reads slow down
-     - 2,671 to 2,807 (1,844 and 1,867 with the block not combined)
+     - 2,726, 2,885 and 2,785
 
-The workload run sends both kinds, held to 2,600 cycles, as its last five subframes: the first
-kind in user, descending and shuffled order with other redundancy versions and RNTIs for each
-order, and the second with K = 1,024 at rv 1 and K = 1,184 at rv 2. On release 1.12's RTL they
-take 2,726, 2,885 and 2,785 cycles, and 2,671 and 2,808, so the run fails there
-(``make test-revd-bench-release112``, which passes only while all five miss).
+The workload run sends these three as its subframes 30 to 32, with other redundancy versions and
+RNTIs for each order. It holds them to one symbol period, so that the run keeps a passing
+baseline for coverage and mutants, and its figure ``collect_cycles``, which sign-off's goal holds
+to 2,600 cycles, is their largest, 2,885. Subframes 33 and 34 are the one 16QAM user on 25 PRBs
+with a full ACK vector (Q'_ACK of 1,200) at K = 1,024 and 1,184 (review finding AA5), held to
+2,600 cycles. They took 2,671 and 2,808 cycles on release 1.12 and take 1,844 and 1,846 since
+the block is no longer combined. ``make test-revd-bench-release112`` requires all five to miss
+2,600 cycles on release 1.12's copy. Subframe 35, the same user with K = 200 and the two ACK
+symbols of one ACK bit, takes 1,194 cycles.
 
 Revision D's 16QAM subframe of K = 168 on 25 PRBs with a full ACK vector takes 1,991 cycles
 against the 1,547 of release 1.10, because data reads now give way to the ACK/RI pass.
