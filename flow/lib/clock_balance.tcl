@@ -287,20 +287,25 @@ proc pin_mean {pins} {
 
 # One trim of the groups on the extracted wires: a group whose registers
 # arrive early on average against the median group gets delay buffers in
-# front of its root, and a late one loses those that it has
-proc trim_groups {cell step} {
+# front of its root, and a late one loses those that it has. SHIFTS moves a
+# clock's target off the median by the given ns.
+proc trim_groups {cell step {shifts {}}} {
   set by_clock [dict create]
   foreach root [group_roots] {
     set pins [sinks_from $root]
     dict lappend by_clock [clock_port_of $root] [list $root [pin_mean $pins] [llength $pins]]
   }
   dict for {clock means} $by_clock {
+    set shift 0.0
+    if {[dict exists $shifts $clock]} {
+      set shift [dict get $shifts $clock]
+    }
     puts -nonewline "clock: $clock: "
-    trim_clock_groups $means $cell $step
+    trim_clock_groups $means $cell $step $shift
   }
 }
 
-proc trim_clock_groups {means cell step} {
+proc trim_clock_groups {means cell step {shift 0.0}} {
   set block [ord::get_db_block]
   set sorted [lsort -real -index 1 $means]
   set total [tcl::mathop::+ {*}[lmap entry $sorted {lindex $entry 2}]]
@@ -313,6 +318,10 @@ proc trim_clock_groups {means cell step} {
     }
   }
   puts [format "clock: groups' median mean arrival %.3f ns, from %.3f to %.3f" $target [lindex $sorted 0 1] [lindex $sorted end 1]]
+  if {$shift != 0} {
+    set target [expr {$target + $shift}]
+    puts [format "clock: groups aim %+.3f ns off the median, at %.3f ns" $shift $target]
+  }
   set added 0
   set removed 0
   foreach entry $sorted {

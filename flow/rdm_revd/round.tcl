@@ -1,7 +1,8 @@
 # Revision D's moves ahead of the round's repair, on the extracted wires:
 # revision C's buffers beside long x1 drivers, the clock regions and groups
 # trimmed again, since the timing ECO's own reroute moved the regions apart
-# by up to 0.1 ns, and the root pads.
+# by up to 0.1 ns, and each clock's root chosen against revision B's mean
+# clock arrivals.
 
 source flow/rdm_revc/round_drivers.tcl
 
@@ -76,48 +77,150 @@ puts "ties: $tie_removed tie cells of the logic joined a neighbour's"
 
 source flow/lib/clock_balance.tcl
 trim_regions [clock_regions] $clock_delay_cell $clock_delay_step
-trim_groups $clock_pad_cell $clock_pad_step
 
-# Root pads: delay cells between a clock pin and its first buffer, and the
-# entry buffer's size, so that the mean register arrival with an ideal edge
-# at the pin stays within 50 ps of revision B's at every corner (2.092 /
-# 1.346 / 0.923 ns for core_clk and 1.300 / 0.818 / 0.546 ns for fab_clk in
-# revision B's timing models). The cells follow from the routed tree's
-# means before any pad. On this tree fab_clk is within 20 ps without one,
-# and core_clk with a buf_8 entry was 69 ps early at the slow corner, a
-# buf_2 pad made it 60 ps late and a buf_4 entry alone leaves it 38 ps late
-# (run r36).
-set clock_root_pads {}
-set clock_entry_cell sg13g2_buf_4
-foreach {clock cells} $clock_root_pads {
-  set port_net [[$block findBTerm $clock] getNet]
-  set index 0
-  foreach cell $cells {
-    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-    if {[llength $loads] != 1} {
-      error "$clock drives [llength $loads] pins, not one buffer"
-    }
-    set first [lindex $loads 0]
-    set inst [$first getInst]
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_root_pad_${clock}_$index]
-    $pad setLocation {*}[$inst getLocation]
-    $pad setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_root_pad_${clock}_$index]
-    unset_dont_touch [get_cells [$inst getName]]
-    $first disconnect
-    [$pad findITerm A] connect $port_net
-    [$pad findITerm X] connect $net
-    $first connect $net
-    set_dont_touch [get_cells [list [$pad getName] [$inst getName]]]
-    incr index
+# Mean clock arrivals against revision B's
+# The timing models count from an ideal edge at each clock pin. While the
+# means are read here the clock ports take a tie cell as their driving cell,
+# which has no arc for the timer to take, so the edge at the pin is ideal as
+# in the models. Only the slow and fast corners are loaded.
+set clocks [dict keys $clock_reference_means]
+set_driving_cell -lib_cell sg13g2_tiehi -pin L_HI [get_ports $clocks]
+foreach clock $clocks {
+  if {[get_property [get_ports $clock] slew_max] != 0} {
+    error "clock: $clock keeps the slew of a driving cell at its pin"
   }
-  puts "clock: $clock padded at its root with [join $cells {, }]"
 }
-set entry [$block findInst clkbuf_entry]
-unset_dont_touch [get_cells clkbuf_entry]
-$entry swapMaster [[ord::get_db] findMaster $clock_entry_cell]
-set_dont_touch [get_cells clkbuf_entry]
-puts "clock: core_clk's entry buffer is a $clock_entry_cell"
+
+proc reference_gaps {clock} {
+  set gaps {}
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival $clock $corner]
+    lappend gaps [expr {$mean - [dict get $::clock_reference_means $clock $corner]}]
+  }
+  return $gaps
+}
+
+proc worst_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+
+proc first_buffer {clock} {
+  set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $loads] != 1} {
+    error "clock: $clock drives [llength $loads] pins, not one buffer"
+  }
+  return [[lindex $loads 0] getInst]
+}
+
+proc swap_root_cell {inst cell} {
+  if {[[$inst getMaster] getName] eq $cell} {
+    return
+  }
+  unset_dont_touch [get_cells [$inst getName]]
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  set_dont_touch [get_cells [$inst getName]]
+}
+
+# A root pad goes between the clock pin and the cell that it drives, at
+# that cell's place
+proc add_root_pad {clock index} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  set inst [first_buffer $clock]
+  set first [lindex [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq $port_net ? $iterm : [continue]}}] 0]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_cell] clkbuf_root_pad_${clock}_$index]
+  $pad setLocation {*}[$inst getLocation]
+  $pad setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_root_pad_${clock}_$index]
+  unset_dont_touch [get_cells [$inst getName]]
+  $first disconnect
+  [$pad findITerm A] connect $port_net
+  [$pad findITerm X] connect $net
+  $first connect $net
+  set_dont_touch [get_cells [list [$pad getName] [$inst getName]]]
+}
+
+proc remove_root_pad {clock} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  set pad [first_buffer $clock]
+  if {![string match clkbuf_root_pad_* [$pad getName]]} {
+    error "clock: $clock has no root pad to take out"
+  }
+  set net [[$pad findITerm X] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set names [lmap iterm $loads {[$iterm getInst] getName}]
+  unset_dont_touch [get_cells [concat [list [$pad getName]] $names]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  set_dont_touch [get_cells $names]
+}
+
+# Groups: each clock starts from its fastest root. A clock that then
+# arrives late at the slow corner has its groups aim below their median by
+# that much, so that groups which carry delay cells give up one each; the
+# others aim at the median as in the timing ECO.
+foreach clock $clocks {
+  if {[dict exists $clock_root_cells $clock]} {
+    swap_root_cell [first_buffer $clock] [lindex [dict get $clock_root_cells $clock] 0]
+  }
+}
+set shifts [dict create]
+foreach clock $clocks {
+  set late [lindex [reference_gaps $clock] 0]
+  puts [format "clock: %s mean %+.3f ns against revision B at slow, before the group trim" $clock $late]
+  if {$late > 0} {
+    dict set shifts $clock [expr {-$late}]
+  }
+}
+trim_groups $clock_pad_cell $clock_pad_step $shifts
+
+# Root of each clock: the first buffer's cell and the number of root pads
+# that bring the mean nearest revision B's at the worse corner. Every
+# candidate is timed on the tree as it stands.
+foreach clock $clocks {
+  set first [first_buffer $clock]
+  set cells [list [[$first getMaster] getName]]
+  if {[dict exists $clock_root_cells $clock]} {
+    set cells [dict get $clock_root_cells $clock]
+  }
+  set best {}
+  foreach cell $cells {
+    swap_root_cell $first $cell
+    for {set pads 0} {1} {incr pads} {
+      set gaps [reference_gaps $clock]
+      puts [format "clock: %s root %s with %d pads, %+.3f ns at slow and %+.3f ns at fast against revision B" \
+        $clock $cell $pads {*}$gaps]
+      if {$best eq {} || [worst_gap $gaps] < [worst_gap [lindex $best 2]]} {
+        set best [list $cell $pads $gaps]
+      }
+      if {$pads == $clock_root_pad_limit} {
+        break
+      }
+      add_root_pad $clock $pads
+    }
+    for {} {$pads > 0} {incr pads -1} {
+      remove_root_pad $clock
+    }
+  }
+  lassign $best cell pads gaps
+  swap_root_cell $first $cell
+  for {set index 0} {$index < $pads} {incr index} {
+    add_root_pad $clock $index
+  }
+  puts [format "clock: %s takes root %s with %d pads, %+.3f ns at slow and %+.3f ns at fast against revision B" \
+    $clock $cell $pads {*}$gaps]
+}
+
+# The constraints' own driving cells back on the clock ports, and the port
+# budgets counted again on the new roots
+read_constraints
+source flow/rdm_uci/timer.tcl
 detailed_placement
 
 # Electrical repair on the extracted wires at a small margin: the timing ECO

@@ -79,3 +79,19 @@ set clock_pad_cells {
 set eco_timer flow/rdm_uci/timer.tcl
 set eco_setup_margin 0.66
 set eco_recover_percent 100
+
+# Revision B's mean register clock arrivals in its timing models, ns. A top
+# built for revision B counts its port budgets from them, so the round
+# chooses each clock's root against them.
+set clock_reference_means {
+  core_clk {slow 2.092 typ 1.346 fast 0.923}
+  fab_clk  {slow 1.300 typ 0.818 fast 0.546}
+}
+
+# Root candidates in the round: cells for core_clk's entry buffer, fastest
+# first, and up to clock_root_pad_limit delay cells (clock_pad_cell)
+# between a clock pin and its first buffer
+set clock_root_cells {
+  core_clk {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+}
+set clock_root_pad_limit 2
