@@ -98,7 +98,7 @@ Make targets
        lose a subframe and the workload run's six eight-user subframes must each miss 2,600
        cycles
    * - ``make test-revd-bench-release112``
-     - the workload run's last five subframes on release 1.12's RTL: two K = 6,016 blocks beside
+     - the workload run's subframes 30 to 34 on release 1.12's RTL: two K = 6,016 blocks beside
        K = 40 blocks in three orders and one combined 16QAM block beside a full ACK vector must
        each miss 2,600 cycles, with no other error in the run
    * - ``make revc``, ``make revc-place``, ``make revc-round``

@@ -1149,8 +1149,8 @@ Clock arrivals and insertion delay
 ``make views-revD`` builds revision D's views into ``build/views/revD``, the same set as for the
 other revisions (section What the top level receives), with a decoder port budget of 4.3 ns. The
 port budgets count from the mean register clock arrival in each timing model's library comment
-(section Port budgets). Revision D's clock entry is sized so that these means stay at
-revision B's:
+(section Port budgets). The setup round chooses revision D's clock roots so that these means
+stay at revision B's:
 
 .. list-table::
    :header-rows: 1

@@ -2555,7 +2555,8 @@ Below the trunk the tree is revision C's after the power recovery:
   extraction. There each clock's groups are held against its median group.
 - Where the mean arrival comes out early against revision B's, delay goes in front of the
   clock's first buffer, which moves every sink by the same amount, and the entry buffer's size
-  sets the rest. Both are chosen at the setup round on the extracted wires (Closure).
+  sets the rest. Where it comes out late, the groups that carry delay cells give one up. All of
+  it is chosen at the setup round on the extracted wires (Closure).
 
 Expected arrivals
 ~~~~~~~~~~~~~~~~~
@@ -2772,13 +2773,19 @@ then writes the final layout (``make revd``). Three things are added for the dro
 
 - The round trims the regions and groups once more. The ECO's own reroute had moved the regions
   up to 0.1 ns apart again, and the second trim brings them within 0.061 ns at the slow corner.
-- The round sizes the clock entry and may pad the clock roots. The mean arrivals must match
-  revision B's at three corners, and a delay cell adds about twice as much at the slow corner as
-  at the fast one. Release 1.7's tree took a ``buf_8`` entry and a ``buf_4`` and a ``buf_1`` at
-  ``fab_clk``'s pin. Release 1.9's tree is two levels deeper on ``fab_clk`` and needs no pad
-  there; on ``core_clk`` a ``buf_8`` entry left the mean 69 ps early at the slow corner (ideal
-  edge), a ``buf_2`` pad 60 ps late, and a ``buf_4`` entry alone puts the models within 37 ps of
-  revision B's at every corner (run r36).
+- The round chooses each clock's root against revision B's mean arrivals. The means must
+  match revision B's at three corners, and a delay cell adds about twice as much at the slow
+  corner as at the fast one. The round reads each mean at the slow and fast corners on the
+  ECO's extraction, with an ideal edge at the pin as in the timing models. A clock that comes
+  out late with its fastest root has its groups aim below their median by that lateness, so that
+  a group which carries delay cells gives one up. Then every candidate root is timed (a
+  ``buf_16``, ``buf_8`` or ``buf_4`` entry for ``core_clk``, and up to two ``buf_2`` pads at
+  either pin), and the round keeps the one whose worse corner lies nearest revision B's.
+  Earlier releases fixed the root by hand for their tree: release 1.7 a ``buf_8`` entry with a
+  ``buf_4`` and a ``buf_1`` at ``fab_clk``'s pin, and release 1.9 a ``buf_4`` entry alone, which
+  put the models within 37 ps of revision B's (run r36). Release 1.12's tree arrives later on
+  both clocks, and that entry left ``core_clk`` 100 ps and ``fab_clk`` 71 ps late at the slow
+  corner (the layout of run r41).
 - Small gates. An inferred gate with too few registers for copies can spread them over the
   strip: seven registers 1,070 um apart gave 160 ps of clock slew at the far pins at the
   typical corner, over sign-off's 150 ps. Such a gate wider than 600 um moves to its registers'

@@ -1,5 +1,5 @@
 #!/bin/sh
-# The workload run's last five subframes must miss the 2,600-cycle bound on
+# Subframes 30 to 34 of the workload run must miss the 2,600-cycle bound on
 # release 1.12's RTL: two K = 6,016 blocks beside K = 40 blocks in user,
 # descending and shuffled order (30 to 32), and one combined 16QAM block of
 # K = 1,024 or 1,184 beside a full ACK vector (33 and 34). $1 is that RTL with
@@ -49,4 +49,4 @@ fi
 if [ $failures -ne 0 ]; then
   exit 1
 fi
-echo "PASS: the five new subframes of the workload run miss the 2,600-cycle bound on release 1.12's RTL"
+echo "PASS: subframes 30 to 34 of the workload run miss the 2,600-cycle bound on release 1.12's RTL"
