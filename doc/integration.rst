@@ -1161,17 +1161,17 @@ stay at revision B's:
      - change (ns)
    * - ``core_clk``, slow / typ / fast
      - 2.092 / 1.346 / 0.923
-     - 2.093 / 1.339 / 0.909
-     - +0.001 / -0.007 / -0.014
+     - 2.117 / 1.340 / 0.905
+     - +0.025 / -0.006 / -0.018
    * - ``fab_clk``, slow / typ / fast
      - 1.300 / 0.818 / 0.546
-     - 1.286 / 0.814 / 0.549
-     - -0.014 / -0.004 / +0.003
+     - 1.307 / 0.830 / 0.558
+     - +0.007 / +0.012 / +0.012
 
 Revision B's figures come from its views rebuilt from its hashed layout, and revision D's from
-the views of its final layout (both run r39). Revision B's views of run r17 read within 2 ps of
+the views of its final layout (both run r42). Revision B's views of run r17 read within 2 ps of
 these. At the slow corner, for example, ``dec_rd_addr`` must now reach its pin by
-2.093 + 4.3 = 6.393 ns after the edge at the block's ``core_clk`` pin, 1 ps later than with
+2.117 + 4.3 = 6.417 ns after the edge at the block's ``core_clk`` pin, 25 ps later than with
 revision B.
 
 The insertion delay is the latest ``core_clk`` arrival at a register or SRAM clock pin, with
@@ -1186,16 +1186,16 @@ the nominal capacitance, which read release 1.8's revision D 0.095 ns low at slo
 
    * - latest arrival / skew
      - revision B, clock check at the nominal capacitance (run r19)
-     - revision D, clock check at the corner's capacitance (run r39)
+     - revision D, clock check at the corner's capacitance (run r42)
    * - slow corner
      - 2.551 / 0.510 ns
-     - 2.503 / 0.380 ns
+     - 2.604 / 0.474 ns
    * - fast corner
      - 1.333 / 0.369 ns
-     - 1.099 / 0.202 ns
+     - 1.167 / 0.256 ns
 
-Revision D stays inside the neighbours' 2.7 ns and the skew limit of 0.6 ns, and within the
-project's skew aim of 0.42 ns; its insertion delay is 53 ps over the 2.45 ns aim.
+Revision D stays inside the neighbours' 2.7 ns and the skew limit of 0.6 ns. Its insertion delay
+is 154 ps over the project's 2.45 ns aim and its skew 54 ps over the 0.42 ns aim.
 
 Port budgets
 ------------
@@ -1203,15 +1203,15 @@ Port budgets
 The budgets are revision B's: 4.3 ns each way on ``dec_*``, and the block's own on the other
 ports (section Port budgets). Sign-off times them on revision D's flat layout with revision B's
 budgets, and ``make check-views-revD`` reads D's views back and times every budgeted port with
-the abstract and the timing models. In run r39 every port path met its budget in sign-off's
-timing, within the block's worst setup of +0.676 ns at 115 MHz, and the read-back of the views
+the abstract and the timing models. In run r42 every port path met its budget in sign-off's
+timing, within the block's worst setup of +0.640 ns at 115 MHz, and the read-back of the views
 passed (``make check-views-revD``).
 
 Port arcs
 ---------
 
 The table gives the worst arcs of each interface in the functional timing models, revision B
-beside revision D, as ``make port-arcs-revd`` prints them from the views of run r39. Each table
+beside revision D, as ``make port-arcs-revd`` prints them from the views of run r42. Each table
 of a model is read at 0.1 ns of transition on the clock and data pins and at the block
 constraints' 0.020 pF on an output. A setup or hold figure is the constraint against the edge at
 the block's clock pin, and an output figure is the delay from that edge, the clock tree included.
@@ -1230,162 +1230,163 @@ earliest output is the smallest.
      - change
    * - ``llr_*`` inputs, setup
      - -0.007
-     - 0.284
-     - +0.291
+     - 0.686
+     - +0.693
      - -0.077
-     - 0.002
-     - +0.079
+     - 0.115
+     - +0.192
    * - ``llr_*`` inputs, hold
      - 1.178
-     - 1.382
-     - +0.204
+     - 1.478
+     - +0.300
      - 0.565
-     - 0.628
-     - +0.063
+     - 0.684
+     - +0.119
    * - ``llr_tready``, latest
      - 3.459
-     - 4.502
-     - +1.043
+     - 4.027
+     - +0.568
      - 1.452
-     - 1.715
-     - +0.263
+     - 1.610
+     - +0.158
    * - ``llr_tready``, earliest
      - 3.361
-     - 4.256
-     - +0.895
+     - 3.857
+     - +0.496
      - 1.418
-     - 1.632
-     - +0.214
+     - 1.557
+     - +0.139
    * - ``uci_tready``, setup
      - 1.071
-     - 0.677
-     - -0.394
+     - 0.775
+     - -0.296
      - 0.338
-     - 0.160
-     - -0.178
+     - 0.169
+     - -0.169
    * - ``uci_tready``, hold
      - 1.622
-     - 1.342
-     - -0.280
+     - 1.345
+     - -0.277
      - 0.689
-     - 0.654
-     - -0.035
+     - 0.676
+     - -0.013
    * - ``uci_*`` outputs, latest
      - 3.250
-     - 3.187
-     - -0.063
+     - 3.331
+     - +0.081
      - 1.338
-     - 1.348
-     - +0.010
+     - 1.412
+     - +0.074
    * - ``uci_*`` outputs, earliest
      - 2.994
-     - 2.860
-     - -0.134
+     - 2.916
+     - -0.078
      - 1.235
-     - 1.241
-     - +0.006
+     - 1.275
+     - +0.040
    * - ``dec_*`` inputs, setup
      - 0.421
-     - 0.486
-     - +0.065
+     - 0.167
+     - -0.254
      - 0.050
-     - 0.046
-     - -0.004
+     - -0.096
+     - -0.146
    * - ``dec_*`` inputs, hold
      - 1.163
-     - 1.260
-     - +0.097
+     - 1.018
+     - -0.145
      - 0.505
-     - 0.604
-     - +0.099
+     - 0.523
+     - +0.018
    * - ``dec_*`` outputs, latest
      - 4.886
-     - 4.017
-     - -0.869
+     - 3.860
+     - -1.026
      - 2.114
-     - 1.614
-     - -0.500
+     - 1.568
+     - -0.546
    * - ``dec_*`` outputs, earliest
      - 3.130
-     - 2.701
-     - -0.429
+     - 2.684
+     - -0.446
      - 1.444
-     - 1.186
-     - -0.258
+     - 1.187
+     - -0.257
    * - ``h*`` inputs, setup
      - 3.109
-     - 3.014
-     - -0.095
+     - 3.058
+     - -0.051
      - 1.173
-     - 1.065
-     - -0.108
+     - 1.067
+     - -0.106
    * - ``h*`` inputs, hold
      - 1.045
-     - 0.840
-     - -0.205
+     - 0.997
+     - -0.048
      - 0.434
-     - 0.381
-     - -0.053
+     - 0.420
+     - -0.014
    * - ``hrdata``, ``hreadyout``, ``irq``, latest
      - 2.995
-     - 2.965
-     - -0.030
+     - 2.840
+     - -0.155
      - 1.162
-     - 1.163
-     - +0.001
+     - 1.114
+     - -0.048
    * - ``hrdata``, ``hreadyout``, ``irq``, earliest
      - 1.805
-     - 1.954
-     - +0.149
+     - 1.933
+     - +0.128
      - 0.765
-     - 0.827
-     - +0.062
+     - 0.822
+     - +0.057
    * - ``core_rst_n``, ``fab_rst_n``, recovery to ``core_clk``
      - -0.552
-     - 0.842
-     - +1.394
+     - 0.820
+     - +1.372
      - -0.171
-     - 0.297
-     - +0.468
+     - 0.293
+     - +0.464
    * - ``core_rst_n``, ``fab_rst_n``, recovery to ``fab_clk``
      - 0.344
-     - 1.914
-     - +1.570
+     - 2.127
+     - +1.783
      - 0.199
-     - 0.712
-     - +0.513
+     - 0.806
+     - +0.607
    * - ``fab_rst_n``, removal to ``core_clk``
      - none
-     - -0.350
+     - -0.309
      - new
      - none
-     - -0.097
+     - -0.084
      - new
    * - ``fab_rst_n``, removal to ``fab_clk``
      - none
-     - 0.218
+     - 0.311
      - new
      - none
-     - 0.149
+     - 0.156
      - new
 
-Most arcs move in the top's favour. The decoder port's outputs leave up to 0.87 ns sooner,
-because their registers sit beside the window, and the AHB inputs need 0.11 ns less setup. The
+Most arcs move in the top's favour. The decoder port's outputs leave up to 1.03 ns sooner,
+because their registers sit beside the window, and the AHB inputs need 0.05 ns less setup (0.11
+ns at the fast corner). The
 ports without an arc are revision B's (section Limits of the views). These changes need the
 top's attention:
 
-* The decoder port's earliest outputs come 0.43 ns sooner at the slow corner and 0.26 ns sooner
-  at the fast one, and those of ``uci_*`` 0.13 ns sooner at the slow corner. The hold paths
+* The decoder port's earliest outputs come 0.45 ns sooner at the slow corner and 0.26 ns sooner
+  at the fast one, and those of ``uci_*`` 0.08 ns sooner at the slow corner. The hold paths
   from these pins into the turbo decoder and the control decoder, repaired for revision B, must
   be timed again.
-* The ``llr_*`` inputs need 0.29 ns more setup and must be held 0.20 ns longer at the slow corner
-  (0.08 and 0.06 ns at the fast one), and ``llr_tready`` leaves up to 1.04 ns later at the slow
-  corner (0.26 ns at the fast one), since release 1.10's timing ECO sizes down the cells of
-  paths with slack to spare. The ``dec_*`` inputs must be held 0.10 ns longer. All stay inside
-  the block's budgets, which count from the mean clock arrival.
+* The ``llr_*`` inputs need 0.69 ns more setup and must be held 0.30 ns longer at the slow corner
+  (0.19 and 0.12 ns at the fast one), and ``llr_tready`` leaves up to 0.57 ns later at the slow
+  corner (0.16 ns at the fast one), since revision D's timing ECO sizes down the cells of paths
+  with slack to spare. The ``dec_*`` inputs must be held 0.02 ns longer at the fast corner. All
+  stay inside the block's budgets, which count from the mean clock arrival.
 * ``fab_rst_n`` now has recovery and removal arcs to ``fab_clk``, since the AHB slave takes it
-  as a ``fab_clk`` input: it must reach the pin 1.91 ns before the next edge at the slow corner
-  and stay until 0.22 ns after the edge. The arcs to ``core_clk`` come from its way into the
+  as a ``fab_clk`` input: it must reach the pin 2.13 ns before the next edge at the slow corner
+  and stay until 0.31 ns after the edge. The arcs to ``core_clk`` come from its way into the
   core's link reset synchronizer, which the block bounds by one period without a removal check;
   the timing model cannot carry that exception (section Limits of the views), so a top level
   takes ``fab_rst_n`` into ``core_clk`` as asynchronous, as the block does.

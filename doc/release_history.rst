@@ -19,6 +19,21 @@ mode unless a row says otherwise.
      - figures recorded at
      - release run, buildable from
      - documents to
+   * - 1.13
+     - revision D with the long-block rule and clock roots chosen against revision B, laid out
+       anew, not signed off (one goal open at 115 and 122.88 MHz); revisions A, B, C and C1 held
+       by hash
+     - r42, 2a45d49
+     - ed38af9
+     - none: a release run fails on an open item
+     - the last commit of release 1.13
+   * - 1.12
+     - revision D with release 1.12's mends, laid out anew; sign-off passed at both grades, but
+       the project's own mean-arrival check failed, so not signed off
+     - r41, 9c4ca5e
+     - 89d3c0c
+     - none: no release run was made
+     - 89d3c0c
    * - 1.10
      - revision D with its data pass from symbol 11, laid out anew, not signed off (one goal
        open at 115 and 122.88 MHz); revisions A, B, C and C1 held by hash
@@ -91,12 +106,46 @@ mode unless a row says otherwise.
      - ea18ace
      - e84cdd2
 
+Release 1.13
+============
+
+Release 1.13 changes revision D's rule for combining long blocks (``eco/rdm_revd_long.patch``
+after ``eco/rdm_revd_repeat.patch``; specification, Release 1.13), has its setup round choose the
+clock roots against revision B's mean arrivals, and lays revision D out anew. Revision D is not
+signed off: the workload run's subframes that fill the streams miss the 2,600-cycle goal at both
+grades (review finding AA4). Revisions A, B, C and C1 stay as released and rebuild to their
+hashes.
+
+- Release 1.12's layout passed sign-off at both grades but failed the project's own check of
+  mean clock arrivals against revision B's, by 100 ps on ``core_clk`` and 71 ps on ``fab_clk`` at
+  the slow corner, and was called signed off. The README and this history now say so. The round
+  now times every candidate root and keeps the one nearest revision B's (run r42).
+- A block of 20 rows or more keeps its column passes. One 16QAM user on 25 PRBs with a full ACK
+  vector at K = 1,024 and 1,184 took 2,671 and 2,808 cycles and takes 1,844 and 1,846 (AA5). The
+  first form of the rule, keyed on ACK/RI vectors, made a K = 200 block with a two-symbol ACK
+  vector miss (AA8), and was replaced before the layout.
+- The workload run sends the subframes of AA4, AA5 and AA8 (subframes 30 to 35), and
+  ``make test-revd-bench-release112`` shows the first five missing the bound on release 1.12's
+  RTL (AA6).
+
+Open at the release:
+
+- Two 64QAM users of K = 6,016 beside QPSK K = 40 users fill 1,020 of each stream's 1,024 words,
+  the scratch region does not fit, and the subframe takes up to 2,885 cycles (AA4). The workload
+  run holds these subframes to one symbol period, and sign-off's collection goal stays open
+  (``tb/pending``).
+- The timing ECO added 1,424 buffers on this netlist, and the cell area is 735 um2 under the
+  bar.
+- Release 1.12's other open points stand but for AA5, AA6 and the mean arrivals.
+
 Release 1.12
 ============
 
 Release 1.12 mends two faults of release 1.11's combining on revision D's copy
 (``eco/rdm_revd_repeat.patch`` after ``eco/rdm_revd_combine.patch``; specification, Release
-1.11 and Release 1.12), lays revision D out anew and signs it off at both grades. Release 1.11's
+1.11 and Release 1.12) and lays revision D out anew. Sign-off passed at both grades, but the
+project's own check of mean clock arrivals failed on that layout, so release 1.12 is not signed
+off (runs r41 and r42). Release 1.11's
 RTL was not laid out as a release of its own: its one trial layout (run r40) was 2,362 um2 over
 the cell-area bar. Revisions A, B, C and C1 stay as released and rebuild to their hashes.
 

@@ -1506,7 +1506,7 @@ Small repeated blocks set the time of the rest. Revision D combines a user's onl
 scratch region of the banks when it repeats its buffer often enough (Release 1.11 and Release
 1.12) and takes the users in the order their blocks of symbol 11 arrive, so these subframes meet
 the bound too, in every order of each symbol's blocks that the workload run sends (run r41,
-both on the testbench of release 1.12):
+both on the testbench of release 1.12; release 1.13's RTL takes the same cycles):
 
 .. list-table::
    :header-rows: 1
@@ -3279,7 +3279,9 @@ Release 1.12: abandonment in a read-back, and blocks of two to four passes
 
 Release 1.12 mends two faults of release 1.11's combining in revision D's copy of the RTL
 (``eco/rdm_revd_repeat.patch``, after ``eco/rdm_revd_combine.patch``), lays revision D out anew
-and signs it off at both grades. Revisions A to C1 stay as released and rebuild to their hashes.
+and runs sign-off at both grades, which passed, while the project's own check of mean clock
+arrivals failed on that layout (Release 1.13). Revisions A to C1 stay as released and rebuild to
+their hashes.
 
 Abandonment during a read-back
 ------------------------------
@@ -3377,3 +3379,74 @@ loses 34 subframes and the eight-user subframes take 2,735 to 2,844 cycles, whic
 ``make test-revd-bench-release111`` requires. The sweep's window was found from the read-back's
 own signals on copies; a later change of its timing would need the window found again.
 
+Release 1.13: long blocks, full streams and clock roots
+=======================================================
+
+Release 1.13 changes revision D's rule for combining long blocks (``eco/rdm_revd_long.patch``,
+after ``eco/rdm_revd_repeat.patch``), adds the subframes of review findings AA4, AA5 and AA8 to
+the workload run, has the setup round choose revision D's clock roots against revision B's mean
+arrivals, and lays revision D out anew. Revisions A to C1 stay as released and rebuild to their
+hashes.
+
+Long blocks
+-----------
+
+Release 1.12 combined a block of more than four rows from four passes at any length. The
+read-back of 3 (K + 4) sums at six a cycle follows the data pass, and a full ACK vector makes that
+pass slow, so one 16QAM user on 25 PRBs with K = 1,024 or 1,184 and Q'_ACK of 1,200 took 2,671
+and 2,808 cycles. Without the ACK vector the column passes of such a block are faster than
+combining as well, since from about 20 rows a column pass is bound by the lanes. Measured on that
+user (rv 1 to 3), combining gains up to K = 592 (19 rows) and loses from K = 608 (20 rows), with
+or without an ACK vector:
+
+.. list-table::
+   :header-rows: 1
+
+   * - K (rows)
+     - no ACK, combined / column passes
+     - Q'_ACK 1,200, combined / column passes
+   * - 608 (20)
+     - 1,500 / 1,287
+     - 2,340 / 1,856
+   * - 1,024 (33)
+     - 1,834 / 1,225
+     - 2,671 / 1,844
+   * - 1,184 (38)
+     - 1,964 / 1,209
+     - 2,808 / 1,846
+
+A block of 20 rows or more now keeps its column passes, and shorter blocks are combined as
+before. A first form of the rule, which combined such blocks only for users without ACK or RI
+vectors, left a K = 200 block with the two symbols of one ACK bit at 2,610 cycles (review finding
+AA8), so the rule keys on length alone.
+
+Full streams
+------------
+
+The scratch region lies above the subframe's words in stream 0. When two K = 6,016 blocks and two
+QPSK K = 40 blocks fill 1,020 of each stream's 1,024 words, the K = 40 blocks keep their column
+passes and the subframe takes up to 2,885 cycles (Known limits). No region of the banks is always
+free, since legal subframes fill all 1,024 words, and the block's own words hold only its final
+sums. This stays open.
+
+Clock roots
+-----------
+
+The mean register clock arrivals of revision D's timing models must stay within 50 ps of
+revision B's at every corner (Clock tree). Release 1.12's layout took them 100 ps (``core_clk``)
+and 71 ps (``fab_clk``) late at the slow corner, because its tree came out later than release
+1.9's, for which the entry buffer had been chosen by hand. The setup round now chooses the roots
+from the means that it reads (Closure). From one netlist to the next the means moved by more
+than the limit: release 1.13's netlist with the old root read +0.134 ns and -0.146 ns at the
+slow corner, and with the round's choice +0.025 ns and +0.007 ns.
+
+Layout and sign-off
+-------------------
+
+Revision D was laid out anew (run r42). The record run gave SIGNOFF OPEN at both grades, with
+every check passed but the goal on the workload run's ``collect_cycles`` (2,885 cycles, the
+full-stream subframes), so revision D is not signed off. Its worst setup is +0.640 ns at 115 MHz
+and +0.157 ns at 122.88 MHz, hold +0.056 ns, power 19.40 and 20.65 mW, cell area 1,009,051 um2
+(735 under the bar), and the own clock check reads 2.604 / 0.474 ns at the slow corner, over the
+aims of 2.45 and 0.42 ns. The mean clock arrivals of its timing models are within 25 ps of
+revision B's at every corner.

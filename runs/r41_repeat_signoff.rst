@@ -113,3 +113,27 @@ bound, at +0.194 ns: the AND of the two resets sits far from the synchronizer, a
 buffers carry the net across (release 1.9: +0.626 ns on the same path). This is under the
 project's +0.6 ns aim and was not mended in this release. The final layout holds 46,440 cells on
 1,003,133 um2.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 9c4ca5e (its build folder held the
+stopped record run of c694a1a, so only revision D's last stages and the ECO stages of A to C1 ran
+again, every earlier layout to its hash) gave SIGNOFF PASS for both configurations, 30 checks
+passed each (not applicable: lock, frozen, levels, record). The DRC deck with the kit's extra
+rules left no marker, LVS passed its ten items, and the goals passed 7 of 7 and 8 of 8. Revision
+D's final DEF (sha256 e08aa25e...b5) was the same as the working build's. Figures from
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   rdm_revd       setup_slack_ns 0.193657  hold_slack_ns 0.051024  power_mw 19.3525
+                  cell_area_um2 1.00313e+06  bench_collect_cycles 2322  bench_uci_burst_cycles 2771
+   rdm_revd_fast  setup_slack_ns 0.146425  power_mw 20.6062
+
+The make ended with status 2, since one of the project's own checks failed. Their output was not
+read in this run. A rebuild of commit 89d3c0c, which holds this layout, later showed the failing
+check to be the mean clock arrivals against revision B's (clock-means): ``core_clk`` 2.192 ns
+against 2.092 at the slow corner (+0.100 ns, over 0.050) and ``fab_clk`` 1.371 against 1.300
+(+0.071 ns). Release 1.12 was nevertheless recorded as signed off. Run r42 gives the cause and the
+mend.

@@ -483,3 +483,25 @@ commit that it ran and its record.
      - 1,012,148 (D, over the bar)
      - not read
      - r40_combining.rst
+   * - r41 release 1.12: abandonment in a read-back, blocks of two to four passes, revision D laid out anew, record run
+     - 9c4ca5e
+     - GDS and sign-off: SIGNOFF PASS for both configurations, 30 passed each; the own mean-arrival check failed (+0.100 ns on ``core_clk`` at slow), which release 1.12 did not read
+     - +0.194 (115 MHz), +0.146 (122.88 MHz)
+     - 0
+     - +0.051 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,003,133 (D)
+     - 51.1% (D)
+     - r41_repeat_signoff.rst
+   * - r42 release 1.13: long blocks keep their column passes, the full-stream and long-block subframes in the workload run, clock roots chosen against revision B, revision D laid out anew, record run
+     - 2a45d49
+     - GDS and sign-off: SIGNOFF OPEN for both configurations, 29 passed each, the collection goal open at 2,885 cycles (AA4); own checks 21 of 21 (2 skipped); every earlier layout equal to its hash; 19.40 and 20.65 mW
+     - +0.640 (115 MHz), +0.157 (122.88 MHz)
+     - 0
+     - +0.056 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,009,051 (D)
+     - 51.2% (D)
+     - r42_long_blocks_clock_roots.rst
