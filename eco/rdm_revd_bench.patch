@@ -66,25 +66,37 @@
      if (in_reset)
        return;
      if (uncertain) begin
-@@ -1159,7 +1176,7 @@
+@@ -1159,14 +1176,28 @@
        return sf;
      endfunction
  
 -    function beat_list_t build_beats(sf_record sf, bit shuffle);
-+    function beat_list_t build_beats(sf_record sf, bit shuffle, bit descending = 1'b0);
++    // orders, where given, lists each symbol's users as digits, a space after each symbol
++    function beat_list_t build_beats(sf_record sf, bit shuffle, bit descending = 1'b0, string orders = "");
        beat_list_t beats;
        subframe_model model = sf.model;
++      int users;
++      users = 0;
++      for (int user = 0; user < USERS; user++)
++        if (model.cfg.user_en[user])
++          users++;
++      if (orders.len() != 0 && orders.len() != SYMBOLS * (users + 1) - 1)
++        fail($sformatf("a table of block orders of %0d characters for %0d users", orders.len(), users));
        for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
-@@ -1167,6 +1184,8 @@
+         int order[$];
          for (int user = 0; user < USERS; user++)
            if (model.cfg.user_en[user])
              order.push_back(user);
 +        if (descending)
 +          order.reverse();
++        if (orders.len() != 0) begin
++          for (int i = 0; i < users; i++)
++            order[i] = int'(orders[symbol * (users + 1) + i]) - 48;
++        end
          if (shuffle) begin
            for (int i = order.size() - 1; i > 0; i--) begin
              int j = rng_test.range(0, i);
-@@ -1418,8 +1437,225 @@
+@@ -1418,8 +1449,241 @@
        end
        wait_decoder_free();
        wait_uci_drained();
@@ -121,7 +133,7 @@
 +    // descending or shuffled from the run's seed. A miss is still measured, so the wait runs on
 +    // past the limit.
 +    task bound_subframe(cell_config_t cfg, int period = 0, int limit = 2600, int order = ORDER_USER,
-+                        int gap_percent = 0, int gap_max = 1);
++                        int gap_percent = 0, int gap_max = 1, string orders = "");
 +      sf_record sf;
 +      commit_ok(cfg);
 +
@@ -131,8 +143,8 @@
 +      sf = new_subframe(bench_pending);
 +      sf.collect_limit = limit;
 +      expect_subframe(sf, 1'b1, UCI_FULL);
-+      push_beats(sf, build_beats(sf, order == ORDER_SHUFFLED, order == ORDER_DESCENDING), gap_percent, gap_max,
-+                 gap_percent == 0);
++      push_beats(sf, build_beats(sf, order == ORDER_SHUFFLED, order == ORDER_DESCENDING, orders), gap_percent,
++                 gap_max, gap_percent == 0);
 +      wait_collected(sf, 8000);
 +      if (sf.last_cycle - sf.symbol10_cycle < period / 2)
 +        fail($sformatf("subframe %0d: symbols 10 and 11 ended %0d cycles apart, not %0d", sf.id,
@@ -184,15 +196,17 @@
 +        bound_subframe(few_rows_config(), 8214, 2600, order);
 +      end
 +
-+      // Two K = 6,016 blocks beside K = 40 blocks. The RTL misses the 2,600-cycle bound on
-+      // these, so the run holds them to one symbol period and the figure collect_cycles, which
-+      // takes their cycles, carries the bound.
++      // Two K = 6,016 blocks beside K = 40 blocks, 1,020 words of each stream
 +      for (int order = ORDER_USER; order <= ORDER_SHUFFLED; order++)
-+        bound_subframe(full_streams_config(order), 0, 8200, order);
++        bound_subframe(full_streams_config(order), 0, 2600, order);
 +
 +      // Combined blocks beside an ACK vector
 +      for (int n = 0; n < 3; n++)
 +        bound_subframe(long_block_config(n));
++
++      // The full streams on users 0, 5, 6 and 7, in a fixed order of blocks
++      bound_subframe(full_streams_spread_config(), 0, 2600, ORDER_USER, 0, 1,
++                     "0675 0756 0567 7650 5706 7560 0576 6057 7056 0756 0576 6750");
 +      symbol_period = 0;
 +    endtask
 +
@@ -273,6 +287,20 @@
 +      return cfg;
 +    endfunction
 +
++    // Users 0 and 5: 64QAM K = 6,016 on 8 and 5 PRBs (5,992 bits at I_TBS 26 on 8 PRBs), rv 0 and
++    // 1. Users 6 and 7: QPSK K = 40 on 5 and 6 PRBs (16 bits at I_TBS 0 on 1 PRB), rv 1.
++    function cell_config_t full_streams_spread_config();
++      cell_config_t cfg = '0;
++      cfg.cell_id = 394;
++      cfg.subframe = 0;
++      cfg.user_en = 8'hE1;
++      cfg.user[0] = make_user(8, 3, 0, 'h2B70, 6016, 1, 0, 0, 0);
++      cfg.user[5] = make_user(5, 3, 1, 'h2B75, 6016, 1, 0, 0, 0);
++      cfg.user[6] = make_user(5, 1, 1, 'h2B76, 40, 1, 0, 0, 0);
++      cfg.user[7] = make_user(6, 1, 1, 'h2B77, 40, 1, 0, 0, 0);
++      return cfg;
++    endfunction
++
 +    // 16QAM on 25 PRBs with an ACK vector: K = 1,024 and 1,184 with a full one, and K = 200
 +    // (seven rows, 23.5 passes) with the two symbols of one ACK bit
 +    function cell_config_t long_block_config(int index);
@@ -310,7 +338,7 @@
      // Several users, all modulations, rv 0 to 3, ACK/RI kinds, gaps and backpressure
      task test_users();
        cell_config_t first = '0;
-@@ -1744,6 +1980,7 @@
+@@ -1744,6 +2008,7 @@
        sf_record good;
        beat_list_t beats;
        int count;
@@ -318,7 +346,7 @@
        cfg.cell_id = 200;
        cfg.subframe = 1;
        cfg.user_en = 8'b0000_1001;
-@@ -1872,6 +2109,168 @@
+@@ -1872,6 +2137,168 @@
        wait_decoder_free();
        wait_uci_drained();
        expect_status((8'h1 << ST_DROP) | (8'h1 << ST_DONE), 8'hFF, 8'h1 << ST_FORMAT);
@@ -487,7 +515,7 @@
      endtask
  
      // Each reset alone in mid-traffic, both together, at the minimum length
-@@ -2284,6 +2683,7 @@
+@@ -2284,6 +2711,7 @@
        wait_decoder_free();
        wait_uci_drained();
        test_reset_status();
@@ -495,7 +523,7 @@
      endtask
  
      // A reset at each cycle of a status transfer (DROP of a beat with no active set)
-@@ -2368,6 +2768,242 @@
+@@ -2368,6 +2796,242 @@
        wait_decoder_free();
      endtask
  
@@ -738,7 +766,7 @@
      // Smallest block of each modulation order on the most PRBs a retransmission can take,
      // and eight users of the smallest QPSK block sharing the cell
      task collect_corner(cell_config_t cfg, string what);
-@@ -3041,6 +3677,7 @@
+@@ -3041,6 +3705,7 @@
        "reset_commit": steps.test_reset_commit();
        "reset_status": steps.test_reset_status();
        "resets":       steps.test_resets();

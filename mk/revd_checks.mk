@@ -71,10 +71,11 @@ test-clock-means-check-revd: $(REVD_MODELS)
 # four-state reset on revision D's copy, spares with their reach, the
 # abstract and mean clock arrivals against revision B, each with its failing
 # case, and the new testbench tests failing on the C1 RTL and on releases 1.9,
-# 1.11 and 1.12. D is built from its netlist, so the ECO change check has no
-# start.
+# 1.11, 1.12 and 1.13. D is built from its netlist, so the ECO change check
+# has no start.
 REVD_EXTRA_CHECKS = bench-before-mend:test-revd-bench-before bench-before-collection:test-revd-bench-release19 \
   bench-before-release112:test-revd-bench-release111 bench-before-release113:test-revd-bench-release112 \
+  bench-before-release114:test-revd-bench-release113 \
   spares-reach-bad-input:test-spares-reach-revd \
   lef-pins:check-lef-pins-revd lef-pins-bad-input:test-lef-pins-check-revd \
   clock-means:check-clock-means-revd clock-means-bad-input:test-clock-means-check-revd
@@ -84,7 +85,8 @@ OWN_CHECKS_REVD = OWN_LAYOUT=$(REVD_FINAL) OWN_OUT=$(REVD_BUILD)/own OWN_SOURCE=
 
 .PHONY: own-checks-revd
 own-checks-revd: $(REVD_FINAL)/final.def $(REVD_FINAL)/final.v $(REVD_SRC)/applied $(REVD_BEFORE_SRC)/applied \
-    $(REVD_RELEASE19_SRC)/applied $(REVD_RELEASE111_SRC)/applied $(REVD_RELEASE112_SRC)/applied $(REVD_ANCHORS) \
+    $(REVD_RELEASE19_SRC)/applied $(REVD_RELEASE111_SRC)/applied $(REVD_RELEASE112_SRC)/applied \
+    $(REVD_RELEASE113_SRC)/applied $(REVD_ANCHORS) \
     $(REVD_VIEWS)/$(DESIGN).lef $(REVD_MODELS) $(REVD_REFERENCE_MODELS)
 	$(OWN_CHECKS_REVD)
 
@@ -125,3 +127,10 @@ test-revd-bench-release111: $(REVD_RELEASE111_SRC)/applied
 .PHONY: test-revd-bench-release112
 test-revd-bench-release112: $(REVD_RELEASE112_SRC)/applied
 	tests/revd/bench_release112.sh $(REVD_RELEASE112_SRC) $(REVD_BUILD)/bench_release112
+
+# The workload run's subframes of two K = 6,016 blocks beside two K = 40
+# blocks, in three orders and in the fixed order of subframe 36, miss the
+# 2,600-cycle bound on release 1.13's RTL with revision D's testbench
+.PHONY: test-revd-bench-release113
+test-revd-bench-release113: $(REVD_RELEASE113_SRC)/applied
+	tests/revd/bench_release113.sh $(REVD_RELEASE113_SRC) $(REVD_BUILD)/bench_release113

@@ -38,8 +38,9 @@ for subframe in 30 31 32 33 34; do
   fi
 done
 
-# No other error, so that the run fails on the bound alone
-others=$(grep '^ERROR' "$log" | grep -v '\] subframe 3[0-4] collected [0-9]* cycles after its last beat, over 2600$')
+# No other error, so that the run fails on the bound alone. Subframe 36, of
+# the same users as 30 to 32, misses there too.
+others=$(grep '^ERROR' "$log" | grep -v '\] subframe 3[0-46] collected [0-9]* cycles after its last beat, over 2600$')
 if [ -n "$others" ]; then
   echo "$others" | head -5
   echo "FAIL: the workload run has errors besides the new subframes' misses"

@@ -1,0 +1,396 @@
+--- a/rtl/rdm.sv
++++ b/rtl/rdm.sv
+@@ -522,6 +522,9 @@
+   logic               dp_last;
+   logic               dp_final;
+   logic               dp_hold;
++  logic               order_ready;
++  logic [7:0]         order_first;
++  logic [7:0]         users_read;
+ 
+   rdm_row_reader #(
+     .LANES (LANES)
+@@ -563,7 +566,10 @@
+     .dp_user        (dp_user),
+     .dp_last        (dp_last),
+     .dp_final       (dp_final),
+-    .collect_hold   (dp_hold)
++    .collect_hold   (dp_hold),
++    .order_ready    (order_ready),
++    .order_first    (order_first),
++    .users_read     (users_read)
+   );
+ 
+   rdm_uci_out u_uci_out (
+@@ -627,6 +633,10 @@
+     .cfg_c_minus   (cfg_c_minus),
+     .cfg_f         (cfg_f),
+     .abandon       (abandon),
++    .prepare       (data_start),
++    .users_read    (users_read),
++    .order_ready   (order_ready),
++    .order_first   (order_first),
+     .dp_valid      (dp_valid),
+     .dp_ready      (dp_ready),
+     .dp_llr        (dp_llr),
+--- a/rtl/rdm_bit_collect.sv
++++ b/rtl/rdm_bit_collect.sv
+@@ -25,6 +25,12 @@
+   input  logic [47:0]          cfg_f,
+   input  logic                 abandon,
+ 
++  // order of the data pass
++  input  logic                 prepare,
++  input  logic [7:0]           users_read,
++  output logic                 order_ready,
++  output logic [7:0]           order_first,
++
+   // data groups
+   input  logic                 dp_valid,
+   output logic                 dp_ready,
+@@ -197,6 +203,21 @@
+   logic [14:0] llr_count;
+   logic        combine;
+ 
++  // The ends of blocks and of the subframe come from the decision late in the
++  // cycle, so the setup takes them a cycle later. Abandon is not delayed, so
++  // that no block starts behind it.
++  logic block_closed;
++  logic subframe_closed;
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      block_closed <= 1'b0;
++      subframe_closed <= 1'b0;
++    end else begin
++      block_closed <= go && block_done && phase != SCRATCH;
++      subframe_closed <= go && subframe_done;
++    end
++  end
++
+   // A user's setup waits until the crossbar has read back and cleared the
+   // scratch region, whose size the read-back takes from the setup's outputs
+   rdm_block_setup u_setup (
+@@ -213,10 +234,14 @@
+     .cfg_c        (cfg_c),
+     .cfg_c_minus  (cfg_c_minus),
+     .cfg_f        (cfg_f),
+-    .restart      (abandoned || (go && subframe_done)),
++    .prepare      (prepare),
++    .users_read   (users_read),
++    .order_ready  (order_ready),
++    .order_first  (order_first),
++    .restart      (abandoned || subframe_closed),
+     .user_start   (!user_active && group_fill != 2'd0 && !cb_busy),
+     .user         (group[0].user),
+-    .block_end    (go && block_done && phase != SCRATCH),
++    .block_end    (block_closed),
+     .user_active  (user_active),
+     .block_start  (block_start),
+     .rows         (rows),
+--- a/rtl/rdm_block_setup.sv
++++ b/rtl/rdm_block_setup.sv
+@@ -7,7 +7,11 @@
+ // block that repeats its buffer four times or more, or twice or more when it
+ // has at most four rows, is combined first in a scratch region of stream 0
+ // just above the subframe's words, if it fits. A block of 20 rows or more
+-// keeps its column passes.
++// keeps its column passes. When the streams hold more than 872 words, that
++// region may not fit. The data pass then starts by sizing every block once
++// and names the users whose blocks combine, which the row reader takes before
++// all others. Each of them looks for 152 free words of stream 0 among the
++// users not yet read, which the scratch region leaves clear.
+ module rdm_block_setup (
+   input  logic         clk,
+   input  logic         rst_n,
+@@ -26,6 +30,10 @@
+   input  logic [47:0]  cfg_f,
+ 
+   // sequencing
++  input  logic         prepare,
++  input  logic [7:0]   users_read,
++  output logic         order_ready,
++  output logic [7:0]   order_first,
+   input  logic         restart,
+   input  logic         user_start,
+   input  logic [2:0]   user,
+@@ -78,6 +86,13 @@
+   assign blocks_minus = cfg_c_minus[current*3 +: 3];
+   assign filler = cfg_f[current*6 +: 6];
+ 
++  logic [2:0]  target;
++  logic        base_known;
++  logic [2:0]  base_user;
++  logic        total_known;
++  logic [10:0] total_words;
++  logic [9:0]  target_base;
++
+   logic [11:0] dividend;
+   logic [11:0] quotient;
+   logic [1:0]  remainder;
+@@ -85,12 +100,14 @@
+   logic [2:0]  block;
+   logic [9:0]  next_base;
+ 
+-  // G' = 12 M_sc - Q'_RI
++  // G' = 12 M_sc - Q'_RI, of the starting user and, in a walk, of the user walked
++  logic [2:0]  look_user;
+   logic [4:0]  user_nprb;
+   logic [10:0] user_q_ri;
+   logic [11:0] data_symbols;
+-  assign user_nprb = cfg_nprb[user*5 +: 5];
+-  assign user_q_ri = cfg_q_ri[user*11 +: 11];
++  assign look_user = state == IDLE ? user : current;
++  assign user_nprb = cfg_nprb[look_user*5 +: 5];
++  assign user_q_ri = cfg_q_ri[look_user*11 +: 11];
+   assign data_symbols = {user_nprb, 7'd0} + {3'd0, user_nprb, 4'd0} - {1'b0, user_q_ri};
+ 
+   // restoring division by the block count
+@@ -111,8 +128,10 @@
+   logic [4:0]  rows_third;
+   logic [3:0]  slots;
+   logic [4:0]  slot_words;
++  logic [11:0] block_share;
+   logic [11:0] share;
+   logic [14:0] share_llrs;
++  logic        preparing;
+   assign rows_third = 5'((13'(rows[7:2]) * 13'd43) >> 7);
+   assign slots = rows[3:0] - {rows_third[1:0], 2'b00} - {rows_third[0], 3'b000};
+   always_comb begin
+@@ -131,7 +150,8 @@
+       default: slot_words = 5'd30;
+     endcase
+   end
+-  assign share = {1'b0, block} + {1'b0, remainder} < {1'b0, blocks} ? quotient : quotient + 12'd1;
++  assign block_share = {1'b0, block} + {1'b0, remainder} < {1'b0, blocks} ? quotient : quotient + 12'd1;
++  assign share = preparing ? data_symbols : block_share;
+   assign share_llrs = (qm[1] ? {2'b00, share, 1'b0} : 15'd0) + (qm[2] ? {1'b0, share, 2'b00} : 15'd0);
+ 
+   // Combining: the buffer's 3 (K + 4) positions, with no filler, fill (K + 4) / 4
+@@ -154,9 +174,31 @@
+   // With ACK/RI vectors the data pass is slower still and hides the column passes.
+   logic        long_rule;
+   assign long_rule = rows < 8'd20;
++  logic        combine_kind;
++  assign combine_kind = blocks == 3'd1 && blocks_minus == 3'd0 && filler == 6'd0 && buffer_words[10:9] == 2'b00
++                        && 17'(share_llrs) >= passes_needed && long_rule;
+   assign scratch_end = 12'(total_words) + 12'(buffer_words);
+-  assign combine_fits = blocks == 3'd1 && blocks_minus == 3'd0 && filler == 6'd0 && buffer_words[10:9] == 2'b00
+-                        && 17'(share_llrs) >= passes_needed && long_rule && scratch_end <= 12'd1024;
++
++  // Full streams: the blocks that combine go first, and each takes the first
++  // run of 152 words that no user read so far holds, or else the top run. Such
++  // a block has at most 19 rows, so it needs at most 152 words and holds at
++  // most 51. With k of them read, at least 1,024 - 51 k words are left in at
++  // most min(k + 1, 9 - k) runs, so one run holds 164 or more.
++  logic        full;
++  logic        searching;
++  logic        search_user;
++  logic [7:0]  prefer;
++  logic [9:0]  run_start;
++  logic        found;
++  logic [9:0]  run_gap;
++  logic        room;
++  assign searching = full && prefer[target];
++  assign search_user = full && prefer[user];
++  assign run_gap = next_base - run_start;
++  assign room = searching ? found || 11'd1024 - 11'(run_start) >= buffer_words : scratch_end <= 12'd1024;
++  assign combine_fits = combine_kind && room;
++  assign order_first = full ? prefer : 8'd0;
++  assign order_ready = total_known;
+ 
+   // Sequence
+   logic user_load;
+@@ -182,12 +224,6 @@
+ 
+   // The sum walks the enabled users from the lowest, and keeps the base of the
+   // starting user when it passes it
+-  logic [2:0]  target;
+-  logic        base_known;
+-  logic [2:0]  base_user;
+-  logic        total_known;
+-  logic [10:0] total_words;
+-  logic [9:0]  target_base;
+   logic [3:0]  first_enabled;
+   logic [3:0]  after_current;
+   logic [9:0]  summed_base;
+@@ -210,6 +246,11 @@
+       total_known <= 1'b0;
+       total_words <= '0;
+       target_base <= '0;
++      preparing <= 1'b0;
++      prefer <= '0;
++      full <= 1'b0;
++      run_start <= '0;
++      found <= 1'b0;
+     end else begin
+       block_start <= 1'b0;
+       if (restart) begin
+@@ -217,6 +258,20 @@
+         next_base <= '0;
+         base_known <= 1'b0;
+         total_known <= 1'b0;
++        full <= 1'b0;
++        preparing <= 1'b0;
++      end else if (prepare) begin
++        // The data pass sizes every block once before the row reader chooses
++        current <= first_enabled[2:0];
++        block <= '0;
++        next_base <= '0;
++        target_base <= '0;
++        base_known <= 1'b0;
++        total_known <= 1'b0;
++        full <= 1'b0;
++        prefer <= '0;
++        preparing <= !first_enabled[3];
++        state <= first_enabled[3] ? IDLE : SUM_SIZE;
+       end else begin
+         case (state)
+           IDLE: begin
+@@ -224,19 +279,21 @@
+               target <= user;
+               step <= '0;
+               block <= '0;
+-              if (total_known && base_known && base_user == user) begin
++              run_start <= '0;
++              found <= 1'b0;
++              if (total_known && base_known && base_user == user && !search_user) begin
+                 current <= user;
+                 state <= DIVIDE;
+               end else begin
+                 current <= first_enabled[2:0];
+                 next_base <= '0;
+                 target_base <= '0;
+-                state <= total_known && first_enabled[2:0] == user ? DIVIDE : SUM_SIZE;
++                state <= total_known && first_enabled[2:0] == user && !search_user ? DIVIDE : SUM_SIZE;
+               end
+             end
+           end
+           SUM_SIZE: begin
+-            if (current == target && total_known) begin
++            if (current == target && total_known && !searching) begin
+               state <= DIVIDE;
+             end else begin
+               state <= SUM_PLACE;
+@@ -247,6 +304,17 @@
+             if (current == target && block == 3'd0) begin
+               target_base <= next_base;
+             end
++            if (preparing && block == 3'd0) begin
++              prefer[current] <= combine_kind;
++            end
++            // Users read so far bound the runs, the starting user too
++            if (searching && users_read[current] && !found) begin
++              if (block == 3'd0 && run_gap >= 10'd152) begin
++                found <= 1'b1;
++              end else if (block + 3'd1 == blocks) begin
++                run_start <= summed_base;
++              end
++            end
+             if (block + 3'd1 != blocks) begin
+               block <= block + 3'd1;
+               state <= SUM_SIZE;
+@@ -257,10 +325,12 @@
+             end else begin
+               total_known <= 1'b1;
+               total_words <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words);
++              full <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words) > 11'd872;
+               next_base <= current == target && block == 3'd0 ? next_base : target_base;
+               block <= '0;
+               current <= target;
+-              state <= DIVIDE;
++              preparing <= 1'b0;
++              state <= preparing ? IDLE : DIVIDE;
+             end
+           end
+           DIVIDE: begin
+@@ -340,7 +410,7 @@
+       endcase
+       llr_count <= share_llrs;
+       combine <= combine_fits;
+-      combine_base <= total_words[9:0];
++      combine_base <= searching ? run_start : total_words[9:0];
+       combine_words <= buffer_words[8:0];
+     end
+   end
+--- a/rtl/rdm_row_reader.sv
++++ b/rtl/rdm_row_reader.sv
+@@ -11,6 +11,8 @@
+ // and reads each row once its slot 11 is in the store, so it follows the last symbol in.
+ // It takes next the lowest user whose symbol 11 is stored, or else the user whose
+ // symbol 11 is coming in, so the users are read in the order their last blocks arrive.
++// When bit collection names users to go first, it takes those in the same way, and
++// waits for them, before any other.
+ module rdm_row_reader #(
+   parameter int LANES = 8
+ ) (
+@@ -34,9 +36,12 @@
+   input  logic [2:0]         sym11_user,
+   input  logic [7:0]         sym11_stored,
+   input  logic               collect_hold,
++  input  logic               order_ready,
++  input  logic [7:0]         order_first,
+   input  logic               abandon,
+   output logic               uci_pass_done,
+   output logic               data_pass_done,
++  output logic [7:0]         users_read,
+ 
+   // store read port
+   output logic               rd_valid,
+@@ -185,14 +190,20 @@
+   assign data_want      = read_active && !read_setup
+                        && (input_stored || sym11_stored[read_user]
+                            || (read_user == sym11_user && read_word + 11'd6 <= {sym11_frontier, 2'b00}));
+-  assign stored_user    = first_user(users_left & sym11_stored, 3'd0, 1'b1);
++  // users to choose from: those that go first while any is left
++  logic [7:0]  first_left;
++  logic [7:0]  choice_users;
++  assign first_left     = users_left & order_first;
++  assign choice_users   = first_left != 8'd0 ? first_left : users_left;
++  assign users_read     = cfg_en & ~users_left;
++  assign stored_user    = first_user(choice_users & sym11_stored, 3'd0, 1'b1);
+   always_comb begin
+     if (!stored_user[3]) begin
+       next_read_user = stored_user;
+-    end else if (sym11_frontier != 9'd0 && users_left[sym11_user]) begin
++    end else if (sym11_frontier != 9'd0 && choice_users[sym11_user]) begin
+       next_read_user = {1'b0, sym11_user};
+     end else if (input_stored) begin
+-      next_read_user = first_user(users_left, 3'd0, 1'b1);
++      next_read_user = first_user(choice_users, 3'd0, 1'b1);
+     end else begin
+       next_read_user = 4'b1000;
+     end
+@@ -238,7 +249,7 @@
+     end else if (read_choose) begin
+       // A combined block takes no groups of the next user until its last sums
+       // are walked, so rows read before that would only hold the port
+-      if (!next_read_user[3] && !collect_hold) begin
++      if (!next_read_user[3] && !collect_hold && order_ready) begin
+         read_choose <= 1'b0;
+         read_user   <= next_read_user[2:0];
+         read_setup  <= 1'b1;
+--- a/tests/unit/rdm_bit_collect_tb.sv
++++ b/tests/unit/rdm_bit_collect_tb.sv
+@@ -134,6 +134,10 @@
+     .cfg_c_minus   (cfg_c_minus),
+     .cfg_f         (cfg_f),
+     .abandon       (abandon),
++    .prepare       (1'b0),
++    .users_read    (8'h00),
++    .order_ready   (),
++    .order_first   (),
+     .dp_valid      (dp_valid),
+     .dp_ready      (dp_ready),
+     .dp_llr        (dp_llr),
+--- a/tests/unit/rdm_row_reader_tb.sv
++++ b/tests/unit/rdm_row_reader_tb.sv
+@@ -53,6 +53,9 @@
+   logic [2:0]         sym11_user = '0;
+   logic [7:0]         sym11_stored = '0;
+   logic               collect_hold = 1'b0;
++  logic               order_ready = 1'b1;
++  logic [7:0]         order_first = '0;
++  logic [7:0]         users_read;
+   logic               dp_final;
+ 
+   rdm_row_reader #(.LANES(LANES)) dut (.*);
