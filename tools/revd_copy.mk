@@ -5,13 +5,15 @@
 # subframes sent back to back that the 2,600-cycle bound holds, and
 # eco/rdm_revd.patch (release 1.9), eco/rdm_revd_collect.patch (release
 # 1.10), eco/rdm_revd_combine.patch (release 1.11),
-# eco/rdm_revd_repeat.patch (release 1.12) and eco/rdm_revd_long.patch
-# (release 1.13) then mend the RTL. The copy is synthesized as the C1 copy
-# is, with revision D's reset constraints. The "before" copy takes the
-# testbench patch alone, the release 1.9 copy release 1.9's mends alone, the
-# release 1.11 copy all but release 1.12's and 1.13's, and the release 1.12
-# copy all but release 1.13's, so that the new tests can be seen failing on
-# the C1 RTL and on releases 1.9, 1.11 and 1.12.
+# eco/rdm_revd_repeat.patch (release 1.12), eco/rdm_revd_long.patch
+# (release 1.13) and eco/rdm_revd_full.patch (release 1.14) then mend the
+# RTL. The copy is synthesized as the C1 copy is, with revision D's reset
+# constraints. The "before" copy takes the testbench patch alone, the
+# release 1.9 copy release 1.9's mends alone, the release 1.11 copy all but
+# release 1.12's to 1.14's, the release 1.12 copy all but release 1.13's and
+# 1.14's, and the release 1.13 copy all but release 1.14's, so that the new
+# tests can be seen failing on the C1 RTL and on releases 1.9, 1.11, 1.12
+# and 1.13.
 
 REVD_BUILD ?= build/revd
 REVD_SRC = $(REVD_BUILD)/src
@@ -19,23 +21,27 @@ REVD_BEFORE_SRC = $(REVD_BUILD)/before
 REVD_RELEASE19_SRC = $(REVD_BUILD)/release19
 REVD_RELEASE111_SRC = $(REVD_BUILD)/release111
 REVD_RELEASE112_SRC = $(REVD_BUILD)/release112
+REVD_RELEASE113_SRC = $(REVD_BUILD)/release113
 REVD_SYNTH = $(REVD_BUILD)/synth
 REVD_BENCH_PATCH = eco/rdm_revd_bench.patch
 REVD_RELEASE19_PATCH = eco/rdm_revd.patch
 REVD_RELEASE111_PATCH = $(REVD_RELEASE19_PATCH) eco/rdm_revd_collect.patch eco/rdm_revd_combine.patch
 REVD_RELEASE112_PATCH = $(REVD_RELEASE111_PATCH) eco/rdm_revd_repeat.patch
-REVD_PATCH = $(REVD_RELEASE112_PATCH) eco/rdm_revd_long.patch
+REVD_RELEASE113_PATCH = $(REVD_RELEASE112_PATCH) eco/rdm_revd_long.patch
+REVD_PATCH = $(REVD_RELEASE113_PATCH) eco/rdm_revd_full.patch
 REVD_DESIGN = designs/rdm_revd.json
 REVD_NETLIST = $(REVD_SYNTH)/rdm.v
 REVD_RESET_RELEASE = sync
 
-.PHONY: revd-src revd-before-src revd-release19-src revd-release111-src revd-release112-src revd-synth revd-unit
+.PHONY: revd-src revd-before-src revd-release19-src revd-release111-src revd-release112-src revd-release113-src \
+  revd-synth revd-unit
 
 revd-src: $(REVD_SRC)/applied
 revd-before-src: $(REVD_BEFORE_SRC)/applied
 revd-release19-src: $(REVD_RELEASE19_SRC)/applied
 revd-release111-src: $(REVD_RELEASE111_SRC)/applied
 revd-release112-src: $(REVD_RELEASE112_SRC)/applied
+revd-release113-src: $(REVD_RELEASE113_SRC)/applied
 revd-synth: $(REVD_NETLIST)
 
 # $(call revd_copy,FOLDER,PATCHES)
@@ -82,6 +88,13 @@ $(REVD_RELEASE112_SRC)/applied: $(REVD_RELEASE112_SRC)/applied.sum
 	rm -f $(REVD_RELEASE112_SRC)/patch.log
 	$(call revd_copy,$(REVD_RELEASE112_SRC),$(REVD_BENCH_PATCH) $(REVD_RELEASE112_PATCH))
 	cat $(REVD_BENCH_PATCH) $(REVD_RELEASE112_PATCH) > $@
+
+$(REVD_RELEASE113_SRC)/applied.sum: $(REVC1_SRC)/applied $(REVD_BENCH_PATCH) $(REVD_RELEASE113_PATCH) FORCE
+	$(inputs_sum)
+$(REVD_RELEASE113_SRC)/applied: $(REVD_RELEASE113_SRC)/applied.sum
+	rm -f $(REVD_RELEASE113_SRC)/patch.log
+	$(call revd_copy,$(REVD_RELEASE113_SRC),$(REVD_BENCH_PATCH) $(REVD_RELEASE113_PATCH))
+	cat $(REVD_BENCH_PATCH) $(REVD_RELEASE113_PATCH) > $@
 
 ifndef REVD_SYNTHESIS
 $(REVD_NETLIST): $(REVD_SRC)/applied $(REVD_DESIGN) tools/synth.tcl tools/synth.mk constraints/rdm.sdc
