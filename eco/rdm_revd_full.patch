@@ -145,28 +145,15 @@
    assign data_symbols = {user_nprb, 7'd0} + {3'd0, user_nprb, 4'd0} - {1'b0, user_q_ri};
  
    // restoring division by the block count
-@@ -111,8 +128,10 @@
-   logic [4:0]  rows_third;
-   logic [3:0]  slots;
+@@ -113,6 +130,7 @@
    logic [4:0]  slot_words;
-+  logic [11:0] block_share;
    logic [11:0] share;
    logic [14:0] share_llrs;
 +  logic        preparing;
    assign rows_third = 5'((13'(rows[7:2]) * 13'd43) >> 7);
    assign slots = rows[3:0] - {rows_third[1:0], 2'b00} - {rows_third[0], 3'b000};
    always_comb begin
-@@ -131,7 +150,8 @@
-       default: slot_words = 5'd30;
-     endcase
-   end
--  assign share = {1'b0, block} + {1'b0, remainder} < {1'b0, blocks} ? quotient : quotient + 12'd1;
-+  assign block_share = {1'b0, block} + {1'b0, remainder} < {1'b0, blocks} ? quotient : quotient + 12'd1;
-+  assign share = preparing ? data_symbols : block_share;
-   assign share_llrs = (qm[1] ? {2'b00, share, 1'b0} : 15'd0) + (qm[2] ? {1'b0, share, 2'b00} : 15'd0);
- 
-   // Combining: the buffer's 3 (K + 4) positions, with no filler, fill (K + 4) / 4
-@@ -154,9 +174,31 @@
+@@ -154,9 +172,31 @@
    // With ACK/RI vectors the data pass is slower still and hides the column passes.
    logic        long_rule;
    assign long_rule = rows < 8'd20;
@@ -200,7 +187,7 @@
  
    // Sequence
    logic user_load;
-@@ -182,12 +224,6 @@
+@@ -182,12 +222,6 @@
  
    // The sum walks the enabled users from the lowest, and keeps the base of the
    // starting user when it passes it
@@ -213,7 +200,7 @@
    logic [3:0]  first_enabled;
    logic [3:0]  after_current;
    logic [9:0]  summed_base;
-@@ -210,6 +246,11 @@
+@@ -210,6 +244,11 @@
        total_known <= 1'b0;
        total_words <= '0;
        target_base <= '0;
@@ -225,7 +212,7 @@
      end else begin
        block_start <= 1'b0;
        if (restart) begin
-@@ -217,6 +258,20 @@
+@@ -217,6 +256,20 @@
          next_base <= '0;
          base_known <= 1'b0;
          total_known <= 1'b0;
@@ -246,7 +233,7 @@
        end else begin
          case (state)
            IDLE: begin
-@@ -224,19 +279,21 @@
+@@ -224,19 +277,21 @@
                target <= user;
                step <= '0;
                block <= '0;
@@ -271,7 +258,7 @@
                state <= DIVIDE;
              end else begin
                state <= SUM_PLACE;
-@@ -247,6 +304,17 @@
+@@ -247,6 +302,17 @@
              if (current == target && block == 3'd0) begin
                target_base <= next_base;
              end
@@ -289,7 +276,7 @@
              if (block + 3'd1 != blocks) begin
                block <= block + 3'd1;
                state <= SUM_SIZE;
-@@ -257,10 +325,12 @@
+@@ -257,10 +323,12 @@
              end else begin
                total_known <= 1'b1;
                total_words <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words);
@@ -303,7 +290,34 @@
              end
            end
            DIVIDE: begin
-@@ -340,7 +410,7 @@
+@@ -290,11 +358,14 @@
+     end
+   end
+ 
+-  // G' / C, one quotient bit a cycle; a user's only block takes G' at once
++  // G' / C, one quotient bit a cycle; a user's only block takes G' at once,
++  // and so does each block that the data pass sizes first
+   logic divide_clk;
++  logic prepare_step;
++  assign prepare_step = preparing && state == SUM_SIZE;
+   rdm_clock_gate u_divide_gate (
+     .clk     (clk),
+-    .en      (user_load || divide_step),
++    .en      (user_load || divide_step || prepare_step),
+     .test_en (scan_en),
+     .gclk    (divide_clk)
+   );
+@@ -307,6 +378,9 @@
+       dividend <= {dividend[10:0], 1'b0};
+       quotient <= {quotient[10:0], fits};
+       remainder <= fits ? 2'(partial - blocks) : partial[1:0];
++    end else if (prepare_step) begin
++      quotient <= data_symbols;
++      remainder <= '0;
+     end else begin
+       dividend <= data_symbols;
+       remainder <= '0;
+@@ -340,7 +414,7 @@
        endcase
        llr_count <= share_llrs;
        combine <= combine_fits;
