@@ -124,12 +124,15 @@ proc swap_root_cell {inst cell} {
 
 # A root pad goes between the clock pin and the cell that it drives, at
 # that cell's place
-proc add_root_pad {clock index} {
+proc add_root_pad {clock index {cell {}}} {
+  if {$cell eq {}} {
+    set cell $::clock_pad_cell
+  }
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $clock] getNet]
   set inst [first_buffer $clock]
   set first [lindex [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq $port_net ? $iterm : [continue]}}] 0]
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_cell] clkbuf_root_pad_${clock}_$index]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_root_pad_${clock}_$index]
   $pad setLocation {*}[$inst getLocation]
   $pad setPlacementStatus PLACED
   set net [odb::dbNet_create $block clk_root_pad_${clock}_$index]
@@ -180,9 +183,11 @@ foreach clock $clocks {
 }
 trim_groups $clock_pad_cell $clock_pad_step $shifts
 
-# Root of each clock: the first buffer's cell and the number of root pads
-# that bring the mean nearest revision B's at the worse corner. Every
-# candidate is timed on the tree as it stands.
+# Root of each clock: the first buffer's cell and the root pads that bring
+# the mean nearest revision B's at the worse corner, up to
+# clock_root_pad_limit pads of clock_pad_cell or one of the stronger single
+# pads, whose steps are smaller. Every candidate is timed on the tree as it
+# stands.
 foreach clock $clocks {
   set first [first_buffer $clock]
   set cells [list [[$first getMaster] getName]]
@@ -207,14 +212,27 @@ foreach clock $clocks {
     for {} {$pads > 0} {incr pads -1} {
       remove_root_pad $clock
     }
+    foreach pad_cell $clock_root_single_pads {
+      add_root_pad $clock 0 $pad_cell
+      set gaps [reference_gaps $clock]
+      puts [format "clock: %s root %s with a %s pad, %+.3f ns at slow and %+.3f ns at fast against revision B" \
+        $clock $cell $pad_cell {*}$gaps]
+      if {[worst_gap $gaps] < [worst_gap [lindex $best 2]]} {
+        set best [list $cell 1 $gaps $pad_cell]
+      }
+      remove_root_pad $clock
+    }
   }
-  lassign $best cell pads gaps
+  lassign $best cell pads gaps pad_cell
   swap_root_cell $first $cell
   for {set index 0} {$index < $pads} {incr index} {
-    add_root_pad $clock $index
+    add_root_pad $clock $index $pad_cell
   }
-  puts [format "clock: %s takes root %s with %d pads, %+.3f ns at slow and %+.3f ns at fast against revision B" \
-    $clock $cell $pads {*}$gaps]
+  if {$pad_cell eq {}} {
+    set pad_cell $clock_pad_cell
+  }
+  puts [format "clock: %s takes root %s with %d pads of %s, %+.3f ns at slow and %+.3f ns at fast against revision B" \
+    $clock $cell $pads $pad_cell {*}$gaps]
 }
 
 # The constraints' own driving cells back on the clock ports, and the port

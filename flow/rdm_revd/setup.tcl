@@ -95,3 +95,9 @@ set clock_root_cells {
   core_clk {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 }
 set clock_root_pad_limit 2
+
+# Single root pads stronger than clock_pad_cell, which drive the entry
+# buffer sooner: a buf_8 pad steps fab_clk's mean by 0.10 ns at the slow
+# corner where a buf_2 pad steps it by 0.15 ns, so fab_clk, whose entry cell
+# is fixed, can come between two pads
+set clock_root_single_pads {sg13g2_buf_8 sg13g2_buf_4}
