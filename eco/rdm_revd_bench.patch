@@ -96,7 +96,7 @@
          if (shuffle) begin
            for (int i = order.size() - 1; i > 0; i--) begin
              int j = rng_test.range(0, i);
-@@ -1418,8 +1449,241 @@
+@@ -1418,8 +1449,256 @@
        end
        wait_decoder_free();
        wait_uci_drained();
@@ -156,8 +156,8 @@
 +      if (sf.reads != STREAM_WORDS)
 +        fail($sformatf("subframe %0d: %0d of %0d words read and compared", sf.id, sf.reads, STREAM_WORDS));
 +      expect_status(8'h1 << ST_DONE, 8'hFF, 8'h1 << ST_OVERRUN);
-     endtask
- 
++    endtask
++
 +    task workload_bursts();
 +      uci_ready_percent = 100;
 +      for (int n = 0; n < 4; n++)
@@ -207,9 +207,12 @@
 +      // The full streams on users 0, 5, 6 and 7, in a fixed order of blocks
 +      bound_subframe(full_streams_spread_config(), 0, 2600, ORDER_USER, 0, 1,
 +                     "0675 0756 0567 7650 5706 7560 0576 6057 7056 0756 0576 6750");
-+      symbol_period = 0;
-+    endtask
 +
++      // 886 words a stream, where the small block's region fits at the top
++      bound_subframe(full_uci_config());
++      symbol_period = 0;
+     endtask
+ 
 +    // Two users sharing 14,400 data LLRs, both with full ACK and RI vectors: 64QAM K = 432 and
 +    // 16QAM K = 168 on 12 PRBs each, then on 16 and 8 PRBs
 +    function cell_config_t uci_heavy_config(int index);
@@ -301,6 +304,18 @@
 +      return cfg;
 +    endfunction
 +
++    // 16QAM C = 2, K = 5,184 on 20 PRBs (10,296 bits at I_TBS 19 on 24 PRBs) with full ACK and RI
++    // vectors beside 16QAM K = 168 on 5 PRBs
++    function cell_config_t full_uci_config();
++      cell_config_t cfg = '0;
++      cfg.cell_id = 394;
++      cfg.subframe = 1;
++      cfg.user_en = 8'h03;
++      cfg.user[0] = with_uci(make_user(20, 2, 0, 'h2B80, 5184, 2, 0, 0, 0), 960, 2, 960, 2);
++      cfg.user[1] = make_user(5, 2, 1, 'h2B81, 168, 1, 0, 0, 0);
++      return cfg;
++    endfunction
++
 +    // 16QAM on 25 PRBs with an ACK vector: K = 1,024 and 1,184 with a full one, and K = 200
 +    // (seven rows, 23.5 passes) with the two symbols of one ACK bit
 +    function cell_config_t long_block_config(int index);
@@ -338,7 +353,7 @@
      // Several users, all modulations, rv 0 to 3, ACK/RI kinds, gaps and backpressure
      task test_users();
        cell_config_t first = '0;
-@@ -1744,6 +2008,7 @@
+@@ -1744,6 +2023,7 @@
        sf_record good;
        beat_list_t beats;
        int count;
@@ -346,7 +361,7 @@
        cfg.cell_id = 200;
        cfg.subframe = 1;
        cfg.user_en = 8'b0000_1001;
-@@ -1872,6 +2137,168 @@
+@@ -1872,6 +2152,168 @@
        wait_decoder_free();
        wait_uci_drained();
        expect_status((8'h1 << ST_DROP) | (8'h1 << ST_DONE), 8'hFF, 8'h1 << ST_FORMAT);
@@ -515,7 +530,7 @@
      endtask
  
      // Each reset alone in mid-traffic, both together, at the minimum length
-@@ -2284,6 +2711,7 @@
+@@ -2284,6 +2726,7 @@
        wait_decoder_free();
        wait_uci_drained();
        test_reset_status();
@@ -523,7 +538,7 @@
      endtask
  
      // A reset at each cycle of a status transfer (DROP of a beat with no active set)
-@@ -2368,6 +2796,242 @@
+@@ -2368,6 +2811,242 @@
        wait_decoder_free();
      endtask
  
@@ -766,7 +781,7 @@
      // Smallest block of each modulation order on the most PRBs a retransmission can take,
      // and eight users of the smallest QPSK block sharing the cell
      task collect_corner(cell_config_t cfg, string what);
-@@ -3041,6 +3705,7 @@
+@@ -3041,6 +3720,7 @@
        "reset_commit": steps.test_reset_commit();
        "reset_status": steps.test_reset_status();
        "resets":       steps.test_resets();

@@ -89,20 +89,31 @@
      .rows         (rows),
 --- a/rtl/rdm_block_setup.sv
 +++ b/rtl/rdm_block_setup.sv
-@@ -7,7 +7,11 @@
- // block that repeats its buffer four times or more, or twice or more when it
- // has at most four rows, is combined first in a scratch region of stream 0
- // just above the subframe's words, if it fits. A block of 20 rows or more
+@@ -1,13 +1,15 @@
+ // Code block parameters for bit collection. At a user's first data group we
+ // divide G' by the user's block count, then size each block in turn (R, nulls,
+-// E_r, start column, first bank word). The users may come in any order, so at
+-// a subframe's first user we size every block once, which gives each user's
+-// first bank word and the words of all users; a later user that does not follow
+-// the one before is found again by sizing the blocks below it. A user's only
+-// block that repeats its buffer four times or more, or twice or more when it
+-// has at most four rows, is combined first in a scratch region of stream 0
+-// just above the subframe's words, if it fits. A block of 20 rows or more
 -// keeps its column passes.
-+// keeps its column passes. When the streams hold more than 872 words, that
-+// region may not fit. The data pass then starts by sizing every block once
-+// and names the users whose blocks combine, which the row reader takes before
-+// all others. Each of them looks for 152 free words of stream 0 among the
-+// users not yet read, which the scratch region leaves clear.
++// E_r, start column, first bank word). The data pass starts by sizing every
++// block once, which gives the subframe's words, and the users may then come in
++// any order: a user that does not follow the one before is found again by
++// sizing the blocks below it. A user's only block that repeats its buffer four
++// times or more, or twice or more when it has at most four rows, is combined
++// first in a scratch region of stream 0 just above the subframe's words, if it
++// fits; a block of 20 rows or more keeps its column passes. When the streams
++// hold more than 872 words, a second sizing names the users whose block
++// combines with no room at the top. The row reader takes those first, and each
++// looks for its region among the users not yet read.
  module rdm_block_setup (
    input  logic         clk,
    input  logic         rst_n,
-@@ -26,6 +30,10 @@
+@@ -26,6 +28,10 @@
    input  logic [47:0]  cfg_f,
  
    // sequencing
@@ -113,7 +124,7 @@
    input  logic         restart,
    input  logic         user_start,
    input  logic [2:0]   user,
-@@ -78,6 +86,13 @@
+@@ -78,6 +84,13 @@
    assign blocks_minus = cfg_c_minus[current*3 +: 3];
    assign filler = cfg_f[current*6 +: 6];
  
@@ -127,7 +138,7 @@
    logic [11:0] dividend;
    logic [11:0] quotient;
    logic [1:0]  remainder;
-@@ -85,12 +100,14 @@
+@@ -85,12 +98,14 @@
    logic [2:0]  block;
    logic [9:0]  next_base;
  
@@ -145,15 +156,16 @@
    assign data_symbols = {user_nprb, 7'd0} + {3'd0, user_nprb, 4'd0} - {1'b0, user_q_ri};
  
    // restoring division by the block count
-@@ -113,6 +130,7 @@
+@@ -113,6 +128,8 @@
    logic [4:0]  slot_words;
    logic [11:0] share;
    logic [14:0] share_llrs;
 +  logic        preparing;
++  logic        naming;
    assign rows_third = 5'((13'(rows[7:2]) * 13'd43) >> 7);
    assign slots = rows[3:0] - {rows_third[1:0], 2'b00} - {rows_third[0], 3'b000};
    always_comb begin
-@@ -154,9 +172,31 @@
+@@ -154,9 +171,32 @@
    // With ACK/RI vectors the data pass is slower still and hides the column passes.
    logic        long_rule;
    assign long_rule = rows < 8'd20;
@@ -164,26 +176,27 @@
 -  assign combine_fits = blocks == 3'd1 && blocks_minus == 3'd0 && filler == 6'd0 && buffer_words[10:9] == 2'b00
 -                        && 17'(share_llrs) >= passes_needed && long_rule && scratch_end <= 12'd1024;
 +
-+  // Full streams: the blocks that combine go first, and each takes the first
-+  // run of 152 words that no user read so far holds, or else the top run. Such
-+  // a block has at most 19 rows, so it needs at most 152 words and holds at
-+  // most 51. With k of them read, at least 1,024 - 51 k words are left in at
-+  // most min(k + 1, 9 - k) runs, so one run holds 164 or more.
++  // Full streams: the blocks that combine and find no room at the top go
++  // first, and each takes the first run of 152 words that no user read so far
++  // holds, or else the top run. Such a block has at most 19 rows, so it needs
++  // at most 152 words and holds at most 51. With k of them read, at least
++  // 1,024 - 51 k words are left in at most min(k + 1, 9 - k) runs, so one run
++  // holds 164 or more. The others keep the order of arrival and the top.
 +  logic        full;
 +  logic        searching;
 +  logic        search_user;
 +  logic [7:0]  prefer;
 +  logic [9:0]  run_start;
-+  logic        found;
++  logic        run_found;
 +  logic [9:0]  run_gap;
 +  logic        room;
 +  assign searching = full && prefer[target];
 +  assign search_user = full && prefer[user];
 +  assign run_gap = next_base - run_start;
-+  assign room = searching ? found || 11'd1024 - 11'(run_start) >= buffer_words : scratch_end <= 12'd1024;
++  assign room = searching ? run_found || 11'd1024 - 11'(run_start) >= buffer_words : scratch_end <= 12'd1024;
 +  assign combine_fits = combine_kind && room;
 +  assign order_first = full ? prefer : 8'd0;
-+  assign order_ready = total_known;
++  assign order_ready = total_known && !preparing;
  
    // Sequence
    logic user_load;
@@ -200,24 +213,26 @@
    logic [3:0]  first_enabled;
    logic [3:0]  after_current;
    logic [9:0]  summed_base;
-@@ -210,6 +244,11 @@
+@@ -210,6 +244,12 @@
        total_known <= 1'b0;
        total_words <= '0;
        target_base <= '0;
 +      preparing <= 1'b0;
++      naming <= 1'b0;
 +      prefer <= '0;
 +      full <= 1'b0;
 +      run_start <= '0;
-+      found <= 1'b0;
++      run_found <= 1'b0;
      end else begin
        block_start <= 1'b0;
        if (restart) begin
-@@ -217,6 +256,20 @@
+@@ -217,6 +257,22 @@
          next_base <= '0;
          base_known <= 1'b0;
          total_known <= 1'b0;
 +        full <= 1'b0;
 +        preparing <= 1'b0;
++        naming <= 1'b0;
 +      end else if (prepare) begin
 +        // The data pass sizes every block once before the row reader chooses
 +        current <= first_enabled[2:0];
@@ -229,17 +244,18 @@
 +        full <= 1'b0;
 +        prefer <= '0;
 +        preparing <= !first_enabled[3];
++        naming <= 1'b0;
 +        state <= first_enabled[3] ? IDLE : SUM_SIZE;
        end else begin
          case (state)
            IDLE: begin
-@@ -224,19 +277,21 @@
+@@ -224,19 +280,21 @@
                target <= user;
                step <= '0;
                block <= '0;
 -              if (total_known && base_known && base_user == user) begin
 +              run_start <= '0;
-+              found <= 1'b0;
++              run_found <= 1'b0;
 +              if (total_known && base_known && base_user == user && !search_user) begin
                  current <= user;
                  state <= DIVIDE;
@@ -254,21 +270,21 @@
            end
            SUM_SIZE: begin
 -            if (current == target && total_known) begin
-+            if (current == target && total_known && !searching) begin
++            if (current == target && total_known && !searching && !preparing) begin
                state <= DIVIDE;
              end else begin
                state <= SUM_PLACE;
-@@ -247,6 +302,17 @@
+@@ -247,6 +305,17 @@
              if (current == target && block == 3'd0) begin
                target_base <= next_base;
              end
-+            if (preparing && block == 3'd0) begin
-+              prefer[current] <= combine_kind;
++            if (naming && block == 3'd0) begin
++              prefer[current] <= combine_kind && scratch_end > 12'd1024;
 +            end
 +            // Users read so far bound the runs, the starting user too
-+            if (searching && users_read[current] && !found) begin
++            if (searching && users_read[current] && !run_found) begin
 +              if (block == 3'd0 && run_gap >= 10'd152) begin
-+                found <= 1'b1;
++                run_found <= 1'b1;
 +              end else if (block + 3'd1 == blocks) begin
 +                run_start <= summed_base;
 +              end
@@ -276,7 +292,7 @@
              if (block + 3'd1 != blocks) begin
                block <= block + 3'd1;
                state <= SUM_SIZE;
-@@ -257,10 +323,12 @@
+@@ -257,10 +326,21 @@
              end else begin
                total_known <= 1'b1;
                total_words <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words);
@@ -285,12 +301,21 @@
                block <= '0;
                current <= target;
 -              state <= DIVIDE;
-+              preparing <= 1'b0;
 +              state <= preparing ? IDLE : DIVIDE;
++              // In full streams the first sizing is followed by the naming one
++              if (preparing && !naming && 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words) > 11'd872) begin
++                current <= first_enabled[2:0];
++                next_base <= '0;
++                naming <= 1'b1;
++                state <= SUM_SIZE;
++              end else begin
++                preparing <= 1'b0;
++                naming <= 1'b0;
++              end
              end
            end
            DIVIDE: begin
-@@ -290,11 +358,14 @@
+@@ -290,11 +370,14 @@
      end
    end
  
@@ -307,7 +332,7 @@
      .test_en (scan_en),
      .gclk    (divide_clk)
    );
-@@ -307,6 +378,9 @@
+@@ -307,6 +390,9 @@
        dividend <= {dividend[10:0], 1'b0};
        quotient <= {quotient[10:0], fits};
        remainder <= fits ? 2'(partial - blocks) : partial[1:0];
@@ -317,7 +342,7 @@
      end else begin
        dividend <= data_symbols;
        remainder <= '0;
-@@ -340,7 +414,7 @@
+@@ -340,7 +426,7 @@
        endcase
        llr_count <= share_llrs;
        combine <= combine_fits;
