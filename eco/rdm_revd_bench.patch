@@ -96,7 +96,7 @@
          if (shuffle) begin
            for (int i = order.size() - 1; i > 0; i--) begin
              int j = rng_test.range(0, i);
-@@ -1418,8 +1449,256 @@
+@@ -1418,8 +1449,273 @@
        end
        wait_decoder_free();
        wait_uci_drained();
@@ -156,8 +156,8 @@
 +      if (sf.reads != STREAM_WORDS)
 +        fail($sformatf("subframe %0d: %0d of %0d words read and compared", sf.id, sf.reads, STREAM_WORDS));
 +      expect_status(8'h1 << ST_DONE, 8'hFF, 8'h1 << ST_OVERRUN);
-+    endtask
-+
+     endtask
+ 
 +    task workload_bursts();
 +      uci_ready_percent = 100;
 +      for (int n = 0; n < 4; n++)
@@ -210,9 +210,12 @@
 +
 +      // 886 words a stream, where the small block's region fits at the top
 +      bound_subframe(full_uci_config());
++
++      // 1,002 words a stream, the block that combines with no room at the top last in symbol 11
++      bound_subframe(full_late_config());
 +      symbol_period = 0;
-     endtask
- 
++    endtask
++
 +    // Two users sharing 14,400 data LLRs, both with full ACK and RI vectors: 64QAM K = 432 and
 +    // 16QAM K = 168 on 12 PRBs each, then on 16 and 8 PRBs
 +    function cell_config_t uci_heavy_config(int index);
@@ -316,6 +319,20 @@
 +      return cfg;
 +    endfunction
 +
++    // 14,400 data LLRs: 16QAM K = 2,880 on 5 PRBs, 64QAM K = 5,760 on 10 and K = 3,008 on 4, with ACK
++    // and RI vectors, and 16QAM K = 232 on 5 PRBs (about four passes) on user 7
++    function cell_config_t full_late_config();
++      cell_config_t cfg = '0;
++      cfg.cell_id = 233;
++      cfg.subframe = 9;
++      cfg.user_en = 8'hA9;
++      cfg.user[0] = with_uci(make_user(5, 2, 3, 'h6A81, 2880, 1, 0, 0, 0), 240, 2, 0, 0);
++      cfg.user[3] = with_uci(make_user(10, 3, 3, 'h6565, 5760, 1, 0, 0, 0), 480, 2, 384, 2);
++      cfg.user[5] = with_uci(make_user(4, 3, 0, 'h673D, 3008, 1, 0, 0, 0), 192, 2, 192, 2);
++      cfg.user[7] = make_user(5, 2, 1, 'h66F4, 232, 1, 0, 0, 0);
++      return cfg;
++    endfunction
++
 +    // 16QAM on 25 PRBs with an ACK vector: K = 1,024 and 1,184 with a full one, and K = 200
 +    // (seven rows, 23.5 passes) with the two symbols of one ACK bit
 +    function cell_config_t long_block_config(int index);
@@ -353,7 +370,7 @@
      // Several users, all modulations, rv 0 to 3, ACK/RI kinds, gaps and backpressure
      task test_users();
        cell_config_t first = '0;
-@@ -1744,6 +2023,7 @@
+@@ -1744,6 +2040,7 @@
        sf_record good;
        beat_list_t beats;
        int count;
@@ -361,7 +378,7 @@
        cfg.cell_id = 200;
        cfg.subframe = 1;
        cfg.user_en = 8'b0000_1001;
-@@ -1872,6 +2152,168 @@
+@@ -1872,6 +2169,168 @@
        wait_decoder_free();
        wait_uci_drained();
        expect_status((8'h1 << ST_DROP) | (8'h1 << ST_DONE), 8'hFF, 8'h1 << ST_FORMAT);
@@ -530,7 +547,7 @@
      endtask
  
      // Each reset alone in mid-traffic, both together, at the minimum length
-@@ -2284,6 +2726,7 @@
+@@ -2284,6 +2743,7 @@
        wait_decoder_free();
        wait_uci_drained();
        test_reset_status();
@@ -538,7 +555,7 @@
      endtask
  
      // A reset at each cycle of a status transfer (DROP of a beat with no active set)
-@@ -2368,6 +2811,242 @@
+@@ -2368,6 +2828,242 @@
        wait_decoder_free();
      endtask
  
@@ -781,7 +798,7 @@
      // Smallest block of each modulation order on the most PRBs a retransmission can take,
      // and eight users of the smallest QPSK block sharing the cell
      task collect_corner(cell_config_t cfg, string what);
-@@ -3041,6 +3720,7 @@
+@@ -3041,6 +3737,7 @@
        "reset_commit": steps.test_reset_commit();
        "reset_status": steps.test_reset_status();
        "resets":       steps.test_resets();

@@ -5,8 +5,8 @@
    logic               dp_final;
    logic               dp_hold;
 +  logic               order_ready;
-+  logic [7:0]         order_first;
-+  logic [7:0]         users_read;
++  logic [7:0]         order_named;
++  logic [7:0]         order_later;
  
    rdm_row_reader #(
      .LANES (LANES)
@@ -17,8 +17,8 @@
 -    .collect_hold   (dp_hold)
 +    .collect_hold   (dp_hold),
 +    .order_ready    (order_ready),
-+    .order_first    (order_first),
-+    .users_read     (users_read)
++    .order_named    (order_named),
++    .order_later    (order_later)
    );
  
    rdm_uci_out u_uci_out (
@@ -27,9 +27,9 @@
      .cfg_f         (cfg_f),
      .abandon       (abandon),
 +    .prepare       (data_start),
-+    .users_read    (users_read),
 +    .order_ready   (order_ready),
-+    .order_first   (order_first),
++    .order_named   (order_named),
++    .order_later   (order_later),
      .dp_valid      (dp_valid),
      .dp_ready      (dp_ready),
      .dp_llr        (dp_llr),
@@ -41,9 +41,9 @@
  
 +  // order of the data pass
 +  input  logic                 prepare,
-+  input  logic [7:0]           users_read,
 +  output logic                 order_ready,
-+  output logic [7:0]           order_first,
++  output logic [7:0]           order_named,
++  output logic [7:0]           order_later,
 +
    // data groups
    input  logic                 dp_valid,
@@ -76,9 +76,9 @@
      .cfg_f        (cfg_f),
 -    .restart      (abandoned || (go && subframe_done)),
 +    .prepare      (prepare),
-+    .users_read   (users_read),
 +    .order_ready  (order_ready),
-+    .order_first  (order_first),
++    .order_named  (order_named),
++    .order_later  (order_later),
 +    .restart      (abandoned || subframe_closed),
      .user_start   (!user_active && group_fill != 2'd0 && !cb_busy),
      .user         (group[0].user),
@@ -89,7 +89,7 @@
      .rows         (rows),
 --- a/rtl/rdm_block_setup.sv
 +++ b/rtl/rdm_block_setup.sv
-@@ -1,13 +1,15 @@
+@@ -1,13 +1,16 @@
  // Code block parameters for bit collection. At a user's first data group we
  // divide G' by the user's block count, then size each block in turn (R, nulls,
 -// E_r, start column, first bank word). The users may come in any order, so at
@@ -108,23 +108,24 @@
 +// first in a scratch region of stream 0 just above the subframe's words, if it
 +// fits; a block of 20 rows or more keeps its column passes. When the streams
 +// hold more than 872 words, a second sizing names the users whose block
-+// combines with no room at the top. The row reader takes those first, and each
-+// looks for its region among the users not yet read.
++// combines with no room at the top and keeps one run of words for their
++// regions; the row reader holds back the users that start in that run until
++// the named users are read.
  module rdm_block_setup (
    input  logic         clk,
    input  logic         rst_n,
-@@ -26,6 +28,10 @@
+@@ -26,6 +29,10 @@
    input  logic [47:0]  cfg_f,
  
    // sequencing
 +  input  logic         prepare,
-+  input  logic [7:0]   users_read,
 +  output logic         order_ready,
-+  output logic [7:0]   order_first,
++  output logic [7:0]   order_named,
++  output logic [7:0]   order_later,
    input  logic         restart,
    input  logic         user_start,
    input  logic [2:0]   user,
-@@ -78,6 +84,13 @@
+@@ -78,6 +85,13 @@
    assign blocks_minus = cfg_c_minus[current*3 +: 3];
    assign filler = cfg_f[current*6 +: 6];
  
@@ -138,7 +139,7 @@
    logic [11:0] dividend;
    logic [11:0] quotient;
    logic [1:0]  remainder;
-@@ -85,12 +98,14 @@
+@@ -85,12 +99,14 @@
    logic [2:0]  block;
    logic [9:0]  next_base;
  
@@ -156,7 +157,7 @@
    assign data_symbols = {user_nprb, 7'd0} + {3'd0, user_nprb, 4'd0} - {1'b0, user_q_ri};
  
    // restoring division by the block count
-@@ -113,6 +128,8 @@
+@@ -113,6 +129,8 @@
    logic [4:0]  slot_words;
    logic [11:0] share;
    logic [14:0] share_llrs;
@@ -165,7 +166,7 @@
    assign rows_third = 5'((13'(rows[7:2]) * 13'd43) >> 7);
    assign slots = rows[3:0] - {rows_third[1:0], 2'b00} - {rows_third[0], 3'b000};
    always_comb begin
-@@ -154,9 +171,32 @@
+@@ -154,9 +172,37 @@
    // With ACK/RI vectors the data pass is slower still and hides the column passes.
    logic        long_rule;
    assign long_rule = rows < 8'd20;
@@ -176,31 +177,36 @@
 -  assign combine_fits = blocks == 3'd1 && blocks_minus == 3'd0 && filler == 6'd0 && buffer_words[10:9] == 2'b00
 -                        && 17'(share_llrs) >= passes_needed && long_rule && scratch_end <= 12'd1024;
 +
-+  // Full streams: the blocks that combine and find no room at the top go
-+  // first, and each takes the first run of 152 words that no user read so far
-+  // holds, or else the top run. Such a block has at most 19 rows, so it needs
-+  // at most 152 words and holds at most 51. With k of them read, at least
-+  // 1,024 - 51 k words are left in at most min(k + 1, 9 - k) runs, so one run
-+  // holds 164 or more. The others keep the order of arrival and the top.
++  // Full streams: the users whose block combines with no room at the top are
++  // named, and the first run of 152 words that holds none of them, or else
++  // the top run, is kept for their regions. Such a block has at most 19 rows,
++  // so it needs at most 152 words and holds at most 51. With k of them, at
++  // least 1,024 - 51 k words are left in at most min(k + 1, 9 - k) runs, so one
++  // run holds 164 or more. The users that start in the run are read after the
++  // named ones, and each read-back clears the run again.
 +  logic        full;
 +  logic        searching;
-+  logic        search_user;
++  logic        named;
 +  logic [7:0]  prefer;
++  logic [7:0]  later;
 +  logic [9:0]  run_start;
 +  logic        run_found;
 +  logic [9:0]  run_gap;
++  logic [10:0] run_end;
 +  logic        room;
++  assign named = combine_kind && scratch_end > 12'd1024;
 +  assign searching = full && prefer[target];
-+  assign search_user = full && prefer[user];
 +  assign run_gap = next_base - run_start;
++  assign run_end = 11'(run_start) + 11'd152;
 +  assign room = searching ? run_found || 11'd1024 - 11'(run_start) >= buffer_words : scratch_end <= 12'd1024;
 +  assign combine_fits = combine_kind && room;
-+  assign order_first = full ? prefer : 8'd0;
++  assign order_named = full ? prefer : 8'd0;
++  assign order_later = full ? later : 8'd0;
 +  assign order_ready = total_known && !preparing;
  
    // Sequence
    logic user_load;
-@@ -182,12 +222,6 @@
+@@ -182,12 +228,6 @@
  
    // The sum walks the enabled users from the lowest, and keeps the base of the
    // starting user when it passes it
@@ -213,20 +219,21 @@
    logic [3:0]  first_enabled;
    logic [3:0]  after_current;
    logic [9:0]  summed_base;
-@@ -210,6 +244,12 @@
+@@ -210,6 +250,13 @@
        total_known <= 1'b0;
        total_words <= '0;
        target_base <= '0;
 +      preparing <= 1'b0;
 +      naming <= 1'b0;
 +      prefer <= '0;
++      later <= '0;
 +      full <= 1'b0;
 +      run_start <= '0;
 +      run_found <= 1'b0;
      end else begin
        block_start <= 1'b0;
        if (restart) begin
-@@ -217,6 +257,22 @@
+@@ -217,6 +264,25 @@
          next_base <= '0;
          base_known <= 1'b0;
          total_known <= 1'b0;
@@ -243,56 +250,47 @@
 +        total_known <= 1'b0;
 +        full <= 1'b0;
 +        prefer <= '0;
++        later <= '0;
++        run_start <= '0;
++        run_found <= 1'b0;
 +        preparing <= !first_enabled[3];
 +        naming <= 1'b0;
 +        state <= first_enabled[3] ? IDLE : SUM_SIZE;
        end else begin
          case (state)
            IDLE: begin
-@@ -224,19 +280,21 @@
-               target <= user;
-               step <= '0;
-               block <= '0;
--              if (total_known && base_known && base_user == user) begin
-+              run_start <= '0;
-+              run_found <= 1'b0;
-+              if (total_known && base_known && base_user == user && !search_user) begin
-                 current <= user;
-                 state <= DIVIDE;
-               end else begin
-                 current <= first_enabled[2:0];
-                 next_base <= '0;
-                 target_base <= '0;
--                state <= total_known && first_enabled[2:0] == user ? DIVIDE : SUM_SIZE;
-+                state <= total_known && first_enabled[2:0] == user && !search_user ? DIVIDE : SUM_SIZE;
-               end
+@@ -236,7 +302,7 @@
              end
            end
            SUM_SIZE: begin
 -            if (current == target && total_known) begin
-+            if (current == target && total_known && !searching && !preparing) begin
++            if (current == target && total_known && !preparing) begin
                state <= DIVIDE;
              end else begin
                state <= SUM_PLACE;
-@@ -247,6 +305,17 @@
+@@ -247,6 +313,21 @@
              if (current == target && block == 3'd0) begin
                target_base <= next_base;
              end
++            // The named users bound the runs, and a user that starts in the
++            // run found so far is held back
 +            if (naming && block == 3'd0) begin
-+              prefer[current] <= combine_kind && scratch_end > 12'd1024;
-+            end
-+            // Users read so far bound the runs, the starting user too
-+            if (searching && users_read[current] && !run_found) begin
-+              if (block == 3'd0 && run_gap >= 10'd152) begin
-+                run_found <= 1'b1;
-+              end else if (block + 3'd1 == blocks) begin
-+                run_start <= summed_base;
++              prefer[current] <= named;
++              if (!run_found && named) begin
++                if (run_gap >= 10'd152) begin
++                  run_found <= 1'b1;
++                end else begin
++                  run_start <= summed_base;
++                  later <= '0;
++                end
++              end else if (!run_found && 11'(next_base) < run_end) begin
++                later[current] <= 1'b1;
 +              end
 +            end
              if (block + 3'd1 != blocks) begin
                block <= block + 3'd1;
                state <= SUM_SIZE;
-@@ -257,10 +326,21 @@
+@@ -257,10 +338,21 @@
              end else begin
                total_known <= 1'b1;
                total_words <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words);
@@ -315,7 +313,7 @@
              end
            end
            DIVIDE: begin
-@@ -290,11 +370,14 @@
+@@ -290,11 +382,14 @@
      end
    end
  
@@ -332,7 +330,7 @@
      .test_en (scan_en),
      .gclk    (divide_clk)
    );
-@@ -307,6 +390,9 @@
+@@ -307,6 +402,9 @@
        dividend <= {dividend[10:0], 1'b0};
        quotient <= {quotient[10:0], fits};
        remainder <= fits ? 2'(partial - blocks) : partial[1:0];
@@ -342,7 +340,7 @@
      end else begin
        dividend <= data_symbols;
        remainder <= '0;
-@@ -340,7 +426,7 @@
+@@ -340,7 +438,7 @@
        endcase
        llr_count <= share_llrs;
        combine <= combine_fits;
@@ -357,35 +355,29 @@
  // and reads each row once its slot 11 is in the store, so it follows the last symbol in.
  // It takes next the lowest user whose symbol 11 is stored, or else the user whose
  // symbol 11 is coming in, so the users are read in the order their last blocks arrive.
-+// When bit collection names users to go first, it takes those in the same way, and
-+// waits for them, before any other.
++// While users that bit collection names are left, it holds back the users that it
++// marks to come later.
  module rdm_row_reader #(
    parameter int LANES = 8
  ) (
-@@ -34,9 +36,12 @@
+@@ -34,6 +36,9 @@
    input  logic [2:0]         sym11_user,
    input  logic [7:0]         sym11_stored,
    input  logic               collect_hold,
 +  input  logic               order_ready,
-+  input  logic [7:0]         order_first,
++  input  logic [7:0]         order_named,
++  input  logic [7:0]         order_later,
    input  logic               abandon,
    output logic               uci_pass_done,
    output logic               data_pass_done,
-+  output logic [7:0]         users_read,
- 
-   // store read port
-   output logic               rd_valid,
-@@ -185,14 +190,20 @@
+@@ -185,14 +190,17 @@
    assign data_want      = read_active && !read_setup
                         && (input_stored || sym11_stored[read_user]
                             || (read_user == sym11_user && read_word + 11'd6 <= {sym11_frontier, 2'b00}));
 -  assign stored_user    = first_user(users_left & sym11_stored, 3'd0, 1'b1);
-+  // users to choose from: those that go first while any is left
-+  logic [7:0]  first_left;
++  // users to choose from: the later ones wait while a named one is left
 +  logic [7:0]  choice_users;
-+  assign first_left     = users_left & order_first;
-+  assign choice_users   = first_left != 8'd0 ? first_left : users_left;
-+  assign users_read     = cfg_en & ~users_left;
++  assign choice_users   = (users_left & order_named) != 8'd0 ? users_left & ~order_later : users_left;
 +  assign stored_user    = first_user(choice_users & sym11_stored, 3'd0, 1'b1);
    always_comb begin
      if (!stored_user[3]) begin
@@ -399,7 +391,7 @@
      end else begin
        next_read_user = 4'b1000;
      end
-@@ -238,7 +249,7 @@
+@@ -238,7 +246,7 @@
      end else if (read_choose) begin
        // A combined block takes no groups of the next user until its last sums
        // are walked, so rows read before that would only hold the port
@@ -415,9 +407,9 @@
      .cfg_f         (cfg_f),
      .abandon       (abandon),
 +    .prepare       (1'b0),
-+    .users_read    (8'h00),
 +    .order_ready   (),
-+    .order_first   (),
++    .order_named   (),
++    .order_later   (),
      .dp_valid      (dp_valid),
      .dp_ready      (dp_ready),
      .dp_llr        (dp_llr),
@@ -428,8 +420,8 @@
    logic [7:0]         sym11_stored = '0;
    logic               collect_hold = 1'b0;
 +  logic               order_ready = 1'b1;
-+  logic [7:0]         order_first = '0;
-+  logic [7:0]         users_read;
++  logic [7:0]         order_named = '0;
++  logic [7:0]         order_later = '0;
    logic               dp_final;
  
    rdm_row_reader #(.LANES(LANES)) dut (.*);
