@@ -241,6 +241,64 @@ read_constraints
 source flow/rdm_uci/timer.tcl
 detailed_placement
 
+# The core's link reset synchronizer sits at core_rst_n's pin, 1.7 mm from
+# fab_rst_n's, and fab_rst_n reaches its gate through a leaf of the port's
+# reset tree. Sign-off counts the port's outside delay from the fabric
+# clock's arrival at the registers on that path's one-period bound, where
+# this timer counts it from the pin, so the repair does not see the path: the
+# full-stream netlist's first layout read -0.055 ns in sign-off and +1.56 ns
+# here. The gate now takes fab_rst_n from the tree's drive buffer, three
+# buffer levels earlier, and the electrical repair below buffers the wire.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "round: net [$net getName] has no driver"
+}
+
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+}
+
+if {$::env(FAB_RESET_RELEASE) eq "sync"} {
+  set block [ord::get_db_block]
+  set gate [net_driver [[[$block findInst {u_link_reset_core.released$_DFF_PN0_}] findITerm RESET_B] getNet]]
+  while {[string match sg13g2_buf_* [[$gate getMaster] getName]]} {
+    set gate [net_driver [[$gate findITerm A] getNet]]
+  }
+  set port_buffer [lindex [net_loads [[$block findBTerm fab_rst_n] getNet]] 0]
+  set tree_input [[$port_buffer findITerm X] getNet]
+  set drive [$block findInst rstbuf_[$tree_input getName]_drive]
+  if {$drive eq "NULL"} {
+    error "round: fab_rst_n's reset tree has no drive buffer"
+  }
+  set tree_root [[$drive findITerm X] getNet]
+  set moved 0
+  set gate_kept [$gate isDoNotTouch]
+  set root_kept [$tree_root isDoNotTouch]
+  $gate setDoNotTouch 0
+  $tree_root setDoNotTouch 0
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [string match rstbuf_[$tree_input getName]_* [[net_driver $net] getName]]} {
+      set leaf_kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $tree_root
+      $net setDoNotTouch $leaf_kept
+      incr moved
+    }
+  }
+  $gate setDoNotTouch $gate_kept
+  $tree_root setDoNotTouch $root_kept
+  if {$moved != 1} {
+    error "round: the link reset gate [$gate getName] takes fab_rst_n's tree on $moved inputs, not one"
+  }
+  puts "round: [$gate getName] takes fab_rst_n from [$tree_root getName]"
+}
+
 # Electrical repair on the extracted wires at a small margin: the timing ECO
 # repairs on the wires before its own reroute, and a net it rerouted after
 # the recovery sized its driver down came out 1% over its capacitance limit
