@@ -166,7 +166,7 @@
    assign rows_third = 5'((13'(rows[7:2]) * 13'd43) >> 7);
    assign slots = rows[3:0] - {rows_third[1:0], 2'b00} - {rows_third[0], 3'b000};
    always_comb begin
-@@ -154,9 +172,37 @@
+@@ -154,9 +172,40 @@
    // With ACK/RI vectors the data pass is slower still and hides the column passes.
    logic        long_rule;
    assign long_rule = rows < 8'd20;
@@ -177,13 +177,16 @@
 -  assign combine_fits = blocks == 3'd1 && blocks_minus == 3'd0 && filler == 6'd0 && buffer_words[10:9] == 2'b00
 -                        && 17'(share_llrs) >= passes_needed && long_rule && scratch_end <= 12'd1024;
 +
-+  // Full streams: the users whose block combines with no room at the top are
-+  // named, and the first run of 152 words that holds none of them, or else
-+  // the top run, is kept for their regions. Such a block has at most 19 rows,
-+  // so it needs at most 152 words and holds at most 51. With k of them, at
-+  // least 1,024 - 51 k words are left in at most min(k + 1, 9 - k) runs, so one
-+  // run holds 164 or more. The users that start in the run are read after the
-+  // named ones, and each read-back clears the run again.
++  // Full streams: the users whose block has at most four rows, repeats its
++  // buffer four times or more and finds no room at the top are named. A named
++  // block needs at most 32 words and holds at most 11, so with k of them at
++  // least 1,024 - 11 k words are left in at most min(k + 1, 9 - k) runs, and
++  // one run holds 196 or more. The first 32 words of the first run that holds
++  // no named user, or else of the top run, are kept for their regions. The
++  // users that start in those words are read after the named ones, and each
++  // read-back clears the words again. Blocks of more rows, or with fewer
++  // passes, keep their column passes there: holding a user back costs more
++  // than they gain.
 +  logic        full;
 +  logic        searching;
 +  logic        named;
@@ -194,10 +197,10 @@
 +  logic [9:0]  run_gap;
 +  logic [10:0] run_end;
 +  logic        room;
-+  assign named = combine_kind && scratch_end > 12'd1024;
++  assign named = combine_kind && scratch_end > 12'd1024 && rows <= 8'd4 && 17'(share_llrs) >= {two_passes[15:0], 1'b0};
 +  assign searching = full && prefer[target];
 +  assign run_gap = next_base - run_start;
-+  assign run_end = 11'(run_start) + 11'd152;
++  assign run_end = 11'(run_start) + 11'd32;
 +  assign room = searching ? run_found || 11'd1024 - 11'(run_start) >= buffer_words : scratch_end <= 12'd1024;
 +  assign combine_fits = combine_kind && room;
 +  assign order_named = full ? prefer : 8'd0;
@@ -206,7 +209,7 @@
  
    // Sequence
    logic user_load;
-@@ -182,12 +228,6 @@
+@@ -182,12 +231,6 @@
  
    // The sum walks the enabled users from the lowest, and keeps the base of the
    // starting user when it passes it
@@ -219,7 +222,7 @@
    logic [3:0]  first_enabled;
    logic [3:0]  after_current;
    logic [9:0]  summed_base;
-@@ -210,6 +250,13 @@
+@@ -210,6 +253,13 @@
        total_known <= 1'b0;
        total_words <= '0;
        target_base <= '0;
@@ -233,7 +236,7 @@
      end else begin
        block_start <= 1'b0;
        if (restart) begin
-@@ -217,6 +264,25 @@
+@@ -217,6 +267,25 @@
          next_base <= '0;
          base_known <= 1'b0;
          total_known <= 1'b0;
@@ -259,7 +262,7 @@
        end else begin
          case (state)
            IDLE: begin
-@@ -236,7 +302,7 @@
+@@ -236,7 +305,7 @@
              end
            end
            SUM_SIZE: begin
@@ -268,7 +271,7 @@
                state <= DIVIDE;
              end else begin
                state <= SUM_PLACE;
-@@ -247,6 +313,21 @@
+@@ -247,6 +316,21 @@
              if (current == target && block == 3'd0) begin
                target_base <= next_base;
              end
@@ -277,7 +280,7 @@
 +            if (naming && block == 3'd0) begin
 +              prefer[current] <= named;
 +              if (!run_found && named) begin
-+                if (run_gap >= 10'd152) begin
++                if (run_gap >= 10'd32) begin
 +                  run_found <= 1'b1;
 +                end else begin
 +                  run_start <= summed_base;
@@ -290,7 +293,7 @@
              if (block + 3'd1 != blocks) begin
                block <= block + 3'd1;
                state <= SUM_SIZE;
-@@ -257,10 +338,21 @@
+@@ -257,10 +341,21 @@
              end else begin
                total_known <= 1'b1;
                total_words <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words);
@@ -313,7 +316,7 @@
              end
            end
            DIVIDE: begin
-@@ -290,11 +382,14 @@
+@@ -290,11 +385,14 @@
      end
    end
  
@@ -330,7 +333,7 @@
      .test_en (scan_en),
      .gclk    (divide_clk)
    );
-@@ -307,6 +402,9 @@
+@@ -307,6 +405,9 @@
        dividend <= {dividend[10:0], 1'b0};
        quotient <= {quotient[10:0], fits};
        remainder <= fits ? 2'(partial - blocks) : partial[1:0];
@@ -340,7 +343,7 @@
      end else begin
        dividend <= data_symbols;
        remainder <= '0;
-@@ -340,7 +438,7 @@
+@@ -340,7 +441,7 @@
        endcase
        llr_count <= share_llrs;
        combine <= combine_fits;
