@@ -1,54 +1,50 @@
 --- a/rtl/rdm.sv
 +++ b/rtl/rdm.sv
-@@ -522,6 +522,9 @@
+@@ -522,6 +522,8 @@
    logic               dp_last;
    logic               dp_final;
    logic               dp_hold;
 +  logic               order_ready;
-+  logic [7:0]         order_named;
-+  logic [7:0]         order_later;
++  logic [7:0]         order_hold;
  
    rdm_row_reader #(
      .LANES (LANES)
-@@ -563,7 +566,10 @@
+@@ -563,7 +565,9 @@
      .dp_user        (dp_user),
      .dp_last        (dp_last),
      .dp_final       (dp_final),
 -    .collect_hold   (dp_hold)
 +    .collect_hold   (dp_hold),
 +    .order_ready    (order_ready),
-+    .order_named    (order_named),
-+    .order_later    (order_later)
++    .order_hold     (order_hold)
    );
  
    rdm_uci_out u_uci_out (
-@@ -627,6 +633,10 @@
+@@ -627,6 +631,9 @@
      .cfg_c_minus   (cfg_c_minus),
      .cfg_f         (cfg_f),
      .abandon       (abandon),
 +    .prepare       (data_start),
 +    .order_ready   (order_ready),
-+    .order_named   (order_named),
-+    .order_later   (order_later),
++    .order_hold    (order_hold),
      .dp_valid      (dp_valid),
      .dp_ready      (dp_ready),
      .dp_llr        (dp_llr),
 --- a/rtl/rdm_bit_collect.sv
 +++ b/rtl/rdm_bit_collect.sv
-@@ -25,6 +25,12 @@
+@@ -25,6 +25,11 @@
    input  logic [47:0]          cfg_f,
    input  logic                 abandon,
  
 +  // order of the data pass
 +  input  logic                 prepare,
 +  output logic                 order_ready,
-+  output logic [7:0]           order_named,
-+  output logic [7:0]           order_later,
++  output logic [7:0]           order_hold,
 +
    // data groups
    input  logic                 dp_valid,
    output logic                 dp_ready,
-@@ -197,6 +203,21 @@
+@@ -197,6 +202,21 @@
    logic [14:0] llr_count;
    logic        combine;
  
@@ -70,15 +66,14 @@
    // A user's setup waits until the crossbar has read back and cleared the
    // scratch region, whose size the read-back takes from the setup's outputs
    rdm_block_setup u_setup (
-@@ -213,10 +234,14 @@
+@@ -213,10 +233,13 @@
      .cfg_c        (cfg_c),
      .cfg_c_minus  (cfg_c_minus),
      .cfg_f        (cfg_f),
 -    .restart      (abandoned || (go && subframe_done)),
 +    .prepare      (prepare),
 +    .order_ready  (order_ready),
-+    .order_named  (order_named),
-+    .order_later  (order_later),
++    .order_hold   (order_hold),
 +    .restart      (abandoned || subframe_closed),
      .user_start   (!user_active && group_fill != 2'd0 && !cb_busy),
      .user         (group[0].user),
@@ -114,18 +109,17 @@
  module rdm_block_setup (
    input  logic         clk,
    input  logic         rst_n,
-@@ -26,6 +29,10 @@
+@@ -26,6 +29,9 @@
    input  logic [47:0]  cfg_f,
  
    // sequencing
 +  input  logic         prepare,
 +  output logic         order_ready,
-+  output logic [7:0]   order_named,
-+  output logic [7:0]   order_later,
++  output logic [7:0]   order_hold,
    input  logic         restart,
    input  logic         user_start,
    input  logic [2:0]   user,
-@@ -78,6 +85,13 @@
+@@ -78,6 +84,13 @@
    assign blocks_minus = cfg_c_minus[current*3 +: 3];
    assign filler = cfg_f[current*6 +: 6];
  
@@ -139,7 +133,7 @@
    logic [11:0] dividend;
    logic [11:0] quotient;
    logic [1:0]  remainder;
-@@ -85,12 +99,14 @@
+@@ -85,12 +98,14 @@
    logic [2:0]  block;
    logic [9:0]  next_base;
  
@@ -157,16 +151,18 @@
    assign data_symbols = {user_nprb, 7'd0} + {3'd0, user_nprb, 4'd0} - {1'b0, user_q_ri};
  
    // restoring division by the block count
-@@ -113,6 +129,8 @@
+@@ -113,6 +128,10 @@
    logic [4:0]  slot_words;
    logic [11:0] share;
    logic [14:0] share_llrs;
 +  logic        preparing;
 +  logic        naming;
++  logic        named_held;
++  logic        place_held;
    assign rows_third = 5'((13'(rows[7:2]) * 13'd43) >> 7);
    assign slots = rows[3:0] - {rows_third[1:0], 2'b00} - {rows_third[0], 3'b000};
    always_comb begin
-@@ -154,9 +172,40 @@
+@@ -154,9 +173,41 @@
    // With ACK/RI vectors the data pass is slower still and hides the column passes.
    logic        long_rule;
    assign long_rule = rows < 8'd20;
@@ -203,13 +199,14 @@
 +  assign run_end = 11'(run_start) + 11'd32;
 +  assign room = searching ? run_found || 11'd1024 - 11'(run_start) >= buffer_words : scratch_end <= 12'd1024;
 +  assign combine_fits = combine_kind && room;
-+  assign order_named = full ? prefer : 8'd0;
-+  assign order_later = full ? later : 8'd0;
++  // A named user's bit is cleared when its block ends, and the users that
++  // start in the kept words are held back while any is set
++  assign order_hold = full && prefer != 8'd0 ? later : 8'd0;
 +  assign order_ready = total_known && !preparing;
  
    // Sequence
    logic user_load;
-@@ -182,12 +231,6 @@
+@@ -182,12 +233,6 @@
  
    // The sum walks the enabled users from the lowest, and keeps the base of the
    // starting user when it passes it
@@ -222,12 +219,14 @@
    logic [3:0]  first_enabled;
    logic [3:0]  after_current;
    logic [9:0]  summed_base;
-@@ -210,6 +253,13 @@
+@@ -210,6 +255,15 @@
        total_known <= 1'b0;
        total_words <= '0;
        target_base <= '0;
 +      preparing <= 1'b0;
 +      naming <= 1'b0;
++      named_held <= 1'b0;
++      place_held <= 1'b0;
 +      prefer <= '0;
 +      later <= '0;
 +      full <= 1'b0;
@@ -236,7 +235,7 @@
      end else begin
        block_start <= 1'b0;
        if (restart) begin
-@@ -217,6 +267,25 @@
+@@ -217,6 +271,26 @@
          next_base <= '0;
          base_known <= 1'b0;
          total_known <= 1'b0;
@@ -258,11 +257,12 @@
 +        run_found <= 1'b0;
 +        preparing <= !first_enabled[3];
 +        naming <= 1'b0;
++        place_held <= 1'b0;
 +        state <= first_enabled[3] ? IDLE : SUM_SIZE;
        end else begin
          case (state)
            IDLE: begin
-@@ -236,7 +305,7 @@
+@@ -236,31 +310,65 @@
              end
            end
            SUM_SIZE: begin
@@ -271,52 +271,90 @@
                state <= DIVIDE;
              end else begin
                state <= SUM_PLACE;
-@@ -247,6 +316,21 @@
-             if (current == target && block == 3'd0) begin
-               target_base <= next_base;
              end
-+            // The named users bound the runs, and a user that starts in the
-+            // run found so far is held back
-+            if (naming && block == 3'd0) begin
-+              prefer[current] <= named;
-+              if (!run_found && named) begin
-+                if (run_gap >= 10'd32) begin
-+                  run_found <= 1'b1;
-+                end else begin
-+                  run_start <= summed_base;
-+                  later <= '0;
-+                end
-+              end else if (!run_found && 11'(next_base) < run_end) begin
-+                later[current] <= 1'b1;
-+              end
-+            end
-             if (block + 3'd1 != blocks) begin
-               block <= block + 3'd1;
-               state <= SUM_SIZE;
-@@ -257,10 +341,21 @@
+           end
+           SUM_PLACE: begin
+-            next_base <= summed_base;
+-            if (current == target && block == 3'd0) begin
+-              target_base <= next_base;
+-            end
+-            if (block + 3'd1 != blocks) begin
+-              block <= block + 3'd1;
+-              state <= SUM_SIZE;
+-            end else if (!after_current[3]) begin
+-              block <= '0;
+-              current <= after_current[2:0];
+-              state <= SUM_SIZE;
++            // The naming walk takes two cycles a user, the decision from a
++            // register in the second
++            if (naming && block == 3'd0 && !place_held) begin
++              place_held <= 1'b1;
++              named_held <= named;
              end else begin
-               total_known <= 1'b1;
-               total_words <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words);
-+              full <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words) > 11'd872;
-               next_base <= current == target && block == 3'd0 ? next_base : target_base;
-               block <= '0;
-               current <= target;
+-              total_known <= 1'b1;
+-              total_words <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words);
+-              next_base <= current == target && block == 3'd0 ? next_base : target_base;
+-              block <= '0;
+-              current <= target;
 -              state <= DIVIDE;
-+              state <= preparing ? IDLE : DIVIDE;
-+              // In full streams the first sizing is followed by the naming one
-+              if (preparing && !naming && 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words) > 11'd872) begin
-+                current <= first_enabled[2:0];
-+                next_base <= '0;
-+                naming <= 1'b1;
++              place_held <= 1'b0;
++              next_base <= summed_base;
++              if (current == target && block == 3'd0) begin
++                target_base <= next_base;
++              end
++              // The named users bound the runs, and a user that starts in the
++              // run found so far is held back
++              if (naming && block == 3'd0) begin
++                prefer[current] <= named_held;
++                if (!run_found && named_held) begin
++                  if (run_gap >= 10'd32) begin
++                    run_found <= 1'b1;
++                  end else begin
++                    run_start <= summed_base;
++                    later <= '0;
++                  end
++                end else if (!run_found && 11'(next_base) < run_end) begin
++                  later[current] <= 1'b1;
++                end
++              end
++              if (block + 3'd1 != blocks) begin
++                block <= block + 3'd1;
++                state <= SUM_SIZE;
++              end else if (!after_current[3]) begin
++                block <= '0;
++                current <= after_current[2:0];
 +                state <= SUM_SIZE;
 +              end else begin
-+                preparing <= 1'b0;
-+                naming <= 1'b0;
++                total_known <= 1'b1;
++                total_words <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words);
++                full <= 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words) > 11'd872;
++                next_base <= current == target && block == 3'd0 ? next_base : target_base;
++                block <= '0;
++                current <= target;
++                state <= preparing ? IDLE : DIVIDE;
++                // In full streams the first sizing is followed by the naming one
++                if (preparing && !naming && 11'(next_base) + {1'b0, rows_third, 5'd0} + 11'(slot_words) > 11'd872) begin
++                  current <= first_enabled[2:0];
++                  next_base <= '0;
++                  naming <= 1'b1;
++                  state <= SUM_SIZE;
++                end else begin
++                  preparing <= 1'b0;
++                  naming <= 1'b0;
++                end
 +              end
              end
            end
            DIVIDE: begin
-@@ -290,11 +385,14 @@
+@@ -279,6 +387,7 @@
+           end
+           default: begin
+             if (block_end) begin
++              prefer[target] <= 1'b0;
+               block <= block + 3'd1;
+               state <= block + 3'd1 == blocks ? IDLE : SIZE;
+               base_known <= !after_current[3];
+@@ -290,11 +399,14 @@
      end
    end
  
@@ -333,7 +371,7 @@
      .test_en (scan_en),
      .gclk    (divide_clk)
    );
-@@ -307,6 +405,9 @@
+@@ -307,6 +419,9 @@
        dividend <= {dividend[10:0], 1'b0};
        quotient <= {quotient[10:0], fits};
        remainder <= fits ? 2'(partial - blocks) : partial[1:0];
@@ -343,7 +381,7 @@
      end else begin
        dividend <= data_symbols;
        remainder <= '0;
-@@ -340,7 +441,7 @@
+@@ -340,7 +455,7 @@
        endcase
        llr_count <= share_llrs;
        combine <= combine_fits;
@@ -358,29 +396,28 @@
  // and reads each row once its slot 11 is in the store, so it follows the last symbol in.
  // It takes next the lowest user whose symbol 11 is stored, or else the user whose
  // symbol 11 is coming in, so the users are read in the order their last blocks arrive.
-+// While users that bit collection names are left, it holds back the users that it
-+// marks to come later.
++// It holds back the users that bit collection marks, while their words keep the
++// scratch regions of small repeated blocks.
  module rdm_row_reader #(
    parameter int LANES = 8
  ) (
-@@ -34,6 +36,9 @@
+@@ -34,6 +36,8 @@
    input  logic [2:0]         sym11_user,
    input  logic [7:0]         sym11_stored,
    input  logic               collect_hold,
 +  input  logic               order_ready,
-+  input  logic [7:0]         order_named,
-+  input  logic [7:0]         order_later,
++  input  logic [7:0]         order_hold,
    input  logic               abandon,
    output logic               uci_pass_done,
    output logic               data_pass_done,
-@@ -185,14 +190,17 @@
+@@ -185,14 +189,17 @@
    assign data_want      = read_active && !read_setup
                         && (input_stored || sym11_stored[read_user]
                             || (read_user == sym11_user && read_word + 11'd6 <= {sym11_frontier, 2'b00}));
 -  assign stored_user    = first_user(users_left & sym11_stored, 3'd0, 1'b1);
-+  // users to choose from: the later ones wait while a named one is left
++  // users to choose from
 +  logic [7:0]  choice_users;
-+  assign choice_users   = (users_left & order_named) != 8'd0 ? users_left & ~order_later : users_left;
++  assign choice_users   = users_left & ~order_hold;
 +  assign stored_user    = first_user(choice_users & sym11_stored, 3'd0, 1'b1);
    always_comb begin
      if (!stored_user[3]) begin
@@ -394,7 +431,7 @@
      end else begin
        next_read_user = 4'b1000;
      end
-@@ -238,7 +246,7 @@
+@@ -238,7 +245,7 @@
      end else if (read_choose) begin
        // A combined block takes no groups of the next user until its last sums
        // are walked, so rows read before that would only hold the port
@@ -405,26 +442,24 @@
          read_setup  <= 1'b1;
 --- a/tests/unit/rdm_bit_collect_tb.sv
 +++ b/tests/unit/rdm_bit_collect_tb.sv
-@@ -134,6 +134,10 @@
+@@ -134,6 +134,9 @@
      .cfg_c_minus   (cfg_c_minus),
      .cfg_f         (cfg_f),
      .abandon       (abandon),
 +    .prepare       (1'b0),
 +    .order_ready   (),
-+    .order_named   (),
-+    .order_later   (),
++    .order_hold    (),
      .dp_valid      (dp_valid),
      .dp_ready      (dp_ready),
      .dp_llr        (dp_llr),
 --- a/tests/unit/rdm_row_reader_tb.sv
 +++ b/tests/unit/rdm_row_reader_tb.sv
-@@ -53,6 +53,9 @@
+@@ -53,6 +53,8 @@
    logic [2:0]         sym11_user = '0;
    logic [7:0]         sym11_stored = '0;
    logic               collect_hold = 1'b0;
 +  logic               order_ready = 1'b1;
-+  logic [7:0]         order_named = '0;
-+  logic [7:0]         order_later = '0;
++  logic [7:0]         order_hold = '0;
    logic               dp_final;
  
    rdm_row_reader #(.LANES(LANES)) dut (.*);
