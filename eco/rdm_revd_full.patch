@@ -102,10 +102,10 @@
 +// times or more, or twice or more when it has at most four rows, is combined
 +// first in a scratch region of stream 0 just above the subframe's words, if it
 +// fits; a block of 20 rows or more keeps its column passes. When the streams
-+// hold more than 872 words, a second sizing names the users whose block
-+// combines with no room at the top and keeps one run of words for their
-+// regions; the row reader holds back the users that start in that run until
-+// the named users are read.
++// hold more than 872 words, a second sizing names the short, often repeated
++// blocks with no room at the top and keeps 32 words for their regions; the row
++// reader holds back the users that start in those words until the named
++// blocks have ended.
  module rdm_block_setup (
    input  logic         clk,
    input  logic         rst_n,
@@ -162,7 +162,7 @@
    assign rows_third = 5'((13'(rows[7:2]) * 13'd43) >> 7);
    assign slots = rows[3:0] - {rows_third[1:0], 2'b00} - {rows_third[0], 3'b000};
    always_comb begin
-@@ -154,9 +173,41 @@
+@@ -154,9 +173,37 @@
    // With ACK/RI vectors the data pass is slower still and hides the column passes.
    logic        long_rule;
    assign long_rule = rows < 8'd20;
@@ -174,39 +174,35 @@
 -                        && 17'(share_llrs) >= passes_needed && long_rule && scratch_end <= 12'd1024;
 +
 +  // Full streams: the users whose block has at most four rows, repeats its
-+  // buffer four times or more and finds no room at the top are named. A named
-+  // block needs at most 32 words and holds at most 11, so with k of them at
-+  // least 1,024 - 11 k words are left in at most min(k + 1, 9 - k) runs, and
-+  // one run holds 196 or more. The first 32 words of the first run that holds
-+  // no named user, or else of the top run, are kept for their regions. The
-+  // users that start in those words are read after the named ones, and each
-+  // read-back clears the words again. Blocks of more rows, or with fewer
-+  // passes, keep their column passes there: holding a user back costs more
-+  // than they gain.
++  // buffer eight times or more and finds no room at the top are named. A named
++  // block needs at most 32 words and holds at most 11, and the first 32 words
++  // that hold no named user, which lie below word 340, are kept for their
++  // regions. The users that start in those words are read after the named
++  // ones, and each read-back clears the words again. Blocks of more rows, or
++  // with fewer passes, keep their column passes there: holding a user back
++  // costs more than they gain.
 +  logic        full;
 +  logic        searching;
 +  logic        named;
-+  logic [7:0]  prefer;
++  logic [3:0]  named_left;
 +  logic [7:0]  later;
 +  logic [9:0]  run_start;
-+  logic        run_found;
-+  logic [9:0]  run_gap;
 +  logic [10:0] run_end;
 +  logic        room;
-+  assign named = combine_kind && scratch_end > 12'd1024 && rows <= 8'd4 && 17'(share_llrs) >= {two_passes[15:0], 1'b0};
-+  assign searching = full && prefer[target];
-+  assign run_gap = next_base - run_start;
++  assign named = full && combine_kind && scratch_end > 12'd1024 && rows <= 8'd4
++                 && 17'(share_llrs) >= {two_passes[14:0], 2'b00};
++  assign searching = named && !preparing;
 +  assign run_end = 11'(run_start) + 11'd32;
-+  assign room = searching ? run_found || 11'd1024 - 11'(run_start) >= buffer_words : scratch_end <= 12'd1024;
++  assign room = searching || scratch_end <= 12'd1024;
 +  assign combine_fits = combine_kind && room;
-+  // A named user's bit is cleared when its block ends, and the users that
-+  // start in the kept words are held back while any is set
-+  assign order_hold = full && prefer != 8'd0 ? later : 8'd0;
++  // The users that start in the kept words are held back until every named
++  // block has ended
++  assign order_hold = named_left != 4'd0 ? later : 8'd0;
 +  assign order_ready = total_known && !preparing;
  
    // Sequence
    logic user_load;
-@@ -182,12 +233,6 @@
+@@ -182,12 +229,6 @@
  
    // The sum walks the enabled users from the lowest, and keeps the base of the
    // starting user when it passes it
@@ -219,7 +215,7 @@
    logic [3:0]  first_enabled;
    logic [3:0]  after_current;
    logic [9:0]  summed_base;
-@@ -210,6 +255,15 @@
+@@ -210,6 +251,14 @@
        total_known <= 1'b0;
        total_words <= '0;
        target_base <= '0;
@@ -227,19 +223,19 @@
 +      naming <= 1'b0;
 +      named_held <= 1'b0;
 +      place_held <= 1'b0;
-+      prefer <= '0;
++      named_left <= '0;
 +      later <= '0;
 +      full <= 1'b0;
 +      run_start <= '0;
-+      run_found <= 1'b0;
      end else begin
        block_start <= 1'b0;
        if (restart) begin
-@@ -217,6 +271,26 @@
+@@ -217,6 +266,26 @@
          next_base <= '0;
          base_known <= 1'b0;
          total_known <= 1'b0;
 +        full <= 1'b0;
++        named_left <= '0;
 +        preparing <= 1'b0;
 +        naming <= 1'b0;
 +      end else if (prepare) begin
@@ -251,10 +247,9 @@
 +        base_known <= 1'b0;
 +        total_known <= 1'b0;
 +        full <= 1'b0;
-+        prefer <= '0;
++        named_left <= '0;
 +        later <= '0;
 +        run_start <= '0;
-+        run_found <= 1'b0;
 +        preparing <= !first_enabled[3];
 +        naming <= 1'b0;
 +        place_held <= 1'b0;
@@ -262,7 +257,7 @@
        end else begin
          case (state)
            IDLE: begin
-@@ -236,31 +310,65 @@
+@@ -236,31 +305,65 @@
              end
            end
            SUM_SIZE: begin
@@ -302,20 +297,20 @@
 +              if (current == target && block == 3'd0) begin
 +                target_base <= next_base;
 +              end
-+              // The named users bound the runs, and a user that starts in the
-+              // run found so far is held back
-+              if (naming && block == 3'd0) begin
-+                prefer[current] <= named_held;
-+                if (!run_found && named_held) begin
-+                  if (run_gap >= 10'd32) begin
-+                    run_found <= 1'b1;
-+                  end else begin
-+                    run_start <= summed_base;
-+                    later <= '0;
-+                  end
-+                end else if (!run_found && 11'(next_base) < run_end) begin
++              // A named user that starts in the kept words moves them past its
++              // own, and a user of another kind that starts there is held back.
++              // Named users come in address order, so once one starts beyond
++              // the kept words they stay.
++              if (naming && block == 3'd0 && 11'(next_base) < run_end) begin
++                if (named_held) begin
++                  run_start <= summed_base;
++                  later <= '0;
++                end else begin
 +                  later[current] <= 1'b1;
 +                end
++              end
++              if (naming && block == 3'd0 && named_held) begin
++                named_left <= named_left + 4'd1;
 +              end
 +              if (block + 3'd1 != blocks) begin
 +                block <= block + 3'd1;
@@ -346,15 +341,17 @@
              end
            end
            DIVIDE: begin
-@@ -279,6 +387,7 @@
+@@ -279,6 +382,9 @@
            end
            default: begin
              if (block_end) begin
-+              prefer[target] <= 1'b0;
++              if (named && named_left != 4'd0) begin
++                named_left <= named_left - 4'd1;
++              end
                block <= block + 3'd1;
                state <= block + 3'd1 == blocks ? IDLE : SIZE;
                base_known <= !after_current[3];
-@@ -290,11 +399,14 @@
+@@ -290,11 +396,14 @@
      end
    end
  
@@ -371,7 +368,7 @@
      .test_en (scan_en),
      .gclk    (divide_clk)
    );
-@@ -307,6 +419,9 @@
+@@ -307,6 +416,9 @@
        dividend <= {dividend[10:0], 1'b0};
        quotient <= {quotient[10:0], fits};
        remainder <= fits ? 2'(partial - blocks) : partial[1:0];
@@ -381,7 +378,7 @@
      end else begin
        dividend <= data_symbols;
        remainder <= '0;
-@@ -340,7 +455,7 @@
+@@ -340,7 +452,7 @@
        endcase
        llr_count <= share_llrs;
        combine <= combine_fits;
