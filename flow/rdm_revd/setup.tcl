@@ -78,6 +78,14 @@ set clock_pad_cells {
 # A's, and the recovery resized 2,186 cells to 1,003,980 um2 (run r38).
 set eco_timer flow/rdm_uci/timer.tcl
 set eco_setup_margin 0.66
+
+# Setup repair after the tree and on the global routes aims at 0.4 ns on the
+# estimates, where repair can still move cells. Bit collection's decision
+# cone (the take of each cycle into the segment queue and the block's phase)
+# reached the timing ECO up to 2.5 ns late on its routed wires, and the ECO,
+# which can only size and buffer, spent up to 1,760 buffers closing it to its
+# margin (1,015,050 um2, run r43).
+set setup_margin 0.4
 set eco_recover_percent 100
 
 # Revision B's mean register clock arrivals in its timing models, ns. A top
