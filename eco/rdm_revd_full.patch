@@ -176,7 +176,7 @@
 +  // Full streams: the users whose block has at most four rows, repeats its
 +  // buffer eight times or more and finds no room at the top are named. A named
 +  // block needs at most 32 words and holds at most 11, and the first 32 words
-+  // that hold no named user, which lie below word 340, are kept for their
++  // that hold no named user, which end below word 368, are kept for their
 +  // regions. The users that start in those words are read after the named
 +  // ones, and each read-back clears the words again. Blocks of more rows, or
 +  // with fewer passes, keep their column passes there: holding a user back
