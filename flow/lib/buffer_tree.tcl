@@ -164,13 +164,39 @@ proc join_lone_pins {groups size {reach 1e9}} {
   return $kept
 }
 
+# Half perimeter in um of the pins of POOL with NET's driver
+proc pool_reach {net pool} {
+  lassign [driver_xy $net] x0 y0
+  set x1 $x0
+  set y1 $y0
+  foreach item $pool {
+    lassign $item iterm px py
+    set x0 [expr {min($x0, $px)}]
+    set x1 [expr {max($x1, $px)}]
+    set y0 [expr {min($y0, $py)}]
+    set y1 [expr {max($y1, $py)}]
+  }
+  return [expr {($x1 - $x0) + ($y1 - $y0)}]
+}
+
+# Leaf span of KIND (KIND_leaf_span, where a flow sets it): the lowest pins
+# hang on no net whose pins and driver span more than this; such a group,
+# even one that fits its root, gets a level of buffers among its pins
+proc leaf_span_of {kind} {
+  if {[info exists ::${kind}_leaf_span]} {
+    return [set ::${kind}_leaf_span]
+  }
+  return 1e12
+}
+
 # Tree under NET, in levels of at most KIND_fanout neighbouring pins, each
 # buffer sized by its load (KIND_level_cells, KIND_level_spans, KIND_wide_span,
 # KIND_wide_layers and KIND_cell_prefix are the settings of each KIND).
 # Items are {iterm x y level}: level 0 hangs on the lowest
 # buffers, level N on the buffers N levels up, "top" on NET itself.
 # DRIVE_LIMIT is the load in fF that NET's own driver takes; above it, one
-# buffer beside the driver takes the top level.
+# buffer beside the driver takes the top level, even a single buffer that a
+# group spread past the leaf span brought.
 proc build_levels {net items drive_limit {kind clock}} {
   set name [string map {\\ {} [ _ ] _ . _} [$net getName]]
   set prefix [set ::${kind}_cell_prefix]
@@ -186,6 +212,7 @@ proc build_levels {net items drive_limit {kind clock}} {
   }
   set pool {}
   set level 0
+  set spread 0
   while {1} {
     set later {}
     foreach item $waiting {
@@ -197,7 +224,12 @@ proc build_levels {net items drive_limit {kind clock}} {
     }
     set waiting $later
     if {[llength $pool] + [llength $top] <= $fanout && $waiting eq {}} {
-      break
+      if {$level > 0 || [pool_reach $net $pool] <= [leaf_span_of $kind]} {
+        break
+      }
+      set spread 1
+      puts [format "tree: %s, %d pins over %.0f um with the driver, past the leaf span: a level among them" \
+        [$net getName] [llength $pool] [pool_reach $net $pool]]
     }
     # Too many pins for the root, with no level left to gather them: the
     # pins meant for the root join the highest level instead
@@ -241,7 +273,7 @@ proc build_levels {net items drive_limit {kind clock}} {
   }
   set pool [concat $pool $top]
   lassign [driver_xy $net] x y
-  if {[group_load $pool $x $y $kind] > $drive_limit && [llength $pool] > 1} {
+  if {[group_load $pool $x $y $kind] > $drive_limit && ([llength $pool] > 1 || $spread)} {
     set cell [cell_for_load [group_load $pool $x $y $kind] $kind]
     set buffer [add_cell ${prefix}buf_${name}_drive $cell $x $y]
     set drive_net [add_net ${prefix}_${name}_drive]

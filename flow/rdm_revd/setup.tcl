@@ -46,6 +46,16 @@ set clock_copy_span 600
 set clock_copy_max 200
 set clock_copy_min 4
 
+# A clock leaf whose registers and driver span more than clock_leaf_span um
+# gets a buffer among each group of its registers, as the tree's first
+# level does, even where the registers fit on the root: three row reader
+# gates that stand across an SRAM row from some of their registers drove
+# them over about 1,100 um of wire round the row, and their clock pins
+# reached 149 to 153 ps at the typical corner (run r44), over sign-off's
+# 150 ps. The bound is the span above which a clock net goes on the upper
+# layers (clock_wide_span).
+set clock_leaf_span $clock_wide_span
+
 # Reset synchronizers by the pin of their reset. The register file takes
 # fab_rst_n from the port, whose buffer drives a reset tree of its own.
 set reset_synchronizers {
@@ -88,12 +98,21 @@ set eco_setup_margin 0.66
 set setup_margin 0.4
 set eco_recover_percent 100
 
-# Revision B's mean register clock arrivals in its timing models, ns. A top
-# built for revision B counts its port budgets from them, so the round
-# chooses each clock's root against them.
+# Revision B's mean register clock arrivals, ns, which the round chooses
+# each clock's root against. A top built for revision B counts its port
+# budgets from those in B's timing models (core_clk 2.092, 1.346 and 0.923
+# ns at the slow, typical and fast corners; fab_clk 1.300, 0.818 and 0.546).
+# The round reads revision D on the flow's extraction, which is sign-off's,
+# while the models rest on the router's own, which reads about 5% more
+# capacitance on the nets, 8% on the clock nets and 15% on the trunk's wide
+# wire (medians on run r45's first trial layout). The aims are B's routed
+# layout read as the round reads D: its final DEF extracted by the flow,
+# with the models' constraints and an ideal edge at the clock pins. Aimed
+# at the models' figures, the round read D's core_clk at +0.008 ns and its
+# models came out at +0.063 ns (first trial layout of run r45).
 set clock_reference_means {
-  core_clk {slow 2.092 typ 1.346 fast 0.923}
-  fab_clk  {slow 1.300 typ 0.818 fast 0.546}
+  core_clk {slow 2.070 fast 0.933}
+  fab_clk  {slow 1.288 fast 0.543}
 }
 
 # Root candidates in the round: cells for core_clk's entry buffer, fastest
