@@ -77,35 +77,35 @@ rdm_revc1,wire_length_um,3.90979e+06
 rdm_revd,bench_collect_cycles,2324
 rdm_revd,bench_uci_burst_cycles,2766
 rdm_revd,bench_workload_end_ns,493032
-rdm_revd,cell_area_um2,1.0074e+06
+rdm_revd,cell_area_um2,1.00821e+06
 rdm_revd,core_area_um2,4.60978e+06
 rdm_revd,die_area_um2,4.72927e+06
 rdm_revd,excepted_endpoints,3030
 rdm_revd,exceptions,14
-rdm_revd,hold_slack_ns,0.05101
+rdm_revd,hold_slack_ns,0.055085
 rdm_revd,max_delays_ns,58.695
 rdm_revd,period_ns,8.695
-rdm_revd,power_mw,19.0971
-rdm_revd,setup_slack_ns,0.672362
+rdm_revd,power_mw,19.1297
+rdm_revd,setup_slack_ns,0.736347
 rdm_revd,synth_cells,35065
 rdm_revd,timed_endpoints,47870
-rdm_revd,wire_length_um,4.71137e+06
+rdm_revd,wire_length_um,4.71422e+06
 rdm_revd_fast,bench_collect_cycles,2324
 rdm_revd_fast,bench_uci_burst_cycles,2766
 rdm_revd_fast,bench_workload_end_ns,461444
-rdm_revd_fast,cell_area_um2,1.0074e+06
+rdm_revd_fast,cell_area_um2,1.00821e+06
 rdm_revd_fast,core_area_um2,4.60978e+06
 rdm_revd_fast,die_area_um2,4.72927e+06
 rdm_revd_fast,excepted_endpoints,3030
 rdm_revd_fast,exceptions,14
-rdm_revd_fast,hold_slack_ns,0.05101
+rdm_revd_fast,hold_slack_ns,0.055085
 rdm_revd_fast,max_delays_ns,58.138
 rdm_revd_fast,period_ns,8.138
-rdm_revd_fast,power_mw,20.3394
-rdm_revd_fast,setup_slack_ns,0.147486
+rdm_revd_fast,power_mw,20.3741
+rdm_revd_fast,setup_slack_ns,0.238262
 rdm_revd_fast,synth_cells,35065
 rdm_revd_fast,timed_endpoints,47870
-rdm_revd_fast,wire_length_um,4.71137e+06
+rdm_revd_fast,wire_length_um,4.71422e+06
 rdm_spares,bench_collect_cycles,1904
 rdm_spares,bench_uci_burst_cycles,3995
 rdm_spares,cell_area_um2,1.00979e+06
