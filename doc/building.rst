@@ -75,14 +75,16 @@ Make targets
        its synthesis, its unit benches (``tests/lost`` among them) and the top-level bench's
        ``DONE_LOST`` run
    * - ``make revd-src``, ``make revd-synth``, ``make revd-unit``, ``make revd-before-src``,
-       ``make revd-release19-src``, ``make revd-release111-src``, ``make revd-release112-src``
+       ``make revd-release19-src``, ``make revd-release111-src``, ``make revd-release112-src``,
+       ``make revd-release113-src``
      - revision D's copy: the C1 copy with ``eco/rdm_revd_bench.patch``, ``eco/rdm_revd.patch``,
-       ``eco/rdm_revd_collect.patch``, ``eco/rdm_revd_combine.patch`` and
-       ``eco/rdm_revd_repeat.patch`` in ``build/revd/src``, its synthesis with the fabric
-       reset released on a clock edge (``build/revd/synth``), its unit benches as C1's, the C1
-       copy with the testbench patch alone in ``build/revd/before``, and release 1.9's RTL with
-       the testbench patch in ``build/revd/release19``, release 1.11's in
-       ``build/revd/release111`` and release 1.12's in ``build/revd/release112``
+       ``eco/rdm_revd_collect.patch``, ``eco/rdm_revd_combine.patch``,
+       ``eco/rdm_revd_repeat.patch``, ``eco/rdm_revd_long.patch`` and ``eco/rdm_revd_full.patch``
+       in ``build/revd/src``, its synthesis with the fabric reset released on a clock edge
+       (``build/revd/synth``), its unit benches as C1's, the C1 copy with the testbench patch
+       alone in ``build/revd/before``, and release 1.9's RTL with the testbench patch in
+       ``build/revd/release19``, release 1.11's in ``build/revd/release111``, release 1.12's in
+       ``build/revd/release112`` and release 1.13's in ``build/revd/release113``
    * - ``make check-revd-description``, ``make test-revd-description``
      - revision D's design description against C1's but for the copy's paths, and the comparison
        on three changed copies
@@ -100,7 +102,11 @@ Make targets
    * - ``make test-revd-bench-release112``
      - the workload run's subframes 30 to 34 on release 1.12's RTL: two K = 6,016 blocks beside
        K = 40 blocks in three orders and one combined 16QAM block beside a full ACK vector must
-       each miss 2,600 cycles, with no other error in the run
+       each miss 2,600 cycles, with no other error in the run but subframe 36's miss
+   * - ``make test-revd-bench-release113``
+     - the workload run's subframes 30 to 32 and 36 on release 1.13's RTL: two K = 6,016 blocks
+       beside two K = 40 blocks in three orders and in the fixed order of subframe 36 must each
+       miss 2,600 cycles, with no other error in the run
    * - ``make revc``, ``make revc-place``, ``make revc-round``
      - revision C: the power copy's netlist through the stages with revision C's floorplan and
        clock scripts (``flow/rdm_revc``) in ``build/revc/flow``, spares placed with the design,

@@ -36,7 +36,11 @@ phase of combining, and 740 random subframes of two to eight small users). AA8 c
 reading of release 1.13's first rule for long blocks, with 621 subframes of the reviewers' own
 sweeps run on it and on release 1.12 (every legal K from 168 to 1,184 for one 16QAM user with
 a small ACK vector, users with and without ACK/RI side by side, and 100 random mixes of one to
-six users with long repeated blocks). Each row gives the failing case, how serious it is, what
+six users with long repeated blocks). AA9 to AA11 come from three readings of release 1.14's
+full-stream mend in its first three forms, with the reviewers' own sweeps of full subframes on
+it and on release 1.13 (about 500 generated subframes, then 1,450 and 1,800 with legal transport
+block sizes, 14 fixed cases in five orders and two spacings, and abandonments and core resets
+at every phase of the new walks). Each row gives the failing case, how serious it is, what
 changed, and the test or run that covers it now. A run named
 ``test=NAME`` is a run of the top-level testbench (design.json).
 
@@ -563,9 +567,9 @@ changed, and the test or run that covers it now. A run named
    * - AA4
      - Two large single-block users can fill stream 0: 64QAM K = 6,016 on 8 and on 5 PRBs beside QPSK K = 40 on 5 and 6 PRBs (1,020 words a stream). The scratch region of a K = 40 block needs 11 more words than are left, so those blocks keep their column passes: 2,753, 2,883 and 2,790 cycles in user, descending and shuffled order. With K = 5,760 the region fits and the subframe takes 1,316 to 1,377. The transport block sizes (5,992 bits at I_TBS 26 on 8 PRBs, 16 bits at I_TBS 0) are those of the table in TS 36.213, 7.1.7.2.1.
      - serious against the 2,600-cycle bound
-     - None. The streams can be full, so no region of the banks is always free, and a block's own words hold its sums only in the final order, which the read-back would overwrite before reading them. A region in the deinterleave store needs a second write and read path from bit collection to the store, and a register buffer for a two-row block's 192 sums costs about ten times the cell area left under the bar. Listed in the pending list under the collection goal.
-     - ``test=workload`` subframes 30 to 32: the three orders, with other redundancy versions and RNTIs (2,726, 2,885 and 2,785 cycles), held to one symbol period; their cycles are the run's ``collect_cycles``, which sign-off's goal holds to 2,600; ``make test-revd-bench-release112``
-     - open
+     - No region of the banks is always free, but one can be kept free. Release 1.14 names, in streams of more than 872 words, each block of at most four rows repeated four times or more that finds no room at the top, keeps 32 words of a run that holds no named user for their regions, and holds back the users that start there until the named users are read. The three orders take 1,678, 1,410 and 1,345 cycles, and the same users on users 0, 5, 6 and 7 in a fixed order of blocks 1,414 (2,917 on release 1.13).
+     - ``test=workload`` subframes 30 to 32 and 36, held to 2,600 cycles; ``make test-revd-bench-release113`` (2,726, 2,885, 2,785 and 2,917 on release 1.13)
+     - fixed
    * - AA5
      - A block of more than four rows is combined from four passes at any length, and its read-back of 3 (K + 4) sums at six a cycle follows the data pass. With a full ACK vector the data pass is slow, so the read-back adds to it: one 16QAM user on 25 PRBs with K = 1,024 (rv 1 to 3) and Q'_ACK of 1,200 takes 2,671 to 2,675 cycles, and with K = 1,184, 2,807. With combining forced off in the reviewers' copy the same subframes take 1,844 and 1,867 cycles. Without the ACK vector the column passes are faster as well (1,225 against 1,834 cycles at K = 1,024).
      - serious against the 2,600-cycle bound
@@ -575,7 +579,7 @@ changed, and the test or run that covers it now. A run named
    * - AA6
      - The workload run sends no subframe whose scratch region does not fit and no long combined block beside a full ACK vector, so it cannot fail on AA4 or AA5, and its largest figure of 2,322 cycles does not stand for every legal subframe.
      - minor (a missing test)
-     - The workload run sends both kinds as its subframes 30 to 34, AA5's held to 2,600 cycles and AA4's to one symbol period with their cycles in ``collect_cycles``, which sign-off's goal holds to 2,600. The run fails on release 1.12's RTL, and the goal stays open on release 1.13's at 2,885 cycles.
+     - The workload run sends both kinds as its subframes 30 to 34, held to 2,600 cycles. The run fails on release 1.12's RTL and, for AA4, on release 1.13's.
      - ``test=workload``; ``make test-revd-bench-release112``
      - fixed
    * - AA7
@@ -589,4 +593,22 @@ changed, and the test or run that covers it now. A run named
      - serious against the 2,600-cycle bound, in the mend's first form
      - The rule keys on length: a block of 20 rows or more keeps its column passes. K = 200 with the two ACK symbols takes 1,194 cycles, as in release 1.12.
      - ``test=workload`` subframe 35, held to 2,600 cycles
+     - fixed
+   * - AA9
+     - The first form of release 1.14's mend named every combining block in streams of more than 872 words, and the row reader took the named users first and waited for them. Full subframes whose region would have fitted at the top lost the reading of the large users during symbol 11: 16QAM C = 2, K = 5,184 on 20 PRBs with Q'_ACK and Q'_RI of 960 beside 16QAM K = 168 on 5 PRBs took 2,621 cycles against 2,230 on release 1.13. The transport block (10,296 bits) is that of I_TBS 19 on 24 PRBs.
+     - serious against the 2,600-cycle bound, in the mend's first form
+     - Only blocks that find no room at the top are named (2,228 cycles).
+     - ``test=workload`` subframe 37, held to 2,600 cycles
+     - fixed
+   * - AA10
+     - The second form still waited for the named users. Where a named block came last in symbol 11 the large users were read after the last beat: 16QAM K = 2,880 on 5 PRBs, 64QAM K = 5,760 on 10 and K = 3,008 on 4 with ACK and RI vectors, beside 16QAM K = 232 on 5 PRBs on user 7 (exactly 14,400 data LLRs, 1,002 words), took 2,648 cycles in user order against 1,942 on release 1.13. Naming blocks of eight to 17 rows at four to six passes cost up to 876 cycles more than their column passes in the sweeps.
+     - serious against the 2,600-cycle bound, in the mend's second form
+     - The reader no longer waits for named users. It holds back only the users that start in the 32 words kept for the named regions, and only blocks of at most four rows are named (see AA11 for the passes). The subframe takes 1,956 cycles, and the sweeps' sets of exactly 14,400 data LLRs stay within 2,253 and 2,075 cycles (2,284 and 2,071 on release 1.13).
+     - ``test=workload`` subframe 38, held to 2,600 cycles; the sweeps in run r43
+     - fixed
+   * - AA11
+     - The third form named blocks of at most four rows from four passes on. A large user that starts in the kept words with full ACK and RI vectors then waited for a named block of about five passes that came last in each symbol: 64QAM C = 2, K = 5,952 on 20 PRBs (11,832 bits at I_TBS 26 on 16 PRBs) with Q'_ACK 960 and Q'_RI 672, beside QPSK K = 128 on 1 PRB and the named QPSK K = 56 on 3 PRBs, took 2,626 cycles against 2,158 on release 1.13 (exactly 14,400 data LLRs, 1,018 words); 14 of the review's 364 grid cases of that shape took 2,602 to 2,626.
+     - serious against the 2,600-cycle bound, in the mend's third form
+     - Only blocks repeated eight times or more are named, which gain more than holding a user back costs; the others keep their column passes as in release 1.13. The 14 cases take at most 2,305 cycles.
+     - the review's grid cases, run r43
      - fixed

@@ -40,8 +40,8 @@ Release 1.7 adds revision D, revision C1's function built anew in revision B's o
 and section Replacing revision B with revision D says what changes when it takes revision B's
 place.
 
-Release 1.8 signs off the same revision D with ``core_clk`` at 122.88 MHz as well, and section
-Running revision D at 122.88 MHz says what a top level at that clock needs.
+Release 1.8 adds a second grade of the same revision D, with ``core_clk`` at 122.88 MHz, and
+section Running revision D at 122.88 MHz says what a top level at that clock needs.
 
 What the top level receives
 ===========================
@@ -1074,9 +1074,8 @@ reset, and the ACK/RI pass reads during the data pass) and release 1.10's data p
 11, built anew in revision B's outline so that it can take revision B's place (Crossfield-RDM
 specification, sections Revision D, Release 1.9 and Release 1.10). A top level that carries revision B reads revision D's views instead and moves no
 wire, but must release ``fab_rst_n`` on a ``fab_clk`` edge (section Resets). Software sees a new
-ID and a new status bit, the timing models have new arcs, and the block draws less power. The
-mean clock arrivals, to which the top's tree and its neighbours were balanced, stay within 14
-ps of revision B's.
+ID and a new status bit, the timing models have new arcs, and the block draws less power. The mean clock arrivals, to which the top's tree and its neighbours were balanced, stay within
+44 ps of revision B's (section Clock arrivals and insertion delay).
 
 Floorplan and pins
 ------------------
@@ -1137,10 +1136,12 @@ now also holds collection back for the clear.
 
 Revision D takes the users in the order their blocks of symbol 11 arrive, and adds up a small
 block that is repeated several times in a scratch region of stream 0 above the subframe's words
-before it writes the block's buffer. The region is cleared again before ``dec_ready`` rises, so
-the decoder reads the same words as from revision B, and every word that revision B leaves at
-zero is zero. Subframes of small repeated blocks that took revision B up to 4,057 cycles now meet
-the 2,600-cycle bound, but for two kinds of legal subframe that take up to 2,883 cycles
+before it writes the block's buffer. When the streams are nearly full, words that no user holds
+yet are kept for that region, and the users whose words start there are read after the blocks
+that use it. The region is cleared again before ``dec_ready`` rises, so the decoder reads the
+same words as from revision B, and every word that revision B leaves at zero is zero. Subframes
+of small repeated blocks that took revision B up to 4,057 cycles now meet the 2,600-cycle bound
+in every case that was run; no proof covers every legal mix and order of users
 (Crossfield-RDM specification, Known limits).
 
 Clock arrivals and insertion delay
@@ -1161,17 +1162,17 @@ stay at revision B's:
      - change (ns)
    * - ``core_clk``, slow / typ / fast
      - 2.092 / 1.346 / 0.923
-     - 2.117 / 1.340 / 0.905
-     - +0.025 / -0.006 / -0.018
+     - 2.098 / 1.342 / 0.917
+     - +0.006 / -0.004 / -0.006
    * - ``fab_clk``, slow / typ / fast
      - 1.300 / 0.818 / 0.546
-     - 1.307 / 0.830 / 0.558
-     - +0.007 / +0.012 / +0.012
+     - 1.344 / 0.849 / 0.571
+     - +0.044 / +0.031 / +0.025
 
 Revision B's figures come from its views rebuilt from its hashed layout, and revision D's from
-the views of its final layout (both run r42). Revision B's views of run r17 read within 2 ps of
+the views of its final layout (both run r45). Revision B's views of run r17 read within 2 ps of
 these. At the slow corner, for example, ``dec_rd_addr`` must now reach its pin by
-2.117 + 4.3 = 6.417 ns after the edge at the block's ``core_clk`` pin, 25 ps later than with
+2.098 + 4.3 = 6.398 ns after the edge at the block's ``core_clk`` pin, 6 ps later than with
 revision B.
 
 The insertion delay is the latest ``core_clk`` arrival at a register or SRAM clock pin, with
@@ -1186,16 +1187,16 @@ the nominal capacitance, which read release 1.8's revision D 0.095 ns low at slo
 
    * - latest arrival / skew
      - revision B, clock check at the nominal capacitance (run r19)
-     - revision D, clock check at the corner's capacitance (run r42)
+     - revision D, clock check at the corner's capacitance (run r45)
    * - slow corner
      - 2.551 / 0.510 ns
-     - 2.604 / 0.474 ns
+     - 2.512 / 0.420 ns
    * - fast corner
      - 1.333 / 0.369 ns
-     - 1.167 / 0.256 ns
+     - 1.093 / 0.158 ns
 
 Revision D stays inside the neighbours' 2.7 ns and the skew limit of 0.6 ns. Its insertion delay
-is 154 ps over the project's 2.45 ns aim and its skew 54 ps over the 0.42 ns aim.
+is 62 ps over the project's 2.45 ns aim, and its skew is at the 0.42 ns aim.
 
 Port budgets
 ------------
@@ -1203,15 +1204,15 @@ Port budgets
 The budgets are revision B's: 4.3 ns each way on ``dec_*``, and the block's own on the other
 ports (section Port budgets). Sign-off times them on revision D's flat layout with revision B's
 budgets, and ``make check-views-revD`` reads D's views back and times every budgeted port with
-the abstract and the timing models. In run r42 every port path met its budget in sign-off's
-timing, within the block's worst setup of +0.640 ns at 115 MHz, and the read-back of the views
+the abstract and the timing models. In run r45 every port path met its budget in sign-off's
+timing, within the block's worst setup of +0.736 ns at 115 MHz, and the read-back of the views
 passed (``make check-views-revD``).
 
 Port arcs
 ---------
 
 The table gives the worst arcs of each interface in the functional timing models, revision B
-beside revision D, as ``make port-arcs-revd`` prints them from the views of run r42. Each table
+beside revision D, as ``make port-arcs-revd`` prints them from the views of run r45. Each table
 of a model is read at 0.1 ns of transition on the clock and data pins and at the block
 constraints' 0.020 pF on an output. A setup or hold figure is the constraint against the edge at
 the block's clock pin, and an output figure is the delay from that edge, the clock tree included.
@@ -1230,163 +1231,163 @@ earliest output is the smallest.
      - change
    * - ``llr_*`` inputs, setup
      - -0.007
-     - 0.686
-     - +0.693
+     - -0.040
+     - -0.033
      - -0.077
-     - 0.115
-     - +0.192
+     - -0.135
+     - -0.058
    * - ``llr_*`` inputs, hold
      - 1.178
-     - 1.478
-     - +0.300
+     - 1.413
+     - +0.235
      - 0.565
-     - 0.684
-     - +0.119
+     - 0.676
+     - +0.111
    * - ``llr_tready``, latest
      - 3.459
-     - 4.027
-     - +0.568
+     - 4.187
+     - +0.728
      - 1.452
-     - 1.610
-     - +0.158
+     - 1.654
+     - +0.202
    * - ``llr_tready``, earliest
      - 3.361
-     - 3.857
-     - +0.496
+     - 3.975
+     - +0.614
      - 1.418
-     - 1.557
-     - +0.139
+     - 1.583
+     - +0.165
    * - ``uci_tready``, setup
      - 1.071
-     - 0.775
-     - -0.296
+     - 0.593
+     - -0.478
      - 0.338
-     - 0.169
-     - -0.169
+     - 0.108
+     - -0.230
    * - ``uci_tready``, hold
      - 1.622
-     - 1.345
-     - -0.277
+     - 1.309
+     - -0.313
      - 0.689
-     - 0.676
-     - -0.013
+     - 0.655
+     - -0.034
    * - ``uci_*`` outputs, latest
      - 3.250
-     - 3.331
-     - +0.081
+     - 3.219
+     - -0.031
      - 1.338
-     - 1.412
-     - +0.074
+     - 1.369
+     - +0.031
    * - ``uci_*`` outputs, earliest
      - 2.994
-     - 2.916
-     - -0.078
+     - 2.920
+     - -0.074
      - 1.235
-     - 1.275
-     - +0.040
+     - 1.273
+     - +0.038
    * - ``dec_*`` inputs, setup
      - 0.421
-     - 0.167
-     - -0.254
+     - 0.236
+     - -0.185
      - 0.050
-     - -0.096
-     - -0.146
+     - -0.064
+     - -0.114
    * - ``dec_*`` inputs, hold
      - 1.163
-     - 1.018
-     - -0.145
+     - 1.328
+     - +0.165
      - 0.505
-     - 0.523
-     - +0.018
+     - 0.629
+     - +0.124
    * - ``dec_*`` outputs, latest
      - 4.886
-     - 3.860
-     - -1.026
+     - 3.795
+     - -1.091
      - 2.114
-     - 1.568
-     - -0.546
+     - 1.534
+     - -0.580
    * - ``dec_*`` outputs, earliest
      - 3.130
-     - 2.684
-     - -0.446
+     - 2.709
+     - -0.421
      - 1.444
-     - 1.187
-     - -0.257
+     - 1.195
+     - -0.249
    * - ``h*`` inputs, setup
      - 3.109
-     - 3.058
-     - -0.051
+     - 3.004
+     - -0.105
      - 1.173
-     - 1.067
-     - -0.106
+     - 1.079
+     - -0.094
    * - ``h*`` inputs, hold
      - 1.045
-     - 0.997
-     - -0.048
+     - 1.020
+     - -0.025
      - 0.434
-     - 0.420
-     - -0.014
+     - 0.445
+     - +0.011
    * - ``hrdata``, ``hreadyout``, ``irq``, latest
      - 2.995
-     - 2.840
-     - -0.155
+     - 3.075
+     - +0.080
      - 1.162
-     - 1.114
-     - -0.048
+     - 1.184
+     - +0.022
    * - ``hrdata``, ``hreadyout``, ``irq``, earliest
      - 1.805
-     - 1.933
-     - +0.128
+     - 2.014
+     - +0.209
      - 0.765
-     - 0.822
-     - +0.057
+     - 0.859
+     - +0.094
    * - ``core_rst_n``, ``fab_rst_n``, recovery to ``core_clk``
      - -0.552
-     - 0.820
-     - +1.372
+     - -0.105
+     - +0.447
      - -0.171
-     - 0.293
-     - +0.464
+     - -0.021
+     - +0.150
    * - ``core_rst_n``, ``fab_rst_n``, recovery to ``fab_clk``
      - 0.344
-     - 2.127
-     - +1.783
+     - 1.889
+     - +1.545
      - 0.199
-     - 0.806
-     - +0.607
+     - 0.722
+     - +0.523
    * - ``fab_rst_n``, removal to ``core_clk``
      - none
-     - -0.309
+     - 0.582
      - new
      - none
-     - -0.084
+     - 0.272
      - new
    * - ``fab_rst_n``, removal to ``fab_clk``
      - none
-     - 0.311
+     - 0.319
      - new
      - none
-     - 0.156
+     - 0.164
      - new
 
-Most arcs move in the top's favour. The decoder port's outputs leave up to 1.03 ns sooner,
-because their registers sit beside the window, and the AHB inputs need 0.05 ns less setup (0.11
+Most arcs move in the top's favour. The decoder port's outputs leave up to 1.09 ns sooner,
+because their registers sit beside the window, and the AHB inputs need 0.11 ns less setup (0.09
 ns at the fast corner). The
 ports without an arc are revision B's (section Limits of the views). These changes need the
 top's attention:
 
-* The decoder port's earliest outputs come 0.45 ns sooner at the slow corner and 0.26 ns sooner
-  at the fast one, and those of ``uci_*`` 0.08 ns sooner at the slow corner. The hold paths
+* The decoder port's earliest outputs come 0.42 ns sooner at the slow corner and 0.25 ns sooner
+  at the fast one, and those of ``uci_*`` 0.07 ns sooner at the slow corner. The hold paths
   from these pins into the turbo decoder and the control decoder, repaired for revision B, must
   be timed again.
-* The ``llr_*`` inputs need 0.69 ns more setup and must be held 0.30 ns longer at the slow corner
-  (0.19 and 0.12 ns at the fast one), and ``llr_tready`` leaves up to 0.57 ns later at the slow
-  corner (0.16 ns at the fast one), since revision D's timing ECO sizes down the cells of paths
-  with slack to spare. The ``dec_*`` inputs must be held 0.02 ns longer at the fast corner. All
-  stay inside the block's budgets, which count from the mean clock arrival.
+* The ``llr_*`` inputs must be held 0.24 ns longer at the slow corner (0.11 ns at the fast one),
+  and ``llr_tready`` leaves up to 0.73 ns later at the slow corner (0.20 ns at the fast one),
+  since revision D's timing ECO sizes down the cells of paths with slack to spare. The ``dec_*``
+  inputs must be held 0.17 ns longer at the slow corner and 0.12 ns at the fast one. All stay
+  inside the block's budgets, which count from the mean clock arrival.
 * ``fab_rst_n`` now has recovery and removal arcs to ``fab_clk``, since the AHB slave takes it
-  as a ``fab_clk`` input: it must reach the pin 2.13 ns before the next edge at the slow corner
-  and stay until 0.31 ns after the edge. The arcs to ``core_clk`` come from its way into the
+  as a ``fab_clk`` input: it must reach the pin 1.89 ns before the next edge at the slow corner
+  and stay until 0.32 ns after the edge. The arcs to ``core_clk`` come from its way into the
   core's link reset synchronizer, which the block bounds by one period without a removal check;
   the timing model cannot carry that exception (section Limits of the views), so a top level
   takes ``fab_rst_n`` into ``core_clk`` as asynchronous, as the block does.
@@ -1418,38 +1419,38 @@ and 80.0 pJ). Every figure is at the sustained workload at the typical corner.
      - 5.372
      - 14.674
      - 43.328
-   * - D, power-only sign-off run on its final layout, accesses counted on its own copy (run r39)
-     - 18.634
+   * - D, sign-off on its final layout (run r45), accesses counted on release 1.10's copy (run r39)
+     - 19.130
      - 4.803
      - 14.617
-     - 28.447
+     - 28.944
    * - saving of D against B
-     - 15.392 (45.2%)
+     - 14.896 (43.8%)
      -
      -
-     - 14.881 (34.3%)
+     - 14.384 (33.2%)
 
 Revision B's sign-off figure of 34.026 mW agrees with the 34.0 mW that release 1.3 recorded
-(run r19). Revision D draws 18.634 mW on sign-off's basis, within the specification's 20.4 mW,
-and 28.447 mW with its SRAM accesses counted. Its accesses are counted on its own copy over
-sign-off's window, the sustained workload up to ``FIGURE workload_end_ns``; until release 1.9
-they were the C1 copy's, which no longer agree with revision D's enable duties once its
-collection starts with symbol 11. The counted figures are the project's own
+(run r19). Revision D draws 19.130 mW on sign-off's basis, within the specification's 20.4 mW,
+and 28.944 mW with its SRAM accesses counted. Its accesses were counted on release 1.10's copy
+over sign-off's window, the sustained workload up to ``FIGURE workload_end_ns``, and not again on
+later copies; until release 1.9 they were the C1 copy's, which no longer agree with revision D's
+enable duties once its collection starts with symbol 11. The counted figures are the project's own
 estimates, not sign-off results. They leave out the SRAMs' pin energy outside the clock arcs, so
 they are low by that amount. A top level should budget from them.
 
 Running revision D at 122.88 MHz
 ================================
 
-Revision D signs off with ``core_clk`` at 8.138 ns (122.88 MHz) as well as at 8.695 ns (115 MHz),
-from one GDS (Crossfield-RDM specification, section Revision D at 122.88 MHz). ``fab_clk`` stays
-at 100 MHz and scan shift at 25 MHz.
+Revision D is built for ``core_clk`` at 8.138 ns (122.88 MHz) as well as at 8.695 ns (115 MHz),
+from one GDS (Crossfield-RDM specification, section Revision D at 122.88 MHz), and is signed off
+at both (run r45, README). ``fab_clk`` stays at 100 MHz and scan shift at 25 MHz.
 
 What the top level changes
 --------------------------
 
 Nothing in the floorplan, pins, straps, views or mean clock arrivals: one layout of revision D
-(release 1.10's, final DEF sha256 2139e6c3...) serves both grades, and its abstract, netlist,
+(run r45's, final DEF sha256 fb93981f...) serves both grades, and its abstract, netlist,
 parasitics and timing models serve both, since a timing model's arcs do not depend on the
 period. The top's own constraints take ``core_clk`` at 8.138 ns and keep every
 port budget in nanoseconds. ``make views-revD-fast`` writes the block's functional constraints
@@ -1463,8 +1464,8 @@ Slack by interface
 
 Worst setup slack at the slow corner inside the block, by interface, against the budgets of
 section Port budgets (4.3 ns on ``dec_*``), on the project's extraction in the router (``make
-revd-grade-timing``, run r38, on the layout that run r39 signed off). Hold does not depend on
-the period and is the same at both clocks.
+revd-grade-timing`` on run r45's final layout). Hold does not depend on the period and is the
+same at both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -1474,27 +1475,27 @@ the period and is the same at both clocks.
      - setup at 122.88 MHz (ns)
      - hold (ns)
    * - LLR stream inputs / ``llr_tready``
-     - +2.382 / +2.099
-     - +1.825 / +1.542
-     - +0.224 / +0.575
+     - +2.685 / +2.424
+     - +2.128 / +1.867
+     - +0.179 / +0.531
    * - ``uci_tready`` / ACK/RI stream outputs
-     - +1.611 / +3.449
-     - +1.054 / +2.892
-     - +0.186 / +0.225
+     - +1.694 / +3.410
+     - +1.137 / +2.853
+     - +0.188 / +0.251
    * - decoder port inputs / outputs
-     - +1.359 / +2.140
-     - +0.802 / +1.583
-     - +0.246 / +0.178
+     - +1.603 / +2.368
+     - +1.046 / +1.810
+     - +0.205 / +0.180
    * - AHB inputs / outputs and ``irq``
-     - +0.788 / +3.476
-     - +0.788 / +3.476
-     - +0.110 / +0.177
+     - +0.736 / +3.431
+     - +0.736 / +3.431
+     - +0.072 / +0.189
    * - ``core_rst_n`` (recovery) / ``fab_rst_n`` (recovery, removal)
-     - +2.390 / +2.151
-     - +1.833 / +2.151
-     - none (no removal check) / +0.352
+     - +2.345 / +2.795
+     - +1.788 / +2.795
+     - none (no removal check) / +0.362
 
-Sign-off's own worst figures at the grade are in run r39.
+Sign-off's own worst figures at the grade are in run r45.
 
 Times at both clocks
 --------------------
@@ -1528,11 +1529,9 @@ shorten with the period:
 
 The LTE symbol period of 71.4 us is 8,214 cycles at 115 MHz and 8,777 at 122.88 MHz. The
 testbench spaces its symbols 8,214 cycles apart at either clock, so at the grade it is harder
-than the air interface. At the grade the workload run collected its subframes within 2,560
-cycles (bar 2,600) but for its known misses of small repeated blocks (up to 4,020 cycles), the
-longest collection took 5,983 cycles (bar 8,200) and a burst of ACK/RI vectors 2,611 cycles (bar
-8,200), the same cycle counts as at 115 MHz (run r39). Those legal 14,400-LLR subframes take
-longer than 2,600 cycles at either clock (Crossfield-RDM specification, Known limits).
+than the air interface. At the grade the workload run collected its subframes within 2,324
+cycles (bar 2,600), the longest collection took 5,983 cycles (bar 8,200) and a burst of ACK/RI
+vectors 2,766 cycles (bar 8,200), the same cycle counts as at 115 MHz (run r45).
 
 The reset release
 -----------------
@@ -1545,19 +1544,19 @@ the release on a ``fab_clk`` edge (section Resets).
 Synchronizers
 -------------
 
-Each crossing's two-register synchronizer gives its first stage 6.969 ns to settle into
-``core_clk`` at 115 MHz and 6.412 ns at 122.88 MHz (0.557 ns less), and 8.717 ns into
+Each crossing's two-register synchronizer gives its first stage 7.091 ns to settle into
+``core_clk`` at 115 MHz and 6.534 ns at 122.88 MHz (0.557 ns less), and 8.494 ns into
 ``fab_clk`` at either grade: the worst setup slack from a first stage to its second at the slow
-corner plus the clock's setup uncertainty (run r38). The handshakes' data bounds are the shorter
+corner plus the clock's setup uncertainty (``make revd-grade-timing`` on run r45's final layout). The handshakes' data bounds are the shorter
 period, 8.138 ns at the grade.
 
 Power
 -----
 
-Power at the sustained workload at the typical corner, on sign-off's basis and with the SRAM
-accesses counted on the C1 copy with the locked testbench over the same workload (section
-Replacing revision B with revision D, Power), from run r39's layout, power-only sign-off runs of
-both configurations. At the grade the workload takes 461.5 us instead of 493.0 us, so the same
+Power at the sustained workload at the typical corner, on sign-off's basis (run r45, both
+configurations) and with the SRAM accesses counted on release 1.10's copy of revision D with the
+locked testbench over the same workload (section Replacing revision B with revision D, Power;
+run r39). At the grade the workload takes 461.5 us instead of 493.0 us, so the same
 accesses cost more per second. ``make power-handoff`` with ``HANDOFF_REVD_FAST_SIGNOFF`` writes the row of the
 grade, whose accesses are counted at 8.138 ns.
 
@@ -1570,18 +1569,18 @@ grade, whose accesses are counted at 8.138 ns.
      - SRAMs counted (mW)
      - with the SRAMs counted (mW)
    * - at 115 MHz (bar 20.4 mW)
-     - 18.634
+     - 19.130
      - 4.803
      - 14.617
-     - 28.447
+     - 28.944
    * - at 122.88 MHz (bar 21.7 mW)
-     - 19.841
+     - 20.374
      - 5.131
      - 15.618
-     - 30.328
+     - 30.861
 
-The grade draws 1.21 mW (6.5%) more on sign-off's basis, less than the clock ratio's 6.9%
-because ``fab_clk``'s part does not scale, and 1.88 mW more with the SRAM accesses counted. The
+The grade draws 1.24 mW (6.5%) more on sign-off's basis, less than the clock ratio's 6.9%
+because ``fab_clk``'s part does not scale, and 1.92 mW more with the SRAM accesses counted. The
 counted figures are the project's own estimates, not sign-off results, as for revision D at 115
 MHz; a top level should budget from them.
 
@@ -1590,9 +1589,9 @@ Later changes
 
 One GDS serves both grades, so every later change to revision D is judged at 8.138 ns: every
 trial, go or no-go figure and setup aim on a ``core_clk`` path. A path at the project's +0.6 ns
-aim at 115 MHz keeps only +0.043 ns at the grade. Release 1.9's layout keeps +0.132 ns on the
-rest of ``core_clk`` at the grade (a bit collector path), so a change in that cone must win its
-margin back in the change.
+aim at 115 MHz keeps only +0.043 ns at the grade. Release 1.14's layout keeps +0.238 ns on the
+rest of ``core_clk`` at the grade, so a change in that cone must win its margin back in the
+change.
 
 Limits of the views
 ===================

@@ -491,7 +491,9 @@ Sequencing
 Collection of a subframe starts when the subframe is complete and the banks are clear and not
 the decoder's. In revision D it starts once symbol 10 is complete and the banks are clear and not
 the decoder's, and takes the users in the order in which their blocks of symbol 11 are stored,
-each as soon as its block is in the store. It ends, and ``dec_ready`` rises with
+each as soon as its block is in the store. In streams of more than 872 words a user whose words
+start where small repeated blocks keep their scratch region waits until those blocks are
+collected (specification, Release 1.14). It ends, and ``dec_ready`` rises with
 ``DONE``, when every LLR of the data pass is in the banks and the ACK/RI vectors of that
 subframe have all been queued for output. If the
 subframe is complete while the decoder still holds the banks, collection waits for
@@ -505,12 +507,11 @@ The collection bounds are stated for ``LANES`` = 8. Every legal subframe of 14,4
 to be collected within 2,600 cycles of its last beat, and every legal subframe within one
 symbol period (about 8,200 cycles), while ``uci_tready`` is high; subframes outside the
 standard can take longer (specification, Subframes outside the standard). Revision D meets the
-2,600-cycle bound for the sustained workload, the subframes with full ACK and RI vectors and
-those of small repeated blocks that its workload run sends, with each symbol's blocks in user,
-descending or random order and the symbols back to back or a period apart. The largest of these
-is 2,322 cycles. This is a bound measured on those subframes. One kind of legal subframe takes
-longer, up to 2,885 cycles: two large users that fill the streams beside small repeated blocks
-(specification, Known limits). The workload run sends it too, held to one symbol period.
+2,600-cycle bound for the sustained workload, the subframes with full ACK and RI vectors, those
+of small repeated blocks and those that fill the streams that its workload run sends, with each
+symbol's blocks in user, descending, random or a fixed order and the symbols back to back or a
+period apart. The largest of these is 2,324 cycles. This is a bound measured on those subframes
+and on review sweeps of full streams (specification, Known limits).
 In revisions A to C1 the
 data pass starts at the last beat and the ACK/RI rows that are not read before it wait for the
 whole data pass, so with a full ACK vector and the symbols back to back a 14,400-LLR subframe

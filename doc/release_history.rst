@@ -19,6 +19,14 @@ mode unless a row says otherwise.
      - figures recorded at
      - release run, buildable from
      - documents to
+   * - 1.14
+     - revision D with words kept for the scratch regions of full streams and clock leaves
+       within 300 um of their driver, laid out anew and signed off at 115 and 122.88 MHz;
+       revisions A, B, C and C1 held by hash
+     - r45, 4985b2e
+     - 15cacee
+     - 15cacee
+     - the last commit of release 1.14
    * - 1.13
      - revision D with the long-block rule and clock roots chosen against revision B, laid out
        anew, not signed off (one goal open at 115 and 122.88 MHz); revisions A, B, C and C1 held
@@ -26,7 +34,7 @@ mode unless a row says otherwise.
      - r42, 2a45d49
      - ed38af9
      - none: a release run fails on an open item
-     - the last commit of release 1.13
+     - 160615f
    * - 1.12
      - revision D with release 1.12's mends, laid out anew; sign-off passed at both grades, but
        the project's own mean-arrival check failed, so not signed off
@@ -106,6 +114,50 @@ mode unless a row says otherwise.
      - ea18ace
      - e84cdd2
 
+Release 1.14
+============
+
+Release 1.14 keeps words free for the scratch regions of small repeated blocks when the streams
+are nearly full (``eco/rdm_revd_full.patch`` after ``eco/rdm_revd_long.patch``; specification,
+Release 1.14), holds the workload run's full-stream subframes to 2,600 cycles, and lays revision
+D out anew with clock leaves kept within 300 um of their driver. Revision D is signed off at both
+grades: record run r45 on a clean checkout of 4985b2e, recorded at 15cacee, and the release run
+on a clean checkout of 15cacee, which rebuilt the same final DEF and compared every figure with
+the record (SIGNOFF PASS for both, 31 checks passed each; own checks 22 passed, 2 skipped).
+Revisions A, B, C and C1 stay as released and rebuild to their hashes.
+
+- The data pass sizes every block first. Above 872 words a block of at most four rows repeated
+  eight times or more without room at the top is named, 32 words that hold no named user are
+  kept for its region, and the users that start there wait for the named blocks. The subframes
+  of AA4 take 1,345 to 1,678 cycles (up to 2,917 on release 1.13), and ``make
+  test-revd-bench-release113`` shows them missing the bound on release 1.13's RTL.
+- Three earlier forms of the mend were each shown by a review reading to make full subframes
+  slower than release 1.13 and over the bound (AA9 to AA11) and were replaced before the
+  layout; the workload run's subframes 37 and 38 and the reviews' cases cover them.
+- The setup round tries one stronger root pad as well, feeds the link reset synchronizer's gate
+  from ``fab_rst_n``'s tree drive buffer, and the repair after the tree aims at 0.4 ns (run r43).
+- The first layout of the mend (run r44) failed sign-off's clock-pin slew at the typical corner
+  alone, 153.07 ps on six pins against 150 ps: three row reader gates drove registers across an
+  SRAM row over about 1,100 um of wire. A leaf whose registers and driver span more than 300 um
+  now gets a level of buffers among its registers (26 leaves), and the worst clock pin reads
+  106.69 ps.
+- The round now aims each clock's root at revision B's layout read on the round's own
+  extraction. Aimed at B's model figures, a trial layout read ``core_clk`` at +0.008 ns in the
+  round and +0.063 ns in its models; the record run's models are within 44 ps of revision B's at
+  every corner (run r45).
+
+Open at the release:
+
+- The full-stream subframes are collected in a measured bound, on the workload run and the
+  reviews' 3,472 subframe runs; a subframe of 9,792 data LLRs takes 2,715 cycles in one order,
+  within its bound of one symbol period.
+- The cell area is 1,571 um2 under the bar; the timing ECO's buffering moved the trial
+  layouts by up to 11,000 um2 (run r43).
+- Core clock insertion delay 2.512 ns at the slow corner, 62 ps over the 2.45 ns aim; skew
+  0.420 ns, at its aim. ``fab_clk``'s mean is 44 ps later than revision B's at the slow corner.
+- Mutants 4 and 32 of revision D's copy survive without a test.
+- Release 1.13's other open points stand but for AA4.
+
 Release 1.13
 ============
 
@@ -131,9 +183,10 @@ hashes.
 Open at the release:
 
 - Two 64QAM users of K = 6,016 beside QPSK K = 40 users fill 1,020 of each stream's 1,024 words,
-  the scratch region does not fit, and the subframe takes up to 2,885 cycles (AA4). The workload
-  run holds these subframes to one symbol period, and sign-off's collection goal stays open
-  (``tb/pending``).
+  the scratch region does not fit, and the subframe takes up to 2,885 cycles in the workload
+  run's orders and 2,917 in the order of release 1.14's subframe 36 (AA4). The workload run holds
+  these subframes to one symbol period, and sign-off's collection goal stays open
+  (``tb/pending``). Release 1.14 mends it.
 - The timing ECO added 1,424 buffers on this netlist, and the cell area is 735 um2 under the
   bar.
 - Release 1.12's other open points stand but for AA5, AA6 and the mean arrivals.

@@ -1529,28 +1529,52 @@ both on the testbench of release 1.12; release 1.13's RTL takes the same cycles)
 These are measured bounds. The choice of which blocks to combine rests on counted costs of
 blocks of 2, 4 and 14 rows without ACK/RI vectors, and blocks of five rows or more repeated two to
 four times keep the column passes. A block of 20 rows or more keeps them at any repetition
-(Release 1.13). No proof covers every legal mix and order of users,
-and one kind of legal subframe is known to miss the bound (review finding AA4):
+(Release 1.13). No proof covers every legal mix and order of users.
+
+When the streams are nearly full, the scratch region may not fit above the subframe's words. A
+block of at most four rows repeated eight times or more then takes its region in words that the
+row reader keeps free for it (Release 1.14). These subframes fill the streams:
 
 .. list-table::
    :header-rows: 1
 
-   * - subframe of 14,400 data LLRs, symbols back to back, ``uci_tready`` high
+   * - subframe, symbols back to back, ``uci_tready`` high
+     - release 1.13
      - revision D
-   * - 64QAM K = 6,016 on 8 and 5 PRBs beside QPSK K = 40 on 5 and 6 PRBs, user, descending and
-       shuffled order: the subframe fills 1,020 of the 1,024 words of each stream, so the K = 40
-       blocks find no room for their scratch region and keep their column passes
-     - 2,726, 2,885 and 2,785
+   * - 14,400 data LLRs: 64QAM K = 6,016 on 8 and 5 PRBs beside QPSK K = 40 on 5 and 6 PRBs
+       (1,020 of each stream's 1,024 words), user, descending and shuffled order, and the fixed
+       order of blocks below on users 0, 5, 6 and 7
+     - 2,726, 2,885, 2,785 and 2,917
+     - 1,678, 1,410, 1,345 and 1,414
+   * - 16QAM C = 2, K = 5,184 on 20 PRBs with Q'_ACK and Q'_RI of 960 beside 16QAM K = 168 on
+       5 PRBs (886 words, the small block's region fits at the top)
+     - 2,230
+     - 2,228
+   * - 14,400 data LLRs: 16QAM K = 2,880 on 5 PRBs, 64QAM K = 5,760 on 10 and K = 3,008 on 4 with
+       ACK and RI vectors, and 16QAM K = 232 on 5 PRBs on user 7, whose block of eight rows keeps
+       its column passes (1,002 words)
+     - 1,942
+     - 1,956
 
-The workload run sends these three as its subframes 30 to 32, with other redundancy versions and
-RNTIs for each order. It holds them to one symbol period, so that the run keeps a passing
-baseline for coverage and mutants, and its figure ``collect_cycles``, which sign-off's goal holds
-to 2,600 cycles, is their largest, 2,885. Subframes 33 and 34 are the one 16QAM user on 25 PRBs
-with a full ACK vector (Q'_ACK of 1,200) at K = 1,024 and 1,184 (review finding AA5), held to
-2,600 cycles. They took 2,671 and 2,808 cycles on release 1.12 and take 1,844 and 1,846 since
-the block is no longer combined. ``make test-revd-bench-release112`` requires all five to miss
+The fixed order gives each symbol's blocks in the order of users 0 6 7 5, 0 7 5 6, 0 5 6 7,
+7 6 5 0, 5 7 0 6, 7 5 6 0, 0 5 7 6, 6 0 5 7, 7 0 5 6, 0 7 5 6, 0 5 7 6 and 6 7 5 0 (user 0 on
+8 PRBs at rv 0, user 5 on 5 PRBs at rv 1, users 6 and 7 on 5 and 6 PRBs at rv 1, cell 394). The
+workload run sends these as its subframes 30 to 32 and 36 to 38, each held to 2,600 cycles, and
+``make test-revd-bench-release113`` requires 30 to 32 and 36 to miss that bound on release
+1.13's copy. Subframes 33 and 34 are the one 16QAM user on 25 PRBs with a full ACK vector
+(Q'_ACK of 1,200) at K = 1,024 and 1,184 (review finding AA5), held to 2,600 cycles. They took
+2,671 and 2,808 cycles on release 1.12 and take 1,848 and 1,850 since the block is no longer
+combined. ``make test-revd-bench-release112`` requires those two and subframes 30 to 32 to miss
 2,600 cycles on release 1.12's copy. Subframe 35, the same user with K = 200 and the two ACK
 symbols of one ACK bit, takes 1,194 cycles.
+
+Review sweeps on release 1.14's copy ran 3,332 generated subframes, most of them above 872
+words and 2,279 of exactly 14,400 data LLRs, and 14 fixed cases in five orders and two spacings
+(140 runs). Every subframe but one was collected within 2,600 cycles, and those of exactly 14,400
+data LLRs within 2,531 cycles (release 1.13: up to 2,853, five over the bound). The one, of 9,792
+data LLRs with full ACK and RI vectors, took 2,715 cycles in descending order (2,700 on release
+1.13), within its bound of one symbol period: 64QAM K = 2,432 on 2 PRBs, 16QAM K = 4,416 on 16
+and K = 4,992 on 5, each with ACK and RI vectors, beside QPSK K = 80 on 2 PRBs.
 
 Revision D's 16QAM subframe of K = 168 on 25 PRBs with a full ACK vector takes 1,991 cycles
 against the 1,547 of release 1.10, because data reads now give way to the ACK/RI pass.
@@ -2776,20 +2800,42 @@ then writes the final layout (``make revd``). Three things are added for the dro
 - The round chooses each clock's root against revision B's mean arrivals. The means must
   match revision B's at three corners, and a delay cell adds about twice as much at the slow
   corner as at the fast one. The round reads each mean at the slow and fast corners on the
-  ECO's extraction, with an ideal edge at the pin as in the timing models. A clock that comes
+  ECO's extraction, with an ideal edge at the pin as in the timing models. That extraction is
+  sign-off's, while the models rest on the router's own, which reads about 5% more capacitance on
+  the nets and 15% on the trunk's wide wire, so the round aims at revision B's routed layout read
+  the same way (2.070 and 0.933 ns for ``core_clk``, 1.288 and 0.543 ns for ``fab_clk``, at the
+  slow and fast corners) and not at B's model figures: aimed at those, it read ``core_clk`` at
+  +0.008 ns on a trial layout of release 1.14 whose models came out at +0.063 ns (run r45). A clock that comes
   out late with its fastest root has its groups aim below their median by that lateness, so that
   a group which carries delay cells gives one up. Then every candidate root is timed (a
-  ``buf_16``, ``buf_8`` or ``buf_4`` entry for ``core_clk``, and up to two ``buf_2`` pads at
-  either pin), and the round keeps the one whose worse corner lies nearest revision B's.
+  ``buf_16``, ``buf_8`` or ``buf_4`` entry for ``core_clk``, and at either pin up to two
+  ``buf_2`` pads or one ``buf_8`` or ``buf_4`` pad), and the round keeps the one whose worse
+  corner lies nearest revision B's. A ``buf_2`` pad moves ``fab_clk``'s mean by 0.15 ns at the
+  slow corner and a ``buf_8`` pad by 0.10 ns, which ``fab_clk``, whose entry cell is fixed,
+  needed on release 1.14's netlist (-0.084 ns with no pad, +0.067 ns with a ``buf_2``).
   Earlier releases fixed the root by hand for their tree: release 1.7 a ``buf_8`` entry with a
   ``buf_4`` and a ``buf_1`` at ``fab_clk``'s pin, and release 1.9 a ``buf_4`` entry alone, which
   put the models within 37 ps of revision B's (run r36). Release 1.12's tree arrives later on
   both clocks, and that entry left ``core_clk`` 100 ps and ``fab_clk`` 71 ps late at the slow
   corner (the layout of run r41).
+- The link reset. The core's link reset synchronizer sits at ``core_rst_n``'s pin, 1.7 mm from
+  ``fab_rst_n``'s, and its gate combines the two resets. Sign-off counts ``fab_rst_n``'s outside
+  delay of 5.0 ns from the fabric clock's arrival at the registers on that path's one-period
+  bound, where the router's timer counts it from the pin, so the repair does not see the path.
+  Through a leaf of ``fab_rst_n``'s reset tree it missed by 0.055 ns in sign-off on release
+  1.14's first layout. The round connects the gate to the tree's drive buffer, three buffer levels
+  earlier, and its electrical repair buffers the wire.
 - Small gates. An inferred gate with too few registers for copies can spread them over the
   strip: seven registers 1,070 um apart gave 160 ps of clock slew at the far pins at the
   typical corner, over sign-off's 150 ps. Such a gate wider than 600 um moves to its registers'
   centre before the trees are built (six gates in release 1.9's layout).
+- Long leaves. A gate of eight registers or fewer hangs them on one net, and the first level of
+  buffers, which keeps its pins within 150 um, is not built. Three gates of the row reader stand
+  north of an SRAM row and drove registers south of it over about 1,100 um of wire round the
+  row, for 420 um between them: 153.07 ps at the typical corner (run r44). A leaf whose registers
+  and driver span more than 300 um (``clock_leaf_span``, the span above which a clock net goes on
+  the upper layers) gets that level among its registers, and a weak gate a drive buffer beside
+  it: 26 leaves in release 1.14's layout, whose worst clock pin reads 106.69 ps.
 - Cell area. The locked bar is revision A's cell area as delivered, 1,009,786 um2. The first
   layouts of release 1.7 that met every other check came out at 1,013,956 um2: the strip's longer
   paths took 1,195 rebuffering cells in the timing ECO, and larger clock leaves had added 5,500
@@ -2800,7 +2846,11 @@ then writes the final layout (``make revd``). Three things are added for the dro
   tie cells, as the tied SRAM pins do after placement: 86 tie cells go, and the layout had
   1,009,354 um2 (run r36). Release 1.10's collection logic took the layout to 1,010,454 um2, and
   the timing ECO now ends its setup repair by sizing down the cells whose paths keep slack
-  beyond its 0.66 ns margin, which resized 2,186 cells: 1,003,980 um2 (run r38).
+  beyond its 0.66 ns margin, which resized 2,186 cells: 1,003,980 um2 (run r38). Release 1.14's
+  trial layouts came out between 1,004,122 and 1,015,050 um2, as bit collection's decision cone
+  reached the timing ECO up to 2.5 ns late on its routed wires. Setup repair after the tree and
+  on the global routes now aims at 0.4 ns on the estimates, where cells can still move:
+  1,007,397 um2 (runs r43 and r44), and 1,008,215 um2 with the long leaves (run r45).
 
 The round's gate on release 1.10's layout reads +0.674 ns of setup at the slow corner (a bit
 collector path into the block setup's ``rows``) and +0.047 ns of hold at the fast corner.
@@ -3425,9 +3475,8 @@ Full streams
 
 The scratch region lies above the subframe's words in stream 0. When two K = 6,016 blocks and two
 QPSK K = 40 blocks fill 1,020 of each stream's 1,024 words, the K = 40 blocks keep their column
-passes and the subframe takes up to 2,885 cycles (Known limits). No region of the banks is always
-free, since legal subframes fill all 1,024 words, and the block's own words hold only its final
-sums. This stays open.
+passes in release 1.13, and the subframe takes up to 2,917 cycles. Release 1.14 mends it
+(Release 1.14).
 
 Clock roots
 -----------
@@ -3450,3 +3499,75 @@ and +0.157 ns at 122.88 MHz, hold +0.056 ns, power 19.40 and 20.65 mW, cell area
 (735 under the bar), and the own clock check reads 2.604 / 0.474 ns at the slow corner, over the
 aims of 2.45 and 0.42 ns. The mean clock arrivals of its timing models are within 25 ps of
 revision B's at every corner.
+
+Release 1.14: full streams
+==========================
+
+Release 1.14 gives revision D's small repeated blocks room for their scratch region when the
+streams are nearly full (``eco/rdm_revd_full.patch``, after ``eco/rdm_revd_long.patch``), holds
+the workload run's full-stream subframes to 2,600 cycles, adds three subframes to it, and lays
+revision D out anew. Revisions A to C1 stay as released and rebuild to their hashes.
+
+Room for the scratch region
+---------------------------
+
+The data pass now starts with the block setup sizing every block once, before the row reader
+chooses its first user, which gives the subframe's words. A subframe of up to 872 words leaves at
+least 152 free words above them, which holds the region of every block that combines (at most
+19 rows, so at most 152 words), and nothing else changes.
+
+Above 872 words the setup sizes the blocks a second time and names each user whose only block has
+at most four rows, repeats its buffer eight times or more and finds no room above the subframe's
+words. Such a block's region needs at most 32 words and the block itself holds at most 11. The
+walk keeps the first 32 words of stream 0 that hold no named user: it starts at word 0, and a
+named user that starts inside the kept words moves them past its own. Eight named users move them
+by at most 42 words each, so the kept words end below word 368. The row reader holds back every
+user whose words start in the kept words until the named blocks have ended, and takes the others
+in the order of arrival as before. Each named block's read-back clears the kept words again, so
+the users held back find them as the bank clear left them. In the subframe of review finding
+AA4 the kept words are the first of user 0's, so user 0 waits for users 6 and 7.
+
+Blocks of five to 19 rows and blocks of fewer passes keep release 1.13's rule there: the region
+above the subframe's words if it fits, or else their column passes. Holding a user back costs
+that user's reading during symbol 11, and a block of five passes gains less than that (review
+finding AA11), while a block of two rows repeated eleven times gains over 600 cycles.
+
+Review
+------
+
+The first form of the mend named every combining block in full streams, and the row reader took
+the named users before all others and waited for them. A review run showed full subframes whose
+region would have fitted at the top taking longer than on release 1.13: 16QAM C = 2, K = 5,184
+on 20 PRBs with full ACK and RI vectors beside 16QAM K = 168 took 2,621 cycles against 2,230
+(review finding AA9). Naming only the blocks without room still waited for them, and a second
+review found subframes of exactly 14,400 data LLRs over the bound where the named block came last
+in symbol 11, up to 2,648 cycles against 1,942 on release 1.13 (review finding AA10). With the
+kept words and only blocks of at most four rows named, a third review found a large user with
+full ACK and RI vectors held back behind a block of about five passes, up to 2,626 cycles against
+2,158 (review finding AA11). Naming only blocks of eight passes or more mends it, and subframes
+37 and 38 of the workload run and the reviews' cases cover all three.
+
+Timing
+------
+
+The setup takes a block's end and the subframe's end a cycle late, from registers in bit
+collection, so that the decision's late take no longer reaches the setup's sequence (release
+1.13's layout started its timing ECO at -1.306 ns on that path). The full-stream flag is a
+register, the first sizing loads each user's G' into the quotient, and the naming walk takes two
+cycles a user with its decision from a register, so that neither the row reader's choice nor
+the combine decision runs through the active set's multiplexers. The row reader takes one mask
+of users to hold back, one gate on its choice.
+
+Layout and sign-off
+-------------------
+
+Revision D was laid out anew. A first layout of the mend (run r44) passed every sign-off check
+but the clock-pin slew at the typical corner, 153.07 ps on six pins of the row reader against
+150 ps (section Closure, Long leaves). With the leaf span and the round's aims on revision B's
+layout as the round reads D, the record run (run r45) gives SIGNOFF PASS at both grades. Its
+worst setup is +0.736 ns at 115 MHz and +0.238 ns at 122.88 MHz, hold +0.055 ns, power
+19.13 and 20.37 mW, cell area 1,008,215 um2 (1,571 under the bar), and the worst
+clock pin 106.69 ps at the typical corner. The own clock check reads 2.512 / 0.420 ns at the
+slow corner, 62 ps over the 2.45 ns aim for the insertion delay and at the 0.42 ns aim for the
+skew. The mean clock arrivals of its timing models are within 44 ps of revision B's at every
+corner (``fab_clk`` +0.044 ns at the slow corner).

@@ -505,3 +505,36 @@ commit that it ran and its record.
      - 1,009,051 (D)
      - 51.2% (D)
      - r42_long_blocks_clock_roots.rst
+   * - r43 release 1.14: the full-stream mend in four forms under review, seven trial layouts of revision D
+     - 3452127 to caac297
+     - detailed route and the round; sign-off's slack, electrical and placement checks on the last four
+     - +0.672 (115 MHz), +0.147 (122.88 MHz), last layout
+     - 0
+     - +0.051 (fast corner), last layout
+     - 0
+     - not run
+     - 1,004,122 to 1,015,050 (D; the last 1,007,397)
+     - 51.2% (D)
+     - r43_full_streams.rst
+   * - r44 words kept for full streams' scratch regions, revision D laid out anew, record run
+     - b2eca99
+     - GDS and sign-off: SIGNOFF FAIL for both configurations, 29 passed each, the clock-pin slew at the typical corner failed at 153.07 ps on six pins; own checks 22 of 22 (2 skipped); every earlier layout equal to its hash; 19.10 and 20.34 mW
+     - +0.672 (115 MHz), +0.147 (122.88 MHz)
+     - 0
+     - +0.051 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,007,397 (D)
+     - 51.2% (D)
+     - r44_full_streams_signoff.rst
+   * - r45 release 1.14: clock leaves within 300 um of their driver, the round's aims on revision B's layout as it reads D, two trial layouts and the record run
+     - 4985b2e
+     - GDS and sign-off: SIGNOFF PASS for both configurations, 30 passed each, worst clock pin 106.69 ps at the typical corner; own checks 22 of 22 (2 skipped); every earlier layout equal to its hash; 19.13 and 20.37 mW; two trial layouts before it, and the release run on 15cacee after it (31 passed each, record compared)
+     - +0.736 (115 MHz), +0.238 (122.88 MHz)
+     - 0
+     - +0.055 (fast corner)
+     - 0
+     - 0 (main and extra rules)
+     - 1,008,215 (D)
+     - 51.2% (D)
+     - r45_clock_leaves_signoff.rst
