@@ -567,7 +567,7 @@ changed, and the test or run that covers it now. A run named
    * - AA4
      - Two large single-block users can fill stream 0: 64QAM K = 6,016 on 8 and on 5 PRBs beside QPSK K = 40 on 5 and 6 PRBs (1,020 words a stream). The scratch region of a K = 40 block needs 11 more words than are left, so those blocks keep their column passes: 2,753, 2,883 and 2,790 cycles in user, descending and shuffled order. With K = 5,760 the region fits and the subframe takes 1,316 to 1,377. The transport block sizes (5,992 bits at I_TBS 26 on 8 PRBs, 16 bits at I_TBS 0) are those of the table in TS 36.213, 7.1.7.2.1.
      - serious against the 2,600-cycle bound
-     - No region of the banks is always free, but one can be kept free. Release 1.14 names, in streams of more than 872 words, each block of at most four rows repeated four times or more that finds no room at the top, keeps 32 words of a run that holds no named user for their regions, and holds back the users that start there until the named users are read. The three orders take 1,678, 1,410 and 1,345 cycles, and the same users on users 0, 5, 6 and 7 in a fixed order of blocks 1,414 (2,917 on release 1.13).
+     - No region of the banks is always free, but one can be kept free. Release 1.14 names, in streams of more than 872 words, each block of at most four rows repeated eight times or more that finds no room at the top, keeps 32 words of a run that holds no named user for their regions, and holds back the users that start there until the named users are read. The three orders take 1,678, 1,410 and 1,345 cycles, and the same users on users 0, 5, 6 and 7 in a fixed order of blocks 1,414 (2,917 on release 1.13).
      - ``test=workload`` subframes 30 to 32 and 36, held to 2,600 cycles; ``make test-revd-bench-release113`` (2,726, 2,885, 2,785 and 2,917 on release 1.13)
      - fixed
    * - AA5
